@@ -1,0 +1,20 @@
+# Transmit buffer build
+#
+# Each stage writes its results under build/ and is redone only when the
+# content of its inputs changes.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+BUILD ?= build
+THREADS ?= 4
+
+-include tools/tools.mk
+-include mk/sim.mk
+-include mk/model.mk
+-include mk/flow.mk
+
+.PHONY: all test ci clean
+all: place
+
+clean:
+	rm -rf $(BUILD)/*

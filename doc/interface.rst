@@ -1,0 +1,463 @@
+Transmit buffer interface
+=========================
+
+The transmit buffer stores RLC data for 256 queues and sends it back on request. Ingress writes each SDU into 64-byte blocks taken from a free list and appends it to its queue. A read request names a queue and a byte budget, and the egress returns that many bytes from the queue's transmit cursor as a packed AXI4-Stream grant. Data stays in the buffer until it is acknowledged, so you can rewind a queue and send its data again after a NACK. This document gives what you see at the ports and registers. Everything here is what the testbench checks.
+
+Queue numbers are 8 bits (user in bits 7:2, logical channel in bits 1:0). All data lanes are little-endian: byte 0 of a 128-bit word is ``tdata[7:0]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 103 MHz (9.71 ns). Every port except the register port is synchronous to its rising edge.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low, asynchronous assertion. Minimum length 160 ns.
+   * - ``clk_reg``
+     - in
+     - Register port clock, 25 MHz (40 ns), asynchronous to ``clk_core``.
+   * - ``rst_reg_n``
+     - in
+     - Register port reset, active low, asynchronous assertion. Minimum length 160 ns.
+
+Each reset takes effect as soon as it is asserted and is released inside the design two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets the other domain see a reset of either side through its synchronizer before the reset ends.
+
+A core reset alone returns every ``clk_core`` register to its reset value. All queues are emptied and their data is lost, the counters and BIST results are cleared, and the upper bank is switched off (isolation on, ``pwr_sw_en`` low). After the reset ends, an initialization of 270 cycles at most clears the queue tables and seeds the free list with the lower bank's 256 blocks. ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay low during the reset and the initialization. A register access during a core reset is described under `Register port`_.
+
+A register-port reset alone clears only the ``clk_reg`` side of the register port. Queues, data, registers and the power state are kept.
+
+The core reset and the register reset can be asserted together or in any order.
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - Data, bytes in lanes.
+   * - ``s_axis_tkeep[15:0]``
+     - in
+     - Byte valid, one bit per lane.
+   * - ``s_axis_tdest[7:0]``
+     - in
+     - Queue number.
+   * - ``s_axis_tlast``
+     - in
+     - Last beat of an SDU.
+   * - ``s_axis_tvalid``
+     - in
+     - Beat valid.
+   * - ``s_axis_tready``
+     - out
+     - Beat accepted when both ``tvalid`` and ``tready`` are high.
+
+An SDU is the sequence of beats up to and including the beat with ``s_axis_tlast`` high. Every beat but the last must have all 16 ``tkeep`` bits set. The last beat must have ``tkeep`` equal to 2\ :sup:`k`-1 for k from 1 to 16, so its valid bytes fill lanes 0 to k-1. ``tdest`` must be the same on every beat of an SDU. An SDU is at most 32,768 bytes (512 blocks).
+
+Each SDU starts at the first byte of a new block and fills its blocks four words at a time. After its last beat has been written, the SDU is appended to the tail of its queue. A read request accepted 8 or more cycles after the SDU's last beat sees the SDU. For a read request accepted earlier, whether the SDU is seen is free.
+
+For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high and one beat is accepted every cycle while the free list holds blocks. SDUs of other lengths may see ``s_axis_tready`` low for one cycle at an SDU boundary.
+
+An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
+
+When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low for a few cycles while a block is fetched, but the ingress never waits for a block to be freed.
+
+Read request and egress
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rd_req_valid``
+     - in
+     - Read request valid.
+   * - ``rd_req_ready``
+     - out
+     - Request accepted when both are high.
+   * - ``rd_req_queue[7:0]``
+     - in
+     - Queue to read.
+   * - ``rd_req_bytes[15:0]``
+     - in
+     - Byte budget.
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - Data.
+   * - ``m_axis_tkeep[15:0]``
+     - out
+     - Valid bytes, always lanes 0 to k-1.
+   * - ``m_axis_tdest[7:0]``
+     - out
+     - Queue of the grant.
+   * - ``m_axis_tlast``
+     - out
+     - Last beat of a grant.
+   * - ``m_axis_tvalid``
+     - out
+     - Beat valid.
+   * - ``m_axis_tready``
+     - in
+     - Beat taken when both are high.
+
+A queue's pending data runs from its transmit cursor to the end of its last SDU. An accepted request for queue q with budget B produces one grant of G = min(B, pending bytes) bytes, taken from the cursor onwards, and moves the cursor G bytes on. The bytes stay in the queue until they are acknowledged.
+
+A grant is a sequence of beats with ``m_axis_tdest`` equal to q and ``m_axis_tlast`` high on its last beat only. The bytes are packed across SDU boundaries in queue order. The first beat carries the bytes from the cursor to the end of the data in the cursor's 16-byte word (at most G), in lanes 0 and up. Every later beat but the last carries 16 bytes, and the last carries the rest. A grant of zero bytes, from a zero budget or a queue with no pending data, is one beat with ``m_axis_tkeep`` zero and ``m_axis_tlast`` high.
+
+Grants leave in the order of their requests and never interleave. Once ``m_axis_tvalid`` is high, it and the beat stay unchanged until the beat is taken.
+
+With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request. Once a grant is streaming, the next request is looked up in the background, so back-to-back grants of whole blocks leave with no idle cycle. A grant that starts a new queue may be preceded by up to 3 idle cycles when the staging buffer is smaller than 8 words.
+
+Two requests for the same queue may follow each other closely. The second continues where the first ends.
+
+Command port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cmd_valid``
+     - in
+     - Command valid.
+   * - ``cmd_ready``
+     - out
+     - Command accepted when both are high.
+   * - ``cmd_op[1:0]``
+     - in
+     - Operation, see below.
+   * - ``cmd_queue[7:0]``
+     - in
+     - Queue.
+   * - ``cmd_bytes[15:0]``
+     - in
+     - Byte count of an acknowledge.
+   * - ``rsp_valid``
+     - out
+     - Response valid for one cycle. There is no back-pressure.
+   * - ``rsp_op[1:0]``
+     - out
+     - Operation of the response.
+   * - ``rsp_queue[7:0]``
+     - out
+     - Queue of the response.
+   * - ``rsp_bytes[15:0]``
+     - out
+     - Byte figure, see below.
+   * - ``rsp_blocks[9:0]``
+     - out
+     - Block figure, see below.
+   * - ``rsp_error``
+     - out
+     - The command did not complete as asked.
+
+Commands are executed one at a time. ``cmd_ready`` goes low on the edge that accepts a command and stays low until the cycle after its ``rsp_valid``. Every accepted command gets exactly one response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - Name
+     - Effect
+     - ``rsp_bytes``, ``rsp_blocks``
+     - ``rsp_error``
+   * - 0
+     - Acknowledge
+     - Deletes whole SDUs from the head of the queue while their total stays within ``cmd_bytes``, and returns their blocks to the free list.
+     - bytes and blocks deleted
+     - 1 when the bytes deleted differ from ``cmd_bytes``
+   * - 1
+     - Rewind
+     - Moves the cursor back to the head, so all held data is pending again.
+     - bytes and blocks held
+     - 0
+   * - 2
+     - Size query
+     - None.
+     - bytes and blocks held
+     - 0
+   * - 3
+     - Reserved
+     - None.
+     - 0 and 0
+     - 1
+
+An acknowledge may cover data that has not been sent, or data behind a rewound cursor. If the cursor lay in a deleted SDU, it moves to the first byte of the new head. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each error response counts one in ``ACK_ERROR_COUNT``.
+
+An acknowledge takes one cycle for every two blocks that it frees, plus a fixed overhead of about 8 cycles. SDUs appended to the queue while it runs are kept.
+
+Requests on one queue
+---------------------
+
+The design serializes operations on one queue as follows. You can rely on these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read request for q while a grant for q is in flight
+     - The request is accepted and continues from the end of the earlier grant.
+   * - Command for q while a grant for q is in flight
+     - The command waits until the grant's cursor update is written, then runs on the updated queue.
+   * - Read request for q while a command for q runs
+     - ``rd_req_ready`` stays low until the command's last table write is done; the request then sees its result.
+   * - SDU committed to q while a grant for q is in flight
+     - The SDU is kept and sent by a later request, also when the grant ended exactly at the end of the previous tail.
+   * - SDU committed to q while an acknowledge of q runs
+     - The SDU is kept, and linked after the last SDU that the acknowledge leaves.
+   * - Size query and SDU commit to q in the same cycle
+     - Whether the response counts the SDU is free.
+   * - Read requests for different queues
+     - Independent, served in order.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Access request, level.
+   * - ``reg_we``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[7:0]``
+     - in
+     - Register number.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Access complete, high for one ``clk_reg`` cycle.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high.
+
+All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes about 10 ``clk_reg`` cycles.
+
+While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is given. An access that has started when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
+
+A register-port reset drops any access in flight without ``reg_ack``. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
+
+Registers
+---------
+
+Unlisted numbers read zero and ignore writes. RO registers ignore writes unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x54584201
+     - Design identifier.
+   * - 0x01
+     - ``CONTROL``
+     - WO
+     - 0
+     - Bit 0 ``POWER_UP``, bit 1 ``POWER_DOWN``, bit 2 ``BIST_START``. Writing a 1 requests the action. Reads zero.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - see below
+     - State flags. Writing 1 to bit 11 clears ``REFUSED``.
+   * - 0x03
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - Two bits per macro: 0 not run, 1 pass, 2 fail.
+   * - 0x04
+     - ``FREE_COUNT``
+     - RO
+     - 0
+     - Blocks in the free list, bits 9:0.
+   * - 0x05
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - Malformed SDUs dropped, bits 15:0, saturating.
+   * - 0x06
+     - ``OVERFLOW_COUNT``
+     - RO, write clears
+     - 0
+     - SDUs dropped for lack of a block, bits 15:0, saturating.
+   * - 0x07
+     - ``ACK_ERROR_COUNT``
+     - RO, write clears
+     - 0
+     - Acknowledge responses with ``rsp_error``, bits 15:0, saturating.
+   * - 0x08
+     - ``PWR_GOOD_CYCLES``
+     - RW
+     - 64
+     - Cycles that ``pwr_good`` must stay high before it counts, bits 15:0.
+   * - 0x09
+     - ``PWR_TIMEOUT``
+     - RW
+     - 0x100000
+     - Cycles that a power-up waits for a qualified ``pwr_good``, bits 23:0.
+   * - 0x0A
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - Length of the last BIST run in ``clk_core`` cycles, bits 15:0.
+   * - 0x0B
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for software, bits 31:0.
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``READY``
+     - Initialization is done and no BIST runs, so the data ports accept transfers.
+   * - 1
+     - ``UPPER_ON``
+     - The upper bank is powered, out of isolation and its blocks are in use.
+   * - 2
+     - ``UPPER_EMPTY``
+     - The last power-down drained all 256 upper blocks. Cleared by a power-up.
+   * - 3
+     - ``POWER_BUSY``
+     - A power-up or power-down sequence runs.
+   * - 4
+     - ``POWER_TIMEOUT``
+     - The last power-up timed out. Cleared by the next power-up request.
+   * - 5
+     - ``BIST_BUSY``
+     - BIST runs.
+   * - 6
+     - ``BIST_DONE``
+     - A BIST run has ended since reset.
+   * - 7
+     - ``BIST_FAIL``
+     - The last BIST run found a fault.
+   * - 8
+     - ``ISOLATED``
+     - The upper bank's outputs are clamped.
+   * - 9
+     - ``PWR_SW_EN``
+     - Value of the ``pwr_sw_en`` output.
+   * - 10
+     - ``PWR_GOOD``
+     - Synchronized ``pwr_good``.
+   * - 11
+     - ``REFUSED``
+     - A request of ``CONTROL`` was refused. Sticky.
+   * - 12
+     - ``ACK_BUSY``
+     - A command runs.
+   * - 13
+     - ``ALL_EMPTY``
+     - No queue holds a block.
+
+After reset ``STATUS`` reads 0x2100 during initialization (``ALL_EMPTY`` and ``ISOLATED``) and 0x2101 after it.
+
+``BIST_RESULT`` numbers the macros as follows: 0 to 3 the lower bank's slices 0 to 3 (bytes 0 to 3, 4 to 7, 8 to 11 and 12 to 15 of a word), 4 to 7 the upper bank's slices, 8 the queue pointer table, 9 the queue count table, 10 the next-pointer table and 11 the free list. Macro m's result is in bits 2m+1 to 2m.
+
+Power control
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pwr_sw_en``
+     - out
+     - Enables the board's load switch for VDD_SW. Low after reset.
+   * - ``pwr_good``
+     - in
+     - VDD_SW is up. Asynchronous, synchronized on ``clk_core``.
+
+The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256 blocks are in use.
+
+A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about 300 cycles in all. ``UPPER_ON`` is then set.
+
+A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. From then on no new SDU is written to the upper bank, and every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
+
+Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else. ``pwr_good`` falling while the bank is on is ignored.
+
+Memory BIST
+-----------
+
+Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted only while every queue is empty, no SDU is being received, no grant or command is in progress, and no power sequence or initialization runs. Otherwise ``REFUSED`` is set.
+
+While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on. The contents of all queues before BIST are lost. ``READY`` returns after the initialization.
+
+Pass-through
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fh_dl_in[159:0]``
+     - in
+     - Fronthaul downlink bus from the west.
+   * - ``fh_dl_out[159:0]``
+     - out
+     - The same bus, two ``clk_core`` cycles later.
+
+``fh_dl_out`` equals ``fh_dl_in`` as sampled two ``clk_core`` edges earlier. The two stages are cleared by the core reset.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Tie low in functional use.
+   * - ``test_mode``
+     - in
+     - Test mode. Tie low in functional use.
+   * - ``scan_in[5:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[5:0]``
+     - out
+     - Chain outputs.
+
+Chains 0 to 3 hold ``clk_core`` registers on VDD, chain 4 the ``clk_reg`` registers, and chain 5 the upper bank's registers on VDD_SW. Shift runs at 20 MHz with both clocks.
+
+While ``test_mode`` is high, the upper bank is out of isolation, its reset is inactive, its clock runs, and ``pwr_sw_en`` is high, so that a shift cannot switch off the rail under test. You must keep VDD_SW on and wait for ``pwr_good`` before shifting.
