@@ -199,7 +199,7 @@ Commands are executed one at a time. ``cmd_ready`` goes low on the edge that acc
 
 An acknowledge may cover data that has not been sent, or data behind a rewound cursor. If the cursor lay in a deleted SDU, it moves to the first byte of the new head. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each error response counts one in ``ACK_ERROR_COUNT``.
 
-An acknowledge takes one cycle for every two blocks that it frees, plus a fixed overhead of about 8 cycles. SDUs appended to the queue while it runs are kept.
+An acknowledge takes at most two cycles for every block that it frees, plus a fixed overhead of about 8 cycles. SDUs appended to the queue while it runs are kept.
 
 Requests on one queue
 ---------------------
@@ -405,7 +405,7 @@ Power control
 
 The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256 blocks are in use.
 
-A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about 300 cycles in all. ``UPPER_ON`` is then set.
+A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 280 cycles in all. ``UPPER_ON`` is then set.
 
 A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. From then on no new SDU is written to the upper bank, and every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 and D2 were found while writing the specification.
+
+Testbench runs are named by their ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A grant sends a queue's only 64-byte SDU to its end. The cursor would need offset 64, which six bits cannot hold, and the tail has no next block yet, so the SDU is resent or a foreign block is read.
+     - serious
+     - Cursor-at-end bit in the pointer word, set when a grant ends at the tail's end and cleared by the next enqueue, which moves the cursor to its first block.
+     - ``commands``
+
+   * - R2
+     - Two SDUs for one queue commit on consecutive beats and both read the old tail, so the first SDU's blocks leak. A third lookup on the edge of a write reads undefined data, and a walk writing back counts read at its start drops enqueues made meanwhile.
+     - serious
+     - Every lookup takes the newest in-flight word of its queue, no table address is read on the edge it is written, and the walk applies its result as a change in a last pass.
+     - ``latency``, ``random``
+
+   * - R3
+     - A second request for a queue with a grant in flight reads the old cursor and resends the first grant's bytes. A rewind during the grant is overwritten by the grant's transmit update.
+     - serious
+     - A same-queue request continues from the sequencer's live position, and a rewind or acknowledge of that queue waits for the grant's transmit update.
+     - ``commands``
+
+   * - R4
+     - After a rewind, an acknowledge frees the block under the cursor. The block is reallocated to another queue, whose data is then sent for this one.
+     - serious
+     - The walk compares every freed block with the cursor block and moves the cursor to the new head on a match.
+     - ``commands``
+
+   * - R5
+     - A grant starts in the last word of its first block. That block's next pointer is read only with its first word, so the next block comes two cycles late at any staging depth.
+     - serious
+     - The lookup also reads the cursor block's next pointer in a spare port B slot.
+     - ``latency``
+
+   * - R6
+     - With a toggle handshake, a core reset alone after a completed write to the BIST-start register makes the core see a new access and start BIST again. A register-port reset alone makes a phantom access.
+     - serious
+     - Four-phase level handshake whose idle state is the reset state of both sides. The bus side holds off while the synchronized core reset is asserted.
+     - ``resets``, ``access_reset``
+
+   * - R7
+     - Scan shift passes 0011 through the isolation register and the source of the upper reset, so the upper chain's output is clamped and its registers are cleared.
+     - serious
+     - ``test_mode`` forces isolation off, the upper reset inactive and the upper clock gate open. VDD_SW stays on during scan.
+     - ``test_mode``. The scan shift simulation is not yet covered.
+
+   * - R8
+     - Initialization, BIST, drain and reseed write the free list in no set order. A core reset with VDD_SW off seeds upper blocks, BIST during a reseed duplicates pointers, and a power-down during BIST fails good macros.
+     - serious
+     - One sequencer owns every free-list write. Reset leaves the bank off, initialization seeds only the lower blocks, and BIST and power requests are refused while any of these runs. Memory enables stay low around every BIST enable change.
+     - ``bist``, ``power``, ``resets``
+
+   * - R9
+     - A 0.5 ns macro clock advance leaves -0.26 ns of hold slack on DIN at the slow corner and -0.07 ns at the fast one, and 1,200 to 1,500 hold cells that no estimate counted.
+     - serious
+     - An advance of at least 1.0 ns at the slow corner and 0.45 ns at the fast one, with one delay cell per input as the counted fallback. The worst slack is then 0.26 ns at the slow corner and 0.15 ns at the fast one.
+     - not yet covered (sign-off slack at both corners, after routing)
+
+   * - R10
+     - The IR-drop workload drove only the upper bank, so VDD's heaviest load, the lower bank at about 37 mA, was idle in the VDD analysis.
+     - serious
+     - The ``txb`` workload drives the lower bank at full rate with the pass-through toggling at 50%. ``upper_bank`` has its own testbench workload for its macros.
+     - ``workload`` gives the ``txb`` activity. The ``upper_bank`` workload and the sign-off IR check are not yet covered.
+
+   * - R11
+     - Ingress holds two prefetched upper blocks when a power-down starts. With ingress idle they never return, and the drain stops at 254.
+     - minor
+     - Ingress hands back its prefetched upper blocks during a drain.
+     - ``power``
+
+   * - R12
+     - One synchronized sample of ``pwr_good`` counted, so a glitch on a slow ramp released the upper reset early. A ``pwr_good`` that never rose hung the power-up.
+     - minor
+     - ``pwr_good`` must stay high for ``PWR_GOOD_CYCLES`` cycles, and the wait times out after ``PWR_TIMEOUT`` cycles with a status bit.
+     - ``power``
+
+   * - R13
+     - A grant cut by its budget ends inside an SDU, and an acknowledge of it has no defined outcome because the head has no byte offset.
+     - minor
+     - An acknowledge deletes whole SDUs. A count that ends inside an SDU deletes those before it and reports an error.
+     - ``commands``
+
+   * - R14
+     - A zero-length SDU has no length code, and a partial ``tkeep`` before ``tlast`` leaves a gap that the stored length counts as data.
+     - minor
+     - Such SDUs, and those whose ``tdest`` changes inside them, are dropped, their blocks returned and ``DROP_COUNT`` incremented.
+     - ``ingress``
+
+   * - R15
+     - Partition 890 um, band 120 um and lower bank 890 um fill the 1,900 um core exactly, so the east column fits only above 0.52 mm2 of cells.
+     - minor
+     - The band is at least 70 um (160 Metal3 tracks at 0.42 um take 67.2 um) and the partition height follows from its macros (880.74 um). The column then fits down to 0.31 mm2 of cells.
+     - not yet covered (the floorplan check in CI)
+
+   * - R16
+     - About 343 partition ports in a 100 um window take 72% of its horizontal tracks, with Metal5 also carrying straps.
+     - minor
+     - Ports spread along the partition's west edge, and BIST reaches the upper bank over its functional buses, which leaves 284 signal ports at 14% of the west edge's Metal3 tracks.
+     - not yet covered (the floorplan check in CI)
+
+   * - R17
+     - A grant starting at offset 5 needs the following word to fill its first beat, which arrives at edge 8, one past the limit.
+     - minor
+     - The first beat carries the bytes from the cursor to the end of its word, marked by ``tkeep``. A grant starting at offset 63 is tested.
+     - ``latency``
+
+   * - S1
+     - An acknowledge walk frees the queue's last block while an SDU is being linked after it. The new SDU's link is lost with the freed block.
+     - serious
+     - The walk keeps the last block of the deleted range until its last pass, which re-reads that block's next pointer if the tail has moved.
+     - ``commands``
+
+   * - S2
+     - A grant ends at the end of the tail while an enqueue links a new SDU after it. The transmit update sets cursor-at-end on a block that is no longer the tail, and the new SDU is never sent.
+     - serious
+     - The transmit update compares the grant's last block with the current tail. If the tail has moved, the cursor moves to the newly linked block with offset 0 and the bit clear.
+     - ``commands``
+
+   * - S3
+     - BIST ends with the upper bank powered, and the initialization seeds only the lower blocks. The 256 upper blocks are missing from the free list, and a later power-down waits for them for ever.
+     - serious
+     - The initialization after BIST also seeds the upper blocks when the bank is on, before any port becomes ready.
+     - ``bist``
+
+   * - S4
+     - A read request's lookup runs while an acknowledge or rewind of the same queue is writing the tables, and reads a head or cursor that is about to change.
+     - serious
+     - The lookup waits while an acknowledge or rewind of the same queue runs, until its last table write is visible.
+     - ``commands``
+
+   * - S5
+     - A shift through the power-control register drops ``pwr_sw_en`` and switches off the rail under test.
+     - serious
+     - ``test_mode`` forces ``pwr_sw_en`` high after its register, a stated exception to the rule of no input-to-output path. Shifting starts only after ``pwr_good``.
+     - ``test_mode``
+
+   * - S6
+     - A core reset arrives during a register access. The request still high in the core's synchronizer is performed again after the reset, or the access never gets ``reg_ack`` and the bus master waits for ever.
+     - minor
+     - The bus side withdraws its request during the reset and then completes the abandoned access with ``reg_ack`` and read data 0. After reset the core side must see the request low before it accepts one.
+     - ``access_reset``
+
+   * - D1
+     - A transmit update at a block end and the acknowledge walk both read port B of the next-pointer RAM ahead of the egress. When both take their slots in the two cycles after the pointer loop's, the loop loses two cycles, one more than it has spare, and a streaming grant shows one idle cycle.
+     - minor
+     - None yet. Serving the pointer loop before the walk removes it, and the walk rate then holds only while port B is free.
+     - not yet covered
+   * - D2
+     - Hold at the macro inputs grows with the clock transition at the macro. Near 0.55 ns the 1024x32 address hold slack reaches zero even with the 1.0 ns advance.
+     - minor
+     - The clock tree keeps the transition at the macro clock pins at or below 0.2 ns.
+     - not yet covered (sign-off clock and slack checks, after the clock tree)

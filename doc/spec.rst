@@ -1,0 +1,613 @@
+Transmit buffer specification
+=============================
+
+The transmit buffer (``txb``) holds RLC data for 256 queues, 64 users with four logical channels each, in 512 blocks of 64 bytes. A block is four 128-bit words. Blocks 0 to 255 sit in the lower bank and blocks 256 to 511 in the upper bank. Each bank is four two-port 1024x32 SRAMs side by side. One bank word is one address in all four macros, and slice i of a word (bytes 4i to 4i+3) is macro i. The upper bank and its write and read registers run on VDD_SW, which a board load switch can remove. Everything else runs on VDD. The design runs on ``clk_core`` at 103 MHz (9.71 ns at the slow corner) and has a register port on ``clk_reg`` at 25 MHz.
+
+What you see at the ports and registers is given in *Transmit buffer interface* and is not repeated here. This document gives the structure behind it, the floorplan, clocking and power, and the sizes and margins that the implementation must meet.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Supply
+     - Modes
+   * - ``txb``
+     - every unit, the lower bank flat, the four queue-manager and free-list SRAMs, the isolation clamps
+     - VDD, VSS
+     - ``func``, ``func_sw_off``, ``shift``
+   * - ``upper_bank``
+     - one ``data_bank`` instance, holding the upper bank's four 1024x32 SRAMs with their write, read-address, read-data and BIST enable registers
+     - VDD_SW, VSS
+     - ``func``, ``shift``
+
+``upper_bank`` is a hardened partition placed in the northeast corner of ``txb``. The lower bank is the same ``data_bank`` module instantiated flat, and both banks have the same pipeline and latency. A block pointer is 9 bits wide. Bit 8 selects the bank and bits 7:0 the row. The bank word address is the row followed by the word number (10 bits).
+
+The clocks are ``clk_core`` and ``clk_reg``. The resets are ``rst_core_n`` and ``rst_reg_n`` at the top and ``rst_n`` of ``upper_bank``, which the power controller drives. Sign-off uses one configuration per level, each with its own locked limits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``ingress``
+     - AXI4-Stream slave. Writes each SDU from the first byte of a fresh block, links its blocks and hands the complete SDU to the queue manager. Keeps two prefetched free blocks so that allocation never stalls a beat. Drops malformed SDUs and hands their chains to the queue manager to be freed.
+   * - ``queue_manager``
+     - Pointer, count and next-pointer tables with their read-modify-write pipeline. Runs enqueue, transmit update, acknowledge, rewind and size query, forwards the newest in-flight word of a queue to every lookup, and walks acknowledged and dropped chains back to the free list.
+   * - ``free_list``
+     - FIFO of free block pointers. One sequencer owns every write to it (initialization, frees, returns, drain and reseed).
+   * - ``egress``
+     - Read request front end, read sequencer with the pointer loop, bank read mux, staging buffer, byte packer and AXI4-Stream master.
+   * - ``data_bank``
+     - Four SRAM wrappers with the write, read-address, read-data and BIST enable registers at their pins.
+   * - ``bank_isolation``
+     - AND clamps on every ``upper_bank`` output, on the VDD side.
+   * - ``power_control``
+     - Drain, isolate, switch-off, power-good qualification, reset release, de-isolate and reseed.
+   * - ``register_port``
+     - ``clk_reg`` side of the register port and the handshake into ``clk_core``.
+   * - ``register_file``
+     - ``clk_core`` control and status registers and the event counters.
+   * - ``mbist``
+     - Walking ones, power-of-two address and March C- on all twelve macros.
+   * - ``passthrough``
+     - The two register stages of the fronthaul downlink bus.
+   * - wrappers
+     - ``sram_1024x32``, ``sram_256x32``, ``sram_512x16``, ``clock_gate`` (sg13g2_slgcp_1), ``sync_cell`` (two flops), ``reset_sync``, ``iso_and`` (sg13g2_and2_1, kept by name).
+
+Memories
+--------
+
+Port A of every macro writes and port B reads. In BIST the macro takes its BIST pins instead (A_BIST for writes, B_BIST for reads), driven from the same registers. Both ports' periphery is thereby tested. A_DLY and B_DLY are tied to 1 and the bit masks are driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 4
+     - lower bank, flat in ``txb``
+     - one 32-bit slice of a bank word
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 4
+     - upper bank, in ``upper_bank``
+     - one 32-bit slice of a bank word
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - queue pointer table, one word per queue
+     - pointer word
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - queue count table, one word per queue
+     - count word
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 1
+     - next-pointer table, one word per block
+     - next-pointer word
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 1
+     - free list, one pointer per entry
+     - block pointer in bits 8:0
+
+.. list-table:: Table words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - pointer
+     - 8:0
+     - head block, always the first block of an SDU
+   * -
+     - 17:9
+     - cursor block
+   * -
+     - 26:18
+     - tail block, the last block of the last SDU
+   * -
+     - 27
+     - cursor at end, set when every held byte has been sent
+   * -
+     - 31:28
+     - zero
+   * - count
+     - 15:0
+     - held bytes, 0 to 32,768
+   * -
+     - 25:16
+     - held blocks, 0 to 512
+   * -
+     - 31:26
+     - cursor byte offset in the cursor block
+   * - next pointer
+     - 8:0
+     - next block of the queue
+   * -
+     - 14:9
+     - bytes in this block minus one
+   * -
+     - 15
+     - this block ends an SDU
+
+Queues and blocks
+-----------------
+
+A queue is a chain of blocks from its head to its tail, linked through the next-pointer table. It is empty when its held-block count is zero, and the other fields are then undefined. Every block of an SDU but the last holds 64 bytes. The last has its length in the next-pointer word and the SDU-end bit set. You find the end of the queued data from the tail pointer and the tail block's length, and no pending-byte count is kept.
+
+The next-pointer word is written in two parts by its bit mask. Ingress writes the whole word of every block of an SDU but the last, and only bits 15:9 of the last. The enqueue of a later SDU then writes bits 8:0 of the old tail and leaves its length and SDU end intact.
+
+The cursor marks the next byte to send. When a grant ends exactly at the end of the tail block, the cursor stays on the tail with the cursor-at-end bit set, because a 6-bit offset cannot hold 64 and the tail has no successor yet. The next enqueue moves the cursor to its first block with offset 0 and clears the bit.
+
+Because the head always sits at the start of an SDU, an acknowledge deletes whole SDUs. A rewind moves the cursor to the head with offset 0 and clears the bit.
+
+Pipeline
+--------
+
+Edge numbers count ``clk_core`` rising edges from the first event of each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Schedule
+   * - ingress write
+     - Beat accepted at edge 0, bank write register at edge 1, SRAM write at edge 2.
+   * - enqueue commit
+     - The SDU's last beat is accepted at edge 0 and its last word written at edge 2. The commit enters the queue manager at edge 2, the tables are sampled at edge 3 and captured at edge 4, the new words go to the table write registers at edge 5 and are written at edge 6. A read request accepted at edge 8 samples the tables at edge 9 and sees the SDU.
+   * - read request to data
+     - Request accepted at edge 0, tables sampled at edge 1 and captured at edge 2, block register at edge 3, bank read-address register at edge 4, SRAM read at edge 5, read-data register at edge 6, then clamp, bank mux and packer into the output register at edge 7.
+   * - pointer loop
+     - The block register holds block X at edge 0 and addresses the next-pointer RAM directly. The RAM samples it at edge 1, its output is captured at edge 2, the forwarding select picks the newest value, and the block register takes next(X) at edge 3.
+   * - queue switch
+     - The lookup reads the cursor block's next pointer in a spare port B slot. The cursor block is captured at edge 2, the RAM samples it at edge 3, and the value is captured at edge 4 and selected in the next cycle. The read-address register can therefore take the second block's word 0 at edge 5, right after the first block's last word at edge 4, so a grant that starts in the last word of its first block does not stall.
+   * - acknowledge walk
+     - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles.
+
+The first beat of a grant carries the bytes from the cursor to the end of its 16-byte word, in the low lanes. The packer never waits for a second word before the first beat.
+
+The read sequencer issues one word per cycle. Counting edges as in the pointer loop row, it loads the read-address register with word 0 of X at edge 1 and word 3 at edge 4, and needs next(X) by edge 4. The loop delivers it at edge 3, so one cycle is spare. The loop is three registers long (block register, the macro's input register and the capture register) and no register may be added to it.
+
+Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
+
+Hazard rules
+------------
+
+The table macros have no read-write conflict handling. The queue manager therefore keeps these rules.
+
+* Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
+* An enqueue is committed only after the SDU's last word has been written.
+* While a grant for queue q is in flight, a read request for q continues from the sequencer's live position, not from the table.
+* A rewind or acknowledge of q waits until the transmit update of every grant for q in flight has been written.
+* A read request's table lookup waits while an acknowledge or rewind of the same queue runs, until that command's last table write is visible. From the ports this shows as ``rd_req_ready`` low.
+* The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
+* The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
+* The walk compares every freed block, and the kept block, with the cursor block. On a match the cursor moves to the new head with offset 0.
+* The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
+
+Initialization
+--------------
+
+The macros' contents are undefined at power-up and after BIST. After a core reset, ``queue_manager`` and ``free_list`` start the initialization by themselves. It clears the count table (256 writes) and, in parallel, resets the free list and pushes blocks 0 to 255 in order. It takes 256 cycles plus a few of pipeline, within the 270 of *Transmit buffer interface*, Clocks and resets. The pointer and next-pointer tables are not cleared, because an empty queue never reads them.
+
+At the end of BIST the same initialization runs again. When BIST ends with the upper bank powered, the free list then also pushes blocks 256 to 511, about 512 cycles in all, before any port becomes ready. Otherwise upper blocks enter the free list only through the power-up reseed. Every data port holds its ready low until the initialization ends.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` clocks every unit except the bus side of the register port, which runs on ``clk_reg``. The two are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_reg``
+     - Case analysis
+   * - ``func``
+     - 9.71 ns
+     - 40 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0, isolation off
+   * - ``func_sw_off``
+     - 9.71 ns
+     - 40 ns
+     - as ``func``, with isolation on and the upper bank's clock gate off
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, isolation off
+
+Setup uncertainty is 0.29 ns and hold uncertainty 0.05 ns on every clock in every mode. Timing derates cells and nets by 5%, early and late. In ``func_sw_off`` the upper bank's outputs are clamped constants and its registers are not clocked, and no path through the partition is timed in that mode.
+
+Each reset asserts asynchronously and is released by its own ``reset_sync`` two edges after the port rises. In test mode ``reset_sync`` passes the port through and the tester controls the reset directly. ``upper_bank`` gets its ``rst_n`` from a ``power_control`` register on VDD. A second ``reset_sync`` on ``clk_reg`` gives a copy of the core reset, which holds the handshake of the register port's bus side.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - request level
+     - ``clk_reg``
+     - ``clk_core``
+     - ``sync_cell``. Address, write flag and write data are held stable in ``clk_reg`` registers while the level is high and are sampled only after it has been seen.
+   * - acknowledge level
+     - ``clk_core``
+     - ``clk_reg``
+     - ``sync_cell``. Read data is held stable in a ``clk_core`` register while the level is high.
+   * - core reset
+     - ``rst_core_n``
+     - ``clk_reg``
+     - ``reset_sync`` on ``clk_reg``, asserted at once and released after two edges
+   * - ``pwr_good``
+     - board
+     - ``clk_core``
+     - ``sync_cell``, then ``PWR_GOOD_CYCLES`` consecutive high samples
+
+The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request at once and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
+
+The timing exceptions are few, and each has a reason.
+
+* Paths between ``clk_reg`` and ``clk_core``, in both directions, are limited to one ``clk_core`` period and have no hold check. The levels pass synchronizers, and the held words are sampled only after the synchronized level. They must settle within that time, and hold does not apply.
+* ``pwr_good`` is limited to one ``clk_core`` period into its synchronizer, with no hold check, because it comes from the board's switch with no clock.
+* ``rst_core_n`` and ``rst_reg_n`` are limited to one ``clk_core`` period into their ``reset_sync`` cells, with no hold check at the port, because they assert asynchronously and each synchronizer releases its reset on its own clock.
+
+No exception is needed for ``test_mode``, which case analysis holds constant in every mode.
+
+Power
+-----
+
+The UPF defines the supplies VDD, VDD_SW and VSS, the domain PD_TOP (``txb``) and the domain PD_UPPER (the ``upper_bank`` instance ``u_upper_bank``), and an isolation strategy on PD_UPPER's outputs, placed in the parent, with clamp value 0 and the isolation register as its control. It maps onto the ``iso_and`` cells already in the RTL. Both rails are at the same voltage, and no level shifters are needed. Inputs to PD_UPPER need no isolation.
+
+After reset the upper bank is off: isolation set, its clock gated, its ``rst_n`` asserted and ``pwr_sw_en`` low.
+
+.. list-table:: Power sequences
+   :header-rows: 1
+
+   * - Step
+     - Power-up
+     - Power-down
+   * - 1
+     - raise ``pwr_sw_en``
+     - stop handing out upper blocks. Discard every upper pointer popped or freed. Ingress hands back its prefetched upper blocks, and the free list cycles through its entries so that the drain ends without traffic.
+   * - 2
+     - wait for ``pwr_good`` high for ``PWR_GOOD_CYCLES`` cycles in a row, or time out after ``PWR_TIMEOUT`` cycles and drop ``pwr_sw_en``
+     - wait until all 256 upper blocks have been discarded, then set ``UPPER_EMPTY``
+   * - 3
+     - start the upper clock, then release ``rst_n``
+     - set isolation
+   * - 4
+     - clear isolation
+     - gate the upper clock
+   * - 5
+     - reseed blocks 256 to 511
+     - assert ``rst_n``
+   * - 6
+     - set ``UPPER_ON``
+     - drop ``pwr_sw_en``
+
+Lower-bank traffic continues through both sequences. A power or BIST request is refused while initialization, BIST, drain or reseed runs.
+
+The static IR-drop limit is 2% per rail at 1.25 times the heaviest workload for that rail. Because drop scales with current, this is 1.6% at the workload itself. Drops of the two levels add, so the limit is shared between them.
+
+.. list-table:: IR-drop budget (1.2 V nominal)
+   :header-rows: 1
+
+   * - Level
+     - Share at workload
+     - Rail
+     - Heaviest workload
+   * - ``txb``
+     - 1.0% (12 mV), taps to every load including the partition's supply pins
+     - VDD and VDD_SW
+     - lower bank written and read at full rate, pass-through toggling at 50%
+   * - ``upper_bank``
+     - 0.6% (7.2 mV), from its pins to its macros
+     - VDD_SW
+     - its own testbench writes and reads its four macros at full rate
+   * - sum
+     - 1.6% (19.2 mV), which is 2.0% (24 mV) at 1.25 times the workload
+     -
+     -
+
+The ``txb`` limit binds VDD alone as well, which leaves 0.6% of VDD's share unused. The ``txb`` analysis counts the ``upper_bank`` power at its workload on VDD_SW. A full-rate bank draws about 44 mW in its four macros, 37 mA at 1.2 V. This is an estimate from the typical Liberty of RM_IHPSG13_2P_1024x32_c2_bm_bist (58.9 pJ per write and 48.3 pJ per read at 103 MHz).
+
+Test
+----
+
+Every register is replaced by its scan flop (sg13g2_sdfrbp and its variants) and clocks are gated by sg13g2_slgcp_1, whose scan enable is ``scan_en``. Shift therefore clocks every flop. Chains are split by clock and by rail. The flow stitches them, and ``scan_out`` is tied to 0 in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+   * - 0 to 3
+     - ``clk_core`` registers on VDD, balanced
+   * - 4
+     - ``clk_reg`` registers
+   * - 5
+     - ``upper_bank`` registers, between the partition's own scan ports
+
+While ``test_mode`` is high, logic after the registers forces isolation off, the upper ``rst_n`` inactive, the upper clock gate open and ``pwr_sw_en`` high. Without this, shifting through the isolation and power-control registers would clamp and clear the upper chain, and could switch off the rail under test. The ``pwr_sw_en`` force is the one path from an input to an output, an exception to the rule that every port is registered. Shifting starts only after ``pwr_good``.
+
+Memory BIST is started from the register port. It runs on all twelve macros in parallel, each to its own depth, through the macros' BIST ports. The upper bank's stimulus reaches it over its functional write and read buses, steered by its ``bist_enable`` port, so the partition has no separate BIST bus. The test is accepted only while every queue is empty, ingress, egress and the walk are idle and no power sequence runs. Upper macros are reported as not run while VDD_SW is off.
+
+.. list-table:: BIST steps on a 1024x32 macro, one operation per cycle
+   :header-rows: 1
+
+   * - Step
+     - Operations
+     - Cycles
+   * - walking ones, each of the 32 one-hot patterns written to address 0 and read back
+     - 2 x 32
+     - 64
+   * - power-of-two address, a pattern written to address 0 and every 2\ :sup:`k` (11 locations) and read back, then each location in turn inverted, all 11 read, and restored
+     - 11 + 11 + 11 x 13
+     - 165
+   * - March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up)
+     - 10 x 1,024
+     - 10,240
+   * - sequencing, two guard cycles on each side of both BIST enable changes, the start and the read pipeline drain
+     -
+     - 21
+   * - total
+     -
+     - 10,490
+
+Every macro type runs its own engine in parallel, and the 1024-word macros set the run time. The 10,490 cycles are within the 11,000 of *Transmit buffer interface*, Memory BIST, and the 20,000 of the requirements. ``BIST_CYCLES`` reports the measured figure.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - northeast
+     - ``upper_bank``. Its four SRAMs form a 2x2 array whose pin edges face a central channel of at least 100 um that holds the bank registers. Its ports spread along its west edge, with a routing strip west of the macros.
+   * - southeast
+     - lower bank, the same array and channel, flat, opening west
+   * - mid-east band
+     - between the two banks, for the pass-through's second stage and its 160 outputs, all on VDD
+   * - centre
+     - write fan-out to both banks, clamps, bank mux, staging buffer, packer, next-pointer RAM
+   * - west
+     - ingress and the free-list RAM in the south half, the first pass-through stage at mid-west, queue tables and queue manager
+   * - northwest
+     - register port, register file, BIST and power controller, near the north pins
+
+The SRAM signal pins all sit on the macro's south edge on Metal2, and their supply pins are vertical Metal4 stripes. Upper-row macros are placed R0 and lower-row macros MX. Every pin edge then faces the channel, and Metal5 straps can cross the Metal4 supply pins. Signals route on Metal1 to Metal5. Power uses Metal5, TopMetal1 and TopMetal2.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Count
+   * - west
+     - ingress, pass-through in (mid-west)
+     - 315
+   * - east
+     - pass-through out, in the band
+     - 160
+   * - south
+     - read request, egress, commands and responses, ``clk_core``, ``rst_core_n`` (mid-south)
+     - 249
+   * - north
+     - register port, ``clk_reg``, ``rst_reg_n``, power control, test
+     - 93
+
+Supply taps are six for VDD (two each on the west, south and north edges), four for VDD_SW (on the north and east edges of the partition's region) and six for VSS, next to the VDD taps.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of both levels plus the SRAM area, over the ``txb`` core area. The SRAM sizes are from the kit LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - 8
+     - 2.113
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 2
+     - 0.193
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - 2
+     - 0.177
+   * - standard cells, both levels (estimate from the plan)
+     -
+     -
+     - 0.55
+   * - total
+     -
+     -
+     - 3.033
+
+At 52% the core is 3.033 / 0.52 = 5.83 mm2, and at 1.6:1 it is 3,054.72 x 1,908.90 um (6,364 sites of 0.48 um by 505 rows of 3.78 um), 52.0% utilized. The die adds a 10 um margin on every side for the supply taps, so it is 3,074.72 x 1,928.90 um. The cell area is an estimate until synthesis is measured, and the outline is fixed from the measured area at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The four macros of the partition sit flush with its north, east and south edges, two to a row and abutting, with the channel between the rows and the routing strip west of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size (um)
+   * - height
+     - 385.37 + channel of at least 100 + 385.37
+     - 880.74 (233 rows), channel 109.81 after the upper row is snapped to the row grid
+   * - width
+     - strip + 2 x 685.49
+     - 1,430.40 (2,980 sites), strip 59.04 after snapping
+
+The partition has 284 signal ports (two 128-bit data buses, two 10-bit addresses, two enables, the BIST enable, reset and the scan signals) plus its clock. They spread along the whole west edge on Metal3, at about 2.4 um spacing, which uses 14% of the tracks there. The ports beside the upper row, about 124 of them, turn south in the strip to reach the channel. On Metal2 and Metal4 at 0.48 um pitch they take 30 um, half of the strip.
+
+The east column is 1,430.40 um wide, which leaves 1,624.32 um for the centre and west columns. The widest table macro (702.83 um) fits there twice over.
+
+Band between the banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-through's 160 outputs leave east through the band between the banks. On one Metal3 layer at its 0.42 um pitch they take 160 x 0.42 = 67.2 um, and the band must be at least 70 um. With the estimated core, the band is 1,908.90 - 2 x 880.74 = 147.42 um high. The east column keeps a 70 um band while the core is at least 1,831.5 um high, that is while the cell area stays above 0.31 mm2. If the frozen core is taller, the spare height stays in the band.
+
+Channels
+~~~~~~~~
+
+Each bank channel holds 280 registers (139 write, 11 read-address, 129 read-data with its valid flag, and the BIST enable), about 0.02 mm2 of sdfrbp cells, or four rows along the 1,371 um of macro edge. At its west end the channel carries about 280 signals east-west. On Metal3 and Metal5 (476 tracks in 100 um) that is 59% before straps, and the load falls to about half past the first column. The registers take about 15 um and the routing about 59 um, so 100 um holds both with a quarter spare, and no channel may be narrower.
+
+SRAM read and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro output is captured by a register at its pins, and the macro clock pins are taken from an earlier point of the tree than their registers. The advance is at least 1.0 ns at the slow corner and about 0.45 ns at the fast one, as timing sees it after derating. The figures below are at the slow corner (1.08 V, 125 C), from the slow Liberty of each macro and of the standard cells, with a clock transition of 0.19 ns at the macro and register clock pins, 0.005 pF on each macro output, 0.05 ns of net delay and a register setup of 0.31 ns (sg13g2_sdfrbp_1). Slack is taken against 9.71 - 0.29 = 9.42 ns, with the macro's clock-to-output derated by 5%.
+
+.. list-table:: Read paths
+   :header-rows: 1
+
+   * - Macro
+     - B_DOUT clock-to-output (ns)
+     - Derated (ns)
+     - Slack without advance (ns)
+     - Slack with 1.0 ns advance (ns)
+   * - 1024x32
+     - 7.48 (7.71 worst in table)
+     - 7.86
+     - 1.20
+     - 2.20
+   * - 512x16
+     - 6.42 (6.67)
+     - 6.74
+     - 2.32
+     - 3.32
+   * - 256x32
+     - 5.33 (5.57)
+     - 5.60
+     - 3.46
+     - 4.46
+
+Input hold is taken with the same clock transition, 0.06 ns at the macro input, and the register's clock-to-output of 0.37 ns derated early by 5%. Data therefore arrives 1.0 + 0.35 = 1.35 ns after the macro's clock edge. The requirement is the Liberty hold plus 0.05 ns.
+
+.. list-table:: Input hold, slow corner
+   :header-rows: 1
+
+   * - Pin
+     - Hold (ns)
+     - Slack with advance (ns)
+     - Slack without advance (ns)
+   * - A_DIN, A_BM (1024x32, 256x32)
+     - 1.04
+     - 0.26
+     - -0.74
+   * - A_DIN, A_BM (512x16)
+     - 0.82
+     - 0.48
+     - -0.52
+   * - A_ADDR, B_ADDR
+     - 0.97
+     - 0.33
+     - -0.67
+   * - A_MEN, A_WEN, B_MEN
+     - 0.50
+     - 0.80
+     - -0.20
+   * - B_REN
+     - 0.53
+     - 0.77
+     - -0.23
+
+At the fast corner (1.32 V, -55 C for the macros) with 0.45 ns of advance, a 0.11 ns clock transition and a register clock-to-output of 0.16 ns, the worst input hold slack is 0.15 ns on the address pins. The advance costs input setup little, and the worst macro input setup slack is 7.6 ns (A_WEN). Hold at the macro inputs grows with the clock transition, and the 1024x32 address slack falls to zero near 0.55 ns, so the clock tree must keep the transition at the macro clock pins at or below 0.2 ns. Where the tree cannot reach the advance, one delay cell per macro input is the fallback, and its area is counted in the cell estimate.
+
+Pointer loop
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - Delay with setup (ns)
+     - Slack (ns)
+   * - block register to next-pointer RAM
+     - clock-to-output and net 0.47, B_ADDR setup -0.71, plus the 1.0 ns advance, which moves the RAM's edge earlier
+     - 0.76
+     - 8.7
+   * - next-pointer RAM to capture register
+     - B_DOUT of the 512x16 derated 6.74, net 0.05, setup 0.31, less the 1.0 ns advance
+     - 6.10
+     - 3.3
+   * - capture register to block register
+     - clock-to-output, 9-bit compare with the link being written, select, setup (estimate)
+     - 1.7
+     - 7.7
+
+The loop is bound by its cycle count rather than by delay. It takes three cycles of the four that a block streams, and the only long stage is the SRAM itself.
+
+Latency
+~~~~~~~
+
+From an accepted read request to the first beat there are seven edges, as listed under `Pipeline`_, which is exactly the limit. Of these, two are table lookup, one loads the block register, three are the bank read through its pin registers, and one is the packer. No stage can be removed, and none may be added.
+
+Between blocks of one queue the first read of block X is issued at edge 1 of the loop and next(X) is ready at edge 3, so the next block could be read at edge 4, three cycles after the first. The limit is four, and full blocks stream without a gap.
+
+The upper bank's read data leaves the partition at edge 6 and passes the clamp, the bank mux and the packer before edge 7. From the channel's registers to the packer in the centre is up to about 2 mm. With 1.8 ns of buffered net (about 0.9 ns per mm), an AND clamp (0.24 ns), a 2:1 bank mux (0.31 ns), a four-level byte rotate (1.24 ns), the staging select (0.41 ns), clock-to-output and setup, the path takes about 4.9 ns derated, with about 4.5 ns of slack. This is an estimate from the slow standard-cell Liberty until placement gives the real net length.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port is registered. The time left inside the block is the period less the external delay, the setup uncertainty and the register's setup or clock-to-output (0.31 ns and 0.40 ns, sg13g2_sdfrbp_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - External delay (ns)
+     - Left inside (ns)
+   * - ingress and command inputs to their first register
+     - 3.9
+     - 5.21
+   * - egress, ready and response registers to their outputs
+     - 4.4
+     - 4.62
+   * - ``fh_dl_in`` to the first pass-through stage at mid-west
+     - 5.3
+     - 3.81
+   * - first to second pass-through stage, across about 3 mm
+     -
+     - 8.71
+   * - second pass-through stage in the band to ``fh_dl_out``
+     - 5.3
+     - 3.72
+   * - register port, on the 40 ns ``clk_reg``
+     - 18
+     - 21.4 in, 21.3 out
+
+The stage-to-stage path of the pass-through needs about 2.7 ns of buffered net at 0.9 ns per mm (estimate), which lets its stages sit at the edges as planned.
+
+Staging depth
+~~~~~~~~~~~~~
+
+The staging buffer absorbs the words in flight when ``m_axis_tready`` falls and covers the next request's lookup while the current grant streams. It is planned at 8 words, and depths 4 to 12 are accepted. Below 8 a queue switch may cost up to 3 idle cycles. The depth is set after the first synthesis to bring the design nearest 30,000 placed instances within that range.

@@ -1,0 +1,237 @@
+// Register port and clock crossing
+
+module register_port (
+    // Register bus on clk_reg
+    input  logic        clk_reg,
+    input  logic        reg_rst_n,
+    input  logic        core_reset_reg_n,
+    input  logic        reg_req,
+    input  logic        reg_we,
+    input  logic [7:0]  reg_addr,
+    input  logic [31:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [31:0] reg_rdata,
+
+    // Register file access on clk_core
+    input  logic        clk,
+    input  logic        rst_n,
+    output logic        access_valid,
+    output logic        access_write,
+    output logic [7:0]  access_address,
+    output logic [31:0] access_write_data,
+    input  logic [31:0] access_read_data
+);
+
+    // The bus state moves along a Gray sequence, so each step that can meet an asynchronous core reset changes one bit.
+    typedef enum logic [1:0] {
+        BUS_WAIT_LOW = 2'b00,
+        BUS_ARMED    = 2'b01,
+        BUS_PENDING  = 2'b11,
+        BUS_DONE     = 2'b10
+    } bus_state_t;
+
+    bus_state_t  bus_state;
+    logic        handshake_rst_n;
+    logic        joint_rst_n;
+    logic        request_low_q;
+    logic        held_write;
+    logic [7:0]  held_address;
+    logic [31:0] held_write_data;
+    logic        request_level_q;
+    logic        release_q;
+    logic        acknowledge_sync;
+    logic        reg_ack_q;
+    logic [31:0] reg_rdata_q;
+    logic        handshake_idle;
+    logic        capture_enable;
+    logic        start;
+    logic        normal_done;
+    logic        abandoned_done;
+
+    logic        request_sync;
+    logic        request_seen_low_q;
+    logic        accept;
+    logic        access_valid_q;
+    logic        access_write_q;
+    logic [7:0]  access_address_q;
+    logic [31:0] access_write_data_q;
+    logic [31:0] read_hold_q;
+    logic        ack_level_q;
+
+    // Reset the handshake on either reset
+    // The core reset arrives here asynchronously, so no acknowledge can leave while the core is in reset.
+    assign handshake_rst_n = reg_rst_n & core_reset_reg_n;
+
+    // Reset the low sample only when both domains are in reset
+    assign joint_rst_n = reg_rst_n | core_reset_reg_n;
+
+    // Decode the bus side
+    assign handshake_idle = !request_level_q && !release_q && !acknowledge_sync;
+    assign capture_enable = (bus_state == BUS_ARMED) && handshake_idle;
+    assign start          = capture_enable && reg_req;
+    assign normal_done    = (bus_state == BUS_PENDING) && request_level_q && acknowledge_sync && !reg_ack_q;
+    assign abandoned_done = (bus_state == BUS_PENDING) && handshake_idle && !reg_ack_q;
+
+    // Note a low request between accesses
+    // This keeps sampling through a register port reset, so a request raised in the first cycle after that reset is
+    // taken, while one held high through it is not. It reads as low after both resets together.
+    always_ff @(posedge clk_reg or negedge joint_rst_n) begin
+        if (!joint_rst_n) begin
+            request_low_q <= 1'b1;
+        end else if (start || normal_done || abandoned_done) begin
+            request_low_q <= 1'b0;
+        end else if (!reg_req) begin
+            request_low_q <= 1'b1;
+        end
+    end
+
+    // Track the access on the bus
+    always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            bus_state <= BUS_WAIT_LOW;
+        end else begin
+            case (bus_state)
+                BUS_WAIT_LOW: begin
+                    if (!reg_req || request_low_q) begin
+                        bus_state <= BUS_ARMED;
+                    end
+                end
+                BUS_ARMED: begin
+                    if (start) begin
+                        bus_state <= BUS_PENDING;
+                    end
+                end
+                BUS_PENDING: begin
+                    if (reg_ack_q) begin
+                        bus_state <= BUS_DONE;
+                    end
+                end
+                default: begin
+                    if (!reg_req) begin
+                        bus_state <= BUS_ARMED;
+                    end else begin
+                        bus_state <= BUS_WAIT_LOW;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Hold the access for the core
+    // A register port reset leaves these alone, because the core may be sampling them for an access it has already seen.
+    always_ff @(posedge clk_reg or negedge core_reset_reg_n) begin
+        if (!core_reset_reg_n) begin
+            held_write      <= 1'b0;
+            held_address    <= '0;
+            held_write_data <= '0;
+        end else if (capture_enable) begin
+            held_write      <= reg_we;
+            held_address    <= reg_addr;
+            held_write_data <= reg_wdata;
+        end
+    end
+
+    // Run the four-phase handshake and return the acknowledge
+    always_ff @(posedge clk_reg or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            request_level_q <= 1'b0;
+            release_q       <= 1'b0;
+            reg_ack_q       <= 1'b0;
+            reg_rdata_q     <= '0;
+        end else begin
+            if (start) begin
+                request_level_q <= 1'b1;
+            end else if (normal_done) begin
+                request_level_q <= 1'b0;
+            end
+
+            if (normal_done) begin
+                release_q <= 1'b1;
+            end else if (!acknowledge_sync) begin
+                release_q <= 1'b0;
+            end
+
+            reg_ack_q <= normal_done || abandoned_done;
+
+            if (normal_done) begin
+                reg_rdata_q <= read_hold_q;
+            end else begin
+                reg_rdata_q <= '0;
+            end
+        end
+    end
+
+    assign reg_ack   = reg_ack_q;
+    assign reg_rdata = reg_rdata_q;
+
+    // Synchronize the core acknowledge
+    // It reads as high while the handshake is in reset, so no access starts until the core side has been seen idle.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_acknowledge_sync (
+        .clk   (clk_reg),
+        .rst_n (handshake_rst_n),
+        .d     (ack_level_q),
+        .q     (acknowledge_sync)
+    );
+
+    // Synchronize the request into the core
+    // It reads as high after a core reset, so a request is taken only after the core has seen it low.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (request_level_q),
+        .q     (request_sync)
+    );
+
+    assign accept = request_sync && request_seen_low_q && !ack_level_q;
+
+    // Perform the access once per request
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen_low_q  <= 1'b0;
+            access_valid_q      <= 1'b0;
+            access_write_q      <= 1'b0;
+            access_address_q    <= '0;
+            access_write_data_q <= '0;
+            read_hold_q         <= '0;
+            ack_level_q         <= 1'b0;
+        end else begin
+            if (accept) begin
+                request_seen_low_q <= 1'b0;
+            end else if (!request_sync) begin
+                request_seen_low_q <= 1'b1;
+            end
+
+            access_valid_q <= accept;
+
+            if (accept) begin
+                access_write_q      <= held_write;
+                access_address_q    <= held_address;
+                access_write_data_q <= held_write_data;
+            end
+
+            if (access_valid_q) begin
+                if (access_write_q) begin
+                    read_hold_q <= '0;
+                end else begin
+                    read_hold_q <= access_read_data;
+                end
+            end
+
+            if (access_valid_q) begin
+                ack_level_q <= 1'b1;
+            end else if (!request_sync) begin
+                ack_level_q <= 1'b0;
+            end
+        end
+    end
+
+    assign access_valid      = access_valid_q;
+    assign access_write      = access_write_q;
+    assign access_address    = access_address_q;
+    assign access_write_data = access_write_data_q;
+
+endmodule
