@@ -197,9 +197,9 @@ Commands are executed one at a time. ``cmd_ready`` goes low on the edge that acc
      - 0 and 0
      - 1
 
-An acknowledge may cover data that has not been sent, or data behind a rewound cursor. If the cursor lay in a deleted SDU, it moves to the first byte of the new head. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each error response counts one in ``ACK_ERROR_COUNT``.
+An acknowledge may cover data that has not been sent, or data behind a rewound cursor. If the cursor lay in a deleted SDU, it moves to the first byte of the new head. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each acknowledge response with ``rsp_error`` counts one in ``ACK_ERROR_COUNT``; the reserved operation is not counted.
 
-An acknowledge takes at most two cycles for every block that it frees, plus a fixed overhead of about 8 cycles. SDUs appended to the queue while it runs are kept.
+An acknowledge takes at most two cycles for every block that it frees, plus a fixed overhead of about 10 cycles. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
 
 Requests on one queue
 ---------------------
@@ -215,8 +215,8 @@ The design serializes operations on one queue as follows. You can rely on these 
      - The request is accepted and continues from the end of the earlier grant.
    * - Command for q while a grant for q is in flight
      - The command waits until the grant's cursor update is written, then runs on the updated queue.
-   * - Read request for q while a command for q runs
-     - ``rd_req_ready`` stays low until the command's last table write is done; the request then sees its result.
+   * - Read request for q accepted after a command for q
+     - The request is accepted, but its lookup waits until the command's last table write is done, so its grant sees the command's result. Later requests for other queues wait behind it.
    * - SDU committed to q while a grant for q is in flight
      - The SDU is kept and sent by a later request, also when the grant ended exactly at the end of the previous tail.
    * - SDU committed to q while an acknowledge of q runs
@@ -256,9 +256,9 @@ Register port
 
 All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes about 10 ``clk_reg`` cycles.
 
-While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is given. An access that has started when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
+``reg_ack`` is sampled on the rising edge of ``clk_reg``. While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is raised. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle, and that access is complete. An access that has started and has not been acknowledged when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
 
-A register-port reset drops any access in flight without ``reg_ack``. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
+A register-port reset clears ``reg_ack`` at once and drops any access in flight without an acknowledge. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
 
 Registers
 ---------
@@ -297,7 +297,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - ``FREE_COUNT``
      - RO
      - 0
-     - Blocks in the free list, bits 9:0.
+     - Blocks in the free list, bits 9:0. The two blocks that ingress holds ready for the next SDUs are not counted.
    * - 0x05
      - ``DROP_COUNT``
      - RO, write clears

@@ -46,6 +46,10 @@ module egress #(
     output logic [7:0]   active_queue,
     output logic         pending_valid,
     output logic [7:0]   pending_queue,
+    output logic         waiting_valid,
+    output logic [7:0]   waiting_queue,
+    input  logic         command_active,
+    input  logic [7:0]   command_queue,
 
     // Banks
     output logic         bank_read_enable,
@@ -67,6 +71,7 @@ module egress #(
     // Request register
 
     logic        request_valid_q;
+    logic        request_held_q;
     logic [7:0]  request_queue_q;
     logic [15:0] request_bytes_q;
     logic        request_ready_q;
@@ -160,13 +165,16 @@ module egress #(
     assign request_accept = rd_req_valid && request_ready_q;
 
     // One lookup at a time, and only when its result has a place to go
-    assign lookup_valid = request_valid_q && !lookup1_valid_q && !lookup2_valid_q && !pending_valid_q;
+    // A request taken while a command of its queue runs waits for the command's response, so it sees the result.
+    assign lookup_valid = request_valid_q && !(request_held_q && command_active)
+                          && !lookup1_valid_q && !lookup2_valid_q && !pending_valid_q;
     assign lookup_queue = request_queue_q;
     assign lookup_issue = lookup_valid && lookup_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid_q    <= 1'b0;
+            request_held_q     <= 1'b0;
             request_queue_q    <= '0;
             request_bytes_q    <= '0;
             request_ready_q    <= 1'b0;
@@ -185,6 +193,12 @@ module egress #(
                 request_bytes_q <= rd_req_bytes;
             end else if (lookup_issue) begin
                 request_valid_q <= 1'b0;
+            end
+
+            if (request_accept) begin
+                request_held_q <= command_active && (command_queue == rd_req_queue);
+            end else if (!command_active) begin
+                request_held_q <= 1'b0;
             end
             request_ready_q <= port_enable && !(request_accept || (request_valid_q && !lookup_issue));
 
@@ -634,6 +648,8 @@ module egress #(
     assign active_valid  = active_q;
     assign active_queue  = grant_queue_q;
     assign pending_valid = pending_valid_q || lookup1_valid_q || lookup2_valid_q;
+    assign waiting_valid = request_valid_q && !request_held_q;
+    assign waiting_queue = request_queue_q;
     assign pending_queue = pending_valid_q ? pending_queue_q : (lookup2_valid_q ? lookup2_queue_q : lookup1_queue_q);
 
     // ------------------------------------------------------------------

@@ -71,6 +71,10 @@ module queue_manager (
     input  logic [7:0]  active_queue,
     input  logic        pending_valid,
     input  logic [7:0]  pending_queue,
+    input  logic        waiting_valid,
+    input  logic [7:0]  waiting_queue,
+    output logic        command_active,
+    output logic [7:0]  command_queue,
 
     // Memory BIST
     input  logic        bist_enable,
@@ -258,7 +262,11 @@ module queue_manager (
     assign command_request_op = (command_state_q == COMMAND_LAST) ? OP_LAST : OP_FIRST;
 
     // Hold a lookup of the queue that a command works on
-    assign lookup_hold = (command_state_q != COMMAND_IDLE) && (lookup_queue == command_queue_q);
+    // While the command waits, lookups of requests taken before it still run, because it waits for their grants.
+    assign lookup_hold = (command_state_q != COMMAND_IDLE) && (command_state_q != COMMAND_WAIT)
+                         && (lookup_queue == command_queue_q);
+    assign command_active = (command_state_q != COMMAND_IDLE);
+    assign command_queue  = command_queue_q;
 
     assign select_enqueue = pipe_open && enqueue_valid;
     assign select_update  = pipe_open && !enqueue_valid && update_valid;
@@ -799,6 +807,7 @@ module queue_manager (
     // A command waits for every grant of its queue to write its transmit update
     assign egress_quiet = !(active_valid && active_queue == command_queue_q)
                           && !(pending_valid && pending_queue == command_queue_q)
+                          && !(waiting_valid && waiting_queue == command_queue_q)
                           && !(update_valid && update_queue == command_queue_q);
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);

@@ -131,13 +131,11 @@ module register_port (
         end
     end
 
-    // Run the four-phase handshake and return the acknowledge
+    // Run the four-phase handshake
     always_ff @(posedge clk_reg or negedge handshake_rst_n) begin
         if (!handshake_rst_n) begin
             request_level_q <= 1'b0;
             release_q       <= 1'b0;
-            reg_ack_q       <= 1'b0;
-            reg_rdata_q     <= '0;
         end else begin
             if (start) begin
                 request_level_q <= 1'b1;
@@ -150,7 +148,17 @@ module register_port (
             end else if (!acknowledge_sync) begin
                 release_q <= 1'b0;
             end
+        end
+    end
 
+    // Return the acknowledge
+    // Only the register port reset clears it, so a core reset never cuts an acknowledge short and the bus state
+    // always sees the acknowledge that it has given.
+    always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            reg_ack_q   <= 1'b0;
+            reg_rdata_q <= '0;
+        end else begin
             reg_ack_q <= normal_done || abandoned_done;
 
             if (normal_done) begin

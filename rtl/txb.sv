@@ -222,6 +222,10 @@ module txb #(
     logic [7:0]   active_queue;
     logic         pending_valid;
     logic [7:0]   pending_queue;
+    logic         waiting_valid;
+    logic [7:0]   waiting_queue;
+    logic         command_active;
+    logic [7:0]   command_queue;
     logic         egress_busy;
 
     // Synchronize the resets
@@ -585,6 +589,10 @@ module txb #(
         .active_queue         (active_queue),
         .pending_valid        (pending_valid),
         .pending_queue        (pending_queue),
+        .waiting_valid        (waiting_valid),
+        .waiting_queue        (waiting_queue),
+        .command_active       (command_active),
+        .command_queue        (command_queue),
         .bist_enable          (bist_enable),
         .bist32_write_enable  (bist32_write_enable),
         .bist32_write_address (bist32_write_address),
@@ -641,6 +649,10 @@ module txb #(
         .active_queue         (active_queue),
         .pending_valid        (pending_valid),
         .pending_queue        (pending_queue),
+        .waiting_valid        (waiting_valid),
+        .waiting_queue        (waiting_queue),
+        .command_active       (command_active),
+        .command_queue        (command_queue),
         .bank_read_enable     (bank_read_enable),
         .bank_read_upper      (bank_read_upper),
         .bank_read_address    (bank_read_address),
