@@ -1,0 +1,107 @@
+# Simulation
+
+SIM_OUT := $(BUILD)/sim
+SIM_PERIOD_NS ?= 9.71
+SIM_SEED ?= 1
+
+# Sources of a design, as its design description lists them
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# Behavioural SRAM models of the PDK and the two kit cells that the RTL instantiates
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    tb/sg13g2_cells.v
+
+TXB_SIM_FILES = $(call design_files,txb) $(SIM_MODELS) tb/txb_tb.sv
+UPPER_SIM_FILES = $(call design_files,upper_bank) $(SIM_MODELS) tb/upper_bank_tb.sv
+
+# Runs of each bench: a test name, with a seed after a colon
+TXB_RUNS := workload latency commands ingress resets access_reset power bist test_mode random:1 random:2 random:3
+UPPER_RUNS := workload data bist_port
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -O2 -j $(THREADS)
+
+$(SIM_OUT)/txb/obj/Vtxb_tb: $(TXB_SIM_FILES) designs/txb.json
+	@mkdir -p $(SIM_OUT)/txb
+	verilator $(VERILATOR_FLAGS) --top-module txb_tb --Mdir $(SIM_OUT)/txb/obj -o Vtxb_tb $(TXB_SIM_FILES) \
+	    > $(SIM_OUT)/txb/build.log 2>&1 || { tail -30 $(SIM_OUT)/txb/build.log; exit 1; }
+
+$(SIM_OUT)/upper_bank/obj/Vupper_bank_tb: $(UPPER_SIM_FILES) designs/upper_bank.json
+	@mkdir -p $(SIM_OUT)/upper_bank
+	verilator $(VERILATOR_FLAGS) --top-module upper_bank_tb --Mdir $(SIM_OUT)/upper_bank/obj -o Vupper_bank_tb \
+	    $(UPPER_SIM_FILES) > $(SIM_OUT)/upper_bank/build.log 2>&1 || { tail -30 $(SIM_OUT)/upper_bank/build.log; exit 1; }
+
+# Run each listed test of a bench; a run passes when its last line before
+# the simulator's own closing lines is BENCH PASS and no error was printed
+define run_bench
+	@mkdir -p $(SIM_OUT)/$(1); failed=0; total_start=$$(date +%s%N); \
+	for run in $(2); do \
+	    test=$${run%%:*}; seed=$$(echo $$run | sed -n 's/.*://p'); \
+	    args="+test=$$test$${seed:+ +seed=$$seed}"; \
+	    log=$(SIM_OUT)/$(1)/$$(echo $$run | tr : _).log; \
+	    start=$$(date +%s%N); \
+	    $(3) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	    seconds=$$(( ($$(date +%s%N) - start) / 10000000 )); seconds=$$((seconds / 100)).$$(printf %02d $$((seconds % 100))); \
+	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	        printf '%-16s pass  %6s s\n' "$$run" $$seconds; \
+	    else \
+	        printf '%-16s FAIL  %6s s  %s\n' "$$run" $$seconds "$$(grep -m1 -e ERROR -e '%Error' -e 'BENCH FAIL' $$log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	total=$$(( ($$(date +%s%N) - total_start) / 10000000 )); \
+	printf '%-16s %d failed  %6s s\n' "all" $$failed $$((total / 100)).$$(printf %02d $$((total % 100))); \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: sim sim-upper sim-poppy sim-poppy-upper model-check test
+
+sim: $(SIM_OUT)/txb/obj/Vtxb_tb
+	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
+
+sim-upper: $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb
+	$(call run_bench,upper_bank,$(UPPER_RUNS),$(SIM_OUT)/upper_bank/obj/Vupper_bank_tb)
+
+# The four-state simulator takes the same runs from a file list
+$(SIM_OUT)/poppy/txb.f: $(TXB_SIM_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(TXB_SIM_FILES) > $@
+
+$(SIM_OUT)/poppy/upper_bank.f: $(UPPER_SIM_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(UPPER_SIM_FILES) > $@
+
+sim-poppy: $(SIM_OUT)/poppy/txb.f
+	$(call run_bench,poppy/txb,$(TXB_RUNS),$(call SIM_POPPY,$<,txb_tb,$(SIM_SEED)))
+
+sim-poppy-upper: $(SIM_OUT)/poppy/upper_bank.f
+	$(call run_bench,poppy/upper_bank,$(UPPER_RUNS),$(call SIM_POPPY,$<,upper_bank_tb,$(SIM_SEED)))
+
+# Check the transcripts of the last sim against the reference model, and see
+# the model reject the transcripts with known faults
+MODEL_CASES := $(wildcard tests/cases/transcript_*.log)
+
+model-check:
+	@failed=0; \
+	for run in $(TXB_RUNS); do \
+	    log=$(SIM_OUT)/txb/$$(echo $$run | tr : _).log; \
+	    printf '%-16s ' "$$run"; \
+	    if [ ! -f $$log ]; then echo "no transcript; run make sim first"; failed=$$((failed + 1)); \
+	    elif ! python3 model/check_transcript.py < $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	for case in $(MODEL_CASES); do \
+	    printf '%-16s ' "$$(basename $$case .log)"; \
+	    if python3 model/check_transcript.py < $$case > $(SIM_OUT)/model_case.out 2>&1; then \
+	        echo "accepted, but it holds a fault"; failed=$$((failed + 1)); \
+	    else \
+	        echo "rejected as it must be: $$(tail -1 $(SIM_OUT)/model_case.out)"; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+test: sim sim-upper model-check

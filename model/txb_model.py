@@ -1,0 +1,416 @@
+"""Transaction-level reference model of the transmit buffer."""
+
+BLOCK_BYTES = 64
+WORD_BYTES = 16
+LOWER_BLOCKS = 256
+UPPER_BLOCKS = 256
+COUNTER_LIMIT = 0xFFFF
+
+ID_VALUE = 0x54584201
+BIST_PASS_LOWER = 0x00550055
+BIST_PASS_ALL = 0x00555555
+
+OP_ACK = 0
+OP_REWIND = 1
+OP_SIZE = 2
+OP_RESERVED = 3
+
+REG_ID = 0x00
+REG_CONTROL = 0x01
+REG_STATUS = 0x02
+REG_BIST_RESULT = 0x03
+REG_FREE_COUNT = 0x04
+REG_DROP_COUNT = 0x05
+REG_OVERFLOW_COUNT = 0x06
+REG_ACK_ERROR_COUNT = 0x07
+REG_PWR_GOOD_CYCLES = 0x08
+REG_PWR_TIMEOUT = 0x09
+REG_BIST_CYCLES = 0x0A
+REG_SCRATCH = 0x0B
+
+CONTROL_POWER_UP = 1 << 0
+CONTROL_POWER_DOWN = 1 << 1
+CONTROL_BIST_START = 1 << 2
+
+STATUS_UPPER_ON = 1 << 1
+STATUS_PWR_SW_EN = 1 << 9
+STATUS_ALL_EMPTY = 1 << 13
+
+
+def blocks_of(length):
+    return (length + BLOCK_BYTES - 1) // BLOCK_BYTES
+
+
+def keep_mask(count):
+    return (1 << count) - 1
+
+
+def last_keep_bytes(keep):
+    """k for a last-beat TKEEP of 2^k-1 with k from 1 to 16, else None."""
+    for count in range(1, 17):
+        if keep == keep_mask(count):
+            return count
+    return None
+
+
+class Beat:
+    """One AXI4-Stream beat: data as 16 lane bytes, keep, dest and last."""
+
+    def __init__(self, data, keep, dest, last):
+        self.data = data
+        self.keep = keep
+        self.dest = dest
+        self.last = last
+
+    def __repr__(self):
+        lanes = "".join(f"{byte:02x}" for byte in reversed(self.data))
+        return f"dest={self.dest:02x} keep={self.keep:04x} last={int(self.last)} data={lanes}"
+
+
+class Queue:
+    """Every SDU of a queue since reset, as (payload, cycle of its last beat), with the
+    index of the head and the transmit cursor as (SDU index, byte offset). The
+    cursor may lag behind the head while an earlier grant of the queue is open."""
+
+    def __init__(self):
+        self.sdus = []
+        self.head = 0
+        self.cursor_index = 0
+        self.cursor_offset = 0
+        self.operations = []
+
+    def held(self):
+        return [payload for payload, _ in self.sdus[self.head:]]
+
+    def held_bytes(self):
+        return sum(len(payload) for payload in self.held())
+
+    def held_blocks(self):
+        return sum(blocks_of(len(payload)) for payload in self.held())
+
+    def settle(self):
+        if self.cursor_index < self.head:
+            self.cursor_index = self.head
+            self.cursor_offset = 0
+
+
+class TransmitBuffer:
+    """The buffer as its ports and registers show it.
+
+    Time is counted in clk_core cycles. Effects that the specification leaves
+    to the timing of the design (when a register access samples the core, how
+    long a power sequence runs) are checked only where they are settled.
+    """
+
+    # a register access samples the core at most this many cycles before its acknowledge
+    ACCESS_WINDOW = 80
+
+    def __init__(self):
+        self.test_mode = False
+        self.pwr_sw_en = False
+        self.pwr_sw_en_changed = -10**9
+        self.core_reset(0)
+
+    # resets
+
+    def core_reset(self, cycle):
+        self.queues = {}
+        self.open_grants = []
+        self.grant = None
+        self.command_open = None
+        self.responses = []
+        self.drops = 0
+        self.overflows = 0
+        self.ack_errors = 0
+        self.counter_events = []
+        self.scratch = {0}
+        self.pwr_good_cycles = 64
+        self.pwr_timeout = 0x100000
+        self.upper_capacity = 0
+        self.upper_known = True
+        self.bist_requested = False
+        self.reset_cycle = cycle
+        self.last_change = cycle
+        self.core_in_reset = True
+        self.core_reset_edges = [cycle]
+
+    def core_release(self, cycle):
+        self.core_in_reset = False
+        self.reset_cycle = cycle
+        self.last_change = cycle
+
+    def queue(self, number):
+        return self.queues.setdefault(number, Queue())
+
+    def held_blocks(self):
+        return sum(queue.held_blocks() for queue in self.queues.values())
+
+    # ingress
+
+    def sdu(self, cycle, beats):
+        """An SDU as (data, keep, dest) per beat; returns what became of it."""
+        self.last_change = cycle
+        dest = beats[0][2]
+        malformed = any(beat[2] != dest for beat in beats)
+        payload = bytearray()
+        for index, (data, keep, _) in enumerate(beats):
+            if index < len(beats) - 1:
+                if keep != 0xFFFF:
+                    malformed = True
+                payload += data
+            else:
+                count = last_keep_bytes(keep)
+                if count is None:
+                    malformed = True
+                else:
+                    payload += data[:count]
+        if malformed:
+            self.drops = min(self.drops + 1, COUNTER_LIMIT)
+            self.counter_events.append((cycle, "drop"))
+            return "dropped"
+        if self.upper_known and blocks_of(len(payload)) > self.free_blocks():
+            self.overflows = min(self.overflows + 1, COUNTER_LIMIT)
+            self.counter_events.append((cycle, "overflow"))
+            return "overflow"
+        self.queue(dest).sdus.append((bytes(payload), cycle))
+        return "queued"
+
+    def free_blocks(self):
+        return LOWER_BLOCKS + self.upper_capacity - self.held_blocks()
+
+    # egress
+
+    def request(self, cycle, number, budget):
+        """Note a request; its grant is resolved when its beats leave."""
+        self.open_grants.append((number, budget, cycle))
+        self.queue(number).operations.append("grant")
+
+    def start_grant(self):
+        number, budget, accepted = self.open_grants.pop(0)
+        queue = self.queue(number)
+        ends = [0]
+        minimum = 0
+        total = -queue.cursor_offset
+        for payload, end in queue.sdus[queue.cursor_index:]:
+            total += len(payload)
+            if end <= accepted - 8:
+                minimum = total
+            ends.append(min(total, budget))
+        self.grant = {"queue": number, "budget": budget, "index": queue.cursor_index, "offset": queue.cursor_offset,
+                      "bytes": 0, "ends": ends, "minimum": min(minimum, budget)}
+
+    def beat_out(self, beat):
+        """Check one beat taken from the egress; returns a fault or None.
+
+        SDUs that ended 8 or more cycles before the request must be in its grant, and
+        later ones may be, so the grant's size is checked when its last beat leaves."""
+        if self.grant is None:
+            if not self.open_grants:
+                return f"beat {beat} with no grant expected"
+            self.start_grant()
+        grant = self.grant
+        queue = self.queue(grant["queue"])
+        first = grant["bytes"] == 0
+        if grant["index"] >= len(queue.sdus):
+            full = 0
+        elif first:
+            length = len(queue.sdus[grant["index"]][0])
+            full = min((grant["offset"] & ~(WORD_BYTES - 1)) + WORD_BYTES, length) - grant["offset"]
+        else:
+            full = WORD_BYTES
+        count = 0 if beat.keep == 0 else last_keep_bytes(beat.keep)
+        if beat.dest != grant["queue"]:
+            return f"beat {beat} in a grant of queue {grant['queue']}"
+        if count is None or (not beat.last and count != full) or (beat.last and count > full) \
+                or (count == 0 and not (beat.last and first)):
+            return f"beat {beat} at byte {grant['bytes']} of a grant of queue {grant['queue']}, expected {full} bytes"
+        expected = bytearray()
+        while len(expected) < count:
+            payload = queue.sdus[grant["index"]][0]
+            take = min(count - len(expected), len(payload) - grant["offset"])
+            expected += payload[grant["offset"]:grant["offset"] + take]
+            grant["offset"] += take
+            if grant["offset"] == len(payload):
+                grant["index"] += 1
+                grant["offset"] = 0
+        if beat.data[:count] != bytes(expected):
+            return f"beat {beat}, expected data {bytes(expected)[::-1].hex()} in the low lanes"
+        grant["bytes"] += count
+        if not beat.last:
+            return None
+        self.grant = None
+        if grant["bytes"] < grant["minimum"] or grant["bytes"] not in grant["ends"]:
+            return (f"grant of queue {grant['queue']} carried {grant['bytes']} bytes; budget {grant['budget']}, "
+                    f"at least {grant['minimum']} queued before the request")
+        queue.cursor_index = grant["index"]
+        queue.cursor_offset = grant["offset"]
+        queue.operations.pop(0)
+        while queue.operations and queue.operations[0] != "grant":
+            operation = queue.operations.pop(0)
+            if operation == "rewind":
+                queue.cursor_index = queue.head
+                queue.cursor_offset = 0
+            else:
+                queue.settle()
+        return None
+
+    # commands
+
+    def command(self, cycle, op, number, count):
+        """Apply a command; a rewind waits for the grants of its queue that were accepted before it."""
+        queue = self.queue(number)
+        held_bytes = queue.held_bytes()
+        held_blocks = queue.held_blocks()
+        self.last_change = cycle
+        if op == OP_ACK:
+            deleted = 0
+            blocks = 0
+            while queue.head < len(queue.sdus) and deleted + len(queue.sdus[queue.head][0]) <= count:
+                deleted += len(queue.sdus[queue.head][0])
+                blocks += blocks_of(len(queue.sdus[queue.head][0]))
+                queue.head += 1
+            if queue.operations:
+                queue.operations.append("settle")
+            else:
+                queue.settle()
+            error = deleted != count
+            if error:
+                self.ack_errors = min(self.ack_errors + 1, COUNTER_LIMIT)
+                self.counter_events.append((cycle, "ack_error"))
+            response = (op, number, deleted, blocks, int(error))
+        elif op == OP_REWIND:
+            if queue.operations:
+                queue.operations.append("rewind")
+            else:
+                queue.cursor_index = queue.head
+                queue.cursor_offset = 0
+            response = (op, number, held_bytes, held_blocks, 0)
+        elif op == OP_SIZE:
+            response = (op, number, held_bytes, held_blocks, 0)
+        else:
+            response = (op, number, 0, 0, 1)
+        self.responses.append(response)
+        return response
+
+    def response(self, cycle, fields):
+        if not self.responses:
+            return f"response {fields} with no command"
+        expected = self.responses.pop(0)
+        if tuple(fields) != expected:
+            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
+        return None
+
+    # power pins
+
+    def pin(self, cycle, name, value):
+        if name == "pwr_sw_en":
+            self.pwr_sw_en = value
+            self.pwr_sw_en_changed = cycle
+            if not value and not self.test_mode:
+                # the bank is off once the switch opens, after a drain, a time-out or a reset
+                self.upper_capacity = 0
+                self.upper_known = True
+            elif value:
+                self.upper_known = False
+        elif name == "test_mode":
+            self.test_mode = value
+
+    # register port
+
+    def counter_range(self, kind, value, cycle):
+        """Lowest and highest count that a read acknowledged now may return."""
+        recent = sum(1 for when, what in self.counter_events if what == kind and when > cycle - self.ACCESS_WINDOW)
+        return max(value - recent, 0), value
+
+    # a register access may still be unseen by the port this many cycles after reg_req rises
+    START_WINDOW = 7
+
+    def register_write(self, cycle, address, data, start):
+        if self.abandoned(start, cycle):
+            # a write that the port had not yet seen may run after the reset
+            if all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
+                self.register_dropped(address, data)
+            return None
+        if address == REG_SCRATCH:
+            self.scratch = {data}
+        elif address == REG_PWR_GOOD_CYCLES:
+            self.pwr_good_cycles = data & 0xFFFF
+        elif address == REG_PWR_TIMEOUT:
+            self.pwr_timeout = data & 0xFFFFFF
+        elif address == REG_DROP_COUNT:
+            self.drops = 0
+            self.counter_events = [event for event in self.counter_events if event[1] != "drop"]
+        elif address == REG_OVERFLOW_COUNT:
+            self.overflows = 0
+            self.counter_events = [event for event in self.counter_events if event[1] != "overflow"]
+        elif address == REG_ACK_ERROR_COUNT:
+            self.ack_errors = 0
+            self.counter_events = [event for event in self.counter_events if event[1] != "ack_error"]
+        elif address == REG_CONTROL and data & CONTROL_BIST_START:
+            self.bist_requested = True
+        return None
+
+    def register_dropped(self, address, data):
+        """A write cut by a register-port reset takes effect once or not at all."""
+        if address == REG_SCRATCH:
+            self.scratch = self.scratch | {data}
+
+    def abandoned(self, start, cycle):
+        """Whether a core reset came while the access was in flight."""
+        return any(start < edge <= cycle for edge in self.core_reset_edges)
+
+    def register_read(self, cycle, address, value, start):
+        """Check a read acknowledged now; returns a fault or None."""
+        if self.abandoned(start, cycle):
+            # an access that the port had not yet started when the reset came may run after it
+            if value == 0 or all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
+                return None
+            return f"read of {address:02x} abandoned by a core reset returned {value:08x}, not zero"
+        quiet = cycle - self.last_change > self.ACCESS_WINDOW
+        if address == REG_ID:
+            return None if value == ID_VALUE else f"ID {value:08x}"
+        if address == REG_SCRATCH:
+            if value not in self.scratch:
+                return f"SCRATCH {value:08x}, expected one of {sorted(self.scratch)}"
+            self.scratch = {value}
+            return None
+        if address == REG_PWR_GOOD_CYCLES:
+            return None if value == self.pwr_good_cycles else f"PWR_GOOD_CYCLES {value}, expected {self.pwr_good_cycles}"
+        if address == REG_PWR_TIMEOUT:
+            return None if value == self.pwr_timeout else f"PWR_TIMEOUT {value}, expected {self.pwr_timeout}"
+        if address in (REG_DROP_COUNT, REG_OVERFLOW_COUNT, REG_ACK_ERROR_COUNT):
+            name, count = {REG_DROP_COUNT: ("drop", self.drops), REG_OVERFLOW_COUNT: ("overflow", self.overflows),
+                           REG_ACK_ERROR_COUNT: ("ack_error", self.ack_errors)}[address]
+            low, high = self.counter_range(name, count, cycle)
+            return None if low <= value <= high else f"{name} counter {value}, expected {low} to {high}"
+        if address == REG_BIST_RESULT:
+            allowed = {0, BIST_PASS_LOWER, BIST_PASS_ALL} if self.bist_requested else {0}
+            return None if value in allowed else f"BIST_RESULT {value:08x}"
+        if address == REG_FREE_COUNT:
+            if quiet and self.upper_known and not self.open_grants and self.grant is None and cycle - self.pwr_sw_en_changed > self.ACCESS_WINDOW:
+                free = self.free_blocks()
+                if not free - 2 <= value <= free:
+                    return f"FREE_COUNT {value}, expected {free} or up to 2 fewer"
+            return None
+        if address == REG_STATUS:
+            return self.check_status(cycle, value, quiet)
+        if address == REG_CONTROL or address > REG_SCRATCH:
+            return None if value == 0 else f"register {address:02x} reads {value:08x}, expected zero"
+        return None
+
+    def check_status(self, cycle, value, quiet):
+        if value >> 14:
+            return f"STATUS {value:08x} has bits above 13 set"
+        if value & STATUS_UPPER_ON and not self.pwr_sw_en and cycle - self.pwr_sw_en_changed > self.ACCESS_WINDOW:
+            return f"STATUS {value:08x} reports the bank on with pwr_sw_en low"
+        if value & STATUS_UPPER_ON and self.pwr_sw_en:
+            if not self.upper_known:
+                self.upper_capacity = UPPER_BLOCKS
+                self.upper_known = True
+        if cycle - self.pwr_sw_en_changed > self.ACCESS_WINDOW and bool(value & STATUS_PWR_SW_EN) != self.pwr_sw_en:
+            return f"STATUS {value:08x} with pwr_sw_en {int(self.pwr_sw_en)}"
+        if quiet:
+            empty = self.held_blocks() == 0
+            if bool(value & STATUS_ALL_EMPTY) != empty:
+                return f"STATUS {value:08x} with {self.held_blocks()} blocks queued"
+        return None

@@ -1,0 +1,2639 @@
+// Transmit buffer testbench
+
+`timescale 1ns/1ps
+
+module txb_tb;
+
+    // register numbers
+    localparam logic [7:0] REG_ID = 8'h00;
+    localparam logic [7:0] REG_CONTROL = 8'h01;
+    localparam logic [7:0] REG_STATUS = 8'h02;
+    localparam logic [7:0] REG_BIST_RESULT = 8'h03;
+    localparam logic [7:0] REG_FREE_COUNT = 8'h04;
+    localparam logic [7:0] REG_DROP_COUNT = 8'h05;
+    localparam logic [7:0] REG_OVERFLOW_COUNT = 8'h06;
+    localparam logic [7:0] REG_ACK_ERROR_COUNT = 8'h07;
+    localparam logic [7:0] REG_PWR_GOOD_CYCLES = 8'h08;
+    localparam logic [7:0] REG_PWR_TIMEOUT = 8'h09;
+    localparam logic [7:0] REG_BIST_CYCLES = 8'h0A;
+    localparam logic [7:0] REG_SCRATCH = 8'h0B;
+
+    // STATUS bits
+    localparam int READY = 0;
+    localparam int UPPER_ON = 1;
+    localparam int UPPER_EMPTY = 2;
+    localparam int POWER_BUSY = 3;
+    localparam int POWER_TIMEOUT = 4;
+    localparam int BIST_BUSY = 5;
+    localparam int BIST_DONE = 6;
+    localparam int BIST_FAIL = 7;
+    localparam int ISOLATED = 8;
+    localparam int PWR_SW_EN = 9;
+    localparam int PWR_GOOD = 10;
+    localparam int REFUSED = 11;
+    localparam int ACK_BUSY = 12;
+    localparam int ALL_EMPTY = 13;
+
+    localparam logic [31:0] ID_VALUE = 32'h54584201;
+    localparam logic [31:0] BIST_PASS_LOWER = 32'h00550055;
+    localparam logic [31:0] BIST_PASS_ALL = 32'h00555555;
+
+    localparam int OP_ACK = 0;
+    localparam int OP_REWIND = 1;
+    localparam int OP_SIZE = 2;
+    localparam int OP_RESERVED = 3;
+
+    localparam int STORE_SIZE = 1 << 22;
+    localparam int RESET_NS = 160;
+    localparam int INIT_LIMIT = 272;
+
+    // a register access may still be unseen by the port this long after reg_req rises
+    localparam real START_WINDOW_NS = 60.0;
+
+    // clocks, resets and ports
+    real core_period = 9.71;
+    real reg_period = 40.0;
+    logic clk_core = 1'b0;
+    logic clk_reg = 1'b0;
+    logic rst_core_n = 1'b0;
+    logic rst_reg_n = 1'b0;
+
+    logic [127:0] s_axis_tdata = '0;
+    logic [15:0] s_axis_tkeep = '0;
+    logic [7:0] s_axis_tdest = '0;
+    logic s_axis_tlast = 1'b0;
+    logic s_axis_tvalid = 1'b0;
+    logic s_axis_tready;
+
+    logic [159:0] fh_dl_in = '0;
+    logic [159:0] fh_dl_out;
+
+    logic rd_req_valid = 1'b0;
+    logic rd_req_ready;
+    logic [7:0] rd_req_queue = '0;
+    logic [15:0] rd_req_bytes = '0;
+
+    logic [127:0] m_axis_tdata;
+    logic [15:0] m_axis_tkeep;
+    logic [7:0] m_axis_tdest;
+    logic m_axis_tlast;
+    logic m_axis_tvalid;
+    logic m_axis_tready = 1'b0;
+
+    logic cmd_valid = 1'b0;
+    logic cmd_ready;
+    logic [1:0] cmd_op = '0;
+    logic [7:0] cmd_queue = '0;
+    logic [15:0] cmd_bytes = '0;
+    logic rsp_valid;
+    logic [1:0] rsp_op;
+    logic [7:0] rsp_queue;
+    logic [15:0] rsp_bytes;
+    logic [9:0] rsp_blocks;
+    logic rsp_error;
+
+    logic reg_req = 1'b0;
+    logic reg_we = 1'b0;
+    logic [7:0] reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
+    logic reg_ack;
+    logic [31:0] reg_rdata;
+
+    logic pwr_sw_en;
+    logic pwr_good = 1'b0;
+
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [5:0] scan_in = '0;
+    logic [5:0] scan_out;
+
+    txb dut (
+        .clk_core      (clk_core),
+        .rst_core_n    (rst_core_n),
+        .clk_reg       (clk_reg),
+        .rst_reg_n     (rst_reg_n),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tkeep  (s_axis_tkeep),
+        .s_axis_tdest  (s_axis_tdest),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .fh_dl_in      (fh_dl_in),
+        .fh_dl_out     (fh_dl_out),
+        .rd_req_valid  (rd_req_valid),
+        .rd_req_ready  (rd_req_ready),
+        .rd_req_queue  (rd_req_queue),
+        .rd_req_bytes  (rd_req_bytes),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tdest  (m_axis_tdest),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .cmd_valid     (cmd_valid),
+        .cmd_ready     (cmd_ready),
+        .cmd_op        (cmd_op),
+        .cmd_queue     (cmd_queue),
+        .cmd_bytes     (cmd_bytes),
+        .rsp_valid     (rsp_valid),
+        .rsp_op        (rsp_op),
+        .rsp_queue     (rsp_queue),
+        .rsp_bytes     (rsp_bytes),
+        .rsp_blocks    (rsp_blocks),
+        .rsp_error     (rsp_error),
+        .reg_req       (reg_req),
+        .reg_we        (reg_we),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .pwr_sw_en     (pwr_sw_en),
+        .pwr_good      (pwr_good),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // run control
+    string test_name = "workload";
+    int seed = 1;
+    int errors = 0;
+    longint cycle = 0;
+    longint reg_cycle = 0;
+    int unsigned random_state = 32'h1234_5678;
+
+    function automatic void fail(string message);
+        errors++;
+        $display("ERROR at cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
+    endfunction
+
+    function automatic void note(string message);
+        $display("[%0d] %s", cycle, message);
+    endfunction
+
+    function automatic int unsigned rand32();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int rand_range(int low, int high);
+        return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+        return (rand32() % 100) < percent;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // scoreboard
+    // ---------------------------------------------------------------
+
+    typedef struct {
+        int start;
+        int length;
+        longint end_cycle;
+    } sdu_t;
+
+    typedef struct {
+        int op;
+        int queue;
+        int bytes;
+        int blocks;
+        bit error;
+    } response_t;
+
+    typedef struct {
+        int queue;
+        int bytes;
+        longint accepted;
+    } grant_t;
+
+    // Every SDU since reset stays in its queue's list; those before head_index were
+    // acknowledged. The cursor may lag behind the head while an earlier grant of the
+    // queue is unresolved, and is moved to the head when that grant ends.
+    logic [7:0] byte_store [0:STORE_SIZE-1];
+    int store_top = 0;
+    sdu_t queue_sdus [256][$];
+    int head_index [256];
+    int cursor_index [256];
+    int cursor_offset [256];
+    longint last_sdu_end [256];
+
+    // operations of a queue in order: 0 a grant, then what waits for it, 1 a rewind
+    // and 2 a move of the cursor off acknowledged SDUs
+    int queue_operations [256][$];
+
+    grant_t open_grants [$];
+
+    // The grant being checked: its queue, budget, position in the queue's byte
+    // stream, bytes so far and the sizes that it may end with. SDUs that ended 8 or
+    // more cycles before the request must be counted; later ones may be.
+    bit grant_active = 1'b0;
+    int grant_queue;
+    int grant_budget;
+    int grant_index;
+    int grant_offset;
+    int grant_bytes;
+    int grant_minimum;
+    int grant_ends [$];
+    response_t expected_responses [$];
+    grant_t finished_grants [$];
+
+    // expected register contents
+    int drop_expected = 0;
+    int overflow_expected = 0;
+    int ack_error_expected = 0;
+    int free_expected = 256;
+    bit predict_overflow = 1'b0;
+    bit auto_acknowledge = 1'b0;
+
+    // ingress state of the SDU being received
+    int in_beats = 0;
+    int in_bytes = 0;
+    int in_start = 0;
+    int in_dest = 0;
+    int in_blocks = 0;
+    bit in_malformed = 1'b0;
+    bit in_overflow = 1'b0;
+    string in_keeps = "";
+    string in_dests = "";
+    string in_data = "";
+    int in_queue_busy = -1;
+
+    // command and grant bookkeeping
+    bit command_open = 1'b0;
+    int open_command_queue = -1;
+    int responses_seen = 0;
+    int grants_done = 0;
+    int beats_out = 0;
+    int beats_in = 0;
+    int sdus_committed = 0;
+
+    function automatic int sdu_blocks(int length);
+        return (length + 63) / 64;
+    endfunction
+
+    function automatic int held_bytes(int queue);
+        int total = 0;
+        for (int i = head_index[queue]; i < queue_sdus[queue].size(); i++)
+            total += queue_sdus[queue][i].length;
+        return total;
+    endfunction
+
+    function automatic int held_blocks(int queue);
+        int total = 0;
+        for (int i = head_index[queue]; i < queue_sdus[queue].size(); i++)
+            total += sdu_blocks(queue_sdus[queue][i].length);
+        return total;
+    endfunction
+
+    // bytes of the held SDUs that were sent in full
+    function automatic int sent_whole_bytes(int queue);
+        int total = 0;
+        for (int i = head_index[queue]; i < cursor_index[queue]; i++)
+            total += queue_sdus[queue][i].length;
+        return total;
+    endfunction
+
+    function automatic int pending_bytes(int queue);
+        int total = 0;
+        if (cursor_index[queue] < head_index[queue])
+            return held_bytes(queue);
+        for (int i = cursor_index[queue]; i < queue_sdus[queue].size(); i++)
+            total += queue_sdus[queue][i].length;
+        return total - cursor_offset[queue];
+    endfunction
+
+    // a cursor left in acknowledged SDUs moves to the new head
+    function automatic void settle_cursor(int queue);
+        if (cursor_index[queue] < head_index[queue]) begin
+            cursor_index[queue] = head_index[queue];
+            cursor_offset[queue] = 0;
+        end
+    endfunction
+
+    function automatic int total_held_blocks();
+        int total = 0;
+        for (int q = 0; q < 256; q++)
+            total += held_blocks(q);
+        return total;
+    endfunction
+
+    function automatic logic [15:0] keep_of(int count);
+        logic [16:0] mask;
+        mask = (17'd1 << count) - 17'd1;
+        return mask[15:0];
+    endfunction
+
+    // return k for a TKEEP of 2^k-1 with k from 1 to 16, else -1
+    function automatic int last_keep_bytes(logic [15:0] keep);
+        for (int k = 1; k <= 16; k++)
+            if (keep == keep_of(k))
+                return k;
+        return -1;
+    endfunction
+
+    function automatic void clear_scoreboard();
+        for (int q = 0; q < 256; q++) begin
+            queue_sdus[q].delete();
+            queue_operations[q].delete();
+            head_index[q] = 0;
+            cursor_index[q] = 0;
+            cursor_offset[q] = 0;
+            last_sdu_end[q] = -100;
+        end
+        open_grants.delete();
+        grant_active = 1'b0;
+        expected_responses.delete();
+        finished_grants.delete();
+        drop_expected = 0;
+        overflow_expected = 0;
+        ack_error_expected = 0;
+        free_expected = 256;
+        in_beats = 0;
+        in_queue_busy = -1;
+        command_open = 1'b0;
+    endfunction
+
+    // a request is noted when accepted and resolved when its grant leaves
+    function automatic void accept_request(int queue, int budget);
+        grant_t grant;
+        grant.queue = queue;
+        grant.bytes = budget;
+        grant.accepted = cycle;
+        open_grants.push_back(grant);
+        queue_operations[queue].push_back(0);
+    endfunction
+
+    function automatic bit grants_outstanding();
+        return grant_active || open_grants.size() > 0;
+    endfunction
+
+    function automatic void start_grant();
+        grant_t grant;
+        int total;
+        grant = open_grants.pop_front();
+        grant_active = 1'b1;
+        grant_queue = grant.queue;
+        grant_budget = grant.bytes;
+        grant_index = cursor_index[grant_queue];
+        grant_offset = cursor_offset[grant_queue];
+        grant_bytes = 0;
+        grant_ends.delete();
+        if (queue_operations[grant_queue].size() == 0 || queue_operations[grant_queue][0] != 0)
+            fail($sformatf("grant of queue %0d out of order", grant_queue));
+        total = -grant_offset;
+        grant_minimum = 0;
+        grant_ends.push_back(0);
+        for (int i = grant_index; i < queue_sdus[grant_queue].size(); i++) begin
+            total += queue_sdus[grant_queue][i].length;
+            if (queue_sdus[grant_queue][i].end_cycle <= grant.accepted - 8)
+                grant_minimum = total;
+            grant_ends.push_back(total < grant_budget ? total : grant_budget);
+        end
+        if (grant_minimum > grant_budget)
+            grant_minimum = grant_budget;
+    endfunction
+
+    // bytes that the next beat of the grant carries if it is not the last
+    function automatic int full_beat_bytes(bit first);
+        int length;
+        int word_end;
+        if (grant_index >= queue_sdus[grant_queue].size())
+            return 0;
+        if (!first)
+            return 16;
+        length = queue_sdus[grant_queue][grant_index].length;
+        word_end = (grant_offset & ~15) + 16;
+        if (word_end > length)
+            word_end = length;
+        return word_end - grant_offset;
+    endfunction
+
+    function automatic logic [7:0] next_grant_byte();
+        logic [7:0] value;
+        value = byte_store[(queue_sdus[grant_queue][grant_index].start + grant_offset) % STORE_SIZE];
+        grant_offset++;
+        if (grant_offset == queue_sdus[grant_queue][grant_index].length) begin
+            grant_index++;
+            grant_offset = 0;
+        end
+        return value;
+    endfunction
+
+    // check one beat against the grant; returns 1 at its last beat
+    function automatic bit check_beat(logic [127:0] data, logic [15:0] keep, logic [7:0] dest, logic last);
+        int count;
+        int full;
+        bit first;
+        bit allowed;
+        first = (grant_bytes == 0);
+        full = full_beat_bytes(first);
+        count = (keep == 0) ? 0 : last_keep_bytes(keep);
+        if (dest != 8'(grant_queue))
+            fail($sformatf("beat for queue %0d in a grant of queue %0d", dest, grant_queue));
+        if (count < 0 || (!last && count != full) || (last && count > full) || (count == 0 && !(last && first)))
+            fail($sformatf("beat keep %h last %0d in grant of queue %0d at byte %0d, expected %0d bytes%s", keep, last,
+                           grant_queue, grant_bytes, full, last ? " or fewer" : ""));
+        if (count > 0 && count <= full)
+            for (int lane = 0; lane < count; lane++) begin
+                logic [7:0] expected;
+                expected = next_grant_byte();
+                if (data[lane*8 +: 8] !== expected) begin
+                    fail($sformatf("beat data %h wrong in lane %0d (expected %h) at byte %0d of a grant of queue %0d",
+                                   data, lane, expected, grant_bytes + lane, grant_queue));
+                    break;
+                end
+            end
+        grant_bytes += (count > 0) ? count : 0;
+        if (!last)
+            return 1'b0;
+
+        // the size must fall on a budget or an SDU end that the request may see
+        allowed = 1'b0;
+        foreach (grant_ends[i])
+            if (grant_ends[i] == grant_bytes && grant_bytes >= grant_minimum)
+                allowed = 1'b1;
+        if (!allowed)
+            fail($sformatf("grant of queue %0d carried %0d bytes; budget %0d, at least %0d queued before the request",
+                           grant_queue, grant_bytes, grant_budget, grant_minimum));
+        finish_grant();
+        return 1'b1;
+    endfunction
+
+    // move the cursor past the grant, then run what waited for it
+    function automatic void finish_grant();
+        grant_t grant;
+        int queue;
+        queue = grant_queue;
+        grant_active = 1'b0;
+        grants_done++;
+        cursor_index[queue] = grant_index;
+        cursor_offset[queue] = grant_offset;
+        if (queue_operations[queue].size() > 0)
+            void'(queue_operations[queue].pop_front());
+        while (queue_operations[queue].size() > 0 && queue_operations[queue][0] != 0) begin
+            if (queue_operations[queue].pop_front() == 1) begin
+                cursor_index[queue] = head_index[queue];
+                cursor_offset[queue] = 0;
+            end else begin
+                settle_cursor(queue);
+            end
+        end
+        if (auto_acknowledge && grant_bytes > 0) begin
+            grant.queue = queue;
+            grant.bytes = grant_bytes;
+            finished_grants.push_back(grant);
+        end
+    endfunction
+
+    // apply a command to the queues and give its response; a rewind
+    // waits for the grants of its queue that were accepted before it
+    function automatic response_t apply_command(int op, int queue, int bytes);
+        response_t response;
+        int count;
+
+        response.op = op;
+        response.queue = queue;
+        response.bytes = 0;
+        response.blocks = 0;
+        response.error = 1'b0;
+        case (op)
+            OP_ACK: begin
+                count = head_index[queue];
+                while (count < queue_sdus[queue].size() && response.bytes + queue_sdus[queue][count].length <= bytes) begin
+                    response.bytes += queue_sdus[queue][count].length;
+                    response.blocks += sdu_blocks(queue_sdus[queue][count].length);
+                    count++;
+                end
+                head_index[queue] = count;
+                if (queue_operations[queue].size() == 0)
+                    settle_cursor(queue);
+                else
+                    queue_operations[queue].push_back(2);
+                response.error = (response.bytes != bytes);
+                if (response.error && ack_error_expected < 65535)
+                    ack_error_expected++;
+            end
+            OP_REWIND: begin
+                if (queue_operations[queue].size() == 0) begin
+                    cursor_index[queue] = head_index[queue];
+                    cursor_offset[queue] = 0;
+                end else begin
+                    queue_operations[queue].push_back(1);
+                end
+                response.bytes = held_bytes(queue);
+                response.blocks = held_blocks(queue);
+            end
+            OP_SIZE: begin
+                response.bytes = held_bytes(queue);
+                response.blocks = held_blocks(queue);
+            end
+            default: begin
+                response.error = 1'b1;
+            end
+        endcase
+        return response;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // clocks
+    // ---------------------------------------------------------------
+
+    initial begin
+        string text;
+        if ($value$plusargs("test=%s", text))
+            test_name = text;
+        if ($value$plusargs("seed=%d", seed))
+            random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+        if ($value$plusargs("period_ns=%s", text))
+            core_period = text.atoreal();
+        fork
+            forever begin
+                #(core_period / 2.0);
+                clk_core = ~clk_core;
+            end
+            begin
+                #3.3;
+                forever begin
+                    #(reg_period / 2.0);
+                    clk_reg = ~clk_reg;
+                end
+            end
+        join_none
+    end
+
+    always @(posedge clk_core)
+        cycle <= cycle + 1;
+
+    always @(posedge clk_reg)
+        reg_cycle <= reg_cycle + 1;
+
+    // fronthaul bus toggles each bit with probability one half per cycle
+    int unsigned fh_state = 32'h2545_F491;
+
+    always @(negedge clk_core) begin
+        logic [159:0] value;
+        for (int i = 0; i < 5; i++) begin
+            fh_state ^= fh_state << 13;
+            fh_state ^= fh_state >> 17;
+            fh_state ^= fh_state << 5;
+            value[i*32 +: 32] = fh_state;
+        end
+        fh_dl_in <= value;
+    end
+
+    // ---------------------------------------------------------------
+    // monitors
+    // ---------------------------------------------------------------
+
+    // pass-through, two edges of delay and cleared by the core reset
+    logic [159:0] fh_history1 = '0;
+    logic [159:0] fh_history2 = '0;
+    int edges_out_of_reset = 0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            edges_out_of_reset <= 0;
+        end else begin
+            if (edges_out_of_reset >= 4 && fh_dl_out !== fh_history2)
+                fail($sformatf("fh_dl_out %h, expected %h", fh_dl_out, fh_history2));
+            fh_history2 <= fh_history1;
+            fh_history1 <= fh_dl_in;
+            edges_out_of_reset <= edges_out_of_reset + 1;
+        end
+    end
+
+    // skip the first edge, at which a four-state start has not yet seen the reset
+    always @(posedge clk_core)
+        if (!rst_core_n && cycle > 1 && fh_dl_out !== '0)
+            fail("fh_dl_out not cleared during core reset");
+
+    // outputs during core reset and initialization
+    longint reset_release_cycle = 0;
+    bit init_pending = 1'b0;
+    int init_cycles = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            if (s_axis_tready || rd_req_ready || cmd_ready)
+                fail("a ready is high during core reset");
+            if (m_axis_tvalid || rsp_valid)
+                fail("m_axis_tvalid or rsp_valid high during core reset");
+            if (pwr_sw_en && !test_mode)
+                fail("pwr_sw_en high during core reset");
+        end else if (init_pending) begin
+            if (s_axis_tready || rd_req_ready || cmd_ready) begin
+                init_pending <= 1'b0;
+                init_cycles = int'(cycle - reset_release_cycle);
+                $display("FIGURE init_cycles %0d", init_cycles);
+                if (init_cycles > INIT_LIMIT)
+                    fail($sformatf("initialization took %0d cycles", init_cycles));
+            end else if (cycle - reset_release_cycle > 2000) begin
+                fail("ports not ready 2000 cycles after core reset");
+                init_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(negedge rst_core_n) begin
+        $display("TXN %0d RESET core 0", cycle);
+        clear_scoreboard();
+    end
+
+    always @(posedge rst_core_n) begin
+        $display("TXN %0d RESET core 1", cycle);
+        reset_release_cycle = cycle;
+        init_pending = 1'b1;
+    end
+
+    always @(negedge rst_reg_n)
+        $display("TXN %0d RESET reg 0", cycle);
+
+    always @(posedge rst_reg_n)
+        $display("TXN %0d RESET reg 1", cycle);
+
+    longint switch_rise_cycle = 0;
+
+    always @(posedge pwr_sw_en) begin
+        $display("TXN %0d PIN pwr_sw_en 1", cycle);
+        switch_rise_cycle = cycle;
+    end
+
+    always @(negedge pwr_sw_en)
+        $display("TXN %0d PIN pwr_sw_en 0", cycle);
+
+    always @(posedge pwr_good)
+        $display("TXN %0d PIN pwr_good 1", cycle);
+
+    always @(negedge pwr_good)
+        $display("TXN %0d PIN pwr_good 0", cycle);
+
+    always @(posedge test_mode)
+        $display("TXN %0d PIN test_mode 1", cycle);
+
+    always @(negedge test_mode)
+        $display("TXN %0d PIN test_mode 0", cycle);
+
+    // ingress
+    always @(posedge clk_core) begin
+        if (rst_core_n && s_axis_tvalid && s_axis_tready) begin
+            int valid_bytes;
+            beats_in++;
+            if (in_beats == 0) begin
+                in_dest = s_axis_tdest;
+                in_start = store_top;
+                in_bytes = 0;
+                in_blocks = 0;
+                in_malformed = 1'b0;
+                in_overflow = 1'b0;
+                in_keeps = "";
+                in_dests = "";
+                in_data = "";
+            end else if (s_axis_tdest != 8'(in_dest)) begin
+                in_malformed = 1'b1;
+            end
+            valid_bytes = 16;
+            if (!s_axis_tlast && s_axis_tkeep != 16'hFFFF)
+                in_malformed = 1'b1;
+            if (s_axis_tlast) begin
+                valid_bytes = last_keep_bytes(s_axis_tkeep);
+                if (valid_bytes < 0) begin
+                    in_malformed = 1'b1;
+                    valid_bytes = 0;
+                end
+            end
+            if (in_beats % 4 == 0 && !in_overflow) begin
+                if (predict_overflow && free_expected == 0) begin
+                    in_overflow = 1'b1;
+                end else begin
+                    free_expected--;
+                    in_blocks++;
+                end
+            end
+            for (int lane = 0; lane < valid_bytes; lane++)
+                byte_store[(store_top + lane) % STORE_SIZE] = s_axis_tdata[lane*8 +: 8];
+            store_top += valid_bytes;
+            in_bytes += valid_bytes;
+            in_keeps = {in_keeps, (in_beats == 0) ? "" : ",", $sformatf("%04h", s_axis_tkeep)};
+            in_dests = {in_dests, (in_beats == 0) ? "" : ",", $sformatf("%02h", s_axis_tdest)};
+            in_data = {in_data, $sformatf("%032h", s_axis_tdata)};
+            in_beats++;
+            if (s_axis_tlast) begin
+                sdu_t sdu;
+                $display("TXN %0d SDU dest=%s keep=%s data=%s", cycle, in_dests, in_keeps, in_data);
+                if (in_malformed || in_overflow) begin
+                    free_expected += in_blocks;
+                    if (in_malformed) begin
+                        if (drop_expected < 65535)
+                            drop_expected++;
+                    end else if (overflow_expected < 65535) begin
+                        overflow_expected++;
+                    end
+                end else begin
+                    sdu.start = in_start;
+                    sdu.length = in_bytes;
+                    sdu.end_cycle = cycle;
+                    queue_sdus[in_dest].push_back(sdu);
+                    sdus_committed++;
+                end
+                last_sdu_end[in_dest] = cycle;
+                in_beats = 0;
+            end
+        end
+    end
+
+    // read requests
+    longint latency_accept_cycle = -1;
+    int latency_measured = -1;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n && rd_req_valid && rd_req_ready) begin
+            $display("TXN %0d REQ q=%0d bytes=%0d", cycle, rd_req_queue, rd_req_bytes);
+            accept_request(rd_req_queue, rd_req_bytes);
+            latency_accept_cycle = cycle;
+        end
+    end
+
+    // egress beats and AXI rules
+    logic held_valid = 1'b0;
+    logic [127:0] held_data;
+    logic [15:0] held_keep;
+    logic [7:0] held_dest;
+    logic held_last;
+    logic previous_valid = 1'b0;
+    int idle_before_grant = 0;
+    int max_idle_between_grants = 0;
+    bit measure_idle = 1'b0;
+    bit gap_armed = 1'b0;
+    bit in_grant = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            // AXI4-Stream rule: a beat that was not taken stays as it was
+            if (held_valid && !(m_axis_tvalid && m_axis_tdata === held_data && m_axis_tkeep === held_keep
+                                && m_axis_tdest === held_dest && m_axis_tlast === held_last))
+                fail("AXI rule: egress beat changed or withdrawn before it was taken");
+            if (m_axis_tvalid && !previous_valid && latency_accept_cycle >= 0) begin
+                latency_measured = int'(cycle - 1 - latency_accept_cycle);
+                latency_accept_cycle = -1;
+            end
+            if (m_axis_tvalid && last_keep_bytes(m_axis_tkeep) < 0 && m_axis_tkeep != 0)
+                fail($sformatf("m_axis_tkeep %h is not a run of low lanes", m_axis_tkeep));
+            // count idle cycles between the end of one grant and the next one that is waiting
+            if (gap_armed && m_axis_tready && !m_axis_tvalid && (rd_req_valid || grants_outstanding()))
+                idle_before_grant++;
+            if (m_axis_tvalid && m_axis_tready) begin
+                beats_out++;
+                $display("TXN %0d BEAT dest=%02h keep=%04h last=%0d data=%032h", cycle, m_axis_tdest, m_axis_tkeep,
+                         m_axis_tlast, m_axis_tdata);
+                if (!in_grant && gap_armed && idle_before_grant > max_idle_between_grants)
+                    max_idle_between_grants = idle_before_grant;
+                idle_before_grant = 0;
+                in_grant = !m_axis_tlast;
+                gap_armed = measure_idle && m_axis_tlast;
+                if (!grant_active && open_grants.size() == 0)
+                    fail("beat with no grant expected");
+                else begin
+                    if (!grant_active)
+                        start_grant();
+                    void'(check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast));
+                end
+            end
+            held_valid <= m_axis_tvalid && !m_axis_tready;
+            held_data <= m_axis_tdata;
+            held_keep <= m_axis_tkeep;
+            held_dest <= m_axis_tdest;
+            held_last <= m_axis_tlast;
+            previous_valid <= m_axis_tvalid;
+        end else begin
+            held_valid <= 1'b0;
+            previous_valid <= 1'b0;
+            in_grant = 1'b0;
+            gap_armed = 1'b0;
+        end
+    end
+
+    // commands and responses
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            if (command_open && cmd_ready)
+                fail("cmd_ready high while a command runs");
+            if (rsp_valid) begin
+                response_t expected;
+                $display("TXN %0d RSP op=%0d q=%0d bytes=%0d blocks=%0d error=%0d", cycle, rsp_op, rsp_queue, rsp_bytes,
+                         rsp_blocks, rsp_error);
+                responses_seen++;
+                if (expected_responses.size() == 0) begin
+                    fail("response with no command");
+                end else begin
+                    expected = expected_responses.pop_front();
+                    if (rsp_op != 2'(expected.op) || rsp_queue != 8'(expected.queue) || rsp_bytes != 16'(expected.bytes)
+                        || rsp_blocks != 10'(expected.blocks) || rsp_error != expected.error)
+                        fail($sformatf("response op %0d q %0d bytes %0d blocks %0d error %0d, expected %0d %0d %0d %0d %0d",
+                                       rsp_op, rsp_queue, rsp_bytes, rsp_blocks, rsp_error, expected.op, expected.queue,
+                                       expected.bytes, expected.blocks, expected.error));
+                    if (expected.op == OP_ACK)
+                        free_expected += expected.blocks;
+                end
+                command_open = 1'b0;
+            end
+            if (cmd_valid && cmd_ready) begin
+                $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
+                expected_responses.push_back(apply_command(cmd_op, cmd_queue, cmd_bytes));
+                command_open = 1'b1;
+                open_command_queue = cmd_queue;
+            end
+        end
+    end
+
+    // register port
+    logic previous_ack = 1'b0;
+    logic request_seen = 1'b0;
+    longint access_start = 0;
+
+    always @(posedge reg_req)
+        access_start = cycle;
+
+    // reg_ack is a clk_reg register output, so it may change only at a rising edge of clk_reg
+    realtime reg_edge_time = 0.0;
+
+    always @(posedge clk_reg)
+        reg_edge_time = $realtime;
+
+    always @(reg_ack)
+        if ($realtime > 1.0 && $realtime != reg_edge_time)
+            fail($sformatf("reg_ack changed to %b between clk_reg edges", reg_ack));
+
+    // note each acknowledge as it rises, since a reset may cut it short
+    always @(posedge reg_ack) begin
+        #0.001;
+        $display("TXN %0d REG %s addr=%02h data=%08h start=%0d", cycle, reg_we ? "write" : "read", reg_addr,
+                 reg_we ? reg_wdata : reg_rdata, access_start);
+    end
+
+    always @(posedge clk_reg) begin
+        if (reg_ack) begin
+            if (previous_ack)
+                fail("reg_ack high for two cycles");
+            if (!request_seen)
+                fail("reg_ack with no access");
+            if (!rst_reg_n)
+                fail("reg_ack during register reset");
+            if (!rst_core_n)
+                fail("reg_ack during core reset");
+        end
+        previous_ack <= reg_ack;
+        request_seen <= reg_req;
+    end
+
+    // ---------------------------------------------------------------
+    // board load switch: pwr_good follows pwr_sw_en
+    // ---------------------------------------------------------------
+
+    localparam int BOARD_NORMAL = 0;
+    localparam int BOARD_DEAD = 1;
+    localparam int BOARD_GLITCH = 2;
+
+    int board_mode = BOARD_NORMAL;
+    int board_delay = 100;
+    int board_count = 0;
+    int glitch_high = 40;
+    int glitch_low = 10;
+    int glitch_pulses = 8;
+
+    always @(negedge clk_core) begin
+        if (!pwr_sw_en) begin
+            board_count <= 0;
+            pwr_good <= 1'b0;
+        end else begin
+            board_count <= board_count + 1;
+            case (board_mode)
+                BOARD_NORMAL:
+                    pwr_good <= (board_count >= board_delay);
+                BOARD_DEAD:
+                    pwr_good <= 1'b0;
+                default: begin
+                    if (board_count < board_delay)
+                        pwr_good <= 1'b0;
+                    else if (board_count < board_delay + glitch_pulses * (glitch_high + glitch_low))
+                        pwr_good <= ((board_count - board_delay) % (glitch_high + glitch_low)) < glitch_high;
+                    else
+                        pwr_good <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // egress ready
+    // ---------------------------------------------------------------
+
+    localparam int READY_HIGH = 0;
+    localparam int READY_RANDOM = 1;
+    localparam int READY_LOW = 2;
+
+    int ready_mode = READY_HIGH;
+    int ready_percent = 70;
+
+    always @(negedge clk_core) begin
+        case (ready_mode)
+            READY_HIGH: m_axis_tready <= 1'b1;
+            READY_RANDOM: m_axis_tready <= chance(ready_percent);
+            default: m_axis_tready <= 1'b0;
+        endcase
+    end
+
+    // ---------------------------------------------------------------
+    // traffic generator, one step per cycle at the falling edge
+    // ---------------------------------------------------------------
+
+    bit traffic_on = 1'b0;
+    bit traffic_ingress = 1'b1;
+    bit traffic_requests = 1'b1;
+    bit traffic_commands = 1'b1;
+    bit traffic_workload = 1'b0;
+    int traffic_queues [$];
+    int traffic_gap_percent = 10;
+    int traffic_request_percent = 20;
+    int traffic_command_percent = 8;
+    int traffic_malformed_percent = 0;
+    bit traffic_error_free = 1'b0;
+    int traffic_max_blocks = 160;
+    int traffic_min_length = 1;
+    int traffic_max_length = 300;
+    int traffic_max_budget = 600;
+    int workload_next_queue = 0;
+
+    // ingress generator state
+    bit gen_active = 1'b0;
+    int gen_queue = 0;
+    int gen_beat = 0;
+    int gen_beats = 0;
+    int gen_last_bytes = 16;
+    int gen_flaw = 0;
+    bit gen_accept = 1'b0;
+    bit req_accept = 1'b0;
+    bit cmd_accept = 1'b0;
+    int req_queue_presented = -1;
+    int cmd_queue_presented = -1;
+
+    // a queue may be named on the request or command port only when no SDU of it
+    // is in flight at the ingress, so that every outcome is fixed by the specification
+    function automatic bit queue_settled(int queue);
+        return !(gen_active && gen_queue == queue) && in_queue_busy != queue && cycle - last_sdu_end[queue] >= 10;
+    endfunction
+
+    function automatic logic [127:0] random_word();
+        return {rand32(), rand32(), rand32(), rand32()};
+    endfunction
+
+    function automatic void present_beat();
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = random_word();
+        s_axis_tdest = 8'(gen_queue);
+        s_axis_tlast = (gen_beat == gen_beats - 1);
+        s_axis_tkeep = s_axis_tlast ? keep_of(gen_last_bytes) : 16'hFFFF;
+        case (gen_flaw)
+            1: if (gen_beat == 0 && !s_axis_tlast) s_axis_tkeep = 16'h7FFF;
+            2: if (s_axis_tlast) s_axis_tkeep = 16'h0000;
+            3: if (s_axis_tlast) s_axis_tkeep = 16'h00F0;
+            4: if (gen_beat == gen_beats - 1 && gen_beats > 1) s_axis_tdest = 8'(gen_queue ^ 1);
+            default: ;
+        endcase
+    endfunction
+
+    function automatic int traffic_held_blocks();
+        int total = 0;
+        for (int i = 0; i < traffic_queues.size(); i++)
+            total += held_blocks(traffic_queues[i]);
+        return total;
+    endfunction
+
+    // an SDU that commits while a command of its queue waits may or may not be counted by it
+    function automatic bit queue_locked(int queue);
+        return req_queue_presented == queue || cmd_queue_presented == queue || (command_open && open_command_queue == queue);
+    endfunction
+
+    function automatic void start_sdu();
+        int length;
+        int queue;
+        int tries;
+        if (traffic_workload) begin
+            length = 256;
+            queue = -1;
+            for (tries = 0; tries < traffic_queues.size(); tries++) begin
+                int candidate;
+                candidate = traffic_queues[(workload_next_queue + tries) % traffic_queues.size()];
+                if (!queue_locked(candidate)) begin
+                    queue = candidate;
+                    workload_next_queue = (workload_next_queue + tries + 1) % traffic_queues.size();
+                    break;
+                end
+            end
+            if (queue < 0)
+                return;
+        end else begin
+            if (chance(traffic_gap_percent))
+                return;
+            if (traffic_held_blocks() + 12 > traffic_max_blocks)
+                return;
+            length = rand_range(traffic_min_length, traffic_max_length);
+            if (chance(25))
+                length = 64 * rand_range(1, 4);
+            queue = traffic_queues[rand_range(0, traffic_queues.size() - 1)];
+            if (queue_locked(queue))
+                return;
+        end
+        gen_active = 1'b1;
+        gen_queue = queue;
+        gen_beat = 0;
+        gen_beats = (length + 15) / 16;
+        gen_last_bytes = length - 16 * (gen_beats - 1);
+        gen_flaw = 0;
+        if (traffic_malformed_percent > 0 && chance(traffic_malformed_percent))
+            gen_flaw = rand_range(1, 4);
+        present_beat();
+    endfunction
+
+    function automatic void step_ingress();
+        if (gen_accept) begin
+            gen_beat++;
+            if (gen_beat == gen_beats)
+                gen_active = 1'b0;
+        end
+        if (gen_active) begin
+            if (gen_accept)
+                present_beat();
+        end else begin
+            s_axis_tvalid = 1'b0;
+            if (traffic_on && traffic_ingress)
+                start_sdu();
+        end
+        gen_accept = s_axis_tvalid && s_axis_tready;
+    endfunction
+
+    function automatic int pick_request_queue();
+        int start;
+        start = rand_range(0, traffic_queues.size() - 1);
+        for (int i = 0; i < traffic_queues.size(); i++) begin
+            int queue;
+            queue = traffic_queues[(start + i) % traffic_queues.size()];
+            if (!queue_settled(queue) || cmd_queue_presented == queue)
+                continue;
+            if (traffic_workload && (pending_bytes(queue) < 256 || queue_operations[queue].size() > 0))
+                continue;
+            return queue;
+        end
+        return -1;
+    endfunction
+
+    function automatic void step_requests();
+        if (req_accept) begin
+            rd_req_valid = 1'b0;
+            req_queue_presented = -1;
+        end
+        if (!rd_req_valid && traffic_on && traffic_requests) begin
+            int queue;
+            if (traffic_workload || chance(traffic_request_percent)) begin
+                queue = pick_request_queue();
+                if (queue >= 0) begin
+                    rd_req_valid = 1'b1;
+                    rd_req_queue = 8'(queue);
+                    rd_req_bytes = traffic_workload ? 16'd1024 : 16'(chance(10) ? 0 : rand_range(1, traffic_max_budget));
+                    req_queue_presented = queue;
+                end
+            end
+        end
+        req_accept = rd_req_valid && rd_req_ready;
+    endfunction
+
+    function automatic void step_commands();
+        if (cmd_accept) begin
+            cmd_valid = 1'b0;
+            cmd_queue_presented = -1;
+        end
+        if (!cmd_valid && !command_open && traffic_commands && (traffic_on || auto_acknowledge)) begin
+            if (auto_acknowledge) begin
+                if (finished_grants.size() > 0 && queue_settled(finished_grants[0].queue)
+                    && req_queue_presented != finished_grants[0].queue) begin
+                    grant_t grant;
+                    grant = finished_grants.pop_front();
+                    cmd_valid = 1'b1;
+                    cmd_op = 2'(OP_ACK);
+                    cmd_queue = 8'(grant.queue);
+                    cmd_bytes = 16'(grant.bytes);
+                    cmd_queue_presented = grant.queue;
+                end
+            end else if (chance(traffic_command_percent)) begin
+                int queue;
+                int op;
+                int bytes;
+                queue = traffic_queues[rand_range(0, traffic_queues.size() - 1)];
+                if (queue_settled(queue) && req_queue_presented != queue) begin
+                    op = rand_range(0, traffic_error_free ? 8 : 9);
+                    op = (op < 6) ? OP_ACK : (op < 8) ? OP_REWIND : (op < 9) ? OP_SIZE : OP_RESERVED;
+                    bytes = 0;
+                    if (op == OP_ACK && traffic_error_free) begin
+                        bytes = sent_whole_bytes(queue);
+                    end else if (op == OP_ACK) begin
+                        // mostly what was sent, sometimes more or a part
+                        bytes = held_bytes(queue) - pending_bytes(queue);
+                        if (chance(20))
+                            bytes = rand_range(0, held_bytes(queue) + 64);
+                    end
+                    cmd_valid = 1'b1;
+                    cmd_op = 2'(op);
+                    cmd_queue = 8'(queue);
+                    cmd_bytes = 16'(bytes);
+                    cmd_queue_presented = queue;
+                end
+            end
+        end
+        cmd_accept = cmd_valid && cmd_ready;
+    endfunction
+
+    bit traffic_stepping = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (traffic_stepping) begin
+            if (traffic_ingress || gen_active)
+                step_ingress();
+            if (traffic_requests)
+                step_requests();
+            if (traffic_commands)
+                step_commands();
+        end
+    end
+
+    task automatic traffic_start();
+        traffic_on = 1'b1;
+        traffic_stepping = 1'b1;
+    endtask
+
+    // stop new work and wait until every transfer has ended
+    task automatic traffic_drain(int limit = 20000);
+        int waited;
+        traffic_on = 1'b0;
+        waited = 0;
+        while (gen_active || rd_req_valid || cmd_valid || command_open || grants_outstanding()
+               || (auto_acknowledge && finished_grants.size() > 0)) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail($sformatf("traffic did not drain: %0d grants and %0d responses outstanding", open_grants.size(),
+                               expected_responses.size()));
+                break;
+            end
+        end
+        traffic_stepping = 1'b0;
+        gen_accept = 1'b0;
+        req_accept = 1'b0;
+        cmd_accept = 1'b0;
+        repeat (4) @(negedge clk_core);
+    endtask
+
+    // ---------------------------------------------------------------
+    // directed drivers, each called and returning at a falling edge of clk_core
+    // ---------------------------------------------------------------
+
+    task automatic wait_core(int count);
+        repeat (count) @(negedge clk_core);
+    endtask
+
+    task automatic wait_ready(int limit = 3000);
+        int waited = 0;
+        while (!(s_axis_tready && rd_req_ready && cmd_ready)) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail("data ports never became ready");
+                break;
+            end
+        end
+    endtask
+
+    // send one beat and wait for it to be taken
+    task automatic send_beat(int queue, logic [15:0] keep, bit last, int limit = 2000);
+        int waited = 0;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = random_word();
+        s_axis_tdest = 8'(queue);
+        s_axis_tkeep = keep;
+        s_axis_tlast = last;
+        while (!s_axis_tready) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail("ingress beat never taken");
+                break;
+            end
+        end
+        @(negedge clk_core);
+        s_axis_tvalid = 1'b0;
+    endtask
+
+    task automatic send_sdu(int queue, int length);
+        int beats;
+        beats = (length + 15) / 16;
+        in_queue_busy = queue;
+        for (int beat = 0; beat < beats; beat++)
+            send_beat(queue, (beat == beats - 1) ? keep_of(length - 16 * beat) : 16'hFFFF, beat == beats - 1);
+        in_queue_busy = -1;
+    endtask
+
+    task automatic request(int queue, int budget, int limit = 5000);
+        int waited = 0;
+        rd_req_valid = 1'b1;
+        rd_req_queue = 8'(queue);
+        rd_req_bytes = 16'(budget);
+        while (!rd_req_ready) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail("read request never accepted");
+                break;
+            end
+        end
+        @(negedge clk_core);
+        rd_req_valid = 1'b0;
+    endtask
+
+    task automatic command(int op, int queue, int bytes, int limit = 5000);
+        int waited = 0;
+        cmd_valid = 1'b1;
+        cmd_op = 2'(op);
+        cmd_queue = 8'(queue);
+        cmd_bytes = 16'(bytes);
+        while (!cmd_ready) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail("command never accepted");
+                break;
+            end
+        end
+        @(negedge clk_core);
+        cmd_valid = 1'b0;
+    endtask
+
+    task automatic wait_response(int limit = 3000);
+        int waited = 0;
+        while (command_open || cmd_valid) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail("no response");
+                break;
+            end
+        end
+    endtask
+
+    task automatic command_done(int op, int queue, int bytes);
+        command(op, queue, bytes);
+        wait_response();
+    endtask
+
+    task automatic wait_grants(int limit = 20000);
+        int waited = 0;
+        while (grants_outstanding()) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail($sformatf("%0d grants never came", open_grants.size() + grant_active));
+                break;
+            end
+        end
+        wait_core(2);
+    endtask
+
+    // read and acknowledge everything that a queue holds
+    task automatic empty_queue(int queue);
+        command_done(OP_REWIND, queue, 0);
+        if (held_bytes(queue) > 0) begin
+            request(queue, held_bytes(queue));
+            wait_grants();
+        end
+        command_done(OP_ACK, queue, held_bytes(queue));
+    endtask
+
+    task automatic empty_all_queues();
+        for (int q = 0; q < 256; q++)
+            if (queue_sdus[q].size() > 0)
+                empty_queue(q);
+    endtask
+
+    // ---------------------------------------------------------------
+    // register port, called and returning at a falling edge of clk_reg
+    // ---------------------------------------------------------------
+
+    task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
+                              input int limit = 600);
+        int waited = 0;
+        reg_req = 1'b1;
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = data;
+        read_data = '0;
+        do begin
+            @(negedge clk_reg);
+            if (++waited > limit) begin
+                fail($sformatf("no reg_ack for register %02h", address));
+                break;
+            end
+        end while (!reg_ack);
+        read_data = reg_rdata;
+        reg_req = 1'b0;
+        @(negedge clk_reg);
+    endtask
+
+    task automatic reg_write(logic [7:0] address, logic [31:0] data);
+        logic [31:0] ignored;
+        @(negedge clk_reg);
+        reg_access(1'b1, address, data, ignored);
+    endtask
+
+    task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+        @(negedge clk_reg);
+        reg_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] value;
+        reg_read(address, value);
+        if ((value & mask) != (expected & mask))
+            fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+        @(negedge clk_core);
+    endtask
+
+    task automatic status_read(output logic [31:0] value);
+        reg_read(REG_STATUS, value);
+        @(negedge clk_core);
+    endtask
+
+    // FREE_COUNT may lack the two blocks that ingress holds in advance
+    task automatic check_free_count(int expected);
+        logic [31:0] value;
+        reg_read(REG_FREE_COUNT, value);
+        if (int'(value[9:0]) > expected || int'(value[9:0]) < expected - 2 || value[31:10] != 0)
+            fail($sformatf("FREE_COUNT %0d, expected %0d (or up to 2 fewer)", value, expected));
+        @(negedge clk_core);
+    endtask
+
+    task automatic check_counters();
+        reg_expect(REG_DROP_COUNT, 32'(drop_expected));
+        reg_expect(REG_OVERFLOW_COUNT, 32'(overflow_expected));
+        reg_expect(REG_ACK_ERROR_COUNT, 32'(ack_error_expected));
+    endtask
+
+    task automatic clear_refused();
+        reg_write(REG_STATUS, 32'h800);
+        reg_expect(REG_STATUS, 32'h0, 32'h800);
+    endtask
+
+    // wait until a STATUS bit reaches a value
+    task automatic wait_status(int bit_number, bit value, int limit_cycles, output int waited);
+        logic [31:0] status;
+        longint start;
+        start = cycle;
+        waited = -1;
+        forever begin
+            status_read(status);
+            if (status[bit_number] == value) begin
+                waited = int'(cycle - start);
+                break;
+            end
+            if (cycle - start > limit_cycles) begin
+                fail($sformatf("STATUS bit %0d never became %0d (STATUS %08h)", bit_number, value, status));
+                break;
+            end
+        end
+    endtask
+
+    // ---------------------------------------------------------------
+    // resets
+    // ---------------------------------------------------------------
+
+    task automatic core_reset(real length = RESET_NS);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic reg_reset(real length = RESET_NS);
+        rst_reg_n = 1'b0;
+        #(length);
+        rst_reg_n = 1'b1;
+    endtask
+
+    task automatic start_up();
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(200);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        wait_ready();
+        wait_core(4);
+    endtask
+
+    // ---------------------------------------------------------------
+    // tests
+    // ---------------------------------------------------------------
+
+    task automatic test_workload();
+        longint window_start;
+        longint window_end;
+        int in_start_count;
+        int out_start_count;
+        int in_rate;
+        int out_rate;
+
+        note("workload: whole-block SDUs into the lower bank, one beat in and out each cycle");
+        start_up();
+        for (int i = 0; i < 8; i++)
+            traffic_queues.push_back(16 * i + 5);
+        traffic_workload = 1'b1;
+        auto_acknowledge = 1'b1;
+        traffic_requests = 1'b0;
+        traffic_start();
+
+        // let the queues fill before reading
+        wait_core(300);
+        traffic_requests = 1'b1;
+        wait_core(300);
+
+        // measure over a steady window
+        window_start = cycle;
+        in_start_count = beats_in;
+        out_start_count = beats_out;
+        $display("FIGURE steady_start_ns %0d", longint'($realtime));
+        wait_core(2000);
+        window_end = cycle;
+        in_rate = int'((longint'(beats_in - in_start_count) * 100 + (window_end - window_start) / 2) / (window_end - window_start));
+        out_rate = int'((longint'(beats_out - out_start_count) * 100 + (window_end - window_start) / 2) / (window_end - window_start));
+        $display("FIGURE steady_end_ns %0d", longint'($realtime));
+        $display("FIGURE ingress_rate_pct %0d", in_rate);
+        $display("FIGURE egress_rate_pct %0d", out_rate);
+        note($sformatf("window of %0d cycles: %0d beats in, %0d beats out", window_end - window_start,
+                       beats_in - in_start_count, beats_out - out_start_count));
+        if (in_rate < 100)
+            fail($sformatf("ingress ran at %0d%% of one beat per cycle", in_rate));
+        if (out_rate < 100)
+            fail($sformatf("egress ran at %0d%% of one beat per cycle", out_rate));
+
+        // stop and return every block
+        traffic_ingress = 1'b0;
+        traffic_drain();
+        auto_acknowledge = 1'b0;
+        empty_all_queues();
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    task automatic check_latency(int queue, int budget, string what);
+        latency_measured = -1;
+        request(queue, budget);
+        wait_grants();
+        note($sformatf("%s: first beat %0d edges after the request", what, latency_measured));
+        if (latency_measured != 7)
+            fail($sformatf("%s: read latency %0d cycles, expected 7", what, latency_measured));
+    endtask
+
+    task automatic test_latency();
+        note("latency: request to first beat, queue switches and grant shapes");
+        start_up();
+        send_sdu(3, 64);
+        send_sdu(3, 128);
+        wait_core(20);
+        check_latency(3, 64, "whole block");
+        $display("FIGURE read_latency_cycles %0d", latency_measured);
+        check_latency(3, 5, "five bytes");
+        wait_core(10);
+        check_latency(3, 40, "from offset 5");
+        wait_core(10);
+        check_latency(9, 40, "empty queue");
+
+        // queue switches with the cursor at offsets 0, 48 and 63
+        for (int i = 0; i < 3; i++) begin
+            send_sdu(20, 192);
+            send_sdu(21, 192);
+            send_sdu(22, 192);
+        end
+        wait_core(12);
+        request(21, 48);
+        request(22, 63);
+        wait_grants();
+        measure_idle = 1'b1;
+        max_idle_between_grants = 0;
+        request(20, 128);
+        request(21, 144);
+        request(22, 129);
+        request(20, 64);
+        request(21, 200);
+        request(22, 200);
+        request(20, 400);
+        request(22, 16);
+        request(21, 300);
+        wait_grants();
+        measure_idle = 1'b0;
+        $display("FIGURE switch_idle_cycles %0d", max_idle_between_grants);
+        if (max_idle_between_grants > 3)
+            fail($sformatf("%0d idle cycles before a grant of a new queue", max_idle_between_grants));
+
+        // budgets that end inside a word and run across SDUs
+        send_sdu(30, 100);
+        send_sdu(30, 37);
+        send_sdu(30, 64);
+        send_sdu(30, 1);
+        send_sdu(30, 16);
+        wait_core(12);
+        request(30, 21);
+        request(30, 90);
+        request(30, 3);
+        request(30, 0);
+        request(30, 50);
+        request(30, 1000);
+        request(30, 10);
+        wait_grants();
+        request(31, 100);
+        request(31, 0);
+        wait_grants();
+
+        // every legal last TKEEP
+        for (int bytes = 1; bytes <= 16; bytes++)
+            send_sdu(40, 16 + bytes);
+        wait_core(12);
+        request(40, 2000);
+        wait_grants();
+
+        // long grants under back-pressure
+        send_sdu(41, 700);
+        send_sdu(41, 333);
+        wait_core(12);
+        ready_mode = READY_RANDOM;
+        ready_percent = 40;
+        request(41, 1033);
+        request(9, 10);
+        command_done(OP_REWIND, 41, 0);
+        request(41, 77);
+        request(41, 65535);
+        wait_grants();
+        ready_mode = READY_HIGH;
+
+        // whole blocks of four queues back to back
+        for (int q = 50; q < 54; q++) begin
+            send_sdu(q, 256);
+            send_sdu(q, 256);
+        end
+        wait_core(12);
+        measure_idle = 1'b1;
+        max_idle_between_grants = 0;
+        for (int q = 50; q < 54; q++)
+            request(q, 512);
+        wait_grants();
+        measure_idle = 1'b0;
+        $display("FIGURE block_switch_idle_cycles %0d", max_idle_between_grants);
+        if (max_idle_between_grants > 3)
+            fail($sformatf("%0d idle cycles between whole-block grants", max_idle_between_grants));
+
+        empty_all_queues();
+        check_free_count(256);
+    endtask
+
+    task automatic test_commands();
+        note("commands: acknowledge, rewind, size and reserved, alone and colliding");
+        start_up();
+
+        // empty queue
+        command_done(OP_SIZE, 7, 0);
+        command_done(OP_ACK, 7, 0);
+        command_done(OP_ACK, 7, 10);
+        command_done(OP_REWIND, 7, 0);
+        command_done(OP_RESERVED, 7, 123);
+
+        // acknowledge inside an SDU, exactly, and past the cursor
+        send_sdu(10, 64);
+        send_sdu(10, 100);
+        send_sdu(10, 200);
+        send_sdu(10, 17);
+        wait_core(12);
+        command_done(OP_SIZE, 10, 0);
+        request(10, 80);
+        wait_grants();
+        command_done(OP_ACK, 10, 50);
+        command_done(OP_ACK, 10, 64);
+        command_done(OP_ACK, 10, 150);
+        command_done(OP_ACK, 10, 300);
+        request(10, 1000);
+        wait_grants();
+        command_done(OP_REWIND, 10, 0);
+        request(10, 10);
+        wait_grants();
+        command_done(OP_ACK, 10, 17);
+        command_done(OP_SIZE, 10, 0);
+        request(10, 10);
+        wait_grants();
+
+        // R1: a grant that sends the whole tail block, then a new SDU
+        send_sdu(12, 64);
+        wait_core(12);
+        request(12, 64);
+        wait_grants();
+        send_sdu(12, 48);
+        wait_core(12);
+        request(12, 100);
+        wait_grants();
+        send_sdu(12, 64);
+        wait_core(12);
+        request(12, 500);
+        request(12, 500);
+        wait_grants();
+        empty_queue(12);
+
+        // R3: more requests and a rewind while a long grant streams
+        send_sdu(13, 500);
+        send_sdu(13, 500);
+        wait_core(12);
+        ready_mode = READY_RANDOM;
+        ready_percent = 30;
+        request(13, 400);
+        request(13, 300);
+        command(OP_REWIND, 13, 0);
+        request(13, 200);
+        wait_response();
+        wait_grants();
+        request(13, 1000);
+        command(OP_ACK, 13, 500);
+        wait_grants();
+        wait_response();
+        command(OP_SIZE, 13, 0);
+        request(13, 64);
+        wait_response();
+        wait_grants();
+        ready_mode = READY_HIGH;
+        empty_queue(13);
+
+        // a command and a request on one queue in consecutive cycles, in both orders
+        for (int i = 0; i < 6; i++)
+            send_sdu(14, 64 + 30 * i);
+        wait_core(12);
+        for (int op = 0; op < 4; op++) begin
+            fork
+                command(op == OP_ACK ? OP_SIZE : op, 14, 0);
+                begin
+                    @(negedge clk_core);
+                    request(14, 90);
+                end
+            join
+            wait_grants();
+            wait_response();
+            request(14, 70);
+            command(op == OP_ACK ? OP_SIZE : op, 14, 0);
+            wait_grants();
+            wait_response();
+        end
+        fork
+            command(OP_ACK, 14, 64);
+            begin
+                @(negedge clk_core);
+                request(14, 30);
+            end
+        join
+        wait_response();
+        wait_grants();
+        request(14, 30);
+        command(OP_ACK, 14, 94);
+        wait_response();
+        wait_grants();
+        command_done(OP_ACK, 14, 124);
+        command_done(OP_ACK, 14, 1);
+        command_done(OP_SIZE, 14, 0);
+        empty_queue(14);
+
+        // R4 and review case d: acknowledge after a rewind with freed blocks reused at once
+        for (int q = 100; q < 124; q++)
+            send_sdu(q, 640);
+        send_sdu(124, 64 * 12);
+        wait_core(12);
+        check_free_count(4);
+        send_sdu(15, 64);
+        send_sdu(15, 64);
+        send_sdu(15, 64);
+        wait_core(12);
+        request(15, 192);
+        wait_grants();
+        command_done(OP_REWIND, 15, 0);
+        fork
+            command(OP_ACK, 15, 64);
+            begin
+                @(negedge clk_core);
+                request(15, 64);
+            end
+        join
+        wait_response();
+        send_sdu(16, 64);
+        send_sdu(16, 64);
+        wait_core(12);
+        wait_grants();
+        request(16, 128);
+        request(15, 64);
+        wait_grants();
+        command_done(OP_REWIND, 15, 0);
+        fork
+            command(OP_ACK, 15, 64);
+            begin
+                @(negedge clk_core);
+                send_sdu(17, 64);
+            end
+        join
+        wait_response();
+        wait_core(12);
+        request(15, 64);
+        request(17, 64);
+        wait_grants();
+        empty_queue(15);
+        empty_queue(16);
+        empty_queue(17);
+        for (int q = 100; q < 125; q++)
+            command_done(OP_ACK, q, held_bytes(q));
+        check_free_count(256);
+
+        // review case a: an SDU committed while an acknowledge walk of its queue runs
+        for (int delay = 0; delay < 12; delay++) begin
+            send_sdu(18, 64);
+            wait_core(12);
+            request(18, 64);
+            wait_grants();
+            fork
+                command(OP_ACK, 18, 64);
+                begin
+                    wait_core(delay);
+                    send_sdu(18, 16 + delay);
+                end
+            join
+            wait_response();
+            wait_core(12);
+            request(18, 100);
+            wait_grants();
+            command_done(OP_ACK, 18, 16 + delay);
+        end
+
+        // review case b: an SDU enqueued while a grant of the whole tail block is in flight
+        for (int delay = 0; delay < 12; delay++) begin
+            send_sdu(19, 64);
+            wait_core(12);
+            fork
+                request(19, 64 + 36 * (delay % 2));
+                begin
+                    wait_core(delay + 1);
+                    send_sdu(19, 32 + delay);
+                end
+            join
+            wait_grants();
+            wait_core(12);
+            request(19, 200);
+            wait_grants();
+            command_done(OP_ACK, 19, 96 + delay);
+        end
+
+        // commands with a grant in flight
+        send_sdu(20, 800);
+        wait_core(12);
+        ready_mode = READY_RANDOM;
+        ready_percent = 25;
+        for (int op = 0; op < 4; op++) begin
+            request(20, 200);
+            wait_core(2);
+            command(op == OP_ACK ? OP_SIZE : op, 20, 0);
+            wait_response();
+            wait_grants();
+        end
+        request(20, 1000);
+        command(OP_ACK, 20, 800);
+        wait_response();
+        wait_grants();
+        ready_mode = READY_HIGH;
+
+        // error counter, which counts acknowledges only
+        reg_expect(REG_ACK_ERROR_COUNT, 32'(ack_error_expected));
+        reg_write(REG_ACK_ERROR_COUNT, 32'h0);
+        ack_error_expected = 0;
+        reg_expect(REG_ACK_ERROR_COUNT, 32'h0);
+        command_done(OP_ACK, 9, 1);
+        reg_expect(REG_ACK_ERROR_COUNT, 32'h1);
+        command_done(OP_RESERVED, 9, 0);
+        reg_expect(REG_ACK_ERROR_COUNT, 32'h1);
+        empty_all_queues();
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        check_free_count(256);
+    endtask
+
+    task automatic send_malformed(int queue, int beats, logic [15:0] bad_keep, int bad_beat, int dest_change_beat);
+        in_queue_busy = queue;
+        for (int beat = 0; beat < beats; beat++) begin
+            logic [15:0] keep;
+            int dest;
+            keep = (beat == beats - 1) ? 16'h00FF : 16'hFFFF;
+            if (beat == bad_beat)
+                keep = bad_keep;
+            dest = (dest_change_beat >= 0 && beat >= dest_change_beat) ? queue + 1 : queue;
+            send_beat(dest, keep, beat == beats - 1);
+        end
+        in_queue_busy = -1;
+    endtask
+
+    task automatic test_ingress();
+        int waited;
+
+        note("ingress: malformed SDUs and free list exhaustion");
+        start_up();
+        send_sdu(1, 40);
+        send_malformed(2, 5, 16'h7FFF, 0, -1);
+        send_sdu(1, 33);
+        send_malformed(2, 9, 16'hFFFE, 7, -1);
+        send_malformed(2, 3, 16'h0000, 2, -1);
+        send_malformed(2, 1, 16'h0000, 0, -1);
+        send_malformed(2, 2, 16'h00F0, 1, -1);
+        send_malformed(2, 2, 16'h0005, 1, -1);
+        send_malformed(2, 6, 16'hFFFF, -1, 3);
+        send_malformed(2, 6, 16'hFFFF, -1, 5);
+        send_sdu(1, 64);
+        wait_core(12);
+        request(1, 500);
+        request(2, 500);
+        wait_grants();
+        check_counters();
+        check_free_count(256 - 3);
+        command_done(OP_SIZE, 2, 0);
+
+        // counters clear on write
+        reg_write(REG_DROP_COUNT, 32'h0);
+        drop_expected = 0;
+        check_counters();
+        empty_queue(1);
+
+        // fill every block, then overflow at an SDU start
+        predict_overflow = 1'b1;
+        for (int q = 0; q < 16; q++)
+            send_sdu(60 + q, 1024);
+        wait_core(12);
+        check_free_count(0);
+        send_sdu(80, 64);
+        send_sdu(80, 1);
+        wait_core(12);
+        reg_expect(REG_OVERFLOW_COUNT, 32'h2);
+
+        // overflow in the middle of an SDU, which must not stall the ingress
+        command_done(OP_ACK, 61, 1024);
+        wait_core(20);
+        check_free_count(16);
+        waited = 0;
+        in_queue_busy = 81;
+        for (int beat = 0; beat < 128; beat++) begin
+            s_axis_tvalid = 1'b1;
+            s_axis_tdata = random_word();
+            s_axis_tdest = 8'd81;
+            s_axis_tkeep = 16'hFFFF;
+            s_axis_tlast = (beat == 127);
+            while (!s_axis_tready) begin
+                @(negedge clk_core);
+                if (++waited > 1000)
+                    break;
+            end
+            @(negedge clk_core);
+        end
+        s_axis_tvalid = 1'b0;
+        in_queue_busy = -1;
+        note($sformatf("an SDU of 2048 bytes with 16 free blocks saw %0d cycles without s_axis_tready", waited));
+        if (waited > 16)
+            fail($sformatf("ingress waited %0d cycles while dropping for lack of blocks", waited));
+        wait_core(60);
+        check_free_count(16);
+        send_sdu(82, 64 * 15);
+        wait_core(12);
+        check_counters();
+        check_free_count(1);
+        request(82, 2000);
+        request(62, 100);
+        request(75, 2000);
+        wait_grants();
+        reg_write(REG_OVERFLOW_COUNT, 32'h0);
+        overflow_expected = 0;
+        check_counters();
+        predict_overflow = 1'b0;
+        empty_all_queues();
+        check_free_count(256);
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+    endtask
+
+    // random traffic in the background
+    task automatic setup_traffic(int queues);
+        traffic_queues.delete();
+        for (int i = 0; i < queues; i++)
+            traffic_queues.push_back(rand_range(0, 127));
+        traffic_workload = 1'b0;
+        traffic_ingress = 1'b1;
+        traffic_requests = 1'b1;
+        traffic_commands = 1'b1;
+    endtask
+
+    // registers right after a core reset, read while initialization still runs
+    task automatic check_reset_registers();
+        logic [31:0] value;
+        reg_read(REG_STATUS, value);
+        if ((value & 32'h3FFE) != 32'h2100)
+            fail($sformatf("STATUS %08h after core reset", value));
+        reg_expect(REG_SCRATCH, 32'h0);
+        reg_expect(REG_BIST_RESULT, 32'h0);
+        reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
+        check_counters();
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after core reset");
+    endtask
+
+    task automatic first_access_id(string after);
+        logic [31:0] value;
+        @(negedge clk_reg);
+        reg_access(1'b0, REG_ID, 32'h0, value);
+        if (value != ID_VALUE)
+            fail($sformatf("ID reads %08h in the first access after %s", value, after));
+    endtask
+
+    task automatic test_resets();
+        logic [31:0] value;
+
+        note("resets: each reset alone and both together in mid-traffic");
+        start_up();
+        setup_traffic(6);
+        traffic_error_free = 1'b1;
+        ready_mode = READY_RANDOM;
+        ready_percent = 80;
+        reg_write(REG_SCRATCH, 32'hCAFE_0001);
+        reg_write(REG_PWR_GOOD_CYCLES, 32'd99);
+        traffic_start();
+        wait_core(400);
+
+        // core reset alone, with an access in its first cycle after
+        note("core reset alone");
+        @(negedge clk_reg);
+        core_reset();
+        first_access_id("a core reset");
+        check_reset_registers();
+        wait_core(300);
+        traffic_drain();
+        check_free_count(256 - total_held_blocks());
+
+        // a beat waiting in the first cycle after core reset
+        note("beat presented in the first cycle after core reset");
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        #(RESET_NS);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        send_sdu(9, 40);
+        wait_core(12);
+        request(9, 100);
+        wait_grants();
+        command_done(OP_SIZE, 9, 0);
+
+        // register reset alone keeps queues, registers and power state
+        note("register reset alone");
+        reg_write(REG_SCRATCH, 32'hCAFE_0002);
+        reg_write(REG_PWR_GOOD_CYCLES, 32'd99);
+        traffic_start();
+        wait_core(300);
+        @(negedge clk_reg);
+        reg_reset();
+        @(negedge clk_reg);
+        reg_access(1'b0, REG_SCRATCH, 32'h0, value);
+        if (value != 32'hCAFE_0002)
+            fail($sformatf("SCRATCH %08h in the first access after register reset", value));
+        reg_expect(REG_PWR_GOOD_CYCLES, 32'd99);
+        wait_core(300);
+        traffic_drain();
+        check_counters();
+        check_free_count(256 - total_held_blocks());
+        command_done(OP_SIZE, 9, 0);
+
+        // both together in mid-traffic
+        note("both resets together");
+        traffic_start();
+        wait_core(200);
+        @(negedge clk_reg);
+        fork
+            core_reset();
+            reg_reset();
+        join
+        first_access_id("both resets");
+        check_reset_registers();
+        wait_core(300);
+
+        note("core reset inside a register reset");
+        reg_write(REG_SCRATCH, 32'hCAFE_0003);
+        fork
+            reg_reset(400);
+            begin
+                #(100);
+                core_reset();
+            end
+        join
+        first_access_id("overlapping resets");
+        check_reset_registers();
+        wait_core(300);
+
+        note("register reset inside a core reset");
+        reg_write(REG_SCRATCH, 32'hCAFE_0004);
+        fork
+            core_reset(400);
+            begin
+                #(100);
+                reg_reset();
+            end
+        join
+        first_access_id("overlapping resets");
+        check_reset_registers();
+        wait_core(300);
+
+        traffic_drain();
+        ready_mode = READY_HIGH;
+        empty_all_queues();
+        check_counters();
+        check_free_count(256);
+    endtask
+
+    // a register access with a reset asserted part-way through it
+    task automatic access_with_reset(bit core, bit write, logic [7:0] address, logic [31:0] data, real assert_at,
+                                     output bit acked, output real acked_after, output logic [31:0] read_data);
+        real raised;
+        int waited;
+        acked = 1'b0;
+        acked_after = 0.0;
+        read_data = '0;
+        @(negedge clk_reg);
+        raised = $realtime;
+        reg_req = 1'b1;
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = data;
+        fork
+            begin
+                #(assert_at);
+                if (core)
+                    rst_core_n = 1'b0;
+                else
+                    rst_reg_n = 1'b0;
+                #(RESET_NS);
+                if (core)
+                    rst_core_n = 1'b1;
+                else
+                    rst_reg_n = 1'b1;
+            end
+            begin
+                waited = 0;
+                forever begin
+                    @(negedge clk_reg);
+                    // the master is reset with its port, so it withdraws the request
+                    if (!core && !rst_reg_n) begin
+                        $display("TXN %0d REGDROP %s addr=%02h data=%08h start=%0d", cycle, write ? "write" : "read",
+                                 address, data, access_start);
+                        reg_req = 1'b0;
+                        break;
+                    end
+                    if (reg_ack) begin
+                        acked = 1'b1;
+                        acked_after = $realtime - raised;
+                        read_data = reg_rdata;
+                        reg_req = 1'b0;
+                        break;
+                    end
+                    if (++waited > 600) begin
+                        fail("access never acknowledged");
+                        reg_req = 1'b0;
+                        break;
+                    end
+                end
+            end
+        join
+        @(negedge clk_reg);
+    endtask
+
+    // one point of the core reset sweep
+    task automatic access_core_sweep(bit write, logic [7:0] address, logic [31:0] data, real reset_at);
+        bit acked;
+        real acked_after;
+        logic [31:0] value;
+        access_with_reset(1'b1, write, address, data, reset_at, acked, acked_after, value);
+        if (!acked) begin
+            fail($sformatf("no reg_ack for an access with a core reset %0.0f ns into it", reset_at));
+        end else if (acked_after > reset_at + RESET_NS) begin
+            // abandoned; an access not yet seen by the port when the reset came may run afterwards
+            if (value != 32'h0 && !(reset_at < START_WINDOW_NS && !write && value == ID_VALUE))
+                fail($sformatf("abandoned access returned %08h (core reset %0.0f ns into it)", value, reset_at));
+        end else if (!write && value != ID_VALUE) begin
+            fail($sformatf("ID reads %08h before the core reset", value));
+        end
+    endtask
+
+    task automatic test_access_reset();
+        logic [31:0] value;
+        logic [31:0] status;
+        bit acked;
+        real acked_after;
+        real reset_at;
+
+        note("resets at each point of a register access");
+        start_up();
+
+        // core reset over a SCRATCH write: abandoned and never repeated
+        for (int step = 0; step < 26; step++) begin
+            reg_write(REG_SCRATCH, 32'h1111_0000 + step);
+            reset_at = 5.0 + 20.0 * step;
+            access_core_sweep(1'b1, REG_SCRATCH, 32'hA5A5_0000 + step, reset_at);
+            wait_ready();
+            wait_core(40);
+            reg_read(REG_SCRATCH, value);
+            if (value != 32'h0 && !(reset_at < START_WINDOW_NS && value == 32'hA5A5_0000 + step))
+                fail($sformatf("SCRATCH %08h after a core reset %0.0f ns into its write", value, reset_at));
+        end
+
+        // review case f: a POWER_UP write in flight never powers the bank up after the reset
+        for (int step = 0; step < 26; step++) begin
+            reset_at = 5.0 + 20.0 * step;
+            access_core_sweep(1'b1, REG_CONTROL, 32'h1, reset_at);
+            wait_core(300);
+            if (pwr_sw_en)
+                fail($sformatf("bank powering up after a core reset %0.0f ns into a POWER_UP write", reset_at));
+            if (reset_at < START_WINDOW_NS) begin
+                clear_refused();
+                wait_ready();
+            end
+            reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        end
+
+        // ID read under a core reset
+        for (int step = 1; step < 26; step += 3)
+            access_core_sweep(1'b0, REG_ID, 32'h0, 5.0 + 20.0 * step);
+        wait_ready();
+
+        // register reset over a SCRATCH write: taken once or not at all
+        for (int step = 0; step < 26; step++) begin
+            reg_write(REG_SCRATCH, 32'h2222_0000 + step);
+            reset_at = 5.0 + 20.0 * step;
+            access_with_reset(1'b0, 1'b1, REG_SCRATCH, 32'h5A5A_0000 + step, reset_at, acked, acked_after, value);
+            reg_access(1'b0, REG_SCRATCH, 32'h0, value);
+            if (value != 32'h2222_0000 + step && value != 32'h5A5A_0000 + step)
+                fail($sformatf("SCRATCH %08h after a register reset %0.0f ns into its write", value, reset_at));
+        end
+
+        // register reset over a POWER_UP write: a second copy would be refused
+        board_mode = BOARD_DEAD;
+        for (int step = 0; step < 26; step += 2) begin
+            reset_at = 5.0 + 20.0 * step;
+            access_with_reset(1'b0, 1'b1, REG_CONTROL, 32'h1, reset_at, acked, acked_after, value);
+            reg_access(1'b0, REG_STATUS, 32'h0, status);
+            if (status[REFUSED])
+                fail($sformatf("POWER_UP taken twice around a register reset %0.0f ns into the write", reset_at));
+            if (status[POWER_BUSY] != pwr_sw_en)
+                fail($sformatf("STATUS %08h with pwr_sw_en %0d", status, pwr_sw_en));
+            @(negedge clk_core);
+            core_reset();
+            wait_ready();
+        end
+        board_mode = BOARD_NORMAL;
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+    endtask
+
+    task automatic power_up(int limit = 3000);
+        int waited;
+        reg_write(REG_CONTROL, 32'h1);
+        wait_status(UPPER_ON, 1'b1, limit, waited);
+        note($sformatf("bank on %0d cycles after the request", waited));
+        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
+        free_expected += 256;
+    endtask
+
+    task automatic power_down(int limit = 3000);
+        int waited;
+        reg_write(REG_CONTROL, 32'h2);
+        wait_status(UPPER_EMPTY, 1'b1, limit, waited);
+        wait_core(20);
+        reg_expect(REG_STATUS, 32'h0105, 32'h031F);
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after power-down");
+        free_expected -= 256;
+    endtask
+
+    task automatic test_power();
+        int waited;
+        longint held_for;
+        logic [31:0] status;
+        longint glitch_start;
+
+        note("power: sequences under lower-bank traffic, drain, time-out and pwr_good qualification");
+        start_up();
+        reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
+        reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+
+        // power-down of an off bank is refused
+        reg_write(REG_CONTROL, 32'h2);
+        reg_expect(REG_STATUS, 32'h2901, 32'h3FFF);
+        clear_refused();
+
+        // power-up with traffic running, and the requests refused while it runs
+        setup_traffic(6);
+        traffic_error_free = 1'b1;
+        traffic_max_blocks = 120;
+        ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        traffic_start();
+        wait_core(200);
+        board_delay = 200;
+        reg_write(REG_CONTROL, 32'h1);
+        reg_write(REG_CONTROL, 32'h1);
+        reg_expect(REG_STATUS, 32'h0808, 32'h080A);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+        clear_refused();
+        wait_status(UPPER_ON, 1'b1, 3000, waited);
+        note($sformatf("bank on after %0d more cycles", waited));
+        free_expected += 256;
+        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
+
+        // pwr_good falling while on is ignored, and a second power-up is refused
+        board_mode = BOARD_DEAD;
+        wait_core(200);
+        reg_expect(REG_STATUS, 32'h0203, 32'h0F1F);
+        board_mode = BOARD_NORMAL;
+        reg_write(REG_CONTROL, 32'h1);
+        reg_expect(REG_STATUS, 32'h0802, 32'h080A);
+        clear_refused();
+
+        // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
+        traffic_drain();
+        empty_all_queues();
+        check_free_count(512);
+        for (int q = 0; q < 16; q++)
+            send_sdu(200 + q, 1024);
+        wait_core(12);
+        for (int q = 0; q < 16; q++) begin
+            request(200 + q, 1024);
+            wait_grants();
+            command_done(OP_ACK, 200 + q, 1024);
+        end
+        for (int q = 0; q < 8; q++)
+            send_sdu(220 + q, 1024);
+        wait_core(12);
+        check_free_count(512 - 128);
+
+        // power-down waits for the acknowledges while lower traffic goes on
+        reg_write(REG_CONTROL, 32'h2);
+        reg_expect(REG_STATUS, 32'h0008, 32'h000E);
+        traffic_start();
+        wait_core(1500);
+        reg_write(REG_CONTROL, 32'h2);
+        reg_write(REG_CONTROL, 32'h1);
+        reg_expect(REG_STATUS, 32'h0808, 32'h080E);
+        if (!pwr_sw_en)
+            fail("power-down finished while queues hold upper blocks");
+        clear_refused();
+        traffic_drain();
+        for (int q = 0; q < 8; q++) begin
+            request(220 + q, 1024);
+            wait_grants();
+            command_done(OP_ACK, 220 + q, 1024);
+        end
+        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+        note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
+        wait_core(30);
+        reg_expect(REG_STATUS, 32'h0105, 32'h031F);
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after power-down");
+        free_expected = 256 - total_held_blocks();
+        check_free_count(256 - total_held_blocks());
+
+        // lower-bank traffic runs on with the bank off
+        traffic_start();
+        wait_core(400);
+        traffic_drain();
+
+        // time-out of a power-up that never sees pwr_good
+        reg_write(REG_PWR_TIMEOUT, 32'd2000);
+        reg_expect(REG_PWR_TIMEOUT, 32'd2000);
+        board_mode = BOARD_DEAD;
+        reg_write(REG_CONTROL, 32'h1);
+        waited = 0;
+        while (pwr_sw_en && waited < 6000) begin
+            @(negedge clk_core);
+            waited++;
+        end
+        held_for = cycle - switch_rise_cycle;
+        note($sformatf("pwr_sw_en held for %0d cycles before the time-out", held_for));
+        $display("FIGURE power_timeout_cycles %0d", held_for);
+        if (pwr_sw_en)
+            fail("power-up never timed out");
+        else if (held_for < 1995 || held_for > 2080)
+            fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
+        reg_expect(REG_STATUS, 32'h0110, 32'h031A);
+
+        // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
+        reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
+        board_mode = BOARD_GLITCH;
+        board_delay = 50;
+        glitch_high = 50;
+        glitch_low = 8;
+        glitch_pulses = 14;
+        reg_write(REG_CONTROL, 32'h1);
+        reg_expect(REG_STATUS, 32'h0008, 32'h001A);
+        glitch_start = switch_rise_cycle;
+        while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
+            status_read(status);
+            if (status[UPPER_ON] || !status[POWER_BUSY])
+                fail($sformatf("STATUS %08h while pwr_good glitches", status));
+        end
+        wait_status(UPPER_ON, 1'b1, 3000, waited);
+        note($sformatf("bank on %0d cycles after pwr_good settled", cycle - glitch_start - 50 - 14 * 58));
+        if (cycle - glitch_start - 50 - 14 * 58 < 64)
+            fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
+        free_expected += 256;
+        board_mode = BOARD_NORMAL;
+        reg_expect(REG_STATUS, 32'h0602, 32'h0F1E);
+
+        // power-down with traffic but nothing left queued drains by itself
+        traffic_start();
+        wait_core(300);
+        traffic_drain();
+        empty_all_queues();
+        power_down();
+        check_free_count(256);
+        ready_mode = READY_HIGH;
+        check_counters();
+    endtask
+
+    task automatic run_bist(output int cycles, output logic [31:0] result);
+        int waited;
+        logic [31:0] value;
+        reg_write(REG_CONTROL, 32'h4);
+        reg_read(REG_STATUS, value);
+        if (!value[BIST_BUSY] || value[READY])
+            fail($sformatf("STATUS %08h just after BIST_START", value));
+        if (s_axis_tready || rd_req_ready || cmd_ready)
+            fail("data ports ready while BIST runs");
+        wait_status(BIST_BUSY, 1'b0, 30000, waited);
+        wait_status(READY, 1'b1, 2000, waited);
+        reg_read(REG_BIST_CYCLES, value);
+        cycles = value;
+        reg_read(REG_BIST_RESULT, result);
+        note($sformatf("BIST took %0d cycles, result %08h", cycles, result));
+        if (cycles > 11000 || cycles == 0)
+            fail($sformatf("BIST_CYCLES %0d", cycles));
+    endtask
+
+    task automatic test_bist();
+        logic [31:0] value;
+        logic [31:0] result;
+        int cycles;
+        int waited;
+
+        note("BIST: start, refusals and results, with the bank off and on");
+
+        // refused during initialization
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(200);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        reg_write(REG_CONTROL, 32'h4);
+        reg_read(REG_STATUS, value);
+        if (!value[READY]) begin
+            if (!value[REFUSED] || value[BIST_BUSY])
+                fail($sformatf("STATUS %08h after BIST_START during initialization", value));
+        end else begin
+            note("initialization ended before the BIST_START write arrived");
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+        end
+        wait_ready();
+        clear_refused();
+
+        // with the bank off the upper macros are not run
+        run_bist(cycles, result);
+        $display("FIGURE bist_cycles %0d", cycles);
+        if (result != BIST_PASS_LOWER)
+            fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
+        reg_expect(REG_STATUS, 32'h2141, 32'h3FFF);
+        check_free_count(256);
+        send_sdu(9, 300);
+        wait_core(12);
+        request(9, 300);
+        wait_grants();
+        command_done(OP_ACK, 9, 300);
+
+        // refused while BIST runs
+        reg_write(REG_CONTROL, 32'h4);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0820, 32'h0820);
+        reg_write(REG_CONTROL, 32'h1);
+        wait_status(READY, 1'b1, 30000, waited);
+        if (pwr_sw_en)
+            fail("power-up accepted while BIST ran");
+        clear_refused();
+
+        // refused while a queue holds data
+        send_sdu(5, 100);
+        wait_core(12);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+        clear_refused();
+        command_done(OP_ACK, 5, 100);
+
+        // refused while an SDU is half received
+        in_queue_busy = 6;
+        send_beat(6, 16'hFFFF, 1'b0);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+        clear_refused();
+        send_beat(6, 16'h000F, 1'b1);
+        in_queue_busy = -1;
+        wait_core(12);
+        command_done(OP_ACK, 6, 20);
+
+        // refused while a grant waits for m_axis_tready
+        ready_mode = READY_LOW;
+        request(6, 20);
+        wait_core(20);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+        clear_refused();
+        ready_mode = READY_HIGH;
+        wait_grants();
+
+        // refused while a power sequence runs
+        board_delay = 400;
+        reg_write(REG_CONTROL, 32'h1);
+        reg_write(REG_CONTROL, 32'h4);
+        reg_expect(REG_STATUS, 32'h0808, 32'h0828);
+        clear_refused();
+
+        // review case c: BIST with the bank on, then all 512 blocks and a power-down
+        wait_status(UPPER_ON, 1'b1, 3000, waited);
+        run_bist(cycles, result);
+        if (result != BIST_PASS_ALL)
+            fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
+        reg_expect(REG_STATUS, 32'h2643, 32'h3FFF);
+        free_expected = 512;
+        check_free_count(512);
+        predict_overflow = 1'b1;
+        for (int q = 0; q < 32; q++)
+            send_sdu(q * 8, 1024);
+        wait_core(12);
+        check_free_count(0);
+        send_sdu(7, 16);
+        wait_core(12);
+        check_counters();
+        for (int q = 0; q < 32; q++) begin
+            request(q * 8, 1024);
+            wait_grants();
+            command_done(OP_ACK, q * 8, 1024);
+        end
+        predict_overflow = 1'b0;
+        wait_core(20);
+        check_free_count(512);
+        power_down();
+        check_free_count(256);
+        send_sdu(9, 300);
+        wait_core(12);
+        request(9, 300);
+        wait_grants();
+        command_done(OP_ACK, 9, 300);
+    endtask
+
+    task automatic test_test_mode();
+        logic [31:0] status;
+
+        note("test mode: switch on and isolation off");
+        test_mode = 1'b1;
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(50);
+        if (!pwr_sw_en)
+            fail("pwr_sw_en low under test_mode during reset");
+        #(150);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        wait_ready();
+        for (int i = 0; i < 200; i++) begin
+            @(negedge clk_core);
+            if (!pwr_sw_en)
+                fail("pwr_sw_en low under test_mode");
+        end
+        reg_read(REG_STATUS, status);
+        if (!status[PWR_SW_EN] || status[ISOLATED])
+            fail($sformatf("STATUS %08h under test_mode", status));
+        @(negedge clk_core);
+        core_reset();
+        if (!pwr_sw_en)
+            fail("pwr_sw_en low under test_mode after a core reset");
+        wait_ready();
+        send_sdu(3, 80);
+        wait_core(12);
+        request(3, 80);
+        wait_grants();
+        command_done(OP_ACK, 3, 80);
+
+        // leaving test mode hands the switch back to the power controller
+        test_mode = 1'b0;
+        wait_core(4);
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after test_mode fell with the bank off");
+        wait_core(20);
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        board_delay = 100;
+        power_up();
+        power_down();
+    endtask
+
+    task automatic test_random();
+        logic [31:0] value;
+
+        note($sformatf("random traffic, seed %0d", seed));
+        start_up();
+        setup_traffic(rand_range(3, 10));
+        traffic_min_length = 1;
+        traffic_max_length = rand_range(64, 700);
+        traffic_max_budget = rand_range(16, 900);
+        traffic_gap_percent = rand_range(0, 40);
+        traffic_request_percent = rand_range(10, 60);
+        traffic_command_percent = rand_range(3, 20);
+        traffic_malformed_percent = 4;
+        traffic_max_blocks = rand_range(60, 220);
+        ready_mode = READY_RANDOM;
+        ready_percent = rand_range(30, 100);
+        traffic_start();
+        for (int phase = 0; phase < 4; phase++) begin
+            wait_core(1500);
+            ready_percent = rand_range(20, 100);
+        end
+        reg_read(REG_ID, value);
+        if (value != ID_VALUE)
+            fail($sformatf("ID %08h", value));
+        traffic_drain();
+        ready_mode = READY_HIGH;
+        check_counters();
+        empty_all_queues();
+        check_free_count(256);
+        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        note($sformatf("%0d SDUs, %0d grants, %0d responses", sdus_committed, grants_done, responses_seen));
+    endtask
+
+    // ---------------------------------------------------------------
+    // main
+    // ---------------------------------------------------------------
+
+    real watchdog_ns = 2.0e6;
+
+    initial begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running", test_name));
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin
+        logic [31:0] value;
+        clear_scoreboard();
+        #1;
+        note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+        case (test_name)
+            "workload": test_workload();
+            "latency": test_latency();
+            "commands": test_commands();
+            "ingress": test_ingress();
+            "resets": test_resets();
+            "access_reset": test_access_reset();
+            "power": test_power();
+            "bist": test_bist();
+            "test_mode": test_test_mode();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        // common closing checks
+        reg_expect(REG_ID, ID_VALUE);
+        reg_write(REG_SCRATCH, 32'h5EED_0000 + seed);
+        reg_expect(REG_SCRATCH, 32'h5EED_0000 + seed);
+        reg_expect(REG_CONTROL, 32'h0);
+        reg_expect(8'h0C, 32'h0);
+        reg_expect(8'hFF, 32'h0);
+        wait_core(20);
+        if (grants_outstanding())
+            fail($sformatf("%0d grants never came", open_grants.size() + grant_active));
+        if (expected_responses.size() > 0)
+            fail($sformatf("%0d responses never came", expected_responses.size()));
+        $display("FIGURE cycles %0d", cycle);
+        note($sformatf("%0d beats in, %0d beats out, %0d errors", beats_in, beats_out, errors));
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
