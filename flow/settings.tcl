@@ -1,0 +1,108 @@
+# Flow settings by stage
+
+set level      $::env(LEVEL)
+set level_dir  $::env(LEVEL_DIR)
+set threads    $::env(THREADS)
+set sdc_file   $::env(SDC_FILE)
+
+set pdk        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir   $pdk/sg13g2_stdcell
+set sram_dir   $pdk/sg13g2_sram
+
+# Libraries
+
+set tech_lef   $cell_dir/lef/sg13g2_tech.lef
+set cell_lef   $cell_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_2P_1024x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+array set cell_liberty [list \
+    slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ  $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set timing_corner slow
+
+# Bar cells from repairs. The delay cells are kept for hold repair after the
+# clock tree, and the rest are barred by the kit or need special care.
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp
+}
+
+# Floorplan
+
+set site           CoreSite
+set row_height     3.78
+set site_width     0.48
+set die_margin     10.0
+
+# The txb outline is one pair of numbers, set from the synthesized cell area
+# of both levels and the SRAM area at 52 % utilization and 1.6:1
+set txb_core_width   2977.44
+set txb_core_height  1859.76
+
+# The partition holds a 2x2 array of 1024x32 macros with the bank registers
+# in the channel between the rows, and a routing strip on its west side
+set upper_width      1430.4
+set upper_height     880.0
+set bank_channel_min 100.0
+set band_min         70.0
+
+# Keep-out rings around macros. The pin edge keeps room for pin access, the
+# other edges for the grid's vias and the placer's spreading.
+set halo_pin_edge    8.0
+set halo_other_edge  15.0
+
+# Pins
+set pin_hor_layers   {Metal3}
+set pin_ver_layers   {Metal2}
+set pin_spacing      0.42
+
+# Routing
+set signal_layers    Metal1-Metal5
+
+# Tracks on the cells' own grid for every signal layer, since the kit's
+# tracks miss it and slow the router
+set signal_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+
+# Power grid
+set rail_width       0.44
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set tm1_strap_width  3.0
+set tm1_strap_pitch  60.0
+set tm2_strap_width  3.0
+set tm2_strap_pitch  60.0
+set tap_length       10.0
+set switched_strap_inset 8.0
+
+# Scan
+set scan_flop_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_clock_gate  sg13g2_slgcp_1
+set scan_enable_port scan_en
+
+# Names of the synchronizers' first stages, which must not end a chain
+set synchronizer_first_stage {\.stage1_q($|\$)}
+
+# Chains per clock, numbered in this order ("*" takes every register)
+array set scan_chains {
+    txb        {clk_core 4 clk_reg 1}
+    upper_bank {* 1}
+}
+
+# Placement
+set place_density    0.60
+set place_seed       1
+
+# Timing reports
+set path_count       20

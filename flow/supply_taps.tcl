@@ -1,0 +1,133 @@
+# Supply taps
+
+# Return the straps of a net on a layer as boxes in dbu
+proc straps_of {net_name layer_name} {
+    set boxes {}
+    set net [[design_block] findNet $net_name]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Put one tap on the strap nearest each target position along a side of
+# the region, and return the positions used. A strap that runs along the
+# side gets its taps on the strap nearest that side.
+proc add_taps {net_name layer_name side region targets} {
+    lassign $region x0 y0 x1 y1
+    set length [um $::tap_length]
+    set reach $length
+    set across [expr {$side in {left right}}]
+    set horizontal [expr {[[[[ord::get_db] getTech] findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
+    set candidates {}
+    foreach strap [straps_of $net_name $layer_name] {
+        lassign $strap sx0 sy0 sx1 sy1
+        switch $side {
+            left   { set touches [expr {$sx0 <= $x0 + $reach && $sy0 >= $y0 && $sy1 <= $y1}] }
+            right  { set touches [expr {$sx1 >= $x1 - $reach && $sy0 >= $y0 && $sy1 <= $y1}] }
+            bottom { set touches [expr {$sy0 <= $y0 + $reach && $sx0 >= $x0 && $sx1 <= $x1}] }
+            top    { set touches [expr {$sy1 >= $y1 - $reach && $sx0 >= $x0 && $sx1 <= $x1}] }
+        }
+        set parallel [expr {$across != $horizontal}]
+        if {$parallel && $sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+            set touches 1
+        }
+        if {$touches} {
+            lappend candidates $strap
+        }
+    }
+    if {![llength $candidates]} {
+        error "no $layer_name strap of $net_name reaches the $side edge"
+    }
+
+    set bterm [[design_block] findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create [[design_block] findNet $net_name] $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType [[[design_block] findNet $net_name] getSigType]
+    }
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+
+    set used {}
+    foreach target $targets {
+        set best {}
+        set best_distance {}
+        foreach strap $candidates {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$across == $horizontal} {
+                set centre [expr {$across ? ($sy0 + $sy1) / 2 : ($sx0 + $sx1) / 2}]
+                set distance [expr {abs($centre - $target)}]
+            } else {
+                set distance [expr {$side eq "top" ? $y1 - $sy1 : ($side eq "bottom" ? $sy0 - $y0 : ($side eq "left" ? $sx0 - $x0 : $x1 - $sx1))}]
+            }
+            if {$best eq "" || $distance < $best_distance} {
+                set best $strap
+                set best_distance $distance
+            }
+        }
+        lassign $best sx0 sy0 sx1 sy1
+        if {$across == $horizontal} {
+            switch $side {
+                left   { set pin [list $sx0 $sy0 [expr {$sx0 + $length}] $sy1] }
+                right  { set pin [list [expr {$sx1 - $length}] $sy0 $sx1 $sy1] }
+                bottom { set pin [list $sx0 $sy0 $sx1 [expr {$sy0 + $length}]] }
+                top    { set pin [list $sx0 [expr {$sy1 - $length}] $sx1 $sy1] }
+            }
+            lappend used [expr {$across ? ($sy0 + $sy1) / 2 : ($sx0 + $sx1) / 2}]
+        } else {
+            set half [expr {$length / 2}]
+            if {$horizontal} {
+                set pin [list [expr {$target - $half}] $sy0 [expr {$target + $half}] $sy1]
+            } else {
+                set pin [list $sx0 [expr {$target - $half}] $sx1 [expr {$target + $half}]]
+            }
+            lappend used $target
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$pin
+        $bpin setPlacementStatus FIRM
+    }
+    puts "Supply taps: $net_name on $layer_name, $side edge, at [lmap position $used {dbu_to_um $position}] um"
+    return $used
+}
+
+# Drop the pins that the grid made at every strap end on the boundary
+foreach net_name {VDD VSS VDD_SW} {
+    set bterm [[design_block] findBTerm $net_name]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+
+set die [[design_block] getDieArea]
+set die_region [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set partition_box [[lindex $partitions 0] getBBox]
+set partition_region [list [$partition_box xMin] [$partition_box yMin] [$partition_box xMax] [$partition_box yMax]]
+set die_width  [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+set north_width [expr {[$partition_box xMin] - [$die xMin]}]
+set partition_width  [expr {[$partition_box xMax] - [$partition_box xMin]}]
+set partition_height [expr {[$partition_box yMax] - [$partition_box yMin]}]
+
+# Place two VDD taps on each of the west, south and north edges, the north
+# ones west of the partition, and a VSS tap beside each
+set north_region [list [$die xMin] [$die yMin] [$partition_box xMin] [$die yMax]]
+foreach {side layer region targets} [list \
+    left   TopMetal2 $die_region   [list [expr {$die_height / 3}] [expr {2 * $die_height / 3}]] \
+    bottom TopMetal1 $die_region   [list [expr {$die_width / 4}] [expr {$die_width / 2}]] \
+    top    TopMetal1 $north_region [list [expr {$north_width / 3}] [expr {2 * $north_width / 3}]]] {
+    set used [add_taps VDD $layer $side $region $targets]
+    add_taps VSS $layer $side $region $used
+}
+
+# Place the VDD_SW taps on the partition's north and east edges
+add_taps VDD_SW TopMetal2 right $partition_region \
+    [list [expr {[$partition_box yMin] + $partition_height / 3}] [expr {[$partition_box yMin] + 2 * $partition_height / 3}]]
+add_taps VDD_SW TopMetal2 top $partition_region \
+    [list [expr {[$partition_box xMin] + $partition_width / 3}] [expr {[$partition_box xMin] + 2 * $partition_width / 3}]]

@@ -1,0 +1,835 @@
+#!/usr/bin/env python3
+"""Hold a placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+# Targets of the specification
+TARGET_UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.015
+TARGET_ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+PLACED_UTILIZATION_LIMIT = 0.65
+MIN_BAND = 70.0
+MIN_CHANNEL = 100.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+POWER_LAYERS = ["Metal5", "TopMetal1", "TopMetal2"]
+SRAM_COUNTS = {
+    "txb": {"RM_IHPSG13_2P_1024x32_c2_bm_bist": 4, "RM_IHPSG13_2P_256x32_c2_bm_bist": 2,
+            "RM_IHPSG13_2P_512x16_c2_bm_bist": 2},
+    "upper_bank": {"RM_IHPSG13_2P_1024x32_c2_bm_bist": 4},
+}
+BANK_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+PARTITION = "upper_bank"
+
+# Port groups and their sides; a range is a share of the edge
+TOP_PIN_SIDES = [
+    (r"s_axis_.*", "west", None),
+    (r"fh_dl_in\[.*", "west", (1 / 3, 2 / 3)),
+    (r"fh_dl_out\[.*", "east", "band"),
+    (r"(m_axis_|rd_req_|cmd_|rsp_).*", "south", None),
+    (r"(clk_core|rst_core_n)", "south", (1 / 3, 2 / 3)),
+    (r"(reg_|pwr_|scan_).*|clk_reg|rst_reg_n|test_mode", "north", None),
+]
+SUPPLY_TAPS = {"VDD": {"west": 2, "south": 2, "north": 2},
+               "VSS": {"west": 2, "south": 2, "north": 2}}
+SWITCHED_TAPS = 4
+SWITCHED_TAP_REACH = 10.0
+SCAN_CHAINS = {"txb": {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_reg",
+                       5: PARTITION},
+               "upper_bank": {0: "clk"}}
+PASSTHROUGH_STAGE = re.compile(r"passthrough\.stage([12])_q")
+PASSTHROUGH_BITS = 160
+PASSTHROUGH_WEST_SHARE = 0.15
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage1_q($|\$)")
+FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d")
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d")
+
+DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
+                  "TRACKS", "GCELLGRID"}
+REQUIRED_DEF = {"DESIGN", "UNITS", "DIEAREA", "ROW", "COMPONENTS", "PINS", "BLOCKAGES",
+                "SPECIALNETS", "NETS"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL  {message}")
+
+
+def passed(message):
+    print(f"pass  {message}")
+
+
+def check(condition, message):
+    if condition:
+        passed(message)
+    else:
+        fail(message)
+    return condition
+
+
+# Readers
+
+def read_settings(path):
+    """Source the flow's settings in tclsh and return its variables."""
+    script = f"""
+        foreach name {{LEVEL LEVEL_DIR THREADS SDC_FILE}} {{ set ::env($name) {{}} }}
+        if {{![info exists ::env(PDK_ROOT)]}} {{ set ::env(PDK_ROOT) {{}} }}
+        source {{{path}}}
+        foreach name [lsort [info vars]] {{
+            if {{$name in {{env auto_index tcl_platform}}}} {{
+                continue
+            }} elseif {{[array exists $name]}} {{
+                foreach key [lsort [array names $name]] {{ puts "${{name}}($key)\\t[set ${{name}}($key)]" }}
+            }} elseif {{![string match *env* $name] && ![string match tcl* $name]}} {{
+                puts "$name\\t[set $name]"
+            }}
+        }}
+    """
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"check_floorplan: cannot read {path}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def read_lef(paths):
+    """Return macros with size, class and pins (direction, use, layers)."""
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"size": None, "class": None, "pins": {}}
+                    macros[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = words[1]
+                elif words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+                    macro["pins"][words[1]] = pin
+                elif pin is not None and words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin is not None and words[0] == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and words[0] == "LAYER":
+                    pin["layers"].add(words[1])
+                elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in macro["pins"]:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] in macros:
+                    macro = None
+    for name, macro in macros.items():
+        if macro["size"] is None:
+            sys.exit(f"check_floorplan: macro {name} has no SIZE")
+    return macros
+
+
+def read_netlist_cells(path):
+    """Count cell instances of a flat gate netlist by master."""
+    counts = {}
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        sys.exit(f"check_floorplan: no cells in {path}")
+    return counts
+
+
+class Def:
+    """The parts of a DEF file that the checks need. Any other section fails."""
+
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.special = {}
+        self.nets = {}
+        self.routed_layers = set()
+        self.regions = {}
+        self.groups = {}
+        seen = set()
+        with open(path) as source:
+            text = source.read()
+        statements = [item.strip() for item in re.split(r";\s*\n", text) if item.strip()]
+        index = 0
+        while index < len(statements):
+            statement = statements[index]
+            words = statement.split()
+            keyword = words[0]
+            if keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "VIAS", "REGIONS", "GROUPS"):
+                count = int(words[1])
+                body = []
+                index += 1
+                while not statements[index].startswith(f"END {keyword}"):
+                    body.append(statements[index])
+                    index += 1
+                    if index >= len(statements):
+                        sys.exit(f"check_floorplan: {path}: {keyword} does not end")
+                parsed = getattr(self, "_" + keyword.lower())(body)
+                if parsed != count:
+                    sys.exit(f"check_floorplan: {path}: {keyword} says {count} and holds {parsed}")
+                seen.add(keyword)
+                # the END line can share a statement with the following one
+                remainder = statements[index][len(f"END {keyword}"):].strip()
+                if remainder:
+                    statements[index] = remainder
+                    continue
+            elif keyword == "END" and words[1:] == ["DESIGN"]:
+                seen.add("END DESIGN")
+            elif keyword in DEF_STATEMENTS:
+                self._statement(keyword, words)
+                seen.add(keyword)
+            else:
+                sys.exit(f"check_floorplan: {path}: section {keyword} is not understood")
+            index += 1
+        missing = REQUIRED_DEF - seen
+        if missing or "END DESIGN" not in seen:
+            sys.exit(f"check_floorplan: {path}: missing {', '.join(sorted(missing)) or 'END DESIGN'}")
+        self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                     max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+
+    def um(self, value):
+        return float(value) / self.units
+
+    def _statement(self, keyword, words):
+        if keyword == "UNITS":
+            self.units = float(words[3])
+        elif keyword == "DESIGN":
+            self.design = words[1]
+        elif keyword == "DIEAREA":
+            numbers = [self.um(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            self.die = (min(xs), min(ys), max(xs), max(ys))
+        elif keyword == "ROW":
+            x, y = self.um(words[3]), self.um(words[4])
+            count_x, count_y = int(words[7]), int(words[9])
+            step_x, step_y = self.um(words[11]), self.um(words[12])
+            self.rows.append((x, y, x + count_x * step_x, y + max(count_y, 1) * 3.78))
+
+    def _regions(self, body):
+        for item in body:
+            match = re.match(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            if not match:
+                sys.exit(f"check_floorplan: {self.path}: region not understood: {item[:80]}")
+            self.regions[match.group(1)] = tuple(self.um(v) for v in match.groups()[1:])
+        return len(body)
+
+    def _groups(self, body):
+        for item in body:
+            words = item.split()
+            members = []
+            for word in words[2:]:
+                if word == "+":
+                    break
+                members.append(word)
+            self.groups[words[1]] = members
+        return len(body)
+
+    def _vias(self, body):
+        return len([item for item in body if item.startswith("-")])
+
+    def _components(self, body):
+        for item in body:
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+            if not match:
+                sys.exit(f"check_floorplan: {self.path}: component not understood: {item[:80]}")
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            self.components[name] = {
+                "master": master,
+                "status": place.group(1) if place else "UNPLACED",
+                "origin": (self.um(place.group(2)), self.um(place.group(3))) if place else None,
+                "orient": place.group(4) if place else None,
+            }
+        return len(body)
+
+    def _pins(self, body):
+        for item in body:
+            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+            if not match:
+                sys.exit(f"check_floorplan: {self.path}: pin not understood: {item[:80]}")
+            name, net, rest = match.groups()
+            use = re.search(r"\+\s+USE\s+(\S+)", rest)
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", rest)
+            shapes = []
+            for port in re.split(r"\+\s+PORT", rest)[1:] or [rest]:
+                place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+                dx, dy = (self.um(place.group(2)), self.um(place.group(3))) if place else (0.0, 0.0)
+                orient = place.group(4) if place else "N"
+                for layer, x0, y0, x1, y1 in re.findall(
+                        r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                    box = [self.um(v) for v in (x0, y0, x1, y1)]
+                    box = rotate_box(box, orient)
+                    shapes.append((layer, (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)))
+            if not shapes:
+                sys.exit(f"check_floorplan: {self.path}: pin {name} has no shape")
+            self.pins[name] = {"net": net, "use": use.group(1) if use else "SIGNAL", "shapes": shapes,
+                               "direction": direction.group(1) if direction else None}
+        return len(body)
+
+    def _blockages(self, body):
+        for item in body:
+            if not item.startswith("- PLACEMENT"):
+                continue
+            numbers = [self.um(v) for v in re.findall(r"-?\d+", item)]
+            self.blockages.append(tuple(numbers[:4]))
+        return len(body)
+
+    def _specialnets(self, body):
+        for item in body:
+            match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+            name, rest = match.groups()
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+", rest))
+            self.special[name] = layers
+        return len(body)
+
+    def _nets(self, body):
+        for item in body:
+            match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+            if not match:
+                sys.exit(f"check_floorplan: {self.path}: net not understood: {item[:80]}")
+            name, rest = match.groups()
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+            self.nets[name] = connections
+            self.routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+        return len(body)
+
+
+def rotate_box(box, orient):
+    x0, y0, x1, y1 = box
+    if orient in ("N", "FN"):
+        return [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]
+    if orient in ("S", "FS"):
+        return [min(-x0, -x1), min(-y0, -y1), max(-x0, -x1), max(-y0, -y1)] if orient == "S" else \
+            [min(x0, x1), min(-y0, -y1), max(x0, x1), max(-y0, -y1)]
+    if orient in ("E", "W", "FE", "FW"):
+        return [min(y0, y1), min(x0, x1), max(y0, y1), max(x0, x1)]
+    return box
+
+
+# Geometry
+
+def component_box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    x, y = component["origin"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
+            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
+
+
+def side_of(box, region, reach):
+    sides = []
+    if box[0] <= region[0] + reach:
+        sides.append("west")
+    if box[2] >= region[2] - reach:
+        sides.append("east")
+    if box[1] <= region[1] + reach:
+        sides.append("south")
+    if box[3] >= region[3] - reach:
+        sides.append("north")
+    return sides
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+# Checks
+
+def check_settings(settings):
+    print("Settings")
+    check(settings.get("signal_layers") == "Metal1-Metal5",
+          f"signals route on Metal1 to Metal5 (signal_layers {settings.get('signal_layers')})")
+    width = float(settings["txb_core_width"])
+    height = float(settings["txb_core_height"])
+    check(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
+          f"outline {width} x {height} um is {width / height:.3f}:1, target {TARGET_ASPECT}:1")
+    check(float(settings["band_min"]) >= MIN_BAND, f"band of at least {MIN_BAND} um is asked for")
+    check(float(settings["bank_channel_min"]) >= MIN_CHANNEL,
+          f"bank channel of at least {MIN_CHANNEL} um is asked for")
+    pin_edge = float(settings["halo_pin_edge"])
+    other_edge = float(settings["halo_other_edge"])
+    check(0 < pin_edge <= other_edge, f"macro keep-outs {pin_edge} um (pin edge) and {other_edge} um")
+    for level, chains in SCAN_CHAINS.items():
+        words = settings.get(f"scan_chains({level})", "").split()
+        stitched = sum(int(count) for count in words[1::2])
+        expected = len([clock for clock in chains.values() if clock != PARTITION])
+        check(stitched == expected, f"{level}: the flow stitches {stitched} chains, {expected} expected")
+
+
+def check_macros(design, macros, level, halo_pin, halo_other):
+    print(f"Macros of {level}")
+    counts = {}
+    placed = {}
+    for name, component in design.components.items():
+        master = component["master"]
+        if macros.get(master, {}).get("class") != "BLOCK":
+            continue
+        counts[master] = counts.get(master, 0) + 1
+        placed[name] = component
+        check(component["status"] == "FIXED", f"{name} is fixed")
+        check(component["orient"] in ("N", "FS"), f"{name} is R0 or MX ({component['orient']})")
+        box = component_box(component, macros)
+        check(covers(design.core, box), f"{name} lies inside the core")
+    for master, count in SRAM_COUNTS[level].items():
+        check(counts.get(master, 0) == count, f"{count} x {master} ({counts.get(master, 0)} placed)")
+    names = sorted(placed)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(component_box(placed[first], macros), component_box(placed[second], macros)):
+                fail(f"{first} overlaps {second}")
+
+    # Keep-outs: a blockage ring and no cell inside it
+    rings = {}
+    for name, component in placed.items():
+        box = component_box(component, macros)
+        if component["master"] == PARTITION:
+            pin_side = "west"
+        else:
+            pin_side = "north" if component["orient"] == "FS" else "south"
+        widths = {side: (halo_pin if side == pin_side else halo_other)
+                  for side in ("west", "east", "south", "north")}
+        ring = (max(design.core[0], box[0] - widths["west"]), max(design.core[1], box[1] - widths["south"]),
+                min(design.core[2], box[2] + widths["east"]), min(design.core[3], box[3] + widths["north"]))
+        rings[name] = ring
+        check(any(covers(blockage, ring) for blockage in design.blockages),
+              f"{name} has its keep-out as a placement blockage")
+    intruders = 0
+    for name, component in design.components.items():
+        if name in placed or component["origin"] is None or component["master"] not in macros:
+            continue
+        box = component_box(component, macros)
+        for macro_name, ring in rings.items():
+            if overlaps(box, ring):
+                intruders += 1
+                if intruders <= 5:
+                    print(f"      {name} lies in the keep-out of {macro_name}")
+    check(intruders == 0, f"no cell in a macro keep-out ({intruders} found)")
+    return placed
+
+
+def check_bank(design, macros, placed, level):
+    """Two rows of bank macros, pin edges facing a channel."""
+    bank = [(name, c) for name, c in placed.items() if c["master"] == BANK_MASTER]
+    bottom = [c for _, c in bank if c["orient"] == "FS"]
+    top = [c for _, c in bank if c["orient"] == "N"]
+    if not check(len(bottom) == 2 and len(top) == 2, f"{level}: bank rows MX below and R0 above"):
+        return None
+    bottom_edge = max(component_box(c, macros)[3] for c in bottom)
+    top_edge = min(component_box(c, macros)[1] for c in top)
+    check(top_edge - bottom_edge >= MIN_CHANNEL,
+          f"{level}: bank channel {top_edge - bottom_edge:.1f} um, at least {MIN_CHANNEL}")
+    boxes = [component_box(c, macros) for _, c in bank]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def check_top_floorplan(design, macros, placed):
+    print("Floorplan of txb")
+    partition = [c for c in placed.values() if c["master"] == PARTITION]
+    if not check(len(partition) == 1, "one upper_bank partition"):
+        return None
+    partition_box = component_box(partition[0], macros)
+    step = 3.78
+    check(design.core[2] - partition_box[2] <= step and design.core[3] - partition_box[3] <= step,
+          "the partition sits in the northeast corner")
+    bank_box = check_bank(design, macros, placed, "txb lower bank")
+    if bank_box is None:
+        return partition_box, None
+    check(design.core[2] - bank_box[2] <= step and bank_box[1] - design.core[1] <= step,
+          "the lower bank sits in the southeast corner")
+    band = partition_box[1] - bank_box[3]
+    check(band >= MIN_BAND, f"band between the banks {band:.1f} um, at least {MIN_BAND}")
+    return partition_box, (bank_box[3], partition_box[1])
+
+
+def check_passthrough(design, macros, band):
+    """The pass-through's first stage mid-west, its second in the band."""
+    print("Pass-through of txb")
+    stages = {1: [], 2: []}
+    for name, component in design.components.items():
+        match = PASSTHROUGH_STAGE.search(name)
+        if match and component["origin"] is not None:
+            stages[int(match.group(1))].append(component_box(component, macros))
+    for stage, boxes in stages.items():
+        check(len(boxes) == PASSTHROUGH_BITS, f"stage {stage}: {len(boxes)} flops, {PASSTHROUGH_BITS} expected")
+    core = design.core
+    west_limit = core[0] + PASSTHROUGH_WEST_SHARE * (core[2] - core[0])
+    middle = (core[1] + core[3]) / 2
+    outside = [box for box in stages[1] if box[2] > west_limit or abs((box[1] + box[3]) / 2 - middle) > 150]
+    check(not outside, f"stage 1 lies mid-west ({len(outside)} flops outside)")
+    if band is not None:
+        outside = [box for box in stages[2] if box[1] < band[0] - 1e-3 or box[3] > band[1] + 1e-3]
+        check(not outside, f"stage 2 lies in the band ({len(outside)} flops outside)")
+
+
+def check_utilization(top, partition, macros, netlists):
+    print("Utilization")
+    sram_area = 0.0
+    cell_area = 0.0
+    for counts in netlists:
+        for master, count in counts.items():
+            if master not in macros:
+                sys.exit(f"check_floorplan: no LEF for {master}")
+            size = macros[master]["size"]
+            if master == PARTITION:
+                continue
+            if macros[master]["class"] == "BLOCK":
+                sram_area += count * size[0] * size[1]
+            else:
+                cell_area += count * size[0] * size[1]
+    core_area = area(top.core)
+    utilization = (cell_area + sram_area) / core_area
+    print(f"      cells {cell_area / 1e6:.3f} mm2, SRAMs {sram_area / 1e6:.3f} mm2, "
+          f"core {area(top.core) / 1e6:.3f} mm2")
+    check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"synthesized utilization {100 * utilization:.1f} %, target {100 * TARGET_UTILIZATION:.0f} %")
+
+    placed_area = 0.0
+    for design in (top, partition):
+        for component in design.components.values():
+            master = component["master"]
+            if master == PARTITION or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+                continue
+            size = macros[master]["size"]
+            placed_area += size[0] * size[1]
+    placed_utilization = placed_area / core_area
+    check(placed_utilization <= PLACED_UTILIZATION_LIMIT,
+          f"placed utilization {100 * placed_utilization:.1f} %, at most {100 * PLACED_UTILIZATION_LIMIT:.0f} %")
+
+
+def check_top_pins(design, band):
+    print("Pins of txb")
+    die = design.die
+    for pattern, side, extent in TOP_PIN_SIDES:
+        names = [name for name, pin in design.pins.items()
+                 if pin["use"] == "SIGNAL" and re.fullmatch(pattern, name)]
+        if not check(names, f"ports {pattern} exist"):
+            continue
+        wrong = []
+        for name in names:
+            for layer, box in design.pins[name]["shapes"]:
+                sides = side_of(box, die, 0.01)
+                inside = True
+                if extent == "band" and band is not None:
+                    inside = box[1] >= band[0] - 1e-3 and box[3] <= band[1] + 1e-3
+                elif extent is not None:
+                    if side in ("west", "east"):
+                        low, high = die[1] + extent[0] * (die[3] - die[1]), die[1] + extent[1] * (die[3] - die[1])
+                        inside = box[1] >= low and box[3] <= high
+                    else:
+                        low, high = die[0] + extent[0] * (die[2] - die[0]), die[0] + extent[1] * (die[2] - die[0])
+                        inside = box[0] >= low and box[2] <= high
+                if side not in sides or not inside or layer not in SIGNAL_LAYERS:
+                    wrong.append(f"{name} ({layer}, {'/'.join(sides) or 'inside'})")
+        where = side + (" in the band" if extent == "band" else " middle" if extent else "")
+        check(not wrong, f"{len(names)} ports {pattern} on the {where} edge" +
+              (f"; wrong: {', '.join(wrong[:4])}" if wrong else ""))
+    signal_ports = [name for name, pin in design.pins.items() if pin["use"] == "SIGNAL"]
+    unassigned = [name for name in signal_ports
+                  if not any(re.fullmatch(pattern, name) for pattern, _, _ in TOP_PIN_SIDES)]
+    check(not unassigned, f"every port belongs to a group ({', '.join(unassigned[:4]) or 'none left'})")
+
+
+def check_supply_taps(design, partition_box):
+    print("Supply taps of txb")
+    for net, sides in SUPPLY_TAPS.items():
+        pin = design.pins.get(net)
+        if not check(pin is not None, f"{net} has pins"):
+            continue
+        found = {}
+        for layer, box in pin["shapes"]:
+            check(layer in POWER_LAYERS, f"{net} tap on {layer}")
+            for side in side_of(box, design.die, 0.01):
+                found[side] = found.get(side, 0) + 1
+        check(found == sides, f"{net} taps by edge {found}, expected {sides}")
+    pin = design.pins.get("VDD_SW")
+    if check(pin is not None and partition_box is not None, "VDD_SW has pins"):
+        good = [box for layer, box in pin["shapes"]
+                if layer in POWER_LAYERS and covers(partition_box, box)
+                and set(side_of(box, partition_box, SWITCHED_TAP_REACH)) & {"north", "east"}]
+        check(len(good) == SWITCHED_TAPS and len(pin["shapes"]) == SWITCHED_TAPS,
+              f"{len(pin['shapes'])} VDD_SW taps, {len(good)} on the partition's north and east edges, "
+              f"expected {SWITCHED_TAPS}")
+
+
+def check_partition_pins(design, lef):
+    print("Pins of upper_bank")
+    wrong = []
+    for name, pin in design.pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        for layer, box in pin["shapes"]:
+            if "west" not in side_of(box, design.die, 0.01) or layer not in SIGNAL_LAYERS:
+                wrong.append(name)
+    check(not wrong, f"every signal port on the west edge ({', '.join(wrong[:4]) or 'all'})")
+    ys = sorted(box[1] for pin in design.pins.values() if pin["use"] == "SIGNAL" for _, box in pin["shapes"])
+    spread = (ys[-1] - ys[0]) / (design.die[3] - design.die[1]) if ys else 0
+    check(spread >= 0.8, f"ports spread over {100 * spread:.0f} % of the west edge")
+    abstract = lef.get(PARTITION)
+    if check(abstract is not None, "the partition's abstract has a LEF"):
+        for name, pin in abstract["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                check(pin["layers"] == {"TopMetal1"}, f"supply pin {name} on TopMetal1 ({sorted(pin['layers'])})")
+            elif not pin["layers"] <= set(SIGNAL_LAYERS):
+                fail(f"signal pin {name} on {sorted(pin['layers'])}")
+
+
+def check_layers(design, level):
+    above = sorted(design.routed_layers - set(SIGNAL_LAYERS))
+    check(not above, f"{level}: signal wires only on Metal1 to Metal5 ({', '.join(above) or 'none above'})")
+
+
+class Netlist:
+    """Connectivity of a DEF, with pin directions from LEF."""
+
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.pin_net = {}
+        self.loads = {}
+        self.driver = {}
+        for net, connections in design.nets.items():
+            for component, pin in connections:
+                self.pin_net[(component, pin)] = net
+                if component == "PIN":
+                    drives = design.pins[pin]["direction"] == "INPUT"
+                else:
+                    master = design.components[component]["master"]
+                    drives = macros[master]["pins"].get(pin, {}).get("direction") == "OUTPUT"
+                if drives:
+                    self.driver[net] = (component, pin)
+                else:
+                    self.loads.setdefault(net, []).append((component, pin))
+
+    def master(self, component):
+        return self.design.components[component]["master"]
+
+    def source(self, net, through):
+        """Walk back from a net through cells whose input passes on, to a port or other driver."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver
+            component, pin = driver
+            master = self.master(component)
+            step = through(master, pin)
+            if step is None:
+                return driver
+            net = self.pin_net.get((component, step))
+            if net is None:
+                return driver
+        return None
+
+
+def clock_pass(master, pin):
+    if re.match(r"sg13g2_(buf|inv)_", master):
+        return "A"
+    if CLOCK_GATE.match(master) and pin == "GCLK":
+        return "CLK"
+    return None
+
+
+def buffer_pass(master, pin):
+    return "A" if re.match(r"sg13g2_(buf|inv)_", master) else None
+
+
+def enable_source(netlist, net):
+    """The port behind a tree of buffers and inverters, if the tree keeps its polarity."""
+    inversions = 0
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            return driver[1] if inversions % 2 == 0 else None
+        master = netlist.master(driver[0])
+        if not re.match(r"sg13g2_(buf|inv)_", master):
+            return None
+        inversions += master.startswith("sg13g2_inv_")
+        net = netlist.pin_net.get((driver[0], "A"))
+    return None
+
+
+def next_on_chain(netlist, net, after_partition):
+    """The scan inputs, partition scan input or ports that a net reaches through buffers."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen or current is None:
+            continue
+        seen.add(current)
+        for component, pin in netlist.loads.get(current, []):
+            if component == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append((component, pin))
+                continue
+            master = netlist.master(component)
+            if SCAN_FLOP.match(master) and pin == "SCD":
+                found.append((component, pin))
+            elif master == PARTITION and pin == "scan_in":
+                found.append((component, pin))
+            elif re.match(r"sg13g2_buf_", master) or (after_partition and re.match(r"sg13g2_and2_", master)):
+                pending.append(netlist.pin_net.get((component, "X")))
+    return found
+
+
+def trace_chains(design, macros, level):
+    print(f"Scan chains of {level}")
+    netlist = Netlist(design, macros)
+    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c["master"])}
+    plain_flops = [name for name, c in design.components.items()
+                   if FLOP.match(c["master"]) and name not in scan_flops]
+    check(not plain_flops, f"{level}: every flop is a scan flop ({len(plain_flops)} plain)")
+    if level == "txb":
+        inputs = sorted((name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)),
+                        key=lambda name: int(re.search(r"\d+", name).group()))
+    else:
+        inputs = ["scan_in"] if "scan_in" in design.pins else []
+    expected = SCAN_CHAINS[level]
+    check(len(inputs) == len(expected), f"{level}: {len(inputs)} scan inputs, {len(expected)} chains expected")
+
+    enable_net = design.pins.get("scan_en", {}).get("net")
+    on_chains = set()
+    for index, input_name in enumerate(inputs):
+        output_name = f"scan_out[{index}]" if level == "txb" else "scan_out"
+        net = design.pins[input_name]["net"]
+        flops = []
+        through_partition = False
+        end = None
+        after_partition = False
+        for _ in range(len(design.components) + 2):
+            found = next_on_chain(netlist, net, after_partition)
+            if len(found) != 1:
+                if len(found) > 1:
+                    fail(f"chain {index} branches after {flops[-1] if flops else input_name}")
+                break
+            component, pin = found[0]
+            after_partition = False
+            if component == "PIN":
+                end = pin
+                break
+            if pin == "SCD":
+                flops.append(component)
+                net = netlist.pin_net.get((component, "Q"))
+            else:
+                through_partition = True
+                after_partition = True
+                net = netlist.pin_net.get((component, "scan_out"))
+            if net is None:
+                break
+        clock = expected.get(index)
+        ok = check(end == output_name, f"chain {index} runs from {input_name} to {end or 'nowhere'}")
+        if not ok:
+            continue
+        if clock == PARTITION:
+            check(through_partition and not flops,
+                  f"chain {index} passes the partition alone ({len(flops)} top flops)")
+            continue
+        check(flops, f"chain {index} holds {len(flops)} flops")
+        on_chains.update(flops)
+        clocks = set()
+        for flop in flops:
+            source = netlist.source(netlist.pin_net.get((flop, "CLK")), clock_pass)
+            clocks.add(source[1] if source and source[0] == "PIN" else "unknown")
+        check(clocks == {clock}, f"chain {index} is clocked by {', '.join(sorted(clocks))} alone, {clock} expected")
+        if flops:
+            check(not SYNCHRONIZER_FIRST_STAGE.search(flops[-1]),
+                  f"chain {index} ends on {flops[-1]}, no synchronizer's first stage")
+        if enable_net:
+            disabled = [flop for flop in flops
+                        if enable_source(netlist, netlist.pin_net.get((flop, "SCE"))) != "scan_en"]
+            check(not disabled, f"chain {index}: every flop takes scan_en ({len(disabled)} do not)")
+    missing = scan_flops - on_chains
+    check(not missing, f"{level}: every scan flop is on a chain ({len(missing)} left out)")
+    if enable_net:
+        gates = [name for name, c in design.components.items() if CLOCK_GATE.match(c["master"])]
+        free = [gate for gate in gates
+                if enable_source(netlist, netlist.pin_net.get((gate, "SCE"))) not in ("scan_en", "test_mode")]
+        check(not free, f"{level}: clock gates take a test enable ({len(free)} of {len(gates)} do not)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--top", required=True, help="placed DEF of txb")
+    parser.add_argument("--top-netlist", required=True, help="synthesized netlist of txb")
+    parser.add_argument("--partition", required=True, help="placed DEF of upper_bank")
+    parser.add_argument("--partition-netlist", required=True, help="synthesized netlist of upper_bank")
+    args = parser.parse_args()
+
+    for path in [args.settings, args.partition_lef, args.top, args.top_netlist, args.partition,
+                 args.partition_netlist] + args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} is missing")
+
+    print(f"Reading {args.settings}")
+    settings = read_settings(args.settings)
+    macros = read_lef(args.lef + [args.partition_lef])
+    print(f"Reading {args.top} and {args.partition}")
+    top = Def(args.top)
+    partition = Def(args.partition)
+    netlists = [read_netlist_cells(args.top_netlist), read_netlist_cells(args.partition_netlist)]
+
+    halo_pin = float(settings["halo_pin_edge"])
+    halo_other = float(settings["halo_other_edge"])
+    check_settings(settings)
+    placed_top = check_macros(top, macros, "txb", halo_pin, halo_other)
+    placed_partition = check_macros(partition, macros, "upper_bank", halo_pin, halo_other)
+    layout = check_top_floorplan(top, macros, placed_top)
+    partition_box, band = layout if layout else (None, None)
+    check_bank(partition, macros, placed_partition, "upper_bank")
+    check_passthrough(top, macros, band)
+    check_utilization(top, partition, macros, netlists)
+    check_top_pins(top, band)
+    check_supply_taps(top, partition_box)
+    check_partition_pins(partition, macros)
+    check_layers(top, "txb")
+    check_layers(partition, "upper_bank")
+    trace_chains(top, macros, "txb")
+    trace_chains(partition, macros, "upper_bank")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} checks failed")
+        sys.exit(1)
+    print("check_floorplan: all checks passed")
+
+
+if __name__ == "__main__":
+    main()
