@@ -1,0 +1,135 @@
+include = "signoff/txb.limits.toml"
+design = "designs/txb.json"
+
+[vars]
+# Where the partition's abstract and timing views are written
+upper_views = "build/upper_bank/abstract"
+
+[files]
+synth = "build/txb/synth/txb.v"
+def = "build/txb/6_final.def"
+gds = "build/txb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txb_func.sdc"]
+
+[[mode]]
+name = "func_sw_off"
+sdc = ["constraints/txb_func_sw_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txb_shift.sdc"]
+
+# Port budgets in shift, which the specification leaves to the implementation: the functional
+# budgets, and a fifth of the shift period for the chains
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "fh_dl_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "fh_dl_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Hardened partition on VDD_SW
+[[macro]]
+name = "upper_bank"
+lef = "$upper_views/upper_bank.lef"
+gds = "build/upper_bank/6_final.gds"
+lib = { slow = "$upper_views/upper_bank_slow.lib", typical = "$upper_views/upper_bank_typ.lib", fast = "$upper_views/upper_bank_fast.lib" }
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level_q"]
+reason = "request level of the four-phase handshake into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack_level_q"]
+reason = "acknowledge level of the four-phase handshake back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_write_data"]
+reason = "held on clk_reg from capture until the acknowledge, and loaded into clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold_q"]
+reason = "held on clk_core until the request falls, and loaded into clk_reg only on the synchronized acknowledge"
+
+# Board power-good
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "asynchronous input from the board's load switch"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "func_sw_off"]
+reason = "asynchronous resets, each released through a reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw resets to every register, and the tester holds them inactive while it shifts"
+
+# Scan, inserted by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[power]
+workload = "test=workload"
+
+# Feed each rail at the centres of its supply taps, as the flow's supply_taps.tcl places them on
+# the frozen outline (its pdn log lists them). Without these, only the pins on the highest layer
+# would feed VDD and VSS, which leaves out the TopMetal1 taps on the south and north edges.
+[power.sources]
+VDD = [["TopMetal2", 5.0, 646.34], ["TopMetal2", 5.0, 1306.34],
+       ["TopMetal1", 765.08, 5.0], ["TopMetal1", 1545.08, 5.0],
+       ["TopMetal1", 525.08, 1915.0], ["TopMetal1", 1065.08, 1915.0]]
+VSS = [["TopMetal2", 5.0, 626.34], ["TopMetal2", 5.0, 1286.34],
+       ["TopMetal1", 745.08, 5.0], ["TopMetal1", 1525.08, 5.0],
+       ["TopMetal1", 505.08, 1915.0], ["TopMetal1", 1045.08, 1915.0]]
+VDD_SW = [["TopMetal2", 3051.1, 1316.34], ["TopMetal2", 3051.1, 1616.34],
+          ["TopMetal2", 2106.4, 1856.34], ["TopMetal2", 2583.2, 1856.34]]

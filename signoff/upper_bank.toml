@@ -1,0 +1,50 @@
+include = "signoff/upper_bank.limits.toml"
+design = "designs/upper_bank.json"
+
+[files]
+synth = "build/upper_bank/synth/upper_bank.v"
+def = "build/upper_bank/6_final.def"
+gds = "build/upper_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upper_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upper_bank_shift.sdc"]
+
+# Port budgets of the partition, shared with the top as the constraints explain
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer, clock gate or clamp for test_mode to control"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chain after global placement"
+
+[power]
+workload = "test=workload"
