@@ -65,7 +65,8 @@ def step(model, cycle, kind, rest):
         if not len(dests) == len(keeps) == len(data) // 32 or len(data) % 32:
             raise ValueError("beat lists of different lengths")
         beats = [(lanes(data[32 * i:32 * i + 32]), keeps[i], dests[i]) for i in range(len(keeps))]
-        model.sdu(cycle, beats)
+        if model.sdu(cycle, beats) == "open":
+            return "SDU needs a block while freed blocks settle, so whether it is kept is open"
         return None
     if kind == "REQ":
         found = fields_of(rest, ["q", "bytes"])

@@ -6,6 +6,12 @@ LOWER_BLOCKS = 256
 UPPER_BLOCKS = 256
 COUNTER_LIMIT = 0xFFFF
 
+# freed blocks can be allocated from this many cycles after the acknowledge's response
+FREE_SETTLE_CYCLES = 16
+
+# FREE_COUNT leaves out the blocks that ingress holds for the next SDUs
+INGRESS_HELD_BLOCKS = 2
+
 ID_VALUE = 0x54584201
 BIST_PASS_LOWER = 0x00550055
 BIST_PASS_ALL = 0x00555555
@@ -119,6 +125,8 @@ class TransmitBuffer:
         self.grant = None
         self.command_open = None
         self.responses = []
+        self.unanswered_blocks = 0
+        self.settling = []
         self.drops = 0
         self.overflows = 0
         self.ack_errors = 0
@@ -168,15 +176,26 @@ class TransmitBuffer:
             self.drops = min(self.drops + 1, COUNTER_LIMIT)
             self.counter_events.append((cycle, "drop"))
             return "dropped"
-        if self.upper_known and blocks_of(len(payload)) > self.free_blocks():
-            self.overflows = min(self.overflows + 1, COUNTER_LIMIT)
-            self.counter_events.append((cycle, "overflow"))
-            return "overflow"
+        if self.upper_known:
+            # the first beat came no later than one cycle per beat before the last
+            first = cycle - (len(beats) - 1)
+            needed = blocks_of(len(payload))
+            if needed > self.free_blocks(first):
+                if needed <= self.free_blocks(cycle, settled=False):
+                    return "open"
+                self.overflows = min(self.overflows + 1, COUNTER_LIMIT)
+                self.counter_events.append((cycle, "overflow"))
+                return "overflow"
         self.queue(dest).sdus.append((bytes(payload), cycle))
         return "queued"
 
-    def free_blocks(self):
-        return LOWER_BLOCKS + self.upper_capacity - self.held_blocks()
+    def free_blocks(self, cycle, settled=True):
+        """Blocks that an SDU can take at a cycle. Blocks of an acknowledge are free only
+        from its response, and certain only from FREE_SETTLE_CYCLES after it."""
+        free = LOWER_BLOCKS + self.upper_capacity - self.held_blocks() - self.unanswered_blocks
+        if settled:
+            free -= sum(blocks for usable, blocks in self.settling if usable > cycle)
+        return free
 
     # egress
 
@@ -278,6 +297,7 @@ class TransmitBuffer:
                 self.ack_errors = min(self.ack_errors + 1, COUNTER_LIMIT)
                 self.counter_events.append((cycle, "ack_error"))
             response = (op, number, deleted, blocks, int(error))
+            self.unanswered_blocks += blocks
         elif op == OP_REWIND:
             if queue.operations:
                 queue.operations.append("rewind")
@@ -296,6 +316,10 @@ class TransmitBuffer:
         if not self.responses:
             return f"response {fields} with no command"
         expected = self.responses.pop(0)
+        self.last_change = cycle
+        if expected[0] == OP_ACK:
+            self.unanswered_blocks -= expected[3]
+            self.settling.append((cycle + FREE_SETTLE_CYCLES, expected[3]))
         if tuple(fields) != expected:
             return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
         return None
@@ -326,6 +350,9 @@ class TransmitBuffer:
     START_WINDOW = 7
 
     def register_write(self, cycle, address, data, start):
+        if self.core_in_reset:
+            # acknowledged as the reset came, and undone by it
+            return None
         if self.abandoned(start, cycle):
             # a write that the port had not yet seen may run after the reset
             if all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
@@ -361,6 +388,11 @@ class TransmitBuffer:
 
     def register_read(self, cycle, address, value, start):
         """Check a read acknowledged now; returns a fault or None."""
+        if self.core_in_reset:
+            # an acknowledge already high when the reset came completes its cycle
+            if address == REG_ID and value != ID_VALUE:
+                return f"ID {value:08x} acknowledged as a core reset came"
+            return None
         if self.abandoned(start, cycle):
             # an access that the port had not yet started when the reset came may run after it
             if value == 0 or all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
@@ -388,9 +420,10 @@ class TransmitBuffer:
             return None if value in allowed else f"BIST_RESULT {value:08x}"
         if address == REG_FREE_COUNT:
             if quiet and self.upper_known and not self.open_grants and self.grant is None and cycle - self.pwr_sw_en_changed > self.ACCESS_WINDOW:
-                free = self.free_blocks()
-                if not free - 2 <= value <= free:
-                    return f"FREE_COUNT {value}, expected {free} or up to 2 fewer"
+                free = self.free_blocks(cycle)
+                expected = max(free - INGRESS_HELD_BLOCKS, 0)
+                if value != expected:
+                    return f"FREE_COUNT {value} with {free} blocks free, expected {expected}"
             return None
         if address == REG_STATUS:
             return self.check_status(cycle, value, quiet)

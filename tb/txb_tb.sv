@@ -47,9 +47,6 @@ module txb_tb;
     localparam int RESET_NS = 160;
     localparam int INIT_LIMIT = 272;
 
-    // a register access may still be unseen by the port this long after reg_req rises
-    localparam real START_WINDOW_NS = 60.0;
-
     // clocks, resets and ports
     real core_period = 9.71;
     real reg_period = 40.0;
@@ -246,9 +243,21 @@ module txb_tb;
     int drop_expected = 0;
     int overflow_expected = 0;
     int ack_error_expected = 0;
-    int free_expected = 256;
     bit predict_overflow = 1'b0;
     bit auto_acknowledge = 1'b0;
+
+    // Blocks that an SDU can take for certain, the free list and the two that ingress
+    // holds together. Blocks of an acknowledge enter the free list at its response and
+    // count here only from 16 cycles after it; until then they wait in settling_blocks.
+    typedef struct {
+        longint usable;
+        int blocks;
+    } freed_t;
+
+    int free_expected = 256;
+    int free_lowest = 256;
+    freed_t settling_blocks [$];
+    longint last_free_response = -100;
 
     // ingress state of the SDU being received
     int in_beats = 0;
@@ -322,6 +331,12 @@ module txb_tb;
         return total;
     endfunction
 
+    // move freed blocks that have settled into the usable count
+    function automatic void settle_free_blocks();
+        while (settling_blocks.size() > 0 && settling_blocks[0].usable <= cycle)
+            free_expected += settling_blocks.pop_front().blocks;
+    endfunction
+
     function automatic logic [15:0] keep_of(int count);
         logic [16:0] mask;
         mask = (17'd1 << count) - 17'd1;
@@ -353,6 +368,8 @@ module txb_tb;
         overflow_expected = 0;
         ack_error_expected = 0;
         free_expected = 256;
+        free_lowest = 256;
+        settling_blocks.delete();
         in_beats = 0;
         in_queue_busy = -1;
         command_open = 1'b0;
@@ -680,6 +697,7 @@ module txb_tb;
 
     // ingress
     always @(posedge clk_core) begin
+        settle_free_blocks();
         if (rst_core_n && s_axis_tvalid && s_axis_tready) begin
             int valid_bytes;
             beats_in++;
@@ -707,11 +725,17 @@ module txb_tb;
                 end
             end
             if (in_beats % 4 == 0 && !in_overflow) begin
-                if (predict_overflow && free_expected == 0) begin
-                    in_overflow = 1'b1;
-                end else begin
+                if (free_expected > 0) begin
                     free_expected--;
                     in_blocks++;
+                    if (free_expected < free_lowest)
+                        free_lowest = free_expected;
+                end else if (settling_blocks.size() > 0 && predict_overflow) begin
+                    fail("bench: an SDU needs a block while freed blocks are still settling, so its outcome is open");
+                end else if (predict_overflow) begin
+                    in_overflow = 1'b1;
+                end else begin
+                    fail($sformatf("no free block for an SDU of queue %0d; the traffic must leave blocks free", in_dest));
                 end
             end
             for (int lane = 0; lane < valid_bytes; lane++)
@@ -836,8 +860,13 @@ module txb_tb;
                         fail($sformatf("response op %0d q %0d bytes %0d blocks %0d error %0d, expected %0d %0d %0d %0d %0d",
                                        rsp_op, rsp_queue, rsp_bytes, rsp_blocks, rsp_error, expected.op, expected.queue,
                                        expected.bytes, expected.blocks, expected.error));
-                    if (expected.op == OP_ACK)
-                        free_expected += expected.blocks;
+                    if (expected.op == OP_ACK && expected.blocks > 0) begin
+                        freed_t freed;
+                        freed.usable = cycle + 16;
+                        freed.blocks = expected.blocks;
+                        settling_blocks.push_back(freed);
+                        last_free_response = cycle;
+                    end
                 end
                 command_open = 1'b0;
             end
@@ -850,45 +879,86 @@ module txb_tb;
         end
     end
 
-    // register port
-    logic previous_ack = 1'b0;
-    logic request_seen = 1'b0;
+    // register port, sampled on the rising edges of clk_reg as the master samples it
+
+    // what a core reset found of the access that was open when it asserted
+    localparam int HIT_NONE = 0;
+    localparam int HIT_BEFORE_START = 1;
+    localparam int HIT_EITHER = 2;
+    localparam int HIT_STARTED = 3;
+    localparam int HIT_ACKNOWLEDGED = 4;
+
     longint access_start = 0;
+    bit access_open = 1'b0;
+    int access_edges = 0;
+    bit access_abandoned = 1'b0;
+    bit ack_high_at_reset = 1'b0;
+    int reset_hit = HIT_NONE;
+    logic previous_ack = 1'b0;
 
-    always @(posedge reg_req)
+    always @(posedge reg_req) begin
         access_start = cycle;
+        access_open = 1'b1;
+        access_edges = 0;
+        access_abandoned = 1'b0;
+    end
 
-    // reg_ack is a clk_reg register output, so it may change only at a rising edge of clk_reg
+    always @(posedge clk_reg) begin
+        if (reg_ack) begin
+            $display("TXN %0d REG %s addr=%02h data=%08h start=%0d", cycle, reg_we ? "write" : "read", reg_addr,
+                     reg_we ? reg_wdata : reg_rdata, access_start);
+            if (previous_ack)
+                fail("reg_ack high for two cycles");
+            if (!rst_reg_n)
+                fail("reg_ack during register reset");
+            if (!access_open)
+                fail("reg_ack with no access waiting for it");
+            else if (!rst_core_n && !ack_high_at_reset)
+                fail("reg_ack raised during core reset");
+            else if (access_abandoned && reg_rdata !== 32'h0)
+                fail($sformatf("access abandoned by a core reset completed with reg_rdata %08h", reg_rdata));
+            access_open = 1'b0;
+        end else if (ack_high_at_reset) begin
+            fail("reg_ack high at a core reset did not complete its cycle");
+        end
+        ack_high_at_reset = 1'b0;
+
+        // The port may take the request at the first or the second edge that sees it
+        // high, so a core reset between those two edges may find it started or not.
+        if (access_open && reg_req && rst_core_n)
+            access_edges++;
+        previous_ack = reg_ack;
+    end
+
+    always @(negedge rst_core_n) begin
+        reset_hit = HIT_NONE;
+        if (reg_ack === 1'b1 && access_open) begin
+            ack_high_at_reset = 1'b1;
+            reset_hit = HIT_ACKNOWLEDGED;
+        end else if (access_open && !access_abandoned) begin
+            reset_hit = (access_edges >= 2) ? HIT_STARTED : (access_edges == 1) ? HIT_EITHER : HIT_BEFORE_START;
+            access_abandoned = (access_edges >= 2);
+            access_edges = 0;
+        end
+    end
+
+    // a register-port reset clears reg_ack at once and drops the access
+    always @(negedge rst_reg_n) begin
+        access_open = 1'b0;
+        #0.001;
+        if (reg_ack !== 1'b0)
+            fail("reg_ack not cleared by the register-port reset");
+    end
+
+    // otherwise reg_ack changes only at a rising edge of clk_reg
     realtime reg_edge_time = 0.0;
 
     always @(posedge clk_reg)
         reg_edge_time = $realtime;
 
     always @(reg_ack)
-        if ($realtime > 1.0 && $realtime != reg_edge_time)
+        if ($realtime > 1.0 && $realtime != reg_edge_time && !(reg_ack === 1'b0 && !rst_reg_n))
             fail($sformatf("reg_ack changed to %b between clk_reg edges", reg_ack));
-
-    // note each acknowledge as it rises, since a reset may cut it short
-    always @(posedge reg_ack) begin
-        #0.001;
-        $display("TXN %0d REG %s addr=%02h data=%08h start=%0d", cycle, reg_we ? "write" : "read", reg_addr,
-                 reg_we ? reg_wdata : reg_rdata, access_start);
-    end
-
-    always @(posedge clk_reg) begin
-        if (reg_ack) begin
-            if (previous_ack)
-                fail("reg_ack high for two cycles");
-            if (!request_seen)
-                fail("reg_ack with no access");
-            if (!rst_reg_n)
-                fail("reg_ack during register reset");
-            if (!rst_core_n)
-                fail("reg_ack during core reset");
-        end
-        previous_ack <= reg_ack;
-        request_seen <= reg_req;
-    end
 
     // ---------------------------------------------------------------
     // board load switch: pwr_good follows pwr_sw_en
@@ -1076,6 +1146,18 @@ module txb_tb;
         gen_accept = s_axis_tvalid && s_axis_tready;
     endfunction
 
+    // Hold a queue's next request until its sent data is acknowledged. A request
+    // accepted first would hold the acknowledge behind the whole new grant, and with
+    // commands run one at a time the free list would run dry.
+    function automatic bit acknowledge_waiting(int queue);
+        if (cmd_queue_presented == queue || (command_open && open_command_queue == queue))
+            return 1'b1;
+        foreach (finished_grants[i])
+            if (finished_grants[i].queue == queue)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     function automatic int pick_request_queue();
         int start;
         start = rand_range(0, traffic_queues.size() - 1);
@@ -1084,7 +1166,8 @@ module txb_tb;
             queue = traffic_queues[(start + i) % traffic_queues.size()];
             if (!queue_settled(queue) || cmd_queue_presented == queue)
                 continue;
-            if (traffic_workload && (pending_bytes(queue) < 256 || queue_operations[queue].size() > 0))
+            if (traffic_workload && (pending_bytes(queue) < 256 || queue_operations[queue].size() > 0
+                                     || acknowledge_waiting(queue)))
                 continue;
             return queue;
         end
@@ -1118,15 +1201,20 @@ module txb_tb;
         end
         if (!cmd_valid && !command_open && traffic_commands && (traffic_on || auto_acknowledge)) begin
             if (auto_acknowledge) begin
-                if (finished_grants.size() > 0 && queue_settled(finished_grants[0].queue)
-                    && req_queue_presented != finished_grants[0].queue) begin
+                // acknowledge the oldest grant whose queue has no request or SDU in flight
+                foreach (finished_grants[i]) begin
                     grant_t grant;
-                    grant = finished_grants.pop_front();
-                    cmd_valid = 1'b1;
-                    cmd_op = 2'(OP_ACK);
-                    cmd_queue = 8'(grant.queue);
-                    cmd_bytes = 16'(grant.bytes);
-                    cmd_queue_presented = grant.queue;
+                    grant = finished_grants[i];
+                    if (queue_settled(grant.queue) && req_queue_presented != grant.queue
+                        && queue_operations[grant.queue].size() == 0) begin
+                        finished_grants.delete(i);
+                        cmd_valid = 1'b1;
+                        cmd_op = 2'(OP_ACK);
+                        cmd_queue = 8'(grant.queue);
+                        cmd_bytes = 16'(grant.bytes);
+                        cmd_queue_presented = grant.queue;
+                        break;
+                    end
                 end
             end else if (chance(traffic_command_percent)) begin
                 int queue;
@@ -1326,19 +1414,23 @@ module txb_tb;
     task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
                               input int limit = 600);
         int waited = 0;
+        bit acked = 1'b0;
         reg_req = 1'b1;
         reg_we = write;
         reg_addr = address;
         reg_wdata = data;
         read_data = '0;
-        do begin
-            @(negedge clk_reg);
-            if (++waited > limit) begin
+        while (!acked) begin
+            @(posedge clk_reg);
+            acked = reg_ack;
+            read_data = reg_rdata;
+            waited++;
+            if (!acked && waited > limit) begin
                 fail($sformatf("no reg_ack for register %02h", address));
                 break;
             end
-        end while (!reg_ack);
-        read_data = reg_rdata;
+        end
+        @(negedge clk_reg);
         reg_req = 1'b0;
         @(negedge clk_reg);
     endtask
@@ -1367,12 +1459,21 @@ module txb_tb;
         @(negedge clk_core);
     endtask
 
-    // FREE_COUNT may lack the two blocks that ingress holds in advance
-    task automatic check_free_count(int expected);
+    // wait until the blocks of the last acknowledge can be allocated
+    task automatic wait_blocks_settled();
+        while (cycle < last_free_response + 16)
+            @(negedge clk_core);
+    endtask
+
+    // FREE_COUNT leaves out the two blocks that ingress holds for the next SDUs
+    task automatic check_free_count(int available);
         logic [31:0] value;
+        int expected;
+        expected = (available > 2) ? available - 2 : 0;
+        wait_blocks_settled();
         reg_read(REG_FREE_COUNT, value);
-        if (int'(value[9:0]) > expected || int'(value[9:0]) < expected - 2 || value[31:10] != 0)
-            fail($sformatf("FREE_COUNT %0d, expected %0d (or up to 2 fewer)", value, expected));
+        if (value != 32'(expected))
+            fail($sformatf("FREE_COUNT %0d with %0d blocks free, expected %0d", value, available, expected));
         @(negedge clk_core);
     endtask
 
@@ -1471,6 +1572,7 @@ module txb_tb;
         $display("FIGURE steady_end_ns %0d", longint'($realtime));
         $display("FIGURE ingress_rate_pct %0d", in_rate);
         $display("FIGURE egress_rate_pct %0d", out_rate);
+        $display("FIGURE free_blocks_lowest %0d", free_lowest);
         note($sformatf("window of %0d cycles: %0d beats in, %0d beats out", window_end - window_start,
                        beats_in - in_start_count, beats_out - out_start_count));
         if (in_rate < 100)
@@ -1708,7 +1810,8 @@ module txb_tb;
         command_done(OP_SIZE, 14, 0);
         empty_queue(14);
 
-        // R4 and review case d: acknowledge after a rewind with freed blocks reused at once
+        // R4 and review case d: acknowledge after a rewind, with the freed block taken
+        // by the first SDU that may have it
         for (int q = 100; q < 124; q++)
             send_sdu(q, 640);
         send_sdu(124, 64 * 12);
@@ -1729,26 +1832,38 @@ module txb_tb;
             end
         join
         wait_response();
+        wait_blocks_settled();
         send_sdu(16, 64);
         send_sdu(16, 64);
         wait_core(12);
         wait_grants();
+        check_free_count(0);
         request(16, 128);
         request(15, 64);
         wait_grants();
         command_done(OP_REWIND, 15, 0);
+
+        // An SDU that starts with the acknowledge finds no block, because the freed
+        // block enters the free list only at the response. The same SDU sent 16
+        // cycles after the response gets it.
+        predict_overflow = 1'b1;
+        while (!(cmd_ready && s_axis_tready))
+            @(negedge clk_core);
         fork
             command(OP_ACK, 15, 64);
-            begin
-                @(negedge clk_core);
-                send_sdu(17, 64);
-            end
+            send_sdu(17, 64);
         join
         wait_response();
+        wait_blocks_settled();
+        send_sdu(17, 64);
         wait_core(12);
         request(15, 64);
         request(17, 64);
         wait_grants();
+        predict_overflow = 1'b0;
+        check_counters();
+        reg_write(REG_OVERFLOW_COUNT, 32'h0);
+        overflow_expected = 0;
         empty_queue(15);
         empty_queue(16);
         empty_queue(17);
@@ -2060,6 +2175,9 @@ module txb_tb;
     endtask
 
     // a register access with a reset asserted part-way through it
+    int hit_counts [5];
+    int acks_hit = 0;
+
     task automatic access_with_reset(bit core, bit write, logic [7:0] address, logic [31:0] data, real assert_at,
                                      output bit acked, output real acked_after, output logic [31:0] read_data);
         real raised;
@@ -2076,6 +2194,8 @@ module txb_tb;
         fork
             begin
                 #(assert_at);
+                if (reg_ack === 1'b1)
+                    acks_hit++;
                 if (core)
                     rst_core_n = 1'b0;
                 else
@@ -2089,18 +2209,21 @@ module txb_tb;
             begin
                 waited = 0;
                 forever begin
-                    @(negedge clk_reg);
-                    // the master is reset with its port, so it withdraws the request
-                    if (!core && !rst_reg_n) begin
-                        $display("TXN %0d REGDROP %s addr=%02h data=%08h start=%0d", cycle, write ? "write" : "read",
-                                 address, data, access_start);
-                        reg_req = 1'b0;
-                        break;
-                    end
+                    @(posedge clk_reg);
                     if (reg_ack) begin
                         acked = 1'b1;
                         acked_after = $realtime - raised;
                         read_data = reg_rdata;
+                        @(negedge clk_reg);
+                        reg_req = 1'b0;
+                        break;
+                    end
+
+                    // withdraw the request, since the master is reset with its port
+                    if (!core && !rst_reg_n) begin
+                        @(negedge clk_reg);
+                        $display("TXN %0d REGDROP %s addr=%02h data=%08h start=%0d", cycle, write ? "write" : "read",
+                                 address, data, access_start);
                         reg_req = 1'b0;
                         break;
                     end
@@ -2115,21 +2238,22 @@ module txb_tb;
         @(negedge clk_reg);
     endtask
 
-    // one point of the core reset sweep
-    task automatic access_core_sweep(bit write, logic [7:0] address, logic [31:0] data, real reset_at);
+    // one point of the core reset sweep; returns what the reset found
+    task automatic access_core_sweep(bit write, logic [7:0] address, logic [31:0] data, real reset_at, output int hit);
         bit acked;
         real acked_after;
         logic [31:0] value;
         access_with_reset(1'b1, write, address, data, reset_at, acked, acked_after, value);
-        if (!acked) begin
+        hit = reset_hit;
+        hit_counts[hit]++;
+        if (!acked)
             fail($sformatf("no reg_ack for an access with a core reset %0.0f ns into it", reset_at));
-        end else if (acked_after > reset_at + RESET_NS) begin
-            // abandoned; an access not yet seen by the port when the reset came may run afterwards
-            if (value != 32'h0 && !(reset_at < START_WINDOW_NS && !write && value == ID_VALUE))
-                fail($sformatf("abandoned access returned %08h (core reset %0.0f ns into it)", value, reset_at));
-        end else if (!write && value != ID_VALUE) begin
-            fail($sformatf("ID reads %08h before the core reset", value));
-        end
+        else if (!write && hit == HIT_STARTED && value != 32'h0)
+            fail($sformatf("read abandoned by a core reset %0.0f ns into it returned %08h", reset_at, value));
+        else if (!write && hit == HIT_EITHER && value != 32'h0 && value != ID_VALUE)
+            fail($sformatf("ID reads %08h with a core reset %0.0f ns into the access", value, reset_at));
+        else if (!write && hit != HIT_STARTED && hit != HIT_EITHER && value != ID_VALUE)
+            fail($sformatf("ID reads %08h with a core reset %0.0f ns into the access", value, reset_at));
     endtask
 
     task automatic test_access_reset();
@@ -2142,36 +2266,63 @@ module txb_tb;
         note("resets at each point of a register access");
         start_up();
 
-        // core reset over a SCRATCH write: abandoned and never repeated
+        // core reset over a SCRATCH write: run after the reset if it had not started,
+        // else abandoned and never repeated
         for (int step = 0; step < 26; step++) begin
+            int hit;
             reg_write(REG_SCRATCH, 32'h1111_0000 + step);
             reset_at = 5.0 + 20.0 * step;
-            access_core_sweep(1'b1, REG_SCRATCH, 32'hA5A5_0000 + step, reset_at);
+            access_core_sweep(1'b1, REG_SCRATCH, 32'hA5A5_0000 + step, reset_at, hit);
             wait_ready();
             wait_core(40);
             reg_read(REG_SCRATCH, value);
-            if (value != 32'h0 && !(reset_at < START_WINDOW_NS && value == 32'hA5A5_0000 + step))
+            if (!(value == 32'h0 && hit != HIT_BEFORE_START)
+                && !(value == 32'hA5A5_0000 + step && (hit == HIT_BEFORE_START || hit == HIT_EITHER)))
                 fail($sformatf("SCRATCH %08h after a core reset %0.0f ns into its write", value, reset_at));
         end
 
-        // review case f: a POWER_UP write in flight never powers the bank up after the reset
+        // review case f: a POWER_UP write in flight never powers the bank up after the
+        // reset. One that had not started runs after it, and is refused while the
+        // initialization runs.
         for (int step = 0; step < 26; step++) begin
+            int hit;
+            int waited;
+            logic [31:0] settled_status;
+            settled_status = 32'h2101;
             reset_at = 5.0 + 20.0 * step;
-            access_core_sweep(1'b1, REG_CONTROL, 32'h1, reset_at);
+            access_core_sweep(1'b1, REG_CONTROL, 32'h1, reset_at, hit);
             wait_core(300);
-            if (pwr_sw_en)
-                fail($sformatf("bank powering up after a core reset %0.0f ns into a POWER_UP write", reset_at));
-            if (reset_at < START_WINDOW_NS) begin
-                clear_refused();
-                wait_ready();
+            reg_read(REG_STATUS, status);
+            if (hit == HIT_BEFORE_START || hit == HIT_EITHER) begin
+                if (status[POWER_BUSY] || status[UPPER_ON]) begin
+                    wait_status(UPPER_ON, 1'b1, 3000, waited);
+                    free_expected += 256;
+                    power_down();
+                    settled_status = 32'h2105;
+                end else if (status[REFUSED]) begin
+                    clear_refused();
+                end else if (hit == HIT_BEFORE_START) begin
+                    fail($sformatf("POWER_UP write lost with a core reset %0.0f ns before it started", reset_at));
+                end
+            end else if (pwr_sw_en || (status & 32'h3FFF) != 32'h2101) begin
+                fail($sformatf("STATUS %08h, pwr_sw_en %0d after a core reset %0.0f ns into a POWER_UP write", status,
+                               pwr_sw_en, reset_at));
             end
-            reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+            reg_expect(REG_STATUS, settled_status, 32'h3FFF);
         end
 
         // ID read under a core reset
-        for (int step = 1; step < 26; step += 3)
-            access_core_sweep(1'b0, REG_ID, 32'h0, 5.0 + 20.0 * step);
+        for (int step = 0; step < 26; step += 2) begin
+            int hit;
+            access_core_sweep(1'b0, REG_ID, 32'h0, 5.0 + 20.0 * step, hit);
+        end
         wait_ready();
+        note($sformatf("core resets found %0d accesses not started, %0d starting, %0d started, %0d acknowledged",
+                       hit_counts[HIT_BEFORE_START], hit_counts[HIT_EITHER], hit_counts[HIT_STARTED],
+                       hit_counts[HIT_ACKNOWLEDGED]));
+        if (hit_counts[HIT_BEFORE_START] == 0 || hit_counts[HIT_STARTED] == 0 || hit_counts[HIT_ACKNOWLEDGED] == 0)
+            fail("the core reset sweeps missed a point of the access");
+        acks_hit = 0;
 
         // register reset over a SCRATCH write: taken once or not at all
         for (int step = 0; step < 26; step++) begin
@@ -2198,6 +2349,9 @@ module txb_tb;
             wait_ready();
         end
         board_mode = BOARD_NORMAL;
+        note($sformatf("register resets cut %0d acknowledges short", acks_hit));
+        if (acks_hit == 0)
+            fail("no register reset came while reg_ack was high");
         reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
     endtask
 
@@ -2206,8 +2360,11 @@ module txb_tb;
         reg_write(REG_CONTROL, 32'h1);
         wait_status(UPPER_ON, 1'b1, limit, waited);
         note($sformatf("bank on %0d cycles after the request", waited));
-        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
+
+        // the reseed is complete by the time UPPER_ON is set
         free_expected += 256;
+        check_free_count(free_expected);
+        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
     endtask
 
     task automatic power_down(int limit = 3000);
@@ -2307,6 +2464,8 @@ module txb_tb;
         reg_expect(REG_STATUS, 32'h0105, 32'h031F);
         if (pwr_sw_en)
             fail("pwr_sw_en high after power-down");
+        wait_blocks_settled();
+        settling_blocks.delete();
         free_expected = 256 - total_held_blocks();
         check_free_count(256 - total_held_blocks());
 
@@ -2354,6 +2513,7 @@ module txb_tb;
         if (cycle - glitch_start - 50 - 14 * 58 < 64)
             fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
         free_expected += 256;
+        check_free_count(free_expected);
         board_mode = BOARD_NORMAL;
         reg_expect(REG_STATUS, 32'h0602, 32'h0F1E);
 

@@ -91,14 +91,21 @@ module upper_bank_tb;
     read_t reads_in_flight [$];
     logic [127:0] expected_data;
     bit expected_known = 1'b0;
+    bit expect_cleared = 1'b0;
     int reads_checked = 0;
     int writes_done = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        // A reset clears the read-data register, and read_data stays zero until the
+        // first read after it. Otherwise the bank would hand unknown data to the clamps
+        // when its isolation is removed after power-up.
         if (!rst_n) begin
             reads_in_flight.delete();
             expected_known = 1'b0;
+            expect_cleared = 1'b1;
+            if (cycle > 1 && read_data !== '0)
+                fail($sformatf("read_data %h during reset", read_data));
         end else begin
             // the result of a read captured three edges ago becomes visible now
             if (reads_in_flight.size() > 0 && reads_in_flight[0].due == cycle) begin
@@ -106,11 +113,14 @@ module upper_bank_tb;
                 done = reads_in_flight.pop_front();
                 expected_data = done.data;
                 expected_known = done.known;
+                expect_cleared = 1'b0;
                 if (done.known)
                     reads_checked++;
             end
             if (expected_known && read_data !== expected_data)
                 fail($sformatf("read_data %h, expected %h", read_data, expected_data));
+            if (expect_cleared && read_data !== '0)
+                fail($sformatf("read_data %h after a reset with no read since", read_data));
 
             if (read_enable) begin
                 read_t entry;
@@ -233,18 +243,25 @@ module upper_bank_tb;
         step(1'b0, 10'h0, '0, 1'b1, 10'd77);
         idle(40);
 
-        // no write happens while the reset is asserted
+        // no write or read happens while the reset is asserted, and the read data is
+        // cleared, with both enables held high until the reset ends
+        step(1'b0, 10'h0, '0, 1'b1, 10'd301);
+        idle(4);
         pattern = memory[10'd300];
         rst_n = 1'b0;
         write_enable = 1'b1;
         write_address = 10'd300;
         write_data = ~pattern;
+        read_enable = 1'b1;
+        read_address = 10'd302;
         repeat (3) @(negedge clk);
         write_enable = 1'b0;
+        read_enable = 1'b0;
         rst_n = 1'b1;
-        idle(2);
+        idle(8);
         step(1'b0, 10'h0, '0, 1'b1, 10'd300);
         idle(6);
+        check_all_words("after a reset with both enables high");
     endtask
 
     task automatic test_bist_port();
