@@ -6,7 +6,7 @@ CI_CORES ?= $(THREADS)
 # Checks of the testbench on each level. Add mutants to a level once every run of its testbench
 # passes.
 CI_CHECKS_upper_bank ?= lock,design,bench,mutants
-CI_CHECKS_txb ?= lock,design,bench
+CI_CHECKS_txb ?= lock,design,bench,mutants
 
 # The databases that the flow places for the early constraint checks
 UPPER_BANK_EARLY ?= $(BUILD)/upper_bank/5_place.def
