@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 and D2 were found while writing the specification.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D5 were found while writing the specification and running the testbench, and rows M1 to M3 by the protocol models (see *Protocol models*).
 
 Testbench runs are named by their ``+test`` name.
 
@@ -153,12 +153,42 @@ Testbench runs are named by their ``+test`` name.
      - ``access_reset``
 
    * - D1
-     - A transmit update at a block end and the acknowledge walk both read port B of the next-pointer RAM ahead of the egress. When both take their slots in the two cycles after the pointer loop's, the loop loses two cycles, one more than it has spare, and a streaming grant shows one idle cycle.
+     - A transmit update at a block end and the acknowledge walk both read port B of the next-pointer RAM ahead of the egress. When both take their slots in the two cycles after the pointer loop's, the loop loses two cycles.
      - minor
-     - None yet. Serving the pointer loop before the walk removes it, and the walk rate then holds only while port B is free.
-     - not yet covered
+     - The pointer loop now addresses the RAM from the captured successor field (row D3), so it needs two cycles per block and has two spare. Two lost slots no longer cost an output cycle.
+     - ``workload`` (acknowledges run during full-rate streaming)
    * - D2
      - Hold at the macro inputs grows with the clock transition at the macro. Near 0.55 ns the 1024x32 address hold slack reaches zero even with the 1.0 ns advance.
      - minor
      - The clock tree keeps the transition at the macro clock pins at or below 0.2 ns.
      - not yet covered (sign-off clock and slack checks, after the clock tree)
+   * - D3
+     - The plan's pointer loop runs from a block register through the RAM and a forwarding select back to the block register, three registers with one spare cycle per block. Any lost port B slot beyond one stalls a streaming grant.
+     - minor
+     - Changed in the specification: the captured successor field addresses the RAM, the loop is two registers long, and the first word of a grant is completed one stage after it is read. The seven-cycle latency is unchanged.
+     - ``latency``, ``workload``, ``random``
+   * - D4
+     - A grant whose cursor lies in word 3 of its block (offset 48 to 63) switches queue. Its first block's successor arrives one cycle too late, and two idle cycles appear after its first beat at a staging depth of 8.
+     - minor
+     - None yet. The lookup would have to fetch the cursor block's successor one cycle earlier. Listed as open in the specification.
+     - ``latency`` (measures 2 idle cycles, figure ``switch_idle_cycles``)
+   * - D5
+     - A read request for queue q is accepted, then a rewind of q before the request's lookup. The rewind ran first, so the grant started from the head and resent data.
+     - serious
+     - A command waits for every request of its queue accepted before it, including one not yet looked up. A request accepted after the command is held until the command's response.
+     - ``commands``, ``random``
+   * - M1
+     - Two enqueues of one queue issued three cycles apart. Forwarding from the capture and write stages alone misses the older write, so the second reads the word on the edge that it is written, or reads it stale and loses the first SDU's link and tail.
+     - serious
+     - The modify step compares its queue with the write register and both history stages, three words, newest first.
+     - ``make model`` (pipeline model), ``random``
+   * - M2
+     - A grant reads the next-pointer entry of its tail block on the edge on which an enqueue links a new SDU to that block, and reads undefined data. An acknowledge walk reading the tail meets the same edge.
+     - serious
+     - A next-pointer read of the address held in the write register is not granted and is retried in the next cycle.
+     - ``make model`` (pipeline model), ``random``
+   * - M3
+     - A read request's lookup is already in the queue manager pipeline when an acknowledge of the same queue is accepted. The egress holds no grant yet, so the acknowledge runs and frees the block that the grant then sends.
+     - serious
+     - A grant counts as in flight from the cycle its lookup is issued, so the acknowledge waits.
+     - ``make model`` (pipeline model), ``commands``

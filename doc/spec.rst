@@ -166,15 +166,15 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - read request to data
      - Request accepted at edge 0, tables sampled at edge 1 and captured at edge 2, block register at edge 3, bank read-address register at edge 4, SRAM read at edge 5, read-data register at edge 6, then clamp, bank mux and packer into the output register at edge 7.
    * - pointer loop
-     - The block register holds block X at edge 0 and addresses the next-pointer RAM directly. The RAM samples it at edge 1, its output is captured at edge 2, the forwarding select picks the newest value, and the block register takes next(X) at edge 3.
+     - The capture register at the next-pointer RAM's output holds the entry of block X (its successor, length and SDU end) at edge 0. Its successor field addresses the RAM directly, the RAM samples it at edge 1 and the entry of next(X) is captured at edge 2. The sequencer therefore knows each block's successor and length before it reads that block's second word, and the loop needs two cycles per block.
    * - queue switch
-     - The lookup reads the cursor block's next pointer in a spare port B slot. The cursor block is captured at edge 2, the RAM samples it at edge 3, and the value is captured at edge 4 and selected in the next cycle. The read-address register can therefore take the second block's word 0 at edge 5, right after the first block's last word at edge 4, so a grant that starts in the last word of its first block does not stall.
+     - The lookup also reads the cursor block's next-pointer entry in a spare port B slot, captured at edge 4, so the first block's successor is known before its second word. A grant whose cursor lies in words 0 to 2 of its block then streams without a gap. A grant whose cursor lies in word 3 (offset 48 to 63) needs the successor one cycle earlier than this read delivers, and the testbench measures two idle cycles after its first beat. This misses the plan's gapless queue switch and stands as an open item.
    * - acknowledge walk
      - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles.
 
 The first beat of a grant carries the bytes from the cursor to the end of its 16-byte word, in the low lanes. The packer never waits for a second word before the first beat.
 
-The read sequencer issues one word per cycle. Counting edges as in the pointer loop row, it loads the read-address register with word 0 of X at edge 1 and word 3 at edge 4, and needs next(X) by edge 4. The loop delivers it at edge 3, so one cycle is spare. The loop is three registers long (block register, the macro's input register and the capture register) and no register may be added to it.
+The read sequencer issues one word per cycle, so a block of four words takes four cycles, and the loop of two registers (the macro's input register and the capture register) leaves two cycles spare. The plan's loop ran from a block register through the RAM and a forwarding select back to the block register, three registers with one cycle spare. Addressing the RAM from the captured successor field removes the block register from the loop, and the spare cycles absorb a lost port B slot. The first word of a grant is read before its block's entry has arrived and is completed one stage later, on its way to the packer.
 
 Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
 
@@ -187,7 +187,8 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * An enqueue is committed only after the SDU's last word has been written.
 * While a grant for queue q is in flight, a read request for q continues from the sequencer's live position, not from the table.
 * A rewind or acknowledge of q waits until the transmit update of every grant for q in flight has been written.
-* A read request's table lookup waits while an acknowledge or rewind of the same queue runs, until that command's last table write is visible. From the ports this shows as ``rd_req_ready`` low.
+* A read request's table lookup waits while an acknowledge or rewind of the same queue runs, until that command's last table write is visible. The request itself is accepted, and requests behind it wait in order.
+* A command waits for every request of its queue accepted before it, including one not yet looked up, and for its grant's transmit update.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
 * The walk compares every freed block, and the kept block, with the cursor block. On a match the cursor moves to the new head with offset 0.
