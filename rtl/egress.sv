@@ -1,7 +1,7 @@
 // Egress read sequencer and byte packer
 
 module egress #(
-    parameter int STAGING_DEPTH = 8
+    parameter int STAGING_DEPTH = 9
 ) (
     input  logic         clk,
     input  logic         rst_n,

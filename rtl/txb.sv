@@ -1,7 +1,7 @@
 // Transmit buffer top level
 
 module txb #(
-    parameter int STAGING_DEPTH = 8
+    parameter int STAGING_DEPTH = 9
 ) (
     // Clocks and resets
     input  logic         clk_core,
