@@ -28,7 +28,11 @@ unset_dont_use sg13g2_slgcp_1
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top -ignore_assertions $::env(SYNTH_SOURCES)
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $top -ignore_assertions {*}$parameters $::env(SYNTH_SOURCES)
 
 # Keep every register of the RTL, storing its own value, so that the
 # netlist pairs with the RTL register by register

@@ -23,15 +23,19 @@ check_layout_log = ! grep -E $(LAYOUT_UNMATCHED) $(1)
 
 # Equivalence
 
-# Write the reference from the RTL, without the scan outputs that the flow
-# stitches, and with the partition and the SRAMs as boxes
+# Write the reference from the RTL at the parameters of synthesis, without
+# the scan outputs that the flow stitches, and with the partition and the
+# SRAMs as boxes
 define write_reference
-	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(2),--blackbox $(box)) \
+	$(GATESYN) ref --top $(1) $(foreach parameter,$(4),-G $(parameter)) \
+	    $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(2),--blackbox $(box)) \
 	    --remove-port scan_out --findings $(3).findings -o $(3) $(RTL)
 endef
 
 # Write the job and run it in its own folder, which must be a real path
-# with the inputs one folder below
+# with the inputs one folder below. Given resets (NAME=LEVEL), both designs
+# are compared from that reset, for a design whose RTL reads x in states
+# that only power-up reaches.
 define run_equivalence
 	printf '%s\n' \
 	    "input_paths:" \
@@ -40,7 +44,8 @@ define run_equivalence
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
-	    "mode: replace" \
+	    $(if $(4),"mode: reset" "reset: {$(subst =,:$(space),$(subst $(space),$(comma)$(space),$(strip $(4))))}" \
+	        "reset_cycles: $(EQCHECK_RESET_CYCLES)","mode: replace") \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: [$(2)]" \
@@ -55,6 +60,7 @@ define run_equivalence
 endef
 
 EQCHECK_WALL ?= 1800
+EQCHECK_RESET_CYCLES ?= 4
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -65,3 +71,11 @@ POPPY ?= poppy
 
 # Build and run a bench in the four-state simulator from a file list (list, top, seed)
 SIM_POPPY = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Routing
+
+# The router's messages that count the gcell edges with more wires than
+# free tracks, and those over the adjusted capacity alone, which the routing
+# stage reads from its last global route
+ROUTE_SHORT_EDGES := (\d+) gcell edges have more wires than free tracks
+ROUTE_ADJUSTED_EDGES := (\d+) gcell edges exceed the adjusted capacity
