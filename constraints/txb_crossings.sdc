@@ -9,7 +9,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Bound pwr_good to one core period into its synchronizer. It comes from the board's load switch
-# with no clock, so it has no input delay and no hold check.
+# with no clock, so hold is not checked. The input delay at the common input budget gives the
+# port a launching clock, without which the synchronizer's first stage is left as an
+# unconstrained endpoint.
+set_input_delay {*}$core_outside -max 3.9 [get_ports pwr_good]
+set_input_delay {*}$core_outside -min 0.0 [get_ports pwr_good]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports pwr_good]
 set_false_path -hold -from [get_ports pwr_good]
 

@@ -11,16 +11,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# Buffer every port, so that no port meets logic directly and no two
+# ports share a net
+buffer_ports
+
 # Repair slew, load and fanout, which also builds the scan enable's tree
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-# Legalize, then repair what the moves broke and legalize again
+# Legalize and improve, then repair what the moves broke and legalize again
 detailed_placement
+improve_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-improve_placement
 check_placement -verbose
 
 # Report timing at the slow corner with ideal clocks

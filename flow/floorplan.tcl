@@ -9,29 +9,60 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $sdc_file
 
-# Size the die. The partition's outline is its die, and the top keeps a
-# margin for the supply taps.
+# Fit whole rows and sites into the top's outline, inside a margin that
+# leaves room for the supply taps
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set txb_core_width  [snap_down [expr {$txb_die_width - 2 * $margin_x}] $site_width]
+set txb_core_height [snap_down [expr {$txb_die_height - 2 * $margin_y}] $row_height]
+
+# Size the partition. Its width is the macro array and the routing strip.
+# Its height and the lower bank's share the top's core height with the
+# band, and what the core has beyond the minimum channels and band is split
+# evenly between the two channels and the band.
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
+set bank_macro_width  [dbu_to_um [$bank_master getWidth]]
+set bank_macro_height [dbu_to_um [$bank_master getHeight]]
+set spare_height [expr {$txb_core_height - 4 * $bank_macro_height - 2 * $bank_channel_min - $band_min}]
+if {$spare_height < 2 * $row_height} {
+    error "the core height of $txb_core_height um leaves no room for two banks, their channels and the band"
+}
+set upper_width  [expr {ceil((2 * $bank_macro_width + $upper_strip) / $site_width - 1e-6) * $site_width}]
+set upper_height [snap_down [expr {2 * $bank_macro_height + $bank_channel_min + $spare_height / 3}] $row_height]
+
+# Size the die. The partition's outline is its die.
 if {$level eq "upper_bank"} {
     set die  [list 0 0 $upper_width $upper_height]
     set core $die
 } else {
-    set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-    set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-    set die [list 0 0 \
-        [expr {$txb_core_width + 2 * $margin_x}] \
-        [expr {$txb_core_height + 2 * $margin_y}]]
-    set core [list $margin_x $margin_y \
-        [expr {$margin_x + $txb_core_width}] \
-        [expr {$margin_y + $txb_core_height}]]
+    set die  [list 0 0 $txb_die_width $txb_die_height]
+    set core [list $margin_x $margin_y [expr {$margin_x + $txb_core_width}] [expr {$margin_y + $txb_core_height}]]
 }
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, partition %.2f x %.2f um" \
+    {*}[lrange $die 2 3] [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
+    $upper_width $upper_height]
 initialize_floorplan -die_area $die -core_area $core -site $site
 
-# Make tracks on the cells' grid
-foreach layer $signal_track_layers {
-    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+# Make tracks on the cells' grid, and stop if that grid is not the LEF's
+# pitch of each layer in its own direction
+set tech [[ord::get_db] getTech]
+foreach layer_name $signal_track_layers {
+    set layer [$tech findLayer $layer_name]
+    set pitch [dbu_to_um [$layer getPitch]]
+    set own [expr {[$layer getDirection] eq "HORIZONTAL" ? $track_pitch_y : $track_pitch_x}]
+    if {abs($pitch - $own) > 1e-6} {
+        error "$layer_name has a pitch of $pitch um in the LEF and $own um in the settings"
+    }
+    make_tracks $layer_name -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Make the top metals' tracks at the LEF's pitch and offset
+foreach layer_name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $layer_name]
+    set pitch [dbu_to_um [$layer getPitch]]
+    set offset [dbu_to_um [$layer getOffset]]
+    make_tracks $layer_name -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+}
 
 set core_box [[design_block] getCoreArea]
 set core_x0 [dbu_to_um [$core_box xMin]]
@@ -44,6 +75,13 @@ set die_height [dbu_to_um [$die_box yMax]]
 
 # Place macros and pins for this level
 source $flow_dir/floorplan_$level.tcl
+
+# Hold the registers that capture each SRAM's read data at its pins
+foreach master $sram_masters {
+    foreach inst [instances_of $master] {
+        hold_at_pin_edge $inst
+    }
+}
 
 # Remove the rows under the macros and their narrow halo, so that the
 # macro grids' halos meet no row

@@ -7,6 +7,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 set partition [lindex [instances_of upper_bank] 0]
 set partition_width  [dbu_to_um [[$partition getMaster] getWidth]]
 set partition_height [dbu_to_um [[$partition getMaster] getHeight]]
+if {abs($partition_width - $upper_width) > 0.001 || abs($partition_height - $upper_height) > 0.001} {
+    error "the partition's abstract is $partition_width x $partition_height um, the outline asks for $upper_width x $upper_height um"
+}
 set partition_x [expr {$core_x0 + [snap_down [expr {$core_width - $partition_width}] $site_width]}]
 set partition_y [expr {$core_y0 + [snap_down [expr {$core_height - $partition_height}] $row_height]}]
 place_fixed $partition $partition_x $partition_y R0
@@ -99,27 +102,10 @@ foreach {names region} $pin_groups {
 
 # Hold the pass-through's first stage mid-west and its second stage in the
 # band, so that the input and the output wire each get their own budget
-proc hold_in_region {name box pattern} {
-    set region [odb::dbRegion_create [design_block] $name]
-    odb::dbBox_create $region {*}[lmap value $box {um $value}]
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [[design_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    if {!$count} {
-        error "no instance matches $pattern for region $name"
-    }
-    puts "Floorplan: $count instances held in region $name"
-}
 set stage_margin 50.0
 hold_in_region passthrough_in \
     [list $core_x0 [expr {$band_bottom - $stage_margin}] [expr {$core_x0 + $west_strip + 100}] [expr {$band_top + $stage_margin}]] \
-    *passthrough.stage1_q*
+    [instances_named *passthrough.stage1_q*]
 hold_in_region passthrough_out \
     [list $bank_x $band_bottom $core_x1 $band_top] \
-    *passthrough.stage2_q*
+    [instances_named *passthrough.stage2_q*]

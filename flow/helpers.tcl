@@ -71,3 +71,90 @@ proc add_halo {inst pin_side pin_edge other_edge} {
 proc sram_pin_side {inst} {
     return [expr {[$inst getOrient] eq "MX" ? "top" : "bottom"}]
 }
+
+# Return the instances whose names match a pattern
+proc instances_named {pattern} {
+    set found {}
+    foreach inst [[design_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Hold instances in an inclusive region, a box in um
+proc hold_in_region {name box insts} {
+    if {![llength $insts]} {
+        error "no instance to hold in region $name"
+    }
+    set region [odb::dbRegion_create [design_block] $name]
+    odb::dbBox_create $region {*}[lmap value $box {um $value}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "Floorplan: [llength $insts] instances held in region $name"
+}
+
+# Return the cells that a net drives up to the registers that capture it,
+# through at most the given number of gates. A path that ends elsewhere
+# adds nothing.
+proc cells_to_registers {net levels} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master findMTerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+            continue
+        }
+        set outputs {}
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+            }
+        }
+        if {$levels > 0 && [llength $outputs] == 1} {
+            set below [cells_to_registers [lindex $outputs 0] [expr {$levels - 1}]]
+            if {[llength $below]} {
+                lappend found $inst {*}$below
+            }
+        }
+    }
+    return $found
+}
+
+# Hold the registers that capture an SRAM's read data, and the gates in
+# front of them, in a strip along its pin edge beyond the keep-out
+proc hold_at_pin_edge {inst} {
+    set cells {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend cells {*}[cells_to_registers [$iterm getNet] 3]
+        }
+    }
+    set cells [lsort -unique $cells]
+    set box [$inst getBBox]
+    set core [[design_block] getCoreArea]
+    set x0 [dbu_to_um [expr {max([$box xMin], [$core xMin])}]]
+    set x1 [dbu_to_um [expr {min([$box xMax], [$core xMax])}]]
+    set depth [expr {$::capture_rows * $::row_height}]
+    if {[sram_pin_side $inst] eq "top"} {
+        set y0 [expr {[dbu_to_um [$box yMax]] + $::halo_pin_edge}]
+        set y1 [expr {min($y0 + $depth, [dbu_to_um [$core yMax]])}]
+    } else {
+        set y1 [expr {[dbu_to_um [$box yMin]] - $::halo_pin_edge}]
+        set y0 [expr {max($y1 - $depth, [dbu_to_um [$core yMin]])}]
+    }
+    hold_in_region "[string map {. _} [$inst getName]]_capture" [list $x0 $y0 $x1 $y1] $cells
+}

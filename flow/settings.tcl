@@ -11,8 +11,12 @@ set sram_dir   $pdk/sg13g2_sram
 
 # Libraries
 
-set tech_lef   $cell_dir/lef/sg13g2_tech.lef
-set cell_lef   $cell_dir/lef/sg13g2_stdcell.lef
+# Take the technology and cell LEFs from the flow platform, not from the
+# PDK. Sign-off reads the platform's, whose via rules differ in name and
+# enclosure, and a DEF made with the PDK's names vias that it cannot read.
+set platform_lef_dir $::env(PLATFORM_DIR)/lef
+set tech_lef   $platform_lef_dir/sg13g2_tech.lef
+set cell_lef   $platform_lef_dir/sg13g2_stdcell.lef
 set sram_masters {
     RM_IHPSG13_2P_1024x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -39,17 +43,23 @@ set row_height     3.78
 set site_width     0.48
 set die_margin     10.0
 
-# The txb outline is one pair of numbers, set from the synthesized cell area
-# of both levels and the SRAM area at 52 % utilization and 1.6:1
-set txb_core_width   2977.44
-set txb_core_height  1859.76
+# The txb outline is exactly 1.6:1, its width a whole number of sites, and
+# sized so that the synthesized cells of both levels and the SRAMs fill 52 %
+# of its core. The core, the partition and the band are derived from it.
+set txb_die_width    3014.88
+set txb_die_height   1884.30
 
 # The partition holds a 2x2 array of 1024x32 macros with the bank registers
-# in the channel between the rows, and a routing strip on its west side
-set upper_width      1430.4
-set upper_height     880.0
+# in the channel between the rows, and a routing strip on its west side.
+# Its height comes from the top's core height, which the two banks' rows,
+# their channels and the band between them share.
+set upper_strip      59.0
 set bank_channel_min 100.0
 set band_min         70.0
+
+# Registers that capture an SRAM's outputs stay in a strip this many rows
+# deep beyond the keep-out of its pin edge
+set capture_rows     4
 
 # Keep-out rings around macros. The pin edge keeps room for pin access, the
 # other edges for the grid's vias and the placer's spreading.

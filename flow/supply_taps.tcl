@@ -14,9 +14,87 @@ proc straps_of {net_name layer_name} {
     return $boxes
 }
 
+# Lift the end of a TopMetal1 strap to a TopMetal2 pad: widen the strap to
+# a square there, cover it on TopMetal2 and join the two with an array of
+# the grid's own TopMetal1 to TopMetal2 via. Return the pad in dbu.
+proc lift_strap_end {net_name strap side} {
+    lassign $strap sx0 sy0 sx1 sy1
+    set size [um $::tap_length]
+    set centre [expr {($sx0 + $sx1) / 2}]
+    set x0 [expr {$centre - $size / 2}]
+    set x1 [expr {$x0 + $size}]
+    if {$side eq "bottom"} {
+        set y0 $sy0
+        set y1 [expr {$sy0 + $size}]
+    } else {
+        set y0 [expr {$sy1 - $size}]
+        set y1 $sy1
+    }
+
+    set block [design_block]
+    set tech [[ord::get_db] getTech]
+    set lower [$tech findLayer TopMetal1]
+    set upper [$tech findLayer TopMetal2]
+
+    # Stop where another net's shape on either layer comes too close
+    foreach layer [list $lower $upper] {
+        set spacing [$layer getSpacing]
+        foreach net [$block getNets] {
+            if {[$net getName] eq $net_name || ![$net isSpecial]} {
+                continue
+            }
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                        continue
+                    }
+                    if {[$box xMin] < $x1 + $spacing && [$box xMax] > $x0 - $spacing
+                        && [$box yMin] < $y1 + $spacing && [$box yMax] > $y0 - $spacing} {
+                        error "the $net_name tap at [dbu_to_um $centre] um would come too close to [$net getName] on [$layer getName]"
+                    }
+                }
+            }
+        }
+    }
+
+    set via NULL
+    foreach candidate [$block getVias] {
+        if {[$candidate getBottomLayer] eq $lower && [$candidate getTopLayer] eq $upper} {
+            set via $candidate
+            break
+        }
+    }
+    if {$via eq "NULL"} {
+        error "the grid has no via from TopMetal1 to TopMetal2"
+    }
+    set params [$via getViaParams]
+    set cut_x [$params getXCutSize]
+    set cut_y [$params getYCutSize]
+    set pitch_x [expr {$cut_x + [$params getXCutSpacing]}]
+    set pitch_y [expr {$cut_y + [$params getYCutSpacing]}]
+    set edge_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure]) + $cut_x / 2}]
+    set edge_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure]) + $cut_y / 2}]
+
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $wire $lower $x0 $y0 $x1 $y1 STRIPE
+    odb::dbSBox_create $wire $upper $x0 $y0 $x1 $y1 STRIPE
+    set cuts 0
+    for {set x [expr {$x0 + $edge_x}]} {$x <= $x1 - $edge_x} {incr x $pitch_x} {
+        for {set y [expr {$y0 + $edge_y}]} {$y <= $y1 - $edge_y} {incr y $pitch_y} {
+            odb::dbSBox_create $wire $via $x $y STRIPE
+            incr cuts
+        }
+    }
+    if {!$cuts} {
+        error "no via fits the $net_name tap at [dbu_to_um $centre] um"
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
 # Put one tap on the strap nearest each target position along a side of
 # the region, and return the positions used. A strap that runs along the
-# side gets its taps on the strap nearest that side.
+# side gets its taps on the strap nearest that side. Every tap pin is on
+# TopMetal2, so that the parent can feed each from its top supply layer.
 proc add_taps {net_name layer_name side region targets} {
     lassign $region x0 y0 x1 y1
     set length [um $::tap_length]
@@ -50,7 +128,7 @@ proc add_taps {net_name layer_name side region targets} {
         $bterm setIoType INOUT
         $bterm setSigType [[[design_block] findNet $net_name] getSigType]
     }
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set layer [[[ord::get_db] getTech] findLayer TopMetal2]
 
     set used {}
     foreach target $targets {
@@ -77,6 +155,9 @@ proc add_taps {net_name layer_name side region targets} {
                 bottom { set pin [list $sx0 $sy0 $sx1 [expr {$sy0 + $length}]] }
                 top    { set pin [list $sx0 [expr {$sy1 - $length}] $sx1 $sy1] }
             }
+            if {$layer_name ne "TopMetal2"} {
+                set pin [lift_strap_end $net_name $best $side]
+            }
             lappend used [expr {$across ? ($sy0 + $sy1) / 2 : ($sx0 + $sx1) / 2}]
         } else {
             set half [expr {$length / 2}]
@@ -91,7 +172,7 @@ proc add_taps {net_name layer_name side region targets} {
         odb::dbBox_create $bpin $layer {*}$pin
         $bpin setPlacementStatus FIRM
     }
-    puts "Supply taps: $net_name on $layer_name, $side edge, at [lmap position $used {dbu_to_um $position}] um"
+    puts "Supply taps: $net_name from $layer_name straps, $side edge, at [lmap position $used {dbu_to_um $position}] um"
     return $used
 }
 

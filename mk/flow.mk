@@ -15,8 +15,8 @@ SRAM_MASTERS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_2P_512x16_c2_bm_bist
 SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MASTERS),$(PDK_LIB)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(PDK_LIB)/sg13g2_sram/lef/$(m).lef)
-TECH_LEF := $(PDK_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(PDK_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # Pin every tool to THREADS CPUs, which CPU_SET can move
 CPU_SET ?= 0-$(shell echo $$(($(THREADS) - 1)))
@@ -36,16 +36,17 @@ SDC_upper_bank ?= constraints/upper_bank_flow.sdc
 SDC_txb ?= constraints/txb_flow.sdc
 SDC_ALL := $(wildcard constraints/*.sdc)
 
-FLOW_COMMON := flow/settings.tcl flow/helpers.tcl flow/libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/helpers.tcl flow/libraries.tcl $(TECH_LEF) $(CELL_LEF)
 UPPER_VIEWS := $(UPPER)/abstract/upper_bank.lef $(foreach c,$(CORNERS),$(UPPER)/abstract/upper_bank_$(c).lib)
 
 # Stamps
 
-# Rewrite a stamp only when the content of its inputs changes, so that
-# make redoes a stage for new content and not for new dates
+# Rewrite a stamp only when the content of its inputs, or the settings
+# given as text, change, so that make redoes a stage for new content and
+# not for new dates
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(1)) > $@.new
+	@{ sha256sum $(sort $(1)); $(if $(2),echo '$(2)';) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $(@F) changed"; fi
 endef
 
@@ -67,6 +68,12 @@ endef
 
 # Synthesis
 
+# Size the egress staging buffer by the top's parameter. Left empty, the
+# RTL's default holds.
+STAGING_DEPTH ?=
+PARAMETERS_txb := $(if $(STAGING_DEPTH),STAGING_DEPTH=$(STAGING_DEPTH))
+PARAMETERS_upper_bank :=
+
 define synthesis
 	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
 	@echo "Synthesizing $(1)"
@@ -76,7 +83,7 @@ define synthesis
 	SYNTH_SDC=$(abspath $(SYNTH_SDC_$(1))) SYNTH_LIBS="$(CELL_LIB_SLOW)" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS_SLOW) $(2)" TECH_LEF=$(TECH_LEF) \
 	SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_BLACKBOXES="$(3)" SYNTH_SOURCES="$(abspath $(RTL))" \
+	SYNTH_BLACKBOXES="$(3)" SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
 	$(PIN) $(SYNTHESIZE) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
 	echo "synth $$(($$(date +%s) - start)) s" >> $(BUILD)/$(1)/logs/times.txt
@@ -84,13 +91,14 @@ define synthesis
 endef
 
 $(UPPER)/synth.stamp: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL) $(SYNTH_SDC_upper_bank))
+	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL) $(SYNTH_SDC_upper_bank) $(TECH_LEF) $(CELL_LEF))
 
 $(UPPER)/synth/upper_bank.v: $(UPPER)/synth.stamp
 	$(call synthesis,upper_bank,,)
 
 $(TOP)/synth.stamp: $(UPPER)/abstract/upper_bank_slow.lib FORCE
-	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL) $(SYNTH_SDC_txb) $(UPPER)/abstract/upper_bank_slow.lib)
+	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL) $(SYNTH_SDC_txb) $(UPPER)/abstract/upper_bank_slow.lib \
+	    $(TECH_LEF) $(CELL_LEF),$(PARAMETERS_txb))
 
 $(TOP)/synth/txb.v: $(TOP)/synth.stamp
 	$(call synthesis,txb,$(abspath $(UPPER)/abstract/upper_bank_slow.lib),upper_bank)
@@ -177,14 +185,17 @@ EQ_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 
 define equivalence
 	@rm -rf $(2)/equivalence && mkdir -p $(2)/equivalence/in
-	$(call write_reference,$(1),$(3),$(2)/equivalence/in/reference.v)
+	$(call write_reference,$(1),$(3),$(2)/equivalence/in/reference.v,$(PARAMETERS_$(1)))
 	python3 scripts/drop_ports.py --port scan_out $(2)/$(EQ_STAGE).v $(2)/equivalence/in/netlist.v
 	cp -r $(2)/synth/hints $(2)/equivalence/in/hints
-	$(call run_equivalence,$(1),$(4),$(realpath $(2))/equivalence)
+	$(call run_equivalence,$(1),$(4),$(realpath $(2))/equivalence,$(5))
 endef
 
+# Compare txb from reset. A staging depth that is not a power of two leaves
+# pointer codes that no reset reaches, and there the RTL reads past the
+# staging buffer's end.
 eqcheck: $(TOP)/$(EQ_STAGE).odb
-	$(call equivalence,txb,$(TOP),upper_bank,clk_core$(comma) clk_reg)
+	$(call equivalence,txb,$(TOP),upper_bank,clk_core$(comma) clk_reg,rst_core_n=0 rst_reg_n=0)
 
 eqcheck-upper: $(UPPER)/$(EQ_STAGE).odb
 	$(call equivalence,upper_bank,$(UPPER),,clk)
@@ -215,12 +226,13 @@ check-floorplan-fail:
 
 # Layout picture of each level from its placed DEF
 
+PICTURE_WIDTH ?= 1600
 picture: $(TOP)/5_place.odb $(UPPER)/5_place.odb
 	$(foreach level,upper_bank txb, \
 	    LEVEL=$(level) LEVEL_DIR=$(abspath $(BUILD)/$(level)) THREADS=$(THREADS) SDC_FILE= \
-	    UPPER_LEF=$(abspath $(UPPER)/abstract/upper_bank.lef) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) UPPER_LEF=$(abspath $(UPPER)/abstract/upper_bank.lef) \
 	    PICTURE_DEF=$(abspath $(BUILD)/$(level)/5_place.def) \
-	    PICTURE=$(abspath $(BUILD)/$(level)/$(level)_place.png) PICTURE_WIDTH=1600 \
+	    PICTURE=$(abspath $(BUILD)/$(level)/$(level)_place.png) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit flow/picture.tcl \
 	    > $(BUILD)/$(level)/logs/picture.log 2>&1 &&) true
 

@@ -11,7 +11,7 @@ import sys
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.015
 TARGET_ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.001
 PLACED_UTILIZATION_LIMIT = 0.65
 MIN_BAND = 70.0
 MIN_CHANNEL = 100.0
@@ -80,7 +80,9 @@ def read_settings(path):
     """Source the flow's settings in tclsh and return its variables."""
     script = f"""
         foreach name {{LEVEL LEVEL_DIR THREADS SDC_FILE}} {{ set ::env($name) {{}} }}
-        if {{![info exists ::env(PDK_ROOT)]}} {{ set ::env(PDK_ROOT) {{}} }}
+        foreach name {{PDK_ROOT PLATFORM_DIR}} {{
+            if {{![info exists ::env($name)]}} {{ set ::env($name) {{}} }}
+        }}
         source {{{path}}}
         foreach name [lsort [info vars]] {{
             if {{$name in {{env auto_index tcl_platform}}}} {{
@@ -373,10 +375,10 @@ def check_settings(settings):
     print("Settings")
     check(settings.get("signal_layers") == "Metal1-Metal5",
           f"signals route on Metal1 to Metal5 (signal_layers {settings.get('signal_layers')})")
-    width = float(settings["txb_core_width"])
-    height = float(settings["txb_core_height"])
+    width = float(settings["txb_die_width"])
+    height = float(settings["txb_die_height"])
     check(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-          f"outline {width} x {height} um is {width / height:.3f}:1, target {TARGET_ASPECT}:1")
+          f"outline {width} x {height} um is {width / height:.4f}:1, target {TARGET_ASPECT}:1")
     check(float(settings["band_min"]) >= MIN_BAND, f"band of at least {MIN_BAND} um is asked for")
     check(float(settings["bank_channel_min"]) >= MIN_CHANNEL,
           f"bank channel of at least {MIN_CHANNEL} um is asked for")
@@ -810,6 +812,9 @@ def main():
     halo_pin = float(settings["halo_pin_edge"])
     halo_other = float(settings["halo_other_edge"])
     check_settings(settings)
+    die = (top.die[2] - top.die[0], top.die[3] - top.die[1])
+    check(abs(die[0] - float(settings["txb_die_width"])) < 0.003 and abs(die[1] - float(settings["txb_die_height"])) < 0.003,
+          f"txb die {die[0]:.3f} x {die[1]:.3f} um as the settings give")
     placed_top = check_macros(top, macros, "txb", halo_pin, halo_other)
     placed_partition = check_macros(partition, macros, "upper_bank", halo_pin, halo_other)
     layout = check_top_floorplan(top, macros, placed_top)

@@ -120,16 +120,5 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 [power]
 workload = "test=workload"
-
-# Feed each rail at the centres of its supply taps, as the flow's supply_taps.tcl places them on
-# the frozen outline (its pdn log lists them). Without these, only the pins on the highest layer
-# would feed VDD and VSS, which leaves out the TopMetal1 taps on the south and north edges.
-[power.sources]
-VDD = [["TopMetal2", 5.0, 646.34], ["TopMetal2", 5.0, 1306.34],
-       ["TopMetal1", 765.08, 5.0], ["TopMetal1", 1545.08, 5.0],
-       ["TopMetal1", 525.08, 1915.0], ["TopMetal1", 1065.08, 1915.0]]
-VSS = [["TopMetal2", 5.0, 626.34], ["TopMetal2", 5.0, 1286.34],
-       ["TopMetal1", 745.08, 5.0], ["TopMetal1", 1525.08, 5.0],
-       ["TopMetal1", 505.08, 1915.0], ["TopMetal1", 1045.08, 1915.0]]
-VDD_SW = [["TopMetal2", 3051.1, 1316.34], ["TopMetal2", 3051.1, 1616.34],
-          ["TopMetal2", 2106.4, 1856.34], ["TopMetal2", 2583.2, 1856.34]]
+# No sources are listed: every supply tap is a TopMetal2 pin on the outline or the partition's
+# edges, so each rail is fed at all of its taps.
