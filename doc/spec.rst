@@ -438,16 +438,16 @@ Utilization is the standard-cell area of both levels plus the SRAM area, over th
      - 402.61 x 219.77
      - 2
      - 0.177
-   * - standard cells, both levels (estimate from the plan)
+   * - standard cells, both levels (measured at synthesis, staging depth 9)
      -
      -
-     - 0.55
+     - 0.413
    * - total
      -
      -
-     - 3.033
+     - 2.896
 
-At 52% the core is 3.033 / 0.52 = 5.83 mm2, and at 1.6:1 it is 3,054.72 x 1,908.90 um (6,364 sites of 0.48 um by 505 rows of 3.78 um), 52.0% utilized. The die adds a 10 um margin on every side for the supply taps, so it is 3,074.72 x 1,928.90 um. The cell area is an estimate until synthesis is measured, and the outline is fixed from the measured area at RTL freeze.
+At 52% the core is 2.896 / 0.52 = 5.569 mm2. The die is set at exactly 1.6:1, 3,014.88 x 1,884.30 um (6,281 sites wide), and the core inside it is 2,994.72 x 1,859.76 um (6,239 sites of 0.48 um by 492 rows of 3.78 um), at (10.08, 11.34) um, which keeps the core on the site and row grid. The die height is not a whole number of rows, so the margin is 13.20 um above the core and 11.34 um below it. Utilization by the project's definition is 52.0%. The plan's estimate of 0.55 mm2 of cells gave a 5.83 mm2 core. The measured area comes from the placement run recorded under ``runs/`` (placement record), and the outline is fixed from it at RTL freeze.
 
 Partition
 ~~~~~~~~~
@@ -462,7 +462,7 @@ The four macros of the partition sit flush with its north, east and south edges,
      - Size (um)
    * - height
      - 385.37 + channel of at least 100 + 385.37
-     - 880.74 (233 rows), channel 109.81 after the upper row is snapped to the row grid
+     - 884.52 (234 rows), channel 113.6 after the rows are snapped to the row grid
    * - width
      - strip + 2 x 685.49
      - 1,430.40 (2,980 sites), strip 59.04 after snapping
@@ -474,7 +474,7 @@ The east column is 1,430.40 um wide, which leaves 1,624.32 um for the centre and
 Band between the banks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pass-through's 160 outputs leave east through the band between the banks. On one Metal3 layer at its 0.42 um pitch they take 160 x 0.42 = 67.2 um, and the band must be at least 70 um. With the estimated core, the band is 1,908.90 - 2 x 880.74 = 147.42 um high. The east column keeps a 70 um band while the core is at least 1,831.5 um high, that is while the cell area stays above 0.31 mm2. If the frozen core is taller, the spare height stays in the band.
+The pass-through's 160 outputs leave east through the band between the banks. On one Metal3 layer at its 0.42 um pitch they take 160 x 0.42 = 67.2 um, and the band must be at least 70 um. With the measured core, the band is 1,859.76 - 2 x 884.52 = 90.72 um high (90.9 um as placed), above the 70 um needed. The east column keeps a 70 um band while the core is at least 1,839 um high.
 
 Channels
 ~~~~~~~~
@@ -611,4 +611,20 @@ The stage-to-stage path of the pass-through needs about 2.7 ns of buffered net a
 Staging depth
 ~~~~~~~~~~~~~
 
-The staging buffer absorbs the words in flight when ``m_axis_tready`` falls and covers the next request's lookup while the current grant streams. It is planned at 8 words, and depths 4 to 12 are accepted. Below 8 a queue switch may cost up to 3 idle cycles. The depth is set after the first synthesis to bring the design nearest 30,000 placed instances within that range.
+The staging buffer absorbs the words in flight when ``m_axis_tready`` falls and covers the next request's lookup while the current grant streams. It is planned at 8 words, and depths 4 to 12 are accepted. Below 8 a queue switch may cost up to 3 idle cycles. The depth is set to 9 words, which brings the design nearest 30,000 placed instances within that range (placement record under ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Placed instances, both levels
+   * - 8
+     - 29,175
+   * - 9
+     - 30,066
+   * - 10
+     - 30,950
+   * - 12
+     - 32,153
+
+The counts include the 2,181 tie cells that hold the SRAMs' constant pins and the port buffers, and count the partition's cells once.

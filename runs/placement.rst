@@ -4,11 +4,11 @@ Placement run
 This run places both levels of the transmit buffer: first the ``upper_bank``
 partition, then ``txb`` with the partition's abstract. Timing is at the slow
 corner (1.08 V, 125 C) with ideal clocks and placement parasitics. The
-staging buffer is 9 words deep, given on the make command line, because the
-RTL default is still 8. You can repeat the run from an empty build folder::
+staging buffer is 9 words deep, the RTL default. You can repeat the run
+from an empty build folder::
 
-    make ci-flow STAGING_DEPTH=9
-    make place check-floorplan STAGING_DEPTH=9
+    make ci-flow
+    make place check-floorplan
 
 The equivalence check of each level ran on the same placed netlists and
 passed. From an empty folder on 8 threads, ``make ci-flow`` took 14 s, the
@@ -257,5 +257,4 @@ Open points
 No clock tree, hold repair or routing was run, and hold was not reported.
 The drop through the new TopMetal2 taps was not measured. The partition's
 ``read_data[127]`` wire reaches its clamp about 780 um away with a 0.9 ns
-slew, which is inside the limits. The RTL default depth is still 8, which
-is what a plain ``make`` builds.
+slew, which is inside the limits.
