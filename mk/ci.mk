@@ -5,8 +5,8 @@ CI_CORES ?= $(THREADS)
 
 # Checks of the testbench on each level. Add mutants to a level once every run of its testbench
 # passes.
-CI_CHECKS_upper_bank ?= lock,design,bench,mutants
-CI_CHECKS_txb ?= lock,design,bench,mutants
+CI_CHECKS_upper_bank ?= lock,design,bench,coverage,mutants
+CI_CHECKS_txb ?= lock,design,bench,coverage,mutants
 
 # The databases that the flow places for the early constraint checks
 UPPER_BANK_EARLY ?= $(BUILD)/upper_bank/5_place.def
