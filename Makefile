@@ -12,6 +12,7 @@ THREADS ?= 4
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/route.mk
 -include mk/ci.mk
 
 .PHONY: all test ci clean

@@ -15,6 +15,14 @@ set_routing_layers -signal $signal_layers
 # ports share a net
 buffer_ports
 
+# Keep the pass-through's port buffers beside its stages, or legalization
+# drops the output buffers in the lower bank's channel and their wires
+# cross the SRAMs
+if {$level eq "txb"} {
+    join_group passthrough_in [port_buffers fh_dl_in*]
+    join_group passthrough_out [port_buffers fh_dl_out*]
+}
+
 # Repair slew, load and fanout, which also builds the scan enable's tree
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -158,3 +158,29 @@ proc hold_at_pin_edge {inst} {
     }
     hold_in_region "[string map {. _} [$inst getName]]_capture" [list $x0 $y0 $x1 $y1] $cells
 }
+
+# Return the buffers that buffer_ports put on the ports matching a pattern
+proc port_buffers {pattern} {
+    set found {}
+    foreach bterm [[design_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend found [$iterm getInst]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Add instances to a group that the floorplan made
+proc join_group {name insts} {
+    set group [[design_block] findGroup $name]
+    if {$group eq "NULL" || $group eq ""} {
+        error "no group $name to join"
+    }
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "Placement: [llength $insts] port buffers joined group $name"
+}

@@ -3,7 +3,7 @@ design = "designs/txb.json"
 
 [vars]
 # Where the partition's abstract and timing views are written
-upper_views = "build/upper_bank/abstract"
+upper_views = "build/upper_bank/views"
 
 [files]
 synth = "build/txb/synth/txb.v"
