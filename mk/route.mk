@@ -1,0 +1,138 @@
+# Clock tree, routing, finishing, views, GDS and hand-off
+
+.PHONY: cts-upper route-upper final-upper views-upper gds-upper \
+        cts route final views gds handoff picture-route
+
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl flow/timing.tcl
+UPPER_ROUTED_VIEWS := $(UPPER)/views/upper_bank.lef $(foreach c,$(CORNERS),$(UPPER)/views/upper_bank_$(c).lib)
+TOP_VIEWS := $(TOP)/views/txb.lef $(foreach c,$(CORNERS),$(TOP)/views/txb_$(c).lib) $(TOP)/views/txb.sdc
+
+# The partition's views serve the top with the constraints that it was
+# routed with, and the top hands off its functional mode
+VIEW_SDC_upper_bank ?= $(SDC_upper_bank)
+VIEW_SDC_txb ?= constraints/txb_func.sdc
+
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach m,$(SRAM_MASTERS),$(PDK_LIB)/sg13g2_sram/gds/$(m).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Run one stage script of a level after placement and keep its log and run
+# time ($(1) level, $(2) script, $(3) corner, $(4) extra environment, $(5)
+# log name if not the script's and corner's)
+define route_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "Running $(or $(5),$(2)$(3)) of $(1)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) \
+	SDC_FILE=$(abspath $(SDC_$(1))) VIEW_SDC=$(abspath $(VIEW_SDC_$(1))) \
+	UPPER_VIEW_DIR=$(abspath $(UPPER)/views) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(3) $(4) \
+	ROUTE_SHORT_EDGES='$(ROUTE_SHORT_EDGES)' ROUTE_ADJUSTED_EDGES='$(ROUTE_ADJUSTED_EDGES)' \
+	$(PIN) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(5),$(2)$(3)).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(or $(5),$(2)$(3)).log; exit 1; }; \
+	echo "$(or $(5),$(2)$(3)) $$(($$(date +%s) - start)) s" >> $(BUILD)/$(1)/logs/times.txt
+	@$(call check_layout_log,$(BUILD)/$(1)/logs/$(or $(5),$(2)$(3)).log) \
+	    || { echo "$(2) of $(1): its log shows an error or a constraint that matches nothing"; exit 1; }
+endef
+
+# Stream a level's final DEF to GDS with its cells' and macros' layouts
+# ($(1) level, $(2) extra LEF files, $(3) extra GDS files)
+define stream_gds
+	@echo "Streaming $(1) to GDS"
+	@start=$$(date +%s); \
+	$(PIN) python3 scripts/merge_gds.py --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS) $(2),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(SRAM_GDS) $(3),--gds $(gds)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }; \
+	echo "gds $$(($$(date +%s) - start)) s" >> $(BUILD)/$(1)/logs/times.txt
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+endef
+
+# Stages of a level after placement
+# $(1) level, $(2) views that the level reads
+define route_stages
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb $(2) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/cts.tcl flow/clock_advance.tcl $(ROUTE_COMMON) $(SDC_ALL))
+
+$(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call route_stage,$(1),cts)
+	@cat $(BUILD)/$(1)/reports/cts_slack.rpt
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_1_cts.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/route.tcl flow/partition_antennas.tcl tools/tools.mk $(ROUTE_COMMON) $(SDC_ALL))
+
+$(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call route_stage,$(1),route)
+	@grep -h '^Routing:' $(BUILD)/$(1)/logs/route.log
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/6_3_route.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/finish.tcl flow/clock_advance.tcl $(ROUTE_COMMON) $(SDC_ALL))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call route_stage,$(1),finish)
+	@cat $(BUILD)/$(1)/reports/final_slack.rpt
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/views.tcl $(ROUTE_COMMON) $(SDC_ALL))
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	$$(call route_stage,$(1),views,$$*)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+
+$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/views.stamp
+	$$(call route_stage,$(1),views,slow,VIEW_CONSTRAINTS=1,constraints)
+endef
+
+$(eval $(call route_stages,upper_bank,))
+$(eval $(call route_stages,txb,$(UPPER_ROUTED_VIEWS)))
+
+$(UPPER)/6_final.gds: $(UPPER)/6_final.def scripts/merge_gds.py
+	$(call stream_gds,upper_bank,,)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(UPPER)/6_final.gds $(UPPER)/views/upper_bank.lef scripts/merge_gds.py
+	$(call stream_gds,txb,$(UPPER)/views/upper_bank.lef,$(UPPER)/6_final.gds)
+
+# Targets
+
+cts-upper: $(UPPER)/6_1_cts.odb
+route-upper: $(UPPER)/6_3_route.odb
+final-upper: $(UPPER)/6_final.odb
+views-upper: $(UPPER_ROUTED_VIEWS)
+gds-upper: $(UPPER)/6_final.gds
+cts: $(TOP)/6_1_cts.odb
+route: $(TOP)/6_3_route.odb
+final: $(TOP)/6_final.odb
+views: $(TOP_VIEWS)
+gds: $(TOP)/6_final.gds
+
+# Hand-off views of the top, gathered in one folder
+HANDOFF := $(TOP)/handoff
+
+handoff: $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(HANDOFF)/txb.gds
+	cp $(TOP)/views/txb.lef $(HANDOFF)/txb.lef
+	$(foreach c,$(CORNERS),cp $(TOP)/views/txb_$(c).lib $(HANDOFF)/txb_$(c).lib &&) true
+	cp $(TOP)/6_final.v $(HANDOFF)/txb.v
+	cp $(UPPER)/6_final.v $(HANDOFF)/upper_bank.v
+	$(foreach c,$(CORNERS),cp $(TOP)/6_final_$(c).spef $(HANDOFF)/txb_$(c).spef &&) true
+	$(foreach c,$(CORNERS),cp $(UPPER)/6_final_$(c).spef $(HANDOFF)/upper_bank_$(c).spef &&) true
+	cp $(TOP)/views/txb.sdc $(HANDOFF)/txb.sdc
+	cp upf/txb.upf $(HANDOFF)/txb.upf
+	python3 scripts/pin_order.py $(TOP)/6_final.def $(HANDOFF)/txb.pins
+	@ls -l $(HANDOFF)
+
+# Picture of the routed top
+picture-route: $(TOP)/6_final.def
+	LEVEL=txb LEVEL_DIR=$(abspath $(TOP)) THREADS=$(THREADS) SDC_FILE= PLATFORM_DIR=$(PLATFORM_DIR) \
+	UPPER_LEF=$(abspath $(UPPER)/views/upper_bank.lef) \
+	PICTURE_DEF=$(abspath $(TOP)/6_final.def) \
+	PICTURE=$(abspath $(TOP)/txb_route.png) PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit flow/picture.tcl \
+	    > $(TOP)/logs/picture_route.log 2>&1
