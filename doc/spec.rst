@@ -542,6 +542,8 @@ Input hold is taken with the same clock transition, 0.06 ns at the macro input, 
 
 At the fast corner (1.32 V, -55 C for the macros) with 0.45 ns of advance, a 0.11 ns clock transition and a register clock-to-output of 0.16 ns, the worst input hold slack is 0.15 ns on the address pins. The advance costs input setup little, and the worst macro input setup slack is 7.6 ns (A_WEN). Hold at the macro inputs grows with the clock transition, and the 1024x32 address slack falls to zero near 0.55 ns, so the clock tree must keep the transition at the macro clock pins at or below 0.2 ns. Where the tree cannot reach the advance, one delay cell per macro input is the fallback, and its area is counted in the cell estimate.
 
+The clock tree builds the advance as follows. Before the tree is built, the macro clock pins are taken off the clock port's net. After the register tree stands, they hang on a branch of their own from a buffer beside the port, and delay cells go between the port and the register tree until every macro leads its earliest input register by at least 1.05 ns at the slow corner and 0.45 ns at the fast one. Timing repair keeps 0.1 ns of hold margin after the tree and 0.05 ns after routing. The route record under ``runs/`` gives the advance reached (at least 1.11 ns slow and 0.456 ns fast in the partition, 1.24 ns and 0.55 ns at the top) and shows that no SRAM input needed a delay cell.
+
 Pointer loop
 ~~~~~~~~~~~~
 
