@@ -51,7 +51,7 @@ if {$level eq "upper_bank"} {
     add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
     add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width \
         -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}]
-    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 } else {
     define_pdn_grid -name core -voltage_domains CORE
     add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
@@ -61,7 +61,7 @@ if {$level eq "upper_bank"} {
     add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width \
         -pitch $tm2_strap_pitch -offset $tm2_offset \
         -spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}] -nets {VSS VDD} -extend_to_boundary
-    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
     add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 
@@ -82,7 +82,7 @@ foreach partition $partitions {
         -halo [list $halo_pin_edge $halo_pin_edge $die_margin $die_margin] -grid_over_boundary
     add_pdn_stripe -grid partition -layer TopMetal2 -width $tm2_strap_width \
         -pitch $tm2_strap_pitch -offset $offset \
-        -spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}] -nets {VSS VDD_SW}
+        -spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}] -nets {VSS VDD_SW} -extend_to_boundary
     add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 }
 

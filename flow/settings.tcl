@@ -84,10 +84,11 @@ set track_pitch_y    0.42
 set rail_width       0.44
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
-set tm1_strap_width  3.0
-set tm1_strap_pitch  60.0
-set tm2_strap_width  3.0
-set tm2_strap_pitch  60.0
+set tm1_strap_width  10.0
+set tm1_strap_pitch  40.0
+set tm2_strap_width  12.0
+set tm2_strap_pitch  40.0
+set rail_via_columns 4
 set tap_length       10.0
 set switched_strap_inset 8.0
 

@@ -57,23 +57,33 @@ proc lift_strap_end {net_name strap side} {
         }
     }
 
+    # Use the technology's single-cut via, since the grid's own vias are
+    # arrays as wide as its straps and would spill over the pad
     set via NULL
-    foreach candidate [$block getVias] {
+    foreach candidate [$tech getVias] {
         if {[$candidate getBottomLayer] eq $lower && [$candidate getTopLayer] eq $upper} {
             set via $candidate
             break
         }
     }
     if {$via eq "NULL"} {
-        error "the grid has no via from TopMetal1 to TopMetal2"
+        error "the technology has no via from TopMetal1 to TopMetal2"
     }
-    set params [$via getViaParams]
-    set cut_x [$params getXCutSize]
-    set cut_y [$params getYCutSize]
-    set pitch_x [expr {$cut_x + [$params getXCutSpacing]}]
-    set pitch_y [expr {$cut_y + [$params getYCutSpacing]}]
-    set edge_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure]) + $cut_x / 2}]
-    set edge_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure]) + $cut_y / 2}]
+    set cut 0
+    set edge 0
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+            set cut [expr {[$box xMax] - [$box xMin]}]
+            set pitch [expr {$cut + [$layer getSpacing]}]
+        } else {
+            set edge [expr {max($edge, ([$box xMax] - [$box xMin]) / 2)}]
+        }
+    }
+    set pitch_x $pitch
+    set pitch_y $pitch
+    set edge_x $edge
+    set edge_y $edge
 
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     odb::dbSBox_create $wire $lower $x0 $y0 $x1 $y1 STRIPE
@@ -205,6 +215,18 @@ foreach {side layer region targets} [list \
     top    TopMetal1 $north_region [list [expr {$north_width / 3}] [expr {2 * $north_width / 3}]]] {
     set used [add_taps VDD $layer $side $region $targets]
     add_taps VSS $layer $side $region $used
+}
+
+# Run the VDD_SW straps on to the partition's east edge, since the grid
+# ends each one at its last crossing strap, which can lie a pitch inside
+set switched [[design_block] findNet VDD_SW]
+set top_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set extension [odb::dbSWire_create $switched ROUTED]
+foreach strap [straps_of VDD_SW TopMetal2] {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx1 < [$partition_box xMax]} {
+        odb::dbSBox_create $extension $top_layer $sx1 $sy0 [$partition_box xMax] $sy1 STRIPE
+    }
 }
 
 # Place the VDD_SW taps on the partition's north and east edges
