@@ -308,7 +308,7 @@ module free_list (
             if (drain_start) begin
                 draining_q   <= 1'b1;
                 drain_done_q <= 1'b0;
-                drained_q    <= '0;
+                drained_q    <= {7'd0, discard_count};
             end else if (draining_q && discard) begin
                 drained_q <= drained_q + {7'd0, discard_count};
                 if ({1'b0, drained_q} + {8'd0, discard_count} == 10'd256) begin
