@@ -79,3 +79,18 @@ SIM_POPPY = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # stage reads from its last global route
 ROUTE_SHORT_EDGES := (\d+) gcell edges have more wires than free tracks
 ROUTE_ADJUSTED_EDGES := (\d+) gcell edges exceed the adjusted capacity
+
+# Netlist checks
+
+# Read a netlist's kit cells without their timing, since the checks run
+# without delays
+SIM_NETLIST_OPTIONS := -nospecify
+
+# Run a check bench in four states from a file list (list, top, seed,
+# further options and plusargs)
+SIM_CHECK = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Cross-level checks
+
+# Time both levels flat in one session for each mode and corner
+FLAT_TIMING = $(LAYPNR) -exit
