@@ -14,6 +14,8 @@ THREADS ?= 4
 -include mk/flow.mk
 -include mk/route.mk
 -include mk/ci.mk
+-include mk/checks.mk
+-include mk/crosscheck.mk
 
 .PHONY: all test ci clean
 all: place

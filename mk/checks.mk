@@ -1,0 +1,194 @@
+# Netlist checks
+
+.PHONY: checks check-reset check-scan check-power check-bist \
+        check-reset-rtl check-reset-netlist check-reset-fault check-scan-netlist check-scan-fault \
+        check-power-rtl check-power-netlist check-power-fault check-bist-rtl check-bist-netlist check-bist-fault
+
+CHECKS_OUT ?= $(BUILD)/checks
+NETLIST_txb ?= $(BUILD)/txb/6_final.v
+NETLIST_upper_bank ?= $(BUILD)/upper_bank/6_final.v
+CHECK_SEED ?= 1
+CHECK_TIMEOUT ?= 600
+SCAN_PERIOD_NS ?= 50
+
+PDK_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETLIST_CELL_MODELS := $(PDK_CELLS)/sg13g2_stdcell.v $(PDK_CELLS)/sg13g2_udp.v
+CHECK_SRAM_MODELS := $(filter-out tb/%,$(SIM_MODELS))
+
+# A bad input for each check, applied to the top netlist, and the message
+# that its run must fail with
+FAULT_reset := tests/cases/reset_x_reg_ack_unreset.sed
+FAULT_MESSAGE_reset := reg_ack unknown
+FAULT_scan := tests/cases/scan_gates_without_test_enable.sed
+FAULT_MESSAGE_scan := ERROR: chain [0-9]+ shift
+FAULT_power := tests/cases/power_open_clamp.sed
+FAULT_MESSAGE_power := unknown on clamp u_bank_isolation.g_read_data\[5\]
+FAULT_bist := tests/cases/bist_stuck_data_bit.sed
+FAULT_MESSAGE_bist := ERROR.*BIST_RESULT 00550059
+
+# Figures that a passing run must print
+FIGURES_reset := output_checks cycles
+FIGURES_scan := chain0_bits chain1_bits chain2_bits chain3_bits chain4_bits chain5_bits shift_cycles
+FIGURES_power := sdus held_cycles lost_cycles cycles
+FIGURES_bist := bist_cycles bist_measured_cycles cycles
+
+# Fail at once when a netlist is missing, since make must not route a level
+# for a check
+define check_need_netlists
+	@for netlist in $(1); do \
+	    if [ ! -s $$netlist ]; then echo "$$netlist is missing, so the check cannot run"; exit 1; fi; \
+	done
+endef
+
+# Write a file list ($(1) list, $(2) sources, $(3) defines, $(4) include folders)
+define check_write_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' +define+FUNCTIONAL $(foreach d,$(3),+define+$(d)) $(foreach i,tb $(4),+incdir+$(i)) $(2) > $(1)
+endef
+
+# Apply a fault case to a copy of the top netlist ($(1) case, $(2) copy)
+define check_apply_fault
+	@mkdir -p $(dir $(2))
+	@sed -f $(1) $(NETLIST_txb) > $(2)
+	@if cmp -s $(NETLIST_txb) $(2); then echo "$(1) changes nothing in $(NETLIST_txb)"; exit 1; fi
+	@echo "Applied $(1): $$(diff $(NETLIST_txb) $(2) | grep -c '^>') lines changed"
+endef
+
+# Run a bench and judge its log. A run passes only when the simulator ends
+# in time with exit 0, prints CHECK PASS once, no error and every figure
+# named. ($(1) name, $(2) list, $(3) top, $(4) options, $(5) figures, $(6) log)
+define check_run
+	@echo "Running $(1)"
+	@start=$$(date +%s%N); \
+	timeout $(CHECK_TIMEOUT) $(call SIM_CHECK,$(2),$(3),$(CHECK_SEED),$(4) +seed=$(CHECK_SEED)) > $(6) 2>&1; \
+	code=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	missing=""; \
+	for figure in $(5); do grep -q "^FIGURE $$figure " $(6) || missing="$$missing $$figure"; done; \
+	if [ $$code -eq 124 ]; then \
+	    echo "$(1): FAIL, no verdict after $(CHECK_TIMEOUT) s ($(6))"; exit 1; \
+	elif [ $$code -ne 0 ] || [ "$$(grep -c '^CHECK PASS$$' $(6))" != 1 ] || grep -q -e '^ERROR' -e '^CHECK FAIL' $(6); then \
+	    echo "$(1): FAIL in $$seconds s, exit $$code: $$(grep -m1 -i -e '^ERROR' -e 'error' $(6) || echo 'no verdict in the log')"; \
+	    exit 1; \
+	elif [ -n "$$missing" ]; then \
+	    echo "$(1): FAIL in $$seconds s, the log lacks the figures$$missing ($(6))"; exit 1; \
+	fi; \
+	echo "$(1): pass in $$seconds s, $$(grep '^FIGURE' $(6) | sed 's/^FIGURE //' | tr '\n' ' ')"
+endef
+
+# Run a bench on a bad input, which must fail with its message
+# ($(1) name, $(2) list, $(3) top, $(4) options, $(5) message, $(6) log)
+define check_must_fail
+	@echo "Running $(1), which must fail"
+	@start=$$(date +%s%N); \
+	timeout $(CHECK_TIMEOUT) $(call SIM_CHECK,$(2),$(3),$(CHECK_SEED),$(4) +seed=$(CHECK_SEED) +stop_on_error) \
+	    > $(6) 2>&1; \
+	code=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	if [ $$code -eq 124 ]; then \
+	    echo "$(1): no verdict after $(CHECK_TIMEOUT) s ($(6))"; exit 1; \
+	elif grep -q '^CHECK PASS$$' $(6); then \
+	    echo "$(1): passed on a bad input ($(6))"; exit 1; \
+	elif ! grep -q -E '$(5)' $(6); then \
+	    echo "$(1): failed, but not with '$(5)' ($(6))"; exit 1; \
+	fi; \
+	echo "$(1): fails as it must, in $$seconds s: $$(grep -m1 -E '$(5)' $(6))"
+endef
+
+NETLISTS = $(NETLIST_upper_bank) $(NETLIST_txb)
+NETLIST_OPTIONS = $(SIM_NETLIST_OPTIONS)
+RTL_SOURCES = $(call design_files,txb) $(SIM_MODELS)
+NETLIST_SOURCES = $(CHECK_SRAM_MODELS) $(NETLIST_CELL_MODELS)
+
+# Known control outputs after reset, from an unknown start
+
+check-reset: check-reset-rtl check-reset-netlist check-reset-fault
+
+check-reset-rtl:
+	$(call check_write_list,$(CHECKS_OUT)/reset/rtl.f,$(RTL_SOURCES) tb/reset_x_tb.sv,,)
+	$(call check_run,reset on RTL,$(CHECKS_OUT)/reset/rtl.f,reset_x_tb,,$(FIGURES_reset),$(CHECKS_OUT)/reset/rtl.log)
+
+check-reset-netlist:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_write_list,$(CHECKS_OUT)/reset/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) tb/reset_x_tb.sv,NETLIST,)
+	$(call check_run,reset on the netlists,$(CHECKS_OUT)/reset/netlist.f,reset_x_tb,$(NETLIST_OPTIONS),$(FIGURES_reset),$(CHECKS_OUT)/reset/netlist.log)
+
+check-reset-fault:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_apply_fault,$(FAULT_reset),$(CHECKS_OUT)/reset/fault/txb.v)
+	$(call check_write_list,$(CHECKS_OUT)/reset/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/reset/fault/txb.v tb/reset_x_tb.sv,NETLIST,)
+	$(call check_must_fail,reset on $(notdir $(FAULT_reset)),$(CHECKS_OUT)/reset/fault.f,reset_x_tb,$(NETLIST_OPTIONS),$(FAULT_MESSAGE_reset),$(CHECKS_OUT)/reset/fault.log)
+
+# Scan shift through every chain, with the chains read from the netlists
+
+check-scan: check-scan-netlist check-scan-fault
+
+# Trace the chains of a top netlist ($(1) top netlist, $(2) folder)
+define check_trace_chains
+	@mkdir -p $(2)
+	@python3 scripts/scan_chains.py --top $(1) --partition $(NETLIST_upper_bank) \
+	    $(foreach m,$(PDK_CELLS)/sg13g2_stdcell.v $(CHECK_SRAM_MODELS),--cells $(m)) \
+	    --include $(2)/scan_chains.svh --order $(2)/chains.txt
+endef
+
+check-scan-netlist:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_trace_chains,$(NETLIST_txb),$(CHECKS_OUT)/scan/netlist)
+	$(call check_write_list,$(CHECKS_OUT)/scan/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) tb/scan_shift_tb.sv,NETLIST,$(CHECKS_OUT)/scan/netlist)
+	$(call check_run,scan shift on the netlists,$(CHECKS_OUT)/scan/netlist.f,scan_shift_tb,$(NETLIST_OPTIONS) +period_ns=$(SCAN_PERIOD_NS),$(FIGURES_scan),$(CHECKS_OUT)/scan/netlist.log)
+
+check-scan-fault:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_apply_fault,$(FAULT_scan),$(CHECKS_OUT)/scan/fault/txb.v)
+	$(call check_trace_chains,$(CHECKS_OUT)/scan/fault/txb.v,$(CHECKS_OUT)/scan/fault)
+	$(call check_write_list,$(CHECKS_OUT)/scan/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/scan/fault/txb.v tb/scan_shift_tb.sv,NETLIST,$(CHECKS_OUT)/scan/fault)
+	$(call check_must_fail,scan shift on $(notdir $(FAULT_scan)),$(CHECKS_OUT)/scan/fault.f,scan_shift_tb,$(NETLIST_OPTIONS) +period_ns=$(SCAN_PERIOD_NS),$(FAULT_MESSAGE_scan),$(CHECKS_OUT)/scan/fault.log)
+
+# Power-down and power-up with the partition held unknown while isolated
+
+check-power: check-power-rtl check-power-netlist check-power-fault
+
+# List the registers and macros of a top netlist ($(1) top netlist, $(2) folder)
+define check_list_state
+	@mkdir -p $(2)
+	@python3 scripts/netlist_state.py --top $(1) --partition $(NETLIST_upper_bank) \
+	    $(foreach m,$(PDK_CELLS)/sg13g2_stdcell.v $(CHECK_SRAM_MODELS),--cells $(m)) --include $(2)/power_state.svh
+endef
+
+check-power-rtl:
+	$(call check_write_list,$(CHECKS_OUT)/power/rtl.f,$(RTL_SOURCES) tb/power_cycle_tb.sv,,)
+	$(call check_run,power cycle on RTL,$(CHECKS_OUT)/power/rtl.f,power_cycle_tb,,$(FIGURES_power),$(CHECKS_OUT)/power/rtl.log)
+
+check-power-netlist:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_list_state,$(NETLIST_txb),$(CHECKS_OUT)/power/netlist)
+	$(call check_write_list,$(CHECKS_OUT)/power/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) tb/power_cycle_tb.sv,NETLIST,$(CHECKS_OUT)/power/netlist)
+	$(call check_run,power cycle on the netlists,$(CHECKS_OUT)/power/netlist.f,power_cycle_tb,$(NETLIST_OPTIONS),$(FIGURES_power),$(CHECKS_OUT)/power/netlist.log)
+
+check-power-fault:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_apply_fault,$(FAULT_power),$(CHECKS_OUT)/power/fault/txb.v)
+	$(call check_list_state,$(CHECKS_OUT)/power/fault/txb.v,$(CHECKS_OUT)/power/fault)
+	$(call check_write_list,$(CHECKS_OUT)/power/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/power/fault/txb.v tb/power_cycle_tb.sv,NETLIST,$(CHECKS_OUT)/power/fault)
+	$(call check_must_fail,power cycle on $(notdir $(FAULT_power)),$(CHECKS_OUT)/power/fault.f,power_cycle_tb,$(NETLIST_OPTIONS),$(FAULT_MESSAGE_power),$(CHECKS_OUT)/power/fault.log)
+
+# Memory BIST started and read back through the register port
+
+check-bist: check-bist-rtl check-bist-netlist check-bist-fault
+
+check-bist-rtl:
+	$(call check_write_list,$(CHECKS_OUT)/bist/rtl.f,$(RTL_SOURCES) tb/bist_netlist_tb.sv,,)
+	$(call check_run,BIST on RTL,$(CHECKS_OUT)/bist/rtl.f,bist_netlist_tb,,$(FIGURES_bist),$(CHECKS_OUT)/bist/rtl.log)
+
+check-bist-netlist:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_write_list,$(CHECKS_OUT)/bist/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) tb/bist_netlist_tb.sv,NETLIST,)
+	$(call check_run,BIST on the netlists,$(CHECKS_OUT)/bist/netlist.f,bist_netlist_tb,$(NETLIST_OPTIONS),$(FIGURES_bist),$(CHECKS_OUT)/bist/netlist.log)
+
+check-bist-fault:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_apply_fault,$(FAULT_bist),$(CHECKS_OUT)/bist/fault/txb.v)
+	$(call check_write_list,$(CHECKS_OUT)/bist/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/bist/fault/txb.v tb/bist_netlist_tb.sv,NETLIST,)
+	$(call check_must_fail,BIST on $(notdir $(FAULT_bist)),$(CHECKS_OUT)/bist/fault.f,bist_netlist_tb,$(NETLIST_OPTIONS),$(FAULT_MESSAGE_bist),$(CHECKS_OUT)/bist/fault.log)
+
+checks: check-reset check-scan check-power check-bist
