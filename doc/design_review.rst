@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D5 were found while writing the specification and running the testbench, and rows M1 to M3 by the protocol models (see *Protocol models*).
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*).
 
 Testbench runs are named by their ``+test`` name.
 
@@ -54,7 +54,7 @@ Testbench runs are named by their ``+test`` name.
      - Scan shift passes 0011 through the isolation register and the source of the upper reset, so the upper chain's output is clamped and its registers are cleared.
      - serious
      - ``test_mode`` forces isolation off, the upper reset inactive and the upper clock gate open. VDD_SW stays on during scan.
-     - ``test_mode``. The scan shift simulation is not yet covered.
+     - ``test_mode``, and the scan shift check on the final netlists (``make check-scan``)
 
    * - R8
      - Initialization, BIST, drain and reseed write the free list in no set order. A core reset with VDD_SW off seeds upper blocks, BIST during a reseed duplicates pointers, and a power-down during BIST fails good macros.
@@ -66,13 +66,13 @@ Testbench runs are named by their ``+test`` name.
      - A 0.5 ns macro clock advance leaves -0.26 ns of hold slack on DIN at the slow corner and -0.07 ns at the fast one, and 1,200 to 1,500 hold cells that no estimate counted.
      - serious
      - An advance of at least 1.0 ns at the slow corner and 0.45 ns at the fast one, with one delay cell per input as the counted fallback. The worst slack is then 0.26 ns at the slow corner and 0.15 ns at the fast one.
-     - not yet covered (sign-off slack at both corners, after routing)
+     - sign-off slack of both levels at every corner, and the advance reported by the clock tree stage (route record under ``runs/``)
 
    * - R10
      - The IR-drop workload drove only the upper bank, so VDD's heaviest load, the lower bank at about 37 mA, was idle in the VDD analysis.
      - serious
      - The ``txb`` workload drives the lower bank at full rate with the pass-through toggling at 50%. ``upper_bank`` has its own testbench workload for its macros.
-     - ``workload`` gives the ``txb`` activity. The ``upper_bank`` workload and the sign-off IR check are not yet covered.
+     - ``workload`` of each level's bench gives its activity, and the sign-off ``ir`` check of each level
 
    * - R11
      - Ingress holds two prefetched upper blocks when a power-down starts. With ingress idle they never return, and the drain stops at 254.
@@ -102,13 +102,13 @@ Testbench runs are named by their ``+test`` name.
      - Partition 890 um, band 120 um and lower bank 890 um fill the 1,900 um core exactly, so the east column fits only above 0.52 mm2 of cells.
      - minor
      - The band is at least 70 um (160 Metal3 tracks at 0.42 um take 67.2 um) and the partition height follows from its macros (880.74 um). The column then fits down to 0.31 mm2 of cells.
-     - not yet covered (the floorplan check in CI)
+     - the floorplan check in CI (``make check-floorplan``)
 
    * - R16
      - About 343 partition ports in a 100 um window take 72% of its horizontal tracks, with Metal5 also carrying straps.
      - minor
      - Ports spread along the partition's west edge, and BIST reaches the upper bank over its functional buses, which leaves 284 signal ports at 14% of the west edge's Metal3 tracks.
-     - not yet covered (the floorplan check in CI)
+     - the floorplan check in CI (``make check-floorplan``)
 
    * - R17
      - A grant starting at offset 5 needs the following word to fill its first beat, which arrives at edge 8, one past the limit.
@@ -161,7 +161,7 @@ Testbench runs are named by their ``+test`` name.
      - Hold at the macro inputs grows with the clock transition at the macro. Near 0.55 ns the 1024x32 address hold slack reaches zero even with the 1.0 ns advance.
      - minor
      - The clock tree keeps the transition at the macro clock pins at or below 0.2 ns.
-     - not yet covered (sign-off clock and slack checks, after the clock tree)
+     - sign-off ``clocks`` (clock-pin slew at most 150 ps) and ``slack`` of both levels
    * - D3
      - The plan's pointer loop runs from a block register through the RAM and a forwarding select back to the block register, three registers with one spare cycle per block. Any lost port B slot beyond one stalls a streaming grant.
      - minor
@@ -192,3 +192,14 @@ Testbench runs are named by their ``+test`` name.
      - serious
      - A grant counts as in flight from the cycle its lookup is issued, so the acknowledge waits.
      - ``make model`` (pipeline model), ``commands``
+   * - D6
+     - A power-down is requested while queues hold upper blocks. An upper block at the head of the free list's output queue is dropped in the cycle of the drain's start, but the drained count is cleared in that cycle, so the drain stops at 255 of 256 blocks, the rail never switches off and the next power-up is refused.
+     - serious
+     - The drain's count starts from the blocks dropped in its first cycle.
+     - power-cycle check on RTL and netlists (``make check-power``)
+   * - D7
+     - The top's grid of 3 um TopMetal straps every 60 um gave 1.92% drop on VDD and 3.79% on VSS at the workload, against the top's 1.0% share, because the partition's ground current crossed 1.5 mm of it to the nearest VSS taps.
+     - serious
+     - TopMetal1 straps of 10 um and TopMetal2 straps of 12 um every 40 um, which also meet the layers' density window.
+     - sign-off ``ir`` of both levels (IR drop record under ``runs/``)
+
