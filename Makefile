@@ -17,8 +17,15 @@ THREADS ?= 4
 -include mk/checks.mk
 -include mk/crosscheck.mk
 
-.PHONY: all test ci clean
+.PHONY: all test ci clean signoff
 all: place
+
+# Rebuild both levels to GDS and their hand-off views, sign off the
+# partition and then the top, and run the project's own checks
+signoff: gds-upper views-upper handoff
+	signoff run signoff/upper_bank.toml -j $(THREADS)
+	signoff run signoff/txb.toml -j $(THREADS)
+	$(MAKE) checks crosscheck
 
 clean:
 	rm -rf $(BUILD)/*
