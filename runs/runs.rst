@@ -1,0 +1,116 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner unless a corner is named. WNS and TNS are setup, hold is the worst hold slack over the slow and fast corners, overflow is the count of global-routing edges short of free tracks, and area is the placed standard-cell utilization of the ``txb`` core. The records beside this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - first placement, staging depth 8 (placement record)
+     - ``txb``
+     - detailed placement
+     - +0.579
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 57%
+   * - first placement, staging depth 8 (placement record)
+     - ``upper_bank``
+     - detailed placement
+     - +0.814
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - n/a
+   * - placement at 1.6:1, staging depth 9 (placement record)
+     - ``txb``
+     - detailed placement
+     - +0.202
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 54.4%
+   * - placement at 1.6:1, staging depth 9 (placement record)
+     - ``upper_bank``
+     - detailed placement
+     - +0.752
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - n/a
+   * - first route, earlier floorplan (route record)
+     - ``txb``
+     - detailed routing
+     - +0.367
+     - 0
+     - -0.034 (fast)
+     - 0
+     - 0 router violations
+     - n/a
+   * - 1.6:1, pass-through output buffers outside the band (route record)
+     - ``txb``
+     - global routing, stopped
+     - -1.556
+     - -8.355
+     - +0.101 (fast)
+     - 7,295 edges
+     - not routed
+     - n/a
+   * - 1.6:1, buffers moved into the band (route record)
+     - ``txb``
+     - detailed routing
+     - +0.840
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router violations
+     - n/a
+   * - 1.6:1 (route record)
+     - ``upper_bank``
+     - detailed routing
+     - +1.254
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 router violations
+     - n/a
+   * - first whole sign-off, 3 um TopMetal straps (IR drop record)
+     - ``txb``
+     - sign-off, FAIL on ``ir`` only
+     - +1.092
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 54.8%
+   * - whole sign-off, widened straps, drain fix (sign-off records)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.171
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - n/a
+   * - whole sign-off, widened straps, drain fix (sign-off records)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.145
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 54.8%
