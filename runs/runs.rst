@@ -90,9 +90,9 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - first whole sign-off, 3 um TopMetal straps (IR drop record)
      - ``txb``
      - sign-off, FAIL on ``ir`` only
-     - +1.092
+     - +1.046
      - 0
-     - +0.116
+     - +0.104
      - 0
      - 0
      - 54.8%
