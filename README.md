@@ -28,9 +28,11 @@ All figures below come from the whole sign-off runs of commit `b79c98e` (records
 
 ## Status
 
-Both levels give SIGNOFF PASS in one clean run of the installed `signoff` command (runs/signoff_upper_bank.rst and runs/signoff_txb.rst), and the project's own checks pass on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST, flat timing of both levels together, skew across the levels, the IR sum and the utilization and pin sides (`make checks crosscheck`). The pending list `signoff/pending` is empty.
+Both levels give SIGNOFF PASS in one clean run of the installed `signoff` command (runs/signoff_upper_bank.rst and runs/signoff_txb.rst), and the project's own checks pass on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST, flat timing of both levels together, skew across the levels, the IR sum and the utilization and pin sides (`make checks crosscheck`).
 
-Known limits, written down in the specification and the review table: a grant whose cursor lies in the last word of its first block shows two idle cycles after its first beat when it switches queue (row D4), and the flow and the cross-level checks read the PDK's cell Liberty while the sign-off command reads the flow platform's older copy, which gives 0.24 ns more setup slack at the slow corner (cross-level record). The GDS carries no metal fill, and the sign-off deck did not check density.
+One requirement is not met, so the design is not signed off as a whole. A grant whose cursor lies in the last word of its first block (offset 48 to 63) shows two idle cycles after its first beat when it switches queue, at a staging depth of 9, where the requirements allow idle cycles at a queue switch only below 8 words. It stands as the project's own row `queue_switch_idle` in `signoff/pending` and as row D4 of the review table.
+
+Other limits: the flow and the cross-level checks read the PDK's cell Liberty while the sign-off command reads the flow platform's older copy, which gives 0.24 ns more setup slack at the slow corner (cross-level record). The GDS carries no metal fill, and the sign-off deck did not check density.
 
 ## Using the repository
 
