@@ -70,7 +70,7 @@ space := $(empty) $(empty)
 POPPY ?= poppy
 
 # Build and run a bench in the four-state simulator from a file list (list, top, seed)
-SIM_POPPY = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+SIM_FOUR_STATE = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # Routing
 
