@@ -2,7 +2,7 @@
 
 .PHONY: synth-upper floorplan-upper place-upper abstract-upper \
         synth floorplan scan pdn global-place place ci-flow \
-        eqcheck eqcheck-upper check-floorplan check-floorplan-fail picture FORCE
+        equivalence equivalence-upper check-floorplan check-floorplan-fail picture FORCE
 
 # Remove a stage's result when its recipe fails, so that make never takes
 # it for done
@@ -194,10 +194,10 @@ endef
 # Compare txb from reset. A staging depth that is not a power of two leaves
 # pointer codes that no reset reaches, and there the RTL reads past the
 # staging buffer's end.
-eqcheck: $(TOP)/$(EQ_STAGE).odb
+equivalence: $(TOP)/$(EQ_STAGE).odb
 	$(call equivalence,txb,$(TOP),upper_bank,clk_core$(comma) clk_reg,rst_core_n=0 rst_reg_n=0)
 
-eqcheck-upper: $(UPPER)/$(EQ_STAGE).odb
+equivalence-upper: $(UPPER)/$(EQ_STAGE).odb
 	$(call equivalence,upper_bank,$(UPPER),,clk)
 
 # Floorplan and scan targets on the placed design

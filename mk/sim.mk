@@ -59,7 +59,7 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-poppy sim-poppy-upper model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -68,19 +68,19 @@ sim-upper: $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb
 	$(call run_bench,upper_bank,$(UPPER_RUNS),$(SIM_OUT)/upper_bank/obj/Vupper_bank_tb)
 
 # The four-state simulator takes the same runs from a file list
-$(SIM_OUT)/poppy/txb.f: $(TXB_SIM_FILES)
+$(SIM_OUT)/four_state/txb.f: $(TXB_SIM_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(TXB_SIM_FILES) > $@
 
-$(SIM_OUT)/poppy/upper_bank.f: $(UPPER_SIM_FILES)
+$(SIM_OUT)/four_state/upper_bank.f: $(UPPER_SIM_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(UPPER_SIM_FILES) > $@
 
-sim-poppy: $(SIM_OUT)/poppy/txb.f
-	$(call run_bench,poppy/txb,$(TXB_RUNS),$(call SIM_POPPY,$<,txb_tb,$(SIM_SEED)))
+sim-four-state: $(SIM_OUT)/four_state/txb.f
+	$(call run_bench,four_state/txb,$(TXB_RUNS),$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)))
 
-sim-poppy-upper: $(SIM_OUT)/poppy/upper_bank.f
-	$(call run_bench,poppy/upper_bank,$(UPPER_RUNS),$(call SIM_POPPY,$<,upper_bank_tb,$(SIM_SEED)))
+sim-four-state-upper: $(SIM_OUT)/four_state/upper_bank.f
+	$(call run_bench,four_state/upper_bank,$(UPPER_RUNS),$(call SIM_FOUR_STATE,$<,upper_bank_tb,$(SIM_SEED)))
 
 # Check the transcripts of the last sim against the reference model, and see
 # the model reject the transcripts with known faults
