@@ -1,7 +1,7 @@
 # Transmit buffer, top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 58000
+cells = 44000
 
 [limits]
 ir_drop_pct = 1.0
@@ -63,3 +63,21 @@ min = 100
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "bench_switch_idle_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_block_switch_idle_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 19999
+
+# Outline fixed at RTL freeze: 1.6:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5650000
+max = 5710000

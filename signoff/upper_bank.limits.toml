@@ -1,7 +1,7 @@
 # Upper bank partition on the switched rail: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 2000
+cells = 700
 
 [limits]
 ir_drop_pct = 0.6
