@@ -8,7 +8,7 @@ source $flow_dir/timing.tcl
 source $flow_dir/clock_advance.tcl
 
 read_corner_libraries $repair_corners
-read_db $level_dir/5_place.odb
+read_db $level_dir/5_1_spares.odb
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $route_dont_use

@@ -1,7 +1,7 @@
 # Implementation flow
 
-.PHONY: synth-upper floorplan-upper place-upper abstract-upper \
-        synth floorplan scan pdn global-place place ci-flow \
+.PHONY: synth-upper floorplan-upper place-upper spares-upper abstract-upper \
+        synth floorplan scan pdn global-place place spares ci-flow \
         equivalence equivalence-upper check-floorplan check-floorplan-fail picture FORCE
 
 # Remove a stage's result when its recipe fails, so that make never takes
@@ -145,6 +145,13 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/4_global.odb FORCE
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call layout_stage,$(1),detail_place)
 	@cat $(BUILD)/$(1)/reports/place_wns.rpt
+
+$(BUILD)/$(1)/spares.stamp: $(BUILD)/$(1)/5_place.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/spares.tcl $(FLOW_COMMON) $(2))
+
+$(BUILD)/$(1)/5_1_spares.odb: $(BUILD)/$(1)/spares.stamp
+	$$(call layout_stage,$(1),spares)
+	@grep -E '^(logic_cells|clusters|cells) ' $(BUILD)/$(1)/reports/spares.rpt
 endef
 
 $(eval $(call level_stages,upper_bank,))
@@ -165,6 +172,7 @@ $(UPPER)/abstract/upper_bank.lef: $(UPPER)/abstract/upper_bank_slow.lib
 synth-upper: $(UPPER)/synth/upper_bank.v
 floorplan-upper: $(UPPER)/1_floorplan.odb
 place-upper: $(UPPER)/5_place.odb
+spares-upper: $(UPPER)/5_1_spares.odb
 abstract-upper: $(UPPER_VIEWS)
 synth: $(TOP)/synth/txb.v
 floorplan: $(TOP)/1_floorplan.odb
@@ -172,6 +180,7 @@ scan: $(TOP)/2_scan.odb
 pdn: $(TOP)/3_pdn.odb
 global-place: $(TOP)/4_global.odb
 place: $(TOP)/5_place.odb
+spares: $(TOP)/5_1_spares.odb
 
 # CI runs the partition through its abstract and the top through global
 # placement, then fails on unconstrained endpoints, unmatched constraints,

@@ -53,7 +53,7 @@ endef
 # Stages of a level after placement
 # $(1) level, $(2) views that the level reads
 define route_stages
-$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb $(2) FORCE
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_1_spares.odb $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/cts.tcl flow/clock_advance.tcl $(ROUTE_COMMON) $(SDC_ALL))
 
 $(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/cts.stamp

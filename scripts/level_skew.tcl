@@ -46,6 +46,10 @@ set macros {}
 set arrivals {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Leave out the spare flops, whose clock pins are tied
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        continue
+    }
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
     if {[get_property $cell ref_name] in $sram_masters} {

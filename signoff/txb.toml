@@ -111,6 +111,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets to every register, and the tester holds them inactive while it shifts"
 
+# Spare cells need no entry here. Ties hold every input of a cluster and its outputs have no
+# nets, so structure finds nothing to list. The timer takes the spare flops' tied clock pins as
+# constant, not as unclocked, and equivalence passes with them in place because they drive
+# nothing. The spare flops are plain reset flops outside the scan chains.
+
 # Scan, inserted by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -40,6 +40,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer, clock gate or clamp for test_mode to control"
 
+# Spare cells need no entry here. Ties hold every input of a cluster and its outputs have no
+# nets, so structure finds nothing to list. The timer takes the spare flops' tied clock pins as
+# constant, not as unclocked, and equivalence passes with them in place because they drive
+# nothing. The spare flops are plain reset flops outside the scan chains.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
