@@ -234,3 +234,55 @@ add_taps VDD_SW TopMetal2 right $partition_region \
     [list [expr {[$partition_box yMin] + $partition_height / 3}] [expr {[$partition_box yMin] + 2 * $partition_height / 3}]]
 add_taps VDD_SW TopMetal2 top $partition_region \
     [list [expr {[$partition_box xMin] + $partition_width / 3}] [expr {[$partition_box xMin] + 2 * $partition_width / 3}]]
+
+# Run each VDD_SW tap on to the die edge beside it and move its pin there.
+# The partition lies inside the core, so its taps would otherwise sit under
+# the block's obstruction, out of reach of the chip's grid.
+set tap_bterm [[design_block] findBTerm VDD_SW]
+set tap_spacing [$top_layer getSpacing]
+set tap_depth [um $::tap_length]
+foreach bpin [$tap_bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    # Take the partition edge that the tap lies nearer to
+    set east_gap [expr {[$partition_box xMax] - $x1}]
+    set north_gap [expr {[$partition_box yMax] - $y1}]
+    if {$east_gap <= $north_gap && $east_gap <= $tap_depth} {
+        set run [list $x1 $y0 [$die xMax] $y1]
+        set pin [list [expr {[$die xMax] - $tap_depth}] $y0 [$die xMax] $y1]
+    } elseif {$north_gap <= $tap_depth} {
+        set run [list $x0 $y1 $x1 [$die yMax]]
+        set pin [list $x0 [expr {[$die yMax] - $tap_depth}] $x1 [$die yMax]]
+    } else {
+        error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um lies on neither edge of the partition"
+    }
+
+    # Stop where another net's shape comes too close
+    lassign $run rx0 ry0 rx1 ry1
+    foreach net [[design_block] getNets] {
+        if {[$net getName] eq "VDD_SW" || ![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ne $top_layer} {
+                    continue
+                }
+                if {[$shape xMin] < $rx1 + $tap_spacing && [$shape xMax] > $rx0 - $tap_spacing
+                    && [$shape yMin] < $ry1 + $tap_spacing && [$shape yMax] > $ry0 - $tap_spacing} {
+                    error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um cannot reach the die edge past [$net getName]"
+                }
+            }
+        }
+    }
+
+    odb::dbSBox_create $extension $top_layer {*}$run STRIPE
+    odb::dbBPin_destroy $bpin
+    set edge_pin [odb::dbBPin_create $tap_bterm]
+    odb::dbBox_create $edge_pin $top_layer {*}$pin
+    $edge_pin setPlacementStatus FIRM
+    puts "Supply taps: VDD_SW tap run on to the die edge at [lmap value $pin {dbu_to_um $value}] um"
+}
