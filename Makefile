@@ -16,6 +16,7 @@ THREADS ?= 4
 -include mk/ci.mk
 -include mk/checks.mk
 -include mk/crosscheck.mk
+-include mk/handoff_check.mk
 
 .PHONY: all test ci clean signoff
 all: place
@@ -25,7 +26,7 @@ all: place
 signoff: gds-upper views-upper handoff
 	signoff run signoff/upper_bank.toml -j $(THREADS)
 	signoff run signoff/txb.toml -j $(THREADS)
-	$(MAKE) checks crosscheck
+	$(MAKE) checks crosscheck check-handoff
 
 clean:
 	rm -rf $(BUILD)/*
