@@ -1,13 +1,5 @@
 # Transmit buffer power intent
 
-# Let a reader that models only domains and isolation pass over the supply network. OpenROAD's
-# read_upf lacks these commands and would stop at the first one.
-foreach command {upf_version create_supply_port create_supply_net connect_supply_net set_domain_supply_net add_port_state create_pst add_pst_state} {
-    if {[info commands $command] eq ""} {
-        proc $command {args} {}
-    }
-}
-
 upf_version 2.0
 
 # Supply ports and nets
@@ -36,8 +28,8 @@ add_pst_state bank_on -pst txb_states -state {on on ground}
 add_pst_state bank_off -pst txb_states -state {on off ground}
 
 # Clamp the upper bank's outputs to 0 on the always-on side. The clamps are already in the RTL
-# as AND cells behind the isolation register, so this strategy names their cell and no tool
-# needs to insert any.
+# as AND cells behind the isolation register, so this strategy names their cells and no tool
+# needs to insert any. Timing repair may take a clamp to the stronger AND.
 set_isolation upper_outputs -domain PD_UPPER -applies_to outputs -clamp_value 0 \
     -isolation_signal u_bank_isolation/isolate -isolation_sense high -location parent
-use_interface_cell upper_clamps -domain PD_UPPER -strategy upper_outputs -lib_cells {sg13g2_and2_1}
+use_interface_cell upper_clamps -domain PD_UPPER -strategy upper_outputs -lib_cells {sg13g2_and2_1 sg13g2_and2_2}
