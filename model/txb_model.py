@@ -265,18 +265,16 @@ class TransmitBuffer:
         queue.cursor_offset = grant["offset"]
         queue.operations.pop(0)
         while queue.operations and queue.operations[0] != "grant":
-            operation = queue.operations.pop(0)
-            if operation == "rewind":
-                queue.cursor_index = queue.head
+            operation, head = queue.operations.pop(0)
+            if operation == "rewind" or queue.cursor_index < head:
+                queue.cursor_index = head
                 queue.cursor_offset = 0
-            else:
-                queue.settle()
         return None
 
     # commands
 
     def command(self, cycle, op, number, count):
-        """Apply a command; a rewind waits for the grants of its queue that were accepted before it."""
+        """Apply a command; a rewind or an acknowledge waits for the grants of its queue that were accepted before it."""
         queue = self.queue(number)
         held_bytes = queue.held_bytes()
         held_blocks = queue.held_blocks()
@@ -289,7 +287,7 @@ class TransmitBuffer:
                 blocks += blocks_of(len(queue.sdus[queue.head][0]))
                 queue.head += 1
             if queue.operations:
-                queue.operations.append("settle")
+                queue.operations.append(("settle", queue.head))
             else:
                 queue.settle()
             error = deleted != count
@@ -300,7 +298,7 @@ class TransmitBuffer:
             self.unanswered_blocks += blocks
         elif op == OP_REWIND:
             if queue.operations:
-                queue.operations.append("rewind")
+                queue.operations.append(("rewind", queue.head))
             else:
                 queue.cursor_index = queue.head
                 queue.cursor_offset = 0

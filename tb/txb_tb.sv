@@ -2,7 +2,11 @@
 
 `timescale 1ns/1ps
 
-module txb_tb;
+module txb_tb #(
+    // Set this to the depth that the design is built with, because a netlist no
+    // longer carries the design's parameter.
+    parameter int STAGING_DEPTH = 9
+);
 
     // register numbers
     localparam logic [7:0] REG_ID = 8'h00;
@@ -42,6 +46,13 @@ module txb_tb;
     localparam int OP_REWIND = 1;
     localparam int OP_SIZE = 2;
     localparam int OP_RESERVED = 3;
+
+    // idle output cycles allowed from the last beat of one grant to the last beat of the next
+    localparam int SWITCH_IDLE_LIMIT = (STAGING_DEPTH >= 8) ? 0 : 3;
+
+    // A grant of fewer than 4 beats, or a request for the queue of the grant two places
+    // ahead, may leave up to 4 idle cycles. This is a stated limitation, not a promise.
+    localparam int SHORT_IDLE_LIMIT = 4;
 
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
@@ -219,9 +230,19 @@ module txb_tb;
     int cursor_offset [256];
     longint last_sdu_end [256];
 
-    // operations of a queue in order: 0 a grant, then what waits for it, 1 a rewind
-    // and 2 a move of the cursor off acknowledged SDUs
-    int queue_operations [256][$];
+    // Operations of a queue in order: a grant, then what waits for it, a rewind and a
+    // move of the cursor off acknowledged SDUs. A waiting command keeps the head index
+    // of its own turn, because later acknowledges move head_index at once.
+    localparam int QUEUE_GRANT = 0;
+    localparam int QUEUE_REWIND = 1;
+    localparam int QUEUE_SETTLE = 2;
+
+    typedef struct {
+        int kind;
+        int head;
+    } queue_operation_t;
+
+    queue_operation_t queue_operations [256][$];
 
     grant_t open_grants [$];
 
@@ -231,6 +252,7 @@ module txb_tb;
     bit grant_active = 1'b0;
     int grant_queue;
     int grant_budget;
+    longint grant_accepted;
     int grant_index;
     int grant_offset;
     int grant_bytes;
@@ -271,6 +293,7 @@ module txb_tb;
     string in_dests = "";
     string in_data = "";
     int in_queue_busy = -1;
+    longint in_first_cycle = 0;
 
     // command and grant bookkeeping
     bit command_open = 1'b0;
@@ -283,6 +306,14 @@ module txb_tb;
 
     function automatic int sdu_blocks(int length);
         return (length + 63) / 64;
+    endfunction
+
+    // the SDUs of a queue from one index up to another fill whole blocks
+    function automatic bit whole_blocks_read(int queue, int first, int last);
+        for (int i = first; i < last && i < queue_sdus[queue].size(); i++)
+            if (queue_sdus[queue][i].length % 64 != 0)
+                return 1'b0;
+        return 1'b1;
     endfunction
 
     function automatic int held_bytes(int queue);
@@ -375,6 +406,13 @@ module txb_tb;
         command_open = 1'b0;
     endfunction
 
+    function automatic void push_operation(int queue, int kind);
+        queue_operation_t operation;
+        operation.kind = kind;
+        operation.head = head_index[queue];
+        queue_operations[queue].push_back(operation);
+    endfunction
+
     // a request is noted when accepted and resolved when its grant leaves
     function automatic void accept_request(int queue, int budget);
         grant_t grant;
@@ -382,7 +420,7 @@ module txb_tb;
         grant.bytes = budget;
         grant.accepted = cycle;
         open_grants.push_back(grant);
-        queue_operations[queue].push_back(0);
+        push_operation(queue, QUEUE_GRANT);
     endfunction
 
     function automatic bit grants_outstanding();
@@ -396,11 +434,12 @@ module txb_tb;
         grant_active = 1'b1;
         grant_queue = grant.queue;
         grant_budget = grant.bytes;
+        grant_accepted = grant.accepted;
         grant_index = cursor_index[grant_queue];
         grant_offset = cursor_offset[grant_queue];
         grant_bytes = 0;
         grant_ends.delete();
-        if (queue_operations[grant_queue].size() == 0 || queue_operations[grant_queue][0] != 0)
+        if (queue_operations[grant_queue].size() == 0 || queue_operations[grant_queue][0].kind != QUEUE_GRANT)
             fail($sformatf("grant of queue %0d out of order", grant_queue));
         total = -grant_offset;
         grant_minimum = 0;
@@ -492,12 +531,12 @@ module txb_tb;
         cursor_offset[queue] = grant_offset;
         if (queue_operations[queue].size() > 0)
             void'(queue_operations[queue].pop_front());
-        while (queue_operations[queue].size() > 0 && queue_operations[queue][0] != 0) begin
-            if (queue_operations[queue].pop_front() == 1) begin
-                cursor_index[queue] = head_index[queue];
+        while (queue_operations[queue].size() > 0 && queue_operations[queue][0].kind != QUEUE_GRANT) begin
+            queue_operation_t operation;
+            operation = queue_operations[queue].pop_front();
+            if (operation.kind == QUEUE_REWIND || cursor_index[queue] < operation.head) begin
+                cursor_index[queue] = operation.head;
                 cursor_offset[queue] = 0;
-            end else begin
-                settle_cursor(queue);
             end
         end
         if (auto_acknowledge && grant_bytes > 0) begin
@@ -507,8 +546,8 @@ module txb_tb;
         end
     endfunction
 
-    // apply a command to the queues and give its response; a rewind
-    // waits for the grants of its queue that were accepted before it
+    // apply a command to the queues and give its response; the cursor move of a rewind
+    // or an acknowledge waits for the grants of its queue that were accepted before it
     function automatic response_t apply_command(int op, int queue, int bytes);
         response_t response;
         int count;
@@ -530,7 +569,7 @@ module txb_tb;
                 if (queue_operations[queue].size() == 0)
                     settle_cursor(queue);
                 else
-                    queue_operations[queue].push_back(2);
+                    push_operation(queue, QUEUE_SETTLE);
                 response.error = (response.bytes != bytes);
                 if (response.error && ack_error_expected < 65535)
                     ack_error_expected++;
@@ -540,7 +579,7 @@ module txb_tb;
                     cursor_index[queue] = head_index[queue];
                     cursor_offset[queue] = 0;
                 end else begin
-                    queue_operations[queue].push_back(1);
+                    push_operation(queue, QUEUE_REWIND);
                 end
                 response.bytes = held_bytes(queue);
                 response.blocks = held_blocks(queue);
@@ -695,6 +734,30 @@ module txb_tb;
     always @(negedge test_mode)
         $display("TXN %0d PIN test_mode 0", cycle);
 
+    // Grants that leave while idle cycles are measured, and the SDUs arriving meanwhile
+    // that do not fill whole blocks. A grant is whole when every SDU it reads does.
+    typedef struct {
+        int queue;
+        int offset;
+        int start_index;
+        bit whole;
+        longint accepted;
+        longint first;
+        longint last;
+        int beats;
+    } grant_record_t;
+
+    typedef struct {
+        longint first;
+        longint last;
+    } span_t;
+
+    bit measure_idle = 1'b0;
+    bit window_spoilt = 1'b0;
+    grant_record_t window_grants [$];
+    span_t partial_arrivals [$];
+    int switch_idle_short = 0;
+
     // ingress
     always @(posedge clk_core) begin
         settle_free_blocks();
@@ -703,6 +766,7 @@ module txb_tb;
             beats_in++;
             if (in_beats == 0) begin
                 in_dest = s_axis_tdest;
+                in_first_cycle = cycle;
                 in_start = store_top;
                 in_bytes = 0;
                 in_blocks = 0;
@@ -749,6 +813,12 @@ module txb_tb;
             if (s_axis_tlast) begin
                 sdu_t sdu;
                 $display("TXN %0d SDU dest=%s keep=%s data=%s", cycle, in_dests, in_keeps, in_data);
+                if (measure_idle && (in_malformed || in_overflow || in_bytes % 64 != 0)) begin
+                    span_t arrival;
+                    arrival.first = in_first_cycle;
+                    arrival.last = cycle;
+                    partial_arrivals.push_back(arrival);
+                end
                 if (in_malformed || in_overflow) begin
                     free_expected += in_blocks;
                     if (in_malformed) begin
@@ -789,11 +859,7 @@ module txb_tb;
     logic [7:0] held_dest;
     logic held_last;
     logic previous_valid = 1'b0;
-    int idle_before_grant = 0;
-    int max_idle_between_grants = 0;
-    bit measure_idle = 1'b0;
-    bit gap_armed = 1'b0;
-    bit in_grant = 1'b0;
+
 
     always @(posedge clk_core) begin
         if (rst_core_n) begin
@@ -807,24 +873,40 @@ module txb_tb;
             end
             if (m_axis_tvalid && last_keep_bytes(m_axis_tkeep) < 0 && m_axis_tkeep != 0)
                 fail($sformatf("m_axis_tkeep %h is not a run of low lanes", m_axis_tkeep));
-            // count idle cycles between the end of one grant and the next one that is waiting
-            if (gap_armed && m_axis_tready && !m_axis_tvalid && (rd_req_valid || grants_outstanding()))
-                idle_before_grant++;
+            // the gapless promise holds only with the output ready and no command
+            if (measure_idle && !window_spoilt && (!m_axis_tready || cmd_valid || command_open)) begin
+                window_spoilt = 1'b1;
+                fail("bench: m_axis_tready low or a command open while idle cycles are measured");
+            end
             if (m_axis_tvalid && m_axis_tready) begin
                 beats_out++;
                 $display("TXN %0d BEAT dest=%02h keep=%04h last=%0d data=%032h", cycle, m_axis_tdest, m_axis_tkeep,
                          m_axis_tlast, m_axis_tdata);
-                if (!in_grant && gap_armed && idle_before_grant > max_idle_between_grants)
-                    max_idle_between_grants = idle_before_grant;
-                idle_before_grant = 0;
-                in_grant = !m_axis_tlast;
-                gap_armed = measure_idle && m_axis_tlast;
                 if (!grant_active && open_grants.size() == 0)
                     fail("beat with no grant expected");
                 else begin
-                    if (!grant_active)
+                    if (!grant_active) begin
                         start_grant();
-                    void'(check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast));
+                        if (measure_idle) begin
+                            grant_record_t record;
+                            record.queue = grant_queue;
+                            record.offset = grant_offset % 64;
+                            record.start_index = grant_index;
+                            record.whole = 1'b1;
+                            record.accepted = grant_accepted;
+                            record.first = cycle;
+                            record.beats = 0;
+                            window_grants.push_back(record);
+                        end
+                    end
+                    if (measure_idle && window_grants.size() > 0) begin
+                        window_grants[$].last = cycle;
+                        window_grants[$].beats++;
+                    end
+                    if (check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast) && measure_idle
+                        && window_grants.size() > 0)
+                        window_grants[$].whole = whole_blocks_read(grant_queue, window_grants[$].start_index,
+                                                                   grant_index + (grant_offset > 0));
                 end
             end
             held_valid <= m_axis_tvalid && !m_axis_tready;
@@ -836,8 +918,6 @@ module txb_tb;
         end else begin
             held_valid <= 1'b0;
             previous_valid <= 1'b0;
-            in_grant = 1'b0;
-            gap_armed = 1'b0;
         end
     end
 
@@ -1599,8 +1679,140 @@ module txb_tb;
             fail($sformatf("%s: read latency %0d cycles, expected 7", what, latency_measured));
     endtask
 
+    // the request was accepted before the grant ahead of it sent its first beat
+    function automatic bit window_chained(int index);
+        return index > 0 && window_grants[index].accepted < window_grants[index - 1].first;
+    endfunction
+
+    // At least 4 beats, and not the queue of the grant two places ahead unless it is
+    // also that of the grant just ahead.
+    function automatic bit window_regular(int index);
+        int queue;
+        queue = window_grants[index].queue;
+        if (window_grants[index].beats < 4)
+            return 1'b0;
+        return index < 2 || queue != window_grants[index - 2].queue || queue == window_grants[index - 1].queue;
+    endfunction
+
+    function automatic bit partial_arrival(longint first, longint last);
+        foreach (partial_arrivals[i])
+            if (partial_arrivals[i].last >= first && partial_arrivals[i].first <= last)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic int larger(int first, int second);
+        return (first > second) ? first : second;
+    endfunction
+
+    function automatic void open_window();
+        window_grants.delete();
+        partial_arrivals.delete();
+        window_spoilt = 1'b0;
+        measure_idle = 1'b1;
+    endfunction
+
+    function automatic string pair_text(int index);
+        grant_record_t earlier;
+        grant_record_t later;
+        earlier = window_grants[index - 1];
+        later = window_grants[index];
+        return {$sformatf("from the last beat of queue %0d (offset %0d, %0d beats) at cycle %0d", earlier.queue,
+                          earlier.offset, earlier.beats, earlier.last),
+                $sformatf(" to the last beat of queue %0d (offset %0d, %0d beats, first beat at %0d) at cycle %0d",
+                          later.queue, later.offset, later.beats, later.first, later.last)};
+    endfunction
+
+    // Count the idle output cycles from the last beat of each grant to the last beat of
+    // the next. A pair is measured when the next request was accepted before the earlier
+    // grant's first beat, both grants read whole-block SDUs and none that arrived
+    // meanwhile ends inside a block. When both grants are also regular the pair falls
+    // under SWITCH_IDLE_LIMIT and its worst count is returned, else under
+    // SHORT_IDLE_LIMIT and switch_idle_short.
+    function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0);
+        int pairs;
+        int short_pairs;
+        int skipped;
+        int worst;
+        int worst_index;
+        int short_worst;
+        int short_index;
+        measure_idle = 1'b0;
+        pairs = 0;
+        short_pairs = 0;
+        skipped = 0;
+        worst = 0;
+        worst_index = 0;
+        short_worst = 0;
+        short_index = 0;
+        for (int index = 1; index < window_grants.size(); index++) begin
+            grant_record_t earlier;
+            grant_record_t later;
+            int gap;
+            int stall;
+            int idle;
+            bit regular;
+            earlier = window_grants[index - 1];
+            later = window_grants[index];
+            if (!window_chained(index) || !earlier.whole || !later.whole
+                || partial_arrival(earlier.accepted, later.last)) begin
+                skipped++;
+                continue;
+            end
+            regular = window_regular(index - 1) && window_regular(index);
+            gap = int'(later.first - earlier.last) - 1;
+            stall = int'(later.last - later.first + 1) - later.beats;
+            idle = gap + stall;
+            if (idle > 0)
+                note($sformatf("%s: %0d idle cycles (%0d before the first beat, %0d after) %s, %s", what, idle, gap,
+                               stall, pair_text(index), regular ? "promised" : "short or two places apart"));
+            if (regular) begin
+                pairs++;
+                if (idle > worst) begin
+                    worst = idle;
+                    worst_index = index;
+                end
+            end else begin
+                short_pairs++;
+                if (idle > short_worst) begin
+                    short_worst = idle;
+                    short_index = index;
+                end
+            end
+        end
+
+        // report the window
+        note({$sformatf("%s: %0d grants, %0d promised pairs with at most %0d idle cycles", what, window_grants.size(),
+                        pairs, worst),
+              $sformatf(", %0d short or two places apart with at most %0d, %0d not measured", short_pairs, short_worst,
+                        skipped)});
+        if (window_grants.size() > 0 && window_grants[0].last - window_grants[0].first + 1 > window_grants[0].beats)
+            note($sformatf("%s: first grant (offset %0d) after the idle egress has %0d idle cycles inside", what,
+                           window_grants[0].offset,
+                           int'(window_grants[0].last - window_grants[0].first + 1) - window_grants[0].beats));
+
+        // check the bench and the bounds
+        if (pairs < expected_pairs)
+            fail($sformatf("bench: %s measured %0d promised grant pairs of %0d", what, pairs, expected_pairs));
+        if (short_pairs < expected_short_pairs)
+            fail($sformatf("bench: %s measured %0d short or two places apart grant pairs of %0d", what, short_pairs,
+                           expected_short_pairs));
+        if (worst > SWITCH_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, worst,
+                           pair_text(worst_index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
+        if (short_worst > SHORT_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, a short grant or a queue two places apart, at most %0d", what,
+                           short_worst, pair_text(short_index), SHORT_IDLE_LIMIT));
+        switch_idle_short = larger(switch_idle_short, short_worst);
+        return worst;
+    endfunction
+
     task automatic test_latency();
+        int switch_idle;
+        int block_switch_idle;
+
         note("latency: request to first beat, queue switches and grant shapes");
+        switch_idle_short = 0;
         start_up();
         send_sdu(3, 64);
         send_sdu(3, 128);
@@ -1623,8 +1835,7 @@ module txb_tb;
         request(21, 48);
         request(22, 63);
         wait_grants();
-        measure_idle = 1'b1;
-        max_idle_between_grants = 0;
+        open_window();
         request(20, 128);
         request(21, 144);
         request(22, 129);
@@ -1635,10 +1846,7 @@ module txb_tb;
         request(22, 16);
         request(21, 300);
         wait_grants();
-        measure_idle = 1'b0;
-        $display("FIGURE switch_idle_cycles %0d", max_idle_between_grants);
-        if (max_idle_between_grants > 3)
-            fail($sformatf("%0d idle cycles before a grant of a new queue", max_idle_between_grants));
+        switch_idle = close_window("switches at offsets 0, 48 and 63", 6, 2);
 
         // budgets that end inside a word and run across SDUs
         send_sdu(30, 100);
@@ -1686,15 +1894,177 @@ module txb_tb;
             send_sdu(q, 256);
         end
         wait_core(12);
-        measure_idle = 1'b1;
-        max_idle_between_grants = 0;
+        open_window();
         for (int q = 50; q < 54; q++)
             request(q, 512);
         wait_grants();
-        measure_idle = 1'b0;
-        $display("FIGURE block_switch_idle_cycles %0d", max_idle_between_grants);
-        if (max_idle_between_grants > 3)
-            fail($sformatf("%0d idle cycles between whole-block grants", max_idle_between_grants));
+        block_switch_idle = close_window("two-block grants of four queues", 3);
+
+        // make room for the switch cases below
+        empty_all_queues();
+
+        // queue switches into every word of a block
+        for (int q = 60; q < 65; q++)
+            send_sdu(q, 512);
+        wait_core(12);
+        request(61, 16);
+        request(62, 32);
+        request(63, 48);
+        request(64, 63);
+        wait_grants();
+        open_window();
+        for (int q = 60; q < 65; q++)
+            request(q, 128);
+        request(64, 128);
+        request(62, 128);
+        request(60, 128);
+        request(63, 128);
+        request(61, 128);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("switches to offsets 0, 16, 32, 48 and 63", 9));
+
+        // Grants that end at a block end with a successor make the transmit update read a
+        // next pointer; each is followed by a grant that starts in word 3.
+        send_sdu(70, 512);
+        send_sdu(71, 512);
+        send_sdu(72, 128);
+        send_sdu(72, 384);
+        send_sdu(73, 512);
+        wait_core(12);
+        request(71, 48);
+        request(73, 60);
+        wait_grants();
+        open_window();
+        request(70, 128);
+        request(71, 64);
+        request(72, 128);
+        request(73, 116);
+        request(70, 64);
+        request(71, 80);
+        request(73, 80);
+        request(72, 100);
+        request(70, 64);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("block end then word 3", 8));
+
+        // one short grant between two long ones, of one and two beats and of zero bytes
+        send_sdu(80, 512);
+        send_sdu(81, 256);
+        send_sdu(82, 512);
+        send_sdu(83, 40);
+        wait_core(12);
+        open_window();
+        request(80, 96);
+        request(81, 16);
+        request(82, 96);
+        request(80, 64);
+        request(81, 24);
+        request(82, 64);
+        request(83, 0);
+        request(80, 64);
+        request(81, 8);
+        request(82, 80);
+        request(81, 20);
+        request(80, 100);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 10));
+        empty_all_queues();
+
+        // A queue two places apart, first alone and then behind a grant of its own queue.
+        // The first grant starts in word 3 after the egress was idle.
+        send_sdu(100, 512);
+        send_sdu(101, 512);
+        send_sdu(102, 256);
+        send_sdu(102, 256);
+        send_sdu(103, 256);
+        wait_core(12);
+        request(100, 48);
+        wait_grants();
+        open_window();
+        request(100, 128);
+        request(101, 128);
+        request(100, 128);
+        request(101, 96);
+        request(102, 64);
+        request(102, 64);
+        request(102, 100);
+        request(103, 128);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("queue two places apart", 4, 3));
+
+        // A zero budget between two grants of one queue must not lose the continuation
+        // of the third, and the SDU that arrives meanwhile fills a block.
+        send_sdu(2, 1024);
+        send_sdu(2, 1024);
+        send_sdu(1, 64);
+        wait_core(12);
+        open_window();
+        request(2, 2048);
+        request(1, 64);
+        send_sdu(1, 64);
+        wait_core(10);
+        request(1, 0);
+        request(1, 64);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("zero budget between grants of one queue", 1, 2));
+
+        // grants of no data or one beat between two grants of another queue
+        send_sdu(4, 512);
+        send_sdu(6, 512);
+        send_sdu(7, 256);
+        wait_core(12);
+        open_window();
+        request(4, 128);
+        request(5, 0);
+        request(4, 128);
+        request(6, 128);
+        request(7, 16);
+        request(6, 128);
+        request(4, 128);
+        request(7, 0);
+        request(7, 64);
+        request(4, 64);
+        wait_grants();
+        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 1, 8));
+        empty_all_queues();
+
+        $display("FIGURE switch_idle_cycles %0d", switch_idle);
+
+        // single-block SDUs of four queues back to back
+        for (int q = 90; q < 94; q++) begin
+            send_sdu(q, 64);
+            send_sdu(q, 64);
+        end
+        wait_core(12);
+        open_window();
+        for (int round = 0; round < 2; round++)
+            for (int q = 90; q < 94; q++)
+                request(q, 64);
+        wait_grants();
+        block_switch_idle = larger(block_switch_idle, close_window("one-block grants of four queues", 7));
+        empty_all_queues();
+
+        // four-beat grants of eight queues while whole-block SDUs arrive
+        for (int q = 110; q < 114; q++)
+            send_sdu(q, 512);
+        for (int q = 114; q < 116; q++)
+            repeat (2) send_sdu(q, 256);
+        for (int q = 116; q < 118; q++)
+            repeat (8) send_sdu(q, 64);
+        wait_core(12);
+        open_window();
+        fork
+            for (int round = 0; round < 8; round++)
+                for (int q = 110; q < 118; q++)
+                    request(q, 64);
+            for (int count = 0; count < 16; count++)
+                send_sdu(120 + count % 2, (count % 3 + 1) * 64);
+        join
+        wait_grants();
+        block_switch_idle = larger(block_switch_idle, close_window("four-beat grants of eight queues", 63));
+
+        $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
+        $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
 
         empty_all_queues();
         check_free_count(256);
