@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*).
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -168,10 +168,10 @@ Testbench runs are named by their ``+test`` name.
      - Changed in the specification: the captured successor field addresses the RAM, the loop is two registers long, and the first word of a grant is completed one stage after it is read. The seven-cycle latency is unchanged.
      - ``latency``, ``workload``, ``random``
    * - D4
-     - A grant whose cursor lies in word 3 of its block (offset 48 to 63) switches queue. Its first block's successor arrives one cycle too late, and two idle cycles appear after its first beat at a staging depth of 8.
-     - minor
-     - None yet. The lookup would have to fetch the cursor block's successor one cycle earlier. Listed as open in the specification.
-     - ``latency`` (measures 2 idle cycles, figure ``switch_idle_cycles``)
+     - At the built staging depth of 9, queue switches left idle output cycles, which the requirements allow only below 8 words. A grant whose cursor lies in word 3 of its block (offset 48 to 63) lost a cycle after its first beat when the previous grant's transmit update took port B in its first cycle, and a grant behind a short grant waited for its own lookup, since only one request was looked up ahead. The latency run measured 2 idle cycles.
+     - serious
+     - The egress looks up to two requests ahead and fetches the next-pointer entries of each waiting grant's cursor block and of its successor (specification, Pipeline, queue switch). The conditions of the promise are stated in *Transmit buffer interface*, Read request and egress.
+     - ``latency`` (figures ``switch_idle_cycles`` and ``block_switch_idle_cycles``)
    * - D5
      - A read request for queue q is accepted, then a rewind of q before the request's lookup. The rewind ran first, so the grant started from the head and resent data.
      - serious
@@ -202,4 +202,18 @@ Testbench runs are named by their ``+test`` name.
      - serious
      - TopMetal1 straps of 10 um and TopMetal2 straps of 12 um every 40 um, which also meet the layers' density window.
      - sign-off ``ir`` of both levels (IR drop record under ``runs/``)
-
+   * - L1
+     - Queue 1 holds one 64-byte SDU in block T. Requests (1, 64), then a second SDU for queue 1, then (1, 0) and (1, 64), all while a long grant of queue 2 streams. The zero-budget request continued from the first and was counted as sending data, so the third continued from it. The first ended at T's end and the tail had moved, so the third took its next block from a stale capture register and sent queue 2's data, and its transmit update wrote that block into queue 1's cursor.
+     - serious
+     - A waiting continuation of budget 0 counts as sending nothing, so a request of the same queue behind it waits until it has finished.
+     - ``latency`` (zero-budget continuation case), ``random``
+   * - L2
+     - A grant of queue 71 ends exactly at a block end and a grant of queue 73 follows with its cursor in word 3. Queue 73 reached the pending slot too late for its successor read, which then lost port B to the update of queue 71 and to an unneeded successor read of queue 71's grant, and one idle cycle followed.
+     - serious
+     - The successor read of a waiting grant leaves in the cycle its cursor entry arrives, and lookups may run two cycles apart while a result slot is free, so a waiting grant reaches the pending slot earlier.
+     - ``latency`` (block end then word 3 case)
+   * - L3
+     - Alternating grants of 4 and 1 beats, SDUs shorter than a block, an acknowledge walk of a third queue, and full-rate ingress of 16-byte SDUs each leave idle cycles. The first version of the promise allowed them.
+     - minor
+     - The promise states its conditions: grants of at least 4 beats, whole-block SDUs, no command of any queue, and no queue two places apart unless it is also just ahead. Short grants and queues two places apart are measured separately as a stated limitation of up to 4 idle cycles.
+     - ``latency`` (figure ``switch_idle_short_cycles``)

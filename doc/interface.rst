@@ -119,7 +119,21 @@ A grant is a sequence of beats with ``m_axis_tdest`` equal to q and ``m_axis_tla
 
 Grants leave in the order of their requests and never interleave. Once ``m_axis_tvalid`` is high, it and the beat stay unchanged until the beat is taken.
 
-With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request. Once a grant is streaming, the next request is looked up in the background, so back-to-back grants of whole blocks leave with no idle cycle. A grant that starts a new queue may be preceded by up to 3 idle cycles when the staging buffer is smaller than 8 words.
+With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request.
+
+While a grant streams, up to two further requests are looked up and wait in order behind it. The output then carries no idle cycle from the last beat of one grant to the last beat of the next, also where the next grant is for another queue or starts anywhere in a block, when all of the following hold:
+
+- ``m_axis_tready`` stays high;
+- the staging buffer holds 8 words or more (the design builds 9);
+- the next request was accepted before the earlier grant's first beat left;
+- every grant lasts at least 4 beats;
+- a grant's queue is not that of the grant two places ahead of it, unless it is also that of the grant just ahead;
+- the SDUs, including those arriving at the ingress meanwhile, fill whole blocks;
+- no command of any queue waits or runs.
+
+The first grant after the egress was idle can show one idle cycle after its first beat when its cursor lies in the last word of a block, because its cursor block's entry is read only after the lookup. Outside these conditions, a grant of fewer than 4 beats, or a request for the queue of the grant two places ahead, can leave up to 4 idle cycles. The lookup of a request then waits until the earlier grant of its queue has finished, so that its transmit update reaches the queue manager first, and a short grant between them cannot hide that wait.
+
+With a staging buffer below 8 words, a queue switch may cost up to 3 idle cycles.
 
 Two requests for the same queue may follow each other closely. The second continues where the first ends.
 

@@ -168,7 +168,7 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - pointer loop
      - The capture register at the next-pointer RAM's output holds the entry of block X (its successor, length and SDU end) at edge 0. Its successor field addresses the RAM directly, the RAM samples it at edge 1 and the entry of next(X) is captured at edge 2. The sequencer therefore knows each block's successor and length before it reads that block's second word, and the loop needs two cycles per block.
    * - queue switch
-     - The lookup also reads the cursor block's next-pointer entry in a spare port B slot, captured at edge 4, so the first block's successor is known before its second word. A grant whose cursor lies in words 0 to 2 of its block then streams without a gap. A grant whose cursor lies in word 3 (offset 48 to 63) needs the successor one cycle earlier than this read delivers, and the testbench measures two idle cycles after its first beat. This misses the plan's gapless queue switch and stands as an open item.
+     - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). For each, it reads the next-pointer entries of the cursor block and, as soon as that entry arrives, of its successor, in free port B slots. A grant that has waited about six cycles therefore knows its first two blocks, and the first read it needs comes two cycles after its start, when the previous grant's transmit update no longer holds port B. A grant whose request arrives while the egress is idle reads its cursor block's entry at edge 2, captured at edge 4, and sends its first word ahead of that entry as before.
    * - acknowledge walk
      - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles.
 
@@ -186,6 +186,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
 * An enqueue is committed only after the SDU's last word has been written.
 * While a grant for queue q is in flight, a read request for q continues from the sequencer's live position, not from the table.
+* A lookup is issued ahead of the output only behind the grant just ahead of it in output order, the pending grant if there is one and else the active grant. If that grant is for the same queue and sends data, the new request continues from where that grant ends. If an earlier grant of the same queue is held anywhere else, or the grant just ahead sends nothing, the lookup waits until the earlier grant has finished, so that its transmit update reaches the queue manager before the lookup does.
 * A rewind or acknowledge of q waits until the transmit update of every grant for q in flight has been written.
 * A read request's table lookup waits while an acknowledge or rewind of the same queue runs, until that command's last table write is visible. The request itself is accepted, and requests behind it wait in order.
 * A command waits for every request of its queue accepted before it, including one not yet looked up, and for its grant's transmit update.
@@ -409,7 +410,9 @@ The SRAM signal pins all sit on the macro's south edge on Metal2, and their supp
      - register port, ``clk_reg``, ``rst_reg_n``, power control, test
      - 93
 
-Supply taps are six for VDD (two each on the west, south and north edges), four for VDD_SW (on the north and east edges of the partition's region) and six for VSS, next to the VDD taps.
+Supply taps are six for VDD (two each on the west, south and north edges), four for VDD_SW (on the north and east edges of the partition's region) and six for VSS, next to the VDD taps. Each VDD_SW tap runs on TopMetal2 from the partition's edge across the core margin to the die edge, so that the chip's grid can reach it outside the block's obstruction.
+
+Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 30 clusters in ``txb`` and one in ``upper_bank``. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
 Sizes and margins
 -----------------
@@ -613,7 +616,7 @@ The stage-to-stage path of the pass-through needs about 2.7 ns of buffered net a
 Staging depth
 ~~~~~~~~~~~~~
 
-The staging buffer absorbs the words in flight when ``m_axis_tready`` falls and covers the next request's lookup while the current grant streams. It is planned at 8 words, and depths 4 to 12 are accepted. Below 8 a queue switch may cost up to 3 idle cycles. The depth is set to 9 words, which brings the design nearest 30,000 placed instances within that range (placement record under ``runs/``).
+The staging buffer absorbs the words in flight when ``m_axis_tready`` falls. The lookups of the next two requests and their block entries are made while the current grant streams, so a queue switch costs no idle cycle at 8 words or more under the conditions of *Transmit buffer interface*, Read request and egress. It is planned at 8 words, and depths 4 to 12 are accepted. Below 8 a queue switch may cost up to 3 idle cycles. The depth is set to 9 words, which brings the design nearest 30,000 placed instances within that range (placement record under ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -629,4 +632,4 @@ The staging buffer absorbs the words in flight when ``m_axis_tready`` falls and 
    * - 12
      - 32,153
 
-The counts include the 2,181 tie cells that hold the SRAMs' constant pins and the port buffers, and count the partition's cells once.
+The counts include the 2,181 tie cells that hold the SRAMs' constant pins and the port buffers, and count the partition's cells once. They leave out the spare cells that are added after detailed placement, 360 in ``txb`` and 12 in ``upper_bank`` (30 and one clusters with their ties, 1% of the 26,750 and 997 placed logic cells), which take about 6,300 um2 in all.
