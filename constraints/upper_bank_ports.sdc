@@ -26,10 +26,6 @@ set_input_delay {*}$core_outside -min 0.0 $inputs
 set_output_delay {*}$core_outside -max 6.5 [get_ports {read_data[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {read_data[*]}]
 
-# Test mode, which no register of the partition reads yet
-set_input_delay {*}$core_outside -max 4.0 [get_ports test_mode]
-set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
-
 # Scan chain, at the shift budgets in shift and at the interface budgets otherwise, where the
 # chain's ends are still timed paths
 set_input_delay {*}$core_outside -max $scan_input_delay [get_ports scan_in]

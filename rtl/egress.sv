@@ -42,14 +42,9 @@ module egress #(
     output logic [8:0]   next_read_block,
     input  logic         next_read_grant,
     input  logic [15:0]  next_read_data,
-    output logic         active_valid,
-    output logic [7:0]   active_queue,
-    output logic         pending_valid,
-    output logic [7:0]   pending_queue,
-    output logic         waiting_valid,
-    output logic [7:0]   waiting_queue,
     input  logic         command_active,
     input  logic [7:0]   command_queue,
+    output logic         command_queue_held,
 
     // Banks
     output logic         bank_read_enable,
@@ -97,6 +92,21 @@ module egress #(
     logic [8:0]  pending_tail_q;
     logic        pending_info_valid_q;
     logic [15:0] pending_info_q;
+    logic        pending_next_valid_q;
+    logic [15:0] pending_next_q;
+
+    logic        queued_valid_q;
+    logic        queued_continue_q;
+    logic        queued_zero_q;
+    logic [7:0]  queued_queue_q;
+    logic [15:0] queued_bytes_q;
+    logic [8:0]  queued_cursor_q;
+    logic [5:0]  queued_offset_q;
+    logic [8:0]  queued_tail_q;
+    logic        queued_info_valid_q;
+    logic [15:0] queued_info_q;
+    logic        queued_next_valid_q;
+    logic [15:0] queued_next_q;
 
     // Sequencer
     logic        active_q;
@@ -164,10 +174,39 @@ module egress #(
 
     assign request_accept = rd_req_valid && request_ready_q;
 
-    // One lookup at a time, and only when its result has a place to go
+    // Grant just ahead of a new lookup in output order
+    logic prior_valid;
+    logic prior_same;
+    logic prior_live;
+    logic earlier_same;
+    logic lookup_continue;
+
+    logic slots_free;
+
+    // Two grants can wait behind the active one, counting lookups in flight
+    assign slots_free = ({1'b0, pending_valid_q} + {1'b0, queued_valid_q} + {1'b0, lookup2_valid_q}) <= 2'd1;
+
+    // A lookup in flight is never continued from, since its result is not known yet
+    assign prior_valid  = lookup2_valid_q || pending_valid_q || active_q;
+    assign prior_same   = prior_valid && ((lookup2_valid_q ? lookup2_queue_q
+                                           : (pending_valid_q ? pending_queue_q : grant_queue_q)) == request_queue_q);
+    assign prior_live   = lookup2_valid_q ? 1'b0
+                          : (pending_valid_q ? (pending_continue_q ? (pending_bytes_q != 16'd0) : !pending_zero_q)
+                                             : !zero_q);
+    assign earlier_same = (active_q && grant_queue_q == request_queue_q)
+                          || (pending_valid_q && pending_queue_q == request_queue_q)
+                          || (lookup2_valid_q && lookup2_queue_q == request_queue_q);
+
+    // A grant of the same queue still ahead has not written its transmit update, so the table
+    // cursor is stale. The lookup then continues from the grant just ahead, or waits when that
+    // grant belongs to another queue or sends nothing.
+    assign lookup_continue = prior_same && prior_live;
+
+    // Lookups two cycles apart at most, and only when the result has a place to go
     // A request taken while a command of its queue runs waits for the command's response, so it sees the result.
     assign lookup_valid = request_valid_q && !(request_held_q && command_active)
-                          && !lookup1_valid_q && !lookup2_valid_q && !pending_valid_q;
+                          && !lookup1_valid_q && slots_free
+                          && (!earlier_same || lookup_continue);
     assign lookup_queue = request_queue_q;
     assign lookup_issue = lookup_valid && lookup_ready;
 
@@ -202,10 +241,8 @@ module egress #(
             end
             request_ready_q <= port_enable && !(request_accept || (request_valid_q && !lookup_issue));
 
-            // A lookup made while a grant of the same queue streams sees a stale cursor, so that
-            // request continues from where the grant ends.
             lookup1_valid_q    <= lookup_issue;
-            lookup1_continue_q <= active_q && !zero_q && (grant_queue_q == request_queue_q);
+            lookup1_continue_q <= lookup_continue;
             lookup1_queue_q    <= request_queue_q;
             lookup1_bytes_q    <= request_bytes_q;
             lookup2_valid_q    <= lookup1_valid_q;
@@ -235,6 +272,19 @@ module egress #(
     assign following_block = current_info[8:0];
     assign following_ok    = following_info_valid_q || (arrive && read2_block_q == following_block);
     assign following_info  = following_info_valid_q ? following_info_q : next_read_data;
+
+    // Entries of the waiting grants' blocks as they arrive
+    logic pending_info_arrive;
+    logic pending_next_arrive;
+    logic queued_info_arrive;
+    logic queued_next_arrive;
+
+    assign pending_info_arrive = arrive && !pending_info_valid_q && read2_block_q == pending_cursor_q;
+    assign pending_next_arrive = arrive && pending_info_valid_q && !pending_next_valid_q
+                                 && pending_cursor_q != pending_tail_q && read2_block_q == pending_info_q[8:0];
+    assign queued_info_arrive  = arrive && !queued_info_valid_q && read2_block_q == queued_cursor_q;
+    assign queued_next_arrive  = arrive && queued_info_valid_q && !queued_next_valid_q
+                                 && queued_cursor_q != queued_tail_q && read2_block_q == queued_info_q[8:0];
 
     // Grant limits inside the current block
     logic [5:0]  block_start;
@@ -343,6 +393,8 @@ module egress #(
     logic [8:0]  grant_tail;
     logic        grant_info_valid;
     logic [15:0] grant_info;
+    logic        grant_next_valid;
+    logic [15:0] grant_next;
 
     assign start_from_result = lookup_result_valid && !pending_valid_q;
     assign start_now = sequencer_free && (pending_valid_q || start_from_result);
@@ -358,6 +410,9 @@ module egress #(
             grant_tail       = pending_tail_q;
             grant_info_valid = pending_info_valid_q || (arrive && read2_block_q == pending_cursor_q);
             grant_info       = pending_info_valid_q ? pending_info_q : next_read_data;
+            grant_next_valid = pending_next_valid_q || (pending_info_valid_q && pending_cursor_q != pending_tail_q
+                                                        && arrive && read2_block_q == pending_info_q[8:0]);
+            grant_next       = pending_next_valid_q ? pending_next_q : next_read_data;
         end else begin
             grant_continue   = lookup2_continue_q;
             grant_zero       = lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
@@ -368,6 +423,8 @@ module egress #(
             grant_tail       = lookup_tail_block;
             grant_info_valid = arrive && (read2_block_q == lookup_cursor_block);
             grant_info       = next_read_data;
+            grant_next_valid = 1'b0;
+            grant_next       = next_read_data;
         end
     end
 
@@ -385,6 +442,9 @@ module egress #(
     logic       request_current;
     logic       request_following;
     logic       request_pending;
+    logic       request_pending_next;
+    logic       request_queued;
+    logic       request_queued_next;
 
     function automatic logic in_flight(input logic [8:0] block,
                                        input logic valid1, input logic discard1, input logic [8:0] block1,
@@ -405,15 +465,45 @@ module egress #(
                              && !in_flight(pending_cursor_q, read1_valid_q, read1_discard_q, read1_block_q,
                                            read2_valid_q, read2_discard_q, read2_block_q);
 
+    // Fetch ahead the successor of a waiting grant's cursor block, straight from the cursor entry as
+    // it arrives, so that a grant starting in the last word of a block does not wait for it. A cursor
+    // on the tail has no successor yet.
+    logic [8:0] pending_successor;
+    logic [8:0] queued_successor;
+
+    assign pending_successor = pending_info_valid_q ? pending_info_q[8:0] : next_read_data[8:0];
+    assign queued_successor  = queued_info_valid_q ? queued_info_q[8:0] : next_read_data[8:0];
+
+    assign request_pending_next = pending_valid_q && !pending_continue_q && !pending_zero_q
+                                  && (pending_info_valid_q || pending_info_arrive)
+                                  && pending_cursor_q != pending_tail_q && !pending_next_valid_q
+                                  && !in_flight(pending_successor, read1_valid_q, read1_discard_q, read1_block_q,
+                                                read2_valid_q, read2_discard_q, read2_block_q);
+    assign request_queued = queued_valid_q && !queued_continue_q && !queued_zero_q && !queued_info_valid_q
+                            && !in_flight(queued_cursor_q, read1_valid_q, read1_discard_q, read1_block_q,
+                                          read2_valid_q, read2_discard_q, read2_block_q);
+    assign request_queued_next = queued_valid_q && !queued_continue_q && !queued_zero_q
+                                 && (queued_info_valid_q || queued_info_arrive)
+                                 && queued_cursor_q != queued_tail_q && !queued_next_valid_q
+                                 && !in_flight(queued_successor, read1_valid_q, read1_discard_q, read1_block_q,
+                                               read2_valid_q, read2_discard_q, read2_block_q);
+
     always_comb begin
-        next_read_enable = request_direct || request_current || request_following || request_pending;
-        next_read_block  = pending_cursor_q;
+        next_read_enable = request_direct || request_current || request_following || request_pending
+                           || request_pending_next || request_queued || request_queued_next;
+        next_read_block  = queued_successor;
         if (request_direct) begin
             next_read_block = lookup_cursor_block;
         end else if (request_current) begin
             next_read_block = current_block_q;
         end else if (request_following) begin
             next_read_block = following_block;
+        end else if (request_pending) begin
+            next_read_block = pending_cursor_q;
+        end else if (request_pending_next) begin
+            next_read_block = pending_successor;
+        end else if (request_queued) begin
+            next_read_block = queued_cursor_q;
         end
     end
 
@@ -487,7 +577,8 @@ module egress #(
                     current_word_d         = {1'b0, grant_offset[5:4]};
                     current_info_valid_d   = grant_info_valid;
                     current_info_d         = grant_info;
-                    following_info_valid_d = 1'b0;
+                    following_info_valid_d = grant_next_valid;
+                    following_info_d       = grant_next;
                 end
             end else if (grant_bytes == 16'd0) begin
                 zero_d = 1'b1;
@@ -566,11 +657,23 @@ module egress #(
     end
 
     // ------------------------------------------------------------------
-    // Pending grant and reads in flight
+    // Waiting grants and reads in flight
 
-    logic pending_load;
+    logic        pending_leave;
+    logic        result_to_pending;
+    logic        result_to_queued;
+    logic        queued_to_pending;
+    logic        result_zero;
+    logic        result_info_valid;
 
-    assign pending_load = lookup_result_valid && !start_now;
+    // A result waits behind the pending grant only while that one has not started
+    assign pending_leave     = pending_valid_q && start_now;
+    assign result_to_pending = lookup_result_valid && (pending_valid_q ? pending_leave : !start_now);
+    assign result_to_queued  = lookup_result_valid && pending_valid_q && !pending_leave;
+    assign queued_to_pending = queued_valid_q && pending_leave;
+
+    assign result_zero       = lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
+    assign result_info_valid = arrive && (read2_block_q == lookup_cursor_block);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -584,6 +687,20 @@ module egress #(
             pending_tail_q       <= '0;
             pending_info_valid_q <= 1'b0;
             pending_info_q       <= '0;
+            pending_next_valid_q <= 1'b0;
+            pending_next_q       <= '0;
+            queued_valid_q       <= 1'b0;
+            queued_continue_q    <= 1'b0;
+            queued_zero_q        <= 1'b0;
+            queued_queue_q       <= '0;
+            queued_bytes_q       <= '0;
+            queued_cursor_q      <= '0;
+            queued_offset_q      <= '0;
+            queued_tail_q        <= '0;
+            queued_info_valid_q  <= 1'b0;
+            queued_info_q        <= '0;
+            queued_next_valid_q  <= 1'b0;
+            queued_next_q        <= '0;
             read1_valid_q        <= 1'b0;
             read1_discard_q      <= 1'b0;
             read1_block_q        <= '0;
@@ -591,22 +708,66 @@ module egress #(
             read2_discard_q      <= 1'b0;
             read2_block_q        <= '0;
         end else begin
-            if (pending_load) begin
+            if (result_to_pending) begin
                 pending_valid_q      <= 1'b1;
                 pending_continue_q   <= lookup2_continue_q;
-                pending_zero_q       <= lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
+                pending_zero_q       <= result_zero;
                 pending_queue_q      <= lookup2_queue_q;
                 pending_bytes_q      <= lookup2_bytes_q;
                 pending_cursor_q     <= lookup_cursor_block;
                 pending_offset_q     <= lookup_cursor_offset;
                 pending_tail_q       <= lookup_tail_block;
-                pending_info_valid_q <= arrive && (read2_block_q == lookup_cursor_block);
+                pending_info_valid_q <= result_info_valid;
                 pending_info_q       <= next_read_data;
-            end else if (pending_valid_q && start_now) begin
+                pending_next_valid_q <= 1'b0;
+            end else if (queued_to_pending) begin
+                pending_continue_q   <= queued_continue_q;
+                pending_zero_q       <= queued_zero_q;
+                pending_queue_q      <= queued_queue_q;
+                pending_bytes_q      <= queued_bytes_q;
+                pending_cursor_q     <= queued_cursor_q;
+                pending_offset_q     <= queued_offset_q;
+                pending_tail_q       <= queued_tail_q;
+                pending_info_valid_q <= queued_info_valid_q || queued_info_arrive;
+                pending_info_q       <= queued_info_valid_q ? queued_info_q : next_read_data;
+                pending_next_valid_q <= queued_next_valid_q || queued_next_arrive;
+                pending_next_q       <= queued_next_valid_q ? queued_next_q : next_read_data;
+            end else if (pending_leave) begin
                 pending_valid_q <= 1'b0;
-            end else if (pending_valid_q && arrive && !pending_info_valid_q && read2_block_q == pending_cursor_q) begin
-                pending_info_valid_q <= 1'b1;
-                pending_info_q       <= next_read_data;
+            end else begin
+                if (pending_info_arrive) begin
+                    pending_info_valid_q <= 1'b1;
+                    pending_info_q       <= next_read_data;
+                end
+                if (pending_next_arrive) begin
+                    pending_next_valid_q <= 1'b1;
+                    pending_next_q       <= next_read_data;
+                end
+            end
+
+            if (result_to_queued) begin
+                queued_valid_q      <= 1'b1;
+                queued_continue_q   <= lookup2_continue_q;
+                queued_zero_q       <= result_zero;
+                queued_queue_q      <= lookup2_queue_q;
+                queued_bytes_q      <= lookup2_bytes_q;
+                queued_cursor_q     <= lookup_cursor_block;
+                queued_offset_q     <= lookup_cursor_offset;
+                queued_tail_q       <= lookup_tail_block;
+                queued_info_valid_q <= result_info_valid;
+                queued_info_q       <= next_read_data;
+                queued_next_valid_q <= 1'b0;
+            end else if (queued_to_pending) begin
+                queued_valid_q <= 1'b0;
+            end else begin
+                if (queued_info_arrive) begin
+                    queued_info_valid_q <= 1'b1;
+                    queued_info_q       <= next_read_data;
+                end
+                if (queued_next_arrive) begin
+                    queued_next_valid_q <= 1'b1;
+                    queued_next_q       <= next_read_data;
+                end
             end
 
             read1_valid_q   <= next_read_enable && next_read_grant;
@@ -645,12 +806,13 @@ module egress #(
     assign update_offset    = update_offset_q;
     assign update_block_end = update_block_end_q;
 
-    assign active_valid  = active_q;
-    assign active_queue  = grant_queue_q;
-    assign pending_valid = pending_valid_q || lookup1_valid_q || lookup2_valid_q;
-    assign waiting_valid = request_valid_q && !request_held_q;
-    assign waiting_queue = request_queue_q;
-    assign pending_queue = pending_valid_q ? pending_queue_q : (lookup2_valid_q ? lookup2_queue_q : lookup1_queue_q);
+    // A command waits for every grant and lookup of its queue, and for a request taken before it
+    assign command_queue_held = (active_q && grant_queue_q == command_queue)
+                                || (pending_valid_q && pending_queue_q == command_queue)
+                                || (queued_valid_q && queued_queue_q == command_queue)
+                                || (lookup1_valid_q && lookup1_queue_q == command_queue)
+                                || (lookup2_valid_q && lookup2_queue_q == command_queue)
+                                || (request_valid_q && !request_held_q && request_queue_q == command_queue);
 
     // ------------------------------------------------------------------
     // Bank read and word description
@@ -858,7 +1020,7 @@ module egress #(
     assign m_axis_tlast  = out_last_q;
     assign m_axis_tvalid = out_valid_q;
 
-    assign busy = request_valid_q || lookup1_valid_q || lookup2_valid_q || pending_valid_q || active_q
+    assign busy = request_valid_q || lookup1_valid_q || lookup2_valid_q || pending_valid_q || queued_valid_q || active_q
                   || update_valid_q || (inflight_q != '0) || flush_q || out_valid_q;
 
 endmodule

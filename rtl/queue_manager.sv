@@ -67,12 +67,7 @@ module queue_manager (
     input  logic [8:0]  next_read_block,
     output logic        next_read_grant,
     output logic [15:0] next_read_data,
-    input  logic        active_valid,
-    input  logic [7:0]  active_queue,
-    input  logic        pending_valid,
-    input  logic [7:0]  pending_queue,
-    input  logic        waiting_valid,
-    input  logic [7:0]  waiting_queue,
+    input  logic        command_queue_held,
     output logic        command_active,
     output logic [7:0]  command_queue,
 
@@ -805,10 +800,7 @@ module queue_manager (
     assign walk_idle  = (walk_state_q == WALK_IDLE);
 
     // A command waits for every grant of its queue to write its transmit update
-    assign egress_quiet = !(active_valid && active_queue == command_queue_q)
-                          && !(pending_valid && pending_queue == command_queue_q)
-                          && !(waiting_valid && waiting_queue == command_queue_q)
-                          && !(update_valid && update_queue == command_queue_q);
+    assign egress_quiet = !command_queue_held && !(update_valid && update_queue == command_queue_q);
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);
     assign release_ready  = walk_idle && (command_state_q != COMMAND_FIRST) && (command_state_q != COMMAND_FIRST_PIPE);

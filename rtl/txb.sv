@@ -218,12 +218,7 @@ module txb #(
     logic [8:0]   next_read_block;
     logic         next_read_grant;
     logic [15:0]  next_read_data;
-    logic         active_valid;
-    logic [7:0]   active_queue;
-    logic         pending_valid;
-    logic [7:0]   pending_queue;
-    logic         waiting_valid;
-    logic [7:0]   waiting_queue;
+    logic         command_queue_held;
     logic         command_active;
     logic [7:0]   command_queue;
     logic         egress_busy;
@@ -426,7 +421,6 @@ module txb #(
         .clk           (upper_clk),
         .rst_n         (upper_rst_n),
         .scan_en       (scan_en),
-        .test_mode     (test_mode),
         .scan_in       (scan_in[5]),
         .scan_out      (upper_scan_out_raw),
         .bist_enable   (bist_enable),
@@ -585,12 +579,7 @@ module txb #(
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
-        .active_valid         (active_valid),
-        .active_queue         (active_queue),
-        .pending_valid        (pending_valid),
-        .pending_queue        (pending_queue),
-        .waiting_valid        (waiting_valid),
-        .waiting_queue        (waiting_queue),
+        .command_queue_held   (command_queue_held),
         .command_active       (command_active),
         .command_queue        (command_queue),
         .bist_enable          (bist_enable),
@@ -645,12 +634,7 @@ module txb #(
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
-        .active_valid         (active_valid),
-        .active_queue         (active_queue),
-        .pending_valid        (pending_valid),
-        .pending_queue        (pending_queue),
-        .waiting_valid        (waiting_valid),
-        .waiting_queue        (waiting_queue),
+        .command_queue_held   (command_queue_held),
         .command_active       (command_active),
         .command_queue        (command_queue),
         .bank_read_enable     (bank_read_enable),

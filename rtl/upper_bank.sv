@@ -4,7 +4,6 @@ module upper_bank (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
-    input  logic         test_mode,
     input  logic         scan_in,
     output logic         scan_out,
     input  logic         bist_enable,

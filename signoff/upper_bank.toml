@@ -35,11 +35,6 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer, clock gate or clamp for test_mode to control"
-
 # Spare cells need no entry here. Ties hold every input of a cluster and its outputs have no
 # nets, so structure finds nothing to list. The timer takes the spare flops' tied clock pins as
 # constant, not as unclocked, and equivalence passes with them in place because they drive

@@ -11,7 +11,6 @@ module upper_bank_tb;
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic scan_en = 1'b0;
-    logic test_mode = 1'b0;
     logic scan_in = 1'b0;
     logic scan_out;
     logic bist_enable = 1'b0;
@@ -26,7 +25,6 @@ module upper_bank_tb;
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
-        .test_mode     (test_mode),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
         .bist_enable   (bist_enable),
