@@ -6,24 +6,34 @@
 -- with: 1 is the write stage alone, 3 adds the two words written before it.
 -- LINK_READ_RETRY repeats a next-pointer read that meets a link write to the
 -- same block on one edge. COMMAND_WAITS_FOR_LOOKUP counts a lookup in the
--- pipeline as a grant in flight.
+-- pipeline as a grant in flight. LOOKUP_WAITS_FOR_EARLIER_GRANT holds a
+-- lookup while a lookup of its queue is in the pipeline or a grant of its
+-- queue is held, unless the newest grant ahead is a held live grant of that
+-- queue, in which case the new grant continues from where that one ends.
+-- ZERO_CONTINUATION_WAITS makes a continuing grant of budget 0 a zero grant,
+-- which no lookup continues.
 const
   QUEUE_COUNT: 2;
-  BLOCK_COUNT: 4;
+  BLOCK_COUNT: 3;
   MAX_BUDGET: 2;
   MAX_ACKNOWLEDGE: 2;
   FORWARD_DEPTH: 3;
   LINK_READ_RETRY: true;
   COMMAND_WAITS_FOR_LOOKUP: true;
+  LOOKUP_WAITS_FOR_EARLIER_GRANT: true;
+  ZERO_CONTINUATION_WAITS: true;
+  GRANT_SLOTS: 3;
 
 type
   queue_t: scalarset(QUEUE_COUNT);
   block_t: scalarset(BLOCK_COUNT);
   blocks_t: 0..2*BLOCK_COUNT;
   entry_t: 0..2*BLOCK_COUNT-1;
-  budget_t: 1..MAX_BUDGET;
+  budget_t: 0..MAX_BUDGET;
   acknowledge_t: 1..MAX_ACKNOWLEDGE;
   history_t: 1..2;
+  slot_t: 1..GRANT_SLOTS;
+  slots_t: 0..GRANT_SLOTS;
 
   word_t: record
     head: block_t;
@@ -42,6 +52,8 @@ type
 
   -- first: enqueue first block, update block, last pass kept block
   -- last: enqueue last block, last pass tail seen at the start of the walk
+  -- flag: update ended at its tail, lookup continues the newest grant,
+  -- last pass moves the cursor
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -71,17 +83,29 @@ type
     link_next: block_t;
   end;
 
-  egress_t: record
-    busy: boolean;
+  -- zero: budget 0, or found empty or at its end by a lookup of its own
+  grant_t: record
     queue: queue_t;
-    block: block_t;
-    next: block_t;
-    sampled: boolean;
-    remaining: 0..MAX_BUDGET;
+    follows: boolean;
+    zero: boolean;
+    start: block_t;
     tail: block_t;
+    remaining: 0..MAX_BUDGET;
     expected: 0..MAX_BUDGET;
     sent: 0..MAX_BUDGET;
-    ending: boolean;
+  end;
+
+  phase_t: enum { SEND, SAMPLE, DECIDE };
+
+  -- Slot 1 streams, the others wait in order. After a grant ends, block
+  -- and at_tail give where a following grant of its queue starts.
+  egress_t: record
+    held: slots_t;
+    grant: array [slot_t] of grant_t;
+    phase: phase_t;
+    block: block_t;
+    next: block_t;
+    at_tail: boolean;
   end;
 
   walk_t: record
@@ -181,6 +205,85 @@ begin
     | (write.op.valid & write.op.queue = q & write.op.kind = kind);
 end;
 
+function grant_held(q: queue_t): boolean;
+begin
+  return exists s: slot_t do s <= egress.held & egress.grant[s].queue = q end;
+end;
+
+-- Lookups whose grant has not reached the egress
+function lookups_ahead(): slots_t;
+var count: slots_t;
+begin
+  count := 0;
+  if issue.op.valid & issue.op.kind = LOOKUP then
+    count := count + 1;
+  end;
+  if read.op.valid & read.op.kind = LOOKUP then
+    count := count + 1;
+  end;
+  if capture.op.valid & capture.op.kind = LOOKUP then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function lookup_ahead(q: queue_t): boolean;
+begin
+  return (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q)
+    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q)
+    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q);
+end;
+
+function live(grant: grant_t): boolean;
+begin
+  return !grant.zero | (grant.follows & !ZERO_CONTINUATION_WAITS);
+end;
+
+-- A lookup continues the grant just ahead of it when that grant is held, is
+-- of its queue and is live. A lookup still in the pipeline is never
+-- continued from.
+function follows_newest(q: queue_t): boolean;
+begin
+  return lookups_ahead() = 0
+    & egress.held > 0
+    & egress.grant[egress.held].queue = q
+    & live(egress.grant[egress.held]);
+end;
+
+function lookup_allowed(q: queue_t): boolean;
+begin
+  return !LOOKUP_WAITS_FOR_EARLIER_GRANT
+    | (!lookup_ahead(q) & (!grant_held(q) | follows_newest(q)));
+end;
+
+-- Results waiting behind the active grant, counting lookups in the pipeline
+function results_waiting(): slots_t;
+begin
+  return (egress.held > 0 ? egress.held - 1 : 0) + lookups_ahead();
+end;
+
+function following_lookup(): boolean;
+begin
+  return (issue.op.valid & issue.op.kind = LOOKUP & issue.op.flag)
+    | (read.op.valid & read.op.kind = LOOKUP & read.op.flag)
+    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.flag);
+end;
+
+-- Bytes that the held grants of a queue have still to send
+function outstanding(q: queue_t): blocks_t;
+var total: blocks_t;
+begin
+  total := 0;
+  for s: slot_t do
+    if s <= egress.held then
+      if egress.grant[s].queue = q then
+        total := total + egress.grant[s].expected - egress.grant[s].sent;
+      end;
+    end;
+  end;
+  return total;
+end;
+
 function queue_busy(q: queue_t): boolean;
 begin
   return (issue.op.valid & issue.op.queue = q)
@@ -192,13 +295,13 @@ begin
     | (last_pass_pending.valid & last_pass_pending.queue = q)
     | (command_pending.valid & command_pending.queue = q)
     | (walk.busy & walk.queue = q)
-    | (egress.busy & egress.queue = q);
+    | grant_held(q);
 end;
 
 -- Hold a command while a grant for its queue has not written its update.
 function grant_in_flight(q: queue_t): boolean;
 begin
-  return (egress.busy & egress.queue = q)
+  return grant_held(q)
     | (update_pending.valid & update_pending.queue = q)
     | op_in_flight(q, UPDATE)
     | (COMMAND_WAITS_FOR_LOOKUP & op_in_flight(q, LOOKUP));
@@ -217,6 +320,13 @@ end;
 function reads_link(op: op_t): boolean;
 begin
   return op.kind = LAST_PASS | (op.kind = UPDATE & op.flag);
+end;
+
+-- A written word stays only while an op that can take it is on its way to
+-- the capture stage.
+function takes_written(stage: stage_t; entry: written_t): boolean;
+begin
+  return stage.op.valid & (stage.op.queue = entry.queue | (reads_link(stage.op) & entry.link_valid));
 end;
 
 function writes_word(op: op_t): boolean;
@@ -273,7 +383,7 @@ begin
   end;
 
   undefine egress;
-  egress.busy := false;
+  egress.held := 0;
   undefine walk;
   walk.busy := false;
   quiet := false;
@@ -341,6 +451,70 @@ ruleset q: queue_t do
   end;
 end;
 
+-- Grant order
+
+procedure shift();
+begin
+  for s: slot_t do
+    if s < GRANT_SLOTS then
+      egress.grant[s] := egress.grant[s + 1];
+    end;
+  end;
+  undefine egress.grant[GRANT_SLOTS];
+  egress.held := egress.held - 1;
+  undefine egress.phase;
+end;
+
+-- Start the grant that has reached slot 1. A following grant starts at the
+-- block after the one before it ended, and rereads an old tail's next
+-- pointer because that grant did not. A grant of zero bytes leaves at once
+-- and moves nothing.
+procedure start_next();
+var zero: boolean;
+begin
+  for s: slot_t do
+    if egress.held > 0 & isundefined(egress.phase) then
+      if egress.grant[1].follows then
+        assert !isundefined(egress.at_tail) "following grant without a grant before it";
+        zero := egress.grant[1].zero | (egress.at_tail & egress.grant[1].tail = egress.block);
+
+        -- A continuation whose tail has moved drops the copy of the old
+        -- tail's next pointer. Only a grant that sends reads it again.
+        if egress.grant[1].zero & egress.at_tail & egress.grant[1].tail != egress.block then
+          undefine egress.block;
+          egress.at_tail := false;
+        end;
+      else
+        zero := egress.grant[1].zero;
+      end;
+
+      if zero then
+        assert egress.grant[1].expected = 0 "grant size differs from the pending data";
+        shift();
+      elsif !egress.grant[1].follows then
+        egress.block := egress.grant[1].start;
+        undefine egress.next;
+        undefine egress.at_tail;
+        egress.phase := SEND;
+      elsif egress.at_tail then
+        egress.phase := SAMPLE;
+      else
+        assert !isundefined(egress.block) "following grant starts from a next pointer it never read";
+        undefine egress.at_tail;
+        egress.phase := SEND;
+      end;
+    end;
+  end;
+end;
+
+procedure add_grant(grant: grant_t);
+begin
+  assert egress.held < GRANT_SLOTS "lookup result with no free slot";
+  egress.held := egress.held + 1;
+  egress.grant[egress.held] := grant;
+  start_next();
+end;
+
 -- Capture stage
 
 -- Take the newest word for the capture stage's address from the write stage
@@ -381,7 +555,7 @@ end;
 
 -- Apply the op in the capture stage and build the write stage.
 procedure modify(var stage: stage_t);
-var q: queue_t; pending: blocks_t;
+var q: queue_t; pending: blocks_t; grant: grant_t;
 begin
   q := stage.op.queue;
   forward(stage);
@@ -413,26 +587,31 @@ begin
     end;
 
   case LOOKUP:
-    pending := reference_count[q] - reference_sent[q];
+    pending := reference_count[q] - reference_sent[q] - outstanding(q);
     if pending > stage.op.count then
       pending := stage.op.count;
     end;
-    if stage.word.held_blocks = 0 | stage.word.at_end then
-      assert pending = 0 "grant of zero bytes from a queue with pending data";
+    undefine grant;
+    grant.queue := q;
+    grant.follows := stage.op.flag;
+    grant.zero := false;
+    grant.expected := pending;
+    grant.sent := 0;
+    if stage.op.flag then
+      assert stage.word.held_blocks > 0 "following grant on an empty queue";
+      grant.zero := stage.op.count = 0;
+      grant.remaining := stage.op.count;
+      grant.tail := stage.word.tail;
+    elsif stage.word.held_blocks = 0 | stage.word.at_end | stage.op.count = 0 then
+      assert pending = 0 "grant of zero bytes from a queue with data left to send";
+      grant.zero := true;
     else
-      assert pending > 0 "queue with nothing pending has a live cursor";
-      assert !egress.busy "second grant in flight";
-      egress.busy := true;
-      egress.queue := q;
-      egress.block := stage.word.cursor;
-      undefine egress.next;
-      egress.sampled := false;
-      egress.remaining := stage.op.count;
-      egress.tail := stage.word.tail;
-      egress.expected := pending;
-      egress.sent := 0;
-      egress.ending := false;
+      assert pending > 0 "live cursor on a queue with nothing left to send";
+      grant.remaining := stage.op.count;
+      grant.start := stage.word.cursor;
+      grant.tail := stage.word.tail;
     end;
+    add_grant(grant);
     undefine stage.link;
     stage.link_valid := false;
 
@@ -519,57 +698,71 @@ end;
 procedure send_block();
 var q: queue_t;
 begin
-  q := egress.queue;
+  q := egress.grant[1].queue;
   assert !free[egress.block] & reference_holds(q, egress.block) "byte of another queue or of a free block sent";
   assert reference_sent[q] < reference_count[q] "byte sent beyond the queued data";
   assert reference[q][reference_sent[q]] = egress.block "byte sent out of order";
   reference_sent[q] := reference_sent[q] + 1;
-  egress.sent := egress.sent + 1;
-  egress.remaining := egress.remaining - 1;
+  egress.grant[1].sent := egress.grant[1].sent + 1;
+  egress.grant[1].remaining := egress.grant[1].remaining - 1;
 end;
 
+-- Leave block and at_tail where the next grant of the queue starts.
 procedure end_grant(block: block_t; at_tail_end: boolean);
 begin
-  assert egress.sent = egress.expected "grant size differs from the pending data";
+  assert egress.grant[1].sent = egress.grant[1].expected "grant size differs from the pending data";
   assert !update_pending.valid "transmit update overrun";
   update_pending.valid := true;
   update_pending.kind := UPDATE;
-  update_pending.queue := egress.queue;
+  update_pending.queue := egress.grant[1].queue;
   update_pending.first := block;
   undefine update_pending.last;
   undefine update_pending.count;
   update_pending.flag := at_tail_end;
-  undefine egress;
-  egress.busy := false;
+  egress.block := block;
+  undefine egress.next;
+  egress.at_tail := at_tail_end;
+  shift();
+  start_next();
 end;
 
 -- Send the block in the block register, sample its next-pointer word one
--- edge later, and move on or end the grant.
+-- edge later, and move on or end the grant. A grant that ends while the
+-- last update still waits for the queue manager holds in DECIDE.
 procedure egress_step();
+var ending: boolean;
 begin
-  if !egress.ending then
+  switch egress.phase
+  case SEND:
     send_block();
-    egress.ending := true;
-  elsif !egress.sampled then
+    egress.phase := SAMPLE;
+  case SAMPLE:
     if write.op.valid & write.link_valid & write.link = egress.block then
       assert LINK_READ_RETRY "pointer loop read a block on the edge of its link write";
-    else
-      if egress.block != egress.tail then
+      return;
+    end;
+    ending := egress.block = egress.grant[1].tail | egress.grant[1].remaining = 0;
+    if !ending then
+      egress.block := links[egress.block].next;
+      egress.phase := SEND;
+    elsif update_pending.valid then
+      if egress.block != egress.grant[1].tail then
         egress.next := links[egress.block].next;
       end;
-      egress.sampled := true;
+      egress.phase := DECIDE;
+    elsif egress.block = egress.grant[1].tail then
+      end_grant(egress.block, true);
+    else
+      end_grant(links[egress.block].next, false);
     end;
-  elsif update_pending.valid & (egress.block = egress.tail | egress.remaining = 0) then
-    return;
-  elsif egress.block = egress.tail then
-    end_grant(egress.block, true);
-  elsif egress.remaining = 0 then
-    end_grant(egress.next, false);
-  else
-    egress.block := egress.next;
-    undefine egress.next;
-    egress.sampled := false;
-    egress.ending := false;
+  case DECIDE:
+    if update_pending.valid then
+      return;
+    elsif egress.block = egress.grant[1].tail then
+      end_grant(egress.block, true);
+    else
+      end_grant(egress.next, false);
+    end;
   end;
 end;
 
@@ -651,10 +844,11 @@ begin
   case 1:
     return enqueue_pending.valid;
   case 2:
-    return request_pending.valid & !egress.busy
-      & !(exists q: queue_t do op_in_flight(q, LOOKUP) end)
+    return request_pending.valid
+      & !(issue.op.valid & issue.op.kind = LOOKUP)
+      & results_waiting() < GRANT_SLOTS - 1
       & !command_in_flight(request_pending.queue)
-      & !(update_pending.valid & update_pending.queue = request_pending.queue);
+      & lookup_allowed(request_pending.queue);
   case 3:
     return command_pending.valid & !grant_in_flight(command_pending.queue);
   case 4:
@@ -665,12 +859,38 @@ begin
   return false;
 end;
 
+-- Issue enqueue, then transmit update, then command, then lookup. An
+-- update waiting here therefore goes ahead of every later lookup.
+function selected(source: 0..5): boolean;
+begin
+  switch source
+  case 0:
+    return !exists other: 1..5 do eligible(other) end;
+  case 1:
+    return eligible(1);
+  case 4:
+    return eligible(4) & !eligible(1);
+  case 3, 5:
+    return eligible(source) & !eligible(1) & !eligible(4);
+  case 2:
+    return eligible(2) & !eligible(1) & !eligible(4) & !eligible(3) & !eligible(5);
+  end;
+  return false;
+end;
+
 ruleset source: 0..5; egress_go: boolean do
   rule "clock"
-    eligible(source) & (egress_go -> egress.busy)
+    selected(source) & (egress_go -> egress.held > 0)
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
+      follows: boolean;
   begin
+    -- decide a lookup's continuation on the egress before it steps
+    follows := false;
+    if source = 2 then
+      follows := follows_newest(request_pending.queue);
+    end;
+
     -- step the walk and the egress on the old state
     if walk.busy then
       walk_step();
@@ -688,6 +908,14 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.word_valid;
       if !writes_word(next_write.op) then
         undefine next_write.word;
+      end;
+
+      -- drop the op fields that the write stage no longer uses
+      undefine next_write.op.last;
+      undefine next_write.op.count;
+      undefine next_write.op.flag;
+      if next_write.op.kind != ENQUEUE & next_write.op.kind != LAST_PASS then
+        undefine next_write.op.first;
       end;
     end;
 
@@ -731,6 +959,16 @@ ruleset source: 0..5; egress_go: boolean do
     capture := next_capture;
     read := next_read;
 
+    -- forget written words that no capture will take
+    if written[2].valid & !takes_written(capture, written[2]) then
+      undefine written[2];
+      written[2].valid := false;
+    end;
+    if written[1].valid & !takes_written(capture, written[1]) & !takes_written(read, written[1]) then
+      undefine written[1];
+      written[1].valid := false;
+    end;
+
     -- issue
     undefine issue;
     issue.op.valid := false;
@@ -741,6 +979,7 @@ ruleset source: 0..5; egress_go: boolean do
       enqueue_pending.valid := false;
     case 2:
       issue.op := request_pending;
+      issue.op.flag := follows;
       undefine request_pending;
       request_pending.valid := false;
     case 3:
@@ -755,6 +994,12 @@ ruleset source: 0..5; egress_go: boolean do
       issue.op := last_pass_pending;
       undefine last_pass_pending;
       last_pass_pending.valid := false;
+    end;
+
+    -- forget the end of the last grant once nothing can follow it
+    if egress.held = 0 & !following_lookup() then
+      undefine egress;
+      egress.held := 0;
     end;
   end;
 end;
@@ -791,7 +1036,7 @@ rule "resume traffic"
   & !issue.op.valid & !read.op.valid & !capture.op.valid & !write.op.valid
   & !enqueue_pending.valid & !request_pending.valid & !command_pending.valid
   & !update_pending.valid & !last_pass_pending.valid
-  & !egress.busy & !walk.busy
+  & egress.held = 0 & !walk.busy
 ==>
 begin
   quiet := false;
