@@ -1807,6 +1807,45 @@ module txb_tb #(
         return worst;
     endfunction
 
+    // Each pair puts the lookup result of a grant beside the next-pointer entry of a block
+    // whose number differs from its cursor block in bit k only. From a reset the free list
+    // hands out blocks in order, so the short SDU takes block 0, the filler blocks 1 to
+    // 2^k-1 and the long SDU blocks 2^k and 2^k+1. With the long grant first the short
+    // one's result waits behind it, and in the other order it starts at once.
+    task automatic block_match_pairs();
+        int long_queue = 140;
+        int short_queue = 141;
+        int filler_queue = 142;
+        int first;
+        int second;
+
+        for (int k = 0; k < 8; k++) begin
+            start_up();
+            send_sdu(short_queue, 24);
+            if (k > 0)
+                send_sdu(filler_queue, 64 * ((1 << k) - 1));
+            send_sdu(long_queue, 128);
+            wait_core(12);
+
+            // sweep the gap between the two requests, in both orders
+            for (int gap = 0; gap < 7; gap++)
+                for (int order = 0; order < 2; order++) begin
+                    first = order ? short_queue : long_queue;
+                    second = order ? long_queue : short_queue;
+                    request(first, 128);
+                    wait_core(gap);
+                    request(second, 128);
+                    wait_grants();
+                    command_done(OP_REWIND, long_queue, 0);
+                    command_done(OP_REWIND, short_queue, 0);
+                end
+
+            empty_all_queues();
+            check_free_count(256);
+        end
+        note("block match: cursor blocks one bit from the entry in flight, bits 0 to 7");
+    endtask
+
     task automatic test_latency();
         int switch_idle;
         int block_switch_idle;
@@ -2068,6 +2107,9 @@ module txb_tb #(
 
         empty_all_queues();
         check_free_count(256);
+
+        // lookups beside the entry of a block one bit apart
+        block_match_pairs();
     endtask
 
     task automatic test_commands();
