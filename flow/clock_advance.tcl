@@ -152,6 +152,7 @@ proc delay_register_tree {root_net loads macros} {
         set inst [[design_block] findInst [get_full_name $cell]]
         lappend cells $inst
         set loads [list [get_pins [$inst getName]/A]]
+        join_held_groups
         detailed_placement
         estimate_parasitics -placement
         puts "Clock tree: delay cell [$inst getName] for [format %.3f $shortfall] ns of SRAM advance"

@@ -44,6 +44,7 @@ foreach iterm $macro_clock_pins {
 }
 $tap setLocation [$port_box xMin] [$port_box yMin]
 $tap setPlacementStatus PLACED
+join_held_groups
 detailed_placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
     -root_buf $cts_root_buffer -clk_nets [$macro_net getName]
@@ -66,6 +67,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_held_groups
 detailed_placement
 check_placement -verbose
 

@@ -184,3 +184,48 @@ proc join_group {name insts} {
     }
     puts "Placement: [llength $insts] port buffers joined group $name"
 }
+
+# Put each clock buffer whose loads all lie in one held region into that
+# region's group. The legalizer keeps cells of no group out of a held
+# region, so a leaf buffer of the pass-through's second stage would
+# otherwise land hundreds of um away, below the band. Buffers on data nets
+# stay out, because a repair buffer on a long wire belongs along the wire.
+proc join_held_groups {} {
+    set joined 0
+    foreach inst [[design_block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        if {[llength $outputs] != 1 || [[lindex $outputs 0] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set group ""
+        set loads 0
+        foreach iterm [[lindex $outputs 0] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load_group [[$iterm getInst] getGroup]
+            if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+                set group ""
+                break
+            }
+            set group $load_group
+            incr loads
+        }
+        if {$group ne "" && $loads} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "Held regions: $joined clock buffers joined the group of their loads"
+}

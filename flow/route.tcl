@@ -23,6 +23,7 @@ if {$level eq "txb"} {
     set guards [guard_partition_pins upper_bank]
     set_dont_touch [lmap inst $guards {get_cells [$inst getName]}]
     global_connect
+    join_held_groups
     detailed_placement
     check_placement -verbose
     puts "Routing: [llength $guards] antenna cells guard the partition's pins"
@@ -43,6 +44,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_held_groups
 detailed_placement
 global_route -end_incremental
 
@@ -51,6 +53,7 @@ global_route -end_incremental
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
 global_connect
+join_held_groups
 detailed_placement
 tee -variable route_messages {global_route -end_incremental}
 check_antennas -report_file $reports/global_route_antennas.rpt
@@ -95,6 +98,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $routed_hold_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
+    join_held_groups
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
