@@ -29,7 +29,11 @@ set macro_delay_cells_max 8
 set setup_margin       0.0
 set hold_margin        0.1
 set slew_margin        10
-set cap_margin         10
+
+# The extracted load of a long net came out 15% above its global-route
+# estimate (317 fF on a port buffer against the Liberty limit of 300 fF),
+# so loads are repaired to 80% of the limit.
+set cap_margin         20
 
 # Global routing. The lower layers lose most capacity to pin access and
 # the rails' vias. Metal2 and Metal3 keep more than in a dense flat block,
