@@ -14,6 +14,30 @@ proc straps_of {net_name layer_name} {
     return $boxes
 }
 
+# Return the name of another supply net whose shape on a layer comes
+# closer to a box than the layer's spacing, or an empty string
+proc crowding_net {net_name layer box} {
+    lassign $box x0 y0 x1 y1
+    set spacing [$layer getSpacing]
+    foreach net [[design_block] getNets] {
+        if {[$net getName] eq $net_name || ![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+                    continue
+                }
+                if {[$shape xMin] < $x1 + $spacing && [$shape xMax] > $x0 - $spacing
+                    && [$shape yMin] < $y1 + $spacing && [$shape yMax] > $y0 - $spacing} {
+                    return [$net getName]
+                }
+            }
+        }
+    }
+    return ""
+}
+
 # Lift the end of a TopMetal1 strap to a TopMetal2 pad: widen the strap to
 # a square there, cover it on TopMetal2 and join the two with an array of
 # the grid's own TopMetal1 to TopMetal2 via. Return the pad in dbu.
@@ -38,22 +62,9 @@ proc lift_strap_end {net_name strap side} {
 
     # Stop where another net's shape on either layer comes too close
     foreach layer [list $lower $upper] {
-        set spacing [$layer getSpacing]
-        foreach net [$block getNets] {
-            if {[$net getName] eq $net_name || ![$net isSpecial]} {
-                continue
-            }
-            foreach wire [$net getSWires] {
-                foreach box [$wire getWires] {
-                    if {[$box isVia] || [$box getTechLayer] ne $layer} {
-                        continue
-                    }
-                    if {[$box xMin] < $x1 + $spacing && [$box xMax] > $x0 - $spacing
-                        && [$box yMin] < $y1 + $spacing && [$box yMax] > $y0 - $spacing} {
-                        error "the $net_name tap at [dbu_to_um $centre] um would come too close to [$net getName] on [$layer getName]"
-                    }
-                }
-            }
+        set crowding [crowding_net $net_name $layer [list $x0 $y0 $x1 $y1]]
+        if {$crowding ne ""} {
+            error "the $net_name tap at [dbu_to_um $centre] um would come too close to $crowding on [$layer getName]"
         }
     }
 
@@ -239,7 +250,6 @@ add_taps VDD_SW TopMetal2 top $partition_region \
 # The partition lies inside the core, so its taps would otherwise sit under
 # the block's obstruction, out of reach of the chip's grid.
 set tap_bterm [[design_block] findBTerm VDD_SW]
-set tap_spacing [$top_layer getSpacing]
 set tap_depth [um $::tap_length]
 foreach bpin [$tap_bterm getBPins] {
     set box [lindex [$bpin getBoxes] 0]
@@ -261,22 +271,9 @@ foreach bpin [$tap_bterm getBPins] {
     }
 
     # Stop where another net's shape comes too close
-    lassign $run rx0 ry0 rx1 ry1
-    foreach net [[design_block] getNets] {
-        if {[$net getName] eq "VDD_SW" || ![$net isSpecial]} {
-            continue
-        }
-        foreach wire [$net getSWires] {
-            foreach shape [$wire getWires] {
-                if {[$shape isVia] || [$shape getTechLayer] ne $top_layer} {
-                    continue
-                }
-                if {[$shape xMin] < $rx1 + $tap_spacing && [$shape xMax] > $rx0 - $tap_spacing
-                    && [$shape yMin] < $ry1 + $tap_spacing && [$shape yMax] > $ry0 - $tap_spacing} {
-                    error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um cannot reach the die edge past [$net getName]"
-                }
-            }
-        }
+    set crowding [crowding_net VDD_SW $top_layer $run]
+    if {$crowding ne ""} {
+        error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um cannot reach the die edge past $crowding"
     }
 
     odb::dbSBox_create $extension $top_layer {*}$run STRIPE

@@ -37,7 +37,6 @@ TOP_PIN_SIDES = [
 SUPPLY_TAPS = {"VDD": {"west": 2, "south": 2, "north": 2},
                "VSS": {"west": 2, "south": 2, "north": 2}}
 SWITCHED_TAPS = 4
-SWITCHED_TAP_REACH = 10.0
 SCAN_CHAINS = {"txb": {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_reg",
                        5: PARTITION},
                "upper_bank": {0: "clk"}}
@@ -579,12 +578,17 @@ def check_supply_taps(design, partition_box):
         check(found == sides, f"{net} taps by edge {found}, expected {sides}")
     pin = design.pins.get("VDD_SW")
     if check(pin is not None and partition_box is not None, "VDD_SW has pins"):
-        good = [box for layer, box in pin["shapes"]
-                if layer in POWER_LAYERS and covers(partition_box, box)
-                and set(side_of(box, partition_box, SWITCHED_TAP_REACH)) & {"north", "east"}]
+        # A tap runs from the partition's edge to the die edge beside it
+        good = []
+        for layer, box in pin["shapes"]:
+            sides = set(side_of(box, design.die, 0.01))
+            along_x = partition_box[0] <= box[0] and box[2] <= partition_box[2]
+            along_y = partition_box[1] <= box[1] and box[3] <= partition_box[3]
+            if layer in POWER_LAYERS and (("north" in sides and along_x) or ("east" in sides and along_y)):
+                good.append(box)
         check(len(good) == SWITCHED_TAPS and len(pin["shapes"]) == SWITCHED_TAPS,
-              f"{len(pin['shapes'])} VDD_SW taps, {len(good)} on the partition's north and east edges, "
-              f"expected {SWITCHED_TAPS}")
+              f"{len(pin['shapes'])} VDD_SW taps, {len(good)} on the die edge beside the partition's north and "
+              f"east edges, expected {SWITCHED_TAPS}")
 
 
 def check_partition_pins(design, lef):
