@@ -22,10 +22,13 @@ THREADS ?= 4
 all: place
 
 # Rebuild both levels to GDS and their hand-off views, sign off the
-# partition and then the top, and run the project's own checks
+# partition and then the top, and run the project's own checks. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds-upper views-upper handoff
-	signoff run signoff/upper_bank.toml -j $(THREADS)
-	signoff run signoff/txb.toml -j $(THREADS)
+	signoff run signoff/upper_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/txb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks crosscheck check-handoff
 
 clean:
