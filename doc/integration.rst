@@ -1,0 +1,256 @@
+Transmit buffer integration
+===========================
+
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the whole sign-off runs refer to the runs recorded at commit ``b79c98e`` on the layout of commit ``900a3fa`` (*Sign-off of txb*, *Sign-off of upper_bank*, runs/signoff.csv).
+
+Hand-off views
+--------------
+
+``make handoff`` takes both levels to GDS and gathers the views of the top in ``build/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it).
+
+======================================================  =====================================================================================
+File                                                    Contents
+======================================================  =====================================================================================
+``txb.gds``                                             layout of both levels with the partition merged in, filler cells placed, no metal fill
+``txb.lef``                                             abstract with the outline, signal pins, supply taps and obstructions
+``txb_slow.lib``, ``txb_typ.lib``, ``txb_fast.lib``     timing views of the functional mode, one for each corner
+``txb.v``, ``upper_bank.v``                             final netlists of both levels, without filler cells
+``txb_CORNER.spef``, ``upper_bank_CORNER.spef``         parasitics of each level at each corner (``slow``, ``typ``, ``fast``)
+``txb.sdc``                                             constraints of the functional mode, as read on the routed clock tree
+``txb.upf``                                             power intent
+``txb.pins``                                            pin order
+======================================================  =====================================================================================
+
+``make signoff`` rebuilds both levels, signs off the partition and then the top, runs the project's own checks and reads every hand-off view back with ``make check-handoff``. That check compares the abstract's setup and hold slack at every port, at the slow, typical and fast corners, with the routed block's own, within 0.020 ns. It also compares the GDS top cell and its size with the LEF and the pin order with the final DEF, and it reads the UPF through the flow's reader. The abstract cannot carry the maximum-delay constraints on ``pwr_good``, ``rst_core_n`` and ``rst_reg_n``, so its arcs for those three inputs read up to 2.2 ns more slack than the block at the slow corner, and you should not take them at face value.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 1.6:1 with its origin at the lower-left corner. Every coordinate in this guide is in the block's own frame and in um. The die and core sizes are derived in *Transmit buffer specification*, Outline and Partition. The partition sits flush with the core's northeast corner, so it starts at 10.08 + 2,994.72 - 1,430.40 = 1,574.40 um in x and 11.34 + 1,859.76 - 884.52 = 986.58 um in y.
+
+==================  ====================  ======================
+Item                Size (um)             Lower-left corner (um)
+==================  ====================  ======================
+die, the outline    3,014.88 x 1,884.30   (0, 0)
+core                2,994.72 x 1,859.76   (10.08, 11.34)
+``upper_bank``      1,430.40 x 884.52     (1,574.40, 986.58)
+==================  ====================  ======================
+
+The 817 signal pins lie on the outline, at least 0.42 um apart. The counts below are those of the final layout (*Checks across both levels*, Utilization and pin sides).
+
+=====  ======  =====  ==================================================================================================
+Edge   Layer   Count  Pins
+=====  ======  =====  ==================================================================================================
+west   Metal3  315    ingress, and ``fh_dl_in`` around mid-height
+east   Metal3  160    ``fh_dl_out``, in the band between the two banks
+south  Metal2  249    read request, egress, commands and responses, and ``clk_core`` with ``rst_core_n`` at mid-width
+north  Metal2  93     register port, ``clk_reg``, ``rst_reg_n``, power control and test, all west of the partition
+=====  ======  =====  ==================================================================================================
+
+The pin order is the one that the final layout holds. ``make handoff`` writes it to ``txb.pins`` with ``scripts/pin_order.py``, which reads the final DEF and lists every signal pin with its edge, index, name, direction, layer and position. West and east pins are listed from south to north, and south and north pins from west to east. Supply taps are not listed. The floorplan fixes only the range of each pin group along its edge (``flow/floorplan_txb.tcl``), and a new layout can reorder pins within a group. Always take the order from the hand-off folder of the release that you integrate.
+
+Supply taps
+-----------
+
+Every supply connection of the block is a TopMetal2 pin, 10 um long, made in the power grid stage (``flow/pdn.tcl`` and ``flow/supply_taps.tcl``). The flow removes every other pin that the grid makes at a strap end. Each tap sits on the strap of its net nearest the position that the flow aims at, and its position follows from the strap pitch of 40 um. TopMetal2 straps run east-west, centred at y = 23.1 + 40k um for VDD and VDD_SW and 20 um higher for VSS. The flow chooses this offset to run a VDD_SW strap 8 um inside the partition's north edge, at 1,871.10 - 8 = 1,863.10 um. TopMetal1 straps run north-south, centred at x = 40.08 + 40k um for VDD and 20.08 + 40k um for VSS.
+
+======  ===================  ==========================================  =======================  =================================================
+Net     Edge                 Aimed at                                    Centres (um)             Pin (um)
+======  ===================  ==========================================  =======================  =================================================
+VDD     west                 one and two thirds of the height            y 623.1, 1,263.1         10 x 12, a TopMetal2 strap's end, x 0 to 10
+VSS     west                 beside each VDD tap                         y 643.1, 1,283.1         10 x 12, a TopMetal2 strap's end, x 0 to 10
+VDD     south                a quarter and a half of the width           x 760.08, 1,520.08       10 x 10 pad on a TopMetal1 strap's end, y 0 to 10
+VSS     south                beside each VDD tap                         x 780.08, 1,540.08       10 x 10 pad on a TopMetal1 strap's end, y 0 to 10
+VDD     north                thirds of the edge west of the partition    x 520.08, 1,040.08       10 x 10 pad on a TopMetal1 strap's end, y 1,874.3 to 1,884.3
+VSS     north                beside each VDD tap                         x 540.08, 1,060.08       10 x 10 pad on a TopMetal1 strap's end, y 1,874.3 to 1,884.3
+VDD_SW  partition's east     thirds of the partition's height            y 1,263.1, 1,583.1       10 x 12 at the die edge, x 3,004.88 to 3,014.88
+VDD_SW  partition's north    thirds of the partition's width             x 2,051.20, 2,528.00     10 x 10 at the die edge, y 1,874.3 to 1,884.3
+======  ===================  ==========================================  =======================  =================================================
+
+You must feed every tap, because the sign-off feeds each rail at all of its taps and the block's drop figures assume every tap held at the rail voltage. TopMetal2 is the top metal of the process, and your grid reaches a tap from the side, never from above.
+
+Every tap lies on the outline. Bring a TopMetal2 wire to each one from outside the block, no wider than the pin where it meets the outline, because the block's other straps also end at the outline, 8 um away on the west edge. The partition sits inside the top's core, so the flow runs each VDD_SW tap on TopMetal2 from the partition's edge across the core margin (10.08 um on the east, 15.2 um on the north) to the die edge, and puts its pin there. The partition's ground is joined to the top's VSS inside the block and needs no tap of its own.
+
+Routing over the block
+----------------------
+
+You cannot route over the block. Signals use Metal1 to Metal5 throughout it, and power uses Metal5 over the SRAMs and TopMetal1 and TopMetal2 everywhere (10 um and 12 um straps every 40 um, *Static IR drop of txb*). The abstract therefore obstructs every layer from Metal1 to TopMetal2 over the whole outline. Route your signals around the block and connect to its pins at the outline. The block's straps run out to the outline (TopMetal1 on the north and south edges, TopMetal2 on the west and east edges). Keep your own metal on those layers at the layer's spacing from the outline, except where it joins a tap.
+
+Clocks and resets
+-----------------
+
+==============  =====  ==========================================================================================
+Port            Edge   Description
+==============  =====  ==========================================================================================
+``clk_core``    south  Core clock, 103 MHz (9.71 ns). Every port except the register port is synchronous to it.
+``rst_core_n``  south  Core reset, active low, asserted asynchronously. Minimum length 160 ns.
+``clk_reg``     north  Register port clock, 25 MHz (40 ns), asynchronous to ``clk_core``.
+``rst_reg_n``   north  Register port reset, active low, asserted asynchronously. Minimum length 160 ns.
+==============  =====  ==========================================================================================
+
+Each reset is released inside the block two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets each domain see the other's reset through its synchronizer. You can assert the two resets together or in any order. The resets need no timing from your chip, because the constraints bound each one to a core period into its synchronizer and check no removal at the port. Hold ``rst_core_n`` low while VDD comes up, because ``pwr_sw_en`` is defined low only from the core reset on. After a core reset the block initializes for at most 270 cycles with its ready outputs low. The sign-off bench measured 260 cycles (runs/signoff.csv).
+
+Inside the block, ``clk_core`` reaches the registers of both levels 2.406 to 2.686 ns after its pin at the slow corner, 1.551 to 1.697 ns at typical and 1.074 to 1.179 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
+
+Port budgets
+------------
+
+Every port is registered inside the block, except the path from ``test_mode`` to ``pwr_sw_en`` (see `Scan`_). The budgets below are the external delays that ``constraints/txb_ports.sdc`` sets. They count from the mean clock arrival at the block's registers, with every input driven by sg13g2_buf_4 and every output loaded with 10 fF. The minimum delay is 0 ns on every port.
+
+=====================================================================================  ============  ==========  ===========
+Ports                                                                                  Clock         Input (ns)  Output (ns)
+=====================================================================================  ============  ==========  ===========
+ingress, read request, ``m_axis_tready``, commands                                     ``clk_core``  3.9
+``s_axis_tready``, ``rd_req_ready``, egress, ``cmd_ready``, responses, ``pwr_sw_en``   ``clk_core``              4.4
+``fh_dl_in``, ``fh_dl_out``                                                            ``clk_core``  5.3         5.3
+register port                                                                          ``clk_reg``   18.0        18.0
+``scan_in``, ``scan_out`` in the functional modes, chain 4 on ``clk_reg``              ``clk_core``  3.9         4.4
+``scan_in``, ``scan_out`` in shift (50 ns period)                                      both          10.0        10.0
+``pwr_good``                                                                           none          none
+=====================================================================================  ============  ==========  ===========
+
+If your registers are clocked when the block's registers are, your side of each path may take up to its budget. The minimum of 0 ns means that an input must be held until that clock edge has passed at the block's registers, and that an output changes no earlier than that edge. Place a buffer close to every output pin so that the pin sees no more than 10 fF, and drive every input with at least the strength of sg13g2_buf_4. ``pwr_good`` is asynchronous and is synchronized inside the block. The hand-off constraints name one register clock pin of each clock as the reference for the mean arrival (``-reference_pin``). ``constraints/txb_ports.sdc`` finds it with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. The repository's constraints therefore need the sign-off command installed, while ``txb.sdc`` stands alone.
+
+Timing views
+------------
+
+Time setup and hold at all three corners, with the views and parasitics of the hand-off folder. The slow corner decides setup and the fast corner decides hold. The last column gives flat timing of the functional mode on the signed-off layouts (*Checks across both levels*, Flat timing).
+
+=======  ===========================  ================  =============================================  ========================
+Corner   Conditions                   Liberty view      Parasitics                                     Flat slack (ns)
+=======  ===========================  ================  =============================================  ========================
+slow     1.08 V, 125 C                ``txb_slow.lib``  ``txb_slow.spef``, ``upper_bank_slow.spef``    setup 0.904, hold 0.310
+typical  1.20 V, 25 C                 ``txb_typ.lib``   ``txb_typ.spef``, ``upper_bank_typ.spef``      setup 2.388, hold 0.187
+fast     1.32 V, -40 C (SRAMs -55 C)  ``txb_fast.lib``  ``txb_fast.spef``, ``upper_bank_fast.spef``    setup 3.074, hold 0.102
+=======  ===========================  ================  =============================================  ========================
+
+The Liberty views cover the functional mode only. For ``func_sw_off`` and ``shift``, time the block flat from ``txb.v`` and ``upper_bank.v``, with the partition's SPEF read under ``u_upper_bank`` and the constraints ``constraints/txb_func_sw_off.sdc`` and ``constraints/txb_shift.sdc``. ``make flat-timing`` does this for every mode and corner. The SPEF files come from the flow's own extraction at typical, with the capacitance scaled by 1.12 at slow and 0.88 at fast.
+
+The views were written with the PDK's cell Liberty, which the flow, ``make flat-timing`` and ``make level-skew`` read too. The sign-off command reads the flow platform's copy, an older revision. On the same layout, the top's whole sign-off run gives 1.145 ns of setup slack at slow and flat timing with the PDK's Liberty gives 0.904 ns. The two are 0.24 ns apart and both positive (*Checks across both levels*). With the platform's copy, flat timing matches the sign-off within 4 ps. Time your chip with the PDK's Liberty, the one that the views were made with.
+
+===============================================================  ========  =========================================================================================
+Reader                                                           Revision  Cell Liberty at the slow corner
+===============================================================  ========  =========================================================================================
+flow, hand-off views, ``make flat-timing``, ``make level-skew``  0.1.4     ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+``signoff run``                                                  0.1.3     ``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+===============================================================  ========  =========================================================================================
+
+The typical and fast files end in ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` in the same folders. The flow reads the SRAM Liberty from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/``.
+
+Switching VDD_SW
+----------------
+
+The block drives the board's load switch with ``pwr_sw_en`` and waits for the switch's ``pwr_good``. Software starts each sequence through ``CONTROL``, and the block runs it while lower-bank traffic continues (*Transmit buffer interface*, Power control, and *Transmit buffer specification*, Power). After reset the upper bank is off, with isolation on, its clock gated, its reset asserted and ``pwr_sw_en`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Power-up, after ``POWER_UP``
+     - Power-down, after ``POWER_DOWN``
+   * - 1
+     - Raise ``pwr_sw_en``.
+     - Stop handing out upper blocks and drain them from the free list.
+   * - 2
+     - Wait for ``pwr_good`` high for ``PWR_GOOD_CYCLES`` cycles in a row, or time out after ``PWR_TIMEOUT`` cycles and drop ``pwr_sw_en``.
+     - Wait until all 256 upper blocks are drained, then set ``UPPER_EMPTY``.
+   * - 3
+     - Start the upper clock, then release the upper reset.
+     - Set isolation.
+   * - 4
+     - Clear isolation.
+     - Gate the upper clock.
+   * - 5
+     - Reseed blocks 256 to 511.
+     - Assert the upper reset.
+   * - 6
+     - Set ``UPPER_ON``.
+     - Drop ``pwr_sw_en``.
+
+======  ===================  ================================================================================================
+Number  Name                 Use
+======  ===================  ================================================================================================
+0x01    ``CONTROL``          bit 0 ``POWER_UP``, bit 1 ``POWER_DOWN``, bit 2 ``BIST_START``
+0x02    ``STATUS``           bit 1 ``UPPER_ON``, 2 ``UPPER_EMPTY``, 3 ``POWER_BUSY``, 4 ``POWER_TIMEOUT``, 8 ``ISOLATED``,
+                             9 ``PWR_SW_EN``, 10 ``PWR_GOOD``, 11 ``REFUSED``
+0x08    ``PWR_GOOD_CYCLES``  cycles that ``pwr_good`` must stay high, 64 after reset
+0x09    ``PWR_TIMEOUT``      cycles that a power-up waits for a qualified ``pwr_good``, 0x100000 after reset
+======  ===================  ================================================================================================
+
+With the reset values, ``pwr_good`` must rise within 1,048,576 cycles (10.2 ms) of ``pwr_sw_en`` and stay high for 64 cycles (0.62 us). ``UPPER_ON`` follows about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. The power-cycle check on the final netlists saw it 519 cycles after the ``POWER_UP`` write (*Netlist checks*). A power-down finishes only when software has acknowledged every upper block that the queues hold, and ``pwr_sw_en`` stays high until then.
+
+While VDD_SW is off, the block clamps every output of the partition to 0 on the VDD side. The clamps are AND cells already in the netlist (sg13g2_and2_1, or sg13g2_and2_2 where timing repair strengthened one), which ``txb.upf`` names as the isolation strategy of the domain PD_UPPER. The same file defines the supplies VDD, VDD_SW and VSS, the domains PD_TOP and PD_UPPER and the states ``bank_on`` and ``bank_off``. No port of the block connects to the partition, and your chip needs no isolation of its own for this rail. Your chip must guarantee the following:
+
+* ``pwr_sw_en`` drives the switch's enable, and low opens the switch.
+* ``pwr_good`` is high only while VDD_SW is within its operating range at the block's taps. The block synchronizes it, and it needs no timing.
+* VDD_SW is never removed while ``pwr_sw_en`` is high. The block ignores ``pwr_good`` falling while the bank is on, and the upper bank's data would be lost without notice.
+* VDD_SW is fed only through the switch, at the same 1.2 V as VDD. The block has no level shifters.
+* ``scan_en`` and ``test_mode`` are tied low in functional use, because ``test_mode`` forces ``pwr_sw_en`` high.
+
+Static IR drop
+--------------
+
+The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the heaviest workload, which is 1.6% at the workload itself. It splits this between the levels, 1.0% for ``txb`` from its taps to every load including the partition's pins and 0.6% for ``upper_bank`` from its pins to its macros (*Transmit buffer specification*, Power). The figures below are the whole sign-off runs' drops at the workload at the typical corner, with the sum over both levels from *Checks across both levels*. The last two columns are derived by scaling with the current.
+
+.. table:: Static drop (% of 1.2 V)
+
+   ======  =======  ==============  ===================  =================  ========================
+   Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
+   ======  =======  ==============  ===================  =================  ========================
+   VDD     0.536                    0.536                0.67               1.33 (16.0 mV)
+   VDD_SW  0.198    0.076           0.274                0.34               1.66 (19.9 mV)
+   VSS     0.700    0.049           0.749                0.94               1.06 (12.8 mV)
+   ======  =======  ==============  ===================  =================  ========================
+
+The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 69 mA from VDD, 78 mA from VDD_SW and 147 mA into VSS at typical. These currents are derived from the sign-off power of 176.1 mW for the whole block and 93.4 mW for the partition (runs/signoff.csv).
+
+Scan
+----
+
+Every register is a scan flop, and ``scan_en`` selects shift in every flop and clock gate. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and holds one clock and one rail. The lengths are those traced by ``scripts/scan_chains.py`` on the final netlists for the scan shift check (*Netlist checks*, and *TXB transmit buffer*, Targets and results).
+
+========================  ============  ======  ==========
+Chains                    Clock         Rail    Flops
+========================  ============  ======  ==========
+0 to 2                    ``clk_core``  VDD     1,243 each
+3                         ``clk_core``  VDD     1,242
+4                         ``clk_reg``   VDD     85
+5, through the partition  ``clk_core``  VDD_SW  280
+========================  ============  ======  ==========
+
+Shift runs at 20 MHz on both clocks. Keep ``test_mode`` high for the whole test. It holds the partition out of isolation, out of reset and clocked, and it forces ``pwr_sw_en`` high without a register, which is the one path from an input to an output. You must keep VDD_SW on during scan test and wait for ``pwr_good`` before the first shift. In test mode the reset synchronizers pass ``rst_core_n`` and ``rst_reg_n`` straight through, and the tester holds both inactive while it shifts.
+
+``make check-scan`` traces the chains and writes the flops of each chain in shift order to ``build/checks/scan/netlist/chains.txt``, which your test tools can read. The project checked shift only, and capture and pattern generation are left to the chip.
+
+Memory BIST
+-----------
+
+BIST runs walking ones, a power-of-two address test and March C- on all twelve SRAMs. It is started and read back over the register port. It is accepted only while every queue is empty and no SDU, grant, command, power sequence or initialization runs, and otherwise it sets ``REFUSED``. The contents of all queues are lost.
+
+#. Write 0x4 (``BIST_START``) to ``CONTROL`` (0x01). ``STATUS`` then shows ``BIST_BUSY`` (bit 5) set and ``READY`` (bit 0) clear.
+#. Read ``STATUS`` (0x02) until ``BIST_BUSY`` is clear. The run takes at most 11,000 cycles. The sign-off bench measured 10,490 cycles (runs/signoff.csv), about 102 us.
+#. Check that ``BIST_DONE`` (bit 6) is set and ``BIST_FAIL`` (bit 7) clear, then read ``BIST_RESULT`` (0x03) and ``BIST_CYCLES`` (0x0A).
+
+``BIST_RESULT`` holds two bits per macro (0 not run, 1 pass, 2 fail). A passing run reads 0x00550055 with the upper bank off, whose macros 4 to 7 are not run, and 0x00555555 with it on. Power the upper bank up first to test its macros. ``READY`` returns after the initialization that follows the run. ``make check-bist`` runs this sequence on the final netlists.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 30 clusters and ``upper_bank`` one, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain. A metal-only change proceeds as follows:
+
+#. Change the RTL, and work out the gates that the change needs.
+#. Find the spare cluster nearest the cells that the change touches, with a query on the routed database of the level (``build/LEVEL/6_final.odb``).
+#. Disconnect the spare cells' inputs from their ties and connect the cells into the nets of the change. A spare flop also needs its clock from the nearest clock net of its domain and its reset from the domain's reset.
+#. Route the changed nets incrementally on the routed database, with every other wire, the placement and the filler cells left as they are, so that only metal and via layers change.
+#. Extract, write the views and the hand-off folder again, and re-run the sign-off of the changed level and then of the top. A change in ``upper_bank`` needs both, because the top's GDS holds the partition.
+
+``make signoff`` rebuilds a level from synthesis when its RTL changes. For a metal-only change, run the sign-off command on the changed layout instead (``signoff run signoff/upper_bank.toml``, then ``signoff run signoff/txb.toml``), followed by ``make checks crosscheck``.
+
+Left to the chip
+----------------
+
+These were not done in the block:
+
+* The GDS carries no metal fill. Density is the chip's, and the sign-off deck did not check it. The TopMetal1 and TopMetal2 straps alone cover 50% and 60% of those layers (*Static IR drop of txb*).
+* Current density on the straps and vias was not checked, and the static drop was analysed at the typical corner only, with no dynamic drop.
+* Scan capture and timing simulation with delays were not checked (*Netlist checks*).
