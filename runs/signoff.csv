@@ -1,7 +1,7 @@
 name,figure,value
 txb,bench_bist_cycles,10490
 txb,bench_block_switch_idle_cycles,0
-txb,bench_cycles,3852
+txb,bench_cycles,3827
 txb,bench_egress_rate_pct,100
 txb,bench_free_blocks_lowest,142
 txb,bench_ingress_rate_pct,100
@@ -10,32 +10,33 @@ txb,bench_power_timeout_cycles,2001
 txb,bench_read_latency_cycles,7
 txb,bench_steady_end_ns,28033
 txb,bench_steady_start_ns,8613
-txb,bench_switch_idle_cycles,2
-txb,cell_area_um2,535919
+txb,bench_switch_idle_cycles,0
+txb,bench_switch_idle_short_cycles,4
+txb,cell_area_um2,561276
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,10604
+txb,excepted_endpoints,10802
 txb,exceptions,16
-txb,hold_slack_ns,0.118433
+txb,hold_slack_ns,0.095861
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,176.07
-txb,setup_slack_ns,1.14455
-txb,synth_cells,21907
-txb,timed_endpoints,49435
-txb,wire_length_um,2.91951e+06
+txb,power_mw,177.559
+txb,setup_slack_ns,1.10724
+txb,synth_cells,22661
+txb,timed_endpoints,50326
+txb,wire_length_um,2.97963e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
-upper_bank,cell_area_um2,31661.3
+upper_bank,cell_area_um2,32350.8
 upper_bank,core_area_um2,1.26522e+06
 upper_bank,die_area_um2,1.26522e+06
 upper_bank,excepted_endpoints,0
 upper_bank,exceptions,2
-upper_bank,hold_slack_ns,0.111163
+upper_bank,hold_slack_ns,0.123053
 upper_bank,period_ns,9.71
-upper_bank,power_mw,93.4252
-upper_bank,setup_slack_ns,1.17086
+upper_bank,power_mw,93.4306
+upper_bank,setup_slack_ns,1.23981
 upper_bank,synth_cells,305
 upper_bank,timed_endpoints,2878
-upper_bank,wire_length_um,335514
+upper_bank,wire_length_um,338506
