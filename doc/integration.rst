@@ -1,7 +1,7 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the whole sign-off runs refer to the runs recorded at commit ``b79c98e`` on the layout of commit ``900a3fa`` (*Sign-off of txb*, *Sign-off of upper_bank*, runs/signoff.csv).
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.0, the run of ``make signoff`` on commit ``824c9ba`` (*Release 1.0*, runs/signoff.csv).
 
 Hand-off views
 --------------
@@ -197,12 +197,12 @@ The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times t
    ======  =======  ==============  ===================  =================  ========================
    Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
    ======  =======  ==============  ===================  =================  ========================
-   VDD     0.536                    0.536                0.67               1.33 (16.0 mV)
-   VDD_SW  0.198    0.076           0.274                0.34               1.66 (19.9 mV)
-   VSS     0.700    0.049           0.749                0.94               1.06 (12.8 mV)
+   VDD     0.543                    0.543                0.68               1.32 (15.9 mV)
+   VDD_SW  0.214    0.081           0.295                0.37               1.63 (19.6 mV)
+   VSS     0.703    0.043           0.745                0.93               1.07 (12.8 mV)
    ======  =======  ==============  ===================  =================  ========================
 
-The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 69 mA from VDD, 78 mA from VDD_SW and 147 mA into VSS at typical. These currents are derived from the sign-off power of 176.1 mW for the whole block and 93.4 mW for the partition (runs/signoff.csv).
+The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 70 mA from VDD, 78 mA from VDD_SW and 148 mA into VSS at typical. These currents are derived from the sign-off power of 177.6 mW for the whole block and 93.4 mW for the partition (runs/signoff.csv).
 
 Scan
 ----
@@ -212,8 +212,8 @@ Every register is a scan flop, and ``scan_en`` selects shift in every flop and c
 ========================  ============  ======  ==========
 Chains                    Clock         Rail    Flops
 ========================  ============  ======  ==========
-0 to 2                    ``clk_core``  VDD     1,243 each
-3                         ``clk_core``  VDD     1,242
+0 to 2                    ``clk_core``  VDD     1,268 each
+3                         ``clk_core``  VDD     1,266
 4                         ``clk_reg``   VDD     85
 5, through the partition  ``clk_core``  VDD_SW  280
 ========================  ============  ======  ==========
@@ -236,7 +236,7 @@ BIST runs walking ones, a power-of-two address test and March C- on all twelve S
 Spare cells and metal-only changes
 ----------------------------------
 
-The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 30 clusters and ``upper_bank`` one, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain. A metal-only change proceeds as follows:
+The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 31 clusters and ``upper_bank`` one in the release run, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain. A metal-only change proceeds as follows:
 
 #. Change the RTL, and work out the gates that the change needs.
 #. Find the spare cluster nearest the cells that the change touches, with a query on the routed database of the level (``build/LEVEL/6_final.odb``).

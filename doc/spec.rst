@@ -412,7 +412,7 @@ The SRAM signal pins all sit on the macro's south edge on Metal2, and their supp
 
 Supply taps are six for VDD (two each on the west, south and north edges), four for VDD_SW (on the north and east edges of the partition's region) and six for VSS, next to the VDD taps. Each VDD_SW tap runs on TopMetal2 from the partition's edge across the core margin to the die edge, so that the chip's grid can reach it outside the block's obstruction.
 
-Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 30 clusters in ``txb`` and one in ``upper_bank``. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
+Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 31 clusters in ``txb`` and one in ``upper_bank`` in the release run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
 Sizes and margins
 -----------------
@@ -632,4 +632,6 @@ The staging buffer absorbs the words in flight when ``m_axis_tready`` falls. The
    * - 12
      - 32,153
 
-The counts include the 2,181 tie cells that hold the SRAMs' constant pins and the port buffers, and count the partition's cells once. They leave out the spare cells that are added after detailed placement, 360 in ``txb`` and 12 in ``upper_bank`` (30 and one clusters with their ties, 1% of the 26,750 and 997 placed logic cells), which take about 6,300 um2 in all.
+The counts include the 2,181 tie cells that hold the SRAMs' constant pins and the port buffers, and count the partition's cells once. They leave out the spare cells that are added after detailed placement, 372 in ``txb`` and 12 in ``upper_bank`` (31 and one clusters with their ties, 1% of the 27,778 and 1,011 placed logic cells of the release run), which take about 6,500 um2 in all.
+
+The counts in the table are those of the RTL at its freeze. The egress lookahead (review row D4) added about 900 instances, so the release run places 30,970 at a depth of 9 (29,167 in ``txb`` and 1,803 in ``upper_bank``). The depth stays at 9. The outline was fixed at the freeze, and the lookahead, not the depth, removes the idle cycles at a queue switch.

@@ -114,3 +114,48 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0
      - 54.8%
+   * - whole sign-off after lookahead and spares (closure record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.314
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - n/a
+   * - whole sign-off after lookahead and spares (closure record)
+     - ``txb``
+     - sign-off, FAIL on ``clocks``, ``electrical``, ``mutants``
+     - flow +0.672
+     - 0
+     - flow +0.097 (fast)
+     - 0
+     - 0
+     - 55.2%
+   * - quick sign-off, all buffers joined the held regions (closure record)
+     - ``txb``
+     - sign-off ``--only``, FAIL on ``electrical``
+     - flow +0.444
+     - 0
+     - flow +0.054 (fast)
+     - 0
+     - not run
+     - 55.2%
+   * - release 1.0, commit ``824c9ba`` (release record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.240
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - n/a
+   * - release 1.0, commit ``824c9ba`` (release record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.107
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 55.2%
