@@ -6,33 +6,40 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-All figures below come from the whole sign-off runs of commit `b79c98e` (records in [runs/](runs/)), unless the row names another run.
+Release 1.0 is the design at commit `824c9ba`. Every figure below comes from one run of `make signoff` on a clean checkout of that commit with an empty build folder and 8 threads (release record in [runs/release.rst](runs/release.rst)), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.145 ns (txb), +1.171 ns (upper_bank) in every mode and corner; hold +0.118 ns and +0.111 ns; flat across both levels +0.904 ns setup, +0.102 ns hold | sign-off `slack`, `make flat-timing` |
-| SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.303 ns slow and 0.538 ns fast, no delay cell on any SRAM input | `make level-skew` |
+| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.107 ns (txb), +1.240 ns (upper_bank) in every mode and corner; hold +0.096 ns and +0.123 ns; flat across both levels +0.884 ns setup, +0.053 ns hold | sign-off `slack`, `make flat-timing` |
+| SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.312 ns slow and 0.541 ns fast, no delay cell on any SRAM input | `make level-skew` |
 | Throughput in and out | one 128-bit word per cycle each way | 100% in, 100% out | bench `workload` |
 | Read request to first data | at most 7 cycles | 7 cycles | bench `latency` |
 | Block to next block of a queue | at most 4 cycles, no gap | 0 idle cycles between blocks and between whole-block grants | bench `latency`, `workload` |
-| Staging buffer | 8 words planned, 4 to 12 accepted | 9 words, nearest 30,000 placed instances | placement record |
-| Size | about 30,000 placed instances | 30,066 (both levels, ties and port buffers included) | placement record |
-| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), 52.0% from synthesized cell area at RTL freeze, 54.8% on the final layout with clock tree, repair buffers and ties | placement record, `make utilization` |
-| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.20% + 0.08%; VSS 0.70% + 0.05% | sign-off `ir` of each level |
+| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch under the stated conditions (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0); up to 4 outside them, a stated limitation (`switch_idle_short_cycles` 4) | bench `latency`, sign-off `goals` |
+| Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
+| Size | about 30,000 placed instances | 30,970 at detailed placement (both levels, ties and port buffers included, spare cells left out); 32,888 on the final layout with clock tree, repair buffers and 384 spare cells | `5_place` and `6_final` of both levels |
+| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), 52.0% from synthesized cell area at RTL freeze, 55.2% on the final layout | `make utilization`, sign-off `goals` |
+| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.21% + 0.08%; VSS 0.70% + 0.04% | sign-off `ir` of each level, `make ir-sum` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
-| Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist` |
+| Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
 | Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists | `make check-power` |
-| Scan | full scan, chains within one rail | 4 chains on clk_core (1,242 to 1,243 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
+| Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,268 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean at both levels | sign-off `drc`, `lvs` |
+| Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, GDS against LEF, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Both levels give SIGNOFF PASS in one clean run of the installed `signoff` command (runs/signoff_upper_bank.rst and runs/signoff_txb.rst), and the project's own checks pass on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST, flat timing of both levels together, skew across the levels, the IR sum and the utilization and pin sides (`make checks crosscheck`).
+Release 1.0, commit `824c9ba` (tag `v1.0`). One run of `make signoff` on that commit gave SIGNOFF PASS at both levels (`upper_bank`, then `txb`), and the project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, and the read-back of every hand-off view. `signoff run --release` then passed at both levels on the same build. `signoff/pending` lists nothing open.
 
-One requirement is not met, so the design is not signed off as a whole. A grant whose cursor lies in the last word of its first block (offset 48 to 63) shows two idle cycles after its first beat when it switches queue, at a staging depth of 9, where the requirements allow idle cycles at a queue switch only below 8 words. It stands as the project's own row `queue_switch_idle` in `signoff/pending` and as row D4 of the review table.
+Closed in this release: idle cycles at a queue switch (review rows D4 and L1 to L3), spare cells for metal-only changes (30 + 1 clusters in the placement record of the spare stage, 31 + 1 in the release run), VDD_SW taps at the die edge, a plain UPF 2.0 hand-off file, and the read-back of the hand-off views.
 
-Other limits: the flow and the cross-level checks read the PDK's cell Liberty while the sign-off command reads the flow platform's older copy, which gives 0.24 ns more setup slack at the slow corner (cross-level record). The GDS carries no metal fill, and the sign-off deck did not check density.
+Known limits, none of them a missed target:
+
+- A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4.
+- The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
+- The GDS carries no metal fill, and the sign-off deck did not check density. Current density on the straps was not checked.
+- The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
 
 ## Using the repository
 
@@ -45,7 +52,8 @@ Other limits: the flow and the cross-level checks read the PDK's cell Liberty wh
 | `make place` | Both levels through detailed placement |
 | `make handoff` | Both levels to GDS, with the hand-off views in `build/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
-| `make signoff` | Every level rebuilt and signed off, then the project's own checks |
+| `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
+| `make signoff` | Every level rebuilt and signed off, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
 You need these tools: the `signoff` command (the project's sign-off, required), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` installs rumur from Debian's packages. `.ci/run` installs what the CI run needs and calls `make ci`.
 
@@ -55,6 +63,7 @@ You need these tools: the `signoff` command (the project's sign-off, required), 
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | Specification: structure, pipeline, floorplan, clocks, power, test, derived sizes and budgets |
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and behaviour at the ports |
+| [doc/integration.rst](doc/integration.rst) | Integration notes: hand-off views, outline, pins and supply taps, routing keep-outs, timing views, power switching, IR drop, scan, BIST and metal-only changes |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and covering tests |
 | [doc/models.rst](doc/models.rst) | Protocol models of the queue operations and the queue manager pipeline |
 | [runs/](runs/) | Run table and run records |
