@@ -290,8 +290,8 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
    * - 0x00
      - ``ID``
      - RO
-     - 0x54584201
-     - Design identifier.
+     - 0x54584202
+     - Design identifier. Bits 7:0 are the revision, which every metal revision changes (0x01 in release 1.0, 0x02 in release 1.1).
    * - 0x01
      - ``CONTROL``
      - WO
@@ -301,7 +301,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - ``STATUS``
      - RO
      - see below
-     - State flags. Writing 1 to bit 11 clears ``REFUSED``.
+     - State flags. Writing 1 to bit 11 clears ``REFUSED``, and writing 1 to bit 14 clears ``SUPPLY_LOST``.
    * - 0x03
      - ``BIST_RESULT``
      - RO
@@ -396,6 +396,9 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
    * - 13
      - ``ALL_EMPTY``
      - No queue holds a block.
+   * - 14
+     - ``SUPPLY_LOST``
+     - Synchronized ``pwr_good`` was seen low while ``UPPER_ON`` was set. Sticky.
 
 After reset ``STATUS`` reads 0x2100 during initialization (``ALL_EMPTY`` and ``ISOLATED``) and 0x2101 after it.
 
@@ -423,7 +426,23 @@ A power-up request is accepted when the bank is off and no power sequence, BIST 
 
 A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. From then on no new SDU is written to the upper bank, and every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 
-Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else. ``pwr_good`` falling while the bank is on is ignored.
+Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else.
+
+Loss of the switched supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power controller does not act on ``pwr_good`` once the bank is on, so a loss of VDD_SW is only reported. ``SUPPLY_LOST`` is set in the cycle after synchronized ``pwr_good`` reads low while ``UPPER_ON`` is set. ``UPPER_ON`` is set only while no power sequence runs, so a normal power-up or power-down never sets the bit: ``pwr_good`` counts only once the bank is on, and ``UPPER_ON`` falls at a power-down request, before ``pwr_sw_en`` falls. The bit stays set until a write to ``STATUS`` with bit 14 at 1, or a core reset. When the supply is lost and a clearing write arrives in the same cycle, the bit stays set, so that no loss goes unreported. A reading of ``pwr_good`` that returns high afterwards does not clear it.
+
+A loss destroys the contents of all four upper macros. Every SDU that has a block in the upper bank is damaged, and you cannot tell from the registers which queues hold upper blocks. Until the power-down below has clamped the bank's outputs, a grant that reaches an upper block still sends the right number of beats with the right ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tdest``, because block links and lengths are held in the always-on tables, but the data bytes of those blocks are undefined. Lower blocks are read correctly throughout. A BIST run started in this state tests the upper macros, because ``UPPER_ON`` is still set, and its results for them are meaningless.
+
+When you read ``SUPPLY_LOST`` set, do the following:
+
+#. Write ``POWER_DOWN`` to ``CONTROL``. ``UPPER_ON`` falls, and no new SDU is given an upper block from then on.
+#. Treat every queue that received data while ``UPPER_ON`` was set as damaged. For each, read its size with a size query and acknowledge that many bytes, which frees all of its blocks. Data in its lower blocks is dropped with the rest.
+#. Wait for ``UPPER_EMPTY`` and for ``POWER_BUSY`` to clear. The drain ends once the acknowledged upper blocks have reached the free list, and the bank is then isolated, its reset asserted and ``pwr_sw_en`` low.
+#. Write 1 to bit 14 of ``STATUS`` to clear ``SUPPLY_LOST``.
+
+The bank can then be powered up again as usual once the board has restored the supply. Queues that received data only while the bank was off hold lower blocks alone and are not affected.
 
 Memory BIST
 -----------
