@@ -17,6 +17,7 @@ THREADS ?= 4
 -include mk/checks.mk
 -include mk/crosscheck.mk
 -include mk/handoff_check.mk
+-include mk/current_density.mk
 
 .PHONY: all test ci clean signoff
 all: place

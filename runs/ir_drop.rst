@@ -38,4 +38,125 @@ A scratch build with these settings routed with no router violation and gave, wi
 
 The partition's own drop is 0.055 percent on VDD_SW and 0.051 percent on VSS (its whole sign-off run), against its share of 0.6 percent, so every rail stays within 1.6 percent at the workload summed over the two levels. The whole sign-off run on the rebuilt layout gives the figures that count; its excerpt is in the sign-off records beside this file.
 
-Not checked: current density on the straps and vias (``ir/NET.current.csv`` was not read) and the drop at the fast and slow corners.
+Current density
+---------------
+
+``make check-current`` compares the current in every segment of the supply grid with the technology LEF's DC limit. It reads each rail's ``ir/NET.current.csv`` from the sign-off output of both levels (``SIGNOFF_OUT``, by default ``build/signoff``), the final DEF of each level (``DEF_txb`` and ``DEF_upper_bank``) and the cell, SRAM and partition LEFs (the partition's abstract is ``PARTITION_LEF``). The sign-off run's ``report.json`` must list the hash of that DEF, so that currents solved on an older layout are never judged against a newer one. Each level's report is written to ``build/checks/current/LEVEL.rpt``, and the target fails if a ratio exceeds 1, if a rail's current file is missing, empty or cannot be parsed, or if any segment cannot be matched to a drawn shape.
+
+The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the technology LEF, in mA per um of drawn width on the metal layers and mA per cut on the cut layers. The LEF names no temperature. The check applies the values as given and takes them to hold at 125 C, the junction temperature of the slow corner, with no derating. This assumes that the kit's figures are its average-current limits at 125 C for the product's lifetime, and that the sign-off workload's average current is the current that wears the metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - Layer
+     - Limit
+   * - Metal1
+     - 1 mA/um
+     - Via1 to Via4
+     - 0.4 mA per cut
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - TopVia1
+     - 1.4 mA per cut
+   * - TopMetal1
+     - 15 mA/um
+     - TopVia2
+     - 10 mA per cut
+   * - TopMetal2
+     - 16 mA/um
+     -
+     -
+
+A segment between two nodes on one layer is matched to the net's drawn metal: its special wires, the enclosures of its vias, its block pins, and the supply pins of the cells, SRAMs and partition that it connects. The segment is walked from end to end, each part takes the widest shape that holds it, and the narrowest part sets the width. A shape's width is its shorter side. The solver instead takes the shape's side across the segment, which for a short hop across a strap is the strap's length. A segment between two layers is matched to the vias of the net whose cuts lie within the solver's node pitch of both ends (10 um, or ten routing pitches where that is less).
+
+A via segment stands for neither one cut nor one via array. The DEF defines the arrays by their cut rows and columns (``via6_7_10000_12000_6_5_1960_1960`` has 30 TopVia2 cuts, ``via1_2_10000_440_1_4_410_410`` has 4 Via1 cuts), and each supply tap is a block of 25 single-cut ``TopVia2EWNS`` vias. The solver makes a resistor of each cut, merges nodes closer than its node pitch and adds the cuts of resistors that end on the same two nodes. A 30-cut array at a strap crossing therefore appears as four segments of unequal current, and a tap's 25 vias as four segments that each hold several of them. The check joins the vias that one segment can reach into a group, adds the currents of the group's segments and divides the sum by all of the group's cuts. That sum is exact, and the division assumes that the cuts share it evenly. The report's one-cut bound puts the largest single via segment's current on one cut instead, which is more pessimistic than any real sharing. In the report, Items counts the segments of a metal layer and the via groups of a cut layer, and Over counts those above the limit.
+
+``make check-current-fault`` runs the check on a hand-written grid in ``tests/cases/current_overload`` with 5 mA in a 2 um Metal5 stripe and 6 mA through a 4-cut TopVia1 array, and on a copy of its currents with one Metal5 segment moved 5 um off its stripe (``tests/cases/current_stray_segment.sed``). Both runs must fail. The first must report ``FAIL VDD Metal5: ratio 1.250`` and ``FAIL VDD TopVia1: ratio 1.071`` and nothing else, and the second must report the stray segment as lying outside every drawn shape.
+
+Release 1.0
+~~~~~~~~~~~
+
+The check was run on the release 1.0 build of commit ``824c9ba`` and the sign-off output of that run, with the paths given on the command line. Every one of the 783,411 segments matched (no unmatched segment and no via without a segment), every rail passed, and both sign-off reports had judged the DEFs that were read. The worst ratio of current density to limit on each layer was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - txb VDD
+     - txb VDD_SW
+     - txb VSS
+     - upper_bank VDD_SW
+     - upper_bank VSS
+   * - Metal1
+     - 0.362
+     -
+     - 0.185
+     - 0.086
+     - 0.074
+   * - Via1, Via2, Via3
+     - 0.063
+     -
+     - 0.069
+     - 0.025
+     - 0.015
+   * - Metal4
+     - 0.068
+     -
+     - 0.117
+     - 0.024
+     - 0.036
+   * - Via4
+     - 0.063
+     -
+     - 0.069
+     - 0.025
+     - 0.015
+   * - Metal5
+     - 0.073
+     -
+     - 0.092
+     - 0.035
+     - 0.032
+   * - TopVia1
+     - 0.027
+     -
+     - 0.051
+     - 0.024
+     - 0.018
+   * - TopMetal1
+     - 0.077
+     - 0.033
+     - 0.137
+     - 0.000
+     - 0.000
+   * - TopVia2
+     - 0.046
+     - 0.025
+     - 0.083
+     -
+     -
+   * - TopMetal2
+     - 0.133
+     - 0.111
+     - 0.202
+     -
+     -
+
+The highest ratio on the grid's own metal is 0.20, 38.9 mA in the 12 um TopMetal2 strap beside the west VSS tap at (5, 1283.1). The highest on Metal1, 0.36, lies inside a cell: 0.094 mA through the 0.26 um part of the VDD pin of an ``sg13g2_buf_2`` at (77.35, 838.83). The followpin rails themselves reach 0.23, 0.10 mA in the 0.44 um VDD rail beside the via stack at (40.08, 839.16). The largest one-cut bound is 0.81, on Via4 of VSS, where 0.33 mA runs in one segment of a 36-cut array on an SRAM pin, so even that reading stays under the limits. Some lines of the top's report:
+
+.. code-block:: text
+
+   Rail    Layer      Items   Over  Worst ratio  Current (mA)  Width or cuts  Limit       On
+   VDD     Metal1     215410  0     0.3617       0.0940        0.260 um       1 mA/um     sg13g2_buf_2 pin
+   VDD     TopVia2    2603    0     0.0461       11.5230       25 cuts        10 mA/cut   25 x TopVia2EWNS
+   VSS     Via4       13417   0     0.0689       0.1103        4 cuts         0.4 mA/cut  via4_5_10000_440_1_4_410_410
+   VSS     TopMetal1  14201   0     0.1372       20.5800       10.000 um      15 mA/um    stripe
+   VSS     TopMetal2  13756   0     0.2024       38.8600       12.000 um      16 mA/um    stripe
+
+On one CPU, shared with other jobs, the partition took 2 to 4 s and the top 23 to 47 s (about 20 s of processor time), most of it on the 340,000 to 350,000 segments of each of its VDD and VSS.
+
+The partition's TopMetal1 straps carry no current in its own run, because the sign-off command feeds the partition at those straps. In the top's run the partition is a macro whose current enters the top's grid through those straps, its pins, and that run judges them (0.033 on VDD_SW).
+
+Not checked: the drop at the fast and slow corners, current density at any workload but the sign-off one, peak and RMS current, and the sharing of current between the cuts of one via beyond the one-cut bound.
