@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -217,3 +217,59 @@ Testbench runs are named by their ``+test`` name.
      - minor
      - The promise states its conditions: grants of at least 4 beats, whole-block SDUs, no command of any queue, and no queue two places apart unless it is also just ahead. Short grants and queues two places apart are measured separately as a stated limitation of up to 4 idle cycles.
      - ``latency`` (figure ``switch_idle_short_cycles``)
+   * - V1
+     - The bank is on and queues hold upper blocks. ``POWER_DOWN`` is accepted, and ``pwr_good`` falls a cycle later. The drain runs until software acknowledges every upper block, and grants read the dead bank meanwhile, but ``SUPPLY_LOST`` stays clear, because it was qualified by ``UPPER_ON``, which falls when the request is accepted.
+     - serious
+     - The bit is set while the bank serves data: while ``UPPER_ON`` is set, and while a power sequence runs with the isolation off.
+     - ``power`` (loss during the drain)
+   * - V2
+     - The lower bank is full and a power-up runs. Ingress writes SDUs into upper blocks during the reseed, before ``UPPER_ON`` rises, and ``pwr_good`` dips for 20 cycles then. The bit stays clear and the damaged SDUs are sent as good data.
+     - serious
+     - As V1.
+     - ``power`` (dip during the reseed)
+   * - V3
+     - An SDU of 4,096 bytes is arriving slowly when the supply is lost, and software follows the procedure. The size query of its queue reads 0, the SDU is queued afterwards with upper blocks, and ``UPPER_EMPTY`` never sets.
+     - serious
+     - The procedure acknowledges every queue and repeats until ``UPPER_EMPTY`` is set.
+     - ``power`` (procedure with an SDU in flight)
+   * - V4
+     - The supply is lost while BIST runs. The procedure's ``POWER_DOWN`` is refused, and the bank stays on.
+     - minor
+     - The procedure waits for ``READY`` and for ``BIST_BUSY`` and ``POWER_BUSY`` to clear, and checks ``REFUSED``.
+     - ``power`` (loss during BIST)
+   * - V5
+     - Read requests and another command user keep running during the procedure, so grants send undefined data with valid framing and an acknowledge between the size query and the procedure's own acknowledge deletes lower SDUs that arrived later.
+     - minor
+     - The procedure stops read requests and other commands until it ends.
+     - specification only
+   * - V6
+     - The text gave no synchronizer depth, no shortest low that is always seen, no cycle at which an access takes effect, no rule for a clear during a lasting loss, and claimed that no loss goes unreported, while a loss seen before a clearing write is cleared with it.
+     - minor
+     - The numbers and rules are stated, the claim is narrowed, and software reads ``STATUS`` again after clearing.
+     - ``power`` (clearing write beside a loss, lasting loss)
+   * - V7
+     - The integration notes still said that a loss is ignored without notice, and their ``STATUS`` table had no bit 14.
+     - minor
+     - Integration notes updated.
+     - document only
+   * - P1
+     - A power-down is accepted so that the drain starts in the cycle of an SDU's first beat while the ingress holds an upper block at the head of its two spares. The ready of that cycle was decided a cycle earlier, and the beat found its spare barred, so the SDU was dropped as an overflow with about 380 lower blocks free. Found in release 1.0 by a bench probe.
+     - serious
+     - The ingress bars an upper spare by the drain state of the cycle before, on which its ready was decided, for the beat and for the spare's return alike. A beat accepted in the first cycle of the drain can still take the upper spare, and the specification says so.
+     - ``power`` and the power-cycle check (first beat at the drain's start)
+   * - P2
+     - ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay high for 3 cycles after a ``BIST_START`` write is accepted, 2 of them with ``BIST_BUSY`` set. An acknowledge accepted then returned a wrong count with its error flag.
+     - minor
+     - None in release 1.1. The BIST request is accepted only while the ports are idle, so the window is reached only by a transfer that starts in those cycles. Listed as open.
+     - not covered
+   * - P3
+     - A random mix of short and long grants left 5 idle output cycles after a grant of one beat, where the interface allows 4 outside the idle-free conditions (queue 12 to queue 10, seed 1). The search may not hold every stated precondition.
+     - minor
+     - None in release 1.1. Not yet reproduced within the stated conditions. Listed as open.
+     - not covered
+   * - P4
+     - After a power-down request, with upper blocks at the head of the free list, an SDU offered to the ingress waited 250 to 255 cycles for ``s_axis_tready`` while the drain discarded them, on release 1.0 and 1.1 alike. The interface says that ready can go low for a few cycles while a block is fetched.
+     - minor
+     - None in release 1.1. Either the specification states the wait or the free list hands out lower blocks ahead of the drain. Listed as open.
+     - measured and printed by ``power`` (first beat at the drain's start), not judged
+

@@ -398,7 +398,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - No queue holds a block.
    * - 14
      - ``SUPPLY_LOST``
-     - Synchronized ``pwr_good`` was seen low while ``UPPER_ON`` was set. Sticky.
+     - Synchronized ``pwr_good`` was seen low while the upper bank served data. Sticky.
 
 After reset ``STATUS`` reads 0x2100 during initialization (``ALL_EMPTY`` and ``ISOLATED``) and 0x2101 after it.
 
@@ -424,25 +424,28 @@ The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256
 
 A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. ``UPPER_ON`` is then set.
 
-A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. From then on no new SDU is written to the upper bank, and every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
+A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. Every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 
 Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else.
 
 Loss of the switched supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power controller does not act on ``pwr_good`` once the bank is on, so a loss of VDD_SW is only reported. ``SUPPLY_LOST`` is set in the cycle after synchronized ``pwr_good`` reads low while ``UPPER_ON`` is set. ``UPPER_ON`` is set only while no power sequence runs, so a normal power-up or power-down never sets the bit: ``pwr_good`` counts only once the bank is on, and ``UPPER_ON`` falls at a power-down request, before ``pwr_sw_en`` falls. The bit stays set until a write to ``STATUS`` with bit 14 at 1, or a core reset. When the supply is lost and a clearing write arrives in the same cycle, the bit stays set, so that no loss goes unreported. A reading of ``pwr_good`` that returns high afterwards does not clear it.
+The power controller does not act on ``pwr_good`` while the bank serves data, so a loss of VDD_SW is only reported. The bank serves data from the cycle in which a power-up removes its isolation until the cycle in which a power-down clamps it again, that is while ``UPPER_ON`` is set and while a power sequence runs with ``ISOLATED`` clear. ``SUPPLY_LOST`` is set in every cycle that follows a cycle in which synchronized ``pwr_good`` reads low while the bank serves data. ``pwr_good`` passes two ``clk_core`` flip-flops, so a low that lasts two ``clk_core`` cycles or more is always seen, and a shorter one may be missed. A normal power-up or power-down never sets the bit, because ``pwr_good`` is qualified before the isolation is removed and falls only after ``pwr_sw_en``, which falls after the bank is clamped.
 
-A loss destroys the contents of all four upper macros. Every SDU that has a block in the upper bank is damaged, and you cannot tell from the registers which queues hold upper blocks. Until the power-down below has clamped the bank's outputs, a grant that reaches an upper block still sends the right number of beats with the right ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tdest``, because block links and lengths are held in the always-on tables, but the data bytes of those blocks are undefined. Lower blocks are read correctly throughout. A BIST run started in this state tests the upper macros, because ``UPPER_ON`` is still set, and its results for them are meaningless.
+The bit stays set until a write to ``STATUS`` with bit 14 at 1, or a core reset. A register-port reset leaves it as it is. A register access takes effect at one ``clk_core`` edge, at which a write changes the registers and a read samples them. A loss that sets the bit at the edge of a clearing write leaves it set, and while the loss lasts the bit is set again in every cycle, so a clearing write then has no effect. A loss that set the bit before the clearing write takes effect is cleared with it, so read ``STATUS`` again after clearing the bit.
+
+A loss destroys the contents of all four upper macros. Every SDU that has a block in the upper bank is damaged, and the registers do not tell which queues hold upper blocks. Until the power-down below has clamped the bank's outputs, a grant that reaches an upper block still sends the right number of beats with the right ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tdest``, because block links and lengths are held in the always-on tables, but the data bytes of those blocks are undefined. Lower blocks are read correctly throughout. A BIST run in this state tests the upper macros while ``UPPER_ON`` is set, and its results for them are meaningless.
 
 When you read ``SUPPLY_LOST`` set, do the following:
 
-#. Write ``POWER_DOWN`` to ``CONTROL``. ``UPPER_ON`` falls, and no new SDU is given an upper block from then on.
-#. Treat every queue that received data while ``UPPER_ON`` was set as damaged. For each, read its size with a size query and acknowledge that many bytes, which frees all of its blocks. Data in its lower blocks is dropped with the rest.
-#. Wait for ``UPPER_EMPTY`` and for ``POWER_BUSY`` to clear. The drain ends once the acknowledged upper blocks have reached the free list, and the bank is then isolated, its reset asserted and ``pwr_sw_en`` low.
-#. Write 1 to bit 14 of ``STATUS`` to clear ``SUPPLY_LOST``.
+#. Stop issuing read requests, and commands other than those below, until the last step.
+#. If a power-down that you requested is still running, go on to the next step. Otherwise wait until ``READY`` is set and ``BIST_BUSY`` and ``POWER_BUSY`` are clear, which lets a running power-up finish, then write ``POWER_DOWN`` to ``CONTROL`` and check that ``REFUSED`` stays clear. ``UPPER_ON`` falls, and after one more cycle no SDU is given an upper block.
+#. For every queue, read its size with a size query and acknowledge that many bytes, which frees all of its blocks. Data in the lower blocks of those queues is dropped with the rest. An SDU that was being received when the power-down began is queued only once its last beat has arrived, so repeat this step until ``UPPER_EMPTY`` is set.
+#. Wait until ``POWER_BUSY`` is clear. The bank is then isolated, its reset asserted and ``pwr_sw_en`` low.
+#. Write 1 to bit 14 of ``STATUS`` to clear ``SUPPLY_LOST``, and read ``STATUS`` to see that it stays clear.
 
-The bank can then be powered up again as usual once the board has restored the supply. Queues that received data only while the bank was off hold lower blocks alone and are not affected.
+You can then power the bank up again as usual. ``PWR_GOOD`` reads low while ``pwr_sw_en`` is low, so the restored supply shows only in the power-up itself, and if the board's supply does not return, the power-up times out and sets ``POWER_TIMEOUT``.
 
 Memory BIST
 -----------

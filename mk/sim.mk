@@ -25,7 +25,7 @@ UPPER_RUNS := workload data bist_port
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -O2 -j $(THREADS)
 
-$(SIM_OUT)/txb/obj/Vtxb_tb: $(TXB_SIM_FILES) designs/txb.json
+$(SIM_OUT)/txb/obj/Vtxb_tb: $(TXB_SIM_FILES) $(wildcard tb/txb_tb_*.svh) designs/txb.json
 	@mkdir -p $(SIM_OUT)/txb
 	verilator $(VERILATOR_FLAGS) --top-module txb_tb --Mdir $(SIM_OUT)/txb/obj -o Vtxb_tb $(TXB_SIM_FILES) \
 	    > $(SIM_OUT)/txb/build.log 2>&1 || { tail -30 $(SIM_OUT)/txb/build.log; exit 1; }

@@ -12,7 +12,7 @@ FREE_SETTLE_CYCLES = 16
 # FREE_COUNT leaves out the blocks that ingress holds for the next SDUs
 INGRESS_HELD_BLOCKS = 2
 
-ID_VALUE = 0x54584201
+ID_VALUE = 0x54584202
 BIST_PASS_LOWER = 0x00550055
 BIST_PASS_ALL = 0x00555555
 
@@ -39,8 +39,16 @@ CONTROL_POWER_DOWN = 1 << 1
 CONTROL_BIST_START = 1 << 2
 
 STATUS_UPPER_ON = 1 << 1
+STATUS_ISOLATED = 1 << 8
 STATUS_PWR_SW_EN = 1 << 9
 STATUS_ALL_EMPTY = 1 << 13
+STATUS_SUPPLY_LOST = 1 << 14
+
+# synchronized pwr_good lags the pin by this many cycles at most
+PWR_GOOD_SYNC_CYCLES = 4
+
+# a low of pwr_good this long while the bank surely serves data must be reported
+SUPPLY_LOSS_SEEN_CYCLES = 2 + PWR_GOOD_SYNC_CYCLES
 
 
 def blocks_of(length):
@@ -141,6 +149,12 @@ class TransmitBuffer:
         self.last_change = cycle
         self.core_in_reset = True
         self.core_reset_edges = [cycle]
+        self.supply_losses = []
+        self.supply_lost_seen = False
+        self.supply_clear_start = cycle
+        self.supply_clear_end = cycle
+        self.serving_first = None
+        self.serving_last = None
 
     def core_release(self, cycle):
         self.core_in_reset = False
@@ -328,12 +342,20 @@ class TransmitBuffer:
         if name == "pwr_sw_en":
             self.pwr_sw_en = value
             self.pwr_sw_en_changed = cycle
+            self.serving_first = None
+            self.serving_last = None
             if not value and not self.test_mode:
                 # the bank is off once the switch opens, after a drain, a time-out or a reset
                 self.upper_capacity = 0
                 self.upper_known = True
             elif value:
                 self.upper_known = False
+        elif name == "pwr_good":
+            if not value and self.pwr_sw_en and not self.test_mode:
+                # a loss counts only with the switch closed, and lasts until pwr_good rises
+                self.supply_losses.append([cycle, None])
+            elif value and self.supply_losses and self.supply_losses[-1][1] is None:
+                self.supply_losses[-1][1] = cycle
         elif name == "test_mode":
             self.test_mode = value
 
@@ -373,6 +395,10 @@ class TransmitBuffer:
             self.counter_events = [event for event in self.counter_events if event[1] != "ack_error"]
         elif address == REG_CONTROL and data & CONTROL_BIST_START:
             self.bist_requested = True
+        elif address == REG_STATUS and data & STATUS_SUPPLY_LOST:
+            self.supply_lost_seen = False
+            self.supply_clear_start = start
+            self.supply_clear_end = cycle
         return None
 
     def register_dropped(self, address, data):
@@ -429,9 +455,47 @@ class TransmitBuffer:
             return None if value == 0 else f"register {address:02x} reads {value:08x}, expected zero"
         return None
 
+    def supply_loss_since(self, start, cycle):
+        """Whether pwr_good was low with the switch closed after start and before cycle."""
+        return any(fall < cycle and (rise is None or rise > start - PWR_GOOD_SYNC_CYCLES)
+                   for fall, rise in self.supply_losses)
+
+    def supply_loss_missed(self):
+        """The fall of a low of pwr_good that the bank surely served data through, after the last
+        clearing write, or None.
+
+        Within one closing of the switch the bank serves data from the removal of the isolation
+        to its return, so it served from the first read that found ISOLATED clear until the
+        sample of the last one, which lies at most ACCESS_WINDOW cycles before its acknowledge."""
+        if self.serving_first is None:
+            return None
+        start = max(self.serving_first, self.supply_clear_end)
+        end = self.serving_last - self.ACCESS_WINDOW
+        for fall, rise in self.supply_losses:
+            low_end = end if rise is None else min(rise, end)
+            if low_end - max(fall, start) >= SUPPLY_LOSS_SEEN_CYCLES:
+                return fall
+        return None
+
     def check_status(self, cycle, value, quiet):
-        if value >> 14:
-            return f"STATUS {value:08x} has bits above 13 set"
+        if value >> 15:
+            return f"STATUS {value:08x} has bits above 14 set"
+        if not value & STATUS_ISOLATED and self.pwr_sw_en and not self.test_mode:
+            if self.serving_first is None:
+                self.serving_first = cycle
+            self.serving_last = cycle
+        if not value & STATUS_SUPPLY_LOST:
+            fall = self.supply_loss_missed()
+            if fall is not None:
+                return (f"STATUS {value:08x} has SUPPLY_LOST clear, but pwr_good fell at cycle {fall} "
+                        f"while the bank served data")
+        if value & STATUS_SUPPLY_LOST:
+            if not self.supply_loss_since(self.supply_clear_start, cycle):
+                return (f"STATUS {value:08x} reports SUPPLY_LOST, but pwr_good was not low with pwr_sw_en high "
+                        f"since cycle {self.supply_clear_start}")
+            self.supply_lost_seen = True
+        elif self.supply_lost_seen:
+            return f"STATUS {value:08x} has SUPPLY_LOST clear with no clearing write or core reset since it was read set"
         if value & STATUS_UPPER_ON and not self.pwr_sw_en and cycle - self.pwr_sw_en_changed > self.ACCESS_WINDOW:
             return f"STATUS {value:08x} reports the bank on with pwr_sw_en low"
         if value & STATUS_UPPER_ON and self.pwr_sw_en:

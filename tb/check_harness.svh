@@ -19,8 +19,9 @@
     localparam int BIST_FAIL = 7;
     localparam int ISOLATED = 8;
 
-    localparam logic [31:0] ID_VALUE = 32'h54584201;
+    localparam logic [31:0] ID_VALUE = 32'h54584202;
     localparam int OP_ACK = 0;
+    localparam int OP_SIZE = 2;
     localparam real RESET_NS = 160.0;
 
     // Ports
@@ -135,13 +136,15 @@
     end
 
     // Board load switch
-    // pwr_good rises a while after pwr_sw_en and falls with it, as the rail collapses.
+    // pwr_good rises a while after pwr_sw_en and falls with it, as the rail collapses, or at
+    // once when the rail fails.
     int board_delay = 100;
     int switch_cycles = 0;
+    bit rail_failed = 1'b0;
 
     always @(negedge clk_core) begin
         switch_cycles <= pwr_sw_en === 1'b1 ? switch_cycles + 1 : 0;
-        pwr_good <= pwr_sw_en === 1'b1 && switch_cycles >= board_delay;
+        pwr_good <= pwr_sw_en === 1'b1 && switch_cycles >= board_delay && !rail_failed;
     end
 
     // Resets

@@ -89,6 +89,17 @@ module power_cycle_tb;
     localparam int TRAFFIC_QUEUES = 8;
     localparam int CAPACITY_BYTES = 1024;
 
+    // A rail failure with the bank on leaves isolation off until the power-down that software
+    // requests. From the failure the partition's registers and memory are unknown, as for any
+    // loss, but its outputs are not forced, and they pass the open clamps into the always-on side.
+    // Until isolation is on, the clamp outputs and scan_out[5] behind its clamp are not checked,
+    // and until the power-down asserts the partition's reset, neither is the rule that the reset
+    // is held, since the controller does not act on the loss. No grant reads an upper block in
+    // that time, so no unknown is selected into always-on logic, and every other output, and in
+    // a netlist every always-on register, is still checked in every cycle.
+    bit loss_window = 1'b0;
+    bit loss_reset_window = 1'b0;
+
     // Rail and isolation as the board and the power controller's register see them
     // The register's polarity in a netlist is learnt right after reset, when isolation is on.
     bit isolation_polarity = 1'b1;
@@ -171,8 +182,10 @@ module power_cycle_tb;
             report_unknown("reg_ack or reg_rdata");
         if ($isunknown(fh_dl_out))
             report_unknown("fh_dl_out");
-        if ($isunknown({pwr_sw_en, scan_out}))
-            report_unknown("pwr_sw_en or scan_out");
+        if ($isunknown({pwr_sw_en, scan_out[4:0]}))
+            report_unknown("pwr_sw_en or scan_out[4:0]");
+        if (!loss_window && $isunknown(scan_out[5]))
+            report_unknown("scan_out[5]");
     endfunction
 
     // Look for unknowns on the always-on side in every cycle
@@ -182,9 +195,9 @@ module power_cycle_tb;
         if (watch) begin
             held_cycles += outputs_held;
             lost_cycles += state_lost;
-            if (state_lost && dut.u_upper_bank.rst_n !== 1'b0)
+            if (state_lost && !loss_reset_window && dut.u_upper_bank.rst_n !== 1'b0)
                 report_once("partition reset not held while VDD_SW is down");
-            if (clamps_unknown()) begin
+            if (!loss_window && clamps_unknown()) begin
                 string found [$];
                 unknown_clamps(found);
                 foreach (found[index])
@@ -361,9 +374,378 @@ module power_cycle_tb;
             fail("pwr_sw_en still high after UPPER_EMPTY");
         sdus_during[$sformatf("power-down %s", when)] = sdus_read - read_before;
         note($sformatf("switch open, %0d SDUs read back during the power-down", sdus_read - read_before));
-        reg_expect(REG_STATUS, 32'h0104, 32'h031E);
+        reg_expect(REG_STATUS, 32'h0104, 32'h431E);
         if (!outputs_held || !state_lost)
             fail("the partition is not held unknown after the power-down");
+    endtask
+
+    // Size a queue with a size query, which waits for its response
+    task automatic query_size(int queue, output int bytes);
+        int waited = 0;
+        int responses_before;
+        responses_before = responses;
+        bytes = -1;
+        @(negedge clk_core);
+        cmd_valid = 1'b1;
+        cmd_op = 2'(OP_SIZE);
+        cmd_queue = 8'(queue);
+        cmd_bytes = 16'd0;
+        while (cmd_ready !== 1'b1) begin
+            @(negedge clk_core);
+            if (++waited > 5000) begin
+                fail($sformatf("size query of queue %0d never accepted", queue));
+                break;
+            end
+        end
+        @(negedge clk_core);
+        cmd_valid = 1'b0;
+        waited = 0;
+        while (responses == responses_before && waited < 3000) begin
+            @(negedge clk_core);
+            waited++;
+        end
+        if (responses == responses_before)
+            fail($sformatf("no response to the size query of queue %0d", queue));
+        else if (last_rsp_queue !== 8'(queue) || last_rsp_error !== 1'b0)
+            fail($sformatf("size query of queue %0d answered with queue %0d, error %b", queue, last_rsp_queue,
+                           last_rsp_error));
+        else
+            bytes = last_rsp_bytes;
+    endtask
+
+    // Fill every block, fail the rail and recover as software must: power down, size and
+    // acknowledge every queue without reading it, wait for the drain, then clear SUPPLY_LOST
+    int bytes_discarded = 0;
+
+    task automatic lose_supply();
+        longint end_cycle;
+        int waited;
+        int bytes;
+        int read_before;
+
+        note("supply loss with every block in use");
+        for (int index = 0; index < 32; index++)
+            send_sdu(100 + index, CAPACITY_BYTES, end_cycle);
+        wait_core(20);
+        expect_free(0, "with all blocks in use before the supply loss");
+
+        // the normal sequences so far left SUPPLY_LOST clear
+        reg_expect(REG_STATUS, 32'h0002, 32'h4002);
+
+        // the bank stays on and only SUPPLY_LOST reports the loss
+        rail_failed = 1'b1;
+        loss_window = 1'b1;
+        loss_reset_window = 1'b1;
+        fork
+            begin
+                @(posedge isolated);
+                loss_window = 1'b0;
+                note("isolation on after the supply loss");
+            end
+            begin
+                @(negedge dut.u_upper_bank.rst_n);
+                loss_reset_window = 1'b0;
+                note("partition reset asserted after the supply loss");
+            end
+        join_none
+        wait_core(20);
+        reg_expect(REG_STATUS, 32'h4202, 32'h470A);
+
+        // power down, and free every block without reading it
+        read_before = sdus_read;
+        reg_write(REG_CONTROL, 32'h2);
+        reg_expect(REG_STATUS, 32'h4008, 32'h400E);
+        for (int index = 0; index < 32; index++) begin
+            query_size(100 + index, bytes);
+            if (bytes != CAPACITY_BYTES)
+                fail($sformatf("queue %0d holds %0d bytes after the supply loss, %0d sent", 100 + index, bytes,
+                               CAPACITY_BYTES));
+            acknowledge(100 + index, CAPACITY_BYTES);
+            expected_bytes[100 + index].delete();
+            bytes_discarded += CAPACITY_BYTES;
+        end
+
+        // lower-bank traffic runs while the drain ends
+        traffic_start();
+        wait_status(UPPER_EMPTY, 1'b1, 20000, waited);
+        waited = 0;
+        while (pwr_sw_en !== 1'b0 && waited < 200) begin
+            @(negedge clk_core);
+            waited++;
+        end
+        if (pwr_sw_en !== 1'b0)
+            fail("pwr_sw_en still high after UPPER_EMPTY that followed the supply loss");
+        if (loss_window || loss_reset_window)
+            fail("isolation or the partition reset not on after the power-down that followed the supply loss");
+        reg_expect(REG_STATUS, 32'h4104, 32'h431E);
+        reg_write(REG_STATUS, 32'h4000);
+        reg_expect(REG_STATUS, 32'h0104, 32'h431E);
+        if (!outputs_held || !state_lost)
+            fail("the partition is not held unknown after the power-down that followed the supply loss");
+        wait_core(300);
+        traffic_stop();
+        sdus_during["power-down after the supply loss"] = sdus_read - read_before;
+        note($sformatf("switch open, %0d SDUs read back during the power-down", sdus_read - read_before));
+        expect_free(254, "after the power-down that followed the supply loss");
+
+        // the board restores the rail, and the bank powers up as usual
+        rail_failed = 1'b0;
+    endtask
+
+    // Register writes from one phase of clk_reg against clk_core
+    // A write is raised at the falling edge of clk_reg after the aligned one, and the port takes
+    // it at one of the next three rising edges. Where those edges and the aligned one lie 1 ns or
+    // more from a rising edge of clk_core, every write crosses in the same number of cycles.
+    localparam real EDGE_MARGIN_NS = 1.0;
+    localparam real PHASE_WINDOW_NS = 1.3;
+    real write_phase = -1.0;
+    realtime core_edge_time = 0.0;
+
+    always @(posedge clk_core)
+        core_edge_time = $realtime;
+
+    function automatic real core_phase(real offset);
+        while (offset >= core_period)
+            offset -= core_period;
+        while (offset < 0.0)
+            offset += core_period;
+        return offset;
+    endfunction
+
+    function automatic bit phase_clear(real phase);
+        real offsets [4];
+        offsets = '{0.0, 1.5 * reg_period, 2.5 * reg_period, 3.5 * reg_period};
+        foreach (offsets[index]) begin
+            real offset;
+            offset = core_phase(phase + offsets[index]);
+            if (offset < EDGE_MARGIN_NS || offset > core_period - EDGE_MARGIN_NS)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // Take the first window of clear phases, in steps of 50 ps
+    function automatic real pick_write_phase();
+        for (int start = 0; start * 0.05 < core_period; start++) begin
+            bit clear;
+            clear = 1'b1;
+            for (int step = 0; step * 0.05 <= PHASE_WINDOW_NS; step++)
+                clear &= phase_clear((start + step) * 0.05);
+            if (clear)
+                return start * 0.05;
+        end
+        return -1.0;
+    endfunction
+
+    task automatic align_write();
+        int waited = 0;
+        if (write_phase < 0.0)
+            write_phase = pick_write_phase();
+        if (write_phase < 0.0) begin
+            fail("bench: no phase of clk_reg keeps a register write clear of clk_core edges");
+            return;
+        end
+        do begin
+            @(negedge clk_reg);
+            if (++waited > 200) begin
+                fail("bench: clk_reg never came to the phase chosen for register writes");
+                break;
+            end
+        end while (core_phase($realtime - core_edge_time - write_phase) > PHASE_WINDOW_NS);
+    endtask
+
+    // SDUs beside a power-down request
+    // The cycle in which the request takes effect cannot be seen at the ports. A POWER_UP write from
+    // the same phase passes the same handshake, so the first beat of an SDU is swept around the
+    // cycle in which that write raises pwr_sw_en. Before each point the lower blocks are cycled
+    // behind the upper ones, so that the ingress holds upper blocks at the request. An SDU that took
+    // an upper block holds the drain until it is acknowledged, which tells on which side of the
+    // request each point fell: U for an upper block, L for lower ones, in lower case where the
+    // point had errors.
+    localparam int POWER_DOWN_SWEEP = 3;
+    localparam int SWEEP_QUEUE = 180;
+    localparam int SWEEP_BYTES = 256;
+    localparam int DRAIN_WAIT = 800;
+
+    function automatic string from_rise(int offset);
+        if (offset == 0)
+            return "at the switch's rise";
+        if (offset == -1)
+            return "1 cycle before the switch's rise";
+        if (offset == 1)
+            return "1 cycle after the switch's rise";
+        if (offset < 0)
+            return $sformatf("%0d cycles before the switch's rise", -offset);
+        return $sformatf("%0d cycles after the switch's rise", offset);
+    endfunction
+
+    // Power up from the chosen phase, and give the cycle, counted from the aligned edge, at whose
+    // falling edge pwr_sw_en is first seen high
+    task automatic power_up_timed(output int rise_after);
+        int waited;
+        longint base;
+        align_write();
+        base = cycle;
+        rise_after = -1;
+        fork
+            reg_write(REG_CONTROL, 32'h1);
+            begin
+                while (pwr_sw_en !== 1'b1 && cycle < base + 400)
+                    @(negedge clk_core);
+                if (pwr_sw_en === 1'b1)
+                    rise_after = int'(cycle - base);
+            end
+        join
+        wait_status(UPPER_ON, 1'b1, 5000, waited);
+        if (outputs_held || state_lost)
+            fail("the partition is still held unknown with UPPER_ON set");
+    endtask
+
+    // Write POWER_DOWN from the chosen phase while an SDU arrives whose first beat is offered at
+    // the falling edge beat_after cycles after the aligned edge
+    task automatic power_down_beside_sdu(int beat_after);
+        longint base;
+        longint end_cycle;
+        align_write();
+        base = cycle;
+        fork
+            reg_write(REG_CONTROL, 32'h2);
+            begin
+                // the sender offers its first beat at the falling edge after the one it starts at
+                while (cycle < base + beat_after - 1)
+                    @(negedge clk_core);
+                send_sdu(SWEEP_QUEUE, SWEEP_BYTES, end_cycle);
+            end
+        join
+    endtask
+
+    task automatic sdu_beside_power_down();
+        int waited;
+        int rise_after;
+        string sides;
+        bit seen_upper;
+        bit seen_lower;
+
+        // Power down with no block queued, which drains by itself
+        note("SDUs beside power-down requests, with upper blocks held ready");
+        reg_write(REG_CONTROL, 32'h2);
+        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+        wait_core(30);
+        if (pwr_sw_en !== 1'b0)
+            fail("pwr_sw_en still high after UPPER_EMPTY before the sweep");
+        expect_free(254, "with the bank off before the sweep");
+
+        rise_after = -1;
+        sides = "";
+        for (int offset = -POWER_DOWN_SWEEP; offset <= POWER_DOWN_SWEEP; offset++) begin
+            int measured;
+            int errors_before;
+            bit drained;
+            longint start;
+            longint end_cycle;
+            logic [31:0] status;
+            logic [31:0] overflows;
+            logic [31:0] drops;
+            string side;
+            string outcome;
+
+            // Power up and take the switch's rise from the first point
+            errors_before = errors;
+            power_up_timed(measured);
+            if (rise_after < 0) begin
+                rise_after = measured;
+                note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the aligned edge", rise_after));
+                if (rise_after <= POWER_DOWN_SWEEP + 1) begin
+                    fail("bench: pwr_sw_en rose too early for the sweep to start before it");
+                    return;
+                end
+            end else if (measured != rise_after) begin
+                fail($sformatf("bench: a POWER_UP write raised pwr_sw_en after %0d cycles, the first after %0d",
+                               measured, rise_after));
+            end
+
+            // Cycle the lower blocks behind the upper ones, acknowledged unread
+            for (int index = 0; index < 16; index++)
+                send_sdu(100 + index, CAPACITY_BYTES, end_cycle);
+            wait_core(20);
+            for (int index = 0; index < 16; index++) begin
+                acknowledge(100 + index, CAPACITY_BYTES);
+                expected_bytes[100 + index].delete();
+                bytes_discarded += CAPACITY_BYTES;
+            end
+            wait_core(30);
+            expect_free(510, "with the lower blocks cycled behind the upper ones");
+
+            // Request the power-down beside the SDU
+            start = cycle;
+            power_down_beside_sdu(rise_after + offset);
+            wait_core(12);
+            reg_expect(REG_STATUS, 32'h0000, 32'h0002);
+
+            // Wait for the drain, which ends by itself unless the SDU holds an upper block
+            drained = 1'b0;
+            while (!drained && cycle - start < DRAIN_WAIT) begin
+                reg_read(REG_STATUS, status);
+                drained = status[UPPER_EMPTY] === 1'b1;
+            end
+            side = drained ? "L" : "U";
+
+            // Read the SDU back and free it, which ends the drain
+            read_back(SWEEP_QUEUE, SWEEP_BYTES);
+            wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+            waited = 0;
+            while (pwr_sw_en !== 1'b0 && waited < 200) begin
+                @(negedge clk_core);
+                waited++;
+            end
+            if (pwr_sw_en !== 1'b0)
+                fail("pwr_sw_en still high after UPPER_EMPTY beside an SDU");
+            reg_expect(REG_STATUS, 32'h0104, 32'h431E);
+            if (!outputs_held || !state_lost)
+                fail("the partition is not held unknown after a power-down beside an SDU");
+
+            // Check that no SDU was dropped, and clear what a drop left for the next point
+            reg_read(REG_OVERFLOW_COUNT, overflows);
+            reg_read(REG_DROP_COUNT, drops);
+            if (overflows !== 32'h0 || drops !== 32'h0) begin
+                fail($sformatf("SDU with its first beat offered %s dropped: OVERFLOW_COUNT %0d, DROP_COUNT %0d",
+                               from_rise(offset), overflows, drops));
+                reg_write(REG_OVERFLOW_COUNT, 32'h0);
+                reg_write(REG_DROP_COUNT, 32'h0);
+            end
+            expected_bytes[SWEEP_QUEUE].delete();
+            if (drained)
+                outcome = "lower blocks only";
+            else
+                outcome = "an upper block held the drain";
+            if (errors != errors_before) begin
+                side = side.tolower();
+                outcome = {outcome, ", with errors"};
+            end
+            sides = {sides, side};
+            note($sformatf("SDU offered %s: %s", from_rise(offset), outcome));
+        end
+
+        // Check that upper blocks went to the first SDUs of the sweep alone
+        seen_upper = 1'b0;
+        seen_lower = 1'b0;
+        for (int index = 0; index < sides.len(); index++) begin
+            if (sides.getc(index) == "L") begin
+                seen_lower = 1'b1;
+            end else if (sides.getc(index) == "U") begin
+                seen_upper = 1'b1;
+                if (seen_lower)
+                    fail($sformatf("SDU offered %s got an upper block, after an earlier one got none",
+                                   from_rise(index - POWER_DOWN_SWEEP)));
+            end
+        end
+        note($sformatf("sides of the request for SDUs offered from %0d cycles before the switch's rise to %0d after: %s",
+                       POWER_DOWN_SWEEP, POWER_DOWN_SWEEP, sides));
+        if (!seen_upper)
+            fail("bench: no SDU of the sweep got an upper block, so the ingress never held one at the request");
+        if (!seen_lower)
+            fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
+        expect_free(254, "with the bank off after the sweep");
     endtask
 
     initial begin
@@ -379,7 +761,7 @@ module power_cycle_tb;
         if ($isunknown(isolation_register))
             fail("isolation register unknown after reset");
         reg_expect(REG_ID, ID_VALUE);
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
 `ifdef NETLIST
         note($sformatf("watching %0d always-on registers, %0d clamps and every top-level output", ALWAYS_ON_REGISTERS,
                        ALWAYS_ON_CLAMPS));
@@ -417,6 +799,20 @@ module power_cycle_tb;
         expect_free(510, "after the second power-up");
         check_capacity(512, "after the second power-up");
 
+        // Lose the rail with the bank on, recover and power up again
+        lose_supply();
+        traffic_start();
+        wait_core(200);
+        power_up("after the supply loss");
+        wait_core(300);
+        traffic_stop();
+        expect_free(510, "after the power-up that followed the supply loss");
+        check_capacity(512, "after the supply loss");
+        reg_expect(REG_STATUS, 32'h0002, 32'h4002);
+
+        // SDUs beside power-down requests, with upper blocks held ready
+        sdu_beside_power_down();
+
         // Counters and totals
         reg_expect(REG_DROP_COUNT, 32'h0);
         reg_expect(REG_OVERFLOW_COUNT, 32'h0);
@@ -424,10 +820,11 @@ module power_cycle_tb;
         for (int queue = 0; queue < 256; queue++)
             if (expected_bytes[queue].size() > 0)
                 fail($sformatf("queue %0d never sent %0d of its bytes", queue, expected_bytes[queue].size()));
-        if (bytes_received != bytes_sent)
-            fail($sformatf("%0d bytes sent, %0d received", bytes_sent, bytes_received));
-        note($sformatf("%0d SDUs and %0d bytes sent, %0d bytes received intact, %0d grants", sdus_sent, bytes_sent,
-                       bytes_received, grants_done));
+        if (bytes_received + bytes_discarded != bytes_sent)
+            fail($sformatf("%0d bytes sent, %0d received and %0d discarded unread", bytes_sent, bytes_received,
+                           bytes_discarded));
+        note($sformatf("%0d SDUs and %0d bytes sent, %0d bytes received intact, %0d discarded, %0d grants", sdus_sent,
+                       bytes_sent, bytes_received, bytes_discarded, grants_done));
         note($sformatf("partition outputs held unknown for %0d cycles, state lost for %0d", held_cycles,
                        lost_cycles));
         $display("FIGURE sdus %0d", sdus_sent);

@@ -37,8 +37,9 @@ module txb_tb #(
     localparam int REFUSED = 11;
     localparam int ACK_BUSY = 12;
     localparam int ALL_EMPTY = 13;
+    localparam int SUPPLY_LOST = 14;
 
-    localparam logic [31:0] ID_VALUE = 32'h54584201;
+    localparam logic [31:0] ID_VALUE = 32'h54584202;
     localparam logic [31:0] BIST_PASS_LOWER = 32'h00550055;
     localparam logic [31:0] BIST_PASS_ALL = 32'h00555555;
 
@@ -1036,6 +1037,11 @@ module txb_tb #(
     always @(posedge clk_reg)
         reg_edge_time = $realtime;
 
+    realtime core_edge_time = 0.0;
+
+    always @(posedge clk_core)
+        core_edge_time = $realtime;
+
     always @(reg_ack)
         if ($realtime > 1.0 && $realtime != reg_edge_time && !(reg_ack === 1'b0 && !rst_reg_n))
             fail($sformatf("reg_ack changed to %b between clk_reg edges", reg_ack));
@@ -1054,6 +1060,9 @@ module txb_tb #(
     int glitch_high = 40;
     int glitch_low = 10;
     int glitch_pulses = 8;
+
+    // a dip of the rail for one clk_core cycle, on top of the board mode
+    longint dip_cycle = -1;
 
     always @(negedge clk_core) begin
         if (!pwr_sw_en) begin
@@ -1075,6 +1084,8 @@ module txb_tb #(
                         pwr_good <= 1'b1;
                 end
             endcase
+            if (cycle == dip_cycle)
+                pwr_good <= 1'b0;
         end
     end
 
@@ -1539,6 +1550,84 @@ module txb_tb #(
         @(negedge clk_core);
     endtask
 
+    // ---------------------------------------------------------------
+    // register accesses from one phase of clk_reg against clk_core
+    // ---------------------------------------------------------------
+
+    // An access starts two clk_reg cycles after a falling edge of clk_reg that lies 1 ns or more
+    // from a rising edge of clk_core, as do its own falling edge and the next three rising edges
+    // at which the port can take it. Within one window of such phases every access crosses into
+    // clk_core after the same number of cycles, so a dip of pwr_good placed by its cycle count
+    // from the first edge meets the access at the same point, also a few cycles before it starts.
+    localparam real PHASE_MARGIN_NS = 1.0;
+    localparam real PHASE_WINDOW_NS = 1.3;
+    localparam int ACCESS_LEAD = 2;
+    real access_phase = -1.0;
+
+    function automatic real core_phase(real offset);
+        while (offset >= core_period)
+            offset -= core_period;
+        while (offset < 0.0)
+            offset += core_period;
+        return offset;
+    endfunction
+
+    function automatic bit phase_clear(real phase);
+        real offsets [5];
+        offsets = '{0.0, ACCESS_LEAD * reg_period, (ACCESS_LEAD + 0.5) * reg_period, (ACCESS_LEAD + 1.5) * reg_period,
+                    (ACCESS_LEAD + 2.5) * reg_period};
+        foreach (offsets[index]) begin
+            real offset;
+            offset = core_phase(phase + offsets[index]);
+            if (offset < PHASE_MARGIN_NS || offset > core_period - PHASE_MARGIN_NS)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // the first window of clear phases, in steps of 50 ps
+    function automatic real pick_access_phase();
+        for (int start = 0; start * 0.05 < core_period; start++) begin
+            bit clear;
+            clear = 1'b1;
+            for (int step = 0; step * 0.05 <= PHASE_WINDOW_NS; step++)
+                clear &= phase_clear((start + step) * 0.05);
+            if (clear)
+                return start * 0.05;
+        end
+        return -1.0;
+    endfunction
+
+    task automatic align_access();
+        int waited = 0;
+        if (access_phase < 0.0)
+            access_phase = pick_access_phase();
+        if (access_phase < 0.0) begin
+            fail("bench: no phase of clk_reg keeps a register access clear of clk_core edges");
+            return;
+        end
+        do begin
+            @(negedge clk_reg);
+            if (++waited > 200) begin
+                fail("bench: clk_reg never came to the phase chosen for register accesses");
+                break;
+            end
+        end while (core_phase($realtime - core_edge_time - access_phase) > PHASE_WINDOW_NS);
+    endtask
+
+    // an access from the chosen phase, with pwr_good low for the one clk_core cycle that
+    // starts dip_after cycles after the edge of the phase
+    task automatic access_with_dip(bit write, logic [7:0] address, logic [31:0] data, int dip_after,
+                                   output logic [31:0] read_data);
+        align_access();
+        dip_cycle = cycle + dip_after;
+        repeat (ACCESS_LEAD) @(negedge clk_reg);
+        reg_access(write, address, data, read_data);
+        while (cycle <= dip_cycle)
+            @(negedge clk_core);
+        dip_cycle = -1;
+    endtask
+
     // wait until the blocks of the last acknowledge can be allocated
     task automatic wait_blocks_settled();
         while (cycle < last_free_response + 16)
@@ -1665,7 +1754,7 @@ module txb_tb #(
         traffic_drain();
         auto_acknowledge = 1'b0;
         empty_all_queues();
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
         check_free_count(256);
         check_counters();
     endtask
@@ -2008,6 +2097,7 @@ module txb_tb #(
         wait_grants();
         switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 10));
         empty_all_queues();
+        short_grant_after_block_crossing();
 
         // A queue two places apart, first alone and then behind a grant of its own queue.
         // The first grant starts in word 3 after the egress was idle.
@@ -2349,7 +2439,7 @@ module txb_tb #(
         command_done(OP_RESERVED, 9, 0);
         reg_expect(REG_ACK_ERROR_COUNT, 32'h1);
         empty_all_queues();
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
         check_free_count(256);
     endtask
 
@@ -2448,7 +2538,7 @@ module txb_tb #(
         predict_overflow = 1'b0;
         empty_all_queues();
         check_free_count(256);
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
     endtask
 
     // random traffic in the background
@@ -2466,7 +2556,7 @@ module txb_tb #(
     task automatic check_reset_registers();
         logic [31:0] value;
         reg_read(REG_STATUS, value);
-        if ((value & 32'h3FFE) != 32'h2100)
+        if ((value & 32'h7FFE) != 32'h2100)
             fail($sformatf("STATUS %08h after core reset", value));
         reg_expect(REG_SCRATCH, 32'h0);
         reg_expect(REG_BIST_RESULT, 32'h0);
@@ -2716,11 +2806,11 @@ module txb_tb #(
                 end else if (hit == HIT_BEFORE_START) begin
                     fail($sformatf("POWER_UP write lost with a core reset %0.0f ns before it started", reset_at));
                 end
-            end else if (pwr_sw_en || (status & 32'h3FFF) != 32'h2101) begin
+            end else if (pwr_sw_en || (status & 32'h7FFF) != 32'h2101) begin
                 fail($sformatf("STATUS %08h, pwr_sw_en %0d after a core reset %0.0f ns into a POWER_UP write", status,
                                pwr_sw_en, reset_at));
             end
-            reg_expect(REG_STATUS, settled_status, 32'h3FFF);
+            reg_expect(REG_STATUS, settled_status, 32'h7FFF);
         end
 
         // ID read under a core reset
@@ -2764,19 +2854,23 @@ module txb_tb #(
         note($sformatf("register resets cut %0d acknowledges short", acks_hit));
         if (acks_hit == 0)
             fail("no register reset came while reg_ack was high");
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
     endtask
 
     task automatic power_up(int limit = 3000);
-        int waited;
         reg_write(REG_CONTROL, 32'h1);
+        wait_bank_on(limit);
+    endtask
+
+    task automatic wait_bank_on(int limit = 3000);
+        int waited;
         wait_status(UPPER_ON, 1'b1, limit, waited);
         note($sformatf("bank on %0d cycles after the request", waited));
 
         // the reseed is complete by the time UPPER_ON is set
         free_expected += 256;
         check_free_count(free_expected);
-        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
+        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
     endtask
 
     task automatic power_down(int limit = 3000);
@@ -2784,10 +2878,286 @@ module txb_tb #(
         reg_write(REG_CONTROL, 32'h2);
         wait_status(UPPER_EMPTY, 1'b1, limit, waited);
         wait_core(20);
-        reg_expect(REG_STATUS, 32'h0105, 32'h031F);
+        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
         if (pwr_sw_en)
             fail("pwr_sw_en high after power-down");
         free_expected -= 256;
+    endtask
+
+    // The clk_core cycle, counted from the edge of the chosen phase, in which an access samples
+    // STATUS. It is found as the one dip of pwr_good that a read sees in PWR_GOOD.
+    task automatic find_sample_cycle(output int sample);
+        logic [31:0] status;
+        int seen;
+        seen = 0;
+        sample = -1;
+        for (int dip_after = 0; dip_after < 56; dip_after++) begin
+            access_with_dip(1'b0, REG_STATUS, 32'h0, dip_after, status);
+            if (!status[PWR_GOOD]) begin
+                sample = dip_after;
+                seen++;
+            end
+        end
+        note($sformatf("a STATUS read sees a dip of pwr_good placed %0d cycles after the edge of the chosen phase",
+                       sample));
+        if (seen != 1) begin
+            fail($sformatf("bench: a STATUS read saw %0d of the one-cycle dips of pwr_good, expected one", seen));
+            sample = -1;
+        end
+    endtask
+
+    // A clearing write leaves SUPPLY_LOST set when the loss is seen in the cycle in which the
+    // write takes effect or later, and clears it when the loss came earlier. A write is taken to
+    // take effect in the cycle in which a read from the same phase samples STATUS, because both
+    // pass the same handshake. The dip lasts one cycle, so that the loss is seen in one cycle.
+    task automatic clear_beside_loss();
+        logic [31:0] status;
+        logic [31:0] ignored;
+        int sample;
+        string outcomes;
+
+        find_sample_cycle(sample);
+        if (sample < 0)
+            return;
+        if (sample < 3) begin
+            fail("bench: the clearing writes cannot be swept from 3 cycles before the sample");
+            return;
+        end
+        outcomes = "";
+        for (int dip_after = sample - 3; dip_after <= sample + 3; dip_after++) begin
+            reg_write(REG_STATUS, 32'h4000);
+            reg_expect(REG_STATUS, 32'h0, 32'h4000);
+            access_with_dip(1'b1, REG_STATUS, 32'h4000, dip_after, ignored);
+            status_read(status);
+            outcomes = {outcomes, status[SUPPLY_LOST] ? "1" : "0"};
+            if (status[SUPPLY_LOST] != (dip_after >= sample))
+                fail($sformatf("SUPPLY_LOST reads %0d with the loss seen %0d cycles after the clearing write, expected %0d",
+                               status[SUPPLY_LOST], dip_after - sample, dip_after >= sample));
+        end
+        note($sformatf("SUPPLY_LOST after clearing writes with the loss seen 3 cycles before to 3 after them: %s",
+                       outcomes));
+        reg_write(REG_STATUS, 32'h4000);
+        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+    endtask
+
+    // Recover from a loss as software must: power down, size and acknowledge every queue
+    // without reading it, wait for the drain, then clear SUPPLY_LOST
+    task automatic recover_from_loss();
+        int waited;
+        reg_write(REG_CONTROL, 32'h2);
+        reg_expect(REG_STATUS, 32'h4008, 32'h400E);
+        for (int q = 0; q < 256; q++)
+            if (held_bytes(q) > 0) begin
+                command_done(OP_SIZE, q, 0);
+                command_done(OP_ACK, q, held_bytes(q));
+            end
+        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+        note($sformatf("drain after the loss ended %0d cycles after the last acknowledge", waited));
+        wait_status(POWER_BUSY, 1'b0, 3000, waited);
+        reg_expect(REG_STATUS, 32'h4105, 32'h431F);
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after the power-down that followed a supply loss");
+        reg_write(REG_STATUS, 32'h4000);
+        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
+        wait_blocks_settled();
+        settling_blocks.delete();
+        free_expected = 256;
+        check_free_count(256);
+    endtask
+
+    // ---------------------------------------------------------------
+    // SDUs beside a power-down request
+    // ---------------------------------------------------------------
+
+    // first beats from this many cycles before the switch's rise to as many after it
+    localparam int POWER_DOWN_SWEEP = 6;
+    localparam int SWEEP_QUEUE = 180;
+    localparam int SWEEP_BYTES = 256;
+
+    // a drain with no upper block queued ends well within this
+    localparam int DRAIN_WAIT = 1000;
+
+    function automatic string from_rise(int offset);
+        if (offset == 0)
+            return "at the switch's rise";
+        if (offset == -1)
+            return "1 cycle before the switch's rise";
+        if (offset == 1)
+            return "1 cycle after the switch's rise";
+        if (offset < 0)
+            return $sformatf("%0d cycles before the switch's rise", -offset);
+        return $sformatf("%0d cycles after the switch's rise", offset);
+    endfunction
+
+    // Power up from the chosen phase, and give the cycle, counted from the edge of the phase, at
+    // whose falling edge pwr_sw_en is first seen high
+    task automatic power_up_timed(output int rise_after);
+        logic [31:0] ignored;
+        longint base;
+        align_access();
+        base = cycle;
+        rise_after = -1;
+        fork
+            begin
+                repeat (ACCESS_LEAD) @(negedge clk_reg);
+                reg_access(1'b1, REG_CONTROL, 32'h1, ignored);
+            end
+            begin
+                while (!pwr_sw_en && cycle < base + 400)
+                    @(negedge clk_core);
+                if (pwr_sw_en)
+                    rise_after = int'(cycle - base);
+            end
+        join
+        wait_bank_on();
+    endtask
+
+    // Write POWER_DOWN from the chosen phase while an SDU arrives whose first beat is offered at
+    // the falling edge beat_after cycles after the edge of the phase, and give the cycles that
+    // the beat then waited for s_axis_tready
+    task automatic power_down_beside_sdu(int beat_after, output int beat_waited);
+        logic [31:0] ignored;
+        longint base;
+        align_access();
+        base = cycle;
+        fork
+            begin
+                repeat (ACCESS_LEAD) @(negedge clk_reg);
+                reg_access(1'b1, REG_CONTROL, 32'h2, ignored);
+            end
+            begin
+                while (cycle < base + beat_after)
+                    @(negedge clk_core);
+                send_sdu(SWEEP_QUEUE, SWEEP_BYTES);
+            end
+        join
+        beat_waited = int'(in_first_cycle - base) - beat_after;
+    endtask
+
+    // The cycle in which a power-down request takes effect cannot be seen at the ports. A POWER_UP
+    // write from the same phase passes the same handshake, so the first beat of an SDU is swept
+    // around the cycle in which that write raises pwr_sw_en. Before each point the lower blocks are
+    // cycled behind the upper ones, so that the ingress holds upper blocks at the request. An SDU
+    // that took an upper block holds the drain until it is acknowledged, which tells on which side
+    // of the request each point fell: U for an upper block, L for lower ones, in lower case where
+    // the point had errors.
+    task automatic sdu_beside_power_down();
+        int rise_after;
+        string sides;
+        bit seen_upper;
+        bit seen_lower;
+
+        note("power: SDUs beside power-down requests, with upper blocks held ready");
+        rise_after = -1;
+        sides = "";
+        for (int offset = -POWER_DOWN_SWEEP; offset <= POWER_DOWN_SWEEP; offset++) begin
+            int measured;
+            int errors_before;
+            int waited;
+            int beat_waited;
+            int drain_cycles;
+            bit drained;
+            longint start;
+            logic [31:0] status;
+            logic [31:0] overflows;
+            logic [31:0] drops;
+            string side;
+            string outcome;
+
+            // Power up and take the switch's rise from the first point
+            errors_before = errors;
+            power_up_timed(measured);
+            if (rise_after < 0) begin
+                rise_after = measured;
+                note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the edge of the chosen phase",
+                               rise_after));
+                if (rise_after <= POWER_DOWN_SWEEP) begin
+                    fail("bench: pwr_sw_en rose too early for the sweep to start before it");
+                    return;
+                end
+            end else if (measured != rise_after) begin
+                fail($sformatf("bench: a POWER_UP write raised pwr_sw_en after %0d cycles, the first after %0d",
+                               measured, rise_after));
+            end
+
+            // Cycle the lower blocks behind the upper ones
+            for (int q = 0; q < 16; q++)
+                send_sdu(200 + q, 1024);
+            wait_core(12);
+            for (int q = 0; q < 16; q++)
+                command_done(OP_ACK, 200 + q, 1024);
+            check_free_count(512);
+
+            // Request the power-down beside the SDU
+            start = cycle;
+            power_down_beside_sdu(rise_after + offset, beat_waited);
+            wait_core(12);
+            reg_expect(REG_STATUS, 32'h0000, 32'h0002);
+
+            // Wait for the drain, which ends by itself unless the SDU holds an upper block
+            drained = 1'b0;
+            while (!drained && cycle - start < DRAIN_WAIT) begin
+                status_read(status);
+                drained = status[UPPER_EMPTY];
+            end
+            drain_cycles = int'(cycle - start);
+            side = drained ? "L" : "U";
+
+            // Read the SDU back and free it, which ends the drain
+            request(SWEEP_QUEUE, SWEEP_BYTES);
+            wait_grants();
+            command_done(OP_ACK, SWEEP_QUEUE, SWEEP_BYTES);
+            wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+            wait_status(POWER_BUSY, 1'b0, 3000, waited);
+            reg_expect(REG_STATUS, 32'h0105, 32'h431F);
+            if (pwr_sw_en)
+                fail("pwr_sw_en high after a power-down beside an SDU");
+            wait_blocks_settled();
+            settling_blocks.delete();
+            free_expected = 256 - total_held_blocks();
+            check_free_count(free_expected);
+
+            // Check that no SDU was dropped, and clear the counters for the next point
+            reg_read(REG_OVERFLOW_COUNT, overflows);
+            reg_read(REG_DROP_COUNT, drops);
+            if (overflows != 0 || drops != 0) begin
+                fail($sformatf("SDU with its first beat offered %s dropped: OVERFLOW_COUNT %0d, DROP_COUNT %0d",
+                               from_rise(offset), overflows, drops));
+                reg_write(REG_OVERFLOW_COUNT, 32'h0);
+                reg_write(REG_DROP_COUNT, 32'h0);
+            end
+            if (drained)
+                outcome = $sformatf("lower blocks only, drain over %0d cycles after the request", drain_cycles);
+            else
+                outcome = "an upper block held the drain";
+            if (errors != errors_before) begin
+                side = side.tolower();
+                outcome = {outcome, ", with errors"};
+            end
+            sides = {sides, side};
+            note($sformatf("SDU offered %s, first beat taken %0d cycles later: %s", from_rise(offset), beat_waited,
+                           outcome));
+        end
+
+        // Check that upper blocks went to the first SDUs of the sweep alone
+        seen_upper = 1'b0;
+        seen_lower = 1'b0;
+        for (int index = 0; index < sides.len(); index++) begin
+            if (sides.getc(index) == "L") begin
+                seen_lower = 1'b1;
+            end else if (sides.getc(index) == "U") begin
+                seen_upper = 1'b1;
+                if (seen_lower)
+                    fail($sformatf("SDU offered %s got an upper block, after an earlier one got none",
+                                   from_rise(index - POWER_DOWN_SWEEP)));
+            end
+        end
+        note($sformatf("sides of the request for SDUs offered from %0d cycles before the switch's rise to %0d after: %s",
+                       POWER_DOWN_SWEEP, POWER_DOWN_SWEEP, sides));
+        if (!seen_upper)
+            fail("bench: no SDU of the sweep got an upper block, so the ingress never held one at the request");
+        if (!seen_lower)
+            fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
     endtask
 
     task automatic test_power();
@@ -2800,11 +3170,11 @@ module txb_tb #(
         start_up();
         reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
         reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
 
         // power-down of an off bank is refused
         reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h2901, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2901, 32'h7FFF);
         clear_refused();
 
         // power-up with traffic running, and the requests refused while it runs
@@ -2818,26 +3188,54 @@ module txb_tb #(
         board_delay = 200;
         reg_write(REG_CONTROL, 32'h1);
         reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h080A);
+        reg_expect(REG_STATUS, 32'h0808, 32'h480A);
         reg_write(REG_CONTROL, 32'h4);
         reg_expect(REG_STATUS, 32'h0800, 32'h0820);
         clear_refused();
         wait_status(UPPER_ON, 1'b1, 3000, waited);
         note($sformatf("bank on after %0d more cycles", waited));
         free_expected += 256;
-        reg_expect(REG_STATUS, 32'h0603, 32'h0F1F);
+        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
 
-        // pwr_good falling while on is ignored, and a second power-up is refused
+        // Hold more blocks than the lower bank has, then lose the supply. The bank stays on and
+        // only SUPPLY_LOST reports it. No data is read from here to the acknowledges below,
+        // because the bytes of upper blocks are undefined after a loss.
+        traffic_drain();
+        for (int q = 0; q < 20; q++)
+            send_sdu(230 + q, 1024);
+        wait_core(12);
         board_mode = BOARD_DEAD;
         wait_core(200);
-        reg_expect(REG_STATUS, 32'h0203, 32'h0F1F);
+        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+
+        // A clearing write while pwr_good still reads low leaves the bit set, because it is
+        // set again in every cycle of the loss
+        reg_write(REG_STATUS, 32'h4000);
+        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+
+        // pwr_good rising again, a refused power-up and clearing REFUSED all keep it
         board_mode = BOARD_NORMAL;
+        wait_core(20);
+        reg_expect(REG_STATUS, 32'h4603, 32'h4F1F);
         reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0802, 32'h080A);
+        reg_expect(REG_STATUS, 32'h4802, 32'h480A);
         clear_refused();
+        reg_expect(REG_STATUS, 32'h4000, 32'h4800);
+
+        // a clearing write clears it, and one beside a loss in the same cycle does not
+        reg_write(REG_STATUS, 32'h4000);
+        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+        clear_beside_loss();
+
+        // lose the supply for good and recover, then power up for the drain below
+        board_mode = BOARD_DEAD;
+        wait_core(50);
+        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+        recover_from_loss();
+        board_mode = BOARD_NORMAL;
+        power_up();
 
         // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
-        traffic_drain();
         empty_all_queues();
         check_free_count(512);
         for (int q = 0; q < 16; q++)
@@ -2855,12 +3253,12 @@ module txb_tb #(
 
         // power-down waits for the acknowledges while lower traffic goes on
         reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h0008, 32'h000E);
+        reg_expect(REG_STATUS, 32'h0008, 32'h400E);
         traffic_start();
         wait_core(1500);
         reg_write(REG_CONTROL, 32'h2);
         reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h080E);
+        reg_expect(REG_STATUS, 32'h0808, 32'h480E);
         if (!pwr_sw_en)
             fail("power-down finished while queues hold upper blocks");
         clear_refused();
@@ -2873,7 +3271,7 @@ module txb_tb #(
         wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
         note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
         wait_core(30);
-        reg_expect(REG_STATUS, 32'h0105, 32'h031F);
+        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
         if (pwr_sw_en)
             fail("pwr_sw_en high after power-down");
         wait_blocks_settled();
@@ -2903,7 +3301,7 @@ module txb_tb #(
             fail("power-up never timed out");
         else if (held_for < 1995 || held_for > 2080)
             fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
-        reg_expect(REG_STATUS, 32'h0110, 32'h031A);
+        reg_expect(REG_STATUS, 32'h0110, 32'h431A);
 
         // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
         reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
@@ -2913,11 +3311,11 @@ module txb_tb #(
         glitch_low = 8;
         glitch_pulses = 14;
         reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0008, 32'h001A);
+        reg_expect(REG_STATUS, 32'h0008, 32'h401A);
         glitch_start = switch_rise_cycle;
         while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
             status_read(status);
-            if (status[UPPER_ON] || !status[POWER_BUSY])
+            if (status[UPPER_ON] || !status[POWER_BUSY] || status[SUPPLY_LOST])
                 fail($sformatf("STATUS %08h while pwr_good glitches", status));
         end
         wait_status(UPPER_ON, 1'b1, 3000, waited);
@@ -2927,7 +3325,7 @@ module txb_tb #(
         free_expected += 256;
         check_free_count(free_expected);
         board_mode = BOARD_NORMAL;
-        reg_expect(REG_STATUS, 32'h0602, 32'h0F1E);
+        reg_expect(REG_STATUS, 32'h0602, 32'h4F1E);
 
         // power-down with traffic but nothing left queued drains by itself
         traffic_start();
@@ -2938,6 +3336,21 @@ module txb_tb #(
         check_free_count(256);
         ready_mode = READY_HIGH;
         check_counters();
+
+        // no SDU is lost to the start of a drain, with upper blocks held ready
+        sdu_beside_power_down();
+        supply_loss_cases();
+
+        // a core reset clears SUPPLY_LOST
+        power_up();
+        board_mode = BOARD_DEAD;
+        wait_core(50);
+        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+        @(negedge clk_reg);
+        core_reset();
+        board_mode = BOARD_NORMAL;
+        check_reset_registers();
+        wait_ready();
     endtask
 
     task automatic run_bist(output int cycles, output logic [31:0] result);
@@ -2990,7 +3403,7 @@ module txb_tb #(
         $display("FIGURE bist_cycles %0d", cycles);
         if (result != BIST_PASS_LOWER)
             fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
-        reg_expect(REG_STATUS, 32'h2141, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2141, 32'h7FFF);
         check_free_count(256);
         send_sdu(9, 300);
         wait_core(12);
@@ -3041,7 +3454,7 @@ module txb_tb #(
         board_delay = 400;
         reg_write(REG_CONTROL, 32'h1);
         reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0808, 32'h0828);
+        reg_expect(REG_STATUS, 32'h0808, 32'h4828);
         clear_refused();
 
         // review case c: BIST with the bank on, then all 512 blocks and a power-down
@@ -3049,7 +3462,7 @@ module txb_tb #(
         run_bist(cycles, result);
         if (result != BIST_PASS_ALL)
             fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
-        reg_expect(REG_STATUS, 32'h2643, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2643, 32'h7FFF);
         free_expected = 512;
         check_free_count(512);
         predict_overflow = 1'b1;
@@ -3116,7 +3529,7 @@ module txb_tb #(
         if (pwr_sw_en)
             fail("pwr_sw_en high after test_mode fell with the bank off");
         wait_core(20);
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
         board_delay = 100;
         power_up();
         power_down();
@@ -3151,9 +3564,12 @@ module txb_tb #(
         check_counters();
         empty_all_queues();
         check_free_count(256);
-        reg_expect(REG_STATUS, 32'h2101, 32'h3FFF);
+        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
         note($sformatf("%0d SDUs, %0d grants, %0d responses", sdus_committed, grants_done, responses_seen));
     endtask
+
+    `include "tb/txb_tb_mutant_cases.svh"
+    `include "tb/txb_tb_supply_cases.svh"
 
     // ---------------------------------------------------------------
     // main
