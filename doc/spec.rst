@@ -299,6 +299,10 @@ After reset the upper bank is off: isolation set, its clock gated, its ``rst_n``
 
 Lower-bank traffic continues through both sequences. A power or BIST request is refused while initialization, BIST, drain or reseed runs.
 
+Ingress decides its ``s_axis_tready`` a cycle ahead, from the drain state of that cycle, so it judges whether its head spare may be used by the drain state of the cycle before the beat. A first beat in the cycle in which the drain starts can therefore still take an upper spare, which is queued as usual, and no SDU is dropped because the drain began. The return of an upper spare to the free list waits for the same registered state.
+
+The register file reports a loss of VDD_SW as ``SUPPLY_LOST`` while the bank serves data, that is while ``UPPER_ON`` is set or a power sequence runs with the isolation off. ``pwr_good`` is qualified before the isolation is removed and falls only after the bank is clamped again, so no normal sequence sets the flag.
+
 The static IR-drop limit is 2% per rail at 1.25 times the heaviest workload for that rail. Because drop scales with current, this is 1.6% at the workload itself. Drops of the two levels add, so the limit is shared between them.
 
 .. list-table:: IR-drop budget (1.2 V nominal)

@@ -108,6 +108,8 @@ module ingress (
     logic       malformed;
     logic [4:0] keep_bytes;
     logic       spare_usable;
+    logic       upper_usable_q;
+    logic       spare_barred;
     logic       needs_block;
     logic       takes_block;
     logic       overflow;
@@ -133,7 +135,10 @@ module ingress (
         end
     end
 
-    assign spare_usable = (spare_count_q != 2'd0) && !(drain_active && spare_q[0][8]);
+    // Bar an upper spare by the drain state that ready was decided on, a cycle earlier. A first
+    // beat accepted in the cycle in which the drain starts would otherwise lose its spare.
+    assign spare_barred = !upper_usable_q && spare_q[0][8];
+    assign spare_usable = (spare_count_q != 2'd0) && !spare_barred;
     assign needs_block  = beat && (starting || (!dropping_q && block_full_q));
     assign takes_block  = needs_block && spare_usable;
     assign overflow     = needs_block && !spare_usable;
@@ -170,7 +175,7 @@ module ingress (
     logic [1:0] spare_left;
 
     // Hand back an upper block held in advance when a power-down drain starts
-    assign return_spare = !takes_block && drain_active && (spare_count_q != 2'd0) && spare_q[0][8] && !return_valid_q;
+    assign return_spare = !takes_block && spare_barred && (spare_count_q != 2'd0) && !return_valid_q;
     assign spare_remove = takes_block || return_spare;
     assign spare_left   = spare_count_q - {1'b0, spare_remove};
     assign alloc_take   = alloc_valid && port_enable && (spare_left < 2'd2);
@@ -227,6 +232,7 @@ module ingress (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q             <= 1'b0;
+            upper_usable_q      <= 1'b0;
             in_sdu_q            <= 1'b0;
             dropping_q          <= 1'b0;
             dropping_overflow_q <= 1'b0;
@@ -240,6 +246,7 @@ module ingress (
         end else begin
             ready_q <= port_enable && !stall_d && !release_pending_d
                        && (!next_needs_block || spare_usable_d || free_empty);
+            upper_usable_q <= !drain_active;
             in_sdu_q     <= in_sdu_d;
             dropping_q   <= dropping_d;
             block_full_q <= block_full_d;

@@ -60,7 +60,7 @@ module register_file (
     localparam logic [7:0] ADDRESS_BIST_CYCLES     = 8'h0A;
     localparam logic [7:0] ADDRESS_SCRATCH         = 8'h0B;
 
-    localparam logic [31:0] DESIGN_ID = 32'h5458_4201;
+    localparam logic [31:0] DESIGN_ID = 32'h5458_4202;
 
     logic        write_strobe;
     logic        control_write;
@@ -88,7 +88,9 @@ module register_file (
     logic        bist_done_q;
     logic        bist_fail_q;
     logic        bist_fail_found;
-    logic [13:0] status;
+    logic        bank_serving;
+    logic        supply_lost_q;
+    logic [14:0] status;
 
     assign write_strobe  = access_valid && access_write;
     assign control_write = write_strobe && (access_address == ADDRESS_CONTROL);
@@ -137,6 +139,22 @@ module register_file (
             refused_q <= 1'b1;
         end else if (write_strobe && (access_address == ADDRESS_STATUS) && access_write_data[11]) begin
             refused_q <= 1'b0;
+        end
+    end
+
+    // Report a supply loss while the bank serves data
+    // That is from the removal of isolation during a power-up to its return during a power-down.
+    // pwr_good is qualified only before isolation is removed, and falls only after it returns, so
+    // no normal sequence sets the flag. A loss beside a clearing write wins.
+    assign bank_serving = upper_on || (power_busy && !isolated);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            supply_lost_q <= 1'b0;
+        end else if (bank_serving && !pwr_good_sync) begin
+            supply_lost_q <= 1'b1;
+        end else if (write_strobe && (access_address == ADDRESS_STATUS) && access_write_data[14]) begin
+            supply_lost_q <= 1'b0;
         end
     end
 
@@ -216,6 +234,7 @@ module register_file (
 
     // Assemble the status word
     assign status = {
+        supply_lost_q,
         all_empty,
         command_busy,
         refused_q,
@@ -236,7 +255,7 @@ module register_file (
     always_comb begin
         case (access_address)
             ADDRESS_ID:              access_read_data = DESIGN_ID;
-            ADDRESS_STATUS:          access_read_data = {18'd0, status};
+            ADDRESS_STATUS:          access_read_data = {17'd0, status};
             ADDRESS_BIST_RESULT:     access_read_data = {8'd0, bist_result_q};
             ADDRESS_FREE_COUNT:      access_read_data = {22'd0, free_count};
             ADDRESS_DROP_COUNT:      access_read_data = {16'd0, drop_count_q};
