@@ -1,7 +1,7 @@
 # Netlist checks
 
 .PHONY: checks check-reset check-scan check-power check-bist \
-        check-reset-rtl check-reset-netlist check-reset-fault check-scan-netlist check-scan-fault \
+        check-reset-rtl check-reset-netlist check-reset-fault check-scan-netlist check-scan-fault check-scan-mux-fault \
         check-power-rtl check-power-netlist check-power-fault check-bist-rtl check-bist-netlist check-bist-fault
 
 CHECKS_OUT ?= $(BUILD)/checks
@@ -121,7 +121,7 @@ check-reset-fault:
 
 # Scan shift through every chain, with the chains read from the netlists
 
-check-scan: check-scan-netlist check-scan-fault
+check-scan: check-scan-netlist check-scan-fault check-scan-mux-fault
 
 # Trace the chains of a top netlist ($(1) top netlist, $(2) folder)
 define check_trace_chains
@@ -143,6 +143,23 @@ check-scan-fault:
 	$(call check_trace_chains,$(CHECKS_OUT)/scan/fault/txb.v,$(CHECKS_OUT)/scan/fault)
 	$(call check_write_list,$(CHECKS_OUT)/scan/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/scan/fault/txb.v tb/scan_shift_tb.sv,NETLIST,$(CHECKS_OUT)/scan/fault)
 	$(call check_must_fail,scan shift on $(notdir $(FAULT_scan)),$(CHECKS_OUT)/scan/fault.f,scan_shift_tb,$(NETLIST_OPTIONS) +period_ns=$(SCAN_PERIOD_NS),$(FAULT_MESSAGE_scan),$(CHECKS_OUT)/scan/fault.log)
+
+# A plain flop joins a chain only behind a mux whose select is scan_en. Tie
+# that select on the netlist and the chain must stop there.
+FAULT_scan_mux := tests/cases/scan_mux_select_tied.sed
+
+check-scan-mux-fault:
+	$(call check_need_netlists,$(NETLISTS))
+	$(call check_apply_fault,$(FAULT_scan_mux),$(CHECKS_OUT)/scan/mux_fault/txb.v)
+	@if python3 scripts/scan_chains.py --top $(CHECKS_OUT)/scan/mux_fault/txb.v --partition $(NETLIST_upper_bank) \
+	    $(foreach m,$(PDK_CELLS)/sg13g2_stdcell.v $(CHECK_SRAM_MODELS),--cells $(m)) \
+	    --include $(CHECKS_OUT)/scan/mux_fault/scan_chains.svh > $(CHECKS_OUT)/scan/mux_fault/trace.log 2>&1; then \
+	    echo "scan chains passed a chain whose scan mux is tied off"; exit 1; \
+	elif ! grep -q 'the chain from .* stops after' $(CHECKS_OUT)/scan/mux_fault/trace.log; then \
+	    echo "scan chains failed on the tied scan mux, but not where the chain stops"; \
+	    tail -3 $(CHECKS_OUT)/scan/mux_fault/trace.log; exit 1; \
+	fi
+	@echo "scan chains on $(notdir $(FAULT_scan_mux)): fails as it must: $$(grep -m1 'stops after' $(CHECKS_OUT)/scan/mux_fault/trace.log)"
 
 # Power-down and power-up with the partition held unknown while isolated
 

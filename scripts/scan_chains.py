@@ -8,6 +8,8 @@ import sys
 from netlist import Connectivity, read_directions, read_modules
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+PLAIN_FLOP = re.compile(r"sg13g2_dfrbp_\d+")
+SCAN_MUX = re.compile(r"sg13g2_mux2_\d+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
 CLAMP = re.compile(r"sg13g2_and2_\d+")
@@ -18,6 +20,42 @@ PARTITION = "upper_bank"
 def fail(message):
     print(f"scan chains: {message}")
     sys.exit(1)
+
+
+def source_port(netlist, bit):
+    """The port that drives a bit through buffers and inverters, and whether it arrives
+    inverted, or None."""
+    inverted = False
+    for _ in range(256):
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "PORT":
+            return pin, inverted
+        if instance == "ASSIGN":
+            bit = pin
+            continue
+        cell = netlist.cell(instance)
+        if INVERTER.fullmatch(cell):
+            inverted = not inverted
+        elif not BUFFER.fullmatch(cell):
+            return None
+        bit = netlist.net(instance, "A")
+    return None
+
+
+def muxed_flop(netlist, mux):
+    """The plain flop that a scan mux feeds alone, with scan_en on its select, or None."""
+    if source_port(netlist, netlist.net(mux, "S")) != ("scan_en", False):
+        return None
+    loads = netlist.loads.get(netlist.net(mux, "X"), [])
+    if len(loads) != 1:
+        return None
+    instance, pin = loads[0]
+    if instance in ("PORT", "ASSIGN") or pin != "D" or not PLAIN_FLOP.fullmatch(netlist.cell(instance)):
+        return None
+    return instance
 
 
 def next_on_chain(netlist, bit):
@@ -41,6 +79,8 @@ def next_on_chain(netlist, bit):
             cell = netlist.cell(instance)
             if SCAN_FLOP.fullmatch(cell) and pin == "SCD":
                 found.append((instance, pin, inverted, clamp))
+            elif SCAN_MUX.fullmatch(cell) and pin == "A1" and muxed_flop(netlist, instance):
+                found.append((muxed_flop(netlist, instance), "D", inverted, clamp))
             elif cell == PARTITION and pin == "scan_in":
                 found.append((instance, pin, inverted, clamp))
             elif BUFFER.fullmatch(cell):
@@ -97,7 +137,7 @@ def trace(netlist, start, end_name, partition_chain):
             if pin != end_name:
                 fail(f"the chain from {start} ends at {pin}, not at {end_name}")
             return flops, inversions % 2 == 1, clamps
-        if pin == "SCD":
+        if pin in ("SCD", "D"):
             flops.append((instance, None))
             bit = netlist.net(instance, "Q")
         else:
@@ -158,7 +198,12 @@ def main():
         print(f"chain {index}: {len(flops)} flops on {clock}{', inverted' if inverted else ''}"
               f"{', through ' + ', '.join(clamps) if clamps else ''}")
 
+    # Every clocked flop must be on a chain, a plain one behind its scan mux.
+    # Spare flops with tied clocks are not registers of the design.
     top_flops = {name for name, (cell, _) in top.module.instances.items() if SCAN_FLOP.fullmatch(cell)}
+    for name, (cell, _) in top.module.instances.items():
+        if PLAIN_FLOP.fullmatch(cell) and clock_of(top, top.net(name, "CLK")) in ("clk_core", "clk_reg"):
+            top_flops.add(name)
     missing = top_flops - on_chains
     if missing:
         fail(f"{len(missing)} flops of txb are on no chain, {sorted(missing)[0]} first")
