@@ -17,20 +17,22 @@ THREADS ?= 4
 -include mk/checks.mk
 -include mk/crosscheck.mk
 -include mk/handoff_check.mk
+-include mk/eco.mk
 -include mk/current_density.mk
 
 .PHONY: all test ci clean signoff
 all: place
 
-# Rebuild both levels to GDS and their hand-off views, sign off the
-# partition and then the top, and run the project's own checks. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release.
+# Rebuild release 1.0 from its commit, apply the metal-only change of
+# release 1.1 to its top, sign off the partition and then the patched top,
+# and run the project's own checks on them. Give SIGNOFF_FLAGS=--record to
+# renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds-upper views-upper handoff
+signoff: eco-handoff
 	signoff run signoff/upper_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/txb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks crosscheck check-handoff
+	$(MAKE) checks-release
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,12 +1,29 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.0, the run of ``make signoff`` on commit ``824c9ba`` (*Release 1.0*, runs/signoff.csv).
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.1, the run of ``make signoff`` that its record names (*Release 1.1*, runs/signoff.csv), unless a figure names release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only revision of release 1.0 (commit ``824c9ba``). It adds ``SUPPLY_LOST`` to ``STATUS``, sets the revision byte of ``ID`` to 2, and stops the ingress from dropping an SDU whose first beat meets the start of a power-down. The change rewires spare cells of the top on Metal1 to Metal5 and Via1 to Via4. The partition is release 1.0's, unchanged.
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 1.0
+======================================================  ================================================================================
+``txb.gds`` (Metal1 to Metal5 and Via1 to Via4)         outline, core and the partition's place
+register map: ``STATUS`` bit 14, ``ID`` 0x54584202      every pin, its layer, place and order (``txb.pins``), and ``txb.lef``
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         supply taps and the TopMetal1 and TopMetal2 grid
+netlist ``txb.v`` and ``txb_CORNER.spef``               ``upper_bank.v``, its parasitics and its GDS
+scan chains 0 and 1, one flop longer each               ``txb.upf``, the power sequences and their timing
+======================================================  ================================================================================
+
+The release 1.1 sign-off holds the outline, the pins and their order, the cells and their places, and the TopVia1 to TopMetal2 layers equal to release 1.0's. You can rebuild release 1.0 alone from its commit with ``make handoff`` in a checkout of ``824c9ba``, and ``make base`` in this one does the same under ``build/base/``.
 
 Hand-off views
 --------------
 
-``make handoff`` takes both levels to GDS and gathers the views of the top in ``build/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it).
+``make eco-handoff`` rebuilds release 1.0 from its commit, applies the change of release 1.1 to its top and gathers the views of the top in ``build/eco/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it). ``make handoff`` still takes the current RTL through the whole flow into ``build/txb/handoff/``, but that layout is not the released one.
 
 ======================================================  =====================================================================================
 File                                                    Contents
@@ -21,7 +38,7 @@ File                                                    Contents
 ``txb.pins``                                            pin order
 ======================================================  =====================================================================================
 
-``make signoff`` rebuilds both levels, signs off the partition and then the top, runs the project's own checks and reads every hand-off view back with ``make check-handoff``. That check compares the abstract's setup and hold slack at every port, at the slow, typical and fast corners, with the routed block's own, within 0.020 ns. It also compares the GDS top cell and its size with the LEF and the pin order with the final DEF, and it reads the UPF through the flow's reader. The abstract cannot carry the maximum-delay constraints on ``pwr_good``, ``rst_core_n`` and ``rst_reg_n``, so its arcs for those three inputs read up to 2.2 ns more slack than the block at the slow corner, and you should not take them at face value.
+``make signoff`` rebuilds release 1.0, applies the change, signs off the partition and then the patched top, runs the project's own checks and reads every hand-off view back with ``make check-handoff``. That check compares the abstract's setup and hold slack at every port, at the slow, typical and fast corners, with the routed block's own, within 0.020 ns. It also compares the GDS top cell and its size with the LEF and the pin order with the final DEF, and it reads the UPF through the flow's reader. The abstract cannot carry the maximum-delay constraints on ``pwr_good``, ``rst_core_n`` and ``rst_reg_n``, so its arcs for those three inputs read up to 2.2 ns more slack than the block at the slow corner, and you should not take them at face value.
 
 Outline and pins
 ----------------
@@ -172,7 +189,7 @@ Number  Name                 Use
 ======  ===================  ================================================================================================
 0x01    ``CONTROL``          bit 0 ``POWER_UP``, bit 1 ``POWER_DOWN``, bit 2 ``BIST_START``
 0x02    ``STATUS``           bit 1 ``UPPER_ON``, 2 ``UPPER_EMPTY``, 3 ``POWER_BUSY``, 4 ``POWER_TIMEOUT``, 8 ``ISOLATED``,
-                             9 ``PWR_SW_EN``, 10 ``PWR_GOOD``, 11 ``REFUSED``
+                             9 ``PWR_SW_EN``, 10 ``PWR_GOOD``, 11 ``REFUSED``, 14 ``SUPPLY_LOST``
 0x08    ``PWR_GOOD_CYCLES``  cycles that ``pwr_good`` must stay high, 64 after reset
 0x09    ``PWR_TIMEOUT``      cycles that a power-up waits for a qualified ``pwr_good``, 0x100000 after reset
 ======  ===================  ================================================================================================
@@ -183,7 +200,7 @@ While VDD_SW is off, the block clamps every output of the partition to 0 on the 
 
 * ``pwr_sw_en`` drives the switch's enable, and low opens the switch.
 * ``pwr_good`` is high only while VDD_SW is within its operating range at the block's taps. The block synchronizes it, and it needs no timing.
-* VDD_SW is never removed while ``pwr_sw_en`` is high. The block ignores ``pwr_good`` falling while the bank is on, and the upper bank's data would be lost without notice.
+* VDD_SW is removed only when ``pwr_sw_en`` is low, in normal use. If the board loses it while the bank serves data, the block does not stop, but it sets ``SUPPLY_LOST`` (``STATUS`` bit 14, from release 1.1), and your software must then take the bank down as *Transmit buffer interface*, Loss of the switched supply, describes. The data in the upper bank is lost, and grants that reach it send undefined bytes until then.
 * VDD_SW is fed only through the switch, at the same 1.2 V as VDD. The block has no level shifters.
 * ``scan_en`` and ``test_mode`` are tied low in functional use, because ``test_mode`` forces ``pwr_sw_en`` high.
 
@@ -212,7 +229,8 @@ Every register is a scan flop, and ``scan_en`` selects shift in every flop and c
 ========================  ============  ======  ==========
 Chains                    Clock         Rail    Flops
 ========================  ============  ======  ==========
-0 to 2                    ``clk_core``  VDD     1,268 each
+0 and 1                   ``clk_core``  VDD     1,269 each
+2                         ``clk_core``  VDD     1,268
 3                         ``clk_core``  VDD     1,266
 4                         ``clk_reg``   VDD     85
 5, through the partition  ``clk_core``  VDD_SW  280
@@ -236,15 +254,16 @@ BIST runs walking ones, a power-of-two address test and March C- on all twelve S
 Spare cells and metal-only changes
 ----------------------------------
 
-The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 31 clusters and ``upper_bank`` one in the release run, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain. A metal-only change proceeds as follows:
+The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 31 clusters and ``upper_bank`` one in the release run, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain until a change uses it.
 
-#. Change the RTL, and work out the gates that the change needs.
-#. Find the spare cluster nearest the cells that the change touches, with a query on the routed database of the level (``build/LEVEL/6_final.odb``).
-#. Disconnect the spare cells' inputs from their ties and connect the cells into the nets of the change. A spare flop also needs its clock from the nearest clock net of its domain and its reset from the domain's reset.
-#. Route the changed nets incrementally on the routed database, with every other wire, the placement and the filler cells left as they are, so that only metal and via layers change.
-#. Extract, write the views and the hand-off folder again, and re-run the sign-off of the changed level and then of the top. A change in ``upper_bank`` needs both, because the top's GDS holds the partition.
+A metal-only change runs through the stages in ``eco/``, each with its own database under ``build/eco/txb/``, and release 1.1 was made with them:
 
-``make signoff`` rebuilds a level from synthesis when its RTL changes. For a metal-only change, run the sign-off command on the changed layout instead (``signoff run signoff/upper_bank.toml``, then ``signoff run signoff/txb.toml``), followed by ``make checks crosscheck``.
+#. ``eco/find_nets.py`` finds the nets of the frozen netlist that carry the functions the change reads, by simulating the netlist.
+#. ``eco/connect.tcl`` rewires the spare cells nearest the logic they serve (``7_1_connect.odb``, with a report of every cell and pin in ``reports/connect.rpt``). A spare flop becomes a register with a spare mux in front as its scan multiplexer, stitched into the nearest chain of its unit, and takes its clock from the nearest clock net with room for a load through two spare inverters, because every leaf of the tree already drives the kit's fanout limit of 8.
+#. ``eco/route.tcl`` routes the touched nets incrementally over the standing wires (``7_2_route.odb``).
+#. ``eco/finish.tcl`` checks the routes and antennas and writes the final database, netlist and parasitics, and the flow's own view and GDS steps follow.
+
+The changed RTL is synthesized again, and sign-off proves the patched netlist equal to that netlist and compares the layout with release 1.0's (``[frozen]`` in ``signoff/txb.toml``). Release 1.1 used 25 spare cells in four clusters of ``txb`` (*Metal-only change of release 1.1*). ``reports/connect.rpt`` lists them, and the rest stay tied.
 
 Left to the chip
 ----------------
@@ -252,5 +271,5 @@ Left to the chip
 These were not done in the block:
 
 * The GDS carries no metal fill. Density is the chip's, and the sign-off deck did not check it. The TopMetal1 and TopMetal2 straps alone cover 50% and 60% of those layers (*Static IR drop of txb*).
-* Current density on the straps and vias was not checked, and the static drop was analysed at the typical corner only, with no dynamic drop.
+* The static drop was analysed at the typical corner only, with no dynamic drop. Current density on the grid is checked against the technology's DC limits at the sign-off workload (``make check-current``, *Static IR drop of txb*), but not under AC or peak currents.
 * Scan capture and timing simulation with delays were not checked (*Netlist checks*).

@@ -74,20 +74,21 @@ STAGING_DEPTH ?=
 PARAMETERS_txb := $(if $(STAGING_DEPTH),STAGING_DEPTH=$(STAGING_DEPTH))
 PARAMETERS_upper_bank :=
 
+# $(1) level, $(2) partition views, $(3) boxes, $(4) folder if not the level's
 define synthesis
-	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	@mkdir -p $(or $(4),$(BUILD)/$(1))/synth $(or $(4),$(BUILD)/$(1))/logs
 	@echo "Synthesizing $(1)"
-	@rm -rf $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/synth/hints
+	@rm -rf $(or $(4),$(BUILD)/$(1))/synth/stages $(or $(4),$(BUILD)/$(1))/synth/hints
 	@start=$$(date +%s); \
-	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(BUILD)/$(1)/synth) THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(or $(4),$(BUILD)/$(1))/synth) THREADS=$(THREADS) \
 	SYNTH_SDC=$(abspath $(SYNTH_SDC_$(1))) SYNTH_LIBS="$(CELL_LIB_SLOW)" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS_SLOW) $(2)" TECH_LEF=$(TECH_LEF) \
 	SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$(3)" SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
-	$(PIN) $(SYNTHESIZE) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
-	echo "synth $$(($$(date +%s) - start)) s" >> $(BUILD)/$(1)/logs/times.txt
-	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth/results.rpt
+	$(PIN) $(SYNTHESIZE) > $(or $(4),$(BUILD)/$(1))/logs/synth.log 2>&1 \
+	    || { tail -30 $(or $(4),$(BUILD)/$(1))/logs/synth.log; exit 1; }; \
+	echo "synth $$(($$(date +%s) - start)) s" >> $(or $(4),$(BUILD)/$(1))/logs/times.txt
+	@grep -E '^(cells|registers|area|worst slack)' $(or $(4),$(BUILD)/$(1))/synth/results.rpt
 endef
 
 $(UPPER)/synth.stamp: FORCE

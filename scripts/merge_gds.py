@@ -75,6 +75,9 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+
+    # Leave the dates out, so that a rebuild gives the same bytes
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.output, save)
     print(f"merge_gds: wrote {args.output} with top cell {top.name}, {len(top.called_cells())} cells below it")

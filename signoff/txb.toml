@@ -2,13 +2,23 @@ include = "signoff/txb.limits.toml"
 design = "designs/txb.json"
 
 [vars]
-# Where the partition's abstract and timing views are written
-upper_views = "build/upper_bank/views"
+# Release 1.1 is release 1.0's layout, rebuilt from its commit, with a
+# metal-only change on the top. The partition is release 1.0's.
+base = "build/base/build"
+upper_views = "build/base/build/upper_bank/views"
 
 [files]
-synth = "build/txb/synth/txb.v"
-def = "build/txb/6_final.def"
-gds = "build/txb/6_final.gds"
+synth = "build/eco/synth/txb.v"
+def = "build/eco/txb/6_final.def"
+gds = "build/eco/txb/6_final.gds"
+
+# The change uses placed spare cells alone and leaves the upper masks as
+# they were
+[frozen]
+start = "$base/txb/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 adds the STATUS bit SUPPLY_LOST and the new ID by rewiring spare cells on Metal1 to Metal5 and Via1 to Via4"
 
 [[mode]]
 name = "func"
@@ -68,7 +78,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "upper_bank"
 lef = "$upper_views/upper_bank.lef"
-gds = "build/upper_bank/6_final.gds"
+gds = "$base/upper_bank/6_final.gds"
 lib = { slow = "$upper_views/upper_bank_slow.lib", typical = "$upper_views/upper_bank_typ.lib", fast = "$upper_views/upper_bank_fast.lib" }
 
 # Register port handshake
@@ -111,10 +121,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets to every register, and the tester holds them inactive while it shifts"
 
-# Spare cells need no entry here. Ties hold every input of a cluster and its outputs have no
-# nets, so structure finds nothing to list. The timer takes the spare flops' tied clock pins as
+# Unused spare cells need no entry here. Ties hold every input of a cluster and its outputs have
+# no nets, so structure finds nothing to list. The timer takes the spare flops' tied clock pins as
 # constant, not as unclocked, and equivalence passes with them in place because they drive
-# nothing. The spare flops are plain reset flops outside the scan chains.
+# nothing. The spare flop that holds SUPPLY_LOST is a plain reset flop with a spare mux in front
+# as its scan multiplexer.
 
 # Scan, inserted by the flow
 [[inserted]]

@@ -1,10 +1,12 @@
 include = "signoff/upper_bank.limits.toml"
 design = "designs/upper_bank.json"
 
+# The partition is release 1.0's, rebuilt from its commit and left as it
+# was by release 1.1
 [files]
-synth = "build/upper_bank/synth/upper_bank.v"
-def = "build/upper_bank/6_final.def"
-gds = "build/upper_bank/6_final.gds"
+synth = "build/base/build/upper_bank/synth/upper_bank.v"
+def = "build/base/build/upper_bank/6_final.def"
+gds = "build/base/build/upper_bank/6_final.gds"
 
 [[mode]]
 name = "func"
