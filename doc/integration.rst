@@ -18,7 +18,7 @@ netlist ``txb.v`` and ``txb_CORNER.spef``               ``upper_bank.v``, its pa
 scan chains 0 and 1, one flop longer each               ``txb.upf``, the power sequences and their timing
 ======================================================  ================================================================================
 
-The release 1.1 sign-off holds the outline, the pins and their order, the cells and their places, and the TopVia1 to TopMetal2 layers equal to release 1.0's. You can rebuild release 1.0 alone from its commit with ``make handoff`` in a checkout of ``824c9ba``, and ``make base`` in this one does the same under ``build/base/``.
+The release 1.1 sign-off holds the outline, the pins and their order, the cells and their places, and the TopVia1 to TopMetal2 layers equal to release 1.0's, and in the release run ``txb.lef``, ``txb.pins`` and ``txb.upf`` came out byte-equal to release 1.0's. You can rebuild release 1.0 alone from its commit with ``make handoff`` in a checkout of ``824c9ba``, and ``make base`` in this one does the same under ``build/base/``.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Metal-only change of release 1.1
 ================================
 
-Release 1.1 changes three things in the function of ``txb``. ``STATUS`` gains ``SUPPLY_LOST`` (bit 14), ``ID`` reads revision 2, and the ingress no longer drops an SDU whose first beat meets the start of a power-down drain (design review row P1). All three are made on the release 1.0 layout with the spare cells that 1.0 placed, and ``upper_bank`` is not touched. The figures below come from the development runs of this change on a build of release 1.0 rebuilt from commit ``824c9ba`` with 4 threads. The release record gives those of the release run.
+Release 1.1 changes three things in the function of ``txb``. ``STATUS`` gains ``SUPPLY_LOST`` (bit 14), ``ID`` reads revision 2, and the ingress no longer drops an SDU whose first beat meets the start of a power-down drain (design review row P1). All three are made on the release 1.0 layout with the spare cells that 1.0 placed, and ``upper_bank`` is not touched. The figures below come from the development runs of this change, on a build of release 1.0 rebuilt from commit ``824c9ba``, unless they name the release run (*Release 1.1*).
 
 Base
 ----
@@ -28,7 +28,7 @@ No tool computes a functional patch, so ``eco/find_nets.py`` finds the nets of r
    * - Function
      - Spare cells
    * - ``SUPPLY_LOST`` register, next state and scan mux
-     - 1 flop, 3 NAND2 (one as inverter), 4 NOR2, 2 muxes (one as AND gate), 3 inverters
+     - 1 flop, 4 NAND2 (two as inverters), 4 NOR2, 2 muxes (one as AND gate), 1 inverter
    * - its clock
      - 2 inverters
    * - ``STATUS`` bit 14 read
@@ -64,6 +64,8 @@ The change therefore touches Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMeta
 Result
 ------
 
-Sign-off of the patched top with ``--only frozen,structure,crossings,equiv,size`` passed, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and 59 nets rerouted. The layout groups passed with setup +1.107 ns and hold +0.096 ns, against +1.107 ns and +0.096 ns for release 1.0. The new paths are short and far from critical. The flow's own report on the patched top gave a fast-corner hold of +0.018 ns on a ``scan_in`` input path, against +0.057 ns on release 1.0, because its constraint helper picked another register as the clock's mean arrival once the new sinks were in the tree. Sign-off, which uses its own reference, did not move.
+Sign-off of the patched top with ``--only frozen,structure,crossings,equiv,size`` passed in the development runs, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0. The release run touched 59 nets and counted 80 rerouted, with the neighbours that made way, and gave setup +1.107 ns and hold +0.096 ns, as release 1.0 did (*Release 1.1*). The new paths are short and far from critical. The flow's own report on the patched top gave a fast-corner hold of +0.018 ns on a ``scan_in`` input path, against +0.057 ns on release 1.0, because its constraint helper picked another register as the clock's mean arrival once the new sinks were in the tree. Sign-off, which uses its own reference, did not move.
+
+The first version of the change qualified the loss by ``UPPER_ON`` alone. A review of the change from the interface specification found that a loss during a power-down's drain or a power-up's reseed then went unreported while the bank still served data (design review rows V1 and V2), and the rule became the bank serving data. That took two more NAND2 (one as an inverter) and a mux used as an AND gate, and equivalence and ``frozen`` passed again.
 
 Not checked in these runs: DRC, LVS and the bench, which the release run covers.

@@ -6,7 +6,7 @@ The release 1.0 sign-off run (commit 824c9ba) passed both mutant bars, but eight
    all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
    control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
 
-One of them can be seen at the ports, and a new bench case now catches it. The other seven cannot, for the reasons given below. This record covers the 1.0 draw only. The register file is about to gain a STATUS bit, which can move the draw of the next run.
+One of them can be seen at the ports, and a new bench case now catches it. The other seven cannot, for the reasons given below. This record covers the 1.0 draw. The sign-off run of release 1.1, whose RTL adds a STATUS bit and a register in the ingress, drew the same mutants but for the renumbering of one (28 became 29), and with the new case it caught 26 of 30 in all modules and 17 of 20 in control logic (85%). The seven survivors below survived it too, and 91 was caught.
 
 How the survivors were examined
 -------------------------------
@@ -105,6 +105,6 @@ Mutant 104 inverts bit 1 of the step counter wherever it is read. Started from i
 What was not checked
 --------------------
 
-Signoff's own mutant check was not run on the new bench, so the count of 17 of 20 in the control draw is expected but not measured. The seven verdicts of "not observable" rest on the arguments above and on the recordings of the 12 runs. Only mutant 104 has a proof.
+The seven verdicts of "not observable" rest on the arguments above and on the recordings of the 12 runs. Only mutant 104 has a proof.
 
 While mutants 22 and 95 were examined, it was found that ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay high for three ``clk_core`` cycles after a ``BIST_START`` write is taken, two of them with ``BIST_BUSY`` already set. This goes against the interface specification (section Memory BIST). An acknowledge of 65535 bytes taken in the third of these cycles, for a queue whose only SDU (4 bytes) was taken in the first, ran its walk on tables under test and was answered with 81 bytes, 18 blocks and an error. The design and mutant 22 gave the same answer, because that walk ended long before BIST did. For mutant 22 to show, such a walk would have to last until the free list initializes again after BIST, and no such case was built.

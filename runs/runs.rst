@@ -159,3 +159,40 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0
      - 55.2%
+   * - metal-only change, routing held to Metal1 to Metal3 (metal-only change record)
+     - ``txb``
+     - detailed routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 22,769
+     - 55.2%
+   * - metal-only change, standing layers (metal-only change record)
+     - ``txb``
+     - final
+     - +0.858 (flow)
+     - 0
+     - +0.018 (flow, fast)
+     - 0
+     - 0
+     - 55.2%
+   * - release 1.1, commit ``b3056ad``, partition of release 1.0 (release 1.1 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.240
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - n/a
+   * - release 1.1, commit ``b3056ad``, metal-only change on release 1.0 (release 1.1 record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.107
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 55.2%
+

@@ -15,16 +15,16 @@ txb,bench_switch_idle_short_cycles,4
 txb,cell_area_um2,561276
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,10802
+txb,excepted_endpoints,10806
 txb,exceptions,16
-txb,hold_slack_ns,0.095861
+txb,hold_slack_ns,0.095943
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,177.559
-txb,setup_slack_ns,1.10724
-txb,synth_cells,22661
-txb,timed_endpoints,50326
-txb,wire_length_um,2.97963e+06
+txb,power_mw,177.581
+txb,setup_slack_ns,1.10723
+txb,synth_cells,22563
+txb,timed_endpoints,50338
+txb,wire_length_um,2.98297e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001

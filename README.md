@@ -6,11 +6,11 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 1.0 is the design at commit `824c9ba`. Every figure below comes from one run of `make signoff` on a clean checkout of that commit with an empty build folder and 8 threads (release record in [runs/release.rst](runs/release.rst)), unless the row names another run.
+Release 1.1 is the design at commit `b3056ad`: release 1.0 (commit `824c9ba`) with a metal-only change on the top. Every figure below comes from one run of `make signoff` on a clean checkout of that commit with an empty build folder and 8 threads (release record in [runs/release_1_1.rst](runs/release_1_1.rst)), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.107 ns (txb), +1.240 ns (upper_bank) in every mode and corner; hold +0.096 ns and +0.123 ns; flat across both levels +0.884 ns setup, +0.053 ns hold | sign-off `slack`, `make flat-timing` |
+| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.107 ns (txb), +1.240 ns (upper_bank) in every mode and corner; hold +0.096 ns and +0.123 ns; flat across both levels +0.884 ns setup, +0.052 ns hold | sign-off `slack`, `make flat-timing` |
 | SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.312 ns slow and 0.541 ns fast, no delay cell on any SRAM input | `make level-skew` |
 | Throughput in and out | one 128-bit word per cycle each way | 100% in, 100% out | bench `workload` |
 | Read request to first data | at most 7 cycles | 7 cycles | bench `latency` |
@@ -19,27 +19,35 @@ Release 1.0 is the design at commit `824c9ba`. Every figure below comes from one
 | Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
 | Size | about 30,000 placed instances | 30,970 at detailed placement (both levels, ties and port buffers included, spare cells left out); 32,888 on the final layout with clock tree, repair buffers and 384 spare cells | `5_place` and `6_final` of both levels |
 | Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), 52.0% from synthesized cell area at RTL freeze, 55.2% on the final layout | `make utilization`, sign-off `goals` |
-| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.21% + 0.08%; VSS 0.70% + 0.04% | sign-off `ir` of each level, `make ir-sum` |
+| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.21% + 0.08%; VSS 0.70% + 0.04%; current density at most 0.20 of the DC limit on the grid's metal and 0.36 in a cell's Metal1 pin | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
 | Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
-| Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists | `make check-power` |
-| Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,268 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
+| Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start | `make check-power` |
+| Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,269 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean at both levels | sign-off `drc`, `lvs` |
 | Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, GDS against LEF, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 1.0, commit `824c9ba` (tag `v1.0`). One run of `make signoff` on that commit gave SIGNOFF PASS at both levels (`upper_bank`, then `txb`), and the project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, and the read-back of every hand-off view. `signoff run --release` then passed at both levels on the same build. `signoff/pending` lists nothing open.
+Release 1.1, commit `b3056ad`. One run of `make signoff` on that commit rebuilt release 1.0 from its commit, applied the change and gave SIGNOFF PASS at both levels (`upper_bank`, then `txb`), and the project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, and the read-back of every hand-off view. `signoff run --release` then passed at both levels on the same build. `signoff/pending` lists nothing open. The commit line names each release; the repository carries no release tags.
 
-Closed in this release: idle cycles at a queue switch (review rows D4 and L1 to L3), spare cells for metal-only changes (30 + 1 clusters in the placement record of the spare stage, 31 + 1 in the release run), VDD_SW taps at the die edge, a plain UPF 2.0 hand-off file, and the read-back of the hand-off views.
+Changed from release 1.0, in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)):
+
+- `STATUS` bit 14 `SUPPLY_LOST` reports a loss of VDD_SW while the upper bank serves data, and the interface specification says how software takes the bank down after it.
+- `ID` reads 0x54584202.
+- The ingress no longer drops an SDU whose first beat meets the start of a power-down drain (review row P1, present in release 1.0).
+
+The change adds, removes, moves and resizes no cell. It changes Metal1 to Metal5 and Via1 to Via4, and keeps every base layer, TopVia1 to TopMetal2, the outline, the pins and their order. The partition is release 1.0's. To rebuild release 1.0 alone, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
 
 Known limits, none of them a missed target:
 
-- A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4.
+- A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4. A random search once measured 5 after a one-beat grant (review row P3), not yet reproduced within the stated conditions.
+- For 3 cycles after a `BIST_START` write the data ports still accept transfers (review row P2), and after a power-down request the ingress can hold `s_axis_tready` low for about 255 cycles while the drain discards upper blocks (row P4). Both are open.
 - The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
-- The GDS carries no metal fill, and the sign-off deck did not check density. Current density on the straps was not checked.
+- The GDS carries no metal fill, and the sign-off deck did not check density. Dynamic IR drop was not analysed.
 - The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
+- Seven mutants of the sign-off draw survive, each argued unobservable at the ports, one with a proof ([runs/mutants.rst](runs/mutants.rst)).
 
 ## Using the repository
 
@@ -50,10 +58,15 @@ Known limits, none of them a missed target:
 | `make model-check` | The reference model replayed over the testbench transcripts |
 | `make model` | The protocol models (outside CI) |
 | `make place` | Both levels through detailed placement |
-| `make handoff` | Both levels to GDS, with the hand-off views in `build/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
+| `make handoff` | Both levels of the current RTL through the whole flow to GDS, with the hand-off views in `build/txb/handoff/`. This layout is not the released one |
+| `make base` | Release 1.0 rebuilt from its commit `824c9ba` with that commit's own files, under `build/base/` |
+| `make eco-handoff` | Release 1.1: the metal-only change applied to release 1.0's top (stages in `eco/`), with the hand-off views in `build/eco/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
-| `make signoff` | Every level rebuilt and signed off, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
+| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it and signed off at both levels, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+
+To rebuild release 1.0 as it was signed off, check out commit `824c9ba` and run `make signoff` there, or run `make base` in this checkout, which needs the repository's history.
 
 You need these tools: the `signoff` command (the project's sign-off, required), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` installs rumur from Debian's packages. `.ci/run` installs what the CI run needs and calls `make ci`.
 
