@@ -95,8 +95,9 @@ $(eval $(call route_stages,txb,$(UPPER_ROUTED_VIEWS)))
 $(UPPER)/6_final.gds: $(UPPER)/6_final.def scripts/merge_gds.py
 	$(call stream_gds,upper_bank,,)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(UPPER)/6_final.gds $(UPPER)/views/upper_bank.lef scripts/merge_gds.py
-	$(call stream_gds,txb,$(UPPER)/views/upper_bank.lef,$(UPPER)/6_final.gds)
+# The top takes the partition with its fill
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(UPPER)/6_filled.gds $(UPPER)/views/upper_bank.lef scripts/merge_gds.py
+	$(call stream_gds,txb,$(UPPER)/views/upper_bank.lef,$(UPPER)/6_filled.gds)
 
 # Targets
 
@@ -114,9 +115,9 @@ gds: $(TOP)/6_final.gds
 # Hand-off views of the top, gathered in one folder
 HANDOFF := $(TOP)/handoff
 
-handoff: $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
+handoff: $(TOP)/6_filled.gds $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
 	@mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $(HANDOFF)/txb.gds
+	cp $(TOP)/6_filled.gds $(HANDOFF)/txb.gds
 	cp $(TOP)/views/txb.lef $(HANDOFF)/txb.lef
 	$(foreach c,$(CORNERS),cp $(TOP)/views/txb_$(c).lib $(HANDOFF)/txb_$(c).lib &&) true
 	cp $(TOP)/6_final.v $(HANDOFF)/txb.v

@@ -2,6 +2,7 @@ include = "signoff/txb.limits.toml"
 design = "designs/txb.json"
 
 [vars]
+# Release 1.2 is release 1.1 with metal and active fill at both levels.
 # Release 1.1 is release 1.0's layout, rebuilt from its commit, with a
 # metal-only change on the top. The partition is release 1.0's.
 base = "build/base/build"
@@ -9,16 +10,19 @@ upper_views = "build/base/build/upper_bank/views"
 
 [files]
 synth = "build/eco/synth/txb.v"
-def = "build/eco/txb/6_final.def"
-gds = "build/eco/txb/6_final.gds"
+def = "build/eco/txb/6_filled.def"
+gds = "build/eco/txb/6_filled.gds"
 
-# The change uses placed spare cells alone and leaves the upper masks as
-# they were
+# The fill is drawn in the GDS alone, so the database is release 1.1's
 [frozen]
-start = "$base/txb/6_final.def"
+start = "build/eco/txb/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 adds the STATUS bit SUPPLY_LOST and the new ID by rewiring spare cells on Metal1 to Metal5 and Via1 to Via4"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 adds fill to the GDS of both levels and leaves release 1.1's database as it was"
+
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -78,7 +82,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "upper_bank"
 lef = "$upper_views/upper_bank.lef"
-gds = "$base/upper_bank/6_final.gds"
+gds = "build/eco/upper_bank/6_filled.gds"
 lib = { slow = "$upper_views/upper_bank_slow.lib", typical = "$upper_views/upper_bank_typ.lib", fast = "$upper_views/upper_bank_fast.lib" }
 
 # Register port handshake

@@ -2,11 +2,22 @@ include = "signoff/upper_bank.limits.toml"
 design = "designs/upper_bank.json"
 
 # The partition is release 1.0's, rebuilt from its commit and left as it
-# was by release 1.1
+# was by release 1.1. Release 1.2 adds fill to its GDS.
 [files]
 synth = "build/base/build/upper_bank/synth/upper_bank.v"
-def = "build/base/build/upper_bank/6_final.def"
-gds = "build/base/build/upper_bank/6_final.gds"
+def = "build/eco/upper_bank/6_filled.def"
+gds = "build/eco/upper_bank/6_filled.gds"
+
+# The fill is drawn in the GDS alone, so the database is release 1.0's
+[frozen]
+start = "build/base/build/upper_bank/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1"]
+reason = "release 1.2 adds fill to the partition's GDS and leaves release 1.0's database as it was"
+
+[decks]
+density = true
 
 [[mode]]
 name = "func"
