@@ -7,6 +7,7 @@ HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_CORNERS ?= $(CORNERS)
 HANDOFF_MODE_SDC ?= constraints/txb_func.sdc
 HANDOFF_LAYER_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+HANDOFF_CHECK_DEF ?= $(TOP)/6_final.def
 PYTHON_EXE ?= python3
 
 # The abstract and the power intent are read in OpenROAD, as a chip team
@@ -16,7 +17,7 @@ HANDOFF_BLOCK_TIMER ?= $(LAYOUT)
 
 # A bad copy of the views for each case, made by a sed script on one view,
 # and the message that the check must fail with
-HANDOFF_FAULTS := size pin_moved clock_swap domain
+HANDOFF_FAULTS := size pin_moved clock_swap domain cell_missing
 FAULT_handoff_size := tests/cases/handoff_lef_size.sed
 FAULT_VIEW_handoff_size := txb.lef
 FAULT_MESSAGE_handoff_size := boundary is 3014\.880 x 1884\.300 um at \(0\.000, 0\.000\), LEF SIZE gives 3014\.880 x 1884\.720 um
@@ -29,6 +30,9 @@ FAULT_MESSAGE_handoff_clock_swap := fast: setup slack of port m_axis_tready is
 FAULT_handoff_domain := tests/cases/handoff_domain.sed
 FAULT_VIEW_handoff_domain := txb.upf
 FAULT_MESSAGE_handoff_domain := domain PD_UPPER names u_upper_bank_sw, which is no instance of txb
+FAULT_handoff_cell_missing := tests/cases/handoff_cell_missing.sed
+FAULT_VIEW_handoff_cell_missing := 6_final.def
+FAULT_MESSAGE_handoff_cell_missing := master sg13g2_dfrbp_1: [0-9]+ in the database, [0-9]+ in the GDS
 
 HANDOFF_BLOCK_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.def $(UPPER)/views/upper_bank.lef \
     $(foreach c,$(HANDOFF_CHECK_CORNERS),$(TOP)/6_final_$(c).spef $(UPPER)/views/upper_bank_$(c).lib)
@@ -73,7 +77,7 @@ check-handoff-views:
 	echo "Comparing the views with the routed block"; \
 	$(PIN) $(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_CHECK_OUT)/sessions --corners $(HANDOFF_CHECK_CORNERS) \
 	    --lef $(HANDOFF_CHECK_VIEWS)/txb.lef --gds $(HANDOFF_CHECK_VIEWS)/txb.gds --map $(HANDOFF_LAYER_MAP) \
-	    --def $(TOP)/6_final.def --pins $(HANDOFF_CHECK_VIEWS)/txb.pins || failures="$$failures comparison"; \
+	    --def $(HANDOFF_CHECK_DEF) --pins $(HANDOFF_CHECK_VIEWS)/txb.pins || failures="$$failures comparison"; \
 	if [ -n "$$failures" ]; then echo "check-handoff: FAIL in$$failures"; exit 1; fi; \
 	echo "check-handoff: PASS"
 
@@ -84,14 +88,16 @@ define handoff_fault
   echo "Running check-handoff on $(notdir $(FAULT_handoff_$(1))), which must fail"; \
   rm -rf $$folder; mkdir -p $$folder/views; \
   for file in $(HANDOFF_VIEW_FILES); do ln -s $(abspath $(HANDOFF_CHECK_VIEWS))/$$file $$folder/views/$$file; done; \
-  rm $$folder/views/$$view; \
-  sed -f $(FAULT_handoff_$(1)) $(HANDOFF_CHECK_VIEWS)/$$view > $$folder/views/$$view; \
-  if cmp -s $(HANDOFF_CHECK_VIEWS)/$$view $$folder/views/$$view; then \
+  source=$(if $(filter 6_final.def,$(FAULT_VIEW_handoff_$(1))),$(HANDOFF_CHECK_DEF),$(HANDOFF_CHECK_VIEWS)/$$view); \
+  rm -f $$folder/views/$$view; \
+  sed -f $(FAULT_handoff_$(1)) $$source > $$folder/views/$$view; \
+  if cmp -s $$source $$folder/views/$$view; then \
       echo "$(FAULT_handoff_$(1)) changes nothing in $$view"; false; \
   else \
-      echo "Applied $(FAULT_handoff_$(1)) to $$view: $$(diff $(HANDOFF_CHECK_VIEWS)/$$view $$folder/views/$$view | grep -c '^>') lines changed"; \
+      echo "Applied $(FAULT_handoff_$(1)) to $$view: $$(diff $$source $$folder/views/$$view | grep -c '^<') lines changed"; \
       start=$$(date +%s); \
       $(MAKE) --no-print-directory check-handoff-views HANDOFF_CHECK_VIEWS=$$folder/views HANDOFF_CHECK_OUT=$$folder \
+          $(if $(filter 6_final.def,$(FAULT_VIEW_handoff_$(1))),HANDOFF_CHECK_DEF=$$folder/views/6_final.def) \
           > $$folder/check.log 2>&1; \
       code=$$?; seconds=$$(($$(date +%s) - start)); \
       if [ $$code -eq 0 ]; then \

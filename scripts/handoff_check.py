@@ -219,8 +219,8 @@ def read_lef(path, check):
     }
 
 
-def compare_layout(lef_path, gds_path, map_path, top):
-    check = Check("GDS top cell against the LEF")
+def compare_layout(lef_path, gds_path, map_path, top, def_path):
+    check = Check("GDS top cell against the LEF and the database")
     import klayout.db as db
 
     # Find the layer that the stream gives the die area
@@ -274,7 +274,71 @@ def compare_layout(lef_path, gds_path, map_path, top):
         check.fault(f"GDS top cell {cell.name} boundary is {size(shapes[0])}, LEF SIZE gives {size(expected)}")
     if not (extent[0] >= expected[0] and extent[1] >= expected[1] and extent[2] <= expected[2] and extent[3] <= expected[3]):
         check.fault(f"GDS top cell {cell.name} reaches out of the LEF outline: extent {extent} nm")
+    compare_database(layout, cell, def_path, expected, check)
     return check.verdict()
+
+
+# Fill layers of the kit, with the band inside the outline that the fill
+# keeps clear (um)
+FILL_DATATYPE = 22
+FILL_BANDS = {1: 2.0, 8: 2.0, 10: 2.0, 30: 2.0, 50: 2.0, 67: 2.0, 126: 4.0, 134: 4.0}
+
+
+def compare_database(layout, cell, def_path, outline, check):
+    """Compare the GDS top cell's instances with the final DEF's components, and find its fill."""
+    import klayout.db as db
+
+    # Count the components of the database by master
+    in_components = False
+    expected = {}
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                words = line.split()
+                if words[:1] == ["-"] and len(words) > 2:
+                    expected[words[2]] = expected.get(words[2], 0) + 1
+    if not expected:
+        check.fault(f"{def_path} lists no components")
+        return
+
+    # Count the GDS instances by cell, leaving out the streamed vias
+    found = {}
+    partitions = []
+    for instance in cell.each_inst():
+        name = instance.cell.name
+        if re.match(r"(?i)via", name):
+            continue
+        found[name] = found.get(name, 0) + instance.size()
+        if name not in expected or name.startswith("sg13g2_") or name.startswith("RM_"):
+            continue
+        partitions.append(instance.bbox())
+    print(f"  database: {sum(expected.values())} components of {len(expected)} masters;"
+          f" GDS top cell: {sum(found.values())} instances of {len(found)} cells")
+    for master in sorted(set(expected) | set(found)):
+        if expected.get(master, 0) != found.get(master, 0):
+            check.fault(f"master {master}: {expected.get(master, 0)} in the database, {found.get(master, 0)} in the GDS")
+
+    # Hold the fill inside the outline's band and out of the partitions
+    die = db.Box(*(round(value / (layout.dbu * 1000)) for value in outline))
+    counts = []
+    for number, band in FILL_BANDS.items():
+        index = layout.find_layer(number, FILL_DATATYPE)
+        if index is None:
+            continue
+        fill = db.Region(cell.shapes(index))
+        counts.append(f"{number}/{FILL_DATATYPE} {fill.count()}")
+        inside = db.Region(die.enlarged(-round(band / layout.dbu), -round(band / layout.dbu)))
+        outside = fill - inside
+        for box in partitions:
+            outside += fill & db.Region(box)
+        if not outside.is_empty():
+            first = outside.bbox().to_dtype(layout.dbu)
+            check.fault(f"fill on {number}/{FILL_DATATYPE} lies in the band or a partition, first at ({first.left:.3f}, {first.bottom:.3f})")
+    print(f"  fill shapes in the top cell: {', '.join(counts) if counts else 'none'}")
 
 
 ORIENTATIONS = {
@@ -432,7 +496,7 @@ def main():
             sys.exit(f"handoff_check: {path} is missing, so the check cannot run")
     results = {
         "timing": compare_timing(args.reports, args.corners),
-        "layout": compare_layout(args.lef, args.gds, args.map, args.top),
+        "layout": compare_layout(args.lef, args.gds, args.map, args.top, args.def_file),
         "pins": compare_pins(args.def_file, args.pins, args.lef),
         "power": check_power(args.reports / "power.txt"),
     }
