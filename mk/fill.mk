@@ -77,8 +77,13 @@ define fill_extraction
   && grep -q '^Wrote ' $(5).log || { tail -5 $(5).log; false; }; }
 endef
 
+# The release checks run it with the levels' folders named on the command
+# line, which must not reach the base's own make, so the filled layouts are
+# taken as built and not made here
 .PHONY: fill-timing
-fill-timing: $(ECO_UPPER)/6_filled.gds $(ECO_TOP)/6_filled.gds
+fill-timing:
+	@for file in $(ECO_UPPER)/6_filled.gds $(ECO_TOP)/6_filled.gds $(ECO_TOP)/6_final.def $(BASE_UPPER)/6_final.def; do \
+	    if [ ! -s $$file ]; then echo "$$file is missing, so fill-timing cannot run: make eco-fill first"; exit 1; fi; done
 	@mkdir -p $(FILL_TIMING_OUT)
 	$(PIN) python3 scripts/fill_shapes.py --gds $(ECO_UPPER)/6_filled.gds --top upper_bank $(FILL_TIMING_OUT)/upper_bank_fill.txt
 	$(PIN) python3 scripts/fill_shapes.py --gds $(ECO_TOP)/6_filled.gds --top txb $(FILL_TIMING_OUT)/txb_fill.txt
@@ -131,3 +136,8 @@ check-fill-fault:
 	else echo "  negative_hold: failed without naming the slack, see $(FILL_FAULT_OUT)/timing.rpt"; failed=1; fi; \
 	if [ $$failed -ne 0 ]; then echo "check-fill-fault: FAIL"; exit 1; fi; \
 	echo "check-fill-fault: pass, both checks fail on their bad inputs"
+
+# Picture of the top's south-west corner with its fill, for the run records
+.PHONY: picture-fill
+picture-fill:
+	$(PIN) python3 scripts/gds_picture.py $(ECO_TOP)/6_filled.gds runs/txb_fill_corner.png --window 0 0 150 100
