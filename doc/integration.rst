@@ -1,34 +1,37 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.1, the run of ``make signoff`` that its record names (*Release 1.1*, runs/signoff.csv), unless a figure names release 1.0.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.2, the run of ``make signoff`` that its record names (*Release 1.2*, runs/signoff.csv), unless a figure names an earlier release.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is a metal-only revision of release 1.0 (commit ``824c9ba``). It adds ``SUPPLY_LOST`` to ``STATUS``, sets the revision byte of ``ID`` to 2, and stops the ingress from dropping an SDU whose first beat meets the start of a power-down. The change rewires spare cells of the top on Metal1 to Metal5 and Via1 to Via4. The partition is release 1.0's, unchanged.
+Release 1.2 is release 1.1 with metal and active fill in the GDS of both levels, so that the block is density-clean on its own (see Fill and density below). The fill is drawn in the GDS alone. The database of each level is release 1.1's, and so is every view but the GDS.
 
 ======================================================  ================================================================================
-Take again                                              Stays as in release 1.0
+Take again                                              Stays as in release 1.1
 ======================================================  ================================================================================
-``txb.gds`` (Metal1 to Metal5 and Via1 to Via4)         outline, core and the partition's place
-register map: ``STATUS`` bit 14, ``ID`` 0x54584202      every pin, its layer, place and order (``txb.pins``), and ``txb.lef``
-timing views ``txb_CORNER.lib`` and ``txb.sdc``         supply taps and the TopMetal1 and TopMetal2 grid
-netlist ``txb.v`` and ``txb_CORNER.spef``               ``upper_bank.v``, its parasitics and its GDS
-scan chains 0 and 1, one flop longer each               ``txb.upf``, the power sequences and their timing
+``txb.gds``, which holds the fill of both levels        every pin, its layer, place and order (``txb.pins``), and ``txb.lef``
+                                                        timing views ``txb_CORNER.lib`` and ``txb.sdc``
+                                                        netlists ``txb.v`` and ``upper_bank.v``, and their parasitics
+                                                        ``txb.upf``, the power sequences and their timing
 ======================================================  ================================================================================
 
-The release 1.1 sign-off holds the outline, the pins and their order, the cells and their places, and the TopVia1 to TopMetal2 layers equal to release 1.0's, and in the release run ``txb.lef``, ``txb.pins`` and ``txb.upf`` came out byte-equal to release 1.0's. You can rebuild release 1.0 alone from its commit with ``make handoff`` in a checkout of ``824c9ba``, and ``make base`` in this one does the same under ``build/base/``.
+The release 1.2 sign-off holds the database of each level equal to release 1.1's in every layer, cell, pin and the outline (``[frozen]`` of both configurations). The parasitics and timing views leave the fill's capacitance out, and Fill and density below gives what it costs.
+
+Release 1.1 was a metal-only revision of release 1.0 (commit ``824c9ba``). It added ``SUPPLY_LOST`` to ``STATUS``, set the revision byte of ``ID`` to 2, and stopped the ingress from dropping an SDU whose first beat meets the start of a power-down. It rewired spare cells of the top on Metal1 to Metal5 and Via1 to Via4, and left the partition as release 1.0 had it. If you integrated release 1.0, take again the register map, the timing views, ``txb.v`` and its parasitics, and note that scan chains 0 and 1 are one flop longer each.
+
+You can rebuild release 1.1 from its commit with ``make signoff`` in a checkout of ``b3056ad``, and release 1.0 with ``make handoff`` in a checkout of ``824c9ba``. ``make base`` in this checkout rebuilds release 1.0 under ``build/base/``.
 
 Hand-off views
 --------------
 
-``make eco-handoff`` rebuilds release 1.0 from its commit, applies the change of release 1.1 to its top and gathers the views of the top in ``build/eco/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it). ``make handoff`` still takes the current RTL through the whole flow into ``build/txb/handoff/``, but that layout is not the released one.
+``make eco-handoff`` rebuilds release 1.0 from its commit, applies the change of release 1.1 to its top, fills both levels and gathers the views of the top in ``build/eco/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it). ``make handoff`` still takes the current RTL through the whole flow into ``build/txb/handoff/``, but that layout is not the released one.
 
 ======================================================  =====================================================================================
 File                                                    Contents
 ======================================================  =====================================================================================
-``txb.gds``                                             layout of both levels with the partition merged in, filler cells placed, no metal fill
+``txb.gds``                                             layout of both levels with the partition merged in, filler cells placed, and the fill of each level in its own top cell
 ``txb.lef``                                             abstract with the outline, signal pins, supply taps and obstructions
 ``txb_slow.lib``, ``txb_typ.lib``, ``txb_fast.lib``     timing views of the functional mode, one for each corner
 ``txb.v``, ``upper_bank.v``                             final netlists of both levels, without filler cells
@@ -38,7 +41,7 @@ File                                                    Contents
 ``txb.pins``                                            pin order
 ======================================================  =====================================================================================
 
-``make signoff`` rebuilds release 1.0, applies the change, signs off the partition and then the patched top, runs the project's own checks and reads every hand-off view back with ``make check-handoff``. That check compares the abstract's setup and hold slack at every port, at the slow, typical and fast corners, with the routed block's own, within 0.020 ns. It also compares the GDS top cell and its size with the LEF and the pin order with the final DEF, and it reads the UPF through the flow's reader. The abstract cannot carry the maximum-delay constraints on ``pwr_good``, ``rst_core_n`` and ``rst_reg_n``, so its arcs for those three inputs read up to 2.2 ns more slack than the block at the slow corner, and you should not take them at face value.
+``make signoff`` rebuilds release 1.0, applies the change of release 1.1, fills both levels, signs off the partition and then the top, runs the project's own checks and reads every hand-off view back with ``make check-handoff``. That check compares the abstract's setup and hold slack at every port, at the slow, typical and fast corners, with the routed block's own, within 0.020 ns. It also compares the GDS top cell and its size with the LEF and the pin order with the final DEF, and it reads the UPF through the flow's reader. The abstract cannot carry the maximum-delay constraints on ``pwr_good``, ``rst_core_n`` and ``rst_reg_n``, so its arcs for those three inputs read up to 2.2 ns more slack than the block at the slow corner, and you should not take them at face value.
 
 Outline and pins
 ----------------
@@ -92,6 +95,29 @@ Routing over the block
 ----------------------
 
 You cannot route over the block. Signals use Metal1 to Metal5 throughout it, and power uses Metal5 over the SRAMs and TopMetal1 and TopMetal2 everywhere (10 um and 12 um straps every 40 um, *Static IR drop of txb*). The abstract therefore obstructs every layer from Metal1 to TopMetal2 over the whole outline. Route your signals around the block and connect to its pins at the outline. The block's straps run out to the outline (TopMetal1 on the north and south edges, TopMetal2 on the west and east edges). Keep your own metal on those layers at the layer's spacing from the outline, except where it joins a tap.
+
+Fill and density
+----------------
+
+The block is filled and density-clean on its own. Each level carries its fill in its own top cell (``txb`` and ``upper_bank``) on the kit's fill datatype (22) of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the sign-off of each level ran the kit's density rules on the filled GDS. The top's run, which reads the partition in place, passed them. The partition's own run passed every rule but the global TopMetal2 minimum, since the partition draws no TopMetal2 and the top's mesh covers 58.76% of it in place. The fill floats and touches no drawn shape. ``scripts/fill.py`` plans it in tiles of 100 um from the density that each tile has, and writes a report of every layer and every 800 um window before and after (``reports/fill.rpt`` of each level, *Fill of release 1.2*).
+
+=========  ==================  ==================  ====================  ===================
+Layer      Rule, global        ``txb`` before      ``txb`` after         worst window after
+=========  ==================  ==================  ====================  ===================
+Activ      35 to 55%           33.52%              35.90%                30.22% (25 to 65%)
+GatPoly    at least 15%        24.30%              24.30%, no fill       no window rule
+Metal1     35 to 60%           26.31%              38.33%                35.07% (25 to 75%)
+Metal2     35 to 60%           21.20%              38.31%                26.44%
+Metal3     35 to 60%           24.91%              38.95%                29.06%
+Metal4     35 to 60%           23.92%              39.56%                30.50%
+Metal5     35 to 60%           16.47%              39.98%                34.81%
+TopMetal1  25 to 70%           49.12%              49.13%                no window rule
+TopMetal2  25 to 70%           57.79%              57.79%                no window rule
+=========  ==================  ==================  ====================  ===================
+
+Your chip's fill must keep out of the block's outline. The block keeps its own fill a band inside the outline, 2 um wide on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2. The band is wider than every spacing that the kit asks between two fill shapes of a layer (3 um on the top metals), so fill of yours that stops at the outline never comes too near the block's. The block's pins, TopMetal1 and TopMetal2 strap ends and supply taps reach the outline, so keep your fill the kit's fill-to-metal spacing from them (0.42 um on Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2). The fill also keeps 2 um from every pin of each level, where wires land, and out of the SRAMs on the layers that their abstracts block (Metal1 to Metal4).
+
+The fill adds capacitance that the parasitics of the hand-off folder leave out. ``make fill-timing`` extracts each level twice with the flow's rules, without the fill and with its metal fill drawn as wires of a ground net, and times both levels flat on each pair in every mode at the slow and fast corners. Fill tied to ground loads a wire more than fill that floats, so the figures bound the effect. In release 1.2 the fill cost up to 0.132 ns of setup slack at the slow corner and gave hold more slack in every mode (*Fill of release 1.2*). Take those figures as the margin that the fill uses from the slacks of the views.
 
 Clocks and resets
 -----------------
@@ -263,13 +289,13 @@ A metal-only change runs through the stages in ``eco/``, each with its own datab
 #. ``eco/route.tcl`` routes the touched nets incrementally over the standing wires (``7_2_route.odb``).
 #. ``eco/finish.tcl`` checks the routes and antennas and writes the final database, netlist and parasitics, and the flow's own view and GDS steps follow.
 
-The changed RTL is synthesized again, and sign-off proves the patched netlist equal to that netlist and compares the layout with release 1.0's (``[frozen]`` in ``signoff/txb.toml``). Release 1.1 used 25 spare cells in four clusters of ``txb`` (*Metal-only change of release 1.1*). ``reports/connect.rpt`` lists them, and the rest stay tied.
+The changed RTL is synthesized again, and the release 1.1 sign-off proved the patched netlist equal to that netlist and compared the layout with release 1.0's. Release 1.1 used 25 spare cells in four clusters of ``txb`` (*Metal-only change of release 1.1*). ``reports/connect.rpt`` lists them, and the rest stay tied.
 
 Left to the chip
 ----------------
 
 These were not done in the block:
 
-* The GDS carries no metal fill. Density is the chip's, and the sign-off deck did not check it. The TopMetal1 and TopMetal2 straps alone cover 50% and 60% of those layers (*Static IR drop of txb*).
+* The fill's capacitance is not in the parasitics or timing views. It was bounded by extraction with the fill tied to ground, not extracted floating.
 * The static drop was analysed at the typical corner only, with no dynamic drop. Current density on the grid is checked against the technology's DC limits at the sign-off workload (``make check-current``, *Static IR drop of txb*), but not under AC or peak currents.
 * Scan capture and timing simulation with delays were not checked (*Netlist checks*).

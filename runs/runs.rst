@@ -196,3 +196,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 55.2%
 
+   * - fill, first sign-off of the filled partition (fill record)
+     - ``upper_bank``
+     - SIGNOFF FAIL
+     - +1.240
+     - 0
+     - +0.123
+     - 0
+     - 4 (``M3Fil.b``) and ``TM2.c``
+     - n/a
+   * - release 1.2, commit ``dd90c8f``, partition of release 1.0 with fill (release 1.2 record)
+     - ``upper_bank``
+     - SIGNOFF OPEN (``TM2.c``)
+     - +1.240
+     - 0
+     - +0.123
+     - 0
+     - ``TM2.c`` only
+     - n/a
+   * - release 1.2, commit ``dd90c8f``, release 1.1 with fill (release 1.2 record)
+     - ``txb``
+     - SIGNOFF OPEN (LVS inside the partition)
+     - +1.107
+     - 0
+     - +0.096
+     - 0
+     - 0, density clean
+     - 55.2%

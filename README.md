@@ -6,7 +6,7 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 1.1 is the design at commit `b3056ad`: release 1.0 (commit `824c9ba`) with a metal-only change on the top. Every figure below comes from one run of `make signoff` on a clean checkout of that commit with an empty build folder and 8 threads (release record in [runs/release_1_1.rst](runs/release_1_1.rst)), unless the row names another run.
+Release 1.2 is the design at commit `7f2ddaa`: release 1.1 (commit `b3056ad`) with metal and active fill in the GDS of both levels. Every figure below comes from one run of `make signoff` on a clean checkout with an empty build folder and 8 threads, at the commit before (`dd90c8f`, which differs only in a make prerequisite of the fill's timing check), and from `make checks-release` at `7f2ddaa` on the same build (release record in [runs/release_1_2.rst](runs/release_1_2.rst)), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,27 +25,35 @@ Release 1.1 is the design at commit `b3056ad`: release 1.0 (commit `824c9ba`) wi
 | Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
 | Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start | `make check-power` |
 | Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,269 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean at both levels | sign-off `drc`, `lvs` |
-| Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, GDS against LEF, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
+| DRC, LVS | clean, no waiver | with the fill: 0 DRC markers at the top, and at the partition none but its TopMetal2 density (pending); LVS clean at both levels, but the top's look inside the partition hangs on that row (pending) | sign-off `drc`, `lvs` |
+| Density | the kit's density rules, global and in 800 um windows | clean at the top with the fill: Activ 35.90%, Metal1 to Metal5 38.3% to 40.0%, TopMetal1 49.1%, TopMetal2 57.8%; the partition alone misses TopMetal2, which the top draws over it (pending, see Status) | sign-off `drc` with density, fill reports |
+| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.132 ns of setup at the slow corner, hold improves, with the fill taken as ground | `make fill-timing` |
+| Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 1.1, commit `b3056ad`. One run of `make signoff` on that commit rebuilt release 1.0 from its commit, applied the change and gave SIGNOFF PASS at both levels (`upper_bank`, then `txb`), and the project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, and the read-back of every hand-off view. `signoff run --release` then passed at both levels on the same build. `signoff/pending` lists nothing open. The commit line names each release; the repository carries no release tags.
+Release 1.2, commit `7f2ddaa`. The release run rebuilt release 1.0 from its commit, applied the change of release 1.1, filled both levels and gave SIGNOFF OPEN at both levels: every check passed but the two pending rows below, which the density of TopMetal2 over the partition alone causes. The project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, the read-back of every hand-off view with the filled GDS against the LEF and the database, and the fill's timing. `signoff run --release` then failed at both levels on the same build on those two rows alone, since the release bars let no item stay open; its record check passed at both levels. The commit line names each release; the repository carries no release tags.
 
-Changed from release 1.0, in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)):
+Changed from release 1.1, in the GDS only ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)):
 
-- `STATUS` bit 14 `SUPPLY_LOST` reports a loss of VDD_SW while the upper bank serves data, and the interface specification says how software takes the bank down after it.
-- `ID` reads 0x54584202.
-- The ingress no longer drops an SDU whose first beat meets the start of a power-down drain (review row P1, present in release 1.0).
+- Each level carries metal fill on Metal1 to Metal5 and TopMetal1 (and TopMetal2 at the top), and active fill where no cell lies, in its own top cell. Both levels were checked with the kit's density rules.
+- The database of each level is release 1.1's, and sign-off holds every layer, cell, pin and the outline to it. Every hand-off view but the GDS is release 1.1's.
 
-The change adds, removes, moves and resizes no cell. It changes Metal1 to Metal5 and Via1 to Via4, and keeps every base layer, TopVia1 to TopMetal2, the outline, the pins and their order. The partition is release 1.0's. To rebuild release 1.0 alone, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
+Open, so release 1.2 is not signed off as a whole (`signoff/pending`):
+
+- `upper_bank:drc:rule/TM2.c`: the kit's global minimum of 25% TopMetal2 is applied to the partition alone, which draws no TopMetal2, because the top's mesh runs over it (12 um straps 8 um apart leave no room for 5 um fill at 3 um spacing). The sign-off command has no setting for a layer that the level above owns, so the row's reason starts with `tool:`. In place, TopMetal2 covers 58.76% of the partition (the top's fill report), and the top's density run, which reads the partition in place, passed.
+- `txb:lvs:inside/upper_bank`: the sign-off command takes the partition's layout as clean only from a run of it whose DRC and LVS both passed, so the row above leaves the top's LVS unable to look inside the partition. The partition's own LVS passed on the same GDS file, and every other LVS item of the top passed. Its reason starts with `tool:` too.
+
+Both rows close if the partition owns the TopMetal2 mesh over it, which changes the database of both levels (see the fill record).
+
+Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.1, run `make signoff` in a checkout of commit `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
 
 Known limits, none of them a missed target:
 
 - A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4. A random search once measured 5 after a one-beat grant (review row P3), not yet reproduced within the stated conditions.
 - For 3 cycles after a `BIST_START` write the data ports still accept transfers (review row P2), and after a power-down request the ingress can hold `s_axis_tready` low for about 255 cycles while the drain discards upper blocks (row P4). Both are open.
 - The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
-- The GDS carries no metal fill, and the sign-off deck did not check density. Dynamic IR drop was not analysed.
+- The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed.
 - The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
 - Seven mutants of the sign-off draw survive, each argued unobservable at the ports, one with a proof ([runs/mutants.rst](runs/mutants.rst)).
 
@@ -60,13 +68,15 @@ Known limits, none of them a missed target:
 | `make place` | Both levels through detailed placement |
 | `make handoff` | Both levels of the current RTL through the whole flow to GDS, with the hand-off views in `build/txb/handoff/`. This layout is not the released one |
 | `make base` | Release 1.0 rebuilt from its commit `824c9ba` with that commit's own files, under `build/base/` |
-| `make eco-handoff` | Release 1.1: the metal-only change applied to release 1.0's top (stages in `eco/`), with the hand-off views in `build/eco/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
+| `make eco-handoff` | Release 1.2: the metal-only change of release 1.1 applied to release 1.0's top (stages in `eco/`) and both levels filled, with the hand-off views in `build/eco/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
+| `make eco-fill`, `make fill` | The fill stage of both levels, of the release and of the full flow, with a density report per layer and window (`reports/fill.rpt`) |
+| `make fill-timing` | Both levels extracted with and without their fill, and timed flat in every mode at the slow and fast corners |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
-| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it and signed off at both levels, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it, both levels filled and signed off, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
-To rebuild release 1.0 as it was signed off, check out commit `824c9ba` and run `make signoff` there, or run `make base` in this checkout, which needs the repository's history.
+To rebuild release 1.1 or 1.0 as it was signed off, check out commit `b3056ad` or `824c9ba` and run `make signoff` there. `make base` in this checkout rebuilds release 1.0 and needs the repository's history.
 
 You need these tools: the `signoff` command (the project's sign-off, required), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` installs rumur from Debian's packages. `.ci/run` installs what the CI run needs and calls `make ci`.
 
