@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -272,4 +272,48 @@ Testbench runs are named by their ``+test`` name.
      - minor
      - None in release 1.1. Either the specification states the wait or the free list hands out lower blocks ahead of the drain. Listed as open.
      - measured and printed by ``power`` (first beat at the drain's start), not judged
-
+   * - G1
+     - The partition's northmost VDD_SW strap ends 2 um below its north edge, and the north tap stubs began on the strap. With nothing of the top's allowed over the partition, a stub that starts at the edge leaves a 2 um gap (two taps open, DRC clean), and a stub that keeps the overlap lies in the partition's TopMetal2 obstruction.
+     - serious
+     - The partition carries its strap to its north edge in a 10 um tab at each north tap, as part of its VDD_SW pin, and the top's stub starts at the edge.
+     - ``grid`` and ``lvs`` of ``txb`` (all four taps on one VDD_SW net), release 1.3 record
+   * - G2
+     - With its TopMetal2 straps as its pins, the partition's IR-drop run would feed every strap along its length, and the top's run sees only stubs and strap ends, so the drop along the partition's TopMetal2 (about 3 mV on VSS from the west edge) would fall in no report.
+     - serious
+     - ``[power] sources`` of the partition at the 22 ground strap ends on its west edge and at its four VDD_SW taps. The IR record says which run holds which resistance.
+     - ``ir`` of both levels and ``make checks`` (IR sum), release 1.3 record
+   * - G3
+     - The change moves more than TopVia2 and TopMetal2. The partition's supply pins move from TopMetal1 to TopMetal2, the top's TopVia2 and TopMetal2 are held by ``frozen``, and the top's database held release 1.0's abstract without TopMetal2.
+     - serious
+     - Every layer stays in ``[frozen]`` at both levels, with VDD_SW and VSS under ``except`` and the reason given. The partition's abstract is written from its changed final database, and the top's released DEF is read against it.
+     - ``frozen`` and ``macros`` of both levels, release 1.3 record
+   * - G4
+     - The fill stage still treated the partition's TopMetal2 as the top's, and the two pending rows of release 1.2 stood.
+     - minor
+     - The partition's fill takes TopMetal2 as its own, and both rows are removed.
+     - ``drc`` with density of both levels, release 1.3 record
+   * - G5
+     - The abstract obstructs TopMetal2 over the whole outline, pins included, and every join between the levels (22 ground straps, 4 VDD_SW stubs) abuts the outline, so a router that holds wires to the obstruction's spacing reports 26 violations, and one that pulls them back leaves the partition's supplies open.
+     - serious, not shown
+     - None. The obstruction ends exactly at the outline and each join abuts it without overlap. Sign-off's router check, which holds fixed wires to the technology's rules, reports no marker at any join, and its grid check and LVS find each rail in one piece.
+     - ``routing``, ``grid`` and ``lvs`` of ``txb``, release 1.3 record
+   * - G6
+     - The plan gave no pull-back for Metal1. If the top's rails ran to the partition's west edge, VDD rails would meet VDD_SW rails of the partition's rows.
+     - serious
+     - The specification now states that the top's rows, and their Metal1 rails, end at the partition's halo, 8.16 um west of it and 11.34 um below it. The layout has done so since release 1.0, and release 1.3 leaves Metal1 unchanged.
+     - ``frozen`` (Metal1 unchanged) and ``drc`` and ``lvs`` of ``txb``
+   * - G7
+     - The top's TopMetal2 supply strap at y = 983.1 um spans 977.1 to 989.1 um. Run across the partition it would lie 2.52 um inside the partition's south edge.
+     - minor
+     - The specification now states where each top strap that meets the partition ends. That strap ends at x = 1,525.08 um in the layout, and the grid stage stops with an error if any supply shape of the top lies over the partition.
+     - grid stage of the top (``eco/grid_txb.tcl``), ``frozen`` of ``txb``
+   * - G8
+     - The IR-drop budget listed VDD and VDD_SW but not VSS, though the plan's grid text treats VSS as a rail and VSS carries both levels' return current.
+     - minor
+     - VSS added to both levels' rows of the budget.
+     - ``ir`` of both levels and the IR sum
+   * - G9
+     - The Partition section gave 1,624.32 um for the centre and west columns, where 2,994.72 - 1,430.40 = 1,564.32 um, and a port spacing of 2.4 um, where 884.52 um over 284 ports is 3.1 um.
+     - minor
+     - Both figures corrected. Two table macros still fit, with 158.66 um to spare.
+     - document only

@@ -313,19 +313,19 @@ The static IR-drop limit is 2% per rail at 1.25 times the heaviest workload for 
      - Rail
      - Heaviest workload
    * - ``txb``
-     - 1.0% (12 mV), taps to every load including the partition's supply pins
-     - VDD and VDD_SW
+     - 1.0% (12 mV), from its taps to its own loads and to the partition's edge
+     - VDD, VDD_SW and VSS
      - lower bank written and read at full rate, pass-through toggling at 50%
    * - ``upper_bank``
-     - 0.6% (7.2 mV), from its pins to its macros
-     - VDD_SW
+     - 0.6% (7.2 mV), from the points on its edge where the top meets it to its macros and cells
+     - VDD_SW and VSS
      - its own testbench writes and reads its four macros at full rate
    * - sum
      - 1.6% (19.2 mV), which is 2.0% (24 mV) at 1.25 times the workload
      -
      -
 
-The ``txb`` limit binds VDD alone as well, which leaves 0.6% of VDD's share unused. The ``txb`` analysis counts the ``upper_bank`` power at its workload on VDD_SW. A full-rate bank draws about 44 mW in its four macros, 37 mA at 1.2 V. This is an estimate from the typical Liberty of RM_IHPSG13_2P_1024x32_c2_bm_bist (58.9 pJ per write and 48.3 pJ per read at 103 MHz).
+The shares hold for VSS as for each supply, since the ground carries the return current of both rails. The ``txb`` limit binds VDD alone as well, which leaves 0.6% of VDD's share unused. The ``txb`` analysis counts the ``upper_bank`` power at its workload on VDD_SW. A full-rate bank draws about 44 mW in its four macros, 37 mA at 1.2 V. This is an estimate from the typical Liberty of RM_IHPSG13_2P_1024x32_c2_bm_bist (58.9 pJ per write and 48.3 pJ per read at 103 MHz).
 
 Test
 ----
@@ -416,6 +416,38 @@ The SRAM signal pins all sit on the macro's south edge on Metal2, and their supp
 
 Supply taps are six for VDD (two each on the west, south and north edges), four for VDD_SW (on the north and east edges of the partition's region) and six for VSS, next to the VDD taps. Each VDD_SW tap runs on TopMetal2 from the partition's edge across the core margin to the die edge, so that the chip's grid can reach it outside the block's obstruction.
 
+Power grid
+~~~~~~~~~~
+
+Each level draws every supply shape inside its own outline, so that each level is density-clean and passes DRC and LVS on its own. Straps of both levels lie on one set of tracks. TopMetal1 straps are 10 um wide and run north-south at a 40 um pitch, and TopMetal2 straps are 12 um wide and run east-west at a 40 um pitch, a supply and a ground strap 8 um apart in each pitch. The top chooses the TopMetal2 offset so that a VDD_SW strap is centred 8 um below the partition's north edge, which puts the supply straps at y = 23.1 + 40k um and the ground straps 20 um higher in the top's coordinates.
+
+.. list-table:: Supply shapes by level
+   :header-rows: 1
+
+   * - Layer
+     - ``txb``, outside the partition
+     - ``upper_bank``, inside its outline
+   * - Metal1
+     - VDD and VSS rails on every row
+     - VDD_SW and VSS rails on every row
+   * - Metal5
+     - 2 um straps at 20 um over its eight SRAMs
+     - 2 um straps at 20 um over its four SRAMs
+   * - TopMetal1
+     - VDD and VSS straps, ending short of the partition
+     - VDD_SW and VSS straps over its whole height
+   * - TopMetal2
+     - VDD and VSS straps, ending at the partition, and four VDD_SW stubs in the core margin
+     - VDD_SW and VSS straps, joined to its TopMetal1 straps by its own TopVia2, and two VDD_SW tabs
+
+The partition's TopMetal2 straps and tabs are its supply pins, labelled in its GDS. Its ground straps run from its west edge to 15.4 um short of its east edge, and its supply straps from 25 um inside its west edge to its east edge. Its northmost VDD_SW strap ends 2 um below the north edge, so a tab 10 um wide carries it up to the edge at each north tap, at one and two thirds of the partition's width. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the top can place nothing over the partition.
+
+The two levels meet only at the partition's edge, in TopMetal2. The top's ground straps on the partition's 22 ground tracks run east to the partition's west edge and abut its ground straps there, end to end at full width. The top's supply straps on the partition's supply tracks carry VDD and end at x = 1,525.08 um, 49.32 um west of the partition and 74.32 um from its VDD_SW straps. That includes the strap at y = 983.1 um, whose lower half would otherwise run 2.52 um inside the partition's south edge. Below the partition, the top's TopMetal1 straps end at y = 975.87 um (VDD) and 972.09 um (VSS), and its rows, with their Metal1 rails, end at the partition's halo, 8.16 um west of it and 11.34 um below it, so no rail of one level meets a rail of the other. The abstract's TopMetal2 obstruction stops at the outline, so the joins abut it without overlapping it. Each VDD_SW tap is a stub of the top's, 10 um wide, from a tab on the north edge across the 13.2 um margin to the die edge, or from a strap's end on the east edge across the 10.08 um margin. The east taps take the supply straps nearest one and two thirds of the partition's height. The taps keep their number, sides and places.
+
+The partition's IR-drop run feeds each rail where the top reaches it, at the 22 ground strap ends on its west edge and at its four VDD_SW taps, never along its straps, so its figure holds the whole drop from its edge to its loads, the drop along its TopMetal2 included. The top's run holds the drop from its taps to the partition's edge and to its own loads, and it takes the partition's power at its pins. The IR-drop budget under Power shares the limit between the levels on that split, and each resistance is counted in one run.
+
+Release 1.0 drew the partition's TopMetal2 mesh in the top, which left the partition with no TopMetal2. Release 1.3 moves that mesh into the partition on the released databases, so that only TopVia2 and TopMetal2 of the supply nets and the partition's supply pins change, and the full flow's grid stage builds the same ownership from the floorplan.
+
 Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 31 clusters in ``txb`` and one in ``upper_bank`` in the release run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
 Sizes and margins
@@ -474,9 +506,9 @@ The four macros of the partition sit flush with its north, east and south edges,
      - strip + 2 x 685.49
      - 1,430.40 (2,980 sites), strip 59.04 after snapping
 
-The partition has 284 signal ports (two 128-bit data buses, two 10-bit addresses, two enables, the BIST enable, reset and the scan signals) plus its clock. They spread along the whole west edge on Metal3, at about 2.4 um spacing, which uses 14% of the tracks there. The ports beside the upper row, about 124 of them, turn south in the strip to reach the channel. On Metal2 and Metal4 at 0.48 um pitch they take 30 um, half of the strip.
+The partition has 284 signal ports (two 128-bit data buses, two 10-bit addresses, two enables, the BIST enable, reset and the scan signals) plus its clock. They spread along the whole west edge on Metal3, at about 3.1 um spacing, which uses 14% of the tracks there. The ports beside the upper row, about 124 of them, turn south in the strip to reach the channel. On Metal2 and Metal4 at 0.48 um pitch they take 30 um, half of the strip.
 
-The east column is 1,430.40 um wide, which leaves 1,624.32 um for the centre and west columns. The widest table macro (702.83 um) fits there twice over.
+The east column is 1,430.40 um wide, which leaves 2,994.72 - 1,430.40 = 1,564.32 um for the centre and west columns. The widest table macro (702.83 um) fits there twice over.
 
 Band between the banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +525,7 @@ Fill
 
 The kit's density rules bind every metal and the front-end layers, over the whole die and in windows of 800 um. Each level is filled after its GDS is written, in its own top cell, and its database is left as it was. Without fill, the top's routing layers stand at 16 to 26% against a minimum of 35%, because the space beside the SRAMs and in the rows of filler cells holds few wires. Activ stands at 33.5% against 35%, and only the 0.28 mm2 of the die that no cell covers can take active fill, since fill must not overlay a cell. That sets the active fill's margins. It keeps 0.6 um from Activ, 1.2 um from GatPoly and contacts and 1.1 um from NWell (rules of 0.42, 1.1 and 1.0 um), and the band inside the outline is 2 um, so the die margin of 10 um outside the rows still takes a column of 3 um squares. TopMetal1 and TopMetal2 need no fill, since their straps cover 49% and 58%, and their gaps of 10 and 8 um leave no room for 5 um fill at 3 um spacing. GatPoly stands at 24% against its minimum of 15%.
 
-Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill, and the partition leaves TopMetal2 to the top's mesh.
+Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill on every layer, TopMetal2 included, since its mesh is its own.
 
 SRAM read and input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
