@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/partition_grid.tcl
 source $flow_dir/libraries.tcl
 
 read_db $level_dir/5_place.odb
@@ -20,4 +21,7 @@ estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
 if {$corner eq $timing_corner} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+    if {$level eq "upper_bank"} {
+        clip_obstruction $abstract_dir/$level.lef TopMetal2
+    }
 }

@@ -92,6 +92,20 @@ set rail_via_columns 4
 set tap_length       10.0
 set switched_strap_inset 8.0
 
+# Partition's TopMetal2 mesh. Its ground straps stop short of the east edge,
+# where only VDD_SW taps land, and its supply straps start well inside the
+# west edge, where the top's ground straps meet it and the top's VDD straps
+# on the same tracks end.
+set partition_ground_end_gap   15.4
+set partition_supply_start_gap 25.0
+
+# TopMetal1 to TopMetal2 via arrays, by the kit's generate rule: 0.9 um cuts
+# at a 1.96 um pitch, enclosed 0.5 um below and 0.55 um above
+set tm2_via_cut     0.9
+set tm2_via_pitch   1.96
+set tm2_via_below   0.5
+set tm2_via_above   0.55
+
 # Scan
 set scan_flop_map {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1

@@ -1,43 +1,5 @@
 # Supply taps
 
-# Return the straps of a net on a layer as boxes in dbu
-proc straps_of {net_name layer_name} {
-    set boxes {}
-    set net [[design_block] findNet $net_name]
-    foreach wire [$net getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $boxes
-}
-
-# Return the name of another supply net whose shape on a layer comes
-# closer to a box than the layer's spacing, or an empty string
-proc crowding_net {net_name layer box} {
-    lassign $box x0 y0 x1 y1
-    set spacing [$layer getSpacing]
-    foreach net [[design_block] getNets] {
-        if {[$net getName] eq $net_name || ![$net isSpecial]} {
-            continue
-        }
-        foreach wire [$net getSWires] {
-            foreach shape [$wire getWires] {
-                if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
-                    continue
-                }
-                if {[$shape xMin] < $x1 + $spacing && [$shape xMax] > $x0 - $spacing
-                    && [$shape yMin] < $y1 + $spacing && [$shape yMax] > $y0 - $spacing} {
-                    return [$net getName]
-                }
-            }
-        }
-    }
-    return ""
-}
-
 # Lift the end of a TopMetal1 strap to a TopMetal2 pad: widen the strap to
 # a square there, cover it on TopMetal2 and join the two with an array of
 # the grid's own TopMetal1 to TopMetal2 via. Return the pad in dbu.
@@ -123,7 +85,7 @@ proc add_taps {net_name layer_name side region targets} {
     set across [expr {$side in {left right}}]
     set horizontal [expr {[[[[ord::get_db] getTech] findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
     set candidates {}
-    foreach strap [straps_of $net_name $layer_name] {
+    foreach strap [supply_boxes $net_name $layer_name] {
         lassign $strap sx0 sy0 sx1 sy1
         switch $side {
             left   { set touches [expr {$sx0 <= $x0 + $reach && $sy0 >= $y0 && $sy1 <= $y1}] }
@@ -210,12 +172,9 @@ foreach net_name {VDD VSS VDD_SW} {
 set die [[design_block] getDieArea]
 set die_region [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set partition_box [[lindex $partitions 0] getBBox]
-set partition_region [list [$partition_box xMin] [$partition_box yMin] [$partition_box xMax] [$partition_box yMax]]
 set die_width  [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 set north_width [expr {[$partition_box xMin] - [$die xMin]}]
-set partition_width  [expr {[$partition_box xMax] - [$partition_box xMin]}]
-set partition_height [expr {[$partition_box yMax] - [$partition_box yMin]}]
 
 # Place two VDD taps on each of the west, south and north edges, the north
 # ones west of the partition, and a VSS tap beside each
@@ -228,58 +187,6 @@ foreach {side layer region targets} [list \
     add_taps VSS $layer $side $region $used
 }
 
-# Run the VDD_SW straps on to the partition's east edge, since the grid
-# ends each one at its last crossing strap, which can lie a pitch inside
-set switched [[design_block] findNet VDD_SW]
-set top_layer [[[ord::get_db] getTech] findLayer TopMetal2]
-set extension [odb::dbSWire_create $switched ROUTED]
-foreach strap [straps_of VDD_SW TopMetal2] {
-    lassign $strap sx0 sy0 sx1 sy1
-    if {$sx1 < [$partition_box xMax]} {
-        odb::dbSBox_create $extension $top_layer $sx1 $sy0 [$partition_box xMax] $sy1 STRIPE
-    }
-}
-
-# Place the VDD_SW taps on the partition's north and east edges
-add_taps VDD_SW TopMetal2 right $partition_region \
-    [list [expr {[$partition_box yMin] + $partition_height / 3}] [expr {[$partition_box yMin] + 2 * $partition_height / 3}]]
-add_taps VDD_SW TopMetal2 top $partition_region \
-    [list [expr {[$partition_box xMin] + $partition_width / 3}] [expr {[$partition_box xMin] + 2 * $partition_width / 3}]]
-
-# Run each VDD_SW tap on to the die edge beside it and move its pin there.
-# The partition lies inside the core, so its taps would otherwise sit under
-# the block's obstruction, out of reach of the chip's grid.
-set tap_bterm [[design_block] findBTerm VDD_SW]
-set tap_depth [um $::tap_length]
-foreach bpin [$tap_bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    # Take the partition edge that the tap lies nearer to
-    set east_gap [expr {[$partition_box xMax] - $x1}]
-    set north_gap [expr {[$partition_box yMax] - $y1}]
-    if {$east_gap <= $north_gap && $east_gap <= $tap_depth} {
-        set run [list $x1 $y0 [$die xMax] $y1]
-        set pin [list [expr {[$die xMax] - $tap_depth}] $y0 [$die xMax] $y1]
-    } elseif {$north_gap <= $tap_depth} {
-        set run [list $x0 $y1 $x1 [$die yMax]]
-        set pin [list $x0 [expr {[$die yMax] - $tap_depth}] $x1 [$die yMax]]
-    } else {
-        error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um lies on neither edge of the partition"
-    }
-
-    # Stop where another net's shape comes too close
-    set crowding [crowding_net VDD_SW $top_layer $run]
-    if {$crowding ne ""} {
-        error "the VDD_SW tap at ([dbu_to_um $x0], [dbu_to_um $y0]) um cannot reach the die edge past $crowding"
-    }
-
-    odb::dbSBox_create $extension $top_layer {*}$run STRIPE
-    odb::dbBPin_destroy $bpin
-    set edge_pin [odb::dbBPin_create $tap_bterm]
-    odb::dbBox_create $edge_pin $top_layer {*}$pin
-    $edge_pin setPlacementStatus FIRM
-    puts "Supply taps: VDD_SW tap run on to the die edge at [lmap value $pin {dbu_to_um $value}] um"
-}
+# Join the top's grid to the partition's at its edge, and run its VDD_SW
+# taps across the core margin to the die edge
+join_partition_grid [lindex $partitions 0]

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/partition_grid.tcl
 source $flow_dir/settings_route.tcl
 source $flow_dir/timing.tcl
 
@@ -42,5 +43,8 @@ if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)} {
     write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
     if {$corner eq $timing_corner} {
         write_abstract_lef -bloat_occupied_layers $views/$level.lef
+        if {$level eq "upper_bank"} {
+            clip_obstruction $views/$level.lef TopMetal2
+        }
     }
 }

@@ -1,6 +1,6 @@
 # Release 1.1: metal-only change on the release 1.0 layout
 
-.PHONY: base eco-synth eco-connect eco-route eco-final eco-views eco-gds eco eco-handoff
+.PHONY: base eco-synth eco-connect eco-route eco-final eco-views eco
 
 # Release 1.0, rebuilt from its own commit, so that the frozen design's RTL
 # and scripts are exactly those it was signed off with
@@ -109,19 +109,6 @@ $(ECO_TOP)/views/txb.lef: $(ECO_TOP)/views/txb_slow.lib
 $(ECO_TOP)/views/txb.sdc: $(ECO_TOP)/views.stamp
 	$(call eco_stage,flow/views,slow,VIEW_CONSTRAINTS=1,constraints)
 
-# The patched top takes release 1.0's partition with its fill
-ECO_UPPER := $(ECO)/upper_bank
-
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_UPPER)/6_filled.gds $(BASE_UPPER_VIEWS)/upper_bank.lef scripts/merge_gds.py
-	@echo "Streaming the patched top to GDS"
-	@$(PIN) python3 scripts/merge_gds.py --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS) $(BASE_UPPER_VIEWS)/upper_bank.lef,--lef $(lef)) \
-	    $(foreach gds,$(CELL_GDS) $(SRAM_GDS) $(ECO_UPPER)/6_filled.gds,--gds $(gds)) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	    $(ECO_TOP)/6_final.def $@ > $(ECO_TOP)/logs/gds.log 2>&1 \
-	    || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO_TOP)/logs/gds.log
-
 ECO_VIEWS := $(ECO_TOP)/views/txb.lef $(foreach c,$(CORNERS),$(ECO_TOP)/views/txb_$(c).lib) $(ECO_TOP)/views/txb.sdc
 
 eco-synth: $(ECO_SYNTH)
@@ -129,35 +116,4 @@ eco-connect: $(ECO_TOP)/7_1_connect.odb
 eco-route: $(ECO_TOP)/7_2_route.odb
 eco-final: $(ECO_TOP)/6_final.odb
 eco-views: $(ECO_VIEWS)
-eco-gds: $(ECO_TOP)/6_final.gds
-eco: eco-synth eco-gds eco-fill eco-views
-
-# Hand-off views of release 1.2: the patched top with release 1.0's
-# partition, both filled
-eco-handoff: eco
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_TOP)/6_filled.gds $(ECO_HANDOFF)/txb.gds
-	cp $(ECO_TOP)/views/txb.lef $(ECO_HANDOFF)/txb.lef
-	$(foreach c,$(CORNERS),cp $(ECO_TOP)/views/txb_$(c).lib $(ECO_HANDOFF)/txb_$(c).lib &&) true
-	cp $(ECO_TOP)/6_final.v $(ECO_HANDOFF)/txb.v
-	cp $(BASE_UPPER)/6_final.v $(ECO_HANDOFF)/upper_bank.v
-	$(foreach c,$(CORNERS),cp $(ECO_TOP)/6_final_$(c).spef $(ECO_HANDOFF)/txb_$(c).spef &&) true
-	$(foreach c,$(CORNERS),cp $(BASE_UPPER)/6_final_$(c).spef $(ECO_HANDOFF)/upper_bank_$(c).spef &&) true
-	cp $(ECO_TOP)/views/txb.sdc $(ECO_HANDOFF)/txb.sdc
-	cp upf/txb.upf $(ECO_HANDOFF)/txb.upf
-	python3 scripts/pin_order.py $(ECO_TOP)/6_final.def $(ECO_HANDOFF)/txb.pins
-	@cd $(BUILD) && sha256sum base/build/txb/6_final.def eco/txb/6_final.def | tee $(abspath $(ECO))/checksums.txt
-	@python3 scripts/gds_digest.py $(BASE_TOP)/6_final.gds $(BASE_UPPER)/6_final.gds $(ECO_TOP)/6_final.gds \
-	    $(ECO_UPPER)/6_filled.gds $(ECO_TOP)/6_filled.gds \
-	    | tee -a $(ECO)/checksums.txt
-
-# The project's own checks on release 1.2: the patched top and release 1.0's
-# partition, with the fill's timing
-RELEASE_LEVELS = TOP=$(ECO_TOP) UPPER=$(BASE_UPPER) HANDOFF=$(ECO_HANDOFF) \
-    NETLIST_txb=$(ECO_TOP)/6_final.v NETLIST_upper_bank=$(BASE_UPPER)/6_final.v \
-    DEF_txb=$(ECO_TOP)/6_final.def DEF_upper_bank=$(BASE_UPPER)/6_final.def \
-    PARTITION_LEF=$(BASE_UPPER_VIEWS)/upper_bank.lef
-
-.PHONY: checks-release
-checks-release:
-	$(MAKE) checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault $(RELEASE_LEVELS)
+eco: eco-synth eco-final eco-views

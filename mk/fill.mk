@@ -1,10 +1,6 @@
 # Metal and active fill of both levels, after each level's GDS
 
-.PHONY: fill-upper fill eco-fill-upper eco-fill
-
-# The partition leaves TopMetal2 unfilled, since the top's mesh runs over it
-FILL_OPTIONS_upper_bank := --owned-above TopMetal2
-FILL_OPTIONS_txb :=
+.PHONY: fill-upper fill
 
 # Fill one level's GDS into a new one, with its report, and write the
 # level's database again beside it as the stage's own
@@ -14,7 +10,7 @@ define fill_level
 	@echo "Filling $(1)"
 	@start=$$(date +%s); \
 	$(PIN) python3 scripts/fill.py --threads $(THREADS) --gds $(2) --top $(1) --def $(3) \
-	    $(foreach lef,$(4),--lef $(lef)) $(FILL_OPTIONS_$(1)) \
+	    $(foreach lef,$(4),--lef $(lef)) \
 	    --report $(dir $(5))reports/fill.rpt $(5) > $(dir $(5))logs/fill.log 2>&1 \
 	    || { tail -20 $(dir $(5))logs/fill.log; exit 1; }; \
 	echo "fill $$(($$(date +%s) - start)) s" >> $(dir $(5))logs/times.txt
@@ -25,8 +21,8 @@ define fill_level
 	    || { tail -20 $(dir $(5))logs/fill_database.log; exit 1; }
 endef
 
-# Full flow. The release checks name the patched top as TOP, whose fill
-# the release flow's rules below make.
+# Full flow. The release checks name release 1.1's top as TOP, which the
+# full flow's fill must not rebuild.
 ifneq ($(abspath $(TOP)),$(abspath $(ECO_TOP)))
 $(UPPER)/fill.stamp: $(UPPER)/6_final.gds FORCE
 	$(call stamp,$(UPPER)/6_final.gds $(UPPER)/6_final.def $(SRAM_LEFS) scripts/fill.py flow/fill_database.tcl)
@@ -44,35 +40,18 @@ fill-upper: $(UPPER)/6_filled.gds
 fill: $(TOP)/6_filled.gds
 endif
 
-# Release flow: release 1.0's partition and the patched top
-
-$(ECO_UPPER)/fill.stamp: base FORCE
-	$(call stamp,$(BASE_UPPER)/6_final.gds $(BASE_UPPER)/6_final.def $(SRAM_LEFS) scripts/fill.py flow/fill_database.tcl)
-
-$(ECO_UPPER)/6_filled.gds: $(ECO_UPPER)/fill.stamp
-	$(call fill_level,upper_bank,$(BASE_UPPER)/6_final.gds,$(BASE_UPPER)/6_final.def,$(SRAM_LEFS),$@)
-
-$(ECO_TOP)/fill.stamp: $(ECO_TOP)/6_final.gds FORCE
-	$(call stamp,$(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.def $(SRAM_LEFS) $(BASE_UPPER_VIEWS)/upper_bank.lef scripts/fill.py flow/fill_database.tcl)
-
-$(ECO_TOP)/6_filled.gds: $(ECO_TOP)/fill.stamp
-	$(call fill_level,txb,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/6_final.def,$(SRAM_LEFS) $(BASE_UPPER_VIEWS)/upper_bank.lef,$@)
-
-eco-fill-upper: $(ECO_UPPER)/6_filled.gds
-eco-fill: $(ECO_TOP)/6_filled.gds
-
 # Timing with the fill. Each level is extracted twice with the same rules,
 # without the fill and with its metal fill drawn as wires of a ground net,
 # and both levels are timed flat on each pair in every mode at the slow and
 # fast corners. Ground fill is the bound: floating fill adds less.
-FILL_TIMING_OUT = $(ECO)/fill_timing
+FILL_TIMING_OUT = $(GRID)/fill_timing
 FILL_TIMING_CORNERS := slow fast
 
 # Extract one level ($(1) level, $(2) DEF, $(3) shapes, $(4) 0 or 1, $(5) prefix)
 define fill_extraction
 { echo "Extracting $(1) $(if $(filter 1,$(4)),with,without) the fill"; \
   LEVEL=$(1) LEVEL_DIR=$(abspath $(FILL_TIMING_OUT)) THREADS=$(THREADS) SDC_FILE= PLATFORM_DIR=$(PLATFORM_DIR) \
-  UPPER_LEF=$(abspath $(BASE_UPPER_VIEWS)/upper_bank.lef) FINAL_DEF=$(2) WITH_FILL=$(4) FILL_SHAPES=$(3) \
+  UPPER_LEF=$(abspath $(GRID_UPPER_LEF)) FINAL_DEF=$(2) WITH_FILL=$(4) FILL_SHAPES=$(3) \
   SPEF_PREFIX=$(5) $(PIN) $(LAYOUT) scripts/fill_parasitics.tcl > $(5).log 2>&1 \
   && grep -q '^Wrote ' $(5).log || { tail -5 $(5).log; false; }; }
 endef
@@ -82,14 +61,14 @@ endef
 # taken as built and not made here
 .PHONY: fill-timing
 fill-timing:
-	@for file in $(ECO_UPPER)/6_filled.gds $(ECO_TOP)/6_filled.gds $(ECO_TOP)/6_final.def $(BASE_UPPER)/6_final.def; do \
-	    if [ ! -s $$file ]; then echo "$$file is missing, so fill-timing cannot run: make eco-fill first"; exit 1; fi; done
+	@for file in $(GRID_UPPER)/6_filled.gds $(GRID_TOP)/6_filled.gds $(GRID_TOP)/6_final.def $(GRID_UPPER)/6_final.def; do \
+	    if [ ! -s $$file ]; then echo "$$file is missing, so fill-timing cannot run: make grid first"; exit 1; fi; done
 	@mkdir -p $(FILL_TIMING_OUT)
-	$(PIN) python3 scripts/fill_shapes.py --gds $(ECO_UPPER)/6_filled.gds --top upper_bank $(FILL_TIMING_OUT)/upper_bank_fill.txt
-	$(PIN) python3 scripts/fill_shapes.py --gds $(ECO_TOP)/6_filled.gds --top txb $(FILL_TIMING_OUT)/txb_fill.txt
+	$(PIN) python3 scripts/fill_shapes.py --gds $(GRID_UPPER)/6_filled.gds --top upper_bank $(FILL_TIMING_OUT)/upper_bank_fill.txt
+	$(PIN) python3 scripts/fill_shapes.py --gds $(GRID_TOP)/6_filled.gds --top txb $(FILL_TIMING_OUT)/txb_fill.txt
 	@$(foreach fill,0 1, \
-	    $(call fill_extraction,upper_bank,$(BASE_UPPER)/6_final.def,$(FILL_TIMING_OUT)/upper_bank_fill.txt,$(fill),$(FILL_TIMING_OUT)/upper_bank_$(fill)) && \
-	    $(call fill_extraction,txb,$(ECO_TOP)/6_final.def,$(FILL_TIMING_OUT)/txb_fill.txt,$(fill),$(FILL_TIMING_OUT)/txb_$(fill)) &&) true
+	    $(call fill_extraction,upper_bank,$(GRID_UPPER)/6_final.def,$(FILL_TIMING_OUT)/upper_bank_fill.txt,$(fill),$(FILL_TIMING_OUT)/upper_bank_$(fill)) && \
+	    $(call fill_extraction,txb,$(GRID_TOP)/6_final.def,$(FILL_TIMING_OUT)/txb_fill.txt,$(fill),$(FILL_TIMING_OUT)/txb_$(fill)) &&) true
 	@status=0; \
 	$(foreach fill,0 1,$(foreach corner,$(FILL_TIMING_CORNERS),$(foreach mode,$(CROSSCHECK_MODES), \
 	    $(call flat_session,fill_timing,$(mode),$(corner),$(FILL_TIMING_OUT)/sessions_$(fill),$(mode)_$(corner), \
@@ -106,22 +85,22 @@ fill-timing: UPPER_NETLIST = $(BASE_UPPER)/6_final.v
 # die of four times its area, where GatPoly, which gets no fill, falls under
 # its minimum, and the timing check on a session whose hold slack with the
 # fill is negative
-FILL_FAULT_OUT = $(ECO)/fill_fault
+FILL_FAULT_OUT = $(GRID)/fill_fault
 FILL_DIE_SED := tests/cases/fill_die_doubled.sed
 FILL_TIMING_SED := tests/cases/fill_timing_negative_hold.sed
 
 .PHONY: check-fill-fault
 check-fill-fault:
 	@rm -rf $(FILL_FAULT_OUT) && mkdir -p $(FILL_FAULT_OUT)/with_fill
-	@sed -f $(FILL_DIE_SED) $(BASE_UPPER)/6_final.def > $(FILL_FAULT_OUT)/die_doubled.def
-	@if cmp -s $(BASE_UPPER)/6_final.def $(FILL_FAULT_OUT)/die_doubled.def; then echo "$(FILL_DIE_SED) changes nothing"; exit 1; fi
+	@sed -f $(FILL_DIE_SED) $(GRID_UPPER)/6_final.def > $(FILL_FAULT_OUT)/die_doubled.def
+	@if cmp -s $(GRID_UPPER)/6_final.def $(FILL_FAULT_OUT)/die_doubled.def; then echo "$(FILL_DIE_SED) changes nothing"; exit 1; fi
 	@cp $(FILL_TIMING_OUT)/sessions_1/*.txt $(FILL_FAULT_OUT)/with_fill/
 	@sed -i -f $(FILL_TIMING_SED) $(FILL_FAULT_OUT)/with_fill/func_fast.txt
 	@if cmp -s $(FILL_TIMING_OUT)/sessions_1/func_fast.txt $(FILL_FAULT_OUT)/with_fill/func_fast.txt; then echo "$(FILL_TIMING_SED) changes nothing"; exit 1; fi
 	@failed=0; \
 	echo "Running the fill on a die of four times the partition's area, which must fail"; \
-	if $(PIN) python3 scripts/fill.py --threads $(THREADS) --gds $(BASE_UPPER)/6_final.gds --top upper_bank \
-	    --def $(FILL_FAULT_OUT)/die_doubled.def $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(FILL_OPTIONS_upper_bank) \
+	if $(PIN) python3 scripts/fill.py --threads $(THREADS) --gds $(GRID_UPPER)/6_final.gds --top upper_bank \
+	    --def $(FILL_FAULT_OUT)/die_doubled.def $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 	    --report $(FILL_FAULT_OUT)/die_doubled.rpt $(FILL_FAULT_OUT)/die_doubled.gds > $(FILL_FAULT_OUT)/die_doubled.log 2>&1; then \
 	    echo "  die_doubled: passed, but must fail"; failed=1; \
 	elif grep -q "^planned density outside the kit.s limits: .*GatPoly global" $(FILL_FAULT_OUT)/die_doubled.rpt; then \
@@ -140,4 +119,4 @@ check-fill-fault:
 # Picture of the top's south-west corner with its fill, for the run records
 .PHONY: picture-fill
 picture-fill:
-	$(PIN) python3 scripts/gds_picture.py $(ECO_TOP)/6_filled.gds runs/txb_fill_corner.png --window 0 0 150 100
+	$(PIN) python3 scripts/gds_picture.py $(GRID_TOP)/6_filled.gds runs/txb_fill_corner.png --window 0 0 150 100

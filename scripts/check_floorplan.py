@@ -608,7 +608,7 @@ def check_partition_pins(design, lef):
     if check(abstract is not None, "the partition's abstract has a LEF"):
         for name, pin in abstract["pins"].items():
             if pin["use"] in ("POWER", "GROUND"):
-                check(pin["layers"] == {"TopMetal1"}, f"supply pin {name} on TopMetal1 ({sorted(pin['layers'])})")
+                check(pin["layers"] == {"TopMetal2"}, f"supply pin {name} on TopMetal2 ({sorted(pin['layers'])})")
             elif not pin["layers"] <= set(SIGNAL_LAYERS):
                 fail(f"signal pin {name} on {sorted(pin['layers'])}")
 

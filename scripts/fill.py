@@ -182,8 +182,6 @@ def plan_tile(job):
     drawn = local(spec["number"], DRAWN, halo) + local(spec["number"], FILL, halo)
     drawn.merge()
     drawn_area = drawn.area(tile_box)
-    if layer in LEVEL["owned_above"]:
-        return drawn_area, [], []
 
     # Keep half a fill space inside each tile edge, so that the squares of
     # two tiles stay a whole one apart
@@ -274,8 +272,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="its final DEF, for the die")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, for their obstructions")
     parser.add_argument("--pin-clear", type=float, default=2.0, help="distance kept to pin shapes (um)")
-    parser.add_argument("--owned-above", action="append", default=[],
-                        help="layer that the level above draws over this one and that stays unfilled")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", required=True)
     parser.add_argument("output")
@@ -324,7 +320,6 @@ def main():
     # must keep out of the outline. The top keeps the same band around its
     # partitions, which carry their own fill.
     LEVEL.update(layout=layout, top=top, dbu=dbu, blocked=blocked, ports=ports,
-                 owned_above=set(args.owned_above),
                  die=die_box, partitions=partitions)
 
     # Plan every layer in tiles, in parallel
@@ -410,9 +405,7 @@ def main():
                       f"{after * 100:6.2f}%  {low * 100:.0f}-{high * 100:.0f}%    "
                       f"{windows_before[0][0] * 100:6.2f}%        {windows_after[0][0] * 100:6.2f}%  {window_text:8s}  "
                       f"{windows_after[-1][0] * 100:6.2f}%")
-        if layer in args.owned_above:
-            report[-1] += "  (drawn by the level above)"
-        elif not low <= after <= high:
+        if not low <= after <= high:
             failed.append(f"{layer} global {after * 100:.2f}%")
         if window_rule and not (window_rule[0] <= windows_after[0][0] and windows_after[-1][0] <= window_rule[1]):
             failed.append(f"{layer} window at ({windows_after[0][1]:.0f}, {windows_after[0][2]:.0f})")

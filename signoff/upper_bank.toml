@@ -1,20 +1,23 @@
 include = "signoff/upper_bank.limits.toml"
 design = "designs/upper_bank.json"
 
-# The partition is release 1.0's, rebuilt from its commit and left as it
-# was by release 1.1. Release 1.2 adds fill to its GDS.
+# The partition is release 1.0's, rebuilt from its commit, with its own
+# TopMetal2 mesh added by release 1.3 and fill in its GDS
 [files]
 synth = "build/base/build/upper_bank/synth/upper_bank.v"
-def = "build/eco/upper_bank/6_filled.def"
-gds = "build/eco/upper_bank/6_filled.gds"
+def = "build/grid/upper_bank/6_filled.def"
+gds = "build/grid/upper_bank/6_filled.gds"
 
-# The fill is drawn in the GDS alone, so the database is release 1.0's
 [frozen]
 start = "build/base/build/upper_bank/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1"]
-reason = "release 1.2 adds fill to the partition's GDS and leaves release 1.0's database as it was"
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# VDD_SW and VSS gain the TopMetal2 mesh, its via arrays down to TopMetal1 and their pins on
+# TopMetal2, which replace the TopMetal1 pins. Every other net and every other shape of these
+# two stays as released.
+except = ["VDD_SW", "VSS"]
+reason = "release 1.3 adds the partition's TopMetal2 mesh with its TopVia2 and pins to release 1.0's database, and fill to its GDS"
 
 [decks]
 density = true
@@ -61,3 +64,16 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 [power]
 workload = "test=workload"
+# Feed each rail where the top's grid meets the partition: the ground straps' ends on the
+# west edge, and the VDD_SW tabs on the north edge and strap ends on the east edge at the four
+# taps. Fed along its straps, the drop along the partition's TopMetal2 would fall in no run.
+sources.VSS = [["TopMetal2", 0.5, 16.52], ["TopMetal2", 0.5, 56.52], ["TopMetal2", 0.5, 96.52],
+               ["TopMetal2", 0.5, 136.52], ["TopMetal2", 0.5, 176.52], ["TopMetal2", 0.5, 216.52],
+               ["TopMetal2", 0.5, 256.52], ["TopMetal2", 0.5, 296.52], ["TopMetal2", 0.5, 336.52],
+               ["TopMetal2", 0.5, 376.52], ["TopMetal2", 0.5, 416.52], ["TopMetal2", 0.5, 456.52],
+               ["TopMetal2", 0.5, 496.52], ["TopMetal2", 0.5, 536.52], ["TopMetal2", 0.5, 576.52],
+               ["TopMetal2", 0.5, 616.52], ["TopMetal2", 0.5, 656.52], ["TopMetal2", 0.5, 696.52],
+               ["TopMetal2", 0.5, 736.52], ["TopMetal2", 0.5, 776.52], ["TopMetal2", 0.5, 816.52],
+               ["TopMetal2", 0.5, 856.52]]
+sources.VDD_SW = [["TopMetal2", 476.8, 884.02], ["TopMetal2", 953.6, 884.02],
+                  ["TopMetal2", 1429.9, 276.52], ["TopMetal2", 1429.9, 596.52]]
