@@ -1,12 +1,26 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.2, the run of ``make signoff`` that its record names (*Release 1.2*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.3, the run of ``make signoff`` that its record names (*Release 1.3*, runs/signoff.csv), unless a figure names an earlier release.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with metal and active fill in the GDS of both levels, so that the block is density-clean on its own (see Fill and density below). The fill is drawn in the GDS alone. The database of each level is release 1.1's, and so is every view but the GDS.
+Release 1.3 is release 1.2 with the partition's TopMetal2 mesh drawn in the partition, where release 1.0 to 1.2 drew it in the top. Each level now draws every supply shape inside its own outline, and each is DRC-clean, LVS-clean and density-clean on its own. Only TopMetal2 and TopVia2 of VDD_SW and VSS changed, in both levels, and the partition's supply pins moved from TopMetal1 to TopMetal2. The block's taps keep their number, sides, places and sizes.
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 1.2
+======================================================  ================================================================================
+``txb.gds``                                             every pin and supply tap, its layer, place and order (``txb.pins``)
+                                                        ``txb.lef``, the same pins and obstructions (its pins are listed in another order)
+                                                        timing views ``txb_CORNER.lib`` and ``txb.sdc``
+                                                        netlists ``txb.v`` and ``upper_bank.v``, and their parasitics
+                                                        ``txb.upf``, the power sequences and their timing
+======================================================  ================================================================================
+
+The release 1.3 sign-off holds the database of each level equal to the released one in every layer, cell, pin and the outline, with only the nets VDD_SW and VSS allowed to change (``[frozen]`` of both configurations, *Partition grid of release 1.3*).
+
+Release 1.2 was release 1.1 with metal and active fill in the GDS of both levels, so that the block is density-clean on its own (see Fill and density below). The fill is drawn in the GDS alone. The database of each level is release 1.1's, and so is every view but the GDS.
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 1.1
@@ -21,12 +35,12 @@ The release 1.2 sign-off holds the database of each level equal to release 1.1's
 
 Release 1.1 was a metal-only revision of release 1.0 (commit ``824c9ba``). It added ``SUPPLY_LOST`` to ``STATUS``, set the revision byte of ``ID`` to 2, and stopped the ingress from dropping an SDU whose first beat meets the start of a power-down. It rewired spare cells of the top on Metal1 to Metal5 and Via1 to Via4, and left the partition as release 1.0 had it. If you integrated release 1.0, take again the register map, the timing views, ``txb.v`` and its parasitics, and note that scan chains 0 and 1 are one flop longer each.
 
-You can rebuild release 1.1 from its commit with ``make signoff`` in a checkout of ``b3056ad``, and release 1.0 with ``make handoff`` in a checkout of ``824c9ba``. ``make base`` in this checkout rebuilds release 1.0 under ``build/base/``.
+You can rebuild release 1.2 with ``make signoff`` in a checkout of ``7f2ddaa``, release 1.1 with ``make signoff`` in a checkout of ``b3056ad``, and release 1.0 with ``make handoff`` in a checkout of ``824c9ba``. ``make base`` in this checkout rebuilds release 1.0 under ``build/base/``.
 
 Hand-off views
 --------------
 
-``make eco-handoff`` rebuilds release 1.0 from its commit, applies the change of release 1.1 to its top, fills both levels and gathers the views of the top in ``build/eco/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it). ``make handoff`` still takes the current RTL through the whole flow into ``build/txb/handoff/``, but that layout is not the released one.
+``make grid-handoff`` rebuilds release 1.0 from its commit, applies the change of release 1.1 to its top, moves the partition's TopMetal2 mesh into it, fills both levels and gathers the views of the top in ``build/grid/txb/handoff/`` (under the folder that ``BUILD`` names, if you set it). ``make handoff`` still takes the current RTL through the whole flow into ``build/txb/handoff/``, but that layout is not the released one.
 
 ======================================================  =====================================================================================
 File                                                    Contents
@@ -89,7 +103,7 @@ VDD_SW  partition's north    thirds of the partition's width             x 2,051
 
 You must feed every tap, because the sign-off feeds each rail at all of its taps and the block's drop figures assume every tap held at the rail voltage. TopMetal2 is the top metal of the process, and your grid reaches a tap from the side, never from above.
 
-Every tap lies on the outline. Bring a TopMetal2 wire to each one from outside the block, no wider than the pin where it meets the outline, because the block's other straps also end at the outline, 8 um away on the west edge. The partition sits inside the top's core, so the flow runs each VDD_SW tap on TopMetal2 from the partition's edge across the core margin (10.08 um on the east, 15.2 um on the north) to the die edge, and puts its pin there. The partition's ground is joined to the top's VSS inside the block and needs no tap of its own.
+Every tap lies on the outline. Bring a TopMetal2 wire to each one from outside the block, no wider than the pin where it meets the outline, because the block's other straps also end at the outline, 8 um away on the west edge. The partition sits inside the top's core, so the flow runs each VDD_SW tap on TopMetal2 from the partition's edge across the core margin (10.08 um on the east, 13.2 um on the north) to the die edge, and puts its pin there. On the north edge each stub starts at a tab of the partition's own VDD_SW pin, and on the east edge at the end of one of its VDD_SW straps. The partition's ground straps meet the top's VSS straps end to end at its west edge, on 22 tracks, so the partition needs no ground tap of its own.
 
 Routing over the block
 ----------------------
@@ -99,7 +113,7 @@ You cannot route over the block. Signals use Metal1 to Metal5 throughout it, and
 Fill and density
 ----------------
 
-The block is filled and density-clean on its own. Each level carries its fill in its own top cell (``txb`` and ``upper_bank``) on the kit's fill datatype (22) of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the sign-off of each level ran the kit's density rules on the filled GDS. The top's run, which reads the partition in place, passed them. The partition's own run passed every rule but the global TopMetal2 minimum, since the partition draws no TopMetal2 and the top's mesh covers 58.76% of it in place. The fill floats and touches no drawn shape. ``scripts/fill.py`` plans it in tiles of 100 um from the density that each tile has, and writes a report of every layer and every 800 um window before and after (``reports/fill.rpt`` of each level, *Fill of release 1.2*).
+The block is filled and density-clean on its own. Each level carries its fill in its own top cell (``txb`` and ``upper_bank``) on the kit's fill datatype (22) of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the sign-off of each level ran the kit's density rules on the filled GDS. Both runs passed them, the partition's on its own GDS and the top's with the partition in place. The partition's TopMetal2 is its own mesh (58.85%) and needs no fill. The fill floats and touches no drawn shape. ``scripts/fill.py`` plans it in tiles of 100 um from the density that each tile has, and writes a report of every layer and every 800 um window before and after (``reports/fill.rpt`` of each level, *Fill of release 1.2*).
 
 =========  ==================  ==================  ====================  ===================
 Layer      Rule, global        ``txb`` before      ``txb`` after         worst window after
@@ -117,7 +131,7 @@ TopMetal2  25 to 70%           57.79%              57.79%                no wind
 
 Your chip's fill must keep out of the block's outline. The block keeps its own fill a band inside the outline, 2 um wide on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2. The band is wider than every spacing that the kit asks between two fill shapes of a layer (3 um on the top metals), so fill of yours that stops at the outline never comes too near the block's. The block's pins, TopMetal1 and TopMetal2 strap ends and supply taps reach the outline, so keep your fill the kit's fill-to-metal spacing from them (0.42 um on Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2). The fill also keeps 2 um from every pin of each level, where wires land, and out of the SRAMs on the layers that their abstracts block (Metal1 to Metal4).
 
-The fill adds capacitance that the parasitics of the hand-off folder leave out. ``make fill-timing`` extracts each level twice with the flow's rules, without the fill and with its metal fill drawn as wires of a ground net, and times both levels flat on each pair in every mode at the slow and fast corners. Fill tied to ground loads a wire more than fill that floats, so the figures bound the effect. In release 1.2 the fill cost up to 0.132 ns of setup slack at the slow corner and gave hold more slack in every mode (*Fill of release 1.2*). Take those figures as the margin that the fill uses from the slacks of the views.
+The fill adds capacitance that the parasitics of the hand-off folder leave out. ``make fill-timing`` extracts each level twice with the flow's rules, without the fill and with its metal fill drawn as wires of a ground net, and times both levels flat on each pair in every mode at the slow and fast corners. Fill tied to ground loads a wire more than fill that floats, so the figures bound the effect. In release 1.2, and again in release 1.3, the fill cost up to 0.132 ns of setup slack at the slow corner and gave hold more slack in every mode (*Fill of release 1.2*, *Release 1.3*). Take those figures as the margin that the fill uses from the slacks of the views.
 
 Clocks and resets
 -----------------
@@ -233,7 +247,7 @@ While VDD_SW is off, the block clamps every output of the partition to 0 on the 
 Static IR drop
 --------------
 
-The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the heaviest workload, which is 1.6% at the workload itself. It splits this between the levels, 1.0% for ``txb`` from its taps to every load including the partition's pins and 0.6% for ``upper_bank`` from its pins to its macros (*Transmit buffer specification*, Power). The figures below are the whole sign-off runs' drops at the workload at the typical corner, with the sum over both levels from *Checks across both levels*. The last two columns are derived by scaling with the current.
+The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the heaviest workload, which is 1.6% at the workload itself. It splits this between the levels, 1.0% for ``txb`` from its taps to its own loads and to the partition's edge, and 0.6% for ``upper_bank`` from the points on its edge where the top meets it to its macros and cells (*Transmit buffer specification*, Power). The partition's run is fed at those points, its 22 ground strap ends and four VDD_SW taps. The top's run takes the partition's power at the partition's pins and so also holds part of the drop along the partition's straps, which the sum then counts twice (*Partition grid of release 1.3*). The figures below are the whole sign-off runs' drops at the workload at the typical corner, with the sum over both levels from *Checks across both levels*. The last two columns are derived by scaling with the current.
 
 .. table:: Static drop (% of 1.2 V)
 
@@ -241,8 +255,8 @@ The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times t
    Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
    ======  =======  ==============  ===================  =================  ========================
    VDD     0.543                    0.543                0.68               1.32 (15.9 mV)
-   VDD_SW  0.214    0.081           0.295                0.37               1.63 (19.6 mV)
-   VSS     0.703    0.043           0.745                0.93               1.07 (12.8 mV)
+   VDD_SW  0.075    0.215           0.290                0.36               1.64 (19.6 mV)
+   VSS     0.851    0.210           1.060                1.33               0.67 (8.1 mV)
    ======  =======  ==============  ===================  =================  ========================
 
 The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 70 mA from VDD, 78 mA from VDD_SW and 148 mA into VSS at typical. These currents are derived from the sign-off power of 177.6 mW for the whole block and 93.4 mW for the partition (runs/signoff.csv).

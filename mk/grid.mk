@@ -114,3 +114,10 @@ RELEASE_LEVELS = TOP=$(ECO_TOP) UPPER=$(BASE_UPPER) HANDOFF=$(GRID_HANDOFF) \
 .PHONY: checks-release
 checks-release:
 	$(MAKE) checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault $(RELEASE_LEVELS)
+
+# Picture of the partition's north-west VDD_SW tap on TopMetal1, TopVia2
+# and TopMetal2, for the run records
+.PHONY: picture-grid
+picture-grid:
+	$(PIN) python3 scripts/gds_picture.py $(GRID_TOP)/6_filled.gds runs/txb_partition_tap.png \
+	    --window 2016 1836 2086 1884.3 --size 600 414 --layers 126 133 134

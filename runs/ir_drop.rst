@@ -160,3 +160,5 @@ On one CPU, shared with other jobs, the partition took 2 to 4 s and the top 23 t
 The partition's TopMetal1 straps carry no current in its own run, because the sign-off command feeds the partition at those straps. In the top's run the partition is a macro whose current enters the top's grid through those straps, its pins, and that run judges them (0.033 on VDD_SW).
 
 Not checked: the drop at the fast and slow corners, current density at any workload but the sign-off one, peak and RMS current, and the sharing of current between the cuts of one via beyond the one-cut bound.
+
+Release 1.3 moved the partition's TopMetal2 mesh into the partition and feeds the partition's own run at the points where the top meets it. Its figures, and the table of current density on the top metals before and after, are in *Partition grid of release 1.3*.

@@ -223,3 +223,39 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 55.2%
+   * - grid change, trial on the working build (grid record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.239
+     - 0
+     - +0.123
+     - 0
+     - 0, density clean
+     - n/a
+   * - grid change, trial on the working build, ``--only frozen,grid,routing,macros,power,ir,lvs,levels`` (grid record)
+     - ``txb``
+     - SIGNOFF PARTIAL, all eight pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 55.2%
+   * - release 1.3, commit ``a42f9b2`` (release 1.3 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.239
+     - 0
+     - +0.123
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 1.3, commit ``a42f9b2`` (release 1.3 record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.107
+     - 0
+     - +0.096
+     - 0
+     - 0, density clean
+     - 55.2%

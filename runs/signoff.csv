@@ -20,7 +20,7 @@ txb,exceptions,16
 txb,hold_slack_ns,0.095943
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,177.581
+txb,power_mw,177.582
 txb,setup_slack_ns,1.10723
 txb,synth_cells,22563
 txb,timed_endpoints,50338
@@ -33,10 +33,10 @@ upper_bank,core_area_um2,1.26522e+06
 upper_bank,die_area_um2,1.26522e+06
 upper_bank,excepted_endpoints,0
 upper_bank,exceptions,2
-upper_bank,hold_slack_ns,0.123053
+upper_bank,hold_slack_ns,0.123214
 upper_bank,period_ns,9.71
-upper_bank,power_mw,93.4306
-upper_bank,setup_slack_ns,1.23981
+upper_bank,power_mw,93.4325
+upper_bank,setup_slack_ns,1.23934
 upper_bank,synth_cells,305
 upper_bank,timed_endpoints,2878
 upper_bank,wire_length_um,338506

@@ -6,7 +6,7 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 1.2 is the design at commit `7f2ddaa`: release 1.1 (commit `b3056ad`) with metal and active fill in the GDS of both levels. Every figure below comes from one run of `make signoff` on a clean checkout with an empty build folder and 8 threads, at the commit before (`dd90c8f`, which differs only in a make prerequisite of the fill's timing check), and from `make checks-release` at `7f2ddaa` on the same build (release record in [runs/release_1_2.rst](runs/release_1_2.rst)), unless the row names another run.
+Release 1.3 is the design at commit `a42f9b2`: release 1.2 (commit `7f2ddaa`) with the partition's TopMetal2 mesh moved from the top into the partition, so that each level draws every supply shape inside its outline and signs off on its own. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads, which ended in SIGNOFF PASS at both levels and passed every project check (release record in [runs/release_1_3.rst](runs/release_1_3.rst)), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,41 +19,39 @@ Release 1.2 is the design at commit `7f2ddaa`: release 1.1 (commit `b3056ad`) wi
 | Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
 | Size | about 30,000 placed instances | 30,970 at detailed placement (both levels, ties and port buffers included, spare cells left out); 32,888 on the final layout with clock tree, repair buffers and 384 spare cells | `5_place` and `6_final` of both levels |
 | Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), 52.0% from synthesized cell area at RTL freeze, 55.2% on the final layout | `make utilization`, sign-off `goals` |
-| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.21% + 0.08%; VSS 0.70% + 0.04%; current density at most 0.20 of the DC limit on the grid's metal and 0.36 in a cell's Metal1 pin | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
+| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.85% + 0.21% = 1.06%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit on the grid's metal and 0.36 in a cell's Metal1 pin | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
 | Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
 | Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start | `make check-power` |
 | Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,269 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
-| DRC, LVS | clean, no waiver | with the fill: 0 DRC markers at the top, and at the partition none but its TopMetal2 density (pending); LVS clean at both levels, but the top's look inside the partition hangs on that row (pending) | sign-off `drc`, `lvs` |
-| Density | the kit's density rules, global and in 800 um windows | clean at the top with the fill: Activ 35.90%, Metal1 to Metal5 38.3% to 40.0%, TopMetal1 49.1%, TopMetal2 57.8%; the partition alone misses TopMetal2, which the top draws over it (pending, see Status) | sign-off `drc` with density, fill reports |
+| DRC, LVS | clean, no waiver | with the fill: 0 DRC markers and LVS clean at both levels, each on its own GDS; the top takes the partition from its passed run | sign-off `drc`, `lvs`, `levels` |
+| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 35.90%, Metal1 to Metal5 38.3% to 40.0%, TopMetal1 49.1%, TopMetal2 57.8%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
 | Fill's timing cost | setup and hold positive in every mode and corner | at most 0.132 ns of setup at the slow corner, hold improves, with the fill taken as ground | `make fill-timing` |
+| Supply taps | VDD six, VDD_SW four on the region's north and east edges, VSS six | as specified, each on TopMetal2 at the die edge; the VDD_SW taps reach the partition's own pins through stubs of 13.2 and 10.08 um | `make check-floorplan`, sign-off `grid`, `lvs` |
 | Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 1.2, commit `7f2ddaa`. The release run rebuilt release 1.0 from its commit, applied the change of release 1.1, filled both levels and gave SIGNOFF OPEN at both levels: every check passed but the two pending rows below, which the density of TopMetal2 over the partition alone causes. The project's own checks passed on the final netlists: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, the read-back of every hand-off view with the filled GDS against the LEF and the database, and the fill's timing. `signoff run --release` then failed at both levels on the same build on those two rows alone, since the release bars let no item stay open; its record check passed at both levels. The commit line names each release; the repository carries no release tags.
+Release 1.3, commit `a42f9b2`, is signed off. The release run rebuilt release 1.0 from its commit, applied the change of release 1.1, moved the partition's mesh, filled both levels and gave SIGNOFF PASS at both levels with `signoff/pending` empty. The project's own checks passed on the final netlists and layouts: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, the read-back of every hand-off view, and the fill's timing. `signoff run --release` then passed at both levels on the same build, the record check included. The commit line names each release; the repository carries no release tags.
 
-Changed from release 1.1, in the GDS only ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)):
+Changed from release 1.2 ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), on TopVia2 and TopMetal2 only:
 
-- Each level carries metal fill on Metal1 to Metal5 and TopMetal1 (and TopMetal2 at the top), and active fill where no cell lies, in its own top cell. Both levels were checked with the kit's density rules.
-- The database of each level is release 1.1's, and sign-off holds every layer, cell, pin and the outline to it. Every hand-off view but the GDS is release 1.1's.
+- The partition draws its own TopMetal2 mesh of VDD_SW and VSS with its own TopVia2, and its supply pins are those TopMetal2 straps and two tabs at its north edge. Its abstract obstructs every layer to its outline.
+- The top draws nothing over the partition. Its ground straps meet the partition's at the partition's west edge, and its four VDD_SW taps are stubs from the partition's edge to the die edge, at the places of release 1.2.
+- Sign-off holds each level to its released database on every layer, cell and pin, with only VDD_SW and VSS allowed to change. Every hand-off view but the GDS is release 1.2's.
 
-Open, so release 1.2 is not signed off as a whole (`signoff/pending`):
+This closes both pending rows of release 1.2 (`upper_bank:drc:rule/TM2.c` and `txb:lvs:inside/upper_bank`). Release 1.2 added metal and active fill to the GDS of both levels ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)).
 
-- `upper_bank:drc:rule/TM2.c`: the kit's global minimum of 25% TopMetal2 is applied to the partition alone, which draws no TopMetal2, because the top's mesh runs over it (12 um straps 8 um apart leave no room for 5 um fill at 3 um spacing). The sign-off command has no setting for a layer that the level above owns, so the row's reason starts with `tool:`. In place, TopMetal2 covers 58.76% of the partition (the top's fill report), and the top's density run, which reads the partition in place, passed.
-- `txb:lvs:inside/upper_bank`: the sign-off command takes the partition's layout as clean only from a run of it whose DRC and LVS both passed, so the row above leaves the top's LVS unable to look inside the partition. The partition's own LVS passed on the same GDS file, and every other LVS item of the top passed. Its reason starts with `tool:` too.
-
-Both rows close if the partition owns the TopMetal2 mesh over it, which changes the database of both levels (see the fill record).
-
-Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.1, run `make signoff` in a checkout of commit `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
+Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.2, run `make signoff` in a checkout of commit `7f2ddaa`, and release 1.1 in one of `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
 
 Known limits, none of them a missed target:
 
 - A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4. A random search once measured 5 after a one-beat grant (review row P3), not yet reproduced within the stated conditions.
 - For 3 cycles after a `BIST_START` write the data ports still accept transfers (review row P2), and after a power-down request the ingress can hold `s_axis_tready` low for about 255 cycles while the drain discards upper blocks (row P4). Both are open.
 - The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
-- The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed.
+- The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed, and the IR drop of the two levels is summed from one run each, which counts part of the partition's straps twice.
+- The full flow's grid stage builds the same ownership as the release, but the full flow was run with it only through global placement of the top.
 - The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
 - Seven mutants of the sign-off draw survive, each argued unobservable at the ports, one with a proof ([runs/mutants.rst](runs/mutants.rst)).
 
@@ -68,15 +66,16 @@ Known limits, none of them a missed target:
 | `make place` | Both levels through detailed placement |
 | `make handoff` | Both levels of the current RTL through the whole flow to GDS, with the hand-off views in `build/txb/handoff/`. This layout is not the released one |
 | `make base` | Release 1.0 rebuilt from its commit `824c9ba` with that commit's own files, under `build/base/` |
-| `make eco-handoff` | Release 1.2: the metal-only change of release 1.1 applied to release 1.0's top (stages in `eco/`) and both levels filled, with the hand-off views in `build/eco/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
-| `make eco-fill`, `make fill` | The fill stage of both levels, of the release and of the full flow, with a density report per layer and window (`reports/fill.rpt`) |
+| `make eco` | Release 1.1's top: the metal-only change applied to release 1.0's top (stages in `eco/`) |
+| `make grid-handoff` | Release 1.3: the partition's TopMetal2 mesh moved into release 1.0's partition and out of release 1.1's top (`eco/grid_*.tcl`), both levels filled, with the hand-off views in `build/grid/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
+| `make fill` | The fill stage of both levels in the full flow, with a density report per layer and window (`reports/fill.rpt`); the release fills in `make grid` |
 | `make fill-timing` | Both levels extracted with and without their fill, and timed flat in every mode at the slow and fast corners |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
-| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it, both levels filled and signed off, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it, the grid change of release 1.3 applied to both levels, both levels filled and signed off, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
-To rebuild release 1.1 or 1.0 as it was signed off, check out commit `b3056ad` or `824c9ba` and run `make signoff` there. `make base` in this checkout rebuilds release 1.0 and needs the repository's history.
+To rebuild release 1.2, 1.1 or 1.0 as it was built, check out commit `7f2ddaa`, `b3056ad` or `824c9ba` and run `make signoff` there. `make base` in this checkout rebuilds release 1.0 and needs the repository's history.
 
 You need these tools: the `signoff` command (the project's sign-off, required), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` installs rumur from Debian's packages. `.ci/run` installs what the CI run needs and calls `make ci`.
 
