@@ -121,21 +121,47 @@ Grants leave in the order of their requests and never interleave. Once ``m_axis_
 
 With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request.
 
-While a grant streams, up to two further requests are looked up and wait in order behind it. The output then carries no idle cycle from the last beat of one grant to the last beat of the next, also where the next grant is for another queue or starts anywhere in a block, when all of the following hold:
+While a grant streams, up to two further requests are looked up and wait in order behind it. Count the idle cycles of a grant from the edge that takes the last beat of the grant ahead of it to the edge that takes its own last beat, less its number of beats. A grant has no idle cycle, in any order of queues (A, B, A, B included) and while size queries and acknowledges of sent data run, when all of the following hold:
 
-- ``m_axis_tready`` stays high;
-- the staging buffer holds 8 words or more (the design builds 9);
-- the next request was accepted before the earlier grant's first beat left;
-- every grant lasts at least 4 beats;
-- a grant's queue is not that of the grant two places ahead of it, unless it is also that of the grant just ahead;
-- the SDUs, including those arriving at the ingress meanwhile, fill whole blocks;
-- no command of any queue waits or runs.
+.. list-table::
+   :header-rows: 1
 
-The first grant after the egress was idle can show one idle cycle after its first beat when its cursor lies in the last word of a block, because its cursor block's entry is read only after the lookup. Outside these conditions, a grant of fewer than 4 beats, or a request for the queue of the grant two places ahead, can leave up to 4 idle cycles. The lookup of a request then waits until the earlier grant of its queue has finished, so that its transmit update reaches the queue manager first, and a short grant between them cannot hide that wait.
+   * - Condition
+     - Rule
+   * - output
+     - ``m_axis_tready`` stays high
+   * - staging buffer
+     - 8 words or more (the design builds 9)
+   * - grant length
+     - the grant and the grant ahead of it last at least 4 beats each
+   * - SDUs
+     - the SDUs that the two grants read, and those arriving at the ingress meanwhile, fill whole blocks
+   * - request timing
+     - its request was accepted at least 14 edges before the edge that takes the last beat of the grant ahead of it
+   * - commands
+     - no rewind of the grant's queue, and no acknowledge of its queue that holds requests (see `Command port`_), was accepted between the request of the grant ahead and the grant's last beat
 
-With a staging buffer below 8 words, a queue switch may cost up to 3 idle cycles.
+The first grant after the egress was idle can show one idle cycle after its first beat when its cursor lies in the last word of a block, because its cursor block's entry is read only after the lookup.
 
-Two requests for the same queue may follow each other closely. The second continues where the first ends.
+Outside the conditions the idle cycles are bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, all other conditions holding
+     - Idle cycles of the grant
+   * - the grant or the grant ahead of it lasts fewer than 4 beats (a zero grant included)
+     - at most 4
+   * - a rewind of a queue in the rotation, counted over all grants from the rewind's accepting edge to the last beat of the first grant of its queue after it
+     - at most 3 in all
+   * - an acknowledge that holds requests, for the first grant of its queue after it
+     - up to the acknowledge's own time (see `Command port`_)
+   * - staging buffer below 8 words
+     - at most 3
+
+Short grants cost idle cycles because the queue manager can serve a lookup and a transmit update for each grant only beside the ingress's enqueues, in one table pass per cycle.
+
+Requests for the same queue may follow each other closely, with other queues between them. Each continues where the one before it ends.
 
 Command port
 ------------
@@ -211,26 +237,52 @@ Commands are executed one at a time. ``cmd_ready`` goes low on the edge that acc
      - 0 and 0
      - 1
 
-An acknowledge may cover data that has not been sent, or data behind a rewound cursor. If the cursor lay in a deleted SDU, it moves to the first byte of the new head. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each acknowledge response with ``rsp_error`` counts one in ``ACK_ERROR_COUNT``; the reserved operation is not counted.
+An acknowledge deletes whole SDUs from the head of the queue while their total stays within ``cmd_bytes``. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each acknowledge response with ``rsp_error`` counts one in ``ACK_ERROR_COUNT``; the reserved operation is not counted.
 
-An acknowledge takes at most two cycles for every block that it frees, plus a fixed overhead of about 10 cycles. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
+What an acknowledge may delete depends on whether a grant of its queue is outstanding when it is accepted. A grant is outstanding from the edge that accepts its request until the edge that takes its last beat, and a request accepted on the command's own accepting edge counts as earlier than the command. The cursor that an acknowledge compares with is the one that the earlier grants of its queue leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Acknowledge
+     - Deletes
+     - Cursor
+     - Read requests of its queue accepted after it
+   * - of sent data: a grant of its queue is outstanding
+     - only SDUs that lie wholly before the cursor, so it stops at the SDU that holds the cursor unless every held byte has been sent
+     - unchanged
+     - not held, served as usual
+   * - that may reach the cursor: no grant of its queue is outstanding
+     - any SDUs, sent or not
+     - moves to the first byte of the new head if it lay in a deleted SDU
+     - held until its last table write, so their grants see its result
+
+An acknowledge of sent data also waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. In normal use a queue's data is acknowledged only after it has been sent, and the first kind applies. To drop data that has not been sent, for example after a rewind, send the acknowledge while no grant of the queue is outstanding.
+
+A response comes at most 16 + 4n edges after the later of the accepting edge and the edge that takes the last beat of the last earlier grant of its queue, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
 
 Requests on one queue
 ---------------------
 
-The design serializes operations on one queue as follows. You can rely on these outcomes.
+The design serializes operations on one queue as follows. An operation counts as earlier than another when it is accepted on an earlier edge, and a read request accepted on a command's accepting edge counts as earlier than the command. You can rely on these outcomes.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Read request for q while a grant for q is in flight
-     - The request is accepted and continues from the end of the earlier grant.
-   * - Command for q while a grant for q is in flight
-     - The command waits until the grant's cursor update is written, then runs on the updated queue.
-   * - Read request for q accepted after a command for q
-     - The request is accepted, but its lookup waits until the command's last table write is done, so its grant sees the command's result. Later requests for other queues wait behind it.
+   * - Read request for q while grants for q are in flight, with or without grants of other queues between
+     - The request is accepted and continues from the end of the newest earlier grant of q. It does not wait for that grant's cursor update.
+   * - Rewind of q while grants for q are in flight
+     - The earlier grants send their data as requested. The cursor moves to the head and stays there, and their cursor updates are dropped.
+   * - Read request for q accepted after a rewind of q
+     - The request is accepted, and its lookup waits until the rewind's table write, so its grant starts at the head. Later requests for other queues wait behind it.
+   * - Acknowledge of q while a grant for q is outstanding
+     - Deletes only data that the earlier grants have sent, as `Command port`_ states. Read requests of q accepted after it are served as usual.
+   * - Acknowledge of q while no grant for q is outstanding
+     - May delete data not yet sent. Read requests of q accepted after it wait until its last table write, so their grants see its result.
+   * - Size query of q at any time
+     - Reports the bytes and blocks held, and holds no request. The grants in flight do not change these figures.
    * - SDU committed to q while a grant for q is in flight
      - The SDU is kept and sent by a later request, also when the grant ended exactly at the end of the previous tail.
    * - SDU committed to q while an acknowledge of q runs

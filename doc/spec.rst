@@ -167,16 +167,78 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
      - Request accepted at edge 0, tables sampled at edge 1 and captured at edge 2, block register at edge 3, bank read-address register at edge 4, SRAM read at edge 5, read-data register at edge 6, then clamp, bank mux and packer into the output register at edge 7.
    * - pointer loop
      - The capture register at the next-pointer RAM's output holds the entry of block X (its successor, length and SDU end) at edge 0. Its successor field addresses the RAM directly, the RAM samples it at edge 1 and the entry of next(X) is captured at edge 2. The sequencer therefore knows each block's successor and length before it reads that block's second word, and the loop needs two cycles per block.
+   * - transmit update
+     - The sequencer issues a grant's last word at edge 0 and loads the update register at edge 1, with the grant's last block, the offset after it, whether it ended at the end of that block's data, and the successor that the sequencer read. The update enters the tables in the cycle after edge 1 unless an enqueue takes that cycle, and is written 4 edges after it enters.
    * - queue switch
-     - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). For each, it reads the next-pointer entries of the cursor block and, as soon as that entry arrives, of its successor, in free port B slots. A grant that has waited about six cycles therefore knows its first two blocks, and the first read it needs comes two cycles after its start, when the previous grant's transmit update no longer holds port B. A grant whose request arrives while the egress is idle reads its cursor block's entry at edge 2, captured at edge 4, and sends its first word ahead of that entry as before.
+     - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). A lookup result that comes from the tables has its cursor block's entry read in the cycle the result arrives and its successor's entry in the cycle that first entry arrives. A grant that continues an earlier grant of its queue takes both entries from that grant.
    * - acknowledge walk
-     - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles.
+     - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles while port B is free, and at least one every four cycles under full traffic.
 
 The first beat of a grant carries the bytes from the cursor to the end of its 16-byte word, in the low lanes. The packer never waits for a second word before the first beat.
 
 The read sequencer issues one word per cycle, so a block of four words takes four cycles, and the loop of two registers (the macro's input register and the capture register) leaves two cycles spare. The plan's loop ran from a block register through the RAM and a forwarding select back to the block register, three registers with one cycle spare. Addressing the RAM from the captured successor field removes the block register from the loop, and the spare cycles absorb a lost port B slot. The first word of a grant is read before its block's entry has arrived and is completed one stage later, on its way to the packer.
 
-Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
+Lookup forwarding
+~~~~~~~~~~~~~~~~~
+
+The table cursor of a queue is behind while a grant of that queue is in flight, because the grant's transmit update is written only after its last word has been read. A lookup of such a queue therefore takes its position from the newest grant of the queue, not from the tables. The position is the grant's last block, the offset after its last byte, whether it ended at the end of that block's data, and the grant's own last block of the queue (its tail at lookup). The egress also hands over the entries of the last block and of its successor that the earlier grant read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Newest grant of the queue when the lookup is issued
+     - Position of the new grant
+   * - none
+     - from the tables, with every write ahead of the lookup forwarded
+   * - just ahead in output order (the active grant with nothing waiting, or the last waiting grant)
+     - from the sequencer as that grant ends
+   * - the active grant, with one grant of another queue waiting between
+     - from the end position that the sequencer hands over when the active grant finishes, loaded into the waiting grant at that edge
+   * - finished, update not yet written
+     - from the tables: the update enters before the lookup (see *Table slots*), and the lookup forwards it
+   * - a lookup still in the table pipeline, or a waiting grant that sends nothing (zero budget, empty queue, cursor at end)
+     - the lookup waits until that grant has left the table pipeline (at most 2 cycles) or has started
+
+The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
+
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it.
+
+Table slots
+~~~~~~~~~~~
+
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, transmit update, lookup, command pass. An acknowledge's first pass goes ahead of a transmit update of its own queue (which can only be that of a grant accepted after it). At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+
+.. list-table:: Slots in any four cycles at full rate
+   :header-rows: 1
+
+   * - Port
+     - Ingress
+     - Egress
+     - Commands
+   * - pointer and count tables, port B (read)
+     - 1 enqueue
+     - 1 lookup, 1 transmit update
+     - at least 1 left (first pass, last pass)
+   * - pointer and count tables, port A (write)
+     - 1 enqueue
+     - 1 transmit update
+     - at least 1 left (rewind, last pass)
+   * - next-pointer table, port A (write)
+     - 1 block entry, 1 enqueue link
+     - none
+     - none
+   * - next-pointer table, port B (read)
+     - none
+     - at most 3: one entry per block streamed, and the cursor entry and its successor for a grant looked up from the tables
+     - at least 1 for the walk, and one read per acknowledge for its last pass
+
+Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
+
+* The transmit update carries the successor that the sequencer read, so the update reads the RAM only in the tail-moved case above.
+* A grant that continues an earlier grant takes the entries that grant holds.
+* No entry is read while a read of it is in flight.
+
+A read is never issued on the edge that writes the same entry. Ingress block entries and enqueue links share port A through a two-entry queue, which an enqueue link passes. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
 
 Hazard rules
 ------------
@@ -185,15 +247,39 @@ The table macros have no read-write conflict handling. The queue manager therefo
 
 * Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
 * An enqueue is committed only after the SDU's last word has been written.
-* While a grant for queue q is in flight, a read request for q continues from the sequencer's live position, not from the table.
-* A lookup is issued ahead of the output only behind the grant just ahead of it in output order, the pending grant if there is one and else the active grant. If that grant is for the same queue and sends data, the new request continues from where that grant ends. If an earlier grant of the same queue is held anywhere else, or the grant just ahead sends nothing, the lookup waits until the earlier grant has finished, so that its transmit update reaches the queue manager before the lookup does.
-* A rewind or acknowledge of q waits until the transmit update of every grant for q in flight has been written.
-* A read request's table lookup waits while an acknowledge or rewind of the same queue runs, until that command's last table write is visible. The request itself is accepted, and requests behind it wait in order.
-* A command waits for every request of its queue accepted before it, including one not yet looked up, and for its grant's transmit update.
+* A lookup of a queue with a grant in flight takes its position from the newest grant of that queue, as *Lookup forwarding* states, and never from the tables.
+* A transmit update enters the tables before every lookup issued after its grant finished.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
+* A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
-* The walk compares every freed block, and the kept block, with the cursor block. On a match the cursor moves to the new head with offset 0.
+* The walk compares every freed block, and the kept block, with the cursor block read by its first pass. On a match the cursor moves to the new head with offset 0, unless a transmit update has moved the cursor since.
 * The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
+
+.. list-table:: Commands and the grants of their queue
+   :header-rows: 1
+
+   * - Command
+     - Waits before its first pass for
+     - Later requests of its queue
+     - Grants of its queue in flight
+   * - size query
+     - nothing
+     - not held
+     - not affected
+   * - rewind
+     - the lookup of every earlier request
+     - held until its first pass enters the tables
+     - send their data, transmit updates dropped
+   * - acknowledge with an earlier grant outstanding
+     - the last word read of every earlier grant, and their transmit updates
+     - not held
+     - earlier ones read their data before the walk starts, and the walk stops at the SDU that holds the cursor of its first pass
+   * - acknowledge with no earlier grant outstanding
+     - nothing
+     - held until its last pass enters the tables, or until its response when it deletes nothing
+     - none
+
+A grant is outstanding from the edge that accepts its request until the edge that takes its last beat. The egress tells the queue manager in the cycle after the command's accepting edge whether one is, from the grants in its request register, lookup stages, waiting slots and sequencer and the words of the queue still in its read pipeline, staging buffer and output register. Freed blocks of an acknowledge with an earlier grant outstanding can never be read again by it, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks.
 
 Initialization
 --------------
