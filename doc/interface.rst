@@ -67,11 +67,11 @@ An SDU is the sequence of beats up to and including the beat with ``s_axis_tlast
 
 Each SDU starts at the first byte of a new block and fills its blocks four words at a time. After its last beat has been written, the SDU is appended to the tail of its queue. A read request accepted 8 or more cycles after the SDU's last beat sees the SDU. For a read request accepted earlier, whether the SDU is seen is free.
 
-For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high and one beat is accepted every cycle while the free list holds blocks. SDUs of other lengths may see ``s_axis_tready`` low for one cycle at an SDU boundary.
+For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high and one beat is accepted every cycle while the free list holds blocks, except for a block fetch at the start of a drain (see `Power control`_). SDUs of other lengths may see ``s_axis_tready`` low for one cycle at an SDU boundary.
 
 An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
 
-When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low for a few cycles while a block is fetched, but the ingress never waits for a block to be freed.
+When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed.
 
 Read request and egress
 -----------------------
@@ -356,7 +356,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - Meaning
    * - 0
      - ``READY``
-     - Initialization is done and no BIST runs, so the data ports accept transfers.
+     - Initialization is done and no BIST is requested or running, so the data ports accept transfers.
    * - 1
      - ``UPPER_ON``
      - The upper bank is powered, out of isolation and its blocks are in use.
@@ -371,7 +371,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - The last power-up timed out. Cleared by the next power-up request.
    * - 5
      - ``BIST_BUSY``
-     - BIST runs.
+     - A BIST request waits for the data ports to close, or BIST runs.
    * - 6
      - ``BIST_DONE``
      - A BIST run has ended since reset.
@@ -422,9 +422,9 @@ Power control
 
 The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256 blocks are in use.
 
-A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. ``UPPER_ON`` is then set.
+A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. An acknowledge that frees upper blocks while they are added holds the adding until its response, so the power-up can take longer under traffic. ``UPPER_ON`` is then set. While the bank is on, SDUs are given lower and upper blocks in turn as long as both banks have free blocks. Adding the blocks never holds ``s_axis_tready`` low for longer than a block fetch.
 
-A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. Every upper block that reaches the free list, by allocation or by an acknowledge, is taken out of it. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When all 256 upper blocks are out of the free list, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
+A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once, and the drain starts. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. At the drain's start the upper blocks in the free list and the other upper blocks that the ingress held ready are taken out at once, and the ingress takes lower blocks instead. While the free list holds a lower block, ``s_axis_tready`` is low at the drain's start for no longer than a block fetch. Every upper block that an acknowledge or a dropped SDU frees later is taken out when it enters the free list. An acknowledge that stops inside an SDU keeps that SDU's blocks, and they are not taken out. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When exactly 256 upper blocks have been taken out, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 
 Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else.
 
@@ -450,9 +450,32 @@ You can then power the bank up again as usual. ``PWR_GOOD`` reads low while ``pw
 Memory BIST
 -----------
 
-Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted only while every queue is empty, no SDU is being received, no grant or command is in progress, and no power sequence or initialization runs. Otherwise ``REFUSED`` is set.
+Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted while no power sequence (its drain and reseed included), initialization or BIST runs. Otherwise ``REFUSED`` is set and nothing else changes. Queued data and transfers in progress do not refuse it.
 
-While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on. The contents of all queues before BIST are lost. ``READY`` returns after the initialization.
+The write takes effect at one ``clk_core`` edge, called E here, as any register write does. From E, ``BIST_BUSY`` is set and ``READY`` is clear, and each data port closes at its next transfer boundary. A ready that is low from an edge is low in the cycle after that edge and stays low until ``READY`` is set again after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Last transfer accepted
+     - Ready low from
+   * - read request
+     - on E
+     - E
+   * - command
+     - on E
+     - E
+   * - ingress, between SDUs after E (no beat on E, or the beat on E ended its SDU)
+     - on E
+     - E
+   * - ingress, with an SDU in progress after E (its first beat accepted on E or earlier, its last beat not)
+     - the SDU's last beat, with ``s_axis_tready`` as usual until then
+     - the edge that accepts that last beat
+
+A first beat offered while ``s_axis_tready`` is high in the cycle that ends at E is still accepted on E, and its SDU is then received whole. No first beat is accepted after E until the ports reopen, so no SDU is split by BIST. BIST then waits until every port is quiet: the SDU in progress has been received and queued, every grant of a request accepted on E or earlier has left the egress, and every command accepted on E or earlier has had its response and freed its blocks. The run starts 8 cycles after the last of these. If the source holds back the rest of its SDU, or ``m_axis_tready`` stays low, BIST waits for them. A core reset during the wait ends it without a run, as any core reset ends everything else, and the ports open after the initialization.
+
+While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles, counted from its start after the wait. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on. The contents of all queues before BIST are lost, including an SDU that was finished during the wait. ``READY`` returns after the initialization.
 
 Pass-through
 ------------

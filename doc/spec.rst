@@ -41,7 +41,7 @@ Units
    * - ``queue_manager``
      - Pointer, count and next-pointer tables with their read-modify-write pipeline. Runs enqueue, transmit update, acknowledge, rewind and size query, forwards the newest in-flight word of a queue to every lookup, and walks acknowledged and dropped chains back to the free list.
    * - ``free_list``
-     - FIFO of free block pointers. One sequencer owns every write to it (initialization, frees, returns, drain and reseed).
+     - Free block pointers in two rings of one macro, one ring for each bank. One sequencer owns every write to it (initialization, frees and reseed) and runs the drain.
    * - ``egress``
      - Read request front end, read sequencer with the pointer loop, bank read mux, staging buffer, byte packer and AXI4-Stream master.
    * - ``data_bank``
@@ -95,7 +95,7 @@ Port A of every macro writes and port B reads. In BIST the macro takes its BIST 
      - next-pointer word
    * - RM_IHPSG13_2P_512x16_c2_bm_bist
      - 1
-     - free list, one pointer per entry
+     - free list, the lower ring at addresses 0 to 255 and the upper ring at 256 to 511
      - block pointer in bits 8:0
 
 .. list-table:: Table words
@@ -195,12 +195,78 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * The walk compares every freed block, and the kept block, with the cursor block. On a match the cursor moves to the new head with offset 0.
 * The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
 
+Free list
+---------
+
+The free list keeps the pointers of the free blocks in its 512x16 macro as two rings, one for each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Addresses
+     - Holds
+   * - lower
+     - 0 to 255
+     - blocks 0 to 255
+   * - upper
+     - 256 to 511
+     - blocks 256 to 511
+
+A pointer always goes to the ring of its bank, which its bit 8 selects. A ring has as many entries as its bank has blocks, so it never overflows. Each ring has four pointers of 9 bits, a position and a wrap bit. The head is the next entry to read and the tail the next to write. The mark ends the frees that the running acknowledge keeps, and the committed pointer ends the entries that may be read. The macro address of an entry is the ring bit followed by the position.
+
+Reads fill an output queue of three pointers, from which the ingress takes its two spares. A pointer committed at edge 0 is read at edge 1, captured at the macro's pins at edge 2, enters the output queue at edge 3 and becomes a spare of the ingress at edge 4. This block fetch of four cycles is the longest that ``s_axis_tready`` waits for a block while the free list holds one.
+
+.. list-table:: Allocation
+   :header-rows: 1
+
+   * - Condition
+     - Ring read
+   * - upper bank enabled, both rings hold committed entries
+     - the ring not read last, so that lower and upper blocks alternate
+   * - upper bank enabled, one ring holds none
+     - the other ring
+   * - drain, or upper bank off
+     - the lower ring only
+
+The write port takes one entry per cycle. In order of priority the writers are the initialization's seeding, a free from the queue manager and a reseed entry. The queue manager's mark, cancel and commit act on both rings in the same cycle. Mark sets each ring's mark to its tail, including a free written in that cycle. Cancel returns each ring's tail to its mark. Commit moves each ring's committed pointer to its mark, or to its tail when a mark comes in the same cycle. Reads never pass the committed pointer, so a free that is later cancelled is never handed out.
+
+Drain
+~~~~~
+
+The drain takes every upper block out of circulation and counts it. It starts in the cycle in which the power controller stops enabling the upper bank, and it ends when exactly 256 upper blocks have been counted.
+
+.. list-table:: Drain
+   :header-rows: 1
+
+   * - Upper block
+     - Taken out and counted
+   * - committed in the upper ring
+     - in the drain's first cycle, and in every later cycle for the entries committed since. The head moves to the committed pointer, and the macro is not read.
+   * - in the output queue or being read
+     - dropped in the drain's first cycle, or when its read data is captured
+   * - a spare of the ingress
+     - dropped by the ingress in the drain's first cycle unless a beat takes it in that cycle, and reported to the free list one cycle later
+   * - freed by an acknowledge or by the release of a dropped SDU
+     - counted instead of written. The free moves the upper ring's tail as usual but does not write the macro, so it is counted only when a commit moves the committed pointer past it, and a cancel takes it back uncounted.
+   * - taken by a beat in the drain's first cycle
+     - counted when its SDU is freed, as above
+
+During a drain the lower ring serves every allocation. In the drain's first cycle the ingress drops its upper spares and takes a lower pointer from the output queue when the queue holds one. Otherwise a lower pointer is read at once, so ``s_axis_tready`` is low for no longer than a block fetch.
+
+Reseed
+~~~~~~
+
+The power-up's reseed writes blocks 256 to 511 in order into the upper ring. It writes one entry in each cycle in which no free is written and the upper ring holds no uncommitted free, that is while the ring's tail equals its committed pointer. Each reseed entry is committed at once. An acknowledge that frees upper blocks therefore holds the reseed from its first upper free to its commit. If the walk cancels, the tail returns to the mark, and no reseed entry lies beyond the mark, so no reseeded pointer is lost and no uncommitted free is published. The drain counts by the same committed pointer, so a later drain counts exactly 256 blocks.
+
+Allocation goes on during the reseed, and each reseeded block can be handed out once it is committed, in turn with the lower ones. During a reseed ``s_axis_tready`` is low only for a block fetch, as at any other time.
+
 Initialization
 --------------
 
-The macros' contents are undefined at power-up and after BIST. After a core reset, ``queue_manager`` and ``free_list`` start the initialization by themselves. It clears the count table (256 writes) and, in parallel, resets the free list and pushes blocks 0 to 255 in order. It takes 256 cycles plus a few of pipeline, within the 270 of *Transmit buffer interface*, Clocks and resets. The pointer and next-pointer tables are not cleared, because an empty queue never reads them.
+The macros' contents are undefined at power-up and after BIST. After a core reset, ``queue_manager`` and ``free_list`` start the initialization by themselves. It clears the count table (256 writes) and, in parallel, resets both rings and writes blocks 0 to 255 into the lower ring, block b at address b. It takes 256 cycles plus a few of pipeline, within the 270 of *Transmit buffer interface*, Clocks and resets. The pointer and next-pointer tables are not cleared, because an empty queue never reads them.
 
-At the end of BIST the same initialization runs again. When BIST ends with the upper bank powered, the free list then also pushes blocks 256 to 511, about 512 cycles in all, before any port becomes ready. Otherwise upper blocks enter the free list only through the power-up reseed. Every data port holds its ready low until the initialization ends.
+At the end of BIST the same initialization runs again. When BIST ends with the upper bank powered, the free list then also writes blocks 256 to 511 into the upper ring, again block b at address b, about 512 cycles in all, before any port becomes ready. Otherwise upper blocks enter the free list only through the power-up reseed. Every data port holds its ready low until the initialization ends.
 
 Clocks, resets and modes
 ------------------------
@@ -280,10 +346,10 @@ After reset the upper bank is off: isolation set, its clock gated, its ``rst_n``
      - Power-down
    * - 1
      - raise ``pwr_sw_en``
-     - stop handing out upper blocks. Discard every upper pointer popped or freed. Ingress hands back its prefetched upper blocks, and the free list cycles through its entries so that the drain ends without traffic.
+     - stop handing out upper blocks and start the drain (see `Drain`_)
    * - 2
      - wait for ``pwr_good`` high for ``PWR_GOOD_CYCLES`` cycles in a row, or time out after ``PWR_TIMEOUT`` cycles and drop ``pwr_sw_en``
-     - wait until all 256 upper blocks have been discarded, then set ``UPPER_EMPTY``
+     - wait until the drain has counted 256 upper blocks, then set ``UPPER_EMPTY``
    * - 3
      - start the upper clock, then release ``rst_n``
      - set isolation
@@ -291,7 +357,7 @@ After reset the upper bank is off: isolation set, its clock gated, its ``rst_n``
      - clear isolation
      - gate the upper clock
    * - 5
-     - reseed blocks 256 to 511
+     - reseed blocks 256 to 511 into the upper ring (see `Reseed`_)
      - assert ``rst_n``
    * - 6
      - set ``UPPER_ON``
@@ -299,7 +365,7 @@ After reset the upper bank is off: isolation set, its clock gated, its ``rst_n``
 
 Lower-bank traffic continues through both sequences. A power or BIST request is refused while initialization, BIST, drain or reseed runs.
 
-Ingress decides its ``s_axis_tready`` a cycle ahead, from the drain state of that cycle, so it judges whether its head spare may be used by the drain state of the cycle before the beat. A first beat in the cycle in which the drain starts can therefore still take an upper spare, which is queued as usual, and no SDU is dropped because the drain began. The return of an upper spare to the free list waits for the same registered state.
+Ingress decides its ``s_axis_tready`` a cycle ahead. A beat in the drain's first cycle was allowed by the state before the drain, so it can still take an upper spare, which is written and queued as usual, and no SDU is dropped because the drain began. Every other upper spare is dropped in that cycle, whichever of the two places it holds, and the free list counts it as drained. Allocation never hands out an upper block from the drain's first cycle on, so no upper spare appears later.
 
 The register file reports a loss of VDD_SW as ``SUPPLY_LOST`` while the bank serves data, that is while ``UPPER_ON`` is set or a power sequence runs with the isolation off. ``pwr_good`` is qualified before the isolation is removed and falls only after the bank is clamped again, so no normal sequence sets the flag.
 
@@ -346,7 +412,30 @@ Every register is replaced by its scan flop (sg13g2_sdfrbp and its variants) and
 
 While ``test_mode`` is high, logic after the registers forces isolation off, the upper ``rst_n`` inactive, the upper clock gate open and ``pwr_sw_en`` high. Without this, shifting through the isolation and power-control registers would clamp and clear the upper chain, and could switch off the rail under test. The ``pwr_sw_en`` force is the one path from an input to an output, an exception to the rule that every port is registered. Shifting starts only after ``pwr_good``.
 
-Memory BIST is started from the register port. It runs on all twelve macros in parallel, each to its own depth, through the macros' BIST ports. The upper bank's stimulus reaches it over its functional write and read buses, steered by its ``bist_enable`` port, so the partition has no separate BIST bus. The test is accepted only while every queue is empty, ingress, egress and the walk are idle and no power sequence runs. Upper macros are reported as not run while VDD_SW is off.
+Memory BIST is started from the register port. It runs on all twelve macros in parallel, each to its own depth, through the macros' BIST ports. The upper bank's stimulus reaches it over its functional write and read buses, steered by its ``bist_enable`` port, so the partition has no separate BIST bus. Upper macros are reported as not run while VDD_SW is off.
+
+A request is accepted while no power sequence (its drain and reseed included), initialization or BIST runs. Queued data and transfers in progress do not refuse it. The request closes the data ports at their next transfer boundary, and BIST waits until they are quiet. The ports are quiet while the ingress is between SDUs with no link, enqueue or release pending, the egress holds no request, lookup, grant or output beat, and no command, response or acknowledge walk is in progress. The cycle rule at the ports is given in *Transmit buffer interface*, Memory BIST.
+
+.. list-table:: Closing the ports for BIST
+   :header-rows: 1
+
+   * - Step
+     - Edge
+     - Action
+   * - request
+     - E, at which the ``BIST_START`` write takes effect
+     - The register file decodes the accepted write in the cycle before E, and ``mbist`` leaves idle at E to wait. ``BIST_BUSY`` is set from E.
+   * - read request and command ports
+     - E
+     - The open signal that the egress and the queue manager take as their port enable is low in the cycle before E, so ``rd_req_ready`` and ``cmd_ready`` are sampled low at E.
+   * - ingress
+     - E, or the edge that accepts the last beat of an SDU in progress
+     - The ingress takes a close signal from the cycle before E. It keeps its ready rule while an SDU is in progress and holds ``s_axis_tready`` low from the first edge at which it is between SDUs. Its spares are kept until the run starts.
+   * - run
+     - after 8 quiet cycles in a row
+     - ``mbist`` selects the macros' BIST pins as before. The wait lets the queue manager write its tables for the last enqueue or transmit update (4 edges after the hand-over) and the free list finish its last refill reads, so that every memory enable is low in the guard cycles.
+
+The 10,490 cycles below, and ``BIST_CYCLES``, count from the start of the run, after the wait. A core reset during the wait returns ``mbist`` to idle, and no run follows.
 
 .. list-table:: BIST steps on a 1024x32 macro, one operation per cycle
    :header-rows: 1
