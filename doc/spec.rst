@@ -168,7 +168,7 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - pointer loop
      - The capture register at the next-pointer RAM's output holds the entry of block X (its successor, length and SDU end) at edge 0. Its successor field addresses the RAM directly, the RAM samples it at edge 1 and the entry of next(X) is captured at edge 2. The sequencer therefore knows each block's successor and length before it reads that block's second word, and the loop needs two cycles per block.
    * - transmit update
-     - The sequencer issues a grant's last word at edge 0 and loads the update register at edge 1, with the grant's last block, the offset after it, whether it ended at the end of that block's data, and the successor that the sequencer read. The update enters the tables in the cycle after edge 1 unless an enqueue takes that cycle, and is written 4 edges after it enters.
+     - The sequencer issues a grant's last word at edge 0 and loads the update register at edge 1, with the grant's last block, the offset after it, whether it ended at the end of that block's data, and the successor that the sequencer read. The update enters the tables in the cycle after edge 1 unless an enqueue or a lookup takes that cycle, and is written 4 edges after it enters. A second update can wait behind it, so the next grant's last word is not held up.
    * - queue switch
      - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). A lookup result that comes from the tables has its cursor block's entry read in the cycle the result arrives and its successor's entry in the cycle that first entry arrives. A grant that continues an earlier grant of its queue takes both entries from that grant.
    * - acknowledge walk
@@ -186,18 +186,20 @@ The table cursor of a queue is behind while a grant of that queue is in flight, 
 .. list-table::
    :header-rows: 1
 
-   * - Newest grant of the queue when the lookup is issued
+   * - Newest grant of the queue that sends data, when the lookup is issued
      - Position of the new grant
    * - none
      - from the tables, with every write ahead of the lookup forwarded
-   * - just ahead in output order (the active grant with nothing waiting, or the last waiting grant)
+   * - just ahead in output order, with no grant between
      - from the sequencer as that grant ends
-   * - the active grant, with one grant of another queue waiting between
-     - from the end position that the sequencer hands over when the active grant finishes, loaded into the waiting grant at that edge
+   * - further ahead, with grants of other queues or grants of its own queue that send nothing between
+     - from the end position that the sequencer hands over when that grant finishes
    * - finished, update not yet written
-     - from the tables: the update enters before the lookup (see *Table slots*), and the lookup forwards it
-   * - a lookup still in the table pipeline, or a waiting grant that sends nothing (zero budget, empty queue, cursor at end)
-     - the lookup waits until that grant has left the table pipeline (at most 2 cycles) or has started
+     - from the tables, once the update has entered them, with the update forwarded
+   * - a lookup of the queue with a nonzero budget still in the table pipeline
+     - the lookup waits until that result has arrived, at most 2 cycles
+
+A grant sends nothing when its budget is zero or its own lookup found the queue empty or the cursor at its end, and such grants are passed over, as are rewound grants. A grant that continues an earlier one and finds no data left hands over the earlier grant's end.
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
 
@@ -206,7 +208,7 @@ A rewind of a queue marks every grant of that queue then in flight as rewound. A
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, transmit update, lookup, command pass. An acknowledge's first pass goes ahead of a transmit update of its own queue (which can only be that of a grant accepted after it). At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup that takes its position from the tables is held back while a transmit update of its queue waits. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1
@@ -232,7 +234,7 @@ The pointer and count tables are read and written together, one queue per cycle.
      - at most 3: one entry per block streamed, and the cursor entry and its successor for a grant looked up from the tables
      - at least 1 for the walk, and one read per acknowledge for its last pass
 
-Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
+Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
 
 * The transmit update carries the successor that the sequencer read, so the update reads the RAM only in the tail-moved case above.
 * A grant that continues an earlier grant takes the entries that grant holds.
@@ -248,7 +250,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
 * An enqueue is committed only after the SDU's last word has been written.
 * A lookup of a queue with a grant in flight takes its position from the newest grant of that queue, as *Lookup forwarding* states, and never from the tables.
-* A transmit update enters the tables before every lookup issued after its grant finished.
+* A lookup that takes its position from the tables is issued only while no transmit update of its queue waits in the egress.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
