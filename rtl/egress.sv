@@ -37,14 +37,20 @@ module egress #(
     output logic [8:0]   update_block,
     output logic [5:0]   update_offset,
     output logic         update_block_end,
+    output logic         update_next_valid,
+    output logic [8:0]   update_next,
     input  logic         update_ready,
     output logic         next_read_enable,
     output logic [8:0]   next_read_block,
     input  logic         next_read_grant,
     input  logic [15:0]  next_read_data,
-    input  logic         command_active,
+    input  logic         command_start,
+    input  logic         command_hold,
+    input  logic         rewind_pass,
     input  logic [7:0]   command_queue,
-    output logic         command_queue_held,
+    output logic         command_outstanding,
+    output logic         command_grants_done,
+    output logic         command_request_waiting,
 
     // Banks
     output logic         bank_read_enable,
@@ -75,15 +81,21 @@ module egress #(
 
     logic        lookup1_valid_q;
     logic        lookup1_continue_q;
+    logic        lookup1_link_q;
+    logic        lookup1_rewound_q;
     logic [7:0]  lookup1_queue_q;
     logic [15:0] lookup1_bytes_q;
     logic        lookup2_valid_q;
     logic        lookup2_continue_q;
+    logic        lookup2_link_q;
+    logic        lookup2_rewound_q;
     logic [7:0]  lookup2_queue_q;
     logic [15:0] lookup2_bytes_q;
 
     logic        pending_valid_q;
     logic        pending_continue_q;
+    logic        pending_link_q;
+    logic        pending_rewound_q;
     logic        pending_zero_q;
     logic [7:0]  pending_queue_q;
     logic [15:0] pending_bytes_q;
@@ -97,6 +109,8 @@ module egress #(
 
     logic        queued_valid_q;
     logic        queued_continue_q;
+    logic        queued_link_q;
+    logic        queued_rewound_q;
     logic        queued_zero_q;
     logic [7:0]  queued_queue_q;
     logic [15:0] queued_bytes_q;
@@ -110,6 +124,8 @@ module egress #(
 
     // Sequencer
     logic        active_q;
+    logic        active_rewound_q;
+    logic        active_continue_q;
     logic        zero_q;
     logic [7:0]  grant_queue_q;
     logic [8:0]  grant_tail_q;
@@ -131,12 +147,35 @@ module egress #(
     logic        read2_discard_q;
     logic [8:0]  read2_block_q;
 
-    // Transmit update
+    // End of the last finished grant, for a grant that continues it from further back
+    logic        handover_info_valid_q;
+    logic        handover_following_valid_q;
+    logic [8:0]  handover_block_q;
+    logic [6:0]  handover_start_q;
+    logic [15:0] handover_info_q;
+    logic [15:0] handover_following_q;
+    logic [8:0]  handover_tail_q;
+
+    // Grants of the command's queue taken before it
+    logic [2:0]  older_count_q;
+
+    // Transmit updates, the one offered to the queue manager and one behind it
     logic        update_valid_q;
     logic [7:0]  update_queue_q;
     logic [8:0]  update_block_q;
     logic [5:0]  update_offset_q;
     logic        update_block_end_q;
+    logic        update_next_valid_q;
+    logic [8:0]  update_next_q;
+    logic        update_older_q;
+    logic        spare_valid_q;
+    logic [7:0]  spare_queue_q;
+    logic [8:0]  spare_block_q;
+    logic [5:0]  spare_offset_q;
+    logic        spare_block_end_q;
+    logic        spare_next_valid_q;
+    logic [8:0]  spare_next_q;
+    logic        spare_older_q;
 
     // Word pipeline beside the bank read
     logic                  stage_a_valid_q;
@@ -154,6 +193,7 @@ module egress #(
     // Staging buffer
     logic [127:0]            staging_data_q [STAGING_DEPTH];
     logic [META_WIDTH-1:0]   staging_meta_q [STAGING_DEPTH];
+    logic [STAGING_DEPTH-1:0] staging_valid_q;
     logic [POINTER_WIDTH-1:0] staging_read_q;
     logic [POINTER_WIDTH-1:0] staging_write_q;
     logic [COUNT_WIDTH-1:0]  staging_count_q;
@@ -174,39 +214,62 @@ module egress #(
 
     assign request_accept = rd_req_valid && request_ready_q;
 
-    // Grant just ahead of a new lookup in output order
-    logic prior_valid;
-    logic prior_same;
-    logic prior_live;
-    logic earlier_same;
-    logic lookup_continue;
-
+    // Newest grant of the request's queue ahead of it in output order that sends data
+    // Rewound grants still send their data, but no later request continues from them. A grant that
+    // sends nothing (a zero budget, or a table result that is empty or at the end) is passed over.
     logic slots_free;
+    logic lookup2_unknown;
+    logic pending_data;
+    logic queued_data;
+    logic active_data;
+    logic pending_silent;
+    logic queued_silent;
+    logic lookup_continue;
+    logic lookup_link;
+    logic lookup_wait;
+    logic update_of_request;
 
     // Two grants can wait behind the active one, counting lookups in flight
     assign slots_free = ({1'b0, pending_valid_q} + {1'b0, queued_valid_q} + {1'b0, lookup2_valid_q}) <= 2'd1;
 
-    // A lookup in flight is never continued from, since its result is not known yet
-    assign prior_valid  = lookup2_valid_q || pending_valid_q || active_q;
-    assign prior_same   = prior_valid && ((lookup2_valid_q ? lookup2_queue_q
-                                           : (pending_valid_q ? pending_queue_q : grant_queue_q)) == request_queue_q);
-    assign prior_live   = lookup2_valid_q ? 1'b0
-                          : (pending_valid_q ? (pending_continue_q ? (pending_bytes_q != 16'd0) : !pending_zero_q)
-                                             : !zero_q);
-    assign earlier_same = (active_q && grant_queue_q == request_queue_q)
-                          || (pending_valid_q && pending_queue_q == request_queue_q)
-                          || (lookup2_valid_q && lookup2_queue_q == request_queue_q);
+    assign pending_silent  = (pending_continue_q || pending_link_q) ? (pending_bytes_q == 16'd0) : pending_zero_q;
+    assign queued_silent   = (queued_continue_q || queued_link_q) ? (queued_bytes_q == 16'd0) : queued_zero_q;
+    assign lookup2_unknown = lookup2_valid_q && !lookup2_rewound_q && (lookup2_queue_q == request_queue_q)
+                             && (lookup2_bytes_q != 16'd0);
+    assign pending_data    = pending_valid_q && !pending_rewound_q && (pending_queue_q == request_queue_q)
+                             && !pending_silent;
+    assign queued_data     = queued_valid_q && !queued_rewound_q && (queued_queue_q == request_queue_q)
+                             && !queued_silent;
+    assign active_data     = active_q && !active_rewound_q && (grant_queue_q == request_queue_q) && !zero_q;
 
-    // A grant of the same queue still ahead has not written its transmit update, so the table
-    // cursor is stale. The lookup then continues from the grant just ahead, or waits when that
-    // grant belongs to another queue or sends nothing.
-    assign lookup_continue = prior_same && prior_live;
+    // Continue from the grant just ahead as the sequencer leaves it, or link to a grant further
+    // ahead and take its end from the hand-over. Wait while the newest grant is a lookup in flight.
+    always_comb begin
+        lookup_continue = 1'b0;
+        lookup_link     = 1'b0;
+        lookup_wait     = 1'b0;
+        if (lookup2_unknown) begin
+            lookup_wait = 1'b1;
+        end else if (queued_data) begin
+            lookup_continue = !lookup2_valid_q;
+            lookup_link     = lookup2_valid_q;
+        end else if (pending_data) begin
+            lookup_continue = !queued_valid_q && !lookup2_valid_q;
+            lookup_link     = queued_valid_q || lookup2_valid_q;
+        end else if (active_data) begin
+            lookup_continue = !pending_valid_q && !queued_valid_q && !lookup2_valid_q;
+            lookup_link     = pending_valid_q || queued_valid_q || lookup2_valid_q;
+        end
+    end
 
     // Lookups two cycles apart at most, and only when the result has a place to go
-    // A request taken while a command of its queue runs waits for the command's response, so it sees the result.
-    assign lookup_valid = request_valid_q && !(request_held_q && command_active)
-                          && !lookup1_valid_q && slots_free
-                          && (!earlier_same || lookup_continue);
+    // A request taken while a command of its queue holds requests waits for that command's table write.
+    // A lookup that reads its position from the tables waits for a transmit update of its queue
+    assign update_of_request = (update_valid_q && update_queue_q == request_queue_q)
+                               || (spare_valid_q && spare_queue_q == request_queue_q);
+    assign lookup_valid = request_valid_q && !(request_held_q && command_hold)
+                          && !lookup1_valid_q && slots_free && !lookup_wait
+                          && !(update_of_request && !lookup_continue && !lookup_link);
     assign lookup_queue = request_queue_q;
     assign lookup_issue = lookup_valid && lookup_ready;
 
@@ -219,10 +282,14 @@ module egress #(
             request_ready_q    <= 1'b0;
             lookup1_valid_q    <= 1'b0;
             lookup1_continue_q <= 1'b0;
+            lookup1_link_q     <= 1'b0;
+            lookup1_rewound_q  <= 1'b0;
             lookup1_queue_q    <= '0;
             lookup1_bytes_q    <= '0;
             lookup2_valid_q    <= 1'b0;
             lookup2_continue_q <= 1'b0;
+            lookup2_link_q     <= 1'b0;
+            lookup2_rewound_q  <= 1'b0;
             lookup2_queue_q    <= '0;
             lookup2_bytes_q    <= '0;
         end else begin
@@ -235,18 +302,22 @@ module egress #(
             end
 
             if (request_accept) begin
-                request_held_q <= command_active && (command_queue == rd_req_queue);
-            end else if (!command_active) begin
+                request_held_q <= command_hold && (command_queue == rd_req_queue);
+            end else if (!command_hold) begin
                 request_held_q <= 1'b0;
             end
             request_ready_q <= port_enable && !(request_accept || (request_valid_q && !lookup_issue));
 
             lookup1_valid_q    <= lookup_issue;
             lookup1_continue_q <= lookup_continue;
+            lookup1_link_q     <= lookup_link;
+            lookup1_rewound_q  <= 1'b0;
             lookup1_queue_q    <= request_queue_q;
             lookup1_bytes_q    <= request_bytes_q;
             lookup2_valid_q    <= lookup1_valid_q;
             lookup2_continue_q <= lookup1_continue_q;
+            lookup2_link_q     <= lookup1_link_q;
+            lookup2_rewound_q  <= lookup1_rewound_q || (rewind_pass && lookup1_queue_q == command_queue);
             lookup2_queue_q    <= lookup1_queue_q;
             lookup2_bytes_q    <= lookup1_bytes_q;
         end
@@ -337,7 +408,6 @@ module egress #(
     logic sequencer_free;
 
     assign credit_ok   = (inflight_q < DEPTH_COUNT);
-    assign update_free = !update_valid_q || update_ready;
     assign read_wait_current = read1_valid_q && !read1_discard_q && (read1_block_q == current_block_q);
 
     always_comb begin
@@ -385,6 +455,8 @@ module egress #(
     logic        start_from_result;
     logic        start_now;
     logic        grant_continue;
+    logic        grant_link;
+    logic        grant_rewound;
     logic        grant_zero;
     logic [7:0]  grant_queue;
     logic [15:0] grant_bytes;
@@ -396,12 +468,24 @@ module egress #(
     logic        grant_next_valid;
     logic [15:0] grant_next;
 
+    logic        pending_rewind_hit;
+    logic        queued_rewind_hit;
+    logic        result_rewind_hit;
+    logic        active_rewind_hit;
+
+    assign pending_rewind_hit = rewind_pass && (pending_queue_q == command_queue);
+    assign queued_rewind_hit  = rewind_pass && (queued_queue_q == command_queue);
+    assign result_rewind_hit  = rewind_pass && (lookup2_queue_q == command_queue);
+    assign active_rewind_hit  = rewind_pass && (grant_queue_q == command_queue);
+
     assign start_from_result = lookup_result_valid && !pending_valid_q;
     assign start_now = sequencer_free && (pending_valid_q || start_from_result);
 
     always_comb begin
         if (pending_valid_q) begin
             grant_continue   = pending_continue_q;
+            grant_link       = pending_link_q;
+            grant_rewound    = pending_rewound_q || pending_rewind_hit;
             grant_zero       = pending_zero_q;
             grant_queue      = pending_queue_q;
             grant_bytes      = pending_bytes_q;
@@ -415,6 +499,8 @@ module egress #(
             grant_next       = pending_next_valid_q ? pending_next_q : next_read_data;
         end else begin
             grant_continue   = lookup2_continue_q;
+            grant_link       = lookup2_link_q;
+            grant_rewound    = lookup2_rewound_q || result_rewind_hit;
             grant_zero       = lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
             grant_queue      = lookup2_queue_q;
             grant_bytes      = lookup2_bytes_q;
@@ -428,17 +514,40 @@ module egress #(
         end
     end
 
-    // Position where the previous grant of the queue stops
+    // Position where the previous grant of the queue stops: live from the sequencer for the grant
+    // just ahead, or handed over at its finish when a grant of another queue came between
     logic [6:0]  context_start;
-    logic        context_info_valid;
+    logic        handover_following_ok;
+    logic [15:0] handover_following;
+    logic [8:0]  from_block;
+    logic [6:0]  from_start;
+    logic        from_info_valid;
+    logic [15:0] from_info;
+    logic        from_following_valid;
+    logic [15:0] from_following;
+    logic [8:0]  from_tail;
 
-    assign context_start      = finish ? (budget_cut ? {1'b0, stop_byte + 6'd1} : 7'd64) : current_start_q;
-    assign context_info_valid = current_info_ok;
+    assign context_start = finish ? (budget_cut ? {1'b0, stop_byte + 6'd1} : 7'd64) : current_start_q;
+
+    assign handover_following_ok = handover_following_valid_q
+                                   || (arrive && handover_block_q != handover_tail_q
+                                       && read2_block_q == handover_info_q[8:0]);
+    assign handover_following    = handover_following_valid_q ? handover_following_q : next_read_data;
+
+    assign from_block           = grant_link ? handover_block_q : current_block_q;
+    assign from_start           = grant_link ? handover_start_q : context_start;
+    assign from_info_valid      = grant_link ? handover_info_valid_q : current_info_ok;
+    assign from_info            = grant_link ? handover_info_q : current_info;
+    assign from_following_valid = grant_link ? handover_following_ok : following_ok;
+    assign from_following       = grant_link ? handover_following : following_info;
+    assign from_tail            = grant_link ? handover_tail_q : grant_tail_q;
 
     // ------------------------------------------------------------------
     // Next-pointer read requests
 
+    logic       result_entry;
     logic       request_direct;
+    logic       request_result;
     logic       request_current;
     logic       request_following;
     logic       request_pending;
@@ -452,16 +561,21 @@ module egress #(
         in_flight = (valid1 && !discard1 && block1 == block) || (valid2 && !discard2 && block2 == block);
     endfunction
 
-    assign request_direct = start_now && !pending_valid_q && !grant_continue && !grant_zero && !grant_info_valid
-                            && !in_flight(lookup_cursor_block, read1_valid_q, read1_discard_q, read1_block_q,
-                                          read2_valid_q, read2_discard_q, read2_block_q);
+    // Read the cursor entry of a table result in the cycle it arrives, whether it starts or waits
+    assign result_entry = lookup_result_valid && !lookup2_continue_q && !lookup2_link_q && !result_zero
+                          && !result_info_valid
+                          && !in_flight(lookup_cursor_block, read1_valid_q, read1_discard_q, read1_block_q,
+                                        read2_valid_q, read2_discard_q, read2_block_q);
+    assign request_direct  = result_entry && start_now && !pending_valid_q;
+    assign request_result  = result_entry && !(start_now && !pending_valid_q);
     assign request_current = active_q && !zero_q && !current_info_ok
                              && !in_flight(current_block_q, read1_valid_q, read1_discard_q, read1_block_q,
                                            read2_valid_q, read2_discard_q, read2_block_q);
     assign request_following = active_q && !zero_q && current_info_ok && !block_is_tail && !following_ok
                                && !in_flight(following_block, read1_valid_q, read1_discard_q, read1_block_q,
                                              read2_valid_q, read2_discard_q, read2_block_q);
-    assign request_pending = pending_valid_q && !pending_continue_q && !pending_zero_q && !pending_info_valid_q
+    assign request_pending = pending_valid_q && !pending_continue_q && !pending_link_q && !pending_zero_q
+                             && !pending_info_valid_q
                              && !in_flight(pending_cursor_q, read1_valid_q, read1_discard_q, read1_block_q,
                                            read2_valid_q, read2_discard_q, read2_block_q);
 
@@ -474,23 +588,25 @@ module egress #(
     assign pending_successor = pending_info_valid_q ? pending_info_q[8:0] : next_read_data[8:0];
     assign queued_successor  = queued_info_valid_q ? queued_info_q[8:0] : next_read_data[8:0];
 
-    assign request_pending_next = pending_valid_q && !pending_continue_q && !pending_zero_q
+    assign request_pending_next = pending_valid_q && !pending_continue_q && !pending_link_q && !pending_zero_q
                                   && (pending_info_valid_q || pending_info_arrive)
                                   && pending_cursor_q != pending_tail_q && !pending_next_valid_q
                                   && !in_flight(pending_successor, read1_valid_q, read1_discard_q, read1_block_q,
                                                 read2_valid_q, read2_discard_q, read2_block_q);
-    assign request_queued = queued_valid_q && !queued_continue_q && !queued_zero_q && !queued_info_valid_q
+    assign request_queued = queued_valid_q && !queued_continue_q && !queued_link_q && !queued_zero_q
+                            && !queued_info_valid_q
                             && !in_flight(queued_cursor_q, read1_valid_q, read1_discard_q, read1_block_q,
                                           read2_valid_q, read2_discard_q, read2_block_q);
-    assign request_queued_next = queued_valid_q && !queued_continue_q && !queued_zero_q
+    assign request_queued_next = queued_valid_q && !queued_continue_q && !queued_link_q && !queued_zero_q
                                  && (queued_info_valid_q || queued_info_arrive)
                                  && queued_cursor_q != queued_tail_q && !queued_next_valid_q
                                  && !in_flight(queued_successor, read1_valid_q, read1_discard_q, read1_block_q,
                                                read2_valid_q, read2_discard_q, read2_block_q);
 
+    // The active grant's blocks come first, then the waiting grants' first two blocks
     always_comb begin
-        next_read_enable = request_direct || request_current || request_following || request_pending
-                           || request_pending_next || request_queued || request_queued_next;
+        next_read_enable = request_direct || request_current || request_following || request_result
+                           || request_pending || request_pending_next || request_queued || request_queued_next;
         next_read_block  = queued_successor;
         if (request_direct) begin
             next_read_block = lookup_cursor_block;
@@ -498,6 +614,8 @@ module egress #(
             next_read_block = current_block_q;
         end else if (request_following) begin
             next_read_block = following_block;
+        end else if (request_result) begin
+            next_read_block = lookup_cursor_block;
         end else if (request_pending) begin
             next_read_block = pending_cursor_q;
         end else if (request_pending_next) begin
@@ -511,6 +629,8 @@ module egress #(
     // Sequencer next state
 
     logic        active_d;
+    logic        active_rewound_d;
+    logic        active_continue_d;
     logic        zero_d;
     logic [7:0]  grant_queue_d;
     logic [8:0]  grant_tail_d;
@@ -527,6 +647,8 @@ module egress #(
 
     always_comb begin
         active_d               = active_q;
+        active_rewound_d       = active_rewound_q || active_rewind_hit;
+        active_continue_d      = active_continue_q;
         zero_d                 = zero_q;
         grant_queue_d          = grant_queue_q;
         grant_tail_d           = grant_tail_q;
@@ -562,15 +684,18 @@ module egress #(
         end
 
         if (start_now) begin
-            active_d      = 1'b1;
-            zero_d        = 1'b0;
-            grant_queue_d = grant_queue;
-            grant_tail_d  = grant_tail;
-            grant_first_d = 1'b1;
-            current_rem_d = grant_bytes;
-            if (!grant_continue) begin
+            active_d          = 1'b1;
+            active_rewound_d  = grant_rewound;
+            active_continue_d = grant_continue;
+            zero_d            = 1'b0;
+            grant_queue_d     = grant_queue;
+            grant_tail_d      = grant_tail;
+            grant_first_d     = 1'b1;
+            current_rem_d     = grant_bytes;
+            if (!grant_continue && !grant_link) begin
                 if (grant_zero) begin
-                    zero_d = 1'b1;
+                    zero_d       = 1'b1;
+                    grant_tail_d = grant_tail_q;
                 end else begin
                     current_block_d        = grant_cursor;
                     current_start_d        = {1'b0, grant_offset};
@@ -580,44 +705,51 @@ module egress #(
                     following_info_valid_d = grant_next_valid;
                     following_info_d       = grant_next;
                 end
-            end else if (grant_bytes == 16'd0) begin
-                zero_d = 1'b1;
-            end else if (context_start[6]) begin
-                if (current_block_q != grant_tail_q) begin
-                    // Previous grant stopped at the end of a block inside the queue
-                    current_block_d        = following_block;
-                    current_start_d        = 7'd0;
-                    current_word_d         = 3'd0;
-                    current_info_valid_d   = following_ok;
-                    current_info_d         = following_info;
-                    following_info_valid_d = 1'b0;
-                end else if (grant_tail == current_block_q) begin
-                    zero_d = 1'b1;
-                end else begin
-                    current_block_d = current_block_q;
-                    current_start_d = 7'd64;
-                end
             end else begin
-                current_block_d      = current_block_q;
-                current_start_d      = context_start;
-                current_word_d       = {1'b0, context_start[5:4]};
-                current_info_valid_d = context_info_valid;
+                // Take the position where the earlier grant of the queue stopped, also for a grant
+                // that sends nothing, so that a grant continuing this one finds it in the sequencer
+                current_block_d        = from_block;
+                current_start_d        = from_start;
+                current_word_d         = {1'b0, from_start[5:4]};
+                current_info_valid_d   = from_info_valid;
+                current_info_d         = from_info;
+                following_info_valid_d = from_following_valid;
+                following_info_d       = from_following;
+                if (grant_bytes == 16'd0) begin
+                    zero_d       = 1'b1;
+                    grant_tail_d = from_tail;
+                end else if (from_start[6]) begin
+                    if (from_block != from_tail) begin
+                        // Previous grant stopped at the end of a block inside the queue
+                        current_block_d        = from_info[8:0];
+                        current_start_d        = 7'd0;
+                        current_word_d         = 3'd0;
+                        current_info_valid_d   = from_following_valid;
+                        current_info_d         = from_following;
+                        following_info_valid_d = 1'b0;
+                    end else if (grant_tail == from_block) begin
+                        zero_d       = 1'b1;
+                        grant_tail_d = from_tail;
+                    end else begin
+                        following_info_valid_d = 1'b0;
+                    end
+                end
             end
 
             // The old tail's next field was read before the enqueue that moved the tail linked it
-            if (grant_continue && grant_tail != grant_tail_q) begin
+            if ((grant_continue || grant_link) && grant_tail != from_tail) begin
                 discard_stale = 1'b1;
-                if (current_block_d == grant_tail_q) begin
+                if (current_block_d == from_tail) begin
                     current_info_valid_d = 1'b0;
                 end
-                if (current_info_d[8:0] == grant_tail_q || !current_info_valid_d) begin
+                if (current_info_d[8:0] == from_tail || !current_info_valid_d) begin
                     following_info_valid_d = 1'b0;
                 end
             end
         end
 
         // Fill the current block's information when its read returns
-        if (arrive && !(discard_stale && read2_block_q == grant_tail_q) && !current_info_valid_d
+        if (arrive && !(discard_stale && read2_block_q == from_tail) && !current_info_valid_d
             && read2_block_q == current_block_d) begin
             current_info_valid_d = 1'b1;
             current_info_d       = next_read_data;
@@ -627,6 +759,8 @@ module egress #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_q               <= 1'b0;
+            active_rewound_q       <= 1'b0;
+            active_continue_q      <= 1'b0;
             zero_q                 <= 1'b0;
             grant_queue_q          <= '0;
             grant_tail_q           <= '0;
@@ -641,6 +775,8 @@ module egress #(
             following_info_q       <= '0;
         end else begin
             active_q               <= active_d;
+            active_rewound_q       <= active_rewound_d;
+            active_continue_q      <= active_continue_d;
             zero_q                 <= zero_d;
             grant_queue_q          <= grant_queue_d;
             grant_tail_q           <= grant_tail_d;
@@ -657,6 +793,44 @@ module egress #(
     end
 
     // ------------------------------------------------------------------
+    // Hand-over of a finished grant's end
+
+    logic handover_write;
+
+    // Written only when a grant of the same queue links to this one, so that another queue's
+    // finish in between leaves the hand-over alone. A grant that continued live and sent nothing
+    // hands over the end of the grant before it, which the sequencer still holds.
+    assign handover_write = (finish || (zero_finish && active_continue_q))
+                            && ((lookup_issue && lookup_link && request_queue_q == grant_queue_q)
+                                || (lookup1_valid_q && lookup1_link_q && lookup1_queue_q == grant_queue_q)
+                                || (lookup2_valid_q && lookup2_link_q && lookup2_queue_q == grant_queue_q)
+                                || (pending_valid_q && pending_link_q && pending_queue_q == grant_queue_q)
+                                || (queued_valid_q && queued_link_q && queued_queue_q == grant_queue_q));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            handover_info_valid_q      <= 1'b0;
+            handover_following_valid_q <= 1'b0;
+            handover_block_q           <= '0;
+            handover_start_q           <= '0;
+            handover_info_q            <= '0;
+            handover_following_q       <= '0;
+            handover_tail_q            <= '0;
+        end else if (handover_write) begin
+            handover_info_valid_q      <= current_info_ok;
+            handover_following_valid_q <= following_ok;
+            handover_block_q           <= current_block_q;
+            handover_start_q           <= context_start;
+            handover_info_q            <= current_info;
+            handover_following_q       <= following_info;
+            handover_tail_q            <= grant_tail_q;
+        end else if (!handover_following_valid_q && handover_following_ok) begin
+            handover_following_valid_q <= 1'b1;
+            handover_following_q       <= next_read_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Waiting grants and reads in flight
 
     logic        pending_leave;
@@ -665,6 +839,7 @@ module egress #(
     logic        queued_to_pending;
     logic        result_zero;
     logic        result_info_valid;
+    logic        result_rewound;
 
     // A result waits behind the pending grant only while that one has not started
     assign pending_leave     = pending_valid_q && start_now;
@@ -674,11 +849,14 @@ module egress #(
 
     assign result_zero       = lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
     assign result_info_valid = arrive && (read2_block_q == lookup_cursor_block);
+    assign result_rewound    = lookup2_rewound_q || result_rewind_hit;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid_q      <= 1'b0;
             pending_continue_q   <= 1'b0;
+            pending_link_q       <= 1'b0;
+            pending_rewound_q    <= 1'b0;
             pending_zero_q       <= 1'b0;
             pending_queue_q      <= '0;
             pending_bytes_q      <= '0;
@@ -691,6 +869,8 @@ module egress #(
             pending_next_q       <= '0;
             queued_valid_q       <= 1'b0;
             queued_continue_q    <= 1'b0;
+            queued_link_q        <= 1'b0;
+            queued_rewound_q     <= 1'b0;
             queued_zero_q        <= 1'b0;
             queued_queue_q       <= '0;
             queued_bytes_q       <= '0;
@@ -711,6 +891,8 @@ module egress #(
             if (result_to_pending) begin
                 pending_valid_q      <= 1'b1;
                 pending_continue_q   <= lookup2_continue_q;
+                pending_link_q       <= lookup2_link_q;
+                pending_rewound_q    <= result_rewound;
                 pending_zero_q       <= result_zero;
                 pending_queue_q      <= lookup2_queue_q;
                 pending_bytes_q      <= lookup2_bytes_q;
@@ -722,6 +904,8 @@ module egress #(
                 pending_next_valid_q <= 1'b0;
             end else if (queued_to_pending) begin
                 pending_continue_q   <= queued_continue_q;
+                pending_link_q       <= queued_link_q;
+                pending_rewound_q    <= queued_rewound_q || queued_rewind_hit;
                 pending_zero_q       <= queued_zero_q;
                 pending_queue_q      <= queued_queue_q;
                 pending_bytes_q      <= queued_bytes_q;
@@ -735,6 +919,7 @@ module egress #(
             end else if (pending_leave) begin
                 pending_valid_q <= 1'b0;
             end else begin
+                pending_rewound_q <= pending_rewound_q || pending_rewind_hit;
                 if (pending_info_arrive) begin
                     pending_info_valid_q <= 1'b1;
                     pending_info_q       <= next_read_data;
@@ -748,6 +933,8 @@ module egress #(
             if (result_to_queued) begin
                 queued_valid_q      <= 1'b1;
                 queued_continue_q   <= lookup2_continue_q;
+                queued_link_q       <= lookup2_link_q;
+                queued_rewound_q    <= result_rewound;
                 queued_zero_q       <= result_zero;
                 queued_queue_q      <= lookup2_queue_q;
                 queued_bytes_q      <= lookup2_bytes_q;
@@ -760,6 +947,7 @@ module egress #(
             end else if (queued_to_pending) begin
                 queued_valid_q <= 1'b0;
             end else begin
+                queued_rewound_q <= queued_rewound_q || queued_rewind_hit;
                 if (queued_info_arrive) begin
                     queued_info_valid_q <= 1'b1;
                     queued_info_q       <= next_read_data;
@@ -775,44 +963,148 @@ module egress #(
             read1_discard_q <= 1'b0;
             read2_valid_q   <= read1_valid_q;
             read2_block_q   <= read1_block_q;
-            read2_discard_q <= read1_discard_q || (discard_stale && read1_block_q == grant_tail_q);
+            read2_discard_q <= read1_discard_q || (discard_stale && read1_block_q == from_tail);
         end
     end
 
     // ------------------------------------------------------------------
-    // Transmit update
+    // Transmit updates
+    // Two updates can wait, so that a lookup may take the tables ahead of them without holding up
+    // the next grant's finish. A rewound grant's update is dropped, since the rewind has already
+    // moved the cursor past it.
+
+    logic       update_load;
+    logic       update_pop;
+    logic       update_to_head;
+    logic [7:0] load_queue;
+    logic [8:0] load_block;
+    logic [5:0] load_offset;
+    logic       load_block_end;
+    logic       load_next_valid;
+    logic [8:0] load_next;
+    logic       load_older;
+
+    assign update_load     = finish && !active_rewound_q && !active_rewind_hit;
+    assign update_pop      = update_valid_q && update_ready;
+    assign update_free     = !spare_valid_q || update_pop;
+    assign update_to_head  = !update_valid_q || update_pop;
+    assign load_queue      = grant_queue_q;
+    assign load_block      = current_block_q;
+    assign load_offset     = stop_byte + 6'd1;
+    assign load_block_end  = !budget_cut;
+    assign load_next_valid = !budget_cut && !block_is_tail;
+    assign load_next       = current_info[8:0];
+    assign load_older      = (grant_queue_q == command_queue) && (command_start || older_count_q != 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            update_valid_q     <= 1'b0;
-            update_queue_q     <= '0;
-            update_block_q     <= '0;
-            update_offset_q    <= '0;
-            update_block_end_q <= 1'b0;
-        end else if (finish) begin
-            update_valid_q     <= 1'b1;
-            update_queue_q     <= grant_queue_q;
-            update_block_q     <= current_block_q;
-            update_offset_q    <= stop_byte + 6'd1;
-            update_block_end_q <= !budget_cut;
-        end else if (update_ready) begin
-            update_valid_q <= 1'b0;
+            update_valid_q      <= 1'b0;
+            update_queue_q      <= '0;
+            update_block_q      <= '0;
+            update_offset_q     <= '0;
+            update_block_end_q  <= 1'b0;
+            update_next_valid_q <= 1'b0;
+            update_next_q       <= '0;
+            update_older_q      <= 1'b0;
+            spare_valid_q       <= 1'b0;
+            spare_queue_q       <= '0;
+            spare_block_q       <= '0;
+            spare_offset_q      <= '0;
+            spare_block_end_q   <= 1'b0;
+            spare_next_valid_q  <= 1'b0;
+            spare_next_q        <= '0;
+            spare_older_q       <= 1'b0;
+        end else begin
+            // Move the spare update to the head, or load the new one there
+            if (update_to_head) begin
+                if (spare_valid_q) begin
+                    update_valid_q      <= 1'b1;
+                    update_queue_q      <= spare_queue_q;
+                    update_block_q      <= spare_block_q;
+                    update_offset_q     <= spare_offset_q;
+                    update_block_end_q  <= spare_block_end_q;
+                    update_next_valid_q <= spare_next_valid_q;
+                    update_next_q       <= spare_next_q;
+                    update_older_q      <= spare_older_q || (command_start && spare_queue_q == command_queue);
+                end else begin
+                    update_valid_q      <= update_load;
+                    update_queue_q      <= load_queue;
+                    update_block_q      <= load_block;
+                    update_offset_q     <= load_offset;
+                    update_block_end_q  <= load_block_end;
+                    update_next_valid_q <= load_next_valid;
+                    update_next_q       <= load_next;
+                    update_older_q      <= load_older;
+                end
+            end else if (command_start && update_queue_q == command_queue) begin
+                update_older_q <= 1'b1;
+            end
+
+            // Keep the new update behind the head
+            if (update_load && !(update_to_head && !spare_valid_q)) begin
+                spare_valid_q      <= 1'b1;
+                spare_queue_q      <= load_queue;
+                spare_block_q      <= load_block;
+                spare_offset_q     <= load_offset;
+                spare_block_end_q  <= load_block_end;
+                spare_next_valid_q <= load_next_valid;
+                spare_next_q       <= load_next;
+                spare_older_q      <= load_older;
+            end else if (update_to_head) begin
+                spare_valid_q <= 1'b0;
+            end else if (command_start && spare_queue_q == command_queue) begin
+                spare_older_q <= 1'b1;
+            end
         end
     end
 
-    assign update_valid     = update_valid_q;
-    assign update_queue     = update_queue_q;
-    assign update_block     = update_block_q;
-    assign update_offset    = update_offset_q;
-    assign update_block_end = update_block_end_q;
+    assign update_valid      = update_valid_q;
+    assign update_queue      = update_queue_q;
+    assign update_block      = update_block_q;
+    assign update_offset     = update_offset_q;
+    assign update_block_end  = update_block_end_q;
+    assign update_next_valid = update_next_valid_q;
+    assign update_next       = update_next_q;
 
-    // A command waits for every grant and lookup of its queue, and for a request taken before it
-    assign command_queue_held = (active_q && grant_queue_q == command_queue)
-                                || (pending_valid_q && pending_queue_q == command_queue)
-                                || (queued_valid_q && queued_queue_q == command_queue)
-                                || (lookup1_valid_q && lookup1_queue_q == command_queue)
-                                || (lookup2_valid_q && lookup2_queue_q == command_queue)
-                                || (request_valid_q && !request_held_q && request_queue_q == command_queue);
+    // ------------------------------------------------------------------
+    // Grants of the command's queue
+
+    logic       request_of_command;
+    logic       lookup1_of_command;
+    logic       lookup2_of_command;
+    logic       pending_of_command;
+    logic       queued_of_command;
+    logic       active_of_command;
+    logic [2:0] older_now;
+    logic       command_grant_leaves;
+    logic       words_of_command;
+
+    assign request_of_command = request_valid_q && (request_queue_q == command_queue);
+    assign lookup1_of_command = lookup1_valid_q && (lookup1_queue_q == command_queue);
+    assign lookup2_of_command = lookup2_valid_q && (lookup2_queue_q == command_queue);
+    assign pending_of_command = pending_valid_q && (pending_queue_q == command_queue);
+    assign queued_of_command  = queued_valid_q && (queued_queue_q == command_queue);
+    assign active_of_command  = active_q && (grant_queue_q == command_queue);
+
+    assign older_now = {2'd0, request_of_command} + {2'd0, lookup1_of_command} + {2'd0, lookup2_of_command}
+                       + {2'd0, pending_of_command} + {2'd0, queued_of_command} + {2'd0, active_of_command};
+    assign command_grant_leaves = (finish || zero_finish) && (grant_queue_q == command_queue);
+
+    // Count down the grants that were ahead of the command as they leave the sequencer; later
+    // grants of the queue leave only after them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_count_q <= '0;
+        end else if (command_start) begin
+            older_count_q <= older_now - {2'd0, command_grant_leaves};
+        end else if (command_grant_leaves && older_count_q != 3'd0) begin
+            older_count_q <= older_count_q - 3'd1;
+        end
+    end
+
+    assign command_grants_done     = (older_count_q == 3'd0) && !(update_valid_q && update_older_q)
+                                     && !(spare_valid_q && spare_older_q);
+    assign command_request_waiting = request_valid_q && !request_held_q && (request_queue_q == command_queue);
 
     // ------------------------------------------------------------------
     // Bank read and word description
@@ -884,6 +1176,7 @@ module egress #(
             staging_read_q  <= '0;
             staging_write_q <= '0;
             staging_count_q <= '0;
+            staging_valid_q <= '0;
             inflight_q      <= '0;
             for (int index = 0; index < STAGING_DEPTH; index++) begin
                 staging_data_q[index] <= '0;
@@ -897,6 +1190,10 @@ module egress #(
             end
             if (packer_take && !staging_empty) begin
                 staging_read_q <= (staging_read_q == LAST_SLOT) ? '0 : staging_read_q + 1'b1;
+                staging_valid_q[staging_read_q] <= 1'b0;
+            end
+            if (staging_push) begin
+                staging_valid_q[staging_write_q] <= 1'b1;
             end
             case ({staging_push, packer_take && !staging_empty})
                 2'b10: staging_count_q <= staging_count_q + 1'b1;
@@ -1020,7 +1317,29 @@ module egress #(
     assign m_axis_tlast  = out_last_q;
     assign m_axis_tvalid = out_valid_q;
 
+    // A grant is outstanding until its last beat is taken, so its words count wherever they are
+    logic staging_of_command;
+
+    always_comb begin
+        staging_of_command = 1'b0;
+        for (int index = 0; index < STAGING_DEPTH; index++) begin
+            if (staging_valid_q[index] && staging_meta_q[index][META_WIDTH-1 -: 8] == command_queue) begin
+                staging_of_command = 1'b1;
+            end
+        end
+    end
+
+    assign words_of_command = (stage_a_valid_q && stage_a_meta_q[META_WIDTH-1 -: 8] == command_queue)
+                              || (stage_b_valid_q && stage_b_meta_q[META_WIDTH-1 -: 8] == command_queue)
+                              || (stage_c_valid_q && stage_c_meta_q[META_WIDTH-1 -: 8] == command_queue)
+                              || staging_of_command
+                              || (flush_q && flush_queue_q == command_queue)
+                              || (out_valid_q && out_dest_q == command_queue);
+
+    assign command_outstanding = request_of_command || lookup1_of_command || lookup2_of_command
+                                 || pending_of_command || queued_of_command || active_of_command || words_of_command;
+
     assign busy = request_valid_q || lookup1_valid_q || lookup2_valid_q || pending_valid_q || queued_valid_q || active_q
-                  || update_valid_q || (inflight_q != '0) || flush_q || out_valid_q;
+                  || update_valid_q || spare_valid_q || (inflight_q != '0) || flush_q || out_valid_q;
 
 endmodule

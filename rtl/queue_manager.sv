@@ -62,14 +62,20 @@ module queue_manager (
     input  logic [8:0]  update_block,
     input  logic [5:0]  update_offset,
     input  logic        update_block_end,
+    input  logic        update_next_valid,
+    input  logic [8:0]  update_next,
     output logic        update_ready,
     input  logic        next_read_enable,
     input  logic [8:0]  next_read_block,
     output logic        next_read_grant,
     output logic [15:0] next_read_data,
-    input  logic        command_queue_held,
-    output logic        command_active,
+    output logic        command_start,
+    output logic        command_hold,
+    output logic        rewind_pass,
     output logic [7:0]  command_queue,
+    input  logic        command_outstanding,
+    input  logic        command_grants_done,
+    input  logic        command_request_waiting,
 
     // Memory BIST
     input  logic        bist_enable,
@@ -160,6 +166,8 @@ module queue_manager (
     logic [9:0]  stage1_blocks_q;
     logic [5:0]  stage1_offset_q;
     logic        stage1_block_end_q;
+    logic        stage1_next_valid_q;
+    logic [8:0]  stage1_update_next_q;
     logic [8:0]  stage1_next_address_q;
     logic [2:0]  stage2_op_q;
     logic [7:0]  stage2_queue_q;
@@ -169,6 +177,8 @@ module queue_manager (
     logic [9:0]  stage2_blocks_q;
     logic [5:0]  stage2_offset_q;
     logic        stage2_block_end_q;
+    logic        stage2_next_valid_q;
+    logic [8:0]  stage2_update_next_q;
     logic [8:0]  stage2_next_address_q;
 
     // Capture registers at the macro pins
@@ -200,6 +210,9 @@ module queue_manager (
     logic [7:0]  command_queue_q;
     logic [15:0] command_bytes_q;
     logic        command_ready_q;
+    logic        command_fresh_q;
+    logic        command_reach_q;
+    logic [2:0]  command_passed_q;
 
     // Walk
     logic [1:0]  walk_state_q;
@@ -218,6 +231,8 @@ module queue_manager (
     logic        walk_entry_valid_q;
     logic [15:0] walk_entry_q;
     logic        walk_finished_q;
+    logic        walk_at_end_q;
+    logic [1:0]  walk_denied_q;
 
     // Outputs
     logic        free_valid_q;
@@ -241,7 +256,9 @@ module queue_manager (
     logic       pipe_open;
     logic       command_request;
     logic [2:0] command_request_op;
-    logic       lookup_hold;
+    logic       command_first_ahead;
+    logic       command_overdue;
+    logic       command_ahead;
     logic       select_enqueue;
     logic       select_update;
     logic       select_command;
@@ -256,18 +273,23 @@ module queue_manager (
     assign command_request = (command_state_q == COMMAND_FIRST) || (command_state_q == COMMAND_LAST);
     assign command_request_op = (command_state_q == COMMAND_LAST) ? OP_LAST : OP_FIRST;
 
-    // Hold a lookup of the queue that a command works on
-    // While the command waits, lookups of requests taken before it still run, because it waits for their grants.
-    assign lookup_hold = (command_state_q != COMMAND_IDLE) && (command_state_q != COMMAND_WAIT)
-                         && (lookup_queue == command_queue_q);
-    assign command_active = (command_state_q != COMMAND_IDLE);
-    assign command_queue  = command_queue_q;
+    // An acknowledge of sent data reads the cursor that the grants before it leave. A transmit
+    // update of its queue waiting now can only be a later grant's, so the first pass goes ahead of it.
+    assign command_first_ahead = (command_state_q == COMMAND_FIRST) && (command_op_q == CMD_ACK) && !command_reach_q
+                                 && update_valid && (update_queue == command_queue_q);
 
+    // A stream of short grants can fill every cycle with lookups and transmit updates, so a
+    // command passed over four times goes ahead of them
+    assign command_overdue = command_passed_q[2];
+    assign command_ahead   = command_request && (command_first_ahead || command_overdue);
+
+    // Enqueue, lookup, transmit update, then commands in the slots left. The egress holds back a
+    // lookup that reads the tables while a transmit update of its queue waits.
     assign select_enqueue = pipe_open && enqueue_valid;
-    assign select_update  = pipe_open && !enqueue_valid && update_valid;
-    assign select_command = pipe_open && !enqueue_valid && !update_valid && command_request;
-    assign select_lookup  = pipe_open && !enqueue_valid && !update_valid && !command_request
-                            && lookup_valid && !lookup_hold;
+    assign select_lookup  = pipe_open && !enqueue_valid && lookup_valid && !command_ahead;
+    assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead;
+    assign select_command = pipe_open && !enqueue_valid && command_request
+                            && (command_ahead || (!lookup_valid && !update_valid));
 
     assign update_ready = select_update;
     assign lookup_ready = select_lookup;
@@ -289,8 +311,10 @@ module queue_manager (
         end
     end
 
-    // The transmit update and the last pass of an acknowledge read one next-pointer entry
-    assign select_next_read = (select_update && update_block_end) || (select_command && (command_state_q == COMMAND_LAST));
+    // A transmit update reads a next-pointer entry only when it ended on its tail and the tail has
+    // moved, and the last pass of an acknowledge reads one
+    assign select_next_read = (select_update && update_block_end && !update_next_valid)
+                              || (select_command && (command_state_q == COMMAND_LAST));
     assign select_next_address = select_update ? update_block : last_block_q;
 
     // ------------------------------------------------------------------
@@ -303,20 +327,24 @@ module queue_manager (
     assign table_write_collision = write_valid_q && (write_queue_q == select_queue);
     assign table_read_enable = (select_op != OP_NONE) && !table_write_collision;
 
-    // Next-pointer port B: pipeline first, then the walk, then the egress
+    // Next-pointer port B: pipeline first, then the walk once it has been passed over twice,
+    // then the egress, then the walk
     logic walk_read_request;
     logic [8:0] walk_read_address;
+    logic walk_forced;
+    logic egress_wants;
     logic pipe_next_read;
     logic walk_next_read;
     logic egress_next_read;
     logic next_port_read;
     logic [8:0] next_port_address;
 
+    assign walk_forced      = walk_read_request && (walk_denied_q >= 2'd2);
+    assign egress_wants     = next_read_enable && !(next_write_enable_q && next_write_block_q == next_read_block);
     assign pipe_next_read   = select_next_read && !(next_write_enable_q && next_write_block_q == select_next_address);
-    assign walk_next_read   = walk_read_request && !select_next_read
+    assign walk_next_read   = walk_read_request && !select_next_read && (walk_forced || !egress_wants)
                               && !(next_write_enable_q && next_write_block_q == walk_read_address);
-    assign egress_next_read = next_read_enable && !select_next_read && !walk_read_request
-                              && !(next_write_enable_q && next_write_block_q == next_read_block);
+    assign egress_next_read = egress_wants && !select_next_read && !walk_forced;
 
     assign next_read_grant = egress_next_read;
     assign next_port_read = pipe_next_read || walk_next_read || egress_next_read;
@@ -325,7 +353,7 @@ module queue_manager (
         next_port_address = next_read_block;
         if (select_next_read) begin
             next_port_address = select_next_address;
-        end else if (walk_read_request) begin
+        end else if (walk_forced || (walk_read_request && !egress_wants)) begin
             next_port_address = walk_read_address;
         end
     end
@@ -449,6 +477,8 @@ module queue_manager (
             stage1_blocks_q       <= '0;
             stage1_offset_q       <= '0;
             stage1_block_end_q    <= 1'b0;
+            stage1_next_valid_q   <= 1'b0;
+            stage1_update_next_q  <= '0;
             stage1_next_address_q <= '0;
             stage2_op_q           <= OP_NONE;
             stage2_queue_q        <= '0;
@@ -458,6 +488,8 @@ module queue_manager (
             stage2_blocks_q       <= '0;
             stage2_offset_q       <= '0;
             stage2_block_end_q    <= 1'b0;
+            stage2_next_valid_q   <= 1'b0;
+            stage2_update_next_q  <= '0;
             stage2_next_address_q <= '0;
         end else begin
             stage1_op_q           <= select_op;
@@ -468,6 +500,8 @@ module queue_manager (
             stage1_blocks_q       <= enqueue_blocks;
             stage1_offset_q       <= update_offset;
             stage1_block_end_q    <= update_block_end;
+            stage1_next_valid_q   <= update_next_valid;
+            stage1_update_next_q  <= update_next;
             stage1_next_address_q <= select_next_address;
             stage2_op_q           <= stage1_op_q;
             stage2_queue_q        <= stage1_queue_q;
@@ -477,6 +511,8 @@ module queue_manager (
             stage2_blocks_q       <= stage1_blocks_q;
             stage2_offset_q       <= stage1_offset_q;
             stage2_block_end_q    <= stage1_block_end_q;
+            stage2_next_valid_q   <= stage1_next_valid_q;
+            stage2_update_next_q  <= stage1_update_next_q;
             stage2_next_address_q <= stage1_next_address_q;
         end
     end
@@ -607,9 +643,12 @@ module queue_manager (
                 new_at_end = 1'b0;
                 if (stage2_block_end_q) begin
                     new_offset = 6'd0;
-                    // Move past the sent block when an enqueue has linked one after it
+                    // Move past the sent block, to the successor that the egress read or, when an
+                    // enqueue has linked one after the grant's tail since, to the one read here
                     if (current_tail == stage2_next_address_q) begin
                         new_at_end = 1'b1;
+                    end else if (stage2_next_valid_q) begin
+                        new_cursor = stage2_update_next_q;
                     end else begin
                         new_cursor = current_next;
                     end
@@ -787,7 +826,8 @@ module queue_manager (
     // Command sequencer
 
     logic command_accept;
-    logic egress_quiet;
+    logic reach_now;
+    logic command_go;
     logic first_done;
     logic last_done;
     logic walk_start_ack;
@@ -799,8 +839,34 @@ module queue_manager (
     assign last_done  = (stage2_op_q == OP_LAST);
     assign walk_idle  = (walk_state_q == WALK_IDLE);
 
-    // A command waits for every grant of its queue to write its transmit update
-    assign egress_quiet = !command_queue_held && !(update_valid && update_queue == command_queue_q);
+    // An acknowledge may reach the cursor only when no grant of its queue is outstanding as it is
+    // accepted. It then holds the later requests of its queue; otherwise it deletes sent data only,
+    // once the grants taken before it have read their data and written their transmit updates.
+    assign reach_now = command_fresh_q ? !command_outstanding : command_reach_q;
+
+    always_comb begin
+        case (command_op_q)
+            CMD_ACK: command_go = walk_idle && !release_valid
+                                  && (reach_now || (!command_fresh_q && command_grants_done));
+            CMD_REWIND: command_go = !command_request_waiting;
+            default: command_go = 1'b1;
+        endcase
+    end
+
+    // Later requests of the queue wait for a rewind's first pass and for the last pass of an
+    // acknowledge that may reach the cursor
+    always_comb begin
+        command_hold = 1'b0;
+        if (command_op_q == CMD_REWIND) begin
+            command_hold = (command_state_q == COMMAND_WAIT) || (command_state_q == COMMAND_FIRST);
+        end else if (command_op_q == CMD_ACK) begin
+            command_hold = reach_now && (command_state_q != COMMAND_IDLE) && (command_state_q != COMMAND_LAST_PIPE);
+        end
+    end
+
+    assign command_start = command_fresh_q;
+    assign command_queue = command_queue_q;
+    assign rewind_pass   = select_command && (command_state_q == COMMAND_FIRST) && (command_op_q == CMD_REWIND);
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);
     assign release_ready  = walk_idle && (command_state_q != COMMAND_FIRST) && (command_state_q != COMMAND_FIRST_PIPE);
@@ -856,12 +922,27 @@ module queue_manager (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            command_state_q <= COMMAND_IDLE;
-            command_op_q    <= '0;
-            command_queue_q <= '0;
-            command_bytes_q <= '0;
-            command_ready_q <= 1'b0;
+            command_state_q  <= COMMAND_IDLE;
+            command_op_q     <= '0;
+            command_queue_q  <= '0;
+            command_bytes_q  <= '0;
+            command_ready_q  <= 1'b0;
+            command_fresh_q  <= 1'b0;
+            command_reach_q  <= 1'b0;
+            command_passed_q <= '0;
         end else begin
+            command_fresh_q <= command_accept;
+            if (command_fresh_q) begin
+                command_reach_q <= !command_outstanding;
+            end
+
+            // Count the cycles that a table pass of the command is passed over
+            if (command_request && !select_command) begin
+                command_passed_q <= command_passed_q + {2'd0, !command_overdue};
+            end else begin
+                command_passed_q <= '0;
+            end
+
             case (command_state_q)
                 COMMAND_IDLE: begin
                     if (command_accept) begin
@@ -874,7 +955,7 @@ module queue_manager (
                 COMMAND_WAIT: begin
                     if (respond) begin
                         command_state_q <= COMMAND_IDLE;
-                    end else if (egress_quiet && walk_idle && !release_valid) begin
+                    end else if (command_go) begin
                         command_state_q <= COMMAND_FIRST;
                     end
                 end
@@ -926,6 +1007,7 @@ module queue_manager (
     logic [16:0] sdu_bytes_new;
     logic [16:0] covered_bytes;
     logic        walk_cursor_seen;
+    logic        walk_unsent;
     logic        free_slot;
     logic        walk_step;
     logic        walk_free;
@@ -940,6 +1022,7 @@ module queue_manager (
     assign sdu_bytes_new = sdu_bytes_q + {10'd0, entry_length};
     assign covered_bytes = deleted_bytes_q + sdu_bytes_new;
     assign walk_cursor_seen = sdu_cursor_q || (walk_block_q == walk_cursor_q);
+    assign walk_unsent = !walk_release_q && !command_reach_q && !walk_at_end_q && (walk_block_q == walk_cursor_q);
     assign free_slot = !free_valid_q || free_ready;
     assign walk_step = (walk_state_q == WALK_USE) && free_slot;
 
@@ -957,6 +1040,10 @@ module queue_manager (
                 walk_free = 1'b1;
                 walk_stop = (walk_count_q == 10'd1);
                 walk_confirm = walk_stop;
+            end else if (walk_unsent) begin
+                // An acknowledge of sent data keeps the SDU that holds the cursor
+                walk_reject = 1'b1;
+                walk_stop   = 1'b1;
             end else if (entry_end) begin
                 if (covered_bytes <= {1'b0, command_bytes_q}) begin
                     walk_free    = 1'b1;
@@ -993,6 +1080,8 @@ module queue_manager (
             walk_entry_valid_q <= 1'b0;
             walk_entry_q       <= '0;
             walk_finished_q    <= 1'b0;
+            walk_at_end_q      <= 1'b0;
+            walk_denied_q      <= '0;
             free_valid_q       <= 1'b0;
             free_block_q       <= '0;
             free_mark_q        <= 1'b0;
@@ -1003,6 +1092,14 @@ module queue_manager (
             free_mark_q     <= walk_confirm;
             free_cancel_q   <= walk_reject;
             free_commit_q   <= (walk_confirm && walk_release_q) || last_done;
+
+            // Count the cycles that the egress takes port B from the walk
+            if (walk_read_request && !walk_next_read) begin
+                walk_denied_q <= (walk_denied_q == 2'd3) ? 2'd3 : walk_denied_q + 2'd1;
+            end else begin
+                walk_denied_q <= '0;
+            end
+
             if (free_ready) begin
                 free_valid_q <= 1'b0;
             end
@@ -1016,6 +1113,7 @@ module queue_manager (
                         walk_block_q     <= current_head;
                         walk_tail_q      <= current_tail;
                         walk_cursor_q    <= current_cursor;
+                        walk_at_end_q    <= current_at_end;
                         deleted_bytes_q  <= '0;
                         deleted_blocks_q <= '0;
                         sdu_bytes_q      <= '0;

@@ -218,9 +218,15 @@ module txb #(
     logic [8:0]   next_read_block;
     logic         next_read_grant;
     logic [15:0]  next_read_data;
-    logic         command_queue_held;
-    logic         command_active;
+    logic         command_start;
+    logic         command_hold;
+    logic         rewind_pass;
     logic [7:0]   command_queue;
+    logic         command_outstanding;
+    logic         command_grants_done;
+    logic         command_request_waiting;
+    logic         update_next_valid;
+    logic [8:0]   update_next;
     logic         egress_busy;
 
     // Synchronize the resets
@@ -574,14 +580,20 @@ module txb #(
         .update_block         (update_block),
         .update_offset        (update_offset),
         .update_block_end     (update_block_end),
+        .update_next_valid    (update_next_valid),
+        .update_next          (update_next),
         .update_ready         (update_ready),
         .next_read_enable     (next_read_enable),
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
-        .command_queue_held   (command_queue_held),
-        .command_active       (command_active),
+        .command_start        (command_start),
+        .command_hold         (command_hold),
+        .rewind_pass          (rewind_pass),
         .command_queue        (command_queue),
+        .command_outstanding  (command_outstanding),
+        .command_grants_done  (command_grants_done),
+        .command_request_waiting (command_request_waiting),
         .bist_enable          (bist_enable),
         .bist32_write_enable  (bist32_write_enable),
         .bist32_write_address (bist32_write_address),
@@ -629,14 +641,20 @@ module txb #(
         .update_block         (update_block),
         .update_offset        (update_offset),
         .update_block_end     (update_block_end),
+        .update_next_valid    (update_next_valid),
+        .update_next          (update_next),
         .update_ready         (update_ready),
         .next_read_enable     (next_read_enable),
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
-        .command_queue_held   (command_queue_held),
-        .command_active       (command_active),
+        .command_start        (command_start),
+        .command_hold         (command_hold),
+        .rewind_pass          (rewind_pass),
         .command_queue        (command_queue),
+        .command_outstanding  (command_outstanding),
+        .command_grants_done  (command_grants_done),
+        .command_request_waiting (command_request_waiting),
         .bank_read_enable     (bank_read_enable),
         .bank_read_upper      (bank_read_upper),
         .bank_read_address    (bank_read_address),
