@@ -20,9 +20,7 @@ module ingress (
     input  logic [8:0]   alloc_block,
     output logic         alloc_take,
     input  logic         free_empty,
-    output logic         return_valid,
-    output logic [8:0]   return_block,
-    input  logic         return_ready,
+    output logic [1:0]   spare_drop_count,
 
     // Bank write
     output logic         bank_write_enable,
@@ -93,8 +91,7 @@ module ingress (
     logic         release_valid_q;
     logic [8:0]   release_first_q;
     logic [9:0]   release_blocks_q;
-    logic         return_valid_q;
-    logic [8:0]   return_block_q;
+    logic [1:0]   spare_drop_count_q;
     logic         drop_event_q;
     logic         overflow_event_q;
 
@@ -108,8 +105,6 @@ module ingress (
     logic       malformed;
     logic [4:0] keep_bytes;
     logic       spare_usable;
-    logic       upper_usable_q;
-    logic       spare_barred;
     logic       needs_block;
     logic       takes_block;
     logic       overflow;
@@ -135,10 +130,9 @@ module ingress (
         end
     end
 
-    // Bar an upper spare by the drain state that ready was decided on, a cycle earlier. A first
-    // beat accepted in the cycle in which the drain starts would otherwise lose its spare.
-    assign spare_barred = !upper_usable_q && spare_q[0][8];
-    assign spare_usable = (spare_count_q != 2'd0) && !spare_barred;
+    // Ready was decided a cycle ahead, so a beat in a drain's first cycle may still take an upper
+    // spare. No upper spare is left after that cycle.
+    assign spare_usable = (spare_count_q != 2'd0);
     assign needs_block  = beat && (starting || (!dropping_q && block_full_q));
     assign takes_block  = needs_block && spare_usable;
     assign overflow     = needs_block && !spare_usable;
@@ -170,36 +164,40 @@ module ingress (
     // ------------------------------------------------------------------
     // Prefetched blocks
 
-    logic       return_spare;
-    logic       spare_remove;
+    logic [1:0] after_take_count;
+    logic [8:0] after_take_block [2];
+    logic       drop_first;
+    logic       drop_second;
     logic [1:0] spare_left;
+    logic [8:0] spare_left_block;
 
-    // Hand back an upper block held in advance when a power-down drain starts
-    assign return_spare = !takes_block && spare_barred && (spare_count_q != 2'd0) && !return_valid_q;
-    assign spare_remove = takes_block || return_spare;
-    assign spare_left   = spare_count_q - {1'b0, spare_remove};
-    assign alloc_take   = alloc_valid && port_enable && (spare_left < 2'd2);
+    // Drop every upper spare that no beat takes once the drain has started
+    assign after_take_count    = spare_count_q - {1'b0, takes_block};
+    assign after_take_block[0] = takes_block ? spare_q[1] : spare_q[0];
+    assign after_take_block[1] = spare_q[1];
+    assign drop_first          = drain_active && (after_take_count != 2'd0) && after_take_block[0][8];
+    assign drop_second         = drain_active && (after_take_count == 2'd2) && after_take_block[1][8];
+    assign spare_left          = after_take_count - {1'b0, drop_first} - {1'b0, drop_second};
+    assign spare_left_block    = drop_first ? after_take_block[1] : after_take_block[0];
+    assign alloc_take          = alloc_valid && port_enable && (spare_left < 2'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            spare_q[0]    <= '0;
-            spare_q[1]    <= '0;
-            spare_count_q <= '0;
+            spare_q[0]         <= '0;
+            spare_q[1]         <= '0;
+            spare_count_q      <= '0;
+            spare_drop_count_q <= '0;
         end else if (!port_enable) begin
             // Initialization seeds the free list again, so blocks held in advance are dropped
-            spare_count_q <= '0;
+            spare_count_q      <= '0;
+            spare_drop_count_q <= '0;
         end else begin
-            if (spare_remove) begin
-                spare_q[0] <= spare_q[1];
+            spare_q[0] <= (spare_left == 2'd0) ? alloc_block : spare_left_block;
+            if (spare_left == 2'd1) begin
+                spare_q[1] <= alloc_block;
             end
-            if (alloc_take) begin
-                if (spare_left == 2'd0) begin
-                    spare_q[0] <= alloc_block;
-                end else begin
-                    spare_q[1] <= alloc_block;
-                end
-            end
-            spare_count_q <= spare_left + {1'b0, alloc_take};
+            spare_count_q      <= spare_left + {1'b0, alloc_take};
+            spare_drop_count_q <= {1'b0, drop_first} + {1'b0, drop_second};
         end
     end
 
@@ -211,7 +209,6 @@ module ingress (
     logic       block_full_d;
     logic [1:0] spare_count_d;
     logic       spare_usable_d;
-    logic       spare_head_upper_d;
     logic       release_pending_d;
     logic       stall_d;
     logic       next_needs_block;
@@ -219,9 +216,8 @@ module ingress (
     assign in_sdu_d      = beat ? !s_axis_tlast : in_sdu_q;
     assign dropping_d    = beat ? (!s_axis_tlast && dropped_now) : dropping_q;
     assign block_full_d  = beat ? (beat_word == 2'd3) : block_full_q;
-    assign spare_count_d = spare_left + {1'b0, alloc_take};
-    assign spare_head_upper_d = (spare_left == 2'd0) ? alloc_block[8] : (spare_remove ? spare_q[1][8] : spare_q[0][8]);
-    assign spare_usable_d = (spare_count_d != 2'd0) && !(drain_active && spare_head_upper_d);
+    assign spare_count_d  = spare_left + {1'b0, alloc_take};
+    assign spare_usable_d = (spare_count_d != 2'd0);
     assign release_pending_d = (release_valid_q && !release_ready) || (sdu_ends && dropped_now);
 
     // Pause one cycle after an SDU that ends inside a block, which keeps link writes and
@@ -232,7 +228,6 @@ module ingress (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q             <= 1'b0;
-            upper_usable_q      <= 1'b0;
             in_sdu_q            <= 1'b0;
             dropping_q          <= 1'b0;
             dropping_overflow_q <= 1'b0;
@@ -246,7 +241,6 @@ module ingress (
         end else begin
             ready_q <= port_enable && !stall_d && !release_pending_d
                        && (!next_needs_block || spare_usable_d || free_empty);
-            upper_usable_q <= !drain_active;
             in_sdu_q     <= in_sdu_d;
             dropping_q   <= dropping_d;
             block_full_q <= block_full_d;
@@ -382,19 +376,6 @@ module ingress (
         end
     end
 
-    // Hand-back register
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            return_valid_q <= 1'b0;
-            return_block_q <= '0;
-        end else if (return_spare) begin
-            return_valid_q <= 1'b1;
-            return_block_q <= spare_q[0];
-        end else if (return_ready) begin
-            return_valid_q <= 1'b0;
-        end
-    end
-
     assign s_axis_tready      = ready_q;
     assign bank_write_enable  = bank_write_enable_q;
     assign bank_write_upper   = bank_write_upper_q;
@@ -412,11 +393,10 @@ module ingress (
     assign release_valid      = release_valid_q;
     assign release_first      = release_first_q;
     assign release_blocks     = release_blocks_q;
-    assign return_valid       = return_valid_q;
-    assign return_block       = return_block_q;
+    assign spare_drop_count   = spare_drop_count_q;
     assign drop_event         = drop_event_q;
     assign overflow_event     = overflow_event_q;
     assign busy               = in_sdu_q || bank_write_enable_q || link_valid_q || link_later_valid_q
-                                || enqueue1_valid_q || enqueue2_valid_q || release_valid_q || return_valid_q;
+                                || enqueue1_valid_q || enqueue2_valid_q || release_valid_q;
 
 endmodule

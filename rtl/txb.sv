@@ -163,9 +163,7 @@ module txb #(
     logic [8:0]   alloc_block;
     logic         alloc_take;
     logic         free_empty;
-    logic         return_valid;
-    logic [8:0]   return_block;
-    logic         return_ready;
+    logic [1:0]   spare_drop_count;
     logic [9:0]   free_count;
     logic         ingress_busy;
     logic         drop_event;
@@ -442,7 +440,7 @@ module txb #(
     );
 
     // Ingress
-    // Prefetched upper blocks go back to the free list whenever the upper bank is not in use.
+    // Prefetched upper blocks are dropped whenever the upper bank is not in use.
     assign drain_active = !upper_enabled;
 
     ingress u_ingress (
@@ -460,9 +458,7 @@ module txb #(
         .alloc_block        (alloc_block),
         .alloc_take         (alloc_take),
         .free_empty         (free_empty),
-        .return_valid       (return_valid),
-        .return_block       (return_block),
-        .return_ready       (return_ready),
+        .spare_drop_count   (spare_drop_count),
         .bank_write_enable  (bank_write_enable),
         .bank_write_upper   (bank_write_upper),
         .bank_write_address (bank_write_address),
@@ -502,9 +498,7 @@ module txb #(
         .free_mark            (free_mark),
         .free_cancel          (free_cancel),
         .free_commit          (free_commit),
-        .return_valid         (return_valid),
-        .return_block         (return_block),
-        .return_ready         (return_ready),
+        .spare_drop_count     (spare_drop_count),
         .drain_start          (drain_start),
         .drain_done           (drain_done),
         .reseed_start         (reseed_start),
