@@ -4,6 +4,7 @@ module ingress (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         port_enable,
+    input  logic         port_close,
     input  logic         drain_active,
     output logic         busy,
 
@@ -210,6 +211,7 @@ module ingress (
     logic [1:0] spare_count_d;
     logic       spare_usable_d;
     logic       release_pending_d;
+    logic       closed_d;
     logic       stall_d;
     logic       next_needs_block;
 
@@ -225,6 +227,9 @@ module ingress (
     assign stall_d = sdu_ends && !(sdu_whole_blocks && !dropped_now);
     assign next_needs_block = !in_sdu_d || (!dropping_d && block_full_d);
 
+    // Close for BIST between SDUs, and finish an SDU already begun
+    assign closed_d = port_close && !in_sdu_d;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q             <= 1'b0;
@@ -239,7 +244,7 @@ module ingress (
             word_q              <= '0;
             block_full_q        <= 1'b0;
         end else begin
-            ready_q <= port_enable && !stall_d && !release_pending_d
+            ready_q <= port_enable && !closed_d && !stall_d && !release_pending_d
                        && (!next_needs_block || spare_usable_d || free_empty);
             in_sdu_q     <= in_sdu_d;
             dropping_q   <= dropping_d;

@@ -4,16 +4,19 @@ module mbist #(
     parameter int BANK_READ_LATENCY    = 3,
     parameter int TABLE32_READ_LATENCY = 3,
     parameter int TABLE16_READ_LATENCY = 3,
-    parameter int GUARD_CYCLES         = 2
+    parameter int GUARD_CYCLES         = 2,
+    parameter int QUIET_CYCLES         = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         start,
+    input  logic         ports_quiet,
     input  logic         upper_on,
     input  logic         init_busy,
 
     // Run state
     output logic         busy,
+    output logic         waiting,
     output logic         active,
     output logic         bist_enable,
     output logic         init_start,
@@ -51,8 +54,9 @@ module mbist #(
     output logic [15:0]  cycles
 );
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         BIST_IDLE,
+        BIST_CLOSE,
         BIST_SELECT,
         BIST_ENABLE,
         BIST_RUN_START,
@@ -64,10 +68,13 @@ module mbist #(
 
     localparam int GUARD_WIDTH = $clog2(GUARD_CYCLES + 1);
     localparam logic [GUARD_WIDTH-1:0] GUARD_LAST = GUARD_WIDTH'(GUARD_CYCLES);
+    localparam int QUIET_WIDTH = $clog2(QUIET_CYCLES);
+    localparam logic [QUIET_WIDTH-1:0] QUIET_LAST = QUIET_WIDTH'(QUIET_CYCLES - 1);
 
     bist_state_t            state;
     logic [GUARD_WIDTH-1:0] guard_count;
     logic                   guard_done;
+    logic [QUIET_WIDTH-1:0] quiet_count;
     logic                   active_q;
     logic                   bist_enable_q;
     logic                   engine_start_q;
@@ -95,6 +102,7 @@ module mbist #(
         if (!rst_n) begin
             state          <= BIST_IDLE;
             guard_count    <= '0;
+            quiet_count    <= '0;
             active_q       <= 1'b0;
             bist_enable_q  <= 1'b0;
             engine_start_q <= 1'b0;
@@ -113,6 +121,19 @@ module mbist #(
             case (state)
                 BIST_IDLE: begin
                     if (start) begin
+                        quiet_count <= '0;
+                        state       <= BIST_CLOSE;
+                    end
+                end
+
+                // Wait with the ports closed until every transfer taken before the request has
+                // ended. The quiet cycles cover the table writes that follow a last enqueue.
+                BIST_CLOSE: begin
+                    if (!ports_quiet) begin
+                        quiet_count <= '0;
+                    end else if (quiet_count != QUIET_LAST) begin
+                        quiet_count <= quiet_count + 1'b1;
+                    end else begin
                         active_q       <= 1'b1;
                         upper_tested_q <= upper_on;
                         guard_count    <= '0;
@@ -173,13 +194,14 @@ module mbist #(
         end
     end
 
-    // Count the run length
+    // Count the run length from the end of the wait
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= '0;
-        end else if ((state == BIST_IDLE) && start) begin
+        end else if ((state == BIST_CLOSE) && ports_quiet && (quiet_count == QUIET_LAST)) begin
             cycle_count <= 16'd1;
-        end else if ((state != BIST_IDLE) && (state != BIST_WAIT_INIT) && (cycle_count != 16'hFFFF)) begin
+        end else if ((state != BIST_IDLE) && (state != BIST_CLOSE) && (state != BIST_WAIT_INIT)
+                     && (cycle_count != 16'hFFFF)) begin
             cycle_count <= cycle_count + 16'd1;
         end
     end
@@ -264,6 +286,7 @@ module mbist #(
     end
 
     assign busy         = state != BIST_IDLE;
+    assign waiting      = state == BIST_CLOSE;
     assign active       = active_q;
     assign bist_enable  = bist_enable_q;
     assign init_start   = init_start_q;

@@ -16,9 +16,6 @@ module register_file (
     input  logic        init_busy,
     input  logic        all_empty,
     input  logic        command_busy,
-    input  logic        walk_busy,
-    input  logic        ingress_busy,
-    input  logic        egress_busy,
     input  logic [9:0]  free_count,
     input  logic        upper_on,
     input  logic        upper_empty,
@@ -42,7 +39,7 @@ module register_file (
     // Accepted requests and power settings
     output logic        power_up_request,
     output logic        power_down_request,
-    output logic        bist_start,
+    output logic        bist_request,
     output logic [15:0] pwr_good_cycles,
     output logic [23:0] pwr_timeout
 );
@@ -75,7 +72,6 @@ module register_file (
 
     logic        power_up_request_q;
     logic        power_down_request_q;
-    logic        bist_start_q;
     logic        refused_q;
     logic [15:0] drop_count_q;
     logic [15:0] overflow_count_q;
@@ -105,8 +101,7 @@ module register_file (
 
     assign power_up_allowed   = !upper_on && !power_busy && !bist_busy && !init_busy;
     assign power_down_allowed = upper_on && !power_busy && !bist_busy && !init_busy;
-    assign bist_allowed       = all_empty && !ingress_busy && !egress_busy && !command_busy && !walk_busy &&
-                                !power_busy && !bist_busy && !init_busy;
+    assign bist_allowed       = !power_busy && !bist_busy && !init_busy;
 
     // A write that asks for more than one action is refused whole.
     assign refuse = control_write && (request_several ||
@@ -114,22 +109,23 @@ module register_file (
                                       (request_power_down && !power_down_allowed) ||
                                       (request_bist && !bist_allowed));
 
-    // Issue accepted requests as one-cycle pulses
+    // Issue accepted power requests as one-cycle pulses
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             power_up_request_q   <= 1'b0;
             power_down_request_q <= 1'b0;
-            bist_start_q         <= 1'b0;
         end else begin
             power_up_request_q   <= control_write && !refuse && request_power_up;
             power_down_request_q <= control_write && !refuse && request_power_down;
-            bist_start_q         <= control_write && !refuse && request_bist;
         end
     end
 
     assign power_up_request   = power_up_request_q;
     assign power_down_request = power_down_request_q;
-    assign bist_start         = bist_start_q;
+
+    // Pass an accepted BIST request on before its edge, so that every ready register closes
+    // on the edge at which the write takes effect
+    assign bist_request = control_write && !refuse && request_bist;
 
     // Keep the refusal flag until software clears it
     always_ff @(posedge clk or negedge rst_n) begin

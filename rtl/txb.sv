@@ -80,7 +80,7 @@ module txb #(
     logic [31:0]  access_read_data;
     logic         power_up_request;
     logic         power_down_request;
-    logic         bist_start;
+    logic         bist_request;
     logic [15:0]  pwr_good_cycles;
     logic [23:0]  pwr_timeout;
 
@@ -108,10 +108,13 @@ module txb #(
     logic         init_busy;
     logic         init_started_q;
     logic         port_enable_q;
+    logic         ports_open;
+    logic         ports_quiet;
     logic         init_start;
 
     // BIST
     logic         bist_busy;
+    logic         bist_waiting;
     logic         bist_active;
     logic         bist_enable;
     logic         bist_result_valid;
@@ -273,13 +276,10 @@ module txb #(
         .access_address     (access_address),
         .access_write_data  (access_write_data),
         .access_read_data   (access_read_data),
-        .ready              (port_enable_q),
+        .ready              (ports_open),
         .init_busy          (init_busy),
         .all_empty          (all_empty),
         .command_busy       (command_busy),
-        .walk_busy          (walk_busy),
-        .ingress_busy       (ingress_busy),
-        .egress_busy        (egress_busy),
         .free_count         (free_count),
         .upper_on           (upper_on),
         .upper_empty        (upper_empty),
@@ -297,7 +297,7 @@ module txb #(
         .bist_cycles        (bist_cycles),
         .power_up_request   (power_up_request),
         .power_down_request (power_down_request),
-        .bist_start         (bist_start),
+        .bist_request       (bist_request),
         .pwr_good_cycles    (pwr_good_cycles),
         .pwr_timeout        (pwr_timeout)
     );
@@ -340,18 +340,25 @@ module txb #(
             if (init_busy) begin
                 init_started_q <= 1'b1;
             end
-            port_enable_q <= init_started_q && !init_busy && !bist_busy;
+            port_enable_q <= init_started_q && !init_busy && !(bist_busy && !bist_waiting);
         end
     end
+
+    // Close the ports for BIST from the edge at which the request takes effect
+    // The ingress keeps its own enable while it finishes an SDU already begun.
+    assign ports_open  = port_enable_q && !bist_busy && !bist_request;
+    assign ports_quiet = !ingress_busy && !egress_busy && !command_busy && !walk_busy;
 
     // Memory BIST
     mbist u_mbist (
         .clk                   (clk_core),
         .rst_n                 (core_rst_n),
-        .start                 (bist_start),
+        .start                 (bist_request),
+        .ports_quiet           (ports_quiet),
         .upper_on              (upper_on),
         .init_busy             (init_busy),
         .busy                  (bist_busy),
+        .waiting               (bist_waiting),
         .active                (bist_active),
         .bist_enable           (bist_enable),
         .init_start            (init_start),
@@ -453,6 +460,7 @@ module txb #(
         .s_axis_tvalid      (s_axis_tvalid),
         .s_axis_tready      (s_axis_tready),
         .port_enable        (port_enable_q),
+        .port_close         (bist_busy || bist_request),
         .drain_active       (drain_active),
         .alloc_valid        (alloc_valid),
         .alloc_block        (alloc_block),
@@ -519,7 +527,7 @@ module txb #(
         .rst_n                (core_rst_n),
         .init_start           (init_start),
         .init_busy            (queue_init_busy),
-        .port_enable          (port_enable_q),
+        .port_enable          (ports_open),
         .cmd_valid            (cmd_valid),
         .cmd_op               (cmd_op),
         .cmd_queue            (cmd_queue),
@@ -598,7 +606,7 @@ module txb #(
     ) u_egress (
         .clk                  (clk_core),
         .rst_n                (core_rst_n),
-        .port_enable          (port_enable_q),
+        .port_enable          (ports_open),
         .rd_req_valid         (rd_req_valid),
         .rd_req_queue         (rd_req_queue),
         .rd_req_bytes         (rd_req_bytes),
