@@ -389,7 +389,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - Synchronized ``pwr_good``.
    * - 11
      - ``REFUSED``
-     - A request of ``CONTROL`` was refused. Sticky.
+     - A request of ``CONTROL`` was refused, for example ``BIST_START`` while a queue holds data or a power sequence runs (see `Power control`_ and `Memory BIST`_). Sticky.
    * - 12
      - ``ACK_BUSY``
      - A command runs.
@@ -450,7 +450,7 @@ You can then power the bank up again as usual. ``PWR_GOOD`` reads low while ``pw
 Memory BIST
 -----------
 
-Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted while no power sequence (its drain and reseed included), initialization or BIST runs. Otherwise ``REFUSED`` is set and nothing else changes. Queued data and transfers in progress do not refuse it.
+Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. Otherwise ``REFUSED`` is set and nothing else changes. A transfer in progress does not refuse it: an SDU being received, a read request or a command is finished as described below, and the data that it leaves is lost with the run.
 
 The write takes effect at one ``clk_core`` edge, called E here, as any register write does. From E, ``BIST_BUSY`` is set and ``READY`` is clear, and each data port closes at its next transfer boundary. A ready that is low from an edge is low in the cycle after that edge and stays low until ``READY`` is set again after the run.
 
@@ -473,7 +473,7 @@ The write takes effect at one ``clk_core`` edge, called E here, as any register 
      - the SDU's last beat, with ``s_axis_tready`` as usual until then
      - the edge that accepts that last beat
 
-A first beat offered while ``s_axis_tready`` is high in the cycle that ends at E is still accepted on E, and its SDU is then received whole. No first beat is accepted after E until the ports reopen, so no SDU is split by BIST. BIST then waits until every port is quiet: the SDU in progress has been received and queued, every grant of a request accepted on E or earlier has left the egress, and every command accepted on E or earlier has had its response and freed its blocks. The run starts once all of these have held for 8 cycles in a row. If the source holds back the rest of its SDU, or ``m_axis_tready`` stays low, BIST waits for them. A core reset during the wait ends it without a run, as any core reset ends everything else, and the ports open after the initialization.
+A first beat offered while ``s_axis_tready`` is high in the cycle that ends at E is still accepted on E, and its SDU is then received whole. No first beat is accepted after E until the ports reopen, so no SDU is split by BIST. BIST then waits until every port is quiet: every SDU whose first beat was accepted on E or earlier has been received and queued, or dropped and its blocks returned, every grant of a request accepted on E or earlier has left the egress, and every command accepted on E or earlier has had its response and freed its blocks. The run starts once all of these have held for 8 cycles in a row. If the source holds back the rest of its SDU, or ``m_axis_tready`` stays low, BIST waits for them. A core reset during the wait ends it without a run, as any core reset ends everything else, and the ports open after the initialization.
 
 While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles, counted from its start after the wait. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on. The contents of all queues before BIST are lost, including an SDU that was finished during the wait. ``READY`` returns after the initialization.
 

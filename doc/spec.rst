@@ -176,7 +176,7 @@ The first beat of a grant carries the bytes from the cursor to the end of its 16
 
 The read sequencer issues one word per cycle, so a block of four words takes four cycles, and the loop of two registers (the macro's input register and the capture register) leaves two cycles spare. The plan's loop ran from a block register through the RAM and a forwarding select back to the block register, three registers with one cycle spare. Addressing the RAM from the captured successor field removes the block register from the loop, and the spare cycles absorb a lost port B slot. The first word of a grant is read before its block's entry has arrived and is completed one stage later, on its way to the packer.
 
-Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
+Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
 
 Hazard rules
 ------------
@@ -229,7 +229,15 @@ Reads fill an output queue of three pointers, from which the ingress takes its t
    * - drain, or upper bank off
      - the lower ring only
 
-The write port takes one entry per cycle. In order of priority the writers are the initialization's seeding, a free from the queue manager and a reseed entry. The queue manager's mark, cancel and commit act on both rings in the same cycle. Mark sets each ring's mark to its tail, including a free written in that cycle. Cancel returns each ring's tail to its mark. Commit moves each ring's committed pointer to its mark, or to its tail when a mark comes in the same cycle. Reads never pass the committed pointer, so a free that is later cancelled is never handed out.
+The write port takes one entry per cycle. In order of priority the writers are the initialization's seeding, a free from the queue manager and a reseed entry. A seeding or reseed write is published at once, so it moves its ring's tail, mark and committed pointer together. A free moves only the tail.
+
+The queue manager's mark, cancel and commit act only on a ring that holds uncommitted frees, that is a ring whose tail differs from its committed pointer or that takes a free in the same cycle. A ring without them keeps all its pointers.
+
+* Mark sets the ring's mark to its tail, including a free written in that cycle.
+* Cancel returns the ring's tail to its mark.
+* Commit moves the ring's committed pointer to its mark, or to its tail when a mark comes in the same cycle.
+
+In every ring the committed pointer, the mark and the tail therefore follow the head in that order, and a ring without uncommitted frees has all three equal. Reads never pass the committed pointer, so a free that is later cancelled is never handed out, and no mark, cancel or commit moves a pointer back over a published entry. The queue manager never sends a free in the cycle of a cancel.
 
 Drain
 ~~~~~
@@ -257,14 +265,14 @@ During a drain the lower ring serves every allocation. In the drain's first cycl
 Reseed
 ~~~~~~
 
-The power-up's reseed writes blocks 256 to 511 in order into the upper ring. It writes one entry in each cycle in which no free is written and the upper ring holds no uncommitted free, that is while the ring's tail equals its committed pointer. Each reseed entry is committed at once. An acknowledge that frees upper blocks therefore holds the reseed from its first upper free to its commit. If the walk cancels, the tail returns to the mark, and no reseed entry lies beyond the mark, so no reseeded pointer is lost and no uncommitted free is published. The drain counts by the same committed pointer, so a later drain counts exactly 256 blocks.
+The power-up's reseed writes blocks 256 to 511 in order into the upper ring. It writes one entry in each cycle in which no free is written and the upper ring holds no uncommitted free, that is while the ring's tail equals its committed pointer. Each reseed write moves the tail, the mark and the committed pointer together, so the entry can be read at once. An acknowledge that frees upper blocks holds the reseed from its first upper free to its commit, and its cancel returns the tail to a mark that already lies beyond every reseed entry. An acknowledge or release that frees only lower blocks leaves the upper ring without uncommitted frees, so its mark, cancel and commit do not touch that ring, and the reseed goes on between its frees. No reseeded pointer is therefore lost or taken back, and no uncommitted free is published. The drain counts by the same committed pointer, so a later drain counts exactly 256 blocks.
 
 Allocation goes on during the reseed, and each reseeded block can be handed out once it is committed, in turn with the lower ones. During a reseed ``s_axis_tready`` is low only for a block fetch, as at any other time.
 
 Initialization
 --------------
 
-The macros' contents are undefined at power-up and after BIST. After a core reset, ``queue_manager`` and ``free_list`` start the initialization by themselves. It clears the count table (256 writes) and, in parallel, resets both rings and writes blocks 0 to 255 into the lower ring, block b at address b. It takes 256 cycles plus a few of pipeline, within the 270 of *Transmit buffer interface*, Clocks and resets. The pointer and next-pointer tables are not cleared, because an empty queue never reads them.
+The macros' contents are undefined at power-up and after BIST. After a core reset, ``queue_manager`` and ``free_list`` start the initialization by themselves. It clears the count table (256 writes) and, in parallel, resets both rings and writes blocks 0 to 255 into the lower ring, block b at address b. Each of these writes moves the lower ring's tail, mark and committed pointer together, as a reseed write does. It takes 256 cycles plus a few of pipeline, within the 270 of *Transmit buffer interface*, Clocks and resets. The pointer and next-pointer tables are not cleared, because an empty queue never reads them.
 
 At the end of BIST the same initialization runs again. When BIST ends with the upper bank powered, the free list then also writes blocks 256 to 511 into the upper ring, again block b at address b, about 512 cycles in all, before any port becomes ready. Otherwise upper blocks enter the free list only through the power-up reseed. Every data port holds its ready low until the initialization ends.
 
@@ -363,7 +371,7 @@ After reset the upper bank is off: isolation set, its clock gated, its ``rst_n``
      - set ``UPPER_ON``
      - drop ``pwr_sw_en``
 
-Lower-bank traffic continues through both sequences. A power or BIST request is refused while initialization, BIST, drain or reseed runs.
+Lower-bank traffic continues through both sequences. A power or BIST request is refused while initialization, BIST, drain or reseed runs, and a BIST request also while a queue holds data.
 
 Ingress decides its ``s_axis_tready`` a cycle ahead. A beat in the drain's first cycle was allowed by the state before the drain, so it can still take an upper spare, which is written and queued as usual, and no SDU is dropped because the drain began. Every other upper spare is dropped in that cycle, whichever of the two places it holds, and the free list counts it as drained. Allocation never hands out an upper block from the drain's first cycle on, so no upper spare appears later.
 
@@ -414,7 +422,9 @@ While ``test_mode`` is high, logic after the registers forces isolation off, the
 
 Memory BIST is started from the register port. It runs on all twelve macros in parallel, each to its own depth, through the macros' BIST ports. The upper bank's stimulus reaches it over its functional write and read buses, steered by its ``bist_enable`` port, so the partition has no separate BIST bus. Upper macros are reported as not run while VDD_SW is off.
 
-A request is accepted while no power sequence (its drain and reseed included), initialization or BIST runs. Queued data and transfers in progress do not refuse it. The request closes the data ports at their next transfer boundary, and BIST waits until they are quiet. The ports are quiet while the ingress is between SDUs with no link, enqueue or release pending, the egress holds no request, lookup, grant or output beat, and no command, response or acknowledge walk is in progress. The cycle rule at the ports is given in *Transmit buffer interface*, Memory BIST.
+A request is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. A transfer in progress does not refuse it. The register file takes the queue manager's empty flag through a register of its own, to keep it off the path to the ready registers, so the flag that it checks lags the queues by a few cycles. An SDU still on its way into a queue in that time is a transfer in progress, and a queue emptied by an acknowledge counts as empty a few cycles after the response.
+
+The request closes the data ports at their next transfer boundary, and BIST waits until they are quiet. The ports are quiet while the ingress is between SDUs with no link, enqueue or release pending, the egress holds no request, lookup, grant or output beat, no command or response is in progress, and no acknowledge or release walk runs or has a commit left to send. A dropped SDU's release walk reads one next pointer per block at about 2 cycles a block, so it can last 256 cycles after the SDU's last beat for an SDU of 128 blocks. The ingress counts the release as busy until the walk takes it, and the walk stays busy from that edge until the cycle after its commit, so the wait has no gap between them. The cycle rule at the ports is given in *Transmit buffer interface*, Memory BIST.
 
 .. list-table:: Closing the ports for BIST
    :header-rows: 1
