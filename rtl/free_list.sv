@@ -252,10 +252,15 @@ module free_list (
     // Ring pointers
 
     logic [8:0] tail_after [2];
+    logic [1:0] ring_pending;
 
+    // Mark, cancel and commit act only on a ring with uncommitted frees. A lower-only walk
+    // would otherwise move the upper ring's pointers back over entries that the reseed
+    // published in between.
     always_comb begin
         for (int ring = 0; ring < 2; ring++) begin
-            tail_after[ring] = tail_q[ring] + {8'd0, ring_write[ring]};
+            tail_after[ring]   = tail_q[ring] + {8'd0, ring_write[ring]};
+            ring_pending[ring] = (tail_q[ring] != committed_q[ring]);
         end
     end
 
@@ -298,14 +303,15 @@ module free_list (
                     mark_q[ring]      <= tail_after[ring];
                     committed_q[ring] <= tail_after[ring];
                 end else if (ring_write[ring]) begin
+                    // A cancel never comes with a free
                     tail_q[ring] <= tail_after[ring];
                     if (free_mark) begin
                         mark_q[ring] <= tail_after[ring];
                     end
                     if (free_commit) begin
-                        committed_q[ring] <= tail_after[ring];
+                        committed_q[ring] <= free_mark ? tail_after[ring] : mark_q[ring];
                     end
-                end else begin
+                end else if (ring_pending[ring]) begin
                     if (free_mark) begin
                         mark_q[ring] <= tail_q[ring];
                     end

@@ -72,6 +72,7 @@ module register_file (
 
     logic        power_up_request_q;
     logic        power_down_request_q;
+    logic        queues_empty_q;
     logic        refused_q;
     logic [15:0] drop_count_q;
     logic [15:0] overflow_count_q;
@@ -101,7 +102,7 @@ module register_file (
 
     assign power_up_allowed   = !upper_on && !power_busy && !bist_busy && !init_busy;
     assign power_down_allowed = upper_on && !power_busy && !bist_busy && !init_busy;
-    assign bist_allowed       = !power_busy && !bist_busy && !init_busy;
+    assign bist_allowed       = queues_empty_q && !power_busy && !bist_busy && !init_busy;
 
     // A write that asks for more than one action is refused whole.
     assign refuse = control_write && (request_several ||
@@ -117,6 +118,16 @@ module register_file (
         end else begin
             power_up_request_q   <= control_write && !refuse && request_power_up;
             power_down_request_q <= control_write && !refuse && request_power_down;
+        end
+    end
+
+    // Retime the queue manager's empty flag, which reaches the ingress ready register
+    // through the BIST request, so that its long wire stays off that path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queues_empty_q <= 1'b1;
+        end else begin
+            queues_empty_q <= all_empty;
         end
     end
 
