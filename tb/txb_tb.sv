@@ -51,9 +51,17 @@ module txb_tb #(
     // idle output cycles allowed from the last beat of one grant to the last beat of the next
     localparam int SWITCH_IDLE_LIMIT = (STAGING_DEPTH >= 8) ? 0 : 3;
 
-    // A grant of fewer than 4 beats, or a request for the queue of the grant two places
-    // ahead, may leave up to 4 idle cycles. This is a stated limitation, not a promise.
+    // A grant of fewer than 4 beats may leave up to 4 idle cycles. This is a stated
+    // limitation, not a promise.
     localparam int SHORT_IDLE_LIMIT = 4;
+
+    // request to first beat, which a request must cover to be promised a gapless switch
+    localparam int READ_LATENCY = 7;
+
+    // A rewind, or an acknowledge that reaches the cursor, holds the later requests of its
+    // queue until its last table write, and the idle cycles that this costs are bounded.
+    localparam int REWIND_IDLE_LIMIT = 12;
+    localparam int HOLD_SETTLE = 4;
 
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
@@ -405,6 +413,7 @@ module txb_tb #(
         in_beats = 0;
         in_queue_busy = -1;
         command_open = 1'b0;
+        holds.delete();
     endfunction
 
     function automatic void push_operation(int queue, int kind);
@@ -746,7 +755,17 @@ module txb_tb #(
         longint first;
         longint last;
         int beats;
+        bit held;
     } grant_record_t;
+
+    // rewinds, and acknowledges that reach the cursor, with their response cycle once seen
+    typedef struct {
+        int queue;
+        longint accepted;
+        longint response;
+    } hold_t;
+
+    hold_t holds [$];
 
     typedef struct {
         longint first;
@@ -758,6 +777,16 @@ module txb_tb #(
     grant_record_t window_grants [$];
     span_t partial_arrivals [$];
     int switch_idle_short = 0;
+    int switch_idle_rewind = 0;
+
+    // the request of a grant was accepted while a hold of its queue was open
+    function automatic bit request_held(int queue, longint accepted);
+        foreach (holds[i])
+            if (holds[i].queue == queue && holds[i].accepted <= accepted
+                && (holds[i].response < 0 || accepted <= holds[i].response + HOLD_SETTLE))
+                return 1'b1;
+        return 1'b0;
+    endfunction
 
     // ingress
     always @(posedge clk_core) begin
@@ -874,10 +903,10 @@ module txb_tb #(
             end
             if (m_axis_tvalid && last_keep_bytes(m_axis_tkeep) < 0 && m_axis_tkeep != 0)
                 fail($sformatf("m_axis_tkeep %h is not a run of low lanes", m_axis_tkeep));
-            // the gapless promise holds only with the output ready and no command
-            if (measure_idle && !window_spoilt && (!m_axis_tready || cmd_valid || command_open)) begin
+            // the gapless promise holds only with the output ready
+            if (measure_idle && !window_spoilt && !m_axis_tready) begin
                 window_spoilt = 1'b1;
-                fail("bench: m_axis_tready low or a command open while idle cycles are measured");
+                fail("bench: m_axis_tready low while idle cycles are measured");
             end
             if (m_axis_tvalid && m_axis_tready) begin
                 beats_out++;
@@ -897,6 +926,7 @@ module txb_tb #(
                             record.accepted = grant_accepted;
                             record.first = cycle;
                             record.beats = 0;
+                            record.held = request_held(grant_queue, grant_accepted);
                             window_grants.push_back(record);
                         end
                     end
@@ -923,6 +953,9 @@ module txb_tb #(
     end
 
     // commands and responses
+    longint command_cycle = -1;
+    longint response_cycle = -1;
+
     always @(posedge clk_core) begin
         if (rst_core_n) begin
             if (command_open && cmd_ready)
@@ -932,6 +965,7 @@ module txb_tb #(
                 $display("TXN %0d RSP op=%0d q=%0d bytes=%0d blocks=%0d error=%0d", cycle, rsp_op, rsp_queue, rsp_bytes,
                          rsp_blocks, rsp_error);
                 responses_seen++;
+                response_cycle = cycle;
                 if (expected_responses.size() == 0) begin
                     fail("response with no command");
                 end else begin
@@ -941,6 +975,8 @@ module txb_tb #(
                         fail($sformatf("response op %0d q %0d bytes %0d blocks %0d error %0d, expected %0d %0d %0d %0d %0d",
                                        rsp_op, rsp_queue, rsp_bytes, rsp_blocks, rsp_error, expected.op, expected.queue,
                                        expected.bytes, expected.blocks, expected.error));
+                    if (holds.size() > 0 && holds[$].response < 0)
+                        holds[$].response = cycle;
                     if (expected.op == OP_ACK && expected.blocks > 0) begin
                         freed_t freed;
                         freed.usable = cycle + 16;
@@ -952,10 +988,20 @@ module txb_tb #(
                 command_open = 1'b0;
             end
             if (cmd_valid && cmd_ready) begin
+                bit reaches;
                 $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
+                reaches = (cmd_op == 2'(OP_ACK)) && cmd_bytes > 16'(sent_whole_bytes(cmd_queue));
+                if (cmd_op == 2'(OP_REWIND) || reaches) begin
+                    hold_t hold;
+                    hold.queue = cmd_queue;
+                    hold.accepted = cycle;
+                    hold.response = -1;
+                    holds.push_back(hold);
+                end
                 expected_responses.push_back(apply_command(cmd_op, cmd_queue, cmd_bytes));
                 command_open = 1'b1;
                 open_command_queue = cmd_queue;
+                command_cycle = cycle;
             end
         end
     end
@@ -1768,19 +1814,21 @@ module txb_tb #(
             fail($sformatf("%s: read latency %0d cycles, expected 7", what, latency_measured));
     endtask
 
-    // the request was accepted before the grant ahead of it sent its first beat
+    // The request was accepted before the grant ahead of it sent its first beat, and early
+    // enough for its first beat to follow that grant's last one after the read latency.
     function automatic bit window_chained(int index);
-        return index > 0 && window_grants[index].accepted < window_grants[index - 1].first;
+        grant_record_t earlier;
+        grant_record_t later;
+        if (index == 0)
+            return 1'b0;
+        earlier = window_grants[index - 1];
+        later = window_grants[index];
+        return later.accepted < earlier.first && later.accepted + READ_LATENCY <= earlier.last;
     endfunction
 
-    // At least 4 beats, and not the queue of the grant two places ahead unless it is
-    // also that of the grant just ahead.
+    // at least 4 beats, in any order of queues
     function automatic bit window_regular(int index);
-        int queue;
-        queue = window_grants[index].queue;
-        if (window_grants[index].beats < 4)
-            return 1'b0;
-        return index < 2 || queue != window_grants[index - 2].queue || queue == window_grants[index - 1].queue;
+        return window_grants[index].beats >= 4;
     endfunction
 
     function automatic bit partial_arrival(longint first, longint last);
@@ -1812,35 +1860,46 @@ module txb_tb #(
                           later.queue, later.offset, later.beats, later.first, later.last)};
     endfunction
 
-    // Count the idle output cycles from the last beat of each grant to the last beat of
-    // the next. A pair is measured when the next request was accepted before the earlier
-    // grant's first beat, both grants read whole-block SDUs and none that arrived
-    // meanwhile ends inside a block. When both grants are also regular the pair falls
-    // under SWITCH_IDLE_LIMIT and its worst count is returned, else under
-    // SHORT_IDLE_LIMIT and switch_idle_short.
-    function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0);
+    // idle cycles of each class of pair, kept by close_window
+    typedef struct {
         int pairs;
-        int short_pairs;
-        int skipped;
         int worst;
-        int worst_index;
-        int short_worst;
-        int short_index;
+        int index;
+    } pair_class_t;
+
+    function automatic void add_pair(ref pair_class_t kind, input int idle, input int index);
+        kind.pairs++;
+        if (idle > kind.worst) begin
+            kind.worst = idle;
+            kind.index = index;
+        end
+    endfunction
+
+    // Count the idle output cycles from the last beat of each grant to the last beat of
+    // the next. A pair is measured when the next request was accepted in time (see
+    // window_chained), both grants read whole-block SDUs and none that arrived meanwhile
+    // ends inside a block. A pair with a grant that a rewind held falls under
+    // REWIND_IDLE_LIMIT, else a pair with a grant of fewer than 4 beats under
+    // SHORT_IDLE_LIMIT, and every other pair under SWITCH_IDLE_LIMIT, whose worst count is
+    // returned.
+    function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0,
+                                        int expected_rewind_pairs = 0);
+        pair_class_t promised;
+        pair_class_t short_kind;
+        pair_class_t rewind_kind;
+        int skipped;
         measure_idle = 1'b0;
-        pairs = 0;
-        short_pairs = 0;
+        promised = '{0, 0, 0};
+        short_kind = '{0, 0, 0};
+        rewind_kind = '{0, 0, 0};
         skipped = 0;
-        worst = 0;
-        worst_index = 0;
-        short_worst = 0;
-        short_index = 0;
         for (int index = 1; index < window_grants.size(); index++) begin
             grant_record_t earlier;
             grant_record_t later;
             int gap;
             int stall;
             int idle;
-            bit regular;
+            string kind;
             earlier = window_grants[index - 1];
             later = window_grants[index];
             if (!window_chained(index) || !earlier.whole || !later.whole
@@ -1848,52 +1907,55 @@ module txb_tb #(
                 skipped++;
                 continue;
             end
-            regular = window_regular(index - 1) && window_regular(index);
             gap = int'(later.first - earlier.last) - 1;
             stall = int'(later.last - later.first + 1) - later.beats;
             idle = gap + stall;
+            if (earlier.held || later.held) begin
+                kind = "held by a rewind";
+                add_pair(rewind_kind, idle, index);
+            end else if (!window_regular(index - 1) || !window_regular(index)) begin
+                kind = "short";
+                add_pair(short_kind, idle, index);
+            end else begin
+                kind = "promised";
+                add_pair(promised, idle, index);
+            end
             if (idle > 0)
                 note($sformatf("%s: %0d idle cycles (%0d before the first beat, %0d after) %s, %s", what, idle, gap,
-                               stall, pair_text(index), regular ? "promised" : "short or two places apart"));
-            if (regular) begin
-                pairs++;
-                if (idle > worst) begin
-                    worst = idle;
-                    worst_index = index;
-                end
-            end else begin
-                short_pairs++;
-                if (idle > short_worst) begin
-                    short_worst = idle;
-                    short_index = index;
-                end
-            end
+                               stall, pair_text(index), kind));
         end
 
         // report the window
         note({$sformatf("%s: %0d grants, %0d promised pairs with at most %0d idle cycles", what, window_grants.size(),
-                        pairs, worst),
-              $sformatf(", %0d short or two places apart with at most %0d, %0d not measured", short_pairs, short_worst,
-                        skipped)});
+                        promised.pairs, promised.worst),
+              $sformatf(", %0d short with at most %0d, %0d held by a rewind with at most %0d, %0d not measured",
+                        short_kind.pairs, short_kind.worst, rewind_kind.pairs, rewind_kind.worst, skipped)});
         if (window_grants.size() > 0 && window_grants[0].last - window_grants[0].first + 1 > window_grants[0].beats)
             note($sformatf("%s: first grant (offset %0d) after the idle egress has %0d idle cycles inside", what,
                            window_grants[0].offset,
                            int'(window_grants[0].last - window_grants[0].first + 1) - window_grants[0].beats));
 
         // check the bench and the bounds
-        if (pairs < expected_pairs)
-            fail($sformatf("bench: %s measured %0d promised grant pairs of %0d", what, pairs, expected_pairs));
-        if (short_pairs < expected_short_pairs)
-            fail($sformatf("bench: %s measured %0d short or two places apart grant pairs of %0d", what, short_pairs,
+        if (promised.pairs < expected_pairs)
+            fail($sformatf("bench: %s measured %0d promised grant pairs of %0d", what, promised.pairs, expected_pairs));
+        if (short_kind.pairs < expected_short_pairs)
+            fail($sformatf("bench: %s measured %0d short grant pairs of %0d", what, short_kind.pairs,
                            expected_short_pairs));
-        if (worst > SWITCH_IDLE_LIMIT)
-            fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, worst,
-                           pair_text(worst_index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
-        if (short_worst > SHORT_IDLE_LIMIT)
-            fail($sformatf("%s: %0d idle cycles %s, a short grant or a queue two places apart, at most %0d", what,
-                           short_worst, pair_text(short_index), SHORT_IDLE_LIMIT));
-        switch_idle_short = larger(switch_idle_short, short_worst);
-        return worst;
+        if (rewind_kind.pairs < expected_rewind_pairs)
+            fail($sformatf("bench: %s measured %0d grant pairs held by a rewind of %0d", what, rewind_kind.pairs,
+                           expected_rewind_pairs));
+        if (promised.worst > SWITCH_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, promised.worst,
+                           pair_text(promised.index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
+        if (short_kind.worst > SHORT_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, a short grant, at most %0d", what, short_kind.worst,
+                           pair_text(short_kind.index), SHORT_IDLE_LIMIT));
+        if (rewind_kind.worst > REWIND_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, held by a rewind, at most %0d", what, rewind_kind.worst,
+                           pair_text(rewind_kind.index), REWIND_IDLE_LIMIT));
+        switch_idle_short = larger(switch_idle_short, short_kind.worst);
+        switch_idle_rewind = larger(switch_idle_rewind, rewind_kind.worst);
+        return promised.worst;
     endfunction
 
     // Each pair puts the lookup result of a grant beside the next-pointer entry of a block
@@ -2119,7 +2181,7 @@ module txb_tb #(
         request(102, 100);
         request(103, 128);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("queue two places apart", 4, 3));
+        switch_idle = larger(switch_idle, close_window("queue two places apart", 7, 0));
 
         // A zero budget between two grants of one queue must not lose the continuation
         // of the third, and the SDU that arrives meanwhile fills a block.
@@ -2154,7 +2216,7 @@ module txb_tb #(
         request(7, 64);
         request(4, 64);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 1, 8));
+        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 3, 6));
         empty_all_queues();
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
