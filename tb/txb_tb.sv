@@ -63,6 +63,10 @@ module txb_tb #(
     localparam int REWIND_IDLE_LIMIT = 12;
     localparam int HOLD_SETTLE = 4;
 
+    // acknowledge walk under full traffic
+    localparam int WALK_CYCLES_PER_BLOCK = 4;
+    localparam int WALK_OVERHEAD = 20;
+
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
     localparam int INIT_LIMIT = 272;
@@ -2219,7 +2223,19 @@ module txb_tb #(
         switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 3, 6));
         empty_all_queues();
 
+        // rotations, commands beside them and short grants
+        switch_idle_rewind = 0;
+        rotation_cases(switch_idle);
+        request_timing(switch_idle);
+        rotation_with_commands(switch_idle);
+        rotation_with_long_acknowledge(switch_idle);
+        rotation_with_rewind(switch_idle);
+        short_grant_mix(switch_idle);
+        short_grant_places(switch_idle);
+        check_free_count(256);
+
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
+        $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
 
         // single-block SDUs of four queues back to back
         for (int q = 90; q < 94; q++) begin
@@ -3632,6 +3648,48 @@ module txb_tb #(
 
     `include "tb/txb_tb_mutant_cases.svh"
     `include "tb/txb_tb_supply_cases.svh"
+    `include "tb/txb_tb_rotation_cases.svh"
+
+    // queue switches in any order of queues at full rate
+    task automatic test_rotations();
+        int worst;
+        note("rotations: queue switches in any order of queues");
+        start_up();
+        worst = 0;
+        rotation_cases(worst);
+        request_timing(worst);
+        $display("FIGURE switch_idle_cycles %0d", worst);
+        check_free_count(256);
+    endtask
+
+    // rotations beside acknowledges, size queries and rewinds
+    task automatic test_rotation_commands();
+        int worst;
+        note("rotation commands: acknowledges, size queries and rewinds beside a rotation");
+        start_up();
+        worst = 0;
+        switch_idle_rewind = 0;
+        rotation_with_commands(worst);
+        rotation_with_long_acknowledge(worst);
+        rotation_with_rewind(worst);
+        $display("FIGURE switch_idle_cycles %0d", worst);
+        $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    task automatic test_short_grants();
+        int worst;
+        note("short grants: 1 to 3 beats between long grants");
+        start_up();
+        worst = 0;
+        switch_idle_short = 0;
+        short_grant_mix(worst);
+        short_grant_places(worst);
+        $display("FIGURE switch_idle_cycles %0d", worst);
+        $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
+        check_free_count(256);
+    endtask
 
     // ---------------------------------------------------------------
     // main
@@ -3662,6 +3720,9 @@ module txb_tb #(
             "bist": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
+            "rotations": test_rotations();
+            "rotation_commands": test_rotation_commands();
+            "short_grants": test_short_grants();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

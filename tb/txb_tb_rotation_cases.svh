@@ -1,0 +1,406 @@
+// Queue rotation cases
+
+    // cursor offset in its block that the planned grants of each queue reach
+    int planned_offset [256];
+
+    // planned grants, in request order
+    int plan_queues [$];
+    int plan_budgets [$];
+    int plan_rewinds [$];
+
+    // Give the budget of a grant of a number of beats from an offset, with a last beat of
+    // last_bytes from 1 to 16
+    function automatic int beats_budget(int offset, int beats, int last_bytes);
+        int first;
+        first = 16 - offset % 16;
+        if (beats == 1)
+            return (last_bytes < first) ? last_bytes : first;
+        return first + 16 * (beats - 2) + last_bytes;
+    endfunction
+
+    function automatic void plan_begin();
+        plan_queues.delete();
+        plan_budgets.delete();
+        plan_rewinds.delete();
+        for (int q = 0; q < 256; q++)
+            planned_offset[q] = 0;
+    endfunction
+
+    function automatic void plan_grant(int queue, int beats, int last_bytes);
+        int budget;
+        budget = beats_budget(planned_offset[queue], beats, last_bytes);
+        plan_queues.push_back(queue);
+        plan_budgets.push_back(budget);
+        plan_rewinds.push_back(0);
+        planned_offset[queue] = (planned_offset[queue] + budget) % 64;
+    endfunction
+
+    // Fill a queue with whole blocks, four to an SDU
+    task automatic fill_blocks(int queue, int blocks);
+        for (int left = blocks; left > 0; left -= 4)
+            send_sdu(queue, 64 * ((left < 4) ? left : 4));
+    endtask
+
+    // Fill each planned queue with the blocks that its budgets need and one more
+    task automatic fill_plan();
+        int need [int];
+        foreach (plan_queues[i])
+            need[plan_queues[i]] += plan_budgets[i];
+        foreach (need[queue]) begin
+            if (held_bytes(queue) != 0)
+                fail($sformatf("bench: queue %0d of a plan is not empty", queue));
+            fill_blocks(queue, (need[queue] + 63) / 64 + 1);
+        end
+        wait_core(12);
+    endtask
+
+    // Send the planned requests back to back, with the planned rewinds
+    task automatic send_plan();
+        foreach (plan_queues[i]) begin
+            request(plan_queues[i], plan_budgets[i]);
+            if (plan_rewinds[i] > 0)
+                command(OP_REWIND, plan_rewinds[i] - 1, 0);
+        end
+    endtask
+
+    // Acknowledge everything that the planned queues hold
+    task automatic release_plan();
+        int done [int];
+        wait_grants();
+        wait_response();
+        foreach (plan_queues[i])
+            if (!done.exists(plan_queues[i])) begin
+                done[plan_queues[i]] = 1;
+                if (held_bytes(plan_queues[i]) > 0)
+                    command_done(OP_ACK, plan_queues[i], held_bytes(plan_queues[i]));
+            end
+    endtask
+
+    // Check that promised grants of the window started in every word of a block and
+    // inside a word
+    function automatic void check_start_words(string what);
+        bit [3:0] words;
+        bit mid_word;
+        words = '0;
+        mid_word = 1'b0;
+        foreach (window_grants[i])
+            if (i > 0 && window_grants[i].beats >= 4) begin
+                words[window_grants[i].offset / 16] = 1'b1;
+                mid_word |= (window_grants[i].offset % 16 != 0);
+            end
+        if (words != 4'hF || !mid_word)
+            fail($sformatf("bench: %s started grants in words %b of a block, inside a word %0d", what, words, mid_word));
+    endfunction
+
+    // Fill, send and measure a plan, then release its queues
+    task automatic run_plan(string what, int expected_pairs, int expected_short_pairs, bit all_words, inout int worst);
+        fill_plan();
+        open_window();
+        send_plan();
+        wait_grants();
+        wait_response();
+        worst = larger(worst, close_window(what, expected_pairs, expected_short_pairs));
+        if (all_words)
+            check_start_words(what);
+        release_plan();
+    endtask
+
+    // ---------------------------------------------------------------
+    // rotations at full rate
+    // ---------------------------------------------------------------
+
+    localparam int ROTATION_A = 160;
+    localparam int ROTATION_B = 161;
+    localparam int ROTATION_C = 162;
+
+    // Plan grants of queues in a given order and of given beat counts. Every other grant of
+    // a queue ends on a word boundary, which moves its cursor on by a word, and the others
+    // end inside a word by a byte count that steps by last_step.
+    function automatic void plan_rotation(int order [$], int beats [$], int grants, int last_step);
+        int count [int];
+        plan_begin();
+        for (int i = 0; i < grants; i++) begin
+            int queue;
+            queue = order[i % order.size()];
+            plan_grant(queue, beats[i % beats.size()],
+                       (count[queue] % 2 == 0) ? 16 : 1 + (last_step * count[queue]) % 15);
+            count[queue]++;
+        end
+    endfunction
+
+    task automatic rotation_cases(inout int worst);
+        int order [$];
+        int beats [$];
+
+        note("rotations: A, B, A, B and other orders of queues at full rate");
+
+        // A, B, A, B with grants of 4, 5 and 8 beats
+        order = '{ROTATION_A, ROTATION_B};
+        beats = '{4};
+        plan_rotation(order, beats, 32, 5);
+        run_plan("A, B rotation of 4-beat grants", 30, 0, 1'b1, worst);
+        beats = '{5};
+        plan_rotation(order, beats, 24, 7);
+        run_plan("A, B rotation of 5-beat grants", 22, 0, 1'b1, worst);
+        beats = '{8};
+        plan_rotation(order, beats, 20, 3);
+        run_plan("A, B rotation of 8-beat grants", 18, 0, 1'b1, worst);
+        beats = '{4, 4, 5, 8, 4, 5};
+        plan_rotation(order, beats, 30, 9);
+        run_plan("A, B rotation of 4-, 5- and 8-beat grants", 28, 0, 1'b1, worst);
+
+        // three queues in rotation and in an irregular order
+        order = '{ROTATION_A, ROTATION_B, ROTATION_C};
+        beats = '{4, 5, 4, 8};
+        plan_rotation(order, beats, 30, 11);
+        run_plan("A, B, C rotation", 28, 0, 1'b1, worst);
+        order = '{ROTATION_A, ROTATION_B, ROTATION_A, ROTATION_C, ROTATION_B, ROTATION_C, ROTATION_C, ROTATION_A,
+                  ROTATION_C, ROTATION_B, ROTATION_B, ROTATION_A};
+        beats = '{4, 5, 8, 4, 4};
+        plan_rotation(order, beats, 36, 13);
+        run_plan("A, B and C in an irregular order", 34, 0, 1'b1, worst);
+    endtask
+
+    // A request is promised a gapless switch only when it is accepted early enough for
+    // the read latency. Sweep the second request of two 4-beat grants from the cycle
+    // after the first to past that point.
+    task automatic request_timing(inout int worst);
+        note("request timing: the second of two 4-beat grants accepted later and later");
+        plan_begin();
+        for (int lead = 0; lead < 8; lead++) begin
+            plan_grant(ROTATION_A, 4, 16);
+            plan_grant(ROTATION_B, 4, 16);
+        end
+        fill_plan();
+        for (int lead = 0; lead < 8; lead++) begin
+            int in_time;
+            int idle;
+            string what;
+            string verdict;
+            what = $sformatf("second request %0d cycles after the first", lead + 1);
+            open_window();
+            request(ROTATION_A, 64);
+            wait_core(lead);
+            request(ROTATION_B, 64);
+            wait_grants();
+            in_time = 0;
+            if (window_grants.size() == 2)
+                in_time = (window_grants[1].accepted + READ_LATENCY <= window_grants[0].last);
+            else
+                fail($sformatf("bench: %s gave %0d grants, expected 2", what, window_grants.size()));
+            worst = larger(worst, close_window(what, in_time, 0));
+            if (window_grants.size() == 2) begin
+                idle = int'(window_grants[1].first - window_grants[0].last) - 1;
+                verdict = in_time ? "promised" : "too late for the promise";
+                note($sformatf("%s: accepted %0d cycles before the first grant's last beat, %0d idle cycles, %s", what,
+                               window_grants[0].last - window_grants[1].accepted, idle, verdict));
+            end
+        end
+        release_plan();
+    endtask
+
+    // ---------------------------------------------------------------
+    // rotations with commands
+    // ---------------------------------------------------------------
+
+    localparam int COMMAND_A = 170;
+    localparam int COMMAND_B = 171;
+    localparam int COMMAND_C = 172;
+
+    // A, B rotation while the sent data of both is acknowledged and every queue is sized
+    task automatic rotation_with_commands(inout int worst);
+        int order [$];
+        int beats [$];
+        bit sending;
+        int acknowledges;
+
+        note("rotation with acknowledges of sent data and size queries");
+        order = '{COMMAND_A, COMMAND_B};
+        beats = '{4, 5, 8, 4};
+        plan_rotation(order, beats, 48, 7);
+        fill_plan();
+        fill_blocks(COMMAND_C, 2);
+        wait_core(12);
+        open_window();
+        sending = 1'b1;
+        acknowledges = 0;
+        fork
+            begin
+                send_plan();
+                sending = 1'b0;
+            end
+            while (sending) begin
+                int queue;
+                queue = (acknowledges % 2 == 0) ? COMMAND_A : COMMAND_B;
+                if (sent_whole_bytes(queue) > 0) begin
+                    command(OP_ACK, queue, sent_whole_bytes(queue));
+                    acknowledges++;
+                end else begin
+                    command(OP_SIZE, queue, 0);
+                    acknowledges++;
+                end
+                command(OP_SIZE, COMMAND_C, 0);
+                command(OP_SIZE, queue, 0);
+            end
+        join
+        wait_grants();
+        wait_response();
+        worst = larger(worst, close_window("A, B rotation with acknowledges and size queries", 44, 0));
+        check_start_words("A, B rotation with acknowledges and size queries");
+        note($sformatf("rotation with commands: %0d acknowledges or size queries of the rotating queues", acknowledges));
+        if (acknowledges < 6)
+            fail($sformatf("bench: only %0d acknowledges ran beside the rotation", acknowledges));
+        command_done(OP_ACK, COMMAND_C, held_bytes(COMMAND_C));
+        release_plan();
+    endtask
+
+    // A, B rotation of one-block grants with the ingress at full rate while an acknowledge
+    // of 100 blocks of a third queue walks
+    localparam int WALK_BLOCKS = 100;
+
+    task automatic rotation_with_long_acknowledge(inout int worst);
+        int walk;
+        int per_block;
+        int limit;
+        longint walk_end;
+        longint rotation_end;
+
+        note("rotation with an acknowledge of 100 blocks of a third queue");
+        plan_begin();
+        for (int i = 0; i < WALK_BLOCKS; i++)
+            send_sdu(COMMAND_C, 64);
+        wait_core(12);
+        request(COMMAND_C, 64 * WALK_BLOCKS);
+        wait_grants();
+        for (int i = 0; i < 120; i++)
+            plan_grant((i % 2 == 0) ? COMMAND_A : COMMAND_B, 4, 16);
+        fill_blocks(COMMAND_A, 16);
+        fill_blocks(COMMAND_B, 16);
+        wait_core(12);
+
+        open_window();
+        walk = -1;
+        walk_end = 0;
+        fork
+            send_plan();
+            for (int i = 0; i < 104; i++)
+                send_sdu((i % 2 == 0) ? COMMAND_A : COMMAND_B, 64);
+            begin
+                wait_core(24);
+                command(OP_ACK, COMMAND_C, 64 * WALK_BLOCKS);
+                wait_response(4000);
+                walk = int'(response_cycle - command_cycle);
+                walk_end = response_cycle;
+            end
+        join
+        wait_grants();
+        rotation_end = window_grants[$].last;
+        worst = larger(worst, close_window("A, B rotation beside an acknowledge of 100 blocks", 110, 0));
+
+        // walk rate
+        per_block = (walk - WALK_OVERHEAD + WALK_BLOCKS - 1) / WALK_BLOCKS;
+        limit = WALK_CYCLES_PER_BLOCK * WALK_BLOCKS + WALK_OVERHEAD;
+        note($sformatf("acknowledge of %0d blocks beside the rotation: %0d cycles from command to response", WALK_BLOCKS,
+                       walk));
+        $display("FIGURE ack_walk_cycles %0d", walk);
+        $display("FIGURE ack_walk_cycles_per_block %0d", per_block);
+        if (walk_end >= rotation_end)
+            fail("bench: the rotation ended before the acknowledge walk");
+        if (walk > limit)
+            fail($sformatf("acknowledge of %0d blocks took %0d cycles beside the rotation, at most %0d", WALK_BLOCKS,
+                           walk, limit));
+        release_plan();
+    endtask
+
+    // With A's cursor in its third block, A1 of 1,024 bytes, a rewind of A, B1 and A2 of 64
+    // bytes. A2 must send A's first block again, although A1 is still in flight when A2 is
+    // looked up. Then rewinds and an acknowledge that reaches the cursor between 4- and
+    // 5-beat grants of a rotation.
+    task automatic rotation_with_rewind(inout int worst);
+        int order [$];
+        int beats [$];
+
+        note("rotation with rewinds of a rotating queue");
+        fill_blocks(COMMAND_A, 24);
+        fill_blocks(COMMAND_B, 8);
+        wait_core(12);
+        request(COMMAND_A, 128);
+        wait_grants();
+        open_window();
+        request(COMMAND_A, 1024);
+        command(OP_REWIND, COMMAND_A, 0);
+        request(COMMAND_B, 64);
+        request(COMMAND_A, 64);
+        request(COMMAND_B, 64);
+        request(COMMAND_A, 64);
+        request(COMMAND_B, 80);
+        request(COMMAND_A, 80);
+        wait_grants();
+        wait_response();
+        worst = larger(worst, close_window("rewind between A1 and A2", 1, 0, 1));
+        command_done(OP_ACK, COMMAND_A, held_bytes(COMMAND_A));
+        command_done(OP_ACK, COMMAND_B, held_bytes(COMMAND_B));
+
+        // rewinds inside a rotation
+        order = '{COMMAND_A, COMMAND_B};
+        beats = '{4, 5};
+        plan_rotation(order, beats, 40, 5);
+        plan_rewinds[10] = COMMAND_A + 1;
+        plan_rewinds[21] = COMMAND_B + 1;
+        plan_rewinds[30] = COMMAND_A + 1;
+        for (int i = 11; i < 40; i++)
+            plan_budgets[i] = 64 + 16 * (i % 2);
+        fill_plan();
+        open_window();
+        send_plan();
+        wait_grants();
+        wait_response();
+
+        // An acknowledge of data sent before the last rewind reaches the cursor, which the
+        // grants since the rewind left at the end of the first SDU.
+        command(OP_ACK, COMMAND_A, 512);
+        request(COMMAND_A, 64);
+        request(COMMAND_B, 64);
+        request(COMMAND_A, 64);
+        wait_grants();
+        wait_response();
+        worst = larger(worst, close_window("rewinds inside an A, B rotation", 20, 0, 3));
+        release_plan();
+    endtask
+
+    // ---------------------------------------------------------------
+    // short grants between long ones
+    // ---------------------------------------------------------------
+
+    // Grants of 1, 2 and 3 beats among grants of 4 to 8, in random order of four queues
+    task automatic short_grant_mix(inout int worst);
+        int queues [4] = '{184, 185, 186, 187};
+
+        note("short grants of 1 to 3 beats between long ones");
+        for (int round = 0; round < 3; round++) begin
+            plan_begin();
+            for (int i = 0; i < 60; i++) begin
+                int beats;
+                beats = (rand_range(0, 99) < 35) ? rand_range(1, 3) : rand_range(4, 8);
+                plan_grant(queues[rand_range(0, 3)], beats, rand_range(1, 16));
+            end
+            run_plan($sformatf("short grants between long ones, round %0d", round), 4, 12, 1'b0, worst);
+        end
+    endtask
+
+    // Short grants in fixed places: after a grant that ends in each word of a block, before
+    // a grant of its own queue, of the queue ahead and of a third queue
+    task automatic short_grant_places(inout int worst);
+        note("short grants after each word of a block");
+        for (int beats = 1; beats <= 3; beats++) begin
+            plan_begin();
+            for (int word = 0; word < 4; word++)
+                for (int next = 0; next < 3; next++) begin
+                    plan_grant(184, 4 + word % 2, 16 * word + 1);
+                    plan_grant(185, beats, 5 * word + 3);
+                    plan_grant((next == 0) ? 185 : (next == 1) ? 184 : 186, 4, 16);
+                    plan_grant(187, 5, 16);
+                end
+            run_plan($sformatf("%0d-beat grants after each word of a block", beats), 4, 12, 1'b0, worst);
+        end
+    endtask
