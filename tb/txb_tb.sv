@@ -67,6 +67,12 @@ module txb_tb #(
     localparam int WALK_CYCLES_PER_BLOCK = 4;
     localparam int WALK_OVERHEAD = 20;
 
+    // longest s_axis_tready low with a beat offered, during a drain or a reseed
+    localparam int READY_LOW_LIMIT = 8;
+
+    // last edge after the one that takes BIST_START at which a port may start a transfer
+    localparam int BIST_CLOSE_CYCLES = 1;
+
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
     localparam int INIT_LIMIT = 272;
@@ -3649,6 +3655,7 @@ module txb_tb #(
     `include "tb/txb_tb_mutant_cases.svh"
     `include "tb/txb_tb_supply_cases.svh"
     `include "tb/txb_tb_rotation_cases.svh"
+    `include "tb/txb_tb_close_cases.svh"
 
     // queue switches in any order of queues at full rate
     task automatic test_rotations();
@@ -3723,6 +3730,9 @@ module txb_tb #(
             "rotations": test_rotations();
             "rotation_commands": test_rotation_commands();
             "short_grants": test_short_grants();
+            "drain_ready": test_drain_ready();
+            "reseed_acknowledge": test_reseed_acknowledge();
+            "bist_window": test_bist_window();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
