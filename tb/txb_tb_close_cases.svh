@@ -112,9 +112,14 @@
     localparam int RESEED_LATER = 192;
     localparam int RESEED_TRIALS = 6;
 
+    // The reseed starts about 180 cycles after pwr_sw_en rises: the board's 100 cycles,
+    // 64 of qualification and three steps of 4.
+    localparam int RESEED_LEAD = 170;
+
     // Hold all but 8 lower blocks, so that the SDUs sent during the reseed take upper blocks.
-    // In each trial queue C gets SDU P of one block and SDU Q of two, and an acknowledge of
-    // 100 bytes frees P's block, passes Q's first block and cancels at its second. Odd
+    // In each trial queue C gets SDU P of 32 bytes and SDU Q of 100 in two blocks, and an
+    // acknowledge of 100 bytes frees P's block, passes Q's first block and cancels at its
+    // second, so that a reseed write can fall between the pass and the cancel. Odd
     // trials send one more block first, which moves the SDUs to the other ring. After the
     // reseed every SDU is read back, which fails on a block that two SDUs share, and the
     // drain that follows must count all 256 upper blocks.
@@ -131,19 +136,22 @@
         wait_core(12);
         check_free_count(8);
 
-        // power up, and acknowledge with cancels while the reseed writes
+        // Power up, and acknowledge with cancels while the reseed writes. Each acknowledge
+        // runs while the next trial's SDUs arrive.
         reg_write(REG_CONTROL, 32'h1);
         free_expected += 256;
-        wait_status(ISOLATED, 1'b0, 3000, waited);
+        while (!pwr_sw_en || cycle < switch_rise_cycle + RESEED_LEAD)
+            @(negedge clk_core);
         for (int trial = 0; trial < RESEED_TRIALS; trial++) begin
             queue = 200 + trial;
             if (trial % 2 == 1)
                 send_sdu(RESEED_SHIFT, 64);
-            send_sdu(queue, 64);
+            send_sdu(queue, 32);
             send_sdu(queue, 100);
-            wait_core(9 + trial);
-            command_done(OP_ACK, queue, 100);
+            wait_core(9 + trial % 3);
+            command(OP_ACK, queue, 100);
         end
+        wait_response();
         status_read(status);
         if (!status[POWER_BUSY] || status[UPPER_ON])
             fail($sformatf("bench: the reseed had ended before the last trial (STATUS %08h)", status));
