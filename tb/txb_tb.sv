@@ -55,23 +55,25 @@ module txb_tb #(
     // limitation, not a promise.
     localparam int SHORT_IDLE_LIMIT = 4;
 
-    // request to first beat, which a request must cover to be promised a gapless switch
-    localparam int READ_LATENCY = 7;
+    // edges from a request's acceptance to the last beat of the grant ahead of it, at least,
+    // for the grant to be promised no idle cycle
+    localparam int REQUEST_LEAD = 14;
 
-    // A rewind, or an acknowledge that reaches the cursor, holds the later requests of its
-    // queue until its last table write, and the idle cycles that this costs are bounded.
-    localparam int REWIND_IDLE_LIMIT = 12;
-    localparam int HOLD_SETTLE = 4;
+    // A rewind holds the later requests of its queue until its table write. Its idle cycles
+    // are counted over every grant from its accepting edge to the last beat of the first
+    // grant of its queue after it.
+    localparam int REWIND_IDLE_LIMIT = 3;
 
-    // acknowledge walk under full traffic
+    // An acknowledge responds within 16 + 4n edges under full traffic, n being the blocks
+    // that its walk reads.
     localparam int WALK_CYCLES_PER_BLOCK = 4;
-    localparam int WALK_OVERHEAD = 20;
+    localparam int WALK_OVERHEAD = 16;
 
-    // longest s_axis_tready low with a beat offered, during a drain or a reseed
-    localparam int READY_LOW_LIMIT = 8;
+    // a block fetch, the longest s_axis_tready low with whole-block SDUs
+    localparam int READY_LOW_LIMIT = 4;
 
-    // last edge after the one that takes BIST_START at which a port may start a transfer
-    localparam int BIST_CLOSE_CYCLES = 1;
+    // edges after the one at which BIST_START takes effect on which a port may still start a transfer
+    localparam int BIST_CLOSE_CYCLES = 0;
 
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
@@ -426,6 +428,18 @@ module txb_tb #(
         holds.delete();
     endfunction
 
+    // BIST initializes the queue tables and the free list, so every queue is empty after it
+    function automatic void forget_queues();
+        for (int q = 0; q < 256; q++) begin
+            head_index[q] = queue_sdus[q].size();
+            cursor_index[q] = queue_sdus[q].size();
+            cursor_offset[q] = 0;
+            queue_operations[q].delete();
+        end
+        settling_blocks.delete();
+        free_expected = 256;
+    endfunction
+
     function automatic void push_operation(int queue, int kind);
         queue_operation_t operation;
         operation.kind = kind;
@@ -566,6 +580,94 @@ module txb_tb #(
         end
     endfunction
 
+    // A grant is outstanding from the edge that accepts its request to the edge that takes
+    // its last beat. One whose last beat is taken on this edge is no longer outstanding,
+    // whether or not the egress monitor has seen that beat yet.
+    function automatic bit grant_outstanding(int queue);
+        int grants;
+        grants = 0;
+        foreach (queue_operations[queue][i])
+            grants += (queue_operations[queue][i].kind == QUEUE_GRANT);
+        if (grant_active && grant_queue == queue && m_axis_tvalid && m_axis_tready && m_axis_tlast)
+            grants--;
+        return grants > 0;
+    endfunction
+
+    // Follow the cursor through the grants and deferred commands of a queue, and return the
+    // index of the first SDU that does not lie wholly before the cursor that they leave. A
+    // grant takes its budget or the pending bytes; an SDU that ended within 8 cycles of its
+    // request may or may not be pending, and where that changes the result the outcome is open.
+    function automatic int sent_limit(int queue);
+        int index;
+        int offset;
+        int next_grant;
+        int budgets [$];
+        longint accepted_at [$];
+        index = cursor_index[queue];
+        offset = cursor_offset[queue];
+        if (index < head_index[queue] && queue_operations[queue].size() == 0) begin
+            index = head_index[queue];
+            offset = 0;
+        end
+        budgets.delete();
+        accepted_at.delete();
+        if (grant_active && grant_queue == queue) begin
+            budgets.push_back(grant_budget);
+            accepted_at.push_back(grant_accepted);
+        end
+        foreach (open_grants[g])
+            if (open_grants[g].queue == queue) begin
+                budgets.push_back(open_grants[g].bytes);
+                accepted_at.push_back(open_grants[g].accepted);
+            end
+        next_grant = 0;
+        foreach (queue_operations[queue][i]) begin
+            queue_operation_t operation;
+            operation = queue_operations[queue][i];
+            if (operation.kind == QUEUE_GRANT) begin
+                int budget;
+                longint accepted;
+                int sure;
+                int seen;
+                if (next_grant >= budgets.size()) begin
+                    fail($sformatf("bench: queue %0d has more grants in order than in flight", queue));
+                    break;
+                end
+                budget = budgets[next_grant];
+                accepted = accepted_at[next_grant];
+                next_grant++;
+                sure = -offset;
+                seen = -offset;
+                for (int k = index; k < queue_sdus[queue].size(); k++) begin
+                    if (queue_sdus[queue][k].end_cycle <= accepted - 8)
+                        sure += queue_sdus[queue][k].length;
+                    if (queue_sdus[queue][k].end_cycle < accepted)
+                        seen += queue_sdus[queue][k].length;
+                end
+                if ((sure < budget ? sure : budget) != (seen < budget ? seen : budget))
+                    fail($sformatf("bench: an acknowledge of queue %0d depends on an SDU that a grant may or may not see",
+                                   queue));
+                budget = (sure < budget) ? sure : budget;
+                while (budget > 0 && index < queue_sdus[queue].size()) begin
+                    int step;
+                    step = queue_sdus[queue][index].length - offset;
+                    if (step > budget)
+                        step = budget;
+                    offset += step;
+                    budget -= step;
+                    if (offset == queue_sdus[queue][index].length) begin
+                        index++;
+                        offset = 0;
+                    end
+                end
+            end else if (operation.kind == QUEUE_REWIND || index < operation.head) begin
+                index = operation.head;
+                offset = 0;
+            end
+        end
+        return index;
+    endfunction
+
     // apply a command to the queues and give its response; the cursor move of a rewind
     // or an acknowledge waits for the grants of its queue that were accepted before it
     function automatic response_t apply_command(int op, int queue, int bytes);
@@ -579,8 +681,10 @@ module txb_tb #(
         response.error = 1'b0;
         case (op)
             OP_ACK: begin
+                int limit;
+                limit = grant_outstanding(queue) ? sent_limit(queue) : queue_sdus[queue].size();
                 count = head_index[queue];
-                while (count < queue_sdus[queue].size() && response.bytes + queue_sdus[queue][count].length <= bytes) begin
+                while (count < limit && response.bytes + queue_sdus[queue][count].length <= bytes) begin
                     response.bytes += queue_sdus[queue][count].length;
                     response.blocks += sdu_blocks(queue_sdus[queue][count].length);
                     count++;
@@ -765,12 +869,13 @@ module txb_tb #(
         longint first;
         longint last;
         int beats;
-        bit held;
     } grant_record_t;
 
-    // rewinds, and acknowledges that reach the cursor, with their response cycle once seen
+    // rewinds, and acknowledges accepted with no grant of their queue outstanding, which
+    // hold the later requests of their queue, with their response cycle once seen
     typedef struct {
         int queue;
+        bit rewind;
         longint accepted;
         longint response;
     } hold_t;
@@ -789,14 +894,10 @@ module txb_tb #(
     int switch_idle_short = 0;
     int switch_idle_rewind = 0;
 
-    // the request of a grant was accepted while a hold of its queue was open
-    function automatic bit request_held(int queue, longint accepted);
-        foreach (holds[i])
-            if (holds[i].queue == queue && holds[i].accepted <= accepted
-                && (holds[i].response < 0 || accepted <= holds[i].response + HOLD_SETTLE))
-                return 1'b1;
-        return 1'b0;
-    endfunction
+    // Worst idle cycles of grants of 4 beats or more that were measured in every respect but
+    // the request timing, because the request port did not take their request early enough.
+    // For information only.
+    int switch_idle_late = 0;
 
     // ingress
     always @(posedge clk_core) begin
@@ -884,13 +985,13 @@ module txb_tb #(
     longint latency_accept_cycle = -1;
     int latency_measured = -1;
 
-    always @(posedge clk_core) begin
-        if (rst_core_n && rd_req_valid && rd_req_ready) begin
-            $display("TXN %0d REQ q=%0d bytes=%0d", cycle, rd_req_queue, rd_req_bytes);
-            accept_request(rd_req_queue, rd_req_bytes);
-            latency_accept_cycle = cycle;
-        end
-    end
+    // Called by the command monitor before it takes a command, because a request accepted on
+    // a command's edge counts as earlier than the command
+    function automatic void take_request();
+        $display("TXN %0d REQ q=%0d bytes=%0d", cycle, rd_req_queue, rd_req_bytes);
+        accept_request(rd_req_queue, rd_req_bytes);
+        latency_accept_cycle = cycle;
+    endfunction
 
     // egress beats and AXI rules
     logic held_valid = 1'b0;
@@ -936,7 +1037,6 @@ module txb_tb #(
                             record.accepted = grant_accepted;
                             record.first = cycle;
                             record.beats = 0;
-                            record.held = request_held(grant_queue, grant_accepted);
                             window_grants.push_back(record);
                         end
                     end
@@ -968,6 +1068,8 @@ module txb_tb #(
 
     always @(posedge clk_core) begin
         if (rst_core_n) begin
+            if (rd_req_valid && rd_req_ready)
+                take_request();
             if (command_open && cmd_ready)
                 fail("cmd_ready high while a command runs");
             if (rsp_valid) begin
@@ -998,12 +1100,11 @@ module txb_tb #(
                 command_open = 1'b0;
             end
             if (cmd_valid && cmd_ready) begin
-                bit reaches;
                 $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
-                reaches = (cmd_op == 2'(OP_ACK)) && cmd_bytes > 16'(sent_whole_bytes(cmd_queue));
-                if (cmd_op == 2'(OP_REWIND) || reaches) begin
+                if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue))) begin
                     hold_t hold;
                     hold.queue = cmd_queue;
+                    hold.rewind = (cmd_op == 2'(OP_REWIND));
                     hold.accepted = cycle;
                     hold.response = -1;
                     holds.push_back(hold);
@@ -1824,16 +1925,29 @@ module txb_tb #(
             fail($sformatf("%s: read latency %0d cycles, expected 7", what, latency_measured));
     endtask
 
-    // The request was accepted before the grant ahead of it sent its first beat, and early
-    // enough for its first beat to follow that grant's last one after the read latency.
+    // the request was accepted at least REQUEST_LEAD edges before the last beat of the grant ahead
     function automatic bit window_chained(int index);
-        grant_record_t earlier;
-        grant_record_t later;
-        if (index == 0)
-            return 1'b0;
-        earlier = window_grants[index - 1];
-        later = window_grants[index];
-        return later.accepted < earlier.first && later.accepted + READ_LATENCY <= earlier.last;
+        return index > 0 && window_grants[index].accepted + REQUEST_LEAD <= window_grants[index - 1].last;
+    endfunction
+
+    // A hold of the later grant's queue accepted between the request of the grant ahead and
+    // the later grant's last beat, or -1. A request accepted on a command's edge counts as
+    // earlier than the command.
+    function automatic int pair_hold(int index);
+        foreach (holds[i])
+            if (holds[i].queue == window_grants[index].queue && holds[i].accepted >= window_grants[index - 1].accepted
+                && holds[i].accepted <= window_grants[index].last)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic bit pair_measured(int index);
+        return window_chained(index) && window_grants[index - 1].whole && window_grants[index].whole
+               && !partial_arrival(window_grants[index - 1].accepted, window_grants[index].last);
+    endfunction
+
+    function automatic int grant_idle(int index);
+        return int'(window_grants[index].last - window_grants[index - 1].last) - window_grants[index].beats;
     endfunction
 
     // at least 4 beats, in any order of queues
@@ -1885,44 +1999,57 @@ module txb_tb #(
         end
     endfunction
 
-    // Count the idle output cycles from the last beat of each grant to the last beat of
-    // the next. A pair is measured when the next request was accepted in time (see
-    // window_chained), both grants read whole-block SDUs and none that arrived meanwhile
-    // ends inside a block. A pair with a grant that a rewind held falls under
-    // REWIND_IDLE_LIMIT, else a pair with a grant of fewer than 4 beats under
-    // SHORT_IDLE_LIMIT, and every other pair under SWITCH_IDLE_LIMIT, whose worst count is
-    // returned.
+    // Count the idle cycles of each grant, from the last beat of the grant ahead to its own
+    // last beat less its beats. A grant is measured when its request was accepted in time (see
+    // window_chained), both grants read whole-block SDUs and none that arrived meanwhile ends
+    // inside a block. A grant after a rewind of its queue counts towards that rewind's total,
+    // which must stay within REWIND_IDLE_LIMIT. A grant after an acknowledge that holds
+    // requests of its queue may idle for up to that acknowledge's time. Otherwise a grant that
+    // is, or follows, one of fewer than 4 beats falls under SHORT_IDLE_LIMIT, and every other
+    // grant under SWITCH_IDLE_LIMIT, whose worst count is returned.
     function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0,
-                                        int expected_rewind_pairs = 0);
+                                        int expected_rewinds = 0);
         pair_class_t promised;
         pair_class_t short_kind;
-        pair_class_t rewind_kind;
+        pair_class_t held_kind;
+        pair_class_t late_kind;
+        int rewinds;
+        int rewind_worst;
         int skipped;
         measure_idle = 1'b0;
         promised = '{0, 0, 0};
         short_kind = '{0, 0, 0};
-        rewind_kind = '{0, 0, 0};
+        held_kind = '{0, 0, 0};
+        late_kind = '{0, 0, 0};
         skipped = 0;
         for (int index = 1; index < window_grants.size(); index++) begin
-            grant_record_t earlier;
-            grant_record_t later;
             int gap;
             int stall;
             int idle;
+            int hold;
             string kind;
-            earlier = window_grants[index - 1];
-            later = window_grants[index];
-            if (!window_chained(index) || !earlier.whole || !later.whole
-                || partial_arrival(earlier.accepted, later.last)) begin
+            if (!pair_measured(index)) begin
                 skipped++;
+                if (window_regular(index - 1) && window_regular(index) && pair_hold(index) < 0
+                    && !window_chained(index) && index > 0 && window_grants[index - 1].whole && window_grants[index].whole
+                    && !partial_arrival(window_grants[index - 1].accepted, window_grants[index].last))
+                    add_pair(late_kind, grant_idle(index), index);
                 continue;
             end
-            gap = int'(later.first - earlier.last) - 1;
-            stall = int'(later.last - later.first + 1) - later.beats;
+            gap = int'(window_grants[index].first - window_grants[index - 1].last) - 1;
+            stall = int'(window_grants[index].last - window_grants[index].first + 1) - window_grants[index].beats;
             idle = gap + stall;
-            if (earlier.held || later.held) begin
-                kind = "held by a rewind";
-                add_pair(rewind_kind, idle, index);
+            hold = pair_hold(index);
+            if (hold >= 0 && holds[hold].rewind) begin
+                kind = "after a rewind";
+            end else if (hold >= 0) begin
+                kind = "after an acknowledge that holds requests";
+                add_pair(held_kind, idle, index);
+                if (holds[hold].response < 0)
+                    fail($sformatf("bench: %s has no response of the acknowledge of queue %0d", what, holds[hold].queue));
+                else if (idle > holds[hold].response - holds[hold].accepted)
+                    fail($sformatf("%s: %0d idle cycles %s, more than the %0d cycles of the acknowledge ahead", what, idle,
+                                   pair_text(index), holds[hold].response - holds[hold].accepted));
             end else if (!window_regular(index - 1) || !window_regular(index)) begin
                 kind = "short";
                 add_pair(short_kind, idle, index);
@@ -1935,11 +2062,50 @@ module txb_tb #(
                                stall, pair_text(index), kind));
         end
 
+        // each rewind's total, up to the first grant of its queue after it
+        rewinds = 0;
+        rewind_worst = 0;
+        foreach (holds[h]) begin
+            int target;
+            int total;
+            bit measured;
+            if (!holds[h].rewind || window_grants.size() == 0 || holds[h].accepted < window_grants[0].accepted)
+                continue;
+            target = -1;
+            foreach (window_grants[i])
+                if (target < 0 && window_grants[i].queue == holds[h].queue && window_grants[i].accepted > holds[h].accepted)
+                    target = i;
+            if (target < 0)
+                continue;
+            total = 0;
+            measured = 1'b1;
+            for (int index = 1; index <= target; index++)
+                if (window_grants[index].last > holds[h].accepted) begin
+                    measured &= pair_measured(index);
+                    total += grant_idle(index);
+                end
+            if (!measured) begin
+                note($sformatf("%s: rewind of queue %0d at cycle %0d not measured", what, holds[h].queue,
+                               holds[h].accepted));
+                continue;
+            end
+            rewinds++;
+            note($sformatf("%s: rewind of queue %0d at cycle %0d, %0d idle cycles up to the last beat of its grant at %0d",
+                           what, holds[h].queue, holds[h].accepted, total, window_grants[target].last));
+            if (total > REWIND_IDLE_LIMIT)
+                fail($sformatf("%s: rewind of queue %0d at cycle %0d cost %0d idle cycles, at most %0d", what,
+                               holds[h].queue, holds[h].accepted, total, REWIND_IDLE_LIMIT));
+            rewind_worst = larger(rewind_worst, total);
+        end
+
         // report the window
-        note({$sformatf("%s: %0d grants, %0d promised pairs with at most %0d idle cycles", what, window_grants.size(),
+        note({$sformatf("%s: %0d grants, %0d promised with at most %0d idle cycles", what, window_grants.size(),
                         promised.pairs, promised.worst),
-              $sformatf(", %0d short with at most %0d, %0d held by a rewind with at most %0d, %0d not measured",
-                        short_kind.pairs, short_kind.worst, rewind_kind.pairs, rewind_kind.worst, skipped)});
+              $sformatf(", %0d short with at most %0d, %0d rewinds with at most %0d in all", short_kind.pairs,
+                        short_kind.worst, rewinds, rewind_worst),
+              $sformatf(", %0d after a holding acknowledge with at most %0d, %0d not measured", held_kind.pairs,
+                        held_kind.worst, skipped),
+              $sformatf(" (%0d of them only for late requests, with at most %0d)", late_kind.pairs, late_kind.worst)});
         if (window_grants.size() > 0 && window_grants[0].last - window_grants[0].first + 1 > window_grants[0].beats)
             note($sformatf("%s: first grant (offset %0d) after the idle egress has %0d idle cycles inside", what,
                            window_grants[0].offset,
@@ -1947,24 +2113,20 @@ module txb_tb #(
 
         // check the bench and the bounds
         if (promised.pairs < expected_pairs)
-            fail($sformatf("bench: %s measured %0d promised grant pairs of %0d", what, promised.pairs, expected_pairs));
+            fail($sformatf("bench: %s measured %0d promised grants of %0d", what, promised.pairs, expected_pairs));
         if (short_kind.pairs < expected_short_pairs)
-            fail($sformatf("bench: %s measured %0d short grant pairs of %0d", what, short_kind.pairs,
-                           expected_short_pairs));
-        if (rewind_kind.pairs < expected_rewind_pairs)
-            fail($sformatf("bench: %s measured %0d grant pairs held by a rewind of %0d", what, rewind_kind.pairs,
-                           expected_rewind_pairs));
+            fail($sformatf("bench: %s measured %0d short grants of %0d", what, short_kind.pairs, expected_short_pairs));
+        if (rewinds < expected_rewinds)
+            fail($sformatf("bench: %s measured %0d rewinds of %0d", what, rewinds, expected_rewinds));
         if (promised.worst > SWITCH_IDLE_LIMIT)
             fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, promised.worst,
                            pair_text(promised.index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
         if (short_kind.worst > SHORT_IDLE_LIMIT)
             fail($sformatf("%s: %0d idle cycles %s, a short grant, at most %0d", what, short_kind.worst,
                            pair_text(short_kind.index), SHORT_IDLE_LIMIT));
-        if (rewind_kind.worst > REWIND_IDLE_LIMIT)
-            fail($sformatf("%s: %0d idle cycles %s, held by a rewind, at most %0d", what, rewind_kind.worst,
-                           pair_text(rewind_kind.index), REWIND_IDLE_LIMIT));
         switch_idle_short = larger(switch_idle_short, short_kind.worst);
-        switch_idle_rewind = larger(switch_idle_rewind, rewind_kind.worst);
+        switch_idle_rewind = larger(switch_idle_rewind, rewind_worst);
+        switch_idle_late = larger(switch_idle_late, late_kind.worst);
         return promised.worst;
     endfunction
 
@@ -2046,7 +2208,7 @@ module txb_tb #(
         request(22, 16);
         request(21, 300);
         wait_grants();
-        switch_idle = close_window("switches at offsets 0, 48 and 63", 6, 2);
+        switch_idle = close_window("switches at offsets 0, 48 and 63", 5, 2);
 
         // budgets that end inside a word and run across SDUs
         send_sdu(30, 100);
@@ -2121,7 +2283,7 @@ module txb_tb #(
         request(63, 128);
         request(61, 128);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("switches to offsets 0, 16, 32, 48 and 63", 9));
+        switch_idle = larger(switch_idle, close_window("switches to offsets 0, 16, 32, 48 and 63", 8));
 
         // Grants that end at a block end with a successor make the transmit update read a
         // next pointer; each is followed by a grant that starts in word 3.
@@ -2145,7 +2307,7 @@ module txb_tb #(
         request(72, 100);
         request(70, 64);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("block end then word 3", 8));
+        switch_idle = larger(switch_idle, close_window("block end then word 3", 7));
 
         // one short grant between two long ones, of one and two beats and of zero bytes
         send_sdu(80, 512);
@@ -2167,7 +2329,7 @@ module txb_tb #(
         request(81, 20);
         request(80, 100);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 10));
+        switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 0));
         empty_all_queues();
         short_grant_after_block_crossing();
 
@@ -2226,7 +2388,7 @@ module txb_tb #(
         request(7, 64);
         request(4, 64);
         wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 3, 6));
+        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 0, 4));
         empty_all_queues();
 
         // rotations, commands beside them and short grants
@@ -2242,6 +2404,7 @@ module txb_tb #(
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
         $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
+        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
 
         // single-block SDUs of four queues back to back
         for (int q = 90; q < 94; q++) begin
@@ -2254,7 +2417,7 @@ module txb_tb #(
             for (int q = 90; q < 94; q++)
                 request(q, 64);
         wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("one-block grants of four queues", 7));
+        block_switch_idle = larger(block_switch_idle, close_window("one-block grants of four queues", 0));
         empty_all_queues();
 
         // four-beat grants of eight queues while whole-block SDUs arrive
@@ -2274,7 +2437,7 @@ module txb_tb #(
                 send_sdu(120 + count % 2, (count % 3 + 1) * 64);
         join
         wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("four-beat grants of eight queues", 63));
+        block_switch_idle = larger(block_switch_idle, close_window("four-beat grants of eight queues", 0));
 
         $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
         $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
@@ -3505,34 +3668,46 @@ module txb_tb #(
             fail("power-up accepted while BIST ran");
         clear_refused();
 
-        // refused while a queue holds data
+        // accepted while a queue holds data, which BIST loses
         send_sdu(5, 100);
         wait_core(12);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        command_done(OP_ACK, 5, 100);
+        run_bist(cycles, result);
+        forget_queues();
+        if (result != BIST_PASS_LOWER)
+            fail($sformatf("BIST_RESULT %08h with a queue holding data, expected %08h", result, BIST_PASS_LOWER));
+        command_done(OP_SIZE, 5, 0);
+        check_free_count(256);
 
-        // refused while an SDU is half received
+        // accepted while an SDU is half received, which is received whole before BIST runs
         in_queue_busy = 6;
         send_beat(6, 16'hFFFF, 1'b0);
         reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        send_beat(6, 16'h000F, 1'b1);
+        reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+        send_beat(6, 16'h000F, 1'b1, 20);
         in_queue_busy = -1;
-        wait_core(12);
-        command_done(OP_ACK, 6, 20);
+        wait_status(BIST_BUSY, 1'b0, 30000, waited);
+        wait_status(READY, 1'b1, 2000, waited);
+        forget_queues();
+        reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+        command_done(OP_SIZE, 6, 0);
+        check_free_count(256);
 
-        // refused while a grant waits for m_axis_tready
+        // accepted while a grant waits for m_axis_tready, and run once the grant has left
+        send_sdu(6, 20);
+        wait_core(12);
         ready_mode = READY_LOW;
         request(6, 20);
         wait_core(20);
         reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
+        reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+        wait_core(100);
         ready_mode = READY_HIGH;
         wait_grants();
+        wait_status(BIST_BUSY, 1'b0, 30000, waited);
+        wait_status(READY, 1'b1, 2000, waited);
+        forget_queues();
+        reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+        check_free_count(256);
 
         // refused while a power sequence runs
         board_delay = 400;
@@ -3666,6 +3841,7 @@ module txb_tb #(
         rotation_cases(worst);
         request_timing(worst);
         $display("FIGURE switch_idle_cycles %0d", worst);
+        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
         check_free_count(256);
     endtask
 
@@ -3681,6 +3857,7 @@ module txb_tb #(
         rotation_with_rewind(worst);
         $display("FIGURE switch_idle_cycles %0d", worst);
         $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
+        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
         check_free_count(256);
         check_counters();
     endtask

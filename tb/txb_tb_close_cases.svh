@@ -195,6 +195,7 @@
 
     // Transfers that start while bist_watch is set, and the time the ports stay closed
     bit bist_watch = 1'b0;
+    longint bist_edge = -1;
     bit bist_wiped = 1'b0;
     bit bist_sdu_open = 1'b0;
     longint bist_latest_start = 0;
@@ -214,6 +215,10 @@
             end
             if ((rd_req_valid && rd_req_ready) || (cmd_valid && cmd_ready))
                 bist_latest_start = cycle;
+            // the ready of a port closed from E is low in the cycle after E
+            if (cycle == bist_edge + 1 && (rd_req_ready || cmd_ready || (s_axis_tready && !bist_sdu_open)))
+                fail($sformatf("ready high in the cycle after BIST_START took effect (s_axis_tready %0d with %s SDU open, rd_req_ready %0d, cmd_ready %0d)",
+                               s_axis_tready, bist_sdu_open ? "an" : "no", rd_req_ready, cmd_ready));
             if (s_axis_tready || rd_req_ready || cmd_ready)
                 ports_closed_run <= 0;
             else
@@ -225,14 +230,7 @@
                     fail("BIST runs with a grant outstanding");
                 if (expected_responses.size() > 0)
                     fail("BIST runs with a command outstanding");
-                for (int q = 0; q < 256; q++) begin
-                    head_index[q] = queue_sdus[q].size();
-                    cursor_index[q] = queue_sdus[q].size();
-                    cursor_offset[q] = 0;
-                    queue_operations[q].delete();
-                end
-                settling_blocks.delete();
-                free_expected = 256;
+                forget_queues();
                 bist_wiped = 1'b1;
             end
         end
@@ -335,7 +333,6 @@
         latest = -BIST_SWEEP - 1;
         starts = "";
         for (int offset = -BIST_SWEEP; offset <= BIST_SWEEP; offset++) begin
-            longint bist_edge;
             bit full_run;
             full_run = (offset == 0);
             start_up();

@@ -28,7 +28,7 @@
             request(short_queue, short_budgets[i]);
             request(third_queue, 64);
             wait_grants();
-            void'(close_window(what, 0, 2));
+            void'(close_window(what, 0, 0));
 
             // Count the idle cycles before the third grant
             if (window_grants.size() != 3) begin

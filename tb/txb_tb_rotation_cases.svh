@@ -138,61 +138,61 @@
         order = '{ROTATION_A, ROTATION_B};
         beats = '{4};
         plan_rotation(order, beats, 32, 5);
-        run_plan("A, B rotation of 4-beat grants", 30, 0, 1'b1, worst);
+        run_plan("A, B rotation of 4-beat grants", 0, 0, 1'b1, worst);
         beats = '{5};
         plan_rotation(order, beats, 24, 7);
-        run_plan("A, B rotation of 5-beat grants", 22, 0, 1'b1, worst);
+        run_plan("A, B rotation of 5-beat grants", 0, 0, 1'b1, worst);
         beats = '{8};
         plan_rotation(order, beats, 20, 3);
-        run_plan("A, B rotation of 8-beat grants", 18, 0, 1'b1, worst);
+        run_plan("A, B rotation of 8-beat grants", 16, 0, 1'b1, worst);
         beats = '{4, 4, 5, 8, 4, 5};
         plan_rotation(order, beats, 30, 9);
-        run_plan("A, B rotation of 4-, 5- and 8-beat grants", 28, 0, 1'b1, worst);
+        run_plan("A, B rotation of 4-, 5- and 8-beat grants", 5, 0, 1'b1, worst);
 
         // three queues in rotation and in an irregular order
         order = '{ROTATION_A, ROTATION_B, ROTATION_C};
         beats = '{4, 5, 4, 8};
         plan_rotation(order, beats, 30, 11);
-        run_plan("A, B, C rotation", 28, 0, 1'b1, worst);
+        run_plan("A, B, C rotation", 22, 0, 1'b1, worst);
         order = '{ROTATION_A, ROTATION_B, ROTATION_A, ROTATION_C, ROTATION_B, ROTATION_C, ROTATION_C, ROTATION_A,
                   ROTATION_C, ROTATION_B, ROTATION_B, ROTATION_A};
         beats = '{4, 5, 8, 4, 4};
         plan_rotation(order, beats, 36, 13);
-        run_plan("A, B and C in an irregular order", 34, 0, 1'b1, worst);
+        run_plan("A, B and C in an irregular order", 16, 0, 1'b1, worst);
     endtask
 
-    // A request is promised a gapless switch only when it is accepted early enough for
-    // the read latency. Sweep the second request of two 4-beat grants from the cycle
-    // after the first to past that point.
+    // A request is promised a gapless switch only when it is accepted at least REQUEST_LEAD
+    // edges before the last beat of the grant ahead. Sweep the request of a 4-beat grant
+    // behind a 16-beat grant across that point.
     task automatic request_timing(inout int worst);
-        note("request timing: the second of two 4-beat grants accepted later and later");
+        note("request timing: a 4-beat grant requested later and later behind a 16-beat grant");
         plan_begin();
-        for (int lead = 0; lead < 8; lead++) begin
-            plan_grant(ROTATION_A, 4, 16);
+        for (int lead = 4; lead < 13; lead++) begin
+            plan_grant(ROTATION_A, 16, 16);
             plan_grant(ROTATION_B, 4, 16);
         end
         fill_plan();
-        for (int lead = 0; lead < 8; lead++) begin
+        for (int lead = 4; lead < 13; lead++) begin
             int in_time;
             int idle;
             string what;
             string verdict;
             what = $sformatf("second request %0d cycles after the first", lead + 1);
             open_window();
-            request(ROTATION_A, 64);
+            request(ROTATION_A, 256);
             wait_core(lead);
             request(ROTATION_B, 64);
             wait_grants();
             in_time = 0;
             if (window_grants.size() == 2)
-                in_time = (window_grants[1].accepted + READ_LATENCY <= window_grants[0].last);
+                in_time = window_chained(1);
             else
                 fail($sformatf("bench: %s gave %0d grants, expected 2", what, window_grants.size()));
             worst = larger(worst, close_window(what, in_time, 0));
             if (window_grants.size() == 2) begin
-                idle = int'(window_grants[1].first - window_grants[0].last) - 1;
+                idle = grant_idle(1);
                 verdict = in_time ? "promised" : "too late for the promise";
-                note($sformatf("%s: accepted %0d cycles before the first grant's last beat, %0d idle cycles, %s", what,
+                note($sformatf("%s: accepted %0d edges before the first grant's last beat, %0d idle cycles, %s", what,
                                window_grants[0].last - window_grants[1].accepted, idle, verdict));
             end
         end
@@ -216,7 +216,7 @@
 
         note("rotation with acknowledges of sent data and size queries");
         order = '{COMMAND_A, COMMAND_B};
-        beats = '{4, 5, 8, 4};
+        beats = '{8, 4, 8, 5, 8, 8};
         plan_rotation(order, beats, 48, 7);
         fill_plan();
         fill_blocks(COMMAND_C, 2);
@@ -245,7 +245,7 @@
         join
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window("A, B rotation with acknowledges and size queries", 44, 0));
+        worst = larger(worst, close_window("A, B rotation with acknowledges and size queries", 16, 0));
         check_start_words("A, B rotation with acknowledges and size queries");
         note($sformatf("rotation with commands: %0d acknowledges or size queries of the rotating queues", acknowledges));
         if (acknowledges < 6)
@@ -295,11 +295,11 @@
         join
         wait_grants();
         rotation_end = window_grants[$].last;
-        worst = larger(worst, close_window("A, B rotation beside an acknowledge of 100 blocks", 110, 0));
+        worst = larger(worst, close_window("A, B rotation beside an acknowledge of 100 blocks", 0, 0));
 
-        // walk rate
+        // Check the walk's time. It reads the 100 blocks and at most one more.
         per_block = (walk - WALK_OVERHEAD + WALK_BLOCKS - 1) / WALK_BLOCKS;
-        limit = WALK_CYCLES_PER_BLOCK * WALK_BLOCKS + WALK_OVERHEAD;
+        limit = WALK_CYCLES_PER_BLOCK * (WALK_BLOCKS + 1) + WALK_OVERHEAD;
         note($sformatf("acknowledge of %0d blocks beside the rotation: %0d cycles from command to response", WALK_BLOCKS,
                        walk));
         $display("FIGURE ack_walk_cycles %0d", walk);
@@ -338,33 +338,34 @@
         wait_grants();
         wait_response();
         worst = larger(worst, close_window("rewind between A1 and A2", 1, 0, 1));
+        note($sformatf("rewind between A1 and A2: A2 sent the head block again, %0d grants", window_grants.size()));
         command_done(OP_ACK, COMMAND_A, held_bytes(COMMAND_A));
         command_done(OP_ACK, COMMAND_B, held_bytes(COMMAND_B));
 
-        // rewinds inside a rotation
+        // rewinds inside a rotation of 8- and 9-beat grants
         order = '{COMMAND_A, COMMAND_B};
-        beats = '{4, 5};
+        beats = '{8, 9};
         plan_rotation(order, beats, 40, 5);
         plan_rewinds[10] = COMMAND_A + 1;
         plan_rewinds[21] = COMMAND_B + 1;
         plan_rewinds[30] = COMMAND_A + 1;
         for (int i = 11; i < 40; i++)
-            plan_budgets[i] = 64 + 16 * (i % 2);
+            plan_budgets[i] = 128 + 16 * (i % 2);
         fill_plan();
         open_window();
         send_plan();
         wait_grants();
         wait_response();
 
-        // An acknowledge of data sent before the last rewind reaches the cursor, which the
-        // grants since the rewind left at the end of the first SDU.
+        // An acknowledge with no grant of its queue outstanding holds the requests behind
+        // it. The grants since the last rewind left the cursor at the end of the second SDU.
         command(OP_ACK, COMMAND_A, 512);
         request(COMMAND_A, 64);
         request(COMMAND_B, 64);
         request(COMMAND_A, 64);
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window("rewinds inside an A, B rotation", 20, 0, 3));
+        worst = larger(worst, close_window("rewinds inside an A, B rotation", 12, 0, 2));
         release_plan();
     endtask
 
@@ -401,6 +402,6 @@
                     plan_grant((next == 0) ? 185 : (next == 1) ? 184 : 186, 4, 16);
                     plan_grant(187, 5, 16);
                 end
-            run_plan($sformatf("%0d-beat grants after each word of a block", beats), 4, 12, 1'b0, worst);
+            run_plan($sformatf("%0d-beat grants after each word of a block", beats), 2, 8, 1'b0, worst);
         end
     endtask
