@@ -2007,8 +2007,8 @@ module txb_tb #(
     // requests of its queue may idle for up to that acknowledge's time. Otherwise a grant that
     // is, or follows, one of fewer than 4 beats falls under SHORT_IDLE_LIMIT, and every other
     // grant under SWITCH_IDLE_LIMIT, whose worst count is returned.
-    function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0,
-                                        int expected_rewinds = 0);
+    function automatic int judge_window(string what, int expected_pairs, int expected_short_pairs,
+                                        int expected_rewinds);
         pair_class_t promised;
         pair_class_t short_kind;
         pair_class_t held_kind;
@@ -2130,6 +2130,31 @@ module txb_tb #(
         return promised.worst;
     endfunction
 
+    // Every window is judged in one process, so that the judging code is built once and not
+    // at each call
+    string judge_what;
+    int judge_expected [3];
+    int judge_worst;
+    int judge_request = 0;
+    int judge_answer = 0;
+
+    initial
+        forever begin
+            wait (judge_request != judge_answer);
+            judge_worst = judge_window(judge_what, judge_expected[0], judge_expected[1], judge_expected[2]);
+            judge_answer = judge_request;
+        end
+
+    // close the window and keep the larger of worst and its promised grants' worst count
+    task automatic close_window(string what, int expected_pairs, int expected_short_pairs, int expected_rewinds,
+                                inout int worst);
+        judge_what = what;
+        judge_expected = '{expected_pairs, expected_short_pairs, expected_rewinds};
+        judge_request++;
+        wait (judge_answer == judge_request);
+        worst = larger(worst, judge_worst);
+    endtask
+
     // Each pair puts the lookup result of a grant beside the next-pointer entry of a block
     // whose number differs from its cursor block in bit k only. From a reset the free list
     // hands out blocks in order, so the short SDU takes block 0, the filler blocks 1 to
@@ -2169,284 +2194,304 @@ module txb_tb #(
         note("block match: cursor blocks one bit from the entry in flight, bits 0 to 7");
     endtask
 
+    // The latency run takes every case. A run named after one group of the queue-switch
+    // cases takes that group alone.
     task automatic test_latency();
         int switch_idle;
         int block_switch_idle;
+        bit whole;
 
-        note("latency: request to first beat, queue switches and grant shapes");
+        whole = (test_name == "latency");
+        if (whole)
+            note("latency: request to first beat, queue switches and grant shapes");
+        else
+            note($sformatf("%s: queue switches of one group", test_name));
+        switch_idle = 0;
+        block_switch_idle = 0;
         switch_idle_short = 0;
+        switch_idle_rewind = 0;
+        switch_idle_late = 0;
         start_up();
-        send_sdu(3, 64);
-        send_sdu(3, 128);
-        wait_core(20);
-        check_latency(3, 64, "whole block");
-        $display("FIGURE read_latency_cycles %0d", latency_measured);
-        check_latency(3, 5, "five bytes");
-        wait_core(10);
-        check_latency(3, 40, "from offset 5");
-        wait_core(10);
-        check_latency(9, 40, "empty queue");
+        if (whole) begin
+            send_sdu(3, 64);
+            send_sdu(3, 128);
+            wait_core(20);
+            check_latency(3, 64, "whole block");
+            $display("FIGURE read_latency_cycles %0d", latency_measured);
+            check_latency(3, 5, "five bytes");
+            wait_core(10);
+            check_latency(3, 40, "from offset 5");
+            wait_core(10);
+            check_latency(9, 40, "empty queue");
 
-        // queue switches with the cursor at offsets 0, 48 and 63
-        for (int i = 0; i < 3; i++) begin
-            send_sdu(20, 192);
-            send_sdu(21, 192);
-            send_sdu(22, 192);
+            // queue switches with the cursor at offsets 0, 48 and 63
+            for (int i = 0; i < 3; i++) begin
+                send_sdu(20, 192);
+                send_sdu(21, 192);
+                send_sdu(22, 192);
+            end
+            wait_core(12);
+            request(21, 48);
+            request(22, 63);
+            wait_grants();
+            open_window();
+            request(20, 128);
+            request(21, 144);
+            request(22, 129);
+            request(20, 64);
+            request(21, 200);
+            request(22, 200);
+            request(20, 400);
+            request(22, 16);
+            request(21, 300);
+            wait_grants();
+            close_window("switches at offsets 0, 48 and 63", 5, 2, 0, switch_idle);
+
+            // budgets that end inside a word and run across SDUs
+            send_sdu(30, 100);
+            send_sdu(30, 37);
+            send_sdu(30, 64);
+            send_sdu(30, 1);
+            send_sdu(30, 16);
+            wait_core(12);
+            request(30, 21);
+            request(30, 90);
+            request(30, 3);
+            request(30, 0);
+            request(30, 50);
+            request(30, 1000);
+            request(30, 10);
+            wait_grants();
+            request(31, 100);
+            request(31, 0);
+            wait_grants();
+
+            // every legal last TKEEP
+            for (int bytes = 1; bytes <= 16; bytes++)
+                send_sdu(40, 16 + bytes);
+            wait_core(12);
+            request(40, 2000);
+            wait_grants();
+
+            // long grants under back-pressure
+            send_sdu(41, 700);
+            send_sdu(41, 333);
+            wait_core(12);
+            ready_mode = READY_RANDOM;
+            ready_percent = 40;
+            request(41, 1033);
+            request(9, 10);
+            command_done(OP_REWIND, 41, 0);
+            request(41, 77);
+            request(41, 65535);
+            wait_grants();
+            ready_mode = READY_HIGH;
+
+            // whole blocks of four queues back to back
+            for (int q = 50; q < 54; q++) begin
+                send_sdu(q, 256);
+                send_sdu(q, 256);
+            end
+            wait_core(12);
+            open_window();
+            for (int q = 50; q < 54; q++)
+                request(q, 512);
+            wait_grants();
+            close_window("two-block grants of four queues", 3, 0, 0, block_switch_idle);
+
+            // make room for the switch cases below
+            empty_all_queues();
+
+            // queue switches into every word of a block
+            for (int q = 60; q < 65; q++)
+                send_sdu(q, 512);
+            wait_core(12);
+            request(61, 16);
+            request(62, 32);
+            request(63, 48);
+            request(64, 63);
+            wait_grants();
+            open_window();
+            for (int q = 60; q < 65; q++)
+                request(q, 128);
+            request(64, 128);
+            request(62, 128);
+            request(60, 128);
+            request(63, 128);
+            request(61, 128);
+            wait_grants();
+            close_window("switches to offsets 0, 16, 32, 48 and 63", 8, 0, 0, switch_idle);
+
+            // Grants that end at a block end with a successor make the transmit update read a
+            // next pointer; each is followed by a grant that starts in word 3.
+            send_sdu(70, 512);
+            send_sdu(71, 512);
+            send_sdu(72, 128);
+            send_sdu(72, 384);
+            send_sdu(73, 512);
+            wait_core(12);
+            request(71, 48);
+            request(73, 60);
+            wait_grants();
+            open_window();
+            request(70, 128);
+            request(71, 64);
+            request(72, 128);
+            request(73, 116);
+            request(70, 64);
+            request(71, 80);
+            request(73, 80);
+            request(72, 100);
+            request(70, 64);
+            wait_grants();
+            close_window("block end then word 3", 7, 0, 0, switch_idle);
+
+            // one short grant between two long ones, of one and two beats and of zero bytes
+            send_sdu(80, 512);
+            send_sdu(81, 256);
+            send_sdu(82, 512);
+            send_sdu(83, 40);
+            wait_core(12);
+            open_window();
+            request(80, 96);
+            request(81, 16);
+            request(82, 96);
+            request(80, 64);
+            request(81, 24);
+            request(82, 64);
+            request(83, 0);
+            request(80, 64);
+            request(81, 8);
+            request(82, 80);
+            request(81, 20);
+            request(80, 100);
+            wait_grants();
+            close_window("short grants between long ones", 1, 0, 0, switch_idle);
+            empty_all_queues();
+            short_grant_after_block_crossing();
+
+            // A queue two places apart, first alone and then behind a grant of its own queue.
+            // The first grant starts in word 3 after the egress was idle.
+            send_sdu(100, 512);
+            send_sdu(101, 512);
+            send_sdu(102, 256);
+            send_sdu(102, 256);
+            send_sdu(103, 256);
+            wait_core(12);
+            request(100, 48);
+            wait_grants();
+            open_window();
+            request(100, 128);
+            request(101, 128);
+            request(100, 128);
+            request(101, 96);
+            request(102, 64);
+            request(102, 64);
+            request(102, 100);
+            request(103, 128);
+            wait_grants();
+            close_window("queue two places apart", 7, 0, 0, switch_idle);
+
+            // A zero budget between two grants of one queue must not lose the continuation
+            // of the third, and the SDU that arrives meanwhile fills a block.
+            send_sdu(2, 1024);
+            send_sdu(2, 1024);
+            send_sdu(1, 64);
+            wait_core(12);
+            open_window();
+            request(2, 2048);
+            request(1, 64);
+            send_sdu(1, 64);
+            wait_core(10);
+            request(1, 0);
+            request(1, 64);
+            wait_grants();
+            close_window("zero budget between grants of one queue", 1, 2, 0, switch_idle);
+
+            // grants of no data or one beat between two grants of another queue
+            send_sdu(4, 512);
+            send_sdu(6, 512);
+            send_sdu(7, 256);
+            wait_core(12);
+            open_window();
+            request(4, 128);
+            request(5, 0);
+            request(4, 128);
+            request(6, 128);
+            request(7, 16);
+            request(6, 128);
+            request(4, 128);
+            request(7, 0);
+            request(7, 64);
+            request(4, 64);
+            wait_grants();
+            close_window("short grants between grants of one queue", 0, 4, 0, switch_idle);
+            empty_all_queues();
         end
-        wait_core(12);
-        request(21, 48);
-        request(22, 63);
-        wait_grants();
-        open_window();
-        request(20, 128);
-        request(21, 144);
-        request(22, 129);
-        request(20, 64);
-        request(21, 200);
-        request(22, 200);
-        request(20, 400);
-        request(22, 16);
-        request(21, 300);
-        wait_grants();
-        switch_idle = close_window("switches at offsets 0, 48 and 63", 5, 2);
-
-        // budgets that end inside a word and run across SDUs
-        send_sdu(30, 100);
-        send_sdu(30, 37);
-        send_sdu(30, 64);
-        send_sdu(30, 1);
-        send_sdu(30, 16);
-        wait_core(12);
-        request(30, 21);
-        request(30, 90);
-        request(30, 3);
-        request(30, 0);
-        request(30, 50);
-        request(30, 1000);
-        request(30, 10);
-        wait_grants();
-        request(31, 100);
-        request(31, 0);
-        wait_grants();
-
-        // every legal last TKEEP
-        for (int bytes = 1; bytes <= 16; bytes++)
-            send_sdu(40, 16 + bytes);
-        wait_core(12);
-        request(40, 2000);
-        wait_grants();
-
-        // long grants under back-pressure
-        send_sdu(41, 700);
-        send_sdu(41, 333);
-        wait_core(12);
-        ready_mode = READY_RANDOM;
-        ready_percent = 40;
-        request(41, 1033);
-        request(9, 10);
-        command_done(OP_REWIND, 41, 0);
-        request(41, 77);
-        request(41, 65535);
-        wait_grants();
-        ready_mode = READY_HIGH;
-
-        // whole blocks of four queues back to back
-        for (int q = 50; q < 54; q++) begin
-            send_sdu(q, 256);
-            send_sdu(q, 256);
-        end
-        wait_core(12);
-        open_window();
-        for (int q = 50; q < 54; q++)
-            request(q, 512);
-        wait_grants();
-        block_switch_idle = close_window("two-block grants of four queues", 3);
-
-        // make room for the switch cases below
-        empty_all_queues();
-
-        // queue switches into every word of a block
-        for (int q = 60; q < 65; q++)
-            send_sdu(q, 512);
-        wait_core(12);
-        request(61, 16);
-        request(62, 32);
-        request(63, 48);
-        request(64, 63);
-        wait_grants();
-        open_window();
-        for (int q = 60; q < 65; q++)
-            request(q, 128);
-        request(64, 128);
-        request(62, 128);
-        request(60, 128);
-        request(63, 128);
-        request(61, 128);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("switches to offsets 0, 16, 32, 48 and 63", 8));
-
-        // Grants that end at a block end with a successor make the transmit update read a
-        // next pointer; each is followed by a grant that starts in word 3.
-        send_sdu(70, 512);
-        send_sdu(71, 512);
-        send_sdu(72, 128);
-        send_sdu(72, 384);
-        send_sdu(73, 512);
-        wait_core(12);
-        request(71, 48);
-        request(73, 60);
-        wait_grants();
-        open_window();
-        request(70, 128);
-        request(71, 64);
-        request(72, 128);
-        request(73, 116);
-        request(70, 64);
-        request(71, 80);
-        request(73, 80);
-        request(72, 100);
-        request(70, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("block end then word 3", 7));
-
-        // one short grant between two long ones, of one and two beats and of zero bytes
-        send_sdu(80, 512);
-        send_sdu(81, 256);
-        send_sdu(82, 512);
-        send_sdu(83, 40);
-        wait_core(12);
-        open_window();
-        request(80, 96);
-        request(81, 16);
-        request(82, 96);
-        request(80, 64);
-        request(81, 24);
-        request(82, 64);
-        request(83, 0);
-        request(80, 64);
-        request(81, 8);
-        request(82, 80);
-        request(81, 20);
-        request(80, 100);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 0));
-        empty_all_queues();
-        short_grant_after_block_crossing();
-
-        // A queue two places apart, first alone and then behind a grant of its own queue.
-        // The first grant starts in word 3 after the egress was idle.
-        send_sdu(100, 512);
-        send_sdu(101, 512);
-        send_sdu(102, 256);
-        send_sdu(102, 256);
-        send_sdu(103, 256);
-        wait_core(12);
-        request(100, 48);
-        wait_grants();
-        open_window();
-        request(100, 128);
-        request(101, 128);
-        request(100, 128);
-        request(101, 96);
-        request(102, 64);
-        request(102, 64);
-        request(102, 100);
-        request(103, 128);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("queue two places apart", 7, 0));
-
-        // A zero budget between two grants of one queue must not lose the continuation
-        // of the third, and the SDU that arrives meanwhile fills a block.
-        send_sdu(2, 1024);
-        send_sdu(2, 1024);
-        send_sdu(1, 64);
-        wait_core(12);
-        open_window();
-        request(2, 2048);
-        request(1, 64);
-        send_sdu(1, 64);
-        wait_core(10);
-        request(1, 0);
-        request(1, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("zero budget between grants of one queue", 1, 2));
-
-        // grants of no data or one beat between two grants of another queue
-        send_sdu(4, 512);
-        send_sdu(6, 512);
-        send_sdu(7, 256);
-        wait_core(12);
-        open_window();
-        request(4, 128);
-        request(5, 0);
-        request(4, 128);
-        request(6, 128);
-        request(7, 16);
-        request(6, 128);
-        request(4, 128);
-        request(7, 0);
-        request(7, 64);
-        request(4, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 0, 4));
-        empty_all_queues();
 
         // rotations, commands beside them and short grants
-        switch_idle_rewind = 0;
-        rotation_cases(switch_idle);
-        request_timing(switch_idle);
-        rotation_with_commands(switch_idle);
-        rotation_with_long_acknowledge(switch_idle);
-        rotation_with_rewind(switch_idle);
-        short_grant_mix(switch_idle);
-        short_grant_places(switch_idle);
+        if (whole || test_name == "rotations") begin
+            rotation_cases(switch_idle);
+            request_timing(switch_idle);
+        end
+        if (whole || test_name == "rotation_commands") begin
+            rotation_with_commands(switch_idle);
+            rotation_with_long_acknowledge(switch_idle);
+            rotation_with_rewind(switch_idle);
+        end
+        if (whole || test_name == "short_grants") begin
+            short_grant_mix(switch_idle);
+            short_grant_places(switch_idle);
+        end
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
         $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
         $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
 
-        // single-block SDUs of four queues back to back
-        for (int q = 90; q < 94; q++) begin
-            send_sdu(q, 64);
-            send_sdu(q, 64);
-        end
-        wait_core(12);
-        open_window();
-        for (int round = 0; round < 2; round++)
-            for (int q = 90; q < 94; q++)
-                request(q, 64);
-        wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("one-block grants of four queues", 0));
-        empty_all_queues();
-
-        // four-beat grants of eight queues while whole-block SDUs arrive
-        for (int q = 110; q < 114; q++)
-            send_sdu(q, 512);
-        for (int q = 114; q < 116; q++)
-            repeat (2) send_sdu(q, 256);
-        for (int q = 116; q < 118; q++)
-            repeat (8) send_sdu(q, 64);
-        wait_core(12);
-        open_window();
-        fork
-            for (int round = 0; round < 8; round++)
-                for (int q = 110; q < 118; q++)
+        if (whole) begin
+            // single-block SDUs of four queues back to back
+            for (int q = 90; q < 94; q++) begin
+                send_sdu(q, 64);
+                send_sdu(q, 64);
+            end
+            wait_core(12);
+            open_window();
+            for (int round = 0; round < 2; round++)
+                for (int q = 90; q < 94; q++)
                     request(q, 64);
-            for (int count = 0; count < 16; count++)
-                send_sdu(120 + count % 2, (count % 3 + 1) * 64);
-        join
-        wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("four-beat grants of eight queues", 0));
+            wait_grants();
+            close_window("one-block grants of four queues", 0, 0, 0, block_switch_idle);
+            empty_all_queues();
 
-        $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
+            // four-beat grants of eight queues while whole-block SDUs arrive
+            for (int q = 110; q < 114; q++)
+                send_sdu(q, 512);
+            for (int q = 114; q < 116; q++)
+                repeat (2) send_sdu(q, 256);
+            for (int q = 116; q < 118; q++)
+                repeat (8) send_sdu(q, 64);
+            wait_core(12);
+            open_window();
+            fork
+                for (int round = 0; round < 8; round++)
+                    for (int q = 110; q < 118; q++)
+                        request(q, 64);
+                for (int count = 0; count < 16; count++)
+                    send_sdu(120 + count % 2, (count % 3 + 1) * 64);
+            join
+            wait_grants();
+            close_window("four-beat grants of eight queues", 0, 0, 0, block_switch_idle);
+            $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
+        end
         $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
 
         empty_all_queues();
         check_free_count(256);
 
         // lookups beside the entry of a block one bit apart
-        block_match_pairs();
+        if (whole)
+            block_match_pairs();
     endtask
 
     task automatic test_commands();
@@ -3407,197 +3452,209 @@ module txb_tb #(
             fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
     endtask
 
+    // The power run takes every case. The drain_ready and reseed_acknowledge runs take their
+    // case alone.
     task automatic test_power();
         int waited;
         longint held_for;
         logic [31:0] status;
         longint glitch_start;
+        bit whole;
 
-        note("power: sequences under lower-bank traffic, drain, time-out and pwr_good qualification");
-        start_up();
-        reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
-        reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
-        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
+        whole = (test_name == "power");
+        if (whole) begin
+            note("power: sequences under lower-bank traffic, drain, time-out and pwr_good qualification");
+            start_up();
+            reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
+            reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
+            reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
 
-        // power-down of an off bank is refused
-        reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h2901, 32'h7FFF);
-        clear_refused();
+            // power-down of an off bank is refused
+            reg_write(REG_CONTROL, 32'h2);
+            reg_expect(REG_STATUS, 32'h2901, 32'h7FFF);
+            clear_refused();
 
-        // power-up with traffic running, and the requests refused while it runs
-        setup_traffic(6);
-        traffic_error_free = 1'b1;
-        traffic_max_blocks = 120;
-        ready_mode = READY_RANDOM;
-        ready_percent = 85;
-        traffic_start();
-        wait_core(200);
-        board_delay = 200;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h480A);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        note($sformatf("bank on after %0d more cycles", waited));
-        free_expected += 256;
-        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+            // power-up with traffic running, and the requests refused while it runs
+            setup_traffic(6);
+            traffic_error_free = 1'b1;
+            traffic_max_blocks = 120;
+            ready_mode = READY_RANDOM;
+            ready_percent = 85;
+            traffic_start();
+            wait_core(200);
+            board_delay = 200;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0808, 32'h480A);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+            clear_refused();
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            note($sformatf("bank on after %0d more cycles", waited));
+            free_expected += 256;
+            reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
 
-        // Hold more blocks than the lower bank has, then lose the supply. The bank stays on and
-        // only SUPPLY_LOST reports it. No data is read from here to the acknowledges below,
-        // because the bytes of upper blocks are undefined after a loss.
-        traffic_drain();
-        for (int q = 0; q < 20; q++)
-            send_sdu(230 + q, 1024);
-        wait_core(12);
-        board_mode = BOARD_DEAD;
-        wait_core(200);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            // Hold more blocks than the lower bank has, then lose the supply. The bank stays on and
+            // only SUPPLY_LOST reports it. No data is read from here to the acknowledges below,
+            // because the bytes of upper blocks are undefined after a loss.
+            traffic_drain();
+            for (int q = 0; q < 20; q++)
+                send_sdu(230 + q, 1024);
+            wait_core(12);
+            board_mode = BOARD_DEAD;
+            wait_core(200);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
 
-        // A clearing write while pwr_good still reads low leaves the bit set, because it is
-        // set again in every cycle of the loss
-        reg_write(REG_STATUS, 32'h4000);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            // A clearing write while pwr_good still reads low leaves the bit set, because it is
+            // set again in every cycle of the loss
+            reg_write(REG_STATUS, 32'h4000);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
 
-        // pwr_good rising again, a refused power-up and clearing REFUSED all keep it
-        board_mode = BOARD_NORMAL;
-        wait_core(20);
-        reg_expect(REG_STATUS, 32'h4603, 32'h4F1F);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h4802, 32'h480A);
-        clear_refused();
-        reg_expect(REG_STATUS, 32'h4000, 32'h4800);
+            // pwr_good rising again, a refused power-up and clearing REFUSED all keep it
+            board_mode = BOARD_NORMAL;
+            wait_core(20);
+            reg_expect(REG_STATUS, 32'h4603, 32'h4F1F);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h4802, 32'h480A);
+            clear_refused();
+            reg_expect(REG_STATUS, 32'h4000, 32'h4800);
 
-        // a clearing write clears it, and one beside a loss in the same cycle does not
-        reg_write(REG_STATUS, 32'h4000);
-        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
-        clear_beside_loss();
+            // a clearing write clears it, and one beside a loss in the same cycle does not
+            reg_write(REG_STATUS, 32'h4000);
+            reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+            clear_beside_loss();
 
-        // lose the supply for good and recover, then power up for the drain below
-        board_mode = BOARD_DEAD;
-        wait_core(50);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
-        recover_from_loss();
-        board_mode = BOARD_NORMAL;
-        power_up();
+            // lose the supply for good and recover, then power up for the drain below
+            board_mode = BOARD_DEAD;
+            wait_core(50);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            recover_from_loss();
+            board_mode = BOARD_NORMAL;
+            power_up();
 
-        // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
-        empty_all_queues();
-        check_free_count(512);
-        for (int q = 0; q < 16; q++)
-            send_sdu(200 + q, 1024);
-        wait_core(12);
-        for (int q = 0; q < 16; q++) begin
-            request(200 + q, 1024);
-            wait_grants();
-            command_done(OP_ACK, 200 + q, 1024);
+            // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
+            empty_all_queues();
+            check_free_count(512);
+            for (int q = 0; q < 16; q++)
+                send_sdu(200 + q, 1024);
+            wait_core(12);
+            for (int q = 0; q < 16; q++) begin
+                request(200 + q, 1024);
+                wait_grants();
+                command_done(OP_ACK, 200 + q, 1024);
+            end
+            for (int q = 0; q < 8; q++)
+                send_sdu(220 + q, 1024);
+            wait_core(12);
+            check_free_count(512 - 128);
+
+            // power-down waits for the acknowledges while lower traffic goes on
+            reg_write(REG_CONTROL, 32'h2);
+            reg_expect(REG_STATUS, 32'h0008, 32'h400E);
+            traffic_start();
+            wait_core(1500);
+            reg_write(REG_CONTROL, 32'h2);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0808, 32'h480E);
+            if (!pwr_sw_en)
+                fail("power-down finished while queues hold upper blocks");
+            clear_refused();
+            traffic_drain();
+            for (int q = 0; q < 8; q++) begin
+                request(220 + q, 1024);
+                wait_grants();
+                command_done(OP_ACK, 220 + q, 1024);
+            end
+            wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+            note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
+            wait_core(30);
+            reg_expect(REG_STATUS, 32'h0105, 32'h431F);
+            if (pwr_sw_en)
+                fail("pwr_sw_en high after power-down");
+            wait_blocks_settled();
+            settling_blocks.delete();
+            free_expected = 256 - total_held_blocks();
+            check_free_count(256 - total_held_blocks());
+
+            // lower-bank traffic runs on with the bank off
+            traffic_start();
+            wait_core(400);
+            traffic_drain();
+
+            // time-out of a power-up that never sees pwr_good
+            reg_write(REG_PWR_TIMEOUT, 32'd2000);
+            reg_expect(REG_PWR_TIMEOUT, 32'd2000);
+            board_mode = BOARD_DEAD;
+            reg_write(REG_CONTROL, 32'h1);
+            waited = 0;
+            while (pwr_sw_en && waited < 6000) begin
+                @(negedge clk_core);
+                waited++;
+            end
+            held_for = cycle - switch_rise_cycle;
+            note($sformatf("pwr_sw_en held for %0d cycles before the time-out", held_for));
+            $display("FIGURE power_timeout_cycles %0d", held_for);
+            if (pwr_sw_en)
+                fail("power-up never timed out");
+            else if (held_for < 1995 || held_for > 2080)
+                fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
+            reg_expect(REG_STATUS, 32'h0110, 32'h431A);
+
+            // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
+            reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
+            board_mode = BOARD_GLITCH;
+            board_delay = 50;
+            glitch_high = 50;
+            glitch_low = 8;
+            glitch_pulses = 14;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0008, 32'h401A);
+            glitch_start = switch_rise_cycle;
+            while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
+                status_read(status);
+                if (status[UPPER_ON] || !status[POWER_BUSY] || status[SUPPLY_LOST])
+                    fail($sformatf("STATUS %08h while pwr_good glitches", status));
+            end
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            note($sformatf("bank on %0d cycles after pwr_good settled", cycle - glitch_start - 50 - 14 * 58));
+            if (cycle - glitch_start - 50 - 14 * 58 < 64)
+                fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
+            free_expected += 256;
+            check_free_count(free_expected);
+            board_mode = BOARD_NORMAL;
+            reg_expect(REG_STATUS, 32'h0602, 32'h4F1E);
+
+            // power-down with traffic but nothing left queued drains by itself
+            traffic_start();
+            wait_core(300);
+            traffic_drain();
+            empty_all_queues();
+            power_down();
+            check_free_count(256);
+            ready_mode = READY_HIGH;
+            check_counters();
+
+            // no SDU is lost to the start of a drain, with upper blocks held ready
+            sdu_beside_power_down();
+            supply_loss_cases();
+
+            // a core reset clears SUPPLY_LOST
+            power_up();
+            board_mode = BOARD_DEAD;
+            wait_core(50);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            @(negedge clk_reg);
+            core_reset();
+            board_mode = BOARD_NORMAL;
+            check_reset_registers();
+            wait_ready();
         end
-        for (int q = 0; q < 8; q++)
-            send_sdu(220 + q, 1024);
-        wait_core(12);
-        check_free_count(512 - 128);
 
-        // power-down waits for the acknowledges while lower traffic goes on
-        reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h0008, 32'h400E);
-        traffic_start();
-        wait_core(1500);
-        reg_write(REG_CONTROL, 32'h2);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h480E);
-        if (!pwr_sw_en)
-            fail("power-down finished while queues hold upper blocks");
-        clear_refused();
-        traffic_drain();
-        for (int q = 0; q < 8; q++) begin
-            request(220 + q, 1024);
-            wait_grants();
-            command_done(OP_ACK, 220 + q, 1024);
-        end
-        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
-        note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
-        wait_core(30);
-        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
-        if (pwr_sw_en)
-            fail("pwr_sw_en high after power-down");
-        wait_blocks_settled();
-        settling_blocks.delete();
-        free_expected = 256 - total_held_blocks();
-        check_free_count(256 - total_held_blocks());
-
-        // lower-bank traffic runs on with the bank off
-        traffic_start();
-        wait_core(400);
-        traffic_drain();
-
-        // time-out of a power-up that never sees pwr_good
-        reg_write(REG_PWR_TIMEOUT, 32'd2000);
-        reg_expect(REG_PWR_TIMEOUT, 32'd2000);
-        board_mode = BOARD_DEAD;
-        reg_write(REG_CONTROL, 32'h1);
-        waited = 0;
-        while (pwr_sw_en && waited < 6000) begin
-            @(negedge clk_core);
-            waited++;
-        end
-        held_for = cycle - switch_rise_cycle;
-        note($sformatf("pwr_sw_en held for %0d cycles before the time-out", held_for));
-        $display("FIGURE power_timeout_cycles %0d", held_for);
-        if (pwr_sw_en)
-            fail("power-up never timed out");
-        else if (held_for < 1995 || held_for > 2080)
-            fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
-        reg_expect(REG_STATUS, 32'h0110, 32'h431A);
-
-        // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
-        reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
-        board_mode = BOARD_GLITCH;
-        board_delay = 50;
-        glitch_high = 50;
-        glitch_low = 8;
-        glitch_pulses = 14;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0008, 32'h401A);
-        glitch_start = switch_rise_cycle;
-        while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
-            status_read(status);
-            if (status[UPPER_ON] || !status[POWER_BUSY] || status[SUPPLY_LOST])
-                fail($sformatf("STATUS %08h while pwr_good glitches", status));
-        end
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        note($sformatf("bank on %0d cycles after pwr_good settled", cycle - glitch_start - 50 - 14 * 58));
-        if (cycle - glitch_start - 50 - 14 * 58 < 64)
-            fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
-        free_expected += 256;
-        check_free_count(free_expected);
-        board_mode = BOARD_NORMAL;
-        reg_expect(REG_STATUS, 32'h0602, 32'h4F1E);
-
-        // power-down with traffic but nothing left queued drains by itself
-        traffic_start();
-        wait_core(300);
-        traffic_drain();
-        empty_all_queues();
-        power_down();
-        check_free_count(256);
-        ready_mode = READY_HIGH;
-        check_counters();
-
-        // no SDU is lost to the start of a drain, with upper blocks held ready
-        sdu_beside_power_down();
-        supply_loss_cases();
-
-        // a core reset clears SUPPLY_LOST
-        power_up();
-        board_mode = BOARD_DEAD;
-        wait_core(50);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
-        @(negedge clk_reg);
-        core_reset();
-        board_mode = BOARD_NORMAL;
-        check_reset_registers();
-        wait_ready();
+        // s_axis_tready through reseeds and drains, and acknowledges beside a reseed
+        if (whole || test_name == "drain_ready")
+            test_drain_ready();
+        if (whole || test_name == "reseed_acknowledge")
+            test_reseed_acknowledge();
     endtask
 
     task automatic run_bist(output int cycles, output logic [31:0] result);
@@ -3619,134 +3676,143 @@ module txb_tb #(
             fail($sformatf("BIST_CYCLES %0d", cycles));
     endtask
 
+    // The bist run takes every case. The bist_window run takes the transfers beside
+    // BIST_START alone.
     task automatic test_bist();
         logic [31:0] value;
         logic [31:0] result;
         int cycles;
         int waited;
+        bit whole;
 
-        note("BIST: start, refusals and results, with the bank off and on");
+        whole = (test_name == "bist");
+        if (whole) begin
+            note("BIST: start, refusals and results, with the bank off and on");
 
-        // refused during initialization
-        rst_core_n = 1'b0;
-        rst_reg_n = 1'b0;
-        #(200);
-        rst_core_n = 1'b1;
-        rst_reg_n = 1'b1;
-        reg_write(REG_CONTROL, 32'h4);
-        reg_read(REG_STATUS, value);
-        if (!value[READY]) begin
-            if (!value[REFUSED] || value[BIST_BUSY])
-                fail($sformatf("STATUS %08h after BIST_START during initialization", value));
-        end else begin
-            note("initialization ended before the BIST_START write arrived");
-            wait_status(BIST_BUSY, 1'b0, 30000, waited);
-        end
-        wait_ready();
-        clear_refused();
+            // refused during initialization
+            rst_core_n = 1'b0;
+            rst_reg_n = 1'b0;
+            #(200);
+            rst_core_n = 1'b1;
+            rst_reg_n = 1'b1;
+            reg_write(REG_CONTROL, 32'h4);
+            reg_read(REG_STATUS, value);
+            if (!value[READY]) begin
+                if (!value[REFUSED] || value[BIST_BUSY])
+                    fail($sformatf("STATUS %08h after BIST_START during initialization", value));
+            end else begin
+                note("initialization ended before the BIST_START write arrived");
+                wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            end
+            wait_ready();
+            clear_refused();
 
-        // with the bank off the upper macros are not run
-        run_bist(cycles, result);
-        $display("FIGURE bist_cycles %0d", cycles);
-        if (result != BIST_PASS_LOWER)
-            fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
-        reg_expect(REG_STATUS, 32'h2141, 32'h7FFF);
-        check_free_count(256);
-        send_sdu(9, 300);
-        wait_core(12);
-        request(9, 300);
-        wait_grants();
-        command_done(OP_ACK, 9, 300);
-
-        // refused while BIST runs
-        reg_write(REG_CONTROL, 32'h4);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0820, 32'h0820);
-        reg_write(REG_CONTROL, 32'h1);
-        wait_status(READY, 1'b1, 30000, waited);
-        if (pwr_sw_en)
-            fail("power-up accepted while BIST ran");
-        clear_refused();
-
-        // accepted while a queue holds data, which BIST loses
-        send_sdu(5, 100);
-        wait_core(12);
-        run_bist(cycles, result);
-        forget_queues();
-        if (result != BIST_PASS_LOWER)
-            fail($sformatf("BIST_RESULT %08h with a queue holding data, expected %08h", result, BIST_PASS_LOWER));
-        command_done(OP_SIZE, 5, 0);
-        check_free_count(256);
-
-        // accepted while an SDU is half received, which is received whole before BIST runs
-        in_queue_busy = 6;
-        send_beat(6, 16'hFFFF, 1'b0);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0020, 32'h0821);
-        send_beat(6, 16'h000F, 1'b1, 20);
-        in_queue_busy = -1;
-        wait_status(BIST_BUSY, 1'b0, 30000, waited);
-        wait_status(READY, 1'b1, 2000, waited);
-        forget_queues();
-        reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
-        command_done(OP_SIZE, 6, 0);
-        check_free_count(256);
-
-        // accepted while a grant waits for m_axis_tready, and run once the grant has left
-        send_sdu(6, 20);
-        wait_core(12);
-        ready_mode = READY_LOW;
-        request(6, 20);
-        wait_core(20);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0020, 32'h0821);
-        wait_core(100);
-        ready_mode = READY_HIGH;
-        wait_grants();
-        wait_status(BIST_BUSY, 1'b0, 30000, waited);
-        wait_status(READY, 1'b1, 2000, waited);
-        forget_queues();
-        reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
-        check_free_count(256);
-
-        // refused while a power sequence runs
-        board_delay = 400;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0808, 32'h4828);
-        clear_refused();
-
-        // review case c: BIST with the bank on, then all 512 blocks and a power-down
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        run_bist(cycles, result);
-        if (result != BIST_PASS_ALL)
-            fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
-        reg_expect(REG_STATUS, 32'h2643, 32'h7FFF);
-        free_expected = 512;
-        check_free_count(512);
-        predict_overflow = 1'b1;
-        for (int q = 0; q < 32; q++)
-            send_sdu(q * 8, 1024);
-        wait_core(12);
-        check_free_count(0);
-        send_sdu(7, 16);
-        wait_core(12);
-        check_counters();
-        for (int q = 0; q < 32; q++) begin
-            request(q * 8, 1024);
+            // with the bank off the upper macros are not run
+            run_bist(cycles, result);
+            $display("FIGURE bist_cycles %0d", cycles);
+            if (result != BIST_PASS_LOWER)
+                fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
+            reg_expect(REG_STATUS, 32'h2141, 32'h7FFF);
+            check_free_count(256);
+            send_sdu(9, 300);
+            wait_core(12);
+            request(9, 300);
             wait_grants();
-            command_done(OP_ACK, q * 8, 1024);
+            command_done(OP_ACK, 9, 300);
+
+            // refused while BIST runs
+            reg_write(REG_CONTROL, 32'h4);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0820, 32'h0820);
+            reg_write(REG_CONTROL, 32'h1);
+            wait_status(READY, 1'b1, 30000, waited);
+            if (pwr_sw_en)
+                fail("power-up accepted while BIST ran");
+            clear_refused();
+
+            // accepted while a queue holds data, which BIST loses
+            send_sdu(5, 100);
+            wait_core(12);
+            run_bist(cycles, result);
+            forget_queues();
+            if (result != BIST_PASS_LOWER)
+                fail($sformatf("BIST_RESULT %08h with a queue holding data, expected %08h", result, BIST_PASS_LOWER));
+            command_done(OP_SIZE, 5, 0);
+            check_free_count(256);
+
+            // accepted while an SDU is half received, which is received whole before BIST runs
+            in_queue_busy = 6;
+            send_beat(6, 16'hFFFF, 1'b0);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+            send_beat(6, 16'h000F, 1'b1, 20);
+            in_queue_busy = -1;
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            wait_status(READY, 1'b1, 2000, waited);
+            forget_queues();
+            reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+            command_done(OP_SIZE, 6, 0);
+            check_free_count(256);
+
+            // accepted while a grant waits for m_axis_tready, and run once the grant has left
+            send_sdu(6, 20);
+            wait_core(12);
+            ready_mode = READY_LOW;
+            request(6, 20);
+            wait_core(20);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+            wait_core(100);
+            ready_mode = READY_HIGH;
+            wait_grants();
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            wait_status(READY, 1'b1, 2000, waited);
+            forget_queues();
+            reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+            check_free_count(256);
+
+            // refused while a power sequence runs
+            board_delay = 400;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0808, 32'h4828);
+            clear_refused();
+
+            // review case c: BIST with the bank on, then all 512 blocks and a power-down
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            run_bist(cycles, result);
+            if (result != BIST_PASS_ALL)
+                fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
+            reg_expect(REG_STATUS, 32'h2643, 32'h7FFF);
+            free_expected = 512;
+            check_free_count(512);
+            predict_overflow = 1'b1;
+            for (int q = 0; q < 32; q++)
+                send_sdu(q * 8, 1024);
+            wait_core(12);
+            check_free_count(0);
+            send_sdu(7, 16);
+            wait_core(12);
+            check_counters();
+            for (int q = 0; q < 32; q++) begin
+                request(q * 8, 1024);
+                wait_grants();
+                command_done(OP_ACK, q * 8, 1024);
+            end
+            predict_overflow = 1'b0;
+            wait_core(20);
+            check_free_count(512);
+            power_down();
+            check_free_count(256);
+            send_sdu(9, 300);
+            wait_core(12);
+            request(9, 300);
+            wait_grants();
+            command_done(OP_ACK, 9, 300);
         end
-        predict_overflow = 1'b0;
-        wait_core(20);
-        check_free_count(512);
-        power_down();
-        check_free_count(256);
-        send_sdu(9, 300);
-        wait_core(12);
-        request(9, 300);
-        wait_grants();
-        command_done(OP_ACK, 9, 300);
+
+        // transfers offered beside BIST_START
+        test_bist_window();
     endtask
 
     task automatic test_test_mode();
@@ -3832,48 +3898,6 @@ module txb_tb #(
     `include "tb/txb_tb_rotation_cases.svh"
     `include "tb/txb_tb_close_cases.svh"
 
-    // queue switches in any order of queues at full rate
-    task automatic test_rotations();
-        int worst;
-        note("rotations: queue switches in any order of queues");
-        start_up();
-        worst = 0;
-        rotation_cases(worst);
-        request_timing(worst);
-        $display("FIGURE switch_idle_cycles %0d", worst);
-        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
-        check_free_count(256);
-    endtask
-
-    // rotations beside acknowledges, size queries and rewinds
-    task automatic test_rotation_commands();
-        int worst;
-        note("rotation commands: acknowledges, size queries and rewinds beside a rotation");
-        start_up();
-        worst = 0;
-        switch_idle_rewind = 0;
-        rotation_with_commands(worst);
-        rotation_with_long_acknowledge(worst);
-        rotation_with_rewind(worst);
-        $display("FIGURE switch_idle_cycles %0d", worst);
-        $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
-        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
-        check_free_count(256);
-        check_counters();
-    endtask
-
-    task automatic test_short_grants();
-        int worst;
-        note("short grants: 1 to 3 beats between long grants");
-        start_up();
-        worst = 0;
-        switch_idle_short = 0;
-        short_grant_mix(worst);
-        short_grant_places(worst);
-        $display("FIGURE switch_idle_cycles %0d", worst);
-        $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
-        check_free_count(256);
-    endtask
 
     // ---------------------------------------------------------------
     // main
@@ -3895,21 +3919,15 @@ module txb_tb #(
         note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
         case (test_name)
             "workload": test_workload();
-            "latency": test_latency();
+            "latency", "rotations", "rotation_commands", "short_grants": test_latency();
             "commands": test_commands();
             "ingress": test_ingress();
             "resets": test_resets();
             "access_reset": test_access_reset();
-            "power": test_power();
-            "bist": test_bist();
+            "power", "drain_ready", "reseed_acknowledge": test_power();
+            "bist", "bist_window": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
-            "rotations": test_rotations();
-            "rotation_commands": test_rotation_commands();
-            "short_grants": test_short_grants();
-            "drain_ready": test_drain_ready();
-            "reseed_acknowledge": test_reseed_acknowledge();
-            "bist_window": test_bist_window();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

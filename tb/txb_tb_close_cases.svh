@@ -38,6 +38,7 @@
 
         note("drain ready: s_axis_tready through reseeds and drains under full-rate ingress");
         start_up();
+        traffic_queues.delete();
         for (int i = 0; i < 8; i++)
             traffic_queues.push_back(16 * i + 5);
         traffic_workload = 1'b1;

@@ -9,6 +9,7 @@
         int crossing_queue = 150;
         int short_queue = 151;
         int third_queue = 152;
+        int worst = 0;
 
         note("short grant after a block crossing: idle cycles before the grant behind it");
         foreach (short_budgets[i]) begin
@@ -28,7 +29,7 @@
             request(short_queue, short_budgets[i]);
             request(third_queue, 64);
             wait_grants();
-            void'(close_window(what, 0, 0));
+            close_window(what, 0, 0, 0, worst);
 
             // Count the idle cycles before the third grant
             if (window_grants.size() != 3) begin

@@ -99,7 +99,7 @@
         send_plan();
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window(what, expected_pairs, expected_short_pairs));
+        close_window(what, expected_pairs, expected_short_pairs, 0, worst);
         if (all_words)
             check_start_words(what);
         release_plan();
@@ -188,7 +188,7 @@
                 in_time = window_chained(1);
             else
                 fail($sformatf("bench: %s gave %0d grants, expected 2", what, window_grants.size()));
-            worst = larger(worst, close_window(what, in_time, 0));
+            close_window(what, in_time, 0, 0, worst);
             if (window_grants.size() == 2) begin
                 idle = grant_idle(1);
                 verdict = in_time ? "promised" : "too late for the promise";
@@ -245,7 +245,7 @@
         join
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window("A, B rotation with acknowledges and size queries", 16, 0));
+        close_window("A, B rotation with acknowledges and size queries", 16, 0, 0, worst);
         check_start_words("A, B rotation with acknowledges and size queries");
         note($sformatf("rotation with commands: %0d acknowledges or size queries of the rotating queues", acknowledges));
         if (acknowledges < 6)
@@ -295,7 +295,7 @@
         join
         wait_grants();
         rotation_end = window_grants[$].last;
-        worst = larger(worst, close_window("A, B rotation beside an acknowledge of 100 blocks", 0, 0));
+        close_window("A, B rotation beside an acknowledge of 100 blocks", 0, 0, 0, worst);
 
         // Check the walk's time. It reads the 100 blocks and at most one more.
         per_block = (walk - WALK_OVERHEAD + WALK_BLOCKS - 1) / WALK_BLOCKS;
@@ -337,7 +337,7 @@
         request(COMMAND_A, 80);
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window("rewind between A1 and A2", 1, 0, 1));
+        close_window("rewind between A1 and A2", 1, 0, 1, worst);
         note($sformatf("rewind between A1 and A2: A2 sent the head block again, %0d grants", window_grants.size()));
         command_done(OP_ACK, COMMAND_A, held_bytes(COMMAND_A));
         command_done(OP_ACK, COMMAND_B, held_bytes(COMMAND_B));
@@ -365,7 +365,7 @@
         request(COMMAND_A, 64);
         wait_grants();
         wait_response();
-        worst = larger(worst, close_window("rewinds inside an A, B rotation", 12, 0, 2));
+        close_window("rewinds inside an A, B rotation", 12, 0, 2, worst);
         release_plan();
     endtask
 
