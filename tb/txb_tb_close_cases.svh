@@ -237,10 +237,10 @@
         end
     end
 
-    // The cycle, counted from the edge of the chosen phase, at whose falling edge a CONTROL
-    // write first shows. A POWER_UP write passes the same register stage as BIST_START, so
-    // pwr_sw_en rises at the edge at which BIST would see its start. The board stays dead
-    // and a short time-out ends the power-up.
+    // The cycle, counted from the edge of the chosen phase, at whose falling edge pwr_sw_en
+    // is first seen high after a POWER_UP write. The power request passes one register after
+    // the write takes effect, so a write from the same phase takes effect one edge before
+    // pwr_sw_en rises. The board stays dead and a short time-out ends the power-up.
     task automatic control_write_edge(output int rise_after);
         logic [31:0] ignored;
         longint base;
@@ -325,7 +325,7 @@
         note("BIST window: transfers offered from 5 edges before BIST_START to 5 after");
         start_up();
         control_write_edge(rise_after);
-        note($sformatf("a CONTROL write takes effect %0d cycles after the edge of the chosen phase", rise_after));
+        note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the edge of the chosen phase", rise_after));
         if (rise_after <= BIST_SWEEP + 1) begin
             fail("bench: a CONTROL write takes effect too early for the sweep to start before it");
             return;
@@ -345,7 +345,7 @@
 
             // write BIST_START and offer the transfers
             align_access();
-            bist_edge = cycle + rise_after - 1;
+            bist_edge = cycle + rise_after - 2;
             bist_watch = 1'b1;
             fork
                 begin
