@@ -23,6 +23,9 @@
             end
         end
 
+    localparam int DRAIN_CYCLED = 200;
+    localparam int DRAIN_STREAM = 230;
+
     function automatic void watch_ready();
         ready_low_run = 0;
         ready_low_longest = 0;
@@ -30,7 +33,8 @@
     endfunction
 
     // Power the bank up and down twice under full-rate ingress of whole blocks, with
-    // every grant acknowledged, and measure s_axis_tready in each sequence
+    // every grant acknowledged, then once more with the upper blocks ahead of the lower
+    // ones in the free list, and measure s_axis_tready in each sequence
     task automatic test_drain_ready();
         int waited;
         int reseed_low;
@@ -87,17 +91,48 @@
             drain_low = larger(drain_low, ready_low_longest);
         end
 
+        // stop and return every block
+        traffic_ingress = 1'b0;
+        traffic_drain();
+        auto_acknowledge = 1'b0;
+        empty_all_queues();
+        wait_status(POWER_BUSY, 1'b0, 3000, waited);
+
+        // Drain with every upper block in the free list ahead of the lower ones, which are
+        // cycled behind them first, while an SDU stream arrives at full rate
+        reg_write(REG_CONTROL, 32'h1);
+        free_expected += 256;
+        wait_status(UPPER_ON, 1'b1, 3000, waited);
+        for (int q = 0; q < 16; q++)
+            send_sdu(DRAIN_CYCLED + q, 1024);
+        wait_core(12);
+        for (int q = 0; q < 16; q++)
+            command_done(OP_ACK, DRAIN_CYCLED + q, 1024);
+        wait_blocks_settled();
+        watch_ready();
+        fork
+            for (int i = 0; i < 100; i++)
+                send_sdu(DRAIN_STREAM, 64);
+            begin
+                wait_core(40);
+                reg_write(REG_CONTROL, 32'h2);
+            end
+        join
+        wait_core(12);
+        command_done(OP_ACK, DRAIN_STREAM, held_bytes(DRAIN_STREAM));
+        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+        ready_watch = 1'b0;
+        free_expected -= 256;
+        note($sformatf("drain with the upper blocks ahead: s_axis_tready low for at most %0d cycles, ending at cycle %0d",
+                       ready_low_longest, ready_low_end));
+        drain_low = larger(drain_low, ready_low_longest);
+
         $display("FIGURE ingress_ready_low_cycles %0d", larger(reseed_low, drain_low));
         if (reseed_low > READY_LOW_LIMIT)
             fail($sformatf("s_axis_tready low for %0d cycles during a reseed, at most %0d", reseed_low, READY_LOW_LIMIT));
         if (drain_low > READY_LOW_LIMIT)
             fail($sformatf("s_axis_tready low for %0d cycles during a drain, at most %0d", drain_low, READY_LOW_LIMIT));
 
-        // stop and return every block
-        traffic_ingress = 1'b0;
-        traffic_drain();
-        auto_acknowledge = 1'b0;
-        empty_all_queues();
         wait_status(POWER_BUSY, 1'b0, 3000, waited);
         reg_expect(REG_STATUS, 32'h2105, 32'h7FFF);
         check_free_count(256);
