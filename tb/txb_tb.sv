@@ -1984,7 +1984,7 @@ module txb_tb #(
                           later.queue, later.offset, later.beats, later.first, later.last)};
     endfunction
 
-    // idle cycles of each class of pair, kept by close_window
+    // idle cycles of each class of pair, kept by judge_window
     typedef struct {
         int pairs;
         int worst;
