@@ -452,7 +452,14 @@
         end
         note($sformatf("SUPPLY_LOST after two-cycle lows at five phases of clk_core: %s", outcomes));
 
-        // Request a power-down with nothing queued and drop pwr_good in its drain
+        // Request a power-down with upper blocks queued, so that the drain lasts, and drop
+        // pwr_good in it. A drain with nothing queued may take the upper blocks out of the
+        // free list at once and end before the low. The lower bank and one more SDU hold
+        // upper blocks in any order of allocation.
+        for (int q = 0; q < LOSS_LOWER_QUEUES; q++)
+            send_sdu(LOSS_LOWER_QUEUE + q, 1024);
+        send_sdu(LOSS_UPPER_QUEUE, 1024);
+        wait_core(12);
         reg_write(REG_CONTROL, 32'h2);
         two_cycle_low(0.3);
         status_read(status);
