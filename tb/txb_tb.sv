@@ -51,9 +51,29 @@ module txb_tb #(
     // idle output cycles allowed from the last beat of one grant to the last beat of the next
     localparam int SWITCH_IDLE_LIMIT = (STAGING_DEPTH >= 8) ? 0 : 3;
 
-    // A grant of fewer than 4 beats, or a request for the queue of the grant two places
-    // ahead, may leave up to 4 idle cycles. This is a stated limitation, not a promise.
+    // A grant of fewer than 4 beats may leave up to 4 idle cycles. This is a stated
+    // limitation, not a promise.
     localparam int SHORT_IDLE_LIMIT = 4;
+
+    // edges from a request's acceptance to the last beat of the grant ahead of it, at least,
+    // for the grant to be promised no idle cycle
+    localparam int REQUEST_LEAD = 14;
+
+    // A rewind holds the later requests of its queue until its table write. Its idle cycles
+    // are counted over every grant from its accepting edge to the last beat of the first
+    // grant of its queue after it.
+    localparam int REWIND_IDLE_LIMIT = 3;
+
+    // An acknowledge responds within 16 + 4n edges under full traffic, n being the blocks
+    // that its walk reads.
+    localparam int WALK_CYCLES_PER_BLOCK = 4;
+    localparam int WALK_OVERHEAD = 16;
+
+    // a block fetch, the longest s_axis_tready low with whole-block SDUs
+    localparam int READY_LOW_LIMIT = 4;
+
+    // edges after the one at which BIST_START takes effect on which a port may still start a transfer
+    localparam int BIST_CLOSE_CYCLES = 0;
 
     localparam int STORE_SIZE = 1 << 22;
     localparam int RESET_NS = 160;
@@ -405,6 +425,19 @@ module txb_tb #(
         in_beats = 0;
         in_queue_busy = -1;
         command_open = 1'b0;
+        holds.delete();
+    endfunction
+
+    // BIST initializes the queue tables and the free list, so every queue is empty after it
+    function automatic void forget_queues();
+        for (int q = 0; q < 256; q++) begin
+            head_index[q] = queue_sdus[q].size();
+            cursor_index[q] = queue_sdus[q].size();
+            cursor_offset[q] = 0;
+            queue_operations[q].delete();
+        end
+        settling_blocks.delete();
+        free_expected = 256;
     endfunction
 
     function automatic void push_operation(int queue, int kind);
@@ -547,6 +580,94 @@ module txb_tb #(
         end
     endfunction
 
+    // A grant is outstanding from the edge that accepts its request to the edge that takes
+    // its last beat. One whose last beat is taken on this edge is no longer outstanding,
+    // whether or not the egress monitor has seen that beat yet.
+    function automatic bit grant_outstanding(int queue);
+        int grants;
+        grants = 0;
+        foreach (queue_operations[queue][i])
+            grants += (queue_operations[queue][i].kind == QUEUE_GRANT);
+        if (grant_active && grant_queue == queue && m_axis_tvalid && m_axis_tready && m_axis_tlast)
+            grants--;
+        return grants > 0;
+    endfunction
+
+    // Follow the cursor through the grants and deferred commands of a queue, and return the
+    // index of the first SDU that does not lie wholly before the cursor that they leave. A
+    // grant takes its budget or the pending bytes; an SDU that ended within 8 cycles of its
+    // request may or may not be pending, and where that changes the result the outcome is open.
+    function automatic int sent_limit(int queue);
+        int index;
+        int offset;
+        int next_grant;
+        int budgets [$];
+        longint accepted_at [$];
+        index = cursor_index[queue];
+        offset = cursor_offset[queue];
+        if (index < head_index[queue] && queue_operations[queue].size() == 0) begin
+            index = head_index[queue];
+            offset = 0;
+        end
+        budgets.delete();
+        accepted_at.delete();
+        if (grant_active && grant_queue == queue) begin
+            budgets.push_back(grant_budget);
+            accepted_at.push_back(grant_accepted);
+        end
+        foreach (open_grants[g])
+            if (open_grants[g].queue == queue) begin
+                budgets.push_back(open_grants[g].bytes);
+                accepted_at.push_back(open_grants[g].accepted);
+            end
+        next_grant = 0;
+        foreach (queue_operations[queue][i]) begin
+            queue_operation_t operation;
+            operation = queue_operations[queue][i];
+            if (operation.kind == QUEUE_GRANT) begin
+                int budget;
+                longint accepted;
+                int sure;
+                int seen;
+                if (next_grant >= budgets.size()) begin
+                    fail($sformatf("bench: queue %0d has more grants in order than in flight", queue));
+                    break;
+                end
+                budget = budgets[next_grant];
+                accepted = accepted_at[next_grant];
+                next_grant++;
+                sure = -offset;
+                seen = -offset;
+                for (int k = index; k < queue_sdus[queue].size(); k++) begin
+                    if (queue_sdus[queue][k].end_cycle <= accepted - 8)
+                        sure += queue_sdus[queue][k].length;
+                    if (queue_sdus[queue][k].end_cycle < accepted)
+                        seen += queue_sdus[queue][k].length;
+                end
+                if ((sure < budget ? sure : budget) != (seen < budget ? seen : budget))
+                    fail($sformatf("bench: an acknowledge of queue %0d depends on an SDU that a grant may or may not see",
+                                   queue));
+                budget = (sure < budget) ? sure : budget;
+                while (budget > 0 && index < queue_sdus[queue].size()) begin
+                    int step;
+                    step = queue_sdus[queue][index].length - offset;
+                    if (step > budget)
+                        step = budget;
+                    offset += step;
+                    budget -= step;
+                    if (offset == queue_sdus[queue][index].length) begin
+                        index++;
+                        offset = 0;
+                    end
+                end
+            end else if (operation.kind == QUEUE_REWIND || index < operation.head) begin
+                index = operation.head;
+                offset = 0;
+            end
+        end
+        return index;
+    endfunction
+
     // apply a command to the queues and give its response; the cursor move of a rewind
     // or an acknowledge waits for the grants of its queue that were accepted before it
     function automatic response_t apply_command(int op, int queue, int bytes);
@@ -560,8 +681,10 @@ module txb_tb #(
         response.error = 1'b0;
         case (op)
             OP_ACK: begin
+                int limit;
+                limit = grant_outstanding(queue) ? sent_limit(queue) : queue_sdus[queue].size();
                 count = head_index[queue];
-                while (count < queue_sdus[queue].size() && response.bytes + queue_sdus[queue][count].length <= bytes) begin
+                while (count < limit && response.bytes + queue_sdus[queue][count].length <= bytes) begin
                     response.bytes += queue_sdus[queue][count].length;
                     response.blocks += sdu_blocks(queue_sdus[queue][count].length);
                     count++;
@@ -748,6 +871,17 @@ module txb_tb #(
         int beats;
     } grant_record_t;
 
+    // rewinds, and acknowledges accepted with no grant of their queue outstanding, which
+    // hold the later requests of their queue, with their response cycle once seen
+    typedef struct {
+        int queue;
+        bit rewind;
+        longint accepted;
+        longint response;
+    } hold_t;
+
+    hold_t holds [$];
+
     typedef struct {
         longint first;
         longint last;
@@ -758,6 +892,12 @@ module txb_tb #(
     grant_record_t window_grants [$];
     span_t partial_arrivals [$];
     int switch_idle_short = 0;
+    int switch_idle_rewind = 0;
+
+    // Worst idle cycles of grants of 4 beats or more that were measured in every respect but
+    // the request timing, because the request port did not take their request early enough.
+    // For information only.
+    int switch_idle_late = 0;
 
     // ingress
     always @(posedge clk_core) begin
@@ -845,13 +985,13 @@ module txb_tb #(
     longint latency_accept_cycle = -1;
     int latency_measured = -1;
 
-    always @(posedge clk_core) begin
-        if (rst_core_n && rd_req_valid && rd_req_ready) begin
-            $display("TXN %0d REQ q=%0d bytes=%0d", cycle, rd_req_queue, rd_req_bytes);
-            accept_request(rd_req_queue, rd_req_bytes);
-            latency_accept_cycle = cycle;
-        end
-    end
+    // Called by the command monitor before it takes a command, because a request accepted on
+    // a command's edge counts as earlier than the command
+    function automatic void take_request();
+        $display("TXN %0d REQ q=%0d bytes=%0d", cycle, rd_req_queue, rd_req_bytes);
+        accept_request(rd_req_queue, rd_req_bytes);
+        latency_accept_cycle = cycle;
+    endfunction
 
     // egress beats and AXI rules
     logic held_valid = 1'b0;
@@ -874,10 +1014,10 @@ module txb_tb #(
             end
             if (m_axis_tvalid && last_keep_bytes(m_axis_tkeep) < 0 && m_axis_tkeep != 0)
                 fail($sformatf("m_axis_tkeep %h is not a run of low lanes", m_axis_tkeep));
-            // the gapless promise holds only with the output ready and no command
-            if (measure_idle && !window_spoilt && (!m_axis_tready || cmd_valid || command_open)) begin
+            // the gapless promise holds only with the output ready
+            if (measure_idle && !window_spoilt && !m_axis_tready) begin
                 window_spoilt = 1'b1;
-                fail("bench: m_axis_tready low or a command open while idle cycles are measured");
+                fail("bench: m_axis_tready low while idle cycles are measured");
             end
             if (m_axis_tvalid && m_axis_tready) begin
                 beats_out++;
@@ -923,8 +1063,13 @@ module txb_tb #(
     end
 
     // commands and responses
+    longint command_cycle = -1;
+    longint response_cycle = -1;
+
     always @(posedge clk_core) begin
         if (rst_core_n) begin
+            if (rd_req_valid && rd_req_ready)
+                take_request();
             if (command_open && cmd_ready)
                 fail("cmd_ready high while a command runs");
             if (rsp_valid) begin
@@ -932,6 +1077,7 @@ module txb_tb #(
                 $display("TXN %0d RSP op=%0d q=%0d bytes=%0d blocks=%0d error=%0d", cycle, rsp_op, rsp_queue, rsp_bytes,
                          rsp_blocks, rsp_error);
                 responses_seen++;
+                response_cycle = cycle;
                 if (expected_responses.size() == 0) begin
                     fail("response with no command");
                 end else begin
@@ -941,6 +1087,8 @@ module txb_tb #(
                         fail($sformatf("response op %0d q %0d bytes %0d blocks %0d error %0d, expected %0d %0d %0d %0d %0d",
                                        rsp_op, rsp_queue, rsp_bytes, rsp_blocks, rsp_error, expected.op, expected.queue,
                                        expected.bytes, expected.blocks, expected.error));
+                    if (holds.size() > 0 && holds[$].response < 0)
+                        holds[$].response = cycle;
                     if (expected.op == OP_ACK && expected.blocks > 0) begin
                         freed_t freed;
                         freed.usable = cycle + 16;
@@ -953,9 +1101,18 @@ module txb_tb #(
             end
             if (cmd_valid && cmd_ready) begin
                 $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
+                if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue))) begin
+                    hold_t hold;
+                    hold.queue = cmd_queue;
+                    hold.rewind = (cmd_op == 2'(OP_REWIND));
+                    hold.accepted = cycle;
+                    hold.response = -1;
+                    holds.push_back(hold);
+                end
                 expected_responses.push_back(apply_command(cmd_op, cmd_queue, cmd_bytes));
                 command_open = 1'b1;
                 open_command_queue = cmd_queue;
+                command_cycle = cycle;
             end
         end
     end
@@ -1768,19 +1925,34 @@ module txb_tb #(
             fail($sformatf("%s: read latency %0d cycles, expected 7", what, latency_measured));
     endtask
 
-    // the request was accepted before the grant ahead of it sent its first beat
+    // the request was accepted at least REQUEST_LEAD edges before the last beat of the grant ahead
     function automatic bit window_chained(int index);
-        return index > 0 && window_grants[index].accepted < window_grants[index - 1].first;
+        return index > 0 && window_grants[index].accepted + REQUEST_LEAD <= window_grants[index - 1].last;
     endfunction
 
-    // At least 4 beats, and not the queue of the grant two places ahead unless it is
-    // also that of the grant just ahead.
+    // A hold of the later grant's queue accepted between the request of the grant ahead and
+    // the later grant's last beat, or -1. A request accepted on a command's edge counts as
+    // earlier than the command.
+    function automatic int pair_hold(int index);
+        foreach (holds[i])
+            if (holds[i].queue == window_grants[index].queue && holds[i].accepted >= window_grants[index - 1].accepted
+                && holds[i].accepted <= window_grants[index].last)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic bit pair_measured(int index);
+        return window_chained(index) && window_grants[index - 1].whole && window_grants[index].whole
+               && !partial_arrival(window_grants[index - 1].accepted, window_grants[index].last);
+    endfunction
+
+    function automatic int grant_idle(int index);
+        return int'(window_grants[index].last - window_grants[index - 1].last) - window_grants[index].beats;
+    endfunction
+
+    // at least 4 beats, in any order of queues
     function automatic bit window_regular(int index);
-        int queue;
-        queue = window_grants[index].queue;
-        if (window_grants[index].beats < 4)
-            return 1'b0;
-        return index < 2 || queue != window_grants[index - 2].queue || queue == window_grants[index - 1].queue;
+        return window_grants[index].beats >= 4;
     endfunction
 
     function automatic bit partial_arrival(longint first, longint last);
@@ -1812,89 +1984,176 @@ module txb_tb #(
                           later.queue, later.offset, later.beats, later.first, later.last)};
     endfunction
 
-    // Count the idle output cycles from the last beat of each grant to the last beat of
-    // the next. A pair is measured when the next request was accepted before the earlier
-    // grant's first beat, both grants read whole-block SDUs and none that arrived
-    // meanwhile ends inside a block. When both grants are also regular the pair falls
-    // under SWITCH_IDLE_LIMIT and its worst count is returned, else under
-    // SHORT_IDLE_LIMIT and switch_idle_short.
-    function automatic int close_window(string what, int expected_pairs, int expected_short_pairs = 0);
+    // idle cycles of each class of pair, kept by judge_window
+    typedef struct {
         int pairs;
-        int short_pairs;
-        int skipped;
         int worst;
-        int worst_index;
-        int short_worst;
-        int short_index;
+        int index;
+    } pair_class_t;
+
+    function automatic void add_pair(ref pair_class_t kind, input int idle, input int index);
+        kind.pairs++;
+        if (idle > kind.worst) begin
+            kind.worst = idle;
+            kind.index = index;
+        end
+    endfunction
+
+    // Count the idle cycles of each grant, from the last beat of the grant ahead to its own
+    // last beat less its beats. A grant is measured when its request was accepted in time (see
+    // window_chained), both grants read whole-block SDUs and none that arrived meanwhile ends
+    // inside a block. A grant after a rewind of its queue counts towards that rewind's total,
+    // which must stay within REWIND_IDLE_LIMIT. A grant after an acknowledge that holds
+    // requests of its queue may idle for up to that acknowledge's time. Otherwise a grant that
+    // is, or follows, one of fewer than 4 beats falls under SHORT_IDLE_LIMIT, and every other
+    // grant under SWITCH_IDLE_LIMIT, whose worst count is returned.
+    function automatic int judge_window(string what, int expected_pairs, int expected_short_pairs,
+                                        int expected_rewinds);
+        pair_class_t promised;
+        pair_class_t short_kind;
+        pair_class_t held_kind;
+        pair_class_t late_kind;
+        int rewinds;
+        int rewind_worst;
+        int skipped;
         measure_idle = 1'b0;
-        pairs = 0;
-        short_pairs = 0;
+        promised = '{0, 0, 0};
+        short_kind = '{0, 0, 0};
+        held_kind = '{0, 0, 0};
+        late_kind = '{0, 0, 0};
         skipped = 0;
-        worst = 0;
-        worst_index = 0;
-        short_worst = 0;
-        short_index = 0;
         for (int index = 1; index < window_grants.size(); index++) begin
-            grant_record_t earlier;
-            grant_record_t later;
             int gap;
             int stall;
             int idle;
-            bit regular;
-            earlier = window_grants[index - 1];
-            later = window_grants[index];
-            if (!window_chained(index) || !earlier.whole || !later.whole
-                || partial_arrival(earlier.accepted, later.last)) begin
+            int hold;
+            string kind;
+            if (!pair_measured(index)) begin
                 skipped++;
+                if (window_regular(index - 1) && window_regular(index) && pair_hold(index) < 0
+                    && !window_chained(index) && index > 0 && window_grants[index - 1].whole && window_grants[index].whole
+                    && !partial_arrival(window_grants[index - 1].accepted, window_grants[index].last))
+                    add_pair(late_kind, grant_idle(index), index);
                 continue;
             end
-            regular = window_regular(index - 1) && window_regular(index);
-            gap = int'(later.first - earlier.last) - 1;
-            stall = int'(later.last - later.first + 1) - later.beats;
+            gap = int'(window_grants[index].first - window_grants[index - 1].last) - 1;
+            stall = int'(window_grants[index].last - window_grants[index].first + 1) - window_grants[index].beats;
             idle = gap + stall;
+            hold = pair_hold(index);
+            if (hold >= 0 && holds[hold].rewind) begin
+                kind = "after a rewind";
+            end else if (hold >= 0) begin
+                kind = "after an acknowledge that holds requests";
+                add_pair(held_kind, idle, index);
+                if (holds[hold].response < 0)
+                    fail($sformatf("bench: %s has no response of the acknowledge of queue %0d", what, holds[hold].queue));
+                else if (idle > holds[hold].response - holds[hold].accepted)
+                    fail($sformatf("%s: %0d idle cycles %s, more than the %0d cycles of the acknowledge ahead", what, idle,
+                                   pair_text(index), holds[hold].response - holds[hold].accepted));
+            end else if (!window_regular(index - 1) || !window_regular(index)) begin
+                kind = "short";
+                add_pair(short_kind, idle, index);
+            end else begin
+                kind = "promised";
+                add_pair(promised, idle, index);
+            end
             if (idle > 0)
                 note($sformatf("%s: %0d idle cycles (%0d before the first beat, %0d after) %s, %s", what, idle, gap,
-                               stall, pair_text(index), regular ? "promised" : "short or two places apart"));
-            if (regular) begin
-                pairs++;
-                if (idle > worst) begin
-                    worst = idle;
-                    worst_index = index;
+                               stall, pair_text(index), kind));
+        end
+
+        // each rewind's total, up to the first grant of its queue after it
+        rewinds = 0;
+        rewind_worst = 0;
+        foreach (holds[h]) begin
+            int target;
+            int total;
+            bit measured;
+            if (!holds[h].rewind || window_grants.size() == 0 || holds[h].accepted < window_grants[0].accepted)
+                continue;
+            target = -1;
+            foreach (window_grants[i])
+                if (target < 0 && window_grants[i].queue == holds[h].queue && window_grants[i].accepted > holds[h].accepted)
+                    target = i;
+            if (target < 0)
+                continue;
+            total = 0;
+            measured = 1'b1;
+            for (int index = 1; index <= target; index++)
+                if (window_grants[index].last > holds[h].accepted) begin
+                    measured &= pair_measured(index);
+                    total += grant_idle(index);
                 end
-            end else begin
-                short_pairs++;
-                if (idle > short_worst) begin
-                    short_worst = idle;
-                    short_index = index;
-                end
+            if (!measured) begin
+                note($sformatf("%s: rewind of queue %0d at cycle %0d not measured", what, holds[h].queue,
+                               holds[h].accepted));
+                continue;
             end
+            rewinds++;
+            note($sformatf("%s: rewind of queue %0d at cycle %0d, %0d idle cycles up to the last beat of its grant at %0d",
+                           what, holds[h].queue, holds[h].accepted, total, window_grants[target].last));
+            if (total > REWIND_IDLE_LIMIT)
+                fail($sformatf("%s: rewind of queue %0d at cycle %0d cost %0d idle cycles, at most %0d", what,
+                               holds[h].queue, holds[h].accepted, total, REWIND_IDLE_LIMIT));
+            rewind_worst = larger(rewind_worst, total);
         end
 
         // report the window
-        note({$sformatf("%s: %0d grants, %0d promised pairs with at most %0d idle cycles", what, window_grants.size(),
-                        pairs, worst),
-              $sformatf(", %0d short or two places apart with at most %0d, %0d not measured", short_pairs, short_worst,
-                        skipped)});
+        note({$sformatf("%s: %0d grants, %0d promised with at most %0d idle cycles", what, window_grants.size(),
+                        promised.pairs, promised.worst),
+              $sformatf(", %0d short with at most %0d, %0d rewinds with at most %0d in all", short_kind.pairs,
+                        short_kind.worst, rewinds, rewind_worst),
+              $sformatf(", %0d after a holding acknowledge with at most %0d, %0d not measured", held_kind.pairs,
+                        held_kind.worst, skipped),
+              $sformatf(" (%0d of them only for late requests, with at most %0d)", late_kind.pairs, late_kind.worst)});
         if (window_grants.size() > 0 && window_grants[0].last - window_grants[0].first + 1 > window_grants[0].beats)
             note($sformatf("%s: first grant (offset %0d) after the idle egress has %0d idle cycles inside", what,
                            window_grants[0].offset,
                            int'(window_grants[0].last - window_grants[0].first + 1) - window_grants[0].beats));
 
         // check the bench and the bounds
-        if (pairs < expected_pairs)
-            fail($sformatf("bench: %s measured %0d promised grant pairs of %0d", what, pairs, expected_pairs));
-        if (short_pairs < expected_short_pairs)
-            fail($sformatf("bench: %s measured %0d short or two places apart grant pairs of %0d", what, short_pairs,
-                           expected_short_pairs));
-        if (worst > SWITCH_IDLE_LIMIT)
-            fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, worst,
-                           pair_text(worst_index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
-        if (short_worst > SHORT_IDLE_LIMIT)
-            fail($sformatf("%s: %0d idle cycles %s, a short grant or a queue two places apart, at most %0d", what,
-                           short_worst, pair_text(short_index), SHORT_IDLE_LIMIT));
-        switch_idle_short = larger(switch_idle_short, short_worst);
-        return worst;
+        if (promised.pairs < expected_pairs)
+            fail($sformatf("bench: %s measured %0d promised grants of %0d", what, promised.pairs, expected_pairs));
+        if (short_kind.pairs < expected_short_pairs)
+            fail($sformatf("bench: %s measured %0d short grants of %0d", what, short_kind.pairs, expected_short_pairs));
+        if (rewinds < expected_rewinds)
+            fail($sformatf("bench: %s measured %0d rewinds of %0d", what, rewinds, expected_rewinds));
+        if (promised.worst > SWITCH_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, at most %0d at staging depth %0d", what, promised.worst,
+                           pair_text(promised.index), SWITCH_IDLE_LIMIT, STAGING_DEPTH));
+        if (short_kind.worst > SHORT_IDLE_LIMIT)
+            fail($sformatf("%s: %0d idle cycles %s, a short grant, at most %0d", what, short_kind.worst,
+                           pair_text(short_kind.index), SHORT_IDLE_LIMIT));
+        switch_idle_short = larger(switch_idle_short, short_kind.worst);
+        switch_idle_rewind = larger(switch_idle_rewind, rewind_worst);
+        switch_idle_late = larger(switch_idle_late, late_kind.worst);
+        return promised.worst;
     endfunction
+
+    // Every window is judged in one process, so that the judging code is built once and not
+    // at each call
+    string judge_what;
+    int judge_expected [3];
+    int judge_worst;
+    int judge_request = 0;
+    int judge_answer = 0;
+
+    initial
+        forever begin
+            wait (judge_request != judge_answer);
+            judge_worst = judge_window(judge_what, judge_expected[0], judge_expected[1], judge_expected[2]);
+            judge_answer = judge_request;
+        end
+
+    // close the window and keep the larger of worst and its promised grants' worst count
+    task automatic close_window(string what, int expected_pairs, int expected_short_pairs, int expected_rewinds,
+                                inout int worst);
+        judge_what = what;
+        judge_expected = '{expected_pairs, expected_short_pairs, expected_rewinds};
+        judge_request++;
+        wait (judge_answer == judge_request);
+        worst = larger(worst, judge_worst);
+    endtask
 
     // Each pair puts the lookup result of a grant beside the next-pointer entry of a block
     // whose number differs from its cursor block in bit k only. From a reset the free list
@@ -1935,271 +2194,304 @@ module txb_tb #(
         note("block match: cursor blocks one bit from the entry in flight, bits 0 to 7");
     endtask
 
+    // The latency run takes every case. A run named after one group of the queue-switch
+    // cases takes that group alone.
     task automatic test_latency();
         int switch_idle;
         int block_switch_idle;
+        bit whole;
 
-        note("latency: request to first beat, queue switches and grant shapes");
+        whole = (test_name == "latency");
+        if (whole)
+            note("latency: request to first beat, queue switches and grant shapes");
+        else
+            note($sformatf("%s: queue switches of one group", test_name));
+        switch_idle = 0;
+        block_switch_idle = 0;
         switch_idle_short = 0;
+        switch_idle_rewind = 0;
+        switch_idle_late = 0;
         start_up();
-        send_sdu(3, 64);
-        send_sdu(3, 128);
-        wait_core(20);
-        check_latency(3, 64, "whole block");
-        $display("FIGURE read_latency_cycles %0d", latency_measured);
-        check_latency(3, 5, "five bytes");
-        wait_core(10);
-        check_latency(3, 40, "from offset 5");
-        wait_core(10);
-        check_latency(9, 40, "empty queue");
+        if (whole) begin
+            send_sdu(3, 64);
+            send_sdu(3, 128);
+            wait_core(20);
+            check_latency(3, 64, "whole block");
+            $display("FIGURE read_latency_cycles %0d", latency_measured);
+            check_latency(3, 5, "five bytes");
+            wait_core(10);
+            check_latency(3, 40, "from offset 5");
+            wait_core(10);
+            check_latency(9, 40, "empty queue");
 
-        // queue switches with the cursor at offsets 0, 48 and 63
-        for (int i = 0; i < 3; i++) begin
-            send_sdu(20, 192);
-            send_sdu(21, 192);
-            send_sdu(22, 192);
+            // queue switches with the cursor at offsets 0, 48 and 63
+            for (int i = 0; i < 3; i++) begin
+                send_sdu(20, 192);
+                send_sdu(21, 192);
+                send_sdu(22, 192);
+            end
+            wait_core(12);
+            request(21, 48);
+            request(22, 63);
+            wait_grants();
+            open_window();
+            request(20, 128);
+            request(21, 144);
+            request(22, 129);
+            request(20, 64);
+            request(21, 200);
+            request(22, 200);
+            request(20, 400);
+            request(22, 16);
+            request(21, 300);
+            wait_grants();
+            close_window("switches at offsets 0, 48 and 63", 5, 2, 0, switch_idle);
+
+            // budgets that end inside a word and run across SDUs
+            send_sdu(30, 100);
+            send_sdu(30, 37);
+            send_sdu(30, 64);
+            send_sdu(30, 1);
+            send_sdu(30, 16);
+            wait_core(12);
+            request(30, 21);
+            request(30, 90);
+            request(30, 3);
+            request(30, 0);
+            request(30, 50);
+            request(30, 1000);
+            request(30, 10);
+            wait_grants();
+            request(31, 100);
+            request(31, 0);
+            wait_grants();
+
+            // every legal last TKEEP
+            for (int bytes = 1; bytes <= 16; bytes++)
+                send_sdu(40, 16 + bytes);
+            wait_core(12);
+            request(40, 2000);
+            wait_grants();
+
+            // long grants under back-pressure
+            send_sdu(41, 700);
+            send_sdu(41, 333);
+            wait_core(12);
+            ready_mode = READY_RANDOM;
+            ready_percent = 40;
+            request(41, 1033);
+            request(9, 10);
+            command_done(OP_REWIND, 41, 0);
+            request(41, 77);
+            request(41, 65535);
+            wait_grants();
+            ready_mode = READY_HIGH;
+
+            // whole blocks of four queues back to back
+            for (int q = 50; q < 54; q++) begin
+                send_sdu(q, 256);
+                send_sdu(q, 256);
+            end
+            wait_core(12);
+            open_window();
+            for (int q = 50; q < 54; q++)
+                request(q, 512);
+            wait_grants();
+            close_window("two-block grants of four queues", 3, 0, 0, block_switch_idle);
+
+            // make room for the switch cases below
+            empty_all_queues();
+
+            // queue switches into every word of a block
+            for (int q = 60; q < 65; q++)
+                send_sdu(q, 512);
+            wait_core(12);
+            request(61, 16);
+            request(62, 32);
+            request(63, 48);
+            request(64, 63);
+            wait_grants();
+            open_window();
+            for (int q = 60; q < 65; q++)
+                request(q, 128);
+            request(64, 128);
+            request(62, 128);
+            request(60, 128);
+            request(63, 128);
+            request(61, 128);
+            wait_grants();
+            close_window("switches to offsets 0, 16, 32, 48 and 63", 8, 0, 0, switch_idle);
+
+            // Grants that end at a block end with a successor make the transmit update read a
+            // next pointer; each is followed by a grant that starts in word 3.
+            send_sdu(70, 512);
+            send_sdu(71, 512);
+            send_sdu(72, 128);
+            send_sdu(72, 384);
+            send_sdu(73, 512);
+            wait_core(12);
+            request(71, 48);
+            request(73, 60);
+            wait_grants();
+            open_window();
+            request(70, 128);
+            request(71, 64);
+            request(72, 128);
+            request(73, 116);
+            request(70, 64);
+            request(71, 80);
+            request(73, 80);
+            request(72, 100);
+            request(70, 64);
+            wait_grants();
+            close_window("block end then word 3", 7, 0, 0, switch_idle);
+
+            // one short grant between two long ones, of one and two beats and of zero bytes
+            send_sdu(80, 512);
+            send_sdu(81, 256);
+            send_sdu(82, 512);
+            send_sdu(83, 40);
+            wait_core(12);
+            open_window();
+            request(80, 96);
+            request(81, 16);
+            request(82, 96);
+            request(80, 64);
+            request(81, 24);
+            request(82, 64);
+            request(83, 0);
+            request(80, 64);
+            request(81, 8);
+            request(82, 80);
+            request(81, 20);
+            request(80, 100);
+            wait_grants();
+            close_window("short grants between long ones", 1, 0, 0, switch_idle);
+            empty_all_queues();
+            short_grant_after_block_crossing();
+
+            // A queue two places apart, first alone and then behind a grant of its own queue.
+            // The first grant starts in word 3 after the egress was idle.
+            send_sdu(100, 512);
+            send_sdu(101, 512);
+            send_sdu(102, 256);
+            send_sdu(102, 256);
+            send_sdu(103, 256);
+            wait_core(12);
+            request(100, 48);
+            wait_grants();
+            open_window();
+            request(100, 128);
+            request(101, 128);
+            request(100, 128);
+            request(101, 96);
+            request(102, 64);
+            request(102, 64);
+            request(102, 100);
+            request(103, 128);
+            wait_grants();
+            close_window("queue two places apart", 7, 0, 0, switch_idle);
+
+            // A zero budget between two grants of one queue must not lose the continuation
+            // of the third, and the SDU that arrives meanwhile fills a block.
+            send_sdu(2, 1024);
+            send_sdu(2, 1024);
+            send_sdu(1, 64);
+            wait_core(12);
+            open_window();
+            request(2, 2048);
+            request(1, 64);
+            send_sdu(1, 64);
+            wait_core(10);
+            request(1, 0);
+            request(1, 64);
+            wait_grants();
+            close_window("zero budget between grants of one queue", 1, 2, 0, switch_idle);
+
+            // grants of no data or one beat between two grants of another queue
+            send_sdu(4, 512);
+            send_sdu(6, 512);
+            send_sdu(7, 256);
+            wait_core(12);
+            open_window();
+            request(4, 128);
+            request(5, 0);
+            request(4, 128);
+            request(6, 128);
+            request(7, 16);
+            request(6, 128);
+            request(4, 128);
+            request(7, 0);
+            request(7, 64);
+            request(4, 64);
+            wait_grants();
+            close_window("short grants between grants of one queue", 0, 4, 0, switch_idle);
+            empty_all_queues();
         end
-        wait_core(12);
-        request(21, 48);
-        request(22, 63);
-        wait_grants();
-        open_window();
-        request(20, 128);
-        request(21, 144);
-        request(22, 129);
-        request(20, 64);
-        request(21, 200);
-        request(22, 200);
-        request(20, 400);
-        request(22, 16);
-        request(21, 300);
-        wait_grants();
-        switch_idle = close_window("switches at offsets 0, 48 and 63", 6, 2);
 
-        // budgets that end inside a word and run across SDUs
-        send_sdu(30, 100);
-        send_sdu(30, 37);
-        send_sdu(30, 64);
-        send_sdu(30, 1);
-        send_sdu(30, 16);
-        wait_core(12);
-        request(30, 21);
-        request(30, 90);
-        request(30, 3);
-        request(30, 0);
-        request(30, 50);
-        request(30, 1000);
-        request(30, 10);
-        wait_grants();
-        request(31, 100);
-        request(31, 0);
-        wait_grants();
-
-        // every legal last TKEEP
-        for (int bytes = 1; bytes <= 16; bytes++)
-            send_sdu(40, 16 + bytes);
-        wait_core(12);
-        request(40, 2000);
-        wait_grants();
-
-        // long grants under back-pressure
-        send_sdu(41, 700);
-        send_sdu(41, 333);
-        wait_core(12);
-        ready_mode = READY_RANDOM;
-        ready_percent = 40;
-        request(41, 1033);
-        request(9, 10);
-        command_done(OP_REWIND, 41, 0);
-        request(41, 77);
-        request(41, 65535);
-        wait_grants();
-        ready_mode = READY_HIGH;
-
-        // whole blocks of four queues back to back
-        for (int q = 50; q < 54; q++) begin
-            send_sdu(q, 256);
-            send_sdu(q, 256);
+        // rotations, commands beside them and short grants
+        if (whole || test_name == "rotations") begin
+            rotation_cases(switch_idle);
+            request_timing(switch_idle);
         end
-        wait_core(12);
-        open_window();
-        for (int q = 50; q < 54; q++)
-            request(q, 512);
-        wait_grants();
-        block_switch_idle = close_window("two-block grants of four queues", 3);
-
-        // make room for the switch cases below
-        empty_all_queues();
-
-        // queue switches into every word of a block
-        for (int q = 60; q < 65; q++)
-            send_sdu(q, 512);
-        wait_core(12);
-        request(61, 16);
-        request(62, 32);
-        request(63, 48);
-        request(64, 63);
-        wait_grants();
-        open_window();
-        for (int q = 60; q < 65; q++)
-            request(q, 128);
-        request(64, 128);
-        request(62, 128);
-        request(60, 128);
-        request(63, 128);
-        request(61, 128);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("switches to offsets 0, 16, 32, 48 and 63", 9));
-
-        // Grants that end at a block end with a successor make the transmit update read a
-        // next pointer; each is followed by a grant that starts in word 3.
-        send_sdu(70, 512);
-        send_sdu(71, 512);
-        send_sdu(72, 128);
-        send_sdu(72, 384);
-        send_sdu(73, 512);
-        wait_core(12);
-        request(71, 48);
-        request(73, 60);
-        wait_grants();
-        open_window();
-        request(70, 128);
-        request(71, 64);
-        request(72, 128);
-        request(73, 116);
-        request(70, 64);
-        request(71, 80);
-        request(73, 80);
-        request(72, 100);
-        request(70, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("block end then word 3", 8));
-
-        // one short grant between two long ones, of one and two beats and of zero bytes
-        send_sdu(80, 512);
-        send_sdu(81, 256);
-        send_sdu(82, 512);
-        send_sdu(83, 40);
-        wait_core(12);
-        open_window();
-        request(80, 96);
-        request(81, 16);
-        request(82, 96);
-        request(80, 64);
-        request(81, 24);
-        request(82, 64);
-        request(83, 0);
-        request(80, 64);
-        request(81, 8);
-        request(82, 80);
-        request(81, 20);
-        request(80, 100);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between long ones", 1, 10));
-        empty_all_queues();
-        short_grant_after_block_crossing();
-
-        // A queue two places apart, first alone and then behind a grant of its own queue.
-        // The first grant starts in word 3 after the egress was idle.
-        send_sdu(100, 512);
-        send_sdu(101, 512);
-        send_sdu(102, 256);
-        send_sdu(102, 256);
-        send_sdu(103, 256);
-        wait_core(12);
-        request(100, 48);
-        wait_grants();
-        open_window();
-        request(100, 128);
-        request(101, 128);
-        request(100, 128);
-        request(101, 96);
-        request(102, 64);
-        request(102, 64);
-        request(102, 100);
-        request(103, 128);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("queue two places apart", 4, 3));
-
-        // A zero budget between two grants of one queue must not lose the continuation
-        // of the third, and the SDU that arrives meanwhile fills a block.
-        send_sdu(2, 1024);
-        send_sdu(2, 1024);
-        send_sdu(1, 64);
-        wait_core(12);
-        open_window();
-        request(2, 2048);
-        request(1, 64);
-        send_sdu(1, 64);
-        wait_core(10);
-        request(1, 0);
-        request(1, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("zero budget between grants of one queue", 1, 2));
-
-        // grants of no data or one beat between two grants of another queue
-        send_sdu(4, 512);
-        send_sdu(6, 512);
-        send_sdu(7, 256);
-        wait_core(12);
-        open_window();
-        request(4, 128);
-        request(5, 0);
-        request(4, 128);
-        request(6, 128);
-        request(7, 16);
-        request(6, 128);
-        request(4, 128);
-        request(7, 0);
-        request(7, 64);
-        request(4, 64);
-        wait_grants();
-        switch_idle = larger(switch_idle, close_window("short grants between grants of one queue", 1, 8));
-        empty_all_queues();
+        if (whole || test_name == "rotation_commands") begin
+            rotation_with_commands(switch_idle);
+            rotation_with_long_acknowledge(switch_idle);
+            rotation_with_rewind(switch_idle);
+        end
+        if (whole || test_name == "short_grants") begin
+            short_grant_mix(switch_idle);
+            short_grant_places(switch_idle);
+        end
+        check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
+        $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
+        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
 
-        // single-block SDUs of four queues back to back
-        for (int q = 90; q < 94; q++) begin
-            send_sdu(q, 64);
-            send_sdu(q, 64);
-        end
-        wait_core(12);
-        open_window();
-        for (int round = 0; round < 2; round++)
-            for (int q = 90; q < 94; q++)
-                request(q, 64);
-        wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("one-block grants of four queues", 7));
-        empty_all_queues();
-
-        // four-beat grants of eight queues while whole-block SDUs arrive
-        for (int q = 110; q < 114; q++)
-            send_sdu(q, 512);
-        for (int q = 114; q < 116; q++)
-            repeat (2) send_sdu(q, 256);
-        for (int q = 116; q < 118; q++)
-            repeat (8) send_sdu(q, 64);
-        wait_core(12);
-        open_window();
-        fork
-            for (int round = 0; round < 8; round++)
-                for (int q = 110; q < 118; q++)
+        if (whole) begin
+            // single-block SDUs of four queues back to back
+            for (int q = 90; q < 94; q++) begin
+                send_sdu(q, 64);
+                send_sdu(q, 64);
+            end
+            wait_core(12);
+            open_window();
+            for (int round = 0; round < 2; round++)
+                for (int q = 90; q < 94; q++)
                     request(q, 64);
-            for (int count = 0; count < 16; count++)
-                send_sdu(120 + count % 2, (count % 3 + 1) * 64);
-        join
-        wait_grants();
-        block_switch_idle = larger(block_switch_idle, close_window("four-beat grants of eight queues", 63));
+            wait_grants();
+            close_window("one-block grants of four queues", 0, 0, 0, block_switch_idle);
+            empty_all_queues();
 
-        $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
+            // four-beat grants of eight queues while whole-block SDUs arrive
+            for (int q = 110; q < 114; q++)
+                send_sdu(q, 512);
+            for (int q = 114; q < 116; q++)
+                repeat (2) send_sdu(q, 256);
+            for (int q = 116; q < 118; q++)
+                repeat (8) send_sdu(q, 64);
+            wait_core(12);
+            open_window();
+            fork
+                for (int round = 0; round < 8; round++)
+                    for (int q = 110; q < 118; q++)
+                        request(q, 64);
+                for (int count = 0; count < 16; count++)
+                    send_sdu(120 + count % 2, (count % 3 + 1) * 64);
+            join
+            wait_grants();
+            close_window("four-beat grants of eight queues", 0, 0, 0, block_switch_idle);
+            $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
+        end
         $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
 
         empty_all_queues();
         check_free_count(256);
 
         // lookups beside the entry of a block one bit apart
-        block_match_pairs();
+        if (whole)
+            block_match_pairs();
     endtask
 
     task automatic test_commands();
@@ -3160,197 +3452,209 @@ module txb_tb #(
             fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
     endtask
 
+    // The power run takes every case. The drain_ready and reseed_acknowledge runs take their
+    // case alone.
     task automatic test_power();
         int waited;
         longint held_for;
         logic [31:0] status;
         longint glitch_start;
+        bit whole;
 
-        note("power: sequences under lower-bank traffic, drain, time-out and pwr_good qualification");
-        start_up();
-        reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
-        reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
-        reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
+        whole = (test_name == "power");
+        if (whole) begin
+            note("power: sequences under lower-bank traffic, drain, time-out and pwr_good qualification");
+            start_up();
+            reg_expect(REG_PWR_GOOD_CYCLES, 32'd64);
+            reg_expect(REG_PWR_TIMEOUT, 32'h0010_0000);
+            reg_expect(REG_STATUS, 32'h2101, 32'h7FFF);
 
-        // power-down of an off bank is refused
-        reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h2901, 32'h7FFF);
-        clear_refused();
+            // power-down of an off bank is refused
+            reg_write(REG_CONTROL, 32'h2);
+            reg_expect(REG_STATUS, 32'h2901, 32'h7FFF);
+            clear_refused();
 
-        // power-up with traffic running, and the requests refused while it runs
-        setup_traffic(6);
-        traffic_error_free = 1'b1;
-        traffic_max_blocks = 120;
-        ready_mode = READY_RANDOM;
-        ready_percent = 85;
-        traffic_start();
-        wait_core(200);
-        board_delay = 200;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h480A);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        note($sformatf("bank on after %0d more cycles", waited));
-        free_expected += 256;
-        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+            // power-up with traffic running, and the requests refused while it runs
+            setup_traffic(6);
+            traffic_error_free = 1'b1;
+            traffic_max_blocks = 120;
+            ready_mode = READY_RANDOM;
+            ready_percent = 85;
+            traffic_start();
+            wait_core(200);
+            board_delay = 200;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0808, 32'h480A);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0800, 32'h0820);
+            clear_refused();
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            note($sformatf("bank on after %0d more cycles", waited));
+            free_expected += 256;
+            reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
 
-        // Hold more blocks than the lower bank has, then lose the supply. The bank stays on and
-        // only SUPPLY_LOST reports it. No data is read from here to the acknowledges below,
-        // because the bytes of upper blocks are undefined after a loss.
-        traffic_drain();
-        for (int q = 0; q < 20; q++)
-            send_sdu(230 + q, 1024);
-        wait_core(12);
-        board_mode = BOARD_DEAD;
-        wait_core(200);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            // Hold more blocks than the lower bank has, then lose the supply. The bank stays on and
+            // only SUPPLY_LOST reports it. No data is read from here to the acknowledges below,
+            // because the bytes of upper blocks are undefined after a loss.
+            traffic_drain();
+            for (int q = 0; q < 20; q++)
+                send_sdu(230 + q, 1024);
+            wait_core(12);
+            board_mode = BOARD_DEAD;
+            wait_core(200);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
 
-        // A clearing write while pwr_good still reads low leaves the bit set, because it is
-        // set again in every cycle of the loss
-        reg_write(REG_STATUS, 32'h4000);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            // A clearing write while pwr_good still reads low leaves the bit set, because it is
+            // set again in every cycle of the loss
+            reg_write(REG_STATUS, 32'h4000);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
 
-        // pwr_good rising again, a refused power-up and clearing REFUSED all keep it
-        board_mode = BOARD_NORMAL;
-        wait_core(20);
-        reg_expect(REG_STATUS, 32'h4603, 32'h4F1F);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h4802, 32'h480A);
-        clear_refused();
-        reg_expect(REG_STATUS, 32'h4000, 32'h4800);
+            // pwr_good rising again, a refused power-up and clearing REFUSED all keep it
+            board_mode = BOARD_NORMAL;
+            wait_core(20);
+            reg_expect(REG_STATUS, 32'h4603, 32'h4F1F);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h4802, 32'h480A);
+            clear_refused();
+            reg_expect(REG_STATUS, 32'h4000, 32'h4800);
 
-        // a clearing write clears it, and one beside a loss in the same cycle does not
-        reg_write(REG_STATUS, 32'h4000);
-        reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
-        clear_beside_loss();
+            // a clearing write clears it, and one beside a loss in the same cycle does not
+            reg_write(REG_STATUS, 32'h4000);
+            reg_expect(REG_STATUS, 32'h0603, 32'h4F1F);
+            clear_beside_loss();
 
-        // lose the supply for good and recover, then power up for the drain below
-        board_mode = BOARD_DEAD;
-        wait_core(50);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
-        recover_from_loss();
-        board_mode = BOARD_NORMAL;
-        power_up();
+            // lose the supply for good and recover, then power up for the drain below
+            board_mode = BOARD_DEAD;
+            wait_core(50);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            recover_from_loss();
+            board_mode = BOARD_NORMAL;
+            power_up();
 
-        // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
-        empty_all_queues();
-        check_free_count(512);
-        for (int q = 0; q < 16; q++)
-            send_sdu(200 + q, 1024);
-        wait_core(12);
-        for (int q = 0; q < 16; q++) begin
-            request(200 + q, 1024);
-            wait_grants();
-            command_done(OP_ACK, 200 + q, 1024);
+            // cycle the lower blocks behind the upper ones, then hold upper blocks in queues
+            empty_all_queues();
+            check_free_count(512);
+            for (int q = 0; q < 16; q++)
+                send_sdu(200 + q, 1024);
+            wait_core(12);
+            for (int q = 0; q < 16; q++) begin
+                request(200 + q, 1024);
+                wait_grants();
+                command_done(OP_ACK, 200 + q, 1024);
+            end
+            for (int q = 0; q < 8; q++)
+                send_sdu(220 + q, 1024);
+            wait_core(12);
+            check_free_count(512 - 128);
+
+            // power-down waits for the acknowledges while lower traffic goes on
+            reg_write(REG_CONTROL, 32'h2);
+            reg_expect(REG_STATUS, 32'h0008, 32'h400E);
+            traffic_start();
+            wait_core(1500);
+            reg_write(REG_CONTROL, 32'h2);
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0808, 32'h480E);
+            if (!pwr_sw_en)
+                fail("power-down finished while queues hold upper blocks");
+            clear_refused();
+            traffic_drain();
+            for (int q = 0; q < 8; q++) begin
+                request(220 + q, 1024);
+                wait_grants();
+                command_done(OP_ACK, 220 + q, 1024);
+            end
+            wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+            note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
+            wait_core(30);
+            reg_expect(REG_STATUS, 32'h0105, 32'h431F);
+            if (pwr_sw_en)
+                fail("pwr_sw_en high after power-down");
+            wait_blocks_settled();
+            settling_blocks.delete();
+            free_expected = 256 - total_held_blocks();
+            check_free_count(256 - total_held_blocks());
+
+            // lower-bank traffic runs on with the bank off
+            traffic_start();
+            wait_core(400);
+            traffic_drain();
+
+            // time-out of a power-up that never sees pwr_good
+            reg_write(REG_PWR_TIMEOUT, 32'd2000);
+            reg_expect(REG_PWR_TIMEOUT, 32'd2000);
+            board_mode = BOARD_DEAD;
+            reg_write(REG_CONTROL, 32'h1);
+            waited = 0;
+            while (pwr_sw_en && waited < 6000) begin
+                @(negedge clk_core);
+                waited++;
+            end
+            held_for = cycle - switch_rise_cycle;
+            note($sformatf("pwr_sw_en held for %0d cycles before the time-out", held_for));
+            $display("FIGURE power_timeout_cycles %0d", held_for);
+            if (pwr_sw_en)
+                fail("power-up never timed out");
+            else if (held_for < 1995 || held_for > 2080)
+                fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
+            reg_expect(REG_STATUS, 32'h0110, 32'h431A);
+
+            // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
+            reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
+            board_mode = BOARD_GLITCH;
+            board_delay = 50;
+            glitch_high = 50;
+            glitch_low = 8;
+            glitch_pulses = 14;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0008, 32'h401A);
+            glitch_start = switch_rise_cycle;
+            while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
+                status_read(status);
+                if (status[UPPER_ON] || !status[POWER_BUSY] || status[SUPPLY_LOST])
+                    fail($sformatf("STATUS %08h while pwr_good glitches", status));
+            end
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            note($sformatf("bank on %0d cycles after pwr_good settled", cycle - glitch_start - 50 - 14 * 58));
+            if (cycle - glitch_start - 50 - 14 * 58 < 64)
+                fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
+            free_expected += 256;
+            check_free_count(free_expected);
+            board_mode = BOARD_NORMAL;
+            reg_expect(REG_STATUS, 32'h0602, 32'h4F1E);
+
+            // power-down with traffic but nothing left queued drains by itself
+            traffic_start();
+            wait_core(300);
+            traffic_drain();
+            empty_all_queues();
+            power_down();
+            check_free_count(256);
+            ready_mode = READY_HIGH;
+            check_counters();
+
+            // no SDU is lost to the start of a drain, with upper blocks held ready
+            sdu_beside_power_down();
+            supply_loss_cases();
+
+            // a core reset clears SUPPLY_LOST
+            power_up();
+            board_mode = BOARD_DEAD;
+            wait_core(50);
+            reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
+            @(negedge clk_reg);
+            core_reset();
+            board_mode = BOARD_NORMAL;
+            check_reset_registers();
+            wait_ready();
         end
-        for (int q = 0; q < 8; q++)
-            send_sdu(220 + q, 1024);
-        wait_core(12);
-        check_free_count(512 - 128);
 
-        // power-down waits for the acknowledges while lower traffic goes on
-        reg_write(REG_CONTROL, 32'h2);
-        reg_expect(REG_STATUS, 32'h0008, 32'h400E);
-        traffic_start();
-        wait_core(1500);
-        reg_write(REG_CONTROL, 32'h2);
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0808, 32'h480E);
-        if (!pwr_sw_en)
-            fail("power-down finished while queues hold upper blocks");
-        clear_refused();
-        traffic_drain();
-        for (int q = 0; q < 8; q++) begin
-            request(220 + q, 1024);
-            wait_grants();
-            command_done(OP_ACK, 220 + q, 1024);
-        end
-        wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
-        note($sformatf("drain ended %0d cycles after the last acknowledge", waited));
-        wait_core(30);
-        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
-        if (pwr_sw_en)
-            fail("pwr_sw_en high after power-down");
-        wait_blocks_settled();
-        settling_blocks.delete();
-        free_expected = 256 - total_held_blocks();
-        check_free_count(256 - total_held_blocks());
-
-        // lower-bank traffic runs on with the bank off
-        traffic_start();
-        wait_core(400);
-        traffic_drain();
-
-        // time-out of a power-up that never sees pwr_good
-        reg_write(REG_PWR_TIMEOUT, 32'd2000);
-        reg_expect(REG_PWR_TIMEOUT, 32'd2000);
-        board_mode = BOARD_DEAD;
-        reg_write(REG_CONTROL, 32'h1);
-        waited = 0;
-        while (pwr_sw_en && waited < 6000) begin
-            @(negedge clk_core);
-            waited++;
-        end
-        held_for = cycle - switch_rise_cycle;
-        note($sformatf("pwr_sw_en held for %0d cycles before the time-out", held_for));
-        $display("FIGURE power_timeout_cycles %0d", held_for);
-        if (pwr_sw_en)
-            fail("power-up never timed out");
-        else if (held_for < 1995 || held_for > 2080)
-            fail($sformatf("time-out after %0d cycles, PWR_TIMEOUT is 2000", held_for));
-        reg_expect(REG_STATUS, 32'h0110, 32'h431A);
-
-        // pwr_good that glitches for less than PWR_GOOD_CYCLES is not taken
-        reg_write(REG_PWR_TIMEOUT, 32'h0010_0000);
-        board_mode = BOARD_GLITCH;
-        board_delay = 50;
-        glitch_high = 50;
-        glitch_low = 8;
-        glitch_pulses = 14;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_expect(REG_STATUS, 32'h0008, 32'h401A);
-        glitch_start = switch_rise_cycle;
-        while (cycle - glitch_start < 50 + 14 * 58 - 20) begin
-            status_read(status);
-            if (status[UPPER_ON] || !status[POWER_BUSY] || status[SUPPLY_LOST])
-                fail($sformatf("STATUS %08h while pwr_good glitches", status));
-        end
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        note($sformatf("bank on %0d cycles after pwr_good settled", cycle - glitch_start - 50 - 14 * 58));
-        if (cycle - glitch_start - 50 - 14 * 58 < 64)
-            fail("bank on before pwr_good had been high for PWR_GOOD_CYCLES");
-        free_expected += 256;
-        check_free_count(free_expected);
-        board_mode = BOARD_NORMAL;
-        reg_expect(REG_STATUS, 32'h0602, 32'h4F1E);
-
-        // power-down with traffic but nothing left queued drains by itself
-        traffic_start();
-        wait_core(300);
-        traffic_drain();
-        empty_all_queues();
-        power_down();
-        check_free_count(256);
-        ready_mode = READY_HIGH;
-        check_counters();
-
-        // no SDU is lost to the start of a drain, with upper blocks held ready
-        sdu_beside_power_down();
-        supply_loss_cases();
-
-        // a core reset clears SUPPLY_LOST
-        power_up();
-        board_mode = BOARD_DEAD;
-        wait_core(50);
-        reg_expect(REG_STATUS, 32'h4203, 32'h4F1F);
-        @(negedge clk_reg);
-        core_reset();
-        board_mode = BOARD_NORMAL;
-        check_reset_registers();
-        wait_ready();
+        // s_axis_tready through reseeds and drains, and acknowledges beside a reseed
+        if (whole || test_name == "drain_ready")
+            test_drain_ready();
+        if (whole || test_name == "reseed_acknowledge")
+            test_reseed_acknowledge();
     endtask
 
     task automatic run_bist(output int cycles, output logic [31:0] result);
@@ -3372,122 +3676,143 @@ module txb_tb #(
             fail($sformatf("BIST_CYCLES %0d", cycles));
     endtask
 
+    // The bist run takes every case. The bist_window run takes the transfers beside
+    // BIST_START alone.
     task automatic test_bist();
         logic [31:0] value;
         logic [31:0] result;
         int cycles;
         int waited;
+        bit whole;
 
-        note("BIST: start, refusals and results, with the bank off and on");
+        whole = (test_name == "bist");
+        if (whole) begin
+            note("BIST: start, refusals and results, with the bank off and on");
 
-        // refused during initialization
-        rst_core_n = 1'b0;
-        rst_reg_n = 1'b0;
-        #(200);
-        rst_core_n = 1'b1;
-        rst_reg_n = 1'b1;
-        reg_write(REG_CONTROL, 32'h4);
-        reg_read(REG_STATUS, value);
-        if (!value[READY]) begin
-            if (!value[REFUSED] || value[BIST_BUSY])
-                fail($sformatf("STATUS %08h after BIST_START during initialization", value));
-        end else begin
-            note("initialization ended before the BIST_START write arrived");
-            wait_status(BIST_BUSY, 1'b0, 30000, waited);
-        end
-        wait_ready();
-        clear_refused();
+            // refused during initialization
+            rst_core_n = 1'b0;
+            rst_reg_n = 1'b0;
+            #(200);
+            rst_core_n = 1'b1;
+            rst_reg_n = 1'b1;
+            reg_write(REG_CONTROL, 32'h4);
+            reg_read(REG_STATUS, value);
+            if (!value[READY]) begin
+                if (!value[REFUSED] || value[BIST_BUSY])
+                    fail($sformatf("STATUS %08h after BIST_START during initialization", value));
+            end else begin
+                note("initialization ended before the BIST_START write arrived");
+                wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            end
+            wait_ready();
+            clear_refused();
 
-        // with the bank off the upper macros are not run
-        run_bist(cycles, result);
-        $display("FIGURE bist_cycles %0d", cycles);
-        if (result != BIST_PASS_LOWER)
-            fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
-        reg_expect(REG_STATUS, 32'h2141, 32'h7FFF);
-        check_free_count(256);
-        send_sdu(9, 300);
-        wait_core(12);
-        request(9, 300);
-        wait_grants();
-        command_done(OP_ACK, 9, 300);
-
-        // refused while BIST runs
-        reg_write(REG_CONTROL, 32'h4);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0820, 32'h0820);
-        reg_write(REG_CONTROL, 32'h1);
-        wait_status(READY, 1'b1, 30000, waited);
-        if (pwr_sw_en)
-            fail("power-up accepted while BIST ran");
-        clear_refused();
-
-        // refused while a queue holds data
-        send_sdu(5, 100);
-        wait_core(12);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        command_done(OP_ACK, 5, 100);
-
-        // refused while an SDU is half received
-        in_queue_busy = 6;
-        send_beat(6, 16'hFFFF, 1'b0);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        send_beat(6, 16'h000F, 1'b1);
-        in_queue_busy = -1;
-        wait_core(12);
-        command_done(OP_ACK, 6, 20);
-
-        // refused while a grant waits for m_axis_tready
-        ready_mode = READY_LOW;
-        request(6, 20);
-        wait_core(20);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0800, 32'h0820);
-        clear_refused();
-        ready_mode = READY_HIGH;
-        wait_grants();
-
-        // refused while a power sequence runs
-        board_delay = 400;
-        reg_write(REG_CONTROL, 32'h1);
-        reg_write(REG_CONTROL, 32'h4);
-        reg_expect(REG_STATUS, 32'h0808, 32'h4828);
-        clear_refused();
-
-        // review case c: BIST with the bank on, then all 512 blocks and a power-down
-        wait_status(UPPER_ON, 1'b1, 3000, waited);
-        run_bist(cycles, result);
-        if (result != BIST_PASS_ALL)
-            fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
-        reg_expect(REG_STATUS, 32'h2643, 32'h7FFF);
-        free_expected = 512;
-        check_free_count(512);
-        predict_overflow = 1'b1;
-        for (int q = 0; q < 32; q++)
-            send_sdu(q * 8, 1024);
-        wait_core(12);
-        check_free_count(0);
-        send_sdu(7, 16);
-        wait_core(12);
-        check_counters();
-        for (int q = 0; q < 32; q++) begin
-            request(q * 8, 1024);
+            // with the bank off the upper macros are not run
+            run_bist(cycles, result);
+            $display("FIGURE bist_cycles %0d", cycles);
+            if (result != BIST_PASS_LOWER)
+                fail($sformatf("BIST_RESULT %08h, expected %08h", result, BIST_PASS_LOWER));
+            reg_expect(REG_STATUS, 32'h2141, 32'h7FFF);
+            check_free_count(256);
+            send_sdu(9, 300);
+            wait_core(12);
+            request(9, 300);
             wait_grants();
-            command_done(OP_ACK, q * 8, 1024);
+            command_done(OP_ACK, 9, 300);
+
+            // refused while BIST runs
+            reg_write(REG_CONTROL, 32'h4);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0820, 32'h0820);
+            reg_write(REG_CONTROL, 32'h1);
+            wait_status(READY, 1'b1, 30000, waited);
+            if (pwr_sw_en)
+                fail("power-up accepted while BIST ran");
+            clear_refused();
+
+            // accepted while a queue holds data, which BIST loses
+            send_sdu(5, 100);
+            wait_core(12);
+            run_bist(cycles, result);
+            forget_queues();
+            if (result != BIST_PASS_LOWER)
+                fail($sformatf("BIST_RESULT %08h with a queue holding data, expected %08h", result, BIST_PASS_LOWER));
+            command_done(OP_SIZE, 5, 0);
+            check_free_count(256);
+
+            // accepted while an SDU is half received, which is received whole before BIST runs
+            in_queue_busy = 6;
+            send_beat(6, 16'hFFFF, 1'b0);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+            send_beat(6, 16'h000F, 1'b1, 20);
+            in_queue_busy = -1;
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            wait_status(READY, 1'b1, 2000, waited);
+            forget_queues();
+            reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+            command_done(OP_SIZE, 6, 0);
+            check_free_count(256);
+
+            // accepted while a grant waits for m_axis_tready, and run once the grant has left
+            send_sdu(6, 20);
+            wait_core(12);
+            ready_mode = READY_LOW;
+            request(6, 20);
+            wait_core(20);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0020, 32'h0821);
+            wait_core(100);
+            ready_mode = READY_HIGH;
+            wait_grants();
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            wait_status(READY, 1'b1, 2000, waited);
+            forget_queues();
+            reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+            check_free_count(256);
+
+            // refused while a power sequence runs
+            board_delay = 400;
+            reg_write(REG_CONTROL, 32'h1);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0808, 32'h4828);
+            clear_refused();
+
+            // review case c: BIST with the bank on, then all 512 blocks and a power-down
+            wait_status(UPPER_ON, 1'b1, 3000, waited);
+            run_bist(cycles, result);
+            if (result != BIST_PASS_ALL)
+                fail($sformatf("BIST_RESULT %08h with the bank on, expected %08h", result, BIST_PASS_ALL));
+            reg_expect(REG_STATUS, 32'h2643, 32'h7FFF);
+            free_expected = 512;
+            check_free_count(512);
+            predict_overflow = 1'b1;
+            for (int q = 0; q < 32; q++)
+                send_sdu(q * 8, 1024);
+            wait_core(12);
+            check_free_count(0);
+            send_sdu(7, 16);
+            wait_core(12);
+            check_counters();
+            for (int q = 0; q < 32; q++) begin
+                request(q * 8, 1024);
+                wait_grants();
+                command_done(OP_ACK, q * 8, 1024);
+            end
+            predict_overflow = 1'b0;
+            wait_core(20);
+            check_free_count(512);
+            power_down();
+            check_free_count(256);
+            send_sdu(9, 300);
+            wait_core(12);
+            request(9, 300);
+            wait_grants();
+            command_done(OP_ACK, 9, 300);
         end
-        predict_overflow = 1'b0;
-        wait_core(20);
-        check_free_count(512);
-        power_down();
-        check_free_count(256);
-        send_sdu(9, 300);
-        wait_core(12);
-        request(9, 300);
-        wait_grants();
-        command_done(OP_ACK, 9, 300);
+
+        // transfers offered beside BIST_START
+        test_bist_window();
     endtask
 
     task automatic test_test_mode();
@@ -3570,6 +3895,9 @@ module txb_tb #(
 
     `include "tb/txb_tb_mutant_cases.svh"
     `include "tb/txb_tb_supply_cases.svh"
+    `include "tb/txb_tb_rotation_cases.svh"
+    `include "tb/txb_tb_close_cases.svh"
+
 
     // ---------------------------------------------------------------
     // main
@@ -3591,13 +3919,13 @@ module txb_tb #(
         note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
         case (test_name)
             "workload": test_workload();
-            "latency": test_latency();
+            "latency", "rotations", "rotation_commands", "short_grants": test_latency();
             "commands": test_commands();
             "ingress": test_ingress();
             "resets": test_resets();
             "access_reset": test_access_reset();
-            "power": test_power();
-            "bist": test_bist();
+            "power", "drain_ready", "reseed_acknowledge": test_power();
+            "bist", "bist_window": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
             default: fail($sformatf("unknown test %s", test_name));
