@@ -3,12 +3,13 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
-MODELS := queue_ops qm_pipeline
+MODELS := queue_ops qm_pipeline free_list
 
 # The pipeline model always has an enabled clock step, so a deadlock there
 # shows as a state that only steps to itself.
 DEADLOCK_queue_ops := stuck
 DEADLOCK_qm_pipeline := stuttering
+DEADLOCK_free_list := stuck
 
 .PHONY: model
 model: $(MODELS:%=$(MODEL_DIR)/%.log)
