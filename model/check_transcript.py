@@ -65,21 +65,22 @@ def step(model, cycle, kind, rest):
         if not len(dests) == len(keeps) == len(data) // 32 or len(data) % 32:
             raise ValueError("beat lists of different lengths")
         beats = [(lanes(data[32 * i:32 * i + 32]), keeps[i], dests[i]) for i in range(len(keeps))]
-        if model.sdu(cycle, beats) == "open":
+        outcome = model.sdu(cycle, beats)
+        if outcome == "open":
             return "SDU needs a block while freed blocks settle, so whether it is kept is open"
+        if outcome not in ("queued", "dropped", "overflow"):
+            return outcome
         return None
     if kind == "REQ":
         found = fields_of(rest, ["q", "bytes"])
-        model.request(cycle, int(found["q"]), int(found["bytes"]))
-        return None
+        return model.request(cycle, int(found["q"]), int(found["bytes"]))
     if kind == "BEAT":
         found = fields_of(rest, ["dest", "keep", "last", "data"])
         beat = Beat(lanes(found["data"]), int(found["keep"], 16), int(found["dest"], 16), found["last"] == "1")
         return model.beat_out(beat)
     if kind == "CMD":
         found = fields_of(rest, ["op", "q", "bytes"])
-        model.command(cycle, int(found["op"]), int(found["q"]), int(found["bytes"]))
-        return None
+        return model.command(cycle, int(found["op"]), int(found["q"]), int(found["bytes"]))
     if kind == "RSP":
         found = fields_of(rest, ["op", "q", "bytes", "blocks", "error"])
         return model.response(cycle, [int(found[name]) for name in ["op", "q", "bytes", "blocks", "error"]])

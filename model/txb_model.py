@@ -12,6 +12,9 @@ FREE_SETTLE_CYCLES = 16
 # FREE_COUNT leaves out the blocks that ingress holds for the next SDUs
 INGRESS_HELD_BLOCKS = 2
 
+# an accepted BIST_START keeps the data ports closed for at least this long
+BIST_CLOSED_CYCLES = 10000
+
 ID_VALUE = 0x54584202
 BIST_PASS_LOWER = 0x00550055
 BIST_PASS_ALL = 0x00555555
@@ -38,7 +41,9 @@ CONTROL_POWER_UP = 1 << 0
 CONTROL_POWER_DOWN = 1 << 1
 CONTROL_BIST_START = 1 << 2
 
+STATUS_READY = 1 << 0
 STATUS_UPPER_ON = 1 << 1
+STATUS_BIST_BUSY = 1 << 5
 STATUS_ISOLATED = 1 << 8
 STATUS_PWR_SW_EN = 1 << 9
 STATUS_ALL_EMPTY = 1 << 13
@@ -84,7 +89,10 @@ class Beat:
 class Queue:
     """Every SDU of a queue since reset, as (payload, cycle of its last beat), with the
     index of the head and the transmit cursor as (SDU index, byte offset). The
-    cursor may lag behind the head while an earlier grant of the queue is open."""
+    cursor may lag behind the head while an earlier grant of the queue is open.
+
+    operations holds, in the order of acceptance, a "grant" for each open grant of
+    the queue and the commands that act once the grants before them have ended."""
 
     def __init__(self):
         self.sdus = []
@@ -101,6 +109,14 @@ class Queue:
 
     def held_blocks(self):
         return sum(blocks_of(len(payload)) for payload in self.held())
+
+    def held_at(self, cycle):
+        """Bytes and blocks held from the head, counting SDUs committed by a cycle."""
+        held = [payload for payload, end in self.sdus[self.head:] if end <= cycle]
+        return sum(len(payload) for payload in held), sum(blocks_of(len(payload)) for payload in held)
+
+    def waiting_acknowledge(self):
+        return any(entry[0] == "ack" for entry in self.operations if entry != "grant")
 
     def settle(self):
         if self.cursor_index < self.head:
@@ -145,6 +161,9 @@ class TransmitBuffer:
         self.upper_capacity = 0
         self.upper_known = True
         self.bist_requested = False
+        self.bist_writes = []
+        self.bist_closed = None
+        self.bist_transfers = []
         self.reset_cycle = cycle
         self.last_change = cycle
         self.core_in_reset = True
@@ -186,6 +205,9 @@ class TransmitBuffer:
                     malformed = True
                 else:
                     payload += data[:count]
+        closed = self.port_closed(cycle, cycle - (len(beats) - 1), f"SDU for queue {dest}")
+        if closed:
+            return closed
         if malformed:
             self.drops = min(self.drops + 1, COUNTER_LIMIT)
             self.counter_events.append((cycle, "drop"))
@@ -214,9 +236,11 @@ class TransmitBuffer:
     # egress
 
     def request(self, cycle, number, budget):
-        """Note a request; its grant is resolved when its beats leave."""
+        """Note a request; its grant is resolved when its beats leave. Returns a fault or None."""
+        closed = self.port_closed(cycle, cycle, f"read request for queue {number}")
         self.open_grants.append((number, budget, cycle))
         self.queue(number).operations.append("grant")
+        return closed
 
     def start_grant(self):
         number, budget, accepted = self.open_grants.pop(0)
@@ -278,62 +302,164 @@ class TransmitBuffer:
         queue.cursor_index = grant["index"]
         queue.cursor_offset = grant["offset"]
         queue.operations.pop(0)
-        while queue.operations and queue.operations[0] != "grant":
-            operation, head = queue.operations.pop(0)
-            if operation == "rewind" or queue.cursor_index < head:
-                queue.cursor_index = head
-                queue.cursor_offset = 0
-        return None
+        return self.run_operations(grant["queue"])
 
     # commands
 
     def command(self, cycle, op, number, count):
-        """Apply a command; a rewind or an acknowledge waits for the grants of its queue that were accepted before it."""
+        """Apply a command, or queue it behind the grants and commands of its queue that it waits for.
+
+        An acknowledge with a grant of its queue outstanding deletes only SDUs that those
+        grants have sent, so it is resolved once they have ended. A command of a queue
+        with such an acknowledge unresolved is resolved after it. A rewind moves the
+        cursor to the head once the grants before it have ended, and the grants after it
+        start there. Returns a fault or None."""
+        closed = self.port_closed(cycle, cycle, f"command {op} for queue {number}")
         queue = self.queue(number)
-        held_bytes = queue.held_bytes()
-        held_blocks = queue.held_blocks()
         self.last_change = cycle
+        if op == OP_RESERVED:
+            self.responses.append((op, number, 0, 0, 1))
+            return closed
+        record = {"op": op, "queue": number, "count": count, "cycle": cycle,
+                  "sent_only": "grant" in queue.operations, "expected": None, "actual": None}
+        self.responses.append(record)
+        if op == OP_ACK and record["sent_only"] or queue.waiting_acknowledge():
+            queue.operations.append(("ack" if op == OP_ACK else "command", record))
+            return self.run_operations(number) or closed
+        if op == OP_REWIND and queue.operations:
+            queue.operations.append(("rewind", None))
+        elif op == OP_REWIND:
+            queue.cursor_index = queue.head
+            queue.cursor_offset = 0
+        return self.resolve(queue, record) or closed
+
+    def run_operations(self, number):
+        """Apply the commands at the front of a queue's operations up to its next open grant."""
+        queue = self.queue(number)
+        while queue.operations and queue.operations[0] != "grant":
+            operation, record = queue.operations.pop(0)
+            if operation == "rewind":
+                queue.cursor_index = queue.head
+                queue.cursor_offset = 0
+            else:
+                fault = self.resolve(queue, record)
+                if fault:
+                    return fault
+                if record["op"] == OP_REWIND and queue.operations:
+                    queue.operations.insert(0, ("rewind", None))
+                elif record["op"] == OP_REWIND:
+                    queue.cursor_index = queue.head
+                    queue.cursor_offset = 0
+        return None
+
+    def resolve(self, queue, record):
+        """Work out a command's response, and check it when it has already been seen."""
+        op = record["op"]
+        held_bytes, held_blocks = queue.held_at(record["cycle"])
         if op == OP_ACK:
+            # an acknowledge of sent data stops at the SDU that holds the cursor
+            limit = queue.cursor_index if record["sent_only"] else len(queue.sdus)
             deleted = 0
             blocks = 0
-            while queue.head < len(queue.sdus) and deleted + len(queue.sdus[queue.head][0]) <= count:
+            while queue.head < limit and deleted + len(queue.sdus[queue.head][0]) <= record["count"]:
                 deleted += len(queue.sdus[queue.head][0])
                 blocks += blocks_of(len(queue.sdus[queue.head][0]))
                 queue.head += 1
-            if queue.operations:
-                queue.operations.append(("settle", queue.head))
-            else:
+            if not record["sent_only"]:
                 queue.settle()
-            error = deleted != count
-            if error:
-                self.ack_errors = min(self.ack_errors + 1, COUNTER_LIMIT)
-                self.counter_events.append((cycle, "ack_error"))
-            response = (op, number, deleted, blocks, int(error))
-            self.unanswered_blocks += blocks
-        elif op == OP_REWIND:
-            if queue.operations:
-                queue.operations.append(("rewind", queue.head))
-            else:
-                queue.cursor_index = queue.head
-                queue.cursor_offset = 0
-            response = (op, number, held_bytes, held_blocks, 0)
-        elif op == OP_SIZE:
-            response = (op, number, held_bytes, held_blocks, 0)
+            record["expected"] = (op, record["queue"], deleted, blocks, int(deleted != record["count"]))
         else:
-            response = (op, number, 0, 0, 1)
-        self.responses.append(response)
-        return response
+            record["expected"] = (op, record["queue"], held_bytes, held_blocks, 0)
+        if record["actual"] is None:
+            if op == OP_ACK:
+                self.unanswered_blocks += record["expected"][3]
+                self.count_ack_error(record["cycle"], record["expected"][4])
+            return None
+        fields, cycle = record["actual"]
+        if op == OP_ACK:
+            self.settling.append((cycle + FREE_SETTLE_CYCLES, record["expected"][3]))
+        return self.compare_response(fields, record["expected"])
+
+    def count_ack_error(self, cycle, error):
+        if error:
+            self.ack_errors = min(self.ack_errors + 1, COUNTER_LIMIT)
+            self.counter_events.append((cycle, "ack_error"))
+
+    def compare_response(self, fields, expected):
+        if tuple(fields) != tuple(expected):
+            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
+        return None
 
     def response(self, cycle, fields):
         if not self.responses:
             return f"response {fields} with no command"
         expected = self.responses.pop(0)
         self.last_change = cycle
-        if expected[0] == OP_ACK:
-            self.unanswered_blocks -= expected[3]
-            self.settling.append((cycle + FREE_SETTLE_CYCLES, expected[3]))
-        if tuple(fields) != expected:
-            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
+        if isinstance(expected, tuple):
+            return self.compare_response(fields, expected)
+        if expected["expected"] is None:
+            # resolved later, when the grants that it waits for have ended
+            expected["actual"] = (tuple(fields), cycle)
+            if expected["op"] == OP_ACK:
+                self.count_ack_error(cycle, fields[4])
+            return None
+        if expected["op"] == OP_ACK:
+            self.unanswered_blocks -= expected["expected"][3]
+            self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
+        return self.compare_response(fields, expected["expected"])
+
+    # memory BIST
+
+    def port_closed(self, cycle, first, what):
+        """Check a transfer against the ports' closing for BIST; returns a fault or None.
+
+        A BIST_START write takes effect before its acknowledge, so a transfer that
+        starts after that acknowledge and within BIST_CLOSED_CYCLES of it is a fault
+        once a STATUS read shows that BIST was accepted."""
+        fault = self.bist_over(cycle)
+        if fault:
+            return fault
+        if self.bist_closed is not None and first > self.bist_closed:
+            return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {self.bist_closed}"
+        if self.bist_writes and first > self.bist_writes[0]:
+            self.bist_transfers.append((first, what))
+        return None
+
+    def bist_over(self, cycle):
+        """Drop the queues once an accepted BIST has surely ended."""
+        if self.bist_closed is None or cycle <= self.bist_closed + BIST_CLOSED_CYCLES:
+            return None
+        return self.bist_ended()
+
+    def bist_ended(self):
+        left = len(self.open_grants) + (self.grant is not None)
+        self.bist_closed = None
+        self.queues = {}
+        self.responses = []
+        self.unanswered_blocks = 0
+        self.settling = []
+        if left:
+            self.open_grants = []
+            self.grant = None
+            return f"{left} grants still open when BIST ran"
+        return None
+
+    def bist_status(self, cycle, value, start):
+        """Settle a pending BIST_START by a STATUS read that began after its acknowledge."""
+        if self.bist_closed is not None and not value & STATUS_BIST_BUSY and value & STATUS_READY:
+            return self.bist_ended()
+        if not self.bist_writes or start <= self.bist_writes[0]:
+            return None
+        written = self.bist_writes.pop(0)
+        transfers = [item for item in self.bist_transfers if item[0] > written]
+        self.bist_writes = []
+        self.bist_transfers = []
+        if not value & STATUS_BIST_BUSY or self.bist_closed is not None:
+            return None
+        self.bist_closed = written
+        if transfers:
+            first, what = transfers[0]
+            return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {written}"
         return None
 
     # power pins
@@ -395,6 +521,7 @@ class TransmitBuffer:
             self.counter_events = [event for event in self.counter_events if event[1] != "ack_error"]
         elif address == REG_CONTROL and data & CONTROL_BIST_START:
             self.bist_requested = True
+            self.bist_writes.append(cycle)
         elif address == REG_STATUS and data & STATUS_SUPPLY_LOST:
             self.supply_lost_seen = False
             self.supply_clear_start = start
@@ -450,7 +577,7 @@ class TransmitBuffer:
                     return f"FREE_COUNT {value} with {free} blocks free, expected {expected}"
             return None
         if address == REG_STATUS:
-            return self.check_status(cycle, value, quiet)
+            return self.bist_status(cycle, value, start) or self.check_status(cycle, value, quiet)
         if address == REG_CONTROL or address > REG_SCRATCH:
             return None if value == 0 else f"register {address:02x} reads {value:08x}, expected zero"
         return None
