@@ -21,9 +21,9 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-# Final layouts
-TOP_FINAL_DEF ?= $(TOP)/6_final.def
-UPPER_FINAL_DEF ?= $(UPPER)/6_final.def
+# Final layouts, as signed off with their fill
+TOP_FINAL_DEF ?= $(TOP)/6_filled.def
+UPPER_FINAL_DEF ?= $(UPPER)/6_filled.def
 UPPER_FINAL_LEF ?= $(UPPER)/views/upper_bank.lef
 
 # Take a level's netlist and parasitics from its sign-off run once that run

@@ -4,8 +4,8 @@
 
 CURRENT_OUT ?= $(BUILD)/checks/current
 SIGNOFF_OUT ?= $(BUILD)/signoff
-DEF_txb ?= $(BUILD)/txb/6_final.def
-DEF_upper_bank ?= $(BUILD)/upper_bank/6_final.def
+DEF_txb ?= $(BUILD)/txb/6_filled.def
+DEF_upper_bank ?= $(BUILD)/upper_bank/6_filled.def
 PARTITION_LEF ?= $(BUILD)/upper_bank/views/upper_bank.lef
 CURRENT_TIMEOUT ?= 300
 

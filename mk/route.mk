@@ -115,7 +115,7 @@ gds: $(TOP)/6_final.gds
 # Hand-off views of the top, gathered in one folder
 HANDOFF := $(TOP)/handoff
 
-handoff: $(TOP)/6_filled.gds $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
+handoff: $(TOP)/6_filled.gds $(TOP)/6_filled.def $(UPPER)/6_filled.def $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
 	@mkdir -p $(HANDOFF)
 	cp $(TOP)/6_filled.gds $(HANDOFF)/txb.gds
 	cp $(TOP)/views/txb.lef $(HANDOFF)/txb.lef
@@ -128,6 +128,8 @@ handoff: $(TOP)/6_filled.gds $(TOP_VIEWS) $(TOP)/6_final.v $(UPPER)/6_final.v
 	cp upf/txb.upf $(HANDOFF)/txb.upf
 	python3 scripts/pin_order.py $(TOP)/6_final.def $(HANDOFF)/txb.pins
 	@ls -l $(HANDOFF)
+	@python3 scripts/gds_digest.py $(UPPER)/6_final.gds $(UPPER)/6_filled.gds \
+	    $(TOP)/6_final.gds $(TOP)/6_filled.gds | tee $(HANDOFF)/checksums.txt
 
 # Picture of the routed top
 picture-route: $(TOP)/6_final.def

@@ -2,29 +2,21 @@ include = "signoff/txb.limits.toml"
 design = "designs/txb.json"
 
 [vars]
-# Release 1.3 is release 1.2 with the partition's TopMetal2 mesh moved from
-# the top into the partition. Release 1.2 is release 1.1 with metal and
-# active fill at both levels. Release 1.1 is release 1.0's layout, rebuilt
-# from its commit, with a metal-only change on the top.
-base = "build/base/build"
-upper_views = "build/grid/upper_bank/views"
+upper_views = "build/upper_bank/views"
+# Where the partition's own run wrote its report
+signoff_out = "build/signoff"
 
+# Release 2.0 builds both levels through the whole flow, with their fill
 [files]
-synth = "build/eco/synth/txb.v"
-def = "build/grid/txb/6_filled.def"
-gds = "build/grid/txb/6_filled.gds"
+synth = "build/txb/synth/txb.v"
+def = "build/txb/6_filled.def"
+gds = "build/txb/6_filled.gds"
 
+# Hold the boundary to release 1.3's top, rebuilt from its commit
 [frozen]
-start = "build/eco/txb/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-# VSS loses the partition's ground straps and their via arrays, and its bridges end at the
-# partition's west edge. VDD_SW loses the partition's supply straps and via arrays, and keeps
-# only its four stubs from the partition's edge to the die edge. Every other net, VDD included,
-# stays as released.
-except = ["VDD_SW", "VSS"]
-reason = "release 1.3 takes the partition's TopMetal2 mesh out of release 1.1's top and joins the top's grid to the partition's pins at its edge, and adds fill to its GDS"
+start = "build/release_1_3/build/grid/txb/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout inside release 1.3's outline, ports, pin shapes and pin order"
 
 [decks]
 density = true
@@ -87,7 +79,8 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "upper_bank"
 lef = "$upper_views/upper_bank.lef"
-gds = "build/grid/upper_bank/6_filled.gds"
+gds = "build/upper_bank/6_filled.gds"
+report = "$signoff_out/upper_bank/report.json"
 lib = { slow = "$upper_views/upper_bank_slow.lib", typical = "$upper_views/upper_bank_typ.lib", fast = "$upper_views/upper_bank_fast.lib" }
 
 # Register port handshake

@@ -1,23 +1,17 @@
 include = "signoff/upper_bank.limits.toml"
 design = "designs/upper_bank.json"
 
-# The partition is release 1.0's, rebuilt from its commit, with its own
-# TopMetal2 mesh added by release 1.3 and fill in its GDS
+# Release 2.0 builds the partition through the whole flow, with its fill
 [files]
-synth = "build/base/build/upper_bank/synth/upper_bank.v"
-def = "build/grid/upper_bank/6_filled.def"
-gds = "build/grid/upper_bank/6_filled.gds"
+synth = "build/upper_bank/synth/upper_bank.v"
+def = "build/upper_bank/6_filled.def"
+gds = "build/upper_bank/6_filled.gds"
 
+# Hold the boundary to release 1.3's partition, rebuilt from its commit
 [frozen]
-start = "build/base/build/upper_bank/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-# VDD_SW and VSS gain the TopMetal2 mesh, its via arrays down to TopMetal1 and their pins on
-# TopMetal2, which replace the TopMetal1 pins. Every other net and every other shape of these
-# two stays as released.
-except = ["VDD_SW", "VSS"]
-reason = "release 1.3 adds the partition's TopMetal2 mesh with its TopVia2 and pins to release 1.0's database, and fill to its GDS"
+start = "build/release_1_3/build/grid/upper_bank/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout inside release 1.3's outline, ports, pin shapes and pin order"
 
 [decks]
 density = true
