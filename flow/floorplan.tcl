@@ -73,7 +73,7 @@ set die_box [[design_block] getDieArea]
 set die_width  [dbu_to_um [$die_box xMax]]
 set die_height [dbu_to_um [$die_box yMax]]
 
-# Place macros and pins for this level
+# Place macros for this level
 source $flow_dir/floorplan_$level.tcl
 
 # Hold the registers that capture each SRAM's read data at its pins
@@ -88,8 +88,10 @@ foreach master $sram_masters {
 cut_rows -halo_width_x $halo_pin_edge -halo_width_y $halo_pin_edge
 
 set_routing_layers -signal $signal_layers
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-    -min_distance $pin_spacing -corner_avoidance 20
+
+# Place every signal pin where release 1.3 has it, since release 2.0 keeps
+# that boundary
+source $flow_dir/pins_$level.tcl
 
 report_design_area
 write_db $level_dir/1_floorplan.odb

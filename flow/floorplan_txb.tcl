@@ -1,4 +1,4 @@
-# Top macros and pins
+# Top macros
 
 set core_width  [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
@@ -73,31 +73,6 @@ place_fixed $next_pointers $next_x $next_y R0
 
 foreach inst [concat [list $free_list $next_pointers] $tables] {
     add_halo $inst [sram_pin_side $inst] $halo_pin_edge $halo_other_edge
-}
-
-# Put ingress and the pass-through input on the west edge, the pass-through
-# output in the band on the east edge, egress, requests and commands on the
-# south edge, and the register port, power control and test on the north
-set middle_y [expr {$die_height / 2}]
-set free_list_east [dbu_to_um [[$free_list getBBox] xMax]]
-set south_begin [expr {$free_list_east + 20}]
-set south_end   [expr {$bank_x - 20}]
-set middle_x    [expr {min($die_width / 2, $south_end - 15)}]
-set pin_groups [list \
-    [port_names s_axis_*] \
-        left:[expr {0.10 * $die_height}]-[expr {0.45 * $die_height}] \
-    [port_names fh_dl_in*] \
-        left:[expr {$middle_y - 125}]-[expr {$middle_y + 125}] \
-    [port_names fh_dl_out*] \
-        right:$band_bottom-$band_top \
-    [port_names clk_core rst_core_n] \
-        bottom:[expr {$middle_x - 15}]-[expr {$middle_x + 15}] \
-    [port_names m_axis_* rd_req_* cmd_* rsp_*] \
-        bottom:$south_begin-$south_end \
-    [port_names reg_* clk_reg rst_reg_n pwr_* scan_* test_mode] \
-        top:[expr {$core_x0 + $west_strip}]-[expr {$partition_x - 20}]]
-foreach {names region} $pin_groups {
-    set_io_pin_constraint -pin_names $names -region $region
 }
 
 # Hold the pass-through's first stage mid-west and its second stage in the

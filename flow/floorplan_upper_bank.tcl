@@ -1,4 +1,4 @@
-# Partition macros and pins
+# Partition macros
 
 # Place the four macros in two rows, flush east, with their pin edges
 # facing the channel, so the top row is R0 and the bottom row MX
@@ -23,8 +23,3 @@ foreach inst $macros column {0 1 0 1} row {bottom bottom top top} {
     }
     add_halo $inst [sram_pin_side $inst] $halo_pin_edge $halo_other_edge
 }
-
-# Spread every port along the west edge
-set_io_pin_constraint -direction input -region left:*
-set_io_pin_constraint -direction output -region left:*
-set pin_spacing [expr {max($pin_spacing, 0.8 * ($die_height - 40) / [llength [[design_block] getBTerms]])}]

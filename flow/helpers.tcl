@@ -27,17 +27,6 @@ proc compare_names {a b} {
     return [string compare -nocase [$a getName] [$b getName]]
 }
 
-# Return the names of the ports that match the patterns
-proc port_names {args} {
-    set names {}
-    foreach pattern $args {
-        foreach port [get_ports -quiet $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
-}
-
 # Snap a distance down to a pitch
 proc snap_down {value pitch} {
     return [expr {floor($value / $pitch + 1e-6) * $pitch}]

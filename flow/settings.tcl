@@ -66,11 +66,6 @@ set capture_rows     4
 set halo_pin_edge    8.0
 set halo_other_edge  15.0
 
-# Pins
-set pin_hor_layers   {Metal3}
-set pin_ver_layers   {Metal2}
-set pin_spacing      0.42
-
 # Routing
 set signal_layers    Metal1-Metal5
 

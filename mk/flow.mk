@@ -109,7 +109,7 @@ $(TOP)/synth/txb.v: $(TOP)/synth.stamp
 # $(1) level, $(2) views that the level reads
 define level_stages
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v $(2) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/floorplan.tcl flow/floorplan_$(1).tcl $(FLOW_COMMON) $(SDC_ALL) $(SDC_$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl $(FLOW_COMMON) $(SDC_ALL) $(SDC_$(1)))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout_stage,$(1),floorplan)

@@ -48,3 +48,11 @@ reference:
 	@cd $(REFERENCE_BUILD) && sha256sum grid/upper_bank/6_final.def grid/txb/6_final.def \
 	    grid/upper_bank/6_filled.gds grid/txb/6_filled.gds | tee $(abspath $(REFERENCE))/checksums.txt
 
+# Write the signal pins of release 1.3's final layouts as the floorplan's
+# pin placement of each level. The files are committed, so that the flow
+# needs no reference build.
+.PHONY: pin-placement
+pin-placement: reference
+	$(foreach level,upper_bank txb, \
+	    python3 scripts/pin_placement.py --source "release 1.3 (commit $(shell git rev-parse --short $(REFERENCE_COMMIT)))" \
+	        $(REFERENCE_DEF_$(level)) flow/pins_$(level).tcl &&) true

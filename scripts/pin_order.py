@@ -23,14 +23,17 @@ def read_def(path):
             continue
         direction = re.search(r"\+ DIRECTION (\w+)", entry)
         layer = re.search(r"\+ LAYER (\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        placed = re.search(r"\+ (?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
         if layer is None or placed is None:
             sys.exit(f"pin_order: pin {name.group(1)} has no placed shape")
-        x, y = (int(value) for value in placed.groups())
+        if placed.group(3) != "N":
+            sys.exit(f"pin_order: pin {name.group(1)} is turned {placed.group(3)}")
+        x, y = (int(value) for value in placed.group(1, 2))
         pins.append({
             "name": name.group(1).replace("\\", ""),
             "direction": direction.group(1).lower() if direction else "inout",
             "layer": layer.group(1),
+            "shape": tuple(int(value) for value in layer.group(2, 3, 4, 5)),
             "x": x,
             "y": y,
         })
