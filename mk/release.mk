@@ -39,5 +39,34 @@ signoff:
 # The project's own checks on the final netlists, parasitics, views and
 # filled layouts of both levels
 checks-release:
-	$(MAKE) checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault
+	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault
 
+# Supply pins of both levels against release 1.3's. The frozen check of
+# sign-off compares signal pins and TopMetal2 wires, but not the shapes of
+# supply pins, which are the top's sixteen taps and the partition's mesh.
+BOUNDARY_OUT = $(BUILD)/checks/boundary
+FAULT_boundary := tests/cases/supply_pin_moved.sed
+
+.PHONY: check-boundary check-boundary-fault
+
+check-boundary:
+	@status=0; \
+	$(foreach level,upper_bank txb, \
+	    python3 scripts/supply_pins.py --level $(level) $(REFERENCE_DEF_$(level)) $(BUILD)/$(level)/6_filled.def || status=1;) \
+	exit $$status
+	@$(MAKE) --no-print-directory check-boundary-fault
+
+# Move one of the partition's supply pins in a copy of the reference, which
+# the check must find
+check-boundary-fault:
+	@mkdir -p $(BOUNDARY_OUT)
+	@sed -f $(FAULT_boundary) $(REFERENCE_DEF_upper_bank) > $(BOUNDARY_OUT)/pin_moved.def
+	@if cmp -s $(REFERENCE_DEF_upper_bank) $(BOUNDARY_OUT)/pin_moved.def; then \
+	    echo "$(FAULT_boundary) changes nothing"; exit 1; fi
+	@echo "Running the supply pin check on $(notdir $(FAULT_boundary)), which must fail"
+	@if python3 scripts/supply_pins.py --level upper_bank $(BOUNDARY_OUT)/pin_moved.def $(BUILD)/upper_bank/6_filled.def \
+	    > $(BOUNDARY_OUT)/pin_moved.log 2>&1; then \
+	    echo "  supply pins passed a moved pin"; exit 1; \
+	elif ! grep -q 'lost TopMetal2 (25.000, 870.000)' $(BOUNDARY_OUT)/pin_moved.log; then \
+	    echo "  supply pins failed, but not on the moved pin ($(BOUNDARY_OUT)/pin_moved.log)"; exit 1; fi
+	@echo "  fails as it must: $$(grep -m1 'lost' $(BOUNDARY_OUT)/pin_moved.log | sed 's/^ *//')"

@@ -11,6 +11,8 @@ gds = "build/upper_bank/6_filled.gds"
 [frozen]
 start = "build/release_1_3/build/grid/upper_bank/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+# The check compares signal pins alone. The supply pins, which are the top's sixteen taps and the
+# partition's TopMetal2 mesh, are held to release 1.3 by the project's check-boundary.
 reason = "release 2.0 is a new layout inside release 1.3's outline, ports, pin shapes and pin order"
 
 [decks]
