@@ -145,13 +145,25 @@ check-scan-fault:
 	$(call check_must_fail,scan shift on $(notdir $(FAULT_scan)),$(CHECKS_OUT)/scan/fault.f,scan_shift_tb,$(NETLIST_OPTIONS) +period_ns=$(SCAN_PERIOD_NS),$(FAULT_MESSAGE_scan),$(CHECKS_OUT)/scan/fault.log)
 
 # A plain flop joins a chain only behind a mux whose select is scan_en. Tie
-# that select on the netlist and the chain must stop there.
+# that select and the chain must stop there. The case needs such a mux,
+# which release 1.3's top has in front of its supply-loss flag, so it runs
+# on the netlists of the rebuilt release 1.3.
 FAULT_scan_mux := tests/cases/scan_mux_select_tied.sed
+SCAN_MUX_NETLIST_txb ?= $(BUILD)/release_1_3/build/eco/txb/6_final.v
+SCAN_MUX_NETLIST_upper_bank ?= $(BUILD)/release_1_3/build/base/build/upper_bank/6_final.v
 
 check-scan-mux-fault:
-	$(call check_need_netlists,$(NETLISTS))
-	$(call check_apply_fault,$(FAULT_scan_mux),$(CHECKS_OUT)/scan/mux_fault/txb.v)
-	@if python3 scripts/scan_chains.py --top $(CHECKS_OUT)/scan/mux_fault/txb.v --partition $(NETLIST_upper_bank) \
+	$(call check_need_netlists,$(SCAN_MUX_NETLIST_txb) $(SCAN_MUX_NETLIST_upper_bank))
+	@mkdir -p $(CHECKS_OUT)/scan/mux_fault
+	@sed -f $(FAULT_scan_mux) $(SCAN_MUX_NETLIST_txb) > $(CHECKS_OUT)/scan/mux_fault/txb.v
+	@if cmp -s $(SCAN_MUX_NETLIST_txb) $(CHECKS_OUT)/scan/mux_fault/txb.v; then \
+	    echo "$(FAULT_scan_mux) changes nothing in $(SCAN_MUX_NETLIST_txb)"; exit 1; fi
+	@echo "Applied $(FAULT_scan_mux) to $(SCAN_MUX_NETLIST_txb)"
+	@if ! python3 scripts/scan_chains.py --top $(SCAN_MUX_NETLIST_txb) --partition $(SCAN_MUX_NETLIST_upper_bank) \
+	    $(foreach m,$(PDK_CELLS)/sg13g2_stdcell.v $(CHECK_SRAM_MODELS),--cells $(m)) \
+	    --include $(CHECKS_OUT)/scan/mux_fault/good_chains.svh > $(CHECKS_OUT)/scan/mux_fault/good.log 2>&1; then \
+	    echo "scan chains failed on release 1.3's netlist before the case ($(CHECKS_OUT)/scan/mux_fault/good.log)"; exit 1; fi
+	@if python3 scripts/scan_chains.py --top $(CHECKS_OUT)/scan/mux_fault/txb.v --partition $(SCAN_MUX_NETLIST_upper_bank) \
 	    $(foreach m,$(PDK_CELLS)/sg13g2_stdcell.v $(CHECK_SRAM_MODELS),--cells $(m)) \
 	    --include $(CHECKS_OUT)/scan/mux_fault/scan_chains.svh > $(CHECKS_OUT)/scan/mux_fault/trace.log 2>&1; then \
 	    echo "scan chains passed a chain whose scan mux is tied off"; exit 1; \
