@@ -13,8 +13,9 @@ SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.txt
 define release_step
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "=== $(1)"
-	@start=$$(date +%s); $(2) || exit 1; \
-	echo "$(1) $$(($$(date +%s) - start)) s" | tee -a $(SIGNOFF_TIMES)
+	@start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(($$(date +%s) - start)) s$$([ $$status -eq 0 ] || echo ', failed')" | tee -a $(SIGNOFF_TIMES); \
+	exit $$status
 endef
 
 signoff-upper:
