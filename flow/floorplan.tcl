@@ -93,5 +93,16 @@ set_routing_layers -signal $signal_layers
 # that boundary
 source $flow_dir/pins_$level.tcl
 
+# Stop on a port that the file leaves without a pin
+set unplaced {}
+foreach bterm [[design_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no pin in pins_$level.tcl: [lrange [lsort $unplaced] 0 9]"
+}
+
 report_design_area
 write_db $level_dir/1_floorplan.odb
