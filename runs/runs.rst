@@ -259,3 +259,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 55.2%
+   * - release 2.0 flow on the present RTL, pins placed by the flow (release 2.0 trial record)
+     - ``txb``
+     - fill; frozen failed on 793 pins
+     - +0.447, flow's timer
+     - 0
+     - +0.061, flow's timer
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 2.0 flow on the present RTL, pins of release 1.3 (release 2.0 trial record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.239
+     - 0
+     - +0.123
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.0 flow on the present RTL, pins of release 1.3 (release 2.0 trial record)
+     - ``txb``
+     - SIGNOFF FAIL on record alone
+     - +0.787
+     - 0
+     - +0.081
+     - 0
+     - 0, density clean
+     - 55.2%

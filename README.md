@@ -45,13 +45,15 @@ This closes both pending rows of release 1.2 (`upper_bank:drc:rule/TM2.c` and `t
 
 Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.2, run `make signoff` in a checkout of commit `7f2ddaa`, and release 1.1 in one of `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
 
+Release 2.0 is a re-spin with new RTL through the whole flow at both levels, with release 1.3's boundary and no metal-only stage. `make signoff` now builds it: the flow of both levels to the filled GDS, release 1.3 rebuilt from its commit, sign-off of each level with the frozen check against release 1.3, and the project's checks. The pins of both levels are placed from release 1.3's layout (`flow/pins_*.tcl`, written by `make pin-placement`), and `make check-boundary` holds the supply pins to release 1.3's, which the frozen check does not compare. A trial on the present RTL passed every sign-off check and every project check at both levels but the top's record check, whose file still holds release 1.3's figures (trial record in [runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The figures in the table above are release 1.3's.
+
 Known limits, none of them a missed target:
 
 - A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4. A random search once measured 5 after a one-beat grant (review row P3), not yet reproduced within the stated conditions.
 - For 3 cycles after a `BIST_START` write the data ports still accept transfers (review row P2), and after a power-down request the ingress can hold `s_axis_tready` low for about 255 cycles while the drain discards upper blocks (row P4). Both are open.
 - The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
 - The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed, and the IR drop of the two levels is summed from one run each, which counts part of the partition's straps twice.
-- The full flow's grid stage builds the same ownership as the release, but the full flow was run with it only through global placement of the top.
+- The partition's TopMetal1 straps end 0.22 um outside its outline to enclose the via stacks on its edge rails, which leaves 70 router markers in the partition's own flow. Sign-off's routing, DRC and LVS pass on them.
 - The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
 - Seven mutants of the sign-off draw survive, each argued unobservable at the ports, one with a proof ([runs/mutants.rst](runs/mutants.rst)).
 
@@ -64,18 +66,18 @@ Known limits, none of them a missed target:
 | `make model-check` | The reference model replayed over the testbench transcripts |
 | `make model` | The protocol models (outside CI) |
 | `make place` | Both levels through detailed placement |
-| `make handoff` | Both levels of the current RTL through the whole flow to GDS, with the hand-off views in `build/txb/handoff/`. This layout is not the released one |
+| `make handoff` | Both levels of the RTL through the whole flow to their filled GDS, with the hand-off views in `build/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
+| `make fill` | The fill stage of both levels, with a density report per layer and window (`reports/fill.rpt`) |
+| `make reference` | Release 1.3 rebuilt from its commit `a42f9b2` with that commit's own files, under `build/release_1_3/`, as the boundary that release 2.0 keeps |
 | `make base` | Release 1.0 rebuilt from its commit `824c9ba` with that commit's own files, under `build/base/` |
-| `make eco` | Release 1.1's top: the metal-only change applied to release 1.0's top (stages in `eco/`) |
-| `make grid-handoff` | Release 1.3: the partition's TopMetal2 mesh moved into release 1.0's partition and out of release 1.1's top (`eco/grid_*.tcl`), both levels filled, with the hand-off views in `build/grid/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
-| `make fill` | The fill stage of both levels in the full flow, with a density report per layer and window (`reports/fill.rpt`); the release fills in `make grid` |
 | `make fill-timing` | Both levels extracted with and without their fill, and timed flat in every mode at the slow and fast corners |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
-| `make signoff` | Release 1.0 rebuilt, release 1.1 built on it, the grid change of release 1.3 applied to both levels, both levels filled and signed off, then the project's own checks (`make checks-release`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff` | Both levels of the RTL through the whole flow (`make handoff`), release 1.3 rebuilt for the boundary (`make reference`), sign-off of the partition and then of the top, then the project's own checks (`make checks-release`), with the time of each step in `build/signoff/times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make check-boundary` | The supply pins of both levels against those of release 1.3, with its planted bad input |
 
-To rebuild release 1.2, 1.1 or 1.0 as it was built, check out commit `7f2ddaa`, `b3056ad` or `824c9ba` and run `make signoff` there. `make base` in this checkout rebuilds release 1.0 and needs the repository's history.
+To rebuild release 1.3, 1.2, 1.1 or 1.0 as it was built, check out commit `a42f9b2`, `7f2ddaa`, `b3056ad` or `824c9ba` and run `make signoff` there. `make reference` and `make base` in this checkout rebuild releases 1.3 and 1.0 and need the repository's history.
 
 You need these tools: the `signoff` command (the project's sign-off, required), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` installs rumur from Debian's packages. `.ci/run` installs what the CI run needs and calls `make ci`.
 
