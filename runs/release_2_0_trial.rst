@@ -224,7 +224,7 @@ It took 35 min 19 s and ended with exit 0. The flow and the reference were up to
    SIGNOFF PASS upper_bank: 29 passed; not applicable: rebuilt, levels, goals, faults, record
    SIGNOFF PASS txb: 31 passed; not applicable: rebuilt, faults, record
 
-A run that writes the record skips the record check. The figures equal those of the second run above. The ``runs/signoff.csv`` that it wrote was not committed, since the trial's RTL is not release 2.0's.
+``make ci THREADS=8 CPU_SET=0-7`` passed afterwards on the same build in 6 min 39 s (7 of 7 steps, the flow through global placement already up to date). A run that writes the record skips the record check. The figures equal those of the second run above. The ``runs/signoff.csv`` that it wrote was not committed, since the trial's RTL is not release 2.0's.
 
 Not run or open
 ---------------
