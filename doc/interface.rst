@@ -139,7 +139,7 @@ While a grant streams, up to two further requests are looked up and wait in orde
    * - request timing
      - its request was accepted at least 14 edges before the edge that takes the last beat of the grant ahead of it
    * - commands
-     - no rewind of the grant's queue, and no acknowledge of its queue that holds requests (see `Command port`_), was accepted between the request of the grant ahead and the grant's last beat
+     - no rewind of the grant's queue, and no acknowledge of its queue after a rewind (see `Command port`_), was accepted between the request of the grant ahead and the grant's last beat
 
 The first grant after the egress was idle can show one idle cycle after its first beat when its cursor lies in the last word of a block, because its cursor block's entry is read only after the lookup.
 
@@ -154,7 +154,7 @@ Outside the conditions the idle cycles are bounded as follows.
      - at most 4
    * - a rewind of a queue in the rotation, counted over all grants from the rewind's accepting edge to the last beat of the first grant of its queue after it
      - at most 3 in all
-   * - an acknowledge that holds requests, for the first grant of its queue after it
+   * - the first acknowledge of a queue after a rewind, for the first grant of its queue after it
      - up to the acknowledge's own time (see `Command port`_)
    * - staging buffer below 8 words
      - at most 3
@@ -239,7 +239,7 @@ Commands are executed one at a time. ``cmd_ready`` goes low on the edge that acc
 
 An acknowledge deletes whole SDUs from the head of the queue while their total stays within ``cmd_bytes``. An acknowledge that ends inside an SDU deletes the SDUs before it and keeps that one. An acknowledge of an empty queue deletes nothing and reports an error, unless ``cmd_bytes`` is zero. Each acknowledge response with ``rsp_error`` counts one in ``ACK_ERROR_COUNT``; the reserved operation is not counted.
 
-What an acknowledge may delete depends on whether a grant of its queue is outstanding when it is accepted. A grant is outstanding from the edge that accepts its request until the edge that takes its last beat, and a request accepted on the command's own accepting edge counts as earlier than the command. The cursor that an acknowledge compares with is the one that the earlier grants of its queue leave.
+What an acknowledge may delete depends on whether its queue has been rewound since the queue's last acknowledge. The cursor that an acknowledge compares with is the one that the earlier grants of its queue leave, and a request accepted on the command's own accepting edge counts as earlier than the command.
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +248,18 @@ What an acknowledge may delete depends on whether a grant of its queue is outsta
      - Deletes
      - Cursor
      - Read requests of its queue accepted after it
-   * - of sent data: a grant of its queue is outstanding
-     - only SDUs that lie wholly before the cursor, so it stops at the SDU that holds the cursor unless every held byte has been sent
+   * - any acknowledge of a queue not rewound since its last acknowledge
+     - only SDUs that lie wholly before the cursor, so it stops at the SDU that holds the cursor unless every held byte has been sent, and reports the difference with ``rsp_error``
      - unchanged
      - not held, served as usual
-   * - that may reach the cursor: no grant of its queue is outstanding
+   * - the first acknowledge of a queue after a rewind
      - any SDUs, sent or not
      - moves to the first byte of the new head if it lay in a deleted SDU
      - held until its last table write, so their grants see its result
 
-An acknowledge of sent data also waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. In normal use a queue's data is acknowledged only after it has been sent, and the first kind applies. To drop data that has not been sent, for example after a rewind, send the acknowledge while no grant of the queue is outstanding.
+Every acknowledge waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. An acknowledge therefore deletes data at or past the cursor only after a rewind of its queue. To drop data that has not been sent, rewind the queue and then acknowledge it.
 
-A response comes at most 16 + 4n edges after the later of the accepting edge and the edge that takes the last beat of the last earlier grant of its queue, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
+A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
 
 Requests on one queue
 ---------------------
@@ -277,10 +277,12 @@ The design serializes operations on one queue as follows. An operation counts as
      - The earlier grants send their data as requested. The cursor moves to the head and stays there, and their cursor updates are dropped.
    * - Read request for q accepted after a rewind of q
      - The request is accepted, and its lookup waits until the rewind's table write, so its grant starts at the head. Later requests for other queues wait behind it.
-   * - Acknowledge of q while a grant for q is outstanding
-     - Deletes only data that the earlier grants have sent, as `Command port`_ states. Read requests of q accepted after it are served as usual.
-   * - Acknowledge of q while no grant for q is outstanding
+   * - Acknowledge of q with no rewind of q since the last acknowledge of q
+     - Deletes only data that the earlier grants have sent and stops at the SDU that holds the cursor, as `Command port`_ states. Read requests of q accepted after it are served as usual.
+   * - First acknowledge of q after a rewind of q
      - May delete data not yet sent. Read requests of q accepted after it wait until its last table write, so their grants see its result.
+   * - Acknowledge of q that deletes every held byte while grants for q accepted after it are in flight
+     - Those grants send nothing of the deleted data. A later request reads the queue as the acknowledge leaves it.
    * - Size query of q at any time
      - Reports the bytes and blocks held, and holds no request. The grants in flight do not change these figures.
    * - SDU committed to q while a grant for q is in flight

@@ -203,7 +203,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge whose walk frees the block that held its first pass's cursor marks the grants of its queue in the same way, one cycle after that free. This happens only when every held byte had been sent, and the queue is then empty or holds only SDUs linked during the walk, so the grants in flight send nothing more of the deleted data and later lookups read the tables.
 
 Table slots
 ~~~~~~~~~~~
@@ -255,6 +255,9 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * A lookup that takes its position from the tables is issued only while no transmit update of its queue waits in the egress.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
+* A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
+* An acknowledge waits until every grant of its queue that continues another grant has started, because such a grant re-reads the old tail's entry when it starts, and that block may be one the walk frees.
+* A release walk starts only while no acknowledge is past its wait. Its commit would otherwise publish the acknowledge's kept frees before that acknowledge's last pass, which re-reads the last freed block's entry.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
 * The walk compares every freed block, and the kept block, with the cursor block read by its first pass. On a match the cursor moves to the new head with offset 0, unless a transmit update has moved the cursor since.
 * The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
@@ -274,16 +277,16 @@ The table macros have no read-write conflict handling. The queue manager therefo
      - the lookup of every earlier request
      - held until its first pass enters the tables
      - send their data, transmit updates dropped
-   * - acknowledge with an earlier grant outstanding
-     - the last word read of every earlier grant, and their transmit updates
+   * - acknowledge of a queue that is not rewound
+     - the last word read of every earlier grant, their transmit updates, and the start of every grant of the queue that continues another
      - not held
-     - earlier ones read their data before the walk starts, and the walk stops at the SDU that holds the cursor of its first pass
-   * - acknowledge with no earlier grant outstanding
-     - nothing
+     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent. A walk that frees the cursor's block marks the grants in flight as rewound.
+   * - acknowledge of a rewound queue
+     - as above
      - held until its last pass enters the tables, or until its response when it deletes nothing
-     - none
+     - earlier ones read their data before the walk starts
 
-A grant is outstanding from the edge that accepts its request until the edge that takes its last beat. The egress tells the queue manager in the cycle after the command's accepting edge whether one is, from the grants in its request register, lookup stages, waiting slots and sequencer and the words of the queue still in its read pipeline, staging buffer and output register. Freed blocks of an acknowledge with an earlier grant outstanding can never be read again by it, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks.
+Freed blocks of an acknowledge can never be read again by an earlier grant, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks. A later grant reads from the cursor on, which the walk of a queue that is not rewound never passes, and a later grant of a rewound queue is looked up only after the last pass.
 
 Free list
 ---------
