@@ -48,7 +48,6 @@ module egress #(
     input  logic         command_hold,
     input  logic         rewind_pass,
     input  logic [7:0]   command_queue,
-    output logic         command_outstanding,
     output logic         command_grants_done,
     output logic         command_request_waiting,
 
@@ -1077,7 +1076,6 @@ module egress #(
     logic       active_of_command;
     logic [2:0] older_now;
     logic       command_grant_leaves;
-    logic       words_of_command;
 
     assign request_of_command = request_valid_q && (request_queue_q == command_queue);
     assign lookup1_of_command = lookup1_valid_q && (lookup1_queue_q == command_queue);
@@ -1316,28 +1314,6 @@ module egress #(
     assign m_axis_tdest  = out_dest_q;
     assign m_axis_tlast  = out_last_q;
     assign m_axis_tvalid = out_valid_q;
-
-    // A grant is outstanding until its last beat is taken, so its words count wherever they are
-    logic staging_of_command;
-
-    always_comb begin
-        staging_of_command = 1'b0;
-        for (int index = 0; index < STAGING_DEPTH; index++) begin
-            if (staging_valid_q[index] && staging_meta_q[index][META_WIDTH-1 -: 8] == command_queue) begin
-                staging_of_command = 1'b1;
-            end
-        end
-    end
-
-    assign words_of_command = (stage_a_valid_q && stage_a_meta_q[META_WIDTH-1 -: 8] == command_queue)
-                              || (stage_b_valid_q && stage_b_meta_q[META_WIDTH-1 -: 8] == command_queue)
-                              || (stage_c_valid_q && stage_c_meta_q[META_WIDTH-1 -: 8] == command_queue)
-                              || staging_of_command
-                              || (flush_q && flush_queue_q == command_queue)
-                              || (out_valid_q && out_dest_q == command_queue);
-
-    assign command_outstanding = request_of_command || lookup1_of_command || lookup2_of_command
-                                 || pending_of_command || queued_of_command || active_of_command || words_of_command;
 
     assign busy = request_valid_q || lookup1_valid_q || lookup2_valid_q || pending_valid_q || queued_valid_q || active_q
                   || update_valid_q || spare_valid_q || (inflight_q != '0) || flush_q || out_valid_q;

@@ -73,7 +73,6 @@ module queue_manager (
     output logic        command_hold,
     output logic        rewind_pass,
     output logic [7:0]  command_queue,
-    input  logic        command_outstanding,
     input  logic        command_grants_done,
     input  logic        command_request_waiting,
 
@@ -213,6 +212,7 @@ module queue_manager (
     logic        command_fresh_q;
     logic        command_reach_q;
     logic [2:0]  command_passed_q;
+    logic [255:0] rewound_q;
 
     // Walk
     logic [1:0]  walk_state_q;
@@ -839,15 +839,13 @@ module queue_manager (
     assign last_done  = (stage2_op_q == OP_LAST);
     assign walk_idle  = (walk_state_q == WALK_IDLE);
 
-    // An acknowledge may reach the cursor only when no grant of its queue is outstanding as it is
-    // accepted. It then holds the later requests of its queue; otherwise it deletes sent data only,
-    // once the grants taken before it have read their data and written their transmit updates.
-    assign reach_now = command_fresh_q ? !command_outstanding : command_reach_q;
+    // Only the first acknowledge after a rewind of its queue may pass the cursor, and it holds the
+    // later requests of its queue. Every acknowledge waits for the grants taken before it.
+    assign reach_now = command_reach_q;
 
     always_comb begin
         case (command_op_q)
-            CMD_ACK: command_go = walk_idle && !release_valid
-                                  && (reach_now || (!command_fresh_q && command_grants_done));
+            CMD_ACK: command_go = walk_idle && !release_valid && !command_fresh_q && command_grants_done;
             CMD_REWIND: command_go = !command_request_waiting;
             default: command_go = 1'b1;
         endcase
@@ -930,10 +928,20 @@ module queue_manager (
             command_fresh_q  <= 1'b0;
             command_reach_q  <= 1'b0;
             command_passed_q <= '0;
+            rewound_q        <= '0;
         end else begin
             command_fresh_q <= command_accept;
-            if (command_fresh_q) begin
-                command_reach_q <= !command_outstanding;
+            if (command_accept) begin
+                command_reach_q <= rewound_q[cmd_queue];
+            end
+
+            // Mark a queue rewound until the end of its next acknowledge
+            if (init_busy_q) begin
+                rewound_q <= '0;
+            end else if (rewind_pass) begin
+                rewound_q[command_queue_q] <= 1'b1;
+            end else if (respond && (command_op_q == CMD_ACK)) begin
+                rewound_q[command_queue_q] <= 1'b0;
             end
 
             // Count the cycles that a table pass of the command is passed over

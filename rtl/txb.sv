@@ -223,7 +223,6 @@ module txb #(
     logic         command_hold;
     logic         rewind_pass;
     logic [7:0]   command_queue;
-    logic         command_outstanding;
     logic         command_grants_done;
     logic         command_request_waiting;
     logic         update_next_valid;
@@ -593,7 +592,6 @@ module txb #(
         .command_hold         (command_hold),
         .rewind_pass          (rewind_pass),
         .command_queue        (command_queue),
-        .command_outstanding  (command_outstanding),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
         .bist_enable          (bist_enable),
@@ -654,7 +652,6 @@ module txb #(
         .command_hold         (command_hold),
         .rewind_pass          (rewind_pass),
         .command_queue        (command_queue),
-        .command_outstanding  (command_outstanding),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
         .bank_read_enable     (bank_read_enable),
