@@ -46,7 +46,7 @@ module egress #(
     input  logic [15:0]  next_read_data,
     input  logic         command_start,
     input  logic         command_hold,
-    input  logic         rewind_pass,
+    input  logic         rewind_mark,
     input  logic [7:0]   command_queue,
     output logic         command_grants_done,
     output logic         command_request_waiting,
@@ -316,7 +316,7 @@ module egress #(
             lookup2_valid_q    <= lookup1_valid_q;
             lookup2_continue_q <= lookup1_continue_q;
             lookup2_link_q     <= lookup1_link_q;
-            lookup2_rewound_q  <= lookup1_rewound_q || (rewind_pass && lookup1_queue_q == command_queue);
+            lookup2_rewound_q  <= lookup1_rewound_q || (rewind_mark && lookup1_queue_q == command_queue);
             lookup2_queue_q    <= lookup1_queue_q;
             lookup2_bytes_q    <= lookup1_bytes_q;
         end
@@ -472,10 +472,10 @@ module egress #(
     logic        result_rewind_hit;
     logic        active_rewind_hit;
 
-    assign pending_rewind_hit = rewind_pass && (pending_queue_q == command_queue);
-    assign queued_rewind_hit  = rewind_pass && (queued_queue_q == command_queue);
-    assign result_rewind_hit  = rewind_pass && (lookup2_queue_q == command_queue);
-    assign active_rewind_hit  = rewind_pass && (grant_queue_q == command_queue);
+    assign pending_rewind_hit = rewind_mark && (pending_queue_q == command_queue);
+    assign queued_rewind_hit  = rewind_mark && (queued_queue_q == command_queue);
+    assign result_rewind_hit  = rewind_mark && (lookup2_queue_q == command_queue);
+    assign active_rewind_hit  = rewind_mark && (grant_queue_q == command_queue);
 
     assign start_from_result = lookup_result_valid && !pending_valid_q;
     assign start_now = sequencer_free && (pending_valid_q || start_from_result);
@@ -1100,8 +1100,17 @@ module egress #(
         end
     end
 
+    // A grant that continues another starts by re-reading the old tail's entry when the tail has
+    // moved, so an acknowledge also waits until every such grant of its queue has started.
+    logic continuing_of_command;
+
+    assign continuing_of_command = (lookup1_of_command && (lookup1_continue_q || lookup1_link_q))
+                                   || (lookup2_of_command && (lookup2_continue_q || lookup2_link_q))
+                                   || (pending_of_command && (pending_continue_q || pending_link_q))
+                                   || (queued_of_command && (queued_continue_q || queued_link_q));
+
     assign command_grants_done     = (older_count_q == 3'd0) && !(update_valid_q && update_older_q)
-                                     && !(spare_valid_q && spare_older_q);
+                                     && !(spare_valid_q && spare_older_q) && !continuing_of_command;
     assign command_request_waiting = request_valid_q && !request_held_q && (request_queue_q == command_queue);
 
     // ------------------------------------------------------------------

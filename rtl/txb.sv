@@ -221,7 +221,7 @@ module txb #(
     logic [15:0]  next_read_data;
     logic         command_start;
     logic         command_hold;
-    logic         rewind_pass;
+    logic         rewind_mark;
     logic [7:0]   command_queue;
     logic         command_grants_done;
     logic         command_request_waiting;
@@ -590,7 +590,7 @@ module txb #(
         .next_read_data       (next_read_data),
         .command_start        (command_start),
         .command_hold         (command_hold),
-        .rewind_pass          (rewind_pass),
+        .rewind_mark          (rewind_mark),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
@@ -650,7 +650,7 @@ module txb #(
         .next_read_data       (next_read_data),
         .command_start        (command_start),
         .command_hold         (command_hold),
-        .rewind_pass          (rewind_pass),
+        .rewind_mark          (rewind_mark),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
