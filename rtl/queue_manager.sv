@@ -870,7 +870,9 @@ module queue_manager (
     assign rewind_mark   = rewind_pass || cursor_freed_q;
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);
-    assign release_ready  = walk_idle && (command_state_q != COMMAND_FIRST) && (command_state_q != COMMAND_FIRST_PIPE);
+    // Hold a release while an acknowledge's frees are uncommitted, because the release's commit
+    // would publish them before the last pass has re-read the last freed block's entry
+    assign release_ready  = walk_idle && ((command_state_q == COMMAND_IDLE) || (command_state_q == COMMAND_WAIT));
     assign walk_start_release = release_valid && release_ready;
 
     logic        respond;
