@@ -203,7 +203,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge whose walk frees the block that held its first pass's cursor marks the grants of its queue in the same way, one cycle after that free. This happens only when every held byte had been sent, and the queue is then empty or holds only SDUs linked during the walk, so the grants in flight send nothing more of the deleted data and later lookups read the tables.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge whose walk frees the block that held its first pass's cursor marks the grants of its queue in the same way, one cycle after that free. For a queue that is not rewound this happens only when every held byte had been sent, and the queue is then empty or holds only SDUs linked during the walk. The grants in flight then send nothing more of the deleted data, and later lookups read the tables. A rewound queue has no grant in flight at that point, because its later requests are held.
 
 Table slots
 ~~~~~~~~~~~
