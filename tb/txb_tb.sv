@@ -251,6 +251,10 @@ module txb_tb #(
     int cursor_offset [256];
     longint last_sdu_end [256];
 
+    // Set by a rewind and cleared by the next acknowledge of the queue. Only an
+    // acknowledge that finds it set may delete data at or past the cursor.
+    bit rewound [256];
+
     // Operations of a queue in order: a grant, then what waits for it, a rewind and a
     // move of the cursor off acknowledged SDUs. A waiting command keeps the head index
     // of its own turn, because later acknowledges move head_index at once.
@@ -411,6 +415,7 @@ module txb_tb #(
             cursor_index[q] = 0;
             cursor_offset[q] = 0;
             last_sdu_end[q] = -100;
+            rewound[q] = 1'b0;
         end
         open_grants.delete();
         grant_active = 1'b0;
@@ -435,6 +440,7 @@ module txb_tb #(
             cursor_index[q] = queue_sdus[q].size();
             cursor_offset[q] = 0;
             queue_operations[q].delete();
+            rewound[q] = 1'b0;
         end
         settling_blocks.delete();
         free_expected = 256;
@@ -682,7 +688,8 @@ module txb_tb #(
         case (op)
             OP_ACK: begin
                 int limit;
-                limit = grant_outstanding(queue) ? sent_limit(queue) : queue_sdus[queue].size();
+                limit = rewound[queue] ? queue_sdus[queue].size() : sent_limit(queue);
+                rewound[queue] = 1'b0;
                 count = head_index[queue];
                 while (count < limit && response.bytes + queue_sdus[queue][count].length <= bytes) begin
                     response.bytes += queue_sdus[queue][count].length;
@@ -699,6 +706,7 @@ module txb_tb #(
                     ack_error_expected++;
             end
             OP_REWIND: begin
+                rewound[queue] = 1'b1;
                 if (queue_operations[queue].size() == 0) begin
                     cursor_index[queue] = head_index[queue];
                     cursor_offset[queue] = 0;
@@ -1101,7 +1109,7 @@ module txb_tb #(
             end
             if (cmd_valid && cmd_ready) begin
                 $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
-                if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue))) begin
+                if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && rewound[cmd_queue])) begin
                     hold_t hold;
                     hold.queue = cmd_queue;
                     hold.rewind = (cmd_op == 2'(OP_REWIND));
@@ -1623,6 +1631,12 @@ module txb_tb #(
     endtask
 
     task automatic command_done(int op, int queue, int bytes);
+        // rewind first where an acknowledge would delete unsent data
+        if (op == OP_ACK && !rewound[queue] && !command_open && !cmd_valid && !grant_outstanding(queue)
+            && pending_bytes(queue) > 0 && bytes > sent_whole_bytes(queue)) begin
+            command(OP_REWIND, queue, 0);
+            wait_response();
+        end
         command(op, queue, bytes);
         wait_response();
     endtask
