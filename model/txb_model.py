@@ -446,7 +446,8 @@ class TransmitBuffer:
 
     def bist_status(self, cycle, value, start):
         """Settle a pending BIST_START by a STATUS read that began after its acknowledge."""
-        if self.bist_closed is not None and not value & STATUS_BIST_BUSY and value & STATUS_READY:
+        # BIST has ended once BIST_BUSY clears, even while READY still waits for the initialization
+        if self.bist_closed is not None and not value & STATUS_BIST_BUSY:
             return self.bist_ended()
         if not self.bist_writes or start <= self.bist_writes[0]:
             return None
