@@ -4,33 +4,33 @@
 -- grant that sends a tail block ends at the end of the queued data.
 -- FORWARD_DEPTH is the number of written words that a capture compares
 -- with: 1 is the write stage alone, 3 adds the two words written before it.
--- LINK_READ_RETRY repeats a next-pointer read that meets a link write to the
--- same block on one edge. COMMAND_WAITS_FOR_LOOKUP counts a lookup in the
--- pipeline as a grant in flight. LOOKUP_WAITS_FOR_EARLIER_GRANT holds a
--- lookup while a lookup of its queue is in the pipeline or a grant of its
--- queue is held, unless the newest grant ahead is a held live grant of that
--- queue, in which case the new grant continues from where that one ends.
--- ZERO_CONTINUATION_WAITS makes a continuing grant of budget 0 a zero grant,
--- which no lookup continues.
+-- The other switches remove one rule each, as listed in the models document.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
-  MAX_BUDGET: 2;
+  MIN_BUDGET: 1;
+  MAX_BUDGET: 1;
+  MIN_ACKNOWLEDGE: 2;
   MAX_ACKNOWLEDGE: 2;
+  GRANT_SLOTS: 2;
   FORWARD_DEPTH: 3;
   LINK_READ_RETRY: true;
-  COMMAND_WAITS_FOR_LOOKUP: true;
-  LOOKUP_WAITS_FOR_EARLIER_GRANT: true;
-  ZERO_CONTINUATION_WAITS: true;
-  GRANT_SLOTS: 3;
+  REWIND_HOLDS_LATER_REQUESTS: true;
+  REWIND_DROPS_UPDATES: true;
+  ACK_STOPS_AT_CURSOR: true;
+  ACK_STOPS_AT_CONTINUED_TAIL: true;
+  ACK_HOLDS_LATER_REQUESTS: true;
+  UPDATE_COUNTS_AS_OUTSTANDING: true;
+  STARVE_LIMIT: 4;
 
 type
   queue_t: scalarset(QUEUE_COUNT);
   block_t: scalarset(BLOCK_COUNT);
   blocks_t: 0..2*BLOCK_COUNT;
   entry_t: 0..2*BLOCK_COUNT-1;
-  budget_t: 0..MAX_BUDGET;
-  acknowledge_t: 1..MAX_ACKNOWLEDGE;
+  budget_t: MIN_BUDGET..MAX_BUDGET;
+  left_t: 0..MAX_BUDGET;
+  acknowledge_t: MIN_ACKNOWLEDGE..MAX_ACKNOWLEDGE;
   history_t: 1..2;
   slot_t: 1..GRANT_SLOTS;
   slots_t: 0..GRANT_SLOTS;
@@ -48,12 +48,15 @@ type
     sdu_end: boolean;
   end;
 
-  kind_t: enum { ENQUEUE, LOOKUP, UPDATE, ACKNOWLEDGE, LAST_PASS };
+  kind_t: enum { ENQUEUE, LOOKUP, UPDATE, ACKNOWLEDGE, REWIND, LAST_PASS };
 
-  -- first: enqueue first block, update block, last pass kept block
-  -- last: enqueue last block, last pass tail seen at the start of the walk
-  -- flag: update ended at its tail, lookup continues the newest grant,
-  -- last pass moves the cursor
+  -- first: enqueue first block, update block, last pass kept block, start
+  -- handed to a following lookup
+  -- last: enqueue last block, last pass cursor read by the first pass
+  -- flag: update ended at its tail, lookup follows a grant, last pass
+  -- moves the cursor
+  -- early: request or grant accepted before the command of its queue
+  -- index: reference position after an update, handed to a following lookup
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -62,6 +65,10 @@ type
     last: block_t;
     count: blocks_t;
     flag: boolean;
+    early: boolean;
+    resolved: boolean;
+    at_tail: boolean;
+    index: blocks_t;
   end;
 
   -- link is the next pointer read for the op, or in the write stage the
@@ -84,28 +91,34 @@ type
   end;
 
   -- zero: budget 0, or found empty or at its end by a lookup of its own
+  -- resolved: start and at_tail are known. A following grant gets them when
+  -- the grant before it ends, and at_tail then says that it starts after
+  -- the end of the tail block start.
+  -- index: reference position of its next byte, left: bytes still to send
   grant_t: record
     queue: queue_t;
     follows: boolean;
     zero: boolean;
+    early: boolean;
+    rewound: boolean;
+    resolved: boolean;
+    at_tail: boolean;
     start: block_t;
     tail: block_t;
-    remaining: 0..MAX_BUDGET;
-    expected: 0..MAX_BUDGET;
-    sent: 0..MAX_BUDGET;
+    remaining: left_t;
+    index: blocks_t;
+    left: left_t;
   end;
 
   phase_t: enum { SEND, SAMPLE, DECIDE };
 
-  -- Slot 1 streams, the others wait in order. After a grant ends, block
-  -- and at_tail give where a following grant of its queue starts.
+  -- Slot 1 streams, the others wait in order.
   egress_t: record
     held: slots_t;
     grant: array [slot_t] of grant_t;
     phase: phase_t;
     block: block_t;
     next: block_t;
-    at_tail: boolean;
   end;
 
   walk_t: record
@@ -119,7 +132,29 @@ type
     held: block_t;
     deleted: blocks_t;
     cursor: block_t;
+    at_end: boolean;
     cursor_match: boolean;
+    kept_tail: block_t;
+  end;
+
+  -- end of a grant of a queue that no grant or lookup continues yet, kept
+  -- for a lookup issued on the same edge
+  handed_t: record
+    valid: boolean;
+    block: block_t;
+    at_tail: boolean;
+    index: blocks_t;
+  end;
+
+  -- reaching: an acknowledge accepted with no grant of its queue
+  -- outstanding, which may delete unsent data
+  command_t: record
+    active: boolean;
+    kind: kind_t;
+    queue: queue_t;
+    reaching: boolean;
+    holding: boolean;
+    reference_reset: boolean;
   end;
 
 var
@@ -141,11 +176,17 @@ var
 
   egress: egress_t;
   walk: walk_t;
+  command: command_t;
+  handed: array [queue_t] of handed_t;
 
+  -- cursor: where the next lookup starts, table_cursor: where the table's
+  -- cursor points once every update issued has been written
   reference: array [queue_t] of array [entry_t] of block_t;
   reference_count: array [queue_t] of blocks_t;
-  reference_sent: array [queue_t] of blocks_t;
+  reference_cursor: array [queue_t] of blocks_t;
+  reference_table_cursor: array [queue_t] of blocks_t;
   quiet: boolean;
+  passed_over: 0..STARVE_LIMIT;
 
 -- Reference model
 
@@ -154,8 +195,9 @@ begin
   return exists i: entry_t do i < reference_count[q] & reference[q][i] = block end;
 end;
 
--- Count the blocks of the whole SDUs at the head that fit in the count.
-function reference_acknowledged(q: queue_t; count: acknowledge_t): blocks_t;
+-- Count the blocks of the whole SDUs at the head that fit in the count and
+-- end before limit.
+function reference_acknowledged(q: queue_t; count: acknowledge_t; limit: blocks_t): blocks_t;
 var deleted: blocks_t; sdu: blocks_t;
 begin
   deleted := 0;
@@ -164,7 +206,7 @@ begin
     if i < reference_count[q] then
       sdu := sdu + 1;
       if links[reference[q][i]].sdu_end then
-        if deleted + sdu > count then
+        if deleted + sdu > count | i >= limit then
           return deleted;
         end;
         deleted := deleted + sdu;
@@ -175,6 +217,19 @@ begin
   return deleted;
 end;
 
+function shifted(index: blocks_t; count: blocks_t): blocks_t;
+begin
+  return index > count ? index - count : 0;
+end;
+
+function carries_index(op: op_t; q: queue_t): boolean;
+begin
+  return op.valid & op.queue = q & (op.kind = UPDATE | (op.kind = LOOKUP & op.resolved));
+end;
+
+-- Delete blocks at the head, and move every position of the queue with
+-- them. A grant must never have unsent data among them. The capture stage
+-- holds the last pass itself.
 procedure reference_delete(q: queue_t; count: blocks_t);
 begin
   for b: entry_t do
@@ -188,29 +243,48 @@ begin
       undefine reference[q][reference_count[q]];
     end;
   end;
-  if reference_sent[q] > count then
-    reference_sent[q] := reference_sent[q] - count;
-  else
-    reference_sent[q] := 0;
+  reference_cursor[q] := shifted(reference_cursor[q], count);
+  reference_table_cursor[q] := shifted(reference_table_cursor[q], count);
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q then
+      assert egress.grant[s].left = 0 | egress.grant[s].index >= count
+        "acknowledge deleted data that a grant has still to send";
+      egress.grant[s].index := shifted(egress.grant[s].index, count);
+    end;
+  end;
+  if update_pending.valid & update_pending.queue = q then
+    update_pending.index := shifted(update_pending.index, count);
+  end;
+  if carries_index(issue.op, q) then
+    issue.op.index := shifted(issue.op.index, count);
+  end;
+  if carries_index(read.op, q) then
+    read.op.index := shifted(read.op.index, count);
+  end;
+  if handed[q].valid then
+    handed[q].index := shifted(handed[q].index, count);
   end;
 end;
 
 -- Pipeline helpers
 
+function op_of(op: op_t; q: queue_t; kind: kind_t): boolean;
+begin
+  return op.valid & op.queue = q & op.kind = kind;
+end;
+
 function op_in_flight(q: queue_t; kind: kind_t): boolean;
 begin
-  return (issue.op.valid & issue.op.queue = q & issue.op.kind = kind)
-    | (read.op.valid & read.op.queue = q & read.op.kind = kind)
-    | (capture.op.valid & capture.op.queue = q & capture.op.kind = kind)
-    | (write.op.valid & write.op.queue = q & write.op.kind = kind);
+  return op_of(issue.op, q, kind) | op_of(read.op, q, kind)
+    | op_of(capture.op, q, kind) | op_of(write.op, q, kind);
 end;
 
-function grant_held(q: queue_t): boolean;
+-- A lookup counts as ahead until its grant joins the egress.
+function lookup_ahead(q: queue_t): boolean;
 begin
-  return exists s: slot_t do s <= egress.held & egress.grant[s].queue = q end;
+  return op_of(issue.op, q, LOOKUP) | op_of(read.op, q, LOOKUP) | op_of(capture.op, q, LOOKUP);
 end;
 
--- Lookups whose grant has not reached the egress
 function lookups_ahead(): slots_t;
 var count: slots_t;
 begin
@@ -227,61 +301,99 @@ begin
   return count;
 end;
 
-function lookup_ahead(q: queue_t): boolean;
-begin
-  return (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q)
-    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q)
-    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q);
-end;
-
-function live(grant: grant_t): boolean;
-begin
-  return !grant.zero | (grant.follows & !ZERO_CONTINUATION_WAITS);
-end;
-
--- A lookup continues the grant just ahead of it when that grant is held, is
--- of its queue and is live. A lookup still in the pipeline is never
--- continued from.
-function follows_newest(q: queue_t): boolean;
-begin
-  return lookups_ahead() = 0
-    & egress.held > 0
-    & egress.grant[egress.held].queue = q
-    & live(egress.grant[egress.held]);
-end;
-
-function lookup_allowed(q: queue_t): boolean;
-begin
-  return !LOOKUP_WAITS_FOR_EARLIER_GRANT
-    | (!lookup_ahead(q) & (!grant_held(q) | follows_newest(q)));
-end;
-
--- Results waiting behind the active grant, counting lookups in the pipeline
 function results_waiting(): slots_t;
 begin
   return (egress.held > 0 ? egress.held - 1 : 0) + lookups_ahead();
 end;
 
-function following_lookup(): boolean;
+function grant_held(q: queue_t): boolean;
 begin
-  return (issue.op.valid & issue.op.kind = LOOKUP & issue.op.flag)
-    | (read.op.valid & read.op.kind = LOOKUP & read.op.flag)
-    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.flag);
+  return exists s: slot_t do s <= egress.held & egress.grant[s].queue = q end;
 end;
 
--- Bytes that the held grants of a queue have still to send
-function outstanding(q: queue_t): blocks_t;
-var total: blocks_t;
+-- The newest held grant of a queue that a lookup may continue, or 0
+function newest_grant(q: queue_t): slots_t;
+var newest: slots_t;
 begin
-  total := 0;
+  newest := 0;
   for s: slot_t do
-    if s <= egress.held then
-      if egress.grant[s].queue = q then
-        total := total + egress.grant[s].expected - egress.grant[s].sent;
-      end;
+    if s <= egress.held & egress.grant[s].queue = q & !egress.grant[s].rewound then
+      newest := s;
     end;
   end;
-  return total;
+  return newest;
+end;
+
+-- A lookup waits while the newest grant of its queue is a lookup in the
+-- pipeline, or a grant that sends nothing and has not started.
+function lookup_allowed(q: queue_t): boolean;
+var newest: slots_t;
+begin
+  if lookup_ahead(q) then
+    return false;
+  end;
+  newest := newest_grant(q);
+  return newest = 0 | !egress.grant[newest].zero;
+end;
+
+-- Requests accepted after a rewind wait for its first pass, and those
+-- accepted after an acknowledge that may reach the cursor for its last pass.
+function request_held(q: queue_t): boolean;
+begin
+  return command.active & command.queue = q & command.holding & !request_pending.early
+    & ((command.kind = REWIND & REWIND_HOLDS_LATER_REQUESTS)
+       | (command.kind = ACKNOWLEDGE & ACK_HOLDS_LATER_REQUESTS));
+end;
+
+function early_in_flight(q: queue_t): boolean;
+begin
+  return (request_pending.valid & request_pending.queue = q & request_pending.early)
+    | (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q & issue.op.early)
+    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q & read.op.early)
+    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q & capture.op.early);
+end;
+
+function early_grant(q: queue_t): boolean;
+begin
+  return (exists s: slot_t do s <= egress.held & egress.grant[s].queue = q & egress.grant[s].early end)
+    | (update_pending.valid & update_pending.queue = q & update_pending.early);
+end;
+
+-- A grant in flight, or a lookup issued on this edge, that starts after the
+-- end of this block will read its next pointer.
+function continued_tail(q: queue_t; block: block_t): boolean;
+begin
+  return (exists s: slot_t do
+            s <= egress.held & egress.grant[s].queue = q & egress.grant[s].follows
+            & egress.grant[s].resolved & egress.grant[s].at_tail & egress.grant[s].start = block
+          end)
+    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q & capture.op.flag
+       & capture.op.resolved & capture.op.at_tail & capture.op.first = block)
+    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q & read.op.flag
+       & read.op.resolved & read.op.at_tail & read.op.first = block)
+    | (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q & issue.op.flag
+       & issue.op.resolved & issue.op.at_tail & issue.op.first = block)
+    | (handed[q].valid & handed[q].at_tail & handed[q].block = block);
+end;
+
+-- A grant is outstanding from its request to its last beat. The model
+-- counts it until its transmit update has entered the tables.
+function outstanding(q: queue_t): boolean;
+begin
+  return (request_pending.valid & request_pending.queue = q)
+    | lookup_ahead(q) | grant_held(q)
+    | (UPDATE_COUNTS_AS_OUTSTANDING & update_pending.valid & update_pending.queue = q);
+end;
+
+function command_ready(): boolean;
+begin
+  if !command_pending.valid then
+    return false;
+  end;
+  if command_pending.kind = REWIND then
+    return !early_in_flight(command_pending.queue);
+  end;
+  return command.reaching | (!early_in_flight(command_pending.queue) & !early_grant(command_pending.queue));
 end;
 
 function queue_busy(q: queue_t): boolean;
@@ -291,30 +403,12 @@ begin
     | (capture.op.valid & capture.op.queue = q)
     | (write.op.valid & write.op.queue = q)
     | (enqueue_pending.valid & enqueue_pending.queue = q)
+    | (request_pending.valid & request_pending.queue = q)
     | (update_pending.valid & update_pending.queue = q)
     | (last_pass_pending.valid & last_pass_pending.queue = q)
-    | (command_pending.valid & command_pending.queue = q)
+    | (command.active & command.queue = q)
     | (walk.busy & walk.queue = q)
     | grant_held(q);
-end;
-
--- Hold a command while a grant for its queue has not written its update.
-function grant_in_flight(q: queue_t): boolean;
-begin
-  return grant_held(q)
-    | (update_pending.valid & update_pending.queue = q)
-    | op_in_flight(q, UPDATE)
-    | (COMMAND_WAITS_FOR_LOOKUP & op_in_flight(q, LOOKUP));
-end;
-
--- Hold a lookup while an acknowledge of its queue has not written its last
--- word.
-function command_in_flight(q: queue_t): boolean;
-begin
-  return (walk.busy & walk.queue = q)
-    | (last_pass_pending.valid & last_pass_pending.queue = q)
-    | op_in_flight(q, ACKNOWLEDGE)
-    | op_in_flight(q, LAST_PASS);
 end;
 
 function reads_link(op: op_t): boolean;
@@ -342,6 +436,12 @@ begin
   free[block] := true;
 end;
 
+procedure clear_op(var op: op_t);
+begin
+  undefine op;
+  op.valid := false;
+end;
+
 -- Start
 
 startstate "reset"
@@ -350,7 +450,8 @@ begin
   for q: queue_t do
     table[q].held_blocks := 0;
     reference_count[q] := 0;
-    reference_sent[q] := 0;
+    reference_cursor[q] := 0;
+    reference_table_cursor[q] := 0;
   end;
   undefine reference;
   undefine links;
@@ -358,16 +459,11 @@ begin
     free[b] := true;
   end;
 
-  undefine enqueue_pending;
-  enqueue_pending.valid := false;
-  undefine request_pending;
-  request_pending.valid := false;
-  undefine command_pending;
-  command_pending.valid := false;
-  undefine update_pending;
-  update_pending.valid := false;
-  undefine last_pass_pending;
-  last_pass_pending.valid := false;
+  clear_op(enqueue_pending);
+  clear_op(request_pending);
+  clear_op(command_pending);
+  clear_op(update_pending);
+  clear_op(last_pass_pending);
 
   undefine issue;
   issue.op.valid := false;
@@ -386,7 +482,14 @@ begin
   egress.held := 0;
   undefine walk;
   walk.busy := false;
+  undefine command;
+  command.active := false;
+  undefine handed;
+  for q: queue_t do
+    handed[q].valid := false;
+  end;
   quiet := false;
+  passed_over := 0;
 end;
 
 -- Ingress
@@ -406,13 +509,13 @@ ruleset q: queue_t; first: block_t; last: block_t do
     links[last].sdu_end := true;
     undefine links[last].next;
 
+    clear_op(enqueue_pending);
     enqueue_pending.valid := true;
     enqueue_pending.kind := ENQUEUE;
     enqueue_pending.queue := q;
     enqueue_pending.first := first;
     enqueue_pending.last := last;
     enqueue_pending.count := (first = last) ? 1 : 2;
-    undefine enqueue_pending.flag;
   end;
 end;
 
@@ -423,32 +526,106 @@ ruleset q: queue_t; budget: budget_t do
     !quiet & !request_pending.valid
   ==>
   begin
+    clear_op(request_pending);
     request_pending.valid := true;
     request_pending.kind := LOOKUP;
     request_pending.queue := q;
-    undefine request_pending.first;
-    undefine request_pending.last;
     request_pending.count := budget;
-    undefine request_pending.flag;
+    request_pending.early := false;
+  end;
+end;
+
+-- Mark every request and grant of the queue accepted so far as earlier
+-- than the new command.
+procedure accept_command(q: queue_t; kind: kind_t; count: blocks_t);
+begin
+  clear_op(command_pending);
+  command_pending.valid := true;
+  command_pending.kind := kind;
+  command_pending.queue := q;
+  command_pending.count := count;
+
+  undefine command;
+  command.active := true;
+  command.kind := kind;
+  command.queue := q;
+  command.reaching := kind = ACKNOWLEDGE & !outstanding(q);
+  command.holding := kind = REWIND | command.reaching;
+  command.reference_reset := false;
+
+  if request_pending.valid & request_pending.queue = q then
+    request_pending.early := true;
+  end;
+  if issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q then
+    issue.op.early := true;
+  end;
+  if read.op.valid & read.op.kind = LOOKUP & read.op.queue = q then
+    read.op.early := true;
+  end;
+  if capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q then
+    capture.op.early := true;
+  end;
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q then
+      egress.grant[s].early := true;
+    end;
+  end;
+  if update_pending.valid & update_pending.queue = q then
+    update_pending.early := true;
   end;
 end;
 
 ruleset q: queue_t do
   ruleset count: acknowledge_t do
     rule "acknowledge command"
-      !quiet & !command_pending.valid & !walk.busy & !last_pass_pending.valid
-      & forall r: queue_t do !op_in_flight(r, ACKNOWLEDGE) & !op_in_flight(r, LAST_PASS) end
+      !quiet & !command.active
     ==>
     begin
-      command_pending.valid := true;
-      command_pending.kind := ACKNOWLEDGE;
-      command_pending.queue := q;
-      undefine command_pending.first;
-      undefine command_pending.last;
-      command_pending.count := count;
-      undefine command_pending.flag;
+      accept_command(q, ACKNOWLEDGE, count);
     end;
   end;
+
+  rule "rewind command"
+    !quiet & !command.active
+  ==>
+  begin
+    accept_command(q, REWIND, 0);
+  end;
+end;
+
+-- Once a command has written its last word, nothing is earlier or later
+-- than it any more.
+procedure finish_command();
+begin
+  undefine command;
+  command.active := false;
+  if request_pending.valid then
+    request_pending.early := false;
+  end;
+  if issue.op.valid & issue.op.kind = LOOKUP then
+    issue.op.early := false;
+  end;
+  if read.op.valid & read.op.kind = LOOKUP then
+    read.op.early := false;
+  end;
+  if capture.op.valid & capture.op.kind = LOOKUP then
+    capture.op.early := false;
+  end;
+  for s: slot_t do
+    if s <= egress.held then
+      egress.grant[s].early := false;
+    end;
+  end;
+  if update_pending.valid then
+    update_pending.early := false;
+  end;
+end;
+
+function command_done(): boolean;
+begin
+  return command.active & !command_pending.valid & !walk.busy & !last_pass_pending.valid
+    & !op_in_flight(command.queue, ACKNOWLEDGE) & !op_in_flight(command.queue, REWIND)
+    & !op_in_flight(command.queue, LAST_PASS);
 end;
 
 -- Grant order
@@ -463,45 +640,73 @@ begin
   undefine egress.grant[GRANT_SLOTS];
   egress.held := egress.held - 1;
   undefine egress.phase;
+  undefine egress.block;
+  undefine egress.next;
 end;
 
--- Start the grant that has reached slot 1. A following grant starts at the
--- block after the one before it ended, and rereads an old tail's next
--- pointer because that grant did not. A grant of zero bytes leaves at once
--- and moves nothing.
+-- Hand the end of a grant to the next grant of its queue when that one
+-- continues it. The next grant may still be a lookup in the pipeline, or be
+-- issued on this edge.
+procedure resolve_op(var op: op_t; block: block_t; at_tail: boolean; index: blocks_t);
+begin
+  if op.flag & !op.resolved then
+    op.resolved := true;
+    op.first := block;
+    op.at_tail := at_tail;
+    op.index := index;
+  end;
+end;
+
+procedure hand_over(q: queue_t; block: block_t; at_tail: boolean; index: blocks_t);
+begin
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q then
+      if egress.grant[s].follows & !egress.grant[s].resolved then
+        egress.grant[s].resolved := true;
+        egress.grant[s].start := block;
+        egress.grant[s].at_tail := at_tail;
+        assert egress.grant[s].index = index "following grant starts elsewhere than the reference";
+      end;
+      return;
+    end;
+  end;
+  if capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q then
+    resolve_op(capture.op, block, at_tail, index);
+  elsif read.op.valid & read.op.kind = LOOKUP & read.op.queue = q then
+    resolve_op(read.op, block, at_tail, index);
+  elsif issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q then
+    resolve_op(issue.op, block, at_tail, index);
+  else
+    handed[q].valid := true;
+    handed[q].block := block;
+    handed[q].at_tail := at_tail;
+    handed[q].index := index;
+  end;
+end;
+
+-- Start the grant that has reached slot 1. A grant of zero bytes leaves at
+-- once, and one that follows hands its start on unchanged. A grant that
+-- starts after the end of a tail block reads that block's next pointer
+-- again.
 procedure start_next();
-var zero: boolean;
+var zero: boolean; grant: grant_t;
 begin
   for s: slot_t do
     if egress.held > 0 & isundefined(egress.phase) then
-      if egress.grant[1].follows then
-        assert !isundefined(egress.at_tail) "following grant without a grant before it";
-        zero := egress.grant[1].zero | (egress.at_tail & egress.grant[1].tail = egress.block);
-
-        -- A continuation whose tail has moved drops the copy of the old
-        -- tail's next pointer. Only a grant that sends reads it again.
-        if egress.grant[1].zero & egress.at_tail & egress.grant[1].tail != egress.block then
-          undefine egress.block;
-          egress.at_tail := false;
+      if egress.grant[1].follows & !egress.grant[1].resolved then
+        return;
+      end;
+      grant := egress.grant[1];
+      zero := grant.zero | (grant.follows & grant.at_tail & grant.tail = grant.start);
+      if zero then
+        assert grant.left = 0 "grant size differs from the pending data";
+        shift();
+        if grant.follows then
+          hand_over(grant.queue, grant.start, grant.at_tail, grant.index);
         end;
       else
-        zero := egress.grant[1].zero;
-      end;
-
-      if zero then
-        assert egress.grant[1].expected = 0 "grant size differs from the pending data";
-        shift();
-      elsif !egress.grant[1].follows then
-        egress.block := egress.grant[1].start;
-        undefine egress.next;
-        undefine egress.at_tail;
-        egress.phase := SEND;
-      elsif egress.at_tail then
-        egress.phase := SAMPLE;
-      else
-        assert !isundefined(egress.block) "following grant starts from a next pointer it never read";
-        undefine egress.at_tail;
-        egress.phase := SEND;
+        egress.block := grant.start;
+        egress.phase := (grant.follows & grant.at_tail) ? SAMPLE : SEND;
       end;
     end;
   end;
@@ -553,9 +758,62 @@ begin
   assert stage.word_valid "queue word read on the edge of its write and not forwarded";
 end;
 
+-- A lookup of a request accepted after a rewind starts at the head, even
+-- when it overtakes the rewind.
+procedure lookup(var stage: stage_t);
+var q: queue_t; grant: grant_t; pending: blocks_t;
+begin
+  q := stage.op.queue;
+  if command.active & command.queue = q & command.kind = REWIND & !stage.op.early & !command.reference_reset then
+    reference_cursor[q] := 0;
+    command.reference_reset := true;
+  end;
+
+  undefine grant;
+  grant.queue := q;
+  grant.follows := stage.op.flag;
+  grant.early := stage.op.early;
+  grant.rewound := false;
+  grant.index := reference_cursor[q];
+  pending := reference_count[q] - reference_cursor[q];
+  if pending > stage.op.count then
+    pending := stage.op.count;
+  end;
+  grant.left := pending;
+  reference_cursor[q] := reference_cursor[q] + grant.left;
+  grant.remaining := stage.op.count;
+
+  if stage.op.flag then
+    grant.zero := stage.op.count = 0 | stage.word.held_blocks = 0;
+    grant.tail := stage.word.tail;
+    grant.resolved := stage.op.resolved;
+    if stage.op.resolved then
+      grant.start := stage.op.first;
+      grant.at_tail := stage.op.at_tail;
+      assert grant.index = stage.op.index "following grant starts elsewhere than the reference";
+    else
+      grant.at_tail := false;
+    end;
+  elsif stage.word.held_blocks = 0 | stage.word.at_end | stage.op.count = 0 then
+    assert grant.left = 0 "grant of zero bytes from a queue with data left to send";
+    grant.zero := true;
+    grant.resolved := true;
+    grant.at_tail := false;
+  else
+    assert grant.left > 0 "live cursor on a queue with nothing left to send";
+    assert reference[q][grant.index] = stage.word.cursor "lookup found a cursor other than the reference";
+    grant.zero := false;
+    grant.resolved := true;
+    grant.at_tail := false;
+    grant.start := stage.word.cursor;
+    grant.tail := stage.word.tail;
+  end;
+  add_grant(grant);
+end;
+
 -- Apply the op in the capture stage and build the write stage.
 procedure modify(var stage: stage_t);
-var q: queue_t; pending: blocks_t; grant: grant_t;
+var q: queue_t; limit: blocks_t;
 begin
   q := stage.op.queue;
   forward(stage);
@@ -587,35 +845,12 @@ begin
     end;
 
   case LOOKUP:
-    pending := reference_count[q] - reference_sent[q] - outstanding(q);
-    if pending > stage.op.count then
-      pending := stage.op.count;
-    end;
-    undefine grant;
-    grant.queue := q;
-    grant.follows := stage.op.flag;
-    grant.zero := false;
-    grant.expected := pending;
-    grant.sent := 0;
-    if stage.op.flag then
-      assert stage.word.held_blocks > 0 "following grant on an empty queue";
-      grant.zero := stage.op.count = 0;
-      grant.remaining := stage.op.count;
-      grant.tail := stage.word.tail;
-    elsif stage.word.held_blocks = 0 | stage.word.at_end | stage.op.count = 0 then
-      assert pending = 0 "grant of zero bytes from a queue with data left to send";
-      grant.zero := true;
-    else
-      assert pending > 0 "live cursor on a queue with nothing left to send";
-      grant.remaining := stage.op.count;
-      grant.start := stage.word.cursor;
-      grant.tail := stage.word.tail;
-    end;
-    add_grant(grant);
+    lookup(stage);
     undefine stage.link;
     stage.link_valid := false;
 
   case UPDATE:
+    assert stage.word.held_blocks > 0 "transmit update for an empty queue";
     if stage.op.flag then
       if stage.word.tail = stage.op.first then
         stage.word.cursor := stage.op.first;
@@ -629,23 +864,55 @@ begin
       stage.word.cursor := stage.op.first;
       stage.word.at_end := false;
     end;
+    reference_table_cursor[q] := stage.op.index;
+    undefine stage.link;
+    stage.link_valid := false;
+
+  case REWIND:
+    if stage.word.held_blocks > 0 then
+      stage.word.cursor := stage.word.head;
+      stage.word.at_end := false;
+    end;
+    if !command.reference_reset then
+      reference_cursor[q] := 0;
+      command.reference_reset := true;
+    end;
+    reference_table_cursor[q] := 0;
     undefine stage.link;
     stage.link_valid := false;
 
   case ACKNOWLEDGE:
     if stage.word.held_blocks = 0 then
       assert reference_count[q] = 0 "empty queue holds data in the reference";
+      command.holding := false;
     else
+      -- an acknowledge with an earlier grant outstanding deletes only SDUs
+      -- that end before the cursor of its first pass
+      assert command.reaching | stage.word.at_end
+        | reference[q][reference_table_cursor[q]] = stage.word.cursor
+        "first pass read a cursor other than the reference";
+      limit := (command.reaching | stage.word.at_end | !ACK_STOPS_AT_CURSOR)
+               ? 2 * BLOCK_COUNT : reference_table_cursor[q];
+      undefine walk.kept_tail;
+      if ACK_STOPS_AT_CONTINUED_TAIL & !command.reaching then
+        for i: entry_t do
+          if i < reference_count[q] & i < limit & continued_tail(q, reference[q][i]) then
+            limit := i;
+            walk.kept_tail := reference[q][i];
+          end;
+        end;
+      end;
       walk.busy := true;
       walk.queue := q;
       walk.budget := stage.op.count;
-      walk.expected := reference_acknowledged(q, stage.op.count);
+      walk.expected := reference_acknowledged(q, stage.op.count, limit);
       walk.position := stage.word.head;
       walk.tail := stage.word.tail;
       undefine walk.sdu_first;
       undefine walk.held;
       walk.deleted := 0;
       walk.cursor := stage.word.cursor;
+      walk.at_end := stage.word.at_end;
       walk.cursor_match := false;
     end;
     undefine stage.link;
@@ -661,7 +928,9 @@ begin
       assert stage.word.tail != stage.op.first "tail freed from a queue that holds blocks";
       assert stage.link_valid "kept block's next pointer read stale";
       stage.word.head := stage.link;
-      if stage.op.flag | stage.word.cursor = stage.op.first then
+      -- move a cursor that the walk met, unless an update moved it since
+      if (stage.op.flag & stage.word.cursor = stage.op.last)
+         | stage.word.cursor = stage.op.first then
         stage.word.cursor := stage.word.head;
         stage.word.at_end := false;
       end;
@@ -696,42 +965,49 @@ end;
 -- Egress
 
 procedure send_block();
-var q: queue_t;
+var q: queue_t; index: blocks_t;
 begin
   q := egress.grant[1].queue;
+  index := egress.grant[1].index;
   assert !free[egress.block] & reference_holds(q, egress.block) "byte of another queue or of a free block sent";
-  assert reference_sent[q] < reference_count[q] "byte sent beyond the queued data";
-  assert reference[q][reference_sent[q]] = egress.block "byte sent out of order";
-  reference_sent[q] := reference_sent[q] + 1;
-  egress.grant[1].sent := egress.grant[1].sent + 1;
+  assert egress.grant[1].left > 0 & index < reference_count[q] "byte sent beyond the grant";
+  assert reference[q][index] = egress.block "byte sent out of order";
+  egress.grant[1].index := index + 1;
+  egress.grant[1].left := egress.grant[1].left - 1;
   egress.grant[1].remaining := egress.grant[1].remaining - 1;
 end;
 
--- Leave block and at_tail where the next grant of the queue starts.
+-- End the active grant at a block, or after the end of its tail block. A
+-- rewound grant writes no transmit update.
 procedure end_grant(block: block_t; at_tail_end: boolean);
+var grant: grant_t;
 begin
-  assert egress.grant[1].sent = egress.grant[1].expected "grant size differs from the pending data";
-  assert !update_pending.valid "transmit update overrun";
-  update_pending.valid := true;
-  update_pending.kind := UPDATE;
-  update_pending.queue := egress.grant[1].queue;
-  update_pending.first := block;
-  undefine update_pending.last;
-  undefine update_pending.count;
-  update_pending.flag := at_tail_end;
-  egress.block := block;
-  undefine egress.next;
-  egress.at_tail := at_tail_end;
+  grant := egress.grant[1];
+  assert grant.left = 0 "grant size differs from the pending data";
+  if !grant.rewound | !REWIND_DROPS_UPDATES then
+    assert !update_pending.valid "transmit update overrun";
+    clear_op(update_pending);
+    update_pending.valid := true;
+    update_pending.kind := UPDATE;
+    update_pending.queue := grant.queue;
+    update_pending.first := block;
+    update_pending.flag := at_tail_end;
+    update_pending.early := grant.early;
+    update_pending.index := grant.index;
+  end;
   shift();
+  hand_over(grant.queue, block, at_tail_end, grant.index);
   start_next();
 end;
 
 -- Send the block in the block register, sample its next-pointer word one
 -- edge later, and move on or end the grant. A grant that ends while the
--- last update still waits for the queue manager holds in DECIDE.
+-- last update still waits for the queue manager holds in DECIDE. A grant
+-- that follows one which ended at its tail starts by sampling that tail.
 procedure egress_step();
-var ending: boolean;
+var ending: boolean; rewound: boolean;
 begin
+  rewound := egress.grant[1].rewound & REWIND_DROPS_UPDATES;
   switch egress.phase
   case SEND:
     send_block();
@@ -741,11 +1017,18 @@ begin
       assert LINK_READ_RETRY "pointer loop read a block on the edge of its link write";
       return;
     end;
+    if egress.grant[1].follows & egress.grant[1].at_tail then
+      assert !free[egress.block] "following grant reads the next pointer of a free block";
+      egress.block := links[egress.block].next;
+      egress.grant[1].at_tail := false;
+      egress.phase := SEND;
+      return;
+    end;
     ending := egress.block = egress.grant[1].tail | egress.grant[1].remaining = 0;
     if !ending then
       egress.block := links[egress.block].next;
       egress.phase := SEND;
-    elsif update_pending.valid then
+    elsif update_pending.valid & !rewound then
       if egress.block != egress.grant[1].tail then
         egress.next := links[egress.block].next;
       end;
@@ -780,13 +1063,16 @@ procedure stop_walk();
 begin
   assert walk.deleted = walk.expected "acknowledge deleted other bytes than the reference";
   if walk.deleted > 0 then
+    clear_op(last_pass_pending);
     last_pass_pending.valid := true;
     last_pass_pending.kind := LAST_PASS;
     last_pass_pending.queue := walk.queue;
     last_pass_pending.first := walk.held;
-    last_pass_pending.last := walk.tail;
+    last_pass_pending.last := walk.cursor;
     last_pass_pending.count := walk.deleted;
     last_pass_pending.flag := walk.cursor_match;
+  else
+    command.holding := false;
   end;
   undefine walk;
   walk.busy := false;
@@ -794,13 +1080,23 @@ end;
 
 -- Walk one block per cycle. An SDU is deleted only once its end shows that
 -- it fits, and its last block is kept until a later SDU is deleted or the
--- last pass has written.
+-- last pass has written. An acknowledge with an earlier grant outstanding
+-- stops at the SDU that holds the cursor of its first pass, and at an SDU
+-- whose last block a continuing grant had still to read again at that pass.
 procedure walk_step();
 var block: block_t; sdu: blocks_t;
 begin
   block := walk.position;
   if write.op.valid & write.link_valid & write.link = block then
     assert LINK_READ_RETRY "walk read a block on the edge of its link write";
+    return;
+  end;
+  if ACK_STOPS_AT_CURSOR & !command.reaching & !walk.at_end & block = walk.cursor then
+    stop_walk();
+    return;
+  end;
+  if !isundefined(walk.kept_tail) & block = walk.kept_tail then
+    stop_walk();
     return;
   end;
   sdu := isundefined(walk.sdu_first) ? 1 : 2;
@@ -836,6 +1132,8 @@ end;
 
 -- Clock
 
+-- Sources: 1 enqueue, 2 lookup, 3 command first pass, 4 transmit update,
+-- 5 last pass, 0 none
 function eligible(source: 0..5): boolean;
 begin
   switch source
@@ -847,10 +1145,12 @@ begin
     return request_pending.valid
       & !(issue.op.valid & issue.op.kind = LOOKUP)
       & results_waiting() < GRANT_SLOTS - 1
-      & !command_in_flight(request_pending.queue)
-      & lookup_allowed(request_pending.queue);
+      & !request_held(request_pending.queue)
+      & lookup_allowed(request_pending.queue)
+      & !(newest_grant(request_pending.queue) = 0 & update_pending.valid
+          & update_pending.queue = request_pending.queue);
   case 3:
-    return command_pending.valid & !grant_in_flight(command_pending.queue);
+    return command_ready();
   case 4:
     return update_pending.valid;
   case 5:
@@ -859,36 +1159,74 @@ begin
   return false;
 end;
 
--- Issue enqueue, then transmit update, then command, then lookup. An
--- update waiting here therefore goes ahead of every later lookup.
-function selected(source: 0..5): boolean;
+-- Issue enqueue, then lookup, then transmit update, then the command's
+-- passes. A command pass passed over STARVE_LIMIT times goes ahead of
+-- lookups and updates, and an acknowledge's first pass goes ahead of a
+-- transmit update of its own queue.
+function command_eligible(): boolean;
 begin
-  switch source
-  case 0:
-    return !exists other: 1..5 do eligible(other) end;
-  case 1:
-    return eligible(1);
-  case 4:
-    return eligible(4) & !eligible(1);
-  case 3, 5:
-    return eligible(source) & !eligible(1) & !eligible(4);
-  case 2:
-    return eligible(2) & !eligible(1) & !eligible(4) & !eligible(3) & !eligible(5);
+  return eligible(3) | eligible(5);
+end;
+
+function chosen(): 0..5;
+begin
+  if eligible(1) then
+    return 1;
   end;
-  return false;
+  if command_eligible() & passed_over >= STARVE_LIMIT then
+    return eligible(3) ? 3 : 5;
+  end;
+  if eligible(2) then
+    return 2;
+  end;
+  if eligible(3) & command_pending.kind = ACKNOWLEDGE & eligible(4)
+     & update_pending.queue = command_pending.queue then
+    return 3;
+  end;
+  if eligible(4) then
+    return 4;
+  end;
+  if eligible(3) then
+    return 3;
+  end;
+  if eligible(5) then
+    return 5;
+  end;
+  return 0;
+end;
+
+-- Mark the earlier grants of the rewound queue. Their data is still sent,
+-- and no lookup continues from them.
+procedure rewind_grants(q: queue_t);
+begin
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q & egress.grant[s].early then
+      egress.grant[s].rewound := true;
+    end;
+  end;
+  if update_pending.valid & update_pending.queue = q & update_pending.early & REWIND_DROPS_UPDATES then
+    clear_op(update_pending);
+  end;
 end;
 
 ruleset source: 0..5; egress_go: boolean do
   rule "clock"
-    selected(source) & (egress_go -> egress.held > 0)
+    chosen() = source & (egress_go -> !isundefined(egress.phase))
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
       follows: boolean;
   begin
+    -- count the cycles that pass a waiting command pass over
+    if source = 3 | source = 5 | !command_eligible() then
+      passed_over := 0;
+    elsif passed_over < STARVE_LIMIT then
+      passed_over := passed_over + 1;
+    end;
+
     -- decide a lookup's continuation on the egress before it steps
     follows := false;
     if source = 2 then
-      follows := follows_newest(request_pending.queue);
+      follows := newest_grant(request_pending.queue) > 0;
     end;
 
     -- step the walk and the egress on the old state
@@ -914,6 +1252,10 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.op.last;
       undefine next_write.op.count;
       undefine next_write.op.flag;
+      undefine next_write.op.early;
+      undefine next_write.op.resolved;
+      undefine next_write.op.at_tail;
+      undefine next_write.op.index;
       if next_write.op.kind != ENQUEUE & next_write.op.kind != LAST_PASS then
         undefine next_write.op.first;
       end;
@@ -975,31 +1317,41 @@ ruleset source: 0..5; egress_go: boolean do
     switch source
     case 1:
       issue.op := enqueue_pending;
-      undefine enqueue_pending;
-      enqueue_pending.valid := false;
+      clear_op(enqueue_pending);
     case 2:
       issue.op := request_pending;
       issue.op.flag := follows;
-      undefine request_pending;
-      request_pending.valid := false;
+      issue.op.resolved := false;
+      if follows & handed[issue.op.queue].valid then
+        issue.op.resolved := true;
+        issue.op.first := handed[issue.op.queue].block;
+        issue.op.at_tail := handed[issue.op.queue].at_tail;
+        issue.op.index := handed[issue.op.queue].index;
+      end;
+      clear_op(request_pending);
     case 3:
       issue.op := command_pending;
-      undefine command_pending;
-      command_pending.valid := false;
+      if command_pending.kind = REWIND then
+        rewind_grants(command_pending.queue);
+        command.holding := false;
+      end;
+      clear_op(command_pending);
     case 4:
       issue.op := update_pending;
-      undefine update_pending;
-      update_pending.valid := false;
+      clear_op(update_pending);
     case 5:
       issue.op := last_pass_pending;
-      undefine last_pass_pending;
-      last_pass_pending.valid := false;
+      command.holding := false;
+      clear_op(last_pass_pending);
     end;
 
-    -- forget the end of the last grant once nothing can follow it
-    if egress.held = 0 & !following_lookup() then
-      undefine egress;
-      egress.held := 0;
+    undefine handed;
+    for r: queue_t do
+      handed[r].valid := false;
+    end;
+
+    if command_done() then
+      finish_command();
     end;
   end;
 end;
@@ -1010,6 +1362,7 @@ invariant "quiet queue matches the reference"
   forall q: queue_t do
     queue_busy(q)
     | (table[q].held_blocks = reference_count[q]
+       & reference_cursor[q] = reference_table_cursor[q]
        & (reference_count[q] = 0
           | (table[q].head = reference[q][0]
              & table[q].tail = reference[q][reference_count[q] - 1]
@@ -1017,9 +1370,9 @@ invariant "quiet queue matches the reference"
                  i + 1 >= reference_count[q] | links[reference[q][i]].next = reference[q][i + 1]
                end
              & (table[q].at_end
-                  -> (table[q].cursor = table[q].tail & reference_sent[q] = reference_count[q]))
+                  -> (table[q].cursor = table[q].tail & reference_cursor[q] = reference_count[q]))
              & (!table[q].at_end
-                  -> (reference_sent[q] < reference_count[q] & table[q].cursor = reference[q][reference_sent[q]])))))
+                  -> (reference_cursor[q] < reference_count[q] & table[q].cursor = reference[q][reference_cursor[q]])))))
   end;
 
 -- Stop new requests for a while. With traffic stopped, a state whose only
@@ -1036,7 +1389,7 @@ rule "resume traffic"
   & !issue.op.valid & !read.op.valid & !capture.op.valid & !write.op.valid
   & !enqueue_pending.valid & !request_pending.valid & !command_pending.valid
   & !update_pending.valid & !last_pass_pending.valid
-  & egress.held = 0 & !walk.busy
+  & egress.held = 0 & !walk.busy & !command.active
 ==>
 begin
   quiet := false;
