@@ -3,24 +3,47 @@ Protocol models
 
 The queue manager keeps 256 linked lists of blocks and changes them from five
 sources: SDU commits from the ingress, lookups and transmit updates for the
-egress, acknowledge walks and rewinds from the command port. Two Murphi models
-in ``formal/`` check its ordering and replay rules with Rumur. They are small
-on purpose. Two queues and four blocks (0 and 1 in the lower bank, 2 and 3 in
-the upper bank) are the smallest size at which SDUs of one or two blocks,
-grants, acknowledges and a drain all meet on one queue and one block.
+egress, acknowledge walks and rewinds from the command port. The free list
+hands the blocks out from two rings and takes them back from the walks, the
+reseed and the drain. Three Murphi models in ``formal/`` check their ordering
+and replay rules with Rumur. They are small on purpose, at the smallest size
+at which the requests that the rules order can collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Holds
+     - Size
+   * - ``queue_ops.m``
+     - messages between ingress, queue manager, egress, command port and a
+       free list modelled as a set
+     - 2 queues, 4 blocks (2 lower, 2 upper)
+   * - ``qm_pipeline.m``
+     - the queue manager's table pipeline cycle by cycle, the egress with its
+       waiting grants, the walk and the commands
+     - 2 queues, 3 blocks, 2 grants held
+   * - ``free_list.m``
+     - the free list's two rings with their four pointers, the walk's frees,
+       the reseed, the drain and the closing of the ports for BIST
+     - 1 queue, 5 blocks (2 lower, 3 upper)
 
 Running the models
 ------------------
 
 Run ``make model``. It installs the Debian package ``rumur`` when the
 command is missing, generates each checker's C code, compiles it with
-``cc -O2 -mcx16`` and runs it with 4 threads. A checker that reports an
-error, or runs longer than 300 s, fails the target. The generated code,
-the checkers and the logs are placed in ``build/model/``. A log is kept
-under the model's name only when its run found no error, otherwise the run's
-output, with the trace, is left in ``build/model/NAME.log.run``.
+``cc -O2 -mcx16`` and runs it with ``MODEL_THREADS`` threads (4 by
+default). A checker that reports an error, or runs longer than 300 s, fails
+the target, so a time-out is never a pass. The generated code, the checkers
+and the logs are placed in ``build/model/``. A log is kept under the model's
+name only when its run found no error, otherwise the run's output, with the
+trace, is left in ``build/model/NAME.log.run``. Pin the run to your CPUs
+with ``taskset``, for example::
 
-.. list-table:: Results of ``make model`` (Rumur 2025.02.02, 4 threads)
+   taskset -c 11-14 make model MODEL_THREADS=4
+
+.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 2 threads, CPUs 13 and 14)
    :header-rows: 1
 
    * - Model
@@ -29,18 +52,24 @@ output, with the trace, is left in ``build/model/NAME.log.run``.
      - Time
      - Result
    * - ``queue_ops.m``
-     - 21,684,294
-     - 89,074,948
-     - 247 s
-     - no error
+     - not finished
+     - not finished
+     - 300 s
+     - failed, time-out
    * - ``qm_pipeline.m``
-     - 39,447,066
-     - 123,047,842
-     - 214 s
+     - 8,891,508
+     - 24,992,377
+     - 137 s
+     - no error
+   * - ``free_list.m``
+     - 2,889,600
+     - 9,268,056
+     - 58 s
      - no error
 
-Note that ``queue_ops.m`` uses about 80% of the time limit. Any rule or
-value that you add to it must be paid for with a cut elsewhere.
+The message-level model finished in 232 s with 4 threads (21,684,294
+states) but does not finish within 300 s with 2, so it counts as failed at
+that thread count. Run it with 4 threads until it is cut down to fit.
 
 Message-level model
 -------------------
@@ -64,8 +93,8 @@ The model contains these actions:
   head, and the cursor too when it lay in a deleted SDU.
 * Rewind and size query.
 * Power-up reseeds blocks 2 and 3. Power-down drains them: the free list
-  drops upper pointers as it meets them, and the ingress hands back a
-  prefetched upper block.
+  drops upper pointers as it meets them, and the ingress's upper spare is
+  taken out.
 
 A reference model holds each queue's blocks in order and the number of bytes
 sent since the last rewind. The checker stops on any of these:
@@ -85,13 +114,18 @@ sent since the last rewind. The checker stops on any of these:
   the case, the model may stop all new traffic, and a state in which no rule
   is then enabled is reported as a deadlock.
 
-The model leaves out the following:
+The model keeps release 1.3's order of messages. A read request is looked
+up only when the previous grant has ended and its transmit update has been
+written, and a command waits for the grants of its queue. Every such run is
+also a run of release 2.0, which only adds overlaps, so the model still
+checks the message semantics. The overlaps of release 2.0 are checked in
+the pipeline model and the two rings in the free list model. The model
+leaves out the following:
 
 * byte packing into 16-byte words, TKEEP and the staging buffer;
-* overlapped grants, so a read request is looked up only when the previous
-  grant has ended;
+* overlapped grants, and commands that run beside a grant of their queue;
 * the order of the free list, which is modelled as a set, so any pop order
-  is checked, the FIFO's own order included;
+  is checked, the alternation between the rings included;
 * the second ingress prefetch register (one is modelled);
 * reset, initialization, BIST, and refused or timed-out power requests.
 
@@ -101,7 +135,8 @@ Pipeline model
 ``formal/qm_pipeline.m`` models the queue manager's read-modify-write
 pipeline one clock cycle per step, with two queues and three blocks. The
 pointer and count tables are read and written together at the queue's
-address, and the next-pointer table at the block's address. Every op takes four stages:
+address, and the next-pointer table at the block's address. Every op takes
+four stages:
 
 .. list-table:: Queue manager stages (edge 0 loads the issue register)
    :header-rows: 1
@@ -125,282 +160,290 @@ address, and the next-pointer table at the block's address. Every op takes four 
 A read that samples an address on the edge that writes it returns no usable
 data. The capture stage takes the newest word for its address from the write
 stage and the two words written before it, and the next pointer written by an
-enqueue in the same way. The ops are enqueue, lookup, transmit update, the
-acknowledge first pass and the acknowledge last pass. One op is issued per
-cycle in the order of the RTL: enqueue, then transmit update, then the
-command's passes, then lookup. A transmit update that waits at the queue
-manager is therefore always issued ahead of a later lookup. The model also
-contains these waits:
+enqueue in the same way. The ops are enqueue, lookup, transmit update,
+rewind, the acknowledge's first pass and its last pass. One op is issued
+per cycle in the order of the specification: enqueue, lookup, transmit
+update, then the command's passes. An acknowledge's first pass goes ahead of
+a waiting transmit update of its own queue, and a command pass that has been
+passed over four times goes ahead of lookups and updates. A lookup that
+takes its position from the tables waits while a transmit update of its
+queue waits.
 
-* a lookup for a queue waits while an acknowledge of that queue runs, until
-  its last pass has left the write stage;
-* a lookup waits while the lookup before it is in the issue stage, so
-  lookups are issued at least two cycles apart and two can be in the
-  pipeline at once;
-* a lookup waits unless the grants waiting behind the active grant and the
-  lookups in the pipeline, itself included, number at most two;
-* a lookup for queue q waits while a lookup of q is in the pipeline, and
-  while the egress holds a grant of q unless the grant just ahead of it is a
-  live grant of q held by the egress (see below);
-* a command for a queue waits while the egress holds any grant of that
-  queue, while a lookup of that queue is in the pipeline, and while a
-  transmit update of that queue waits or is in the pipeline;
-* the last pass reads the kept block's next pointer, uses it as the new head
-  when the tail has moved, and frees the kept block only after its own write;
-* a transmit update that ended at the end of its tail compares that block
-  with the current tail and, if an enqueue moved the tail, stores the newly
-  linked block as the cursor with the flag clear;
-* a next-pointer read by the walk or the pointer loop that meets a link write
-  to the same block on one edge is repeated in the next cycle.
+The egress holds ``GRANT_SLOTS`` grants in order: the active grant, which
+streams, and the waiting grants. The run of ``make model`` holds two, and
+the wrong-rule runs hold three, so that a grant of another queue can wait
+between two grants of one queue. A lookup result joins the back of that
+order and starts at once when nothing is ahead of it. The active grant sends
+one block per step, samples the block's next-pointer word one edge later,
+and then moves to the next block or ends. The egress may stall before any
+send or sample. A grant ends with its transmit update, and it holds while
+the update of the grant before it still waits for the queue manager.
 
-The egress holds up to three grants in order: the active grant, which
-streams, a pending grant and a queued grant. A lookup result joins the back
-of that order and starts at once when nothing is ahead of it. The active
-grant sends one block per step, samples the block's next-pointer word one
-edge later, and then moves to the next block or ends. The egress may stall
-before any send or sample. A grant ends with its transmit update, and it
-holds while the update of the grant before it still waits for the queue
-manager.
+A lookup takes its position from the newest grant of its queue that the
+egress holds, wherever that grant waits, and is then a following grant. The
+newest grant is decided on the egress state before the edge that issues the
+lookup. A following grant keeps its own budget and the tail that its own
+lookup reads. When the grant before it ends, its end is handed over: the
+block that its transmit update stores, or the tail block with the flag that
+it ended after that block's data. The hand-over reaches the following grant
+whether it waits in the egress or is still a lookup in the pipeline. A
+grant that starts after the end of a tail block reads that block's next
+pointer again and starts at the block linked since, or sends nothing when
+its own tail is that block. Otherwise a lookup takes the position from the
+tables, with every write ahead of it forwarded. A lookup waits while the
+newest grant of its queue is a lookup in the pipeline or a waiting grant that
+sends nothing. A zero grant (budget 0, or a queue found empty or at its end)
+writes no transmit update and leaves the egress as it reaches the front.
 
-A request carries a budget of 0, 1 or 2 bytes. A zero grant is a grant
-of budget 0, or a grant whose own lookup found its queue empty or its
-cursor at the end. It writes no transmit update and leaves the egress as
-it reaches the front. Every other grant is live. The grant just ahead of a
-new lookup is the newest of the lookups in the pipeline and the grants
-held. A lookup in the pipeline is never continued from, because its result
-is not known yet. A lookup for queue q whose grant just ahead is a live
-grant of q held by the egress is marked as following. The following grant
-ignores the cursor that its lookup returns and keeps its own budget and the
-tail from its lookup. When it reaches the front it starts at the place
-where the grant before it ended, as follows:
+The commands follow the table of the specification, Hazard rules. A request
+accepted before a command of its queue is earlier, and one accepted after it
+is later. A rewind waits for the lookups of the earlier requests, marks the
+earlier grants in flight as rewound when its pass is issued and holds the
+later requests until then. A rewound grant sends its data, writes no
+transmit update and is never continued. An acknowledge accepted while a
+grant of its queue is outstanding waits for the earlier grants' last reads
+and transmit updates, holds nothing and stops at the SDU that holds the
+cursor of its first pass. It also stops at an SDU whose last block is the
+old tail from which a grant in flight will start, which the specification
+does not yet say (see Findings). An acknowledge accepted with no grant of its queue
+outstanding waits for nothing and holds the later requests until its last
+pass is issued, or until its walk ends when it deletes nothing.
 
-* after a grant that ended on its budget inside the queue, at the block
-  that the grant's transmit update stores as the cursor;
-* after a grant that ended at its tail, at the block that follows that tail,
-  read again from the next-pointer table;
-* when its own tail is the tail at which the grant before it ended, it is a
-  grant of zero bytes. It leaves at once and the place stays for the
-  grant that follows it;
-* with budget 0 it leaves at once. When the grant before it ended at its
-  tail and an enqueue has since moved the tail, it drops the egress's copy
-  of the old tail's next pointer, as the RTL does. Only a grant that sends
-  reads that pointer again.
+The reference model keeps each queue's blocks in order, the position where
+the next lookup starts, and the position that the table's cursor has once
+every transmit update issued has been written. Each grant keeps its own
+reference position and the bytes it has still to send. A rewind sets the
+next lookup's position to the head, also when a later lookup overtakes it.
+The checker stops on any of these:
 
-The continuation is decided on the egress state before the edge that
-issues the lookup. A lookup whose grant joins the egress on that same edge
-still counts as in the pipeline.
-
-The checks are those of the message-level model, evaluated every cycle.
-Each grant is checked against the bytes that the reference holds beyond
-those sent and those that the grants ahead of it on its queue will send. A
-queue with nothing in flight must match the reference, including its
-cursor. With new traffic stopped, a state whose only clock step leaves it
-unchanged is reported as a deadlock.
+* a byte sent out of order, beyond its grant, from another queue or from a
+  free block;
+* a grant whose size differs from the smaller of its budget and the bytes
+  that the reference holds beyond the earlier grants;
+* a following grant that starts elsewhere than the reference, or a lookup
+  that reads another cursor than the reference;
+* an acknowledge whose deletion differs from the reference, or that deletes
+  data that a grant in flight has still to send;
+* a queue with nothing in flight whose chain, counts or cursor differ from
+  the reference;
+* a queue word or next pointer read on the edge of its write and not
+  forwarded, a block freed twice, or a next pointer of a free block read
+  by a following grant;
+* with new traffic stopped, a state whose only clock step leaves it
+  unchanged, which is reported as a deadlock.
 
 The model leaves out the following:
 
-* a fourth block. With four blocks the model did not finish within the time
-  limit, with two or with three grants held. Three blocks still hold a
-  two-block SDU beside a one-block SDU, but never two two-block SDUs at once;
+* a fourth block, and with it two SDUs of two blocks at once;
 * bytes within a block (a block holds one byte, so the offset is always 0);
-* rewind and size query, whose writes take the same path and forwarding as
-  every other op;
+* read requests with budgets other than one block, and acknowledge counts
+  other than two blocks;
+* in the run of ``make model``, a third grant held, and with it a grant of
+  another queue waiting between two grants of one queue. Three grants held
+  did not finish within 300 s on 2 threads (21,940,000 states explored).
+  The wrong-rule runs below hold three and reach their errors well within
+  that time;
+* the acknowledge rule now being written for queues that were rewound
+  (only an acknowledge after a rewind passes the cursor), which had not
+  been published when these runs were made;
+* size queries, which wait for nothing and hold nothing;
 * the power sequences and the free list order;
 * the slots of the next-pointer table's read port, which the walk, the
-  pointer loop and the lookup share;
-* the egress's copy of a block's next pointer read ahead of its use. The
-  model reads an old tail's next pointer only when a following grant that
-  sends starts, so a copy read before an enqueue linked that tail is not
-  checked. Only the drop of that copy by a following grant of budget 0 is
-  modelled;
-* the cycle that a zero grant spends at the front of the egress, and a
-  grant's first send in the cycle straight after the last send of the grant
-  before it (the model always has that grant's sample step in between);
-* idle cycles of the queue manager while an op waits, and any issue order
-  other than the RTL's;
-* the order of a request and a command of the same queue. A request and a
-  command may wait together, and either can be issued first.
+  pointer loop, the lookup and the last pass share, and the duplicate reads
+  that the specification removes;
+* the entries that a grant hands to the grant that continues it. The model
+  reads a next pointer when it is used;
+* the timing of the output: a grant counts as outstanding until its
+  transmit update has entered the tables, which the specification derives
+  from the read latency, and the egress can finish a block in two cycles
+  where the RTL needs four;
+* idle cycles of the queue manager while an op waits.
 
-Five constants in ``qm_pipeline.m`` switch off the rules found by the model,
-and ``GRANT_SLOTS`` sets the number of grants that the egress holds.
+Free list model
+---------------
+
+``formal/free_list.m`` models the free list's two rings as the specification
+gives them, each with a head, a committed pointer, a mark and a tail, with
+a wrap bit, on one queue and five blocks: two lower and three upper. Three
+upper blocks are the fewest that hold an SDU being acknowledged, a reseed
+entry written behind its frees and one more block for the drain to count.
+Each step is one message:
+
+* Allocation takes the committed entry at the head of either ring, in any
+  order between them, or of the lower ring alone during a drain. The output
+  queue and the ingress's two spares are modelled as one spare.
+* The ingress starts an SDU with its spare, extends it to two blocks and
+  commits it to the queue.
+* The acknowledge walk sends each block that it passes to its ring's tail.
+  At an SDU's end it marks, or it cancels when the SDU does not fit. Its
+  last pass commits both rings and takes the deleted SDUs off the queue.
+  During a drain an upper free moves the tail without writing and is counted
+  when the drain passes it.
+* The reseed writes blocks 2 to 4 in order, each while the upper ring holds
+  no uncommitted free, and commits each entry at once.
+* The drain drops an upper spare and moves the upper ring's head to its
+  committed pointer without reading, counting every entry that it passes.
+  It ends when it has counted three blocks.
+* A BIST request closes the ports. The ingress finishes the SDU that it has
+  begun, BIST starts once the ingress is between SDUs and no walk runs, and
+  its end seeds both rings again and empties the queue.
+
+The checker stops on a block that is not in exactly one place (a committed
+ring entry, the spare, the SDU being written, the queue, or drained out), on
+pointers out of order, on an unpowered bank that still holds a block, on a
+drain that takes a lower block or counts more than three, and on a state in
+which no rule is enabled. New traffic stops once no upper block is queued,
+so a drain that cannot finish by itself shows as such a state.
+
+The model leaves out the following:
+
+* dropped SDUs and their release walk, which writes, marks and commits like
+  an acknowledge that fits;
+* the last pass and the commit as separate cycles, and the 16 cycles after
+  a response before its blocks are handed out;
+* the write port's slots, since every write is its own step;
+* power requests that are refused or time out, and a second queue.
+
+Switches and wrong rules
+------------------------
+
+Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each.
 To see a finding again, set the constant and run the checker by hand, for
 example::
 
-   rumur --threads 4 --deadlock-detection stuttering --output check.c formal/qm_pipeline.m
+   rumur --threads 2 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
    cc -O2 -mcx16 -o check check.c -lpthread
-   ./check
+   taskset -c 13-14 timeout 300 ./check
 
-.. list-table:: Fix switches
+Use ``--deadlock-detection stuck`` for ``free_list.m``. Every switch was set
+to its wrong value in turn, and each run stopped on an error. These runs
+used 2 threads on CPUs 13 and 14 and the limit of 300 s.
+
+.. list-table:: Wrong-rule runs (Rumur v2025.02.02-1, 2 threads)
    :header-rows: 1
 
-   * - Constant
-     - Value for the fix
-     - Value that shows the finding
-   * - ``FORWARD_DEPTH``
-     - 3
-     - 1
-   * - ``LINK_READ_RETRY``
-     - true
-     - false
-   * - ``COMMAND_WAITS_FOR_LOOKUP``
-     - true
-     - false
-   * - ``LOOKUP_WAITS_FOR_EARLIER_GRANT``
-     - true
-     - false
-   * - ``ZERO_CONTINUATION_WAITS``
-     - true
-     - false
-
-Every switch was set to its finding value in turn, and each run stopped on
-an error:
-
-.. list-table:: Runs with one rule removed (4 threads)
-   :header-rows: 1
-
-   * - Constant
-     - First error
+   * - Model and switch
+     - Fault shown
      - States
      - Time
-   * - ``FORWARD_DEPTH`` = 1
-     - empty queue holds data in the reference
-     - 42,880
-     - 0 s
-   * - ``LINK_READ_RETRY`` = false
-     - walk read a block on the edge of its link write
-     - 140,865
-     - 0 s
-   * - ``COMMAND_WAITS_FOR_LOOKUP`` = false
-     - byte of another queue or of a free block sent
-     - 526,487
+     - Error
+   * - ``qm_pipeline.m``, ``REWIND_HOLDS_LATER_REQUESTS`` false
+     - a grant accepted after a rewind continues the rewound grant
+     - 158,890
      - 2 s
-   * - ``LOOKUP_WAITS_FOR_EARLIER_GRANT`` = false
-     - live cursor on a queue with nothing left to send
-     - 95,787
+     - following grant starts elsewhere than the reference
+   * - ``qm_pipeline.m``, ``REWIND_DROPS_UPDATES`` false
+     - a rewound grant's transmit update overwrites the rewound cursor
+     - 824,371
+     - 9 s
+     - quiet queue matches the reference (invariant)
+   * - ``qm_pipeline.m``, ``ACK_STOPS_AT_CONTINUED_TAIL`` false
+     - a grant continues from the end of a block that an acknowledge has
+       freed
+     - 5,385,396
+     - 67 s
+     - following grant reads the next pointer of a free block
+   * - ``free_list.m``, ``RESEED_WRITE`` 1
+     - the reseed writes behind an acknowledge's uncommitted frees, and the
+       cancel loses its entry
+     - 552
      - 0 s
-   * - ``ZERO_CONTINUATION_WAITS`` = false
-     - following grant starts from a next pointer it never read
-     - 2,735,974
-     - 10 s
+     - every block in exactly one place (invariant)
+   * - ``free_list.m``, ``RESEED_WRITE`` 2
+     - the reseed entry commits the frees before it, and a block is shared
+     - 410
+     - 0 s
+     - every block in exactly one place (invariant)
 
-Two rules without a switch were removed by editing an earlier version of
-the model, which had one lookup in the pipeline and budgets of 1 and 2, with
-the same result. A command that waits only for the active grant of its queue frees
-the blocks of a pending grant, which then sends a free block (6,681,621
-states, 26 s). A free issue order lets a lookup go ahead of a waiting
-transmit update of its queue, and the lookup finds a cursor that has
-already been sent (590,725 states, 2 s).
+The pipeline runs held three grants (``GRANT_SLOTS`` 3). The other switches
+were run on the earlier version of each model and are listed in
+*Findings*.
+
+Transcript check
+----------------
+
+``make model-check`` checks the transcripts of ``make sim`` against the
+reference model in ``model/txb_model.py``. On the present RTL every one of
+the 18 transcripts agrees with the model and each of the five planted
+transcripts is rejected. The model ends a BIST run when ``BIST_BUSY``
+clears and drops the queues then, because ``READY`` returns only after the
+initialization. The testbench's own ``bist`` test fails on the same run: it
+expects a BIST request to be accepted while queue 5 holds an SDU, which the
+specification refuses, and the RTL refuses it.
 
 Findings
 --------
 
-Each finding below is a counterexample of the model with the plan's rules
-alone, and each is a testbench case. Cycle numbers count clock edges from
-the first issue.
+Each finding below is a counterexample of a model, and each is a testbench
+case. The findings of release 1.3 (forwarding depth, next-pointer reads on
+the edge of a link write, lookups in flight as grants, stale cursors behind
+grants of other queues, continuations of budget 0, count widths) still hold
+and are not repeated.
 
-**Forwarding covers one op of three.** The write stage alone does not hold
-every newer word. Two ops for one queue issued two cycles apart miss each
-other, and three cycles apart they collide on the table.
+**A continuing grant reads an old tail that an acknowledge has freed.** The
+specification lets a grant continue a grant that ended at the end of its
+tail, and then reads the old tail's entry again once an enqueue has linked
+a new SDU. An acknowledge accepted while a grant of its queue is outstanding
+deletes every SDU wholly before the cursor of its first pass, or every SDU
+when that cursor is at the end, and that can include the old tail. The
+continuing grant is a later one, which the acknowledge neither waits for
+nor holds, and it can wait in the egress behind a grant of another queue
+for as long as ``m_axis_tready`` stays low.
 
-1. SDU A (blocks 2 and 3) is committed to queue 1 and issued at cycle 0.
-2. SDU B (block 1) is committed to queue 1 and issued at cycle 3.
-3. B samples the queue word at edge 4, the edge on which A writes it, and A
-   has left the write stage when B is captured. B's word is undefined.
+1. Queue 1 holds SDU X in block 1. A request R1 of queue 1 (one block) is
+   accepted, then an acknowledge of queue 1 for two blocks, which finds R1
+   outstanding.
+2. SDU Y (block 2) is committed to queue 0 and request R2 of queue 0 is
+   looked up behind R1.
+3. Request R3 of queue 1 is looked up while R1 waits and continues R1.
+4. R1 sends block 1 and ends at the end of its tail, and its transmit
+   update sets the cursor at the end. The acknowledge's first pass finds
+   the cursor at the end.
+5. SDU Z (block 0) is committed to queue 1. R3 still waits behind R2.
+6. Request R4 of queue 1 is looked up on the edge at which R3 leaves as a
+   grant of zero bytes, and continues it. The walk deletes X and frees
+   block 1.
+7. R4 starts after the end of block 1 and reads block 1's next pointer,
+   which by then may belong to another SDU.
 
-With B issued at cycle 2 instead, B reads the word from before A, so B's link
-and tail overwrite A's and A's blocks leak. A lookup two cycles after an
-enqueue reports the queue empty. The fix compares the capture stage with the
-write stage and the two words written before it, newest first.
+The model's rule, which the specification should state: an acknowledge
+with an earlier grant outstanding also stops at an SDU whose last block is
+the old tail from which a grant in flight, or a lookup issued on the edge
+of its first pass, will start. The switch ``ACK_STOPS_AT_CONTINUED_TAIL``
+removes it.
 
-**A next-pointer read meets a link write.** The forwarding protects the
-queue tables, but an enqueue also writes the old tail's next pointer, and the
-walk and the pointer loop read that block's word for its length and SDU-end
-bit.
+**A reseed entry must move the mark.** The specification commits each
+reseed entry at once, and a commit moves the committed pointer to the
+mark. If the reseed entry moves only the tail and the committed pointer,
+the next commit moves the committed pointer back behind it.
 
-1. SDU A (block 2) is committed to queue 1 and issued at cycle 0.
-2. A read request for queue 1, budget 1, is issued at cycle 1 and sees A.
-3. SDU B (block 0) is committed to queue 1 and issued at cycle 2.
-4. The grant loads block 2 and samples its next-pointer word on edge 6, the
-   edge on which B writes block 2's next pointer. The word read is undefined.
+1. The reseed writes block 256: the tail and the committed pointer move
+   to 1, the mark stays at 0.
+2. The ingress takes block 256 (the head moves to 1) and an SDU in it is
+   committed to a queue.
+3. An acknowledge of that queue deletes nothing. Its commit sets the
+   committed pointer to 0, behind the head.
 
-The same happens to an acknowledge walk that reads its last block while an
-enqueue links it. The fix repeats such a read in the next cycle. The pointer
-loop has one spare cycle per block, which this can take.
+The model moves the tail, the mark and the committed pointer together for
+a reseed entry, as for an entry of the initialization. The switch
+``RESEED_MOVES_MARK`` removes it.
 
-**A lookup in the pipeline is a grant in flight.** A command waits for a
-grant only once the egress holds it.
-
-1. SDU A (blocks 2 and 3) is committed to queue 1 and issued at cycle 0.
-2. A read request for queue 1, budget 1, is issued at cycle 1.
-3. An acknowledge of 2 bytes for queue 1 is issued at cycle 2, because no
-   grant for queue 1 is held by the egress yet.
-4. The lookup gives a grant starting at block 2. The walk deletes A, frees
-   block 2 and keeps block 3 for its last pass, all before the egress, which
-   stalls for two cycles, sends block 2.
-
-The grant then sends a free block. The fix counts a lookup as a grant in
-flight from the cycle it is issued.
-
-**A lookup behind a grant of another queue reads a stale cursor.** With
-lookups running ahead of the output, a grant of the same queue can be held
-without being the newest grant, so the lookup can neither continue it nor
-trust the table.
-
-1. SDU A (one block) is committed to queue 0.
-2. A read request for queue 0, budget 1, is looked up and gives grant G1,
-   which starts at A. The egress stalls before sending A.
-3. A read request for queue 1, which is empty, is looked up and gives a zero
-   grant, held behind G1.
-4. A second read request for queue 0, budget 1, is looked up. G1 has
-   neither sent A nor written its transmit update, so the cursor still
-   points at A, and the new grant would send A a second time.
-
-The fix holds a lookup of a queue while the egress holds a grant of that
-queue, unless the newest grant held is of that queue and not a zero grant.
-In that case the new grant follows the one before it. The request of step
-4 waits until G1 has ended. The queue manager then issues G1's transmit
-update ahead of the lookup, which finds the cursor at the end and gives a
-zero grant.
-
-**A continuation of budget 0 loses the next pointer.** A grant of budget 0
-that follows a grant of its queue sends nothing, but the egress still takes
-its tail. When the tail has moved, the copy of the old tail's next pointer
-is dropped, and no read is made for it because the grant does not send.
-
-1. An acknowledge for queue 0, which is empty, is issued at cycle 0 and
-   only holds the pipeline.
-2. SDU A (blocks 1 and 2) is committed to queue 1 and issued at cycle 1.
-3. A read request for queue 1, budget 2, is issued at cycle 2 and gives
-   grant G1, which starts at block 1 and ends at tail block 2. The egress
-   stalls until cycle 10.
-4. SDU B (block 0) is committed to queue 1 and issued at cycle 4. It moves
-   the tail to block 0 and links block 2 to it at edge 8.
-5. A read request for queue 1, budget 0, is issued at cycle 6 and follows
-   G1. Its grant G2 has tail block 0.
-6. A read request for queue 1, budget 1, is issued at cycle 10 and follows
-   G2, which is counted as live.
-7. G1 sends blocks 1 and 2 and ends at its tail at edge 13. G2 starts, drops
-   the copy of block 2's next pointer and leaves. The third grant then
-   starts from a next pointer that was never read, which in the RTL is
-   whatever the next-pointer read port returns, possibly a block of another
-   queue.
-
-The fix counts a following grant of budget 0 as a zero grant. The request
-of step 6 waits until G1 and G2 have left, and its lookup then finds the
-cursor that G1's transmit update has stored.
-
-**Counts during a walk exceed the queue size.** A walk subtracts its
-deletion only in its last pass, so the held counts still include the blocks
-that it has freed, and those can be queued again on the same queue before the
-last pass. At full size the held-block count can reach 512 + 511 = 1023 and
-the held-byte count 65,472, which 10 and 16 bits hold exactly. A count must
-never be narrowed below these widths.
+**The end of a grant must be kept for each queue.** The hand-over of a
+grant's end to a lookup that is still in the pipeline, or that is issued on
+the edge at which the grant ends, was first modelled with one register. The
+model then deadlocked: grant A1 of queue 0 ends on the edge that issues the
+lookup of A2, which continues it, a waiting grant of queue 1 that continues
+another grant leaves as a grant of zero bytes on the same edge, its end
+overwrites A1's, and A2 waits for a start for ever. The model keeps the end
+for each queue until the lookup's result arrives. The specification says
+only that the end is loaded into the waiting grant at the edge at which the
+active grant finishes, which does not cover a result that has not arrived.
 
 Decisions
 ---------
 
-The plan is silent on the following points. The models use the choices below,
-and the specification should state them.
+The specification is silent on the following points. The models use the
+choices below, and the specification should state them.
 
 .. list-table::
    :header-rows: 1
@@ -423,22 +466,22 @@ and the specification should state them.
      - Deletes nothing and reports no error.
    * - Grant of zero bytes
      - Writes no transmit update.
-   * - Read request of budget 0
-     - Gives a zero grant, also when it follows a grant of its queue. A
-       later request of that queue does not follow it and waits until it
-       has left.
-   * - Read request for a queue with a transmit update not yet issued
-     - In the message-level model it waits for that update. In the pipeline
-       model the update is issued first by the queue manager's order, and a
-       request made while a grant of its queue is held follows that grant
-       or waits as described under `Pipeline model`_.
-   * - Issue order in the queue manager
-     - Enqueue, transmit update, command, lookup, as in the RTL. Only this
-       order is checked. Starvation was not checked.
+   * - End of a grant whose continuation is still a lookup in the pipeline
+     - Kept for that lookup, also when the lookup is issued on the edge at
+       which the grant ends and when a grant of another queue starts
+       meanwhile.
+   * - Earlier and later
+     - A request accepted before a command of its queue is earlier. A lookup
+       of a later request that overtakes a rewind would still have to start
+       at the head, which is why the rewind holds it.
+   * - Outstanding grant
+     - Counted until its transmit update has entered the tables, so an
+       acknowledge accepted after a grant's last beat never runs its first
+       pass ahead of that grant's update.
+   * - Reseed entry
+     - Moves the upper ring's tail, mark and committed pointer together.
    * - Forwarding depth
      - The write stage and the two words written before it, for the queue
        word and for the next pointer written by an enqueue.
    * - Next-pointer read on the edge of a link write to the same block
      - Repeated in the next cycle.
-   * - Start of a grant in flight, for the command wait
-     - The issue of its lookup to the queue manager.
