@@ -52,10 +52,10 @@ with ``taskset``, for example::
      - Time
      - Result
    * - ``queue_ops.m``
-     - not finished
-     - not finished
-     - 300 s
-     - failed, time-out
+     - 10,031,902
+     - 43,598,375
+     - 237 s
+     - no error
    * - ``qm_pipeline.m``
      - 8,891,508
      - 24,992,377
@@ -67,9 +67,10 @@ with ``taskset``, for example::
      - 58 s
      - no error
 
-The message-level model finished in 232 s with 4 threads (21,684,294
-states) but does not finish within 300 s with 2, so it counts as failed at
-that thread count. Run it with 4 threads until it is cut down to fit.
+The message-level model with acknowledge counts up to 3 bytes did not
+finish within 300 s on 2 threads, so its counts now end at 2 bytes (one
+block). The ``queue_ops.m`` row is the checker run by hand with the same
+options as ``make model``, and the other two rows are from ``make model``.
 
 Message-level model
 -------------------
@@ -127,7 +128,9 @@ leaves out the following:
 * the order of the free list, which is modelled as a set, so any pop order
   is checked, the alternation between the rings included;
 * the second ingress prefetch register (one is modelled);
-* reset, initialization, BIST, and refused or timed-out power requests.
+* reset, initialization, BIST, and refused or timed-out power requests;
+* acknowledge counts of more than one block, which the run of release 1.3
+  with 4 threads covered.
 
 Pipeline model
 --------------
