@@ -565,6 +565,7 @@ module power_cycle_tb;
     localparam int POWER_DOWN_SWEEP = 3;
     localparam int SWEEP_QUEUE = 180;
     localparam int SWEEP_BYTES = 256;
+    localparam int SHIFT_QUEUE = 181;
     localparam int DRAIN_WAIT = 800;
 
     function automatic string from_rise(int offset);
@@ -636,115 +637,127 @@ module power_cycle_tb;
         expect_free(254, "with the bank off before the sweep");
 
         rise_after = -1;
-        sides = "";
-        for (int offset = -POWER_DOWN_SWEEP; offset <= POWER_DOWN_SWEEP; offset++) begin
-            int measured;
-            int errors_before;
-            bit drained;
-            longint start;
-            longint end_cycle;
-            logic [31:0] status;
-            logic [31:0] overflows;
-            logic [31:0] drops;
-            string side;
-            string outcome;
-
-            // Power up and take the switch's rise from the first point
-            errors_before = errors;
-            power_up_timed(measured);
-            if (rise_after < 0) begin
-                rise_after = measured;
-                note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the aligned edge", rise_after));
-                if (rise_after <= POWER_DOWN_SWEEP + 1) begin
-                    fail("bench: pwr_sw_en rose too early for the sweep to start before it");
-                    return;
-                end
-            end else if (measured != rise_after) begin
-                fail($sformatf("bench: a POWER_UP write raised pwr_sw_en after %0d cycles, the first after %0d",
-                               measured, rise_after));
-            end
-
-            // Cycle the lower blocks behind the upper ones, acknowledged unread
-            for (int index = 0; index < 16; index++)
-                send_sdu(100 + index, CAPACITY_BYTES, end_cycle);
-            wait_core(20);
-            for (int index = 0; index < 16; index++) begin
-                acknowledge(100 + index, CAPACITY_BYTES);
-                expected_bytes[100 + index].delete();
-                bytes_discarded += CAPACITY_BYTES;
-            end
-            wait_core(30);
-            expect_free(510, "with the lower blocks cycled behind the upper ones");
-
-            // Request the power-down beside the SDU
-            start = cycle;
-            power_down_beside_sdu(rise_after + offset);
-            wait_core(12);
-            reg_expect(REG_STATUS, 32'h0000, 32'h0002);
-
-            // Wait for the drain, which ends by itself unless the SDU holds an upper block
-            drained = 1'b0;
-            while (!drained && cycle - start < DRAIN_WAIT) begin
-                reg_read(REG_STATUS, status);
-                drained = status[UPPER_EMPTY] === 1'b1;
-            end
-            side = drained ? "L" : "U";
-
-            // Read the SDU back and free it, which ends the drain
-            read_back(SWEEP_QUEUE, SWEEP_BYTES);
-            wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
-            waited = 0;
-            while (pwr_sw_en !== 1'b0 && waited < 200) begin
-                @(negedge clk_core);
-                waited++;
-            end
-            if (pwr_sw_en !== 1'b0)
-                fail("pwr_sw_en still high after UPPER_EMPTY beside an SDU");
-            reg_expect(REG_STATUS, 32'h0104, 32'h431E);
-            if (!outputs_held || !state_lost)
-                fail("the partition is not held unknown after a power-down beside an SDU");
-
-            // Check that no SDU was dropped, and clear what a drop left for the next point
-            reg_read(REG_OVERFLOW_COUNT, overflows);
-            reg_read(REG_DROP_COUNT, drops);
-            if (overflows !== 32'h0 || drops !== 32'h0) begin
-                fail($sformatf("SDU with its first beat offered %s dropped: OVERFLOW_COUNT %0d, DROP_COUNT %0d",
-                               from_rise(offset), overflows, drops));
-                reg_write(REG_OVERFLOW_COUNT, 32'h0);
-                reg_write(REG_DROP_COUNT, 32'h0);
-            end
-            expected_bytes[SWEEP_QUEUE].delete();
-            if (drained)
-                outcome = "lower blocks only";
-            else
-                outcome = "an upper block held the drain";
-            if (errors != errors_before) begin
-                side = side.tolower();
-                outcome = {outcome, ", with errors"};
-            end
-            sides = {sides, side};
-            note($sformatf("SDU offered %s: %s", from_rise(offset), outcome));
-        end
-
-        // Check that upper blocks went to the first SDUs of the sweep alone
         seen_upper = 1'b0;
-        seen_lower = 1'b0;
-        for (int index = 0; index < sides.len(); index++) begin
-            if (sides.getc(index) == "L") begin
-                seen_lower = 1'b1;
-            end else if (sides.getc(index) == "U") begin
-                seen_upper = 1'b1;
-                if (seen_lower)
-                    fail($sformatf("SDU offered %s got an upper block, after an earlier one got none",
-                                   from_rise(index - POWER_DOWN_SWEEP)));
+        for (int shift = 0; shift < 2; shift++) begin
+            sides = "";
+            for (int offset = -POWER_DOWN_SWEEP; offset <= POWER_DOWN_SWEEP; offset++) begin
+                int measured;
+                int errors_before;
+                bit drained;
+                longint start;
+                longint end_cycle;
+                logic [31:0] status;
+                logic [31:0] overflows;
+                logic [31:0] drops;
+                string side;
+                string outcome;
+
+                // Power up and take the switch's rise from the first point
+                errors_before = errors;
+                power_up_timed(measured);
+                if (rise_after < 0) begin
+                    rise_after = measured;
+                    note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the aligned edge", rise_after));
+                    if (rise_after <= POWER_DOWN_SWEEP + 1) begin
+                        fail("bench: pwr_sw_en rose too early for the sweep to start before it");
+                        return;
+                    end
+                end else if (measured != rise_after) begin
+                    fail($sformatf("bench: a POWER_UP write raised pwr_sw_en after %0d cycles, the first after %0d",
+                                   measured, rise_after));
+                end
+
+                // Cycle the lower blocks behind the upper ones, acknowledged unread
+                for (int index = 0; index < 16; index++)
+                    send_sdu(100 + index, CAPACITY_BYTES, end_cycle);
+                wait_core(20);
+                for (int index = 0; index < 16; index++) begin
+                    acknowledge(100 + index, CAPACITY_BYTES);
+                    expected_bytes[100 + index].delete();
+                    bytes_discarded += CAPACITY_BYTES;
+                end
+                wait_core(30);
+                expect_free(510, "with the lower blocks cycled behind the upper ones");
+
+                // Allocation alternates between the rings, so one pass of the sweep finds a lower
+                // first spare at the request. The second pass takes one block first, which leaves an
+                // upper spare first.
+                if (shift == 1) begin
+                    send_sdu(SHIFT_QUEUE, 64, end_cycle);
+                    wait_core(12);
+                    read_back(SHIFT_QUEUE, 64);
+                    wait_core(30);
+                end
+
+                // Request the power-down beside the SDU
+                start = cycle;
+                power_down_beside_sdu(rise_after + offset);
+                wait_core(12);
+                reg_expect(REG_STATUS, 32'h0000, 32'h0002);
+
+                // Wait for the drain, which ends by itself unless the SDU holds an upper block
+                drained = 1'b0;
+                while (!drained && cycle - start < DRAIN_WAIT) begin
+                    reg_read(REG_STATUS, status);
+                    drained = status[UPPER_EMPTY] === 1'b1;
+                end
+                side = drained ? "L" : "U";
+
+                // Read the SDU back and free it, which ends the drain
+                read_back(SWEEP_QUEUE, SWEEP_BYTES);
+                wait_status(UPPER_EMPTY, 1'b1, 3000, waited);
+                waited = 0;
+                while (pwr_sw_en !== 1'b0 && waited < 200) begin
+                    @(negedge clk_core);
+                    waited++;
+                end
+                if (pwr_sw_en !== 1'b0)
+                    fail("pwr_sw_en still high after UPPER_EMPTY beside an SDU");
+                reg_expect(REG_STATUS, 32'h0104, 32'h431E);
+                if (!outputs_held || !state_lost)
+                    fail("the partition is not held unknown after a power-down beside an SDU");
+
+                // Check that no SDU was dropped, and clear what a drop left for the next point
+                reg_read(REG_OVERFLOW_COUNT, overflows);
+                reg_read(REG_DROP_COUNT, drops);
+                if (overflows !== 32'h0 || drops !== 32'h0) begin
+                    fail($sformatf("SDU with its first beat offered %s dropped: OVERFLOW_COUNT %0d, DROP_COUNT %0d",
+                                   from_rise(offset), overflows, drops));
+                    reg_write(REG_OVERFLOW_COUNT, 32'h0);
+                    reg_write(REG_DROP_COUNT, 32'h0);
+                end
+                expected_bytes[SWEEP_QUEUE].delete();
+                if (drained)
+                    outcome = "lower blocks only";
+                else
+                    outcome = "an upper block held the drain";
+                if (errors != errors_before) begin
+                    side = side.tolower();
+                    outcome = {outcome, ", with errors"};
+                end
+                sides = {sides, side};
+                note($sformatf("SDU offered %s: %s", from_rise(offset), outcome));
             end
+
+            // Check that upper blocks went to the first SDUs of the pass alone
+            seen_lower = 1'b0;
+            for (int index = 0; index < sides.len(); index++) begin
+                if (sides.getc(index) == "L") begin
+                    seen_lower = 1'b1;
+                end else if (sides.getc(index) == "U") begin
+                    seen_upper = 1'b1;
+                    if (seen_lower)
+                        fail($sformatf("SDU offered %s got an upper block, after an earlier one got none",
+                                       from_rise(index - POWER_DOWN_SWEEP)));
+                end
+            end
+            note($sformatf("sides of the request for SDUs offered from %0d cycles before the switch's rise to %0d after, %s: %s",
+                           POWER_DOWN_SWEEP, POWER_DOWN_SWEEP, shift ? "one block taken first" : "as cycled", sides));
+            if (!seen_lower)
+                fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
         end
-        note($sformatf("sides of the request for SDUs offered from %0d cycles before the switch's rise to %0d after: %s",
-                       POWER_DOWN_SWEEP, POWER_DOWN_SWEEP, sides));
         if (!seen_upper)
             fail("bench: no SDU of the sweep got an upper block, so the ingress never held one at the request");
-        if (!seen_lower)
-            fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
         expect_free(254, "with the bank off after the sweep");
     endtask
 
