@@ -882,6 +882,11 @@ module txb_tb #(
 
     hold_t holds [$];
 
+    // Under the queue manager's revised rule an acknowledge holds requests only when it
+    // follows a rewind of its queue. The cases written to that rule set this flag.
+    bit acknowledge_holds_after_rewind = 1'b0;
+    bit queue_rewound [256];
+
     typedef struct {
         longint first;
         longint last;
@@ -1101,7 +1106,10 @@ module txb_tb #(
             end
             if (cmd_valid && cmd_ready) begin
                 $display("TXN %0d CMD op=%0d q=%0d bytes=%0d", cycle, cmd_op, cmd_queue, cmd_bytes);
-                if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue))) begin
+                if (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue) && acknowledge_holds_after_rewind
+                    && !queue_rewound[cmd_queue])
+                    $display("TXN %0d acknowledge of queue %0d holds no request", cycle, cmd_queue);
+                else if (cmd_op == 2'(OP_REWIND) || (cmd_op == 2'(OP_ACK) && !grant_outstanding(cmd_queue))) begin
                     hold_t hold;
                     hold.queue = cmd_queue;
                     hold.rewind = (cmd_op == 2'(OP_REWIND));
@@ -1109,6 +1117,8 @@ module txb_tb #(
                     hold.response = -1;
                     holds.push_back(hold);
                 end
+                if (cmd_op == 2'(OP_REWIND) || cmd_op == 2'(OP_ACK))
+                    queue_rewound[cmd_queue] = (cmd_op == 2'(OP_REWIND));
                 expected_responses.push_back(apply_command(cmd_op, cmd_queue, cmd_bytes));
                 command_open = 1'b1;
                 open_command_queue = cmd_queue;
@@ -2124,11 +2134,14 @@ module txb_tb #(
         if (short_kind.worst > SHORT_IDLE_LIMIT)
             fail($sformatf("%s: %0d idle cycles %s, a short grant, at most %0d", what, short_kind.worst,
                            pair_text(short_kind.index), SHORT_IDLE_LIMIT));
+        promised_judged += promised.pairs;
         switch_idle_short = larger(switch_idle_short, short_kind.worst);
         switch_idle_rewind = larger(switch_idle_rewind, rewind_worst);
         switch_idle_late = larger(switch_idle_late, late_kind.worst);
         return promised.worst;
     endfunction
+
+    int promised_judged = 0;
 
     // Every window is judged in one process, so that the judging code is built once and not
     // at each call
@@ -2153,6 +2166,14 @@ module txb_tb #(
         judge_request++;
         wait (judge_answer == judge_request);
         worst = larger(worst, judge_worst);
+    endtask
+
+    // close a window of the block switch goal and count the promised pairs it judged
+    task automatic close_block_window(string what, int expected_pairs, inout int worst, inout int pairs);
+        int judged_before;
+        judged_before = promised_judged;
+        close_window(what, expected_pairs, 0, 0, worst);
+        pairs += promised_judged - judged_before;
     endtask
 
     // Each pair puts the lookup result of a grant beside the next-pointer entry of a block
@@ -2199,6 +2220,7 @@ module txb_tb #(
     task automatic test_latency();
         int switch_idle;
         int block_switch_idle;
+        int block_switch_pairs;
         bit whole;
 
         whole = (test_name == "latency");
@@ -2208,6 +2230,7 @@ module txb_tb #(
             note($sformatf("%s: queue switches of one group", test_name));
         switch_idle = 0;
         block_switch_idle = 0;
+        block_switch_pairs = 0;
         switch_idle_short = 0;
         switch_idle_rewind = 0;
         switch_idle_late = 0;
@@ -2297,7 +2320,7 @@ module txb_tb #(
             for (int q = 50; q < 54; q++)
                 request(q, 512);
             wait_grants();
-            close_window("two-block grants of four queues", 3, 0, 0, block_switch_idle);
+            close_block_window("two-block grants of four queues", 3, block_switch_idle, block_switch_pairs);
 
             // make room for the switch cases below
             empty_all_queues();
@@ -2443,6 +2466,10 @@ module txb_tb #(
             short_grant_mix(switch_idle);
             short_grant_places(switch_idle);
         end
+        if (whole || test_name == "zero_grant")
+            zero_grant_then_grant(switch_idle);
+        if (whole || test_name == "rotation_acknowledges")
+            rotation_acknowledges(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -2461,7 +2488,7 @@ module txb_tb #(
                 for (int q = 90; q < 94; q++)
                     request(q, 64);
             wait_grants();
-            close_window("one-block grants of four queues", 0, 0, 0, block_switch_idle);
+            close_block_window("one-block grants of four queues", 4, block_switch_idle, block_switch_pairs);
             empty_all_queues();
 
             // four-beat grants of eight queues while whole-block SDUs arrive
@@ -2481,7 +2508,12 @@ module txb_tb #(
                     send_sdu(120 + count % 2, (count % 3 + 1) * 64);
             join
             wait_grants();
-            close_window("four-beat grants of eight queues", 0, 0, 0, block_switch_idle);
+            close_block_window("four-beat grants of eight queues", 32, block_switch_idle, block_switch_pairs);
+
+            // a goal over no judged pair is a bench fault, not a pass
+            note($sformatf("block switches: %0d promised pairs judged", block_switch_pairs));
+            if (block_switch_pairs == 0)
+                fail("bench: block_switch_idle_cycles judged no pair of 4-beat grants or longer");
             $display("FIGURE block_switch_idle_cycles %0d", block_switch_idle);
         end
         $display("FIGURE switch_idle_short_cycles %0d", switch_idle_short);
@@ -3655,6 +3687,8 @@ module txb_tb #(
             test_drain_ready();
         if (whole || test_name == "reseed_acknowledge")
             test_reseed_acknowledge();
+        if (whole || test_name == "reseed_lower")
+            reseed_lower_acknowledges();
     endtask
 
     task automatic run_bist(output int cycles, output logic [31:0] result);
@@ -3730,23 +3764,29 @@ module txb_tb #(
                 fail("power-up accepted while BIST ran");
             clear_refused();
 
-            // accepted while a queue holds data, which BIST loses
+            // refused while a queue holds data, which stays readable
             send_sdu(5, 100);
             wait_core(12);
-            run_bist(cycles, result);
-            forget_queues();
-            if (result != BIST_PASS_LOWER)
-                fail($sformatf("BIST_RESULT %08h with a queue holding data, expected %08h", result, BIST_PASS_LOWER));
-            command_done(OP_SIZE, 5, 0);
+            reg_write(REG_CONTROL, 32'h4);
+            reg_expect(REG_STATUS, 32'h0801, 32'h0821);
+            if (!(s_axis_tready && rd_req_ready && cmd_ready))
+                fail("data ports closed by a refused BIST_START");
+            clear_refused();
+            reg_expect(REG_BIST_RESULT, BIST_PASS_LOWER);
+            request(5, 100);
+            wait_grants();
+            command_done(OP_ACK, 5, 100);
             check_free_count(256);
 
-            // accepted while an SDU is half received, which is received whole before BIST runs
+            // accepted while an SDU is half received into empty queues, which closes at its last beat
             in_queue_busy = 6;
             send_beat(6, 16'hFFFF, 1'b0);
             reg_write(REG_CONTROL, 32'h4);
             reg_expect(REG_STATUS, 32'h0020, 32'h0821);
             send_beat(6, 16'h000F, 1'b1, 20);
             in_queue_busy = -1;
+            if (s_axis_tready)
+                fail("s_axis_tready high after the last beat of the SDU that BIST_START found in progress");
             wait_status(BIST_BUSY, 1'b0, 30000, waited);
             wait_status(READY, 1'b1, 2000, waited);
             forget_queues();
@@ -3754,17 +3794,17 @@ module txb_tb #(
             command_done(OP_SIZE, 6, 0);
             check_free_count(256);
 
-            // accepted while a grant waits for m_axis_tready, and run once the grant has left
-            send_sdu(6, 20);
-            wait_core(12);
+            // accepted while a zero grant waits for m_axis_tready, with an acknowledge behind it
             ready_mode = READY_LOW;
             request(6, 20);
+            command(OP_ACK, 6, 0);
             wait_core(20);
             reg_write(REG_CONTROL, 32'h4);
             reg_expect(REG_STATUS, 32'h0020, 32'h0821);
             wait_core(100);
             ready_mode = READY_HIGH;
             wait_grants();
+            wait_response();
             wait_status(BIST_BUSY, 1'b0, 30000, waited);
             wait_status(READY, 1'b1, 2000, waited);
             forget_queues();
@@ -3811,8 +3851,11 @@ module txb_tb #(
             command_done(OP_ACK, 9, 300);
         end
 
-        // transfers offered beside BIST_START
-        test_bist_window();
+        // a dropped SDU just before BIST_START, and transfers offered beside it
+        if (whole || test_name == "bist_after_drop")
+            bist_after_drop();
+        if (whole || test_name == "bist_window")
+            test_bist_window();
     endtask
 
     task automatic test_test_mode();
@@ -3897,6 +3940,7 @@ module txb_tb #(
     `include "tb/txb_tb_supply_cases.svh"
     `include "tb/txb_tb_rotation_cases.svh"
     `include "tb/txb_tb_close_cases.svh"
+    `include "tb/txb_tb_hazard_cases.svh"
 
 
     // ---------------------------------------------------------------
@@ -3919,13 +3963,25 @@ module txb_tb #(
         note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
         case (test_name)
             "workload": test_workload();
-            "latency", "rotations", "rotation_commands", "short_grants": test_latency();
-            "commands": test_commands();
+            "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges":
+                test_latency();
+            "commands": begin
+                test_commands();
+                short_grant_commands();
+                emptied_continuation();
+            end
+            "short_grant_commands", "emptied_continuation": begin
+                start_up();
+                if (test_name == "short_grant_commands")
+                    short_grant_commands();
+                else
+                    emptied_continuation();
+            end
             "ingress": test_ingress();
             "resets": test_resets();
             "access_reset": test_access_reset();
-            "power", "drain_ready", "reseed_acknowledge": test_power();
-            "bist", "bist_window": test_bist();
+            "power", "drain_ready", "reseed_acknowledge", "reseed_lower": test_power();
+            "bist", "bist_window", "bist_after_drop": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
             default: fail($sformatf("unknown test %s", test_name));

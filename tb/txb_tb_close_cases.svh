@@ -456,3 +456,137 @@
                        -BIST_SWEEP, BIST_SWEEP, starts));
         $display("FIGURE bist_close_cycles %0d", latest);
     endtask
+
+    // ---------------------------------------------------------------
+    // BIST just after a dropped SDU
+    // ---------------------------------------------------------------
+
+    localparam int DROP_QUEUE = 12;
+    localparam int DROP_BEATS = 512;
+    localparam int DROP_FILL_QUEUE = 20;
+
+    // A malformed SDU of 128 blocks, its last TKEEP zero, ends a few edges before the one at
+    // which BIST_START takes effect. The queues are empty, so BIST runs, and it must wait
+    // until the dropped blocks are back. Afterwards every block must be in the free list
+    // once: a fill of the whole capacity is read back and freed.
+    task automatic bist_after_drop();
+        int gaps [$] = '{1, 2, 4, 7, 10};
+        int rise_after;
+        int waited;
+        logic [31:0] status;
+        logic [31:0] ignored;
+        logic [31:0] result;
+
+        note("BIST after a dropped SDU of 128 blocks");
+        start_up();
+        control_write_edge(rise_after);
+        foreach (gaps[index]) begin
+            longint edge_cycle;
+            int edges_before;
+
+            // all beats but the last, then the last one placed against the write
+            start_up();
+            in_queue_busy = DROP_QUEUE;
+            for (int beat = 0; beat < DROP_BEATS - 1; beat++)
+                send_beat(DROP_QUEUE, 16'hFFFF, 1'b0);
+            align_access();
+            edge_cycle = cycle + rise_after - 2;
+            fork
+                begin
+                    repeat (ACCESS_LEAD) @(negedge clk_reg);
+                    reg_access(1'b1, REG_CONTROL, 32'h4, ignored);
+                end
+                begin
+                    while (cycle < edge_cycle - gaps[index] - 1)
+                        @(negedge clk_core);
+                    send_beat(DROP_QUEUE, 16'h0000, 1'b1, 20);
+                end
+            join
+            in_queue_busy = -1;
+            edges_before = int'(edge_cycle - last_sdu_end[DROP_QUEUE]);
+
+            // BIST runs to its end
+            status_read(status);
+            if (!status[BIST_BUSY] || status[REFUSED])
+                fail($sformatf("STATUS %08h after BIST_START %0d edges after a dropped SDU", status, edges_before));
+            wait_status(BIST_BUSY, 1'b0, 30000, waited);
+            wait_status(READY, 1'b1, 2000, waited);
+            forget_queues();
+            reg_read(REG_BIST_RESULT, result);
+            if (result != BIST_PASS_LOWER)
+                fail($sformatf("BIST_RESULT %08h after a dropped SDU, expected %08h", result, BIST_PASS_LOWER));
+            check_free_count(256);
+            check_counters();
+
+            // fill the whole capacity, read it back and free it
+            for (int q = 0; q < 16; q++)
+                send_sdu(DROP_FILL_QUEUE + q, 1024);
+            wait_core(12);
+            check_free_count(0);
+            for (int q = 0; q < 16; q++) begin
+                request(DROP_FILL_QUEUE + q, 1024);
+                wait_grants();
+                command_done(OP_ACK, DROP_FILL_QUEUE + q, 1024);
+            end
+            check_free_count(256);
+            note($sformatf("dropped SDU ending %0d edges before BIST_START: all 256 blocks free and read back once",
+                           edges_before));
+        end
+    endtask
+
+    // ---------------------------------------------------------------
+    // lower-only acknowledges between reseed writes
+    // ---------------------------------------------------------------
+
+    localparam int LOWER_CANCEL_QUEUE = 210;
+    localparam int LOWER_COMMIT_QUEUE = 211;
+
+    // During the reseed one acknowledge frees a 64-byte SDU and cancels at the 192-byte one
+    // behind it, and another frees a whole SDU and commits. Both SDUs were written with the
+    // bank off, so they hold lower blocks only, and the reseed writes go on between their
+    // frees. The drain that follows must count exactly 256 upper blocks.
+    task automatic reseed_lower_acknowledges();
+        int waited;
+        logic [31:0] status;
+
+        note("reseed lower acknowledges: a cancel and a commit of lower blocks between reseed writes");
+        start_up();
+        send_sdu(LOWER_CANCEL_QUEUE, 64);
+        send_sdu(LOWER_CANCEL_QUEUE, 192);
+        send_sdu(LOWER_COMMIT_QUEUE, 128);
+        wait_core(12);
+
+        reg_write(REG_CONTROL, 32'h1);
+        free_expected += 256;
+        while (!pwr_sw_en || cycle < switch_rise_cycle + RESEED_LEAD + 20)
+            @(negedge clk_core);
+        command_done(OP_ACK, LOWER_CANCEL_QUEUE, 150);
+        command_done(OP_ACK, LOWER_COMMIT_QUEUE, 128);
+        status_read(status);
+        if (!status[POWER_BUSY] || status[UPPER_ON])
+            fail($sformatf("bench: the reseed had ended before the lower acknowledges (STATUS %08h)", status));
+        wait_status(UPPER_ON, 1'b1, 3000, waited);
+
+        // use the upper blocks, read everything back and free it
+        for (int i = 0; i < 12; i++)
+            send_sdu(RESEED_LATER, 512);
+        wait_core(12);
+        request(LOWER_CANCEL_QUEUE, held_bytes(LOWER_CANCEL_QUEUE));
+        request(RESEED_LATER, held_bytes(RESEED_LATER));
+        wait_grants();
+        command_done(OP_ACK, LOWER_CANCEL_QUEUE, held_bytes(LOWER_CANCEL_QUEUE));
+        command_done(OP_ACK, RESEED_LATER, held_bytes(RESEED_LATER));
+        check_free_count(512);
+
+        // the drain counts exactly 256 upper blocks
+        reg_write(REG_CONTROL, 32'h2);
+        wait_status(UPPER_EMPTY, 1'b1, DRAIN_WAIT, waited);
+        note($sformatf("drain after the lower acknowledges: UPPER_EMPTY %0d cycles after the request", waited));
+        wait_status(POWER_BUSY, 1'b0, 3000, waited);
+        reg_expect(REG_STATUS, 32'h0105, 32'h431F);
+        if (pwr_sw_en)
+            fail("pwr_sw_en high after the drain that followed the lower acknowledges");
+        free_expected -= 256;
+        check_free_count(256);
+        check_counters();
+    endtask
