@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 and M5 from the protocol models of release 2.0.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -260,18 +260,18 @@ Testbench runs are named by their ``+test`` name.
    * - P2
      - ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay high for 3 cycles after a ``BIST_START`` write is accepted, 2 of them with ``BIST_BUSY`` set. An acknowledge accepted then returned a wrong count with its error flag.
      - minor
-     - None in release 1.1. The BIST request is accepted only while the ports are idle, so the window is reached only by a transfer that starts in those cycles. Listed as open.
-     - not covered
+     - Release 2.0 closes the ports for BIST at their next transfer boundary (row H2). From the edge at which the write takes effect, no port accepts a new transfer, and an SDU already begun is received whole.
+     - ``bist_window`` (``bist_close_cycles`` 0), ``bist``
    * - P3
      - A random mix of short and long grants left 5 idle output cycles after a grant of one beat, where the interface allows 4 outside the idle-free conditions (queue 12 to queue 10, seed 1). The search may not hold every stated precondition.
      - minor
-     - None in release 1.1. Not yet reproduced within the stated conditions. Listed as open.
-     - not covered
+     - Two causes, both fixed in release 2.0. Requests accepted too late to cover the seven-cycle read (now a stated condition), and lookups starved behind transmit updates of short grants. Lookups now take the tables ahead of transmit updates, two updates can wait in the egress, and grants that send nothing are passed over.
+     - ``short_grants``, ``latency`` (``switch_idle_short_cycles`` 3, at most 4)
    * - P4
      - After a power-down request, with upper blocks at the head of the free list, an SDU offered to the ingress waited 250 to 255 cycles for ``s_axis_tready`` while the drain discarded them, on release 1.0 and 1.1 alike. The interface says that ready can go low for a few cycles while a block is fetched.
      - minor
-     - None in release 1.1. Either the specification states the wait or the free list hands out lower blocks ahead of the drain. Listed as open.
-     - measured and printed by ``power`` (first beat at the drain's start), not judged
+     - Release 2.0 keeps the free list in two rings and takes only lower pointers during a drain, so the drain discards nothing ahead of them (rows H6).
+     - ``drain_ready``, ``power`` (``ingress_ready_low_cycles`` 0, at most 4)
    * - G1
      - The partition's northmost VDD_SW strap ends 2 um below its north edge, and the north tap stubs began on the strap. With nothing of the top's allowed over the partition, a stub that starts at the edge leaves a 2 um gap (two taps open, DRC clean), and a stub that keeps the overlap lies in the partition's TopMetal2 obstruction.
      - serious
@@ -317,3 +317,68 @@ Testbench runs are named by their ``+test`` name.
      - minor
      - Both figures corrected. Two table macros still fit, with 158.66 um to spare.
      - document only
+   * - H1
+     - Queue A's cursor is at X2. Requests A1 (1,024 bytes), a rewind of A, B1 (64 bytes), A2 (64 bytes). If A2 continues A1, it sends X18 and its transmit update overwrites the rewind's cursor, so X0 to X17 are never resent. If A2 waits for the rewind, the output idles, and an acknowledge would idle it on every grant of a rotation.
+     - serious
+     - A rewind marks the grants of its queue in flight as rewound. They still send their data, their transmit updates are dropped, and no later lookup continues from them. The later requests of its queue wait for its first table pass and start at the head. An acknowledge accepted while a grant of its queue is outstanding deletes only SDUs wholly before the cursor and holds no request.
+     - ``rotation_commands`` (H1 case, ``switch_idle_rewind_cycles`` 0, at most 3), ``random``, pipeline model with the rule removed
+   * - H2
+     - The first beat of an SDU is taken on the edge that accepts ``BIST_START``. Either BIST and the source wait on each other, or March C- overwrites the SDU's first block and the rest of the SDU completes into a block that another SDU also gets.
+     - serious
+     - The ingress finishes an SDU already begun and then holds its ready low. BIST starts once the ports have been quiet for 8 cycles in a row: the ingress between SDUs, every accepted grant gone, no command or walk running.
+     - ``bist_window``, ``bist``, free-list model (BIST mid-SDU shares a block with the rule removed)
+   * - H3
+     - During a reseed, an acknowledge frees upper blocks 256 and 257, the reseed writes block 300, and the walk cancels. Rolling the tail back loses block 300, so the next drain counts 255. Publishing it lets 257 be allocated while still held.
+     - serious
+     - The reseed writes the upper ring only while that ring holds no uncommitted frees, and the drain counts by the committed pointer.
+     - ``reseed_acknowledge``, free-list model (both wrong rules fail)
+   * - H4
+     - A, B, A, B grants of one block with an acknowledge of 100 blocks of a third queue. The egress reads three next-pointer entries per four cycles and the walk wants two.
+     - minor
+     - The transmit update carries the successor that the sequencer read, a continuing grant takes the entries of the grant it continues, and the walk takes port B first once it has waited two cycles. The walk frees at least one block per four cycles under full traffic.
+     - ``rotation_commands`` (100 blocks in 214 cycles, at most 420)
+   * - H5
+     - A request accepted as the first beat of a 4-beat grant leaves cannot have its first beat out in time, so 3 idle cycles follow.
+     - minor
+     - The promise keeps a condition on when a request is accepted: at least 14 edges before the last beat of the grant ahead. The request port accepts requests 9 to 11 edges ahead of 4- and 5-beat grants, so those switches lie outside the stated promise. Pairs outside it only by this rule showed no idle cycle (``switch_idle_late_cycles`` 0), but the condition was not tightened. Listed as open.
+     - ``latency`` (request lead sweep from 18 down to 6 edges)
+   * - H6
+     - With allocation alternating between the rings, the ingress's spare is an upper block about half the time, and a spare barred by the drain drops ready at the next SDU start.
+     - minor
+     - At the drain's start the upper spares and the upper ring are taken out at once and counted, and the ingress takes lower blocks. Ready falls for no longer than a block fetch of 4 cycles.
+     - ``drain_ready``, ``power``, power-cycle check (first beat on an upper spare at the drain's start)
+   * - H7
+     - A lower-only acknowledge cancels between reseed writes. If cancel and commit moved the pointers of both rings, the upper ring's committed pointer would fall behind its head, 21 blocks would be lost and the drain would never end.
+     - serious
+     - A seeding or reseed write moves a ring's tail, committed pointer and mark together, and mark, cancel and commit act only on a ring that holds uncommitted frees. The RTL already moved the mark with each reseed write; the second rule closed a commit that could pass the mark.
+     - ``reseed_acknowledge``, free-list model (a reseed entry that does not move the mark fails)
+   * - H8
+     - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
+     - serious
+     - Not fixed in this state of release 2.0. The fix (the walk marks the grants of its queue when it frees the cursor's block, and an acknowledge waits for continuing grants to start) is written but not yet run through the testbench. Listed as open.
+     - pipeline model (the continued-tail rule removed fails); no testbench case
+   * - H9
+     - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
+     - serious
+     - A command pass that has been passed over four times goes ahead of lookups and transmit updates.
+     - command starvation case of ``commands``
+   * - H10
+     - A zero grant of queue 7, then a grant of queue 7 after an SDU is committed to it, could leave 6 idle cycles against the bound of 4.
+     - minor
+     - A lookup passes over grants of its queue that send nothing and continues from the newest grant that sends data, or reads the tables.
+     - zero-grant case of ``short_grants``
+   * - H11
+     - BIST is accepted just after a malformed 128-block SDU ends, while the queue manager still walks its blocks back to the free list.
+     - serious
+     - Shown safe as built: the ingress counts as busy from the dropped SDU's last beat until the walk takes it, and the walk counts as busy up to its commit, so the ports are not quiet until then. The interface now names the case.
+     - dropped-SDU case of ``bist``
+   * - M4
+     - An acknowledge accepted while a grant of its queue is outstanding deletes an SDU whose last block is the old tail from which a later, continuing grant will start, and that grant then reads a freed block's entry.
+     - serious
+     - The same fault as H8, found by the pipeline model. Open with H8.
+     - pipeline model with ``ACK_STOPS_AT_CONTINUED_TAIL`` false
+   * - M5
+     - A single register for the end position of a grant that a later lookup continues deadlocks when a grant of another queue leaves as a zero grant on the same edge.
+     - minor
+     - The end position is held per queue until the continuing lookup's result arrives, as the RTL does.
+     - pipeline model
