@@ -320,7 +320,7 @@ Testbench runs are named by their ``+test`` name.
    * - H1
      - Queue A's cursor is at X2. Requests A1 (1,024 bytes), a rewind of A, B1 (64 bytes), A2 (64 bytes). If A2 continues A1, it sends X18 and its transmit update overwrites the rewind's cursor, so X0 to X17 are never resent. If A2 waits for the rewind, the output idles, and an acknowledge would idle it on every grant of a rotation.
      - serious
-     - A rewind marks the grants of its queue in flight as rewound. They still send their data, their transmit updates are dropped, and no later lookup continues from them. The later requests of its queue wait for its first table pass and start at the head. An acknowledge accepted while a grant of its queue is outstanding deletes only SDUs wholly before the cursor and holds no request.
+     - A rewind marks the grants of its queue in flight as rewound. They still send their data, their transmit updates are dropped, and no later lookup continues from them. The later requests of its queue wait for its first table pass and start at the head. An acknowledge deletes only SDUs wholly before the cursor and holds no request, unless it is the first acknowledge of its queue after a rewind (a rewound bit per queue), which may pass the cursor and holds the later requests of its queue until its last table pass.
      - ``rotation_commands`` (H1 case, ``switch_idle_rewind_cycles`` 0, at most 3), ``random``, pipeline model with the rule removed
    * - H2
      - The first beat of an SDU is taken on the edge that accepts ``BIST_START``. Either BIST and the source wait on each other, or March C- overwrites the SDU's first block and the rest of the SDU completes into a block that another SDU also gets.
@@ -351,31 +351,31 @@ Testbench runs are named by their ``+test`` name.
      - A lower-only acknowledge cancels between reseed writes. If cancel and commit moved the pointers of both rings, the upper ring's committed pointer would fall behind its head, 21 blocks would be lost and the drain would never end.
      - serious
      - A seeding or reseed write moves a ring's tail, committed pointer and mark together, and mark, cancel and commit act only on a ring that holds uncommitted frees. The RTL already moved the mark with each reseed write; the second rule closed a commit that could pass the mark.
-     - ``reseed_acknowledge``, free-list model (a reseed entry that does not move the mark fails)
+     - ``reseed_lower`` case of ``power``, free-list model (a reseed entry that does not move the mark fails)
    * - H8
      - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
      - serious
-     - Not fixed in this state of release 2.0. The fix (the walk marks the grants of its queue when it frees the cursor's block, and an acknowledge waits for continuing grants to start) is written but not yet run through the testbench. Listed as open.
-     - pipeline model (the continued-tail rule removed fails); no testbench case
+     - When an acknowledge's walk frees the block that held its cursor, the grants of its queue in flight are marked as a rewind marks them, so no later lookup continues from them. An acknowledge also waits until every grant of its queue that continues another has started.
+     - ``emptied_continuation`` in ``commands``, pipeline model (the continued-tail rule removed fails)
    * - H9
      - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
      - serious
      - A command pass that has been passed over four times goes ahead of lookups and transmit updates.
-     - command starvation case of ``commands``
+     - ``short_grant_commands`` case of ``commands`` (responses in 9, 9 and 22 edges, within 16, 16 and 24)
    * - H10
      - A zero grant of queue 7, then a grant of queue 7 after an SDU is committed to it, could leave 6 idle cycles against the bound of 4.
      - minor
      - A lookup passes over grants of its queue that send nothing and continues from the newest grant that sends data, or reads the tables.
-     - zero-grant case of ``short_grants``
+     - ``zero_grant`` case of ``latency``
    * - H11
      - BIST is accepted just after a malformed 128-block SDU ends, while the queue manager still walks its blocks back to the free list.
      - serious
      - Shown safe as built: the ingress counts as busy from the dropped SDU's last beat until the walk takes it, and the walk counts as busy up to its commit, so the ports are not quiet until then. The interface now names the case.
-     - dropped-SDU case of ``bist``
+     - ``bist_after_drop`` case of ``bist``
    * - M4
      - An acknowledge accepted while a grant of its queue is outstanding deletes an SDU whose last block is the old tail from which a later, continuing grant will start, and that grant then reads a freed block's entry.
      - serious
-     - The same fault as H8, found by the pipeline model. Open with H8.
+     - The same fault as H8, found by the pipeline model, and closed by its fix.
      - pipeline model with ``ACK_STOPS_AT_CONTINUED_TAIL`` false
    * - M5
      - A single register for the end position of a grant that a later lookup continues deadlocks when a grant of another queue leaves as a zero grant on the same edge.
