@@ -3,6 +3,18 @@ Transmit buffer integration
 
 The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.3, the run of ``make signoff`` that its record names (*Release 1.3*, runs/signoff.csv), unless a figure names an earlier release.
 
+Release 2.0, not yet released
+-----------------------------
+
+Release 2.0 is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Every other view must be taken again once it is released: GDS, LEF obstructions, timing views, netlists and their parasitics. Until then, integrate release 1.3.
+
+What changes at the interface (*Transmit buffer interface*):
+
+- A grant of a queue that returns every other grant, or that follows an acknowledge or size query, no longer costs idle output cycles, as long as each request is accepted at least 14 edges before the last beat of the grant ahead.
+- An acknowledge deletes only data before the cursor and holds no request. Only the first acknowledge of a queue after a rewind may delete data that has not been sent again, and it holds the later requests of that queue until it has been applied. If your software acknowledges data that was never sent, rewind the queue first.
+- ``s_axis_tready`` falls for at most a block fetch at the start of a power-down, and SDUs take lower and upper blocks in turn while the upper bank is on.
+- A ``BIST_START`` write closes the data ports at their next transfer boundary: an SDU already begun is received whole, and no port accepts a new transfer until ``READY`` returns. BIST is still refused while a queue holds data.
+
 Release 1.3
 -----------
 

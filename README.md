@@ -45,12 +45,25 @@ This closes both pending rows of release 1.2 (`upper_bank:drc:rule/TM2.c` and `t
 
 Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.2, run `make signoff` in a checkout of commit `7f2ddaa`, and release 1.1 in one of `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
 
-Release 2.0 is a re-spin with new RTL through the whole flow at both levels, with release 1.3's boundary and no metal-only stage. `make signoff` now builds it: the flow of both levels to the filled GDS, release 1.3 rebuilt from its commit, sign-off of each level with the frozen check against release 1.3, and the project's checks. The pins of both levels are placed from release 1.3's layout (`flow/pins_*.tcl`, written by `make pin-placement`), and `make check-boundary` holds the supply pins to release 1.3's, which the frozen check does not compare. A trial on the present RTL passed every sign-off check and every project check at both levels but the top's record check, whose file still holds release 1.3's figures (trial record in [runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The figures in the table above are release 1.3's.
+Release 2.0 is a re-spin with new RTL through the whole flow at both levels, with release 1.3's boundary and no metal-only stage. It is not signed off yet, and release 1.3 stays the signed-off release. What release 2.0 changes, all of it in the RTL, the specification and the testbench of this checkout:
+
+- A queue switch costs no idle cycle in any order of queues (A, B, A, B included) and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 14 edges before the last beat of the grant ahead. A lookup continues its queue from the newest grant of that queue in flight, lookups take the tables ahead of transmit updates, and a command takes the table cycles that remain (*Transmit buffer specification*, Lookup forwarding and Table slots).
+- An acknowledge deletes only data before the cursor and holds no request, except the first acknowledge of a queue after a rewind, which may pass the cursor and holds the later requests of that queue until its last table pass. A rewind holds the later requests of its queue until its table pass, and the grants already in flight send their data without writing their cursor.
+- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (measured 0 cycles, 243 on release 1.3).
+- A `BIST_START` write closes the data ports at their next transfer boundary, and BIST starts once they have been quiet for 8 cycles. It is still refused while a queue holds data.
+- Rows P2 to P4 of the design review are closed by these changes, and rows H1 to H11, M4 and M5 record the review of the change (*Design review*).
+
+`make signoff` now builds release 2.0: the flow of both levels to the filled GDS, release 1.3 rebuilt from its commit, sign-off of each level with the frozen check against release 1.3, and the project's checks. The pins of both levels are placed from release 1.3's layout (`flow/pins_*.tcl`, written by `make pin-placement`), and `make check-boundary` holds the supply pins to release 1.3's, which the frozen check does not compare. On the first RTL of release 2.0 the flow gave setup +1.143 ns and hold +0.115 ns at the top, DRC 0, LVS clean, IR within budget and release 1.3's boundary unchanged, and the partition's sign-off passed ([runs/release_2_0_rtl_trial.rst](runs/release_2_0_rtl_trial.rst); the flow's trial on release 1.3's function is in [runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The figures in the table above are release 1.3's.
+
+Open on release 2.0 (listed in `signoff/pending` where a check shows them):
+
+- The RTL in this checkout, with the rewound bit and the marking of grants whose blocks an acknowledge frees, has passed the testbench but has not been through the flow. The whole `make signoff` from an empty build folder, the renewal of `runs/signoff.csv` and `--release` have not been run on it, and gate-level simulation, coverage and mutants have not been judged on it.
+- The promise's request lead of 14 edges was kept as margin. Pairs accepted 9 to 11 edges ahead showed no idle cycle but are not promised (row H5).
+- The protocol models leave out the rewound bit of the acknowledge (*Protocol models*).
 
 Known limits, none of them a missed target:
 
-- A queue switch costs no idle cycle only under the conditions that the interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart). Outside them it can cost up to 4. A random search once measured 5 after a one-beat grant (review row P3), not yet reproduced within the stated conditions.
-- For 3 cycles after a `BIST_START` write the data ports still accept transfers (review row P2), and after a power-down request the ingress can hold `s_axis_tready` low for about 255 cycles while the drain discards upper blocks (row P4). Both are open.
+- In release 1.3, a queue switch costs no idle cycle only under the conditions that its interface specification states (grants of at least 4 beats, whole-block SDUs, no command running, no queue two places apart), the data ports accept transfers for 3 cycles after a `BIST_START` write (row P2), a one-beat grant can cost 5 idle cycles (row P3), and a power-down can hold `s_axis_tready` low for about 255 cycles (row P4). Release 2.0 removes all four.
 - The flow and the cross-level checks read the PDK's cell Liberty, while the sign-off command reads the flow platform's older copy. They differ by about 0.24 ns of setup slack at the slow corner (cross-level record).
 - The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed, and the IR drop of the two levels is summed from one run each, which counts part of the partition's straps twice.
 - The partition's TopMetal1 straps end 0.22 um outside its outline to enclose the via stacks on its edge rails, which leaves 70 router markers in the partition's own flow. Sign-off's routing, DRC and LVS pass on them.
