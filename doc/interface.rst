@@ -259,7 +259,7 @@ What an acknowledge may delete depends on whether its queue has been rewound sin
 
 Every acknowledge waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. An acknowledge therefore deletes data at or past the cursor only after a rewind of its queue. To drop data that has not been sent, rewind the queue and then acknowledge it.
 
-A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
+A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. While grants of fewer than 4 beats keep the table pipeline busy, each of the acknowledge's two table passes can be passed over four times before it goes ahead of lookups and transmit updates (*Transmit buffer specification*, Pipeline), so the bound is then 24 + 4n, and the one pass of a rewind or size query up to 4 edges later. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
 
 Requests on one queue
 ---------------------

@@ -11,13 +11,20 @@
 
     bit starve_run = 1'b0;
 
+    // Each table pass of a command can be passed over four times by lookups and transmit
+    // updates of one-beat grants before it goes ahead of them
+    localparam int PASS_OVER_EDGES = 4;
+
     // Give a command of the target queue, which no request names, and check its response
-    // against 16 + 4n edges from its accepting edge
+    // against 16 + 4n edges from its accepting edge, plus the pass-over wait of each of its
+    // table passes (two for an acknowledge, one for a rewind or size query)
     task automatic timed_command(int op, int bytes, int blocks, string what);
         int bound;
+        int passes;
         command(op, STARVE_TARGET, bytes);
         wait_response(400);
-        bound = WALK_OVERHEAD + WALK_CYCLES_PER_BLOCK * blocks;
+        passes = (op == OP_ACK) ? 2 : 1;
+        bound = WALK_OVERHEAD + WALK_CYCLES_PER_BLOCK * blocks + PASS_OVER_EDGES * passes;
         note($sformatf("%s under one-beat grants: response %0d edges after its acceptance, at most %0d", what,
                        response_cycle - command_cycle, bound));
         if (response_cycle < command_cycle || response_cycle - command_cycle > bound)
