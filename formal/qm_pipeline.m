@@ -4,7 +4,10 @@
 -- grant that sends a tail block ends at the end of the queued data.
 -- FORWARD_DEPTH is the number of written words that a capture compares
 -- with: 1 is the write stage alone, 3 adds the two words written before it.
--- The other switches remove one rule each, as listed in the models document.
+-- The other switches remove one rule each when false, as listed in the
+-- models document. CURSOR_FREE_MARKS_GRANTS adds the mark that follows the
+-- free of the cursor's block. It is off because it drops the transmit update
+-- of a grant that sends an SDU linked during the walk.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
@@ -18,9 +21,10 @@ const
   REWIND_HOLDS_LATER_REQUESTS: true;
   REWIND_DROPS_UPDATES: true;
   ACK_STOPS_AT_CURSOR: true;
-  ACK_STOPS_AT_CONTINUED_TAIL: true;
+  ACK_WAITS_FOR_CONTINUING_GRANTS: true;
   ACK_HOLDS_LATER_REQUESTS: true;
-  UPDATE_COUNTS_AS_OUTSTANDING: true;
+  REWOUND_ACK_WAITS_FOR_GRANTS: true;
+  CURSOR_FREE_MARKS_GRANTS: false;
   STARVE_LIMIT: 4;
 
 type
@@ -56,6 +60,7 @@ type
   -- flag: update ended at its tail, lookup follows a grant, last pass
   -- moves the cursor
   -- early: request or grant accepted before the command of its queue
+  -- rewound: lookup whose grant an acknowledge marked while in the pipeline
   -- index: reference position after an update, handed to a following lookup
   op_t: record
     valid: boolean;
@@ -66,6 +71,7 @@ type
     count: blocks_t;
     flag: boolean;
     early: boolean;
+    rewound: boolean;
     resolved: boolean;
     at_tail: boolean;
     index: blocks_t;
@@ -134,7 +140,6 @@ type
     cursor: block_t;
     at_end: boolean;
     cursor_match: boolean;
-    kept_tail: block_t;
   end;
 
   -- end of a grant of a queue that no grant or lookup continues yet, kept
@@ -146,14 +151,17 @@ type
     index: blocks_t;
   end;
 
-  -- reaching: an acknowledge accepted with no grant of its queue
-  -- outstanding, which may delete unsent data
+  -- reaching: an acknowledge that found its queue's rewound bit set
+  -- allowed: the reference lets the acknowledge delete unsent data
+  -- marking: the walk freed the cursor's block on the last edge
   command_t: record
     active: boolean;
     kind: kind_t;
     queue: queue_t;
     reaching: boolean;
+    allowed: boolean;
     holding: boolean;
+    marking: boolean;
     reference_reset: boolean;
   end;
 
@@ -178,6 +186,7 @@ var
   walk: walk_t;
   command: command_t;
   handed: array [queue_t] of handed_t;
+  rewound: array [queue_t] of boolean;
 
   -- cursor: where the next lookup starts, table_cursor: where the table's
   -- cursor points once every update issued has been written
@@ -185,6 +194,7 @@ var
   reference_count: array [queue_t] of blocks_t;
   reference_cursor: array [queue_t] of blocks_t;
   reference_table_cursor: array [queue_t] of blocks_t;
+  reference_rewound: array [queue_t] of boolean;
   quiet: boolean;
   passed_over: 0..STARVE_LIMIT;
 
@@ -359,30 +369,18 @@ begin
     | (update_pending.valid & update_pending.queue = q & update_pending.early);
 end;
 
--- A grant in flight, or a lookup issued on this edge, that starts after the
--- end of this block will read its next pointer.
-function continued_tail(q: queue_t; block: block_t): boolean;
+-- A grant that continues another has started once it has left the
+-- pipeline, reached slot 1 and read the old tail's next pointer again when
+-- it starts after the end of that block.
+function continuing_waits(q: queue_t): boolean;
 begin
   return (exists s: slot_t do
             s <= egress.held & egress.grant[s].queue = q & egress.grant[s].follows
-            & egress.grant[s].resolved & egress.grant[s].at_tail & egress.grant[s].start = block
+            & (s > 1 | isundefined(egress.phase) | egress.grant[s].at_tail)
           end)
-    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q & capture.op.flag
-       & capture.op.resolved & capture.op.at_tail & capture.op.first = block)
-    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q & read.op.flag
-       & read.op.resolved & read.op.at_tail & read.op.first = block)
-    | (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q & issue.op.flag
-       & issue.op.resolved & issue.op.at_tail & issue.op.first = block)
-    | (handed[q].valid & handed[q].at_tail & handed[q].block = block);
-end;
-
--- A grant is outstanding from its request to its last beat. The model
--- counts it until its transmit update has entered the tables.
-function outstanding(q: queue_t): boolean;
-begin
-  return (request_pending.valid & request_pending.queue = q)
-    | lookup_ahead(q) | grant_held(q)
-    | (UPDATE_COUNTS_AS_OUTSTANDING & update_pending.valid & update_pending.queue = q);
+    | (issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q & issue.op.flag)
+    | (read.op.valid & read.op.kind = LOOKUP & read.op.queue = q & read.op.flag)
+    | (capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q & capture.op.flag);
 end;
 
 function command_ready(): boolean;
@@ -393,7 +391,11 @@ begin
   if command_pending.kind = REWIND then
     return !early_in_flight(command_pending.queue);
   end;
-  return command.reaching | (!early_in_flight(command_pending.queue) & !early_grant(command_pending.queue));
+  if command.reaching & !REWOUND_ACK_WAITS_FOR_GRANTS then
+    return true;
+  end;
+  return !early_in_flight(command_pending.queue) & !early_grant(command_pending.queue)
+    & !(ACK_WAITS_FOR_CONTINUING_GRANTS & continuing_waits(command_pending.queue));
 end;
 
 function queue_busy(q: queue_t): boolean;
@@ -452,6 +454,8 @@ begin
     reference_count[q] := 0;
     reference_cursor[q] := 0;
     reference_table_cursor[q] := 0;
+    rewound[q] := false;
+    reference_rewound[q] := false;
   end;
   undefine reference;
   undefine links;
@@ -532,6 +536,7 @@ ruleset q: queue_t; budget: budget_t do
     request_pending.queue := q;
     request_pending.count := budget;
     request_pending.early := false;
+    request_pending.rewound := false;
   end;
 end;
 
@@ -549,9 +554,19 @@ begin
   command.active := true;
   command.kind := kind;
   command.queue := q;
-  command.reaching := kind = ACKNOWLEDGE & !outstanding(q);
+  command.reaching := kind = ACKNOWLEDGE & rewound[q];
   command.holding := kind = REWIND | command.reaching;
+  command.marking := false;
   command.reference_reset := false;
+
+  -- let the first acknowledge after a rewind delete unsent data
+  if kind = ACKNOWLEDGE then
+    command.allowed := reference_rewound[q];
+    reference_rewound[q] := false;
+  else
+    command.allowed := false;
+    reference_rewound[q] := true;
+  end;
 
   if request_pending.valid & request_pending.queue = q then
     request_pending.early := true;
@@ -773,7 +788,7 @@ begin
   grant.queue := q;
   grant.follows := stage.op.flag;
   grant.early := stage.op.early;
-  grant.rewound := false;
+  grant.rewound := stage.op.rewound;
   grant.index := reference_cursor[q];
   pending := reference_count[q] - reference_cursor[q];
   if pending > stage.op.count then
@@ -885,23 +900,15 @@ begin
     if stage.word.held_blocks = 0 then
       assert reference_count[q] = 0 "empty queue holds data in the reference";
       command.holding := false;
+      rewound[q] := false;
     else
-      -- an acknowledge with an earlier grant outstanding deletes only SDUs
-      -- that end before the cursor of its first pass
-      assert command.reaching | stage.word.at_end
+      -- expect only SDUs wholly before the cursor unless the queue was
+      -- rewound since its last acknowledge
+      assert command.allowed | stage.word.at_end
         | reference[q][reference_table_cursor[q]] = stage.word.cursor
         "first pass read a cursor other than the reference";
-      limit := (command.reaching | stage.word.at_end | !ACK_STOPS_AT_CURSOR)
+      limit := (command.allowed | stage.word.at_end | !ACK_STOPS_AT_CURSOR)
                ? 2 * BLOCK_COUNT : reference_table_cursor[q];
-      undefine walk.kept_tail;
-      if ACK_STOPS_AT_CONTINUED_TAIL & !command.reaching then
-        for i: entry_t do
-          if i < reference_count[q] & i < limit & continued_tail(q, reference[q][i]) then
-            limit := i;
-            walk.kept_tail := reference[q][i];
-          end;
-        end;
-      end;
       walk.busy := true;
       walk.queue := q;
       walk.budget := stage.op.count;
@@ -919,6 +926,7 @@ begin
     stage.link_valid := false;
 
   case LAST_PASS:
+    rewound[q] := false;
     stage.word.held_blocks := stage.word.held_blocks - stage.op.count;
     if stage.word.held_blocks = 0 then
       assert stage.word.tail = stage.op.first "queue emptied but its tail is kept";
@@ -1073,6 +1081,7 @@ begin
     last_pass_pending.flag := walk.cursor_match;
   else
     command.holding := false;
+    rewound[walk.queue] := false;
   end;
   undefine walk;
   walk.busy := false;
@@ -1080,9 +1089,9 @@ end;
 
 -- Walk one block per cycle. An SDU is deleted only once its end shows that
 -- it fits, and its last block is kept until a later SDU is deleted or the
--- last pass has written. An acknowledge with an earlier grant outstanding
--- stops at the SDU that holds the cursor of its first pass, and at an SDU
--- whose last block a continuing grant had still to read again at that pass.
+-- last pass has written. An acknowledge of a queue that is not rewound stops
+-- at the SDU that holds the cursor of its first pass. Freeing the cursor's
+-- block marks the grants of the queue on the next edge.
 procedure walk_step();
 var block: block_t; sdu: blocks_t;
 begin
@@ -1095,10 +1104,6 @@ begin
     stop_walk();
     return;
   end;
-  if !isundefined(walk.kept_tail) & block = walk.kept_tail then
-    stop_walk();
-    return;
-  end;
   sdu := isundefined(walk.sdu_first) ? 1 : 2;
 
   if links[block].sdu_end then
@@ -1108,6 +1113,9 @@ begin
       end;
       if !isundefined(walk.sdu_first) then
         walk_free(walk.sdu_first);
+      end;
+      if block = walk.cursor | (!isundefined(walk.sdu_first) & walk.sdu_first = walk.cursor) then
+        command.marking := CURSOR_FREE_MARKS_GRANTS;
       end;
       walk.held := block;
       walk.deleted := walk.deleted + sdu;
@@ -1179,7 +1187,7 @@ begin
   if eligible(2) then
     return 2;
   end;
-  if eligible(3) & command_pending.kind = ACKNOWLEDGE & eligible(4)
+  if eligible(3) & command_pending.kind = ACKNOWLEDGE & !command.reaching & eligible(4)
      & update_pending.queue = command_pending.queue then
     return 3;
   end;
@@ -1209,6 +1217,26 @@ begin
   end;
 end;
 
+-- Mark every grant of the queue in flight, and the lookups in the pipeline,
+-- as rewound. Transmit updates already waiting are kept.
+procedure mark_grants(q: queue_t);
+begin
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q then
+      egress.grant[s].rewound := true;
+    end;
+  end;
+  if issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q then
+    issue.op.rewound := true;
+  end;
+  if read.op.valid & read.op.kind = LOOKUP & read.op.queue = q then
+    read.op.rewound := true;
+  end;
+  if capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q then
+    capture.op.rewound := true;
+  end;
+end;
+
 ruleset source: 0..5; egress_go: boolean do
   rule "clock"
     chosen() = source & (egress_go -> !isundefined(egress.phase))
@@ -1221,6 +1249,13 @@ ruleset source: 0..5; egress_go: boolean do
       passed_over := 0;
     elsif passed_over < STARVE_LIMIT then
       passed_over := passed_over + 1;
+    end;
+
+    -- mark the grants in flight one edge after the walk freed the cursor's
+    -- block
+    if command.active & command.marking then
+      mark_grants(command.queue);
+      command.marking := false;
     end;
 
     -- decide a lookup's continuation on the egress before it steps
@@ -1253,6 +1288,7 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.op.count;
       undefine next_write.op.flag;
       undefine next_write.op.early;
+      undefine next_write.op.rewound;
       undefine next_write.op.resolved;
       undefine next_write.op.at_tail;
       undefine next_write.op.index;
@@ -1333,6 +1369,7 @@ ruleset source: 0..5; egress_go: boolean do
       issue.op := command_pending;
       if command_pending.kind = REWIND then
         rewind_grants(command_pending.queue);
+        rewound[command_pending.queue] := true;
         command.holding := false;
       end;
       clear_op(command_pending);
