@@ -800,7 +800,9 @@ begin
 
   if stage.op.flag then
     grant.zero := stage.op.count = 0 | stage.word.held_blocks = 0;
-    grant.tail := stage.word.tail;
+    if stage.word.held_blocks > 0 then
+      grant.tail := stage.word.tail;
+    end;
     grant.resolved := stage.op.resolved;
     if stage.op.resolved then
       grant.start := stage.op.first;
