@@ -41,9 +41,9 @@ name only when its run found no error, otherwise the run's output, with the
 trace, is left in ``build/model/NAME.log.run``. Pin the run to your CPUs
 with ``taskset``, for example::
 
-   taskset -c 11-14 make model MODEL_THREADS=4
+   taskset -c 12-14 make model MODEL_THREADS=3
 
-.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 2 threads, CPUs 13 and 14)
+.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 12 to 14)
    :header-rows: 1
 
    * - Model
@@ -54,23 +54,26 @@ with ``taskset``, for example::
    * - ``queue_ops.m``
      - 10,031,902
      - 43,598,375
-     - 237 s
+     - 159 s
      - no error
    * - ``qm_pipeline.m``
-     - 8,891,508
-     - 24,992,377
-     - 137 s
+     - 19,531,426
+     - 53,835,654
+     - 218 s
      - no error
    * - ``free_list.m``
      - 2,889,600
      - 9,268,056
-     - 58 s
+     - 40 s
      - no error
 
-The message-level model with acknowledge counts up to 3 bytes did not
-finish within 300 s on 2 threads, so its counts now end at 2 bytes (one
-block). The ``queue_ops.m`` row is the checker run by hand with the same
-options as ``make model``, and the other two rows are from ``make model``.
+All three rows are from one run of the command above, which took 7 min 22 s
+with generation and compilation. The pipeline model holds twice as many
+states as before the rewound bit, mainly because the first acknowledge after
+a rewind now waits for the earlier grants, and it uses about three quarters
+of its time limit. The message-level model with acknowledge counts up to 3
+bytes did not finish within 300 s on 2 threads, so its counts end at 2 bytes
+(one block).
 
 Message-level model
 -------------------
@@ -91,7 +94,9 @@ The model contains these actions:
   queue manager writes later.
 * Acknowledge walks the queue from the head one block per step and frees
   whole SDUs. Its last pass applies the counts as a change and moves the
-  head, and the cursor too when it lay in a deleted SDU.
+  head, and the cursor too when it lay in a deleted SDU. It may delete any
+  SDUs that fit, which release 2.0 allows only after a rewind. The pipeline
+  model checks the stop at the cursor.
 * Rewind and size query.
 * Power-up reseeds blocks 2 and 3. Power-down drains them: the free list
   drops upper pointers as it meets them, and the ingress's upper spare is
@@ -203,20 +208,54 @@ accepted before a command of its queue is earlier, and one accepted after it
 is later. A rewind waits for the lookups of the earlier requests, marks the
 earlier grants in flight as rewound when its pass is issued and holds the
 later requests until then. A rewound grant sends its data, writes no
-transmit update and is never continued. An acknowledge accepted while a
-grant of its queue is outstanding waits for the earlier grants' last reads
-and transmit updates, holds nothing and stops at the SDU that holds the
-cursor of its first pass. It also stops at an SDU whose last block is the
-old tail from which a grant in flight will start, which the specification
-does not yet say (see Findings). An acknowledge accepted with no grant of its queue
-outstanding waits for nothing and holds the later requests until its last
-pass is issued, or until its walk ends when it deletes nothing.
+transmit update and is never continued.
+
+Each queue has a rewound bit. The rewind's pass sets it when it is issued,
+and the end of the queue's next acknowledge clears it: its last pass in the
+capture stage, its first pass when it finds the queue empty, or its walk
+when it deletes nothing. An acknowledge takes the bit on the edge that
+accepts it. Both kinds of acknowledge wait for the earlier grants' last
+reads and transmit updates, and for every grant of the queue that continues
+another to start. Such a grant has started once it is the active grant and,
+when it starts after the end of the old tail, has read that block's next
+pointer again. The two kinds then differ as follows:
+
+.. list-table:: Acknowledges in the pipeline model
+   :header-rows: 1
+
+   * - Rewound bit
+     - Walk
+     - Cursor
+     - Later requests of the queue
+   * - clear
+     - stops at the SDU that holds the cursor of the first pass, unless the
+       cursor is at the end
+     - unchanged
+     - not held
+   * - set
+     - deletes any SDUs that fit
+     - moved to the new head when it lay in a deleted SDU
+     - held until the last pass is issued, or until the walk ends when it
+       deletes nothing
+
+The specification also lets a walk that frees the cursor's block mark the
+grants of its queue in flight as rewound, one cycle after the free. The
+switch ``CURSOR_FREE_MARKS_GRANTS`` adds that mark. It is off in the run of
+``make model``, because it drops the transmit update of a grant that sends
+an SDU linked during the walk (see Findings).
 
 The reference model keeps each queue's blocks in order, the position where
 the next lookup starts, and the position that the table's cursor has once
 every transmit update issued has been written. Each grant keeps its own
 reference position and the bytes it has still to send. A rewind sets the
 next lookup's position to the head, also when a later lookup overtakes it.
+The reference keeps a rewound bit of its own for each queue, set when a
+rewind is accepted and cleared when an acknowledge is accepted, as the
+*Transmit buffer interface*, Command port, defines it. It expects the
+acknowledge to delete the SDUs that fit in its count, and to stop before
+the SDU that holds the cursor unless its bit was set or the cursor was at
+the end. The bit that the pipeline keeps follows the timing of the queue
+manager, so the comparison also checks when that bit is set and cleared.
 The checker stops on any of these:
 
 * a byte sent out of order, beyond its grant, from another queue or from a
@@ -243,12 +282,13 @@ The model leaves out the following:
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
   another queue waiting between two grants of one queue. Three grants held
-  did not finish within 300 s on 2 threads (21,940,000 states explored).
-  The wrong-rule runs below hold three and reach their errors well within
-  that time;
-* the acknowledge rule now being written for queues that were rewound
-  (only an acknowledge after a rewind passes the cursor), which had not
-  been published when these runs were made;
+  did not finish within 300 s on 2 threads with the model before the
+  rewound bit (21,940,000 states explored), and were not tried again. The
+  wrong-rule runs below hold three and reach their errors within that time;
+* in the run of ``make model``, the mark that follows the free of the
+  cursor's block (see Findings);
+* the release walk of dropped SDUs, and its wait while an acknowledge is
+  past its own wait;
 * size queries, which wait for nothing and hold nothing;
 * the power sequences and the free list order;
 * the slots of the next-pointer table's read port, which the walk, the
@@ -256,10 +296,9 @@ The model leaves out the following:
   that the specification removes;
 * the entries that a grant hands to the grant that continues it. The model
   reads a next pointer when it is used;
-* the timing of the output: a grant counts as outstanding until its
-  transmit update has entered the tables, which the specification derives
-  from the read latency, and the egress can finish a block in two cycles
-  where the RTL needs four;
+* the timing of the output: an acknowledge waits for the earlier grants'
+  transmit updates to enter the tables, and the egress can finish a block
+  in two cycles where the RTL needs four;
 * idle cycles of the queue manager while an op waits.
 
 Free list model
@@ -310,19 +349,24 @@ The model leaves out the following:
 Switches and wrong rules
 ------------------------
 
-Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each.
-To see a finding again, set the constant and run the checker by hand, for
-example::
+Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each,
+except ``CURSOR_FREE_MARKS_GRANTS``, which adds the specification's mark
+that the model leaves out. To see a finding again, set the constant and run
+the checker by hand, for example::
 
-   rumur --threads 2 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
+   rumur --threads 3 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
    cc -O2 -mcx16 -o check check.c -lpthread
-   taskset -c 13-14 timeout 300 ./check
+   taskset -c 12-14 timeout 300 ./check
 
-Use ``--deadlock-detection stuck`` for ``free_list.m``. Every switch was set
-to its wrong value in turn, and each run stopped on an error. These runs
-used 2 threads on CPUs 13 and 14 and the limit of 300 s.
+Use ``--deadlock-detection stuck`` for ``free_list.m``. Every switch below
+was set to its wrong value in turn, with the limit of 300 s, and each run
+stopped on an error. The pipeline runs held three grants (``GRANT_SLOTS``
+3) and were made on the present model with 3 threads on CPUs 12 to 14. The
+free list rows are from earlier runs with 2 threads on CPUs 13 and 14. The
+number of states that a run explores before its error changes a little from
+run to run, because the threads share the work in a different order.
 
-.. list-table:: Wrong-rule runs (Rumur v2025.02.02-1, 2 threads)
+.. list-table:: Wrong-rule runs (Rumur v2025.02.02-1)
    :header-rows: 1
 
    * - Model and switch
@@ -332,20 +376,44 @@ used 2 threads on CPUs 13 and 14 and the limit of 300 s.
      - Error
    * - ``qm_pipeline.m``, ``REWIND_HOLDS_LATER_REQUESTS`` false
      - a grant accepted after a rewind continues the rewound grant
-     - 158,890
-     - 2 s
+     - 153,390
+     - 1 s
      - following grant starts elsewhere than the reference
    * - ``qm_pipeline.m``, ``REWIND_DROPS_UPDATES`` false
      - a rewound grant's transmit update overwrites the rewound cursor
-     - 824,371
-     - 9 s
+     - 656,148
+     - 5 s
      - quiet queue matches the reference (invariant)
-   * - ``qm_pipeline.m``, ``ACK_STOPS_AT_CONTINUED_TAIL`` false
+   * - ``qm_pipeline.m``, ``ACK_STOPS_AT_CURSOR`` false
+     - an acknowledge of a queue that is not rewound deletes the SDU that a
+       later grant is sending
+     - 40,097
+     - 1 s
+     - byte of another queue or of a free block sent
+   * - ``qm_pipeline.m``, ``ACK_HOLDS_LATER_REQUESTS`` false
+     - a request accepted after the first acknowledge after a rewind is
+       looked up before the last pass and sends a deleted block
+     - 2,049,109
+     - 16 s
+     - byte of another queue or of a free block sent
+   * - ``qm_pipeline.m``, ``REWOUND_ACK_WAITS_FOR_GRANTS`` false
+     - the first acknowledge after a rewind deletes an SDU that an earlier
+       grant has still to send
+     - 1,320,179
+     - 10 s
+     - byte of another queue or of a free block sent
+   * - ``qm_pipeline.m``, ``ACK_WAITS_FOR_CONTINUING_GRANTS`` false
      - a grant continues from the end of a block that an acknowledge has
        freed
-     - 5,385,396
-     - 67 s
+     - 14,657,183
+     - 135 s
      - following grant reads the next pointer of a free block
+   * - ``qm_pipeline.m``, ``CURSOR_FREE_MARKS_GRANTS`` true
+     - the mark drops the transmit update of a grant that sends an SDU
+       linked during the walk
+     - 17,451,384
+     - 168 s
+     - quiet queue matches the reference (invariant)
    * - ``free_list.m``, ``RESEED_WRITE`` 1
      - the reseed writes behind an acknowledge's uncommitted frees, and the
        cancel loses its entry
@@ -358,9 +426,11 @@ used 2 threads on CPUs 13 and 14 and the limit of 300 s.
      - 0 s
      - every block in exactly one place (invariant)
 
-The pipeline runs held three grants (``GRANT_SLOTS`` 3). The other switches
-were run on the earlier version of each model and are listed in
-*Findings*.
+The pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
+free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
+that they show are in *Findings*, from runs of earlier versions. With two grants
+held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant after
+6,454,122 states in 61 s.
 
 Transcript check
 ----------------
@@ -386,16 +456,16 @@ and are not repeated.
 **A continuing grant reads an old tail that an acknowledge has freed.** The
 specification lets a grant continue a grant that ended at the end of its
 tail, and then reads the old tail's entry again once an enqueue has linked
-a new SDU. An acknowledge accepted while a grant of its queue is outstanding
-deletes every SDU wholly before the cursor of its first pass, or every SDU
-when that cursor is at the end, and that can include the old tail. The
-continuing grant is a later one, which the acknowledge neither waits for
-nor holds, and it can wait in the egress behind a grant of another queue
-for as long as ``m_axis_tready`` stays low.
+a new SDU. An acknowledge of a queue that is not rewound deletes every SDU
+wholly before the cursor of its first pass, or every SDU when that cursor
+is at the end, and that can include the old tail. The continuing grant is a
+later one, which the acknowledge then neither waited for nor held, and it
+can wait in the egress behind a grant of another queue for as long as
+``m_axis_tready`` stays low. The trace below was found before the rewound
+bit was added, and queue 1 is not rewound in it.
 
 1. Queue 1 holds SDU X in block 1. A request R1 of queue 1 (one block) is
-   accepted, then an acknowledge of queue 1 for two blocks, which finds R1
-   outstanding.
+   accepted, then an acknowledge of queue 1 for two blocks.
 2. SDU Y (block 2) is committed to queue 0 and request R2 of queue 0 is
    looked up behind R1.
 3. Request R3 of queue 1 is looked up while R1 waits and continues R1.
@@ -409,11 +479,47 @@ for as long as ``m_axis_tready`` stays low.
 7. R4 starts after the end of block 1 and reads block 1's next pointer,
    which by then may belong to another SDU.
 
-The model's rule, which the specification should state: an acknowledge
-with an earlier grant outstanding also stops at an SDU whose last block is
-the old tail from which a grant in flight, or a lookup issued on the edge
-of its first pass, will start. The switch ``ACK_STOPS_AT_CONTINUED_TAIL``
-removes it.
+The specification now makes every acknowledge wait until each grant of its
+queue that continues another has started (Hazard rules), and the model
+keeps that rule in place of its earlier stop at the old tail. The switch
+``ACK_WAITS_FOR_CONTINUING_GRANTS`` removes it, and the checker then
+stops on the same read of a free block.
+
+**The mark after the free of the cursor's block sends data twice.** The
+specification marks every grant of the queue in flight as rewound one cycle
+after the walk frees the block that held its first pass's cursor. For a
+queue that is not rewound that happens only when the cursor was at the end,
+and the queue then holds only SDUs linked during the walk. A later grant
+can already be sending such an SDU, and the mark drops its transmit update,
+so the cursor stays at the start of data that has been sent.
+
+1. Queue 0 holds SDU A in block 0 and is not rewound. Request R1 of queue 0
+   (one block) is accepted, then an acknowledge of queue 0 for two blocks.
+2. R1 sends block 0 and ends at the end of its tail. Its transmit update
+   sets the cursor at the end of block 0.
+3. The acknowledge's first pass reads the cursor at the end, so the walk may
+   delete A.
+4. SDU Z (block 2) is committed to queue 0. The enqueue finds the cursor at
+   the end and moves it to block 2. Request R2 of queue 0, which is later
+   and not held, is looked up at block 2.
+5. The walk deletes A, the cursor's SDU. On the next edge the mark reaches
+   R2's lookup result, so R2's grant is rewound.
+6. The last pass moves the head to block 2 and leaves the cursor there,
+   because the enqueue moved it after the first pass.
+7. R2 sends block 2 and ends, and its transmit update is dropped. The next
+   request of queue 0 sends block 2 again without a rewind.
+
+The checker stops on the invariant that a quiet queue matches the
+reference. The queue manager's source contains the same path: the egress
+marks the lookup result and the active grant, and a rewound grant loads no
+transmit update. No simulation was run on it. Without the mark the full run
+finds no error, so within the model's bounds the wait for continuing grants
+already keeps every grant from reading a freed block's entry. The model
+leaves the mark out by default. A rule that would keep it and send nothing
+twice marks only the grants whose position lies in the deleted range (a
+grant that continues from the freed tail, or one that sends nothing) and
+keeps the transmit update of a grant that starts in an SDU linked during
+the walk.
 
 **A reseed entry must move the mark.** The specification commits each
 reseed entry at once, and a commit moves the committed pointer to the
@@ -477,10 +583,10 @@ choices below, and the specification should state them.
      - A request accepted before a command of its queue is earlier. A lookup
        of a later request that overtakes a rewind would still have to start
        at the head, which is why the rewind holds it.
-   * - Outstanding grant
-     - Counted until its transmit update has entered the tables, so an
-       acknowledge accepted after a grant's last beat never runs its first
-       pass ahead of that grant's update.
+   * - Continuing grant started
+     - Once it is the active grant and, when it starts after the end of the
+       old tail, has read that block's next pointer again. An acknowledge
+       waits until then.
    * - Reseed entry
      - Moves the upper ring's tail, mark and committed pointer together.
    * - Forwarding depth
