@@ -356,7 +356,7 @@ Testbench runs are named by their ``+test`` name.
      - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
      - serious
      - When an acknowledge's walk frees the block that held its cursor, the grants of its queue in flight are marked as a rewind marks them, so no later lookup continues from them. An acknowledge also waits until every grant of its queue that continues another has started.
-     - ``emptied_continuation`` in ``commands``, pipeline model (the continued-tail rule removed fails)
+     - ``emptied_continuation`` in ``commands``, pipeline model (the wait for continuing grants removed fails)
    * - H9
      - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
      - serious
@@ -376,7 +376,7 @@ Testbench runs are named by their ``+test`` name.
      - An acknowledge accepted while a grant of its queue is outstanding deletes an SDU whose last block is the old tail from which a later, continuing grant will start, and that grant then reads a freed block's entry.
      - serious
      - The same fault as H8, found by the pipeline model, and closed by its fix.
-     - pipeline model with ``ACK_STOPS_AT_CONTINUED_TAIL`` false
+     - pipeline model with ``ACK_WAITS_FOR_CONTINUING_GRANTS`` false
    * - M5
      - A single register for the end position of a grant that a later lookup continues deadlocks when a grant of another queue leaves as a zero grant on the same edge.
      - minor
