@@ -428,9 +428,9 @@ run to run, because the threads share the work in a different order.
 
 The pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
 free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
-that they show are in *Findings*, from runs of earlier versions. With two grants
-held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant after
-6,454,122 states in 61 s.
+that they show are in *Findings*, from runs of earlier versions. With two
+grants held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant
+after 7,119,344 states in 69 s.
 
 Transcript check
 ----------------
