@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 and M5 from the protocol models of release 2.0.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -355,7 +355,7 @@ Testbench runs are named by their ``+test`` name.
    * - H8
      - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
      - serious
-     - When an acknowledge's walk frees the block that held its cursor, the grants of its queue in flight are marked as a rewind marks them, so no later lookup continues from them. An acknowledge also waits until every grant of its queue that continues another has started.
+     - An acknowledge waits until every grant of its queue that continues another has started, so no grant reads the old tail's entry after the walk frees it. A first fix also marked the grants in flight as rewound when the walk freed the cursor's block, which row M6 showed wrong, and the mark was removed.
      - ``emptied_continuation`` in ``commands``, pipeline model (the wait for continuing grants removed fails)
    * - H9
      - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
@@ -382,3 +382,8 @@ Testbench runs are named by their ``+test`` name.
      - minor
      - The end position is held per queue until the continuing lookup's result arrives, as the RTL does.
      - pipeline model
+   * - M6
+     - Queue q is not rewound. Grant R1 sends its only SDU to the end of its tail, an acknowledge deletes it, an SDU Z is queued while the walk runs and a later grant R2 is looked up at Z. The mark that followed the free of the cursor's block dropped R2's transmit update, so the next request sent Z again without a rewind.
+     - serious
+     - The acknowledge marks no grant (the fix of row H8 keeps only the wait for continuing grants). The pipeline model without the mark finds no error with two grants held.
+     - ``ack_linked_during_walk`` case of ``commands``, pipeline model with ``CURSOR_FREE_MARKS_GRANTS`` true

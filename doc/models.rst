@@ -238,11 +238,12 @@ pointer again. The two kinds then differ as follows:
      - held until the last pass is issued, or until the walk ends when it
        deletes nothing
 
-The specification also lets a walk that frees the cursor's block mark the
-grants of its queue in flight as rewound, one cycle after the free. The
+An earlier specification also let a walk that frees the cursor's block mark
+the grants of its queue in flight as rewound, one cycle after the free. The
 switch ``CURSOR_FREE_MARKS_GRANTS`` adds that mark. It is off in the run of
 ``make model``, because it drops the transmit update of a grant that sends
-an SDU linked during the walk (see Findings).
+an SDU linked during the walk (see Findings), and the specification and the
+RTL no longer have it.
 
 The reference model keeps each queue's blocks in order, the position where
 the next lookup starts, and the position that the table's cursor has once
@@ -285,8 +286,6 @@ The model leaves out the following:
   did not finish within 300 s on 2 threads with the model before the
   rewound bit (21,940,000 states explored), and were not tried again. The
   wrong-rule runs below hold three and reach their errors within that time;
-* in the run of ``make model``, the mark that follows the free of the
-  cursor's block (see Findings);
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
@@ -350,8 +349,8 @@ Switches and wrong rules
 ------------------------
 
 Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each,
-except ``CURSOR_FREE_MARKS_GRANTS``, which adds the specification's mark
-that the model leaves out. To see a finding again, set the constant and run
+except ``CURSOR_FREE_MARKS_GRANTS``, which adds the mark that the
+specification had before this finding. To see a finding again, set the constant and run
 the checker by hand, for example::
 
    rumur --threads 3 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
@@ -510,16 +509,13 @@ so the cursor stays at the start of data that has been sent.
    request of queue 0 sends block 2 again without a rewind.
 
 The checker stops on the invariant that a quiet queue matches the
-reference. The queue manager's source contains the same path: the egress
-marks the lookup result and the active grant, and a rewound grant loads no
-transmit update. No simulation was run on it. Without the mark the full run
-finds no error, so within the model's bounds the wait for continuing grants
-already keeps every grant from reading a freed block's entry. The model
-leaves the mark out by default. A rule that would keep it and send nothing
-twice marks only the grants whose position lies in the deleted range (a
-grant that continues from the freed tail, or one that sends nothing) and
-keeps the transmit update of a grant that starts in an SDU linked during
-the walk.
+reference. The RTL had the same path: the egress marked the lookup result
+and the active grant, and a rewound grant loads no transmit update. Without
+the mark the full run finds no error, so within the model's bounds the wait
+for continuing grants already keeps every grant from reading a freed
+block's entry. The mark was therefore removed from the specification and
+the RTL, and the testbench case ``ack_linked_during_walk`` of the
+``commands`` run sweeps the case (row M6 of *Design review*).
 
 **A reseed entry must move the mark.** The specification commits each
 reseed entry at once, and a commit moves the committed pointer to the

@@ -203,7 +203,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge whose walk frees the block that held its first pass's cursor marks the grants of its queue in the same way, one cycle after that free. For a queue that is not rewound this happens only when every held byte had been sent, and the queue is then empty or holds only SDUs linked during the walk. The grants in flight then send nothing more of the deleted data, and later lookups read the tables. A rewound queue has no grant in flight at that point, because its later requests are held.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge marks no grant. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue is either one that continued an earlier grant and has already started, because the acknowledge waits for that start, or one that read the tables. Such a grant sends only SDUs linked during the walk, and its transmit update must be kept, or the next request would send them again.
 
 Table slots
 ~~~~~~~~~~~
@@ -280,7 +280,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
    * - acknowledge of a queue that is not rewound
      - the last word read of every earlier grant, their transmit updates, and the start of every grant of the queue that continues another
      - not held
-     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent. A walk that frees the cursor's block marks the grants in flight as rewound.
+     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent.
    * - acknowledge of a rewound queue
      - as above
      - held until its last pass enters the tables, or until its response when it deletes nothing

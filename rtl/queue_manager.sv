@@ -213,7 +213,6 @@ module queue_manager (
     logic        command_reach_q;
     logic [2:0]  command_passed_q;
     logic [255:0] rewound_q;
-    logic        cursor_freed_q;
 
     // Walk
     logic [1:0]  walk_state_q;
@@ -867,7 +866,7 @@ module queue_manager (
     assign command_start = command_fresh_q;
     assign command_queue = command_queue_q;
     assign rewind_pass   = select_command && (command_state_q == COMMAND_FIRST) && (command_op_q == CMD_REWIND);
-    assign rewind_mark   = rewind_pass || cursor_freed_q;
+    assign rewind_mark   = rewind_pass;
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);
     // Hold a release while an acknowledge's frees are uncommitted, because the release's commit
@@ -1100,12 +1099,9 @@ module queue_manager (
             free_mark_q        <= 1'b0;
             free_cancel_q      <= 1'b0;
             free_commit_q      <= 1'b0;
-            cursor_freed_q     <= 1'b0;
         end else begin
             walk_finished_q <= 1'b0;
 
-            // Mark the grants of the queue as rewound once the walk frees the cursor's block
-            cursor_freed_q <= walk_free && !walk_release_q && (walk_block_q == walk_cursor_q);
             free_mark_q     <= walk_confirm;
             free_cancel_q   <= walk_reject;
             free_commit_q   <= (walk_confirm && walk_release_q) || last_done;
