@@ -3980,13 +3980,16 @@ module txb_tb #(
                 test_commands();
                 short_grant_commands();
                 emptied_continuation();
+                tail_continuation();
             end
-            "short_grant_commands", "emptied_continuation": begin
+            "short_grant_commands", "emptied_continuation", "tail_continuation": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
-                else
+                else if (test_name == "emptied_continuation")
                     emptied_continuation();
+                else
+                    tail_continuation();
             end
             "ingress": test_ingress();
             "resets": test_resets();

@@ -224,3 +224,56 @@
         empty_all_queues();
         check_free_count(256);
     endtask
+
+    // ---------------------------------------------------------------
+    // a continuation past a tail that an enqueue links meanwhile
+    // ---------------------------------------------------------------
+
+    localparam int TAIL_QUEUE = 60;
+    localparam int TAIL_OTHER = 61;
+
+    // Queue 60 holds one SDU of two blocks. G1 (queue 60) and G2 (queue 60, 256 bytes) are
+    // accepted back to back while a 64-byte SDU is being enqueued to queue 60, so that G2 can
+    // continue from G1 past the old tail into the new SDU. The old tail's entry may be read
+    // before the enqueue links it, and G2 must not take that read. The SDU starts from 5 cycles
+    // before the requests to 1 cycle after them, with the egress idle and behind a grant of
+    // another queue, and the scoreboard checks every byte that G2 sends.
+    task automatic tail_continuation();
+        int first_budgets [5] = '{16, 32, 48, 64, 96};
+        int runs = 0;
+
+        note("tail continuation: a grant continuing past a tail that an SDU extends meanwhile");
+        for (int busy = 0; busy < 2; busy++) begin
+            foreach (first_budgets[index]) begin
+                for (int lead = -5; lead < 2; lead++) begin
+                    send_sdu(TAIL_QUEUE, 128);
+                    if (busy)
+                        send_sdu(TAIL_OTHER, 256);
+                    wait_core(12);
+
+                    // Race the new SDU against both lookups
+                    fork
+                        begin
+                            wait_core(lead < 0 ? -lead : 0);
+                            if (busy)
+                                request(TAIL_OTHER, 256);
+                            request(TAIL_QUEUE, first_budgets[index]);
+                            request(TAIL_QUEUE, 256);
+                        end
+                        begin
+                            wait_core(lead > 0 ? lead : 0);
+                            send_sdu(TAIL_QUEUE, 64);
+                        end
+                    join
+                    wait_grants();
+                    runs++;
+
+                    // Return the blocks
+                    empty_all_queues();
+                end
+            end
+        end
+        note($sformatf("tail continuation: %0d races run", runs));
+        check_free_count(256);
+        check_counters();
+    endtask
