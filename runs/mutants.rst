@@ -1,17 +1,34 @@
-Surviving mutants of release 1.0
+Surviving mutants of release 2.0
 ================================
 
-The release 1.0 sign-off run (commit 824c9ba) passed both mutant bars, but eight mutants survived it, four of the 30 drawn over all modules and four of the 20 drawn in control logic::
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and each one must make some run of the bench fail. The bars are 85% (26 of 30) and 70% (14 of 20). The draw depends only on the RTL, so the mutant numbers below hold for every run on release 2.0's RTL. You can repeat the run from the project root with::
 
-   all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
-   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   signoff run signoff/txb.toml --only lock,design,bench,mutants --out DIR -j 4
 
-One of them can be seen at the ports, and a new bench case now catches it. The other seven cannot, for the reasons given below. This record covers the 1.0 draw. The sign-off run of release 1.1, whose RTL adds a STATUS bit and a register in the ingress, drew the same mutants but for the renumbering of one (28 became 29), and with the new case it caught 26 of 30 in all modules and 17 of 20 in control logic (85%). The seven survivors below survived it too, and 91 was caught.
+On the bench of commit ``1eb14a2`` six mutants of the draw over all modules survived (80%, 24 of 30), and five of the control draw (75%, 15 of 20). A new bench case now catches mutant 28. The other ten cannot be seen at the ports in use that the interface allows, for the reasons given below, so the draw over all modules stays one mutant below its bar. The run on commit ``adaa822``, with ``-j 4`` on four cores, gave::
 
-How the survivors were examined
--------------------------------
+   PASS  bench        16 of 16 items passed, 196 s
+   OPEN  mutants      1 of 2 items passed, 533 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF PARTIAL txb (not signed off): 3 passed; open: mutants
 
-Each mutant was written by hand into a copy of its source file from release 1.0. Where the mutant sits in one instance only (the upper bank's data bank, and its second slice), that instance was given a module copy of its own. The bench was built with Verilator in the same way as the simulation target builds it, and all 12 runs were repeated on the design and on each mutant. A recording module outside the bench wrote down every output port except ``fh_dl_out`` at each ``clk_core`` edge where one of them changed, and each mutant's recordings were compared with the design's. Counters bound into the queue manager, the egress and the SRAM models supplied the figures quoted below. None of these aids is part of the bench.
+The check is open and not failed only because of the row for it in the pending list, which still names 4 and 8 as mutants that get bench cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Commit ``1eb14a2``
+     - Commit ``adaa822``
+   * - all modules
+     - 26 of 30
+     - 24 of 30
+     - 25 of 30
+   * - control
+     - 14 of 20
+     - 15 of 20
+     - 15 of 20
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +37,14 @@ Each mutant was written by hand into a copy of its source file from release 1.0.
      - Draw
      - Change
      - Verdict
+   * - 4
+     - all
+     - ``upper_tested_q`` of the BIST controller never reset
+     - Not observable. The register is loaded at every BIST start, before any result is published.
+   * - 8
+     - all
+     - ``!capture_upper_drop`` stuck at 0 in the free list's ``available``
+     - Not observable against the interface. It can only raise ``s_axis_tready`` one cycle earlier at a drain's start, in a cycle where the free list holds no block.
    * - 15
      - all
      - ``read_enable_q`` of the upper bank's data bank stuck at 1
@@ -28,83 +53,97 @@ Each mutant was written by hand into a copy of its source file from release 1.0.
      - all
      - ``A_BIST_EN`` of the upper bank's second slice stuck at 0
      - Not observable under the kit's macro model. Both pin groups of port A carry the same signals.
-   * - 22
+   * - 23
      - all
      - ``!free_valid_q`` inverted in ``free_slot`` of the queue manager
-     - Not observable in use that the interface allows. ``free_ready`` is low only while the free list initializes, and no acknowledge walk runs then.
+     - Not observable in use that the interface allows. ``free_ready`` is high whenever a walk runs.
    * - 28
      - all
-     - ``!issue_zero`` stuck at 1 in the egress bank read enable
-     - Not observable. The bank word read for a zero grant is dropped by the packer.
-   * - 91
+     - ``read1_block_q[1]`` inverted in the egress's ``read1_block_q == from_tail``
+     - Caught by ``tail_continuation`` in run ``test=commands``.
+   * - 92
      - control
      - ``block2 == block`` stuck at 1 in ``request_pending`` of the egress
-     - Killed by ``short_grant_after_block_crossing`` in run ``test=latency``.
-   * - 95
+     - Not observable against the interface. It delays some grants by a cycle where no idle bound applies.
+   * - 96
      - control
      - the ``if (!free_slot)`` match stuck at 0 for ``walk_entry_valid_q``
-     - Not observable in use that the interface allows, for the same reason as 22.
-   * - 100
+     - Not observable in use that the interface allows, for the same reason as 23.
+   * - 99
      - control
      - BIST write enable stuck at 1 in ``lower_write_enable``
      - Not observable with fault-free macros. The extra writes store the value that the word already holds.
-   * - 104
+   * - 102
      - control
      - ``step_count[1]`` of the power controller inverted at its output
-     - Not observable. The power controller with the mutant was proved equal to the design.
+     - Not observable. Proved equal to the design on release 1.0, and the module has not changed since.
+   * - 105
+     - control
+     - ``active_rewound_q`` of the egress never reset
+     - Not observable. The register is loaded at every grant start, before anything reads it.
 
-Mutant 91, caught by a new case
+How the survivors were examined
 -------------------------------
 
-The mutant holds back the cursor-entry read of a waiting grant whenever any entry read is in its second cycle, and not only when that read is for the same block. In the 12 runs this cost cycles and nothing else. All of them passed on it, but the recordings differed in the latency, power and random runs, where a grant began one or two cycles later. The bench measures idle cycles only in the latency run's windows. There the only change was in the window "short grants between long ones", whose worst idle count rose from 1 to 2 cycles, and the interface specification (section Read request and egress) allows up to 4 after a grant of fewer than 4 beats. A private search of 300 random windows of eight grants, with budgets of 64 bytes or more on whole-block SDUs, gave the same output on the design and on the mutant.
+Each survivor was written by hand into a copy of the RTL, outside the repository. Every mutant sits behind a plusarg of its own, and mutants 15 and 16, which sit in one instance only, reach it through a parameter that only the upper bank's copy sets. With no plusarg the copy is the design. The bench was built on that copy in the same way as ``make sim`` builds it, with Verilator, and also compiled in the four-state simulator, which built it in under a second and was used for the quick loops. The 12 runs of the sign-off check were repeated on the design and on each mutant in the four-state simulator, and the transactions that the bench prints (``TXN`` lines: every request, command, response and output beat with its cycle) were compared with the design's. The BIST results, the counters and ``s_axis_tready`` are not in those lines, and the bench checks the first two itself.
 
-The new task ``short_grant_after_block_crossing`` requests three grants back to back: 96 bytes from queue 150, which crosses into its second block, then a short grant from queue 151, and then 64 bytes from queue 152. It repeats this with short budgets of 1, 16 and 32 bytes, and it checks that queue 152 follows the short grant with no idle cycle. The design meets this in all three cases, because the short grant's cursor entry is read while the first grant's read of its next block is still in flight. The mutant leaves one idle cycle in each case, and the latency run fails::
+The same comparison was repeated with the Verilator build of the copy, with the same outcome: every transaction matched for mutants 4, 8, 15, 16, 23, 96 and 105, mutant 92 moved grants in the latency and second random runs, and mutant 28 failed the commands run. Mutants 99 and 102 were not written again, because their code has not changed since release 1.0.
 
-   ERROR at cycle 4187 (40655.8 ns): short grant of 1 bytes after a block crossing: 1 idle cycles before queue 152, expected none
-   ERROR at cycle 4502 (43714.4 ns): short grant of 16 bytes after a block crossing: 1 idle cycles before queue 152, expected none
-   ERROR at cycle 4818 (46782.8 ns): short grant of 32 bytes after a block crossing: 1 idle cycles before queue 152, expected none
+Mutant 28, caught by a new case
+-------------------------------
 
-Note that this check is stricter than the interface. It holds the egress to its present order of entry reads, so a change to that order must renew the expectation. The task is in ``tb/txb_tb_mutant_cases.svh``, which the bench module includes by its path from the project root, just before its main block. ``test_latency`` calls it right after the ``empty_all_queues()`` that follows the window "short grants between long ones".
+A grant that continues from an earlier grant of its queue takes that grant's position, and when an SDU was enqueued between the two lookups, it needs the old tail's next pointer, which the enqueue writes. A read of the old tail's entry made before that write returns the stale pointer, so the egress marks a read of the old tail still in its first cycle as discarded when the grant starts. The mutant compares that read's block with bit 1 inverted, so it keeps the stale read and discards a read of another block instead. The grant then follows the stale pointer past the tail and sends another block's data.
+
+No run reached this. The new task ``tail_continuation`` (in ``tb/txb_tb_hazard_cases.svh``) puts one SDU of two blocks in queue 60, accepts G1 (queue 60, 16 to 96 bytes) and G2 (queue 60, 256 bytes) back to back, and sends a 64-byte SDU to queue 60 from 5 cycles before the requests to 1 cycle after them. It runs each timing with the egress idle and behind a 256-byte grant of queue 61, 70 races in all, and empties the queues after each one. The scoreboard checks every byte that G2 sends, and lets G2 send the new SDU or stop at the old tail, as the interface allows for an SDU that ends less than 8 cycles before the request. A probe in the copy showed that with the egress idle the old tail's read is in its first cycle when G2 starts, and the enqueue came between the lookups, in the races with the SDU 2 or 3 cycles ahead of the requests. The case runs within ``test=commands`` and alone as ``make sim``'s run ``tail_continuation``.
+
+On the hand-written mutant the commands run fails::
+
+   ERROR at cycle 13355 (129681.9 ns): beat data a9cdd1236edea237a103d48ae99bf01b wrong in lane 0 (expected 98) at byte 112 of a grant of queue 60
+   ERROR at cycle 13356 (129691.6 ns): beat data 040c65c59e24b27f6483a13705019f0a wrong in lane 0 (expected a7) at byte 128 of a grant of queue 60
+
+The sign-off command's own mutant build failed in the same run with the same 33 errors, and the design passed every run of ``make sim``, the new one included.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 bench
-     - With the new case
-   * - cycles of the latency run
-     - 18,192
-     - 19,230
-   * - wall time of the latency run in the bench check
-     - 0.126 s
-     - 0.153 s
+     - Commit ``1eb14a2``
+     - Commit ``adaa822``
+   * - cycles of the commands run
+     - 11,353
+     - 64,404
+   * - wall time of the commands run in the bench check
+     - 0.251 s
+     - 0.634 s
    * - wall time of all 12 runs in the bench check
-     - 0.987 s
-     - 1.064 s
-   * - mutant 91
+     - 2.6 s
+     - 3.7 s
+   * - mutant 28
      - survived
-     - latency run fails
+     - commands run fails
 
-``signoff run signoff/txb.toml --only bench`` passed on a copy of release 1.0 with the new case, with the same figures as the release run (``bench_switch_idle_short_cycles`` stays at 4). The case also passed in all 12 runs on a snapshot of the bench and RTL with the STATUS bit change in progress.
+Within the commands run the case costs far more cycles than alone (about 9,900), because ``empty_all_queues`` after each race also rewinds and acknowledges every queue that the earlier cases of the run used.
 
 Mutants that cannot be seen at the ports
 ----------------------------------------
 
-For all seven, the recordings of all 12 runs were identical to the design's.
+For every mutant in this section the transactions of all 12 runs were identical to the design's, except for mutant 92, whose grants moved by a cycle in the latency run and the second random run.
 
-Mutants 15 and 28 add bank reads. A bank read issued in cycle t loads the data bank's read register at the edge that ends cycle t+2. The egress takes that register in cycle t+3, and only for the word that it issued in cycle t. The BIST engine compares it with the same latency, and only for its own reads. An extra read issued in cycle t therefore shows in cycle t+3, where the design itself reads the same word for that cycle's consumer or the register is not used, and a read changes no memory word. Mutant 28 reads a word for a zero grant, and the packer builds that grant's beat with zero data and zero ``m_axis_tkeep`` whatever the word holds. The bench ran 1,066 zero grants over the 12 runs. Mutant 15 reads the upper bank in every cycle, and the output clamp covers the register while the bank is off. No assumption about reads beside writes is needed, because every read whose data is used happens in both.
+Mutant 4 removes the core reset of ``upper_tested_q``, which marks the upper slices as run in ``BIST_RESULT``. The register is read only by the result code, and the register file takes that code only in the cycle in which the controller publishes a result. The controller publishes one only at the end of a run, and every run passes through the end of the wait, where ``upper_tested_q`` is loaded from ``UPPER_ON``. A core reset returns the controller to idle and clears ``BIST_RESULT`` in the register file. A case that ran BIST with the bank on, applied a core reset, checked that ``BIST_RESULT`` read zero and ran BIST again with the bank off read ``00550055`` on the design and on the mutant. It was not added to the bench, because it cannot catch the mutant.
 
-Mutant 16 removes the ``A_BIST_EN`` edges of one macro. In the data bank the BIST pins of port A take the same registers as the functional pins, with the same clock and an all-ones mask, so the selection between them changes nothing. This rests on the kit's functional model, in which ``A_BIST_EN`` only selects between the two pin groups. A macro whose BIST path differed in timing or function from the functional path could behave otherwise, and that was not checked.
+Mutant 8 removes the captured block from the free list's ``available``, which sets the registered ``free_empty`` and lets the ingress raise ``s_axis_tready`` for an SDU that needs a block. It changes ``free_empty`` only for the cycle after the one in which a block read from the ring is captured while no other block is visible, in flight or in the output queue. In the next cycle that block is in the output queue, and the ingress takes it as a spare in the same cycle, which raises ``s_axis_tready`` on the design too. The mutant differs only when the captured block is an upper block and the drain starts in that cycle, so that the block is taken out. The design then raises ``s_axis_tready`` one cycle later, with ``free_empty`` from its own next cycle, and in both the next SDU that needs a block is dropped and counted in ``OVERFLOW_COUNT`` in a cycle where the free list holds no block. The interface promises neither the cycle in which ready rises nor that SDU's fate. A block freed in the very cycle of the drain's start could be taken by the design and missed by the mutant, but the interface does not bound when a freed block becomes usable, and the bench counts freed blocks only from 16 cycles after the response.
 
-Mutants 22 and 95 act on ``free_slot``, which the queue manager reads only in the walk state ``WALK_USE``. ``free_ready`` is ``!init_busy_q`` of the free list, and it is low only while the free list initializes after a core reset or after BIST. A walk starts only from an acknowledge or from the release of a dropped SDU. After a core reset the walk is idle, and BIST is accepted only while no walk or command runs, and it keeps the data ports closed until the initialization after it has ended. With ``free_ready`` high, ``free_slot`` is 1 in the design and in mutant 22, and the ``!free_slot`` branch that mutant 95 changes is never taken. The counters saw 5,947 cycles in ``WALK_USE`` over the 12 runs, none of them with ``free_ready`` low. The argument assumes that no command or SDU reaches the data ports while BIST runs (see the note at the end).
+Mutant 15 reads the upper bank in every cycle, and mutant 16 removes the ``A_BIST_EN`` edges of one upper macro. Release 1.0's arguments still hold, because the data bank and the SRAM wrapper have not changed, and the egress still selects between the banks by a registered bank bit. A bank read started in cycle t loads the read register at the end of cycle t+2. The egress takes the upper bank's register only in cycle t+3 after its own upper read, and BIST compares it with the same latency for its own reads, so an extra read changes nothing that is used. In the data bank the BIST pins of port A take the same registers as the functional pins, with an all-ones mask, and in the kit's model ``A_BIST_EN`` only selects between the two pin groups. A macro whose BIST path differed from its functional path could behave otherwise, and that was not checked.
 
-Mutant 100 makes the lower bank write in every cycle while BIST is active. The engine's write address and data registers hold its last write, and no later write has touched that word, so while the engine runs every extra write stores the value that the word already holds. Before the engine starts, the registers still hold the last write of the previous run (word 0, data 0) or their reset value (the same), so the extra writes clear word 0. The engine writes word 0 before it first reads it, and the queues' data is lost in any case. In the bist run the writes that changed a lower-bank word rose from 13,604 to 13,606 per slice, while all writes rose from 16,626 to 32,538. The two extra changes are these clearings of word 0, at the start of the second and the third BIST run, when word 0 held SDU data. This rests on macros that are free of faults and behave as the kit's model does. On a defective macro the extra writes could change what BIST finds.
+Mutants 23 and 96 act on ``free_slot``, which the queue manager reads only in the walk state ``WALK_USE``. ``free_ready`` is ``!init_busy_q`` of the free list, which is low only while the free list initializes after a core reset or after BIST. A walk starts only from an acknowledge or from the release of a dropped SDU. Both need open data ports, which stay closed until the initialization has ended, and release 2.0 starts BIST only once the ports are quiet, walks included (``ports_quiet``). With ``free_ready`` high, ``free_slot`` is 1 in the design and in mutant 23, and the branch that mutant 96 changes is never taken. Release 1.0's note on transfers taken after ``BIST_START`` no longer applies, because release 2.0 closes the ports at the write.
 
-Mutant 104 inverts bit 1 of the step counter wherever it is read. Started from its load value of 0, the mutant's register runs through 0, 3, 2 and 1, which read as 2, 1, 0 and 3, so ``step_done`` rises in the same cycle as in the design. A miter of the design's ``power_control`` and the mutant's, with shared inputs, a reset in the first cycle and an assertion that all outputs are equal, was proved with SymbiYosys (``abc pdr``) in 16 s. The same miter with bit 0 inverted instead fails at step 7, which shows that the miter can fail.
+Mutant 92 holds back the cursor-entry read of a waiting grant whenever any entry read is in its second cycle, and not only one for the same block. In the latency run one grant of the window "short grants between long ones" started a cycle later, and every later transaction moved by that cycle. In the second random run one beat moved by a cycle. Neither window is one in which the interface bounds the idle cycles, and the bench's measured windows kept their counts. This is the same change as release 1.0's mutant 91, but release 2.0's egress reads the short grant's entry early enough that ``short_grant_after_block_crossing`` no longer sees an idle cycle on it.
+
+Mutant 99 makes the lower bank write in every cycle while BIST is active, and mutant 102 inverts bit 1 of the power controller's step counter at its output. Release 1.0's record examined both (there numbered 100 and 104). The BIST engine, its bank steering and the power controller are unchanged since then. While the engine runs, its write address and data registers hold its last write, so every extra write stores the value that the word already holds, except at the start of a run, where the extra writes clear word 0 before the engine writes it. The power controller with mutant 102 was proved equal to the design with SymbiYosys on release 1.0, and the module's text is the same.
+
+Mutant 105 removes the core reset of ``active_rewound_q``, which drops the transmit update of a rewound grant. It is loaded from the grant's own rewound bit at every grant start, and it is read only while a grant is active or at its finish, so a value left from before a reset is never read.
 
 What was not checked
 --------------------
 
-The seven verdicts of "not observable" rest on the arguments above and on the recordings of the 12 runs. Only mutant 104 has a proof.
-
-While mutants 22 and 95 were examined, it was found that ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay high for three ``clk_core`` cycles after a ``BIST_START`` write is taken, two of them with ``BIST_BUSY`` already set. This goes against the interface specification (section Memory BIST). An acknowledge of 65535 bytes taken in the third of these cycles, for a queue whose only SDU (4 bytes) was taken in the first, ran its walk on tables under test and was answered with 81 bytes, 18 blocks and an error. The design and mutant 22 gave the same answer, because that walk ended long before BIST did. For mutant 22 to show, such a walk would have to last until the free list initializes again after BIST, and no such case was built.
+The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutants 15, 16 and 99 rest on macros that are free of faults and behave as the kit's model does.

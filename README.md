@@ -57,9 +57,10 @@ Release 2.0 is a re-spin with new RTL through the whole flow at both levels, wit
 
 Open on release 2.0 (listed in `signoff/pending` where a check shows them):
 
-- The RTL in this checkout, with the rewound bit and the marking of grants whose blocks an acknowledge frees, has passed the testbench but has not been through the flow. The whole `make signoff` from an empty build folder, the renewal of `runs/signoff.csv` and `--release` have not been run on it, and gate-level simulation, coverage and mutants have not been judged on it.
+- The RTL in this checkout, with the rewound bit and the marking of grants whose blocks an acknowledge frees, has passed the testbench but has not been through the flow. The whole `make signoff` from an empty build folder, the renewal of `runs/signoff.csv` and `--release` have not been run on it, and gate-level simulation and coverage have not been judged on it.
 - The promise's request lead of 14 edges was kept as margin. Pairs accepted 9 to 11 edges ahead showed no idle cycle but are not promised (row H5).
 - The protocol models leave out the rewound bit of the acknowledge (*Protocol models*).
+- The mutant draw over all modules catches 25 of 30, one below its bar of 26. The other five survivors, and the five of the control draw (which passes at 15 of 20), are each shown there to be invisible at the ports, or to change only timing that the interface leaves free ([runs/mutants.rst](runs/mutants.rst)).
 
 Known limits, none of them a missed target:
 
@@ -68,7 +69,6 @@ Known limits, none of them a missed target:
 - The fill's capacitance is bounded with the fill tied to ground, not extracted floating, and the parasitics and timing views leave it out. Dynamic IR drop was not analysed, and the IR drop of the two levels is summed from one run each, which counts part of the partition's straps twice.
 - The partition's TopMetal1 straps end 0.22 um outside its outline to enclose the via stacks on its edge rails, which leaves 70 router markers in the partition's own flow. Sign-off's routing, DRC and LVS pass on them.
 - The timing abstract cannot carry the maximum-delay constraints of `pwr_good`, `rst_core_n` and `rst_reg_n` (integration notes).
-- Seven mutants of the sign-off draw survive, each argued unobservable at the ports, one with a proof ([runs/mutants.rst](runs/mutants.rst)).
 
 ## Using the repository
 
