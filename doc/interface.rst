@@ -344,8 +344,8 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
    * - 0x00
      - ``ID``
      - RO
-     - 0x54584202
-     - Design identifier. Bits 7:0 are the revision, which every metal revision changes (0x01 in release 1.0, 0x02 in release 1.1).
+     - 0x54584203
+     - Design identifier. Bits 7:0 are the revision, which every metal revision and every new RTL changes (0x01 in release 1.0, 0x02 in releases 1.1 to 1.3, 0x03 in release 2.0).
    * - 0x01
      - ``CONTROL``
      - WO
