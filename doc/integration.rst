@@ -14,6 +14,8 @@ What changes at the interface (*Transmit buffer interface*):
 - An acknowledge deletes only data before the cursor and holds no request. Only the first acknowledge of a queue after a rewind may delete data that has not been sent again, and it holds the later requests of that queue until it has been applied. If your software acknowledges data that was never sent, rewind the queue first.
 - ``s_axis_tready`` falls for at most a block fetch at the start of a power-down, and SDUs take lower and upper blocks in turn while the upper bank is on.
 - A ``BIST_START`` write closes the data ports at their next transfer boundary: an SDU already begun is received whole, and no port accepts a new transfer until ``READY`` returns. BIST is still refused while a queue holds data.
+- ``ID`` reads 0x54584203, so that software can tell release 2.0 from releases 1.1 to 1.3 (0x54584202).
+- While one-beat grants follow one another back to back, a command's response can come up to 8 edges later than with longer grants (24 + 4n edges for an acknowledge that reads n blocks).
 
 Release 1.3
 -----------
