@@ -3952,6 +3952,7 @@ module txb_tb #(
     `include "tb/txb_tb_rotation_cases.svh"
     `include "tb/txb_tb_close_cases.svh"
     `include "tb/txb_tb_hazard_cases.svh"
+    `include "tb/txb_tb_walk_cases.svh"
 
 
     // ---------------------------------------------------------------
@@ -3980,13 +3981,16 @@ module txb_tb #(
                 test_commands();
                 short_grant_commands();
                 emptied_continuation();
+                ack_linked_during_walk();
             end
-            "short_grant_commands", "emptied_continuation": begin
+            "short_grant_commands", "emptied_continuation", "ack_linked_during_walk": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
-                else
+                else if (test_name == "emptied_continuation")
                     emptied_continuation();
+                else
+                    ack_linked_during_walk();
             end
             "ingress": test_ingress();
             "resets": test_resets();
