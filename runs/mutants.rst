@@ -12,7 +12,7 @@ On the bench of commit ``1eb14a2`` six mutants of the draw over all modules surv
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
    SIGNOFF PARTIAL txb (not signed off): 3 passed; open: mutants
 
-The check is open and not failed only because of the row for it in the pending list, which still names 4 and 8 as mutants that get bench cases.
+The check is open and not failed only because of the row for it in the pending list.
 
 The run on commit ``51b8c94``, which adds the macro pin checks of ``make sim``, was made with::
 
@@ -24,7 +24,7 @@ Gate-level simulation was not run, because this build folder holds no netlists. 
    OPEN  mutants      1 of 2 items passed, 418 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
 
-In this run mutant 4 was proved equivalent and replaced, and the new draw left one more survivor, mutant 32 (``!issue_zero`` stuck at 1 in the egress's ``bank_read_enable``), which was not examined. The survivors of the draw over all modules are 8, 15, 16, 23 and 32.
+In this run mutant 4 was proved equivalent and replaced, and the new draw left one more survivor, mutant 32 (``!issue_zero`` stuck at 1 in the egress's ``bank_read_enable``). It was examined by reading the RTL and the kit's macro model, not by simulation. The mutant reads a bank word for a grant that sends nothing, the packer drops that word, and the ideal model of the macro has no read and write conflict on one address, so the extra read changes no stored word. Release 1.0's draw had the same mutant (its number 28) with the same verdict. The survivors of the draw over all modules are 8, 15, 16, 23 and 32, and none of them can be seen at the ports, so the draw stays one mutant below its bar. It is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
