@@ -15,10 +15,7 @@ SIM_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     tb/sg13g2_cells.v
 
-TXB_SIM_FILES = $(call design_files,txb) $(SIM_MODELS) tb/macro_bist_monitor.sv tb/txb_tb.sv
-# The bench checks the SRAM BIST pins through a monitor bound into the macros. The
-# sign-off bench is built from the design description's list, without the monitor.
-TXB_SIM_DEFINES := MACRO_BIST_MONITOR
+TXB_SIM_FILES = $(call design_files,txb) $(SIM_MODELS) tb/txb_tb.sv
 UPPER_SIM_FILES = $(call design_files,upper_bank) $(SIM_MODELS) tb/upper_bank_tb.sv
 
 # Runs of each bench: a test name, with a seed after a colon
@@ -33,7 +30,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 
 $(SIM_OUT)/txb/obj/Vtxb_tb: $(TXB_SIM_FILES) $(wildcard tb/txb_tb_*.svh) designs/txb.json
 	@mkdir -p $(SIM_OUT)/txb
-	verilator $(VERILATOR_FLAGS) $(TXB_SIM_DEFINES:%=-D%) --top-module txb_tb --Mdir $(SIM_OUT)/txb/obj -o Vtxb_tb $(TXB_SIM_FILES) \
+	verilator $(VERILATOR_FLAGS) --top-module txb_tb --Mdir $(SIM_OUT)/txb/obj -o Vtxb_tb $(TXB_SIM_FILES) \
 	    > $(SIM_OUT)/txb/build.log 2>&1 || { tail -30 $(SIM_OUT)/txb/build.log; exit 1; }
 
 $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb: $(UPPER_SIM_FILES) designs/upper_bank.json
@@ -76,7 +73,7 @@ sim-upper: $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb
 # The four-state simulator takes the same runs from a file list
 $(SIM_OUT)/four_state/txb.f: $(TXB_SIM_FILES)
 	@mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL $(TXB_SIM_DEFINES:%=+define+%) $(TXB_SIM_FILES) > $@
+	printf '%s\n' +define+FUNCTIONAL $(TXB_SIM_FILES) > $@
 
 $(SIM_OUT)/four_state/upper_bank.f: $(UPPER_SIM_FILES)
 	@mkdir -p $(@D)

@@ -18,7 +18,7 @@ The run on commit ``51b8c94``, which adds the macro pin checks of ``make sim``, 
 
    signoff run signoff/txb.toml --only lock,design,bench,mutants --out DIR -j 4
 
-Gate-level simulation was not run, because this build folder holds no netlists. The figures are unchanged, because the sign-off bench is built without the macro pin monitor (see below)::
+Gate-level simulation was not run, because this build folder holds no netlists. The figures are unchanged, because the sign-off bench cannot hold the macro pin monitor (see below)::
 
    PASS  bench        16 of 16 items passed, 140 s
    OPEN  mutants      1 of 2 items passed, 418 s
@@ -63,11 +63,11 @@ In this run mutant 4 was proved equivalent and replaced, and the new draw left o
    * - 15
      - all
      - ``read_enable_q`` of the upper bank's data bank stuck at 1
-     - Caught by the macro pin monitor in ``make sim``'s bist run (memory enables high beside a BIST_EN edge). Not caught by the sign-off bench, which is built without the monitor.
+     - Not caught. A macro pin monitor caught it in the four-state simulator but was not kept (see below).
    * - 16
      - all
      - ``A_BIST_EN`` of the upper bank's second slice stuck at 0
-     - Caught by the macro pin monitor in ``make sim``'s bist run (macro 5 reported as run with ``A_BIST_EN`` low). Not caught by the sign-off bench, as for 15.
+     - Not caught, as for 15.
    * - 23
      - all
      - ``!free_valid_q`` inverted in ``free_slot`` of the queue manager
@@ -139,53 +139,26 @@ The sign-off command's own mutant build failed in the same run with the same 33 
 
 Within the commands run the case costs far more cycles than alone (about 9,900), because ``empty_all_queues`` after each race also rewinds and acknowledges every queue that the earlier cases of the run used.
 
-Mutants 15 and 16, caught at the macro pins
--------------------------------------------
+Mutants 15 and 16, a monitor at the macro pins that was not kept
+----------------------------------------------------------------
 
-Neither mutant shows at the ports, but both break rules that *Transmit buffer specification* sets for the macros' BIST port. Under *Hazard rules* the memory enables stay low for two cycles on each side of every BIST enable change, and under *Test* BIST runs on all twelve macros through their BIST ports. The bench now checks both rules at the macro pins. A monitor module (``tb/macro_bist_monitor.sv``) is bound into the three macro types, so it sits in every macro of the RTL and of a netlist in which the macros keep their module. Each instance registers under its own path in a package and watches the pins below on every ``A_CLK`` edge.
+Neither mutant shows at the ports, but both break rules that *Transmit buffer specification* sets for the macros' BIST port. Under *Hazard rules* the memory enables stay low for two cycles on each side of every BIST enable change, and under *Test* BIST runs on all twelve macros through their BIST ports. A monitor module bound into the three macro types was written to check both rules at the macro pins: all four memory enables low on the two edges before and after every ``A_BIST_EN`` or ``B_BIST_EN`` change, and both BIST enables high during the run of every macro that ``BIST_RESULT`` reports as run.
 
-.. list-table::
-   :header-rows: 1
+In the four-state simulator the bist run passed on the design (8 of 8 macros with the upper bank off, 12 of 12 with it on, enables low at least 9 edges before and 3 after each of the 24 changes) and failed on both hand-written mutants::
 
-   * - Check
-     - Pins
-     - Failure
-   * - guard
-     - ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and ``B_BIST_MEN`` all low on the 2 edges before the first edge that samples a new ``A_BIST_EN`` or ``B_BIST_EN``, on that edge and on the 2 after it
-     - every violation, with its time and macro, in the bench's error count
-   * - BIST port in use
-     - ``A_BIST_EN`` and ``B_BIST_EN`` each high on some edge of the run
-     - a macro that ``BIST_RESULT`` reports as run (pass or fail) without both pins high
+   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice0.u_macro: memory enable high 1 edge(s) before the A_BIST_EN rise at 438188.0 ns
+   ERROR at cycle 56206 (545763.3 ns): macro 5 (txb_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro) is reported as run in BIST_RESULT 00555555, but its A_BIST_EN stayed low
 
-The bench clears the records at each ``BIST_START``, checks them against ``BIST_RESULT`` after the run (8 macros with the upper bank off, 12 with it on) and fails if the monitor sits in any number of macros other than 12, or in one that it cannot place in ``BIST_RESULT``. The guard check is disarmed during a core reset and while ``scan_en`` is high. Violations are reported after each BIST run and again before the verdict, so one outside a BIST run also fails the run.
-
-The sign-off bench rules out a bench that reaches inside the design, and its design check counts a ``bind`` as such a reach::
+Two things kept it out of the project. The sign-off bench rules out a bench that reaches inside the design, and its design check counts a ``bind`` as such a reach, so the monitor could never count for the draw::
 
    FAIL  design       13 of 14 items passed, 2 s
            fail bench/inside: 3 places where the bench reaches inside the design: tb/macro_bist_monitor.sv:136 bind RM_IHPSG13_2P_1024x32_c2_bm_bist, ...
 
-The monitor is therefore listed in ``mk/sim.mk`` only, with the define ``MACRO_BIST_MONITOR`` that enables the bench's side of it. The design description's bench list is unchanged, and a bench built from it prints ``BIST pins: not checked`` after each BIST run. The sign-off draw still counts mutants 15 and 16 as survivors.
+And in the Verilator build of ``make sim`` the bist run failed on the design itself, on the free list's macro only, while every other run passed::
 
-On the design the bist run of every build passes, and it reports the margins it found::
+   bist             FAIL    1.35 s  ERROR at cycle 11181 (108563.3 ns): macro 11 (txb_tb.dut.u_free_list.u_ram.u_macro) is reported as run in BIST_RESULT 00550055, but its A_BIST_EN and B_BIST_EN stayed low
 
-   [11181] BIST pins: 8 of 8 macros reported as run had A_BIST_EN and B_BIST_EN high
-   [11181] BIST pins: 16 BIST_EN changes, memory enables low on at least 9 edges before and 3 after each
-   [56206] BIST pins: 12 of 12 macros reported as run had A_BIST_EN and B_BIST_EN high
-   [56206] BIST pins: 24 BIST_EN changes, memory enables low on at least 9 edges before and 3 after each
-
-Both mutants were written by hand into the copy described above, and each fails the bist run in the four-state simulator. Mutant 15 keeps ``B_MEN`` of the four upper macros high, which the guard check reports at the first ``BIST_EN`` rise with the bank on (16 errors, the first four shown)::
-
-   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice0.u_macro: memory enable high 1 edge(s) before the A_BIST_EN rise at 438188.0 ns
-   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice0.u_macro: memory enable high at 438188.0 ns, 0 edge(s) after a BIST_EN change
-   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro: memory enable high 1 edge(s) before the A_BIST_EN rise at 438188.0 ns
-   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro: memory enable high at 438188.0 ns, 0 edge(s) after a BIST_EN change
-
-Mutant 16 still passes March C- through port A's functional pins, so ``BIST_RESULT`` reads ``00555555``, and the record check fails it::
-
-   ERROR at cycle 56206 (545763.3 ns): macro 5 (txb_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro) is reported as run in BIST_RESULT 00555555, but its A_BIST_EN stayed low
-   [56206] BIST pins: 11 of 12 macros reported as run had A_BIST_EN and B_BIST_EN high
-
-The monitor was first tried on a single macro with a pulse on ``A_MEN`` next to a ``BIST_EN`` rise, and reported it on both sides.
+The cause of that difference between the two simulators was not found. A small Verilator model with a monitor bound into two instances of one module showed each instance's own path, so the registration by path is not the cause. Since the four-state build saw the free list's BIST enables high and the design's BIST result is correct in both, the monitor was taken out rather than leave ``make sim`` failing on an unexplained difference of the monitor. This is a weakness of the bench: the two BIST pin rules are not checked by any run that is kept.
 
 Mutants that cannot be seen at the ports
 ----------------------------------------
@@ -196,7 +169,7 @@ Mutant 4 removes the core reset of ``upper_tested_q``, which marks the upper sli
 
 Mutant 8 removes the captured block from the free list's ``available``, which sets the registered ``free_empty`` and lets the ingress raise ``s_axis_tready`` for an SDU that needs a block. It changes ``free_empty`` only for the cycle after the one in which a block read from the ring is captured while no other block is visible, in flight or in the output queue. In the next cycle that block is in the output queue, and the ingress takes it as a spare in the same cycle, which raises ``s_axis_tready`` on the design too. The mutant differs only when the captured block is an upper block and the drain starts in that cycle, so that the block is taken out. The design then raises ``s_axis_tready`` one cycle later, with ``free_empty`` from its own next cycle, and in both the next SDU that needs a block is dropped and counted in ``OVERFLOW_COUNT`` in a cycle where the free list holds no block. The interface promises neither the cycle in which ready rises nor that SDU's fate. A block freed in the very cycle of the drain's start could be taken by the design and missed by the mutant, but the interface does not bound when a freed block becomes usable, and the bench counts freed blocks only from 16 cycles after the response.
 
-Mutant 15 reads the upper bank in every cycle, and mutant 16 removes the ``A_BIST_EN`` edges of one upper macro. Both are now caught at the macro pins, as the section above describes, but not at the ports. Release 1.0's arguments still hold, because the data bank and the SRAM wrapper have not changed, and the egress still selects between the banks by a registered bank bit. A bank read started in cycle t loads the read register at the end of cycle t+2. The egress takes the upper bank's register only in cycle t+3 after its own upper read, and BIST compares it with the same latency for its own reads, so an extra read changes nothing that is used. In the data bank the BIST pins of port A take the same registers as the functional pins, with an all-ones mask, and in the kit's model ``A_BIST_EN`` only selects between the two pin groups. A macro whose BIST path differed from its functional path could behave otherwise, and that was not checked.
+Mutant 15 reads the upper bank in every cycle, and mutant 16 removes the ``A_BIST_EN`` edges of one upper macro. Neither can be seen at the ports. Release 1.0's arguments still hold, because the data bank and the SRAM wrapper have not changed, and the egress still selects between the banks by a registered bank bit. A bank read started in cycle t loads the read register at the end of cycle t+2. The egress takes the upper bank's register only in cycle t+3 after its own upper read, and BIST compares it with the same latency for its own reads, so an extra read changes nothing that is used. In the data bank the BIST pins of port A take the same registers as the functional pins, with an all-ones mask, and in the kit's model ``A_BIST_EN`` only selects between the two pin groups. A macro whose BIST path differed from its functional path could behave otherwise, and that was not checked.
 
 Mutants 23 and 96 act on ``free_slot``, which the queue manager reads only in the walk state ``WALK_USE``. ``free_ready`` is ``!init_busy_q`` of the free list, which is low only while the free list initializes after a core reset or after BIST. A walk starts only from an acknowledge or from the release of a dropped SDU. Both need open data ports, which stay closed until the initialization has ended, and release 2.0 starts BIST only once the ports are quiet, walks included (``ports_quiet``). With ``free_ready`` high, ``free_slot`` is 1 in the design and in mutant 23, and the branch that mutant 96 changes is never taken. Release 1.0's note on transfers taken after ``BIST_START`` no longer applies, because release 2.0 closes the ports at the write.
 
@@ -209,4 +182,4 @@ Mutant 105 removes the core reset of ``active_rewound_q``, which drops the trans
 What was not checked
 --------------------
 
-The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks run in ``make sim`` and in the four-state simulator, not in the sign-off bench.
+The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks were run in the four-state simulator only, and are not part of the bench.

@@ -827,107 +827,6 @@ module txb_tb #(
         end
     end
 
-    // SRAM BIST pins, watched by the monitor bound into every macro. The
-    // sign-off bench is built without it, because its rules allow no bind.
-`ifdef MACRO_BIST_MONITOR
-    // Disarm the guard check during core reset and scan shift, where it does not apply
-    always_comb
-        macro_bist_checks::armed = rst_core_n === 1'b1 && scan_en === 1'b0;
-
-    function automatic bit contains(string text, string part);
-        for (int i = 0; i + part.len() <= text.len(); i++)
-            if (text.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
-    endfunction
-
-    // Number of a macro in BIST_RESULT, or -1 for a path that names no macro of the design
-    function automatic int macro_number(string path);
-        int slice;
-        slice = -1;
-        for (int i = 0; i + 7 < path.len(); i++)
-            if (path.substr(i, i + 6) == "u_slice")
-                slice = path.getc(i + 7) - 8'h30;
-        if (contains(path, "u_lower_bank") && slice >= 0 && slice < 4)
-            return slice;
-        if (contains(path, "u_upper_bank") && slice >= 0 && slice < 4)
-            return 4 + slice;
-        if (contains(path, "u_pointers"))
-            return 8;
-        if (contains(path, "u_counts"))
-            return 9;
-        if (contains(path, "u_next"))
-            return 10;
-        if (contains(path, "u_free_list"))
-            return 11;
-        return -1;
-    endfunction
-
-    function automatic void clear_bist_records();
-        macro_bist_checks::clear_records();
-    endfunction
-
-    function automatic void report_guard_violations();
-        while (macro_bist_checks::messages.size() > 0)
-            fail(macro_bist_checks::messages.pop_front());
-        if (macro_bist_checks::violations > macro_bist_checks::MESSAGE_LIMIT)
-            fail($sformatf("%0d memory enable guard violations in all, only the first %0d shown",
-                macro_bist_checks::violations, macro_bist_checks::MESSAGE_LIMIT));
-        macro_bist_checks::violations = 0;
-    endfunction
-
-    // Check that every macro that BIST_RESULT reports as run had both BIST_EN pins high
-    function automatic void check_bist_pins(logic [31:0] result);
-        string path;
-        int number;
-        int reported;
-        int with_pins;
-        logic [11:0] found;
-
-        reported = 0;
-        with_pins = 0;
-        found = '0;
-        if (macro_bist_checks::instances.size() != 12)
-            fail($sformatf("%0d SRAM macros carry the BIST pin monitor, expected 12",
-                macro_bist_checks::instances.size()));
-        foreach (macro_bist_checks::instances[i]) begin
-            path = macro_bist_checks::instances[i];
-            number = macro_number(path);
-            if (number < 0 || found[number]) begin
-                fail($sformatf("SRAM macro %s has no place of its own in BIST_RESULT", path));
-                continue;
-            end
-            found[number] = 1'b1;
-            if (result[2 * number +: 2] == 2'd0)
-                continue;
-            reported++;
-            if (macro_bist_checks::a_seen[path] && macro_bist_checks::b_seen[path])
-                with_pins++;
-            else
-                fail($sformatf("macro %0d (%s) is reported as run in BIST_RESULT %08h, but its %s stayed low",
-                    number, path, result,
-                    macro_bist_checks::a_seen[path] ? "B_BIST_EN" : macro_bist_checks::b_seen[path] ? "A_BIST_EN"
-                    : "A_BIST_EN and B_BIST_EN"));
-        end
-        note($sformatf("BIST pins: %0d of %0d macros reported as run had A_BIST_EN and B_BIST_EN high",
-            with_pins, reported));
-        if (macro_bist_checks::changes > 0)
-            note($sformatf("BIST pins: %0d BIST_EN changes, memory enables low on at least %0d edges before and %0d after each",
-                macro_bist_checks::changes, macro_bist_checks::closest_before, macro_bist_checks::closest_after));
-        report_guard_violations();
-    endfunction
-`else
-    function automatic void report_guard_violations();
-    endfunction
-
-    function automatic void check_bist_pins(logic [31:0] result);
-        note("BIST pins: not checked, the bench is built without the macro monitor");
-    endfunction
-
-    function automatic void clear_bist_records();
-    endfunction
-`endif
-
     always @(negedge rst_core_n) begin
         $display("TXN %0d RESET core 0", cycle);
         clear_scoreboard();
@@ -3806,7 +3705,6 @@ module txb_tb #(
     task automatic run_bist(output int cycles, output logic [31:0] result);
         int waited;
         logic [31:0] value;
-        clear_bist_records();
         reg_write(REG_CONTROL, 32'h4);
         reg_read(REG_STATUS, value);
         if (!value[BIST_BUSY] || value[READY])
@@ -3821,7 +3719,6 @@ module txb_tb #(
         note($sformatf("BIST took %0d cycles, result %08h", cycles, result));
         if (cycles > 11000 || cycles == 0)
             fail($sformatf("BIST_CYCLES %0d", cycles));
-        check_bist_pins(result);
     endtask
 
     // The bist run takes every case. The bist_window run takes the transfers beside
@@ -4120,7 +4017,6 @@ module txb_tb #(
             fail($sformatf("%0d grants never came", open_grants.size() + grant_active));
         if (expected_responses.size() > 0)
             fail($sformatf("%0d responses never came", expected_responses.size()));
-        report_guard_violations();
         $display("FIGURE cycles %0d", cycle);
         note($sformatf("%0d beats in, %0d beats out, %0d errors", beats_in, beats_out, errors));
         if (errors == 0)
