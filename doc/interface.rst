@@ -495,7 +495,7 @@ When you read ``SUPPLY_LOST`` set, do the following:
 
 #. Stop issuing read requests, and commands other than those below, until the last step.
 #. If a power-down that you requested is still running, go on to the next step. Otherwise wait until ``READY`` is set and ``BIST_BUSY`` and ``POWER_BUSY`` are clear, which lets a running power-up finish, then write ``POWER_DOWN`` to ``CONTROL`` and check that ``REFUSED`` stays clear. ``UPPER_ON`` falls, and after one more cycle no SDU is given an upper block.
-#. For every queue, read its size with a size query and acknowledge that many bytes, which frees all of its blocks. Data in the lower blocks of those queues is dropped with the rest. An SDU that was being received when the power-down began is queued only once its last beat has arrived, so repeat this step until ``UPPER_EMPTY`` is set.
+#. For every queue, rewind it, which reports the bytes that it holds, and acknowledge that many bytes, which frees all of its blocks. The rewind is needed because only the first acknowledge after a rewind deletes data that has not been sent. Data in the lower blocks of those queues is dropped with the rest. An SDU that was being received when the power-down began is queued only once its last beat has arrived, so repeat this step until ``UPPER_EMPTY`` is set.
 #. Wait until ``POWER_BUSY`` is clear. The bank is then isolated, its reset asserted and ``pwr_sw_en`` low.
 #. Write 1 to bit 14 of ``STATUS`` to clear ``SUPPLY_LOST``, and read ``STATUS`` to see that it stays clear.
 

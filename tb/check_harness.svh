@@ -21,7 +21,7 @@
 
     localparam logic [31:0] ID_VALUE = 32'h54584203;
     localparam int OP_ACK = 0;
-    localparam int OP_SIZE = 2;
+    localparam int OP_REWIND = 1;
     localparam real RESET_NS = 160.0;
 
     // Ports

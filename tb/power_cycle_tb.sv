@@ -379,21 +379,22 @@ module power_cycle_tb;
             fail("the partition is not held unknown after the power-down");
     endtask
 
-    // Size a queue with a size query, which waits for its response
-    task automatic query_size(int queue, output int bytes);
+    // Rewind a queue and return the bytes that it holds. The rewind lets the next
+    // acknowledge delete data that was never sent.
+    task automatic rewind(int queue, output int bytes);
         int waited = 0;
         int responses_before;
         responses_before = responses;
         bytes = -1;
         @(negedge clk_core);
         cmd_valid = 1'b1;
-        cmd_op = 2'(OP_SIZE);
+        cmd_op = 2'(OP_REWIND);
         cmd_queue = 8'(queue);
         cmd_bytes = 16'd0;
         while (cmd_ready !== 1'b1) begin
             @(negedge clk_core);
             if (++waited > 5000) begin
-                fail($sformatf("size query of queue %0d never accepted", queue));
+                fail($sformatf("rewind of queue %0d never accepted", queue));
                 break;
             end
         end
@@ -405,15 +406,15 @@ module power_cycle_tb;
             waited++;
         end
         if (responses == responses_before)
-            fail($sformatf("no response to the size query of queue %0d", queue));
+            fail($sformatf("no response to the rewind of queue %0d", queue));
         else if (last_rsp_queue !== 8'(queue) || last_rsp_error !== 1'b0)
-            fail($sformatf("size query of queue %0d answered with queue %0d, error %b", queue, last_rsp_queue,
-                           last_rsp_error));
+            fail($sformatf("rewind of queue %0d answered with queue %0d, error %b", queue,
+                           last_rsp_queue, last_rsp_error));
         else
             bytes = last_rsp_bytes;
     endtask
 
-    // Fill every block, fail the rail and recover as software must: power down, size and
+    // Fill every block, fail the rail and recover as software must: power down, rewind and
     // acknowledge every queue without reading it, wait for the drain, then clear SUPPLY_LOST
     int bytes_discarded = 0;
 
@@ -456,7 +457,7 @@ module power_cycle_tb;
         reg_write(REG_CONTROL, 32'h2);
         reg_expect(REG_STATUS, 32'h4008, 32'h400E);
         for (int index = 0; index < 32; index++) begin
-            query_size(100 + index, bytes);
+            rewind(100 + index, bytes);
             if (bytes != CAPACITY_BYTES)
                 fail($sformatf("queue %0d holds %0d bytes after the supply loss, %0d sent", 100 + index, bytes,
                                CAPACITY_BYTES));
@@ -623,6 +624,7 @@ module power_cycle_tb;
     task automatic sdu_beside_power_down();
         int waited;
         int rise_after;
+        int bytes_held;
         string sides;
         bit seen_upper;
         bit seen_lower;
@@ -672,6 +674,7 @@ module power_cycle_tb;
                     send_sdu(100 + index, CAPACITY_BYTES, end_cycle);
                 wait_core(20);
                 for (int index = 0; index < 16; index++) begin
+                    rewind(100 + index, bytes_held);
                     acknowledge(100 + index, CAPACITY_BYTES);
                     expected_bytes[100 + index].delete();
                     bytes_discarded += CAPACITY_BYTES;
