@@ -38,8 +38,9 @@ $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb: $(UPPER_SIM_FILES) designs/upper_bank.
 	verilator $(VERILATOR_FLAGS) --top-module upper_bank_tb --Mdir $(SIM_OUT)/upper_bank/obj -o Vupper_bank_tb \
 	    $(UPPER_SIM_FILES) > $(SIM_OUT)/upper_bank/build.log 2>&1 || { tail -30 $(SIM_OUT)/upper_bank/build.log; exit 1; }
 
-# Run each listed test of a bench; a run passes when its last line before
-# the simulator's own closing lines is BENCH PASS and no error was printed
+# Run each listed test of a bench. The verdict is the bench's own last BENCH
+# line, because a simulator may print warnings after it. A run passes only
+# when that line is BENCH PASS, the exit code is 0 and no error was printed.
 define run_bench
 	@mkdir -p $(SIM_OUT)/$(1); failed=0; total_start=$$(date +%s%N); \
 	for run in $(2); do \
@@ -49,11 +50,15 @@ define run_bench
 	    start=$$(date +%s%N); \
 	    $(3) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	    seconds=$$(( ($$(date +%s%N) - start) / 10000000 )); seconds=$$((seconds / 100)).$$(printf %02d $$((seconds % 100))); \
-	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
-	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)\s*$$' $$log | tail -1 | tr -d '[:space:]'); \
+	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCHPASS" ] && \
+	        ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' -e '%Fatal' $$log; then \
 	        printf '%-16s pass  %6s s\n' "$$run" $$seconds; \
 	    else \
-	        printf '%-16s FAIL  %6s s  %s\n' "$$run" $$seconds "$$(grep -m1 -e ERROR -e '%Error' -e 'BENCH FAIL' $$log)"; \
+	        reason=$$(grep -m1 -e ERROR -e '%Error' -e '%Fatal' -e 'BENCH FAIL' $$log); \
+	        [ -n "$$verdict" ] || reason="no BENCH PASS or BENCH FAIL line, exit code $$code"; \
+	        [ -n "$$reason" ] || reason="exit code $$code"; \
+	        printf '%-16s FAIL  %6s s  %s\n' "$$run" $$seconds "$$reason"; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \
