@@ -26,12 +26,36 @@ def fields_of(text, names):
     return found
 
 
-def check(lines):
-    model = TransmitBuffer()
-    counts = {}
+def cycle_of(line):
+    parts = line.split(None, 2)
+    return int(parts[1]) if len(parts) > 2 and parts[1].isdigit() else None
+
+
+def in_cycle_order(lines):
+    """The TXN lines, numbered, with every SDU taken ahead of the commands printed before it in its cycle.
+
+    The model then knows an SDU of a command's own edge when it resolves the command,
+    and allows both outcomes where the interface leaves them free."""
+    ordered = []
     for number, line in enumerate(lines, 1):
         if not line.startswith("TXN "):
             continue
+        place = len(ordered)
+        cycle = cycle_of(line)
+        if line.split()[2:3] == ["SDU"] and cycle is not None:
+            back = place
+            while back > 0 and cycle_of(ordered[back - 1][1]) == cycle:
+                back -= 1
+                if ordered[back][1].split()[2:3] == ["CMD"]:
+                    place = back
+        ordered.insert(place, (number, line))
+    return ordered
+
+
+def check(lines):
+    model = TransmitBuffer()
+    counts = {}
+    for number, line in in_cycle_order(lines):
         parts = line.split(None, 3)
         try:
             if len(parts) < 3:

@@ -92,7 +92,9 @@ class Queue:
     cursor may lag behind the head while an earlier grant of the queue is open.
 
     operations holds, in the order of acceptance, a "grant" for each open grant of
-    the queue and the commands that act once the grants before them have ended."""
+    the queue and the commands that act once the grants before them have ended.
+    rewound is set by a rewind and cleared by the next acknowledge, which reads it
+    when it is accepted."""
 
     def __init__(self):
         self.sdus = []
@@ -100,6 +102,8 @@ class Queue:
         self.cursor_index = 0
         self.cursor_offset = 0
         self.operations = []
+        self.rewound = False
+        self.grants_started = 0
 
     def held(self):
         return [payload for payload, _ in self.sdus[self.head:]]
@@ -110,10 +114,28 @@ class Queue:
     def held_blocks(self):
         return sum(blocks_of(len(payload)) for payload in self.held())
 
-    def held_at(self, cycle):
+    def held_at(self, cycle, same_cycle=True):
         """Bytes and blocks held from the head, counting SDUs committed by a cycle."""
-        held = [payload for payload, end in self.sdus[self.head:] if end <= cycle]
+        held = [payload for payload, end in self.sdus[self.head:] if end < cycle or same_cycle and end == cycle]
         return sum(len(payload) for payload in held), sum(blocks_of(len(payload)) for payload in held)
+
+    def committed_by(self, cycle, same_cycle=True):
+        """Index after the last SDU committed by a cycle."""
+        index = len(self.sdus)
+        while index > self.head and not (self.sdus[index - 1][1] < cycle or same_cycle and self.sdus[index - 1][1] == cycle):
+            index -= 1
+        return index
+
+    def acknowledged(self, limit, count):
+        """Bytes, blocks and new head of an acknowledge that may delete SDUs up to limit."""
+        head = self.head
+        deleted = 0
+        blocks = 0
+        while head < limit and deleted + len(self.sdus[head][0]) <= count:
+            deleted += len(self.sdus[head][0])
+            blocks += blocks_of(len(self.sdus[head][0]))
+            head += 1
+        return deleted, blocks, head
 
     def waiting_acknowledge(self):
         return any(entry[0] == "ack" for entry in self.operations if entry != "grant")
@@ -245,6 +267,7 @@ class TransmitBuffer:
     def start_grant(self):
         number, budget, accepted = self.open_grants.pop(0)
         queue = self.queue(number)
+        queue.grants_started += 1
         ends = [0]
         minimum = 0
         total = -queue.cursor_offset
@@ -309,21 +332,27 @@ class TransmitBuffer:
     def command(self, cycle, op, number, count):
         """Apply a command, or queue it behind the grants and commands of its queue that it waits for.
 
-        An acknowledge with a grant of its queue outstanding deletes only SDUs that those
-        grants have sent, so it is resolved once they have ended. A command of a queue
-        with such an acknowledge unresolved is resolved after it. A rewind moves the
-        cursor to the head once the grants before it have ended, and the grants after it
-        start there. Returns a fault or None."""
+        An acknowledge waits for the grants of its queue accepted on or before its own
+        edge, so with one outstanding it is resolved once they have ended. Unless the
+        queue was rewound since its last acknowledge, it deletes only SDUs wholly before
+        the cursor that those grants leave. A command of a queue with such an acknowledge
+        unresolved is resolved after it. A rewind moves the cursor to the head once the
+        grants before it have ended, and the grants after it start there. Returns a
+        fault or None."""
         closed = self.port_closed(cycle, cycle, f"command {op} for queue {number}")
         queue = self.queue(number)
         self.last_change = cycle
         if op == OP_RESERVED:
             self.responses.append((op, number, 0, 0, 1))
             return closed
-        record = {"op": op, "queue": number, "count": count, "cycle": cycle,
-                  "sent_only": "grant" in queue.operations, "expected": None, "actual": None}
+        record = {"op": op, "queue": number, "count": count, "cycle": cycle, "rewound": queue.rewound,
+                  "expected": None, "actual": None, "choices": None}
         self.responses.append(record)
-        if op == OP_ACK and record["sent_only"] or queue.waiting_acknowledge():
+        if op == OP_REWIND:
+            queue.rewound = True
+        elif op == OP_ACK:
+            queue.rewound = False
+        if op == OP_ACK and "grant" in queue.operations or queue.waiting_acknowledge():
             queue.operations.append(("ack" if op == OP_ACK else "command", record))
             return self.run_operations(number) or closed
         if op == OP_REWIND and queue.operations:
@@ -355,30 +384,44 @@ class TransmitBuffer:
     def resolve(self, queue, record):
         """Work out a command's response, and check it when it has already been seen."""
         op = record["op"]
-        held_bytes, held_blocks = queue.held_at(record["cycle"])
-        if op == OP_ACK:
-            # an acknowledge of sent data stops at the SDU that holds the cursor
-            limit = queue.cursor_index if record["sent_only"] else len(queue.sdus)
-            deleted = 0
-            blocks = 0
-            while queue.head < limit and deleted + len(queue.sdus[queue.head][0]) <= record["count"]:
-                deleted += len(queue.sdus[queue.head][0])
-                blocks += blocks_of(len(queue.sdus[queue.head][0]))
-                queue.head += 1
-            if not record["sent_only"]:
-                queue.settle()
-            record["expected"] = (op, record["queue"], deleted, blocks, int(deleted != record["count"]))
+        cycle = record["cycle"]
+        number = record["queue"]
+
+        # take an SDU committed on the command's own edge as before or after it
+        if op != OP_ACK:
+            record["expected"] = [(op, number, *queue.held_at(cycle, same_cycle), 0) for same_cycle in (False, True)]
+            if record["actual"] is None:
+                return None
+            return self.compare_response(record["actual"][0], record["expected"])
+
+        # stop a queue that is not rewound at the SDU holding the cursor
+        if record["rewound"]:
+            limits = [queue.committed_by(cycle, False), queue.committed_by(cycle)]
         else:
-            record["expected"] = (op, record["queue"], held_bytes, held_blocks, 0)
+            limits = [queue.cursor_index]
+        choices = []
+        for limit in limits:
+            deleted, blocks, head = queue.acknowledged(limit, record["count"])
+            choice = ((op, number, deleted, blocks, int(deleted != record["count"])), head)
+            if choice not in choices:
+                choices.append(choice)
+        chosen = choices[0]
+        if record["actual"] is not None:
+            chosen = next((choice for choice in choices if choice[0] == tuple(record["actual"][0])), chosen)
+        queue.head = chosen[1]
+        queue.settle()
+        record["expected"] = chosen[0]
         if record["actual"] is None:
-            if op == OP_ACK:
-                self.unanswered_blocks += record["expected"][3]
-                self.count_ack_error(record["cycle"], record["expected"][4])
+            self.unanswered_blocks += chosen[0][3]
+            if len(choices) > 1:
+                record["choices"] = choices
+                record["grants_started"] = queue.grants_started
+            else:
+                self.count_ack_error(cycle, chosen[0][4])
             return None
-        fields, cycle = record["actual"]
-        if op == OP_ACK:
-            self.settling.append((cycle + FREE_SETTLE_CYCLES, record["expected"][3]))
-        return self.compare_response(fields, record["expected"])
+        fields, answered = record["actual"]
+        self.settling.append((answered + FREE_SETTLE_CYCLES, chosen[0][3]))
+        return self.compare_response(fields, [choice[0] for choice in choices])
 
     def count_ack_error(self, cycle, error):
         if error:
@@ -386,8 +429,11 @@ class TransmitBuffer:
             self.counter_events.append((cycle, "ack_error"))
 
     def compare_response(self, fields, expected):
-        if tuple(fields) != tuple(expected):
-            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
+        """Compare a response with the one expected, or with any of a list of allowed ones."""
+        allowed = list(dict.fromkeys(expected)) if isinstance(expected, list) else [tuple(expected)]
+        if tuple(fields) not in allowed:
+            shown = " or ".join(str(item) for item in allowed)
+            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {shown}"
         return None
 
     def response(self, cycle, fields):
@@ -403,10 +449,29 @@ class TransmitBuffer:
             if expected["op"] == OP_ACK:
                 self.count_ack_error(cycle, fields[4])
             return None
-        if expected["op"] == OP_ACK:
-            self.unanswered_blocks -= expected["expected"][3]
-            self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
+        if expected["op"] != OP_ACK:
+            return self.compare_response(fields, expected["expected"])
+        self.unanswered_blocks -= expected["expected"][3]
+        if expected["choices"]:
+            return self.settle_choice(expected, fields, cycle)
+        self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
         return self.compare_response(fields, expected["expected"])
+
+    def settle_choice(self, record, fields, cycle):
+        """Apply the outcome that the response of an acknowledge with an SDU on its own edge shows."""
+        choices = record["choices"]
+        chosen = next((choice for choice in choices if choice[0] == tuple(fields)), None)
+        if chosen is None:
+            return self.compare_response(fields, [choice[0] for choice in choices])
+        queue = self.queue(record["queue"])
+        if chosen[1] != queue.head and queue.grants_started != record["grants_started"]:
+            return f"grant of queue {record['queue']} started before the response that settles its acknowledge"
+        queue.head = chosen[1]
+        queue.settle()
+        record["expected"] = chosen[0]
+        self.count_ack_error(record["cycle"], chosen[0][4])
+        self.settling.append((cycle + FREE_SETTLE_CYCLES, chosen[0][3]))
+        return None
 
     # memory BIST
 
