@@ -186,6 +186,7 @@ class TransmitBuffer:
         self.bist_writes = []
         self.bist_closed = None
         self.bist_transfers = []
+        self.bist_sdus_after = 0
         self.reset_cycle = cycle
         self.last_change = cycle
         self.core_in_reset = True
@@ -227,7 +228,7 @@ class TransmitBuffer:
                     malformed = True
                 else:
                     payload += data[:count]
-        closed = self.port_closed(cycle, cycle - (len(beats) - 1), f"SDU for queue {dest}")
+        closed = self.port_closed(cycle, cycle - (len(beats) - 1), f"SDU for queue {dest}", spans=len(beats) > 1)
         if closed:
             return closed
         if malformed:
@@ -475,18 +476,28 @@ class TransmitBuffer:
 
     # memory BIST
 
-    def port_closed(self, cycle, first, what):
+    def port_closed(self, cycle, first, what, spans=None):
         """Check a transfer against the ports' closing for BIST; returns a fault or None.
 
         A BIST_START write takes effect before its acknowledge, so a transfer that
         starts after that acknowledge and within BIST_CLOSED_CYCLES of it is a fault
-        once a STATUS read shows that BIST was accepted."""
+        once a STATUS read shows that BIST was accepted. first is the latest cycle at
+        which the transfer can have started.
+
+        An SDU is printed at its last beat only. The first SDU to end after the write
+        may have been in progress when the write took effect, and the ingress closes
+        only after it, so it is allowed when it has more than one beat."""
         fault = self.bist_over(cycle)
         if fault:
             return fault
-        if self.bist_closed is not None and first > self.bist_closed:
+        written = self.bist_closed if self.bist_closed is not None else (self.bist_writes or [None])[0]
+        in_progress = False
+        if written is not None and spans is not None and cycle > written:
+            in_progress = spans and self.bist_sdus_after == 0
+            self.bist_sdus_after += 1
+        if self.bist_closed is not None and first > self.bist_closed and not in_progress:
             return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {self.bist_closed}"
-        if self.bist_writes and first > self.bist_writes[0]:
+        if self.bist_writes and first > self.bist_writes[0] and not in_progress:
             self.bist_transfers.append((first, what))
         return None
 
@@ -587,6 +598,8 @@ class TransmitBuffer:
             self.counter_events = [event for event in self.counter_events if event[1] != "ack_error"]
         elif address == REG_CONTROL and data & CONTROL_BIST_START:
             self.bist_requested = True
+            if not self.bist_writes and self.bist_closed is None:
+                self.bist_sdus_after = 0
             self.bist_writes.append(cycle)
         elif address == REG_STATUS and data & STATUS_SUPPLY_LOST:
             self.supply_lost_seen = False
