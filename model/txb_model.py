@@ -187,6 +187,8 @@ class TransmitBuffer:
         self.bist_closed = None
         self.bist_transfers = []
         self.bist_sdus_after = 0
+        self.bist_holders = {}
+        self.last_response = -10**9
         self.reset_cycle = cycle
         self.last_change = cycle
         self.core_in_reset = True
@@ -442,6 +444,7 @@ class TransmitBuffer:
             return f"response {fields} with no command"
         expected = self.responses.pop(0)
         self.last_change = cycle
+        self.last_response = cycle
         if isinstance(expected, tuple):
             return self.compare_response(fields, expected)
         if expected["expected"] is None:
@@ -529,11 +532,15 @@ class TransmitBuffer:
             return None
         written = self.bist_writes.pop(0)
         transfers = [item for item in self.bist_transfers if item[0] > written]
+        holder = self.bist_holders.get(written)
         self.bist_writes = []
         self.bist_transfers = []
+        self.bist_holders = {}
         if not value & STATUS_BIST_BUSY or self.bist_closed is not None:
             return None
         self.bist_closed = written
+        if holder is not None:
+            return f"BIST_START of cycle {written} accepted while queue {holder} held data"
         if transfers:
             first, what = transfers[0]
             return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {written}"
@@ -601,10 +608,22 @@ class TransmitBuffer:
             if not self.bist_writes and self.bist_closed is None:
                 self.bist_sdus_after = 0
             self.bist_writes.append(cycle)
+            self.bist_holders[cycle] = self.queue_holding(start)
         elif address == REG_STATUS and data & STATUS_SUPPLY_LOST:
             self.supply_lost_seen = False
             self.supply_clear_start = start
             self.supply_clear_end = cycle
+        return None
+
+    def queue_holding(self, start):
+        """A queue that surely held data from a cycle on, with no command able to free it since, or None.
+
+        An SDU counts from 8 cycles after its last beat, when a read request surely sees it."""
+        if self.responses or self.last_response >= start:
+            return None
+        for number, queue in sorted(self.queues.items()):
+            if queue.held_at(start - 8)[1]:
+                return number
         return None
 
     def register_dropped(self, address, data):
