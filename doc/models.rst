@@ -434,14 +434,105 @@ after 7,119,344 states in 69 s.
 Transcript check
 ----------------
 
-``make model-check`` checks the transcripts of ``make sim`` against the
-reference model in ``model/txb_model.py``. On the present RTL every one of
-the 18 transcripts agrees with the model and each of the five planted
-transcripts is rejected. The model ends a BIST run when ``BIST_BUSY``
+The testbench prints every transfer at the ports as a ``TXN`` line, and
+``make model-check`` runs the reference model in ``model/txb_model.py``
+over the transcript of each run of the last ``make sim``. A run fails on
+the first response, beat or register read that the model does not allow,
+on a ``TXN`` line that does not parse, and when its transcript is missing
+or empty. The target also feeds the model the planted transcripts in
+``tests/cases/transcript_*.log``, each of which holds one fault, and fails
+when the model accepts one of them.
+
+The model follows release 2.0 of *Transmit buffer interface*. It keeps one
+rewound bit per queue, set by a rewind and cleared by the next acknowledge.
+An acknowledge waits for the grants of its queue accepted on or before its
+own edge, and unless its queue is rewound it deletes only the SDUs wholly
+before the cursor that those grants leave. Where the interface leaves an
+outcome free, every allowed outcome is accepted. An SDU whose last beat is
+printed on the cycle of a size query, a rewind or the first acknowledge
+after a rewind may be counted by its response or not, and the model then
+takes the state that the response shows. Each data port closes for BIST at
+its next transfer boundary, so the one SDU in progress when ``BIST_START``
+takes effect may end after the write, and a BIST run accepted while a queue
+surely held data is a fault. The model ends a BIST run when ``BIST_BUSY``
 clears and drops the queues then, because ``READY`` returns only after the
-initialization. The testbench's own ``bist`` test fails on the same run: it
-expects a BIST request to be accepted while queue 5 holds an SDU, which the
-specification refuses, and the RTL refuses it.
+initialization.
+
+The table gives the transcripts of ``make sim`` on the RTL of commit
+f2c598c (identifier revision 0x03), checked by the model before and after
+its update to release 2.0. The 18 runs not listed agree with both models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Earlier model
+     - Updated model
+   * - ``latency``
+     - fails at cycle 19314, acknowledge of a rewound queue deletes 192 bytes
+     - agrees
+   * - ``power``
+     - fails at cycle 128281, acknowledge keeps an unsent SDU
+     - agrees
+   * - ``bist``
+     - fails at cycle 22456, SDU in progress at ``BIST_START`` ends after it
+     - agrees
+   * - ``random:1``
+     - fails at cycle 363, acknowledge keeps an unsent SDU
+     - agrees
+   * - ``random:2``
+     - fails at cycle 3302, grant starts where an acknowledge of unsent data would leave the queue
+     - agrees
+   * - ``random:3``
+     - fails at cycle 340, acknowledge keeps an unsent SDU
+     - agrees
+   * - ``reseed_acknowledge``
+     - fails at cycle 1529, acknowledge keeps an unsent SDU
+     - agrees
+   * - ``rotation_acknowledges``
+     - fails at cycle 795, acknowledge of a rewound queue deletes 192 bytes
+     - agrees
+
+All 26 runs passed in ``make sim``, and their transcripts agree with the
+model. The transcripts of ``make sim-four-state`` from the same RTL agree
+as well. In the ``commands`` and ``ack_linked_during_walk`` runs, 17 SDUs
+end on the cycle of a command of their own queue, and for none of them do
+the two outcomes differ, so the choice between them was checked only on
+short hand-written transcripts.
+
+.. list-table:: Planted transcripts
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Rejected at
+   * - ``transcript_ack_unsent``
+     - acknowledge deletes the SDU that an open grant has not sent
+     - cycle 345
+   * - ``transcript_ack_unsent_idle``
+     - acknowledge of a queue that is not rewound deletes an unsent SDU, with no grant open
+     - cycle 330
+   * - ``transcript_bad_beat``
+     - one data byte of a beat changed
+     - cycle 329
+   * - ``transcript_bad_response``
+     - size query reports one byte too many
+     - cycle 359
+   * - ``transcript_bist_open_port``
+     - read request accepted after ``BIST_START``
+     - cycle 390
+   * - ``transcript_bist_queue_held``
+     - ``BIST_START`` accepted while queue 5 holds an SDU
+     - cycle 390
+   * - ``transcript_bist_second_sdu``
+     - a second SDU accepted after ``BIST_START``
+     - cycle 390
+   * - ``transcript_free_count``
+     - ``FREE_COUNT`` counts the two blocks that the ingress holds
+     - cycle 336
+
+Each planted transcript agrees with the model once its fault is corrected,
+so each is rejected for its own fault.
 
 Findings
 --------
