@@ -440,8 +440,10 @@ over the transcript of each run of the last ``make sim``. A run fails on
 the first response, beat or register read that the model does not allow,
 on a ``TXN`` line that does not parse, and when its transcript is missing
 or empty. The target also feeds the model the planted transcripts in
-``tests/cases/transcript_*.log``, each of which holds one fault, and fails
-when the model accepts one of them.
+``tests/cases/transcript_*.log``. Each holds one fault and names the
+model's message for it on an ``EXPECT`` line, which the model passes over.
+The target fails when the model accepts a planted transcript, rejects it
+with another message, or finds no ``EXPECT`` line in it.
 
 The model follows release 2.0 of *Transmit buffer interface*. It keeps one
 rewound bit per queue, set by a rewind and cleared by the next acknowledge.
@@ -531,8 +533,7 @@ short hand-written transcripts.
      - ``FREE_COUNT`` counts the two blocks that the ingress holds
      - cycle 336
 
-Each planted transcript agrees with the model once its fault is corrected,
-so each is rejected for its own fault.
+Each planted transcript agrees with the model once its fault is corrected.
 
 Findings
 --------

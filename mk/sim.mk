@@ -91,7 +91,9 @@ sim-four-state-upper: $(SIM_OUT)/four_state/upper_bank.f
 	$(call run_bench,four_state/upper_bank,$(UPPER_RUNS),$(call SIM_FOUR_STATE,$<,upper_bank_tb,$(SIM_SEED)))
 
 # Check the transcripts of the last sim against the reference model, and see
-# the model reject the transcripts with known faults
+# the model reject the transcripts with known faults. Each planted transcript
+# names its fault on an EXPECT line, which the model passes over, and must be
+# rejected with that message, not for another fault.
 MODEL_CASES := $(wildcard tests/cases/transcript_*.log)
 
 model-check:
@@ -102,10 +104,17 @@ model-check:
 	    if [ ! -f $$log ]; then echo "no transcript; run make sim first"; failed=$$((failed + 1)); \
 	    elif ! python3 model/check_transcript.py < $$log; then failed=$$((failed + 1)); fi; \
 	done; \
+	[ -n "$(MODEL_CASES)" ] || { echo "no planted transcripts in tests/cases"; failed=$$((failed + 1)); }; \
+	mkdir -p $(SIM_OUT); \
 	for case in $(MODEL_CASES); do \
 	    printf '%-16s ' "$$(basename $$case .log)"; \
-	    if python3 model/check_transcript.py < $$case > $(SIM_OUT)/model_case.out 2>&1; then \
+	    want=$$(sed -n 's/^EXPECT //p' $$case | head -1); \
+	    if [ -z "$$want" ]; then \
+	        echo "no EXPECT line naming its fault"; failed=$$((failed + 1)); \
+	    elif python3 model/check_transcript.py < $$case > $(SIM_OUT)/model_case.out 2>&1; then \
 	        echo "accepted, but it holds a fault"; failed=$$((failed + 1)); \
+	    elif ! tail -1 $(SIM_OUT)/model_case.out | grep -q -F -e "$$want"; then \
+	        echo "rejected for another fault: $$(tail -1 $(SIM_OUT)/model_case.out)"; failed=$$((failed + 1)); \
 	    else \
 	        echo "rejected as it must be: $$(tail -1 $(SIM_OUT)/model_case.out)"; \
 	    fi; \
