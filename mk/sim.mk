@@ -38,8 +38,9 @@ $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb: $(UPPER_SIM_FILES) designs/upper_bank.
 	verilator $(VERILATOR_FLAGS) --top-module upper_bank_tb --Mdir $(SIM_OUT)/upper_bank/obj -o Vupper_bank_tb \
 	    $(UPPER_SIM_FILES) > $(SIM_OUT)/upper_bank/build.log 2>&1 || { tail -30 $(SIM_OUT)/upper_bank/build.log; exit 1; }
 
-# Run each listed test of a bench; a run passes when its last line before
-# the simulator's own closing lines is BENCH PASS and no error was printed
+# Run each listed test of a bench. The verdict is the bench's own last BENCH
+# line, because a simulator may print warnings after it. A run passes only
+# when that line is BENCH PASS, the exit code is 0 and no error was printed.
 define run_bench
 	@mkdir -p $(SIM_OUT)/$(1); failed=0; total_start=$$(date +%s%N); \
 	for run in $(2); do \
@@ -49,11 +50,15 @@ define run_bench
 	    start=$$(date +%s%N); \
 	    $(3) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	    seconds=$$(( ($$(date +%s%N) - start) / 10000000 )); seconds=$$((seconds / 100)).$$(printf %02d $$((seconds % 100))); \
-	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
-	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)\s*$$' $$log | tail -1 | tr -d '[:space:]'); \
+	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCHPASS" ] && \
+	        ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' -e '%Fatal' $$log; then \
 	        printf '%-16s pass  %6s s\n' "$$run" $$seconds; \
 	    else \
-	        printf '%-16s FAIL  %6s s  %s\n' "$$run" $$seconds "$$(grep -m1 -e ERROR -e '%Error' -e 'BENCH FAIL' $$log)"; \
+	        reason=$$(grep -m1 -e ERROR -e '%Error' -e '%Fatal' -e 'BENCH FAIL' $$log); \
+	        [ -n "$$verdict" ] || reason="no BENCH PASS or BENCH FAIL line, exit code $$code"; \
+	        [ -n "$$reason" ] || reason="exit code $$code"; \
+	        printf '%-16s FAIL  %6s s  %s\n' "$$run" $$seconds "$$reason"; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \
@@ -86,7 +91,9 @@ sim-four-state-upper: $(SIM_OUT)/four_state/upper_bank.f
 	$(call run_bench,four_state/upper_bank,$(UPPER_RUNS),$(call SIM_FOUR_STATE,$<,upper_bank_tb,$(SIM_SEED)))
 
 # Check the transcripts of the last sim against the reference model, and see
-# the model reject the transcripts with known faults
+# the model reject the transcripts with known faults. Each planted transcript
+# names its fault on an EXPECT line, which the model passes over, and must be
+# rejected with that message, not for another fault.
 MODEL_CASES := $(wildcard tests/cases/transcript_*.log)
 
 model-check:
@@ -97,10 +104,17 @@ model-check:
 	    if [ ! -f $$log ]; then echo "no transcript; run make sim first"; failed=$$((failed + 1)); \
 	    elif ! python3 model/check_transcript.py < $$log; then failed=$$((failed + 1)); fi; \
 	done; \
+	[ -n "$(MODEL_CASES)" ] || { echo "no planted transcripts in tests/cases"; failed=$$((failed + 1)); }; \
+	mkdir -p $(SIM_OUT); \
 	for case in $(MODEL_CASES); do \
 	    printf '%-16s ' "$$(basename $$case .log)"; \
-	    if python3 model/check_transcript.py < $$case > $(SIM_OUT)/model_case.out 2>&1; then \
+	    want=$$(sed -n 's/^EXPECT //p' $$case | head -1); \
+	    if [ -z "$$want" ]; then \
+	        echo "no EXPECT line naming its fault"; failed=$$((failed + 1)); \
+	    elif python3 model/check_transcript.py < $$case > $(SIM_OUT)/model_case.out 2>&1; then \
 	        echo "accepted, but it holds a fault"; failed=$$((failed + 1)); \
+	    elif ! tail -1 $(SIM_OUT)/model_case.out | grep -q -F -e "$$want"; then \
+	        echo "rejected for another fault: $$(tail -1 $(SIM_OUT)/model_case.out)"; failed=$$((failed + 1)); \
 	    else \
 	        echo "rejected as it must be: $$(tail -1 $(SIM_OUT)/model_case.out)"; \
 	    fi; \

@@ -92,7 +92,9 @@ class Queue:
     cursor may lag behind the head while an earlier grant of the queue is open.
 
     operations holds, in the order of acceptance, a "grant" for each open grant of
-    the queue and the commands that act once the grants before them have ended."""
+    the queue and the commands that act once the grants before them have ended.
+    rewound is set by a rewind and cleared by the next acknowledge, which reads it
+    when it is accepted."""
 
     def __init__(self):
         self.sdus = []
@@ -100,6 +102,8 @@ class Queue:
         self.cursor_index = 0
         self.cursor_offset = 0
         self.operations = []
+        self.rewound = False
+        self.grants_started = 0
 
     def held(self):
         return [payload for payload, _ in self.sdus[self.head:]]
@@ -110,10 +114,28 @@ class Queue:
     def held_blocks(self):
         return sum(blocks_of(len(payload)) for payload in self.held())
 
-    def held_at(self, cycle):
+    def held_at(self, cycle, same_cycle=True):
         """Bytes and blocks held from the head, counting SDUs committed by a cycle."""
-        held = [payload for payload, end in self.sdus[self.head:] if end <= cycle]
+        held = [payload for payload, end in self.sdus[self.head:] if end < cycle or same_cycle and end == cycle]
         return sum(len(payload) for payload in held), sum(blocks_of(len(payload)) for payload in held)
+
+    def committed_by(self, cycle, same_cycle=True):
+        """Index after the last SDU committed by a cycle."""
+        index = len(self.sdus)
+        while index > self.head and not (self.sdus[index - 1][1] < cycle or same_cycle and self.sdus[index - 1][1] == cycle):
+            index -= 1
+        return index
+
+    def acknowledged(self, limit, count):
+        """Bytes, blocks and new head of an acknowledge that may delete SDUs up to limit."""
+        head = self.head
+        deleted = 0
+        blocks = 0
+        while head < limit and deleted + len(self.sdus[head][0]) <= count:
+            deleted += len(self.sdus[head][0])
+            blocks += blocks_of(len(self.sdus[head][0]))
+            head += 1
+        return deleted, blocks, head
 
     def waiting_acknowledge(self):
         return any(entry[0] == "ack" for entry in self.operations if entry != "grant")
@@ -164,6 +186,9 @@ class TransmitBuffer:
         self.bist_writes = []
         self.bist_closed = None
         self.bist_transfers = []
+        self.bist_sdus_after = 0
+        self.bist_holders = {}
+        self.last_response = -10**9
         self.reset_cycle = cycle
         self.last_change = cycle
         self.core_in_reset = True
@@ -205,7 +230,7 @@ class TransmitBuffer:
                     malformed = True
                 else:
                     payload += data[:count]
-        closed = self.port_closed(cycle, cycle - (len(beats) - 1), f"SDU for queue {dest}")
+        closed = self.port_closed(cycle, cycle - (len(beats) - 1), f"SDU for queue {dest}", spans=len(beats) > 1)
         if closed:
             return closed
         if malformed:
@@ -245,6 +270,7 @@ class TransmitBuffer:
     def start_grant(self):
         number, budget, accepted = self.open_grants.pop(0)
         queue = self.queue(number)
+        queue.grants_started += 1
         ends = [0]
         minimum = 0
         total = -queue.cursor_offset
@@ -309,21 +335,27 @@ class TransmitBuffer:
     def command(self, cycle, op, number, count):
         """Apply a command, or queue it behind the grants and commands of its queue that it waits for.
 
-        An acknowledge with a grant of its queue outstanding deletes only SDUs that those
-        grants have sent, so it is resolved once they have ended. A command of a queue
-        with such an acknowledge unresolved is resolved after it. A rewind moves the
-        cursor to the head once the grants before it have ended, and the grants after it
-        start there. Returns a fault or None."""
+        An acknowledge waits for the grants of its queue accepted on or before its own
+        edge, so with one outstanding it is resolved once they have ended. Unless the
+        queue was rewound since its last acknowledge, it deletes only SDUs wholly before
+        the cursor that those grants leave. A command of a queue with such an acknowledge
+        unresolved is resolved after it. A rewind moves the cursor to the head once the
+        grants before it have ended, and the grants after it start there. Returns a
+        fault or None."""
         closed = self.port_closed(cycle, cycle, f"command {op} for queue {number}")
         queue = self.queue(number)
         self.last_change = cycle
         if op == OP_RESERVED:
             self.responses.append((op, number, 0, 0, 1))
             return closed
-        record = {"op": op, "queue": number, "count": count, "cycle": cycle,
-                  "sent_only": "grant" in queue.operations, "expected": None, "actual": None}
+        record = {"op": op, "queue": number, "count": count, "cycle": cycle, "rewound": queue.rewound,
+                  "expected": None, "actual": None, "choices": None}
         self.responses.append(record)
-        if op == OP_ACK and record["sent_only"] or queue.waiting_acknowledge():
+        if op == OP_REWIND:
+            queue.rewound = True
+        elif op == OP_ACK:
+            queue.rewound = False
+        if op == OP_ACK and "grant" in queue.operations or queue.waiting_acknowledge():
             queue.operations.append(("ack" if op == OP_ACK else "command", record))
             return self.run_operations(number) or closed
         if op == OP_REWIND and queue.operations:
@@ -355,30 +387,44 @@ class TransmitBuffer:
     def resolve(self, queue, record):
         """Work out a command's response, and check it when it has already been seen."""
         op = record["op"]
-        held_bytes, held_blocks = queue.held_at(record["cycle"])
-        if op == OP_ACK:
-            # an acknowledge of sent data stops at the SDU that holds the cursor
-            limit = queue.cursor_index if record["sent_only"] else len(queue.sdus)
-            deleted = 0
-            blocks = 0
-            while queue.head < limit and deleted + len(queue.sdus[queue.head][0]) <= record["count"]:
-                deleted += len(queue.sdus[queue.head][0])
-                blocks += blocks_of(len(queue.sdus[queue.head][0]))
-                queue.head += 1
-            if not record["sent_only"]:
-                queue.settle()
-            record["expected"] = (op, record["queue"], deleted, blocks, int(deleted != record["count"]))
+        cycle = record["cycle"]
+        number = record["queue"]
+
+        # take an SDU committed on the command's own edge as before or after it
+        if op != OP_ACK:
+            record["expected"] = [(op, number, *queue.held_at(cycle, same_cycle), 0) for same_cycle in (False, True)]
+            if record["actual"] is None:
+                return None
+            return self.compare_response(record["actual"][0], record["expected"])
+
+        # stop a queue that is not rewound at the SDU holding the cursor
+        if record["rewound"]:
+            limits = [queue.committed_by(cycle, False), queue.committed_by(cycle)]
         else:
-            record["expected"] = (op, record["queue"], held_bytes, held_blocks, 0)
+            limits = [queue.cursor_index]
+        choices = []
+        for limit in limits:
+            deleted, blocks, head = queue.acknowledged(limit, record["count"])
+            choice = ((op, number, deleted, blocks, int(deleted != record["count"])), head)
+            if choice not in choices:
+                choices.append(choice)
+        chosen = choices[0]
+        if record["actual"] is not None:
+            chosen = next((choice for choice in choices if choice[0] == tuple(record["actual"][0])), chosen)
+        queue.head = chosen[1]
+        queue.settle()
+        record["expected"] = chosen[0]
         if record["actual"] is None:
-            if op == OP_ACK:
-                self.unanswered_blocks += record["expected"][3]
-                self.count_ack_error(record["cycle"], record["expected"][4])
+            self.unanswered_blocks += chosen[0][3]
+            if len(choices) > 1:
+                record["choices"] = choices
+                record["grants_started"] = queue.grants_started
+            else:
+                self.count_ack_error(cycle, chosen[0][4])
             return None
-        fields, cycle = record["actual"]
-        if op == OP_ACK:
-            self.settling.append((cycle + FREE_SETTLE_CYCLES, record["expected"][3]))
-        return self.compare_response(fields, record["expected"])
+        fields, answered = record["actual"]
+        self.settling.append((answered + FREE_SETTLE_CYCLES, chosen[0][3]))
+        return self.compare_response(fields, [choice[0] for choice in choices])
 
     def count_ack_error(self, cycle, error):
         if error:
@@ -386,8 +432,11 @@ class TransmitBuffer:
             self.counter_events.append((cycle, "ack_error"))
 
     def compare_response(self, fields, expected):
-        if tuple(fields) != tuple(expected):
-            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {expected}"
+        """Compare a response with the one expected, or with any of a list of allowed ones."""
+        allowed = list(dict.fromkeys(expected)) if isinstance(expected, list) else [tuple(expected)]
+        if tuple(fields) not in allowed:
+            shown = " or ".join(str(item) for item in allowed)
+            return f"response op, queue, bytes, blocks, error {tuple(fields)}, expected {shown}"
         return None
 
     def response(self, cycle, fields):
@@ -395,6 +444,7 @@ class TransmitBuffer:
             return f"response {fields} with no command"
         expected = self.responses.pop(0)
         self.last_change = cycle
+        self.last_response = cycle
         if isinstance(expected, tuple):
             return self.compare_response(fields, expected)
         if expected["expected"] is None:
@@ -403,25 +453,54 @@ class TransmitBuffer:
             if expected["op"] == OP_ACK:
                 self.count_ack_error(cycle, fields[4])
             return None
-        if expected["op"] == OP_ACK:
-            self.unanswered_blocks -= expected["expected"][3]
-            self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
+        if expected["op"] != OP_ACK:
+            return self.compare_response(fields, expected["expected"])
+        self.unanswered_blocks -= expected["expected"][3]
+        if expected["choices"]:
+            return self.settle_choice(expected, fields, cycle)
+        self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
         return self.compare_response(fields, expected["expected"])
+
+    def settle_choice(self, record, fields, cycle):
+        """Apply the outcome that the response of an acknowledge with an SDU on its own edge shows."""
+        choices = record["choices"]
+        chosen = next((choice for choice in choices if choice[0] == tuple(fields)), None)
+        if chosen is None:
+            return self.compare_response(fields, [choice[0] for choice in choices])
+        queue = self.queue(record["queue"])
+        if chosen[1] != queue.head and queue.grants_started != record["grants_started"]:
+            return f"grant of queue {record['queue']} started before the response that settles its acknowledge"
+        queue.head = chosen[1]
+        queue.settle()
+        record["expected"] = chosen[0]
+        self.count_ack_error(record["cycle"], chosen[0][4])
+        self.settling.append((cycle + FREE_SETTLE_CYCLES, chosen[0][3]))
+        return None
 
     # memory BIST
 
-    def port_closed(self, cycle, first, what):
+    def port_closed(self, cycle, first, what, spans=None):
         """Check a transfer against the ports' closing for BIST; returns a fault or None.
 
         A BIST_START write takes effect before its acknowledge, so a transfer that
         starts after that acknowledge and within BIST_CLOSED_CYCLES of it is a fault
-        once a STATUS read shows that BIST was accepted."""
+        once a STATUS read shows that BIST was accepted. first is the latest cycle at
+        which the transfer can have started.
+
+        An SDU is printed at its last beat only. The first SDU to end after the write
+        may have been in progress when the write took effect, and the ingress closes
+        only after it, so it is allowed when it has more than one beat."""
         fault = self.bist_over(cycle)
         if fault:
             return fault
-        if self.bist_closed is not None and first > self.bist_closed:
+        written = self.bist_closed if self.bist_closed is not None else (self.bist_writes or [None])[0]
+        in_progress = False
+        if written is not None and spans is not None and cycle > written:
+            in_progress = spans and self.bist_sdus_after == 0
+            self.bist_sdus_after += 1
+        if self.bist_closed is not None and first > self.bist_closed and not in_progress:
             return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {self.bist_closed}"
-        if self.bist_writes and first > self.bist_writes[0]:
+        if self.bist_writes and first > self.bist_writes[0] and not in_progress:
             self.bist_transfers.append((first, what))
         return None
 
@@ -453,11 +532,15 @@ class TransmitBuffer:
             return None
         written = self.bist_writes.pop(0)
         transfers = [item for item in self.bist_transfers if item[0] > written]
+        holder = self.bist_holders.get(written)
         self.bist_writes = []
         self.bist_transfers = []
+        self.bist_holders = {}
         if not value & STATUS_BIST_BUSY or self.bist_closed is not None:
             return None
         self.bist_closed = written
+        if holder is not None:
+            return f"BIST_START of cycle {written} accepted while queue {holder} held data"
         if transfers:
             first, what = transfers[0]
             return f"{what} accepted at cycle {first}, after BIST_START took effect by cycle {written}"
@@ -522,11 +605,25 @@ class TransmitBuffer:
             self.counter_events = [event for event in self.counter_events if event[1] != "ack_error"]
         elif address == REG_CONTROL and data & CONTROL_BIST_START:
             self.bist_requested = True
+            if not self.bist_writes and self.bist_closed is None:
+                self.bist_sdus_after = 0
             self.bist_writes.append(cycle)
+            self.bist_holders[cycle] = self.queue_holding(start)
         elif address == REG_STATUS and data & STATUS_SUPPLY_LOST:
             self.supply_lost_seen = False
             self.supply_clear_start = start
             self.supply_clear_end = cycle
+        return None
+
+    def queue_holding(self, start):
+        """A queue that surely held data from a cycle on, with no command able to free it since, or None.
+
+        An SDU counts from 8 cycles after its last beat, when a read request surely sees it."""
+        if self.responses or self.last_response >= start:
+            return None
+        for number, queue in sorted(self.queues.items()):
+            if queue.held_at(start - 8)[1]:
+                return number
         return None
 
     def register_dropped(self, address, data):
