@@ -3,10 +3,20 @@ Transmit buffer integration
 
 The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.3, the run of ``make signoff`` that its record names (*Release 1.3*, runs/signoff.csv), unless a figure names an earlier release.
 
-Release 2.0, not yet released
------------------------------
+Release 2.0
+-----------
 
-Release 2.0 is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Every other view must be taken again once it is released: GDS, LEF obstructions, timing views, netlists and their parasitics. Until then, integrate release 1.3.
+Release 2.0 (commit ``f68235e``) is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check and project check but one, a mutant bar of the testbench, so it is not signed off (*Release 2.0* run record), and release 1.3 stays the signed-off release.
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 1.3
+======================================================  ================================================================================
+``txb.gds`` and ``txb.lef`` (cells and obstructions)    outline, every pin and supply tap, its layer, place and order (``txb.pins``)
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         ``txb.upf``, the power sequences and their timing
+netlists ``txb.v`` and ``upper_bank.v``, parasitics
+the ``ID`` value, and your driver's acknowledge
+and supply-loss procedures
+======================================================  ================================================================================
 
 What changes at the interface (*Transmit buffer interface*):
 

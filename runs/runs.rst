@@ -286,3 +286,21 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 55.2%
+   * - release 2.0, commit ``f68235e`` (release 2.0 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.239
+     - 0
+     - +0.123
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.0, commit ``f68235e`` (release 2.0 record)
+     - ``txb``
+     - SIGNOFF OPEN on the mutant draw alone
+     - +0.927
+     - 0
+     - +0.086
+     - 0
+     - 0, density clean
+     - 56.1%

@@ -6,61 +6,52 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 1.3 is the design at commit `a42f9b2`: release 1.2 (commit `7f2ddaa`) with the partition's TopMetal2 mesh moved from the top into the partition, so that each level draws every supply shape inside its outline and signs off on its own. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads, which ended in SIGNOFF PASS at both levels and passed every project check (release record in [runs/release_1_3.rst](runs/release_1_3.rst)), unless the row names another run.
+Release 2.0 is the design at commit `f68235e`: new RTL with an idle-free queue switch in any order of queues and beside commands, taken through the whole flow at both levels inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_0.rst](runs/release_2_0.rst)), unless the row names another run. That run passed every check at both levels but one, the mutant draw over all modules of `txb` (see Status), so release 2.0 is **not signed off**. Release 1.3 (commit `a42f9b2`) stays the signed-off release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.107 ns (txb), +1.240 ns (upper_bank) in every mode and corner; hold +0.096 ns and +0.123 ns; flat across both levels +0.884 ns setup, +0.052 ns hold | sign-off `slack`, `make flat-timing` |
+| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +0.927 ns (txb), +1.239 ns (upper_bank) in every mode and corner; hold +0.086 ns and +0.123 ns; flat across both levels +0.718 ns setup, +0.029 ns hold | sign-off `slack`, `make flat-timing` |
 | SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.312 ns slow and 0.541 ns fast, no delay cell on any SRAM input | `make level-skew` |
 | Throughput in and out | one 128-bit word per cycle each way | 100% in, 100% out | bench `workload` |
 | Read request to first data | at most 7 cycles | 7 cycles | bench `latency` |
 | Block to next block of a queue | at most 4 cycles, no gap | 0 idle cycles between blocks and between whole-block grants | bench `latency`, `workload` |
-| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch under the stated conditions (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0); up to 4 outside them, a stated limitation (`switch_idle_short_cycles` 4) | bench `latency`, sign-off `goals` |
+| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch with grants of 4 beats or more on whole-block SDUs, in any order of queues (A, B, A, B included) and beside acknowledges and size queries (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0); 0 after a rewind (bound 3); 3 after grants shorter than 4 beats (bound 4) | bench `latency`, `rotations`, `rotation_commands`, sign-off `goals` |
 | Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
-| Size | about 30,000 placed instances | 30,970 at detailed placement (both levels, ties and port buffers included, spare cells left out); 32,888 on the final layout with clock tree, repair buffers and 384 spare cells | `5_place` and `6_final` of both levels |
-| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), 52.0% from synthesized cell area at RTL freeze, 55.2% on the final layout | `make utilization`, sign-off `goals` |
-| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.54%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.85% + 0.21% = 1.06%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit on the grid's metal and 0.36 in a cell's Metal1 pin | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
+| Size | about 30,000 placed instances | 31,906 at detailed placement (both levels, ties and port buffers included, spare cells left out); 36,176 on the final layout with clock tree, repair buffers and spare cells | `5_place` and `6_final` of both levels |
+| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), release 1.3's outline; 56.1% on the final layout | `make utilization`, sign-off `frozen`, `goals` |
+| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.55%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.86% + 0.21% = 1.07%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
 | Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
-| Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start | `make check-power` |
-| Scan | full scan, chains within one rail | 4 chains on clk_core (1,266 to 1,269 flops), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
+| Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start; `s_axis_tready` low for 0 cycles at a drain's start | `make check-power`, bench `drain_ready` |
+| Scan | full scan, chains within one rail | 4 chains on clk_core (1,373 flops each), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
 | DRC, LVS | clean, no waiver | with the fill: 0 DRC markers and LVS clean at both levels, each on its own GDS; the top takes the partition from its passed run | sign-off `drc`, `lvs`, `levels` |
-| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 35.90%, Metal1 to Metal5 38.3% to 40.0%, TopMetal1 49.1%, TopMetal2 57.8%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
-| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.132 ns of setup at the slow corner, hold improves, with the fill taken as ground | `make fill-timing` |
-| Supply taps | VDD six, VDD_SW four on the region's north and east edges, VSS six | as specified, each on TopMetal2 at the die edge; the VDD_SW taps reach the partition's own pins through stubs of 13.2 and 10.08 um | `make check-floorplan`, sign-off `grid`, `lvs` |
-| Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.020 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
+| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 36.00%, Metal1 to Metal5 37.8% to 40.0%, TopMetal1 49.3%, TopMetal2 58.0%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
+| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.136 ns of setup at the slow corner, hold improves, with the fill taken as ground | `make fill-timing` |
+| Supply taps | VDD six, VDD_SW four on the region's north and east edges, VSS six | as in release 1.3, each on TopMetal2 at the die edge, held to release 1.3's by `make check-boundary` | `make check-boundary`, sign-off `grid`, `lvs` |
+| Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.012 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 1.3, commit `a42f9b2`, is signed off. The release run rebuilt release 1.0 from its commit, applied the change of release 1.1, moved the partition's mesh, filled both levels and gave SIGNOFF PASS at both levels with `signoff/pending` empty. The project's own checks passed on the final netlists and layouts: the four-state reset check, the scan shift through every chain, the power-down and power-up simulation with the switched rail held unknown, BIST read back through the register port, flat timing of both levels together, skew across the levels, the IR sum, utilization and pin sides, current density on the grid, the read-back of every hand-off view, and the fill's timing. `signoff run --release` then passed at both levels on the same build, the record check included. The commit line names each release; the repository carries no release tags.
+Release 2.0, commit `f68235e`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 47 min 47 s. `upper_bank` gave SIGNOFF PASS. `txb` passed 30 checks, the frozen check against release 1.3's final DEF included, and left one open: the mutant draw over all modules catches 25 of 30 (83.3%, the bar is 85%). The five survivors cannot be seen at the ports (two change only the BIST pins of a macro, one changes the cycle in which `s_axis_tready` rises where the interface fixes none, one acts only while the free list initializes, one adds a bank read that is dropped), and three attempts to catch them are recorded in [runs/mutants.rst](runs/mutants.rst). The item stays in `signoff/pending`, so release 2.0 is not signed off, and release 1.3 stays the signed-off release. Every project check of `make checks-release` passed on the release build. `signoff run --release` then passed at `upper_bank` and failed at `txb` on the mutant item alone, the renewed `runs/signoff.csv` included in both.
 
-Changed from release 1.2 ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), on TopVia2 and TopMetal2 only:
+What release 2.0 changes from release 1.3:
 
-- The partition draws its own TopMetal2 mesh of VDD_SW and VSS with its own TopVia2, and its supply pins are those TopMetal2 straps and two tabs at its north edge. Its abstract obstructs every layer to its outline.
-- The top draws nothing over the partition. Its ground straps meet the partition's at the partition's west edge, and its four VDD_SW taps are stubs from the partition's edge to the die edge, at the places of release 1.2.
-- Sign-off holds each level to its released database on every layer, cell and pin, with only VDD_SW and VSS allowed to change. Every hand-off view but the GDS is release 1.2's.
+- Function: a queue switch costs no idle cycle in any order of queues and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 14 edges before the last beat of the grant ahead. A lookup continues its queue from the newest grant of that queue in flight, lookups take the tables ahead of transmit updates, and a command takes the table cycles that remain (*Transmit buffer specification*, Pipeline).
+- An acknowledge deletes only data before the cursor and holds no request, except the first acknowledge of a queue after a rewind, which may pass the cursor and holds the later requests of that queue until its last table pass. To drop data that was never sent, rewind the queue first. Under back-to-back one-beat grants a command's response can come up to 8 edges later.
+- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (0 cycles measured, 243 on release 1.3).
+- A `BIST_START` write closes the data ports at their next transfer boundary, and BIST starts once they have been quiet for 8 cycles. It is still refused while a queue holds data. `ID` reads 0x54584203.
+- Layout: both levels were built anew from the RTL through the whole flow, with no metal-only stage, inside release 1.3's outline and with its ports, pin shapes, pin order and sixteen supply taps. Every view but the abstract's boundary must be taken again (*Integration notes*).
+- Rows P2 to P4 of the design review are closed, and rows H1 to H11 and M4 to M6 record the review and the model findings of the change (*Design review*).
 
-This closes both pending rows of release 1.2 (`upper_bank:drc:rule/TM2.c` and `txb:lvs:inside/upper_bank`). Release 1.2 added metal and active fill to the GDS of both levels ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)).
-
-Release 1.1 changed release 1.0 in metal only on the spare cells that 1.0 placed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `STATUS` bit 14 `SUPPLY_LOST`, `ID` 0x54584202, and an SDU whose first beat meets the start of a power-down drain is no longer dropped. To rebuild release 1.2, run `make signoff` in a checkout of commit `7f2ddaa`, and release 1.1 in one of `b3056ad`. To rebuild release 1.0, run `make signoff` in a checkout of commit `824c9ba`, or `make base` here.
-
-Release 2.0 is a re-spin with new RTL through the whole flow at both levels, with release 1.3's boundary and no metal-only stage. It is not signed off yet, and release 1.3 stays the signed-off release. What release 2.0 changes, all of it in the RTL, the specification and the testbench of this checkout:
-
-- A queue switch costs no idle cycle in any order of queues (A, B, A, B included) and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 14 edges before the last beat of the grant ahead. A lookup continues its queue from the newest grant of that queue in flight, lookups take the tables ahead of transmit updates, and a command takes the table cycles that remain (*Transmit buffer specification*, Lookup forwarding and Table slots).
-- An acknowledge deletes only data before the cursor and holds no request, except the first acknowledge of a queue after a rewind, which may pass the cursor and holds the later requests of that queue until its last table pass. A rewind holds the later requests of its queue until its table pass, and the grants already in flight send their data without writing their cursor.
-- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (measured 0 cycles, 243 on release 1.3).
-- A `BIST_START` write closes the data ports at their next transfer boundary, and BIST starts once they have been quiet for 8 cycles. It is still refused while a queue holds data.
-- Rows P2 to P4 of the design review are closed by these changes, and rows H1 to H11, M4 and M5 record the review of the change (*Design review*).
-
-`make signoff` now builds release 2.0: the flow of both levels to the filled GDS, release 1.3 rebuilt from its commit, sign-off of each level with the frozen check against release 1.3, and the project's checks. The pins of both levels are placed from release 1.3's layout (`flow/pins_*.tcl`, written by `make pin-placement`), and `make check-boundary` holds the supply pins to release 1.3's, which the frozen check does not compare. On the first RTL of release 2.0 the flow gave setup +1.143 ns and hold +0.115 ns at the top, DRC 0, LVS clean, IR within budget and release 1.3's boundary unchanged, and the partition's sign-off passed ([runs/release_2_0_rtl_trial.rst](runs/release_2_0_rtl_trial.rst); the flow's trial on release 1.3's function is in [runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The figures in the table above are release 1.3's.
+To rebuild a release as it was built, check out its commit and run `make signoff` there: release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
 Open on release 2.0 (listed in `signoff/pending` where a check shows them):
 
-- The RTL in this checkout, with the rewound bit and the marking of grants whose blocks an acknowledge frees, has passed the testbench but has not been through the flow. The whole `make signoff` from an empty build folder, the renewal of `runs/signoff.csv` and `--release` have not been run on it, and gate-level simulation and coverage have not been judged on it.
+- The mutant draw over all modules of `txb`, as above.
 - The promise's request lead of 14 edges was kept as margin. Pairs accepted 9 to 11 edges ahead showed no idle cycle but are not promised (row H5).
-- The protocol models leave out the rewound bit of the acknowledge (*Protocol models*).
-- The mutant draw over all modules catches 25 of 30, one below its bar of 26. The other five survivors, and the five of the control draw (which passes at 15 of 20), are each shown there to be invisible at the ports, or to change only timing that the interface leaves free ([runs/mutants.rst](runs/mutants.rst)).
+- The pipeline model holds two grants in the run of `make model` (three do not finish within its 300 s), and leaves out the release walk of dropped SDUs and size queries (*Protocol models*).
+- The two BIST pin rules of the macros (enables low around each BIST enable change, BIST through the BIST port) are checked by no kept run ([runs/mutants.rst](runs/mutants.rst)).
 
 Known limits, none of them a missed target:
 
