@@ -2,7 +2,8 @@
 
 .PHONY: checks check-reset check-scan check-power check-bist \
         check-reset-rtl check-reset-netlist check-reset-fault check-scan-netlist check-scan-fault check-scan-mux-fault \
-        check-power-rtl check-power-netlist check-power-fault check-bist-rtl check-bist-netlist check-bist-fault
+        check-power-rtl check-power-netlist check-power-fault check-bist-rtl check-bist-netlist check-bist-fault \
+        check-bist-read-fault check-bist-enable-fault
 
 CHECKS_OUT ?= $(BUILD)/checks
 NETLIST_txb ?= $(BUILD)/txb/6_final.v
@@ -30,7 +31,8 @@ FAULT_MESSAGE_bist := ERROR.*BIST_RESULT 00550059
 FIGURES_reset := output_checks cycles
 FIGURES_scan := chain0_bits chain1_bits chain2_bits chain3_bits chain4_bits chain5_bits shift_cycles
 FIGURES_power := sdus held_cycles lost_cycles cycles
-FIGURES_bist := bist_cycles bist_measured_cycles cycles
+FIGURES_bist := bist_cycles bist_measured_cycles bist_pin_macros bist_enable_changes bist_guard_edges_before \
+    bist_guard_edges_after cycles
 
 # Fail at once when a netlist is missing, since make must not route a level
 # for a check
@@ -201,23 +203,58 @@ check-power-fault:
 	$(call check_write_list,$(CHECKS_OUT)/power/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/power/fault/txb.v tb/power_cycle_tb.sv,NETLIST,$(CHECKS_OUT)/power/fault)
 	$(call check_must_fail,power cycle on $(notdir $(FAULT_power)),$(CHECKS_OUT)/power/fault.f,power_cycle_tb,$(NETLIST_OPTIONS),$(FAULT_MESSAGE_power),$(CHECKS_OUT)/power/fault.log)
 
-# Memory BIST started and read back through the register port
+# Memory BIST started and read back through the register port, with the
+# macros' BIST pins watched by a monitor bound into every macro
 
-check-bist: check-bist-rtl check-bist-netlist check-bist-fault
+check-bist: check-bist-rtl check-bist-netlist check-bist-fault check-bist-read-fault check-bist-enable-fault
+
+BIST_BENCH := tb/macro_bist_monitor.sv tb/bist_netlist_tb.sv
 
 check-bist-rtl:
-	$(call check_write_list,$(CHECKS_OUT)/bist/rtl.f,$(RTL_SOURCES) tb/bist_netlist_tb.sv,,)
+	$(call check_write_list,$(CHECKS_OUT)/bist/rtl.f,$(RTL_SOURCES) $(BIST_BENCH),,)
 	$(call check_run,BIST on RTL,$(CHECKS_OUT)/bist/rtl.f,bist_netlist_tb,,$(FIGURES_bist),$(CHECKS_OUT)/bist/rtl.log)
 
 check-bist-netlist:
 	$(call check_need_netlists,$(NETLISTS))
-	$(call check_write_list,$(CHECKS_OUT)/bist/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) tb/bist_netlist_tb.sv,NETLIST,)
+	$(call check_write_list,$(CHECKS_OUT)/bist/netlist.f,$(NETLIST_SOURCES) $(NETLISTS) $(BIST_BENCH),NETLIST,)
 	$(call check_run,BIST on the netlists,$(CHECKS_OUT)/bist/netlist.f,bist_netlist_tb,$(NETLIST_OPTIONS),$(FIGURES_bist),$(CHECKS_OUT)/bist/netlist.log)
 
 check-bist-fault:
 	$(call check_need_netlists,$(NETLISTS))
 	$(call check_apply_fault,$(FAULT_bist),$(CHECKS_OUT)/bist/fault/txb.v)
-	$(call check_write_list,$(CHECKS_OUT)/bist/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/bist/fault/txb.v tb/bist_netlist_tb.sv,NETLIST,)
+	$(call check_write_list,$(CHECKS_OUT)/bist/fault.f,$(NETLIST_SOURCES) $(NETLIST_upper_bank) $(CHECKS_OUT)/bist/fault/txb.v $(BIST_BENCH),NETLIST,)
 	$(call check_must_fail,BIST on $(notdir $(FAULT_bist)),$(CHECKS_OUT)/bist/fault.f,bist_netlist_tb,$(NETLIST_OPTIONS),$(FAULT_MESSAGE_bist),$(CHECKS_OUT)/bist/fault.log)
+
+# Mutants 15 and 16 of the upper bank, which only the pin monitor sees.
+# Each case edits a copy of the RTL and must change one line for each of
+# its commands, so that a case left behind by an RTL change fails.
+FAULT_bist_read := tests/cases/bist_upper_read_every_cycle.sed
+FAULT_MESSAGE_bist_read := ERROR.*u_upper_bank.*memory enable high [0-9]+ edge\(s\) before the [AB]_BIST_EN rise
+FAULT_bist_enable := tests/cases/bist_upper_slice1_enable_low.sed
+FAULT_MESSAGE_bist_enable := ERROR.*macro 5 \(.*u_upper_bank.*u_slice1.*\) is reported as run in BIST_RESULT 00555555, but its A_BIST_EN stayed low
+
+# Apply a case to a copy of the RTL ($(1) case, $(2) folder)
+define check_apply_rtl_fault
+	@rm -rf $(2) && mkdir -p $(2)
+	@for file in $(call design_files,txb); do sed -f $(1) $$file > $(2)/$$(basename $$file); done
+	@commands=$$(grep -c -v -e '^#' -e '^ *$$' $(1)); \
+	changed=$$(for file in $(call design_files,txb); do diff $$file $(2)/$$(basename $$file) | grep '^>'; done | wc -l); \
+	if [ $$changed -ne $$commands ]; then \
+	    echo "$(1) changes $$changed lines of the RTL, one for each of its $$commands commands expected"; exit 1; fi; \
+	echo "Applied $(1) to a copy of the RTL: $$changed lines changed"
+endef
+
+# Run the BIST check on a case applied to the RTL ($(1) case, $(2) message, $(3) name)
+define check_bist_rtl_fault
+	$(call check_apply_rtl_fault,$(1),$(CHECKS_OUT)/bist/$(3)/rtl)
+	$(call check_write_list,$(CHECKS_OUT)/bist/$(3).f,$(addprefix $(CHECKS_OUT)/bist/$(3)/rtl/,$(notdir $(call design_files,txb))) $(SIM_MODELS) $(BIST_BENCH),,)
+	$(call check_must_fail,BIST pins on $(notdir $(1)),$(CHECKS_OUT)/bist/$(3).f,bist_netlist_tb,,$(2),$(CHECKS_OUT)/bist/$(3).log)
+endef
+
+check-bist-read-fault:
+	$(call check_bist_rtl_fault,$(FAULT_bist_read),$(FAULT_MESSAGE_bist_read),read_fault)
+
+check-bist-enable-fault:
+	$(call check_bist_rtl_fault,$(FAULT_bist_enable),$(FAULT_MESSAGE_bist_enable),enable_fault)
 
 checks: check-reset check-scan check-power check-bist
