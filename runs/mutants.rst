@@ -139,26 +139,15 @@ The sign-off command's own mutant build failed in the same run with the same 33 
 
 Within the commands run the case costs far more cycles than alone (about 9,900), because ``empty_all_queues`` after each race also rewinds and acknowledges every queue that the earlier cases of the run used.
 
-Mutants 15 and 16, a monitor at the macro pins that was not kept
-----------------------------------------------------------------
+Mutants 15 and 16, caught at the macro pins by the BIST check
+-------------------------------------------------------------
 
-Neither mutant shows at the ports, but both break rules that *Transmit buffer specification* sets for the macros' BIST port. Under *Hazard rules* the memory enables stay low for two cycles on each side of every BIST enable change, and under *Test* BIST runs on all twelve macros through their BIST ports. A monitor module bound into the three macro types was written to check both rules at the macro pins: all four memory enables low on the two edges before and after every ``A_BIST_EN`` or ``B_BIST_EN`` change, and both BIST enables high during the run of every macro that ``BIST_RESULT`` reports as run.
+Neither mutant shows at the ports, but both break rules that *Transmit buffer specification* sets for the macros' BIST port. Under *Hazard rules* the memory enables stay low for two cycles on each side of every BIST enable change, and under *Test* BIST runs on all twelve macros through their BIST ports. A monitor bound into the three macro types (``tb/macro_bist_monitor.sv``) checks both rules at the macro pins, and ``make check-bist`` runs it in the four-state simulator on the RTL and on the final netlists of both levels. Each mutant is kept as a case in ``tests/cases/`` that is applied to a copy of the RTL, and each must fail with its own message::
 
-In the four-state simulator the bist run passed on the design (8 of 8 macros with the upper bank off, 12 of 12 with it on, enables low at least 9 edges before and 3 after each of the 24 changes) and failed on both hand-written mutants::
+   BIST pins on bist_upper_read_every_cycle.sed: fails as it must, in 0.3 s: ERROR at cycle 22793 (221323.3 ns): bist_netlist_tb.dut.u_upper_bank.u_bank.u_slice0.u_macro: memory enable high 1 edge(s) before the A_BIST_EN rise at 113500.2 ns
+   BIST pins on bist_upper_slice1_enable_low.sed: fails as it must, in 0.4 s: ERROR at cycle 22793 (221323.3 ns): macro 5 (bist_netlist_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro) is reported as run in BIST_RESULT 00555555, but its A_BIST_EN stayed low
 
-   ERROR at cycle 56206 (545763.3 ns): txb_tb.dut.u_upper_bank.u_bank.u_slice0.u_macro: memory enable high 1 edge(s) before the A_BIST_EN rise at 438188.0 ns
-   ERROR at cycle 56206 (545763.3 ns): macro 5 (txb_tb.dut.u_upper_bank.u_bank.u_slice1.u_macro) is reported as run in BIST_RESULT 00555555, but its A_BIST_EN stayed low
-
-Two things kept it out of the project. The sign-off bench rules out a bench that reaches inside the design, and its design check counts a ``bind`` as such a reach, so the monitor could never count for the draw::
-
-   FAIL  design       13 of 14 items passed, 2 s
-           fail bench/inside: 3 places where the bench reaches inside the design: tb/macro_bist_monitor.sv:136 bind RM_IHPSG13_2P_1024x32_c2_bm_bist, ...
-
-And in the Verilator build of ``make sim`` the bist run failed on the design itself, on the free list's macro only, while every other run passed::
-
-   bist             FAIL    1.35 s  ERROR at cycle 11181 (108563.3 ns): macro 11 (txb_tb.dut.u_free_list.u_ram.u_macro) is reported as run in BIST_RESULT 00550055, but its A_BIST_EN and B_BIST_EN stayed low
-
-The cause of that difference between the two simulators was not found. A small Verilator model with a monitor bound into two instances of one module showed each instance's own path, so the registration by path is not the cause. Since the four-state build saw the free list's BIST enables high and the design's BIST result is correct in both, the monitor was taken out rather than leave ``make sim`` failing on an unexplained difference of the monitor. This is a weakness of the bench: the two BIST pin rules are not checked by any run that is kept.
+The monitor was first built into ``make sim``'s bench and taken out again for two reasons, and neither holds for the check. The sign-off design check counts a ``bind`` in any file that the sign-off bench includes as a reach inside the design, and the monitor is compiled only into the BIST check's bench. The Verilator build of the bist run reported the free list's BIST enables low, which came from the bench and Verilator and not from the design: Verilator left out the bench's ``always_comb`` that arms the monitors, so every monitor stayed disarmed (*Macro BIST pin check*). The sign-off bench still cannot see either mutant, so both remain survivors of the draw.
 
 Mutants that cannot be seen at the ports
 ----------------------------------------
@@ -182,4 +171,4 @@ Mutant 105 removes the core reset of ``active_rewound_q``, which drops the trans
 What was not checked
 --------------------
 
-The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks were run in the four-state simulator only, and are not part of the bench.
+The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks run in the four-state simulator only, in ``make check-bist``, and are not part of the sign-off bench.
