@@ -60,7 +60,7 @@ Testbench runs are named by their ``+test`` name.
      - Initialization, BIST, drain and reseed write the free list in no set order. A core reset with VDD_SW off seeds upper blocks, BIST during a reseed duplicates pointers, and a power-down during BIST fails good macros.
      - serious
      - One sequencer owns every free-list write. Reset leaves the bank off, initialization seeds only the lower blocks, and BIST and power requests are refused while any of these runs. Memory enables stay low around every BIST enable change.
-     - ``bist``, ``power``, ``resets``
+     - ``bist``, ``power``, ``resets``, and the macro pin monitor of the BIST check (``make check-bist``)
 
    * - R9
      - A 0.5 ns macro clock advance leaves -0.26 ns of hold slack on DIN at the slow corner and -0.07 ns at the fast one, and 1,200 to 1,500 hold cells that no estimate counted.

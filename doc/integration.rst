@@ -313,7 +313,7 @@ BIST runs walking ones, a power-of-two address test and March C- on all twelve S
 #. Read ``STATUS`` (0x02) until ``BIST_BUSY`` is clear. The run takes at most 11,000 cycles. The sign-off bench measured 10,490 cycles (runs/signoff.csv), about 102 us.
 #. Check that ``BIST_DONE`` (bit 6) is set and ``BIST_FAIL`` (bit 7) clear, then read ``BIST_RESULT`` (0x03) and ``BIST_CYCLES`` (0x0A).
 
-``BIST_RESULT`` holds two bits per macro (0 not run, 1 pass, 2 fail). A passing run reads 0x00550055 with the upper bank off, whose macros 4 to 7 are not run, and 0x00555555 with it on. Power the upper bank up first to test its macros. ``READY`` returns after the initialization that follows the run. ``make check-bist`` runs this sequence on the final netlists.
+``BIST_RESULT`` holds two bits per macro (0 not run, 1 pass, 2 fail). A passing run reads 0x00550055 with the upper bank off, whose macros 4 to 7 are not run, and 0x00555555 with it on. Power the upper bank up first to test its macros. ``READY`` returns after the initialization that follows the run. ``make check-bist`` runs this sequence on the RTL and on the final netlists of both levels. A monitor at the macro pins checks on the way that every macro reported as run had ``A_BIST_EN`` and ``B_BIST_EN`` high, and that all four memory enables were low on the two clock edges each side of every BIST enable change.
 
 Spare cells and metal-only changes
 ----------------------------------
