@@ -178,9 +178,9 @@ takes its position from the tables waits while a transmit update of its
 queue waits.
 
 The egress holds ``GRANT_SLOTS`` grants in order: the active grant, which
-streams, and the waiting grants. The run of ``make model`` holds two, and
-the wrong-rule runs hold three, so that a grant of another queue can wait
-between two grants of one queue. A lookup result joins the back of that
+streams, and the waiting grants. The run of ``make model`` holds two. The
+wrong-rule runs and ``make model-three-grants`` hold three, so that a grant
+of another queue can wait between two grants of one queue. A lookup result joins the back of that
 order and starts at once when nothing is ahead of it. The active grant sends
 one block per step, samples the block's next-pointer word one edge later,
 and then moves to the next block or ends. The egress may stall before any
@@ -282,10 +282,9 @@ The model leaves out the following:
 * read requests with budgets other than one block, and acknowledge counts
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
-  another queue waiting between two grants of one queue. Three grants held
-  did not finish within 300 s on 2 threads with the model before the
-  rewound bit (21,940,000 states explored), and were not tried again. The
-  wrong-rule runs below hold three and reach their errors within that time;
+  another queue waiting between two grants of one queue. The wrong-rule runs
+  below hold three and reach their errors within 300 s. The full run with
+  three grants is in progress (see *Three grants held*);
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
@@ -430,6 +429,90 @@ free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
 that they show are in *Findings*, from runs of earlier versions. With two
 grants held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant
 after 7,119,344 states in 69 s.
+
+Three grants held
+-----------------
+
+``make model-three-grants`` checks the pipeline model with three grants
+held, which is the smallest size at which a grant of another queue waits
+between two grants of one queue. The queue switch of release 2.0 without
+idle cycles rests on that case. The committed model keeps ``GRANT_SLOTS``
+at 2, so ``make model`` is unchanged. The target writes a copy of the model
+with ``GRANT_SLOTS`` 3 to ``build/model/three_grants/``, generates and
+compiles its checker as ``make model`` does, and runs it with no time limit.
+The target is not part of CI. It fails on every outcome but ``No error
+found``, so an error trace, a time-out, a memory stop and a crash all fail
+it. The whole output of the checker is kept in
+``build/model/three_grants/qm_pipeline.log``, and the last line of the log
+gives the run time and the exit status.
+
+.. list-table:: Settings of ``make model-three-grants``
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``THREE_GRANTS_THREADS``
+     - 3
+     - checker threads
+   * - ``THREE_GRANTS_SECONDS``
+     - 0
+     - time limit in seconds, 0 for none
+   * - ``THREE_GRANTS_MEMORY``
+     - 14000000000
+     - address space of the checker in bytes, set with ``prlimit --as``
+   * - ``THREE_GRANTS_SET_CAPACITY``
+     - 8388608
+     - ``rumur --set-capacity``, the initial size of the state set
+   * - ``THREE_GRANTS_PACK_STATE``
+     - off
+     - ``rumur --pack-state``
+   * - ``THREE_GRANTS_SWITCHES``
+     - empty
+     - switches of the model as ``NAME=value`` words, for a wrong-rule run.
+       The names are added to the file names.
+
+The checker has no memory limit of its own. It doubles its state set when
+the set is three quarters full and allocates the states in 8 MB pools until
+an allocation fails, so the address-space limit is the hard stop. It then
+prints ``out of memory`` and the target reports the run as undecided.
+
+The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
+3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - ``THREE_GRANTS_SECONDS=20``
+     - stopped at the time limit after 2,060,000 states, exit 124
+   * - ``THREE_GRANTS_MEMORY=1000000000``
+     - ``out of memory`` after 6,290,000 states in 59 s
+   * - ``THREE_GRANTS_SWITCHES=ACK_STOPS_AT_CURSOR=false``
+     - byte of another queue or of a free block sent, after 40,916 states
+       in 0 s
+
+Run it pinned to your CPUs, for example::
+
+   taskset -c 11-13 make model-three-grants THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000
+
+A run of 600 s with the settings of ``make model`` explored 48,690,000
+states at 82,000 states/s on average, falling to 77,000 states/s by its
+end, and held 6.2 GB at 47,000,000 states. Each state then takes about
+130 bytes (74 bytes of state, 38 bytes of trace data and padding, and its
+slot in the state set), so 14 GB holds about 105 million states, which the
+checker reaches within half an hour. Packed states take 83 bytes, which
+raises the bound to about 140 million. The run above therefore packs its
+states and allocates the state set at once at 2^28 slots (2 GiB), which is
+the size at which the set is never doubled within the memory limit. The
+capacity is given in bytes of full set, and the log reports the slots that
+it gives. Symmetry reduction stays heuristic as in ``make model``. The
+exhaustive reduction explored 15,938,402 states of the two-grant model in
+535 s, against 19,531,426 states in 218 s, which is not worth the time.
+
+The run on CPUs 11 to 13 with 3 threads, packed states and a limit of
+14 GB is in progress.
 
 Transcript check
 ----------------
