@@ -385,5 +385,5 @@ Testbench runs are named by their ``+test`` name.
    * - M6
      - Queue q is not rewound. Grant R1 sends its only SDU to the end of its tail, an acknowledge deletes it, an SDU Z is queued while the walk runs and a later grant R2 is looked up at Z. The mark that followed the free of the cursor's block dropped R2's transmit update, so the next request sent Z again without a rewind.
      - serious
-     - The acknowledge marks no grant (the fix of row H8 keeps only the wait for continuing grants). The pipeline model without the mark finds no error with two grants held.
+     - The acknowledge marks no grant (the fix of row H8 keeps only the wait for continuing grants). The pipeline model without the mark finds no error with two grants held, nor with three (``make model-three-grants``).
      - ``ack_linked_during_walk`` case of ``commands``, pipeline model with ``CURSOR_FREE_MARKS_GRANTS`` true

@@ -22,7 +22,7 @@ at which the requests that the rules order can collide.
    * - ``qm_pipeline.m``
      - the queue manager's table pipeline cycle by cycle, the egress with its
        waiting grants, the walk and the commands
-     - 2 queues, 3 blocks, 2 grants held
+     - 2 queues, 3 blocks, 2 grants held (3 in ``make model-three-grants``)
    * - ``free_list.m``
      - the free list's two rings with their four pointers, the walk's frees,
        the reseed, the drain and the closing of the ports for BIST
@@ -38,8 +38,10 @@ default). A checker that reports an error, or runs longer than 300 s, fails
 the target, so a time-out is never a pass. The generated code, the checkers
 and the logs are placed in ``build/model/``. A log is kept under the model's
 name only when its run found no error, otherwise the run's output, with the
-trace, is left in ``build/model/NAME.log.run``. Pin the run to your CPUs
-with ``taskset``, for example::
+trace, is left in ``build/model/NAME.log.run``. The pipeline model with
+three grants held takes longer than that limit and has a target of its own
+outside CI (see *Three grants held*). Pin the run to your CPUs with
+``taskset``, for example::
 
    taskset -c 12-14 make model MODEL_THREADS=3
 
@@ -282,9 +284,9 @@ The model leaves out the following:
 * read requests with budgets other than one block, and acknowledge counts
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
-  another queue waiting between two grants of one queue. The wrong-rule runs
-  below hold three and reach their errors within 300 s. The full run with
-  three grants is in progress (see *Three grants held*);
+  another queue waiting between two grants of one queue. The run of
+  ``make model-three-grants`` holds three and finds no error in 14 min (see
+  *Three grants held*), and the wrong-rule runs below hold three as well;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
@@ -356,9 +358,11 @@ the checker by hand, for example::
    cc -O2 -mcx16 -o check check.c -lpthread
    taskset -c 12-14 timeout 300 ./check
 
-Use ``--deadlock-detection stuck`` for ``free_list.m``. Every switch below
-was set to its wrong value in turn, with the limit of 300 s, and each run
-stopped on an error. The pipeline runs held three grants (``GRANT_SLOTS``
+Use ``--deadlock-detection stuck`` for ``free_list.m``. For the pipeline
+model, ``make model-three-grants THREE_GRANTS_SWITCHES=NAME=value
+THREE_GRANTS_SECONDS=300`` does the same with three grants held. Every
+switch below was set to its wrong value in turn, with the limit of 300 s,
+and each run stopped on an error. The pipeline runs held three grants (``GRANT_SLOTS``
 3) and were made on the present model with 3 threads on CPUs 12 to 14. The
 free list rows are from earlier runs with 2 threads on CPUs 13 and 14. The
 number of states that a run explores before its error changes a little from
@@ -443,8 +447,10 @@ compiles its checker as ``make model`` does, and runs it with no time limit.
 The target is not part of CI. It fails on every outcome but ``No error
 found``, so an error trace, a time-out, a memory stop and a crash all fail
 it. The whole output of the checker is kept in
-``build/model/three_grants/qm_pipeline.log``, and the last line of the log
-gives the run time and the exit status.
+``build/model/three_grants/qm_pipeline.log``, and its last line gives the
+run time and the exit status. Pin the run to your CPUs, for example::
+
+   taskset -c 11-13 make model-three-grants
 
 .. list-table:: Settings of ``make model-three-grants``
    :header-rows: 1
@@ -474,8 +480,50 @@ gives the run time and the exit status.
 
 The checker has no memory limit of its own. It doubles its state set when
 the set is three quarters full and allocates the states in 8 MB pools until
-an allocation fails, so the address-space limit is the hard stop. It then
-prints ``out of memory`` and the target reports the run as undecided.
+an allocation fails, so the address-space limit is the hard stop. The
+checker then prints ``out of memory`` and the target reports the run as
+undecided.
+
+.. list-table:: Results of ``make model-three-grants`` (Rumur v2025.02.02-1, 3 threads, CPUs 11 to 13, limit 14 GB)
+   :header-rows: 1
+
+   * - Settings
+     - States
+     - Rules fired
+     - Time
+     - Peak memory
+     - Result
+   * - defaults
+     - 67,212,160
+     - 198,003,605
+     - 831 s
+     - 8.8 GB
+     - no error
+   * - ``THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000``
+     - 67,212,160
+     - 198,003,605
+     - 820 s
+     - 7.7 GB
+     - no error
+
+Both runs explore the same state space at about 81,000 states/s, and the
+deadlock check is part of both. Three grants hold 3.4 times the states of
+two. Peak memory is the checker's address space at its last sample, taken
+every 30 s and at most 11 s before the end.
+
+Before the first full run, a run of 600 s with the defaults explored
+48,690,000 states at 82,000 states/s on average, falling to 77,000
+states/s, and held 6.2 GB at 47,000,000 states. Each state then takes about
+130 bytes (74 bytes of state, 38 bytes of trace data and padding, and its
+slot in the state set), so the limit holds about 105 million states. That
+run could not tell whether the space was larger, so the first full run
+packed its states to 83 bytes and allocated the state set at once at 2^28
+slots (2 GiB), which it never doubles within the limit. The capacity is
+given in bytes of a full set, and the log reports the slots that it gives.
+The space fits with the defaults as well, so the defaults keep the settings
+of ``make model``. Symmetry reduction stays heuristic, because the
+exhaustive reduction explored 15,938,402 states of the two-grant model in
+535 s, against 19,531,426 states in 218 s.
 
 The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
 3 threads:
@@ -492,27 +540,6 @@ The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
    * - ``THREE_GRANTS_SWITCHES=ACK_STOPS_AT_CURSOR=false``
      - byte of another queue or of a free block sent, after 40,916 states
        in 0 s
-
-Run it pinned to your CPUs, for example::
-
-   taskset -c 11-13 make model-three-grants THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000
-
-A run of 600 s with the settings of ``make model`` explored 48,690,000
-states at 82,000 states/s on average, falling to 77,000 states/s by its
-end, and held 6.2 GB at 47,000,000 states. Each state then takes about
-130 bytes (74 bytes of state, 38 bytes of trace data and padding, and its
-slot in the state set), so 14 GB holds about 105 million states, which the
-checker reaches within half an hour. Packed states take 83 bytes, which
-raises the bound to about 140 million. The run above therefore packs its
-states and allocates the state set at once at 2^28 slots (2 GiB), which is
-the size at which the set is never doubled within the memory limit. The
-capacity is given in bytes of full set, and the log reports the slots that
-it gives. Symmetry reduction stays heuristic as in ``make model``. The
-exhaustive reduction explored 15,938,402 states of the two-grant model in
-535 s, against 19,531,426 states in 218 s, which is not worth the time.
-
-The run on CPUs 11 to 13 with 3 threads, packed states and a limit of
-14 GB is in progress.
 
 Transcript check
 ----------------
