@@ -439,7 +439,9 @@ Three grants held
 
 ``make model-three-grants`` checks the pipeline model with three grants
 held, which is the smallest size at which a grant of another queue waits
-between two grants of one queue. The queue switch of release 2.0 without
+between two grants of one queue. The egress as built holds three, the
+streaming grant and the lookups of the next two requests (*Transmit buffer
+specification*, Staging depth). The queue switch of release 2.0 without
 idle cycles rests on that case. The committed model keeps ``GRANT_SLOTS``
 at 2, so ``make model`` is unchanged. The target writes a copy of the model
 with ``GRANT_SLOTS`` 3 to ``build/model/three_grants/``, generates and
@@ -510,6 +512,23 @@ Both runs explore the same state space at about 81,000 states/s, and the
 deadlock check is part of both. Three grants hold 3.4 times the states of
 two. Peak memory is the checker's address space at its last sample, taken
 every 30 s and at most 11 s before the end.
+
+The depth comes from a breadth-first run by hand. With one thread the
+checker expands the states in the order in which it finds them, so each
+state is stored at its shortest distance from reset in steps (a clock edge,
+or a new SDU, request or command). A bound that is never reached makes the
+checker keep that distance, and its memory trace prints the states found at
+each distance when it ends::
+
+   rumur --threads 1 --deadlock-detection stuttering --pack-state off --bound 1000 \
+     --trace memory_usage --output levels.c build/model/three_grants/qm_pipeline.m
+   cc -O2 -mcx16 -o levels levels.c -lpthread
+   taskset -c 11 prlimit --as=14000000000 ./levels
+
+It found the same 67,212,160 states and no error in 2,461 s, with a peak of
+8.4 GB. The farthest states lie 83 steps from reset, and the widest level,
+at 24 steps, holds 3,362,058 states. The bound was not reached, so nothing
+was cut.
 
 Before the first full run, a run of 600 s with the defaults explored
 48,690,000 states at 82,000 states/s on average, falling to 77,000

@@ -48,6 +48,9 @@ The end of its log reads::
    * - Peak memory
      - not measured
      - 8.8 GB
+   * - Farthest state from reset
+     - not measured
+     - 83 steps
    * - Result
      - no error
      - no error
@@ -57,6 +60,10 @@ same state and rule counts in 820 s with a peak of 7.7 GB. The earlier
 attempt, on the model before the rewound bit, stopped at 300 s on 2 threads
 after 21,940,000 states.
 
+A breadth-first run with one thread, given in *Protocol models*, found the
+same 67,212,160 states and no error in 2,461 s, and placed the farthest
+states 83 steps from reset.
+
 Not checked
 -----------
 
@@ -64,4 +71,5 @@ The run keeps every other bound of the model: two queues, three blocks,
 budgets of one block and acknowledges of two blocks, and the items that
 *Protocol models* lists as left out. The wrong-rule switches were not run
 again with this target, apart from ``ACK_STOPS_AT_CURSOR`` false, which
-stopped on a byte of a free block after 40,916 states.
+stopped on the assertion that a byte of another queue or of a free block
+was sent, after 40,916 states.
