@@ -22,7 +22,7 @@ UPPER_SIM_FILES = $(call design_files,upper_bank) $(SIM_MODELS) tb/upper_bank_tb
 TXB_RUNS := workload latency commands ingress resets access_reset power bist test_mode random:1 random:2 random:3 \
     rotations rotation_commands short_grants drain_ready reseed_acknowledge bist_window \
     reseed_lower short_grant_commands zero_grant emptied_continuation rotation_acknowledges bist_after_drop \
-    tail_continuation ack_linked_during_walk
+    tail_continuation ack_linked_during_walk drain_last_block
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -67,7 +67,7 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-four-state sim-four-state-upper model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -89,6 +89,38 @@ sim-four-state: $(SIM_OUT)/four_state/txb.f
 
 sim-four-state-upper: $(SIM_OUT)/four_state/upper_bank.f
 	$(call run_bench,four_state/upper_bank,$(UPPER_RUNS),$(call SIM_FOUR_STATE,$<,upper_bank_tb,$(SIM_SEED)))
+
+# A bad input for the drain_last_block run: the free list with a captured block left out of
+# its available flag. The run must pass on the design and fail on a copy with the fault.
+FAULT_CAPTURE := tests/cases/free_list_capture_not_available.sed
+FAULT_CAPTURE_MESSAGE := ERROR.*s_axis_tready 1 in the cycle ending 5 edges after the response
+FAULT_CAPTURE_OUT := $(SIM_OUT)/fault_capture
+
+sim-fault-capture: $(SIM_OUT)/four_state/txb.f
+	@mkdir -p $(FAULT_CAPTURE_OUT)
+	@echo "Running drain_last_block on the design"
+	@log=$(FAULT_CAPTURE_OUT)/design.log; \
+	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) +test=drain_last_block +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "drain_last_block fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "drain_last_block passes on the design"
+	@sed -f $(FAULT_CAPTURE) rtl/free_list.sv > $(FAULT_CAPTURE_OUT)/free_list.sv
+	@if cmp -s rtl/free_list.sv $(FAULT_CAPTURE_OUT)/free_list.sv; then \
+	    echo "$(FAULT_CAPTURE) changes nothing in rtl/free_list.sv"; exit 1; fi
+	@sed 's|^rtl/free_list.sv$$|$(FAULT_CAPTURE_OUT)/free_list.sv|' $< > $(FAULT_CAPTURE_OUT)/txb.f
+	@grep -q -x '$(FAULT_CAPTURE_OUT)/free_list.sv' $(FAULT_CAPTURE_OUT)/txb.f || { \
+	    echo "the file list does not name rtl/free_list.sv"; exit 1; }
+	@echo "Running drain_last_block on the copy of $(FAULT_CAPTURE), which must fail"
+	@log=$(FAULT_CAPTURE_OUT)/fault.log; \
+	$(call SIM_FOUR_STATE,$(FAULT_CAPTURE_OUT)/txb.f,txb_tb,$(SIM_SEED)) +test=drain_last_block +period_ns=$(SIM_PERIOD_NS) \
+	    > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "drain_last_block passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q -E '$(FAULT_CAPTURE_MESSAGE)' $$log; then \
+	    echo "drain_last_block failed, but not with '$(FAULT_CAPTURE_MESSAGE)' ($$log)"; exit 1; \
+	fi; \
+	echo "drain_last_block fails as it must: $$(grep -m1 -E '$(FAULT_CAPTURE_MESSAGE)' $$log)"
 
 # Check the transcripts of the last sim against the reference model, and see
 # the model reject the transcripts with known faults. Each planted transcript

@@ -293,18 +293,30 @@ module txb_tb #(
     bit predict_overflow = 1'b0;
     bit auto_acknowledge = 1'b0;
 
-    // Blocks that an SDU can take for certain, the free list and the two that ingress
-    // holds together. Blocks of an acknowledge enter the free list at its response and
-    // count here only from 16 cycles after it; until then they wait in settling_blocks.
+    // Blocks that an SDU can take, the free list and the two that ingress holds together.
+    // Blocks of an acknowledge enter the free list on the edge that sees its response and
+    // serve a beat from FREE_FETCH_EDGES edges after it, so until then they wait in
+    // settling_blocks. A beat that needs a block before that finds none when nothing else
+    // is free, and drops its SDU.
+    localparam int FREE_FETCH_EDGES = 5;
+
     typedef struct {
         longint usable;
         int blocks;
+        bit upper;
     } freed_t;
 
     int free_expected = 256;
     int free_lowest = 256;
     freed_t settling_blocks [$];
     longint last_free_response = -100;
+
+    // Upper blocks among free_expected, which a case tracks when it frees upper blocks
+    // beside a drain. They serve beats up to drain_take_last, the edge that ends the
+    // drain's first cycle, and are taken out after it.
+    bit free_upper_next = 1'b0;
+    int upper_free = 0;
+    longint drain_take_last = -1;
 
     // ingress state of the SDU being received
     int in_beats = 0;
@@ -389,8 +401,21 @@ module txb_tb #(
 
     // move freed blocks that have settled into the usable count
     function automatic void settle_free_blocks();
-        while (settling_blocks.size() > 0 && settling_blocks[0].usable <= cycle)
-            free_expected += settling_blocks.pop_front().blocks;
+        bit drained;
+        drained = (drain_take_last >= 0 && cycle > drain_take_last);
+        while (settling_blocks.size() > 0 && settling_blocks[0].usable <= cycle) begin
+            freed_t freed;
+            freed = settling_blocks.pop_front();
+            if (!(freed.upper && drained)) begin
+                free_expected += freed.blocks;
+                if (freed.upper)
+                    upper_free += freed.blocks;
+            end
+        end
+        if (drained) begin
+            free_expected -= upper_free;
+            upper_free = 0;
+        end
     endfunction
 
     function automatic logic [15:0] keep_of(int count);
@@ -427,6 +452,9 @@ module txb_tb #(
         free_expected = 256;
         free_lowest = 256;
         settling_blocks.delete();
+        upper_free = 0;
+        drain_take_last = -1;
+        free_upper_next = 1'b0;
         in_beats = 0;
         in_queue_busy = -1;
         command_open = 1'b0;
@@ -443,6 +471,7 @@ module txb_tb #(
             rewound[q] = 1'b0;
         end
         settling_blocks.delete();
+        upper_free = 0;
         free_expected = 256;
     endfunction
 
@@ -946,10 +975,10 @@ module txb_tb #(
                 if (free_expected > 0) begin
                     free_expected--;
                     in_blocks++;
+                    if (upper_free > free_expected)
+                        upper_free = free_expected;
                     if (free_expected < free_lowest)
                         free_lowest = free_expected;
-                end else if (settling_blocks.size() > 0 && predict_overflow) begin
-                    fail("bench: an SDU needs a block while freed blocks are still settling, so its outcome is open");
                 end else if (predict_overflow) begin
                     in_overflow = 1'b1;
                 end else begin
@@ -1104,8 +1133,10 @@ module txb_tb #(
                         holds[$].response = cycle;
                     if (expected.op == OP_ACK && expected.blocks > 0) begin
                         freed_t freed;
-                        freed.usable = cycle + 16;
+                        freed.usable = cycle + FREE_FETCH_EDGES;
                         freed.blocks = expected.blocks;
+                        freed.upper = free_upper_next;
+                        free_upper_next = 1'b0;
                         settling_blocks.push_back(freed);
                         last_free_response = cycle;
                     end
@@ -1808,7 +1839,7 @@ module txb_tb #(
 
     // wait until the blocks of the last acknowledge can be allocated
     task automatic wait_blocks_settled();
-        while (cycle < last_free_response + 16)
+        while (cycle < last_free_response + FREE_FETCH_EDGES)
             @(negedge clk_core);
     endtask
 
@@ -2681,8 +2712,8 @@ module txb_tb #(
         command_done(OP_REWIND, 15, 0);
 
         // An SDU that starts with the acknowledge finds no block, because the freed
-        // block enters the free list only at the response. The same SDU sent 16
-        // cycles after the response gets it.
+        // block enters the free list only at the response. The same SDU offered once
+        // the block has been fetched gets it.
         predict_overflow = 1'b1;
         while (!(cmd_ready && s_axis_tready))
             @(negedge clk_core);
@@ -3495,8 +3526,8 @@ module txb_tb #(
             fail("bench: every SDU of the sweep got an upper block, so the sweep never passed the request");
     endtask
 
-    // The power run takes every case. The drain_ready and reseed_acknowledge runs take their
-    // case alone.
+    // The power run takes every case. The drain_ready, reseed_acknowledge, reseed_lower and
+    // drain_last_block runs take their case alone.
     task automatic test_power();
         int waited;
         longint held_for;
@@ -3700,6 +3731,8 @@ module txb_tb #(
             test_reseed_acknowledge();
         if (whole || test_name == "reseed_lower")
             reseed_lower_acknowledges();
+        if (whole || test_name == "drain_last_block")
+            drain_last_block();
     endtask
 
     task automatic run_bist(output int cycles, output logic [31:0] result);
@@ -3953,6 +3986,7 @@ module txb_tb #(
     `include "tb/txb_tb_close_cases.svh"
     `include "tb/txb_tb_hazard_cases.svh"
     `include "tb/txb_tb_walk_cases.svh"
+    `include "tb/txb_tb_drain_cases.svh"
 
 
     // ---------------------------------------------------------------
@@ -3998,7 +4032,7 @@ module txb_tb #(
             "ingress": test_ingress();
             "resets": test_resets();
             "access_reset": test_access_reset();
-            "power", "drain_ready", "reseed_acknowledge", "reseed_lower": test_power();
+            "power", "drain_ready", "reseed_acknowledge", "reseed_lower", "drain_last_block": test_power();
             "bist", "bist_window", "bist_after_drop": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
