@@ -259,7 +259,7 @@ What an acknowledge may delete depends on whether its queue has been rewound sin
 
 Every acknowledge waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. An acknowledge therefore deletes data at or past the cursor only after a rewind of its queue. To drop data that has not been sent, rewind the queue and then acknowledge it.
 
-A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. While grants of fewer than 4 beats keep the table pipeline busy, each of the acknowledge's two table passes can be passed over four times before it goes ahead of lookups and transmit updates (*Transmit buffer specification*, Pipeline), so the bound is then 24 + 4n, and the one pass of a rewind or size query up to 4 edges later. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response, and can be allocated from 16 cycles after it.
+A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. While grants of fewer than 4 beats keep the table pipeline busy, each of the acknowledge's two table passes can be passed over four times before it goes ahead of lookups and transmit updates (*Transmit buffer specification*, Pipeline), so the bound is then 24 + 4n, and the one pass of a rewind or size query up to 4 edges later. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response. Count the edge that first sees ``rsp_valid`` high as edge 0. A beat that needs a block and is taken at edge 5 or later can have them. Before edge 5 they serve no beat: when no other block is free, ``s_axis_tready`` is high in the cycles that end at edges 1 and 2, and a beat that needs a block there drops its SDU and counts in ``OVERFLOW_COUNT``, and it is low in the cycles that end at edges 3 and 4 while the first block is fetched.
 
 Requests on one queue
 ---------------------
@@ -325,6 +325,8 @@ Register port
 All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes about 10 ``clk_reg`` cycles.
 
 ``reg_ack`` is sampled on the rising edge of ``clk_reg``. While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is raised. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle, and that access is complete. An access that has started and has not been acknowledged when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
+
+An access starts at the rising edge of ``clk_reg`` that first samples ``reg_req`` high while the port is idle. Count the first ``clk_core`` edge after it as edge 1. The access takes effect at edge 4 in simulation, and at edge 4 or 5 in silicon, where the synchronizer that carries it into ``clk_core`` can take one edge more.
 
 A register-port reset clears ``reg_ack`` at once and drops any access in flight without an acknowledge. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
 
@@ -479,6 +481,70 @@ The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256
 A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. An acknowledge that frees upper blocks while they are added holds the adding until its response, so the power-up can take longer under traffic. ``UPPER_ON`` is then set. While the bank is on, SDUs are given lower and upper blocks in turn as long as both banks have free blocks. Adding the blocks never holds ``s_axis_tready`` low for longer than a block fetch.
 
 A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once, and the drain starts. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. At the drain's start the upper blocks in the free list and the other upper blocks that the ingress held ready are taken out at once, and the ingress takes lower blocks instead. While the free list holds a lower block, ``s_axis_tready`` is low at the drain's start for no longer than a block fetch. Every upper block that an acknowledge or a dropped SDU frees later is taken out when it enters the free list. An acknowledge that stops inside an SDU keeps that SDU's blocks, and they are not taken out. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When exactly 256 upper blocks have been taken out, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
+
+The drain starts one edge after the power-down write takes effect (see `Register port`_), at edge 5 in simulation and at edge 5 or 6 in silicon, and its first cycle ends at the next edge. When the last free block is an upper block that an acknowledge frees, count the edge that first sees its response as edge 0 and call the drain's starting edge D. A beat that needs a block can take it at edges 5 to D+1 and at no other edge. With no other block free, the ingress between SDUs and no beat taking the block, ``s_axis_tready`` is as follows in the cycle that ends at each edge.
+
+.. list-table:: Ready at a drain's start, last free block an upper one
+   :header-rows: 1
+
+   * - D, from the response
+     - Edge 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 and later
+   * - 0 or earlier
+     - high
+     - high
+     - high
+     - high
+     - high
+     - high
+     - high
+   * - 1
+     - high
+     - high
+     - low
+     - high
+     - high
+     - high
+     - high
+   * - 2
+     - high
+     - high
+     - low
+     - low
+     - high
+     - high
+     - high
+   * - 3
+     - high
+     - high
+     - low
+     - low
+     - low
+     - high
+     - high
+   * - 4
+     - high
+     - high
+     - low
+     - low
+     - high, spare
+     - low
+     - high
+   * - 5 or later
+     - high
+     - high
+     - low
+     - low
+     - high, spare
+     - high
+     - high
+
+At D = 4 the block waits as a spare in the drain's first cycle, and is dropped unless a beat takes it there.
 
 Lower-bank traffic continues through both sequences without loss. A request that is not accepted sets ``REFUSED`` and changes nothing else.
 

@@ -310,6 +310,26 @@ A pointer always goes to the ring of its bank, which its bit 8 selects. A ring h
 
 Reads fill an output queue of three pointers, from which the ingress takes its two spares. A pointer committed at edge 0 is read at edge 1, captured at the macro's pins at edge 2, enters the output queue at edge 3 and becomes a spare of the ingress at edge 4. This block fetch of four cycles is the longest that ``s_axis_tready`` waits for a block while the free list holds one.
 
+The ingress decides ``s_axis_tready`` for a beat that needs a block (an SDU's first beat, or the beat after a full block) from its spares and from the free list's empty flag, which is a register. The flag is high in the cycle after edge t when the free list held no block in the cycle that ends at edge t. A block counts as held from the cycle after its commit until the edge at which it becomes a spare, that is while it is committed in a ring, being read, captured or in the output queue. An upper block no longer counts from the drain's first cycle on. Ready in the cycle after edge t is then high when the ingress holds a spare after edge t, or when the flag is high in the cycle that ends at edge t, in which case the beat finds no block and its SDU is dropped.
+
+.. list-table:: Ready and the first block after an empty free list
+   :header-rows: 1
+
+   * - Edge after the commit at edge 0
+     - ``s_axis_tready`` in the cycle that ends at it
+     - A beat that needs a block
+   * - 1 and 2
+     - high, because the flag still shows the empty free list
+     - finds no block, and its SDU is dropped
+   * - 3 and 4
+     - low, for the block fetch
+     - is not accepted
+   * - 5 and later
+     - high, with the block as a spare
+     - takes the block
+
+An acknowledge commits its frees in the cycle of its response, so its blocks serve beats from the fifth edge after the edge that first sees ``rsp_valid``. When it frees several blocks, the fetch reads one in each cycle, and every later one is a spare before the next beat that needs a block can come, because such beats are at least two cycles apart.
+
 .. list-table:: Allocation
    :header-rows: 1
 
@@ -354,6 +374,10 @@ The drain takes every upper block out of circulation and counts it. It starts in
      - counted when its SDU is freed, as above
 
 During a drain the lower ring serves every allocation. In the drain's first cycle the ingress drops its upper spares and takes a lower pointer from the output queue when the queue holds one. Otherwise a lower pointer is read at once, so ``s_axis_tready`` is low for no longer than a block fetch.
+
+When the free list's last block is an upper block that was committed at edge 0, and the drain starts at edge D (the edge at which ``upper_enabled`` falls, so that the drain's first cycle ends at edge D+1), the block counts as held only up to the cycle that ends at edge D. A beat that needs a block takes it at edges 5 to D+1, and finds none at any other edge. The cycle-by-cycle ``s_axis_tready`` is given in *Transmit buffer interface*, Power control.
+
+At D = 3 the block is captured at the macro's pins in the cycle that ends at the drain's starting edge. It still counts in that cycle, so ready stays low at edge 5 and rises at edge 6 with the empty flag. At D = 4 the ingress holds the block as a spare in the drain's first cycle, which a beat can take. Otherwise the ingress drops it, and ready is low for one cycle while the flag catches up.
 
 Reseed
 ~~~~~~
@@ -423,6 +447,8 @@ Each reset asserts asynchronously and is released by its own ``reset_sync`` two 
      - ``sync_cell``, then ``PWR_GOOD_CYCLES`` consecutive high samples
 
 The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request at once and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
+
+A register access takes effect at the ``clk_core`` edge E that follows from the ``clk_reg`` edge S at which the bus side samples ``reg_req`` high and raises its request level. Count the first ``clk_core`` edge after S as edge 1. The level passes the two flip-flops of its ``sync_cell`` at edges 1 and 2, the core accepts it at edge 3, and the register file acts on it at edge 4, which is E. A power-up or power-down request reaches the power controller one edge later, so ``pwr_sw_en`` rises, or the drain starts, at edge 5. In simulation the level never changes within a flip-flop's setup window, and E is always edge 4. In silicon the first flip-flop can miss a level that changes just before edge 1, and E is then edge 5.
 
 The timing exceptions are few, and each has a reason.
 
