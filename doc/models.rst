@@ -340,7 +340,7 @@ The model leaves out the following:
 
 * dropped SDUs and their release walk, which writes, marks and commits like
   an acknowledge that fits;
-* the last pass and the commit as separate cycles, and the 16 cycles after
+* the last pass and the commit as separate cycles, and the five edges after
   a response before its blocks are handed out;
 * the write port's slots, since every write is its own step;
 * power requests that are refused or time out, and a second queue.

@@ -90,8 +90,6 @@ def step(model, cycle, kind, rest):
             raise ValueError("beat lists of different lengths")
         beats = [(lanes(data[32 * i:32 * i + 32]), keeps[i], dests[i]) for i in range(len(keeps))]
         outcome = model.sdu(cycle, beats)
-        if outcome == "open":
-            return "SDU needs a block while freed blocks settle, so whether it is kept is open"
         if outcome not in ("queued", "dropped", "overflow"):
             return outcome
         return None

@@ -6,8 +6,8 @@ LOWER_BLOCKS = 256
 UPPER_BLOCKS = 256
 COUNTER_LIMIT = 0xFFFF
 
-# freed blocks can be allocated from this many cycles after the acknowledge's response
-FREE_SETTLE_CYCLES = 16
+# freed blocks serve a beat from this many edges after the acknowledge's response
+FREE_SETTLE_CYCLES = 5
 
 # FREE_COUNT leaves out the blocks that ingress holds for the next SDUs
 INGRESS_HELD_BLOCKS = 2
@@ -241,9 +241,8 @@ class TransmitBuffer:
             # the first beat came no later than one cycle per beat before the last
             first = cycle - (len(beats) - 1)
             needed = blocks_of(len(payload))
+            # Blocks still being fetched at the latest first beat could not serve it either
             if needed > self.free_blocks(first):
-                if needed <= self.free_blocks(cycle, settled=False):
-                    return "open"
                 self.overflows = min(self.overflows + 1, COUNTER_LIMIT)
                 self.counter_events.append((cycle, "overflow"))
                 return "overflow"
@@ -252,7 +251,7 @@ class TransmitBuffer:
 
     def free_blocks(self, cycle, settled=True):
         """Blocks that an SDU can take at a cycle. Blocks of an acknowledge are free only
-        from its response, and certain only from FREE_SETTLE_CYCLES after it."""
+        from its response, and serve a beat only from FREE_SETTLE_CYCLES after it."""
         free = LOWER_BLOCKS + self.upper_capacity - self.held_blocks() - self.unanswered_blocks
         if settled:
             free -= sum(blocks for usable, blocks in self.settling if usable > cycle)
