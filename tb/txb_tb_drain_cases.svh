@@ -95,6 +95,7 @@
         int sdus_before;
         int start_after;
         string pattern;
+        string outcome;
         bit stored;
 
         last_power_up(start_after);
@@ -175,9 +176,14 @@
         if (stored != (first_edge >= response + FREE_FETCH_EDGES && first_edge <= drain + 1))
             fail($sformatf("bench: the SDU whose first beat came %0d edges after the response was %s", first_edge - response,
                            stored ? "stored" : "dropped"));
+        if (stored)
+            outcome = "stored";
+        else if (overflow_expected > overflows_before)
+            outcome = "dropped and counted";
+        else
+            outcome = "lost";
         note($sformatf("drain %0d edges after the response: s_axis_tready %s from edge -1, first beat at edge %0d, SDU %s",
-                       offset, pattern, first_edge - response,
-                       stored ? "stored" : (overflow_expected > overflows_before) ? "dropped and counted" : "lost"));
+                       offset, pattern, first_edge - response, outcome));
 
         // Free every upper block, which ends the drain
         if (stored)
