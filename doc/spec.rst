@@ -377,7 +377,7 @@ During a drain the lower ring serves every allocation. In the drain's first cycl
 
 When the free list's last block is an upper block that was committed at edge 0, and the drain starts at edge D (the edge at which ``upper_enabled`` falls, so that the drain's first cycle ends at edge D+1), the block counts as held only up to the cycle that ends at edge D. A beat that needs a block takes it at edges 5 to D+1, and finds none at any other edge. The cycle-by-cycle ``s_axis_tready`` is given in *Transmit buffer interface*, Power control.
 
-At D = 3 the block is captured at the macro's pins in the cycle that ends at the drain's starting edge. It still counts in that cycle, so ready stays low at edge 5 and rises at edge 6 with the empty flag. At D = 4 the ingress holds the block as a spare in the drain's first cycle, which a beat can take. Otherwise the ingress drops it, and ready is low for one cycle while the flag catches up.
+At D = 3 the block, captured at edge 2, sits in the capture register in the cycle that ends at the drain's starting edge. It still counts in that cycle, so ready stays low at edge 5 and rises at edge 6 with the empty flag. At D = 4 the ingress holds the block as a spare in the drain's first cycle, which a beat can take. Otherwise the ingress drops it, and ready is low for one cycle while the flag catches up.
 
 Reseed
 ~~~~~~

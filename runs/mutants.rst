@@ -183,3 +183,90 @@ What was not checked
 --------------------
 
 The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks were run in the four-state simulator only, and are not part of the bench.
+
+Mutant 8, caught at a drain's start
+-----------------------------------
+
+Mutant 8 leaves a block that is being captured at the free list's macro pins out of the free list's ``available``. The empty flag that the ingress reads is a register of ``available``, so the mutant can only show in the cycle after such a capture. Section *Transmit buffer specification*, Drain, now derives when that matters: the last free block is an upper block that an acknowledge freed at edge 0, and the drain starts at edge 3, the edge that ends the capture cycle. The design keeps ``s_axis_tready`` low at edge 5 and raises it at edge 6, while the mutant raises it at edge 5. In both the next beat that needs a block drops its SDU. *Transmit buffer interface*, Power control, gives ``s_axis_tready`` at every edge of that race as a table, and the Command port section replaces the old allowance of 16 cycles after a response with the edge from which freed blocks serve a beat (the fifth after the response).
+
+No run reached this before, because the bench failed itself whenever an SDU needed a block within 16 cycles of a response. The scoreboard now takes freed blocks as usable from the fifth edge after the response, and an SDU whose beat needs a block earlier, with nothing else free, is dropped and counted in ``OVERFLOW_COUNT``. Upper blocks freed beside a drain count only up to the drain's first cycle. The new case ``drain_last_block`` (in ``tb/txb_tb_drain_cases.svh``) holds all 512 blocks, frees the last upper one with a timed acknowledge and writes ``POWER_DOWN`` from a fixed phase of ``clk_reg``. It takes the drain's starting edge from the ``clk_reg`` edge that starts the write, which a ``POWER_UP`` write from the same phase checks against the rise of ``pwr_sw_en``. It sweeps the drain's start from 1 edge before the response to 6 after it, offers a one-block SDU from edge 3, and checks ``s_axis_tready`` at every edge up to the SDU's first beat and the SDU's fate. It runs within ``test=power`` and alone as ``make sim``'s run ``drain_last_block``. On the design::
+
+   [3073] drain 2 edges after the response: s_axis_tready HHHHLLH from edge -1, first beat at edge 5, SDU dropped and counted
+   [12453] drain 3 edges after the response: s_axis_tready HHHHLLLH from edge -1, first beat at edge 6, SDU dropped and counted
+   [14797] drain 4 edges after the response: s_axis_tready HHHHLLH from edge -1, first beat at edge 5, SDU stored
+
+The mutant is kept as ``tests/cases/free_list_capture_not_available.sed``, which ``make sim-fault-capture`` applies to a copy of ``rtl/free_list.sv``. The target runs ``drain_last_block`` in the four-state simulator on the design, which must pass, and on the copy, which must fail with the message below. Both held::
+
+   drain_last_block passes on the design
+   drain_last_block fails as it must: ERROR at cycle 12453 (120918.6 ns): s_axis_tready 1 in the cycle ending 5 edges after the response that frees the last block, an upper one, with the drain starting 3 edges after it: expected 0
+
+The sign-off command's own build of mutant 8 fails the power run with the same message. On commit ``ea0f2da``, with the row for the draw still in ``signoff/pending``, the check caught 26 of 30 and failed only because that row no longer covered a failure. The row was then taken out, and the run on commit ``0feca80``, made with::
+
+   signoff run signoff/txb.toml --only lock,design,bench,mutants --out DIR -j 4
+
+on four cores, gave::
+
+   PASS  bench        16 of 16 items passed, 153 s
+   PASS  mutants      2 of 2 items passed, 391 s
+           all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+           control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   SIGNOFF PARTIAL txb (not signed off): 4 passed; not run: coverage, gatesim, ...
+
+Every run of ``make sim`` passed on commit ``ea0f2da``, the new one included. The later commit changes only the text of one note of the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``51b8c94``
+     - Commit ``0feca80``
+   * - all modules (bar 26 of 30)
+     - 25 of 30
+     - 26 of 30
+   * - control (bar 14 of 20)
+     - 15 of 20
+     - 15 of 20
+   * - mutant 8
+     - survived
+     - power run fails
+   * - cycles of the power run in the four-state simulator
+     - 131,926
+     - 152,210
+   * - wall time of the power run in ``make sim``
+     - not recorded
+     - 1.21 s
+
+The case costs about 2,500 cycles a point, most of them in the power-up and in refilling the 255 other upper blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Verdict
+   * - 15
+     - all
+     - Not observable at the ports, for the reason given above. The BIST pin rules that it breaks are left to a monitor.
+   * - 16
+     - all
+     - As for 15.
+   * - 23
+     - all
+     - Not observable in use that the interface allows. No walk can run while the free list initializes.
+   * - 32
+     - all
+     - Not observable. The extra bank read of a grant that sends nothing is dropped by the packer, and the macro model has no read and write conflict.
+   * - 92, 96, 99, 102, 105
+     - control
+     - Unchanged from the verdicts above.
+
+The arguments for 15, 16, 23 and 32 were read again against the RTL of this commit, and no test at the ports was found for any of them.
+
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second effect of mutant 8 was not reached. An SDU is stored by the design and dropped by the mutant only when a second block is committed at the drain's starting edge, three edges after the commit that freed the last upper block. Commands run one at a time, a release walk starts only while no acknowledge is past its wait, and an acknowledge that waits behind a release walk still needs its own walk and last pass after the release's commit. By the RTL no two commits come that close. This was read from the RTL and not simulated, and the case does not try it.
+
+The latency of a register write in silicon, edge 4 or 5 after the ``clk_reg`` edge that starts it, was not tested. The bench tests the simulation's edge 4.
+
+``make model-check`` now rejects the transcripts of the power and ``drain_last_block`` runs. The transcript model counts the upper bank's blocks as free until ``STATUS`` or ``pwr_sw_en`` shows the drain, which comes after the SDUs of the race, so it expects an SDU to be stored that the drain left without a block. The other runs, the commands run included, agree with the model, which now hands out freed blocks from the fifth edge after the response.
