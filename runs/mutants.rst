@@ -212,7 +212,7 @@ on four cores, gave::
            control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
    SIGNOFF PARTIAL txb (not signed off): 4 passed; not run: coverage, gatesim, ...
 
-Every run of ``make sim`` passed on commit ``ea0f2da``, the new one included. The later commit changes only the text of one note of the case.
+Every one of the 27 runs of ``make sim`` passed on commit ``0feca80``, the new one included.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ Every run of ``make sim`` passed on commit ``ea0f2da``, the new one included. Th
      - 152,210
    * - wall time of the power run in ``make sim``
      - not recorded
-     - 1.21 s
+     - 0.78 s
 
 The case costs about 2,500 cycles a point, most of them in the power-up and in refilling the 255 other upper blocks.
 
