@@ -2481,6 +2481,8 @@ module txb_tb #(
             zero_grant_then_grant(switch_idle);
         if (whole || test_name == "rotation_acknowledges")
             rotation_acknowledges(switch_idle);
+        if (whole || test_name == "request_leads")
+            request_lead_sweep(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -3975,7 +3977,8 @@ module txb_tb #(
         note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
         case (test_name)
             "workload": test_workload();
-            "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges":
+            "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges",
+            "request_leads":
                 test_latency();
             "commands": begin
                 test_commands();

@@ -405,3 +405,216 @@
             run_plan($sformatf("%0d-beat grants after each word of a block", beats), 2, 8, 1'b0, worst);
         end
     endtask
+
+    // ---------------------------------------------------------------
+    // request lead sweep
+    // ---------------------------------------------------------------
+
+    localparam int LEAD_A = 164;
+    localparam int LEAD_B = 165;
+    localparam int LEAD_C = 166;
+    localparam int LEAD_INGRESS = 167;
+    localparam int LEAD_SIZED = 168;
+
+    // least lead at which a switch has no idle cycle, from the pipeline's stages
+    localparam int IDLE_FREE_LEAD = 10;
+
+    // leads swept, and the leads of the first request of a pair sent back to back
+    localparam int LEAD_LEAST = 1;
+    localparam int LEAD_MOST = 18;
+    localparam int PAIR_LEAD_MOST = 12;
+
+    // grants of a sweep window, enough for every beat count to start in every word
+    localparam int LEAD_GRANTS = 28;
+
+    // Requests accepted on the first edge that the port allowed after the request before
+    // them, rd_req_valid having stayed high in between
+    bit request_waiting = 1'b0;
+    bit held_request [longint];
+
+    always @(posedge clk_core)
+        if (!rst_core_n) begin
+            request_waiting <= 1'b0;
+        end else if (rd_req_valid && rd_req_ready) begin
+            if (request_waiting)
+                held_request[cycle] = 1'b1;
+            request_waiting <= 1'b1;
+        end else if (!rd_req_valid) begin
+            request_waiting <= 1'b0;
+        end
+
+    int plan_beats [$];
+
+    // Plan a rotation in which grants of 4 to 8 beats start in every word of a block. Each grant
+    // takes a beat count that its start word still lacks, and its last bytes steer the next
+    // grant of its queue to the word with more counts missing.
+    function automatic void plan_lead_rotation(int order [$]);
+        bit covered [int];
+        plan_begin();
+        plan_beats.delete();
+        for (int i = 0; i < LEAD_GRANTS; i++) begin
+            int queue;
+            int word;
+            int beats;
+            int missing_whole;
+            int missing_inside;
+            queue = order[i % order.size()];
+            word = planned_offset[queue] / 16;
+            beats = 4 + i % 5;
+            for (int count = 8; count >= 4; count--)
+                if (!covered.exists(4 * count + word))
+                    beats = count;
+            covered[4 * beats + word] = 1'b1;
+            missing_whole = 0;
+            missing_inside = 0;
+            for (int count = 4; count <= 8; count++) begin
+                missing_whole += !covered.exists(4 * count + (word + beats) % 4);
+                missing_inside += !covered.exists(4 * count + (word + beats - 1) % 4);
+            end
+            plan_grant(queue, beats, (missing_whole >= missing_inside) ? 16 : 1 + (3 * i) % 15);
+            plan_beats.push_back(beats);
+        end
+    endfunction
+
+    // Send each planned request once the grants ahead of it have lead + 1 beats left, or when
+    // the port takes it, if that is later. With pairs set, every second request follows the
+    // one before it at once, as a requester that keeps rd_req_valid high sends it.
+    task automatic send_plan_at_lead(int lead, bit pairs);
+        int base;
+        int ahead;
+        base = beats_out;
+        ahead = 0;
+        foreach (plan_queues[i]) begin
+            if (!pairs || i % 2 == 0)
+                while (beats_out - base < ahead - lead - 1)
+                    @(negedge clk_core);
+            request(plan_queues[i], plan_budgets[i]);
+            ahead += plan_beats[i];
+        end
+    endtask
+
+    // words (bit per word) and beat counts (bit 0 for 4 beats) of the later grant of each pair,
+    // by the lead measured
+    int lead_words [int];
+    int lead_beats [int];
+    int lead_held_pairs;
+    int lead_worst_below;
+
+    // Check the idle cycles of each pair against its lead. From IDLE_FREE_LEAD on there must
+    // be none, and below it at most IDLE_FREE_LEAD less the lead. A request held from the
+    // request before it must see none at any lead.
+    function automatic void check_leads(string what);
+        for (int index = 1; index < window_grants.size(); index++) begin
+            int lead;
+            int idle;
+            int words;
+            int beats;
+            lead = int'(window_grants[index - 1].last - window_grants[index].accepted);
+            idle = grant_idle(index);
+            if (!window_grants[index - 1].whole || !window_grants[index].whole || window_grants[index].beats < 4
+                || window_grants[index - 1].beats < 4) begin
+                fail($sformatf("bench: %s has a pair outside the sweep, %s", what, pair_text(index)));
+                continue;
+            end
+            words = lead_words.exists(lead) ? lead_words[lead] : 0;
+            beats = lead_beats.exists(lead) ? lead_beats[lead] : 0;
+            lead_words[lead] = words | (1 << (window_grants[index].offset / 16));
+            if (window_grants[index].beats <= 8)
+                lead_beats[lead] = beats | (1 << (window_grants[index].beats - 4));
+            if (held_request.exists(window_grants[index].accepted)) begin
+                lead_held_pairs++;
+                if (idle > 0)
+                    fail($sformatf("%s: %0d idle cycles %s, request held from the one before and accepted %0d edges before the last beat ahead at cycle %0d",
+                                   what, idle, pair_text(index), lead, window_grants[index].accepted));
+            end
+            if (lead >= IDLE_FREE_LEAD && idle > 0)
+                fail($sformatf("%s: %0d idle cycles %s, request accepted %0d edges before the last beat ahead", what, idle,
+                               pair_text(index), lead));
+            if (lead < IDLE_FREE_LEAD && idle > IDLE_FREE_LEAD - lead)
+                fail($sformatf("%s: %0d idle cycles %s, request accepted %0d edges before the last beat ahead, at most %0d",
+                               what, idle, pair_text(index), lead, IDLE_FREE_LEAD - lead));
+            if (lead < IDLE_FREE_LEAD)
+                lead_worst_below = larger(lead_worst_below, idle);
+        end
+    endfunction
+
+    // One window of a rotation at a lead, with acknowledges of sent data and size queries
+    // running, and whole-block SDUs of another queue arriving when ingress is set
+    task automatic lead_window(int order [$], int lead, bit pairs, bit ingress, inout int worst);
+        string what;
+        bit sending;
+        int turn;
+        what = $sformatf("%0d-queue rotation at lead %0d", order.size(), lead);
+        if (pairs)
+            what = {what, " in pairs"};
+        if (ingress)
+            what = {what, " with ingress"};
+        plan_lead_rotation(order);
+        fill_plan();
+        open_window();
+        sending = 1'b1;
+        turn = 0;
+        fork
+            begin
+                send_plan_at_lead(lead, pairs);
+                sending = 1'b0;
+            end
+            while (sending) begin
+                int queue;
+                queue = order[turn % order.size()];
+                if (sent_whole_bytes(queue) > 0)
+                    command(OP_ACK, queue, sent_whole_bytes(queue));
+                else
+                    command(OP_SIZE, queue, 0);
+                command(OP_SIZE, LEAD_SIZED, 0);
+                turn++;
+            end
+            if (ingress)
+                for (int i = 0; i < 8 && sending; i++)
+                    send_sdu(LEAD_INGRESS, 64);
+        join
+        wait_grants();
+        wait_response();
+        close_window(what, 0, 0, 0, worst);
+        check_leads(what);
+        release_plan();
+        if (held_bytes(LEAD_INGRESS) > 0)
+            command_done(OP_ACK, LEAD_INGRESS, held_bytes(LEAD_INGRESS));
+    endtask
+
+    // Sweep the request lead of rotations of two and three queues
+    task automatic request_lead_sweep(inout int worst);
+        int order [$];
+        int late_before;
+        note($sformatf("request leads: rotations at leads %0d to %0d, no idle cycle from lead %0d", LEAD_LEAST, LEAD_MOST,
+                       IDLE_FREE_LEAD));
+        late_before = switch_idle_late;
+        held_request.delete();
+        lead_held_pairs = 0;
+        lead_worst_below = 0;
+        for (int queues = 2; queues <= 3; queues++) begin
+            order = (queues == 2) ? '{LEAD_A, LEAD_B} : '{LEAD_A, LEAD_B, LEAD_C};
+            lead_words.delete();
+            lead_beats.delete();
+            for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead++)
+                lead_window(order, lead, 1'b0, lead % 2 == 0, worst);
+            for (int lead = LEAD_LEAST; lead <= PAIR_LEAD_MOST; lead++)
+                lead_window(order, lead, 1'b1, lead % 2 == 1, worst);
+
+            // every lead swept, with every word and beat count
+            for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead++)
+                if (!lead_words.exists(lead) || lead_words[lead] != 'hF || lead_beats[lead] != 'h1F)
+                    fail($sformatf("bench: %0d-queue rotation at lead %0d started grants in words %4b with beats %5b (8 to 4)",
+                                   queues, lead, lead_words.exists(lead) ? lead_words[lead] : 0,
+                                   lead_beats.exists(lead) ? lead_beats[lead] : 0));
+            note($sformatf("request leads: %0d-queue rotation done", queues));
+        end
+        note($sformatf("request leads: %0d pairs held from the request before, worst %0d idle cycles below lead %0d",
+                       lead_held_pairs, lead_worst_below, IDLE_FREE_LEAD));
+        if (lead_held_pairs == 0)
+            fail("bench: the lead sweep measured no request held from the one before");
+
+        // Leave the sweep's late requests out of switch_idle_late_cycles, since check_leads
+        // bounds them by their lead
+        switch_idle_late = late_before;
+    endtask
