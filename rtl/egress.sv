@@ -25,6 +25,9 @@ module egress #(
     // Queue manager
     output logic         lookup_valid,
     output logic [7:0]   lookup_queue,
+    output logic         lookup_forward,
+    output logic [8:0]   lookup_forward_block,
+    output logic [5:0]   lookup_forward_offset,
     input  logic         lookup_ready,
     input  logic         lookup_result_valid,
     input  logic [8:0]   lookup_cursor_block,
@@ -44,6 +47,7 @@ module egress #(
     output logic [8:0]   next_read_block,
     input  logic         next_read_grant,
     input  logic [15:0]  next_read_data,
+    output logic         next_read_waiting,
     input  logic         command_start,
     input  logic         command_hold,
     input  logic         rewind_mark,
@@ -261,15 +265,38 @@ module egress #(
         end
     end
 
+    // Position left by the newest waiting transmit update of the request's queue
+    // The cursor moves to the next block when the grant sent its block to the end. When that block
+    // was the grant's tail, only the queue manager can tell whether an enqueue has linked a
+    // successor since, so such an update is not forwarded.
+    logic       spare_of_request;
+    logic       forward_block_end;
+    logic       forward_next_valid;
+    logic [8:0] forward_block;
+    logic [5:0] forward_offset;
+    logic [8:0] forward_next;
+    logic       update_forward_ok;
+
+    assign spare_of_request   = spare_valid_q && spare_queue_q == request_queue_q;
+    assign forward_block_end  = spare_of_request ? spare_block_end_q : update_block_end_q;
+    assign forward_next_valid = spare_of_request ? spare_next_valid_q : update_next_valid_q;
+    assign forward_block      = spare_of_request ? spare_block_q : update_block_q;
+    assign forward_offset     = spare_of_request ? spare_offset_q : update_offset_q;
+    assign forward_next       = spare_of_request ? spare_next_q : update_next_q;
+    assign update_forward_ok  = !forward_block_end || forward_next_valid;
+
     // Lookups two cycles apart at most, and only when the result has a place to go
     // A request taken while a command of its queue holds requests waits for that command's table write.
-    // A lookup that reads its position from the tables waits for a transmit update of its queue
-    assign update_of_request = (update_valid_q && update_queue_q == request_queue_q)
-                               || (spare_valid_q && spare_queue_q == request_queue_q);
+    // A lookup whose queue has a transmit update waiting takes the position from that update, or
+    // waits for it when the update cannot be forwarded.
+    assign update_of_request = (update_valid_q && update_queue_q == request_queue_q) || spare_of_request;
+    assign lookup_forward    = update_of_request && !lookup_continue && !lookup_link;
     assign lookup_valid = request_valid_q && !(request_held_q && command_hold)
                           && !lookup1_valid_q && slots_free && !lookup_wait
-                          && !(update_of_request && !lookup_continue && !lookup_link);
+                          && !(lookup_forward && !update_forward_ok);
     assign lookup_queue = request_queue_q;
+    assign lookup_forward_block  = forward_block_end ? forward_next : forward_block;
+    assign lookup_forward_offset = forward_block_end ? 6'd0 : forward_offset;
     assign lookup_issue = lookup_valid && lookup_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -623,6 +650,12 @@ module egress #(
             next_read_block = queued_cursor_q;
         end
     end
+
+    // Entry reads that the queue manager's last pass must not displace
+    // The table result's own read is stood for by its valid flag, which comes from a register, so
+    // that the lookup's table path does not reach the queue manager's slot choice.
+    assign next_read_waiting = lookup_result_valid || request_current || request_following || request_pending
+                               || request_pending_next || request_queued || request_queued_next;
 
     // ------------------------------------------------------------------
     // Sequencer next state

@@ -50,6 +50,9 @@ module queue_manager (
     // Egress
     input  logic        lookup_valid,
     input  logic [7:0]  lookup_queue,
+    input  logic        lookup_forward,
+    input  logic [8:0]  lookup_forward_block,
+    input  logic [5:0]  lookup_forward_offset,
     output logic        lookup_ready,
     output logic        lookup_result_valid,
     output logic [8:0]  lookup_cursor_block,
@@ -69,6 +72,7 @@ module queue_manager (
     input  logic [8:0]  next_read_block,
     output logic        next_read_grant,
     output logic [15:0] next_read_data,
+    input  logic        next_read_waiting,
     output logic        command_start,
     output logic        command_hold,
     output logic        rewind_mark,
@@ -168,6 +172,9 @@ module queue_manager (
     logic        stage1_next_valid_q;
     logic [8:0]  stage1_update_next_q;
     logic [8:0]  stage1_next_address_q;
+    logic        stage1_forward_q;
+    logic [8:0]  stage1_forward_block_q;
+    logic [5:0]  stage1_forward_offset_q;
     logic [2:0]  stage2_op_q;
     logic [7:0]  stage2_queue_q;
     logic [8:0]  stage2_first_q;
@@ -179,6 +186,9 @@ module queue_manager (
     logic        stage2_next_valid_q;
     logic [8:0]  stage2_update_next_q;
     logic [8:0]  stage2_next_address_q;
+    logic        stage2_forward_q;
+    logic [8:0]  stage2_forward_block_q;
+    logic [5:0]  stage2_forward_offset_q;
 
     // Capture registers at the macro pins
     logic        table_read_done_q;
@@ -283,13 +293,18 @@ module queue_manager (
     assign command_overdue = command_passed_q[2];
     assign command_ahead   = command_request && (command_first_ahead || command_overdue);
 
+    // The last pass also reads port B, so it waits while the egress has an entry read to make
+    logic command_port_free;
+
+    assign command_port_free = (command_state_q != COMMAND_LAST) || !next_read_waiting;
+
     // Enqueue, lookup, transmit update, then commands in the slots left. The egress holds back a
-    // lookup that reads the tables while a transmit update of its queue waits.
+    // lookup whose transmit update of its queue waits and cannot be forwarded.
     assign select_enqueue = pipe_open && enqueue_valid;
     assign select_lookup  = pipe_open && !enqueue_valid && lookup_valid && !command_ahead;
     assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead;
     assign select_command = pipe_open && !enqueue_valid && command_request
-                            && (command_ahead || (!lookup_valid && !update_valid));
+                            && (command_ahead || (!lookup_valid && !update_valid && command_port_free));
 
     assign update_ready = select_update;
     assign lookup_ready = select_lookup;
@@ -480,6 +495,9 @@ module queue_manager (
             stage1_next_valid_q   <= 1'b0;
             stage1_update_next_q  <= '0;
             stage1_next_address_q <= '0;
+            stage1_forward_q      <= 1'b0;
+            stage1_forward_block_q  <= '0;
+            stage1_forward_offset_q <= '0;
             stage2_op_q           <= OP_NONE;
             stage2_queue_q        <= '0;
             stage2_first_q        <= '0;
@@ -491,6 +509,9 @@ module queue_manager (
             stage2_next_valid_q   <= 1'b0;
             stage2_update_next_q  <= '0;
             stage2_next_address_q <= '0;
+            stage2_forward_q      <= 1'b0;
+            stage2_forward_block_q  <= '0;
+            stage2_forward_offset_q <= '0;
         end else begin
             stage1_op_q           <= select_op;
             stage1_queue_q        <= select_queue;
@@ -503,6 +524,9 @@ module queue_manager (
             stage1_next_valid_q   <= update_next_valid;
             stage1_update_next_q  <= update_next;
             stage1_next_address_q <= select_next_address;
+            stage1_forward_q      <= select_lookup && lookup_forward;
+            stage1_forward_block_q  <= lookup_forward_block;
+            stage1_forward_offset_q <= lookup_forward_offset;
             stage2_op_q           <= stage1_op_q;
             stage2_queue_q        <= stage1_queue_q;
             stage2_first_q        <= stage1_first_q;
@@ -514,6 +538,9 @@ module queue_manager (
             stage2_next_valid_q   <= stage1_next_valid_q;
             stage2_update_next_q  <= stage1_update_next_q;
             stage2_next_address_q <= stage1_next_address_q;
+            stage2_forward_q      <= stage1_forward_q;
+            stage2_forward_block_q  <= stage1_forward_block_q;
+            stage2_forward_offset_q <= stage1_forward_offset_q;
         end
     end
 
@@ -571,11 +598,37 @@ module queue_manager (
     assign current_blocks = current_counts[25:16];
     assign current_offset = current_counts[31:26];
 
+    // Position of a lookup
+    // A position that the egress forwards from an unwritten transmit update is newer than every
+    // write here, so it replaces the capture and the writes are passed over. The flag gates the
+    // write selects rather than a select after them, to keep it off the path to port B.
+    logic        lookup_forwarded;
+    logic [15:0] lookup_position;
+
+    assign lookup_forwarded = stage2_forward_q;
+
+    always_comb begin
+        if (lookup_forwarded) begin
+            lookup_position = {1'b0, stage2_forward_block_q, stage2_forward_offset_q};
+        end else begin
+            lookup_position = {pointer_capture_q[27], pointer_capture_q[17:9], counts_capture_q[31:26]};
+        end
+        if (!lookup_forwarded && history2_valid_q && history2_queue_q == stage2_queue_q) begin
+            lookup_position = {history2_pointer_q[27], history2_pointer_q[17:9], history2_counts_q[31:26]};
+        end
+        if (!lookup_forwarded && history1_valid_q && history1_queue_q == stage2_queue_q) begin
+            lookup_position = {history1_pointer_q[27], history1_pointer_q[17:9], history1_counts_q[31:26]};
+        end
+        if (!lookup_forwarded && write_valid_q && write_queue_q == stage2_queue_q) begin
+            lookup_position = {write_pointer_q[27], write_pointer_q[17:9], write_counts_q[31:26]};
+        end
+    end
+
     // Lookup result to the egress
     assign lookup_result_valid  = (stage2_op_q == OP_LOOKUP);
-    assign lookup_cursor_block  = current_cursor;
-    assign lookup_cursor_offset = current_offset;
-    assign lookup_at_end        = current_at_end;
+    assign lookup_cursor_block  = lookup_position[14:6];
+    assign lookup_cursor_offset = lookup_position[5:0];
+    assign lookup_at_end        = lookup_position[15];
     assign lookup_tail_block    = current_tail;
     assign lookup_empty         = (current_blocks == 10'd0);
 

@@ -202,6 +202,9 @@ module txb #(
     // Egress and queue manager
     logic         lookup_valid;
     logic [7:0]   lookup_queue;
+    logic         lookup_forward;
+    logic [8:0]   lookup_forward_block;
+    logic [5:0]   lookup_forward_offset;
     logic         lookup_ready;
     logic         lookup_result_valid;
     logic [8:0]   lookup_cursor_block;
@@ -219,6 +222,7 @@ module txb #(
     logic [8:0]   next_read_block;
     logic         next_read_grant;
     logic [15:0]  next_read_data;
+    logic         next_read_waiting;
     logic         command_start;
     logic         command_hold;
     logic         rewind_mark;
@@ -569,6 +573,9 @@ module txb #(
         .free_ready           (free_ready),
         .lookup_valid         (lookup_valid),
         .lookup_queue         (lookup_queue),
+        .lookup_forward       (lookup_forward),
+        .lookup_forward_block (lookup_forward_block),
+        .lookup_forward_offset (lookup_forward_offset),
         .lookup_ready         (lookup_ready),
         .lookup_result_valid  (lookup_result_valid),
         .lookup_cursor_block  (lookup_cursor_block),
@@ -588,6 +595,7 @@ module txb #(
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
+        .next_read_waiting    (next_read_waiting),
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
@@ -629,6 +637,9 @@ module txb #(
         .m_axis_tready        (m_axis_tready),
         .lookup_valid         (lookup_valid),
         .lookup_queue         (lookup_queue),
+        .lookup_forward       (lookup_forward),
+        .lookup_forward_block (lookup_forward_block),
+        .lookup_forward_offset (lookup_forward_offset),
         .lookup_ready         (lookup_ready),
         .lookup_result_valid  (lookup_result_valid),
         .lookup_cursor_block  (lookup_cursor_block),
@@ -648,6 +659,7 @@ module txb #(
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
         .next_read_data       (next_read_data),
+        .next_read_waiting    (next_read_waiting),
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
