@@ -195,7 +195,7 @@ The table cursor of a queue is behind while a grant of that queue is in flight, 
    * - further ahead, with grants of other queues or grants of its own queue that send nothing between
      - from the end position that the sequencer hands over when that grant finishes
    * - finished, update not yet written
-     - from the tables, once the update has entered them, with the update forwarded
+     - from the newest waiting update, which the egress sends with the lookup, or from the tables once the update has entered them when that grant ended at the end of its tail block
    * - a lookup of the queue with a nonzero budget still in the table pipeline
      - the lookup waits until that result has arrived, at most 2 cycles
 
@@ -208,7 +208,7 @@ A rewind of a queue marks every grant of that queue then in flight as rewound. A
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup that takes its position from the tables is held back while a transmit update of its queue waits. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is held back only when the update's grant ended at the end of its tail block. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1
@@ -234,7 +234,7 @@ The pointer and count tables are read and written together, one queue per cycle.
      - at most 3: one entry per block streamed, and the cursor entry and its successor for a grant looked up from the tables
      - at least 1 for the walk, and one read per acknowledge for its last pass
 
-Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
+Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The last pass is issued only in a cycle in which the egress has no entry read waiting, unless it has been passed over four times. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
 
 * The transmit update carries the successor that the sequencer read, so the update reads the RAM only in the tail-moved case above.
 * A grant that continues an earlier grant takes the entries that grant holds.
@@ -242,7 +242,7 @@ Port B of the next-pointer RAM serves, in this order, the table pipeline (a tran
 
 A read is never issued on the edge that writes the same entry. Ingress block entries and enqueue links share port A through a two-entry queue, which an enqueue link passes. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
 
-Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
+Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass unless the egress has a read waiting), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
 
 Hazard rules
 ------------
@@ -252,7 +252,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
 * An enqueue is committed only after the SDU's last word has been written.
 * A lookup of a queue with a grant in flight takes its position from the newest grant of that queue, as *Lookup forwarding* states, and never from the tables.
-* A lookup that takes its position from the tables is issued only while no transmit update of its queue waits in the egress.
+* A lookup of a queue with a transmit update waiting in the egress takes its position from the newest such update. It is issued only after that update has entered the tables when the grant ended at the end of its tail block, because only the tables tell whether an enqueue has linked a successor since.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
