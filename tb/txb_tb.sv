@@ -1209,8 +1209,11 @@ module txb_tb #(
 
         // The port may take the request at the first or the second edge that sees it
         // high, so a core reset between those two edges may find it started or not.
-        if (access_open && reg_req && rst_core_n)
+        if (access_open && reg_req && rst_core_n) begin
+            if (access_edges == 0 && reg_we)
+                $display("TXN %0d REGSTART write addr=%02h data=%08h reg_edge=%0d", cycle, reg_addr, reg_wdata, reg_cycle);
             access_edges++;
+        end
         previous_ack = reg_ack;
     end
 
