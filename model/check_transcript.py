@@ -81,6 +81,15 @@ def check(lines):
 
 
 def step(model, cycle, kind, rest):
+    if kind != "SDU":
+        model.start_drain_by(cycle)
+    if kind == "REGSTART":
+        direction, text = rest.split(None, 1)
+        found = fields_of(text, ["addr", "data", "reg_edge"])
+        if direction != "write":
+            raise ValueError("a start line for a read")
+        int(found["reg_edge"])
+        return model.register_start(cycle, int(found["addr"], 16), int(found["data"], 16))
     if kind == "SDU":
         found = fields_of(rest, ["dest", "keep", "data"])
         dests = [int(dest, 16) for dest in found["dest"].split(",")]

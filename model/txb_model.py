@@ -9,6 +9,10 @@ COUNTER_LIMIT = 0xFFFF
 # freed blocks serve a beat from this many edges after the acknowledge's response
 FREE_SETTLE_CYCLES = 5
 
+# edges from the first clk_core edge after the clk_reg edge that starts a POWER_DOWN
+# write (edge 1) to the drain's start (edge 5), in simulation
+DRAIN_START_EDGES = 4
+
 # FREE_COUNT leaves out the blocks that ingress holds for the next SDUs
 INGRESS_HELD_BLOCKS = 2
 
@@ -98,6 +102,7 @@ class Queue:
 
     def __init__(self):
         self.sdus = []
+        self.upper = []
         self.head = 0
         self.cursor_index = 0
         self.cursor_offset = 0
@@ -113,6 +118,19 @@ class Queue:
 
     def held_blocks(self):
         return sum(blocks_of(len(payload)) for payload in self.held())
+
+    def held_upper(self):
+        """Upper blocks held from the head, or None when the bank of a held SDU is unknown."""
+        shares = self.upper[self.head:]
+        return None if None in shares else sum(shares)
+
+    def held_lower_known(self):
+        return sum(blocks_of(len(payload)) - upper for (payload, _), upper in zip(self.sdus[self.head:], self.upper[self.head:])
+                   if upper is not None)
+
+    def upper_between(self, start, end):
+        shares = self.upper[start:end]
+        return None if None in shares else sum(shares)
 
     def held_at(self, cycle, same_cycle=True):
         """Bytes and blocks held from the head, counting SDUs committed by a cycle."""
@@ -172,7 +190,11 @@ class TransmitBuffer:
         self.command_open = None
         self.responses = []
         self.unanswered_blocks = 0
+        self.unanswered_upper = 0
+        self.unanswered_unknown = 0
         self.settling = []
+        self.drain_edge = None
+        self.drained = None
         self.drops = 0
         self.overflows = 0
         self.ack_errors = 0
@@ -237,25 +259,83 @@ class TransmitBuffer:
             self.drops = min(self.drops + 1, COUNTER_LIMIT)
             self.counter_events.append((cycle, "drop"))
             return "dropped"
+        # the first beat came no later than one cycle per beat before the last
+        first = cycle - (len(beats) - 1)
+        needed = blocks_of(len(payload))
+        self.start_drain_by(first)
         if self.upper_known:
-            # the first beat came no later than one cycle per beat before the last
-            first = cycle - (len(beats) - 1)
-            needed = blocks_of(len(payload))
             # Blocks still being fetched at the latest first beat could not serve it either
             if needed > self.free_blocks(first):
                 self.overflows = min(self.overflows + 1, COUNTER_LIMIT)
                 self.counter_events.append((cycle, "overflow"))
                 return "overflow"
+        upper = self.upper_share(first, needed)
         self.queue(dest).sdus.append((bytes(payload), cycle))
+        self.queue(dest).upper.append(upper)
         return "queued"
 
     def free_blocks(self, cycle, settled=True):
         """Blocks that an SDU can take at a cycle. Blocks of an acknowledge are free only
         from its response, and serve a beat only from FREE_SETTLE_CYCLES after it."""
-        free = LOWER_BLOCKS + self.upper_capacity - self.held_blocks() - self.unanswered_blocks
+        capacity, settling = self.upper_capacity, self.settling
+        if self.drained and cycle <= self.drain_edge + 1:
+            capacity, settling = self.drained
+        free = LOWER_BLOCKS + capacity - self.held_blocks() - self.unanswered_blocks
         if settled:
-            free -= sum(blocks for usable, blocks in self.settling if usable > cycle)
+            free -= sum(blocks for usable, blocks, _ in settling if usable > cycle)
         return free
+
+    def upper_share(self, first, needed):
+        """Upper blocks of an SDU stored now, or None when the allocation leaves it open.
+
+        Lower and upper blocks alternate while both banks hold free ones, so the share is
+        known only when one bank has none left."""
+        if self.upper_known and self.upper_capacity == 0:
+            return 0
+        if not self.upper_known:
+            return None
+        if self.drained is not None:
+            # a beat in the drain's first cycle can still take an upper spare
+            return 0 if first > self.drain_edge + 1 else None
+        queues = self.queues.values()
+        if sum(queue.held_lower_known() for queue in queues) >= LOWER_BLOCKS:
+            return needed
+        held_upper = [queue.held_upper() for queue in queues]
+        if None not in held_upper and sum(held_upper) >= self.upper_capacity:
+            return 0
+        return None
+
+    # drain
+
+    def start_drain_by(self, cycle):
+        """Take the free upper blocks out once the drain's first cycle, which ends at edge D+1, has passed."""
+        if self.drain_edge is None or self.drained is not None or cycle <= self.drain_edge + 1:
+            return
+        held = [queue.held_upper() for queue in self.queues.values()]
+        if None in held or self.unanswered_unknown or any(upper is None for _, _, upper in self.settling):
+            # the banks of the free blocks are unknown, so capacity is left unchecked until the switch opens
+            self.drained = False
+            self.upper_known = False
+            return
+        self.drained = (self.upper_capacity, list(self.settling))
+        self.upper_capacity = sum(held) + self.unanswered_upper
+        self.settling = [(usable, blocks - upper, 0) for usable, blocks, upper in self.settling]
+
+    def blocks_freed(self, answered, blocks, upper):
+        """Enter the blocks of an acknowledge into the free list at its response.
+
+        Once the drain has started, its upper blocks are taken out instead."""
+        if self.drained and upper is not None:
+            self.upper_capacity -= upper
+            blocks -= upper
+            upper = 0
+        self.settling.append((answered + FREE_SETTLE_CYCLES, blocks, upper))
+
+    def unanswered_add(self, upper, sign):
+        if upper is None:
+            self.unanswered_unknown += sign
+        else:
+            self.unanswered_upper += sign * upper
 
     # egress
 
@@ -348,7 +428,8 @@ class TransmitBuffer:
             self.responses.append((op, number, 0, 0, 1))
             return closed
         record = {"op": op, "queue": number, "count": count, "cycle": cycle, "rewound": queue.rewound,
-                  "expected": None, "actual": None, "choices": None}
+                  "expected": None, "actual": None, "choices": None,
+                  "upper": None, "head": queue.head}
         self.responses.append(record)
         if op == OP_REWIND:
             queue.rewound = True
@@ -410,11 +491,14 @@ class TransmitBuffer:
         chosen = choices[0]
         if record["actual"] is not None:
             chosen = next((choice for choice in choices if choice[0] == tuple(record["actual"][0])), chosen)
+        record["upper"] = queue.upper_between(queue.head, chosen[1]) if len(choices) == 1 else None
+        record["head"] = queue.head
         queue.head = chosen[1]
         queue.settle()
         record["expected"] = chosen[0]
         if record["actual"] is None:
             self.unanswered_blocks += chosen[0][3]
+            self.unanswered_add(record["upper"], 1)
             if len(choices) > 1:
                 record["choices"] = choices
                 record["grants_started"] = queue.grants_started
@@ -422,7 +506,7 @@ class TransmitBuffer:
                 self.count_ack_error(cycle, chosen[0][4])
             return None
         fields, answered = record["actual"]
-        self.settling.append((answered + FREE_SETTLE_CYCLES, chosen[0][3]))
+        self.blocks_freed(answered, chosen[0][3], record["upper"])
         return self.compare_response(fields, [choice[0] for choice in choices])
 
     def count_ack_error(self, cycle, error):
@@ -455,9 +539,10 @@ class TransmitBuffer:
         if expected["op"] != OP_ACK:
             return self.compare_response(fields, expected["expected"])
         self.unanswered_blocks -= expected["expected"][3]
+        self.unanswered_add(expected["upper"], -1)
         if expected["choices"]:
             return self.settle_choice(expected, fields, cycle)
-        self.settling.append((cycle + FREE_SETTLE_CYCLES, expected["expected"][3]))
+        self.blocks_freed(cycle, expected["expected"][3], expected["upper"])
         return self.compare_response(fields, expected["expected"])
 
     def settle_choice(self, record, fields, cycle):
@@ -473,7 +558,7 @@ class TransmitBuffer:
         queue.settle()
         record["expected"] = chosen[0]
         self.count_ack_error(record["cycle"], chosen[0][4])
-        self.settling.append((cycle + FREE_SETTLE_CYCLES, chosen[0][3]))
+        self.blocks_freed(cycle, chosen[0][3], queue.upper_between(record["head"], chosen[1]))
         return None
 
     # memory BIST
@@ -515,6 +600,8 @@ class TransmitBuffer:
         self.queues = {}
         self.responses = []
         self.unanswered_blocks = 0
+        self.unanswered_upper = 0
+        self.unanswered_unknown = 0
         self.settling = []
         if left:
             self.open_grants = []
@@ -557,6 +644,9 @@ class TransmitBuffer:
                 # the bank is off once the switch opens, after a drain, a time-out or a reset
                 self.upper_capacity = 0
                 self.upper_known = True
+                self.drain_edge = None
+                self.drained = None
+                self.settling = [(usable, blocks - (upper or 0), 0) for usable, blocks, upper in self.settling]
             elif value:
                 self.upper_known = False
         elif name == "pwr_good":
@@ -577,6 +667,16 @@ class TransmitBuffer:
 
     # a register access may still be unseen by the port this many cycles after reg_req rises
     START_WINDOW = 7
+
+    def register_start(self, cycle, address, data):
+        """Note a write at the clk_reg edge that starts it; cycle is edge 1 of its crossing."""
+        if self.core_in_reset or address != REG_CONTROL or not data & CONTROL_POWER_DOWN:
+            return None
+        # a power-down is accepted only while the bank is on and no drain or BIST runs
+        if self.pwr_sw_en and not self.test_mode and self.upper_known and self.upper_capacity == UPPER_BLOCKS \
+                and self.drain_edge is None and self.bist_closed is None:
+            self.drain_edge = cycle + DRAIN_START_EDGES
+        return None
 
     def register_write(self, cycle, address, data, start):
         if self.core_in_reset:
