@@ -458,7 +458,14 @@ its next transfer boundary, so the one SDU in progress when ``BIST_START``
 takes effect may end after the write, and a BIST run accepted while a queue
 surely held data is a fault. The model ends a BIST run when ``BIST_BUSY``
 clears and drops the queues then, because ``READY`` returns only after the
-initialization.
+initialization. A drain starts at ``clk_core`` edge 5 counted from the
+``clk_reg`` edge that the ``REGSTART`` line of a ``POWER_DOWN`` write gives
+(*Transmit buffer interface*, Register port), and from its first cycle on
+the model takes out every free upper block and every upper block freed later.
+The last free block, an upper one, therefore serves only a beat at edges 5 to
+D+1 after its response, where D is the drain's starting edge. The bank of an SDU's blocks is known only when one bank
+had no free block as the SDU was stored, and when a drain finds free blocks
+of unknown bank the model leaves capacity unchecked until ``pwr_sw_en`` falls.
 
 The table gives the transcripts of ``make sim`` on the RTL of commit
 f2c598c (identifier revision 0x03), checked by the model before and after
@@ -532,6 +539,10 @@ short hand-written transcripts.
    * - ``transcript_free_count``
      - ``FREE_COUNT`` counts the two blocks that the ingress holds
      - cycle 336
+   * - ``transcript_drain_last_block``
+     - a rewind reports the SDU whose first beat came after the drain's first
+       cycle took the last free block, an upper one, out
+     - cycle 3078
 
 Each planted transcript agrees with the model once its fault is corrected.
 
