@@ -171,7 +171,7 @@ Mutant 105 removes the core reset of ``active_rewound_q``, which drops the trans
 What was not checked
 --------------------
 
-The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. No case was built for the drain start of mutant 8, where the captured upper block and the drain's first cycle coincide. Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks run in the four-state simulator only, in ``make check-bist``, and are not part of the sign-off bench.
+The verdicts of "not observable" rest on the arguments above and on the transactions of the 12 runs. Only mutant 102 has a proof, made on release 1.0. The drain start of mutant 8 is now caught by ``drain_last_block`` (see below). Mutant 99 rests on macros that are free of faults and behave as the kit's model does. The macro pin checks run in the four-state simulator only, in ``make check-bist``, and are not part of the sign-off bench.
 
 Mutant 8, caught at a drain's start
 -----------------------------------
