@@ -55,9 +55,9 @@ module txb_tb #(
     // limitation, not a promise.
     localparam int SHORT_IDLE_LIMIT = 4;
 
-    // edges from a request's acceptance to the last beat of the grant ahead of it, at least,
-    // for the grant to be promised no idle cycle
-    localparam int REQUEST_LEAD = 14;
+    // Edges from a request's acceptance to the last beat of the grant ahead of it, at least,
+    // for the grant to be promised no idle cycle. A request held from the one before meets it.
+    localparam int REQUEST_LEAD = 9;
 
     // A rewind holds the later requests of its queue until its table write. Its idle cycles
     // are counted over every grant from its accepting edge to the last beat of the first
@@ -906,11 +906,6 @@ module txb_tb #(
     span_t partial_arrivals [$];
     int switch_idle_short = 0;
     int switch_idle_rewind = 0;
-
-    // Worst idle cycles of grants of 4 beats or more that were measured in every respect but
-    // the request timing, because the request port did not take their request early enough.
-    // For information only.
-    int switch_idle_late = 0;
 
     // ingress
     always @(posedge clk_core) begin
@@ -1987,6 +1982,10 @@ module txb_tb #(
         return (first > second) ? first : second;
     endfunction
 
+    function automatic int smaller(int first, int second);
+        return (first < second) ? first : second;
+    endfunction
+
     function automatic void open_window();
         window_grants.delete();
         partial_arrivals.delete();
@@ -2033,7 +2032,6 @@ module txb_tb #(
         pair_class_t promised;
         pair_class_t short_kind;
         pair_class_t held_kind;
-        pair_class_t late_kind;
         int rewinds;
         int rewind_worst;
         int skipped;
@@ -2041,7 +2039,6 @@ module txb_tb #(
         promised = '{0, 0, 0};
         short_kind = '{0, 0, 0};
         held_kind = '{0, 0, 0};
-        late_kind = '{0, 0, 0};
         skipped = 0;
         for (int index = 1; index < window_grants.size(); index++) begin
             int gap;
@@ -2051,10 +2048,6 @@ module txb_tb #(
             string kind;
             if (!pair_measured(index)) begin
                 skipped++;
-                if (window_regular(index - 1) && window_regular(index) && pair_hold(index) < 0
-                    && !window_chained(index) && index > 0 && window_grants[index - 1].whole && window_grants[index].whole
-                    && !partial_arrival(window_grants[index - 1].accepted, window_grants[index].last))
-                    add_pair(late_kind, grant_idle(index), index);
                 continue;
             end
             gap = int'(window_grants[index].first - window_grants[index - 1].last) - 1;
@@ -2125,8 +2118,7 @@ module txb_tb #(
               $sformatf(", %0d short with at most %0d, %0d rewinds with at most %0d in all", short_kind.pairs,
                         short_kind.worst, rewinds, rewind_worst),
               $sformatf(", %0d after a holding acknowledge with at most %0d, %0d not measured", held_kind.pairs,
-                        held_kind.worst, skipped),
-              $sformatf(" (%0d of them only for late requests, with at most %0d)", late_kind.pairs, late_kind.worst)});
+                        held_kind.worst, skipped)});
         if (window_grants.size() > 0 && window_grants[0].last - window_grants[0].first + 1 > window_grants[0].beats)
             note($sformatf("%s: first grant (offset %0d) after the idle egress has %0d idle cycles inside", what,
                            window_grants[0].offset,
@@ -2148,7 +2140,6 @@ module txb_tb #(
         promised_judged += promised.pairs;
         switch_idle_short = larger(switch_idle_short, short_kind.worst);
         switch_idle_rewind = larger(switch_idle_rewind, rewind_worst);
-        switch_idle_late = larger(switch_idle_late, late_kind.worst);
         return promised.worst;
     endfunction
 
@@ -2244,7 +2235,6 @@ module txb_tb #(
         block_switch_pairs = 0;
         switch_idle_short = 0;
         switch_idle_rewind = 0;
-        switch_idle_late = 0;
         start_up();
         if (whole) begin
             send_sdu(3, 64);
@@ -2487,7 +2477,6 @@ module txb_tb #(
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
         $display("FIGURE switch_idle_rewind_cycles %0d", switch_idle_rewind);
-        $display("FIGURE switch_idle_late_cycles %0d", switch_idle_late);
 
         if (whole) begin
             // single-block SDUs of four queues back to back
@@ -2501,7 +2490,7 @@ module txb_tb #(
                 for (int q = 90; q < 94; q++)
                     request(q, 64);
             wait_grants();
-            close_block_window("one-block grants of four queues", 4, block_switch_idle, block_switch_pairs);
+            close_block_window("one-block grants of four queues", 7, block_switch_idle, block_switch_pairs);
             empty_all_queues();
 
             // four-beat grants of eight queues while whole-block SDUs arrive
@@ -2521,7 +2510,7 @@ module txb_tb #(
                     send_sdu(120 + count % 2, (count % 3 + 1) * 64);
             join
             wait_grants();
-            close_block_window("four-beat grants of eight queues", 32, block_switch_idle, block_switch_pairs);
+            close_block_window("four-beat grants of eight queues", 63, block_switch_idle, block_switch_pairs);
 
             // a goal over no judged pair is a bench fault, not a pass
             note($sformatf("block switches: %0d promised pairs judged", block_switch_pairs));

@@ -138,27 +138,27 @@
         order = '{ROTATION_A, ROTATION_B};
         beats = '{4};
         plan_rotation(order, beats, 32, 5);
-        run_plan("A, B rotation of 4-beat grants", 0, 0, 1'b1, worst);
+        run_plan("A, B rotation of 4-beat grants", 31, 0, 1'b1, worst);
         beats = '{5};
         plan_rotation(order, beats, 24, 7);
-        run_plan("A, B rotation of 5-beat grants", 0, 0, 1'b1, worst);
+        run_plan("A, B rotation of 5-beat grants", 23, 0, 1'b1, worst);
         beats = '{8};
         plan_rotation(order, beats, 20, 3);
-        run_plan("A, B rotation of 8-beat grants", 16, 0, 1'b1, worst);
+        run_plan("A, B rotation of 8-beat grants", 19, 0, 1'b1, worst);
         beats = '{4, 4, 5, 8, 4, 5};
         plan_rotation(order, beats, 30, 9);
-        run_plan("A, B rotation of 4-, 5- and 8-beat grants", 5, 0, 1'b1, worst);
+        run_plan("A, B rotation of 4-, 5- and 8-beat grants", 29, 0, 1'b1, worst);
 
         // three queues in rotation and in an irregular order
         order = '{ROTATION_A, ROTATION_B, ROTATION_C};
         beats = '{4, 5, 4, 8};
         plan_rotation(order, beats, 30, 11);
-        run_plan("A, B, C rotation", 22, 0, 1'b1, worst);
+        run_plan("A, B, C rotation", 29, 0, 1'b1, worst);
         order = '{ROTATION_A, ROTATION_B, ROTATION_A, ROTATION_C, ROTATION_B, ROTATION_C, ROTATION_C, ROTATION_A,
                   ROTATION_C, ROTATION_B, ROTATION_B, ROTATION_A};
         beats = '{4, 5, 8, 4, 4};
         plan_rotation(order, beats, 36, 13);
-        run_plan("A, B and C in an irregular order", 16, 0, 1'b1, worst);
+        run_plan("A, B and C in an irregular order", 35, 0, 1'b1, worst);
     endtask
 
     // A request is promised a gapless switch only when it is accepted at least REQUEST_LEAD
@@ -167,12 +167,12 @@
     task automatic request_timing(inout int worst);
         note("request timing: a 4-beat grant requested later and later behind a 16-beat grant");
         plan_begin();
-        for (int lead = 4; lead < 13; lead++) begin
+        for (int lead = 4; lead < 16; lead++) begin
             plan_grant(ROTATION_A, 16, 16);
             plan_grant(ROTATION_B, 4, 16);
         end
         fill_plan();
-        for (int lead = 4; lead < 13; lead++) begin
+        for (int lead = 4; lead < 16; lead++) begin
             int in_time;
             int idle;
             string what;
@@ -245,7 +245,7 @@
         join
         wait_grants();
         wait_response();
-        close_window("A, B rotation with acknowledges and size queries", 16, 0, 0, worst);
+        close_window("A, B rotation with acknowledges and size queries", 47, 0, 0, worst);
         check_start_words("A, B rotation with acknowledges and size queries");
         note($sformatf("rotation with commands: %0d acknowledges or size queries of the rotating queues", acknowledges));
         if (acknowledges < 6)
@@ -295,7 +295,7 @@
         join
         wait_grants();
         rotation_end = window_grants[$].last;
-        close_window("A, B rotation beside an acknowledge of 100 blocks", 0, 0, 0, worst);
+        close_window("A, B rotation beside an acknowledge of 100 blocks", 119, 0, 0, worst);
 
         // Check the walk's time. It reads the 100 blocks and at most one more.
         per_block = (walk - WALK_OVERHEAD + WALK_BLOCKS - 1) / WALK_BLOCKS;
@@ -416,9 +416,6 @@
     localparam int LEAD_INGRESS = 167;
     localparam int LEAD_SIZED = 168;
 
-    // least lead at which a switch has no idle cycle, from the pipeline's stages
-    localparam int IDLE_FREE_LEAD = 10;
-
     // leads swept, and the leads of the first request of a pair sent back to back
     localparam int LEAD_LEAST = 1;
     localparam int LEAD_MOST = 18;
@@ -476,16 +473,16 @@
         end
     endfunction
 
-    // Send each planned request once the grants ahead of it have lead + 1 beats left, or when
-    // the port takes it, if that is later. With pairs set, every second request follows the
-    // one before it at once, as a requester that keeps rd_req_valid high sends it.
-    task automatic send_plan_at_lead(int lead, bit pairs);
+    // Send the planned requests in runs. The first request of a run is sent once the grants
+    // ahead of it have lead + 1 beats left, or when the port takes it, if that is later. The
+    // rest of the run follows at once, as a requester that keeps rd_req_valid high sends it.
+    task automatic send_plan_at_lead(int lead, int run_length);
         int base;
         int ahead;
         base = beats_out;
         ahead = 0;
         foreach (plan_queues[i]) begin
-            if (!pairs || i % 2 == 0)
+            if (i % run_length == 0)
                 while (beats_out - base < ahead - lead - 1)
                     @(negedge clk_core);
             request(plan_queues[i], plan_budgets[i]);
@@ -493,62 +490,101 @@
         end
     endtask
 
+    // pairs and worst idle cycles by lead, over both rotations
+    int lead_pairs [int];
+    int lead_worst [int];
+
     // words (bit per word) and beat counts (bit 0 for 4 beats) of the later grant of each pair,
-    // by the lead measured
+    // by lead, for one rotation
     int lead_words [int];
     int lead_beats [int];
-    int lead_held_pairs;
-    int lead_worst_below;
 
-    // Check the idle cycles of each pair against its lead. From IDLE_FREE_LEAD on there must
-    // be none, and below it at most IDLE_FREE_LEAD less the lead. A request held from the
-    // request before it must see none at any lead.
+    // Leads of held requests by the beats of the grant ahead, for the second request of a
+    // burst and for the requests after it
+    int burst_least [int];
+    int burst_most [int];
+    int steady_least [int];
+    int steady_most [int];
+    int lead_held_pairs;
+
+    // Check the idle cycles of each pair against its lead. From REQUEST_LEAD on there must be
+    // none, and below it at most REQUEST_LEAD less the lead. A request held from the request
+    // before it must be accepted at least REQUEST_LEAD edges ahead and see no idle cycle.
     function automatic void check_leads(string what);
         for (int index = 1; index < window_grants.size(); index++) begin
             int lead;
             int idle;
+            int ahead;
             int words;
             int beats;
             lead = int'(window_grants[index - 1].last - window_grants[index].accepted);
             idle = grant_idle(index);
+            ahead = window_grants[index - 1].beats;
             if (!window_grants[index - 1].whole || !window_grants[index].whole || window_grants[index].beats < 4
-                || window_grants[index - 1].beats < 4) begin
+                || ahead < 4) begin
                 fail($sformatf("bench: %s has a pair outside the sweep, %s", what, pair_text(index)));
                 continue;
             end
+
+            // record the pair
+            lead_pairs[lead] = lead_pairs.exists(lead) ? lead_pairs[lead] + 1 : 1;
+            lead_worst[lead] = lead_worst.exists(lead) ? larger(lead_worst[lead], idle) : idle;
             words = lead_words.exists(lead) ? lead_words[lead] : 0;
             beats = lead_beats.exists(lead) ? lead_beats[lead] : 0;
             lead_words[lead] = words | (1 << (window_grants[index].offset / 16));
             if (window_grants[index].beats <= 8)
                 lead_beats[lead] = beats | (1 << (window_grants[index].beats - 4));
+
+            // held requests
             if (held_request.exists(window_grants[index].accepted)) begin
                 lead_held_pairs++;
+                if (held_request.exists(window_grants[index - 1].accepted)) begin
+                    steady_least[ahead] = steady_least.exists(ahead) ? smaller(steady_least[ahead], lead) : lead;
+                    steady_most[ahead] = steady_most.exists(ahead) ? larger(steady_most[ahead], lead) : lead;
+                end else begin
+                    burst_least[ahead] = burst_least.exists(ahead) ? smaller(burst_least[ahead], lead) : lead;
+                    burst_most[ahead] = burst_most.exists(ahead) ? larger(burst_most[ahead], lead) : lead;
+                end
+                if (lead < REQUEST_LEAD)
+                    fail($sformatf("%s: request held from the one before accepted only %0d edges before the last beat ahead at cycle %0d, %s, at least %0d promised",
+                                   what, lead, window_grants[index].accepted, pair_text(index), REQUEST_LEAD));
                 if (idle > 0)
                     fail($sformatf("%s: %0d idle cycles %s, request held from the one before and accepted %0d edges before the last beat ahead at cycle %0d",
                                    what, idle, pair_text(index), lead, window_grants[index].accepted));
             end
-            if (lead >= IDLE_FREE_LEAD && idle > 0)
+
+            // bounds by lead
+            if (lead >= REQUEST_LEAD && idle > 0)
                 fail($sformatf("%s: %0d idle cycles %s, request accepted %0d edges before the last beat ahead", what, idle,
                                pair_text(index), lead));
-            if (lead < IDLE_FREE_LEAD && idle > IDLE_FREE_LEAD - lead)
+            if (lead < REQUEST_LEAD && idle > REQUEST_LEAD - lead)
                 fail($sformatf("%s: %0d idle cycles %s, request accepted %0d edges before the last beat ahead, at most %0d",
-                               what, idle, pair_text(index), lead, IDLE_FREE_LEAD - lead));
-            if (lead < IDLE_FREE_LEAD)
-                lead_worst_below = larger(lead_worst_below, idle);
+                               what, idle, pair_text(index), lead, REQUEST_LEAD - lead));
         end
     endfunction
 
-    // One window of a rotation at a lead, with acknowledges of sent data and size queries
-    // running, and whole-block SDUs of another queue arriving when ingress is set
-    task automatic lead_window(int order [$], int lead, bit pairs, bit ingress, inout int worst);
+    // One window of a rotation with its requests sent in runs at a lead, while acknowledges of
+    // sent data and size queries run, and whole-block SDUs of another queue arrive when
+    // ingress is set. Every pair whose request meets REQUEST_LEAD must be judged.
+    task automatic lead_window(int order [$], int lead, int run_length, bit ingress, inout int worst);
         string what;
         bit sending;
         int turn;
-        what = $sformatf("%0d-queue rotation at lead %0d", order.size(), lead);
-        if (pairs)
+        int expected;
+        if (run_length >= LEAD_GRANTS)
+            what = $sformatf("%0d-queue rotation held throughout", order.size());
+        else
+            what = $sformatf("%0d-queue rotation at lead %0d", order.size(), lead);
+        if (run_length == 2)
             what = {what, " in pairs"};
         if (ingress)
             what = {what, " with ingress"};
+        if (run_length >= LEAD_GRANTS || lead >= REQUEST_LEAD)
+            expected = LEAD_GRANTS - 1;
+        else if (run_length == 2)
+            expected = LEAD_GRANTS / 2;
+        else
+            expected = 0;
         plan_lead_rotation(order);
         fill_plan();
         open_window();
@@ -556,7 +592,7 @@
         turn = 0;
         fork
             begin
-                send_plan_at_lead(lead, pairs);
+                send_plan_at_lead(lead, run_length);
                 sending = 1'b0;
             end
             while (sending) begin
@@ -575,31 +611,40 @@
         join
         wait_grants();
         wait_response();
-        close_window(what, 0, 0, 0, worst);
+        close_window(what, expected, 0, 0, worst);
         check_leads(what);
         release_plan();
         if (held_bytes(LEAD_INGRESS) > 0)
             command_done(OP_ACK, LEAD_INGRESS, held_bytes(LEAD_INGRESS));
     endtask
 
-    // Sweep the request lead of rotations of two and three queues
+    // Sweep the request lead of rotations of two and three queues, then hold rd_req_valid
+    // high through whole rotations
     task automatic request_lead_sweep(inout int worst);
         int order [$];
-        int late_before;
+        int idle_free;
+        int free_pairs;
+        string worsts;
         note($sformatf("request leads: rotations at leads %0d to %0d, no idle cycle from lead %0d", LEAD_LEAST, LEAD_MOST,
-                       IDLE_FREE_LEAD));
-        late_before = switch_idle_late;
+                       REQUEST_LEAD));
         held_request.delete();
+        lead_pairs.delete();
+        lead_worst.delete();
+        burst_least.delete();
+        burst_most.delete();
+        steady_least.delete();
+        steady_most.delete();
         lead_held_pairs = 0;
-        lead_worst_below = 0;
         for (int queues = 2; queues <= 3; queues++) begin
             order = (queues == 2) ? '{LEAD_A, LEAD_B} : '{LEAD_A, LEAD_B, LEAD_C};
             lead_words.delete();
             lead_beats.delete();
             for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead++)
-                lead_window(order, lead, 1'b0, lead % 2 == 0, worst);
+                lead_window(order, lead, 1, lead % 2 == 0, worst);
             for (int lead = LEAD_LEAST; lead <= PAIR_LEAD_MOST; lead++)
-                lead_window(order, lead, 1'b1, lead % 2 == 1, worst);
+                lead_window(order, lead, 2, lead % 2 == 1, worst);
+            lead_window(order, 0, LEAD_GRANTS, 1'b0, worst);
+            lead_window(order, 0, LEAD_GRANTS, 1'b1, worst);
 
             // every lead swept, with every word and beat count
             for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead++)
@@ -609,12 +654,32 @@
                                    lead_beats.exists(lead) ? lead_beats[lead] : 0));
             note($sformatf("request leads: %0d-queue rotation done", queues));
         end
-        note($sformatf("request leads: %0d pairs held from the request before, worst %0d idle cycles below lead %0d",
-                       lead_held_pairs, lead_worst_below, IDLE_FREE_LEAD));
+
+        // report the least lead from which no pair idled
+        idle_free = LEAD_LEAST;
+        foreach (lead_worst[lead])
+            if (lead_worst[lead] > 0 && lead >= idle_free)
+                idle_free = lead + 1;
+        free_pairs = 0;
+        foreach (lead_pairs[lead])
+            if (lead >= idle_free)
+                free_pairs += lead_pairs[lead];
+        worsts = "";
+        for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead++)
+            worsts = {worsts, $sformatf(" %0d", lead_worst.exists(lead) ? lead_worst[lead] : -1)};
+        note($sformatf("request leads: worst idle cycles at leads %0d to %0d:%s", LEAD_LEAST, LEAD_MOST, worsts));
+        note($sformatf("request leads: no idle cycle from lead %0d on, over %0d pairs", idle_free, free_pairs));
+
+        // report the held requests' leads, which every beat count ahead must have
+        for (int beats = 4; beats <= 8; beats++)
+            if (!burst_least.exists(beats) || !steady_least.exists(beats))
+                fail($sformatf("bench: the lead sweep held no request behind a %0d-beat grant %s", beats,
+                               burst_least.exists(beats) ? "after a burst's start" : "at a burst's start"));
+            else
+                note($sformatf("request leads: held behind %0d beats, %0d to %0d edges at a burst's start, %0d to %0d later",
+                               beats, burst_least[beats], burst_most[beats], steady_least[beats], steady_most[beats]));
+        note($sformatf("request leads: %0d pairs held from the request before", lead_held_pairs));
         if (lead_held_pairs == 0)
             fail("bench: the lead sweep measured no request held from the one before");
 
-        // Leave the sweep's late requests out of switch_idle_late_cycles, since check_leads
-        // bounds them by their lead
-        switch_idle_late = late_before;
     endtask
