@@ -340,8 +340,8 @@ Testbench runs are named by their ``+test`` name.
    * - H5
      - A request accepted as the first beat of a 4-beat grant leaves cannot have its first beat out in time, so 3 idle cycles follow.
      - minor
-     - The promise keeps a condition on when a request is accepted: at least 14 edges before the last beat of the grant ahead. The request port accepts requests 9 to 11 edges ahead of 4- and 5-beat grants, so those switches lie outside the stated promise. Pairs outside it only by this rule showed no idle cycle (``switch_idle_late_cycles`` 0), but the condition was not tightened. Listed as open.
-     - ``latency`` (request lead sweep from 18 down to 6 edges)
+     - The promise keeps a condition on when a request is accepted: at least 9 edges before the last beat of the grant ahead, the least lead at which no switch idles (*Transmit buffer specification*, Queue switch timing). A requester that keeps ``rd_req_valid`` high is accepted at least 9 edges ahead of a 4-beat grant and one more per further beat, so it always meets the condition. The sweep first found a held request 9 edges ahead with an idle cycle. The RTL then had the lookup take its position from its queue's waiting transmit update, and the acknowledge's last pass wait while the egress has a next-pointer read to make, which took two edges off the least lead.
+     - ``request_leads`` and ``latency``: no idle cycle from a lead of 9 edges over 1,107 pairs, one cycle at 8, 529 held requests with none; ``switch_idle_cycles`` 0 over every back-to-back rotation of 4- and 5-beat grants
    * - H6
      - With allocation alternating between the rings, the ingress's spare is an upper block about half the time, and a spare barred by the drain drops ready at the next SDU start.
      - minor

@@ -20,7 +20,7 @@ and supply-loss procedures
 
 What changes at the interface (*Transmit buffer interface*):
 
-- A grant of a queue that returns every other grant, or that follows an acknowledge or size query, no longer costs idle output cycles, as long as each request is accepted at least 14 edges before the last beat of the grant ahead.
+- A grant of a queue that returns every other grant, or that follows an acknowledge or size query, no longer costs idle output cycles, as long as each request is accepted at least 14 edges before the last beat of the grant ahead. If you keep ``rd_req_valid`` high between requests, a request can be accepted only 9 edges ahead, and with release 2.0's RTL such a switch can idle for one cycle. The RTL after release 2.0 lowers the condition to 9 edges, which such requests always meet.
 - An acknowledge deletes only data before the cursor and holds no request. Only the first acknowledge of a queue after a rewind may delete data that has not been sent again, and it holds the later requests of that queue until it has been applied. If your software acknowledges data that was never sent, rewind the queue first.
 - ``s_axis_tready`` falls for at most a block fetch at the start of a power-down, and SDUs take lower and upper blocks in turn while the upper bank is on.
 - A ``BIST_START`` write closes the data ports at their next transfer boundary: an SDU already begun is received whole, and no port accepts a new transfer until ``READY`` returns. BIST is still refused while a queue holds data.

@@ -137,9 +137,11 @@ While a grant streams, up to two further requests are looked up and wait in orde
    * - SDUs
      - the SDUs that the two grants read, and those arriving at the ingress meanwhile, fill whole blocks
    * - request timing
-     - its request was accepted at least 14 edges before the edge that takes the last beat of the grant ahead of it
+     - its request was accepted at least 9 edges before the edge that takes the last beat of the grant ahead of it
    * - commands
      - no rewind of the grant's queue, and no acknowledge of its queue after a rewind (see `Command port`_), was accepted between the request of the grant ahead and the grant's last beat
+
+If you keep ``rd_req_valid`` high from one request to the next, every request meets the request timing. The port takes the second request of a burst two edges after the first, at least 9 edges before the last beat of a 4-beat grant and one edge more for each further beat, and later requests of the burst lead by more. Only a request that you send late, while the grant ahead is already streaming, can miss it.
 
 The first grant after the egress was idle can show one idle cycle after its first beat when its cursor lies in the last word of a block, because its cursor block's entry is read only after the lookup.
 
@@ -152,6 +154,8 @@ Outside the conditions the idle cycles are bounded as follows.
      - Idle cycles of the grant
    * - the grant or the grant ahead of it lasts fewer than 4 beats (a zero grant included)
      - at most 4
+   * - its request was accepted n edges before the last beat of the grant ahead, n from 1 to 8
+     - at most 9 - n
    * - a rewind of a queue in the rotation, counted over all grants from the rewind's accepting edge to the last beat of the first grant of its queue after it
      - at most 3 in all
    * - the first acknowledge of a queue after a rewind, for the first grant of its queue after it

@@ -178,6 +178,61 @@ The first beat of a grant carries the bytes from the cursor to the end of its 16
 
 The read sequencer issues one word per cycle, so a block of four words takes four cycles, and the loop of two registers (the macro's input register and the capture register) leaves two cycles spare. The plan's loop ran from a block register through the RAM and a forwarding select back to the block register, three registers with one cycle spare. Addressing the RAM from the captured successor field removes the block register from the loop, and the spare cycles absorb a lost port B slot. The first word of a grant is read before its block's entry has arrived and is completed one stage later, on its way to the packer.
 
+Queue switch timing
+~~~~~~~~~~~~~~~~~~~
+
+A queue switch costs no idle cycle when the first beat of the new grant is taken on the edge after the last beat of the grant ahead. The request lead is the number of edges from the edge that accepts the request to the edge that takes that last beat. The least lead L at which no switch idles is the read path of the table above plus the delays that the new grant's block entries can meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Edges
+   * - read path, from the accepting edge (0) to the edge that takes the first beat (8), less the one edge after the last beat ahead
+     - 7
+   * - cursor in the last word of a block, whose second word lies in the block named by the cursor block's entry
+     - 1
+   * - cursor entry read behind a read of the grant ahead, because the egress serves the active grant's blocks first on port B of the next-pointer RAM
+     - 1
+   * - least lead L
+     - 9
+
+Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). The lookup still waits for the update when that grant ended at the end of its queue's tail block, that is, when it took all of the queue's data. The sweep keeps a spare block in every queue and does not measure that case.
+
+The testbench's request lead sweep measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
+
+A requester that keeps ``rd_req_valid`` high gets the leads below, from the same sweep. The second request of a burst is accepted two edges after the first, because the egress issues a lookup at most every other cycle, so it leads a grant started from an idle egress by the grant's beats plus 5. Later requests wait for a lookup slot and lead by more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats of the grant ahead
+     - Least lead at a burst's start
+     - Least lead later in the burst
+     - Margin over L
+   * - 4
+     - 9
+     - 13
+     - 0
+   * - 5
+     - 10
+     - 12
+     - 1
+   * - 6
+     - 11
+     - 15
+     - 2
+   * - 7
+     - 12
+     - 20
+     - 3
+   * - 8
+     - 13
+     - 22
+     - 4
+
+The second request of a burst behind a 4-beat grant meets L exactly. A change that adds an edge to the read path or to the entry reads, or that makes the port take a held request one edge later, breaks the promise for that case, and the sweep fails on it.
+
 Lookup forwarding
 ~~~~~~~~~~~~~~~~~
 
