@@ -199,7 +199,7 @@ A queue switch costs no idle cycle when the first beat of the new grant is taken
 
 Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). The lookup still waits for the update when that grant ended at the end of its queue's tail block, that is, when it took all of the queue's data. The sweep keeps a spare block in every queue and does not measure that case.
 
-The testbench's request lead sweep measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
+The testbench's request lead sweep (run ``request_leads``, also inside ``latency``) measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
 
 A requester that keeps ``rd_req_valid`` high gets the leads below, from the same sweep. The second request of a burst is accepted two edges after the first, because the egress issues a lookup at most every other cycle, so it leads a grant started from an idle egress by the grant's beats plus 5. Later requests wait for a lookup slot and lead by more.
 
