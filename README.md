@@ -37,9 +37,9 @@ Release 2.0, commit `f68235e`, was built and checked from a clean checkout by `m
 
 What release 2.0 changes from release 1.3:
 
-- Function: a queue switch costs no idle cycle in any order of queues and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 14 edges before the last beat of the grant ahead. A lookup continues its queue from the newest grant of that queue in flight, lookups take the tables ahead of transmit updates, and a command takes the table cycles that remain (*Transmit buffer specification*, Pipeline).
+- Function: a queue switch costs no idle cycle in any order of queues and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 9 edges before the last beat of the grant ahead, which a requester that keeps `rd_req_valid` high always meets. A lookup continues its queue from the newest grant of that queue in flight, or from its transmit update while that waits, lookups take the tables ahead of transmit updates, and a command takes the table cycles and the next-pointer reads that remain (*Transmit buffer specification*, Pipeline).
 - An acknowledge deletes only data before the cursor and holds no request, except the first acknowledge of a queue after a rewind, which may pass the cursor and holds the later requests of that queue until its last table pass. To drop data that was never sent, rewind the queue first. Under back-to-back one-beat grants a command's response can come up to 8 edges later.
-- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (0 cycles measured, 243 on release 1.3).
+- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (0 cycles measured, 243 on release 1.3). Blocks that an acknowledge frees serve a beat from the fifth edge after its response, and the interface gives `s_axis_tready` at every edge of a drain's start when the last free block is an upper one.
 - A `BIST_START` write closes the data ports at their next transfer boundary, and BIST starts once they have been quiet for 8 cycles. It is still refused while a queue holds data. `ID` reads 0x54584203.
 - Layout: both levels were built anew from the RTL through the whole flow, with no metal-only stage, inside release 1.3's outline and with its ports, pin shapes, pin order and sixteen supply taps. Every view but the abstract's boundary must be taken again (*Integration notes*).
 - Rows P2 to P4 of the design review are closed, and rows H1 to H11 and M4 to M6 record the review and the model findings of the change (*Design review*).
@@ -48,10 +48,9 @@ To rebuild a release as it was built, check out its commit and run `make signoff
 
 Open on release 2.0 (listed in `signoff/pending` where a check shows them):
 
-- The mutant draw over all modules of `txb`, as above.
-- The promise's request lead of 14 edges was kept as margin. Pairs accepted 9 to 11 edges ahead showed no idle cycle but are not promised (row H5).
-- The pipeline model holds two grants in the run of `make model` (three do not finish within its 300 s), and leaves out the release walk of dropped SDUs and size queries (*Protocol models*).
-- The two BIST pin rules of the macros (enables low around each BIST enable change, BIST through the BIST port) are checked by no kept run ([runs/mutants.rst](runs/mutants.rst)).
+- The pipeline model holds two grants in the run of `make model` and three in `make model-three-grants` (outside CI, about 14 minutes), and leaves out the release walk of dropped SDUs, size queries and the next-pointer read port (*Protocol models*).
+- A lookup still waits for the transmit update of its queue when the grant ahead of it in that queue ended at the end of its tail block, because only the tables show whether an enqueue has linked a block since. The request lead sweep keeps a spare block in every queue and does not reach that case.
+- The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
 
 Known limits, none of them a missed target:
 
