@@ -7,7 +7,10 @@
 -- The other switches remove one rule each when false, as listed in the
 -- models document. CURSOR_FREE_MARKS_GRANTS adds the mark that follows the
 -- free of the cursor's block. It is off because it drops the transmit update
--- of a grant that sends an SDU linked during the walk.
+-- of a grant that sends an SDU linked during the walk. LOOKUP_FORWARD gives
+-- what a lookup does while a transmit update of its queue waits: 0 waits
+-- for the update, 1 takes the position from it unless the grant ended at the
+-- end of its tail block, 2 takes it from every update.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
@@ -25,6 +28,7 @@ const
   ACK_HOLDS_LATER_REQUESTS: true;
   REWOUND_ACK_WAITS_FOR_GRANTS: true;
   CURSOR_FREE_MARKS_GRANTS: false;
+  LOOKUP_FORWARD: 1;
   STARVE_LIMIT: 4;
 
 type
@@ -62,6 +66,7 @@ type
   -- early: request or grant accepted before the command of its queue
   -- rewound: lookup whose grant an acknowledge marked while in the pipeline
   -- index: reference position after an update, handed to a following lookup
+  -- forwarded: lookup that takes first and at_tail from a waiting update
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -75,6 +80,7 @@ type
     resolved: boolean;
     at_tail: boolean;
     index: blocks_t;
+    forwarded: boolean;
   end;
 
   -- link is the next pointer read for the op, or in the write stage the
@@ -811,18 +817,19 @@ begin
     else
       grant.at_tail := false;
     end;
-  elsif stage.word.held_blocks = 0 | stage.word.at_end | stage.op.count = 0 then
+  elsif stage.word.held_blocks = 0 | stage.op.count = 0
+        | (stage.op.forwarded ? stage.op.at_tail : stage.word.at_end) then
     assert grant.left = 0 "grant of zero bytes from a queue with data left to send";
     grant.zero := true;
     grant.resolved := true;
     grant.at_tail := false;
   else
     assert grant.left > 0 "live cursor on a queue with nothing left to send";
-    assert reference[q][grant.index] = stage.word.cursor "lookup found a cursor other than the reference";
+    grant.start := stage.op.forwarded ? stage.op.first : stage.word.cursor;
+    assert reference[q][grant.index] = grant.start "lookup found a cursor other than the reference";
     grant.zero := false;
     grant.resolved := true;
     grant.at_tail := false;
-    grant.start := stage.word.cursor;
     grant.tail := stage.word.tail;
   end;
   add_grant(grant);
@@ -1158,7 +1165,8 @@ begin
       & !request_held(request_pending.queue)
       & lookup_allowed(request_pending.queue)
       & !(newest_grant(request_pending.queue) = 0 & update_pending.valid
-          & update_pending.queue = request_pending.queue);
+          & update_pending.queue = request_pending.queue
+          & (LOOKUP_FORWARD = 0 | (LOOKUP_FORWARD = 1 & update_pending.flag)));
   case 3:
     return command_ready();
   case 4:
@@ -1244,7 +1252,7 @@ ruleset source: 0..5; egress_go: boolean do
     chosen() = source & (egress_go -> !isundefined(egress.phase))
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
-      follows: boolean;
+      follows: boolean; forwarded: boolean; forwarded_block: block_t; forwarded_at_tail: boolean;
   begin
     -- count the cycles that pass a waiting command pass over
     if source = 3 | source = 5 | !command_eligible() then
@@ -1264,6 +1272,15 @@ ruleset source: 0..5; egress_go: boolean do
     follows := false;
     if source = 2 then
       follows := newest_grant(request_pending.queue) > 0;
+    end;
+
+    -- take the position of a waiting update of the queue before the egress
+    -- steps
+    forwarded := source = 2 & !follows & update_pending.valid
+                 & update_pending.queue = request_pending.queue;
+    if forwarded then
+      forwarded_block := update_pending.first;
+      forwarded_at_tail := update_pending.flag;
     end;
 
     -- step the walk and the egress on the old state
@@ -1294,6 +1311,7 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.op.resolved;
       undefine next_write.op.at_tail;
       undefine next_write.op.index;
+      undefine next_write.op.forwarded;
       if next_write.op.kind != ENQUEUE & next_write.op.kind != LAST_PASS then
         undefine next_write.op.first;
       end;
@@ -1360,6 +1378,11 @@ ruleset source: 0..5; egress_go: boolean do
       issue.op := request_pending;
       issue.op.flag := follows;
       issue.op.resolved := false;
+      issue.op.forwarded := forwarded;
+      if forwarded then
+        issue.op.first := forwarded_block;
+        issue.op.at_tail := forwarded_at_tail;
+      end;
       if follows & handed[issue.op.queue].valid then
         issue.op.resolved := true;
         issue.op.first := handed[issue.op.queue].block;
