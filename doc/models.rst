@@ -45,7 +45,7 @@ outside CI (see *Three grants held*). Pin the run to your CPUs with
 
    taskset -c 12-14 make model MODEL_THREADS=3
 
-.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 12 to 14)
+.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 11 to 13)
    :header-rows: 1
 
    * - Model
@@ -56,24 +56,27 @@ outside CI (see *Three grants held*). Pin the run to your CPUs with
    * - ``queue_ops.m``
      - 10,031,902
      - 43,598,375
-     - 159 s
+     - 164 s
      - no error
    * - ``qm_pipeline.m``
-     - 19,531,426
-     - 53,835,654
-     - 218 s
+     - 19,778,474
+     - 54,518,390
+     - 236 s
      - no error
    * - ``free_list.m``
      - 2,889,600
      - 9,268,056
-     - 40 s
+     - 41 s
      - no error
 
-All three rows are from one run of the command above, which took 7 min 22 s
-with generation and compilation. The pipeline model holds twice as many
-states as before the rewound bit, mainly because the first acknowledge after
-a rewind now waits for the earlier grants, and it uses about three quarters
-of its time limit. The message-level model with acknowledge counts up to 3
+All three rows are from one run of ``taskset -c 11-13 make model
+MODEL_THREADS=3``, which took 7 min 58 s with generation and compilation.
+The pipeline model holds twice as many states as before the rewound bit,
+mainly because the first acknowledge after a rewind now waits for the
+earlier grants. The lookup that takes its position from a waiting transmit
+update adds 247,048 states (1.3 %) to the 19,531,426 of the model that
+waited for the update, which took 218 s. The pipeline model now uses about
+four fifths of its time limit. The message-level model with acknowledge counts up to 3
 bytes did not finish within 300 s on 2 threads, so its counts end at 2 bytes
 (one block).
 
@@ -175,9 +178,7 @@ rewind, the acknowledge's first pass and its last pass. One op is issued
 per cycle in the order of the specification: enqueue, lookup, transmit
 update, then the command's passes. An acknowledge's first pass goes ahead of
 a waiting transmit update of its own queue, and a command pass that has been
-passed over four times goes ahead of lookups and updates. A lookup that
-takes its position from the tables waits while a transmit update of its
-queue waits.
+passed over four times goes ahead of lookups and updates.
 
 The egress holds ``GRANT_SLOTS`` grants in order: the active grant, which
 streams, and the waiting grants. The run of ``make model`` holds two. The
@@ -199,7 +200,14 @@ it ended after that block's data. The hand-over reaches the following grant
 whether it waits in the egress or is still a lookup in the pipeline. A
 grant that starts after the end of a tail block reads that block's next
 pointer again and starts at the block linked since, or sends nothing when
-its own tail is that block. Otherwise a lookup takes the position from the
+its own tail is that block. A lookup of a queue with no grant held but a
+transmit update waiting takes its cursor from that update, the block that
+the update stores with the cursor-at-end flag clear, and takes the tail and
+the counts from the tables. Such a lookup waits only when the update's
+grant ended at the end of its tail block, because only the tables show
+whether an enqueue has linked a block since. The position is taken on the
+egress state before the edge that issues the lookup, and no write in the
+pipeline replaces it. Otherwise a lookup takes the position from the
 tables, with every write ahead of it forwarded. A lookup waits while the
 newest grant of its queue is a lookup in the pipeline or a waiting grant that
 sends nothing. A zero grant (budget 0, or a queue found empty or at its end)
@@ -293,7 +301,8 @@ The model leaves out the following:
 * the power sequences and the free list order;
 * the slots of the next-pointer table's read port, which the walk, the
   pointer loop, the lookup and the last pass share, and the duplicate reads
-  that the specification removes;
+  that the specification removes. The last pass's wait while the egress
+  has an entry read to make is therefore not modelled;
 * the entries that a grant hands to the grant that continues it. The model
   reads a next pointer when it is used;
 * the timing of the output: an acknowledge waits for the earlier grants'
@@ -350,8 +359,28 @@ Switches and wrong rules
 ------------------------
 
 Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each,
-except ``CURSOR_FREE_MARKS_GRANTS``, which adds the mark that the
-specification had before this finding. To see a finding again, set the constant and run
+except two. ``CURSOR_FREE_MARKS_GRANTS`` adds the mark that the
+specification had before this finding. ``LOOKUP_FORWARD`` chooses what a
+lookup does while a transmit update of its queue waits and no grant of
+that queue is held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOOKUP_FORWARD``
+     - Lookup
+   * - 0
+     - waits until the update has been issued, as the RTL did before it
+       forwarded the update
+   * - 1 (committed)
+     - takes its cursor from the update, and waits only when the update's
+       grant ended at the end of its tail block
+   * - 2 (wrong)
+     - takes its cursor from every update, so a grant that ended at the end
+       of its tail block leaves the lookup at the end even when an enqueue
+       has linked a block since
+
+To see a finding again, set the constant and run
 the checker by hand, for example::
 
    rumur --threads 3 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
