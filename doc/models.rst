@@ -293,7 +293,7 @@ The model leaves out the following:
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
   another queue waiting between two grants of one queue. The run of
-  ``make model-three-grants`` holds three and finds no error in 14 min (see
+  ``make model-three-grants`` holds three and finds no error in 15 min (see
   *Three grants held*), and the wrong-rule runs below hold three as well;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
@@ -391,10 +391,12 @@ Use ``--deadlock-detection stuck`` for ``free_list.m``. For the pipeline
 model, ``make model-three-grants THREE_GRANTS_SWITCHES=NAME=value
 THREE_GRANTS_SECONDS=300`` does the same with three grants held. Every
 switch below was set to its wrong value in turn, with the limit of 300 s,
-and each run stopped on an error. The pipeline runs held three grants (``GRANT_SLOTS``
-3) and were made on the present model with 3 threads on CPUs 12 to 14. The
-free list rows are from earlier runs with 2 threads on CPUs 13 and 14. The
-number of states that a run explores before its error changes a little from
+and each run stopped on an error. The pipeline runs held three grants
+(``GRANT_SLOTS`` 3) and used 3 threads. The runs of ``LOOKUP_FORWARD`` 2 and
+``ACK_HOLDS_LATER_REQUESTS`` false were made on the committed model on CPUs
+11 to 13. The other pipeline rows are from the model before the forwarded
+lookup, on CPUs 12 to 14. The free list rows are from earlier runs with 2
+threads on CPUs 13 and 14. The number of states that a run explores before its error changes a little from
 run to run, because the threads share the work in a different order.
 
 .. list-table:: Wrong-rule runs (Rumur v2025.02.02-1)
@@ -424,8 +426,8 @@ run to run, because the threads share the work in a different order.
    * - ``qm_pipeline.m``, ``ACK_HOLDS_LATER_REQUESTS`` false
      - a request accepted after the first acknowledge after a rewind is
        looked up before the last pass and sends a deleted block
-     - 2,049,109
-     - 16 s
+     - 2,090,416
+     - 17 s
      - byte of another queue or of a free block sent
    * - ``qm_pipeline.m``, ``REWOUND_ACK_WAITS_FOR_GRANTS`` false
      - the first acknowledge after a rewind deletes an SDU that an earlier
@@ -445,6 +447,13 @@ run to run, because the threads share the work in a different order.
      - 17,451,384
      - 168 s
      - quiet queue matches the reference (invariant)
+   * - ``qm_pipeline.m``, ``LOOKUP_FORWARD`` 2
+     - a grant ends at the end of its tail block, an enqueue links a block,
+       and the next lookup of the queue takes the end from the waiting
+       transmit update and sends nothing
+     - 646,618
+     - 5 s
+     - grant of zero bytes from a queue with data left to send
    * - ``free_list.m``, ``RESEED_WRITE`` 1
      - the reseed writes behind an acknowledge's uncommitted frees, and the
        cancel loses its entry
@@ -457,7 +466,10 @@ run to run, because the threads share the work in a different order.
      - 0 s
      - every block in exactly one place (invariant)
 
-The pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
+Before the forwarded lookup, ``ACK_HOLDS_LATER_REQUESTS`` false stopped on
+the same assertion after 2,049,109 states in 16 s. ``LOOKUP_FORWARD`` 0 is
+the earlier rule, not a wrong one (see *Running the models*). The
+pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
 free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
 that they show are in *Findings*, from runs of earlier versions. With two
 grants held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant
@@ -525,25 +537,39 @@ undecided.
      - Peak memory
      - Result
    * - defaults
+     - 67,797,610
+     - 199,671,638
+     - 888 s
+     - 9.0 GB
+     - no error
+   * - defaults, lookup waiting for the update
      - 67,212,160
      - 198,003,605
      - 831 s
      - 8.8 GB
      - no error
-   * - ``THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000``
+   * - ``THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000``,
+       lookup waiting for the update
      - 67,212,160
      - 198,003,605
      - 820 s
      - 7.7 GB
      - no error
 
-Both runs explore the same state space at about 81,000 states/s, and the
-deadlock check is part of both. Three grants hold 3.4 times the states of
-two. Peak memory is the checker's address space at its last sample, taken
-every 30 s and at most 11 s before the end.
+The first row is the committed model, whose lookup takes its cursor from a
+waiting transmit update. The other two rows are from the model before that
+change, which made the lookup wait for the update. Those two runs explore
+the same state space at about 81,000 states/s. The forwarded lookup adds
+585,450 states (0.9 %), and its run averaged 76,000 states/s. The deadlock
+check is part of every run. Three grants hold 3.4 times the states of two.
+Peak memory is the checker's address space. For the first row it is the
+largest ``VmPeak`` (8,828,588 kB), sampled every 5 s and at most 5 s before
+the end. For the other two it is the last sample, taken every 30 s and at
+most 11 s before the end.
 
-The depth comes from a breadth-first run by hand. With one thread the
-checker expands the states in the order in which it finds them, so each
+The depth comes from a breadth-first run by hand of the model before the
+forwarded lookup, which was not repeated on the committed model. With one
+thread the checker expands the states in the order in which it finds them, so each
 state is stored at its shortest distance from reset in steps (a clock edge,
 or a new SDU, request or command). A bound that is never reached makes the
 checker keep that distance, and its memory trace prints the states found at
@@ -574,7 +600,7 @@ exhaustive reduction explored 15,938,402 states of the two-grant model in
 535 s, against 19,531,426 states in 218 s.
 
 The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
-3 threads:
+3 threads and on the model before the forwarded lookup:
 
 .. list-table::
    :header-rows: 1
