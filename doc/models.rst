@@ -392,9 +392,9 @@ model, ``make model-three-grants THREE_GRANTS_SWITCHES=NAME=value
 THREE_GRANTS_SECONDS=300`` does the same with three grants held. Every
 switch below was set to its wrong value in turn, with the limit of 300 s,
 and each run stopped on an error. The pipeline runs held three grants
-(``GRANT_SLOTS`` 3) and used 3 threads. The runs of ``LOOKUP_FORWARD`` 2 and
-``ACK_HOLDS_LATER_REQUESTS`` false were made on the committed model on CPUs
-11 to 13. The other pipeline rows are from the model before the forwarded
+(``GRANT_SLOTS`` 3) and used 3 threads. The runs of ``LOOKUP_FORWARD`` 2,
+``REWIND_HOLDS_LATER_REQUESTS`` false and ``ACK_HOLDS_LATER_REQUESTS`` false
+were made on the committed model on CPUs 11 to 13. The other pipeline rows are from the model before the forwarded
 lookup, on CPUs 12 to 14. The free list rows are from earlier runs with 2
 threads on CPUs 13 and 14. The number of states that a run explores before its error changes a little from
 run to run, because the threads share the work in a different order.
@@ -409,8 +409,8 @@ run to run, because the threads share the work in a different order.
      - Error
    * - ``qm_pipeline.m``, ``REWIND_HOLDS_LATER_REQUESTS`` false
      - a grant accepted after a rewind continues the rewound grant
-     - 153,390
-     - 1 s
+     - 454,603
+     - 4 s
      - following grant starts elsewhere than the reference
    * - ``qm_pipeline.m``, ``REWIND_DROPS_UPDATES`` false
      - a rewound grant's transmit update overwrites the rewound cursor
@@ -466,9 +466,13 @@ run to run, because the threads share the work in a different order.
      - 0 s
      - every block in exactly one place (invariant)
 
-Before the forwarded lookup, ``ACK_HOLDS_LATER_REQUESTS`` false stopped on
-the same assertion after 2,049,109 states in 16 s. ``LOOKUP_FORWARD`` 0 is
-the earlier rule, not a wrong one (see *Running the models*). The
+Before the forwarded lookup, ``REWIND_HOLDS_LATER_REQUESTS`` false stopped
+on the same assertion after 153,390 states in 1 s, and
+``ACK_HOLDS_LATER_REQUESTS`` false after 2,049,109 states in 16 s.
+``LOOKUP_FORWARD`` 0 is the earlier rule, not a wrong one. With two grants
+it explores exactly the 19,531,426 states and 53,835,654 rules of the model
+before the change and finds no error (227 s on CPUs 11 to 13, checker
+compiled by hand as above). The
 pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
 free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
 that they show are in *Findings*, from runs of earlier versions. With two

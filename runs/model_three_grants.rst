@@ -110,4 +110,8 @@ lookup, ``LOOKUP_FORWARD`` 2 (the update forwarded also when its grant ended
 at the end of its tail block) stopped after 646,618 states in 5 s on a grant
 of zero bytes from a queue with data left to send, and
 ``ACK_HOLDS_LATER_REQUESTS`` false stopped after 2,090,416 states in 17 s on
-a byte of another queue or of a free block sent. The other switches were not run again.
+a byte of another queue or of a free block sent. ``REWIND_HOLDS_LATER_REQUESTS``
+false stopped after 454,603 states in 4 s on a following grant that starts
+elsewhere than the reference. ``LOOKUP_FORWARD`` 0, checked by hand with two
+grants, restores the earlier model exactly: 19,531,426 states, 53,835,654
+rules and no error in 227 s. The other switches were not run again.
