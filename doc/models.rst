@@ -288,7 +288,12 @@ The checker stops on any of these:
 The model leaves out the following:
 
 * a fourth block, and with it two SDUs of two blocks at once;
-* bytes within a block (a block holds one byte, so the offset is always 0);
+* bytes within a block (a block holds one byte, so the offset is always 0).
+  A forwarded lookup therefore always starts at the block after the
+  update's last block, and a forwarded offset other than 0 is not checked;
+* the egress's second waiting transmit update. The model holds a grant's
+  end until the update before it has been issued, so a lookup never has to
+  choose the newer of two waiting updates of its queue;
 * read requests with budgets other than one block, and acknowledge counts
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
