@@ -45,7 +45,7 @@ outside CI (see *Three grants held*). Pin the run to your CPUs with
 
    taskset -c 12-14 make model MODEL_THREADS=3
 
-.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 12 to 14)
+.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 11 to 13)
    :header-rows: 1
 
    * - Model
@@ -56,24 +56,27 @@ outside CI (see *Three grants held*). Pin the run to your CPUs with
    * - ``queue_ops.m``
      - 10,031,902
      - 43,598,375
-     - 159 s
+     - 164 s
      - no error
    * - ``qm_pipeline.m``
-     - 19,531,426
-     - 53,835,654
-     - 218 s
+     - 19,778,474
+     - 54,518,390
+     - 236 s
      - no error
    * - ``free_list.m``
      - 2,889,600
      - 9,268,056
-     - 40 s
+     - 41 s
      - no error
 
-All three rows are from one run of the command above, which took 7 min 22 s
-with generation and compilation. The pipeline model holds twice as many
-states as before the rewound bit, mainly because the first acknowledge after
-a rewind now waits for the earlier grants, and it uses about three quarters
-of its time limit. The message-level model with acknowledge counts up to 3
+All three rows are from one run of ``taskset -c 11-13 make model
+MODEL_THREADS=3``, which took 7 min 58 s with generation and compilation.
+The pipeline model holds twice as many states as before the rewound bit,
+mainly because the first acknowledge after a rewind now waits for the
+earlier grants. The lookup that takes its position from a waiting transmit
+update adds 247,048 states (1.3 %) to the 19,531,426 of the model that
+waited for the update, which took 218 s. The pipeline model now uses about
+four fifths of its time limit. The message-level model with acknowledge counts up to 3
 bytes did not finish within 300 s on 2 threads, so its counts end at 2 bytes
 (one block).
 
@@ -175,9 +178,7 @@ rewind, the acknowledge's first pass and its last pass. One op is issued
 per cycle in the order of the specification: enqueue, lookup, transmit
 update, then the command's passes. An acknowledge's first pass goes ahead of
 a waiting transmit update of its own queue, and a command pass that has been
-passed over four times goes ahead of lookups and updates. A lookup that
-takes its position from the tables waits while a transmit update of its
-queue waits.
+passed over four times goes ahead of lookups and updates.
 
 The egress holds ``GRANT_SLOTS`` grants in order: the active grant, which
 streams, and the waiting grants. The run of ``make model`` holds two. The
@@ -199,7 +200,14 @@ it ended after that block's data. The hand-over reaches the following grant
 whether it waits in the egress or is still a lookup in the pipeline. A
 grant that starts after the end of a tail block reads that block's next
 pointer again and starts at the block linked since, or sends nothing when
-its own tail is that block. Otherwise a lookup takes the position from the
+its own tail is that block. A lookup of a queue with no grant held but a
+transmit update waiting takes its cursor from that update, the block that
+the update stores with the cursor-at-end flag clear, and takes the tail and
+the counts from the tables. Such a lookup waits only when the update's
+grant ended at the end of its tail block, because only the tables show
+whether an enqueue has linked a block since. The position is taken on the
+egress state before the edge that issues the lookup, and no write in the
+pipeline replaces it. Otherwise a lookup takes the position from the
 tables, with every write ahead of it forwarded. A lookup waits while the
 newest grant of its queue is a lookup in the pipeline or a waiting grant that
 sends nothing. A zero grant (budget 0, or a queue found empty or at its end)
@@ -280,12 +288,17 @@ The checker stops on any of these:
 The model leaves out the following:
 
 * a fourth block, and with it two SDUs of two blocks at once;
-* bytes within a block (a block holds one byte, so the offset is always 0);
+* bytes within a block (a block holds one byte, so the offset is always 0).
+  A forwarded lookup therefore always starts at the block after the
+  update's last block, and a forwarded offset other than 0 is not checked;
+* the egress's second waiting transmit update. The model holds a grant's
+  end until the update before it has been issued, so a lookup never has to
+  choose the newer of two waiting updates of its queue;
 * read requests with budgets other than one block, and acknowledge counts
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
   another queue waiting between two grants of one queue. The run of
-  ``make model-three-grants`` holds three and finds no error in 14 min (see
+  ``make model-three-grants`` holds three and finds no error in 15 min (see
   *Three grants held*), and the wrong-rule runs below hold three as well;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
@@ -293,7 +306,8 @@ The model leaves out the following:
 * the power sequences and the free list order;
 * the slots of the next-pointer table's read port, which the walk, the
   pointer loop, the lookup and the last pass share, and the duplicate reads
-  that the specification removes;
+  that the specification removes. The last pass's wait while the egress
+  has an entry read to make is therefore not modelled;
 * the entries that a grant hands to the grant that continues it. The model
   reads a next pointer when it is used;
 * the timing of the output: an acknowledge waits for the earlier grants'
@@ -350,8 +364,28 @@ Switches and wrong rules
 ------------------------
 
 Constants in ``qm_pipeline.m`` and ``free_list.m`` remove one rule each,
-except ``CURSOR_FREE_MARKS_GRANTS``, which adds the mark that the
-specification had before this finding. To see a finding again, set the constant and run
+except two. ``CURSOR_FREE_MARKS_GRANTS`` adds the mark that the
+specification had before this finding. ``LOOKUP_FORWARD`` chooses what a
+lookup does while a transmit update of its queue waits and no grant of
+that queue is held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOOKUP_FORWARD``
+     - Lookup
+   * - 0
+     - waits until the update has been issued, as the RTL did before it
+       forwarded the update
+   * - 1 (committed)
+     - takes its cursor from the update, and waits only when the update's
+       grant ended at the end of its tail block
+   * - 2 (wrong)
+     - takes its cursor from every update, so a grant that ended at the end
+       of its tail block leaves the lookup at the end even when an enqueue
+       has linked a block since
+
+To see a finding again, set the constant and run
 the checker by hand, for example::
 
    rumur --threads 3 --deadlock-detection stuttering --pack-state off --output check.c formal/qm_pipeline.m
@@ -362,10 +396,12 @@ Use ``--deadlock-detection stuck`` for ``free_list.m``. For the pipeline
 model, ``make model-three-grants THREE_GRANTS_SWITCHES=NAME=value
 THREE_GRANTS_SECONDS=300`` does the same with three grants held. Every
 switch below was set to its wrong value in turn, with the limit of 300 s,
-and each run stopped on an error. The pipeline runs held three grants (``GRANT_SLOTS``
-3) and were made on the present model with 3 threads on CPUs 12 to 14. The
-free list rows are from earlier runs with 2 threads on CPUs 13 and 14. The
-number of states that a run explores before its error changes a little from
+and each run stopped on an error. The pipeline runs held three grants
+(``GRANT_SLOTS`` 3) and used 3 threads. The runs of ``LOOKUP_FORWARD`` 2,
+``REWIND_HOLDS_LATER_REQUESTS`` false and ``ACK_HOLDS_LATER_REQUESTS`` false
+were made on the committed model on CPUs 11 to 13. The other pipeline rows are from the model before the forwarded
+lookup, on CPUs 12 to 14. The free list rows are from earlier runs with 2
+threads on CPUs 13 and 14. The number of states that a run explores before its error changes a little from
 run to run, because the threads share the work in a different order.
 
 .. list-table:: Wrong-rule runs (Rumur v2025.02.02-1)
@@ -378,8 +414,8 @@ run to run, because the threads share the work in a different order.
      - Error
    * - ``qm_pipeline.m``, ``REWIND_HOLDS_LATER_REQUESTS`` false
      - a grant accepted after a rewind continues the rewound grant
-     - 153,390
-     - 1 s
+     - 454,603
+     - 4 s
      - following grant starts elsewhere than the reference
    * - ``qm_pipeline.m``, ``REWIND_DROPS_UPDATES`` false
      - a rewound grant's transmit update overwrites the rewound cursor
@@ -395,8 +431,8 @@ run to run, because the threads share the work in a different order.
    * - ``qm_pipeline.m``, ``ACK_HOLDS_LATER_REQUESTS`` false
      - a request accepted after the first acknowledge after a rewind is
        looked up before the last pass and sends a deleted block
-     - 2,049,109
-     - 16 s
+     - 2,090,416
+     - 17 s
      - byte of another queue or of a free block sent
    * - ``qm_pipeline.m``, ``REWOUND_ACK_WAITS_FOR_GRANTS`` false
      - the first acknowledge after a rewind deletes an SDU that an earlier
@@ -416,6 +452,13 @@ run to run, because the threads share the work in a different order.
      - 17,451,384
      - 168 s
      - quiet queue matches the reference (invariant)
+   * - ``qm_pipeline.m``, ``LOOKUP_FORWARD`` 2
+     - a grant ends at the end of its tail block, an enqueue links a block,
+       and the next lookup of the queue takes the end from the waiting
+       transmit update and sends nothing
+     - 646,618
+     - 5 s
+     - grant of zero bytes from a queue with data left to send
    * - ``free_list.m``, ``RESEED_WRITE`` 1
      - the reseed writes behind an acknowledge's uncommitted frees, and the
        cancel loses its entry
@@ -428,7 +471,14 @@ run to run, because the threads share the work in a different order.
      - 0 s
      - every block in exactly one place (invariant)
 
-The pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
+Before the forwarded lookup, ``REWIND_HOLDS_LATER_REQUESTS`` false stopped
+on the same assertion after 153,390 states in 1 s, and
+``ACK_HOLDS_LATER_REQUESTS`` false after 2,049,109 states in 16 s.
+``LOOKUP_FORWARD`` 0 is the earlier rule, not a wrong one. With two grants
+it explores exactly the 19,531,426 states and 53,835,654 rules of the model
+before the change and finds no error (227 s on CPUs 11 to 13, checker
+compiled by hand as above). The
+pipeline model's ``LINK_READ_RETRY`` and ``FORWARD_DEPTH``, and the
 free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
 that they show are in *Findings*, from runs of earlier versions. With two
 grants held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant
@@ -496,25 +546,39 @@ undecided.
      - Peak memory
      - Result
    * - defaults
+     - 67,797,610
+     - 199,671,638
+     - 888 s
+     - 9.0 GB
+     - no error
+   * - defaults, lookup waiting for the update
      - 67,212,160
      - 198,003,605
      - 831 s
      - 8.8 GB
      - no error
-   * - ``THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000``
+   * - ``THREE_GRANTS_PACK_STATE=on THREE_GRANTS_SET_CAPACITY=180000000000``,
+       lookup waiting for the update
      - 67,212,160
      - 198,003,605
      - 820 s
      - 7.7 GB
      - no error
 
-Both runs explore the same state space at about 81,000 states/s, and the
-deadlock check is part of both. Three grants hold 3.4 times the states of
-two. Peak memory is the checker's address space at its last sample, taken
-every 30 s and at most 11 s before the end.
+The first row is the committed model, whose lookup takes its cursor from a
+waiting transmit update. The other two rows are from the model before that
+change, which made the lookup wait for the update. Those two runs explore
+the same state space at about 81,000 states/s. The forwarded lookup adds
+585,450 states (0.9 %), and its run averaged 76,000 states/s. The deadlock
+check is part of every run. Three grants hold 3.4 times the states of two.
+Peak memory is the checker's address space. For the first row it is the
+largest ``VmPeak`` (8,828,588 kB), sampled every 5 s and at most 5 s before
+the end. For the other two it is the last sample, taken every 30 s and at
+most 11 s before the end.
 
-The depth comes from a breadth-first run by hand. With one thread the
-checker expands the states in the order in which it finds them, so each
+The depth comes from a breadth-first run by hand of the model before the
+forwarded lookup, which was not repeated on the committed model. With one
+thread the checker expands the states in the order in which it finds them, so each
 state is stored at its shortest distance from reset in steps (a clock edge,
 or a new SDU, request or command). A bound that is never reached makes the
 checker keep that distance, and its memory trace prints the states found at
@@ -545,7 +609,7 @@ exhaustive reduction explored 15,938,402 states of the two-grant model in
 535 s, against 19,531,426 states in 218 s.
 
 The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
-3 threads:
+3 threads and on the model before the forwarded lookup:
 
 .. list-table::
    :header-rows: 1
