@@ -258,4 +258,16 @@ The second effect of mutant 8 was not reached. An SDU is stored by the design an
 
 The latency of a register write in silicon, edge 4 or 5 after the ``clk_reg`` edge that starts it, was not tested. The bench tests the simulation's edge 4.
 
-``make model-check`` now rejects the transcripts of the power and ``drain_last_block`` runs. The transcript model counts the upper bank's blocks as free until ``STATUS`` or ``pwr_sw_en`` shows the drain, which comes after the SDUs of the race, so it expects an SDU to be stored that the drain left without a block. The other runs, the commands run included, agree with the model, which now hands out freed blocks from the fifth edge after the response.
+``make model-check`` at first rejected the transcripts of the power and ``drain_last_block`` runs, because the transcript model learned of a drain only from ``STATUS`` or ``pwr_sw_en``, after the SDUs of the race. The bench now prints the ``clk_reg`` edge that starts each register write (``REGSTART``), the model starts the drain at the fifth ``clk_core`` edge after it, and every transcript agrees again (*Protocol models*, Transcript check).
+
+Draw on the RTL with the forwarded transmit update
+--------------------------------------------------
+
+The egress and queue manager then changed, so that a lookup takes its position from its queue's waiting transmit update and an acknowledge's last pass keeps off the next-pointer read port while the egress has a read waiting (*Transmit buffer specification*, Queue switch timing). The draw was run again on that RTL, first with the bench of the drain case (commit ``e965c80``, ``-j 4``) and then with the request lead sweep at 9 edges (commit ``63bde15``, ``-j 6``)::
+
+   PASS  bench        16 of 16 items passed, 111 s
+   PASS  mutants      2 of 2 items passed, 293 s
+           all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+           control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Both runs left the same survivors as before, 15, 16, 23 and 32 over all modules and 92, 96, 99, 102 and 105 in control logic, with the verdicts above. The release run's own figures are in *Release 2.0*.
