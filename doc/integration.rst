@@ -1,12 +1,12 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 1.3, the run of ``make signoff`` that its record names (*Release 1.3*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.0, the run of ``make signoff`` that its record names (*Release 2.0*, runs/signoff.csv), unless a figure names an earlier release.
 
 Release 2.0
 -----------
 
-Release 2.0 (commit ``f68235e``) is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check and project check but one, a mutant bar of the testbench, so it is not signed off (*Release 2.0* run record), and release 1.3 stays the signed-off release.
+Release 2.0 (commit ``ad92715``) is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.0* run record). A first build at commit ``f68235e`` missed one mutant bar of the testbench and was not released.
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 1.3
@@ -20,9 +20,10 @@ and supply-loss procedures
 
 What changes at the interface (*Transmit buffer interface*):
 
-- A grant of a queue that returns every other grant, or that follows an acknowledge or size query, no longer costs idle output cycles, as long as each request is accepted at least 14 edges before the last beat of the grant ahead. If you keep ``rd_req_valid`` high between requests, a request can be accepted only 9 edges ahead, and with release 2.0's RTL such a switch can idle for one cycle. The RTL after release 2.0 lowers the condition to 9 edges, which such requests always meet.
+- A grant of a queue that returns every other grant, or that follows an acknowledge or size query, no longer costs idle output cycles, as long as each request is accepted at least 9 edges before the last beat of the grant ahead. If you keep ``rd_req_valid`` high between requests, every request meets that condition.
 - An acknowledge deletes only data before the cursor and holds no request. Only the first acknowledge of a queue after a rewind may delete data that has not been sent again, and it holds the later requests of that queue until it has been applied. If your software acknowledges data that was never sent, rewind the queue first.
 - ``s_axis_tready`` falls for at most a block fetch at the start of a power-down, and SDUs take lower and upper blocks in turn while the upper bank is on.
+- Blocks that an acknowledge frees serve a beat from the fifth ``clk_core`` edge after its response. With no other block free, an SDU whose beat needs a block before that is dropped and counted in ``OVERFLOW_COUNT``.
 - A ``BIST_START`` write closes the data ports at their next transfer boundary: an SDU already begun is received whole, and no port accepts a new transfer until ``READY`` returns. BIST is still refused while a queue holds data.
 - ``ID`` reads 0x54584203, so that software can tell release 2.0 from releases 1.1 to 1.3 (0x54584202).
 - While one-beat grants follow one another back to back, a command's response can come up to 8 edges later than with longer grants (24 + 4n edges for an acknowledge that reads n blocks).

@@ -304,3 +304,21 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.1%
+   * - release 2.0, commit ``ad92715`` (release 2.0 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.239
+     - 0
+     - +0.123
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.0, commit ``ad92715`` (release 2.0 record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.171
+     - 0
+     - +0.109
+     - 0
+     - 0, density clean
+     - 56.3%

@@ -4,9 +4,9 @@ txb,bench_ack_walk_cycles_per_block,2
 txb,bench_bist_close_cycles,0
 txb,bench_bist_cycles,10490
 txb,bench_block_switch_idle_cycles,0
-txb,bench_cycles,3823
+txb,bench_cycles,3815
 txb,bench_egress_rate_pct,100
-txb,bench_free_blocks_lowest,146
+txb,bench_free_blocks_lowest,147
 txb,bench_ingress_rate_pct,100
 txb,bench_ingress_ready_low_cycles,0
 txb,bench_init_cycles,260
@@ -15,22 +15,21 @@ txb,bench_read_latency_cycles,7
 txb,bench_steady_end_ns,28033
 txb,bench_steady_start_ns,8613
 txb,bench_switch_idle_cycles,0
-txb,bench_switch_idle_late_cycles,0
 txb,bench_switch_idle_rewind_cycles,0
 txb,bench_switch_idle_short_cycles,3
-txb,cell_area_um2,609954
+txb,cell_area_um2,620149
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,11646
+txb,excepted_endpoints,11710
 txb,exceptions,16
-txb,hold_slack_ns,0.086447
+txb,hold_slack_ns,0.109224
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,179.821
-txb,setup_slack_ns,0.926931
-txb,synth_cells,25662
-txb,timed_endpoints,54136
-txb,wire_length_um,3.11655e+06
+txb,power_mw,180.717
+txb,setup_slack_ns,1.17063
+txb,synth_cells,26315
+txb,timed_endpoints,54409
+txb,wire_length_um,3.14752e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001

@@ -6,34 +6,34 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 2.0 is the design at commit `f68235e`: new RTL with an idle-free queue switch in any order of queues and beside commands, taken through the whole flow at both levels inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_0.rst](runs/release_2_0.rst)), unless the row names another run. That run passed every check at both levels but one, the mutant draw over all modules of `txb` (see Status), so release 2.0 is **not signed off**. Release 1.3 (commit `a42f9b2`) stays the signed-off release.
+Release 2.0 is the design at commit `ad92715`: new RTL with an idle-free queue switch in any order of queues, beside commands and for a requester that keeps `rd_req_valid` high, taken through the whole flow at both levels inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_0.rst](runs/release_2_0.rst)), unless the row names another run. Both levels gave SIGNOFF PASS in that run with nothing pending, and passed the release bars after it, so release 2.0 is the **signed-off release**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +0.927 ns (txb), +1.239 ns (upper_bank) in every mode and corner; hold +0.086 ns and +0.123 ns; flat across both levels +0.718 ns setup, +0.029 ns hold | sign-off `slack`, `make flat-timing` |
+| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.171 ns (txb), +1.239 ns (upper_bank) in every mode and corner; hold +0.109 ns and +0.123 ns; flat across both levels +1.006 ns setup, +0.070 ns hold | sign-off `slack`, `make flat-timing` |
 | SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.312 ns slow and 0.541 ns fast, no delay cell on any SRAM input | `make level-skew` |
 | Throughput in and out | one 128-bit word per cycle each way | 100% in, 100% out | bench `workload` |
 | Read request to first data | at most 7 cycles | 7 cycles | bench `latency` |
 | Block to next block of a queue | at most 4 cycles, no gap | 0 idle cycles between blocks and between whole-block grants | bench `latency`, `workload` |
-| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch with grants of 4 beats or more on whole-block SDUs, in any order of queues (A, B, A, B included) and beside acknowledges and size queries (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0); 0 after a rewind (bound 3); 3 after grants shorter than 4 beats (bound 4) | bench `latency`, `rotations`, `rotation_commands`, sign-off `goals` |
+| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch with grants of 4 beats or more on whole-block SDUs and each request accepted at least 9 edges ahead, which a requester holding `rd_req_valid` high always is, in any order of queues (A, B, A, B included) and beside acknowledges and size queries (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0, 1,107 swept pairs and 529 held requests with none); 0 after a rewind (bound 3); 3 after grants shorter than 4 beats (bound 4) | bench `latency`, `request_leads`, `rotations`, `rotation_commands`, sign-off `goals` |
 | Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
-| Size | about 30,000 placed instances | 31,906 at detailed placement (both levels, ties and port buffers included, spare cells left out); 36,176 on the final layout with clock tree, repair buffers and spare cells | `5_place` and `6_final` of both levels |
-| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), release 1.3's outline; 56.1% on the final layout | `make utilization`, sign-off `frozen`, `goals` |
-| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.55%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.86% + 0.21% = 1.07%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
+| Size | about 30,000 placed instances | 32,506 at detailed placement (both levels, ties and port buffers included, spare cells left out); 36,815 on the final layout with clock tree, repair buffers and spare cells | `5_place` and `6_final` of both levels |
+| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), release 1.3's outline; 56.3% on the final layout | `make utilization`, sign-off `frozen`, `goals` |
+| Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.56%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.86% + 0.21% = 1.07%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
-| Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists | `make check-bist`, sign-off `goals` |
+| Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists, with every macro's BIST pins watched (enables low at least 9 edges before and 3 after each BIST enable change) | `make check-bist`, sign-off `goals` |
 | Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start; `s_axis_tready` low for 0 cycles at a drain's start | `make check-power`, bench `drain_ready` |
-| Scan | full scan, chains within one rail | 4 chains on clk_core (1,373 flops each), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
+| Scan | full scan, chains within one rail | 4 chains on clk_core (1,381 flops each), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
 | DRC, LVS | clean, no waiver | with the fill: 0 DRC markers and LVS clean at both levels, each on its own GDS; the top takes the partition from its passed run | sign-off `drc`, `lvs`, `levels` |
-| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 36.00%, Metal1 to Metal5 37.8% to 40.0%, TopMetal1 49.3%, TopMetal2 58.0%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
-| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.136 ns of setup at the slow corner, hold improves, with the fill taken as ground | `make fill-timing` |
+| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 36.03%, Metal1 to Metal5 37.7% to 39.9%, TopMetal1 49.3%, TopMetal2 58.0%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
+| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.342 ns of setup at the slow corner, leaving +0.568 ns on the flow's Liberty, hold changes by at most 0.012 ns, with the fill taken as ground | `make fill-timing` |
 | Supply taps | VDD six, VDD_SW four on the region's north and east edges, VSS six | as in release 1.3, each on TopMetal2 at the die edge, held to release 1.3's by `make check-boundary` | `make check-boundary`, sign-off `grid`, `lvs` |
 | Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.012 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 2.0, commit `f68235e`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 47 min 47 s. `upper_bank` gave SIGNOFF PASS. `txb` passed 30 checks, the frozen check against release 1.3's final DEF included, and left one open: the mutant draw over all modules catches 25 of 30 (83.3%, the bar is 85%). The five survivors cannot be seen at the ports (two change only the BIST pins of a macro, one changes the cycle in which `s_axis_tready` rises where the interface fixes none, one acts only while the free list initializes, one adds a bank read that is dropped), and three attempts to catch them are recorded in [runs/mutants.rst](runs/mutants.rst). The item stays in `signoff/pending`, so release 2.0 is not signed off, and release 1.3 stays the signed-off release. Every project check of `make checks-release` passed on the release build. `signoff run --release` then passed at `upper_bank` and failed at `txb` on the mutant item alone, the renewed `runs/signoff.csv` included in both.
+Release 2.0, commit `ad92715`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 50 min 6 s. Both `upper_bank` (29 checks) and `txb` (31 checks, the frozen check against release 1.3's final DEF included) gave SIGNOFF PASS with `signoff/pending` empty, and every project check of `make checks-release` passed on the release build. `signoff run --release` then passed at both levels, the renewed `runs/signoff.csv` included. The mutant draw over all modules of `txb` catches 26 of 30 (86.7%, bar 85%): a new bench case races a drain's start against the free of the last block and catches mutant 8, which survived the first release run at commit `f68235e` and left it one mutant short ([runs/mutants.rst](runs/mutants.rst)). That run, the request-lead fault that the new sweep found and the RTL change that removed it are recorded in [runs/release_2_0.rst](runs/release_2_0.rst). Release 1.3 (commit `a42f9b2`) was the signed-off release before it.
 
 What release 2.0 changes from release 1.3:
 
@@ -44,9 +44,9 @@ What release 2.0 changes from release 1.3:
 - Layout: both levels were built anew from the RTL through the whole flow, with no metal-only stage, inside release 1.3's outline and with its ports, pin shapes, pin order and sixteen supply taps. Every view but the abstract's boundary must be taken again (*Integration notes*).
 - Rows P2 to P4 of the design review are closed, and rows H1 to H11 and M4 to M6 record the review and the model findings of the change (*Design review*).
 
-To rebuild a release as it was built, check out its commit and run `make signoff` there: release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
+To rebuild a release as it was built, check out its commit and run `make signoff` there: release 2.0 `ad92715`, release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
-Open on release 2.0 (listed in `signoff/pending` where a check shows them):
+Left open in release 2.0, none of them a sign-off item:
 
 - The pipeline model holds two grants in the run of `make model` and three in `make model-three-grants` (outside CI, about 14 minutes), and leaves out the release walk of dropped SDUs, size queries and the next-pointer read port (*Protocol models*).
 - A lookup still waits for the transmit update of its queue when the grant ahead of it in that queue ended at the end of its tail block, because only the tables show whether an enqueue has linked a block since. The request lead sweep keeps a spare block in every queue and does not reach that case.
