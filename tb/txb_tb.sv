@@ -1247,6 +1247,98 @@ module txb_tb #(
         if ($realtime > 1.0 && $realtime != reg_edge_time && !(reg_ack === 1'b0 && !rst_reg_n))
             fail($sformatf("reg_ack changed to %b between clk_reg edges", reg_ack));
 
+    // register access latency into clk_core
+
+    // Built with tb/sync_cell_late.sv (SYNC_CELL_LATE), a run can cross an access one clk_core
+    // edge later, as silicon may (+sync_latency=late or random). Every rule tied to the edge
+    // at which a write takes effect adds the extra edge that the request synchronizer has drawn
+    // for the access. +sync_rule=edge4 holds the rules at edge 4, which a late run must fail.
+    string sync_latency = "normal";
+    bit sync_rule_edge4 = 1'b0;
+
+    initial begin
+        string text;
+        void'($value$plusargs("sync_latency=%s", sync_latency));
+        if ($value$plusargs("sync_rule=%s", text))
+            sync_rule_edge4 = (text == "edge4");
+    end
+
+    // Extra edge of the next register access, to be read before the access starts
+    function automatic int access_extra_edges();
+`ifdef SYNC_CELL_LATE
+        if (!sync_rule_edge4)
+            return int'(dut.u_register_port.u_request_sync.next_late);
+`endif
+        return 0;
+    endfunction
+
+    // Extra edges of the next fall of pwr_good and of the rise one edge after it
+    task automatic pwr_good_extra_edges(output int fall, output int rise);
+        fall = 0;
+        rise = 0;
+`ifdef SYNC_CELL_LATE
+        if (!sync_rule_edge4) begin
+            fall = int'(dut.u_power_control.u_pwr_good_sync.next_late);
+            rise = int'(dut.u_power_control.u_pwr_good_sync.following_late) | fall;
+        end
+`endif
+    endtask
+
+`ifdef SYNC_CELL_LATE
+    // The register file's strobe must come exactly at the access's own edge: edge 4, or edge 5
+    // when the access takes the extra edge. The core reset drops the access.
+    localparam int STROBE_EDGE = 4;
+
+    longint strobe_start = -1;
+    int strobe_extra = 0;
+    int late_accesses = 0;
+    int timed_accesses = 0;
+
+    always @(posedge dut.u_register_port.request_level_q) begin
+        strobe_start = cycle;
+        strobe_extra = access_extra_edges();
+    end
+
+    always @(negedge rst_core_n)
+        strobe_start = -1;
+
+    always @(posedge clk_core) begin
+        if (strobe_start >= 0 && dut.access_valid === 1'b1) begin
+            int edge_number;
+            edge_number = int'(cycle - strobe_start) + 1;
+            if (edge_number != STROBE_EDGE + strobe_extra)
+                fail($sformatf("register access took effect at clk_core edge %0d after its start, expected edge %0d",
+                               edge_number, STROBE_EDGE + strobe_extra));
+            timed_accesses++;
+            late_accesses += strobe_extra;
+            strobe_start = -1;
+        end
+    end
+`endif
+
+    // Report the extra edges that the synchronizers took
+    task automatic report_sync_latency();
+`ifdef SYNC_CELL_LATE
+        int late_changes;
+        late_changes = dut.u_register_port.u_request_sync.late_changes
+                       + dut.u_register_port.u_acknowledge_sync.late_changes
+                       + dut.u_power_control.u_pwr_good_sync.late_changes;
+        $display("FIGURE sync_late_changes %0d", late_changes);
+        $display("FIGURE sync_late_accesses %0d", late_accesses);
+        $display("FIGURE sync_timed_accesses %0d", timed_accesses);
+        note($sformatf("synchronizer latency %s%s: %0d changes took the extra edge, %0d of %0d accesses",
+                       sync_latency, sync_rule_edge4 ? " with the rules held at edge 4" : "", late_changes,
+                       late_accesses, timed_accesses));
+        if (sync_latency != "normal" && late_changes == 0)
+            fail($sformatf("no synchronizer change took the extra edge in a %s run", sync_latency));
+        if (sync_latency != "normal" && timed_accesses == 0)
+            fail("no register access was timed");
+`else
+        if (sync_latency != "normal")
+            fail($sformatf("+sync_latency=%s needs the bench built with tb/sync_cell_late.sv", sync_latency));
+`endif
+    endtask
+
     // ---------------------------------------------------------------
     // board load switch: pwr_good follows pwr_sw_en
     // ---------------------------------------------------------------
@@ -1822,12 +1914,19 @@ module txb_tb #(
         end while (core_phase($realtime - core_edge_time - access_phase) > PHASE_WINDOW_NS);
     endtask
 
-    // an access from the chosen phase, with pwr_good low for the one clk_core cycle that
-    // starts dip_after cycles after the edge of the phase
+    // An access from the chosen phase, with pwr_good low for the one clk_core cycle that
+    // starts dip_after cycles after the edge of the phase. The dip is moved by the extra edges
+    // of the access and of the fall of synchronized pwr_good, so that it keeps its place
+    // against the access. A late rise after a fall that is not late stretches the dip to two
+    // cycles, which dip_cycles gives.
     task automatic access_with_dip(bit write, logic [7:0] address, logic [31:0] data, int dip_after,
-                                   output logic [31:0] read_data);
+                                   output logic [31:0] read_data, output int dip_cycles);
+        int fall_extra;
+        int rise_extra;
         align_access();
-        dip_cycle = cycle + dip_after;
+        pwr_good_extra_edges(fall_extra, rise_extra);
+        dip_cycles = 1 + rise_extra - fall_extra;
+        dip_cycle = cycle + dip_after + access_extra_edges() - fall_extra;
         repeat (ACCESS_LEAD) @(negedge clk_reg);
         reg_access(write, address, data, read_data);
         while (cycle <= dip_cycle)
@@ -3249,18 +3348,25 @@ module txb_tb #(
     task automatic find_sample_cycle(output int sample);
         logic [31:0] status;
         int seen;
+        int stretched_seen;
+        int dip_cycles;
+        bit stretched [int];
         seen = 0;
+        stretched_seen = 0;
         sample = -1;
         for (int dip_after = 0; dip_after < 56; dip_after++) begin
-            access_with_dip(1'b0, REG_STATUS, 32'h0, dip_after, status);
+            access_with_dip(1'b0, REG_STATUS, 32'h0, dip_after, status, dip_cycles);
+            stretched[dip_after] = (dip_cycles > 1);
             if (!status[PWR_GOOD]) begin
+                if (seen > 0 && dip_after == sample + 1 && stretched[sample])
+                    stretched_seen++;
                 sample = dip_after;
                 seen++;
             end
         end
         note($sformatf("a STATUS read sees a dip of pwr_good placed %0d cycles after the edge of the chosen phase",
                        sample));
-        if (seen != 1) begin
+        if (seen - stretched_seen != 1) begin
             fail($sformatf("bench: a STATUS read saw %0d of the one-cycle dips of pwr_good, expected one", seen));
             sample = -1;
         end
@@ -3274,6 +3380,7 @@ module txb_tb #(
         logic [31:0] status;
         logic [31:0] ignored;
         int sample;
+        int dip_cycles;
         string outcomes;
 
         find_sample_cycle(sample);
@@ -3287,12 +3394,13 @@ module txb_tb #(
         for (int dip_after = sample - 3; dip_after <= sample + 3; dip_after++) begin
             reg_write(REG_STATUS, 32'h4000);
             reg_expect(REG_STATUS, 32'h0, 32'h4000);
-            access_with_dip(1'b1, REG_STATUS, 32'h4000, dip_after, ignored);
+            access_with_dip(1'b1, REG_STATUS, 32'h4000, dip_after, ignored, dip_cycles);
             status_read(status);
             outcomes = {outcomes, status[SUPPLY_LOST] ? "1" : "0"};
-            if (status[SUPPLY_LOST] != (dip_after >= sample))
+            if (status[SUPPLY_LOST] != (dip_after + dip_cycles - 1 >= sample))
                 fail($sformatf("SUPPLY_LOST reads %0d with the loss seen %0d cycles after the clearing write, expected %0d",
-                               status[SUPPLY_LOST], dip_after - sample, dip_after >= sample));
+                               status[SUPPLY_LOST], dip_after + dip_cycles - 1 - sample,
+                               dip_after + dip_cycles - 1 >= sample));
         end
         note($sformatf("SUPPLY_LOST after clearing writes with the loss seen 3 cycles before to 3 after them: %s",
                        outcomes));
@@ -3350,12 +3458,15 @@ module txb_tb #(
     endfunction
 
     // Power up from the chosen phase, and give the cycle, counted from the edge of the phase, at
-    // whose falling edge pwr_sw_en is first seen high
+    // whose falling edge pwr_sw_en is first seen high. A write that takes the extra edge is
+    // counted one cycle less, so that the cycle is that of a write taking effect at edge 4.
     task automatic power_up_timed(output int rise_after);
         logic [31:0] ignored;
         longint base;
+        int extra;
         align_access();
         base = cycle;
+        extra = access_extra_edges();
         rise_after = -1;
         fork
             begin
@@ -3366,19 +3477,20 @@ module txb_tb #(
                 while (!pwr_sw_en && cycle < base + 400)
                     @(negedge clk_core);
                 if (pwr_sw_en)
-                    rise_after = int'(cycle - base);
+                    rise_after = int'(cycle - base) - extra;
             end
         join
         wait_bank_on();
     endtask
 
     // Write POWER_DOWN from the chosen phase while an SDU arrives whose first beat is offered at
-    // the falling edge beat_after cycles after the edge of the phase, and give the cycles that
-    // the beat then waited for s_axis_tready
+    // the falling edge beat_after cycles after the edge of the phase, one more when the write
+    // takes the extra edge, and give the cycles that the beat then waited for s_axis_tready
     task automatic power_down_beside_sdu(int beat_after, output int beat_waited);
         logic [31:0] ignored;
         longint base;
         align_access();
+        beat_after += access_extra_edges();
         base = cycle;
         fork
             begin
@@ -3429,7 +3541,7 @@ module txb_tb #(
             power_up_timed(measured);
             if (rise_after < 0) begin
                 rise_after = measured;
-                note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the edge of the chosen phase",
+                note($sformatf("a POWER_UP write taking effect at edge 4 raises pwr_sw_en %0d cycles after the edge of the chosen phase",
                                rise_after));
                 if (rise_after <= POWER_DOWN_SWEEP) begin
                     fail("bench: pwr_sw_en rose too early for the sweep to start before it");
@@ -4046,6 +4158,7 @@ module txb_tb #(
             fail($sformatf("%0d grants never came", open_grants.size() + grant_active));
         if (expected_responses.size() > 0)
             fail($sformatf("%0d responses never came", expected_responses.size()));
+        report_sync_latency();
         $display("FIGURE cycles %0d", cycle);
         note($sformatf("%0d beats in, %0d beats out, %0d errors", beats_in, beats_out, errors));
         if (errors == 0)

@@ -275,14 +275,17 @@
     // The cycle, counted from the edge of the chosen phase, at whose falling edge pwr_sw_en
     // is first seen high after a POWER_UP write. The power request passes one register after
     // the write takes effect, so a write from the same phase takes effect one edge before
-    // pwr_sw_en rises. The board stays dead and a short time-out ends the power-up.
+    // pwr_sw_en rises. The board stays dead and a short time-out ends the power-up. A write
+    // that takes the extra edge is counted one cycle less, as if it took effect at edge 4.
     task automatic control_write_edge(output int rise_after);
         logic [31:0] ignored;
         longint base;
+        int extra;
         reg_write(REG_PWR_TIMEOUT, 32'd60);
         board_mode = BOARD_DEAD;
         align_access();
         base = cycle;
+        extra = access_extra_edges();
         rise_after = -1;
         fork
             begin
@@ -293,7 +296,7 @@
                 while (!pwr_sw_en && cycle < base + 400)
                     @(negedge clk_core);
                 if (pwr_sw_en)
-                    rise_after = int'(cycle - base);
+                    rise_after = int'(cycle - base) - extra;
             end
         join
         while (pwr_sw_en)
@@ -360,7 +363,7 @@
         note("BIST window: transfers offered from 5 edges before BIST_START to 5 after");
         start_up();
         control_write_edge(rise_after);
-        note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the edge of the chosen phase", rise_after));
+        note($sformatf("a POWER_UP write taking effect at edge 4 raises pwr_sw_en %0d cycles after the edge of the chosen phase", rise_after));
         if (rise_after <= BIST_SWEEP + 1) begin
             fail("bench: a CONTROL write takes effect too early for the sweep to start before it");
             return;
@@ -380,7 +383,7 @@
 
             // write BIST_START and offer the transfers
             align_access();
-            bist_edge = cycle + rise_after - 2;
+            bist_edge = cycle + rise_after - 2 + access_extra_edges();
             bist_watch = 1'b1;
             fork
                 begin
@@ -490,7 +493,7 @@
             for (int beat = 0; beat < DROP_BEATS - 1; beat++)
                 send_beat(DROP_QUEUE, 16'hFFFF, 1'b0);
             align_access();
-            edge_cycle = cycle + rise_after - 2;
+            edge_cycle = cycle + rise_after - 2 + access_extra_edges();
             fork
                 begin
                     repeat (ACCESS_LEAD) @(negedge clk_reg);

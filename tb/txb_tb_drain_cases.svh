@@ -10,7 +10,7 @@
     localparam int LAST_REG_LEAD = 8;
 
     // clk_core edges from the clk_reg edge that starts a CONTROL write to the one at which the
-    // power controller acts on it, in simulation
+    // power controller acts on it, when the write takes effect at edge 4
     localparam int DRAIN_START_EDGES = 5;
 
     // offsets of the drain's start from the acknowledge's response
@@ -49,9 +49,11 @@
         longint base;
         longint start_edge;
         longint rise_edge;
+        int extra;
         align_access();
         base = cycle;
         start_edge = -1;
+        extra = access_extra_edges();
         fork
             begin
                 repeat (LAST_REG_LEAD) @(negedge clk_reg);
@@ -72,16 +74,17 @@
         start_after = int'(start_edge - base);
 
         // pwr_sw_en is first sampled high one edge after the controller raises it
-        if (rise_edge - 1 != start_edge + DRAIN_START_EDGES - 1)
+        if (rise_edge - 1 != start_edge + DRAIN_START_EDGES + extra - 1)
             fail($sformatf("pwr_sw_en rose %0d edges after the clk_reg edge that started the POWER_UP write, expected %0d",
-                           rise_edge - start_edge, DRAIN_START_EDGES));
+                           rise_edge - start_edge, DRAIN_START_EDGES + extra));
         wait_bank_on();
     endtask
 
     // One point: hold every block, free the one upper block left by an acknowledge issued
     // command_after edges from the chosen phase, write POWER_DOWN from that phase, and offer a
     // one-block SDU from the third edge after the response. Gives the drain's offset from the
-    // response.
+    // response. A write that takes the extra edge delays the acknowledge by one edge too, so
+    // that every point keeps its offset.
     task automatic last_block_point(int command_after, output int offset);
         logic [31:0] ignored;
         longint base;
@@ -94,6 +97,7 @@
         int overflows_before;
         int sdus_before;
         int start_after;
+        int extra;
         string pattern;
         string outcome;
         bit stored;
@@ -117,6 +121,7 @@
         base = cycle;
         start_edge = -1;
         response = -1;
+        extra = access_extra_edges();
         last_logging = 1'b1;
         fork
             begin
@@ -126,12 +131,12 @@
                     begin
                         @(posedge clk_reg);
                         start_edge = cycle;
-                        drain_take_last = start_edge + DRAIN_START_EDGES;
+                        drain_take_last = start_edge + DRAIN_START_EDGES + extra;
                     end
                 join
             end
             begin
-                while (cycle < base + command_after)
+                while (cycle < base + command_after + extra)
                     @(negedge clk_core);
                 free_upper_next = 1'b1;
                 command(OP_ACK, LAST_BLOCK, 64);
@@ -151,7 +156,7 @@
         last_logging = 1'b0;
 
         // Check s_axis_tready up to the SDU's first beat, and when that beat came
-        drain = start_edge + DRAIN_START_EDGES - 1;
+        drain = start_edge + DRAIN_START_EDGES + extra - 1;
         offset = int'(drain - response);
         pattern = "";
         expected_first = response + 3;

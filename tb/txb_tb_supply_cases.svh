@@ -179,10 +179,16 @@
     // Write POWER_DOWN from the chosen phase, and make pwr_good fall for good at the falling edge
     // loss_after cycles after the edge of the phase. The one-cycle dip and the board's dead mode
     // meet at that edge, so the fall does not depend on which of the two processes runs first.
+    // The fall is moved by the extra edges of the write and of the synchronized fall, so that
+    // it keeps its place against the write's effect.
     task automatic power_down_with_loss(int loss_after);
         logic [31:0] ignored;
         longint base;
+        int fall_extra;
+        int rise_extra;
         align_access();
+        pwr_good_extra_edges(fall_extra, rise_extra);
+        loss_after += access_extra_edges() - fall_extra;
         base = cycle;
         dip_cycle = base + loss_after;
         fork
@@ -225,7 +231,7 @@
             power_up_timed(measured);
             if (rise_after < 0) begin
                 rise_after = measured;
-                note($sformatf("a POWER_UP write raises pwr_sw_en %0d cycles after the edge of the chosen phase",
+                note($sformatf("a POWER_UP write taking effect at edge 4 raises pwr_sw_en %0d cycles after the edge of the chosen phase",
                                rise_after));
                 if (rise_after + LOSS_OFFSETS[0] < 1) begin
                     fail("bench: pwr_sw_en rose too early for the loss to come before the request");
