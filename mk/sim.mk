@@ -122,6 +122,76 @@ sim-fault-capture: $(SIM_OUT)/four_state/txb.f
 	fi; \
 	echo "drain_last_block fails as it must: $$(grep -m1 -E '$(FAULT_CAPTURE_MESSAGE)' $$log)"
 
+# Runs whose rules hang on the edge at which a register write takes effect, in the
+# four-state simulator with tb/sync_cell_late.sv for every synchronizer. Each access
+# crosses into clk_core one edge later (late), or one edge later as drawn for each
+# change (random, with each seed of SYNC_SEEDS). The reference model checks every
+# transcript at the latency that its REGSTART lines give. SYNC_RULE=edge4 holds the
+# bench's rules at edge 4, which must fail.
+SYNC_RUNS := power bist drain_ready drain_last_block reseed_acknowledge reseed_lower bist_window bist_after_drop \
+    resets access_reset commands random:1
+SYNC_SEEDS := 1 2
+SYNC_RULE ?=
+SYNC_OUT := $(SIM_OUT)/sync_late
+SYNC_FOUR_STATE = $(call SIM_FOUR_STATE,$(SYNC_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(if $(SYNC_RULE),+sync_rule=$(SYNC_RULE))
+
+$(SYNC_OUT)/txb.f: $(TXB_SIM_FILES) tb/sync_cell_late.sv
+	@mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL +define+SYNC_CELL_LATE $(patsubst rtl/sync_cell.sv,tb/sync_cell_late.sv,$(TXB_SIM_FILES)) > $@
+	@grep -q -x tb/sync_cell_late.sv $@ && ! grep -q -x rtl/sync_cell.sv $@ || { \
+	    echo "the file list does not take tb/sync_cell_late.sv for rtl/sync_cell.sv"; rm -f $@; exit 1; }
+
+# Check each run's transcript and show the changes that took the extra edge
+define sync_figures
+	@failed=0; \
+	for run in $(2); do \
+	    log=$(SYNC_OUT)/$(1)/$$(echo $$run | tr : _).log; \
+	    late=$$(sed -n 's/^FIGURE sync_late_changes //p' $$log); \
+	    accesses=$$(sed -n 's/^FIGURE sync_late_accesses //p' $$log); \
+	    timed=$$(sed -n 's/^FIGURE sync_timed_accesses //p' $$log); \
+	    printf '%-16s %5s late changes, %4s of %4s accesses late, ' "$$run" "$${late:-no}" "$${accesses:-no}" \
+	        "$${timed:-no}"; \
+	    if verdict=$$(python3 model/check_transcript.py < $$log); then echo "model agrees"; \
+	    else echo "model: $$verdict"; failed=$$((failed + 1)); fi; \
+	    [ -n "$$late" ] && [ "$$late" -gt 0 ] || { echo "$$run took no extra edge"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+define sync_random
+	@echo "Each change one edge late as drawn from seed $(1)"
+	$(call run_bench,sync_late/random_$(1),$(SYNC_RUNS),$(SYNC_FOUR_STATE) +sync_latency=random +sync_seed=$(1))
+	$(call sync_figures,random_$(1),$(SYNC_RUNS))
+
+endef
+
+.PHONY: sim-sync-late sim-sync-late-fault
+
+sim-sync-late: $(SYNC_OUT)/txb.f
+	@echo "Every synchronizer change one edge late"
+	$(call run_bench,sync_late/late,$(SYNC_RUNS),$(SYNC_FOUR_STATE) +sync_latency=late)
+	$(call sync_figures,late,$(SYNC_RUNS))
+	$(foreach seed,$(SYNC_SEEDS),$(call sync_random,$(seed)))
+
+# A bad input: drain_last_block with every change late and the rules held at edge 4.
+# The run must fail on the drain's POWER_UP rise and on the register file's strobe.
+SYNC_FAULT_MESSAGES := 'pwr_sw_en rose 6 edges after the clk_reg edge that started the POWER_UP write, expected 5' \
+    'register access took effect at clk_core edge 5 after its start, expected edge 4'
+
+sim-sync-late-fault: $(SYNC_OUT)/txb.f
+	@mkdir -p $(SYNC_OUT)/fault
+	@echo "Running drain_last_block late with the rules held at edge 4, which must fail"
+	@log=$(SYNC_OUT)/fault/drain_last_block.log; \
+	$(SYNC_FOUR_STATE) +sync_latency=late +sync_rule=edge4 +test=drain_last_block +period_ns=$(SIM_PERIOD_NS) \
+	    > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "drain_last_block passed with the rules at edge 4 ($$log)"; exit 1; \
+	fi; \
+	for message in $(SYNC_FAULT_MESSAGES); do \
+	    grep -q -F "$$message" $$log || { echo "drain_last_block failed, but not with '$$message' ($$log)"; exit 1; }; \
+	    echo "drain_last_block fails as it must: $$(grep -m1 -F "$$message" $$log)"; \
+	done
+
 # Check the transcripts of the last sim against the reference model, and see
 # the model reject the transcripts with known faults. Each planted transcript
 # names its fault on an EXPECT line, which the model passes over, and must be

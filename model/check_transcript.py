@@ -85,11 +85,16 @@ def step(model, cycle, kind, rest):
         model.start_drain_by(cycle)
     if kind == "REGSTART":
         direction, text = rest.split(None, 1)
-        found = fields_of(text, ["addr", "data", "reg_edge"])
+        # runs with the synchronizer model give the extra edge that the write takes
+        names = ["addr", "data", "reg_edge"] + (["extra"] if "extra=" in text else [])
+        found = fields_of(text, names)
         if direction != "write":
             raise ValueError("a start line for a read")
         int(found["reg_edge"])
-        return model.register_start(cycle, int(found["addr"], 16), int(found["data"], 16))
+        extra = int(found.get("extra", "0"))
+        if extra not in (0, 1):
+            raise ValueError("an extra edge other than 0 or 1")
+        return model.register_start(cycle, int(found["addr"], 16), int(found["data"], 16), extra)
     if kind == "SDU":
         found = fields_of(rest, ["dest", "keep", "data"])
         dests = [int(dest, 16) for dest in found["dest"].split(",")]

@@ -668,14 +668,16 @@ class TransmitBuffer:
     # a register access may still be unseen by the port this many cycles after reg_req rises
     START_WINDOW = 7
 
-    def register_start(self, cycle, address, data):
-        """Note a write at the clk_reg edge that starts it; cycle is edge 1 of its crossing."""
+    def register_start(self, cycle, address, data, extra=0):
+        """Note a write at the clk_reg edge that starts it; cycle is edge 1 of its crossing.
+
+        A write that crosses one edge later (extra 1) starts its drain one edge later too."""
         if self.core_in_reset or address != REG_CONTROL or not data & CONTROL_POWER_DOWN:
             return None
         # a power-down is accepted only while the bank is on and no drain or BIST runs
         if self.pwr_sw_en and not self.test_mode and self.upper_known and self.upper_capacity == UPPER_BLOCKS \
                 and self.drain_edge is None and self.bist_closed is None:
-            self.drain_edge = cycle + DRAIN_START_EDGES
+            self.drain_edge = cycle + DRAIN_START_EDGES + extra
         return None
 
     def register_write(self, cycle, address, data, start):

@@ -1206,7 +1206,12 @@ module txb_tb #(
         // high, so a core reset between those two edges may find it started or not.
         if (access_open && reg_req && rst_core_n) begin
             if (access_edges == 0 && reg_we)
+`ifdef SYNC_CELL_LATE
+                $display("TXN %0d REGSTART write addr=%02h data=%08h reg_edge=%0d extra=%0d", cycle, reg_addr, reg_wdata,
+                         reg_cycle, access_extra_edges());
+`else
                 $display("TXN %0d REGSTART write addr=%02h data=%08h reg_edge=%0d", cycle, reg_addr, reg_wdata, reg_cycle);
+`endif
             access_edges++;
         end
         previous_ack = reg_ack;
