@@ -330,7 +330,9 @@ All register port signals are synchronous to ``clk_reg``. To make an access, rai
 
 ``reg_ack`` is sampled on the rising edge of ``clk_reg``. While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is raised. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle, and that access is complete. An access that has started and has not been acknowledged when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
 
-An access starts at the rising edge of ``clk_reg`` that first samples ``reg_req`` high while the port is idle. Count the first ``clk_core`` edge after it as edge 1. The access takes effect at edge 4 in simulation, and at edge 4 or 5 in silicon, where the synchronizer that carries it into ``clk_core`` can take one edge more.
+An access starts at the rising edge of ``clk_reg`` that first samples ``reg_req`` high while the port is idle. Count the first ``clk_core`` edge after it as edge 1. The access takes effect at edge 4 in simulation, and at edge 4 or 5 in silicon, where the synchronizer that carries it into ``clk_core`` can take one edge more. Every rule in this document that counts from the edge at which a write takes effect moves one edge later with it.
+
+The testbench checks both edges. The normal runs take edge 4. ``make sim-sync-late`` replaces every synchronizer with a model that takes one edge more, and runs the cases that time a write (power, drain start, BIST start, resets and commands) with every access at edge 5, and again with edge 4 or 5 drawn for each access. In those runs it checks that every access reaches the register file at exactly the edge drawn for it.
 
 A register-port reset clears ``reg_ack`` at once and drops any access in flight without an acknowledge. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
 
@@ -486,7 +488,7 @@ A power-up request is accepted when the bank is off and no power sequence, BIST 
 
 A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once, and the drain starts. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. At the drain's start the upper blocks in the free list and the other upper blocks that the ingress held ready are taken out at once, and the ingress takes lower blocks instead. While the free list holds a lower block, ``s_axis_tready`` is low at the drain's start for no longer than a block fetch. Every upper block that an acknowledge or a dropped SDU frees later is taken out when it enters the free list. An acknowledge that stops inside an SDU keeps that SDU's blocks, and they are not taken out. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When exactly 256 upper blocks have been taken out, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 
-The drain starts one edge after the power-down write takes effect (see `Register port`_), at edge 5 in simulation and at edge 5 or 6 in silicon, and its first cycle ends at the next edge. When the last free block is an upper block that an acknowledge frees, count the edge that first sees its response as edge 0 and call the drain's starting edge D. A beat that needs a block can take it at edges 5 to D+1 and at no other edge. With no other block free, the ingress between SDUs and no beat taking the block, ``s_axis_tready`` is as follows in the cycle that ends at each edge.
+The drain starts one edge after the power-down write takes effect (see `Register port`_), at edge 5 in simulation and at edge 5 or 6 in silicon, and its first cycle ends at the next edge. The table below holds for either, because D is counted from the drain's own start. When the last free block is an upper block that an acknowledge frees, count the edge that first sees its response as edge 0 and call the drain's starting edge D. A beat that needs a block can take it at edges 5 to D+1 and at no other edge. With no other block free, the ingress between SDUs and no beat taking the block, ``s_axis_tready`` is as follows in the cycle that ends at each edge.
 
 .. list-table:: Ready at a drain's start, last free block an upper one
    :header-rows: 1

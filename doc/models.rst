@@ -653,7 +653,9 @@ surely held data is a fault. The model ends a BIST run when ``BIST_BUSY``
 clears and drops the queues then, because ``READY`` returns only after the
 initialization. A drain starts at ``clk_core`` edge 5 counted from the
 ``clk_reg`` edge that the ``REGSTART`` line of a ``POWER_DOWN`` write gives
-(*Transmit buffer interface*, Register port), and from its first cycle on
+(*Transmit buffer interface*, Register port), or at edge 6 when the line
+carries ``extra=1``. Only the runs of ``make sim-sync-late`` print that field,
+and that target checks each of their transcripts. From the drain's first cycle on
 the model takes out every free upper block and every upper block freed later.
 The last free block, an upper one, therefore serves only a beat at edges 5 to
 D+1 after its response, where D is the drain's starting edge. The bank of an SDU's blocks is known only when one bank
