@@ -1,0 +1,215 @@
+Register access latency
+=======================
+
+A register access crosses into ``clk_core`` through the request ``sync_cell`` of the register port and takes effect at edge 4 in simulation. In silicon the first flip-flop can resolve one edge late, and the access then takes effect at edge 5 (*Transmit buffer interface*, Register port). Until this run the bench had only seen edge 4, and its rules for a drain's start, the rise of ``pwr_sw_en``, the close of the data ports at ``BIST_START`` and the dips of ``pwr_good`` were all counted from edge 4.
+
+Synchronizer model
+------------------
+
+``tb/sync_cell_late.sv`` is a module ``sync_cell`` with the ports of the RTL's. It keeps a third flip-flop and hands a change on from it instead of the second, so that the change reaches ``q`` one edge later. ``+sync_latency=late`` delays every change. ``+sync_latency=random`` draws each change with a chance of one half from ``+sync_seed`` and the instance's name, so a run repeats exactly. A change that follows a late one by one edge is also delayed, which keeps the order of changes and never shortens or loses a level. The model draws its next two changes ahead (``next_late`` and ``following_late``) and counts the changes that took the extra edge. It stands in for all three synchronizers: the request and the acknowledge of the register port and ``pwr_good`` in the power controller.
+
+The file list of ``make sim-sync-late`` takes the model in place of ``rtl/sync_cell.sv`` and defines ``SYNC_CELL_LATE``. Only under that define does the bench read the model, so the Verilator bench and the sign-off bench build as before (the design check still reports ``0 places where the bench reaches inside the design``).
+
+Bench rules
+-----------
+
+Each rule that counts from a write's edge now adds the extra edge that the request synchronizer has drawn for that access. The bench reads the draw after it aligns the access and before the access starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Case
+     - At the extra edge
+   * - ``pwr_sw_en`` rises 5 edges after the start of a ``POWER_UP`` write
+     - ``drain_last_block``
+     - 6 edges
+   * - Drain start, last block served up to D+1
+     - ``drain_last_block``
+     - D one edge later, and the acknowledge one edge later, so each point keeps its offset
+   * - Switch rise that times a sweep (calibrated from a first ``POWER_UP``)
+     - ``power`` (SDUs beside a power-down, loss during a drain), ``bist_window``, ``bist_after_drop``
+     - calibration taken as if at edge 4, and each later write adds its own edge
+   * - Ready low in the cycle after ``BIST_START`` takes effect
+     - ``bist_window``
+     - one edge later
+   * - Dip of ``pwr_good`` against a ``STATUS`` read or clearing write
+     - ``power`` (``SUPPLY_LOST`` beside a clearing write)
+     - dip moved by the access's edge, less the late fall of synchronized ``pwr_good``, and a dip that a late rise stretches to two cycles counts as seen in both
+   * - ``REGSTART`` line, drain start in the transcript model
+     - every run with the model
+     - ``extra=1`` on the line, drain one edge later
+
+With the model the bench also checks every access at the register file's strobe (``access_valid``). It must come at exactly edge 4 after the ``clk_reg`` edge that raises the request level, or edge 5 when the access was drawn late, else ``register access took effect at clk_core edge N after its start, expected edge M``. At the end the bench prints ``FIGURE sync_late_changes``, ``sync_late_accesses`` and ``sync_timed_accesses``, and fails a late or random run in which no change took the extra edge, or a run that asks for the model without it.
+
+Commands
+--------
+
+::
+
+   make sim-sync-late THREADS=2          # 12 runs late, then at random with seeds 1 and 2
+   make sim-sync-late-fault THREADS=2    # drain_last_block late with the rules at edge 4, must fail
+   make sim-four-state THREADS=2         # 28 runs, normal synchronizer
+   make sim THREADS=2                    # Verilator, 28 runs
+
+All ran on two cores (``taskset -c 10-11``). ``make sim-sync-late`` took 73 s wall, the three sets of 12 runs 20.8 s, 17.1 s and 20.2 s, while a Verilator build shared the cores. Each transcript is checked by the reference model at the latency that its ``REGSTART`` lines give.
+
+Results
+-------
+
+.. list-table:: Runs of ``make sim-sync-late``, changes and accesses that took the extra edge
+   :header-rows: 1
+
+   * - Run
+     - Late: changes
+     - Late: accesses
+     - Seed 1: changes
+     - Seed 1: accesses late of timed
+     - Seed 2: changes
+     - Seed 2: accesses late of timed
+   * - ``power``
+     - 5826
+     - 1391
+     - 3158
+     - 749 of 1538
+     - 3153
+     - 745 of 1536
+   * - ``bist``
+     - 12368
+     - 3077
+     - 7116
+     - 1736 of 3619
+     - 7118
+     - 1743 of 3613
+   * - ``drain_ready``
+     - 324
+     - 79
+     - 203
+     - 43 of 92
+     - 183
+     - 51 of 94
+   * - ``drain_last_block``
+     - 642
+     - 156
+     - 359
+     - 87 of 171
+     - 343
+     - 92 of 174
+   * - ``reseed_acknowledge``
+     - 88
+     - 21
+     - 56
+     - 13 of 22
+     - 48
+     - 12 of 22
+   * - ``reseed_lower``
+     - 92
+     - 22
+     - 58
+     - 14 of 23
+     - 48
+     - 12 of 23
+   * - ``bist_window``
+     - 1256
+     - 303
+     - 710
+     - 158 of 350
+     - 689
+     - 173 of 352
+   * - ``bist_after_drop``
+     - 5592
+     - 1395
+     - 3206
+     - 772 of 1642
+     - 3219
+     - 815 of 1639
+   * - ``resets``
+     - 233
+     - 55
+     - 128
+     - 30 of 55
+     - 103
+     - 27 of 55
+   * - ``access_reset``
+     - 1235
+     - 276
+     - 613
+     - 125 of 275
+     - 597
+     - 136 of 279
+   * - ``commands``
+     - 1258
+     - 314
+     - 620
+     - 153 of 314
+     - 598
+     - 151 of 314
+   * - ``random:1``
+     - 50
+     - 12
+     - 31
+     - 7 of 12
+     - 25
+     - 7 of 12
+
+All 36 runs passed and the model agreed with all 36 transcripts. In the late runs every timed access took edge 5. The sweep of ``drain_last_block`` gave the same ``s_axis_tready`` patterns at edge 5 as at edge 4, for example::
+
+   [3114] drain 2 edges after the response: s_axis_tready HHHHLLH from edge -1, first beat at edge 5, SDU dropped and counted
+   [12634] drain 3 edges after the response: s_axis_tready HHHHLLLH from edge -1, first beat at edge 6, SDU dropped and counted
+
+Outside the target, all 28 runs of ``TXB_RUNS`` passed late and at random (``+sync_seed=3``) in the four-state simulator, and the model agreed with all 56 transcripts.
+
+With the design's own synchronizer the bench is unchanged in effect. ``make sim-four-state`` passed all 28 runs in 24.3 s. ``make sim`` built the bench in Verilator in 21 min 30 s on two cores and passed all 28 runs in 8.5 s, and ``make model-check`` then agreed with all 28 transcripts and rejected the 9 planted ones with their own messages.
+
+.. list-table:: Runs of the register-timing set before and after the rules followed the latency (seed 1 for random)
+   :header-rows: 1
+
+   * - Run
+     - Late, before
+     - Late, after
+     - Random, before
+     - Random, after
+   * - ``power``
+     - 60 errors
+     - pass
+     - 17 errors
+     - pass
+   * - ``drain_last_block``
+     - 60 errors
+     - pass
+     - 57 errors
+     - pass
+   * - ``bist``
+     - pass
+     - pass
+     - 6 errors
+     - pass
+   * - ``bist_window``
+     - pass
+     - pass
+     - 4 errors
+     - pass
+   * - the other 8
+     - pass
+     - pass
+     - pass
+     - pass
+
+Before, the late runs failed on ``pwr_sw_en rose 6 edges after the clk_reg edge that started the POWER_UP write, expected 5`` and on the ``s_axis_tready`` table of the drain's start. The random runs also failed where a calibrating write and a later write drew different edges (``a POWER_UP write raised pwr_sw_en after 15 cycles, the first after 16``, ``ready high in the cycle after BIST_START took effect``). ``bist``, ``bist_window`` and ``bist_after_drop`` passed late before, because they calibrate from a write of the same run, which was late as well. The transcript model rejected the late ``drain_last_block`` transcript (``response op, queue, bytes, blocks, error (1, 243, 64, 1, 0), expected (1, 243, 0, 0, 0)``) until it took the extra edge from the ``REGSTART`` line.
+
+No case failed at edge 5, so no fault of the design or of the interface's rule was found.
+
+Bad input
+---------
+
+``make sim-sync-late-fault`` runs ``drain_last_block`` late with ``+sync_rule=edge4``, which holds every rule at edge 4. It failed as it must::
+
+   drain_last_block fails as it must: ERROR at cycle 1459 (14163.3 ns): pwr_sw_en rose 6 edges after the clk_reg edge that started the POWER_UP write, expected 5
+   drain_last_block fails as it must: ERROR at cycle 1333 (12948.3 ns): register access took effect at clk_core edge 5 after its start, expected edge 4
+
+``make sim-sync-late SYNC_RULE=edge4`` fails every one of the 12 late runs on the strobe check. Only ``power`` and ``drain_last_block`` also fail on a case rule there (62 and 60 errors), for the reason above. The transcript model, given ``extra=0`` on those lines, rejected that ``drain_last_block`` transcript as well (``overflow counter 58, expected 59 to 59``).
+
+Not run or not checked
+----------------------
+
+The acknowledge synchronizer delays ``reg_ack`` by one ``clk_reg`` cycle in the model, and no rule of the bench times ``reg_ack``, so that edge is exercised but not measured. The model never drops a change, while a ``pwr_good`` dip of one cycle may be missed in silicon, which the interface allows. ``tb/power_cycle_tb.sv`` (``make checks``) and the sign-off bench still run with the design's own synchronizer only. The gate-level runs were not repeated with the model, because it replaces an RTL module.
