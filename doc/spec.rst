@@ -503,7 +503,7 @@ Each reset asserts asynchronously and is released by its own ``reset_sync`` two 
 
 The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request at once and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
 
-A register access takes effect at the ``clk_core`` edge E that follows from the ``clk_reg`` edge S at which the bus side samples ``reg_req`` high and raises its request level. Count the first ``clk_core`` edge after S as edge 1. The level passes the two flip-flops of its ``sync_cell`` at edges 1 and 2, the core accepts it at edge 3, and the register file acts on it at edge 4, which is E. A power-up or power-down request reaches the power controller one edge later, so ``pwr_sw_en`` rises, or the drain starts, at edge 5. In simulation the level never changes within a flip-flop's setup window, and E is always edge 4. In silicon the first flip-flop can miss a level that changes just before edge 1, and E is then edge 5. The testbench covers edge 5 with a model of ``sync_cell`` that takes a third flip-flop for every change, or for each change as drawn, in every synchronizer of the design (``make sim-sync-late``).
+A register access takes effect at the ``clk_core`` edge E that follows from the ``clk_reg`` edge S at which the bus side samples ``reg_req`` high and raises its request level. Count the first ``clk_core`` edge after S as edge 1. The level passes the two flip-flops of its ``sync_cell`` at edges 1 and 2, the core accepts it at edge 3, and the register file acts on it at edge 4, which is E. A power-up or power-down request reaches the power controller one edge later, so ``pwr_sw_en`` rises, or the drain starts, at edge 5. In simulation the level never changes within a flip-flop's setup window, and E is always edge 4. In silicon the first flip-flop can miss a level that changes just before edge 1, and E is then edge 5. The testbench covers edge 5 with a model of ``sync_cell`` that takes a third flip-flop for every change, or for each change as drawn, in every synchronizer of the design (``make sim-sync-late``). Each of its runs prints the changes that took the extra edge (``FIGURE sync_late_changes``), the accesses timed at the register file's strobe (``sync_timed_accesses``) and those of them at edge 5 (``sync_late_accesses``), and fails when no change took the extra edge.
 
 The timing exceptions are few, and each has a reason.
 
