@@ -159,7 +159,7 @@ All 36 runs passed and the model agreed with all 36 transcripts. In the late run
 
 Outside the target, all 28 runs of ``TXB_RUNS`` passed late and at random (``+sync_seed=3``) in the four-state simulator, and the model agreed with all 56 transcripts.
 
-With the design's own synchronizer the bench is unchanged in effect. ``make sim-four-state`` passed all 28 runs in 24.3 s. ``make sim`` built the bench in Verilator in 21 min 30 s on two cores and passed all 28 runs in 8.5 s, and ``make model-check`` then agreed with all 28 transcripts and rejected the 9 planted ones with their own messages.
+With the design's own synchronizer the bench is unchanged in effect. ``make sim-four-state`` passed all 28 runs in 24.3 s. ``make sim`` built the bench in Verilator in 21 min 30 s on two cores and passed all 28 runs in 8.5 s, and ``make model-check`` then agreed with all 28 transcripts and rejected the 9 planted ones with their own messages. ``signoff run signoff/txb.toml --only lock,design,bench`` passed its design check (14 of 14, ``0 places where the bench reaches inside the design``) and its bench (16 of 16 items, 102 s), and was not run further.
 
 .. list-table:: Runs of the register-timing set before and after the rules followed the latency (seed 1 for random)
    :header-rows: 1
