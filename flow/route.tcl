@@ -7,7 +7,7 @@ source $flow_dir/settings_route.tcl
 source $flow_dir/timing.tcl
 
 read_corner_libraries $repair_corners
-read_db $level_dir/6_1_cts.odb
+read_db $level_dir/6_1_1_decap.odb
 read_built_constraints $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $route_dont_use

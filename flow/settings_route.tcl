@@ -58,7 +58,24 @@ set antenna_ratio_margin 20
 set droute_end_iter     64
 set routed_hold_margin  0.05
 
-# Fill with plain filler cells, since the decap cells break rule M1.b
+# Decoupling capacitance, placed after the clock tree so that the router
+# routes around it. Decap cells go where the supply current is drawn: at the
+# SRAMs' supply pin edges, along the SRAM data and partition buses, in the
+# densest logic, and throughout the partition.
+set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
+set decap_bin           30.0
+set decap_dense_share   0.25
+set decap_sram_reach    40.0
+set decap_bus_reach     10.0
+set decap_spare_reach   10.0
+
+# Every gap between placed cells keeps a third of its sites, and at least
+# two on each side, free of decap for the routing stage's repairs, the
+# antenna cells and later metal-only fixes
+set decap_kept_share    0.34
+set decap_edge_sites    2
+
+# Plain filler cells take the sites that remain at finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction. The platform's rules give typical wires, and the slow and fast

@@ -1,7 +1,7 @@
 # Clock tree, routing, finishing, views, GDS and hand-off
 
-.PHONY: cts-upper route-upper final-upper views-upper gds-upper \
-        cts route final views gds handoff picture-route
+.PHONY: cts-upper decap-upper route-upper final-upper views-upper gds-upper \
+        cts decap route final views gds handoff picture-route
 
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl flow/timing.tcl
 UPPER_ROUTED_VIEWS := $(UPPER)/views/upper_bank.lef $(foreach c,$(CORNERS),$(UPPER)/views/upper_bank_$(c).lib)
@@ -60,7 +60,14 @@ $(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call route_stage,$(1),cts)
 	@cat $(BUILD)/$(1)/reports/cts_slack.rpt
 
-$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_1_cts.odb FORCE
+$(BUILD)/$(1)/decap.stamp: $(BUILD)/$(1)/6_1_cts.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/decap.tcl $(ROUTE_COMMON) $(2))
+
+$(BUILD)/$(1)/6_1_1_decap.odb: $(BUILD)/$(1)/decap.stamp
+	$$(call route_stage,$(1),decap)
+	@cat $(BUILD)/$(1)/reports/decap.rpt
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_1_1_decap.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/route.tcl flow/partition_antennas.tcl tools/tools.mk $(ROUTE_COMMON) $(SDC_ALL))
 
 $(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/route.stamp
@@ -102,11 +109,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(UPPER)/6_filled.gds $(UPPER)/views/uppe
 # Targets
 
 cts-upper: $(UPPER)/6_1_cts.odb
+decap-upper: $(UPPER)/6_1_1_decap.odb
 route-upper: $(UPPER)/6_3_route.odb
 final-upper: $(UPPER)/6_final.odb
 views-upper: $(UPPER_ROUTED_VIEWS)
 gds-upper: $(UPPER)/6_final.gds
 cts: $(TOP)/6_1_cts.odb
+decap: $(TOP)/6_1_1_decap.odb
 route: $(TOP)/6_3_route.odb
 final: $(TOP)/6_final.odb
 views: $(TOP_VIEWS)
@@ -139,3 +148,35 @@ picture-route: $(TOP)/6_final.def
 	PICTURE=$(abspath $(TOP)/txb_route.png) PICTURE_WIDTH=800 \
 	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit flow/picture.tcl \
 	    > $(TOP)/logs/picture_route.log 2>&1
+
+# Decap cells of both final layouts: each in its netlist, none over a macro
+# or the partition, none near a spare cell
+.PHONY: check-decap check-decap-fault
+DECAP_SPARE_REACH := $(shell sed -n 's/^set decap_spare_reach *//p' flow/settings_route.tcl)
+DECAP_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(UPPER)/views/upper_bank.lef
+DECAP_FAULT := tests/cases/decap_dropped.sed
+DECAP_FAULT_OUT = $(BUILD)/checks/decap_fault
+
+define check_decap
+	python3 scripts/check_decap.py --def $(1) --netlist $(2) --spare-reach $(DECAP_SPARE_REACH) \
+	    $(foreach lef,$(DECAP_LEFS),--lef $(lef))
+endef
+
+check-decap:
+	@for file in $(UPPER)/6_final.def $(UPPER)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.v; do \
+	    if [ ! -s $$file ]; then echo "$$file is missing, so check-decap cannot run"; exit 1; fi; done
+	$(call check_decap,$(UPPER)/6_final.def,$(UPPER)/6_final.v)
+	$(call check_decap,$(TOP)/6_final.def,$(TOP)/6_final.v)
+
+# Drop decap cells from a copy of the top netlist, as a netlist written
+# without them would be, which the check must fail
+check-decap-fault:
+	@mkdir -p $(DECAP_FAULT_OUT)
+	@sed -f $(DECAP_FAULT) $(TOP)/6_final.v > $(DECAP_FAULT_OUT)/txb.v
+	@if cmp -s $(TOP)/6_final.v $(DECAP_FAULT_OUT)/txb.v; then echo "$(DECAP_FAULT) changes nothing"; exit 1; fi
+	@echo "Running check_decap on a netlist without some decap cells, which must fail"
+	@if $(call check_decap,$(TOP)/6_final.def,$(DECAP_FAULT_OUT)/txb.v) > $(DECAP_FAULT_OUT)/check.log 2>&1; then \
+	    echo "check-decap-fault: FAIL, the check passed a netlist without decap cells"; exit 1; \
+	elif grep -q '^ERROR: .* decap cells are missing from the netlist' $(DECAP_FAULT_OUT)/check.log; then \
+	    echo "check-decap-fault: pass, $$(grep -m1 '^ERROR' $(DECAP_FAULT_OUT)/check.log)"; \
+	else echo "check-decap-fault: FAIL, the check failed without naming the missing cells ($(DECAP_FAULT_OUT)/check.log)"; exit 1; fi
