@@ -725,6 +725,85 @@ Release 1.0 drew the partition's TopMetal2 mesh in the top, which left the parti
 
 Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 31 clusters in ``txb`` and one in ``upper_bank`` in the release run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
+Decoupling
+~~~~~~~~~~
+
+Both levels hold decap cells (sg13g2_decap_8 and sg13g2_decap_4), which are placed in a stage of their own after the clock tree and before routing, so that the router routes around them. The stage finds its places by query and marks bins of 30 um over the core where the supply current is drawn:
+
+.. list-table:: Decap places
+   :header-rows: 1
+
+   * - Place
+     - Found as
+     - Marked
+   * - SRAM supply pins
+     - the macro edge where the supply pins reach less than a quarter of the way in, which is the pin edge with the periphery supply
+     - 40 um beyond the edge, over the keep-out, the capture rows and the logic behind them
+   * - Write and read buses
+     - the cells on the nets of the SRAMs' data pins (A_DIN, B_DIN, A_DOUT, B_DOUT) and of the partition's pins, followed forward through buffers and inverters, which covers the bank channels and the centre
+     - 10 um around each such cell
+   * - Densest logic
+     - the quarter of the bins with the most cell area
+     - the bin
+   * - ``upper_bank``
+     - every bin, on VDD_SW
+     - the whole core
+
+In a marked bin the middle of each gap between placed cells takes decap, the larger cell first. A third of every gap's sites, and at least two sites at each end, stay free for the routing stage's repairs and antenna cells and for later fixes. No decap cell lies within 10 um of a spare cell, and the spare cells are fixed where they stand before the decap is placed, so that the legalizer can't move them nearer. Plain filler cells take every site that remains at finish. The decap cells stay in the final netlists that LVS, equivalence, the gate-level checks and the hand-off read, and ``make check-decap`` fails when one of them is missing from its level's netlist or lies over a macro, over the partition or near a spare cell.
+
+The capacitance of a decap cell is its gate area times the oxide capacitance of the kit's typical models, 15.41 fF/um2 for sg13_lv_nmos (2.24 nm) and 17.52 fF/um2 for sg13_lv_pmos (1.97 nm). Overlap and junction capacitance are left out.
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Width
+     - NMOS W x L (um)
+     - PMOS W x L (um)
+     - Capacitance
+   * - sg13g2_decap_4
+     - 4 sites
+     - 0.42 x 1.0
+     - 1.0 x 1.0
+     - 24.0 fF
+   * - sg13g2_decap_8
+     - 7 sites
+     - 0.84 x 1.0, two fingers
+     - 2.0 x 1.0, two fingers
+     - 48.0 fF
+
+The charge of a rail in a cycle is its power at the workload, as sign-off's power item gives it at the typical corner, over 1.2 V and times the period of 9.71 ns. The top counts the partition's power at its pins, so the partition's power is taken off the top's total for VDD. The capacitance of the cells that do not switch is estimated as nine tenths of the Liberty input capacitance of every standard cell of the level, for a tenth switching in a cycle. It counts neither the cells' diffusion nor the SRAMs' own capacitance.
+
+.. list-table:: Decoupling by rail
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Decap cells (8 + 4)
+     - Decap
+     - Quiet logic (estimate)
+     - Power
+     - Charge per cycle
+     - Droop (estimate)
+   * - ``txb``
+     - VDD
+     - 13,178 + 1,674
+     - 672.7 pF
+     - 256.9 pF
+     - 87.15 mW
+     - 705 pC
+     - 759 mV
+   * - ``upper_bank``
+     - VDD_SW
+     - 6,255 + 414
+     - 310.2 pF
+     - 7.4 pF
+     - 93.55 mW
+     - 757 pC
+     - 2,384 mV
+
+The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW), At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 768 ps on VDD and 244 ps on VDD_SW. The figures come from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level.
+
 Sizes and margins
 -----------------
 
@@ -798,9 +877,9 @@ Each bank channel holds 280 registers (139 write, 11 read-address, 129 read-data
 Fill
 ~~~~
 
-The kit's density rules bind every metal and the front-end layers, over the whole die and in windows of 800 um. Each level is filled after its GDS is written, in its own top cell, and its database is left as it was. Without fill, the top's routing layers stand at 16 to 26% against a minimum of 35%, because the space beside the SRAMs and in the rows of filler cells holds few wires. Activ stands at 33.5% against 35%, and only the 0.28 mm2 of the die that no cell covers can take active fill, since fill must not overlay a cell. That sets the active fill's margins. It keeps 0.6 um from Activ, 1.2 um from GatPoly and contacts and 1.1 um from NWell (rules of 0.42, 1.1 and 1.0 um), and the band inside the outline is 2 um, so the die margin of 10 um outside the rows still takes a column of 3 um squares. TopMetal1 and TopMetal2 need no fill, since their straps cover 49% and 58%, and their gaps of 10 and 8 um leave no room for 5 um fill at 3 um spacing. GatPoly stands at 24% against its minimum of 15%.
+The kit's density rules bind every metal and the front-end layers, over the whole die and in windows of 800 um. Each level is filled after its GDS is written, in its own top cell, and its database is left as it was. Without fill, the top's routing layers stand at 16 to 26% against a minimum of 35%, because the space beside the SRAMs and in the rows of filler cells holds few wires. Activ stands at 34.2% against 35% (33.7% without the decap cells), and only the 0.28 mm2 of the die that no cell covers can take active fill, since fill must not overlay a cell. That sets the active fill's margins. It keeps 0.6 um from Activ, 1.2 um from GatPoly and contacts and 1.1 um from NWell (rules of 0.42, 1.1 and 1.0 um), and the band inside the outline is 2 um, so the die margin of 10 um outside the rows still takes a column of 3 um squares. TopMetal1 and TopMetal2 need no fill, since their straps cover 49% and 58%, and their gaps of 10 and 8 um leave no room for 5 um fill at 3 um spacing. GatPoly stands at 24% against its minimum of 15%.
 
-Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill on every layer, TopMetal2 included, since its mesh is its own.
+Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Rows that hold decap cells need less of it, since the cells carry Metal1 of their own. The partition's Metal1 stands at 35.4% before fill with them and 33.4% without. Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill on every layer, TopMetal2 included, since its mesh is its own.
 
 SRAM read and input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
