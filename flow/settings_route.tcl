@@ -75,7 +75,9 @@ set decap_spare_reach   10.0
 set decap_kept_share    0.34
 set decap_edge_sites    2
 
-# Plain filler cells take the sites that remain at finish
+# Plain filler cells take the sites that remain at finish. The decap cells
+# left no M1.b marker, placed before routing or as fill after it
+# (*Decoupling capacitance*, Rule M1.b).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction. The platform's rules give typical wires, and the slow and fast

@@ -40,7 +40,8 @@ signoff:
 # The project's own checks on the final netlists, parasitics, views and
 # filled layouts of both levels
 checks-release:
-	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault
+	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault \
+	    check-decap check-decap-fault
 
 # Supply pins of both levels against release 1.3's. The frozen check of
 # sign-off compares signal pins and TopMetal2 wires, but not the shapes of

@@ -322,3 +322,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.3%
+   * - decap cells inserted as fill after routing, trial on main's flow (decap record)
+     - ``upper_bank``
+     - DRC with density
+     - +1.124
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0, density clean
+     - n/a
+   * - decap cells in their own stage before routing (decap record)
+     - ``upper_bank``
+     - DRC, LVS, slack, power, IR drop
+     - +1.674
+     - 0
+     - +0.092
+     - 0
+     - 0, density clean
+     - n/a
+   * - decap cells in their own stage before routing, spare cells fixed (decap record)
+     - ``txb``
+     - DRC, LVS, slack, power, IR drop
+     - +0.953
+     - 0
+     - +0.114
+     - 0
+     - 0, density clean
+     - 56.3%
