@@ -802,7 +802,7 @@ The charge of a rail in a cycle is its power at the workload, as sign-off's powe
      - 757 pC
      - 2,384 mV
 
-The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW), At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 768 ps on VDD and 244 ps on VDD_SW. The figures come from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level.
+The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW). At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 768 ps on VDD and 244 ps on VDD_SW. The figures come from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level.
 
 Sizes and margins
 -----------------
