@@ -2507,6 +2507,8 @@ module txb_tb #(
             rotation_acknowledges(switch_idle);
         if (whole || test_name == "request_leads")
             request_lead_sweep(switch_idle);
+        if (whole || test_name == "emptying_rotations")
+            emptying_rotations(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -4004,7 +4006,7 @@ module txb_tb #(
         case (test_name)
             "workload": test_workload();
             "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges",
-            "request_leads":
+            "request_leads", "emptying_rotations":
                 test_latency();
             "commands": begin
                 test_commands();

@@ -683,3 +683,281 @@
             fail("bench: the lead sweep measured no request held from the one before");
 
     endtask
+
+    // ---------------------------------------------------------------
+    // rotations whose grants take all of their queue's data
+    // ---------------------------------------------------------------
+
+    // Two sets of queues, each a lead-in queue and three rotation queues. Windows take the sets
+    // in turn and acknowledge what the window before sent, because an acknowledge of a queue
+    // with an open grant can depend on an SDU that the grant may or may not see.
+    localparam int EMPTY_FIRST_QUEUE = 194;
+    localparam int EMPTY_SET_QUEUES = 4;
+
+    // A request accepted this many edges after an SDU's last beat sees that SDU
+    localparam int COMMIT_SEEN_EDGES = 8;
+
+    localparam int EMPTY_ROUNDS = 3;
+    localparam int EMPTY_LEAD_IN_BEATS = 8;
+
+    // lead setting of windows whose requests keep rd_req_valid high from one to the next
+    localparam int EMPTY_HELD = 0;
+    localparam int EMPTY_HELD_EARLIEST = -32;
+    localparam int EMPTY_HELD_LATEST = -8;
+
+    // beats of the grants of each rotation queue
+    int empty_beats [3] = '{8, 4, 8};
+
+    // judged pairs, worst idle cycles and the offsets judged, by queue count and lead setting
+    int empty_pairs [int];
+    int empty_worst [int];
+    int empty_least [int];
+    int empty_most [int];
+    int empty_judged = 0;
+    int empty_skipped = 0;
+    int empty_idle = 0;
+    longint empty_filled = 0;
+
+    function automatic int empty_set_queue(int set, int index);
+        return EMPTY_FIRST_QUEUE + EMPTY_SET_QUEUES * set + index;
+    endfunction
+
+    function automatic string lead_name(int lead);
+        return (lead == EMPTY_HELD) ? "held" : $sformatf("lead %0d", lead);
+    endfunction
+
+    // Fill a set for a window: the lead-in grant and the first grant of each rotation queue
+    task automatic fill_empty_set(int set, int queues);
+        send_sdu(empty_set_queue(set, 0), 16 * EMPTY_LEAD_IN_BEATS);
+        for (int k = 0; k < queues; k++)
+            send_sdu(empty_set_queue(set, k + 1), 16 * empty_beats[k]);
+        empty_filled = cycle;
+    endtask
+
+    // One window of a filled set: the lead-in grant, then rounds of the rotation queues, each
+    // grant asking for exactly the SDU that its queue holds. The first round follows the lead-in
+    // back to back. Later requests are accepted lead edges before the last beat of the grant
+    // ahead, or follow the one before at once when lead is EMPTY_HELD. The SDU of each later
+    // grant ends offset edges after the last beat of its queue's grant before it. Then the
+    // ingress fills the other set for the next window, when next_queues is not zero.
+    task automatic emptying_window(int set, int queues, int lead, int offset, int next_queues, inout int worst);
+        int grants;
+        int ahead [$];
+        longint arrival [$];
+        longint start;
+        int base;
+        bit sending;
+        int turn;
+        int judged;
+        int planned;
+        int window_worst;
+        bit behind [int];
+        string what;
+        string idles;
+
+        grants = 1 + EMPTY_ROUNDS * queues;
+        what = $sformatf("%0d-queue emptying rotation, %s, arrival offset %0d", queues, lead_name(lead), offset);
+        for (int k = 0; k <= queues; k++)
+            if (pending_bytes(empty_set_queue(set, k)) != 16 * ((k == 0) ? EMPTY_LEAD_IN_BEATS : empty_beats[k - 1]))
+                fail($sformatf("bench: queue %0d holds %0d bytes to send before %s", empty_set_queue(set, k),
+                               pending_bytes(empty_set_queue(set, k)), what));
+
+        // beats ahead of each grant
+        ahead.push_back(0);
+        arrival.push_back(-1);
+        for (int i = 1; i < grants; i++) begin
+            ahead.push_back(ahead[i - 1] + ((i == 1) ? EMPTY_LEAD_IN_BEATS : empty_beats[(i - 2) % queues]));
+            arrival.push_back(-1);
+        end
+
+        // let the fill commit
+        while (cycle < empty_filled + COMMIT_SEEN_EDGES)
+            @(negedge clk_core);
+
+        // The lead-in request is accepted on the next edge and its first beat taken 8 edges
+        // later, from which the last beats of the grants are predicted.
+        open_window();
+        start = cycle;
+        base = beats_out;
+        sending = 1'b1;
+        turn = 0;
+        fork
+            begin
+                request(empty_set_queue(set, 0), 16 * EMPTY_LEAD_IN_BEATS);
+                for (int i = 1; i < grants; i++) begin
+                    int k;
+                    k = (i - 1) % queues;
+                    if (i > queues && lead != EMPTY_HELD)
+                        while (beats_out - base < ahead[i] - lead - 1 && grants_outstanding())
+                            @(negedge clk_core);
+                    request(empty_set_queue(set, k + 1), 16 * empty_beats[k]);
+                end
+                sending = 1'b0;
+            end
+            begin
+                for (int i = 1 + queues; i < grants; i++) begin
+                    int k;
+                    longint last;
+                    k = (i - 1) % queues;
+                    last = start + 8 + ahead[i - queues + 1] - 1 + offset;
+                    while (cycle < last - empty_beats[k] + 1)
+                        @(negedge clk_core);
+                    send_sdu(empty_set_queue(set, k + 1), 16 * empty_beats[k]);
+                    arrival[i] = last_sdu_end[empty_set_queue(set, k + 1)];
+                end
+                if (next_queues > 0)
+                    fill_empty_set(1 - set, next_queues);
+            end
+            while (sending) begin
+                int queue;
+                queue = empty_set_queue(1 - set, turn % EMPTY_SET_QUEUES);
+                if (sent_whole_bytes(queue) > 0 && !grant_outstanding(queue))
+                    command(OP_ACK, queue, sent_whole_bytes(queue));
+                else
+                    command(OP_SIZE, empty_set_queue(set, turn % (queues + 1)), 0);
+                turn++;
+            end
+        join
+        wait_grants();
+        wait_response();
+        if (window_grants.size() != grants) begin
+            fail($sformatf("bench: %s gave %0d grants, expected %0d", what, window_grants.size(), grants));
+            close_window(what, 0, 0, 0, worst);
+            return;
+        end
+
+        // Judge every later grant whose queue's grant before it took all of the queue's data and
+        // whose request was accepted late enough to see the new SDU. The earlier grant took all
+        // of it when the new SDU's last beat came on or after that grant's accepting edge.
+        judged = 0;
+        planned = 0;
+        window_worst = 0;
+        idles = "";
+        for (int i = 1; i < grants; i++) begin
+            int k;
+            int earlier;
+            int pair_lead;
+            int arrived;
+            int idle;
+            int key;
+            k = (i - 1) % queues;
+            earlier = i - queues;
+            if (i > queues && lead != EMPTY_HELD && offset >= -empty_beats[k] - lead
+                && offset <= ahead[i] - ahead[earlier + 1] - lead - COMMIT_SEEN_EDGES)
+                planned++;
+            if (window_grants[i].beats != empty_beats[k]) begin
+                behind[k] = 1'b1;
+                continue;
+            end
+            if (i <= queues || behind.exists(k))
+                continue;
+            arrived = int'(arrival[i] - window_grants[earlier].last);
+            if (arrival[i] < window_grants[earlier].accepted
+                || arrival[i] + COMMIT_SEEN_EDGES > window_grants[i].accepted) begin
+                empty_skipped++;
+                continue;
+            end
+            pair_lead = int'(window_grants[i - 1].last - window_grants[i].accepted);
+            idle = grant_idle(i);
+            judged++;
+            key = 100 * queues + lead;
+            empty_pairs[key] = empty_pairs.exists(key) ? empty_pairs[key] + 1 : 1;
+            empty_worst[key] = empty_worst.exists(key) ? larger(empty_worst[key], idle) : idle;
+            empty_least[key] = empty_least.exists(key) ? smaller(empty_least[key], arrived) : arrived;
+            empty_most[key] = empty_most.exists(key) ? larger(empty_most[key], arrived) : arrived;
+            window_worst = larger(window_worst, idle);
+            idles = {idles, $sformatf(" %0d/%0d", pair_lead, idle)};
+            if (pair_lead < REQUEST_LEAD)
+                fail($sformatf("bench: %s accepted the request of queue %0d at cycle %0d only %0d edges before the last beat ahead",
+                               what, window_grants[i].queue, window_grants[i].accepted, pair_lead));
+            if (idle > 0)
+                fail($sformatf("%s: %0d idle cycles at cycle %0d, queue %0d (%0d beats) to queue %0d (%0d beats), lead %0d, SDU ended %0d edges after the last beat of its queue's grant at %0d",
+                               what, idle, window_grants[i].last, window_grants[i - 1].queue, window_grants[i - 1].beats,
+                               window_grants[i].queue, window_grants[i].beats, pair_lead, arrived,
+                               window_grants[earlier].last));
+        end
+        empty_judged += judged;
+        empty_idle = larger(empty_idle, window_worst);
+        note($sformatf("emptying: %0d queues, %s, offset %0d: %0d pairs (lead/idle)%s", queues, lead_name(lead), offset,
+                       judged, idles));
+        if (planned > 0 && judged == 0 && window_worst == 0)
+            fail($sformatf("bench: %s judged no pair of the %0d planned", what, planned));
+        close_window(what, judged, 0, 0, worst);
+
+        // send what a grant left behind, outside the window
+        for (int k = 1; k <= queues; k++)
+            if (pending_bytes(empty_set_queue(set, k)) > 0) begin
+                request(empty_set_queue(set, k), pending_bytes(empty_set_queue(set, k)));
+                wait_grants();
+            end
+    endtask
+
+    // Sweep the request lead and the arrival of each grant's SDU in rotations of two and three
+    // queues whose grants take all of their queue's data, then hold rd_req_valid high
+    task automatic emptying_rotations(inout int worst);
+        int queue_counts [$];
+        int leads [$];
+        int offsets [$];
+        int set;
+        int key;
+        note($sformatf("emptying rotations: leads %0d to %0d and held, an SDU seen by a request %0d edges after it",
+                       REQUEST_LEAD, LEAD_MOST, COMMIT_SEEN_EDGES));
+        empty_pairs.delete();
+        empty_worst.delete();
+        empty_least.delete();
+        empty_most.delete();
+        empty_judged = 0;
+        empty_skipped = 0;
+        empty_idle = 0;
+
+        // Plan the windows. At each lead the offsets run from one before the SDU can reach the
+        // earlier grant's lookup to one after the last that the request can see.
+        for (int queues = 2; queues <= 3; queues++) begin
+            for (int lead = REQUEST_LEAD; lead <= LEAD_MOST; lead++)
+                for (int offset = -lead - 9; offset <= ((queues == 2) ? 8 : 16) - lead - COMMIT_SEEN_EDGES + 1; offset++) begin
+                    queue_counts.push_back(queues);
+                    leads.push_back(lead);
+                    offsets.push_back(offset);
+                end
+            for (int offset = EMPTY_HELD_EARLIEST; offset <= EMPTY_HELD_LATEST; offset++) begin
+                queue_counts.push_back(queues);
+                leads.push_back(EMPTY_HELD);
+                offsets.push_back(offset);
+            end
+        end
+
+        // run them on the two sets in turn
+        set = 0;
+        fill_empty_set(set, queue_counts[0]);
+        foreach (queue_counts[w]) begin
+            emptying_window(set, queue_counts[w], leads[w], offsets[w],
+                            (w + 1 < queue_counts.size()) ? queue_counts[w + 1] : 0, worst);
+            set = 1 - set;
+        end
+
+        // every lead setting judged
+        for (int queues = 2; queues <= 3; queues++)
+            for (int lead = REQUEST_LEAD - 1; lead <= LEAD_MOST; lead++) begin
+                int setting;
+                setting = (lead < REQUEST_LEAD) ? EMPTY_HELD : lead;
+                key = 100 * queues + setting;
+                if (!empty_pairs.exists(key))
+                    fail($sformatf("bench: the %0d-queue emptying rotation judged no pair at %s", queues,
+                                   lead_name(setting)));
+                else
+                    note($sformatf("emptying rotations: %0d queues, %s: %0d pairs at offsets %0d to %0d, worst %0d idle cycles",
+                                   queues, lead_name(setting), empty_pairs[key], empty_least[key], empty_most[key],
+                                   empty_worst[key]));
+            end
+
+        // release every block
+        for (int index = 0; index < 2 * EMPTY_SET_QUEUES; index++)
+            if (held_bytes(EMPTY_FIRST_QUEUE + index) > 0)
+                command_done(OP_ACK, EMPTY_FIRST_QUEUE + index, held_bytes(EMPTY_FIRST_QUEUE + index));
+        note($sformatf("emptying rotations: %0d pairs judged, %0d not judged, worst %0d idle cycles", empty_judged,
+                       empty_skipped, empty_idle));
+        if (empty_judged == 0)
+            fail("bench: the emptying rotations judged no pair");
+        $display("FIGURE emptying_switch_pairs %0d", empty_judged);
+        $display("FIGURE emptying_switch_idle_cycles %0d", empty_idle);
+    endtask
