@@ -28,6 +28,7 @@ module egress #(
     output logic         lookup_forward,
     output logic [8:0]   lookup_forward_block,
     output logic [5:0]   lookup_forward_offset,
+    output logic         lookup_forward_at_end,
     input  logic         lookup_ready,
     input  logic         lookup_result_valid,
     input  logic [8:0]   lookup_cursor_block,
@@ -43,6 +44,9 @@ module egress #(
     output logic         update_next_valid,
     output logic [8:0]   update_next,
     input  logic         update_ready,
+    input  logic         enqueue_link_valid,
+    input  logic [8:0]   enqueue_link_block,
+    input  logic [8:0]   enqueue_link_next,
     output logic         next_read_enable,
     output logic [8:0]   next_read_block,
     input  logic         next_read_grant,
@@ -109,6 +113,8 @@ module egress #(
     logic [15:0] pending_info_q;
     logic        pending_next_valid_q;
     logic [15:0] pending_next_q;
+    logic        pending_tail_linked_q;
+    logic [8:0]  pending_tail_next_q;
 
     logic        queued_valid_q;
     logic        queued_continue_q;
@@ -124,6 +130,8 @@ module egress #(
     logic [15:0] queued_info_q;
     logic        queued_next_valid_q;
     logic [15:0] queued_next_q;
+    logic        queued_tail_linked_q;
+    logic [8:0]  queued_tail_next_q;
 
     // Sequencer
     logic        active_q;
@@ -132,6 +140,8 @@ module egress #(
     logic        zero_q;
     logic [7:0]  grant_queue_q;
     logic [8:0]  grant_tail_q;
+    logic        grant_tail_linked_q;
+    logic [8:0]  grant_tail_next_q;
     logic        grant_first_q;
     logic [8:0]  current_block_q;
     logic [2:0]  current_word_q;
@@ -158,6 +168,8 @@ module egress #(
     logic [15:0] handover_info_q;
     logic [15:0] handover_following_q;
     logic [8:0]  handover_tail_q;
+    logic        handover_tail_linked_q;
+    logic [8:0]  handover_tail_next_q;
 
     // Grants of the command's queue taken before it
     logic [2:0]  older_count_q;
@@ -267,15 +279,14 @@ module egress #(
 
     // Position left by the newest waiting transmit update of the request's queue
     // The cursor moves to the next block when the grant sent its block to the end. When that block
-    // was the grant's tail, only the queue manager can tell whether an enqueue has linked a
-    // successor since, so such an update is not forwarded.
+    // was the grant's tail and no enqueue link after it has been seen, the position is the end of
+    // the tail, and the queue manager moves it on if an enqueue ahead of the lookup links the tail.
     logic       spare_of_request;
     logic       forward_block_end;
     logic       forward_next_valid;
     logic [8:0] forward_block;
     logic [5:0] forward_offset;
     logic [8:0] forward_next;
-    logic       update_forward_ok;
 
     assign spare_of_request   = spare_valid_q && spare_queue_q == request_queue_q;
     assign forward_block_end  = spare_of_request ? spare_block_end_q : update_block_end_q;
@@ -283,19 +294,17 @@ module egress #(
     assign forward_block      = spare_of_request ? spare_block_q : update_block_q;
     assign forward_offset     = spare_of_request ? spare_offset_q : update_offset_q;
     assign forward_next       = spare_of_request ? spare_next_q : update_next_q;
-    assign update_forward_ok  = !forward_block_end || forward_next_valid;
 
     // Lookups two cycles apart at most, and only when the result has a place to go
     // A request taken while a command of its queue holds requests waits for that command's table write.
-    // A lookup whose queue has a transmit update waiting takes the position from that update, or
-    // waits for it when the update cannot be forwarded.
+    // A lookup whose queue has a transmit update waiting takes the position from that update.
     assign update_of_request = (update_valid_q && update_queue_q == request_queue_q) || spare_of_request;
     assign lookup_forward    = update_of_request && !lookup_continue && !lookup_link;
     assign lookup_valid = request_valid_q && !(request_held_q && command_hold)
-                          && !lookup1_valid_q && slots_free && !lookup_wait
-                          && !(lookup_forward && !update_forward_ok);
+                          && !lookup1_valid_q && slots_free && !lookup_wait;
     assign lookup_queue = request_queue_q;
-    assign lookup_forward_block  = forward_block_end ? forward_next : forward_block;
+    assign lookup_forward_at_end = forward_block_end && !forward_next_valid;
+    assign lookup_forward_block  = (forward_block_end && forward_next_valid) ? forward_next : forward_block;
     assign lookup_forward_offset = forward_block_end ? 6'd0 : forward_offset;
     assign lookup_issue = lookup_valid && lookup_ready;
 
@@ -493,6 +502,8 @@ module egress #(
     logic [15:0] grant_info;
     logic        grant_next_valid;
     logic [15:0] grant_next;
+    logic        grant_tail_linked;
+    logic [8:0]  grant_tail_next;
 
     logic        pending_rewind_hit;
     logic        queued_rewind_hit;
@@ -523,6 +534,8 @@ module egress #(
             grant_next_valid = pending_next_valid_q || (pending_info_valid_q && pending_cursor_q != pending_tail_q
                                                         && arrive && read2_block_q == pending_info_q[8:0]);
             grant_next       = pending_next_valid_q ? pending_next_q : next_read_data;
+            grant_tail_linked = pending_tail_linked_q || pending_tail_link;
+            grant_tail_next   = pending_tail_linked_q ? pending_tail_next_q : enqueue_link_next;
         end else begin
             grant_continue   = lookup2_continue_q;
             grant_link       = lookup2_link_q;
@@ -537,6 +550,8 @@ module egress #(
             grant_info       = next_read_data;
             grant_next_valid = 1'b0;
             grant_next       = next_read_data;
+            grant_tail_linked = 1'b0;
+            grant_tail_next   = enqueue_link_next;
         end
     end
 
@@ -552,20 +567,44 @@ module egress #(
     logic        from_following_valid;
     logic [15:0] from_following;
     logic [8:0]  from_tail;
+    logic        active_tail_linked;
+    logic [8:0]  active_tail_next;
+    logic        from_tail_linked;
+    logic [8:0]  from_tail_next;
+    logic        handover_at_tail;
+    logic [8:0]  handover_following_block;
+    logic [15:0] handover_info;
+    logic [15:0] handover_following_linked;
 
     assign context_start = finish ? (budget_cut ? {1'b0, stop_byte + 6'd1} : 7'd64) : current_start_q;
 
-    assign handover_following_ok = handover_following_valid_q
-                                   || (arrive && handover_block_q != handover_tail_q
-                                       && read2_block_q == handover_info_q[8:0]);
-    assign handover_following    = handover_following_valid_q ? handover_following_q : next_read_data;
+    // The block after a hand-over that ends at the end of its tail is the one an enqueue linked there
+    assign handover_at_tail         = (handover_block_q == handover_tail_q);
+    assign handover_following_block = handover_at_tail ? handover_tail_next_q : handover_info_q[8:0];
+    assign handover_following_ok    = handover_following_valid_q
+                                      || (arrive && (!handover_at_tail || handover_tail_linked_q)
+                                          && read2_block_q == handover_following_block);
+    assign handover_following       = handover_following_valid_q ? handover_following_q : next_read_data;
+
+    // Entries read before the tail was linked, with the linked block written into the next field
+    assign handover_info             = (handover_at_tail && handover_tail_linked_q)
+                                       ? {handover_info_q[15:9], handover_tail_next_q} : handover_info_q;
+    assign handover_following_linked = (!handover_at_tail && handover_info_q[8:0] == handover_tail_q
+                                        && handover_tail_linked_q)
+                                       ? {handover_following[15:9], handover_tail_next_q} : handover_following;
+
+    assign active_tail_linked = grant_tail_linked_q || grant_tail_link;
+    assign active_tail_next   = grant_tail_linked_q ? grant_tail_next_q : enqueue_link_next;
+    assign from_tail_linked   = grant_link ? (handover_tail_linked_q || handover_tail_link) : active_tail_linked;
+    assign from_tail_next     = grant_link ? (handover_tail_linked_q ? handover_tail_next_q : enqueue_link_next)
+                                           : active_tail_next;
 
     assign from_block           = grant_link ? handover_block_q : current_block_q;
     assign from_start           = grant_link ? handover_start_q : context_start;
     assign from_info_valid      = grant_link ? handover_info_valid_q : current_info_ok;
-    assign from_info            = grant_link ? handover_info_q : current_info;
+    assign from_info            = grant_link ? handover_info : current_info;
     assign from_following_valid = grant_link ? handover_following_ok : following_ok;
-    assign from_following       = grant_link ? handover_following : following_info;
+    assign from_following       = grant_link ? handover_following_linked : following_info;
     assign from_tail            = grant_link ? handover_tail_q : grant_tail_q;
 
     // ------------------------------------------------------------------
@@ -580,6 +619,7 @@ module egress #(
     logic       request_pending_next;
     logic       request_queued;
     logic       request_queued_next;
+    logic       request_handover_next;
 
     function automatic logic in_flight(input logic [8:0] block,
                                        input logic valid1, input logic discard1, input logic [8:0] block1,
@@ -629,10 +669,18 @@ module egress #(
                                  && !in_flight(queued_successor, read1_valid_q, read1_discard_q, read1_block_q,
                                                read2_valid_q, read2_discard_q, read2_block_q);
 
+    // Fetch the block linked after a hand-over's tail for the waiting grant that links to it
+    assign request_handover_next = ((pending_valid_q && pending_link_q) || (queued_valid_q && queued_link_q))
+                                   && handover_start_q[6] && handover_at_tail && handover_tail_linked_q
+                                   && !handover_following_valid_q
+                                   && !in_flight(handover_tail_next_q, read1_valid_q, read1_discard_q, read1_block_q,
+                                                 read2_valid_q, read2_discard_q, read2_block_q);
+
     // The active grant's blocks come first, then the waiting grants' first two blocks
     always_comb begin
         next_read_enable = request_direct || request_current || request_following || request_result
-                           || request_pending || request_pending_next || request_queued || request_queued_next;
+                           || request_pending || request_pending_next || request_handover_next
+                           || request_queued || request_queued_next;
         next_read_block  = queued_successor;
         if (request_direct) begin
             next_read_block = lookup_cursor_block;
@@ -646,6 +694,8 @@ module egress #(
             next_read_block = pending_cursor_q;
         end else if (request_pending_next) begin
             next_read_block = pending_successor;
+        end else if (request_handover_next) begin
+            next_read_block = handover_tail_next_q;
         end else if (request_queued) begin
             next_read_block = queued_cursor_q;
         end
@@ -655,7 +705,7 @@ module egress #(
     // The table result's own read is stood for by its valid flag, which comes from a register, so
     // that the lookup's table path does not reach the queue manager's slot choice.
     assign next_read_waiting = lookup_result_valid || request_current || request_following || request_pending
-                               || request_pending_next || request_queued || request_queued_next;
+                               || request_pending_next || request_handover_next || request_queued || request_queued_next;
 
     // ------------------------------------------------------------------
     // Sequencer next state
@@ -666,6 +716,8 @@ module egress #(
     logic        zero_d;
     logic [7:0]  grant_queue_d;
     logic [8:0]  grant_tail_d;
+    logic        grant_tail_linked_d;
+    logic [8:0]  grant_tail_next_d;
     logic        grant_first_d;
     logic [8:0]  current_block_d;
     logic [2:0]  current_word_d;
@@ -684,6 +736,8 @@ module egress #(
         zero_d                 = zero_q;
         grant_queue_d          = grant_queue_q;
         grant_tail_d           = grant_tail_q;
+        grant_tail_linked_d    = active_tail_linked;
+        grant_tail_next_d      = active_tail_next;
         grant_first_d          = grant_first_q && !issue;
         current_block_d        = current_block_q;
         current_word_d         = current_word_q + {2'd0, issue && !issue_zero};
@@ -722,12 +776,16 @@ module egress #(
             zero_d            = 1'b0;
             grant_queue_d     = grant_queue;
             grant_tail_d      = grant_tail;
+            grant_tail_linked_d = grant_tail_linked;
+            grant_tail_next_d   = grant_tail_next;
             grant_first_d     = 1'b1;
             current_rem_d     = grant_bytes;
             if (!grant_continue && !grant_link) begin
                 if (grant_zero) begin
-                    zero_d       = 1'b1;
-                    grant_tail_d = grant_tail_q;
+                    zero_d              = 1'b1;
+                    grant_tail_d        = grant_tail_q;
+                    grant_tail_linked_d = active_tail_linked;
+                    grant_tail_next_d   = active_tail_next;
                 end else begin
                     current_block_d        = grant_cursor;
                     current_start_d        = {1'b0, grant_offset};
@@ -748,8 +806,10 @@ module egress #(
                 following_info_valid_d = from_following_valid;
                 following_info_d       = from_following;
                 if (grant_bytes == 16'd0) begin
-                    zero_d       = 1'b1;
-                    grant_tail_d = from_tail;
+                    zero_d              = 1'b1;
+                    grant_tail_d        = from_tail;
+                    grant_tail_linked_d = from_tail_linked;
+                    grant_tail_next_d   = from_tail_next;
                 end else if (from_start[6]) begin
                     if (from_block != from_tail) begin
                         // Previous grant stopped at the end of a block inside the queue
@@ -760,18 +820,29 @@ module egress #(
                         current_info_d         = from_following;
                         following_info_valid_d = 1'b0;
                     end else if (grant_tail == from_block) begin
-                        zero_d       = 1'b1;
-                        grant_tail_d = from_tail;
+                        zero_d              = 1'b1;
+                        grant_tail_d        = from_tail;
+                        grant_tail_linked_d = from_tail_linked;
+                        grant_tail_next_d   = from_tail_next;
+                    end else if (from_tail_linked) begin
+                        // Previous grant took all of the queue's data, and an enqueue has linked more
+                        current_block_d        = from_tail_next;
+                        current_start_d        = 7'd0;
+                        current_word_d         = 3'd0;
+                        current_info_valid_d   = grant_link && handover_following_ok;
+                        current_info_d         = handover_following;
+                        following_info_valid_d = 1'b0;
                     end else begin
                         following_info_valid_d = 1'b0;
                     end
                 end
             end
 
-            // The old tail's next field was read before the enqueue that moved the tail linked it
+            // The old tail's next field was read before the enqueue that moved the tail linked it.
+            // A hand-over whose tail link has been seen already holds the patched field.
             if ((grant_continue || grant_link) && grant_tail != from_tail) begin
                 discard_stale = 1'b1;
-                if (current_block_d == from_tail) begin
+                if (current_block_d == from_tail && !(grant_link && handover_tail_linked_q)) begin
                     current_info_valid_d = 1'b0;
                 end
                 if (current_info_d[8:0] == from_tail || !current_info_valid_d) begin
@@ -796,6 +867,8 @@ module egress #(
             zero_q                 <= 1'b0;
             grant_queue_q          <= '0;
             grant_tail_q           <= '0;
+            grant_tail_linked_q    <= 1'b0;
+            grant_tail_next_q      <= '0;
             grant_first_q          <= 1'b0;
             current_block_q        <= '0;
             current_word_q         <= '0;
@@ -812,6 +885,8 @@ module egress #(
             zero_q                 <= zero_d;
             grant_queue_q          <= grant_queue_d;
             grant_tail_q           <= grant_tail_d;
+            grant_tail_linked_q    <= grant_tail_linked_d;
+            grant_tail_next_q      <= grant_tail_next_d;
             grant_first_q          <= grant_first_d;
             current_block_q        <= current_block_d;
             current_word_q         <= current_word_d;
@@ -850,7 +925,7 @@ module egress #(
             handover_tail_q            <= '0;
         end else if (handover_write) begin
             handover_info_valid_q      <= current_info_ok;
-            handover_following_valid_q <= following_ok;
+            handover_following_valid_q <= following_ok && !block_is_tail;
             handover_block_q           <= current_block_q;
             handover_start_q           <= context_start;
             handover_info_q            <= current_info;
@@ -1000,6 +1075,60 @@ module egress #(
     end
 
     // ------------------------------------------------------------------
+    // Enqueue links after the tails of grants in flight
+    // A grant that ends at the end of its tail block cannot read the block linked after it, so
+    // every grant watches the queue manager's enqueue links for its tail from its table result on.
+    // A result's tail already follows every enqueue ahead of its lookup.
+
+    logic pending_tail_link;
+    logic queued_tail_link;
+    logic grant_tail_link;
+    logic handover_tail_link;
+
+    assign pending_tail_link  = enqueue_link_valid && enqueue_link_block == pending_tail_q;
+    assign queued_tail_link   = enqueue_link_valid && enqueue_link_block == queued_tail_q;
+    assign grant_tail_link    = enqueue_link_valid && enqueue_link_block == grant_tail_q;
+    assign handover_tail_link = enqueue_link_valid && enqueue_link_block == handover_tail_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_tail_linked_q  <= 1'b0;
+            pending_tail_next_q    <= '0;
+            queued_tail_linked_q   <= 1'b0;
+            queued_tail_next_q     <= '0;
+            handover_tail_linked_q <= 1'b0;
+            handover_tail_next_q   <= '0;
+        end else begin
+            if (result_to_pending) begin
+                pending_tail_linked_q <= 1'b0;
+            end else if (queued_to_pending) begin
+                pending_tail_linked_q <= queued_tail_linked_q || queued_tail_link;
+                pending_tail_next_q   <= queued_tail_linked_q ? queued_tail_next_q : enqueue_link_next;
+            end else if (!pending_tail_linked_q && pending_tail_link) begin
+                pending_tail_linked_q <= 1'b1;
+                pending_tail_next_q   <= enqueue_link_next;
+            end
+
+            if (result_to_queued) begin
+                queued_tail_linked_q <= 1'b0;
+            end else if (queued_tail_link) begin
+                queued_tail_linked_q <= 1'b1;
+            end
+            if (!queued_tail_linked_q && queued_tail_link) begin
+                queued_tail_next_q <= enqueue_link_next;
+            end
+
+            if (handover_write) begin
+                handover_tail_linked_q <= grant_tail_linked_q || grant_tail_link;
+                handover_tail_next_q   <= grant_tail_linked_q ? grant_tail_next_q : enqueue_link_next;
+            end else if (!handover_tail_linked_q && handover_tail_link) begin
+                handover_tail_linked_q <= 1'b1;
+                handover_tail_next_q   <= enqueue_link_next;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Transmit updates
     // Two updates can wait, so that a lookup may take the tables ahead of them without holding up
     // the next grant's finish. A rewound grant's update is dropped, since the rewind has already
@@ -1015,6 +1144,8 @@ module egress #(
     logic       load_next_valid;
     logic [8:0] load_next;
     logic       load_older;
+    logic       update_tail_link;
+    logic       spare_tail_link;
 
     assign update_load     = finish && !active_rewound_q && !active_rewind_hit;
     assign update_pop      = update_valid_q && update_ready;
@@ -1024,9 +1155,16 @@ module egress #(
     assign load_block      = current_block_q;
     assign load_offset     = stop_byte + 6'd1;
     assign load_block_end  = !budget_cut;
-    assign load_next_valid = !budget_cut && !block_is_tail;
-    assign load_next       = current_info[8:0];
+    assign load_next_valid = !budget_cut && (!block_is_tail || grant_tail_linked_q || grant_tail_link);
+    assign load_next       = !block_is_tail ? current_info[8:0]
+                             : grant_tail_linked_q ? grant_tail_next_q : enqueue_link_next;
     assign load_older      = (grant_queue_q == command_queue) && (command_start || older_count_q != 3'd0);
+
+    // Take the block linked after the tail of a waiting update whose grant ended there
+    assign update_tail_link = enqueue_link_valid && enqueue_link_block == update_block_q
+                              && update_block_end_q && !update_next_valid_q;
+    assign spare_tail_link  = enqueue_link_valid && enqueue_link_block == spare_block_q
+                              && spare_block_end_q && !spare_next_valid_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1055,8 +1193,8 @@ module egress #(
                     update_block_q      <= spare_block_q;
                     update_offset_q     <= spare_offset_q;
                     update_block_end_q  <= spare_block_end_q;
-                    update_next_valid_q <= spare_next_valid_q;
-                    update_next_q       <= spare_next_q;
+                    update_next_valid_q <= spare_next_valid_q || spare_tail_link;
+                    update_next_q       <= spare_tail_link ? enqueue_link_next : spare_next_q;
                     update_older_q      <= spare_older_q || (command_start && spare_queue_q == command_queue);
                 end else begin
                     update_valid_q      <= update_load;
@@ -1068,8 +1206,14 @@ module egress #(
                     update_next_q       <= load_next;
                     update_older_q      <= load_older;
                 end
-            end else if (command_start && update_queue_q == command_queue) begin
-                update_older_q <= 1'b1;
+            end else begin
+                if (command_start && update_queue_q == command_queue) begin
+                    update_older_q <= 1'b1;
+                end
+                if (update_tail_link) begin
+                    update_next_valid_q <= 1'b1;
+                    update_next_q       <= enqueue_link_next;
+                end
             end
 
             // Keep the new update behind the head
@@ -1084,8 +1228,14 @@ module egress #(
                 spare_older_q      <= load_older;
             end else if (update_to_head) begin
                 spare_valid_q <= 1'b0;
-            end else if (command_start && spare_queue_q == command_queue) begin
-                spare_older_q <= 1'b1;
+            end else begin
+                if (command_start && spare_queue_q == command_queue) begin
+                    spare_older_q <= 1'b1;
+                end
+                if (spare_tail_link) begin
+                    spare_next_valid_q <= 1'b1;
+                    spare_next_q       <= enqueue_link_next;
+                end
             end
         end
     end

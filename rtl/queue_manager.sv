@@ -53,6 +53,7 @@ module queue_manager (
     input  logic        lookup_forward,
     input  logic [8:0]  lookup_forward_block,
     input  logic [5:0]  lookup_forward_offset,
+    input  logic        lookup_forward_at_end,
     output logic        lookup_ready,
     output logic        lookup_result_valid,
     output logic [8:0]  lookup_cursor_block,
@@ -68,6 +69,9 @@ module queue_manager (
     input  logic        update_next_valid,
     input  logic [8:0]  update_next,
     output logic        update_ready,
+    output logic        enqueue_link_valid,
+    output logic [8:0]  enqueue_link_block,
+    output logic [8:0]  enqueue_link_next,
     input  logic        next_read_enable,
     input  logic [8:0]  next_read_block,
     output logic        next_read_grant,
@@ -175,6 +179,7 @@ module queue_manager (
     logic        stage1_forward_q;
     logic [8:0]  stage1_forward_block_q;
     logic [5:0]  stage1_forward_offset_q;
+    logic        stage1_forward_end_q;
     logic [2:0]  stage2_op_q;
     logic [7:0]  stage2_queue_q;
     logic [8:0]  stage2_first_q;
@@ -189,6 +194,7 @@ module queue_manager (
     logic        stage2_forward_q;
     logic [8:0]  stage2_forward_block_q;
     logic [5:0]  stage2_forward_offset_q;
+    logic        stage2_forward_end_q;
 
     // Capture registers at the macro pins
     logic        table_read_done_q;
@@ -298,8 +304,7 @@ module queue_manager (
 
     assign command_port_free = (command_state_q != COMMAND_LAST) || !next_read_waiting;
 
-    // Enqueue, lookup, transmit update, then commands in the slots left. The egress holds back a
-    // lookup whose transmit update of its queue waits and cannot be forwarded.
+    // Enqueue, lookup, transmit update, then commands in the slots left
     assign select_enqueue = pipe_open && enqueue_valid;
     assign select_lookup  = pipe_open && !enqueue_valid && lookup_valid && !command_ahead;
     assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead;
@@ -326,8 +331,8 @@ module queue_manager (
         end
     end
 
-    // A transmit update reads a next-pointer entry only when it ended on its tail and the tail has
-    // moved, and the last pass of an acknowledge reads one
+    // A transmit update reads a next-pointer entry only when it ended on its tail and the egress
+    // has seen no link after that tail, and the last pass of an acknowledge reads one
     assign select_next_read = (select_update && update_block_end && !update_next_valid)
                               || (select_command && (command_state_q == COMMAND_LAST));
     assign select_next_address = select_update ? update_block : last_block_q;
@@ -482,6 +487,19 @@ module queue_manager (
     // ------------------------------------------------------------------
     // Pipeline stage registers
 
+    // Move a forwarded position at the end of the tail to the block that an enqueue ahead of the
+    // lookup linked after it. The egress saw the links written before the lookup's select cycle.
+    // The two written in that cycle and the next are checked here, and the third in stage 2.
+    logic       stage1_write_link_hit;
+    logic       stage1_history_link_hit;
+    logic       stage1_forward_moved;
+    logic [8:0] stage1_forward_next;
+
+    assign stage1_write_link_hit   = write_link_valid_q && write_link_block_q == stage1_forward_block_q;
+    assign stage1_history_link_hit = history1_link_valid_q && history1_link_block_q == stage1_forward_block_q;
+    assign stage1_forward_moved    = stage1_forward_end_q && (stage1_write_link_hit || stage1_history_link_hit);
+    assign stage1_forward_next     = stage1_write_link_hit ? write_link_next_q : history1_link_next_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_op_q           <= OP_NONE;
@@ -498,6 +516,7 @@ module queue_manager (
             stage1_forward_q      <= 1'b0;
             stage1_forward_block_q  <= '0;
             stage1_forward_offset_q <= '0;
+            stage1_forward_end_q    <= 1'b0;
             stage2_op_q           <= OP_NONE;
             stage2_queue_q        <= '0;
             stage2_first_q        <= '0;
@@ -512,6 +531,7 @@ module queue_manager (
             stage2_forward_q      <= 1'b0;
             stage2_forward_block_q  <= '0;
             stage2_forward_offset_q <= '0;
+            stage2_forward_end_q    <= 1'b0;
         end else begin
             stage1_op_q           <= select_op;
             stage1_queue_q        <= select_queue;
@@ -527,6 +547,7 @@ module queue_manager (
             stage1_forward_q      <= select_lookup && lookup_forward;
             stage1_forward_block_q  <= lookup_forward_block;
             stage1_forward_offset_q <= lookup_forward_offset;
+            stage1_forward_end_q    <= select_lookup && lookup_forward && lookup_forward_at_end;
             stage2_op_q           <= stage1_op_q;
             stage2_queue_q        <= stage1_queue_q;
             stage2_first_q        <= stage1_first_q;
@@ -539,8 +560,9 @@ module queue_manager (
             stage2_update_next_q  <= stage1_update_next_q;
             stage2_next_address_q <= stage1_next_address_q;
             stage2_forward_q      <= stage1_forward_q;
-            stage2_forward_block_q  <= stage1_forward_block_q;
+            stage2_forward_block_q  <= stage1_forward_moved ? stage1_forward_next : stage1_forward_block_q;
             stage2_forward_offset_q <= stage1_forward_offset_q;
+            stage2_forward_end_q    <= stage1_forward_end_q && !stage1_forward_moved;
         end
     end
 
@@ -602,6 +624,7 @@ module queue_manager (
     // A position that the egress forwards from an unwritten transmit update is newer than every
     // write here, so it replaces the capture and the writes are passed over. The flag gates the
     // write selects rather than a select after them, to keep it off the path to port B.
+    // A forwarded position at the end of the tail moves on when the newest link names that tail.
     logic        lookup_forwarded;
     logic [15:0] lookup_position;
 
@@ -609,7 +632,7 @@ module queue_manager (
 
     always_comb begin
         if (lookup_forwarded) begin
-            lookup_position = {1'b0, stage2_forward_block_q, stage2_forward_offset_q};
+            lookup_position = {stage2_forward_end_q, stage2_forward_block_q, stage2_forward_offset_q};
         end else begin
             lookup_position = {pointer_capture_q[27], pointer_capture_q[17:9], counts_capture_q[31:26]};
         end
@@ -621,6 +644,9 @@ module queue_manager (
         end
         if (!lookup_forwarded && write_valid_q && write_queue_q == stage2_queue_q) begin
             lookup_position = {write_pointer_q[27], write_pointer_q[17:9], write_counts_q[31:26]};
+        end
+        if (stage2_forward_end_q && write_link_valid_q && write_link_block_q == stage2_forward_block_q) begin
+            lookup_position = {1'b0, write_link_next_q, 6'd0};
         end
     end
 
@@ -811,6 +837,11 @@ module queue_manager (
             history2_link_next_q  <= history1_link_next_q;
         end
     end
+
+    // Report every enqueue link to the egress in the cycle it is written
+    assign enqueue_link_valid = write_link_valid_q;
+    assign enqueue_link_block = write_link_block_q;
+    assign enqueue_link_next  = write_link_next_q;
 
     // ------------------------------------------------------------------
     // Next-pointer writes

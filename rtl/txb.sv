@@ -205,6 +205,7 @@ module txb #(
     logic         lookup_forward;
     logic [8:0]   lookup_forward_block;
     logic [5:0]   lookup_forward_offset;
+    logic         lookup_forward_at_end;
     logic         lookup_ready;
     logic         lookup_result_valid;
     logic [8:0]   lookup_cursor_block;
@@ -218,6 +219,9 @@ module txb #(
     logic [5:0]   update_offset;
     logic         update_block_end;
     logic         update_ready;
+    logic         enqueue_link_valid;
+    logic [8:0]   enqueue_link_block;
+    logic [8:0]   enqueue_link_next;
     logic         next_read_enable;
     logic [8:0]   next_read_block;
     logic         next_read_grant;
@@ -576,6 +580,7 @@ module txb #(
         .lookup_forward       (lookup_forward),
         .lookup_forward_block (lookup_forward_block),
         .lookup_forward_offset (lookup_forward_offset),
+        .lookup_forward_at_end (lookup_forward_at_end),
         .lookup_ready         (lookup_ready),
         .lookup_result_valid  (lookup_result_valid),
         .lookup_cursor_block  (lookup_cursor_block),
@@ -591,6 +596,9 @@ module txb #(
         .update_next_valid    (update_next_valid),
         .update_next          (update_next),
         .update_ready         (update_ready),
+        .enqueue_link_valid   (enqueue_link_valid),
+        .enqueue_link_block   (enqueue_link_block),
+        .enqueue_link_next    (enqueue_link_next),
         .next_read_enable     (next_read_enable),
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
@@ -640,6 +648,7 @@ module txb #(
         .lookup_forward       (lookup_forward),
         .lookup_forward_block (lookup_forward_block),
         .lookup_forward_offset (lookup_forward_offset),
+        .lookup_forward_at_end (lookup_forward_at_end),
         .lookup_ready         (lookup_ready),
         .lookup_result_valid  (lookup_result_valid),
         .lookup_cursor_block  (lookup_cursor_block),
@@ -655,6 +664,9 @@ module txb #(
         .update_next_valid    (update_next_valid),
         .update_next          (update_next),
         .update_ready         (update_ready),
+        .enqueue_link_valid   (enqueue_link_valid),
+        .enqueue_link_block   (enqueue_link_block),
+        .enqueue_link_next    (enqueue_link_next),
         .next_read_enable     (next_read_enable),
         .next_read_block      (next_read_block),
         .next_read_grant      (next_read_grant),
