@@ -197,7 +197,7 @@ A queue switch costs no idle cycle when the first beat of the new grant is taken
    * - least lead L
      - 9
 
-Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). The lookup still waits for the update when that grant ended at the end of its queue's tail block, that is, when it took all of the queue's data. The sweep keeps a spare block in every queue and does not measure that case.
+Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). A switch behind a grant that took all of its queue's data, and so ended at the end of the tail block, cost up to 4 more edges, because the next grant of that queue waited for the transmit update or read the old tail's entry again to find the block linked after it. The egress now takes that block from the queue manager's enqueue links (`Lookup forwarding`_), and such a switch meets the same L. The request lead sweep keeps a spare block in every queue and does not measure that case, which the run ``emptying_rotations`` measures.
 
 The testbench's request lead sweep (run ``request_leads``, also inside ``latency``) measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
 
@@ -250,20 +250,38 @@ The table cursor of a queue is behind while a grant of that queue is in flight, 
    * - further ahead, with grants of other queues or grants of its own queue that send nothing between
      - from the end position that the sequencer hands over when that grant finishes
    * - finished, update not yet written
-     - from the newest waiting update, which the egress sends with the lookup, or from the tables once the update has entered them when that grant ended at the end of its tail block
+     - from the newest waiting update, which the egress sends with the lookup
    * - a lookup of the queue with a nonzero budget still in the table pipeline
      - the lookup waits until that result has arrived, at most 2 cycles
 
 A grant sends nothing when its budget is zero or its own lookup found the queue empty or the cursor at its end, and such grants are passed over, as are rewound grants. A grant that continues an earlier one and finds no data left hands over the earlier grant's end.
 
-The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0, and the old tail's entry is read again, because the copy held by the earlier grant was read before the link and any read of it still in flight is discarded.
+The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, a grant that continues the one just ahead reads the old tail's entry again when it starts inside that block, and any read of the old tail still in flight is discarded.
 
 A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge marks no grant. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue is either one that continued an earlier grant and has already started, because the acknowledge waits for that start, or one that read the tables. Such a grant sends only SDUs linked during the walk, and its transmit update must be kept, or the next request would send them again.
+
+A grant that ends at the end of its queue's tail block cannot name the block after it, because that block did not exist when the grant was looked up. The queue manager therefore reports every enqueue link to the egress (``enqueue_link_valid``, with the old tail in ``enqueue_link_block`` and the block linked after it in ``enqueue_link_next``) in the cycle whose edge writes it. These come from the table write registers, so every compare with them is one of registered values. The egress watches the links for the tail of every grant from the grant's table result on, because a table result already names the tail after every enqueue ahead of its lookup. It watches them also for the hand-over's tail and for the block of both waiting transmit updates whose grant ended at the end of its tail block. The block found is used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Use of the linked block
+   * - transmit update of a grant that ended at the end of its tail block
+     - carried as the update's successor, so the update reads no next-pointer entry, and a lookup forwarded from it starts at the linked block with offset 0
+   * - such an update with no link seen when its lookup is issued
+     - the egress forwards the end of the tail (``lookup_forward_at_end``, cursor-at-end set). The queue manager moves the position to the linked block with offset 0 when a link written on the edge that samples the tables for the lookup, or on one of the two edges after it, names that tail. The first two are compared in stage 1 and the last in stage 2. A position left at the end gives a grant that sends nothing.
+   * - grant that continues or links to one that ended at the end of its tail block, with the tail moved
+     - the grant starts at the linked block with offset 0. A waiting grant that links to such a hand-over reads the linked block's entry before it starts.
+   * - hand-over entries of the old tail read before the link
+     - the linked block is written into their next field
+
+The links written before the lookup's edge are those that the egress has already taken, and the three checked by the queue manager are those of the enqueues selected before the lookup that the egress could not have seen. The egress therefore finds every link of a grant's tail, and a lookup never waits for a transmit update.
 
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is held back only when the update's grant ended at the end of its tail block. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1
@@ -286,18 +304,19 @@ The pointer and count tables are read and written together, one queue per cycle.
      - none
    * - next-pointer table, port B (read)
      - none
-     - at most 3: one entry per block streamed, and the cursor entry and its successor for a grant looked up from the tables
+     - at most 3: one entry per block streamed, the cursor entry and its successor for a grant looked up from the tables, and the linked block's entry for a grant that links to a hand-over at the end of its tail
      - at least 1 for the walk, and one read per acknowledge for its last pass
 
-Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block when the tail has moved, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The last pass is issued only in a cycle in which the egress has no entry read waiting, unless it has been passed over four times. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
+Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block with no link of that tail seen, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The last pass is issued only in a cycle in which the egress has no entry read waiting, unless it has been passed over four times. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
 
-* The transmit update carries the successor that the sequencer read, so the update reads the RAM only in the tail-moved case above.
+* The transmit update carries the successor that the sequencer read, or the block linked after its tail, so the update reads the RAM only in the case above.
+* A grant that continues one that ended at the end of its tail block reads the linked block's entry, not the old tail's again.
 * A grant that continues an earlier grant takes the entries that grant holds.
 * No entry is read while a read of it is in flight.
 
 A read is never issued on the edge that writes the same entry. Ingress block entries and enqueue links share port A through a two-entry queue, which an enqueue link passes. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
 
-Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at a block end, and the acknowledge's last pass unless the egress has a read waiting), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
+Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at the end of its tail block with no link seen, and the acknowledge's last pass unless the egress has a read waiting), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
 
 Hazard rules
 ------------
@@ -307,11 +326,11 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * Table reads never meet a write of the same address on one edge. Every lookup compares its queue with the capture and write stages and takes the newest word of that queue.
 * An enqueue is committed only after the SDU's last word has been written.
 * A lookup of a queue with a grant in flight takes its position from the newest grant of that queue, as *Lookup forwarding* states, and never from the tables.
-* A lookup of a queue with a transmit update waiting in the egress takes its position from the newest such update. It is issued only after that update has entered the tables when the grant ended at the end of its tail block, because only the tables tell whether an enqueue has linked a successor since.
+* A lookup of a queue with a transmit update waiting in the egress takes its position from the newest such update, and of two waiting updates of the same queue from the later one. When that update's grant ended at the end of its tail block, the block linked after the tail comes from the enqueue links that the egress has seen, or from the queue manager's three newest links for an enqueue selected before the lookup, as *Lookup forwarding* states. The lookup is never held back for the update.
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
-* An acknowledge waits until every grant of its queue that continues another grant has started, because such a grant re-reads the old tail's entry when it starts, and that block may be one the walk frees.
+* An acknowledge waits until every grant of its queue that continues another grant has started, because such a grant can read the old tail's entry again when it starts, and that block may be one the walk frees.
 * A release walk starts only while no acknowledge is past its wait. Its commit would otherwise publish the acknowledge's kept frees before that acknowledge's last pass, which re-reads the last freed block's entry.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
 * The walk compares every freed block, and the kept block, with the cursor block read by its first pass. On a match the cursor moves to the new head with offset 0, unless a transmit update has moved the cursor since.
