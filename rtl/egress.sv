@@ -669,7 +669,7 @@ module egress #(
                                  && !in_flight(queued_successor, read1_valid_q, read1_discard_q, read1_block_q,
                                                read2_valid_q, read2_discard_q, read2_block_q);
 
-    // Fetch the block linked after a hand-over's tail for the waiting grant that links to it
+    // Read ahead the entry of the block linked after a hand-over's tail, for the grant that links to it
     assign request_handover_next = ((pending_valid_q && pending_link_q) || (queued_valid_q && queued_link_q))
                                    && handover_start_q[6] && handover_at_tail && handover_tail_linked_q
                                    && !handover_following_valid_q
@@ -705,7 +705,8 @@ module egress #(
     // The table result's own read is stood for by its valid flag, which comes from a register, so
     // that the lookup's table path does not reach the queue manager's slot choice.
     assign next_read_waiting = lookup_result_valid || request_current || request_following || request_pending
-                               || request_pending_next || request_handover_next || request_queued || request_queued_next;
+                               || request_pending_next || request_handover_next || request_queued
+                               || request_queued_next;
 
     // ------------------------------------------------------------------
     // Sequencer next state
