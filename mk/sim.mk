@@ -67,7 +67,7 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -121,6 +121,39 @@ sim-fault-capture: $(SIM_OUT)/four_state/txb.f
 	    echo "drain_last_block failed, but not with '$(FAULT_CAPTURE_MESSAGE)' ($$log)"; exit 1; \
 	fi; \
 	echo "drain_last_block fails as it must: $$(grep -m1 -E '$(FAULT_CAPTURE_MESSAGE)' $$log)"
+
+# A bad input for the emptying_rotations run: the egress holding for one cycle a lookup of a queue
+# whose transmit update ended at the end of its tail block. The three-queue rotation must pass on
+# the design and fail on a copy with the fault.
+FAULT_TAIL := tests/cases/egress_tail_update_wait_longer.sed
+FAULT_TAIL_ARGS := +test=emptying_rotations +emptying_queues=3 +period_ns=$(SIM_PERIOD_NS)
+FAULT_TAIL_MESSAGE := ERROR.*3-queue emptying rotation.*idle cycles after the last beat
+FAULT_TAIL_OUT := $(SIM_OUT)/fault_tail_lookup
+
+sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
+	@mkdir -p $(FAULT_TAIL_OUT)
+	@echo "Running the three-queue emptying rotations on the design"
+	@log=$(FAULT_TAIL_OUT)/design.log; \
+	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_TAIL_ARGS) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "emptying_rotations fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "emptying_rotations passes on the design: $$(grep 'FIGURE emptying_switch_pairs' $$log)"
+	@sed -f $(FAULT_TAIL) rtl/egress.sv > $(FAULT_TAIL_OUT)/egress.sv
+	@if cmp -s rtl/egress.sv $(FAULT_TAIL_OUT)/egress.sv; then \
+	    echo "$(FAULT_TAIL) changes nothing in rtl/egress.sv"; exit 1; fi
+	@sed 's|^rtl/egress.sv$$|$(FAULT_TAIL_OUT)/egress.sv|' $< > $(FAULT_TAIL_OUT)/txb.f
+	@grep -q -x '$(FAULT_TAIL_OUT)/egress.sv' $(FAULT_TAIL_OUT)/txb.f || { \
+	    echo "the file list does not name rtl/egress.sv"; exit 1; }
+	@echo "Running them on the copy of $(FAULT_TAIL), which must fail"
+	@log=$(FAULT_TAIL_OUT)/fault.log; \
+	$(call SIM_FOUR_STATE,$(FAULT_TAIL_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_TAIL_ARGS) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "emptying_rotations passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q -E '$(FAULT_TAIL_MESSAGE)' $$log; then \
+	    echo "emptying_rotations failed, but not with '$(FAULT_TAIL_MESSAGE)' ($$log)"; exit 1; \
+	fi; \
+	echo "emptying_rotations fails as it must: $$(grep -m1 -E '$(FAULT_TAIL_MESSAGE)' $$log)"
 
 # Check the transcripts of the last sim against the reference model, and see
 # the model reject the transcripts with known faults. Each planted transcript

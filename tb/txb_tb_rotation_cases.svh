@@ -871,15 +871,16 @@
                 fail($sformatf("bench: %s accepted the request of queue %0d at cycle %0d only %0d edges before the last beat ahead",
                                what, window_grants[i].queue, window_grants[i].accepted, pair_lead));
             if (idle > 0)
-                fail($sformatf("%s: %0d idle cycles at cycle %0d, queue %0d (%0d beats) to queue %0d (%0d beats), lead %0d, SDU ended %0d edges after the last beat of its queue's grant at %0d",
-                               what, idle, window_grants[i].last, window_grants[i - 1].queue, window_grants[i - 1].beats,
-                               window_grants[i].queue, window_grants[i].beats, pair_lead, arrived,
-                               window_grants[earlier].last));
+                fail($sformatf("%s: %0d idle cycles after the last beat of queue %0d (%0d beats) at cycle %0d, before queue %0d (%0d beats, first beat at %0d), lead %0d, new SDU's last beat %0d edges from the last beat of its queue's grant before at %0d",
+                               what, idle, window_grants[i - 1].queue, window_grants[i - 1].beats,
+                               window_grants[i - 1].last, window_grants[i].queue, window_grants[i].beats,
+                               window_grants[i].first, pair_lead, arrived, window_grants[earlier].last));
         end
         empty_judged += judged;
         empty_idle = larger(empty_idle, window_worst);
         note($sformatf("emptying: %0d queues, %s, offset %0d: %0d pairs (lead/idle)%s", queues, lead_name(lead), offset,
                        judged, idles));
+        // The planned timing assumes gapless output, so a window that idled may judge none
         if (planned > 0 && judged == 0 && window_worst == 0)
             fail($sformatf("bench: %s judged no pair of the %0d planned", what, planned));
         close_window(what, judged, 0, 0, worst);
@@ -895,6 +896,8 @@
     // Sweep the request lead and the arrival of each grant's SDU in rotations of two and three
     // queues whose grants take all of their queue's data, then hold rd_req_valid high
     task automatic emptying_rotations(inout int worst);
+        int least_queues;
+        int most_queues;
         int queue_counts [$];
         int leads [$];
         int offsets [$];
@@ -910,9 +913,17 @@
         empty_skipped = 0;
         empty_idle = 0;
 
+        // +emptying_queues=N runs the rotation of N queues alone
+        least_queues = 2;
+        most_queues = 3;
+        if ($value$plusargs("emptying_queues=%d", most_queues))
+            least_queues = most_queues;
+        if (least_queues < 2 || most_queues > 3)
+            fail($sformatf("bench: +emptying_queues=%0d, the rotations have 2 or 3 queues", most_queues));
+
         // Plan the windows. At each lead the offsets run from one before the SDU can reach the
         // earlier grant's lookup to one after the last that the request can see.
-        for (int queues = 2; queues <= 3; queues++) begin
+        for (int queues = least_queues; queues <= most_queues; queues++) begin
             for (int lead = REQUEST_LEAD; lead <= LEAD_MOST; lead++)
                 for (int offset = -lead - 9; offset <= ((queues == 2) ? 8 : 16) - lead - COMMIT_SEEN_EDGES + 1; offset++) begin
                     queue_counts.push_back(queues);
@@ -935,14 +946,17 @@
             set = 1 - set;
         end
 
-        // every lead setting judged
-        for (int queues = 2; queues <= 3; queues++)
+        // every lead setting judged, unless switches idled and moved the planned timing
+        for (int queues = least_queues; queues <= most_queues; queues++)
             for (int lead = REQUEST_LEAD - 1; lead <= LEAD_MOST; lead++) begin
                 int setting;
                 setting = (lead < REQUEST_LEAD) ? EMPTY_HELD : lead;
                 key = 100 * queues + setting;
-                if (!empty_pairs.exists(key))
+                if (!empty_pairs.exists(key) && empty_idle == 0)
                     fail($sformatf("bench: the %0d-queue emptying rotation judged no pair at %s", queues,
+                                   lead_name(setting)));
+                else if (!empty_pairs.exists(key))
+                    note($sformatf("emptying rotations: %0d queues, %s: no pair judged after idle cycles", queues,
                                    lead_name(setting)));
                 else
                     note($sformatf("emptying rotations: %0d queues, %s: %0d pairs at offsets %0d to %0d, worst %0d idle cycles",
