@@ -745,12 +745,14 @@
         int ahead [$];
         longint arrival [$];
         longint start;
+        int early;
         int base;
         bit sending;
         int turn;
         int judged;
         int planned;
         int window_worst;
+        int window_idle;
         bit behind [int];
         string what;
         string idles;
@@ -774,15 +776,19 @@
         while (cycle < empty_filled + COMMIT_SEEN_EDGES)
             @(negedge clk_core);
 
-        // The lead-in request is accepted on the next edge and its first beat taken 8 edges
-        // later, from which the last beats of the grants are predicted.
+        // The lead-in request is accepted on the edge after start and its first beat taken 8
+        // edges later, from which the last beats of the grants are predicted. The request waits
+        // while the first SDUs of an early offset start ahead of it.
         open_window();
-        start = cycle;
+        early = -(8 + ahead[1] + offset);
+        start = cycle + ((early > 0) ? early : 0);
         base = beats_out;
         sending = 1'b1;
         turn = 0;
         fork
             begin
+                while (cycle < start)
+                    @(negedge clk_core);
                 request(empty_set_queue(set, 0), 16 * EMPTY_LEAD_IN_BEATS);
                 for (int i = 1; i < grants; i++) begin
                     int k;
@@ -832,6 +838,7 @@
         judged = 0;
         planned = 0;
         window_worst = 0;
+        window_idle = 0;
         idles = "";
         for (int i = 1; i < grants; i++) begin
             int k;
@@ -842,6 +849,7 @@
             int key;
             k = (i - 1) % queues;
             earlier = i - queues;
+            window_idle = larger(window_idle, grant_idle(i));
             if (i > queues && lead != EMPTY_HELD && offset >= -empty_beats[k] - lead
                 && offset <= ahead[i] - ahead[earlier + 1] - lead - COMMIT_SEEN_EDGES)
                 planned++;
@@ -881,7 +889,7 @@
         note($sformatf("emptying: %0d queues, %s, offset %0d: %0d pairs (lead/idle)%s", queues, lead_name(lead), offset,
                        judged, idles));
         // The planned timing assumes gapless output, so a window that idled may judge none
-        if (planned > 0 && judged == 0 && window_worst == 0)
+        if (planned > 0 && judged == 0 && window_idle == 0)
             fail($sformatf("bench: %s judged no pair of the %0d planned", what, planned));
         close_window(what, judged, 0, 0, worst);
 
@@ -958,6 +966,11 @@
                 else if (!empty_pairs.exists(key))
                     note($sformatf("emptying rotations: %0d queues, %s: no pair judged after idle cycles", queues,
                                    lead_name(setting)));
+                else if (setting != EMPTY_HELD && empty_idle == 0
+                         && (empty_least[key] > -8 - lead || empty_most[key] < ((queues == 2) ? 0 : 8) - lead))
+                    fail($sformatf("bench: the %0d-queue emptying rotation at %s judged offsets %0d to %0d, not %0d to %0d",
+                                   queues, lead_name(setting), empty_least[key], empty_most[key], -8 - lead,
+                                   ((queues == 2) ? 0 : 8) - lead));
                 else
                     note($sformatf("emptying rotations: %0d queues, %s: %0d pairs at offsets %0d to %0d, worst %0d idle cycles",
                                    queues, lead_name(setting), empty_pairs[key], empty_least[key], empty_most[key],
