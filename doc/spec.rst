@@ -201,6 +201,8 @@ Two more delays of one edge each were removed from the RTL, and with them L was 
 
 The testbench's request lead sweep (run ``request_leads``, also inside ``latency``) measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
 
+The run ``emptying_rotations`` (also inside ``latency``) measures the switch after a grant that took all of its queue's data. It rotates two queues (grants of 8 and 4 beats) and three queues (8, 4 and 8 beats), and every grant asks for exactly the one SDU that its queue holds, so it ends at the end of the tail block and the next grant of that queue starts in the block linked after it. Whole-block SDUs arrive at full rate, and size queries and acknowledges of the data that the window before sent run beside the rotation. The request lead L is swept from 9 to 18 edges, and the last beat of each new SDU edge by edge from L + 9 edges before the last beat of its queue's previous grant to L - 1 edges before it (two queues) or L - 9 edges before it (three queues). With ``rd_req_valid`` held high the port sets the lead, and the SDU's last beat is swept from 32 to 8 edges before. A pair is judged when the new SDU's last beat came on or after the accepting edge of that previous grant, which therefore found no more data, and at least 8 edges before the accepting edge of the new request, which therefore sees the SDU (enqueue commit row of `Pipeline`_). The judged pairs count in ``switch_idle_cycles`` and are reported as ``emptying_switch_pairs`` and ``emptying_switch_idle_cycles``.
+
 A requester that keeps ``rd_req_valid`` high gets the leads below, from the same sweep. The second request of a burst is accepted two edges after the first, because the egress issues a lookup at most every other cycle, so it leads a grant started from an idle egress by the grant's beats plus 5. Later requests wait for a lookup slot and lead by more.
 
 .. list-table::
