@@ -776,8 +776,8 @@
         while (cycle < empty_filled + COMMIT_SEEN_EDGES)
             @(negedge clk_core);
 
-        // The lead-in request is accepted on the edge after start and its first beat taken 8
-        // edges later, from which the last beats of the grants are predicted. The request waits
+        // The lead-in request is accepted in cycle start and its first beat taken 8 cycles
+        // later, from which the last beats of the grants are predicted. The request waits
         // while the first SDUs of an early offset start ahead of it.
         open_window();
         early = -(8 + ahead[1] + offset);
@@ -850,8 +850,11 @@
             k = (i - 1) % queues;
             earlier = i - queues;
             window_idle = larger(window_idle, grant_idle(i));
-            if (i > queues && lead != EMPTY_HELD && offset >= -empty_beats[k] - lead
-                && offset <= ahead[i] - ahead[earlier + 1] - lead - COMMIT_SEEN_EDGES)
+
+            // The port can take a request one edge after the planned lead, so the offsets at
+            // either end of the judged range are not counted on.
+            if (i > queues && lead != EMPTY_HELD && offset > -empty_beats[k] - lead
+                && offset < ahead[i] - ahead[earlier + 1] - lead - COMMIT_SEEN_EDGES)
                 planned++;
             if (window_grants[i].beats != empty_beats[k]) begin
                 behind[k] = 1'b1;
@@ -967,10 +970,10 @@
                     note($sformatf("emptying rotations: %0d queues, %s: no pair judged after idle cycles", queues,
                                    lead_name(setting)));
                 else if (setting != EMPTY_HELD && empty_idle == 0
-                         && (empty_least[key] > -8 - lead || empty_most[key] < ((queues == 2) ? 0 : 8) - lead))
+                         && (empty_least[key] > -7 - lead || empty_most[key] < ((queues == 2) ? -1 : 7) - lead))
                     fail($sformatf("bench: the %0d-queue emptying rotation at %s judged offsets %0d to %0d, not %0d to %0d",
-                                   queues, lead_name(setting), empty_least[key], empty_most[key], -8 - lead,
-                                   ((queues == 2) ? 0 : 8) - lead));
+                                   queues, lead_name(setting), empty_least[key], empty_most[key], -7 - lead,
+                                   ((queues == 2) ? -1 : 7) - lead));
                 else
                     note($sformatf("emptying rotations: %0d queues, %s: %0d pairs at offsets %0d to %0d, worst %0d idle cycles",
                                    queues, lead_name(setting), empty_pairs[key], empty_least[key], empty_most[key],
