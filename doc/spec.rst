@@ -197,7 +197,7 @@ A queue switch costs no idle cycle when the first beat of the new grant is taken
    * - least lead L
      - 9
 
-Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). A switch behind a grant that took all of its queue's data, and so ended at the end of the tail block, cost up to 4 more edges, because the next grant of that queue waited for the transmit update or read the old tail's entry again to find the block linked after it. The egress now takes that block from the queue manager's enqueue links (`Lookup forwarding`_), and such a switch meets the same L. The request lead sweep keeps a spare block in every queue and does not measure that case, which the run ``emptying_rotations`` measures.
+Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). A switch behind a grant that took all of its queue's data, and so ended at the end of the tail block, cost up to 4 more edges, because the next grant of that queue waited for the transmit update or read the old tail's entry again to find the block linked after it. The egress now takes that block from the queue manager's enqueue links (`Lookup forwarding`_), and such a switch meets the same L. The request lead sweep keeps a spare block in every queue and does not reach that case. The run ``emptying_rotations`` below does, and none of the 1,129 pairs that it judges idles (up to 4 cycles before the change).
 
 The testbench's request lead sweep (run ``request_leads``, also inside ``latency``) measures the same L. No pair idled from a lead of 9 edges on, and at 8 edges a grant starting in word 3 behind a 6-beat grant idled one cycle while SDUs arrived. Below L a grant idles at most L less its lead. The interface therefore states 9 edges, with no margin over the design.
 
