@@ -669,8 +669,11 @@ module egress #(
                                  && !in_flight(queued_successor, read1_valid_q, read1_discard_q, read1_block_q,
                                                read2_valid_q, read2_discard_q, read2_block_q);
 
-    // Read ahead the entry of the block linked after a hand-over's tail, for the grant that links to it
-    assign request_handover_next = ((pending_valid_q && pending_link_q) || (queued_valid_q && queued_link_q))
+    // Read ahead the entry of the block linked after a hand-over's tail, for the grant that links to it.
+    // Only a grant with a budget asks: a zero grant's read may come before a link out of that block,
+    // and a later grant of the queue could take it up.
+    assign request_handover_next = ((pending_valid_q && pending_link_q && pending_bytes_q != 16'd0)
+                                    || (queued_valid_q && queued_link_q && queued_bytes_q != 16'd0))
                                    && handover_start_q[6] && handover_at_tail && handover_tail_linked_q
                                    && !handover_following_valid_q
                                    && !in_flight(handover_tail_next_q, read1_valid_q, read1_discard_q, read1_block_q,
