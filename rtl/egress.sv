@@ -843,10 +843,15 @@ module egress #(
             end
 
             // The old tail's next field was read before the enqueue that moved the tail linked it.
-            // A hand-over whose tail link has been seen already holds the patched field.
+            // A hand-over whose tail link has been seen already holds the patched field. A grant
+            // that continues live patches its copy with the linked block, which the earlier grant
+            // has seen by now, rather than reading the entry again.
             if ((grant_continue || grant_link) && grant_tail != from_tail) begin
                 discard_stale = 1'b1;
-                if (current_block_d == from_tail && !(grant_link && handover_tail_linked_q)) begin
+                if (current_block_d == from_tail && grant_continue && from_tail_linked && current_info_valid_d) begin
+                    current_info_d         = {current_info_d[15:9], from_tail_next};
+                    following_info_valid_d = 1'b0;
+                end else if (current_block_d == from_tail && !(grant_link && handover_tail_linked_q)) begin
                     current_info_valid_d = 1'b0;
                 end
                 if (current_info_d[8:0] == from_tail || !current_info_valid_d) begin
@@ -1287,8 +1292,8 @@ module egress #(
         end
     end
 
-    // A grant that continues another starts by re-reading the old tail's entry when the tail has
-    // moved, so an acknowledge also waits until every such grant of its queue has started.
+    // A grant that continues another can start by re-reading the old tail's entry when the tail
+    // has moved, so an acknowledge also waits until every such grant of its queue has started.
     logic continuing_of_command;
 
     assign continuing_of_command = (lookup1_of_command && (lookup1_continue_q || lookup1_link_q))
