@@ -1155,11 +1155,14 @@ module egress #(
     logic       load_older;
     logic       update_tail_link;
     logic       spare_tail_link;
+    logic       update_rewound;
+    logic       spare_rewound;
+    logic       spare_kept;
 
     assign update_load     = finish && !active_rewound_q && !active_rewind_hit;
     assign update_pop      = update_valid_q && update_ready;
     assign update_free     = !spare_valid_q || update_pop;
-    assign update_to_head  = !update_valid_q || update_pop;
+    assign update_to_head  = !update_valid_q || update_pop || update_rewound;
     assign load_queue      = grant_queue_q;
     assign load_block      = current_block_q;
     assign load_offset     = stop_byte + 6'd1;
@@ -1168,6 +1171,12 @@ module egress #(
     assign load_next       = !block_is_tail ? current_info[8:0]
                              : grant_tail_linked_q ? grant_tail_next_q : enqueue_link_next;
     assign load_older      = (grant_queue_q == command_queue) && (command_start || older_count_q != 3'd0);
+
+    // Drop the waiting updates of a queue whose rewind pass goes ahead of them, because their
+    // grants have finished and the rewind's cursor must stay. The pass and a pop never share a cycle.
+    assign update_rewound = rewind_mark && update_valid_q && update_queue_q == command_queue;
+    assign spare_rewound  = rewind_mark && spare_valid_q && spare_queue_q == command_queue;
+    assign spare_kept     = spare_valid_q && !spare_rewound;
 
     // Take the block linked after the tail of a waiting update whose grant ended there
     assign update_tail_link = enqueue_link_valid && enqueue_link_block == update_block_q
@@ -1196,7 +1205,7 @@ module egress #(
         end else begin
             // Move the spare update to the head, or load the new one there
             if (update_to_head) begin
-                if (spare_valid_q) begin
+                if (spare_kept) begin
                     update_valid_q      <= 1'b1;
                     update_queue_q      <= spare_queue_q;
                     update_block_q      <= spare_block_q;
@@ -1226,7 +1235,7 @@ module egress #(
             end
 
             // Keep the new update behind the head
-            if (update_load && !(update_to_head && !spare_valid_q)) begin
+            if (update_load && !(update_to_head && !spare_kept)) begin
                 spare_valid_q      <= 1'b1;
                 spare_queue_q      <= load_queue;
                 spare_block_q      <= load_block;
@@ -1235,7 +1244,7 @@ module egress #(
                 spare_next_valid_q <= load_next_valid;
                 spare_next_q       <= load_next;
                 spare_older_q      <= load_older;
-            end else if (update_to_head) begin
+            end else if (update_to_head || spare_rewound) begin
                 spare_valid_q <= 1'b0;
             end else begin
                 if (command_start && spare_queue_q == command_queue) begin
