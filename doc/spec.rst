@@ -168,7 +168,7 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - pointer loop
      - The capture register at the next-pointer RAM's output holds the entry of block X (its successor, length and SDU end) at edge 0. Its successor field addresses the RAM directly, the RAM samples it at edge 1 and the entry of next(X) is captured at edge 2. The sequencer therefore knows each block's successor and length before it reads that block's second word, and the loop needs two cycles per block.
    * - transmit update
-     - The sequencer issues a grant's last word at edge 0 and loads the update register at edge 1, with the grant's last block, the offset after it, whether it ended at the end of that block's data, and the successor that the sequencer read. The update enters the tables in the cycle after edge 1 unless an enqueue or a lookup takes that cycle, and is written 4 edges after it enters. A second update can wait behind it, so the next grant's last word is not held up.
+     - The sequencer issues a grant's last word at edge 0 and loads the update register at edge 1, with the grant's last block, the offset after it, whether it ended at the end of that block's data, and that block's successor. The successor is the one that the sequencer read, or for a grant that ended at the end of its tail block the block that an enqueue linked after the tail, once the egress has seen that link (`Lookup forwarding`_). The update enters the tables in the cycle after edge 1 unless an enqueue or a lookup takes that cycle, and is written 4 edges after it enters. A second update can wait behind it, so the next grant's last word is not held up.
    * - queue switch
      - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). A lookup result that comes from the tables has its cursor block's entry read in the cycle the result arrives and its successor's entry in the cycle that first entry arrives. A grant that continues an earlier grant of its queue takes both entries from that grant.
    * - acknowledge walk
@@ -258,9 +258,9 @@ The table cursor of a queue is behind while a grant of that queue is in flight, 
 
 A grant sends nothing when its budget is zero or its own lookup found the queue empty or the cursor at its end, and such grants are passed over, as are rewound grants. A grant that continues an earlier one and finds no data left hands over the earlier grant's end.
 
-The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, a grant that continues the one just ahead reads the old tail's entry again when it starts inside that block, and any read of the old tail still in flight is discarded.
+The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, and so does the sequencer's copy when a grant that continues the one just ahead starts inside the old tail. The grant ahead has watched its tail since its table result, and the enqueue that moved the tail reported its link no later than the cycle in which the new grant's result arrived, so the linked block is known when the new grant starts. Any read of the old tail still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. An acknowledge marks no grant. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue is either one that continued an earlier grant and has already started, because the acknowledge waits for that start, or one that read the tables. Such a grant sends only SDUs linked during the walk, and its transmit update must be kept, or the next request would send them again.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue is either one that continued an earlier grant and has already started, because the acknowledge waits for that start, or one that read the tables. Such a grant sends only SDUs linked during the walk, and its transmit update must be kept, or the next request would send them again.
 
 A grant that ends at the end of its queue's tail block cannot name the block after it, because that block did not exist when the grant was looked up. The queue manager therefore reports every enqueue link to the egress (``enqueue_link_valid``, with the old tail in ``enqueue_link_block`` and the block linked after it in ``enqueue_link_next``) in the cycle whose edge writes it. These come from the table write registers, so every compare with them is one of registered values. The egress watches the links for the tail of every grant from the grant's table result on, because a table result already names the tail after every enqueue ahead of its lookup. It watches them also for the hand-over's tail and for the block of both waiting transmit updates whose grant ended at the end of its tail block. The block found is used as follows.
 
@@ -274,11 +274,13 @@ A grant that ends at the end of its queue's tail block cannot name the block aft
    * - such an update with no link seen when its lookup is issued
      - the egress forwards the end of the tail (``lookup_forward_at_end``, cursor-at-end set). The queue manager moves the position to the linked block with offset 0 when a link written on the edge that samples the tables for the lookup, or on one of the two edges after it, names that tail. The first two are compared in stage 1 and the last in stage 2. A position left at the end gives a grant that sends nothing.
    * - grant that continues or links to one that ended at the end of its tail block, with the tail moved
-     - the grant starts at the linked block with offset 0. A waiting grant that links to such a hand-over reads the linked block's entry before it starts.
+     - the grant starts at the linked block with offset 0. A waiting grant with a nonzero budget that links to such a hand-over reads the linked block's entry after its table result has arrived and before it starts. A grant with a zero budget reads nothing, because its read could come before an enqueue links a block after the linked one, and a later grant of the queue could take that read up as its own.
    * - hand-over entries of the old tail read before the link
      - the linked block is written into their next field
 
 The links written before the lookup's edge are those that the egress has already taken, and the three checked by the queue manager are those of the enqueues selected before the lookup that the egress could not have seen. The egress therefore finds every link of a grant's tail, and a lookup never waits for a transmit update.
+
+The entry of a linked block is read for a grant only once that grant's table result has arrived, as the cursor entry of a result from the tables, as the hand-over's read for a waiting grant that links to it, or as the current block's read after a continuing grant has started. Every enqueue selected before the grant's lookup has written its link by the end of the cycle in which the result arrives, and a read never shares an edge with a write of its entry, so the entry holds every link that the grant can follow.
 
 Table slots
 ~~~~~~~~~~~
@@ -313,6 +315,7 @@ Port B of the next-pointer RAM serves, in this order, the table pipeline (a tran
 
 * The transmit update carries the successor that the sequencer read, or the block linked after its tail, so the update reads the RAM only in the case above.
 * A grant that continues one that ended at the end of its tail block reads the linked block's entry, not the old tail's again.
+* A grant that continues the one just ahead inside a tail that has moved writes the linked block into its copy of the tail's entry and does not read that entry again.
 * A grant that continues an earlier grant takes the entries that grant holds.
 * No entry is read while a read of it is in flight.
 
@@ -329,7 +332,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * An enqueue is committed only after the SDU's last word has been written.
 * A lookup of a queue with a grant in flight takes its position from the newest grant of that queue, as *Lookup forwarding* states, and never from the tables.
 * A lookup of a queue with a transmit update waiting in the egress takes its position from the newest such update, and of two waiting updates of the same queue from the later one. When that update's grant ended at the end of its tail block, the block linked after the tail comes from the enqueue links that the egress has seen, or from the queue manager's three newest links for an enqueue selected before the lookup, as *Lookup forwarding* states. The lookup is never held back for the update.
-* The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit.
+* The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit. That block is the update's own successor when the egress has seen the link. Otherwise the update reads the tail's next-pointer entry on the edge that samples the tables, and the queue manager forwards over it the three newest enqueue links, those written on that edge and on the two edges after it, as it does for a lookup. An enqueue sampled up to the edge before the update therefore reaches it through the RAM or through one of those three, and one sampled after the update finds the cursor-at-end bit. The acknowledge's last pass reads the last freed block's entry in the same way.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
 * An acknowledge waits until every grant of its queue that continues another grant has started, because such a grant can read the old tail's entry again when it starts, and that block may be one the walk frees.
@@ -352,7 +355,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
    * - rewind
      - the lookup of every earlier request
      - held until its first pass enters the tables
-     - send their data, transmit updates dropped
+     - send their data, transmit updates dropped, also those still waiting for finished grants
    * - acknowledge of a queue that is not rewound
      - the last word read of every earlier grant, their transmit updates, and the start of every grant of the queue that continues another
      - not held
