@@ -321,8 +321,6 @@ Port B of the next-pointer RAM serves, in this order, the table pipeline (a tran
 
 A read is never issued on the edge that writes the same entry. Ingress block entries and enqueue links share port A through a two-entry queue, which an enqueue link passes. The free list's port B serves allocation (at most one pop per four cycles at full rate) and the drain's cycling.
 
-Port B of the next-pointer RAM serves, in this order, the queue manager's own pipeline (a transmit update that ends at the end of its tail block with no link seen, and the acknowledge's last pass unless the egress has a read waiting), the walk, and the egress (the pointer loop and the lookup's next-pointer read). The walk reads at most every other cycle and a pipeline read comes at most once per grant or command, so the pointer loop, which needs one slot in four, normally loses at most one cycle, which its spare cycle absorbs. A read is never issued on the edge that writes the same entry. The free list's port B serves allocation alone (at most one read per four cycles at full rate), because the drain takes the upper ring's entries out without reading them.
-
 Hazard rules
 ------------
 
