@@ -3983,6 +3983,7 @@ module txb_tb #(
     `include "tb/txb_tb_hazard_cases.svh"
     `include "tb/txb_tb_walk_cases.svh"
     `include "tb/txb_tb_drain_cases.svh"
+    `include "tb/txb_tb_link_cases.svh"
 
 
     // ---------------------------------------------------------------
@@ -4014,8 +4015,10 @@ module txb_tb #(
                 emptied_continuation();
                 tail_continuation();
                 ack_linked_during_walk();
+                zero_grant_link();
             end
-            "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk": begin
+            "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
+            "zero_grant_link": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4023,8 +4026,10 @@ module txb_tb #(
                     emptied_continuation();
                 else if (test_name == "tail_continuation")
                     tail_continuation();
-                else
+                else if (test_name == "ack_linked_during_walk")
                     ack_linked_during_walk();
+                else
+                    zero_grant_link();
             end
             "ingress": test_ingress();
             "resets": test_resets();

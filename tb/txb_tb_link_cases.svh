@@ -1,0 +1,95 @@
+// Link and rewind ordering cases
+
+    // Wait for the next beat of a queue that the egress hands over, and give its edge
+    task automatic wait_egress_beat(int queue, output longint taken, input int limit = 3000);
+        int waited = 0;
+        while (!(m_axis_tvalid && m_axis_tready && m_axis_tdest == 8'(queue))) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail($sformatf("no beat of queue %0d came", queue));
+                break;
+            end
+        end
+        taken = cycle + 1;
+    endtask
+
+    task automatic wait_until_cycle(longint target);
+        while (cycle < target)
+            @(negedge clk_core);
+    endtask
+
+    // ---------------------------------------------------------------
+    // a zero grant that links to a hand-over
+    // ---------------------------------------------------------------
+
+    localparam int LINK_QUEUE = 70;
+    localparam int LINK_OTHER = 71;
+    localparam int LINK_FIRST_BYTES = 256;
+    localparam int LINK_SDU_BYTES = 64;
+
+    int link_hits = 0;
+
+    // G1 (queue 70) takes all four blocks of its queue while a grant of queue 71 and a zero
+    // grant G2 of queue 70 wait behind it. SDU X of queue 70 ends x_lead edges before G1's
+    // last beat, so the enqueue links the old tail to X while G1 streams. SDU Y ends y_lag
+    // edges after that beat and links X to Y, and G3 (queue 70, budget of X and Y) is
+    // accepted g3_lag edges after it while G2 still waits behind queue 71. G3 must send X
+    // and then Y, never the block that X's entry named before Y was linked.
+    task automatic zero_grant_link_round(int x_lead, int y_lag, int g3_lag);
+        longint first_beat;
+        longint last_beat;
+        bit behind_zero;
+
+        send_sdu(LINK_QUEUE, LINK_FIRST_BYTES);
+        send_sdu(LINK_OTHER, 1024);
+        wait_core(12);
+
+        // G1, the other queue's grant and the zero grant G2
+        request(LINK_QUEUE, LINK_FIRST_BYTES);
+        request(LINK_OTHER, 1024);
+        request(LINK_QUEUE, 0);
+        wait_egress_beat(LINK_QUEUE, first_beat);
+        last_beat = first_beat + LINK_FIRST_BYTES / 16 - 1;
+
+        // X before G1's last beat, then Y and G3 after it
+        fork
+            begin
+                wait_until_cycle(last_beat - x_lead - LINK_SDU_BYTES / 16);
+                send_sdu(LINK_QUEUE, LINK_SDU_BYTES);
+                wait_until_cycle(last_beat + y_lag - LINK_SDU_BYTES / 16);
+                send_sdu(LINK_QUEUE, LINK_SDU_BYTES);
+            end
+            begin
+                wait_until_cycle(last_beat + g3_lag - 1);
+                behind_zero = grant_active && grant_queue == LINK_OTHER;
+                request(LINK_QUEUE, 2 * LINK_SDU_BYTES);
+            end
+        join
+        wait_grants();
+
+        // Count the rounds in which G3 came while the zero grant still waited
+        if (behind_zero)
+            link_hits++;
+
+        empty_queue(LINK_QUEUE);
+        empty_queue(LINK_OTHER);
+    endtask
+
+    task automatic zero_grant_link();
+        int rounds = 0;
+
+        note("zero grant link: a zero grant linked to a hand-over while the linked block is linked again");
+        link_hits = 0;
+        for (int x_lead = 1; x_lead <= 5; x_lead++)
+            for (int y_lag = 1; y_lag <= 4; y_lag++)
+                for (int g3_lag = -1; g3_lag <= 6; g3_lag++) begin
+                    zero_grant_link_round(x_lead, y_lag, g3_lag);
+                    rounds++;
+                end
+        note($sformatf("zero grant link: %0d rounds, %0d with G3 accepted behind the waiting zero grant",
+                       rounds, link_hits));
+        if (link_hits == 0)
+            fail("bench: zero grant link never accepted G3 behind the waiting zero grant");
+        check_free_count(256);
+        check_counters();
+    endtask
