@@ -22,7 +22,8 @@ UPPER_SIM_FILES = $(call design_files,upper_bank) $(SIM_MODELS) tb/upper_bank_tb
 TXB_RUNS := workload latency commands ingress resets access_reset power bist test_mode random:1 random:2 random:3 \
     rotations rotation_commands short_grants drain_ready reseed_acknowledge bist_window \
     reseed_lower short_grant_commands zero_grant emptied_continuation rotation_acknowledges bist_after_drop \
-    tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link
+    tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
+    overdue_rewind
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -3990,7 +3990,7 @@ module txb_tb #(
     // main
     // ---------------------------------------------------------------
 
-    real watchdog_ns = 2.0e6;
+    real watchdog_ns = 3.0e6;
 
     initial begin
         #(watchdog_ns);
@@ -4016,9 +4016,10 @@ module txb_tb #(
                 tail_continuation();
                 ack_linked_during_walk();
                 zero_grant_link();
+                overdue_rewind();
             end
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
-            "zero_grant_link": begin
+            "zero_grant_link", "overdue_rewind": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4028,8 +4029,10 @@ module txb_tb #(
                     tail_continuation();
                 else if (test_name == "ack_linked_during_walk")
                     ack_linked_during_walk();
-                else
+                else if (test_name == "zero_grant_link")
                     zero_grant_link();
+                else
+                    overdue_rewind();
             end
             "ingress": test_ingress();
             "resets": test_resets();

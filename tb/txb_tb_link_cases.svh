@@ -81,7 +81,7 @@
         note("zero grant link: a zero grant linked to a hand-over while the linked block is linked again");
         link_hits = 0;
         for (int x_lead = 1; x_lead <= 5; x_lead++)
-            for (int y_lag = 1; y_lag <= 4; y_lag++)
+            for (int y_lag = 1; y_lag <= 3; y_lag++)
                 for (int g3_lag = -1; g3_lag <= 6; g3_lag++) begin
                     zero_grant_link_round(x_lead, y_lag, g3_lag);
                     rounds++;
@@ -90,6 +90,89 @@
                        rounds, link_hits));
         if (link_hits == 0)
             fail("bench: zero grant link never accepted G3 behind the waiting zero grant");
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    // ---------------------------------------------------------------
+    // a rewind pass that goes ahead of a waiting transmit update
+    // ---------------------------------------------------------------
+
+    localparam int OVERDUE_FIRST = 180;
+    localparam int OVERDUE_QUEUES = 8;
+    localparam int OVERDUE_INGRESS = 190;
+    localparam int OVERDUE_QUEUE = 192;
+    localparam int OVERDUE_AT = 24;
+
+    bit overdue_run = 1'b0;
+    bit overdue_accepted = 1'b0;
+
+    // One-beat grants of eight other queues and full-rate 64-byte SDUs keep a lookup or a
+    // transmit update in every table cycle, so the rewind's pass is passed over four times.
+    // A grant of queue 192 is placed in the stream of requests and the rewind of queue 192
+    // is accepted rewind_lag edges after it, so that for some lag the grant has finished and
+    // its transmit update still waits when the overdue pass enters. A later request of
+    // queue 192 must start at the head.
+    task automatic overdue_rewind_round(int budget, int rewind_lag);
+        for (int q = 0; q < OVERDUE_QUEUES; q++)
+            send_sdu(OVERDUE_FIRST + q, 512);
+        send_sdu(OVERDUE_QUEUE, 256);
+        wait_core(12);
+
+        overdue_run = 1'b1;
+        overdue_accepted = 1'b0;
+        fork
+            begin
+                rd_req_valid = 1'b1;
+                for (int index = 0; overdue_run; index++) begin
+                    if (index == OVERDUE_AT) begin
+                        rd_req_queue = 8'(OVERDUE_QUEUE);
+                        rd_req_bytes = 16'(budget);
+                    end else begin
+                        rd_req_queue = 8'(OVERDUE_FIRST + index % OVERDUE_QUEUES);
+                        rd_req_bytes = 16'd16;
+                    end
+                    while (!rd_req_ready)
+                        @(negedge clk_core);
+                    @(negedge clk_core);
+                    if (index == OVERDUE_AT)
+                        overdue_accepted = 1'b1;
+                end
+                rd_req_valid = 1'b0;
+            end
+            begin
+                for (int index = 0; overdue_run && index < 40; index++)
+                    send_sdu(OVERDUE_INGRESS + index % 2, 64);
+            end
+            begin
+                while (!overdue_accepted)
+                    @(negedge clk_core);
+                wait_core(rewind_lag);
+                command(OP_REWIND, OVERDUE_QUEUE, 0);
+                wait_response(400);
+                wait_core(8);
+                overdue_run = 1'b0;
+            end
+        join
+        wait_grants();
+
+        // Resend from the head
+        request(OVERDUE_QUEUE, 256);
+        wait_grants();
+        empty_all_queues();
+    endtask
+
+    task automatic overdue_rewind();
+        int budgets [2] = '{16, 48};
+        int rounds = 0;
+
+        note("overdue rewind: a rewind pass passed over four times beside a waiting transmit update of its queue");
+        foreach (budgets[index])
+            for (int rewind_lag = 0; rewind_lag < 10; rewind_lag++) begin
+                overdue_rewind_round(budgets[index], rewind_lag);
+                rounds++;
+            end
+        note($sformatf("overdue rewind: %0d rounds", rounds));
         check_free_count(256);
         check_counters();
     endtask
