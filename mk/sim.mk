@@ -68,7 +68,8 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-before-fix \
+    model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -155,6 +156,46 @@ sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
 	    echo "emptying_rotations failed, but not with '$(FAULT_TAIL_MESSAGE)' ($$log)"; exit 1; \
 	fi; \
 	echo "emptying_rotations fails as it must: $$(grep -m1 -E '$(FAULT_TAIL_MESSAGE)' $$log)"
+
+# The zero_grant_link and overdue_rewind runs on the egress from before the fix that each covers,
+# taken from the history. Each must pass on the design and fail on the older egress with a wrong
+# byte in a grant of its queue. An entry is a run, a commit and a queue.
+BEFORE_FIX := zero_grant_link:689e94c:70 overdue_rewind:0f43241^:192
+BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
+
+sim-before-fix: $(SIM_OUT)/four_state/txb.f
+	@failed=0; \
+	for item in $(BEFORE_FIX); do \
+	    test=$${item%%:*}; rest=$${item#*:}; commit=$${rest%%:*}; queue=$${rest#*:}; \
+	    dir=$(BEFORE_FIX_OUT)/$$test; mkdir -p $$dir; \
+	    echo "Running $$test on the design"; \
+	    log=$$dir/design.log; \
+	    $(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	        echo "$$test fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; \
+	        failed=$$((failed + 1)); continue; \
+	    fi; \
+	    if ! git show $$commit:rtl/egress.sv > $$dir/egress.sv; then \
+	        echo "no rtl/egress.sv at $$commit"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< > $$dir/txb.f; \
+	    if ! grep -q -x "$$dir/egress.sv" $$dir/txb.f; then \
+	        echo "the file list does not name rtl/egress.sv"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "Running $$test on the egress of $$commit, which must fail"; \
+	    log=$$dir/fault.log; \
+	    $(call SIM_FOUR_STATE,$$dir/txb.f,txb_tb,$(SIM_SEED)) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    message="^ERROR.*beat data .* wrong .* grant of queue $$queue\$$"; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	        echo "$$test passed on the egress of $$commit ($$log)"; failed=$$((failed + 1)); \
+	    elif ! grep -q -E "$$message" $$log; then \
+	        echo "$$test failed on the egress of $$commit, but not with a wrong byte of queue $$queue ($$log)"; \
+	        failed=$$((failed + 1)); \
+	    else \
+	        echo "$$test fails as it must: $$(grep -m1 -E "$$message" $$log)"; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Check the transcripts of the last sim against the reference model, and see
 # the model reject the transcripts with known faults. Each planted transcript
