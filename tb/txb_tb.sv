@@ -4100,13 +4100,14 @@ module txb_tb #(
     `include "tb/txb_tb_hazard_cases.svh"
     `include "tb/txb_tb_walk_cases.svh"
     `include "tb/txb_tb_drain_cases.svh"
+    `include "tb/txb_tb_link_cases.svh"
 
 
     // ---------------------------------------------------------------
     // main
     // ---------------------------------------------------------------
 
-    real watchdog_ns = 2.0e6;
+    real watchdog_ns = 3.0e6;
 
     initial begin
         #(watchdog_ns);
@@ -4131,8 +4132,11 @@ module txb_tb #(
                 emptied_continuation();
                 tail_continuation();
                 ack_linked_during_walk();
+                zero_grant_link();
+                overdue_rewind();
             end
-            "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk": begin
+            "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
+            "zero_grant_link", "overdue_rewind": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4140,8 +4144,12 @@ module txb_tb #(
                     emptied_continuation();
                 else if (test_name == "tail_continuation")
                     tail_continuation();
-                else
+                else if (test_name == "ack_linked_during_walk")
                     ack_linked_during_walk();
+                else if (test_name == "zero_grant_link")
+                    zero_grant_link();
+                else
+                    overdue_rewind();
             end
             "ingress": test_ingress();
             "resets": test_resets();

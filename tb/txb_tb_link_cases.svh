@@ -1,0 +1,178 @@
+// Link and rewind ordering cases
+
+    // Wait for the next beat of a queue that the egress hands over, and give its edge
+    task automatic wait_egress_beat(int queue, output longint taken, input int limit = 3000);
+        int waited = 0;
+        while (!(m_axis_tvalid && m_axis_tready && m_axis_tdest == 8'(queue))) begin
+            @(negedge clk_core);
+            if (++waited > limit) begin
+                fail($sformatf("no beat of queue %0d came", queue));
+                break;
+            end
+        end
+        taken = cycle + 1;
+    endtask
+
+    task automatic wait_until_cycle(longint target);
+        while (cycle < target)
+            @(negedge clk_core);
+    endtask
+
+    // ---------------------------------------------------------------
+    // a zero grant that links to a hand-over
+    // ---------------------------------------------------------------
+
+    localparam int LINK_QUEUE = 70;
+    localparam int LINK_OTHER = 71;
+    localparam int LINK_FIRST_BYTES = 256;
+    localparam int LINK_SDU_BYTES = 64;
+
+    int link_hits = 0;
+
+    // G1 (queue 70) takes all four blocks of its queue while a grant of queue 71 and a zero
+    // grant G2 of queue 70 wait behind it. SDU X of queue 70 ends x_lead edges before G1's
+    // last beat, so the enqueue links the old tail to X while G1 streams. SDU Y ends y_lag
+    // edges after that beat and links X to Y, and G3 (queue 70, budget of X and Y) is
+    // accepted g3_lag edges after it while G2 still waits behind queue 71. G3 must send X
+    // and then Y, never the block that X's entry named before Y was linked.
+    task automatic zero_grant_link_round(int x_lead, int y_lag, int g3_lag);
+        longint first_beat;
+        longint last_beat;
+        bit behind_zero;
+
+        send_sdu(LINK_QUEUE, LINK_FIRST_BYTES);
+        send_sdu(LINK_OTHER, 1024);
+        wait_core(12);
+
+        // G1, the other queue's grant and the zero grant G2
+        request(LINK_QUEUE, LINK_FIRST_BYTES);
+        request(LINK_OTHER, 1024);
+        request(LINK_QUEUE, 0);
+        wait_egress_beat(LINK_QUEUE, first_beat);
+        last_beat = first_beat + LINK_FIRST_BYTES / 16 - 1;
+
+        // X before G1's last beat, then Y and G3 after it
+        fork
+            begin
+                wait_until_cycle(last_beat - x_lead - LINK_SDU_BYTES / 16);
+                send_sdu(LINK_QUEUE, LINK_SDU_BYTES);
+                wait_until_cycle(last_beat + y_lag - LINK_SDU_BYTES / 16);
+                send_sdu(LINK_QUEUE, LINK_SDU_BYTES);
+            end
+            begin
+                wait_until_cycle(last_beat + g3_lag - 1);
+                behind_zero = grant_active && grant_queue == LINK_OTHER;
+                request(LINK_QUEUE, 2 * LINK_SDU_BYTES);
+            end
+        join
+        wait_grants();
+
+        // Count the rounds in which G3 came while the zero grant still waited
+        if (behind_zero)
+            link_hits++;
+
+        empty_queue(LINK_QUEUE);
+        empty_queue(LINK_OTHER);
+    endtask
+
+    task automatic zero_grant_link();
+        int rounds = 0;
+
+        note("zero grant link: a zero grant linked to a hand-over while the linked block is linked again");
+        link_hits = 0;
+        for (int x_lead = 1; x_lead <= 5; x_lead++)
+            for (int y_lag = 1; y_lag <= 3; y_lag++)
+                for (int g3_lag = -1; g3_lag <= 6; g3_lag++) begin
+                    zero_grant_link_round(x_lead, y_lag, g3_lag);
+                    rounds++;
+                end
+        note($sformatf("zero grant link: %0d rounds, %0d with G3 accepted behind the waiting zero grant",
+                       rounds, link_hits));
+        if (link_hits == 0)
+            fail("bench: zero grant link never accepted G3 behind the waiting zero grant");
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    // ---------------------------------------------------------------
+    // a rewind pass that goes ahead of a waiting transmit update
+    // ---------------------------------------------------------------
+
+    localparam int OVERDUE_FIRST = 180;
+    localparam int OVERDUE_QUEUES = 8;
+    localparam int OVERDUE_INGRESS = 190;
+    localparam int OVERDUE_QUEUE = 192;
+    localparam int OVERDUE_AT = 24;
+
+    bit overdue_run = 1'b0;
+    bit overdue_accepted = 1'b0;
+
+    // One-beat grants of eight other queues and full-rate 64-byte SDUs keep a lookup or a
+    // transmit update in every table cycle, so the rewind's pass is passed over four times.
+    // A grant of queue 192 is placed in the stream of requests and the rewind of queue 192
+    // is accepted rewind_lag edges after it, so that for some lag the grant has finished and
+    // its transmit update still waits when the overdue pass enters. A later request of
+    // queue 192 must start at the head.
+    task automatic overdue_rewind_round(int budget, int rewind_lag);
+        for (int q = 0; q < OVERDUE_QUEUES; q++)
+            send_sdu(OVERDUE_FIRST + q, 512);
+        send_sdu(OVERDUE_QUEUE, 256);
+        wait_core(12);
+
+        overdue_run = 1'b1;
+        overdue_accepted = 1'b0;
+        fork
+            begin
+                rd_req_valid = 1'b1;
+                for (int index = 0; overdue_run; index++) begin
+                    if (index == OVERDUE_AT) begin
+                        rd_req_queue = 8'(OVERDUE_QUEUE);
+                        rd_req_bytes = 16'(budget);
+                    end else begin
+                        rd_req_queue = 8'(OVERDUE_FIRST + index % OVERDUE_QUEUES);
+                        rd_req_bytes = 16'd16;
+                    end
+                    while (!rd_req_ready)
+                        @(negedge clk_core);
+                    @(negedge clk_core);
+                    if (index == OVERDUE_AT)
+                        overdue_accepted = 1'b1;
+                end
+                rd_req_valid = 1'b0;
+            end
+            begin
+                for (int index = 0; overdue_run && index < 40; index++)
+                    send_sdu(OVERDUE_INGRESS + index % 2, 64);
+            end
+            begin
+                while (!overdue_accepted)
+                    @(negedge clk_core);
+                wait_core(rewind_lag);
+                command(OP_REWIND, OVERDUE_QUEUE, 0);
+                wait_response(400);
+                wait_core(8);
+                overdue_run = 1'b0;
+            end
+        join
+        wait_grants();
+
+        // Resend from the head
+        request(OVERDUE_QUEUE, 256);
+        wait_grants();
+        empty_all_queues();
+    endtask
+
+    task automatic overdue_rewind();
+        int budgets [2] = '{16, 48};
+        int rounds = 0;
+
+        note("overdue rewind: a rewind pass passed over four times beside a waiting transmit update of its queue");
+        foreach (budgets[index])
+            for (int rewind_lag = 0; rewind_lag < 10; rewind_lag++) begin
+                overdue_rewind_round(budgets[index], rewind_lag);
+                rounds++;
+            end
+        note($sformatf("overdue rewind: %0d rounds", rounds));
+        check_free_count(256);
+        check_counters();
+    endtask
