@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -387,3 +387,43 @@ Testbench runs are named by their ``+test`` name.
      - serious
      - The acknowledge marks no grant (the fix of row H8 keeps only the wait for continuing grants). The pipeline model without the mark finds no error with two grants held, nor with three (``make model-three-grants``).
      - ``ack_linked_during_walk`` case of ``commands``, pipeline model with ``CURSOR_FREE_MARKS_GRANTS`` true
+   * - I1
+     - Neither level held decoupling capacitance. The flow filled every row with plain filler cells on a stated M1.b break of the kit's decap cells that no run had shown, while eight 1024x32 SRAM ports and the 128-bit buses switch on one edge.
+     - minor
+     - A decap stage after the clock tree and before routing places sg13g2_decap_8 and sg13g2_decap_4 at the SRAMs' supply-pin edges, along the data buses, in the densest logic and over the whole partition, and keeps a third of every gap and the spare clusters free. DRC with density found no M1.b marker, placed before routing or after it. The specification gives the capacitance per rail and a first-order droop estimate (*Transmit buffer specification*, Decoupling).
+     - sign-off ``drc`` and ``lvs`` at both levels, ``make check-decap`` and ``check-decap-fault``, decap record
+   * - I2
+     - A two-queue rotation in which every grant asks for all of its queue's data, with new whole-block SDUs arriving and ``rd_req_valid`` held high. The next grant of a queue links to a grant that ended at the end of its tail block and re-reads that tail's entry only when it starts, so the switch idles up to 4 cycles at every lead from 9 to 18 edges.
+     - serious
+     - The queue manager reports every enqueue link to the egress from its table write registers. The egress watches the tails of grants in flight, of the hand-over and of the waiting transmit updates, so a grant behind one that emptied its queue starts at the linked block, and a lookup never waits for a transmit update (*Transmit buffer specification*, Lookup forwarding).
+     - ``emptying_rotations`` (also in ``latency``): 1,129 pairs judged, 0 idle cycles, up to 4 on release 2.0; ``make sim-fault-tail-lookup``; pipeline model with ``LOOKUP_FORWARD`` 3
+   * - I3
+     - The interface lets a register write take effect at ``clk_core`` edge 4 or 5 in silicon, and the bench had run edge 4 only, so a rule of the drain's start, the port close at ``BIST_START`` or the power sequence could fail at edge 5 unseen.
+     - minor
+     - A simulation model of ``sync_cell`` takes one edge more, for every change or at random per change, and the bench's register-timing rules add the edge that each access took. No case failed at edge 5.
+     - ``make sim-sync-late`` (12 runs late and at random with two seeds), ``make sim-sync-late-fault`` (the edge-4 rules fail at edge 5), both in the release checks
+   * - K1
+     - An enqueue of queue q sampled one edge before the transmit update of a grant that emptied q writes its link after the update has read the old tail's next pointer, so the update would move the cursor to a stale block.
+     - serious as written, not a fault of the RTL
+     - The queue manager already forwards its three newest links (written on the update's sampling edge and the two after it) over the update's next-pointer read, and the acknowledge's last pass shares that path. The specification now states the rule.
+     - ``emptying_rotations``, ``random``; a shadow next-pointer monitor outside the bench saw 177 updates take their successor from these links over every run, none wrong
+   * - K2
+     - A linked block's entry is read before the grant's own table result, and an enqueue then rewrites that entry, so the grant follows a stale next pointer and sends a foreign block. In the RTL the case needs a zero-budget grant that links to a hand-over at the end of its tail, whose read-ahead a later grant of the queue takes up.
+     - serious
+     - Only a link grant with a nonzero budget reads the linked block's entry ahead, and only after its own table result.
+     - ``zero_grant_link`` (also in ``commands``), which sends a foreign block on the egress before the fix; ``make sim-before-fix``
+   * - K3
+     - A grant that continues the grant just ahead inside an old tail whose successor has been linked re-reads that tail's entry when it starts, which costs one or two idle cycles under the promise.
+     - minor
+     - The linked block is written into the sequencer's copy of the old tail's entry, as for the hand-over's copies, and the re-read is gone.
+     - the runs take this start 25 times (counted once on the RTL before the fix, by a monitor outside the bench), and every run passes with the patched copy. No run measured the idle cycle itself.
+   * - K4
+     - Table slots stated the order of the next-pointer RAM's port B twice, and the two copies disagreed on the walk's place and on the free list's port.
+     - minor
+     - The second copy was deleted. The first matches Pipeline and Free list.
+     - specification
+   * - K5
+     - A rewind pass that has been passed over four times goes ahead of a waiting transmit update of its queue. The rewind marks grants in flight only, so the update of a grant that has already finished is written after the rewind and moves the cursor off the head.
+     - serious
+     - Waiting transmit updates of the rewound queue are dropped in the cycle of the rewind's pass, which never pops an update.
+     - ``overdue_rewind`` (also in ``commands``), which resends from the wrong place on the egress before the fix; ``make sim-before-fix``
