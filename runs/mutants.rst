@@ -271,3 +271,16 @@ The egress and queue manager then changed, so that a lookup takes its position f
            control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
 Both runs left the same survivors as before, 15, 16, 23 and 32 over all modules and 92, 96, 99, 102 and 105 in control logic, with the verdicts above. The release run's own figures are in *Release 2.0*.
+
+Draw on release 2.1's RTL
+-------------------------
+
+Release 2.1 adds the enqueue links that the egress follows, and fixes the zero-budget read-ahead and the overdue rewind that a review of that change found (*Transmit buffer specification*, Lookup forwarding). The draw was run on commit ``a8b01c6`` (``signoff run signoff/txb.toml --only lock,design,bench,coverage,mutants -j 6``) before the release run::
+
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  mutants      2 of 2 items passed, 327 s
+           all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+           control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The draw over all modules differs from release 2.0's where the RTL changed. Survivor 22 is the former 23 (``!free_valid_q`` inverted in ``free_slot``), and the control survivors 93, 97, 100, 103 and 106 are the former 92, 96, 99, 102 and 105, each the same change, so the verdicts above stand for them. The former survivor 32 (the extra bank read of a grant that sends nothing) is not in this draw, and the mutants drawn on the new lines of the egress (for example 26, 28 and 31, on the linked tail) were all caught. Survivors 15 and 16 are left to the BIST pin monitor as before. The release run's own figures are in *Release 2.1*.
