@@ -1,12 +1,32 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.0, the run of ``make signoff`` that its record names (*Release 2.0*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.1, the run of ``make signoff`` that its record names (*Release 2.1*, runs/signoff.csv), unless a figure names an earlier release.
+
+Release 2.1
+-----------
+
+Release 2.1 (commit ``a8b01c6``) is release 2.0 with a changed egress and queue manager and with decap cells at both levels, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.1* run record).
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 2.0
+======================================================  ================================================================================
+``txb.gds`` and ``txb.lef`` (cells and obstructions)    outline, every pin and supply tap, its layer, place and order (``txb.pins``)
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         ``txb.upf``, the power sequences and their timing, the register map
+netlists ``txb.v`` and ``upper_bank.v``, parasitics     your driver's procedures
+======================================================  ================================================================================
+
+What changes at the interface (*Transmit buffer interface*):
+
+- A grant that follows a grant of its queue that took all of the queue's data no longer costs idle output cycles, under the same conditions as any other queue switch. A scheduler that asks each queue for all that it holds now gets an idle-free rotation.
+- A zero-budget request between grants of one queue, and a rewind that waits long behind back-to-back short grants, no longer make a later grant of that queue send the wrong data (*Design review*, rows K2 and K5).
+- ``ID`` still reads 0x54584203, as in release 2.0, so software cannot tell the two releases apart by it.
+- The final netlists hold the decap cells (sg13g2_decap_8 and sg13g2_decap_4) as instances without signal pins. Keep them in your netlist for LVS.
 
 Release 2.0
 -----------
 
-Release 2.0 (commit ``ad92715``) is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.0* run record). A first build at commit ``f68235e`` missed one mutant bar of the testbench and was not released.
+Release 2.0 (commit ``ad92715``) is new RTL taken through the whole flow at both levels. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and was the signed-off release before release 2.1 (*Release 2.0* run record). A first build at commit ``f68235e`` missed one mutant bar of the testbench and was not released.
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 1.3

@@ -809,12 +809,12 @@ The charge of a rail in a cycle is its power at the workload, as sign-off's powe
      - Droop (estimate)
    * - ``txb``
      - VDD
-     - 13,178 + 1,674
-     - 672.7 pF
-     - 256.9 pF
-     - 87.15 mW
-     - 705 pC
-     - 759 mV
+     - 13,361 + 1,767
+     - 683.7 pF
+     - 261.5 pF
+     - 86.68 mW
+     - 701 pC
+     - 742 mV
    * - ``upper_bank``
      - VDD_SW
      - 6,255 + 414
@@ -824,7 +824,7 @@ The charge of a rail in a cycle is its power at the workload, as sign-off's powe
      - 757 pC
      - 2,384 mV
 
-The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW). At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 768 ps on VDD and 244 ps on VDD_SW. The figures come from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level.
+The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW). At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 785 ps on VDD and 244 ps on VDD_SW. The table comes from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level in release 2.1's run (*Release 2.1*), and the SRAMs' shares from the decap record's run.
 
 Sizes and margins
 -----------------

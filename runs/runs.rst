@@ -349,3 +349,21 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.3%
+   * - release 2.1, commit ``a8b01c6`` (release 2.1 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.674
+     - 0
+     - +0.092
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.1, commit ``a8b01c6`` (release 2.1 record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +0.863
+     - 0
+     - +0.093
+     - 0
+     - 0, density clean
+     - 56.4%

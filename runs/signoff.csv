@@ -4,9 +4,11 @@ txb,bench_ack_walk_cycles_per_block,2
 txb,bench_bist_close_cycles,0
 txb,bench_bist_cycles,10490
 txb,bench_block_switch_idle_cycles,0
-txb,bench_cycles,3815
+txb,bench_cycles,3852
 txb,bench_egress_rate_pct,100
-txb,bench_free_blocks_lowest,147
+txb,bench_emptying_switch_idle_cycles,0
+txb,bench_emptying_switch_pairs,1129
+txb,bench_free_blocks_lowest,149
 txb,bench_ingress_rate_pct,100
 txb,bench_ingress_ready_low_cycles,0
 txb,bench_init_cycles,260
@@ -16,32 +18,32 @@ txb,bench_steady_end_ns,28033
 txb,bench_steady_start_ns,8613
 txb,bench_switch_idle_cycles,0
 txb,bench_switch_idle_rewind_cycles,0
-txb,bench_switch_idle_short_cycles,3
-txb,cell_area_um2,620149
+txb,bench_switch_idle_short_cycles,2
+txb,cell_area_um2,623350
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,11710
+txb,excepted_endpoints,11794
 txb,exceptions,16
-txb,hold_slack_ns,0.109224
+txb,hold_slack_ns,0.09319
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,180.717
-txb,setup_slack_ns,1.17063
-txb,synth_cells,26315
-txb,timed_endpoints,54409
-txb,wire_length_um,3.14752e+06
+txb,power_mw,180.236
+txb,setup_slack_ns,0.863012
+txb,synth_cells,26695
+txb,timed_endpoints,54775
+txb,wire_length_um,3.19152e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
-upper_bank,cell_area_um2,32350.8
+upper_bank,cell_area_um2,33167.2
 upper_bank,core_area_um2,1.26522e+06
 upper_bank,die_area_um2,1.26522e+06
 upper_bank,excepted_endpoints,0
 upper_bank,exceptions,2
-upper_bank,hold_slack_ns,0.123214
+upper_bank,hold_slack_ns,0.092204
 upper_bank,period_ns,9.71
-upper_bank,power_mw,93.4325
-upper_bank,setup_slack_ns,1.23934
+upper_bank,power_mw,93.5525
+upper_bank,setup_slack_ns,1.67369
 upper_bank,synth_cells,305
 upper_bank,timed_endpoints,2878
-upper_bank,wire_length_um,338506
+upper_bank,wire_length_um,338733
