@@ -6,50 +6,51 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 2.0 is the design at commit `ad92715`: new RTL with an idle-free queue switch in any order of queues, beside commands and for a requester that keeps `rd_req_valid` high, taken through the whole flow at both levels inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_0.rst](runs/release_2_0.rst)), unless the row names another run. Both levels gave SIGNOFF PASS in that run with nothing pending, and passed the release bars after it, so release 2.0 is the **signed-off release**.
+Release 2.1 is the design at commit `a8b01c6`: release 2.0 with no idle queue switch after a grant that takes all of its queue's data, the register port run at the synchronizer's longer silicon latency, and decap cells at both levels, taken through the whole flow inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_1.rst](runs/release_2_1.rst)), unless the row names another run. Both levels gave SIGNOFF PASS in that run with nothing pending, and passed the release bars after it, so release 2.1 is the **signed-off release**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +1.171 ns (txb), +1.239 ns (upper_bank) in every mode and corner; hold +0.109 ns and +0.123 ns; flat across both levels +1.006 ns setup, +0.070 ns hold | sign-off `slack`, `make flat-timing` |
-| SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.312 ns slow and 0.541 ns fast, no delay cell on any SRAM input | `make level-skew` |
+| Clock, slow corner (1.08 V, 125 C) | 9.71 ns, 0.29 ns setup uncertainty, 5% OCV | setup slack +0.863 ns (txb), +1.674 ns (upper_bank) in every mode and corner; hold +0.093 ns and +0.092 ns; flat across both levels +0.616 ns setup, +0.054 ns hold | sign-off `slack`, `make flat-timing` |
+| SRAM clock advance | at least 1.0 ns slow, about 0.45 ns fast | at least 1.294 ns slow and 0.534 ns fast, no delay cell on any SRAM input | `make level-skew` |
 | Throughput in and out | one 128-bit word per cycle each way | 100% in, 100% out | bench `workload` |
 | Read request to first data | at most 7 cycles | 7 cycles | bench `latency` |
 | Block to next block of a queue | at most 4 cycles, no gap | 0 idle cycles between blocks and between whole-block grants | bench `latency`, `workload` |
-| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch with grants of 4 beats or more on whole-block SDUs and each request accepted at least 9 edges ahead, which a requester holding `rd_req_valid` high always is, in any order of queues (A, B, A, B included) and beside acknowledges and size queries (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0, 1,107 swept pairs and 529 held requests with none); 0 after a rewind (bound 3); 3 after grants shorter than 4 beats (bound 4) | bench `latency`, `request_leads`, `rotations`, `rotation_commands`, sign-off `goals` |
+| Queue switch | no idle cycle at 8 staging words or more | 0 idle cycles at every switch with grants of 4 beats or more on whole-block SDUs and each request accepted at least 9 edges ahead, which a requester holding `rd_req_valid` high always is, in any order of queues (A, B, A, B included) and beside acknowledges and size queries (`switch_idle_cycles` 0, `block_switch_idle_cycles` 0, 1,107 swept pairs and 529 held requests with none), also when every grant takes all of its queue's data (1,129 pairs, none idle); 0 after a rewind (bound 3); 2 after grants shorter than 4 beats (bound 4) | bench `latency`, `request_leads`, `emptying_rotations`, `rotations`, `rotation_commands`, sign-off `goals` |
 | Staging buffer | 8 words planned, 4 to 12 accepted | 9 words | specification, Staging depth |
-| Size | about 30,000 placed instances | 32,506 at detailed placement (both levels, ties and port buffers included, spare cells left out); 36,815 on the final layout with clock tree, repair buffers and spare cells | `5_place` and `6_final` of both levels |
-| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), release 1.3's outline; 56.3% on the final layout | `make utilization`, sign-off `frozen`, `goals` |
+| Size | about 30,000 placed instances | 35,285 standard cells at placement (both levels, the placement stage's cell report); 37,245 on the final layout with clock tree, repair buffers and spare cells, fill and decap left out | `5_place` and `6_final` of both levels |
+| Outline | rectangle 1.6:1, 52% utilization | die 3,014.88 x 1,884.30 um (1.6000:1), release 1.3's outline; 56.4% on the final layout | `make utilization`, sign-off `frozen`, `goals` |
 | Static IR drop | 2% at 1.25x workload, so 1.6% per rail summed over the levels | VDD 0.56%; VDD_SW 0.07% (txb) + 0.21% (upper_bank) = 0.29%; VSS 0.86% + 0.21% = 1.07%, the partition fed only where the top meets it; current density at most 0.29 of the DC limit | sign-off `ir` of each level, `make ir-sum`, `make check-current` |
 | Port budgets | in 3.9 / 5.3 / 18 ns, out 4.4 / 5.3 / 18 ns | met, against the mean clock arrival | sign-off `sdc`, `slack` |
 | Pass-through | exactly two stages on VDD and clk_core | two stages, `fh_dl_out` two edges after `fh_dl_in` | bench, every run |
 | Memory BIST | March C- with data and address checks, under 20,000 cycles | 10,490 cycles, read back over the register port on the final netlists, with every macro's BIST pins watched (enables low at least 9 edges before and 3 after each BIST enable change) | `make check-bist`, sign-off `goals` |
 | Power-down and power-up | no unknown into always-on logic, lower traffic kept, full capacity back | passed on the final netlists, with a supply loss reported and recovered and an SDU offered at the drain's start; `s_axis_tready` low for 0 cycles at a drain's start | `make check-power`, bench `drain_ready` |
-| Scan | full scan, chains within one rail | 4 chains on clk_core (1,381 flops each), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
-| DRC, LVS | clean, no waiver | with the fill: 0 DRC markers and LVS clean at both levels, each on its own GDS; the top takes the partition from its passed run | sign-off `drc`, `lvs`, `levels` |
-| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 36.03%, Metal1 to Metal5 37.7% to 39.9%, TopMetal1 49.3%, TopMetal2 58.0%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
-| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.342 ns of setup at the slow corner, leaving +0.568 ns on the flow's Liberty, hold changes by at most 0.012 ns, with the fill taken as ground | `make fill-timing` |
+| Register port | a write takes effect at `clk_core` edge 4 in simulation, 4 or 5 in silicon | every run timed from a register write passes with the synchronizers one edge late, for every access and at random (36 runs) | `make sim-sync-late` |
+| Decoupling | not a target; specification, Decoupling | 15,128 decap cells (683.7 pF) on VDD and 6,669 (310.2 pF) on VDD_SW, placed at the SRAM supply pins, along the data buses and in the densest logic, DRC and LVS clean; the droop is a first-order estimate, since dynamic IR drop is not analysed | `make check-decap`, sign-off `drc`, `lvs` |
+| Scan | full scan, chains within one rail | 4 chains on clk_core (1,392 flops three times and 1,390), 1 on clk_reg (85), 1 in the partition (280); shift passes at 50 ns | `make check-scan` |
+| DRC, LVS | clean, no waiver | with the decap cells and the fill: 0 DRC markers and LVS clean at both levels, each on its own GDS; the top takes the partition from its passed run | sign-off `drc`, `lvs`, `levels` |
+| Density | the kit's density rules, global and in 800 um windows | clean at both levels with the fill: top Activ 36.36%, Metal1 to Metal5 37.6% to 39.8%, TopMetal1 49.3%, TopMetal2 58.0%; partition Metal1 to Metal5 36.2% to 45.1%, TopMetal2 58.9% of its own mesh | sign-off `drc` with density, fill reports |
+| Fill's timing cost | setup and hold positive in every mode and corner | at most 0.104 ns of setup at the slow corner, leaving +0.426 ns on the flow's Liberty, and hold improves, with the fill taken as ground | `make fill-timing` |
 | Supply taps | VDD six, VDD_SW four on the region's north and east edges, VSS six | as in release 1.3, each on TopMetal2 at the die edge, held to release 1.3's by `make check-boundary` | `make check-boundary`, sign-off `grid`, `lvs` |
 | Hand-off views | GDS, UPF, netlist, timing abstract, pin order | built and read back: abstract port timing within 0.012 ns of the block, filled GDS against LEF and database, pin order against the final DEF, UPF through the flow's reader | `make handoff`, `make check-handoff` |
 
 ## Status
 
-Release 2.0, commit `ad92715`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 50 min 6 s. Both `upper_bank` (29 checks) and `txb` (31 checks, the frozen check against release 1.3's final DEF included) gave SIGNOFF PASS with `signoff/pending` empty, and every project check of `make checks-release` passed on the release build. `signoff run --release` then passed at both levels, the renewed `runs/signoff.csv` included. The mutant draw over all modules of `txb` catches 26 of 30 (86.7%, bar 85%): a new bench case races a drain's start against the free of the last block and catches mutant 8, which survived the first release run at commit `f68235e` and left it one mutant short ([runs/mutants.rst](runs/mutants.rst)). That run, the request-lead fault that the new sweep found and the RTL change that removed it are recorded in [runs/release_2_0.rst](runs/release_2_0.rst). Release 1.3 (commit `a42f9b2`) was the signed-off release before it.
+Release 2.1, commit `a8b01c6`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 50 min 13 s. Both `upper_bank` (29 checks) and `txb` (31 checks, the frozen check against release 1.3's final DEF included) gave SIGNOFF PASS with `signoff/pending` empty, and every project check of `make checks-release` passed on the release build. `signoff run --release` then passed at both levels, the renewed `runs/signoff.csv` included. The mutant draw over all modules catches 27 of 30 (90%, bar 85%) and the control draw 15 of 20 ([runs/mutants.rst](runs/mutants.rst)). Release 2.0 (commit `ad92715`) was the signed-off release before it.
 
-What release 2.0 changes from release 1.3:
+What release 2.1 changes from release 2.0:
 
-- Function: a queue switch costs no idle cycle in any order of queues and while acknowledges and size queries run, for grants of at least 4 beats on whole-block SDUs with each request accepted at least 9 edges before the last beat of the grant ahead, which a requester that keeps `rd_req_valid` high always meets. A lookup continues its queue from the newest grant of that queue in flight, or from its transmit update while that waits, lookups take the tables ahead of transmit updates, and a command takes the table cycles and the next-pointer reads that remain (*Transmit buffer specification*, Pipeline).
-- An acknowledge deletes only data before the cursor and holds no request, except the first acknowledge of a queue after a rewind, which may pass the cursor and holds the later requests of that queue until its last table pass. To drop data that was never sent, rewind the queue first. Under back-to-back one-beat grants a command's response can come up to 8 edges later.
-- The free list keeps lower and upper blocks in two rings and hands them out in turn. A drain takes the upper blocks out at once, so `s_axis_tready` falls for at most a block fetch (0 cycles measured, 243 on release 1.3). Blocks that an acknowledge frees serve a beat from the fifth edge after its response, and the interface gives `s_axis_tready` at every edge of a drain's start when the last free block is an upper one.
-- A `BIST_START` write closes the data ports at their next transfer boundary, and BIST starts once they have been quiet for 8 cycles. It is still refused while a queue holds data. `ID` reads 0x54584203.
-- Layout: both levels were built anew from the RTL through the whole flow, with no metal-only stage, inside release 1.3's outline and with its ports, pin shapes, pin order and sixteen supply taps. Every view but the abstract's boundary must be taken again (*Integration notes*).
-- Rows P2 to P4 of the design review are closed, and rows H1 to H11 and M4 to M6 record the review and the model findings of the change (*Design review*).
+- Function: a queue switch behind a grant that took all of its queue's data no longer idles. The queue manager reports every enqueue link to the egress, so a grant that continues one that ended at the end of its tail block starts at the linked block, and a lookup never waits for a transmit update (*Transmit buffer specification*, Lookup forwarding). Release 2.0 idled up to 4 cycles at such a switch.
+- A review of that change found two more faults in the RTL, each with a case that fails before its fix: a zero-budget grant could read a linked block's entry too early, so that a later grant of its queue sent a foreign block, and a rewind pass that had been passed over four times could be overtaken by a waiting transmit update of its queue, so that the next grant did not start at the head (*Design review*, rows K1 to K5).
+- The bench runs every register-timed case with the synchronizers one edge late, as silicon can be, and no case failed ([runs/register_latency.rst](runs/register_latency.rst)).
+- Layout: decap cells are placed at both levels after the clock tree and before routing, and plain filler cells take the rest. The kit's decap cells broke no rule, M1.b included ([runs/decap.rst](runs/decap.rst)). Every view must be taken again, the abstract's boundary excepted (*Integration notes*).
 
-To rebuild a release as it was built, check out its commit and run `make signoff` there: release 2.0 `ad92715`, release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
+To rebuild a release as it was built, check out its commit and run `make signoff` there: release 2.1 `a8b01c6`, release 2.0 `ad92715`, release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 2.0 changed the queue switch, the free list and the ports' closing for BIST ([runs/release_2_0.rst](runs/release_2_0.rst)), release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
-Left open in release 2.0, none of them a sign-off item:
+Left open in release 2.1, none of them a sign-off item:
 
-- The pipeline model holds two grants in the run of `make model` and three in `make model-three-grants` (outside CI, about 14 minutes), and leaves out the release walk of dropped SDUs, size queries and the next-pointer read port (*Protocol models*).
-- A lookup still waits for the transmit update of its queue when the grant ahead of it in that queue ended at the end of its tail block, because only the tables show whether an enqueue has linked a block since. The request lead sweep keeps a spare block in every queue and does not reach that case.
+- The pipeline model holds two grants and one waiting transmit update in the run of `make model`. `make model-two-updates` (outside CI, about 46 minutes) holds three grants and both waiting updates with the enqueue links, and found no error in 60,686,554 states. The model leaves out the release walk of dropped SDUs, size queries and the next-pointer read port, so the entry reads of rows K2 and K3 rest on the bench alone (*Protocol models*).
+- The late synchronizer model runs on the RTL only, not on the final netlists, and no bench rule times `reg_ack`, which it also delays by one `clk_reg` edge.
+- The decap's first-order droop estimate is far above any budget because it takes a whole cycle's charge from the on-die capacitance. Dynamic IR drop, which would judge the decap, was not analysed.
 - The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
 
 Known limits, none of them a missed target:
@@ -67,15 +68,17 @@ Known limits, none of them a missed target:
 | `make ci` | The test command, as CI runs it: the sign-off checks of the design description and testbench (with mutants), the flow through global placement of `txb`, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check |
 | `make sim`, `make sim-upper` | The testbench runs of `txb` and `upper_bank` |
 | `make model-check` | The reference model replayed over the testbench transcripts |
+| `make sim-sync-late` | The register-timed runs with every synchronizer one edge late and at random, in the four-state simulator |
 | `make model` | The protocol models (outside CI) |
 | `make place` | Both levels through detailed placement |
 | `make handoff` | Both levels of the RTL through the whole flow to their filled GDS, with the hand-off views in `build/txb/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC, UPF and the pin order |
 | `make fill` | The fill stage of both levels, with a density report per layer and window (`reports/fill.rpt`) |
-| `make reference` | Release 1.3 rebuilt from its commit `a42f9b2` with that commit's own files, under `build/release_1_3/`, as the boundary that release 2.0 keeps |
+| `make reference` | Release 1.3 rebuilt from its commit `a42f9b2` with that commit's own files, under `build/release_1_3/`, as the boundary that releases 2.0 and 2.1 keep |
 | `make base` | Release 1.0 rebuilt from its commit `824c9ba` with that commit's own files, under `build/base/` |
 | `make fill-timing` | Both levels extracted with and without their fill, and timed flat in every mode at the slow and fast corners |
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
+| `make check-decap` | Every decap cell in its level's netlist, off the macros, the partition and the spare cells |
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
 | `make signoff` | Both levels of the RTL through the whole flow (`make handoff`), release 1.3 rebuilt for the boundary (`make reference`), sign-off of the partition and then of the top, then the project's own checks (`make checks-release`), with the time of each step in `build/signoff/times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-boundary` | The supply pins of both levels against those of release 1.3, with its planted bad input |
