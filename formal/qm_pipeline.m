@@ -10,7 +10,11 @@
 -- of a grant that sends an SDU linked during the walk. LOOKUP_FORWARD gives
 -- what a lookup does while a transmit update of its queue waits: 0 waits
 -- for the update, 1 takes the position from it unless the grant ended at the
--- end of its tail block, 2 takes it from every update.
+-- end of its tail block, 2 takes it from every update. UPDATE_SLOTS is the
+-- number of transmit updates that the egress keeps for the queue manager.
+-- With 2 a lookup takes its position from the newer update of its queue
+-- when both are of that queue, or from the older one when
+-- FORWARD_NEWEST_UPDATE is false.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
@@ -29,6 +33,8 @@ const
   REWOUND_ACK_WAITS_FOR_GRANTS: true;
   CURSOR_FREE_MARKS_GRANTS: false;
   LOOKUP_FORWARD: 1;
+  UPDATE_SLOTS: 1;
+  FORWARD_NEWEST_UPDATE: true;
   STARVE_LIMIT: 4;
 
 type
@@ -180,6 +186,8 @@ var
   request_pending: op_t;
   command_pending: op_t;
   update_pending: op_t;
+  update_spare: op_t;
+  update_issued: op_t;
   last_pass_pending: op_t;
 
   issue: stage_t;
@@ -271,6 +279,12 @@ begin
   if update_pending.valid & update_pending.queue = q then
     update_pending.index := shifted(update_pending.index, count);
   end;
+  if update_spare.valid & update_spare.queue = q then
+    update_spare.index := shifted(update_spare.index, count);
+  end;
+  if update_issued.valid & update_issued.queue = q then
+    update_issued.index := shifted(update_issued.index, count);
+  end;
   if carries_index(issue.op, q) then
     issue.op.index := shifted(issue.op.index, count);
   end;
@@ -340,6 +354,36 @@ begin
   return newest;
 end;
 
+-- The waiting transmit update of a queue that a lookup takes its position
+-- from: 1 the older, 2 the newer, 0 none. The older one waits for the
+-- queue manager, and the newer one only ever waits behind it.
+function forwarded_update(q: queue_t): 0..2;
+begin
+  if update_spare.valid & update_spare.queue = q
+     & (FORWARD_NEWEST_UPDATE | !(update_pending.queue = q)) then
+    return 2;
+  end;
+  if update_pending.valid & update_pending.queue = q then
+    return 1;
+  end;
+  return 0;
+end;
+
+function forwarded_at_tail_end(q: queue_t): boolean;
+begin
+  return forwarded_update(q) = 2 ? update_spare.flag : update_pending.flag;
+end;
+
+-- A lookup of a queue with no grant held waits for a transmit update of
+-- its queue that it cannot take its position from.
+function lookup_waits_for_update(q: queue_t): boolean;
+begin
+  if newest_grant(q) > 0 | forwarded_update(q) = 0 then
+    return false;
+  end;
+  return LOOKUP_FORWARD = 0 | (LOOKUP_FORWARD = 1 & forwarded_at_tail_end(q));
+end;
+
 -- A lookup waits while the newest grant of its queue is a lookup in the
 -- pipeline, or a grant that sends nothing and has not started.
 function lookup_allowed(q: queue_t): boolean;
@@ -372,7 +416,8 @@ end;
 function early_grant(q: queue_t): boolean;
 begin
   return (exists s: slot_t do s <= egress.held & egress.grant[s].queue = q & egress.grant[s].early end)
-    | (update_pending.valid & update_pending.queue = q & update_pending.early);
+    | (update_pending.valid & update_pending.queue = q & update_pending.early)
+    | (update_spare.valid & update_spare.queue = q & update_spare.early);
 end;
 
 -- A grant that continues another has started once it has left the
@@ -413,6 +458,7 @@ begin
     | (enqueue_pending.valid & enqueue_pending.queue = q)
     | (request_pending.valid & request_pending.queue = q)
     | (update_pending.valid & update_pending.queue = q)
+    | (update_spare.valid & update_spare.queue = q)
     | (last_pass_pending.valid & last_pass_pending.queue = q)
     | (command.active & command.queue = q)
     | (walk.busy & walk.queue = q)
@@ -473,6 +519,8 @@ begin
   clear_op(request_pending);
   clear_op(command_pending);
   clear_op(update_pending);
+  clear_op(update_spare);
+  clear_op(update_issued);
   clear_op(last_pass_pending);
 
   undefine issue;
@@ -594,6 +642,9 @@ begin
   if update_pending.valid & update_pending.queue = q then
     update_pending.early := true;
   end;
+  if update_spare.valid & update_spare.queue = q then
+    update_spare.early := true;
+  end;
 end;
 
 ruleset q: queue_t do
@@ -639,6 +690,9 @@ begin
   end;
   if update_pending.valid then
     update_pending.early := false;
+  end;
+  if update_spare.valid then
+    update_spare.early := false;
   end;
 end;
 
@@ -994,6 +1048,19 @@ begin
   egress.grant[1].remaining := egress.grant[1].remaining - 1;
 end;
 
+-- Build the transmit update of a grant that ends
+procedure load_update(var update: op_t; grant: grant_t; block: block_t; at_tail_end: boolean);
+begin
+  clear_op(update);
+  update.valid := true;
+  update.kind := UPDATE;
+  update.queue := grant.queue;
+  update.first := block;
+  update.flag := at_tail_end;
+  update.early := grant.early;
+  update.index := grant.index;
+end;
+
 -- End the active grant at a block, or after the end of its tail block. A
 -- rewound grant writes no transmit update.
 procedure end_grant(block: block_t; at_tail_end: boolean);
@@ -1002,15 +1069,12 @@ begin
   grant := egress.grant[1];
   assert grant.left = 0 "grant size differs from the pending data";
   if !grant.rewound | !REWIND_DROPS_UPDATES then
-    assert !update_pending.valid "transmit update overrun";
-    clear_op(update_pending);
-    update_pending.valid := true;
-    update_pending.kind := UPDATE;
-    update_pending.queue := grant.queue;
-    update_pending.first := block;
-    update_pending.flag := at_tail_end;
-    update_pending.early := grant.early;
-    update_pending.index := grant.index;
+    if !update_pending.valid then
+      load_update(update_pending, grant, block, at_tail_end);
+    else
+      assert UPDATE_SLOTS = 2 & !update_spare.valid "transmit update overrun";
+      load_update(update_spare, grant, block, at_tail_end);
+    end;
   end;
   shift();
   hand_over(grant.queue, block, at_tail_end, grant.index);
@@ -1018,10 +1082,10 @@ begin
 end;
 
 -- Send the block in the block register, sample its next-pointer word one
--- edge later, and move on or end the grant. A grant that ends while the
--- last update still waits for the queue manager holds in DECIDE. A grant
--- that follows one which ended at its tail starts by sampling that tail.
-procedure egress_step();
+-- edge later, and move on or end the grant. A grant that ends with no room
+-- for its transmit update holds in DECIDE. A grant that follows one which
+-- ended at its tail starts by sampling that tail.
+procedure egress_step(room: boolean);
 var ending: boolean; rewound: boolean;
 begin
   rewound := egress.grant[1].rewound & REWIND_DROPS_UPDATES;
@@ -1045,7 +1109,7 @@ begin
     if !ending then
       egress.block := links[egress.block].next;
       egress.phase := SEND;
-    elsif update_pending.valid & !rewound then
+    elsif !room & !rewound then
       if egress.block != egress.grant[1].tail then
         egress.next := links[egress.block].next;
       end;
@@ -1056,7 +1120,7 @@ begin
       end_grant(links[egress.block].next, false);
     end;
   case DECIDE:
-    if update_pending.valid then
+    if !room then
       return;
     elsif egress.block = egress.grant[1].tail then
       end_grant(egress.block, true);
@@ -1164,9 +1228,7 @@ begin
       & results_waiting() < GRANT_SLOTS - 1
       & !request_held(request_pending.queue)
       & lookup_allowed(request_pending.queue)
-      & !(newest_grant(request_pending.queue) = 0 & update_pending.valid
-          & update_pending.queue = request_pending.queue
-          & (LOOKUP_FORWARD = 0 | (LOOKUP_FORWARD = 1 & update_pending.flag)));
+      & !lookup_waits_for_update(request_pending.queue);
   case 3:
     return command_ready();
   case 4:
@@ -1222,8 +1284,12 @@ begin
       egress.grant[s].rewound := true;
     end;
   end;
+  if update_spare.valid & update_spare.queue = q & update_spare.early & REWIND_DROPS_UPDATES then
+    clear_op(update_spare);
+  end;
   if update_pending.valid & update_pending.queue = q & update_pending.early & REWIND_DROPS_UPDATES then
-    clear_op(update_pending);
+    update_pending := update_spare;
+    clear_op(update_spare);
   end;
 end;
 
@@ -1253,6 +1319,7 @@ ruleset source: 0..5; egress_go: boolean do
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
       follows: boolean; forwarded: boolean; forwarded_block: block_t; forwarded_at_tail: boolean;
+      room: boolean;
   begin
     -- count the cycles that pass a waiting command pass over
     if source = 3 | source = 5 | !command_eligible() then
@@ -1276,11 +1343,24 @@ ruleset source: 0..5; egress_go: boolean do
 
     -- take the position of a waiting update of the queue before the egress
     -- steps
-    forwarded := source = 2 & !follows & update_pending.valid
-                 & update_pending.queue = request_pending.queue;
+    forwarded := source = 2 & !follows & forwarded_update(request_pending.queue) > 0;
     if forwarded then
-      forwarded_block := update_pending.first;
-      forwarded_at_tail := update_pending.flag;
+      if forwarded_update(request_pending.queue) = 2 then
+        forwarded_block := update_spare.first;
+        forwarded_at_tail := update_spare.flag;
+      else
+        forwarded_block := update_pending.first;
+        forwarded_at_tail := update_pending.flag;
+      end;
+    end;
+
+    -- take the older transmit update off the egress. With two places a
+    -- grant may end on the edge that issues it.
+    room := UPDATE_SLOTS = 2 ? (!update_spare.valid | source = 4) : !update_pending.valid;
+    if source = 4 then
+      update_issued := update_pending;
+      update_pending := update_spare;
+      clear_op(update_spare);
     end;
 
     -- step the walk and the egress on the old state
@@ -1288,7 +1368,7 @@ ruleset source: 0..5; egress_go: boolean do
       walk_step();
     end;
     if egress_go then
-      egress_step();
+      egress_step(room);
     end;
 
     -- modify the capture stage into the write stage
@@ -1399,8 +1479,8 @@ ruleset source: 0..5; egress_go: boolean do
       end;
       clear_op(command_pending);
     case 4:
-      issue.op := update_pending;
-      clear_op(update_pending);
+      issue.op := update_issued;
+      clear_op(update_issued);
     case 5:
       issue.op := last_pass_pending;
       command.holding := false;
@@ -1450,7 +1530,7 @@ rule "resume traffic"
   quiet
   & !issue.op.valid & !read.op.valid & !capture.op.valid & !write.op.valid
   & !enqueue_pending.valid & !request_pending.valid & !command_pending.valid
-  & !update_pending.valid & !last_pass_pending.valid
+  & !update_pending.valid & !update_spare.valid & !last_pass_pending.valid
   & egress.held = 0 & !walk.busy & !command.active
 ==>
 begin
