@@ -10,7 +10,11 @@
 -- of a grant that sends an SDU linked during the walk. LOOKUP_FORWARD gives
 -- what a lookup does while a transmit update of its queue waits: 0 waits
 -- for the update, 1 takes the position from it unless the grant ended at the
--- end of its tail block, 2 takes it from every update. UPDATE_SLOTS is the
+-- end of its tail block, 2 takes it from every update, 3 follows the
+-- enqueue links after the tails of grants and updates in flight and never
+-- waits. With 3, LOOKUP_CHECKS_LINKS false drops the queue manager's check
+-- of the links ahead of a lookup that the egress sent at the end of the
+-- tail. UPDATE_SLOTS is the
 -- number of transmit updates that the egress keeps for the queue manager.
 -- With 2 a lookup takes its position from the newer update of its queue
 -- when both are of that queue, or from the older one when
@@ -32,7 +36,8 @@ const
   ACK_HOLDS_LATER_REQUESTS: true;
   REWOUND_ACK_WAITS_FOR_GRANTS: true;
   CURSOR_FREE_MARKS_GRANTS: false;
-  LOOKUP_FORWARD: 1;
+  LOOKUP_FORWARD: 3;
+  LOOKUP_CHECKS_LINKS: true;
   UPDATE_SLOTS: 1;
   FORWARD_NEWEST_UPDATE: true;
   STARVE_LIMIT: 4;
@@ -73,6 +78,8 @@ type
   -- rewound: lookup whose grant an acknowledge marked while in the pipeline
   -- index: reference position after an update, handed to a following lookup
   -- forwarded: lookup that takes first and at_tail from a waiting update
+  -- linked: an enqueue has linked successor after the block first of an
+  -- update that ended at its tail, or of a start handed to a lookup
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -87,6 +94,8 @@ type
     at_tail: boolean;
     index: blocks_t;
     forwarded: boolean;
+    linked: boolean;
+    successor: block_t;
   end;
 
   -- link is the next pointer read for the op, or in the write stage the
@@ -113,6 +122,8 @@ type
   -- the grant before it ends, and at_tail then says that it starts after
   -- the end of the tail block start.
   -- index: reference position of its next byte, left: bytes still to send
+  -- tail_linked, start_linked: an enqueue has linked tail_next after the
+  -- tail, or start_next after the start block
   grant_t: record
     queue: queue_t;
     follows: boolean;
@@ -126,6 +137,10 @@ type
     remaining: left_t;
     index: blocks_t;
     left: left_t;
+    tail_linked: boolean;
+    tail_next: block_t;
+    start_linked: boolean;
+    start_next: block_t;
   end;
 
   phase_t: enum { SEND, SAMPLE, DECIDE };
@@ -161,6 +176,8 @@ type
     block: block_t;
     at_tail: boolean;
     index: blocks_t;
+    linked: boolean;
+    successor: block_t;
   end;
 
   -- reaching: an acknowledge that found its queue's rewound bit set
@@ -722,17 +739,23 @@ end;
 -- Hand the end of a grant to the next grant of its queue when that one
 -- continues it. The next grant may still be a lookup in the pipeline, or be
 -- issued on this edge.
-procedure resolve_op(var op: op_t; block: block_t; at_tail: boolean; index: blocks_t);
+procedure resolve_op(var op: op_t; block: block_t; at_tail: boolean; index: blocks_t;
+                     linked: boolean; successor: block_t);
 begin
   if op.flag & !op.resolved then
     op.resolved := true;
     op.first := block;
     op.at_tail := at_tail;
     op.index := index;
+    op.linked := linked;
+    if linked then
+      op.successor := successor;
+    end;
   end;
 end;
 
-procedure hand_over(q: queue_t; block: block_t; at_tail: boolean; index: blocks_t);
+procedure hand_over(q: queue_t; block: block_t; at_tail: boolean; index: blocks_t;
+                    linked: boolean; successor: block_t);
 begin
   for s: slot_t do
     if s <= egress.held & egress.grant[s].queue = q then
@@ -740,22 +763,30 @@ begin
         egress.grant[s].resolved := true;
         egress.grant[s].start := block;
         egress.grant[s].at_tail := at_tail;
+        egress.grant[s].start_linked := linked;
+        if linked then
+          egress.grant[s].start_next := successor;
+        end;
         assert egress.grant[s].index = index "following grant starts elsewhere than the reference";
       end;
       return;
     end;
   end;
   if capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q then
-    resolve_op(capture.op, block, at_tail, index);
+    resolve_op(capture.op, block, at_tail, index, linked, successor);
   elsif read.op.valid & read.op.kind = LOOKUP & read.op.queue = q then
-    resolve_op(read.op, block, at_tail, index);
+    resolve_op(read.op, block, at_tail, index, linked, successor);
   elsif issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q then
-    resolve_op(issue.op, block, at_tail, index);
+    resolve_op(issue.op, block, at_tail, index, linked, successor);
   else
     handed[q].valid := true;
     handed[q].block := block;
     handed[q].at_tail := at_tail;
     handed[q].index := index;
+    handed[q].linked := linked;
+    if linked then
+      handed[q].successor := successor;
+    end;
   end;
 end;
 
@@ -777,8 +808,14 @@ begin
         assert grant.left = 0 "grant size differs from the pending data";
         shift();
         if grant.follows then
-          hand_over(grant.queue, grant.start, grant.at_tail, grant.index);
+          hand_over(grant.queue, grant.start, grant.at_tail, grant.index, grant.start_linked,
+                    grant.start_linked ? grant.start_next : grant.start);
         end;
+      elsif grant.follows & grant.at_tail & grant.start_linked then
+        -- start at the block linked after the old tail without reading it
+        egress.block := grant.start_next;
+        egress.grant[1].at_tail := false;
+        egress.phase := SEND;
       else
         egress.block := grant.start;
         egress.phase := (grant.follows & grant.at_tail) ? SAMPLE : SEND;
@@ -833,10 +870,30 @@ begin
   assert stage.word_valid "queue word read on the edge of its write and not forwarded";
 end;
 
+-- Find the block that an enqueue ahead of the capture stage linked after a
+-- block, in the write stage or in the words written before it.
+procedure find_link_ahead(block: block_t; var found: boolean; var linked_block: block_t);
+begin
+  found := false;
+  if write.op.valid & write.op.kind = ENQUEUE & write.link_valid & write.link = block then
+    found := true;
+    linked_block := write.op.first;
+    return;
+  end;
+  for h: history_t do
+    if !found & h < FORWARD_DEPTH & written[h].valid & written[h].link_valid
+       & written[h].link_block = block then
+      found := true;
+      linked_block := written[h].link_next;
+    end;
+  end;
+end;
+
 -- A lookup of a request accepted after a rewind starts at the head, even
--- when it overtakes the rewind.
+-- when it overtakes the rewind. A lookup that the egress sent at the end of
+-- a tail block starts at the block that an enqueue ahead of it linked there.
 procedure lookup(var stage: stage_t);
-var q: queue_t; grant: grant_t; pending: blocks_t;
+var q: queue_t; grant: grant_t; pending: blocks_t; moved: boolean; moved_block: block_t;
 begin
   q := stage.op.queue;
   if command.active & command.queue = q & command.kind = REWIND & !stage.op.early & !command.reference_reset then
@@ -857,6 +914,13 @@ begin
   grant.left := pending;
   reference_cursor[q] := reference_cursor[q] + grant.left;
   grant.remaining := stage.op.count;
+  grant.tail_linked := false;
+  grant.start_linked := false;
+
+  moved := false;
+  if !stage.op.flag & stage.op.forwarded & stage.op.at_tail & LOOKUP_FORWARD = 3 & LOOKUP_CHECKS_LINKS then
+    find_link_ahead(stage.op.first, moved, moved_block);
+  end;
 
   if stage.op.flag then
     grant.zero := stage.op.count = 0 | stage.word.held_blocks = 0;
@@ -867,19 +931,29 @@ begin
     if stage.op.resolved then
       grant.start := stage.op.first;
       grant.at_tail := stage.op.at_tail;
+      grant.start_linked := stage.op.at_tail & stage.op.linked;
+      if grant.start_linked then
+        grant.start_next := stage.op.successor;
+      end;
       assert grant.index = stage.op.index "following grant starts elsewhere than the reference";
     else
       grant.at_tail := false;
     end;
   elsif stage.word.held_blocks = 0 | stage.op.count = 0
-        | (stage.op.forwarded ? stage.op.at_tail : stage.word.at_end) then
+        | (stage.op.forwarded ? (stage.op.at_tail & !moved) : stage.word.at_end) then
     assert grant.left = 0 "grant of zero bytes from a queue with data left to send";
     grant.zero := true;
     grant.resolved := true;
     grant.at_tail := false;
   else
     assert grant.left > 0 "live cursor on a queue with nothing left to send";
-    grant.start := stage.op.forwarded ? stage.op.first : stage.word.cursor;
+    if !stage.op.forwarded then
+      grant.start := stage.word.cursor;
+    elsif moved then
+      grant.start := moved_block;
+    else
+      grant.start := stage.op.first;
+    end;
     assert reference[q][grant.index] = grant.start "lookup found a cursor other than the reference";
     grant.zero := false;
     grant.resolved := true;
@@ -1035,6 +1109,49 @@ end;
 
 -- Egress
 
+procedure note_update_link(var update: op_t; block: block_t; next: block_t);
+begin
+  if update.valid & update.flag & !update.linked & update.first = block then
+    update.linked := true;
+    update.successor := next;
+  end;
+end;
+
+procedure note_op_link(var op: op_t; block: block_t; next: block_t);
+begin
+  if op.valid & op.kind = LOOKUP & op.flag & op.resolved & op.at_tail & !op.linked
+     & op.first = block then
+    op.linked := true;
+    op.successor := next;
+  end;
+end;
+
+-- Note an enqueue link in every record that watches the block it links:
+-- the tail of each grant from its lookup result on, the end handed to a
+-- following grant, and a transmit update that ended at its tail.
+procedure note_link(block: block_t; next: block_t);
+begin
+  for s: slot_t do
+    if s <= egress.held then
+      if !isundefined(egress.grant[s].tail) & !egress.grant[s].tail_linked
+         & egress.grant[s].tail = block then
+        egress.grant[s].tail_linked := true;
+        egress.grant[s].tail_next := next;
+      end;
+      if egress.grant[s].follows & egress.grant[s].resolved & egress.grant[s].at_tail
+         & !egress.grant[s].start_linked & egress.grant[s].start = block then
+        egress.grant[s].start_linked := true;
+        egress.grant[s].start_next := next;
+      end;
+    end;
+  end;
+  note_update_link(update_pending, block, next);
+  note_update_link(update_spare, block, next);
+  note_op_link(issue.op, block, next);
+  note_op_link(read.op, block, next);
+  note_op_link(capture.op, block, next);
+end;
+
 procedure send_block();
 var q: queue_t; index: blocks_t;
 begin
@@ -1048,7 +1165,8 @@ begin
   egress.grant[1].remaining := egress.grant[1].remaining - 1;
 end;
 
--- Build the transmit update of a grant that ends
+-- Build the transmit update of a grant that ends, with the block linked
+-- after its tail when the grant has seen that link
 procedure load_update(var update: op_t; grant: grant_t; block: block_t; at_tail_end: boolean);
 begin
   clear_op(update);
@@ -1059,6 +1177,10 @@ begin
   update.flag := at_tail_end;
   update.early := grant.early;
   update.index := grant.index;
+  update.linked := at_tail_end & grant.tail_linked;
+  if update.linked then
+    update.successor := grant.tail_next;
+  end;
 end;
 
 -- End the active grant at a block, or after the end of its tail block. A
@@ -1077,7 +1199,8 @@ begin
     end;
   end;
   shift();
-  hand_over(grant.queue, block, at_tail_end, grant.index);
+  hand_over(grant.queue, block, at_tail_end, grant.index, at_tail_end & grant.tail_linked,
+            (at_tail_end & grant.tail_linked) ? grant.tail_next : block);
   start_next();
 end;
 
@@ -1319,7 +1442,7 @@ ruleset source: 0..5; egress_go: boolean do
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
       follows: boolean; forwarded: boolean; forwarded_block: block_t; forwarded_at_tail: boolean;
-      room: boolean;
+      forwarded_update_op: op_t; room: boolean;
   begin
     -- count the cycles that pass a waiting command pass over
     if source = 3 | source = 5 | !command_eligible() then
@@ -1335,6 +1458,12 @@ ruleset source: 0..5; egress_go: boolean do
       command.marking := false;
     end;
 
+    -- note the enqueue link written on this edge before the egress uses its
+    -- records
+    if LOOKUP_FORWARD = 3 & write.op.valid & write.op.kind = ENQUEUE & write.link_valid then
+      note_link(write.link, write.op.first);
+    end;
+
     -- decide a lookup's continuation on the egress before it steps
     follows := false;
     if source = 2 then
@@ -1346,11 +1475,16 @@ ruleset source: 0..5; egress_go: boolean do
     forwarded := source = 2 & !follows & forwarded_update(request_pending.queue) > 0;
     if forwarded then
       if forwarded_update(request_pending.queue) = 2 then
-        forwarded_block := update_spare.first;
-        forwarded_at_tail := update_spare.flag;
+        forwarded_update_op := update_spare;
       else
-        forwarded_block := update_pending.first;
-        forwarded_at_tail := update_pending.flag;
+        forwarded_update_op := update_pending;
+      end;
+      if forwarded_update_op.flag & forwarded_update_op.linked then
+        forwarded_block := forwarded_update_op.successor;
+        forwarded_at_tail := false;
+      else
+        forwarded_block := forwarded_update_op.first;
+        forwarded_at_tail := forwarded_update_op.flag;
       end;
     end;
 
@@ -1392,6 +1526,8 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.op.at_tail;
       undefine next_write.op.index;
       undefine next_write.op.forwarded;
+      undefine next_write.op.linked;
+      undefine next_write.op.successor;
       if next_write.op.kind != ENQUEUE & next_write.op.kind != LAST_PASS then
         undefine next_write.op.first;
       end;
@@ -1468,6 +1604,10 @@ ruleset source: 0..5; egress_go: boolean do
         issue.op.first := handed[issue.op.queue].block;
         issue.op.at_tail := handed[issue.op.queue].at_tail;
         issue.op.index := handed[issue.op.queue].index;
+        issue.op.linked := handed[issue.op.queue].linked;
+        if issue.op.linked then
+          issue.op.successor := handed[issue.op.queue].successor;
+        end;
       end;
       clear_op(request_pending);
     case 3:
@@ -1479,7 +1619,10 @@ ruleset source: 0..5; egress_go: boolean do
       end;
       clear_op(command_pending);
     case 4:
+      -- the queue manager finds the link itself
       issue.op := update_issued;
+      undefine issue.op.linked;
+      undefine issue.op.successor;
       clear_op(update_issued);
     case 5:
       issue.op := last_pass_pending;

@@ -45,11 +45,53 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.checker
 	fi
 	@mv $@.run $@
 
-# Pipeline model with three grants held, run by hand and kept out of CI
+# Pipeline model variants, run by hand and kept out of CI
 
-# The checker has no memory limit of its own and grows its state set until an
-# allocation fails, so its address space is capped in bytes. A time limit of 0
-# is none. Switches are NAME=value words and name the files of their run.
+# A variant is a copy of the pipeline model with some constants set, written
+# to a directory of its own. The checker has no memory limit of its own and
+# grows its state set until an allocation fails, so its address space is
+# capped in bytes. A time limit of 0 is none. Switches are NAME=value words
+# and name the files of their run. The first argument is the prefix of the
+# variant's variables, the second the constants that the variant sets.
+# switch words as a file name suffix, for example _A_1_B_false
+empty :=
+space := $(empty) $(empty)
+switch_names = $(subst =,_,$(subst $(space),,$(1:%=_%)))
+
+define model_variant
+@mkdir -p $($(1)_DIR)
+@echo "model: writing $($(1)_MODEL) with $(2) $($(1)_SWITCHES)"
+@cp formal/qm_pipeline.m $($(1)_MODEL)
+@for setting in $(2) $($(1)_SWITCHES); do \
+  name=$${setting%%=*}; value=$${setting#*=}; \
+  grep -q "^  $$name: " $($(1)_MODEL) || { echo "model: no switch $$name"; exit 1; }; \
+  sed -i "s/^  $$name: .*;$$/  $$name: $$value;/" $($(1)_MODEL); \
+  grep -q "^  $$name: $$value;$$" $($(1)_MODEL) || { echo "model: $$name not set to $$value"; exit 1; }; \
+done
+@echo "model: generating $($(1)_NAME)"
+rumur --threads $($(1)_THREADS) --deadlock-detection $(DEADLOCK_qm_pipeline) --pack-state $($(1)_PACK_STATE) \
+  --set-capacity $($(1)_SET_CAPACITY) --output $($(1)_DIR)/$($(1)_NAME).c $($(1)_MODEL)
+@echo "model: compiling $($(1)_NAME)"
+cc -O2 -mcx16 -o $($(1)_DIR)/$($(1)_NAME).checker $($(1)_DIR)/$($(1)_NAME).c -lpthread
+@echo "model: checking $($(1)_NAME) with $($(1)_THREADS) threads, at most $($(1)_SECONDS) s (0 is no limit) and $($(1)_MEMORY) bytes, log in $($(1)_LOG)"
+@start=$$(date +%s); \
+timeout $($(1)_SECONDS) prlimit --as=$($(1)_MEMORY) \
+  $($(1)_DIR)/$($(1)_NAME).checker > $($(1)_LOG) 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "model: $($(1)_NAME) took $$seconds s, exit $$status" | tee -a $($(1)_LOG); \
+grep "states explored" $($(1)_LOG) | tail -n 1; \
+grep -A2 "State Space Explored" $($(1)_LOG) | tail -n 1; \
+if [ $$status -eq 124 ]; then echo "model: $($(1)_NAME) stopped at the time limit, undecided"; \
+elif grep -q "out of memory" $($(1)_LOG); then echo "model: $($(1)_NAME) ran out of memory, undecided"; \
+elif grep -q "error trace for" $($(1)_LOG); then grep -A3 "error trace for" $($(1)_LOG); \
+fi; \
+if [ $$status -ne 0 ] || ! grep -q "No error found" $($(1)_LOG); then \
+  echo "model: $($(1)_NAME) failed, see $($(1)_LOG)"; \
+  exit 1; \
+fi
+endef
+
+# Three grants held
 THREE_GRANTS_DIR ?= $(MODEL_DIR)/three_grants
 THREE_GRANTS_THREADS ?= 3
 THREE_GRANTS_SECONDS ?= 0
@@ -57,40 +99,27 @@ THREE_GRANTS_MEMORY ?= 14000000000
 THREE_GRANTS_SET_CAPACITY ?= 8388608
 THREE_GRANTS_PACK_STATE ?= off
 THREE_GRANTS_SWITCHES ?=
-THREE_GRANTS_NAME := qm_pipeline$(subst =,_,$(THREE_GRANTS_SWITCHES:%=_%))
+THREE_GRANTS_NAME := qm_pipeline$(call switch_names,$(THREE_GRANTS_SWITCHES))
 THREE_GRANTS_MODEL := $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).m
 THREE_GRANTS_LOG := $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).log
 
 .PHONY: model-three-grants
 model-three-grants: $(MODEL_DIR)/rumur.stamp
-	@mkdir -p $(THREE_GRANTS_DIR)
-	@echo "model: writing $(THREE_GRANTS_MODEL) with GRANT_SLOTS 3 $(THREE_GRANTS_SWITCHES)"
-	@sed 's/^  GRANT_SLOTS: 2;$$/  GRANT_SLOTS: 3;/' formal/qm_pipeline.m > $(THREE_GRANTS_MODEL)
-	@grep -q '^  GRANT_SLOTS: 3;$$' $(THREE_GRANTS_MODEL) || { echo "model: GRANT_SLOTS 2 not found in formal/qm_pipeline.m"; exit 1; }
-	@for setting in $(THREE_GRANTS_SWITCHES); do \
-	  name=$${setting%%=*}; value=$${setting#*=}; \
-	  grep -q "^  $$name: " $(THREE_GRANTS_MODEL) || { echo "model: no switch $$name"; exit 1; }; \
-	  sed -i "s/^  $$name: .*;$$/  $$name: $$value;/" $(THREE_GRANTS_MODEL); \
-	  grep -q "^  $$name: $$value;$$" $(THREE_GRANTS_MODEL) || { echo "model: $$name not set to $$value"; exit 1; }; \
-	done
-	@echo "model: generating $(THREE_GRANTS_NAME)"
-	rumur --threads $(THREE_GRANTS_THREADS) --deadlock-detection $(DEADLOCK_qm_pipeline) --pack-state $(THREE_GRANTS_PACK_STATE) \
-	  --set-capacity $(THREE_GRANTS_SET_CAPACITY) --output $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).c $(THREE_GRANTS_MODEL)
-	@echo "model: compiling $(THREE_GRANTS_NAME)"
-	cc -O2 -mcx16 -o $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).checker $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).c -lpthread
-	@echo "model: checking $(THREE_GRANTS_NAME) with $(THREE_GRANTS_THREADS) threads, at most $(THREE_GRANTS_SECONDS) s (0 is no limit) and $(THREE_GRANTS_MEMORY) bytes, log in $(THREE_GRANTS_LOG)"
-	@start=$$(date +%s); \
-	timeout $(THREE_GRANTS_SECONDS) prlimit --as=$(THREE_GRANTS_MEMORY) \
-	  $(THREE_GRANTS_DIR)/$(THREE_GRANTS_NAME).checker > $(THREE_GRANTS_LOG) 2>&1; status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	echo "model: $(THREE_GRANTS_NAME) took $$seconds s, exit $$status" | tee -a $(THREE_GRANTS_LOG); \
-	grep "states explored" $(THREE_GRANTS_LOG) | tail -n 1; \
-	grep -A2 "State Space Explored" $(THREE_GRANTS_LOG) | tail -n 1; \
-	if [ $$status -eq 124 ]; then echo "model: $(THREE_GRANTS_NAME) stopped at the time limit, undecided"; \
-	elif grep -q "out of memory" $(THREE_GRANTS_LOG); then echo "model: $(THREE_GRANTS_NAME) ran out of memory, undecided"; \
-	elif grep -q "error trace for" $(THREE_GRANTS_LOG); then grep -A3 "error trace for" $(THREE_GRANTS_LOG); \
-	fi; \
-	if [ $$status -ne 0 ] || ! grep -q "No error found" $(THREE_GRANTS_LOG); then \
-	  echo "model: $(THREE_GRANTS_NAME) failed, see $(THREE_GRANTS_LOG)"; \
-	  exit 1; \
-	fi
+	$(call model_variant,THREE_GRANTS,GRANT_SLOTS=3)
+
+# Two transmit updates waiting in the egress
+TWO_UPDATES_DIR ?= $(MODEL_DIR)/two_updates
+TWO_UPDATES_GRANT_SLOTS ?= 2
+TWO_UPDATES_THREADS ?= 1
+TWO_UPDATES_SECONDS ?= 0
+TWO_UPDATES_MEMORY ?= 12000000000
+TWO_UPDATES_SET_CAPACITY ?= 8388608
+TWO_UPDATES_PACK_STATE ?= off
+TWO_UPDATES_SWITCHES ?=
+TWO_UPDATES_NAME := qm_pipeline_grants_$(TWO_UPDATES_GRANT_SLOTS)$(call switch_names,$(TWO_UPDATES_SWITCHES))
+TWO_UPDATES_MODEL := $(TWO_UPDATES_DIR)/$(TWO_UPDATES_NAME).m
+TWO_UPDATES_LOG := $(TWO_UPDATES_DIR)/$(TWO_UPDATES_NAME).log
+
+.PHONY: model-two-updates
+model-two-updates: $(MODEL_DIR)/rumur.stamp
+	$(call model_variant,TWO_UPDATES,UPDATE_SLOTS=2 GRANT_SLOTS=$(TWO_UPDATES_GRANT_SLOTS))
