@@ -31,6 +31,7 @@ const
   LINK_READ_RETRY: true;
   REWIND_HOLDS_LATER_REQUESTS: true;
   REWIND_DROPS_UPDATES: true;
+  REWIND_DROPS_WAITING_UPDATES: true;
   ACK_STOPS_AT_CURSOR: true;
   ACK_WAITS_FOR_CONTINUING_GRANTS: true;
   ACK_HOLDS_LATER_REQUESTS: true;
@@ -1399,7 +1400,8 @@ begin
 end;
 
 -- Mark the earlier grants of the rewound queue. Their data is still sent,
--- and no lookup continues from them.
+-- and no lookup continues from them. The waiting transmit updates of
+-- earlier grants are dropped as well.
 procedure rewind_grants(q: queue_t);
 begin
   for s: slot_t do
@@ -1407,10 +1409,13 @@ begin
       egress.grant[s].rewound := true;
     end;
   end;
-  if update_spare.valid & update_spare.queue = q & update_spare.early & REWIND_DROPS_UPDATES then
+  if !(REWIND_DROPS_UPDATES & REWIND_DROPS_WAITING_UPDATES) then
+    return;
+  end;
+  if update_spare.valid & update_spare.queue = q & update_spare.early then
     clear_op(update_spare);
   end;
-  if update_pending.valid & update_pending.queue = q & update_pending.early & REWIND_DROPS_UPDATES then
+  if update_pending.valid & update_pending.queue = q & update_pending.early then
     update_pending := update_spare;
     clear_op(update_spare);
   end;
