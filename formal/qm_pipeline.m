@@ -81,6 +81,7 @@ type
   -- forwarded: lookup that takes first and at_tail from a waiting update
   -- linked: an enqueue has linked successor after the block first of an
   -- update that ended at its tail, or of a start handed to a lookup
+  -- fresh: update loaded on the current edge
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -97,6 +98,7 @@ type
     forwarded: boolean;
     linked: boolean;
     successor: block_t;
+    fresh: boolean;
   end;
 
   -- link is the next pointer read for the op, or in the write stage the
@@ -1178,6 +1180,7 @@ begin
   update.flag := at_tail_end;
   update.early := grant.early;
   update.index := grant.index;
+  update.fresh := true;
   update.linked := at_tail_end & grant.tail_linked;
   if update.linked then
     update.successor := grant.tail_next;
@@ -1401,7 +1404,9 @@ end;
 
 -- Mark the earlier grants of the rewound queue. Their data is still sent,
 -- and no lookup continues from them. The waiting transmit updates of
--- earlier grants are dropped as well.
+-- earlier grants are dropped as well. Without that drop, only the update of
+-- a grant that ended on this edge is dropped, because the mark reaches the
+-- grant as it ends.
 procedure rewind_grants(q: queue_t);
 begin
   for s: slot_t do
@@ -1409,13 +1414,15 @@ begin
       egress.grant[s].rewound := true;
     end;
   end;
-  if !(REWIND_DROPS_UPDATES & REWIND_DROPS_WAITING_UPDATES) then
+  if !REWIND_DROPS_UPDATES then
     return;
   end;
-  if update_spare.valid & update_spare.queue = q & update_spare.early then
+  if update_spare.valid & update_spare.queue = q & update_spare.early
+     & (REWIND_DROPS_WAITING_UPDATES | update_spare.fresh) then
     clear_op(update_spare);
   end;
-  if update_pending.valid & update_pending.queue = q & update_pending.early then
+  if update_pending.valid & update_pending.queue = q & update_pending.early
+     & (REWIND_DROPS_WAITING_UPDATES | update_pending.fresh) then
     update_pending := update_spare;
     clear_op(update_spare);
   end;
@@ -1628,6 +1635,7 @@ ruleset source: 0..5; egress_go: boolean do
       issue.op := update_issued;
       undefine issue.op.linked;
       undefine issue.op.successor;
+      undefine issue.op.fresh;
       clear_op(update_issued);
     case 5:
       issue.op := last_pass_pending;
@@ -1638,6 +1646,13 @@ ruleset source: 0..5; egress_go: boolean do
     undefine handed;
     for r: queue_t do
       handed[r].valid := false;
+    end;
+
+    if update_pending.valid then
+      update_pending.fresh := false;
+    end;
+    if update_spare.valid then
+      update_spare.fresh := false;
     end;
 
     if command_done() then
