@@ -109,7 +109,7 @@ model-three-grants: $(MODEL_DIR)/rumur.stamp
 
 # Two transmit updates waiting in the egress
 TWO_UPDATES_DIR ?= $(MODEL_DIR)/two_updates
-TWO_UPDATES_GRANT_SLOTS ?= 2
+TWO_UPDATES_GRANT_SLOTS ?= 3
 TWO_UPDATES_THREADS ?= 1
 TWO_UPDATES_SECONDS ?= 0
 TWO_UPDATES_MEMORY ?= 12000000000
