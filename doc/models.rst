@@ -21,8 +21,10 @@ at which the requests that the rules order can collide.
      - 2 queues, 4 blocks (2 lower, 2 upper)
    * - ``qm_pipeline.m``
      - the queue manager's table pipeline cycle by cycle, the egress with its
-       waiting grants, the walk and the commands
-     - 2 queues, 3 blocks, 2 grants held (3 in ``make model-three-grants``)
+       waiting grants and transmit updates, the walk and the commands
+     - 2 queues, 3 blocks, 2 grants held and 1 transmit update waiting (3
+       grants in ``make model-three-grants``, 3 grants and 2 updates in
+       ``make model-two-updates``)
    * - ``free_list.m``
      - the free list's two rings with their four pointers, the walk's frees,
        the reseed, the drain and the closing of the ports for BIST
@@ -39,46 +41,54 @@ the target, so a time-out is never a pass. The generated code, the checkers
 and the logs are placed in ``build/model/``. A log is kept under the model's
 name only when its run found no error, otherwise the run's output, with the
 trace, is left in ``build/model/NAME.log.run``. The pipeline model with
-three grants held takes longer than that limit and has a target of its own
-outside CI (see *Three grants held*). Pin the run to your CPUs with
-``taskset``, for example::
+three grants held, and the one with two transmit updates waiting, take
+longer than that limit and have targets of their own outside CI (see
+*Three grants held* and *Two transmit updates waiting*). Pin the run to
+your CPUs with ``taskset``, for example::
 
    taskset -c 12-14 make model MODEL_THREADS=3
 
-.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1, 3 threads, CPUs 11 to 13)
+.. list-table:: Results of ``make model`` (Rumur v2025.02.02-1)
    :header-rows: 1
 
    * - Model
      - States
      - Rules fired
-     - Time
+     - Time on 3 threads
+     - Time on 1 thread
      - Result
    * - ``queue_ops.m``
      - 10,031,902
      - 43,598,375
      - 164 s
+     - 514 s
      - no error
    * - ``qm_pipeline.m``
-     - 19,778,474
-     - 54,518,390
-     - 236 s
+     - 21,228,912
+     - 58,583,673
+     - not measured
+     - 738 s
      - no error
    * - ``free_list.m``
      - 2,889,600
      - 9,268,056
      - 41 s
+     - 122 s
      - no error
 
-All three rows are from one run of ``taskset -c 11-13 make model
-MODEL_THREADS=3``, which took 7 min 58 s with generation and compilation.
-The pipeline model holds twice as many states as before the rewound bit,
-mainly because the first acknowledge after a rewind now waits for the
-earlier grants. The lookup that takes its position from a waiting transmit
-update adds 247,048 states (1.3 %) to the 19,531,426 of the model that
-waited for the update, which took 218 s. The pipeline model now uses about
-four fifths of its time limit. The message-level model with acknowledge counts up to 3
-bytes did not finish within 300 s on 2 threads, so its counts end at 2 bytes
-(one block).
+The one-thread column is from one run of ``taskset -c 14 prlimit
+--as=12000000000 make model MODEL_THREADS=1 MODEL_SECONDS=3600`` at commit
+``0ba0275``, which took 23 min 32 s with generation and compilation. The
+limit was raised for it, because on one thread the pipeline model needs more
+than 300 s. The three-thread column is from ``taskset -c 11-13 make model
+MODEL_THREADS=3`` on the model before the enqueue links, when the pipeline
+model held 19,778,474 states and took 236 s. The enqueue links add 1,450,438
+states (7.3 %), so that run should take about 250 s, which has not been
+measured. The pipeline model holds twice as many states as before the
+rewound bit, mainly because the first acknowledge after a rewind now waits
+for the earlier grants. The message-level model with acknowledge counts up
+to 3 bytes did not finish within 300 s on 2 threads, so its counts end at 2
+bytes (one block).
 
 Message-level model
 -------------------
@@ -187,8 +197,16 @@ of another queue can wait between two grants of one queue. A lookup result joins
 order and starts at once when nothing is ahead of it. The active grant sends
 one block per step, samples the block's next-pointer word one edge later,
 and then moves to the next block or ends. The egress may stall before any
-send or sample. A grant ends with its transmit update, and it holds while
-the update of the grant before it still waits for the queue manager.
+send or sample. A grant ends with its transmit update.
+
+The egress keeps ``UPDATE_SLOTS`` transmit updates for the queue manager:
+the older one, which the queue manager takes next, and with two places a
+newer one behind it, as in the RTL. A grant that ends while every place is
+taken holds until the queue manager takes the older update. With two places
+it may end on the edge that issues the older update, and with one it ends on
+the next edge at the earliest. The run of ``make model`` keeps one place,
+and ``make model-two-updates`` keeps two (see *Two transmit updates
+waiting*).
 
 A lookup takes its position from the newest grant of its queue that the
 egress holds, wherever that grant waits, and is then a following grant. The
@@ -198,20 +216,38 @@ lookup reads. When the grant before it ends, its end is handed over: the
 block that its transmit update stores, or the tail block with the flag that
 it ended after that block's data. The hand-over reaches the following grant
 whether it waits in the egress or is still a lookup in the pipeline. A
-grant that starts after the end of a tail block reads that block's next
-pointer again and starts at the block linked since, or sends nothing when
-its own tail is that block. A lookup of a queue with no grant held but a
-transmit update waiting takes its cursor from that update, the block that
-the update stores with the cursor-at-end flag clear, and takes the tail and
-the counts from the tables. Such a lookup waits only when the update's
-grant ended at the end of its tail block, because only the tables show
-whether an enqueue has linked a block since. The position is taken on the
-egress state before the edge that issues the lookup, and no write in the
-pipeline replaces it. Otherwise a lookup takes the position from the
-tables, with every write ahead of it forwarded. A lookup waits while the
-newest grant of its queue is a lookup in the pipeline or a waiting grant that
-sends nothing. A zero grant (budget 0, or a queue found empty or at its end)
-writes no transmit update and leaves the egress as it reaches the front.
+grant that starts after the end of a tail block starts at the block that an
+enqueue has linked after it, or sends nothing when its own tail is that
+block. It takes the linked block from the egress's record of that link, and
+reads the old tail's next pointer again only when the egress has seen no
+link.
+
+The egress watches the enqueue links that the queue manager writes. Every
+grant notes a link after its own tail from its lookup result on, the end
+handed to a following grant notes a link after its block, and a waiting
+transmit update whose grant ended at the end of its tail block notes a link
+after that block. A grant that ends at the end of its tail block passes its
+record on to its transmit update and to the grant that continues it. A link
+is noted on the edge that writes it, so a lookup issued on that edge sees it.
+A lookup result's own tail already follows every enqueue ahead of its
+lookup, so no earlier link can name it.
+
+A lookup of a queue with no grant held but a transmit update waiting takes
+its position from the newest waiting update of its queue, and takes the
+tail and the counts from the tables. The position is the block that the
+update stores. When the update's grant ended at the end of its tail block,
+it is the block linked after that tail if the update has noted the link,
+and otherwise the end of the tail. The queue manager moves an end of the
+tail to the linked block when one of the three enqueues ahead of the lookup
+(in the write stage or among the two words written before it) links that
+tail, and the grant otherwise sends nothing. Such a lookup never waits for
+the update. The position is taken on the egress state before the edge that
+issues the lookup, and no other write in the pipeline replaces it. Otherwise
+a lookup takes the position from the tables, with every write ahead of it
+forwarded. A lookup waits while the newest grant of its queue is a lookup in
+the pipeline or a waiting grant that sends nothing. A zero grant (budget 0,
+or a queue found empty or at its end) writes no transmit update and leaves
+the egress as it reaches the front.
 
 The commands follow the table of the specification, Hazard rules. A request
 accepted before a command of its queue is earlier, and one accepted after it
@@ -291,15 +327,21 @@ The model leaves out the following:
 * bytes within a block (a block holds one byte, so the offset is always 0).
   A forwarded lookup therefore always starts at the block after the
   update's last block, and a forwarded offset other than 0 is not checked;
-* the egress's second waiting transmit update. The model holds a grant's
-  end until the update before it has been issued, so a lookup never has to
-  choose the newer of two waiting updates of its queue;
+* in the run of ``make model``, the egress's second waiting transmit
+  update, which ``make model-two-updates`` holds (see *Two transmit updates
+  waiting*);
 * read requests with budgets other than one block, and acknowledge counts
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
   another queue waiting between two grants of one queue. The run of
   ``make model-three-grants`` holds three and finds no error in 15 min (see
   *Three grants held*), and the wrong-rule runs below hold three as well;
+* the transmit updates of earlier grants that already wait in the egress
+  when a rewind's pass is issued. The RTL keeps them, and the model drops
+  them like the update of a grant that the rewind marks. With
+  ``REWIND_DROPS_WAITING_UPDATES`` false the model keeps them, and a run with
+  two updates and two grants found no error in 13,190,000 states in 900 s,
+  which does not decide it;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
@@ -377,13 +419,28 @@ that queue is held:
    * - 0
      - waits until the update has been issued, as the RTL did before it
        forwarded the update
-   * - 1 (committed)
+   * - 1
      - takes its cursor from the update, and waits only when the update's
-       grant ended at the end of its tail block
+       grant ended at the end of its tail block, as the RTL of release 2.0
+       does
    * - 2 (wrong)
      - takes its cursor from every update, so a grant that ended at the end
        of its tail block leaves the lookup at the end even when an enqueue
        has linked a block since
+   * - 3 (committed)
+     - never waits, and takes the block linked after the update's tail from
+       the egress's record of the link, or the end of the tail, which the
+       queue manager moves to a block linked by an enqueue ahead of the
+       lookup
+
+With ``LOOKUP_FORWARD`` 3, ``LOOKUP_CHECKS_LINKS`` false drops the queue
+manager's check of the enqueues ahead of the lookup, so an end of the tail
+is never moved. ``UPDATE_SLOTS`` gives the places for transmit updates in
+the egress, and with two places ``FORWARD_NEWEST_UPDATE`` false makes a
+lookup take its position from the older of two updates of its queue.
+``REWIND_DROPS_UPDATES`` false keeps every transmit update of a rewound
+grant, and ``REWIND_DROPS_WAITING_UPDATES`` false keeps only those that
+already wait in the egress when the rewind's pass is issued.
 
 To see a finding again, set the constant and run
 the checker by hand, for example::
@@ -394,14 +451,21 @@ the checker by hand, for example::
 
 Use ``--deadlock-detection stuck`` for ``free_list.m``. For the pipeline
 model, ``make model-three-grants THREE_GRANTS_SWITCHES=NAME=value
-THREE_GRANTS_SECONDS=300`` does the same with three grants held. Every
-switch below was set to its wrong value in turn, with the limit of 300 s,
-and each run stopped on an error. The pipeline runs held three grants
-(``GRANT_SLOTS`` 3) and used 3 threads. The runs of ``LOOKUP_FORWARD`` 2,
-``REWIND_HOLDS_LATER_REQUESTS`` false and ``ACK_HOLDS_LATER_REQUESTS`` false
-were made on the committed model on CPUs 11 to 13. The other pipeline rows are from the model before the forwarded
-lookup, on CPUs 12 to 14. The free list rows are from earlier runs with 2
-threads on CPUs 13 and 14. The number of states that a run explores before its error changes a little from
+THREE_GRANTS_SECONDS=300`` does the same with three grants held, and
+``make model-two-updates TWO_UPDATES_SWITCHES=NAME=value`` with two
+transmit updates. Every switch below was set to its wrong value in turn,
+and each run stopped on an error. The older pipeline runs held three grants
+(``GRANT_SLOTS`` 3), used 3 threads and a limit of 300 s. The runs of
+``LOOKUP_FORWARD`` 2, ``REWIND_HOLDS_LATER_REQUESTS`` false and
+``ACK_HOLDS_LATER_REQUESTS`` false were made on the model of release 2.0's
+lookup rule on CPUs 11 to 13, and the other older pipeline rows on the model
+before the forwarded lookup, on CPUs 12 to 14. The runs of
+``LOOKUP_CHECKS_LINKS`` and ``FORWARD_NEWEST_UPDATE`` were made with
+``make model-two-updates`` on the committed model, one thread on CPU 14 and
+a limit of 600 s and 900 s, with the grants given in the table. The second
+of them shared its CPU with another run. The free list rows are from
+earlier runs with 2 threads on CPUs 13 and 14. The number of states that a
+run with several threads explores before its error changes a little from
 run to run, because the threads share the work in a different order.
 
 .. list-table:: Wrong-rule runs (Rumur v2025.02.02-1)
@@ -459,6 +523,22 @@ run to run, because the threads share the work in a different order.
      - 646,618
      - 5 s
      - grant of zero bytes from a queue with data left to send
+   * - ``qm_pipeline.m``, ``LOOKUP_CHECKS_LINKS`` false, 2 updates, 2
+       grants
+     - a grant ends at the end of its tail block before the link of an
+       enqueue ahead is written, and the next lookup of the queue, sent at
+       the end of that tail, sends nothing
+     - 826,214
+     - 19 s
+     - grant of zero bytes from a queue with data left to send
+   * - ``qm_pipeline.m``, ``FORWARD_NEWEST_UPDATE`` false, 2 updates, 3
+       grants
+     - two grants of a queue end while a lookup of another queue and an
+       enqueue keep the first update waiting, and the next lookup of the
+       queue takes the older update's block, which the second grant has sent
+     - 9,804,150
+     - 542 s
+     - live cursor on a queue with nothing left to send
    * - ``free_list.m``, ``RESEED_WRITE`` 1
      - the reseed writes behind an acknowledge's uncommitted frees, and the
        cancel loses its entry
@@ -623,6 +703,98 @@ The target was seen to fail on three bad inputs, each on CPUs 11 to 13 with
    * - ``THREE_GRANTS_SWITCHES=ACK_STOPS_AT_CURSOR=false``
      - byte of another queue or of a free block sent, after 40,916 states
        in 0 s
+
+Two transmit updates waiting
+----------------------------
+
+``make model-two-updates`` checks the pipeline model with ``UPDATE_SLOTS``
+2, as in the egress as built: a grant's transmit update waits behind the
+one that the queue manager takes next, and a lookup takes its position from
+the newer update of its queue. The target holds three grants by default,
+so it checks the full depth of the egress. It writes a copy of the model
+to ``build/model/two_updates/``, named after the number of grants and the
+switches, and otherwise works as ``make model-three-grants`` does: it runs
+the checker with no time limit and fails on every outcome but ``No error
+found``, and it reports a time-out or a memory stop as undecided. The
+target is not part of CI. Pin the run to your CPUs, for example::
+
+   taskset -c 14 make model-two-updates TWO_UPDATES_PACK_STATE=on
+
+.. list-table:: Settings of ``make model-two-updates``
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TWO_UPDATES_GRANT_SLOTS``
+     - 3
+     - grants held, set as ``GRANT_SLOTS``
+   * - ``TWO_UPDATES_THREADS``
+     - 1
+     - checker threads
+   * - ``TWO_UPDATES_SECONDS``
+     - 0
+     - time limit in seconds, 0 for none
+   * - ``TWO_UPDATES_MEMORY``
+     - 12000000000
+     - address space of the checker in bytes, set with ``prlimit --as``
+   * - ``TWO_UPDATES_SET_CAPACITY``
+     - 8388608
+     - ``rumur --set-capacity``
+   * - ``TWO_UPDATES_PACK_STATE``
+     - off
+     - ``rumur --pack-state``
+   * - ``TWO_UPDATES_SWITCHES``
+     - empty
+     - switches as ``NAME=value`` words, added to the file names
+
+.. list-table:: Results with two transmit updates (Rumur v2025.02.02-1, 1 thread, CPU 14, limit 12 GB)
+   :header-rows: 1
+
+   * - Grants, lookup rule
+     - States
+     - Rules fired
+     - Time
+     - Peak memory
+     - Result
+   * - 3, enqueue links (defaults, packed states)
+     - 60,686,554
+     - 175,884,252
+     - 2,763 s, CPU shared
+     - 7.3 GB
+     - no error
+   * - 2, enqueue links (packed states)
+     - 18,738,168
+     - 50,432,045
+     - 1,179 s, CPU shared
+     - not measured
+     - no error
+   * - 2, release 2.0 (``LOOKUP_FORWARD`` 1)
+     - 18,359,186
+     - 49,802,642
+     - 616 s
+     - not measured
+     - no error
+
+The first row is ``make model-two-updates TWO_UPDATES_PACK_STATE=on`` at
+commit ``66db696``. The second is the same target with
+``TWO_UPDATES_GRANT_SLOTS=2`` at commit ``0ba0275``. The third was checked
+by hand at commit ``6b6bfab`` with unpacked states. The first run shared its
+CPU with a wrong-rule run for its last 12 minutes, and the second for 15 of
+its 20 minutes.
+Peak memory is the largest ``VmPeak`` of the checker (7,334,768 kB),
+sampled every 5 s and at most 5 s before the end. The deadlock check is
+part of every run.
+
+With two grants the second update lowers the count, because a grant that
+ends behind a waiting update no longer holds: the rule of release 2.0
+explores 18,359,186 states with two updates against 19,778,474 with one.
+With two grants, though, a lookup was never issued while two updates of its
+own queue waited. A probe invariant that forbids it held over 13,630,000 states in
+600 s, and ``FORWARD_NEWEST_UPDATE`` false found no error in 9,270,000
+states in 600 s. With three grants the same switch stops on an error (see
+*Switches and wrong rules*), so the choice of the newer update is checked
+there.
 
 Transcript check
 ----------------
