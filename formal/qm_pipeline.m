@@ -14,11 +14,10 @@
 -- enqueue links after the tails of grants and updates in flight and never
 -- waits. With 3, LOOKUP_CHECKS_LINKS false drops the queue manager's check
 -- of the links ahead of a lookup that the egress sent at the end of the
--- tail. UPDATE_SLOTS is the
--- number of transmit updates that the egress keeps for the queue manager.
--- With 2 a lookup takes its position from the newer update of its queue
--- when both are of that queue, or from the older one when
--- FORWARD_NEWEST_UPDATE is false.
+-- tail. UPDATE_SLOTS is the number of transmit updates that the egress
+-- keeps for the queue manager. With 2 a lookup takes its position from the
+-- newer update of its queue when both are of that queue, or from the older
+-- one when FORWARD_NEWEST_UPDATE is false.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
