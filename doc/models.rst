@@ -254,7 +254,13 @@ accepted before a command of its queue is earlier, and one accepted after it
 is later. A rewind waits for the lookups of the earlier requests, marks the
 earlier grants in flight as rewound when its pass is issued and holds the
 later requests until then. A rewound grant sends its data, writes no
-transmit update and is never continued.
+transmit update and is never continued. The pass also drops the transmit
+updates of earlier grants that still wait in the egress, because a pass
+passed over four times goes ahead of them and an update written after it
+would move the cursor off the head. The RTL of release 2.0 kept those
+updates. ``REWIND_DROPS_WAITING_UPDATES`` false keeps them, and with two
+updates and two grants the model then found no error in 13,190,000 states
+in 900 s, which does not decide the case.
 
 Each queue has a rewound bit. The rewind's pass sets it when it is issued,
 and the end of the queue's next acknowledge clears it: its last pass in the
@@ -336,12 +342,6 @@ The model leaves out the following:
   another queue waiting between two grants of one queue. The run of
   ``make model-three-grants`` holds three and finds no error in 15 min (see
   *Three grants held*), and the wrong-rule runs below hold three as well;
-* the transmit updates of earlier grants that already wait in the egress
-  when a rewind's pass is issued. The RTL keeps them, and the model drops
-  them like the update of a grant that the rewind marks. With
-  ``REWIND_DROPS_WAITING_UPDATES`` false the model keeps them, and a run with
-  two updates and two grants found no error in 13,190,000 states in 900 s,
-  which does not decide it;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
