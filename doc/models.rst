@@ -340,8 +340,9 @@ The model leaves out the following:
   other than two blocks;
 * in the run of ``make model``, a third grant held, and with it a grant of
   another queue waiting between two grants of one queue. The run of
-  ``make model-three-grants`` holds three and finds no error in 15 min (see
-  *Three grants held*), and the wrong-rule runs below hold three as well;
+  ``make model-three-grants`` holds three and finds no error in 49 min on
+  one thread (see *Three grants held*), and most wrong-rule runs below hold
+  three as well;
 * the release walk of dropped SDUs, and its wait while an acknowledge is
   past its own wait;
 * size queries, which wait for nothing and hold nothing;
@@ -616,7 +617,7 @@ an allocation fails, so the address-space limit is the hard stop. The
 checker then prints ``out of memory`` and the target reports the run as
 undecided.
 
-.. list-table:: Results of ``make model-three-grants`` (Rumur v2025.02.02-1, 3 threads, CPUs 11 to 13, limit 14 GB)
+.. list-table:: Results of ``make model-three-grants`` (Rumur v2025.02.02-1)
    :header-rows: 1
 
    * - Settings
@@ -625,7 +626,14 @@ undecided.
      - Time
      - Peak memory
      - Result
-   * - defaults
+   * - ``THREE_GRANTS_THREADS=1 THREE_GRANTS_MEMORY=12000000000
+       THREE_GRANTS_PACK_STATE=on``, enqueue links
+     - 73,479,906
+     - 216,585,448
+     - 2,902 s
+     - 8.6 GB
+     - no error
+   * - defaults, lookup of release 2.0
      - 67,797,610
      - 199,671,638
      - 888 s
@@ -645,14 +653,19 @@ undecided.
      - 7.7 GB
      - no error
 
-The first row is the committed model, whose lookup takes its cursor from a
-waiting transmit update. The other two rows are from the model before that
-change, which made the lookup wait for the update. Those two runs explore
-the same state space at about 81,000 states/s. The forwarded lookup adds
-585,450 states (0.9 %), and its run averaged 76,000 states/s. The deadlock
-check is part of every run. Three grants hold 3.4 times the states of two.
-Peak memory is the checker's address space. For the first row it is the
-largest ``VmPeak`` (8,828,588 kB), sampled every 5 s and at most 5 s before
+The first row is the committed model at commit ``66db696``, which follows
+the enqueue links, run with one thread on CPU 14 and a limit of 12 GB. The
+other rows ran with 3 threads on CPUs 11 to 13 and a limit of 14 GB. The
+second row is the model of release 2.0's lookup rule, whose lookup takes
+its cursor from a waiting transmit update. The last two rows are from the
+model before that, which made the lookup wait for the update. Those two
+runs explore the same state space at about 81,000 states/s. The forwarded
+lookup adds 585,450 states (0.9 %), and its run averaged 76,000 states/s.
+The enqueue links add 5,682,296 states (8.4 %) to it, and one thread
+explored 25,000 states/s. The deadlock check is part of every run. Three
+grants hold 3.5 times the states of two. Peak memory is the checker's
+address space. For the first two rows it is the largest ``VmPeak``
+(8,639,180 kB and 8,828,588 kB), sampled every 5 s and at most 5 s before
 the end. For the other two it is the last sample, taken every 30 s and at
 most 11 s before the end.
 
