@@ -47,17 +47,17 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.checker
 
 # Pipeline model variants, run by hand and kept out of CI
 
+# switch words as a file name suffix, for example _A_1_B_false
+empty :=
+space := $(empty) $(empty)
+switch_names = $(subst =,_,$(subst $(space),,$(1:%=_%)))
+
 # A variant is a copy of the pipeline model with some constants set, written
 # to a directory of its own. The checker has no memory limit of its own and
 # grows its state set until an allocation fails, so its address space is
 # capped in bytes. A time limit of 0 is none. Switches are NAME=value words
 # and name the files of their run. The first argument is the prefix of the
 # variant's variables, the second the constants that the variant sets.
-# switch words as a file name suffix, for example _A_1_B_false
-empty :=
-space := $(empty) $(empty)
-switch_names = $(subst =,_,$(subst $(space),,$(1:%=_%)))
-
 define model_variant
 @mkdir -p $($(1)_DIR)
 @echo "model: writing $($(1)_MODEL) with $(2) $($(1)_SWITCHES)"
