@@ -48,7 +48,7 @@ To rebuild a release as it was built, check out its commit and run `make signoff
 
 Left open in release 2.0, none of them a sign-off item:
 
-- The pipeline model holds two grants and one waiting transmit update in the run of `make model`, three grants in `make model-three-grants` and three grants with two updates in `make model-two-updates` (both outside CI), and leaves out the release walk of dropped SDUs, size queries and the next-pointer read port (*Protocol models*).
+- The pipeline model holds two grants in the run of `make model` and three in `make model-three-grants` (outside CI, about 14 minutes), and leaves out the release walk of dropped SDUs, size queries and the next-pointer read port (*Protocol models*).
 - A lookup still waits for the transmit update of its queue when the grant ahead of it in that queue ended at the end of its tail block, because only the tables show whether an enqueue has linked a block since. The request lead sweep keeps a spare block in every queue and does not reach that case.
 - The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
 
