@@ -776,6 +776,12 @@ target is not part of CI. Pin the run to your CPUs, for example::
      - 2,763 s, CPU shared
      - 7.3 GB
      - no error
+   * - 3, release 2.0 (``LOOKUP_FORWARD`` 1, packed states)
+     - 59,832,450
+     - 174,286,690
+     - 2,379 s
+     - 7.2 GB
+     - no error
    * - 2, enqueue links (packed states)
      - 18,738,168
      - 50,432,045
@@ -790,13 +796,15 @@ target is not part of CI. Pin the run to your CPUs, for example::
      - no error
 
 The first row is ``make model-two-updates TWO_UPDATES_PACK_STATE=on`` at
-commit ``66db696``. The second is the same target with
-``TWO_UPDATES_GRANT_SLOTS=2`` at commit ``0ba0275``. The third was checked
+commit ``66db696``, and the second the same with
+``TWO_UPDATES_SWITCHES=LOOKUP_FORWARD=1 TWO_UPDATES_SECONDS=2820`` at commit
+``a0ec3f8``. The third is the same target with
+``TWO_UPDATES_GRANT_SLOTS=2`` at commit ``0ba0275``. The last was checked
 by hand at commit ``6b6bfab`` with unpacked states. The first run shared its
-CPU with a wrong-rule run for its last 12 minutes, and the second for 15 of
-its 20 minutes.
-Peak memory is the largest ``VmPeak`` of the checker (7,334,768 kB),
-sampled every 5 s and at most 5 s before the end. The deadlock check is
+CPU with a wrong-rule run for its last 12 minutes, and the third for 15 of
+its 20 minutes. Peak memory is the largest ``VmPeak`` of the checker
+(7,334,768 kB and 7,234,260 kB), sampled every 5 s and at most 5 s before
+the end. The deadlock check is
 part of every run.
 
 With two grants the second update lowers the count, because a grant that

@@ -52,7 +52,7 @@ The end of its log reads::
      - 19,778,474
      - 18,359,186
      - 67,797,610
-     - not run
+     - 59,832,450
    * - States, enqueue links
      - 21,228,912
      - 18,738,168
@@ -86,8 +86,12 @@ figures from ``make model-two-updates TWO_UPDATES_GRANT_SLOTS=2
 TWO_UPDATES_PACK_STATE=on`` at the same commit. The one-update, three-grant
 figures are from ``make model-three-grants THREE_GRANTS_THREADS=1
 THREE_GRANTS_MEMORY=12000000000 THREE_GRANTS_PACK_STATE=on`` at commit
-``66db696``. The three-grant figure of release 2.0 is the run of *Pipeline
-model with three grants held* on 3 threads. Two runs shared their CPU with
+``66db696``. The three-grant figure of release 2.0 with one update is the
+run of *Pipeline model with three grants held* on 3 threads. With two
+updates and the rule of release 2.0, ``make model-two-updates
+TWO_UPDATES_SWITCHES=LOOKUP_FORWARD=1 TWO_UPDATES_PACK_STATE=on
+TWO_UPDATES_SECONDS=2820`` at commit ``a0ec3f8`` found no error in 2,379 s,
+with 174,286,690 rules fired and a peak of 7.2 GB. Two runs shared their CPU with
 a wrong-rule run, the two-update, three-grant run for its last 12 minutes
 and the two-update, two-grant run for 15 of its 20 minutes. Peak memory is
 the largest ``VmPeak`` of the checker, sampled every 5 s.
@@ -144,8 +148,7 @@ commit ``861802a``. The run then found no error in 13,190,000 states in
 Not checked
 -----------
 
-The two-update run was not repeated with the lookup rule of release 2.0 and
-three grants. ``make model`` was run with one thread only, because one CPU
+``make model`` was run with one thread only, because one CPU
 was available. On one thread its pipeline model takes 738 s, beyond the
 limit of 300 s that CI sets, and the run with 3 threads was not measured
 (*Protocol models*, Running the models). ``REWIND_DROPS_WAITING_UPDATES``
