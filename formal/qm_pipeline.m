@@ -10,7 +10,14 @@
 -- of a grant that sends an SDU linked during the walk. LOOKUP_FORWARD gives
 -- what a lookup does while a transmit update of its queue waits: 0 waits
 -- for the update, 1 takes the position from it unless the grant ended at the
--- end of its tail block, 2 takes it from every update.
+-- end of its tail block, 2 takes it from every update, 3 follows the
+-- enqueue links after the tails of grants and updates in flight and never
+-- waits. With 3, LOOKUP_CHECKS_LINKS false drops the queue manager's check
+-- of the links ahead of a lookup that the egress sent at the end of the
+-- tail. UPDATE_SLOTS is the number of transmit updates that the egress
+-- keeps for the queue manager. With 2 a lookup takes its position from the
+-- newer update of its queue when both are of that queue, or from the older
+-- one when FORWARD_NEWEST_UPDATE is false.
 const
   QUEUE_COUNT: 2;
   BLOCK_COUNT: 3;
@@ -23,12 +30,16 @@ const
   LINK_READ_RETRY: true;
   REWIND_HOLDS_LATER_REQUESTS: true;
   REWIND_DROPS_UPDATES: true;
+  REWIND_DROPS_WAITING_UPDATES: true;
   ACK_STOPS_AT_CURSOR: true;
   ACK_WAITS_FOR_CONTINUING_GRANTS: true;
   ACK_HOLDS_LATER_REQUESTS: true;
   REWOUND_ACK_WAITS_FOR_GRANTS: true;
   CURSOR_FREE_MARKS_GRANTS: false;
-  LOOKUP_FORWARD: 1;
+  LOOKUP_FORWARD: 3;
+  LOOKUP_CHECKS_LINKS: true;
+  UPDATE_SLOTS: 1;
+  FORWARD_NEWEST_UPDATE: true;
   STARVE_LIMIT: 4;
 
 type
@@ -67,6 +78,9 @@ type
   -- rewound: lookup whose grant an acknowledge marked while in the pipeline
   -- index: reference position after an update, handed to a following lookup
   -- forwarded: lookup that takes first and at_tail from a waiting update
+  -- linked: an enqueue has linked successor after the block first of an
+  -- update that ended at its tail, or of a start handed to a lookup
+  -- fresh: update loaded on the current edge
   op_t: record
     valid: boolean;
     kind: kind_t;
@@ -81,6 +95,9 @@ type
     at_tail: boolean;
     index: blocks_t;
     forwarded: boolean;
+    linked: boolean;
+    successor: block_t;
+    fresh: boolean;
   end;
 
   -- link is the next pointer read for the op, or in the write stage the
@@ -107,6 +124,8 @@ type
   -- the grant before it ends, and at_tail then says that it starts after
   -- the end of the tail block start.
   -- index: reference position of its next byte, left: bytes still to send
+  -- tail_linked, start_linked: an enqueue has linked tail_next after the
+  -- tail, or start_next after the start block
   grant_t: record
     queue: queue_t;
     follows: boolean;
@@ -120,6 +139,10 @@ type
     remaining: left_t;
     index: blocks_t;
     left: left_t;
+    tail_linked: boolean;
+    tail_next: block_t;
+    start_linked: boolean;
+    start_next: block_t;
   end;
 
   phase_t: enum { SEND, SAMPLE, DECIDE };
@@ -155,6 +178,8 @@ type
     block: block_t;
     at_tail: boolean;
     index: blocks_t;
+    linked: boolean;
+    successor: block_t;
   end;
 
   -- reaching: an acknowledge that found its queue's rewound bit set
@@ -180,6 +205,8 @@ var
   request_pending: op_t;
   command_pending: op_t;
   update_pending: op_t;
+  update_spare: op_t;
+  update_issued: op_t;
   last_pass_pending: op_t;
 
   issue: stage_t;
@@ -271,6 +298,12 @@ begin
   if update_pending.valid & update_pending.queue = q then
     update_pending.index := shifted(update_pending.index, count);
   end;
+  if update_spare.valid & update_spare.queue = q then
+    update_spare.index := shifted(update_spare.index, count);
+  end;
+  if update_issued.valid & update_issued.queue = q then
+    update_issued.index := shifted(update_issued.index, count);
+  end;
   if carries_index(issue.op, q) then
     issue.op.index := shifted(issue.op.index, count);
   end;
@@ -340,6 +373,36 @@ begin
   return newest;
 end;
 
+-- The waiting transmit update of a queue that a lookup takes its position
+-- from: 1 the older, 2 the newer, 0 none. The older one waits for the
+-- queue manager, and the newer one only ever waits behind it.
+function forwarded_update(q: queue_t): 0..2;
+begin
+  if update_spare.valid & update_spare.queue = q
+     & (FORWARD_NEWEST_UPDATE | !(update_pending.queue = q)) then
+    return 2;
+  end;
+  if update_pending.valid & update_pending.queue = q then
+    return 1;
+  end;
+  return 0;
+end;
+
+function forwarded_at_tail_end(q: queue_t): boolean;
+begin
+  return forwarded_update(q) = 2 ? update_spare.flag : update_pending.flag;
+end;
+
+-- A lookup of a queue with no grant held waits for a transmit update of
+-- its queue that it cannot take its position from.
+function lookup_waits_for_update(q: queue_t): boolean;
+begin
+  if newest_grant(q) > 0 | forwarded_update(q) = 0 then
+    return false;
+  end;
+  return LOOKUP_FORWARD = 0 | (LOOKUP_FORWARD = 1 & forwarded_at_tail_end(q));
+end;
+
 -- A lookup waits while the newest grant of its queue is a lookup in the
 -- pipeline, or a grant that sends nothing and has not started.
 function lookup_allowed(q: queue_t): boolean;
@@ -372,7 +435,8 @@ end;
 function early_grant(q: queue_t): boolean;
 begin
   return (exists s: slot_t do s <= egress.held & egress.grant[s].queue = q & egress.grant[s].early end)
-    | (update_pending.valid & update_pending.queue = q & update_pending.early);
+    | (update_pending.valid & update_pending.queue = q & update_pending.early)
+    | (update_spare.valid & update_spare.queue = q & update_spare.early);
 end;
 
 -- A grant that continues another has started once it has left the
@@ -413,6 +477,7 @@ begin
     | (enqueue_pending.valid & enqueue_pending.queue = q)
     | (request_pending.valid & request_pending.queue = q)
     | (update_pending.valid & update_pending.queue = q)
+    | (update_spare.valid & update_spare.queue = q)
     | (last_pass_pending.valid & last_pass_pending.queue = q)
     | (command.active & command.queue = q)
     | (walk.busy & walk.queue = q)
@@ -473,6 +538,8 @@ begin
   clear_op(request_pending);
   clear_op(command_pending);
   clear_op(update_pending);
+  clear_op(update_spare);
+  clear_op(update_issued);
   clear_op(last_pass_pending);
 
   undefine issue;
@@ -594,6 +661,9 @@ begin
   if update_pending.valid & update_pending.queue = q then
     update_pending.early := true;
   end;
+  if update_spare.valid & update_spare.queue = q then
+    update_spare.early := true;
+  end;
 end;
 
 ruleset q: queue_t do
@@ -640,6 +710,9 @@ begin
   if update_pending.valid then
     update_pending.early := false;
   end;
+  if update_spare.valid then
+    update_spare.early := false;
+  end;
 end;
 
 function command_done(): boolean;
@@ -668,17 +741,23 @@ end;
 -- Hand the end of a grant to the next grant of its queue when that one
 -- continues it. The next grant may still be a lookup in the pipeline, or be
 -- issued on this edge.
-procedure resolve_op(var op: op_t; block: block_t; at_tail: boolean; index: blocks_t);
+procedure resolve_op(var op: op_t; block: block_t; at_tail: boolean; index: blocks_t;
+                     linked: boolean; successor: block_t);
 begin
   if op.flag & !op.resolved then
     op.resolved := true;
     op.first := block;
     op.at_tail := at_tail;
     op.index := index;
+    op.linked := linked;
+    if linked then
+      op.successor := successor;
+    end;
   end;
 end;
 
-procedure hand_over(q: queue_t; block: block_t; at_tail: boolean; index: blocks_t);
+procedure hand_over(q: queue_t; block: block_t; at_tail: boolean; index: blocks_t;
+                    linked: boolean; successor: block_t);
 begin
   for s: slot_t do
     if s <= egress.held & egress.grant[s].queue = q then
@@ -686,22 +765,30 @@ begin
         egress.grant[s].resolved := true;
         egress.grant[s].start := block;
         egress.grant[s].at_tail := at_tail;
+        egress.grant[s].start_linked := linked;
+        if linked then
+          egress.grant[s].start_next := successor;
+        end;
         assert egress.grant[s].index = index "following grant starts elsewhere than the reference";
       end;
       return;
     end;
   end;
   if capture.op.valid & capture.op.kind = LOOKUP & capture.op.queue = q then
-    resolve_op(capture.op, block, at_tail, index);
+    resolve_op(capture.op, block, at_tail, index, linked, successor);
   elsif read.op.valid & read.op.kind = LOOKUP & read.op.queue = q then
-    resolve_op(read.op, block, at_tail, index);
+    resolve_op(read.op, block, at_tail, index, linked, successor);
   elsif issue.op.valid & issue.op.kind = LOOKUP & issue.op.queue = q then
-    resolve_op(issue.op, block, at_tail, index);
+    resolve_op(issue.op, block, at_tail, index, linked, successor);
   else
     handed[q].valid := true;
     handed[q].block := block;
     handed[q].at_tail := at_tail;
     handed[q].index := index;
+    handed[q].linked := linked;
+    if linked then
+      handed[q].successor := successor;
+    end;
   end;
 end;
 
@@ -723,8 +810,14 @@ begin
         assert grant.left = 0 "grant size differs from the pending data";
         shift();
         if grant.follows then
-          hand_over(grant.queue, grant.start, grant.at_tail, grant.index);
+          hand_over(grant.queue, grant.start, grant.at_tail, grant.index, grant.start_linked,
+                    grant.start_linked ? grant.start_next : grant.start);
         end;
+      elsif grant.follows & grant.at_tail & grant.start_linked then
+        -- start at the block linked after the old tail without reading it
+        egress.block := grant.start_next;
+        egress.grant[1].at_tail := false;
+        egress.phase := SEND;
       else
         egress.block := grant.start;
         egress.phase := (grant.follows & grant.at_tail) ? SAMPLE : SEND;
@@ -779,10 +872,30 @@ begin
   assert stage.word_valid "queue word read on the edge of its write and not forwarded";
 end;
 
+-- Find the block that an enqueue ahead of the capture stage linked after a
+-- block, in the write stage or in the words written before it.
+procedure find_link_ahead(block: block_t; var found: boolean; var linked_block: block_t);
+begin
+  found := false;
+  if write.op.valid & write.op.kind = ENQUEUE & write.link_valid & write.link = block then
+    found := true;
+    linked_block := write.op.first;
+    return;
+  end;
+  for h: history_t do
+    if !found & h < FORWARD_DEPTH & written[h].valid & written[h].link_valid
+       & written[h].link_block = block then
+      found := true;
+      linked_block := written[h].link_next;
+    end;
+  end;
+end;
+
 -- A lookup of a request accepted after a rewind starts at the head, even
--- when it overtakes the rewind.
+-- when it overtakes the rewind. A lookup that the egress sent at the end of
+-- a tail block starts at the block that an enqueue ahead of it linked there.
 procedure lookup(var stage: stage_t);
-var q: queue_t; grant: grant_t; pending: blocks_t;
+var q: queue_t; grant: grant_t; pending: blocks_t; moved: boolean; moved_block: block_t;
 begin
   q := stage.op.queue;
   if command.active & command.queue = q & command.kind = REWIND & !stage.op.early & !command.reference_reset then
@@ -803,6 +916,13 @@ begin
   grant.left := pending;
   reference_cursor[q] := reference_cursor[q] + grant.left;
   grant.remaining := stage.op.count;
+  grant.tail_linked := false;
+  grant.start_linked := false;
+
+  moved := false;
+  if !stage.op.flag & stage.op.forwarded & stage.op.at_tail & LOOKUP_FORWARD = 3 & LOOKUP_CHECKS_LINKS then
+    find_link_ahead(stage.op.first, moved, moved_block);
+  end;
 
   if stage.op.flag then
     grant.zero := stage.op.count = 0 | stage.word.held_blocks = 0;
@@ -813,19 +933,29 @@ begin
     if stage.op.resolved then
       grant.start := stage.op.first;
       grant.at_tail := stage.op.at_tail;
+      grant.start_linked := stage.op.at_tail & stage.op.linked;
+      if grant.start_linked then
+        grant.start_next := stage.op.successor;
+      end;
       assert grant.index = stage.op.index "following grant starts elsewhere than the reference";
     else
       grant.at_tail := false;
     end;
   elsif stage.word.held_blocks = 0 | stage.op.count = 0
-        | (stage.op.forwarded ? stage.op.at_tail : stage.word.at_end) then
+        | (stage.op.forwarded ? (stage.op.at_tail & !moved) : stage.word.at_end) then
     assert grant.left = 0 "grant of zero bytes from a queue with data left to send";
     grant.zero := true;
     grant.resolved := true;
     grant.at_tail := false;
   else
     assert grant.left > 0 "live cursor on a queue with nothing left to send";
-    grant.start := stage.op.forwarded ? stage.op.first : stage.word.cursor;
+    if !stage.op.forwarded then
+      grant.start := stage.word.cursor;
+    elsif moved then
+      grant.start := moved_block;
+    else
+      grant.start := stage.op.first;
+    end;
     assert reference[q][grant.index] = grant.start "lookup found a cursor other than the reference";
     grant.zero := false;
     grant.resolved := true;
@@ -981,6 +1111,49 @@ end;
 
 -- Egress
 
+procedure note_update_link(var update: op_t; block: block_t; next: block_t);
+begin
+  if update.valid & update.flag & !update.linked & update.first = block then
+    update.linked := true;
+    update.successor := next;
+  end;
+end;
+
+procedure note_op_link(var op: op_t; block: block_t; next: block_t);
+begin
+  if op.valid & op.kind = LOOKUP & op.flag & op.resolved & op.at_tail & !op.linked
+     & op.first = block then
+    op.linked := true;
+    op.successor := next;
+  end;
+end;
+
+-- Note an enqueue link in every record that watches the block it links:
+-- the tail of each grant from its lookup result on, the end handed to a
+-- following grant, and a transmit update that ended at its tail.
+procedure note_link(block: block_t; next: block_t);
+begin
+  for s: slot_t do
+    if s <= egress.held then
+      if !isundefined(egress.grant[s].tail) & !egress.grant[s].tail_linked
+         & egress.grant[s].tail = block then
+        egress.grant[s].tail_linked := true;
+        egress.grant[s].tail_next := next;
+      end;
+      if egress.grant[s].follows & egress.grant[s].resolved & egress.grant[s].at_tail
+         & !egress.grant[s].start_linked & egress.grant[s].start = block then
+        egress.grant[s].start_linked := true;
+        egress.grant[s].start_next := next;
+      end;
+    end;
+  end;
+  note_update_link(update_pending, block, next);
+  note_update_link(update_spare, block, next);
+  note_op_link(issue.op, block, next);
+  note_op_link(read.op, block, next);
+  note_op_link(capture.op, block, next);
+end;
+
 procedure send_block();
 var q: queue_t; index: blocks_t;
 begin
@@ -994,6 +1167,25 @@ begin
   egress.grant[1].remaining := egress.grant[1].remaining - 1;
 end;
 
+-- Build the transmit update of a grant that ends, with the block linked
+-- after its tail when the grant has seen that link
+procedure load_update(var update: op_t; grant: grant_t; block: block_t; at_tail_end: boolean);
+begin
+  clear_op(update);
+  update.valid := true;
+  update.kind := UPDATE;
+  update.queue := grant.queue;
+  update.first := block;
+  update.flag := at_tail_end;
+  update.early := grant.early;
+  update.index := grant.index;
+  update.fresh := true;
+  update.linked := at_tail_end & grant.tail_linked;
+  if update.linked then
+    update.successor := grant.tail_next;
+  end;
+end;
+
 -- End the active grant at a block, or after the end of its tail block. A
 -- rewound grant writes no transmit update.
 procedure end_grant(block: block_t; at_tail_end: boolean);
@@ -1002,26 +1194,24 @@ begin
   grant := egress.grant[1];
   assert grant.left = 0 "grant size differs from the pending data";
   if !grant.rewound | !REWIND_DROPS_UPDATES then
-    assert !update_pending.valid "transmit update overrun";
-    clear_op(update_pending);
-    update_pending.valid := true;
-    update_pending.kind := UPDATE;
-    update_pending.queue := grant.queue;
-    update_pending.first := block;
-    update_pending.flag := at_tail_end;
-    update_pending.early := grant.early;
-    update_pending.index := grant.index;
+    if !update_pending.valid then
+      load_update(update_pending, grant, block, at_tail_end);
+    else
+      assert UPDATE_SLOTS = 2 & !update_spare.valid "transmit update overrun";
+      load_update(update_spare, grant, block, at_tail_end);
+    end;
   end;
   shift();
-  hand_over(grant.queue, block, at_tail_end, grant.index);
+  hand_over(grant.queue, block, at_tail_end, grant.index, at_tail_end & grant.tail_linked,
+            (at_tail_end & grant.tail_linked) ? grant.tail_next : block);
   start_next();
 end;
 
 -- Send the block in the block register, sample its next-pointer word one
--- edge later, and move on or end the grant. A grant that ends while the
--- last update still waits for the queue manager holds in DECIDE. A grant
--- that follows one which ended at its tail starts by sampling that tail.
-procedure egress_step();
+-- edge later, and move on or end the grant. A grant that ends with no room
+-- for its transmit update holds in DECIDE. A grant that follows one which
+-- ended at its tail starts by sampling that tail.
+procedure egress_step(room: boolean);
 var ending: boolean; rewound: boolean;
 begin
   rewound := egress.grant[1].rewound & REWIND_DROPS_UPDATES;
@@ -1045,7 +1235,7 @@ begin
     if !ending then
       egress.block := links[egress.block].next;
       egress.phase := SEND;
-    elsif update_pending.valid & !rewound then
+    elsif !room & !rewound then
       if egress.block != egress.grant[1].tail then
         egress.next := links[egress.block].next;
       end;
@@ -1056,7 +1246,7 @@ begin
       end_grant(links[egress.block].next, false);
     end;
   case DECIDE:
-    if update_pending.valid then
+    if !room then
       return;
     elsif egress.block = egress.grant[1].tail then
       end_grant(egress.block, true);
@@ -1164,9 +1354,7 @@ begin
       & results_waiting() < GRANT_SLOTS - 1
       & !request_held(request_pending.queue)
       & lookup_allowed(request_pending.queue)
-      & !(newest_grant(request_pending.queue) = 0 & update_pending.valid
-          & update_pending.queue = request_pending.queue
-          & (LOOKUP_FORWARD = 0 | (LOOKUP_FORWARD = 1 & update_pending.flag)));
+      & !lookup_waits_for_update(request_pending.queue);
   case 3:
     return command_ready();
   case 4:
@@ -1214,7 +1402,10 @@ begin
 end;
 
 -- Mark the earlier grants of the rewound queue. Their data is still sent,
--- and no lookup continues from them.
+-- and no lookup continues from them. The waiting transmit updates of
+-- earlier grants are dropped as well. Without that drop, only the update of
+-- a grant that ended on this edge is dropped, because the mark reaches the
+-- grant as it ends.
 procedure rewind_grants(q: queue_t);
 begin
   for s: slot_t do
@@ -1222,8 +1413,17 @@ begin
       egress.grant[s].rewound := true;
     end;
   end;
-  if update_pending.valid & update_pending.queue = q & update_pending.early & REWIND_DROPS_UPDATES then
-    clear_op(update_pending);
+  if !REWIND_DROPS_UPDATES then
+    return;
+  end;
+  if update_spare.valid & update_spare.queue = q & update_spare.early
+     & (REWIND_DROPS_WAITING_UPDATES | update_spare.fresh) then
+    clear_op(update_spare);
+  end;
+  if update_pending.valid & update_pending.queue = q & update_pending.early
+     & (REWIND_DROPS_WAITING_UPDATES | update_pending.fresh) then
+    update_pending := update_spare;
+    clear_op(update_spare);
   end;
 end;
 
@@ -1253,6 +1453,7 @@ ruleset source: 0..5; egress_go: boolean do
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
       follows: boolean; forwarded: boolean; forwarded_block: block_t; forwarded_at_tail: boolean;
+      forwarded_update_op: op_t; room: boolean;
   begin
     -- count the cycles that pass a waiting command pass over
     if source = 3 | source = 5 | !command_eligible() then
@@ -1268,6 +1469,12 @@ ruleset source: 0..5; egress_go: boolean do
       command.marking := false;
     end;
 
+    -- note the enqueue link written on this edge before the egress uses its
+    -- records
+    if LOOKUP_FORWARD = 3 & write.op.valid & write.op.kind = ENQUEUE & write.link_valid then
+      note_link(write.link, write.op.first);
+    end;
+
     -- decide a lookup's continuation on the egress before it steps
     follows := false;
     if source = 2 then
@@ -1276,11 +1483,29 @@ ruleset source: 0..5; egress_go: boolean do
 
     -- take the position of a waiting update of the queue before the egress
     -- steps
-    forwarded := source = 2 & !follows & update_pending.valid
-                 & update_pending.queue = request_pending.queue;
+    forwarded := source = 2 & !follows & forwarded_update(request_pending.queue) > 0;
     if forwarded then
-      forwarded_block := update_pending.first;
-      forwarded_at_tail := update_pending.flag;
+      if forwarded_update(request_pending.queue) = 2 then
+        forwarded_update_op := update_spare;
+      else
+        forwarded_update_op := update_pending;
+      end;
+      if forwarded_update_op.flag & forwarded_update_op.linked then
+        forwarded_block := forwarded_update_op.successor;
+        forwarded_at_tail := false;
+      else
+        forwarded_block := forwarded_update_op.first;
+        forwarded_at_tail := forwarded_update_op.flag;
+      end;
+    end;
+
+    -- take the older transmit update off the egress. With two places a
+    -- grant may end on the edge that issues it.
+    room := UPDATE_SLOTS = 2 ? (!update_spare.valid | source = 4) : !update_pending.valid;
+    if source = 4 then
+      update_issued := update_pending;
+      update_pending := update_spare;
+      clear_op(update_spare);
     end;
 
     -- step the walk and the egress on the old state
@@ -1288,7 +1513,7 @@ ruleset source: 0..5; egress_go: boolean do
       walk_step();
     end;
     if egress_go then
-      egress_step();
+      egress_step(room);
     end;
 
     -- modify the capture stage into the write stage
@@ -1312,6 +1537,8 @@ ruleset source: 0..5; egress_go: boolean do
       undefine next_write.op.at_tail;
       undefine next_write.op.index;
       undefine next_write.op.forwarded;
+      undefine next_write.op.linked;
+      undefine next_write.op.successor;
       if next_write.op.kind != ENQUEUE & next_write.op.kind != LAST_PASS then
         undefine next_write.op.first;
       end;
@@ -1388,6 +1615,10 @@ ruleset source: 0..5; egress_go: boolean do
         issue.op.first := handed[issue.op.queue].block;
         issue.op.at_tail := handed[issue.op.queue].at_tail;
         issue.op.index := handed[issue.op.queue].index;
+        issue.op.linked := handed[issue.op.queue].linked;
+        if issue.op.linked then
+          issue.op.successor := handed[issue.op.queue].successor;
+        end;
       end;
       clear_op(request_pending);
     case 3:
@@ -1399,8 +1630,12 @@ ruleset source: 0..5; egress_go: boolean do
       end;
       clear_op(command_pending);
     case 4:
-      issue.op := update_pending;
-      clear_op(update_pending);
+      -- the queue manager finds the link itself
+      issue.op := update_issued;
+      undefine issue.op.linked;
+      undefine issue.op.successor;
+      undefine issue.op.fresh;
+      clear_op(update_issued);
     case 5:
       issue.op := last_pass_pending;
       command.holding := false;
@@ -1410,6 +1645,13 @@ ruleset source: 0..5; egress_go: boolean do
     undefine handed;
     for r: queue_t do
       handed[r].valid := false;
+    end;
+
+    if update_pending.valid then
+      update_pending.fresh := false;
+    end;
+    if update_spare.valid then
+      update_spare.fresh := false;
     end;
 
     if command_done() then
@@ -1450,7 +1692,7 @@ rule "resume traffic"
   quiet
   & !issue.op.valid & !read.op.valid & !capture.op.valid & !write.op.valid
   & !enqueue_pending.valid & !request_pending.valid & !command_pending.valid
-  & !update_pending.valid & !last_pass_pending.valid
+  & !update_pending.valid & !update_spare.valid & !last_pass_pending.valid
   & egress.held = 0 & !walk.busy & !command.active
 ==>
 begin
