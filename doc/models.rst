@@ -83,8 +83,11 @@ limit was raised for it, because on one thread the pipeline model needs more
 than 300 s. The three-thread column is from ``taskset -c 11-13 make model
 MODEL_THREADS=3`` on the model before the enqueue links, when the pipeline
 model held 19,778,474 states and took 236 s. The enqueue links add 1,450,438
-states (7.3 %), so that run should take about 250 s, which has not been
-measured. The pipeline model holds twice as many states as before the
+states (7.3 %). With them, ``taskset -c 0-3 make model`` at its default of 4
+threads checked the pipeline model's 21,228,912 states in 189 s, the
+message-level model's 10,031,902 states in 119 s and the free-list model's
+2,889,600 states in 30 s, all with no error (whole target 371 s, at commit
+``53bb93b`` with the model of this change). The pipeline model holds twice as many states as before the
 rewound bit, mainly because the first acknowledge after a rewind now waits
 for the earlier grants. The message-level model with acknowledge counts up
 to 3 bytes did not finish within 300 s on 2 threads, so its counts end at 2

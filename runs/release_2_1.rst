@@ -152,4 +152,4 @@ Not run
 
 * Dynamic IR drop, and the decap's effect on it.
 * The gate-level bench at the synchronizer's longer latency. The late model runs on the RTL only.
-* The pipeline model's runs with the enqueue links are recorded in *Pipeline model with two transmit updates*. They are not part of ``make signoff``.
+* The pipeline model's runs with the enqueue links are recorded in *Pipeline model with two transmit updates waiting*. They are not part of ``make signoff``.
