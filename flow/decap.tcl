@@ -163,12 +163,11 @@ dict for {key area} $logic_area {
     }
 }
 
-# Give the partition decap throughout
-if {$level eq "upper_bank"} {
-    foreach key [bins_of $core_x0 $core_y0 [$core xMax] [$core yMax]] {
-        if {![dict exists $targets $key]} {
-            dict set targets $key partition
-        }
+# Give every other bin decap too, since the droop estimate finds nearly
+# every tile of both levels short of capacitance with the marked bins alone
+foreach key [bins_of $core_x0 $core_y0 [$core xMax] [$core yMax]] {
+    if {![dict exists $targets $key]} {
+        dict set targets $key budget
     }
 }
 

@@ -59,20 +59,25 @@ set droute_end_iter     64
 set routed_hold_margin  0.05
 
 # Decoupling capacitance, placed after the clock tree so that the router
-# routes around it. Decap cells go where the supply current is drawn: at the
-# SRAMs' supply pin edges, along the SRAM data and partition buses, in the
-# densest logic, and throughout the partition.
+# routes around it. The bins at the SRAMs' supply pin edges, along the SRAM
+# data and partition buses and in the densest logic are marked first, and
+# every other bin takes decap as well, since the droop budget needs most of
+# the free sites.
 set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
 set decap_bin           30.0
 set decap_dense_share   0.25
 set decap_sram_reach    40.0
 set decap_bus_reach     10.0
+
+# Keep the spare clusters and 10 um around them free, so that an ECO can
+# reach a spare without moving decap.
 set decap_spare_reach   10.0
 
-# Every gap between placed cells keeps a third of its sites, and at least
-# two on each side, free of decap for the routing stage's repairs, the
-# antenna cells and later metal-only fixes
-set decap_kept_share    0.34
+# Keep two sites at each end of every gap between placed cells free, for
+# the buffers that routing's repairs insert and the antenna diodes, which
+# land next to the cells they serve. Keep a tenth of every gap free as
+# well, for later fixes on all layers.
+set decap_kept_share    0.10
 set decap_edge_sites    2
 
 # Plain filler cells take the sites that remain at finish. The decap cells

@@ -180,3 +180,46 @@ check-decap-fault:
 	elif grep -q '^ERROR: .* decap cells are missing from the netlist' $(DECAP_FAULT_OUT)/check.log; then \
 	    echo "check-decap-fault: pass, $$(grep -m1 '^ERROR' $(DECAP_FAULT_OUT)/check.log)"; \
 	else echo "check-decap-fault: FAIL, the check failed without naming the missing cells ($(DECAP_FAULT_OUT)/check.log)"; exit 1; fi
+
+# Supply droop per tile of both levels, a first-order estimate from
+# sign-off's power and static IR drop at the workload. Each level is also
+# estimated with its decap cells left out, which must put a tile over the
+# budget, so that the estimate is seen to respond to missing decap.
+.PHONY: droop
+DROOP_OUT = $(BUILD)/checks/droop
+DROOP_BUDGET_MV := 60
+DROOP_SRAMS := 1024x32 256x32 512x16
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+# Run the estimate ($(1) level, $(2) rail, $(3) more options, $(4) output stem)
+define droop_run
+	@python3 scripts/droop.py --def $(BUILD)/$(1)/6_final.def --spef $(BUILD)/$(1)/6_final_typ.spef \
+	    --latency $(BUILD)/$(1)/reports/final_latency_fast.rpt \
+	    --power $(SIGNOFF_OUT)/$(1)/power/instances.tsv --voltage-map $(SIGNOFF_OUT)/$(1)/ir/$(2).voltage.csv \
+	    --spice $(PDK_LIB)/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+	    --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib \
+	    --liberty $(PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --sram-liberty $(foreach size,$(DROOP_SRAMS),$(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_typ_1p20V_25C.lib) \
+	    --sram-lef $(foreach size,$(DROOP_SRAMS),$(PDK_LIB)/sg13g2_sram/lef/RM_IHPSG13_2P_$(size)_c2_bm_bist.lef) \
+	    --sram-cdl $(foreach size,$(DROOP_SRAMS),$(PDK_LIB)/sg13g2_sram/cdl/RM_IHPSG13_2P_$(size)_c2_bm_bist.cdl) \
+	    --rail $(2) --budget-mv $(DROOP_BUDGET_MV) --tiles $(DROOP_OUT)/$(4).tsv $(3) > $(DROOP_OUT)/$(4).txt
+endef
+
+droop:
+	@mkdir -p $(DROOP_OUT)
+	@status=0; \
+	for run in "upper_bank VDD_SW upper_bank" "txb VDD txb --skip u_upper_bank"; do \
+	    set -- $$run; level=$$1; rail=$$2; stem=$$3; shift 3; \
+	    echo "Estimating the droop of $$level on $$rail"; \
+	    $(MAKE) --no-print-directory droop-run DROOP_LEVEL=$$level DROOP_RAIL=$$rail DROOP_STEM=$$stem DROOP_MORE="$$*" || status=1; \
+	    $(MAKE) --no-print-directory droop-run DROOP_LEVEL=$$level DROOP_RAIL=$$rail DROOP_STEM=$${stem}_without_decap \
+	        DROOP_MORE="$$* --without-decap" || status=1; \
+	    tail -n 3 $(DROOP_OUT)/$$stem.txt; \
+	    if ! grep -q ' [1-9][0-9]* over $(DROOP_BUDGET_MV) mV' $(DROOP_OUT)/$${stem}_without_decap.txt; then \
+	        echo "droop: FAIL, $$level without decap has no tile over the budget"; status=1; \
+	    else echo "without decap: $$(grep '^tiles ' $(DROOP_OUT)/$${stem}_without_decap.txt)"; fi; \
+	done; exit $$status
+
+.PHONY: droop-run
+droop-run:
+	$(call droop_run,$(DROOP_LEVEL),$(DROOP_RAIL),$(DROOP_MORE),$(DROOP_STEM))
