@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed design and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or final layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -47,11 +47,13 @@ SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage1_q($|\$)")
 FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d")
+# Cells that pass their input A on: repeaters, and the delay cells that hold
+# repair and the clock advance add after placement
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d")
+SPARE = re.compile(r"spare_\d+_")
+FILLER = re.compile(r"sg13g2_fill_\d")
+DECAP = re.compile(r"sg13g2_decap_\d")
 
-DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
-                  "TRACKS", "GCELLGRID"}
-REQUIRED_DEF = {"DESIGN", "UNITS", "DIEAREA", "ROW", "COMPONENTS", "PINS", "BLOCKAGES",
-                "SPECIALNETS", "NETS"}
 
 failures = []
 
@@ -156,10 +158,63 @@ def read_netlist_cells(path):
     return counts
 
 
-class Def:
-    """The parts of a DEF file that the checks need. Any other section fails."""
+# DEF grammar
 
-    def __init__(self, path):
+ORIENT = r"(?:N|S|E|W|FN|FS|FE|FW)"
+POINT = r"\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)"
+BOX = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+PLACEMENT = rf"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+({ORIENT})"
+PROPERTY = r"PROPERTY(?:\s+\S+\s+(?:\"[^\"]*\"|\S+))+"
+VIA_NAME = r"[A-Za-z_][^\s()]*"
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+HEADER_STATEMENTS = {
+    "VERSION": r"VERSION\s+\S+",
+    "DIVIDERCHAR": r'DIVIDERCHAR\s+"\S"',
+    "BUSBITCHARS": r'BUSBITCHARS\s+"\S\S"',
+    "DESIGN": r"DESIGN\s+\S+",
+    "TECHNOLOGY": r"TECHNOLOGY\s+\S+",
+    "UNITS": r"UNITS\s+DISTANCE\s+MICRONS\s+\d+",
+    "DIEAREA": rf"DIEAREA(?:\s+{POINT}){{2,}}",
+    "ROW": rf"ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+{ORIENT}\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+\d+\s+\d+"
+           rf"(?:\s+\+\s+{PROPERTY})?",
+    "TRACKS": r"TRACKS\s+[XY]\s+-?\d+\s+DO\s+\d+\s+STEP\s+\d+(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?(?:\s+LAYER(?:\s+\S+)+)?",
+    "GCELLGRID": r"GCELLGRID\s+[XY]\s+-?\d+\s+DO\s+\d+\s+STEP\s+\d+",
+}
+HEADER_STATEMENTS = {keyword: re.compile(pattern) for keyword, pattern in HEADER_STATEMENTS.items()}
+SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "BLOCKAGES",
+            "FILLS", "SPECIALNETS", "NETS", "GROUPS")
+REQUIRED_DEF = {"DESIGN", "UNITS", "DIEAREA", "ROW", "COMPONENTS", "PINS", "BLOCKAGES",
+                "SPECIALNETS", "NETS"}
+# The router writes its vias, and the clock tree its wire rules, into every final layout
+REQUIRED_FINAL_DEF = REQUIRED_DEF | {"VIAS", "NONDEFAULTRULES"}
+
+SHAPES = r"(?:RING|PADRING|BLOCKRING|STRIPE|FOLLOWPIN|IOWIRE|COREWIRE|BLOCKWIRE|BLOCKAGEWIRE|FILLWIRE|FILLWIREOPC|DRCFILL)"
+WIRE = re.compile(
+    rf"(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+))*"
+    rf"(?:\s+(?:{POINT}|MASK\s+\d+|RECT\s+\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)|VIRTUAL\s+{POINT}|{VIA_NAME}(?:\s+{ORIENT})?))+")
+SPECIAL_WIRE = re.compile(
+    rf"(?:SHIELD\s+\S+\s+)?(\S+)\s+\d+(?:\s+SHAPE\s+{SHAPES})?(?:\s+STYLE\s+\d+)?"
+    rf"(?:\s+(?:{POINT}|MASK\s+\d+|{VIA_NAME}(?:\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+\d+\s+\d+)?))+")
+USE = r"USE\s+(?:SIGNAL|POWER|GROUND|CLOCK|TIEOFF|ANALOG|SCAN|RESET)"
+SOURCE = r"SOURCE\s+(?:NETLIST|DIST|USER|TIMING|TEST)"
+
+
+def options(text):
+    """Split the options of a DEF item at each '+'."""
+    text = text.strip()
+    if not text:
+        return []
+    if not text.startswith("+"):
+        return None
+    return [option.strip() for option in re.split(r"(?:^|\s)\+\s", text)[1:]]
+
+
+class Def:
+    """A DEF file, read statement by statement. A statement or section that
+    is not understood, or a missing section, ends the run."""
+
+    def __init__(self, path, required=REQUIRED_DEF):
         self.path = path
         self.units = None
         self.die = None
@@ -167,51 +222,96 @@ class Def:
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.layer_blockages = 0
         self.special = {}
         self.nets = {}
+        self.net_layers = {}
+        self.net_rules = {}
         self.routed_layers = set()
+        self.rules = {}
+        self.vias = set()
+        self.fills = {}
         self.regions = {}
         self.groups = {}
+        self.properties = 0
+        self.sections = {}
         seen = set()
         with open(path) as source:
-            text = source.read()
-        statements = [item.strip() for item in re.split(r";\s*\n", text) if item.strip()]
+            self.text = source.read()
+        statements = [item.strip() for item in re.split(r";\s*\n", self.text) if item.strip()]
         index = 0
         while index < len(statements):
             statement = statements[index]
-            words = statement.split()
-            keyword = words[0]
-            if keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "VIAS", "REGIONS", "GROUPS"):
-                count = int(words[1])
-                body = []
-                index += 1
-                while not statements[index].startswith(f"END {keyword}"):
-                    body.append(statements[index])
+            keyword = statement.split(None, 1)[0]
+            if "END DESIGN" in seen:
+                self.reject("text after END DESIGN", statement)
+            if keyword == "PROPERTYDEFINITIONS":
+                statement = statement[len(keyword):].strip()
+                while not statement.startswith("END PROPERTYDEFINITIONS"):
+                    if not re.fullmatch(r"(?:DESIGN|COMPONENT|NET|SPECIALNET|GROUP|ROW|COMPONENTPIN|REGION|"
+                                        r"NONDEFAULTRULE)\s+\S+\s+(?:INTEGER|REAL|STRING)"
+                                        r"(?:\s+RANGE\s+\S+\s+\S+)?(?:\s+\S+)?", statement):
+                        self.reject("property definition not understood", statement)
+                    self.properties += 1
                     index += 1
                     if index >= len(statements):
-                        sys.exit(f"check_floorplan: {path}: {keyword} does not end")
-                parsed = getattr(self, "_" + keyword.lower())(body)
-                if parsed != count:
-                    sys.exit(f"check_floorplan: {path}: {keyword} says {count} and holds {parsed}")
+                        sys.exit(f"check_floorplan: {path}: PROPERTYDEFINITIONS does not end")
+                    statement = statements[index]
+                seen.add(keyword)
+                remainder = statement[len("END PROPERTYDEFINITIONS"):].strip()
+                if remainder:
+                    statements[index] = remainder
+                    continue
+            elif keyword in SECTIONS:
+                match = re.fullmatch(rf"{keyword}\s+(\d+)", statement)
+                if not match:
+                    self.reject(f"{keyword} has no count", statement)
+                if keyword in seen:
+                    self.reject(f"second {keyword} section", statement)
+                count = int(match.group(1))
+                body = []
+                index += 1
+                while index < len(statements) and not statements[index].startswith(f"END {keyword}"):
+                    body.append(statements[index])
+                    index += 1
+                if index >= len(statements):
+                    sys.exit(f"check_floorplan: {path}: {keyword} does not end")
+                handler = getattr(self, "_" + keyword.lower())
+                for item in body:
+                    if not item.startswith("-"):
+                        self.reject(f"{keyword} item does not begin with '-'", item)
+                    handler(item)
+                if len(body) != count:
+                    sys.exit(f"check_floorplan: {path}: {keyword} says {count} and holds {len(body)}")
+                self.sections[keyword] = count
                 seen.add(keyword)
                 # the END line can share a statement with the following one
                 remainder = statements[index][len(f"END {keyword}"):].strip()
                 if remainder:
                     statements[index] = remainder
                     continue
-            elif keyword == "END" and words[1:] == ["DESIGN"]:
+            elif statement == "END DESIGN":
                 seen.add("END DESIGN")
-            elif keyword in DEF_STATEMENTS:
-                self._statement(keyword, words)
+            elif keyword in HEADER_STATEMENTS:
+                if not HEADER_STATEMENTS[keyword].fullmatch(statement):
+                    self.reject(f"{keyword} not understood", statement)
+                self._statement(keyword, statement.split())
                 seen.add(keyword)
             else:
-                sys.exit(f"check_floorplan: {path}: section {keyword} is not understood")
+                self.reject(f"section {keyword} is not understood", statement)
             index += 1
-        missing = REQUIRED_DEF - seen
-        if missing or "END DESIGN" not in seen:
-            sys.exit(f"check_floorplan: {path}: missing {', '.join(sorted(missing)) or 'END DESIGN'}")
+        missing = (required - seen) | ({"END DESIGN"} - seen)
+        if missing:
+            sys.exit(f"check_floorplan: {path}: missing {', '.join(sorted(missing))}")
         self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
                      max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+        del self.text
+
+    def reject(self, reason, statement):
+        position = self.text.find(statement)
+        line = self.text.count("\n", 0, position) + 1 if position >= 0 else "?"
+        first = statement.splitlines()[0][:100]
+        sys.exit(f"check_floorplan: {self.path}:{line}: {reason}: {first}")
 
     def um(self, value):
         return float(value) / self.units
@@ -231,93 +331,180 @@ class Def:
             step_x, step_y = self.um(words[11]), self.um(words[12])
             self.rows.append((x, y, x + count_x * step_x, y + max(count_y, 1) * 3.78))
 
-    def _regions(self, body):
-        for item in body:
-            match = re.match(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
-            if not match:
-                sys.exit(f"check_floorplan: {self.path}: region not understood: {item[:80]}")
-            self.regions[match.group(1)] = tuple(self.um(v) for v in match.groups()[1:])
-        return len(body)
+    def _vias(self, item):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        via_options = options(match.group(2))
+        if not via_options:
+            self.reject("via not understood", item)
+        for option in via_options:
+            if not re.fullmatch(rf"VIARULE\s+\S+|CUTSIZE\s+\d+\s+\d+|LAYERS\s+\S+\s+\S+\s+\S+|CUTSPACING\s+\d+\s+\d+|"
+                                rf"ENCLOSURE(?:\s+\d+){{4}}|ROWCOL\s+\d+\s+\d+|ORIGIN\s+-?\d+\s+-?\d+|"
+                                rf"OFFSET(?:\s+-?\d+){{4}}|PATTERN\s+\S+|RECT\s+\S+\s+{BOX}|"
+                                rf"POLYGON\s+\S+(?:\s+{POINT}){{3,}}", option):
+                self.reject("via not understood", item)
+        self.vias.add(match.group(1))
 
-    def _groups(self, body):
-        for item in body:
-            words = item.split()
-            members = []
-            for word in words[2:]:
-                if word == "+":
-                    break
-                members.append(word)
-            self.groups[words[1]] = members
-        return len(body)
+    def _nondefaultrules(self, item):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        rule_options = options(match.group(2))
+        if not rule_options:
+            self.reject("non-default rule not understood", item)
+        layers = {}
+        for option in rule_options:
+            layer = re.fullmatch(r"LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+DIAGWIDTH\s+\d+)?(?:\s+SPACING\s+(\d+))?"
+                                 r"(?:\s+WIREEXT\s+\d+)?", option)
+            if layer:
+                layers[layer.group(1)] = (self.um(layer.group(2)),
+                                          self.um(layer.group(3)) if layer.group(3) else None)
+            elif not re.fullmatch(rf"HARDSPACING|VIA\s+\S+|VIARULE\s+\S+|MINCUTS\s+\S+\s+\d+|{PROPERTY}", option):
+                self.reject("non-default rule not understood", item)
+        self.rules[match.group(1)] = layers
 
-    def _vias(self, body):
-        return len([item for item in body if item.startswith("-")])
+    def _regions(self, item):
+        match = re.fullmatch(rf"-\s+(\S+)((?:\s+{BOX})+)(?:\s+\+\s+TYPE\s+(?:FENCE|GUIDE))?(?:\s+\+\s+{PROPERTY})?",
+                             item)
+        if not match:
+            self.reject("region not understood", item)
+        numbers = re.findall(r"-?\d+", match.group(2))
+        self.regions[match.group(1)] = tuple(self.um(v) for v in numbers[:4])
 
-    def _components(self, body):
-        for item in body:
-            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
-            if not match:
-                sys.exit(f"check_floorplan: {self.path}: component not understood: {item[:80]}")
-            name, master, rest = match.groups()
-            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
-            self.components[name] = {
-                "master": master,
-                "status": place.group(1) if place else "UNPLACED",
-                "origin": (self.um(place.group(2)), self.um(place.group(3))) if place else None,
-                "orient": place.group(4) if place else None,
-            }
-        return len(body)
+    def _groups(self, item):
+        match = re.fullmatch(r"-\s+(\S+)((?:\s+[^\s+]\S*)*)(.*)", item, re.S)
+        group_options = options(match.group(3)) if match else None
+        if group_options is None or not all(
+                re.fullmatch(rf"REGION\s+\S+|SOFT(?:\s+(?:MAXX|MAXY|MAXHALFPERIMETER)\s+\d+)*|{PROPERTY}", option)
+                for option in group_options):
+            self.reject("group not understood", item)
+        self.groups[match.group(1)] = match.group(2).split()
 
-    def _pins(self, body):
-        for item in body:
-            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
-            if not match:
-                sys.exit(f"check_floorplan: {self.path}: pin not understood: {item[:80]}")
-            name, net, rest = match.groups()
-            use = re.search(r"\+\s+USE\s+(\S+)", rest)
-            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", rest)
-            shapes = []
-            for port in re.split(r"\+\s+PORT", rest)[1:] or [rest]:
-                place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
-                dx, dy = (self.um(place.group(2)), self.um(place.group(3))) if place else (0.0, 0.0)
-                orient = place.group(4) if place else "N"
-                for layer, x0, y0, x1, y1 in re.findall(
-                        r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
-                    box = [self.um(v) for v in (x0, y0, x1, y1)]
-                    box = rotate_box(box, orient)
-                    shapes.append((layer, (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)))
-            if not shapes:
-                sys.exit(f"check_floorplan: {self.path}: pin {name} has no shape")
-            self.pins[name] = {"net": net, "use": use.group(1) if use else "SIGNAL", "shapes": shapes,
-                               "direction": direction.group(1) if direction else None}
-        return len(body)
+    def _components(self, item):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        component_options = options(match.group(3)) if match else None
+        if component_options is None:
+            self.reject("component not understood", item)
+        name, master = match.group(1), match.group(2)
+        component = {"master": master, "status": "UNPLACED", "origin": None, "orient": None, "source": None}
+        for option in component_options:
+            place = re.fullmatch(PLACEMENT, option)
+            if place:
+                component.update(status=place.group(1), origin=(self.um(place.group(2)), self.um(place.group(3))),
+                                 orient=place.group(4))
+            elif re.fullmatch(SOURCE, option):
+                component["source"] = option.split()[1]
+            elif not re.fullmatch(rf"UNPLACED|WEIGHT\s+\d+|REGION\s+\S+|EEQMASTER\s+\S+|"
+                                  rf"HALO(?:\s+SOFT)?(?:\s+\d+){{4}}|ROUTEHALO\s+\d+\s+\S+\s+\S+|{PROPERTY}", option):
+                self.reject("component not understood", item)
+        self.components[name] = component
 
-    def _blockages(self, body):
-        for item in body:
-            if not item.startswith("- PLACEMENT"):
-                continue
-            numbers = [self.um(v) for v in re.findall(r"-?\d+", item)]
-            self.blockages.append(tuple(numbers[:4]))
-        return len(body)
+    def _pins(self, item):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        pin_options = options(match.group(2))
+        if not pin_options or not re.fullmatch(r"NET\s+\S+", pin_options[0]):
+            self.reject("pin not understood", item)
+        name = match.group(1)
+        pin = {"net": pin_options[0].split()[1], "use": "SIGNAL", "direction": None, "shapes": []}
+        ports = [{"boxes": [], "place": None}]
+        for option in pin_options[1:]:
+            layer = re.fullmatch(rf"LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+(?:SPACING|DESIGNRULEWIDTH)\s+\d+)?\s+{BOX}",
+                                 option)
+            place = re.fullmatch(PLACEMENT, option)
+            if option == "PORT":
+                if ports[-1]["boxes"] or ports[-1]["place"]:
+                    ports.append({"boxes": [], "place": None})
+            elif layer:
+                ports[-1]["boxes"].append((layer.group(1), [self.um(v) for v in layer.groups()[1:]]))
+            elif place:
+                ports[-1]["place"] = place
+            elif re.fullmatch(r"DIRECTION\s+(?:INPUT|OUTPUT|INOUT|FEEDTHRU)", option):
+                pin["direction"] = option.split()[1]
+            elif re.fullmatch(USE, option):
+                pin["use"] = option.split()[1]
+            elif not re.fullmatch(rf"SPECIAL|NETEXPR\s+\"[^\"]*\"|(?:SUPPLY|GROUND)SENSITIVITY\s+\S+|"
+                                  rf"ANTENNA\w+\s+\S+(?:\s+LAYER\s+\S+)?|{PROPERTY}", option):
+                self.reject("pin not understood", item)
+        for port in ports:
+            place = port["place"]
+            dx, dy = (self.um(place.group(2)), self.um(place.group(3))) if place else (0.0, 0.0)
+            orient = place.group(4) if place else "N"
+            for layer, box in port["boxes"]:
+                box = rotate_box(box, orient)
+                pin["shapes"].append((layer, (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)))
+        if not pin["shapes"]:
+            self.reject(f"pin {name} has no shape", item)
+        self.pins[name] = pin
 
-    def _specialnets(self, body):
-        for item in body:
-            match = re.match(r"-\s+(\S+)(.*)", item, re.S)
-            name, rest = match.groups()
-            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+", rest))
-            self.special[name] = layers
-        return len(body)
+    def _blockages(self, item):
+        placement = re.fullmatch(rf"-\s+PLACEMENT((?:\s+\+\s+(?:SOFT|PARTIAL\s+[\d.]+|COMPONENT\s+\S+|PUSHDOWN))*)"
+                                 rf"((?:\s+RECT\s+{BOX})+)", item)
+        layer = re.fullmatch(rf"-\s+LAYER\s+\S+(?:\s+\+\s+(?:SLOTS|FILLS|PUSHDOWN|EXCEPTPGNET|COMPONENT\s+\S+|"
+                             rf"SPACING\s+\d+|DESIGNRULEWIDTH\s+\d+|MASK\s+\d+))*"
+                             rf"(?:\s+(?:RECT\s+{BOX}|POLYGON(?:\s+{POINT}){{3,}}))+", item)
+        if placement:
+            numbers = [self.um(v) for v in re.findall(r"-?\d+", placement.group(2))]
+            for start in range(0, len(numbers), 4):
+                self.blockages.append(tuple(numbers[start:start + 4]))
+        elif layer:
+            self.layer_blockages += 1
+        else:
+            self.reject("blockage not understood", item)
 
-    def _nets(self, body):
-        for item in body:
-            match = re.match(r"-\s+(\S+)(.*)", item, re.S)
-            if not match:
-                sys.exit(f"check_floorplan: {self.path}: net not understood: {item[:80]}")
-            name, rest = match.groups()
-            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
-            self.nets[name] = connections
-            self.routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
-        return len(body)
+    def _fills(self, item):
+        match = re.fullmatch(rf"-\s+LAYER\s+(\S+)(?:\s+\+\s+MASK\s+\d+)?(?:\s+\+\s+OPC)?"
+                             rf"((?:\s+(?:RECT\s+{BOX}|POLYGON(?:\s+{POINT}){{3,}}))+)", item)
+        via = re.fullmatch(rf"-\s+VIA\s+(\S+)(?:\s+\+\s+MASK\s+\d+)?(?:\s+\+\s+OPC)?((?:\s+{POINT})+)", item)
+        if match:
+            shapes = len(re.findall(r"RECT|POLYGON", match.group(2)))
+            self.fills[match.group(1)] = self.fills.get(match.group(1), 0) + shapes
+        elif via:
+            self.fills[via.group(1)] = self.fills.get(via.group(1), 0) + len(re.findall(r"\(", via.group(2)))
+        else:
+            self.reject("fill not understood", item)
+
+    def _specialnets(self, item):
+        match = re.match(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)(.*)", item, re.S)
+        # Take each wire's shape and mask into its wire, which the options split at '+'
+        rest = re.sub(r"\+\s+(SHAPE|MASK)\s", r"\1 ", match.group(3))
+        net_options = options(rest)
+        if net_options is None:
+            self.reject("special net not understood", item)
+        layers = set()
+        for option in net_options:
+            keyword = option.split(None, 1)[0]
+            if keyword in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                for wire in re.split(r"\s+NEW\s+", option[len(keyword):].strip()):
+                    wire_match = SPECIAL_WIRE.fullmatch(wire)
+                    if not wire_match:
+                        self.reject(f"wire of special net {match.group(1)} not understood ({wire[:60]})", item)
+                    layers.add(wire_match.group(1))
+            elif not re.fullmatch(rf"{USE}|{SOURCE}|WEIGHT\s+\d+|VOLTAGE\s+\d+|ORIGINAL\s+\S+|FIXEDBUMP|"
+                                  rf"PATTERN\s+\S+|ESTCAP\s+\S+|RECT\s+\S+\s+{BOX}|POLYGON\s+\S+(?:\s+{POINT}){{3,}}|"
+                                  rf"VIA\s+\S+(?:\s+{ORIENT})?(?:\s+{POINT})+|{PROPERTY}", option):
+                self.reject("special net not understood", item)
+        self.special[match.group(1)] = layers
+
+    def _nets(self, item):
+        match = re.match(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)(.*)", item, re.S)
+        net_options = options(match.group(3))
+        if net_options is None:
+            self.reject("net not understood", item)
+        name = match.group(1)
+        layers = set()
+        for option in net_options:
+            keyword = option.split(None, 1)[0]
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                for wire in re.split(r"\s+NEW\s+", option[len(keyword):].strip()):
+                    wire_match = WIRE.fullmatch(wire)
+                    if not wire_match:
+                        self.reject(f"wire of net {name} not understood ({wire[:60]})", item)
+                    layers.add(wire_match.group(1))
+            elif keyword == "NONDEFAULTRULE" and re.fullmatch(r"NONDEFAULTRULE\s+\S+", option):
+                self.net_rules[name] = option.split()[1]
+            elif not re.fullmatch(rf"{USE}|{SOURCE}|WEIGHT\s+\d+|FIXEDBUMP|PATTERN\s+\S+|ESTCAP\s+\S+|"
+                                  rf"XTALK\s+\d+|FREQUENCY\s+\S+|ORIGINAL\s+\S+|{PROPERTY}", option):
+                self.reject("net not understood", item)
+        self.nets[name] = CONNECTION.findall(match.group(2))
+        self.net_layers[name] = layers
+        self.routed_layers.update(layers)
 
 
 def rotate_box(box, orient):
@@ -661,7 +848,7 @@ class Netlist:
 
 
 def clock_pass(master, pin):
-    if re.match(r"sg13g2_(buf|inv)_", master):
+    if REPEATER.match(master):
         return "A"
     if CLOCK_GATE.match(master) and pin == "GCLK":
         return "CLK"
@@ -669,7 +856,7 @@ def clock_pass(master, pin):
 
 
 def buffer_pass(master, pin):
-    return "A" if re.match(r"sg13g2_(buf|inv)_", master) else None
+    return "A" if REPEATER.match(master) else None
 
 
 def enable_source(netlist, net):
@@ -682,7 +869,7 @@ def enable_source(netlist, net):
         if driver[0] == "PIN":
             return driver[1] if inversions % 2 == 0 else None
         master = netlist.master(driver[0])
-        if not re.match(r"sg13g2_(buf|inv)_", master):
+        if not REPEATER.match(master):
             return None
         inversions += master.startswith("sg13g2_inv_")
         net = netlist.pin_net.get((driver[0], "A"))
@@ -690,27 +877,33 @@ def enable_source(netlist, net):
 
 
 def next_on_chain(netlist, net, after_partition):
-    """The scan inputs, partition scan input or ports that a net reaches through buffers."""
+    """The scan inputs, partition scan input or ports that a net reaches through
+    repeaters. Timing repair can move a scan input behind a pair of inverters,
+    so inverters count, and only an even number of them reaches a scan input."""
     found = []
-    pending = [net]
+    pending = [(net, False)]
     seen = set()
     while pending:
-        current = pending.pop()
-        if current in seen or current is None:
+        current, inverted = pending.pop()
+        if (current, inverted) in seen or current is None:
             continue
-        seen.add(current)
+        seen.add((current, inverted))
         for component, pin in netlist.loads.get(current, []):
             if component == "PIN":
-                if pin.startswith("scan_out"):
+                if pin.startswith("scan_out") and not inverted:
                     found.append((component, pin))
                 continue
             master = netlist.master(component)
             if SCAN_FLOP.match(master) and pin == "SCD":
-                found.append((component, pin))
+                if not inverted:
+                    found.append((component, pin))
             elif master == PARTITION and pin == "scan_in":
-                found.append((component, pin))
-            elif re.match(r"sg13g2_buf_", master) or (after_partition and re.match(r"sg13g2_and2_", master)):
-                pending.append(netlist.pin_net.get((component, "X")))
+                if not inverted:
+                    found.append((component, pin))
+            elif master.startswith("sg13g2_inv_"):
+                pending.append((netlist.pin_net.get((component, "Y")), not inverted))
+            elif REPEATER.match(master) or (after_partition and re.match(r"sg13g2_and2_", master)):
+                pending.append((netlist.pin_net.get((component, "X")), inverted))
     return found
 
 
@@ -719,8 +912,10 @@ def trace_chains(design, macros, level):
     netlist = Netlist(design, macros)
     scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c["master"])}
     plain_flops = [name for name, c in design.components.items()
-                   if FLOP.match(c["master"]) and name not in scan_flops]
-    check(not plain_flops, f"{level}: every flop is a scan flop ({len(plain_flops)} plain)")
+                   if FLOP.match(c["master"]) and name not in scan_flops and not SPARE.match(name)]
+    spare_flops = [name for name, c in design.components.items() if FLOP.match(c["master"]) and SPARE.match(name)]
+    check(not plain_flops, f"{level}: every flop is a scan flop ({len(plain_flops)} plain, "
+                           f"{len(spare_flops)} spare flops aside)")
     if level == "txb":
         inputs = sorted((name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)),
                         key=lambda name: int(re.search(r"\d+", name).group()))
@@ -789,15 +984,40 @@ def trace_chains(design, macros, level):
         check(not free, f"{level}: clock gates take a test enable ({len(free)} of {len(gates)} do not)")
 
 
+def check_final(design, level):
+    """What a routed and filled layout holds beyond the placed one."""
+    print(f"Final layout of {level}")
+    masters = [component["master"] for component in design.components.values()]
+    fillers = sum(1 for master in masters if FILLER.match(master))
+    decaps = sum(1 for master in masters if DECAP.match(master))
+    check(fillers > 0, f"{level}: {fillers} filler cells")
+    check(decaps > 0, f"{level}: {decaps} decap cells")
+    unplaced = [name for name, component in design.components.items() if component["origin"] is None]
+    check(not unplaced, f"{level}: every cell is placed ({len(unplaced)} unplaced)")
+    unrouted = [name for name, connections in design.nets.items()
+                if len(connections) > 1 and not design.net_layers[name]]
+    check(not unrouted, f"{level}: every net with two or more pins is routed "
+                        f"({len(unrouted)} not{', first ' + unrouted[0] if unrouted else ''})")
+    unknown = sorted({rule for rule in design.net_rules.values() if rule not in design.rules})
+    check(not unknown, f"{level}: {len(design.net_rules)} nets on {len(design.rules)} non-default rules, "
+                       f"all defined ({', '.join(unknown) or 'none missing'})")
+    special = sorted(set().union(*design.special.values()))
+    check(special, f"{level}: supply nets {', '.join(sorted(design.special))} routed on {', '.join(special)}")
+    if design.fills:
+        print(f"      fill shapes by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(design.fills.items())))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--partition-lef", required=True)
-    parser.add_argument("--top", required=True, help="placed DEF of txb")
+    parser.add_argument("--top", required=True, help="placed or final DEF of txb")
     parser.add_argument("--top-netlist", required=True, help="synthesized netlist of txb")
-    parser.add_argument("--partition", required=True, help="placed DEF of upper_bank")
+    parser.add_argument("--partition", required=True, help="placed or final DEF of upper_bank")
     parser.add_argument("--partition-netlist", required=True, help="synthesized netlist of upper_bank")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEFs are final layouts, routed and filled")
     args = parser.parse_args()
 
     for path in [args.settings, args.partition_lef, args.top, args.top_netlist, args.partition,
@@ -809,8 +1029,9 @@ def main():
     settings = read_settings(args.settings)
     macros = read_lef(args.lef + [args.partition_lef])
     print(f"Reading {args.top} and {args.partition}")
-    top = Def(args.top)
-    partition = Def(args.partition)
+    required = REQUIRED_FINAL_DEF if args.final else REQUIRED_DEF
+    top = Def(args.top, required)
+    partition = Def(args.partition, required)
     netlists = [read_netlist_cells(args.top_netlist), read_netlist_cells(args.partition_netlist)]
 
     halo_pin = float(settings["halo_pin_edge"])
@@ -833,6 +1054,9 @@ def main():
     check_layers(partition, "upper_bank")
     trace_chains(top, macros, "txb")
     trace_chains(partition, macros, "upper_bank")
+    if args.final:
+        check_final(top, "txb")
+        check_final(partition, "upper_bank")
 
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed")
