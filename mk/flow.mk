@@ -2,7 +2,8 @@
 
 .PHONY: synth-upper floorplan-upper place-upper spares-upper abstract-upper \
         synth floorplan scan pdn global-place place spares ci-flow \
-        equivalence equivalence-upper check-floorplan check-floorplan-fail picture FORCE
+        equivalence equivalence-upper check-floorplan check-floorplan-fail \
+        check-floorplan-final check-floorplan-final-fail picture FORCE
 
 # Remove a stage's result when its recipe fails, so that make never takes
 # it for done
@@ -233,6 +234,49 @@ check-floorplan-fail:
 	else \
 	    echo "check_floorplan failed on the bad case, as it must"; \
 	fi
+
+# Floorplan and scan targets on the final layouts
+
+FLOORPLAN_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+FLOORPLAN_FINAL_INPUTS = $(TOP)/6_final.def $(UPPER)/6_final.def $(TOP)/synth/txb.v $(UPPER)/synth/upper_bank.v \
+    $(UPPER)/views/upper_bank.lef
+FLOORPLAN_FINAL_OUT = $(BUILD)/checks/floorplan_final
+
+# $(1) final DEF of upper_bank
+define check_floorplan_final
+	$(PIN) python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FLOORPLAN_LEFS) \
+	    --partition-lef $(UPPER)/views/upper_bank.lef \
+	    --top $(TOP)/6_final.def --top-netlist $(TOP)/synth/txb.v \
+	    --partition $(1) --partition-netlist $(UPPER)/synth/upper_bank.v
+endef
+
+check-floorplan-final:
+	@for file in $(FLOORPLAN_FINAL_INPUTS); do \
+	    if [ ! -s $$file ]; then echo "$$file is missing, so check-floorplan-final cannot run"; exit 1; fi; done
+	$(call check_floorplan_final,$(UPPER)/6_final.def)
+
+# Copies of the partition's final layout, each with one fault and the
+# message that the check must stop or fail with
+FLOORPLAN_FINAL_FAULTS := rule no_rules fills keepout
+FLOORPLAN_FINAL_MESSAGE_rule := non-default rule not understood: - CTS_NDR_0
+FLOORPLAN_FINAL_MESSAGE_no_rules := missing NONDEFAULTRULES
+FLOORPLAN_FINAL_MESSAGE_fills := fill not understood: - LAYER Metal2 RECT ( 1000 1000 )
+FLOORPLAN_FINAL_MESSAGE_keepout := FAIL  no cell in a macro keep-out (1 found)
+
+check-floorplan-final-fail:
+	@for file in $(FLOORPLAN_FINAL_INPUTS); do \
+	    if [ ! -s $$file ]; then echo "$$file is missing, so check-floorplan-final-fail cannot run"; exit 1; fi; done
+	@mkdir -p $(FLOORPLAN_FINAL_OUT)
+	@$(foreach fault,$(FLOORPLAN_FINAL_FAULTS), \
+	    sed -f tests/cases/floorplan_final_$(fault).sed $(UPPER)/6_final.def > $(FLOORPLAN_FINAL_OUT)/$(fault).def; \
+	    if cmp -s $(UPPER)/6_final.def $(FLOORPLAN_FINAL_OUT)/$(fault).def; then \
+	        echo "floorplan_final_$(fault).sed changes nothing"; exit 1; fi; \
+	    echo "Running check_floorplan on floorplan_final_$(fault), which must fail"; \
+	    if $(call check_floorplan_final,$(FLOORPLAN_FINAL_OUT)/$(fault).def) > $(FLOORPLAN_FINAL_OUT)/$(fault).log 2>&1; then \
+	        echo "  check_floorplan passed it"; exit 1; \
+	    elif ! grep -qF '$(FLOORPLAN_FINAL_MESSAGE_$(fault))' $(FLOORPLAN_FINAL_OUT)/$(fault).log; then \
+	        echo "  check_floorplan failed, but not on the fault ($(FLOORPLAN_FINAL_OUT)/$(fault).log)"; exit 1; fi; \
+	    echo "  fails as it must: $$(grep -m1 -F '$(FLOORPLAN_FINAL_MESSAGE_$(fault))' $(FLOORPLAN_FINAL_OUT)/$(fault).log)";) true
 
 # Layout picture of each level from its placed DEF
 
