@@ -180,3 +180,26 @@ check-decap-fault:
 	elif grep -q '^ERROR: .* decap cells are missing from the netlist' $(DECAP_FAULT_OUT)/check.log; then \
 	    echo "check-decap-fault: pass, $$(grep -m1 '^ERROR' $(DECAP_FAULT_OUT)/check.log)"; \
 	else echo "check-decap-fault: FAIL, the check failed without naming the missing cells ($(DECAP_FAULT_OUT)/check.log)"; exit 1; fi
+
+# Metal1 space and notch (M1.b) of each decap cell abutted to every cell of
+# the kit's library, on both sides and in both orientations of each
+.PHONY: check-decap-abutment check-decap-abutment-fault
+CELL_GDS := $(PDK_LIB)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+DECAP_ABUTMENT_OUT = $(BUILD)/checks/decap_abutment
+
+check-decap-abutment:
+	@mkdir -p $(DECAP_ABUTMENT_OUT)
+	@$(PIN) $(PYTHON_EXE) scripts/decap_abutment.py --gds $(CELL_GDS) 2>&1 | tee $(DECAP_ABUTMENT_OUT)/library.log; \
+	exit $${PIPESTATUS[0]}
+
+# Draw a library whose decap cells come within 0.12 um of a cell's Metal1,
+# which the check must fail
+check-decap-abutment-fault:
+	@mkdir -p $(DECAP_ABUTMENT_OUT)
+	@echo "Running decap_abutment on a planted pair 0.12 um apart, which must fail"
+	@if $(PIN) $(PYTHON_EXE) scripts/decap_abutment.py --plant $(DECAP_ABUTMENT_OUT)/planted.gds \
+	    > $(DECAP_ABUTMENT_OUT)/planted.log 2>&1; then \
+	    echo "check-decap-abutment-fault: FAIL, the check passed the planted pair"; exit 1; \
+	elif grep -q '^FAIL  sg13g2_decap_4 east of planted_cell (N/N): 1 M1.b markers' $(DECAP_ABUTMENT_OUT)/planted.log; then \
+	    echo "check-decap-abutment-fault: pass, $$(grep -m1 '^FAIL' $(DECAP_ABUTMENT_OUT)/planted.log)"; \
+	else echo "check-decap-abutment-fault: FAIL, the check failed without naming the pair ($(DECAP_ABUTMENT_OUT)/planted.log)"; exit 1; fi
