@@ -11,7 +11,21 @@ The first run placed the decap cells before routing, so that the router routed a
     Executing rule M1.b
     PASS  drc          3 of 3 items passed, 302 s
 
-To find the marker that the note foresaw, a second run inserted the decap cells the way the note assumed, after detailed routing as part of the fill (``set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}`` in a copy of main's flow). That put 6,220 sg13g2_decap_8 and 342 sg13g2_decap_4 into the partition, each abutting logic cells on both sides and lying under the routed wires. DRC with density again found no marker (3 of 3 items, 297 s). A KLayout script outside the project then abutted both decap cells on each side of every cell of the kit's GDS, in both orientations, and measured Metal1 space and notch against 0.18 um. No pair came closer than the cells alone.
+To find the marker that the note foresaw, a second run inserted the decap cells the way the note assumed, after detailed routing as part of the fill (``set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}`` in a copy of main's flow). That put 6,220 sg13g2_decap_8 and 342 sg13g2_decap_4 into the partition, each abutting logic cells on both sides and lying under the routed wires. DRC with density again found no marker (3 of 3 items, 297 s).
+
+``make check-decap-abutment`` then abuts both decap cells on each side of every cell of the kit's standard-cell GDS, with the cell and the decap cell each in both orientations of a row (N and FN). In each pair it merges Metal1 (8/0) and measures space and notch as rule M1.b does, against 0.18 um, and it counts only the markers that neither cell has alone. The target runs ``scripts/decap_abutment.py --gds $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds`` in 6 s and ends with::
+
+    pairs measured: 1344 (84 cells x 2 decap cells x 2 sides x 4 orientations)
+    closest Metal1 space or notch inside one cell: 0.180 um (sg13g2_a21o_1)
+    closest Metal1 across an abutment: 0.213 um (sg13g2_decap_4 east of sg13g2_and2_1 (FN/N))
+    M1.b markers that only the pairs have (space or notch under 0.18 um): 0 pairs
+    decap_abutment: PASS
+
+No pair came closer than the cells alone. The check fails on a library that it draws itself, with Metal1 of a cell and of both decap cells 0.12 um apart across the abutment (``make check-decap-abutment-fault``)::
+
+    check-decap-abutment-fault: pass, FAIL  sg13g2_decap_4 east of planted_cell (N/N): 1 M1.b markers, first at (0.899,0.599;1.021,1.401) um
+
+It measures neighbours in the same row only, and neither Metal1 pins (8/2) nor the wide-metal space of rule M1.e.
 
 At the top, the DRC of the first run was stopped after four minutes, because the spare-cell fix below changed the layout. The final top, with 14,852 decap cells, has no marker either (3 of 3 items, 2,020 s), rule M1.b included.
 
