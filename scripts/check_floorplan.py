@@ -144,6 +144,18 @@ def read_lef(paths):
     return macros
 
 
+def read_lef_vias(paths):
+    """Names of the vias that LEF files define."""
+    vias = set()
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                match = re.match(r"\s*VIA\s+(\S+)(?:\s+DEFAULT)?\s*$", line, re.I)
+                if match:
+                    vias.add(match.group(1))
+    return vias
+
+
 def read_netlist_cells(path):
     """Count cell instances of a flat gate netlist by master."""
     counts = {}
@@ -191,11 +203,12 @@ REQUIRED_FINAL_DEF = REQUIRED_DEF | {"VIAS", "NONDEFAULTRULES"}
 
 SHAPES = r"(?:RING|PADRING|BLOCKRING|STRIPE|FOLLOWPIN|IOWIRE|COREWIRE|BLOCKWIRE|BLOCKAGEWIRE|FILLWIRE|FILLWIREOPC|DRCFILL)"
 WIRE = re.compile(
-    rf"(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+))*"
-    rf"(?:\s+(?:{POINT}|MASK\s+\d+|RECT\s+\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)|VIRTUAL\s+{POINT}|{VIA_NAME}(?:\s+{ORIENT})?))+")
+    rf"(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+))*\s+{POINT}"
+    rf"(?:\s+(?:{POINT}|MASK\s+\d+|RECT\s+\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)|VIRTUAL\s+{POINT}|{VIA_NAME}(?:\s+{ORIENT})?))*")
 SPECIAL_WIRE = re.compile(
-    rf"(?:SHIELD\s+\S+\s+)?(\S+)\s+\d+(?:\s+SHAPE\s+{SHAPES})?(?:\s+STYLE\s+\d+)?"
-    rf"(?:\s+(?:{POINT}|MASK\s+\d+|{VIA_NAME}(?:\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+\d+\s+\d+)?))+")
+    rf"(?:SHIELD\s+\S+\s+)?(\S+)\s+\d+(?:\s+SHAPE\s+{SHAPES})?(?:\s+STYLE\s+\d+)?\s+{POINT}"
+    rf"(?:\s+(?:{POINT}|MASK\s+\d+|{VIA_NAME}(?:\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+\d+\s+\d+)?))*")
+WIRE_KEYWORDS = {"RECT", "MASK", "VIRTUAL"}
 USE = r"USE\s+(?:SIGNAL|POWER|GROUND|CLOCK|TIEOFF|ANALOG|SCAN|RESET)"
 SOURCE = r"SOURCE\s+(?:NETLIST|DIST|USER|TIMING|TEST)"
 
@@ -230,6 +243,7 @@ class Def:
         self.routed_layers = set()
         self.rules = {}
         self.vias = set()
+        self.via_uses = set()
         self.fills = {}
         self.regions = {}
         self.groups = {}
@@ -292,6 +306,8 @@ class Def:
                     continue
             elif statement == "END DESIGN":
                 seen.add("END DESIGN")
+            elif statement.startswith("END DESIGN"):
+                self.reject("text after END DESIGN", statement[len("END DESIGN"):].strip())
             elif keyword in HEADER_STATEMENTS:
                 if not HEADER_STATEMENTS[keyword].fullmatch(statement):
                     self.reject(f"{keyword} not understood", statement)
@@ -315,6 +331,9 @@ class Def:
 
     def um(self, value):
         return float(value) / self.units
+
+    def use_vias(self, wire):
+        self.via_uses.update(name for name in re.findall(rf"\)\s+({VIA_NAME})", wire) if name not in WIRE_KEYWORDS)
 
     def _statement(self, keyword, words):
         if keyword == "UNITS":
@@ -476,6 +495,7 @@ class Def:
                     if not wire_match:
                         self.reject(f"wire of special net {match.group(1)} not understood ({wire[:60]})", item)
                     layers.add(wire_match.group(1))
+                    self.use_vias(wire)
             elif not re.fullmatch(rf"{USE}|{SOURCE}|WEIGHT\s+\d+|VOLTAGE\s+\d+|ORIGINAL\s+\S+|FIXEDBUMP|"
                                   rf"PATTERN\s+\S+|ESTCAP\s+\S+|RECT\s+\S+\s+{BOX}|POLYGON\s+\S+(?:\s+{POINT}){{3,}}|"
                                   rf"VIA\s+\S+(?:\s+{ORIENT})?(?:\s+{POINT})+|{PROPERTY}", option):
@@ -497,6 +517,7 @@ class Def:
                     if not wire_match:
                         self.reject(f"wire of net {name} not understood ({wire[:60]})", item)
                     layers.add(wire_match.group(1))
+                    self.use_vias(wire)
             elif keyword == "NONDEFAULTRULE" and re.fullmatch(r"NONDEFAULTRULE\s+\S+", option):
                 self.net_rules[name] = option.split()[1]
             elif not re.fullmatch(rf"{USE}|{SOURCE}|WEIGHT\s+\d+|FIXEDBUMP|PATTERN\s+\S+|ESTCAP\s+\S+|"
@@ -800,6 +821,17 @@ def check_partition_pins(design, lef):
                 fail(f"signal pin {name} on {sorted(pin['layers'])}")
 
 
+def check_masters(design, level, macros):
+    unknown = sorted({c["master"] for c in design.components.values() if c["master"] not in macros})
+    return check(not unknown, f"{level}: every cell's master has a LEF ({', '.join(unknown[:4]) or 'none missing'})")
+
+
+def check_vias(design, level, lef_vias):
+    unknown = sorted(design.via_uses - design.vias - lef_vias)
+    check(not unknown, f"{level}: the wires use {len(design.via_uses)} vias, each defined in the DEF or LEF "
+                       f"({', '.join(unknown[:4]) or 'none undefined'})")
+
+
 def check_layers(design, level):
     above = sorted(design.routed_layers - set(SIGNAL_LAYERS))
     check(not above, f"{level}: signal wires only on Metal1 to Metal5 ({', '.join(above) or 'none above'})")
@@ -1034,6 +1066,10 @@ def main():
     partition = Def(args.partition, required)
     netlists = [read_netlist_cells(args.top_netlist), read_netlist_cells(args.partition_netlist)]
 
+    # Stop on a cell without LEF, whose size and pins every later check needs
+    if not (check_masters(top, "txb", macros) & check_masters(partition, "upper_bank", macros)):
+        sys.exit(f"check_floorplan: {len(failures)} checks failed")
+
     halo_pin = float(settings["halo_pin_edge"])
     halo_other = float(settings["halo_other_edge"])
     check_settings(settings)
@@ -1052,6 +1088,9 @@ def main():
     check_partition_pins(partition, macros)
     check_layers(top, "txb")
     check_layers(partition, "upper_bank")
+    lef_vias = read_lef_vias(args.lef)
+    check_vias(top, "txb", lef_vias)
+    check_vias(partition, "upper_bank", lef_vias)
     trace_chains(top, macros, "txb")
     trace_chains(partition, macros, "upper_bank")
     if args.final:
