@@ -79,6 +79,8 @@ Known limits, none of them a missed target:
 | `make checks`, `make crosscheck` | The project's own netlist checks and cross-level checks |
 | `make check-handoff` | Every hand-off view read back as an integrator would, with its planted bad views |
 | `make check-decap` | Every decap cell in its level's netlist, off the macros, the partition and the spare cells |
+| `make check-decap-abutment` | Metal1 space and notch (rule M1.b) of both decap cells abutted to every cell of the kit's library, with its planted bad pair |
+| `make check-floorplan-final` | The floorplan and scan targets on the final layouts of both levels, with their routing, wire rules, filler and decap cells; `check-floorplan-final-fail` runs its four bad copies |
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
 | `make signoff` | Both levels of the RTL through the whole flow (`make handoff`), release 1.3 rebuilt for the boundary (`make reference`), sign-off of the partition and then of the top, then the project's own checks (`make checks-release`), with the time of each step in `build/signoff/times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-boundary` | The supply pins of both levels against those of release 1.3, with its planted bad input |
