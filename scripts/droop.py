@@ -325,10 +325,11 @@ def main():
     columns = math.ceil((die[2] - die[0]) / tile)
     rows = math.ceil((die[3] - die[1]) / tile)
     excess = [[0.0] * rows for _ in range(columns)]
+    windows = [[{} for _ in range(rows)] for _ in range(columns)]
     capacitance = [[0.0] * rows for _ in range(columns)]
     period = options.period_ns
 
-    def spread(box, charge, farads):
+    def spread(box, charge, farads, window=None):
         x0, y0, x1, y1 = box
         area = (x1 - x0) * (y1 - y0)
         for column in range(max(0, int((x0 - die[0]) // tile)), min(columns, int((x1 - die[0]) // tile) + 1)):
@@ -339,6 +340,8 @@ def main():
                 top = min(y1, die[1] + (row + 1) * tile)
                 share = max(0.0, right - left) * max(0.0, top - bottom) / area
                 excess[column][row] += charge * share
+                if window is not None and charge > 0.0:
+                    windows[column][row][window] = windows[column][row].get(window, 0.0) + charge * share
                 capacitance[column][row] += farads * share
 
     found = set()
@@ -375,7 +378,7 @@ def main():
         above_mean = charge * max(0.0, 1.0 - window / period)
         totals["charge"] += charge
         totals["excess"] += above_mean
-        spread(box, above_mean, farads)
+        spread(box, above_mean, farads, window)
     placed = {component[0] for component in components}
     missing = [name for name in power if name not in placed and name not in options.skip]
     if missing:
@@ -385,48 +388,75 @@ def main():
     print(f"quiet logic inputs and wires {totals['quiet'] * 1e12:.1f} pF (estimate, activity {options.activity})")
     print(f"charge per cycle {totals['charge'] * 1e12:.1f} pC, above the mean current {totals['excess'] * 1e12:.1f} pC")
 
-    # Grow each tile's reach ring by ring while the grid, at the tile's
-    # resistance, can move the charge of the capacitance inside it within
-    # the logic window
+    # Solve the tiles as an RC grid over the windows: each tile holds its
+    # capacitance, each pair of neighbours is joined by the mean of their
+    # grid resistances, and each tile draws its charge above the mean
+    # current evenly over its window. The supply network outside the level
+    # delivers the mean current only, so no tile is tied to a source.
     budget = options.budget_mv
-    window = logic_window * 1e-9
+    floor = 1e-15
+    nodes = [(column, row) for column in range(columns) for row in range(rows)]
+    ohms = {node: tile_ohms.get(node, typical_ohms) for node in nodes}
+    farads = {node: capacitance[node[0]][node[1]] + floor for node in nodes}
+    draws = {}
+    for node in nodes:
+        for window, charge in windows[node[0]][node[1]].items():
+            draws.setdefault(node, []).append((window * 1e-9, charge / (window * 1e-9)))
+    neighbours = {}
+    for column, row in nodes:
+        links = []
+        for near in ((column - 1, row), (column + 1, row), (column, row - 1), (column, row + 1)):
+            if near in ohms:
+                links.append((near, 1.0 / ((ohms[(column, row)] + ohms[near]) / 2)))
+        neighbours[(column, row)] = links
+    longest = max((window for entries in draws.values() for window, _ in entries), default=0.0)
+    if longest <= 0.0:
+        sys.exit("no tile draws charge above the mean current")
+    step = logic_window * 1e-9 / 20
+    drop = {node: 0.0 for node in nodes}
+    worst = dict(drop)
+    time = 0.0
+    while time < longest:
+        time += step
+        previous = dict(drop)
+        for _ in range(500):
+            change = 0.0
+            for node in nodes:
+                current = sum(amps for window, amps in draws.get(node, []) if time <= window + step / 2)
+                conductance = farads[node] / step
+                total = farads[node] / step * previous[node] + current
+                for near, siemens in neighbours[node]:
+                    conductance += siemens
+                    total += siemens * drop[near]
+                value = total / conductance
+                change = max(change, abs(value - drop[node]))
+                drop[node] += 1.6 * (value - drop[node])
+            if change < 1e-6:
+                break
+        else:
+            sys.exit(f"the grid solution did not settle at {time * 1e9:.2f} ns")
+        for node in nodes:
+            worst[node] = max(worst[node], drop[node])
+    print(f"grid of {columns} x {rows} tiles solved over {longest * 1e9:.3f} ns in steps of {step * 1e12:.0f} ps")
+
+    # Report the tiles that draw charge
     results = []
-    reaches = []
-    for column in range(columns):
-        for row in range(rows):
-            if excess[column][row] <= 0.0:
-                continue
-            reach = 0
-            while True:
-                box = (max(0, column - reach), min(columns, column + reach + 1),
-                       max(0, row - reach), min(rows, row + reach + 1))
-                charge = sum(sum(excess[near][box[2]:box[3]]) for near in range(box[0], box[1]))
-                farads = sum(sum(capacitance[near][box[2]:box[3]]) for near in range(box[0], box[1]))
-                whole = box == (0, columns, 0, rows)
-                wider = reach + 1
-                wider_farads = sum(sum(capacitance[near][max(0, row - wider):min(rows, row + wider + 1)])
-                                   for near in range(max(0, column - wider), min(columns, column + wider + 1)))
-                if whole or tile_ohms.get((column, row), typical_ohms) * wider_farads > window:
-                    break
-                reach = wider
-            reaches.append(reach)
-            droop = charge / farads * 1e3 if farads > 0.0 else math.inf
-            needed = charge / (budget * 1e-3) - farads
-            results.append((droop, column, row, excess[column][row], capacitance[column][row], needed, reach))
-    print(f"reach {min(reaches)} to {max(reaches)} tiles against a window of {logic_window:.3f} ns")
+    for node in nodes:
+        if excess[node[0]][node[1]] <= 0.0:
+            continue
+        results.append((worst[node] * 1e3, node[0], node[1], excess[node[0]][node[1]], capacitance[node[0]][node[1]]))
     results.sort(reverse=True)
     if options.tiles:
         with open(options.tiles, "w") as table:
-            table.write("x_um\ty_um\tdroop_mv\texcess_pc\tcapacitance_pf\tshort_pf\treach\n")
-            for droop, column, row, charge, farads, needed, reach in results:
+            table.write("x_um\ty_um\tdroop_mv\texcess_pc\tcapacitance_pf\n")
+            for droop, column, row, charge, tile_farads in results:
                 table.write(f"{die[0] + column * tile:.0f}\t{die[1] + row * tile:.0f}\t{droop:.1f}\t"
-                            f"{charge * 1e12:.3f}\t{farads * 1e12:.2f}\t{max(0.0, needed) * 1e12:.2f}\t{reach}\n")
+                            f"{charge * 1e12:.3f}\t{tile_farads * 1e12:.2f}\n")
     over = [entry for entry in results if entry[0] > budget]
     print(f"tiles {len(results)} of {tile:.0f} um drawing current, {len(over)} over {budget:.0f} mV (estimate)")
-    for droop, column, row, charge, farads, needed, reach in results[:5]:
+    for droop, column, row, charge, tile_farads in results[:5]:
         print(f"tile at ({die[0] + column * tile:.0f}, {die[1] + row * tile:.0f}) um: droop {droop:.1f} mV, "
-              f"{charge * 1e12:.2f} pC above the mean, {farads * 1e12:.1f} pF in the tile, reach {reach}, "
-              f"short {max(0.0, needed) * 1e12:.1f} pF")
+              f"{charge * 1e12:.2f} pC above the mean, {tile_farads * 1e12:.1f} pF in the tile")
     print(f"worst droop {results[0][0]:.1f} mV (estimate)")
 
 
