@@ -750,7 +750,7 @@ Spare cells for metal-only fixes are placed in both levels after detailed placem
 Decoupling
 ~~~~~~~~~~
 
-Both levels hold decap cells (sg13g2_decap_8 and sg13g2_decap_4), which are placed in a stage of their own after the clock tree and before routing, so that the router routes around them. The stage finds its places by query and marks bins of 30 um over the core where the supply current is drawn:
+Both levels hold decap cells (sg13g2_decap_8 and sg13g2_decap_4), which are placed in a stage of their own after the clock tree and before routing, so that the router routes around them. The stage marks bins of 30 um over the core by query, first where the supply current is drawn and then everywhere else, because the droop estimate below finds nearly every tile of both levels short of capacitance. The first reason given to a bin is the one it reports:
 
 .. list-table:: Decap places
    :header-rows: 1
@@ -767,11 +767,29 @@ Both levels hold decap cells (sg13g2_decap_8 and sg13g2_decap_4), which are plac
    * - Densest logic
      - the quarter of the bins with the most cell area
      - the bin
-   * - ``upper_bank``
-     - every bin, on VDD_SW
-     - the whole core
+   * - Budget
+     - every other bin of the core, at both levels
+     - the bin
 
-In a marked bin the middle of each gap between placed cells takes decap, the larger cell first. A third of every gap's sites, and at least two sites at each end, stay free for the routing stage's repairs and antenna cells and for later fixes. No decap cell lies within 10 um of a spare cell, and the spare cells are fixed where they stand before the decap is placed, so that the legalizer can't move them nearer. Plain filler cells take every site that remains at finish. The decap cells stay in the final netlists that LVS, equivalence, the gate-level checks and the hand-off read, and ``make check-decap`` fails when one of them is missing from its level's netlist or lies over a macro, over the partition or near a spare cell.
+In every bin the middle of each gap between placed cells takes decap, the larger cell first. Three kinds of room stay free:
+
+.. list-table:: Room kept free of decap
+   :header-rows: 1
+
+   * - Room
+     - Kept
+     - Reason
+   * - Spare clusters
+     - no decap within 10 um of a spare cell, and the spare cells are fixed before the decap is placed
+     - a metal-only fix reaches its spare cells without moving decap, and the legalizer can't slide them nearer
+   * - Repairs and antenna cells
+     - two sites at each end of every gap
+     - routing's repair buffers and antenna diodes are placed beside the cells that they serve. In release 2.1 they took 3,596 um2 at the top and 1,018 um2 in the partition.
+   * - Later fixes on all layers
+     - a tenth of every gap's sites
+     - an ECO that changes the base layers needs room near the logic that it changes, about 0.2 mm2 at the top, a third of the logic's own cell area
+
+Plain filler cells take every site that remains at finish. The decap cells stay in the final netlists that LVS, equivalence, the gate-level checks and the hand-off read, and ``make check-decap`` fails when one of them is missing from its level's netlist or lies over a macro, over the partition or near a spare cell. ``make check-decap-abutment`` measures Metal1 space and notch against rule M1.b where each decap cell abuts each cell of the kit.
 
 The capacitance of a decap cell is its gate area times the oxide capacitance of the kit's typical models, 15.41 fF/um2 for sg13_lv_nmos (2.24 nm) and 17.52 fF/um2 for sg13_lv_pmos (1.97 nm). Overlap and junction capacitance are left out.
 
@@ -794,37 +812,89 @@ The capacitance of a decap cell is its gate area times the oxide capacitance of 
      - 2.0 x 1.0, two fingers
      - 48.0 fF
 
-The charge of a rail in a cycle is its power at the workload, as sign-off's power item gives it at the typical corner, over 1.2 V and times the period of 9.71 ns. The top counts the partition's power at its pins, so the partition's power is taken off the top's total for VDD. The capacitance of the cells that do not switch is estimated as nine tenths of the Liberty input capacitance of every standard cell of the level, for a tenth switching in a cycle. It counts neither the cells' diffusion nor the SRAMs' own capacitance.
+Droop budget
+^^^^^^^^^^^^
 
-.. list-table:: Decoupling by rail
+Timing is signed off at 1.08 V, 120 mV under the nominal 1.2 V. The supply at the block's taps is assumed to hold 1.2 V within 3% (36 mV), which covers the regulator's accuracy, its load regulation and the board's DC drop. Static IR drop may take 2% (24 mV) at 1.25 times the workload. That leaves 60 mV (5%) for dynamic droop on each rail, VDD and VDD_SW, which the timing at 1.08 V still covers.
+
+Droop estimate
+^^^^^^^^^^^^^^
+
+``scripts/droop.py`` estimates the droop per tile of 100 um, as decap budgeting does before dynamic IR analysis, and ``make droop`` runs it on both levels after sign-off. Every result is an estimate. Its inputs are the level's final DEF and typical parasitics, the flow's clock latency report at the fast corner, sign-off's per-instance power and static IR voltages of the workload, and the kit's cell netlists, MOS model parameters and typical Liberty of the cells and SRAMs.
+
+* Each instance draws its charge per cycle (power at the workload over 1.2 V, times 9.71 ns) within a window after the clock edge. For the logic the window is the clock tree's arrival spread at the fast corner, the shortest that the flow reports (0.85 ns at the top and 0.64 ns in the partition). For an SRAM it is its typical access time (4.36 ns for the 1024x32, 3.73 ns for the 512x16 and 2.98 ns for the 256x32).
+* The supply network outside the level delivers the mean current only, since the package's inductance does not follow a single edge. The charge that a tile draws in its window above the mean current must come from capacitance on the die.
+* A standard cell draws its charge in the tile that holds it. An SRAM draws its charge in the quarter of the macro next to its signal pins, where its periphery is.
+* The capacitance of a tile is its decap cells, the SRAMs' own decap cells and the quiet logic. The SRAMs' netlists in the kit hold decap cells (RSC_IHPSG13_FILLCAP4 and FILLCAP8), whose gate capacitance is 28.9 pF in a 1024x32, 19.9 pF in a 512x16 and 19.1 pF in a 256x32. They are placed with the periphery. The kit gives no other capacitance of the SRAMs, so their bit-cell arrays and wells are not counted. The quiet logic is nine tenths of the Liberty input capacitance of every cell and of the wire capacitance of every net that it drives, for a tenth switching in a cycle.
+* The grid's resistance of a tile is the spread of its cells' voltages in the static IR run over the tile's current, which is the drop along the Metal1 rails and via stacks that join the tile to the straps. A tile with fewer than 20 cells takes the median. Neighbouring tiles are joined by the mean of their resistances, and the tiles are solved as an RC grid in steps of a twentieth of the logic window until the longest window ends. A tile's droop is the largest that it reaches.
+
+Added decap anywhere can only lower a tile's droop. Taken out, it raises the droop of every tile, which ``make droop`` shows on each level as a run without the decap cells that must put a tile over the budget.
+
+.. list-table:: Decoupling by rail (release 2.2's run)
    :header-rows: 1
 
    * - Level
      - Rail
      - Decap cells (8 + 4)
      - Decap
-     - Quiet logic (estimate)
-     - Power
-     - Charge per cycle
-     - Droop (estimate)
+     - SRAM decap
+     - Quiet logic
+     - Charge above the mean
+     - Worst tile
+     - Tiles over 60 mV
    * - ``txb``
      - VDD
-     - 13,361 + 1,767
-     - 683.7 pF
-     - 261.5 pF
-     - 86.68 mW
-     - 701 pC
-     - 742 mV
+     - 137,455 + 3,883
+     - 6,690.5 pF
+     - 193.6 pF
+     - 715.1 pF
+     - 515.9 of 700.6 pC
+     - 210.9 mV
+     - 202 of 281
    * - ``upper_bank``
      - VDD_SW
-     - 6,255 + 414
-     - 310.2 pF
-     - 7.4 pF
-     - 93.55 mW
-     - 757 pC
-     - 2,384 mV
+     - 8,572 + 404
+     - 421.1 pF
+     - 115.6 pF
+     - 49.9 pF
+     - 430.7 of 756.4 pC
+     - 793.4 mV
+     - 65 of 65
 
-The droop is the charge per cycle over the decap and quiet-logic capacitance. It is a first-order estimate, since dynamic IR drop is not analysed, and it is far above any budget. The SRAMs draw most of each rail's charge (47.8 of 87.2 mW on VDD, 88.9 of 93.6 mW on VDD_SW). At a droop of 60 mV (5%) the decap cells give 6% of VDD's charge and 2.5% of VDD_SW's. A cycle's charge therefore comes through the grid and the package, and the on-die capacitance carries only the start of each edge. At 60 mV it holds the mean current for 785 ps on VDD and 244 ps on VDD_SW. The table comes from ``scripts/decap_capacitance.py`` on the final DEF and the sign-off report of each level in release 2.1's run (*Release 2.1*), and the SRAMs' shares from the decap record's run.
+Tiles over the budget
+^^^^^^^^^^^^^^^^^^^^^
+
+Decap fills every tile of both levels up to the room kept free, so no tile can take more, and the estimate stays over the budget in the tiles below. They are estimates over budget, not met.
+
+.. list-table:: Tiles over 60 mV (release 2.2's run)
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Estimate
+     - Cause
+   * - ``upper_bank``
+     - every tile that draws current (65 of 65)
+     - 678 to 793 mV
+     - Its four SRAMs draw 88.9 of the partition's 93.5 mW, and its frozen outline leaves room for 0.42 nF of decap, against about 7 nF that its charge needs.
+   * - ``txb``
+     - the lower bank, its channel and the tiles east of x = 1,600 um up to the band (62)
+     - 117 to 211 mV
+     - The lower bank's four SRAMs draw 41.4 mW at their pin edges, and the macros hold no free sites.
+   * - ``txb``
+     - the band between the banks (13)
+     - 107 to 171 mV
+     - The pass-through's flops (1.3 mW) and the lower bank's registers (0.9 mW) sit in the band, beside the lower bank's pin edge.
+   * - ``txb``
+     - the centre, west of x = 1,600 um and below y = 1,200 um, outside the band (114)
+     - 60 to 131 mV
+     - The egress (10.1 mW) and queue manager (5.1 mW) are the densest logic and draw half of the logic's charge there within 0.85 ns.
+   * - ``txb``
+     - x = 1,400 to 1,600 um from y = 1,000 um up, west of the partition (13)
+     - 66 to 91 mV
+     - They draw almost nothing themselves (0.02 mW) and share the droop of the centre and the band through the grid.
+
+The whole top needs about 8.6 nF at 60 mV against 7.6 nF that it holds, so even a uniform share of the charge would not meet the budget. Before the block's droop is taken as met, it should be checked by dynamic IR analysis with the chip's package model, which this estimate stands in front of.
 
 Sizes and margins
 -----------------
