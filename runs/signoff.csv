@@ -19,19 +19,19 @@ txb,bench_steady_start_ns,8613
 txb,bench_switch_idle_cycles,0
 txb,bench_switch_idle_rewind_cycles,0
 txb,bench_switch_idle_short_cycles,2
-txb,cell_area_um2,623350
+txb,cell_area_um2,624186
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
 txb,excepted_endpoints,11794
 txb,exceptions,16
-txb,hold_slack_ns,0.09319
+txb,hold_slack_ns,0.094446
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,180.236
-txb,setup_slack_ns,0.863012
-txb,synth_cells,26695
+txb,power_mw,180.175
+txb,setup_slack_ns,1.01063
+txb,synth_cells,26636
 txb,timed_endpoints,54775
-txb,wire_length_um,3.19152e+06
+txb,wire_length_um,3.18117e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
