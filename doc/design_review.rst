@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them. Rows N1 to N4 are gaps that a reading of release 2.1 as released found.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -427,3 +427,23 @@ Testbench runs are named by their ``+test`` name.
      - serious
      - Waiting transmit updates of the rewound queue are dropped in the cycle of the rewind's pass, which never pops an update.
      - ``overdue_rewind`` (also in ``commands``), which resends from the wrong place on the egress before the fix; ``make sim-before-fix``
+   * - N1
+     - The top held decap in 8.6% of its free sites, and the specification's estimate took a whole cycle's charge from the die alone (742 mV on VDD, 2,384 mV on VDD_SW) with no budget, so no placement could pass or fail it and a decap missing where the current is drawn went unseen.
+     - minor
+     - A droop budget of 60 mV per rail (1.2 V less 3% at the board and 2% static IR drop, against 1.08 V), and a per-tile estimate that solves the tiles as an RC grid: each instance's charge above the mean current in its window (clock arrival spread or SRAM access time), against the decap, the SRAMs' own decap and the quiet logic, joined by each tile's grid resistance from the static IR run. Without decap it puts every tile over the budget. The decap stage now fills every tile up to the room kept free. The top stays over the budget in 202 of 281 tiles (worst 210.9 mV) and the partition in all 65 (793.4 mV), listed in the specification as estimates over budget (*Transmit buffer specification*, Decoupling).
+     - ``make droop`` (with a run without decap that must put a tile over the budget), in the release checks; sign-off ``drc``, ``lvs``, ``ir`` at both levels; droop record
+   * - N2
+     - ``ID`` read 0x54584203 in releases 2.0 and 2.1, although release 2.1 changed the egress, so a driver could not tell whether a grant that empties its queue can idle.
+     - minor
+     - ``ID`` reads 0x54584204 from release 2.2 on, in the RTL, the register table, the reference model and the bench.
+     - the closing checks of every run read ``ID``, and ``make model-check`` holds every ``ID`` read of the transcripts to the reference model
+   * - N3
+     - Row K3's fix had no case that measured its idle cycle, ``reg_ack`` was timed by no rule although the late synchronizer model delays it, and the late model ran on the RTL only.
+     - minor
+     - N3_FIX
+     - N3_COVER
+   * - N4
+     - ``make check-floorplan`` stopped on the final DEF's NONDEFAULTRULES section, so the floorplan was never checked on the final layout, and the decap record's abutment claim rested on a script outside the repository.
+     - minor
+     - The floorplan check parses every section of a final DEF, fails on any line that it cannot parse, and runs on the final layout of both levels. The abutment script is committed with its output: 1,344 pairs, the closest Metal1 across an abutment 0.213 um against 0.18 um.
+     - ``make check-floorplan-final`` and ``check-floorplan-final-fail`` (four bad layouts), ``make check-decap-abutment`` and its planted pair, all in the release checks
