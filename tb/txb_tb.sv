@@ -2613,6 +2613,8 @@ module txb_tb #(
             request_lead_sweep(switch_idle);
         if (whole || test_name == "emptying_rotations")
             emptying_rotations(switch_idle);
+        if (whole || test_name == "moved_tail_switch")
+            moved_tail_switch(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -4124,7 +4126,7 @@ module txb_tb #(
         case (test_name)
             "workload": test_workload();
             "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges",
-            "request_leads", "emptying_rotations":
+            "request_leads", "emptying_rotations", "moved_tail_switch":
                 test_latency();
             "commands": begin
                 test_commands();

@@ -176,3 +176,112 @@
         check_free_count(256);
         check_counters();
     endtask
+
+    // ---------------------------------------------------------------
+    // a grant that continues live inside a tail that has moved
+    // ---------------------------------------------------------------
+
+    localparam int MOVED_QUEUE = 240;
+    localparam int MOVED_OLD_BYTES = 256;
+    localparam int MOVED_NEW_BYTES = 64;
+    localparam int MOVED_FIRST_BEAT_EDGES = 8;
+
+    int moved_pairs = 0;
+    int moved_idle = 0;
+
+    // Queue 240 holds one SDU of four blocks. G1 takes it up to end_offset bytes into the tail
+    // block, or to the end of the block before it for an end_offset of 0. SDU X (one block)
+    // ends x_lag edges after G1's accepting edge, so G1's lookup misses X and the enqueue that
+    // links the old tail to X comes while G1 streams. G2 asks for the rest of the old tail and
+    // all of X and is accepted lead edges before G1's last beat, so it continues G1 live, with
+    // G1's copy of the old tail's entry read before the link. Under the idle-free conditions
+    // G2 must follow G1 with no idle cycle.
+    task automatic moved_tail_round(int end_offset, int x_lag, int lead, inout int worst);
+        int first_budget;
+        int second_budget;
+        int first_beats;
+        longint first_accept;
+        longint second_accept;
+        longint arrival;
+        bit judged;
+        string what;
+
+        first_budget = MOVED_OLD_BYTES - 64 + end_offset;
+        second_budget = MOVED_OLD_BYTES + MOVED_NEW_BYTES - first_budget;
+        first_beats = first_budget / 16;
+        what = $sformatf("moved tail switch, G1 ending at offset %0d, X %0d edges after G1, lead %0d", end_offset,
+                         x_lag, lead);
+        if (held_bytes(MOVED_QUEUE) != 0)
+            fail($sformatf("bench: queue %0d holds %0d bytes before %s", MOVED_QUEUE, held_bytes(MOVED_QUEUE), what));
+        send_sdu(MOVED_QUEUE, MOVED_OLD_BYTES);
+        wait_core(COMMIT_SEEN_EDGES + 4);
+
+        // G1 and G2 on planned edges, X beside them
+        first_accept = cycle + 8;
+        second_accept = first_accept + MOVED_FIRST_BEAT_EDGES + first_beats - 1 - lead;
+        open_window();
+        fork
+            begin
+                wait_until_cycle(first_accept);
+                request(MOVED_QUEUE, first_budget);
+                wait_until_cycle(second_accept);
+                request(MOVED_QUEUE, second_budget);
+            end
+            begin
+                wait_until_cycle(first_accept + x_lag - MOVED_NEW_BYTES / 16 + 1);
+                send_sdu(MOVED_QUEUE, MOVED_NEW_BYTES);
+                arrival = last_sdu_end[MOVED_QUEUE];
+            end
+        join
+        wait_grants();
+
+        // Judge the pair when G1's lookup missed X and G2's saw it
+        judged = window_grants.size() == 2 && arrival >= window_grants[0].accepted
+                 && arrival + COMMIT_SEEN_EDGES <= window_grants[1].accepted;
+        if (judged) begin
+            int idle;
+            idle = grant_idle(1);
+            moved_pairs++;
+            moved_idle = larger(moved_idle, idle);
+            if (window_grants[1].beats != second_budget / 16)
+                fail($sformatf("%s: G2 sent %0d beats, expected %0d", what, window_grants[1].beats, second_budget / 16));
+            if (idle > 0)
+                note($sformatf("%s: %0d idle cycles, G2 accepted %0d edges before G1's last beat, X %0d edges after G1",
+                               what, idle, int'(window_grants[0].last - window_grants[1].accepted),
+                               int'(arrival - window_grants[0].accepted)));
+        end
+        close_window(what, judged, 0, 0, worst);
+
+        // Send what G2 missed and free the queue
+        if (pending_bytes(MOVED_QUEUE) > 0) begin
+            request(MOVED_QUEUE, pending_bytes(MOVED_QUEUE));
+            wait_grants();
+        end
+        command_done(OP_ACK, MOVED_QUEUE, held_bytes(MOVED_QUEUE));
+    endtask
+
+    // Sweep where G1 ends in the old tail, when X arrives and how far G2 leads G1's last beat,
+    // over every lead from 9 edges at which G2's lookup can see X
+    task automatic moved_tail_switch(inout int worst);
+        int rounds = 0;
+
+        note("moved tail switch: a grant continuing live inside a tail linked after its earlier grant's lookup");
+        moved_pairs = 0;
+        moved_idle = 0;
+        for (int end_offset = 0; end_offset < 64; end_offset += 16) begin
+            int first_beats;
+            first_beats = (MOVED_OLD_BYTES - 64 + end_offset) / 16;
+            for (int x_lag = -2; x_lag <= first_beats - REQUEST_LEAD - 1; x_lag++)
+                for (int lead = REQUEST_LEAD; lead <= first_beats - 1 - x_lag; lead++) begin
+                    moved_tail_round(end_offset, x_lag, lead, worst);
+                    rounds++;
+                end
+        end
+        note($sformatf("moved tail switch: %0d rounds, %0d pairs judged, worst %0d idle cycles", rounds, moved_pairs,
+                       moved_idle));
+        if (moved_pairs == 0)
+            fail("bench: the moved tail switch judged no pair");
+        $display("FIGURE moved_tail_switch_pairs %0d", moved_pairs);
+        $display("FIGURE moved_tail_switch_idle_cycles %0d", moved_idle);
+        check_free_count(256);
+    endtask
