@@ -23,7 +23,7 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     rotations rotation_commands short_grants drain_ready reseed_acknowledge bist_window \
     reseed_lower short_grant_commands zero_grant emptied_continuation rotation_acknowledges bist_after_drop \
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
-    overdue_rewind
+    overdue_rewind moved_tail_switch
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -227,16 +227,25 @@ sim-sync-late-fault: $(SYNC_OUT)/txb.f
 	    echo "drain_last_block fails as it must: $$(grep -m1 -F "$$message" $$log)"; \
 	done
 
-# The zero_grant_link and overdue_rewind runs on the egress from before the fix that each covers,
-# taken from the history. Each must pass on the design and fail on the older egress with a wrong
-# byte in a grant of its queue. An entry is a run, a commit and a queue.
-BEFORE_FIX := zero_grant_link:689e94c:70 overdue_rewind:0f43241^:192
+# Directed runs on the egress from before the fix that each covers, taken from the history. Each
+# must pass on the design and fail on the older egress, either with a wrong byte in a grant of its
+# queue (byte) or with idle cycles before a grant of its queue that the promise covers (idle). An
+# entry is a run, a commit, a queue and that kind.
+BEFORE_FIX := zero_grant_link:689e94c:70:byte overdue_rewind:0f43241^:192:byte moved_tail_switch:d54c856^:240:idle
 BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
 	for item in $(BEFORE_FIX); do \
-	    test=$${item%%:*}; rest=$${item#*:}; commit=$${rest%%:*}; queue=$${rest#*:}; \
+	    test=$${item%%:*}; rest=$${item#*:}; commit=$${rest%%:*}; rest=$${rest#*:}; \
+	    queue=$${rest%%:*}; kind=$${rest#*:}; \
+	    case $$kind in \
+	        byte) message="^ERROR.*beat data .* wrong .* grant of queue $$queue\$$"; \
+	              wanted="a wrong byte of queue $$queue";; \
+	        idle) message="^ERROR.*: [1-9][0-9]* idle cycles from the last beat of queue [0-9]+ .* to the last beat of queue $$queue "; \
+	              wanted="idle cycles before a grant of queue $$queue";; \
+	        *) echo "$$item: no failure kind byte or idle"; failed=$$((failed + 1)); continue;; \
+	    esac; \
 	    dir=$(BEFORE_FIX_OUT)/$$test; mkdir -p $$dir; \
 	    echo "Running $$test on the design"; \
 	    log=$$dir/design.log; \
@@ -255,11 +264,10 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	    echo "Running $$test on the egress of $$commit, which must fail"; \
 	    log=$$dir/fault.log; \
 	    $(call SIM_FOUR_STATE,$$dir/txb.f,txb_tb,$(SIM_SEED)) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	    message="^ERROR.*beat data .* wrong .* grant of queue $$queue\$$"; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
 	        echo "$$test passed on the egress of $$commit ($$log)"; failed=$$((failed + 1)); \
 	    elif ! grep -q -E "$$message" $$log; then \
-	        echo "$$test failed on the egress of $$commit, but not with a wrong byte of queue $$queue ($$log)"; \
+	        echo "$$test failed on the egress of $$commit, but not with $$wanted ($$log)"; \
 	        failed=$$((failed + 1)); \
 	    else \
 	        echo "$$test fails as it must: $$(grep -m1 -E "$$message" $$log)"; \
