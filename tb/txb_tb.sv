@@ -1321,6 +1321,115 @@ module txb_tb #(
     end
 `endif
 
+    // reg_ack timing on clk_reg edges
+
+    // reg_ack is first sampled high REG_ACK_EDGE edges after the edge at which the port takes
+    // the request, and the port takes a request from REG_IDLE_EDGE edges after the edge that
+    // sampled the previous reg_ack high. A late synchronizer adds up to one edge to each
+    // crossing, so up to 2 to reg_ack and 1 to the return. +reg_ack_rule=tight allows one
+    // edge less than that, which must fail. The first access after a reset is not timed,
+    // because the port waits to see the end of the reset.
+    localparam int REG_ACK_EDGE = 4;
+    localparam int REG_IDLE_EDGE = 3;
+
+    bit reg_ack_tight = 1'b0;
+    longint reg_timing_edge = 0;
+    longint reg_request_edge = -1;
+    longint reg_last_ack_edge = -1;
+    bit reg_timing_open = 1'b0;
+    bit reg_timing_untimed = 1'b0;
+    bit reg_request_sampled = 1'b0;
+    int reg_ack_timed = 0;
+    int reg_ack_waited = 0;
+    int reg_ack_counts [int];
+
+    initial begin
+        string text;
+        if ($value$plusargs("reg_ack_rule=%s", text)) begin
+            if (text == "tight")
+                reg_ack_tight = 1'b1;
+            else
+                fail($sformatf("bench: +reg_ack_rule=%s is not tight", text));
+        end
+    end
+
+    function automatic int reg_crossing_extra();
+`ifdef SYNC_CELL_LATE
+        if (sync_latency != "normal" && !sync_rule_edge4)
+            return 1;
+`endif
+        return 0;
+    endfunction
+
+    function automatic void check_reg_ack(longint ack_edge);
+        longint ready;
+        longint earliest;
+        longint latest;
+        int taken;
+        taken = int'(ack_edge - reg_request_edge);
+        if (reg_timing_untimed)
+            return;
+        reg_ack_timed++;
+        reg_ack_counts[taken] = reg_ack_counts.exists(taken) ? reg_ack_counts[taken] + 1 : 1;
+
+        // the port takes the request once it has seen it high and the last access has returned
+        ready = reg_last_ack_edge + REG_IDLE_EDGE;
+        if (ready > reg_request_edge)
+            reg_ack_waited++;
+        earliest = ((ready > reg_request_edge) ? ready : reg_request_edge) + REG_ACK_EDGE;
+        ready += reg_crossing_extra();
+        latest = ((ready > reg_request_edge) ? ready : reg_request_edge) + REG_ACK_EDGE + 2 * reg_crossing_extra()
+                 - reg_ack_tight;
+        if (ack_edge < earliest || ack_edge > latest)
+            fail($sformatf("reg_ack first sampled high %0d clk_reg edges after reg_req, expected %0d to %0d", taken,
+                           int'(earliest - reg_request_edge), int'(latest - reg_request_edge)));
+    endfunction
+
+    always @(posedge clk_reg) begin
+        reg_timing_edge++;
+        if (!rst_core_n || !rst_reg_n) begin
+            reg_timing_open = 1'b0;
+            reg_last_ack_edge = -1;
+        end else begin
+            if (reg_ack && reg_timing_open) begin
+                check_reg_ack(reg_timing_edge);
+                reg_timing_open = 1'b0;
+                reg_last_ack_edge = reg_timing_edge;
+            end
+            if (reg_req && !reg_request_sampled && !reg_timing_open) begin
+                reg_timing_open = 1'b1;
+                reg_request_edge = reg_timing_edge;
+                reg_timing_untimed = reg_last_ack_edge < 0;
+            end
+        end
+        reg_request_sampled = reg_req;
+    end
+
+    // a reset drops the access in flight from the timing
+    always @(negedge rst_core_n or negedge rst_reg_n) begin
+        reg_timing_open = 1'b0;
+        reg_last_ack_edge = -1;
+    end
+
+    task automatic report_reg_ack_timing();
+        string counts;
+        int most;
+        counts = "";
+        most = 0;
+        foreach (reg_ack_counts[taken]) begin
+            counts = {counts, $sformatf(" %0d edges: %0d,", taken, reg_ack_counts[taken])};
+            most = larger(most, taken);
+        end
+        $display("FIGURE reg_ack_timed_accesses %0d", reg_ack_timed);
+        $display("FIGURE reg_ack_edges_most %0d", most);
+        if (counts.len() > 0)
+            counts = {";", counts.substr(0, counts.len() - 2)};
+        note($sformatf("reg_ack timing: %0d accesses timed, %0d waited for the port to return%s", reg_ack_timed,
+                       reg_ack_waited, counts));
+        if (reg_ack_timed == 0)
+            fail("bench: no register access was timed for reg_ack");
+    endtask
+
     // Report the extra edges that the synchronizers took
     task automatic report_sync_latency();
 `ifdef SYNC_CELL_LATE
@@ -4165,6 +4274,16 @@ module txb_tb #(
 
         // common closing checks
         reg_expect(REG_ID, ID_VALUE);
+
+        // Make accesses back to back, with reg_req low for one cycle between them, so that
+        // each waits for the last to return
+        @(negedge clk_reg);
+        for (int index = 0; index < 4; index++) begin
+            reg_access(1'b1, REG_SCRATCH, 32'hB2B0_0000 + index, value);
+            reg_access(1'b0, REG_SCRATCH, 32'h0, value);
+            if (value != 32'hB2B0_0000 + index)
+                fail($sformatf("SCRATCH reads %08h back to back after its write of %08h", value, 32'hB2B0_0000 + index));
+        end
         reg_write(REG_SCRATCH, 32'h5EED_0000 + seed);
         reg_expect(REG_SCRATCH, 32'h5EED_0000 + seed);
         reg_expect(REG_CONTROL, 32'h0);
@@ -4176,6 +4295,7 @@ module txb_tb #(
         if (expected_responses.size() > 0)
             fail($sformatf("%0d responses never came", expected_responses.size()));
         report_sync_latency();
+        report_reg_ack_timing();
         $display("FIGURE cycles %0d", cycle);
         note($sformatf("%0d beats in, %0d beats out, %0d errors", beats_in, beats_out, errors));
         if (errors == 0)
