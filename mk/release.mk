@@ -41,7 +41,8 @@ signoff:
 # filled layouts of both levels
 checks-release:
 	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault \
-	    sim-sync-late sim-sync-late-fault sim-fault-capture sim-fault-tail-lookup sim-before-fix check-decap check-decap-fault
+	    sim-sync-late sim-sync-late-fault sim-reg-ack-fault sim-fault-capture sim-fault-tail-lookup sim-before-fix check-decap \
+	    check-decap-fault
 
 # Supply pins of both levels against release 1.3's. The frozen check of
 # sign-off compares signal pins and TopMetal2 wires, but not the shapes of

@@ -227,6 +227,34 @@ sim-sync-late-fault: $(SYNC_OUT)/txb.f
 	    echo "drain_last_block fails as it must: $$(grep -m1 -F "$$message" $$log)"; \
 	done
 
+# A bad input for the reg_ack timing rule: a run with the latest reg_ack allowed one clk_reg edge
+# early (+reg_ack_rule=tight), once with the design's synchronizer and once with every change
+# late. Each must fail on the rule.
+REG_ACK_FAULT_RUN := resets
+REG_ACK_FAULT_MESSAGE := ERROR.*reg_ack first sampled high [0-9]+ clk_reg edges after reg_req, expected
+REG_ACK_FAULT_OUT := $(SIM_OUT)/reg_ack_fault
+
+.PHONY: sim-reg-ack-fault
+
+sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
+	@mkdir -p $(REG_ACK_FAULT_OUT)
+	@failed=0; \
+	for latency in normal late; do \
+	    if [ $$latency = normal ]; then list=$(SIM_OUT)/four_state/txb.f; else list=$(SYNC_OUT)/txb.f; fi; \
+	    log=$(REG_ACK_FAULT_OUT)/$$latency.log; \
+	    echo "Running $(REG_ACK_FAULT_RUN) with the $$latency synchronizer and reg_ack one edge early, which must fail"; \
+	    $(call SIM_FOUR_STATE,$$list,txb_tb,$(SIM_SEED)) +test=$(REG_ACK_FAULT_RUN) +sync_latency=$$latency \
+	        +reg_ack_rule=tight +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	        echo "$(REG_ACK_FAULT_RUN) passed with reg_ack one edge early ($$log)"; failed=$$((failed + 1)); \
+	    elif ! grep -q -E '$(REG_ACK_FAULT_MESSAGE)' $$log; then \
+	        echo "$(REG_ACK_FAULT_RUN) failed, but not on the reg_ack rule ($$log)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "$(REG_ACK_FAULT_RUN) fails as it must, $$(grep -c -E '$(REG_ACK_FAULT_MESSAGE)' $$log) times: $$(grep -m1 -E '$(REG_ACK_FAULT_MESSAGE)' $$log)"; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Directed runs on the egress from before the fix that each covers, taken from the history. Each
 # must pass on the design and fail on the older egress, either with a wrong byte in a grant of its
 # queue (byte) or with idle cycles before a grant of its queue that the promise covers (idle). An
