@@ -326,13 +326,37 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high.
 
-All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes about 10 ``clk_reg`` cycles.
+All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes 4 to 8 ``clk_reg`` cycles (see the table below).
 
 ``reg_ack`` is sampled on the rising edge of ``clk_reg``. While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is raised. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle, and that access is complete. An access that has started and has not been acknowledged when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
 
 An access starts at the rising edge of ``clk_reg`` that first samples ``reg_req`` high while the port is idle. Count the first ``clk_core`` edge after it as edge 1. The access takes effect at edge 4 in simulation, and at edge 4 or 5 in silicon, where the synchronizer that carries it into ``clk_core`` can take one edge more. Every rule in this document that counts from the edge at which a write takes effect moves one edge later with it.
 
-The testbench checks both edges. The normal runs take edge 4. ``make sim-sync-late`` replaces every synchronizer with a model that takes one edge more, and runs the cases that time a write (power, drain start, BIST start, resets and commands) with every access at edge 5, and again with edge 4 or 5 drawn for each access. In those runs it checks that every access reaches the register file at exactly the edge drawn for it.
+Count the ``clk_reg`` edge that starts an access as edge 0. The request crosses into ``clk_core``, the core raises its acknowledge at ``clk_core`` edge 4, and the acknowledge crosses back through a second two-stage synchronizer, after which ``reg_ack`` is registered. Edge 4 of ``clk_core`` comes at most four of its periods (38.84 ns) after edge 0, before ``clk_reg`` edge 1 at 40 ns, so in simulation edge 1 samples the acknowledge, edge 3 raises ``reg_ack`` and edge 4 samples it high. In silicon either crossing can take one edge more, and a late core edge (edge 5, at most 48.55 ns) can miss ``clk_reg`` edge 1. When the port lowers its request with ``reg_ack``, the core drops its acknowledge within three ``clk_core`` edges (29.13 ns, or 38.84 ns with a late crossing), and the port is idle once that has crossed back.
+
+.. list-table:: Register access timing, in ``clk_reg`` edges
+   :header-rows: 1
+
+   * - From
+     - To
+     - Simulation
+     - Silicon
+   * - the edge that starts an access
+     - the first edge that samples ``reg_ack`` high
+     - 4
+     - 4 to 6
+   * - the edge that samples ``reg_ack`` high
+     - the first edge that can start the next access
+     - 3
+     - 3 or 4
+   * - the first edge that samples ``reg_req`` high, with ``reg_req`` low for one cycle after the last ``reg_ack``
+     - the first edge that samples ``reg_ack`` high
+     - 5
+     - 5 to 8
+
+A request that the port first samples high at the third edge after the last ``reg_ack`` or later therefore gets ``reg_ack`` 4 edges later in simulation and at most 7 in silicon. ``reg_ack`` is high for one cycle whatever ``reg_req`` does, so it is already low at the first edge that can sample ``reg_req`` low.
+
+The testbench checks both edges. The normal runs take edge 4. ``make sim-sync-late`` replaces every synchronizer with a model that takes one edge more, and runs the cases that time a write (power, drain start, BIST start, resets and commands) with every access at edge 5, and again with edge 4 or 5 drawn for each access. In those runs it checks that every access reaches the register file at exactly the edge drawn for it. Every run also times ``reg_ack`` on each access that follows an acknowledged access with no reset between, against the simulation column of the table with the design's synchronizer and against the silicon column with the model.
 
 A register-port reset clears ``reg_ack`` at once and drops any access in flight without an acknowledge. A write in flight takes effect either once or not at all. After the reset, a new access starts once the core has finished the old one.
 
