@@ -416,7 +416,7 @@ Testbench runs are named by their ``+test`` name.
      - A grant that continues the grant just ahead inside an old tail whose successor has been linked re-reads that tail's entry when it starts, which costs one or two idle cycles under the promise.
      - minor
      - The linked block is written into the sequencer's copy of the old tail's entry, as for the hand-over's copies, and the re-read is gone.
-     - ``moved_tail_switch`` (also in ``latency``): 52 pairs judged with no idle cycle, each of which idles 1 or 2 cycles on the egress before the fix; ``make sim-before-fix``
+     - ``moved_tail_switch`` (also in ``latency``): 52 pairs judged with no idle cycle, each of which starts with the patched copy (52 patches counted by a probe in a copy of the egress) and idles 1 or 2 cycles on the egress before the fix; ``make sim-before-fix``
    * - K4
      - Table slots stated the order of the next-pointer RAM's port B twice, and the two copies disagreed on the walk's place and on the free list's port.
      - minor
