@@ -209,7 +209,96 @@ Bad input
 
 ``make sim-sync-late SYNC_RULE=edge4`` fails every one of the 12 late runs on the strobe check. Only ``power`` and ``drain_last_block`` also fail on a case rule there (62 and 60 errors), for the reason above. The transcript model, given ``extra=0`` on those lines, rejected that ``drain_last_block`` transcript as well (``overflow counter 58, expected 59 to 59``).
 
+Acknowledge timing
+------------------
+
+*Transmit buffer interface*, Register port, now gives the access time in ``clk_reg`` edges in place of about 10 cycles. Counted from the edge that starts the access, ``reg_ack`` is first sampled high at edge 4, because the core's acknowledge rises at ``clk_core`` edge 4, at most 38.84 ns after the start and so before ``clk_reg`` edge 1. In silicon each crossing can take one edge more, which gives edges 4 to 6. The port can start the next access 3 edges after the edge that sampled ``reg_ack`` high, or 4 in silicon. With ``reg_req`` low for a single cycle between accesses, ``reg_ack`` therefore comes 5 edges after ``reg_req`` is first seen high, and at most 8 in silicon.
+
+The bench times every access that follows an acknowledged access with no reset of either domain between. It takes the start as the later of the first edge that samples ``reg_req`` high and the port's return, and fails with ``reg_ack first sampled high N clk_reg edges after reg_req, expected A to B``. The design's synchronizer must give exactly the simulation figures and the model must stay within the silicon figures. The first access after a reset is not timed, because the port first waits to see the end of that reset. The bench's own accesses leave ``reg_req`` low long enough for the port to return, so every run now also ends with four write and read pairs of ``SCRATCH`` made back to back, which wait for it.
+
+.. list-table:: Edges from the first edge that samples ``reg_req`` high to the first that samples ``reg_ack`` high
+   :header-rows: 1
+
+   * - Runs
+     - Accesses timed
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``make sim-four-state``, 32 runs
+     - 9,943
+     - 9,719
+     - 224
+     - 0
+     - 0
+     - 0
+   * - ``make sim``, 32 runs
+     - 9,943
+     - 9,719
+     - 224
+     - 0
+     - 0
+     - 0
+   * - ``make sim-sync-late``, 12 runs late
+     - 6,978
+     - 0
+     - 64
+     - 1,032
+     - 5,801
+     - 81
+   * - the same runs at random, seed 1
+     - 7,998
+     - 1,235
+     - 3,293
+     - 2,732
+     - 732
+     - 6
+   * - the same runs at random, seed 2
+     - 7,990
+     - 1,275
+     - 3,216
+     - 2,761
+     - 727
+     - 11
+
+With the design's synchronizer every access took 4 edges, and the 224 back-to-back accesses 5 (7 in each run). In the late runs most accesses took 7 edges, because the bench raises ``reg_req`` at the third edge after the last ``reg_ack`` and the late return holds the start one edge, and the back-to-back accesses took up to 8. No access broke the rule in any run.
+
+``make sim-reg-ack-fault`` runs ``resets`` with ``+reg_ack_rule=tight``, which allows one edge less at the latest ``reg_ack``, once with the design's synchronizer and once with every change late. Both failed as they must::
+
+   resets fails as it must, 56 times: ERROR at cycle 336 (3263.3 ns): reg_ack first sampled high 4 clk_reg edges after reg_req, expected 4 to 3
+   resets fails as it must, 49 times: ERROR at cycle 357 (3463.3 ns): reg_ack first sampled high 7 clk_reg edges after reg_req, expected 4 to 6
+
+The target is part of ``make checks-release``.
+
+Final netlist
+-------------
+
+The late model cannot stand in for ``sync_cell`` on the top's final netlist. It was built in this worktree with ``make build/txb/6_final.v`` (both levels, ``THREADS=4``). ``build/txb/6_final.v``, like the synthesis netlist ``build/txb/synth/txb.v`` that sign-off also simulates, holds one module, ``txb``, with the partition ``upper_bank`` and the SRAM macros as instances, and no module or instance ``sync_cell`` remains. Synthesis flattens the hierarchy, so each synchronizer is left as two flip-flops named after the RTL registers.
+
+.. list-table:: Synchronizer flip-flops in the top's final netlist
+   :header-rows: 1
+
+   * - RTL instance
+     - Flip-flops
+     - Cell
+     - Stored value
+   * - ``u_register_port.u_request_sync`` (reset value 1)
+     - ``stage1_q$_DFF_PP1_``, ``stage2_q$_DFF_PP1_``
+     - ``sg13g2_sdfrbpq_1``
+     - complement, with an inverter on ``D`` from ``request_level_q``
+   * - ``u_register_port.u_acknowledge_sync`` (reset value 1)
+     - ``stage1_q$_DFF_PN1_``, ``stage2_q$_DFF_PN1_``
+     - ``sg13g2_sdfrbpq_1``
+     - complement, with an inverter on ``D`` from ``ack_level_q``
+   * - ``u_power_control.u_pwr_good_sync``
+     - ``stage1_q$_DFF_PP0_``, ``stage2_q$_DFF_PP0_``
+     - ``sg13g2_sdfrbpq_1``
+     - true
+
+Synthesis maps every register to a reset flip-flop (``sg13g2_dfrbpq_1``, which the scan swap makes ``sg13g2_sdfrbpq_1``), so the four flip-flops that reset to 1 hold the complement, and the output ``q`` is not a net of its own but enters the following gates inverted. All six are scan flip-flops stitched into the chains (``SCD`` and ``SCE`` connected). A replacement would have to be a netlist edit of six cells and their inverters, not the model standing in for a module, so ``make sim-sync-late-gate`` was not added. Keeping ``sync_cell`` as a module would need a change to synthesis that keeps that hierarchy, which was not made. The flow's equivalence check compares that netlist with the RTL register by register, so the late runs on the RTL stand for the logic around the synchronizers. It was not run here.
+
 Not run or not checked
 ----------------------
 
-The acknowledge synchronizer delays ``reg_ack`` by one ``clk_reg`` cycle in the model, and no rule of the bench times ``reg_ack``, so that edge is exercised but not measured. The model never drops a change, while a ``pwr_good`` dip of one cycle may be missed in silicon, which the interface allows. ``tb/power_cycle_tb.sv`` (``make checks``) and the sign-off bench still run with the design's own synchronizer only. The gate-level runs were not repeated with the model, because it replaces an RTL module.
+The model never drops a change, while a ``pwr_good`` dip of one cycle may be missed in silicon, which the interface allows. ``tb/power_cycle_tb.sv`` (``make checks``) and the sign-off bench still run with the design's own synchronizer only. The gate-level runs were not repeated with the model, because the final netlist has no ``sync_cell`` module (see Final netlist). The ``reg_ack`` figures of silicon are bounds from the model, which never resolves later than one edge.
