@@ -240,6 +240,20 @@ The bench times every access that follows an acknowledged access with no reset o
      - 0
      - 0
      - 0
+   * - sign-off ``gatesim``, 12 runs from 4 starts on the synthesis netlist
+     - 26,816
+     - 26,480
+     - 336
+     - 0
+     - 0
+     - 0
+   * - the same on the final netlist
+     - 26,816
+     - 26,480
+     - 336
+     - 0
+     - 0
+     - 0
    * - ``make sim-sync-late``, 12 runs late
      - 6,978
      - 0
@@ -262,7 +276,7 @@ The bench times every access that follows an acknowledged access with no reset o
      - 727
      - 11
 
-With the design's synchronizer every access took 4 edges, and the 224 back-to-back accesses 5 (7 in each run). In the late runs most accesses took 7 edges, because the bench raises ``reg_req`` at the third edge after the last ``reg_ack`` and the late return holds the start one edge, and the back-to-back accesses took up to 8. No access broke the rule in any run.
+With the design's synchronizer every access took 4 edges, and the back-to-back accesses 5 (7 in each run), on the RTL and on both netlists. In the late runs most accesses took 7 edges, because the bench raises ``reg_req`` at the third edge after the last ``reg_ack`` and the late return holds the start one edge, and the back-to-back accesses took up to 8. No access broke the rule in any run.
 
 ``make sim-reg-ack-fault`` runs ``resets`` with ``+reg_ack_rule=tight``, which allows one edge less at the latest ``reg_ack``, once with the design's synchronizer and once with every change late. Both failed as they must::
 
@@ -271,10 +285,17 @@ With the design's synchronizer every access took 4 edges, and the 224 back-to-ba
 
 The target is part of ``make checks-release``.
 
+``make sim`` built the bench in Verilator in 1,425 s on four cores and passed all 32 runs in 8.9 s, and ``make model-check`` agreed with all 32 transcripts and rejected the planted ones. Sign-off was run on this branch in parts, each in a folder of its own::
+
+   signoff run signoff/txb.toml --only lock,design,bench,gatesim,mutants --out DIR -j 4
+   signoff run signoff/txb.toml --only gatesim --out DIR -j 4
+
+The first gave ``PASS bench 16 of 16 items`` (256 s) and ``PASS mutants`` (27 of 30 and 15 of 20 caught), and its ``gatesim`` failed only on the final netlist, because ``build/txb/6_filled.def`` had not been built yet. After ``make build/txb/6_filled.def`` the second gave ``PASS gatesim 24 of 24 items``. Neither is a whole sign-off.
+
 Final netlist
 -------------
 
-The late model cannot stand in for ``sync_cell`` on the top's final netlist. It was built in this worktree with ``make build/txb/6_final.v`` (both levels, ``THREADS=4``). ``build/txb/6_final.v``, like the synthesis netlist ``build/txb/synth/txb.v`` that sign-off also simulates, holds one module, ``txb``, with the partition ``upper_bank`` and the SRAM macros as instances, and no module or instance ``sync_cell`` remains. Synthesis flattens the hierarchy, so each synchronizer is left as two flip-flops named after the RTL registers.
+The late model cannot stand in for ``sync_cell`` on the top's final netlist. It was built in this worktree with ``make build/txb/6_final.v`` (both levels, ``THREADS=4``). ``build/txb/6_final.v``, like the synthesis netlist ``build/txb/synth/txb.v`` that sign-off also simulates, holds one module, ``txb``, with the partition ``upper_bank`` and the SRAM macros as instances, and no module or instance ``sync_cell`` remains. The netlist that sign-off's ``gatesim`` writes from ``build/txb/6_filled.def`` is the same, one module with no ``sync_cell``. Synthesis flattens the hierarchy, so each synchronizer is left as two flip-flops named after the RTL registers.
 
 .. list-table:: Synchronizer flip-flops in the top's final netlist
    :header-rows: 1
@@ -296,7 +317,7 @@ The late model cannot stand in for ``sync_cell`` on the top's final netlist. It 
      - ``sg13g2_sdfrbpq_1``
      - true
 
-Synthesis maps every register to a reset flip-flop (``sg13g2_dfrbpq_1``, which the scan swap makes ``sg13g2_sdfrbpq_1``), so the four flip-flops that reset to 1 hold the complement, and the output ``q`` is not a net of its own but enters the following gates inverted. All six are scan flip-flops stitched into the chains (``SCD`` and ``SCE`` connected). A replacement would have to be a netlist edit of six cells and their inverters, not the model standing in for a module, so ``make sim-sync-late-gate`` was not added. Keeping ``sync_cell`` as a module would need a change to synthesis that keeps that hierarchy, which was not made. The flow's equivalence check compares that netlist with the RTL register by register, so the late runs on the RTL stand for the logic around the synchronizers. It was not run here.
+Synthesis maps these registers to a reset flip-flop (``sg13g2_dfrbpq_1``, which the scan swap makes ``sg13g2_sdfrbpq_1``), so the four flip-flops that reset to 1 hold the complement, and the output ``q`` is not a net of its own but enters the following gates inverted. All six are scan flip-flops stitched into the chains (``SCD`` and ``SCE`` connected). A replacement would have to be a netlist edit of six cells and their inverters, not the model standing in for a module, so ``make sim-sync-late-gate`` was not added. Keeping ``sync_cell`` as a module would need a change to synthesis that keeps that hierarchy, which was not made. The flow's equivalence check compares that netlist with the RTL register by register, so the late runs on the RTL stand for the logic around the synchronizers. It was not run here.
 
 Not run or not checked
 ----------------------
