@@ -285,7 +285,7 @@ With the design's synchronizer every access took 4 edges, and the back-to-back a
 
 The target is part of ``make checks-release``.
 
-``make sim`` built the bench in Verilator in 1,425 s on four cores and passed all 32 runs in 8.9 s, and ``make model-check`` agreed with all 32 transcripts and rejected the planted ones. Sign-off was run on this branch in parts, each in a folder of its own::
+``make sim`` built the bench in Verilator in 1,425 s on four cores and passed all 32 runs in 8.9 s, and ``make model-check`` agreed with all 32 transcripts and rejected the planted ones. Sign-off was run on commit ``3db1c96`` in parts, each in a folder of its own::
 
    signoff run signoff/txb.toml --only lock,design,bench,gatesim,mutants --out DIR -j 4
    signoff run signoff/txb.toml --only gatesim --out DIR -j 4
