@@ -1950,6 +1950,21 @@ module txb_tb #(
         reg_access(1'b0, address, 32'h0, data);
     endtask
 
+    // Make accesses back to back, with reg_req low for one cycle between them, so that each
+    // waits for the last to return
+    task automatic reg_back_to_back();
+        logic [31:0] value;
+        note("register accesses back to back");
+        @(negedge clk_reg);
+        for (int index = 0; index < 4; index++) begin
+            reg_access(1'b1, REG_SCRATCH, 32'hB2B0_0000 + index, value);
+            reg_access(1'b0, REG_SCRATCH, 32'h0, value);
+            if (value != 32'hB2B0_0000 + index)
+                fail($sformatf("SCRATCH reads %08h back to back after its write of %08h", value, 32'hB2B0_0000 + index));
+        end
+        @(negedge clk_core);
+    endtask
+
     task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
         logic [31:0] value;
         reg_read(address, value);
@@ -3246,6 +3261,8 @@ module txb_tb #(
         check_reset_registers();
         wait_core(300);
 
+        reg_back_to_back();
+
         traffic_drain();
         ready_mode = READY_HIGH;
         empty_all_queues();
@@ -4274,16 +4291,6 @@ module txb_tb #(
 
         // common closing checks
         reg_expect(REG_ID, ID_VALUE);
-
-        // Make accesses back to back, with reg_req low for one cycle between them, so that
-        // each waits for the last to return
-        @(negedge clk_reg);
-        for (int index = 0; index < 4; index++) begin
-            reg_access(1'b1, REG_SCRATCH, 32'hB2B0_0000 + index, value);
-            reg_access(1'b0, REG_SCRATCH, 32'h0, value);
-            if (value != 32'hB2B0_0000 + index)
-                fail($sformatf("SCRATCH reads %08h back to back after its write of %08h", value, 32'hB2B0_0000 + index));
-        end
         reg_write(REG_SCRATCH, 32'h5EED_0000 + seed);
         reg_expect(REG_SCRATCH, 32'h5EED_0000 + seed);
         reg_expect(REG_CONTROL, 32'h0);
