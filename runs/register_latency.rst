@@ -214,7 +214,7 @@ Acknowledge timing
 
 *Transmit buffer interface*, Register port, now gives the access time in ``clk_reg`` edges in place of about 10 cycles. Counted from the edge that starts the access, ``reg_ack`` is first sampled high at edge 4, because the core's acknowledge rises at ``clk_core`` edge 4, at most 38.84 ns after the start and so before ``clk_reg`` edge 1. In silicon each crossing can take one edge more, which gives edges 4 to 6. The port can start the next access 3 edges after the edge that sampled ``reg_ack`` high, or 4 in silicon. With ``reg_req`` low for a single cycle between accesses, ``reg_ack`` therefore comes 5 edges after ``reg_req`` is first seen high, and at most 8 in silicon.
 
-The bench times every access that follows an acknowledged access with no reset of either domain between. It takes the start as the later of the first edge that samples ``reg_req`` high and the port's return, and fails with ``reg_ack first sampled high N clk_reg edges after reg_req, expected A to B``. The design's synchronizer must give exactly the simulation figures and the model must stay within the silicon figures. The first access after a reset is not timed, because the port first waits to see the end of that reset. The bench's own accesses leave ``reg_req`` low long enough for the port to return, so every run now also ends with four write and read pairs of ``SCRATCH`` made back to back, which wait for it.
+The bench times every access that follows an acknowledged access with no reset of either domain between. It takes the start as the later of the first edge that samples ``reg_req`` high and the port's return, and fails with ``reg_ack first sampled high N clk_reg edges after reg_req, expected A to B``. The design's synchronizer must give exactly the simulation figures and the model must stay within the silicon figures. The first access after a reset is not timed, because the port first waits to see the end of that reset. The bench's own accesses leave ``reg_req`` low long enough for the port to return, so ``resets`` now also makes four write and read pairs of ``SCRATCH`` back to back, which wait for it. They are kept out of ``workload``, whose cycle count is a recorded sign-off figure (3852).
 
 .. list-table:: Edges from the first edge that samples ``reg_req`` high to the first that samples ``reg_ack`` high
    :header-rows: 1
@@ -227,70 +227,70 @@ The bench times every access that follows an acknowledged access with no reset o
      - 7
      - 8
    * - ``make sim-four-state``, 32 runs
-     - 9,943
-     - 9,719
-     - 224
+     - 9,695
+     - 9,688
+     - 7
      - 0
      - 0
      - 0
    * - ``make sim``, 32 runs
-     - 9,943
-     - 9,719
-     - 224
+     - 9,695
+     - 9,688
+     - 7
      - 0
      - 0
      - 0
    * - sign-off ``gatesim``, 12 runs from 4 starts on the synthesis netlist
-     - 26,816
-     - 26,480
-     - 336
+     - 26,464
+     - 26,436
+     - 28
      - 0
      - 0
      - 0
    * - the same on the final netlist
-     - 26,816
-     - 26,480
-     - 336
+     - 26,464
+     - 26,436
+     - 28
      - 0
      - 0
      - 0
    * - ``make sim-sync-late``, 12 runs late
-     - 6,978
+     - 6,890
      - 0
-     - 64
-     - 1,032
-     - 5,801
-     - 81
+     - 63
+     - 1,031
+     - 5,789
+     - 7
    * - the same runs at random, seed 1
-     - 7,998
-     - 1,235
-     - 3,293
-     - 2,732
-     - 732
-     - 6
+     - 7,910
+     - 1,236
+     - 3,274
+     - 2,698
+     - 700
+     - 2
    * - the same runs at random, seed 2
-     - 7,990
-     - 1,275
-     - 3,216
-     - 2,761
-     - 727
-     - 11
+     - 7,902
+     - 1,276
+     - 3,194
+     - 2,728
+     - 704
+     - 0
 
-With the design's synchronizer every access took 4 edges, and the back-to-back accesses 5 (7 in each run), on the RTL and on both netlists. In the late runs most accesses took 7 edges, because the bench raises ``reg_req`` at the third edge after the last ``reg_ack`` and the late return holds the start one edge, and the back-to-back accesses took up to 8. No access broke the rule in any run.
+With the design's synchronizer every access took 4 edges, and the 7 back-to-back accesses of ``resets`` 5, on the RTL and on both netlists. In the late runs most accesses took 7 edges, because the bench raises ``reg_req`` at the third edge after the last ``reg_ack`` and the late return holds the start one edge, and the back-to-back accesses took 8. The 63 accesses of 5 edges found the port idle, and their late ``clk_core`` edge 5 still came before ``clk_reg`` edge 1. No access broke the rule in any run.
 
 ``make sim-reg-ack-fault`` runs ``resets`` with ``+reg_ack_rule=tight``, which allows one edge less at the latest ``reg_ack``, once with the design's synchronizer and once with every change late. Both failed as they must::
 
    resets fails as it must, 56 times: ERROR at cycle 336 (3263.3 ns): reg_ack first sampled high 4 clk_reg edges after reg_req, expected 4 to 3
-   resets fails as it must, 49 times: ERROR at cycle 357 (3463.3 ns): reg_ack first sampled high 7 clk_reg edges after reg_req, expected 4 to 6
+   resets fails as it must, 50 times: ERROR at cycle 357 (3463.3 ns): reg_ack first sampled high 7 clk_reg edges after reg_req, expected 4 to 6
 
 The target is part of ``make checks-release``.
 
-``make sim`` built the bench in Verilator in 1,425 s on four cores and passed all 32 runs in 8.9 s, and ``make model-check`` agreed with all 32 transcripts and rejected the planted ones. Sign-off was run on commit ``3db1c96`` in parts, each in a folder of its own::
+``make sim`` built the bench in Verilator in 1,308 s on four cores and passed all 32 runs in 8.7 s, and ``make model-check`` agreed with all 32 transcripts and rejected the 9 planted ones. Sign-off was run in parts, each in a folder of its own::
 
-   signoff run signoff/txb.toml --only lock,design,bench,gatesim,mutants --out DIR -j 4
-   signoff run signoff/txb.toml --only gatesim --out DIR -j 4
+   signoff run signoff/txb.toml --only lock,design,bench,gatesim --out DIR -j 4
+   signoff run signoff/txb.toml --only lock,design,bench,mutants --out DIR -j 4
 
-The first gave ``PASS bench 16 of 16 items`` (256 s) and ``PASS mutants`` (27 of 30 and 15 of 20 caught), and its ``gatesim`` failed only on the final netlist, because ``build/txb/6_filled.def`` had not been built yet. After ``make build/txb/6_filled.def`` the second gave ``PASS gatesim 24 of 24 items``. Neither is a whole sign-off.
+On commit ``a048bb9`` the first gave ``PASS bench 16 of 16 items`` (254 s) and ``PASS gatesim 24 of 24 items`` (294 s), after ``make build/txb/6_filled.def`` had built the final layout that ``gatesim`` reads, and ``bench_cycles`` stayed at 3852. The second gave ``PASS mutants``, with 27 of 30 mutants caught over all modules and 15 of 20 in control logic. Neither is a whole sign-off.
 
 Final netlist
 -------------
