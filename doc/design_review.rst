@@ -440,8 +440,8 @@ Testbench runs are named by their ``+test`` name.
    * - N3
      - Row K3's fix had no case that measured its idle cycle, ``reg_ack`` was timed by no rule although the late synchronizer model delays it, and the late model ran on the RTL only.
      - minor
-     - N3_FIX
-     - N3_COVER
+     - ``moved_tail_switch`` measures the idle cycles of a continuing grant inside a moved tail. The interface gives the register access time in ``clk_reg`` edges at both synchronizer latencies (4 from the start to ``reg_ack`` in simulation, 4 to 6 in silicon), and the bench checks it on every access. The late model cannot run on the top's final netlist, because synthesis flattens ``sync_cell`` into two scan flops whose output is not always a net of its own (register latency record).
+     - ``moved_tail_switch`` (also in ``latency``), which idles 1 or 2 cycles on the egress before row K3's fix (``make sim-before-fix``); the ``reg_ack`` rules in every run, ``make sim-sync-late`` and ``make sim-reg-ack-fault``, in the release checks
    * - N4
      - ``make check-floorplan`` stopped on the final DEF's NONDEFAULTRULES section, so the floorplan was never checked on the final layout, and the decap record's abutment claim rested on a script outside the repository.
      - minor

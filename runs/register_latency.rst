@@ -295,7 +295,7 @@ On commit ``a048bb9`` the first gave ``PASS bench 16 of 16 items`` (254 s) and `
 Final netlist
 -------------
 
-The late model cannot stand in for ``sync_cell`` on the top's final netlist. It was built in this worktree with ``make build/txb/6_final.v`` (both levels, ``THREADS=4``). ``build/txb/6_final.v``, like the synthesis netlist ``build/txb/synth/txb.v`` that sign-off also simulates, holds one module, ``txb``, with the partition ``upper_bank`` and the SRAM macros as instances, and no module or instance ``sync_cell`` remains. The netlist that sign-off's ``gatesim`` writes from ``build/txb/6_filled.def`` is the same, one module with no ``sync_cell``. Synthesis flattens the hierarchy, so each synchronizer is left as two flip-flops named after the RTL registers.
+The late model cannot stand in for ``sync_cell`` on the top's final netlist. It was built from commit ``a048bb9`` with ``make build/txb/6_final.v`` (both levels, ``THREADS=4``). ``build/txb/6_final.v``, like the synthesis netlist ``build/txb/synth/txb.v`` that sign-off also simulates, holds one module, ``txb``, with the partition ``upper_bank`` and the SRAM macros as instances, and no module or instance ``sync_cell`` remains. The netlist that sign-off's ``gatesim`` writes from ``build/txb/6_filled.def`` is the same, one module with no ``sync_cell``. Synthesis flattens the hierarchy, so each synchronizer is left as two flip-flops named after the RTL registers.
 
 .. list-table:: Synchronizer flip-flops in the top's final netlist
    :header-rows: 1
