@@ -969,9 +969,9 @@ Each bank channel holds 280 registers (139 write, 11 read-address, 129 read-data
 Fill
 ~~~~
 
-The kit's density rules bind every metal and the front-end layers, over the whole die and in windows of 800 um. Each level is filled after its GDS is written, in its own top cell, and its database is left as it was. Without fill, the top's routing layers stand at 16 to 26% against a minimum of 35%, because the space beside the SRAMs and in the rows of filler cells holds few wires. Activ stands at 34.2% against 35% (33.7% without the decap cells), and only the 0.28 mm2 of the die that no cell covers can take active fill, since fill must not overlay a cell. That sets the active fill's margins. It keeps 0.6 um from Activ, 1.2 um from GatPoly and contacts and 1.1 um from NWell (rules of 0.42, 1.1 and 1.0 um), and the band inside the outline is 2 um, so the die margin of 10 um outside the rows still takes a column of 3 um squares. TopMetal1 and TopMetal2 need no fill, since their straps cover 49% and 58%, and their gaps of 10 and 8 um leave no room for 5 um fill at 3 um spacing. GatPoly stands at 24% against its minimum of 15%.
+The kit's density rules bind every metal and the front-end layers, over the whole die and in windows of 800 um. Each level is filled after its GDS is written, in its own top cell, and its database is left as it was. Without fill, the top's routing layers stand at 16 to 26% against a minimum of 35%, because the space beside the SRAMs and in the rows of filler cells holds few wires. With the decap cells Activ stands at 38.0% before fill (34.2% in release 2.1, whose decap covered 8.6% of the free sites, and 33.7% without decap), and only the die that no cell covers can take active fill, since fill must not overlay a cell. That sets the active fill's margins. It keeps 0.6 um from Activ, 1.2 um from GatPoly and contacts and 1.1 um from NWell (rules of 0.42, 1.1 and 1.0 um), and the band inside the outline is 2 um, so the die margin of 10 um outside the rows still takes a column of 3 um squares. TopMetal1 and TopMetal2 need no fill, since their straps cover 49% and 58%, and their gaps of 10 and 8 um leave no room for 5 um fill at 3 um spacing. GatPoly stands at 25% against its minimum of 15%.
 
-Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Rows that hold decap cells need less of it, since the cells carry Metal1 of their own. The partition's Metal1 stands at 35.4% before fill with them and 33.4% without. Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill on every layer, TopMetal2 included, since its mesh is its own.
+Metal fill keeps 1.0 um from drawn metal of its layer, more than twice the rule's 0.42 um, so that it loads signal wires less. Metal1 keeps 0.6 um instead, so that rectangles 1.6 um high fit between the rails of rows that hold only filler cells, which stand 3.34 um apart. Rows that hold decap cells need less of it, since the cells carry Metal1 of their own. With decap in every tile the top's Metal1 stands at 37.2% before fill (27.8% in release 2.1) and the partition's at 36.2% (35.4%, and 33.4% without decap). Each tile of 100 um is filled up to 40%, and a layer's tile aim is raised in steps of 5% until the whole level reaches 38%, 3% over the rule. Activ aims at 36%, since the area that it may use allows little more. The band at the outline is 2 um on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2, wider than the largest spacing between two fill shapes of each layer (0.8 and 3 um), so that fill outside the block that stops at the outline never comes too near. The top keeps the same band around the partition, which carries its own fill on every layer, TopMetal2 included, since its mesh is its own.
 
 SRAM read and input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
