@@ -745,7 +745,7 @@ The partition's IR-drop run feeds each rail where the top reaches it, at the 22 
 
 Release 1.0 drew the partition's TopMetal2 mesh in the top, which left the partition with no TopMetal2. Release 1.3 moves that mesh into the partition on the released databases, so that only TopVia2 and TopMetal2 of the supply nets and the partition's supply pins change, and the full flow's grid stage builds the same ownership from the floorplan.
 
-Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 31 clusters in ``txb`` and one in ``upper_bank`` in the release run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
+Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 35 clusters in ``txb`` and one in ``upper_bank`` in release 2.2's run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
 Decoupling
 ~~~~~~~~~~

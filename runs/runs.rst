@@ -367,3 +367,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.4%
+   * - decap in every tile, droop estimate as an RC grid, trial of commit ``9871ae3`` (droop record)
+     - ``txb``
+     - SIGNOFF PASS but ``levels`` (partition run without its record)
+     - +1.011
+     - 0
+     - +0.094
+     - 0
+     - 0, density clean
+     - 56.4%
+   * - release 2.2, commit ``10a0e2a`` (release 2.2 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.276
+     - 0
+     - +0.093
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.2, commit ``10a0e2a`` (release 2.2 record)
+     - ``txb``
+     - SIGNOFF PASS
+     - +1.011
+     - 0
+     - +0.094
+     - 0
+     - 0, density clean
+     - 56.4%

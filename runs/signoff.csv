@@ -12,8 +12,12 @@ txb,bench_free_blocks_lowest,149
 txb,bench_ingress_rate_pct,100
 txb,bench_ingress_ready_low_cycles,0
 txb,bench_init_cycles,260
+txb,bench_moved_tail_switch_idle_cycles,0
+txb,bench_moved_tail_switch_pairs,52
 txb,bench_power_timeout_cycles,2001
 txb,bench_read_latency_cycles,7
+txb,bench_reg_ack_edges_most,4
+txb,bench_reg_ack_timed_accesses,10
 txb,bench_steady_end_ns,28033
 txb,bench_steady_start_ns,8613
 txb,bench_switch_idle_cycles,0
@@ -35,15 +39,15 @@ txb,wire_length_um,3.18117e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
-upper_bank,cell_area_um2,33167.2
+upper_bank,cell_area_um2,32312.6
 upper_bank,core_area_um2,1.26522e+06
 upper_bank,die_area_um2,1.26522e+06
 upper_bank,excepted_endpoints,0
 upper_bank,exceptions,2
-upper_bank,hold_slack_ns,0.092204
+upper_bank,hold_slack_ns,0.092519
 upper_bank,period_ns,9.71
-upper_bank,power_mw,93.5525
-upper_bank,setup_slack_ns,1.67369
+upper_bank,power_mw,93.4827
+upper_bank,setup_slack_ns,1.2757
 upper_bank,synth_cells,305
 upper_bank,timed_endpoints,2878
-upper_bank,wire_length_um,338733
+upper_bank,wire_length_um,338541
