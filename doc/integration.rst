@@ -1,12 +1,32 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.1, the run of ``make signoff`` that its record names (*Release 2.1*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.2, the run of ``make signoff`` that its record names (*Release 2.2*, runs/signoff.csv), unless a figure names an earlier release.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit ``10a0e2a``) is release 2.1 with a new ``ID``, decap in every tile of both levels and the register access time stated in ``clk_reg`` edges, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.2* run record).
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 2.1
+======================================================  ================================================================================
+``txb.gds`` and ``txb.lef`` (cells and obstructions)    outline, every pin and supply tap, its layer, place and order (``txb.pins``)
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         ``txb.upf``, the power sequences and their timing, the register map
+netlists ``txb.v`` and ``upper_bank.v``, parasitics     the function at every port
+======================================================  ================================================================================
+
+What changes at the interface (*Transmit buffer interface*):
+
+- ``ID`` reads 0x54584204, so that software can tell release 2.2 from releases 2.0 and 2.1 (0x54584203). A driver that reads 0x54584203 on a block whose grants empty their queues must check the release by other means, since release 2.0 can idle there and release 2.1 does not.
+- A register access takes 4 ``clk_reg`` edges from its start to ``reg_ack`` in simulation and 4 to 6 in silicon, and the port can start the next access 3 or 4 edges after ``reg_ack`` (*Transmit buffer interface*, Register port). The RTL is unchanged from release 2.1 there, and the bench checks the bound on every access.
+- Decap fills every tile of both levels up to the room kept for repairs and fixes, 6.69 nF on VDD and 0.42 nF on VDD_SW, and it leaks 0.11 mW at the top. Its droop is a first-order estimate over the 60 mV budget in most tiles of both levels (*Transmit buffer specification*, Decoupling). Check the block's droop with your package model in the chip's dynamic IR analysis.
+- The final netlists hold 141,338 decap cells in the top and 8,976 in the partition, instances without signal pins. Keep them in your netlist for LVS.
 
 Release 2.1
 -----------
 
-Release 2.1 (commit ``a8b01c6``) is release 2.0 with a changed egress and queue manager and with decap cells at both levels, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.1* run record).
+Release 2.1 (commit ``a8b01c6``) is release 2.0 with a changed egress and queue manager and with decap cells at both levels, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and was the signed-off release before release 2.2 (*Release 2.1* run record).
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 2.0
@@ -163,15 +183,15 @@ The block is filled and density-clean on its own. Each level carries its fill in
 =========  ==================  ==================  ====================  ===================
 Layer      Rule, global        ``txb`` before      ``txb`` after         worst window after
 =========  ==================  ==================  ====================  ===================
-Activ      35 to 55%           33.52%              35.90%                30.22% (25 to 65%)
-GatPoly    at least 15%        24.30%              24.30%, no fill       no window rule
-Metal1     35 to 60%           26.31%              38.33%                35.07% (25 to 75%)
-Metal2     35 to 60%           21.20%              38.31%                26.44%
-Metal3     35 to 60%           24.91%              38.95%                29.06%
-Metal4     35 to 60%           23.92%              39.56%                30.50%
-Metal5     35 to 60%           16.47%              39.98%                34.81%
-TopMetal1  25 to 70%           49.12%              49.13%                no window rule
-TopMetal2  25 to 70%           57.79%              57.79%                no window rule
+Activ      35 to 55%           37.97%              39.81%                38.96% (25 to 65%)
+GatPoly    at least 15%        25.25%              25.25%, no fill       no window rule
+Metal1     35 to 60%           37.21%              39.07%                36.77% (25 to 75%)
+Metal2     35 to 60%           21.39%              37.73%                26.46%
+Metal3     35 to 60%           25.38%              38.60%                28.56%
+Metal4     35 to 60%           24.07%              39.33%                31.00%
+Metal5     35 to 60%           16.68%              39.74%                34.31%
+TopMetal1  25 to 70%           49.28%              49.28%                no window rule
+TopMetal2  25 to 70%           57.98%              57.98%                no window rule
 =========  ==================  ==================  ====================  ===================
 
 Your chip's fill must keep out of the block's outline. The block keeps its own fill a band inside the outline, 2 um wide on Activ and Metal1 to Metal5 and 4 um on TopMetal1 and TopMetal2. The band is wider than every spacing that the kit asks between two fill shapes of a layer (3 um on the top metals), so fill of yours that stops at the outline never comes too near the block's. The block's pins, TopMetal1 and TopMetal2 strap ends and supply taps reach the outline, so keep your fill the kit's fill-to-metal spacing from them (0.42 um on Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2). The fill also keeps 2 um from every pin of each level, where wires land, and out of the SRAMs on the layers that their abstracts block (Metal1 to Metal4).
@@ -192,7 +212,7 @@ Port            Edge   Description
 
 Each reset is released inside the block two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets each domain see the other's reset through its synchronizer. You can assert the two resets together or in any order. The resets need no timing from your chip, because the constraints bound each one to a core period into its synchronizer and check no removal at the port. Hold ``rst_core_n`` low while VDD comes up, because ``pwr_sw_en`` is defined low only from the core reset on. After a core reset the block initializes for at most 270 cycles with its ready outputs low. The sign-off bench measured 260 cycles (runs/signoff.csv).
 
-Inside the block, ``clk_core`` reaches the registers of both levels 2.406 to 2.686 ns after its pin at the slow corner, 1.551 to 1.697 ns at typical and 1.074 to 1.179 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
+Inside the block, ``clk_core`` reaches the registers of both levels 2.391 to 2.628 ns after its pin at the slow corner, 1.536 to 1.681 ns at typical and 1.057 to 1.132 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
 
 Port budgets
 ------------
@@ -299,12 +319,12 @@ The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times t
    ======  =======  ==============  ===================  =================  ========================
    Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
    ======  =======  ==============  ===================  =================  ========================
-   VDD     0.543                    0.543                0.68               1.32 (15.9 mV)
-   VDD_SW  0.075    0.215           0.290                0.36               1.64 (19.6 mV)
-   VSS     0.851    0.210           1.060                1.33               0.67 (8.1 mV)
+   VDD     0.550                    0.550                0.69               1.31 (15.8 mV)
+   VDD_SW  0.075    0.221           0.296                0.37               1.63 (19.6 mV)
+   VSS     0.834    0.208           1.042                1.30               0.70 (8.4 mV)
    ======  =======  ==============  ===================  =================  ========================
 
-The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 70 mA from VDD, 78 mA from VDD_SW and 148 mA into VSS at typical. These currents are derived from the sign-off power of 177.6 mW for the whole block and 93.4 mW for the partition (runs/signoff.csv).
+The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 72 mA from VDD, 78 mA from VDD_SW and 150 mA into VSS at typical. These currents are derived from the sign-off power of 180.2 mW for the whole block and 93.5 mW for the partition (runs/signoff.csv).
 
 Scan
 ----
@@ -339,7 +359,7 @@ BIST runs walking ones, a power-of-two address test and March C- on all twelve S
 Spare cells and metal-only changes
 ----------------------------------
 
-The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 31 clusters and ``upper_bank`` one in the release run, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain until a change uses it.
+The flow places spare clusters in both levels after detailed placement (``flow/spares.tcl``), following the density of the placed logic and clear of the macros, their keep-outs, the partition and the held regions. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 multiplexer (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1), all with their inputs tied low by three sg13g2_tielo cells, which keeps the flops in reset with their clocks stopped. ``txb`` has 35 clusters and ``upper_bank`` one in release 2.2's run, about 1% of each level's placed logic cells. The spares stage reports where each cluster landed (``reports/spares.rpt`` of the level). The clusters are placed after the scan chains are stitched, and a spare flop is a plain flop on no chain until a change uses it.
 
 A metal-only change runs through the stages in ``eco/``, each with its own database under ``build/eco/txb/``, and release 1.1 was made with them:
 

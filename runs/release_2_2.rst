@@ -39,7 +39,12 @@ Release bars
 
 ``signoff run --release`` then ran on the same build at each level (``-j 8``), each with its own output folder::
 
-   RELEASE_BARS
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS upper_bank: 30 passed; not applicable: rebuilt, levels, goals, faults      (286 s)
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS txb: 32 passed; not applicable: rebuilt, faults                            (1,435 s)
+
+Both passed, the record check included, which compares the run with the renewed ``runs/signoff.csv``.
 
 Checksums
 ---------
