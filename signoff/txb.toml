@@ -140,5 +140,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 [power]
 workload = "test=workload"
+# Average over the full-rate window alone, which the workload run marks
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 # No sources are listed: every supply tap is a TopMetal2 pin on the outline or the partition's
 # edges, so each rail is fed at all of its taps.

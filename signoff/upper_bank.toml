@@ -60,6 +60,9 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 [power]
 workload = "test=workload"
+# Average over the full-rate window alone, which the workload run marks
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 # Feed each rail where the top's grid meets the partition: the ground straps' ends on the
 # west edge, and the VDD_SW tabs on the north edge and strap ends on the east edge at the four
 # taps. Fed along its straps, the drop along the partition's TopMetal2 would fall in no run.
