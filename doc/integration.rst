@@ -299,7 +299,7 @@ Number  Name                 Use
 0x09    ``PWR_TIMEOUT``      cycles that a power-up waits for a qualified ``pwr_good``, 0x100000 after reset
 ======  ===================  ================================================================================================
 
-With the reset values, ``pwr_good`` must rise within 1,048,576 cycles (10.2 ms) of ``pwr_sw_en`` and stay high for 64 cycles (0.62 us). ``UPPER_ON`` follows about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. The power-cycle check on the final netlists saw it 519 cycles after the ``POWER_UP`` write (*Netlist checks*). A power-down finishes only when software has acknowledged every upper block that the queues hold, and ``pwr_sw_en`` stays high until then.
+With the reset values, ``pwr_good`` must rise within 1,048,576 cycles (10.2 ms) of ``pwr_sw_en`` and stay high for 64 cycles (0.62 us). ``UPPER_ON`` follows about ``PWR_GOOD_CYCLES`` plus 300 cycles after ``pwr_good`` rises. The power-cycle check on the final netlists saw it 519 cycles after the ``POWER_UP`` write (*Netlist checks*). A power-down finishes only when software has acknowledged every upper block that the queues hold, and ``pwr_sw_en`` stays high until then.
 
 While VDD_SW is off, the block clamps every output of the partition to 0 on the VDD side. The clamps are AND cells already in the netlist (sg13g2_and2_1, or sg13g2_and2_2 where timing repair strengthened one), which ``txb.upf`` names as the isolation strategy of the domain PD_UPPER. The same file defines the supplies VDD, VDD_SW and VSS, the domains PD_TOP and PD_UPPER and the states ``bank_on`` and ``bank_off``. No port of the block connects to the partition, and your chip needs no isolation of its own for this rail. Your chip must guarantee the following:
 

@@ -363,7 +363,7 @@ A register-port reset clears ``reg_ack`` at once and drops any access in flight 
 Registers
 ---------
 
-Unlisted numbers read zero and ignore writes. RO registers ignore writes unless stated.
+Unlisted numbers read zero and ignore writes. Bits outside a register's listed field read zero and ignore writes. RO registers ignore writes unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - ``CONTROL``
      - WO
      - 0
-     - Bit 0 ``POWER_UP``, bit 1 ``POWER_DOWN``, bit 2 ``BIST_START``. Writing a 1 requests the action. Reads zero.
+     - Bit 0 ``POWER_UP``, bit 1 ``POWER_DOWN``, bit 2 ``BIST_START``. Writing a 1 requests the action. A write with more than one request bit set is refused. Reads zero.
    * - 0x02
      - ``STATUS``
      - RO
@@ -448,7 +448,7 @@ Unlisted numbers read zero and ignore writes. RO registers ignore writes unless 
      - The upper bank is powered, out of isolation and its blocks are in use.
    * - 2
      - ``UPPER_EMPTY``
-     - The last power-down drained all 256 upper blocks. Cleared by a power-up.
+     - The last power-down drained all 256 upper blocks. Cleared when a power-up request is accepted.
    * - 3
      - ``POWER_BUSY``
      - A power-up or power-down sequence runs.
@@ -508,7 +508,9 @@ Power control
 
 The upper bank (blocks 256 to 511) is off after reset. Only the lower bank's 256 blocks are in use.
 
-A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 360 cycles after ``pwr_good`` rises. An acknowledge that frees upper blocks while they are added holds the adding until its response, so the power-up can take longer under traffic. ``UPPER_ON`` is then set. While the bank is on, SDUs are given lower and upper blocks in turn as long as both banks have free blocks. Adding the blocks never holds ``s_axis_tready`` low for longer than a block fetch.
+A power-up request is accepted when the bank is off and no power sequence, BIST or initialization runs. It raises ``pwr_sw_en`` and waits until ``pwr_good`` has been high for ``PWR_GOOD_CYCLES`` cycles in a row. If that does not happen within ``PWR_TIMEOUT`` cycles, ``pwr_sw_en`` falls again, ``POWER_TIMEOUT`` is set and the bank stays off. Otherwise the bank's clock starts, its reset is released, its isolation is removed and its 256 blocks are added to the free list, about ``PWR_GOOD_CYCLES`` plus 300 cycles after ``pwr_good`` rises.
+
+The wait counts ``clk_core`` edges from the one that raises ``pwr_sw_en``. The power-up goes on at the edge after the ``PWR_GOOD_CYCLES``-th high sample in a row of the synchronized ``pwr_good``, taken on the edges after that one (a setting of 0 counts as 1), and times out at the ``PWR_TIMEOUT`` + 1st edge unless it goes on there. ``PWR_GOOD_CYCLES`` and ``PWR_TIMEOUT`` written during the wait apply to it from the write on. An acknowledge that frees upper blocks while they are added holds the adding until its response, so the power-up can take longer under traffic. ``UPPER_ON`` is then set. While the bank is on, SDUs are given lower and upper blocks in turn as long as both banks have free blocks. Adding the blocks never holds ``s_axis_tready`` low for longer than a block fetch.
 
 A power-down request is accepted when the bank is on and no power sequence, BIST or initialization runs. ``UPPER_ON`` falls at once, and the drain starts. A beat accepted in the next cycle can still take an upper block that the ingress held ready, and that block is written and queued as usual. After that cycle no SDU is given a block of the upper bank, and an SDU is never dropped because the drain began. At the drain's start the upper blocks in the free list and the other upper blocks that the ingress held ready are taken out at once, and the ingress takes lower blocks instead. While the free list holds a lower block, ``s_axis_tready`` is low at the drain's start for no longer than a block fetch. Every upper block that an acknowledge or a dropped SDU frees later is taken out when it enters the free list. An acknowledge that stops inside an SDU keeps that SDU's blocks, and they are not taken out. Upper blocks held by queues stay readable until they are acknowledged, so the power-down finishes only when software has acknowledged them. When exactly 256 upper blocks have been taken out, ``UPPER_EMPTY`` is set, the outputs are clamped, the bank's clock stops, its reset is asserted and ``pwr_sw_en`` falls.
 
@@ -595,7 +597,7 @@ When you read ``SUPPLY_LOST`` set, do the following:
 #. Wait until ``POWER_BUSY`` is clear. The bank is then isolated, its reset asserted and ``pwr_sw_en`` low.
 #. Write 1 to bit 14 of ``STATUS`` to clear ``SUPPLY_LOST``, and read ``STATUS`` to see that it stays clear.
 
-You can then power the bank up again as usual. ``PWR_GOOD`` reads low while ``pwr_sw_en`` is low, so the restored supply shows only in the power-up itself, and if the board's supply does not return, the power-up times out and sets ``POWER_TIMEOUT``.
+You can then power the bank up again as usual. ``PWR_GOOD`` follows the board's ``pwr_good``, so with a board that drops it with ``pwr_sw_en`` the restored supply shows only in the power-up itself, and if the board's supply does not return, the power-up times out and sets ``POWER_TIMEOUT``.
 
 Memory BIST
 -----------
@@ -625,7 +627,7 @@ The write takes effect at one ``clk_core`` edge, called E here, as any register 
 
 A first beat offered while ``s_axis_tready`` is high in the cycle that ends at E is still accepted on E, and its SDU is then received whole. No first beat is accepted after E until the ports reopen, so no SDU is split by BIST. BIST then waits until every port is quiet: every SDU whose first beat was accepted on E or earlier has been received and queued, or dropped and its blocks returned, every grant of a request accepted on E or earlier has left the egress, and every command accepted on E or earlier has had its response and freed its blocks. The run starts once all of these have held for 8 cycles in a row. If the source holds back the rest of its SDU, or ``m_axis_tready`` stays low, BIST waits for them. A core reset during the wait ends it without a run, as any core reset ends everything else, and the ports open after the initialization.
 
-While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles, counted from its start after the wait. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on. The contents of all queues before BIST are lost, including an SDU that was finished during the wait. ``READY`` returns after the initialization.
+While BIST runs, ``BIST_BUSY`` is set and the data ports are not ready. Each macro gets a walking-ones data test, a power-of-two address test and March C-, each to its own depth. The upper bank's macros are tested only while ``UPPER_ON`` is set and are reported as not run otherwise. The run takes at most 11,000 cycles, counted from its start after the wait. At its end ``BIST_RESULT``, ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_CYCLES`` are written, and the queue tables and free list are initialized again, with the upper blocks included while the bank is on, and no queue counts as rewound. The contents of all queues before BIST are lost, including an SDU that was finished during the wait. ``READY`` returns after the initialization.
 
 Pass-through
 ------------
