@@ -159,6 +159,8 @@ module egress #(
     logic        read2_valid_q;
     logic        read2_discard_q;
     logic [8:0]  read2_block_q;
+    logic        read2_linked_q;
+    logic [8:0]  read2_link_next_q;
 
     // End of the last finished grant, for a grant that continues it from further back
     logic        handover_info_valid_q;
@@ -371,13 +373,26 @@ module egress #(
     logic        following_ok;
     logic [15:0] following_info;
 
+    // Write the link into an entry whose block an enqueue links while its read is in flight,
+    // because the read returns the old next field. Read addresses keep the raw field, since a
+    // block that is read for its successor is never a tail.
+    logic        read1_relinked;
+    logic        read2_relinked;
+    logic        entry_relinked;
+    logic [8:0]  entry_link_next;
+    logic [15:0] read_entry;
+
+    assign read1_relinked  = enqueue_link_valid && enqueue_link_block == read1_block_q;
+    assign read2_relinked  = enqueue_link_valid && enqueue_link_block == read2_block_q;
+    assign entry_relinked  = read2_linked_q || read2_relinked;
+    assign entry_link_next = read2_relinked ? enqueue_link_next : read2_link_next_q;
+    assign read_entry      = {next_read_data[15:9], entry_relinked ? entry_link_next : next_read_data[8:0]};
+
     assign arrive          = read2_valid_q && !read2_discard_q;
     assign arrive_current  = arrive && (read2_block_q == current_block_q);
     assign current_info_ok = current_info_valid_q || arrive_current;
-    assign current_info    = current_info_valid_q ? current_info_q : next_read_data;
-    assign following_block = current_info[8:0];
-    assign following_ok    = following_info_valid_q || (arrive && read2_block_q == following_block);
-    assign following_info  = following_info_valid_q ? following_info_q : next_read_data;
+    assign current_info    = current_info_valid_q ? current_info_q : read_entry;
+    assign following_block = current_info_valid_q ? current_info_q[8:0] : next_read_data[8:0];
 
     // Entries of the waiting grants' blocks as they arrive
     logic pending_info_arrive;
@@ -412,6 +427,21 @@ module egress #(
     assign stop_word       = stop_byte[5:4];
     assign block_is_tail   = (current_block_q == grant_tail_q);
     assign ends_here       = budget_cut || block_is_tail || (current_rem_q == {9'd0, block_available});
+
+    // Match the successor's entry only against a known block number. On the tail, the successor
+    // is the block that an enqueue linked after it.
+    logic following_arrive;
+    logic tail_following_arrive;
+    logic following_relinked;
+
+    assign following_arrive      = arrive && current_info_valid_q && !block_is_tail
+                                   && read2_block_q == current_info_q[8:0];
+    assign tail_following_arrive = arrive && block_is_tail && grant_tail_linked_q
+                                   && read2_block_q == grant_tail_next_q;
+    assign following_relinked    = enqueue_link_valid && block_is_tail && enqueue_link_block == grant_tail_next_q;
+    assign following_ok          = following_info_valid_q || following_arrive || tail_following_arrive;
+    assign following_info        = !following_info_valid_q ? read_entry
+                                   : following_relinked ? {following_info_q[15:9], enqueue_link_next} : following_info_q;
 
     // Lanes of the word at current_word_q, and of the block's first word for a late resolution
     logic [1:0] word;
@@ -530,10 +560,10 @@ module egress #(
             grant_offset     = pending_offset_q;
             grant_tail       = pending_tail_q;
             grant_info_valid = pending_info_valid_q || (arrive && read2_block_q == pending_cursor_q);
-            grant_info       = pending_info_valid_q ? pending_info_q : next_read_data;
+            grant_info       = pending_info_valid_q ? pending_info_q : read_entry;
             grant_next_valid = pending_next_valid_q || (pending_info_valid_q && pending_cursor_q != pending_tail_q
                                                         && arrive && read2_block_q == pending_info_q[8:0]);
-            grant_next       = pending_next_valid_q ? pending_next_q : next_read_data;
+            grant_next       = pending_next_valid_q ? pending_next_q : read_entry;
             grant_tail_linked = pending_tail_linked_q || pending_tail_link;
             grant_tail_next   = pending_tail_linked_q ? pending_tail_next_q : enqueue_link_next;
         end else begin
@@ -547,9 +577,9 @@ module egress #(
             grant_offset     = lookup_cursor_offset;
             grant_tail       = lookup_tail_block;
             grant_info_valid = arrive && (read2_block_q == lookup_cursor_block);
-            grant_info       = next_read_data;
+            grant_info       = read_entry;
             grant_next_valid = 1'b0;
-            grant_next       = next_read_data;
+            grant_next       = read_entry;
             grant_tail_linked = 1'b0;
             grant_tail_next   = enqueue_link_next;
         end
@@ -559,6 +589,7 @@ module egress #(
     // just ahead, or handed over at its finish when a grant of another queue came between
     logic [6:0]  context_start;
     logic        handover_following_ok;
+    logic        handover_following_relinked;
     logic [15:0] handover_following;
     logic [8:0]  from_block;
     logic [6:0]  from_start;
@@ -582,9 +613,15 @@ module egress #(
     assign handover_at_tail         = (handover_block_q == handover_tail_q);
     assign handover_following_block = handover_at_tail ? handover_tail_next_q : handover_info_q[8:0];
     assign handover_following_ok    = handover_following_valid_q
-                                      || (arrive && (!handover_at_tail || handover_tail_linked_q)
+                                      || (arrive && (handover_at_tail ? handover_tail_linked_q : handover_info_valid_q)
                                           && read2_block_q == handover_following_block);
-    assign handover_following       = handover_following_valid_q ? handover_following_q : next_read_data;
+
+    // Patch the linked block's entry when that block is linked in turn
+    assign handover_following_relinked = handover_following_valid_q && handover_at_tail
+                                         && enqueue_link_valid && enqueue_link_block == handover_following_block;
+    assign handover_following          = !handover_following_valid_q ? read_entry
+                                         : handover_following_relinked
+                                           ? {handover_following_q[15:9], enqueue_link_next} : handover_following_q;
 
     // Entries read before the tail was linked, with the linked block written into the next field
     assign handover_info             = (handover_at_tail && handover_tail_linked_q)
@@ -620,6 +657,7 @@ module egress #(
     logic       request_queued;
     logic       request_queued_next;
     logic       request_handover_next;
+    logic       request_tail_next;
 
     function automatic logic in_flight(input logic [8:0] block,
                                        input logic valid1, input logic discard1, input logic [8:0] block1,
@@ -679,10 +717,18 @@ module egress #(
                                    && !in_flight(handover_tail_next_q, read1_valid_q, read1_discard_q, read1_block_q,
                                                  read2_valid_q, read2_discard_q, read2_block_q);
 
+    // Read ahead the entry of the block linked after the active grant's tail, for a waiting grant
+    // that continues it live and whose own table result has seen that link
+    assign request_tail_next = active_q && !zero_q && block_is_tail && grant_tail_linked_q && !following_info_valid_q
+                               && pending_valid_q && pending_continue_q && pending_bytes_q != 16'd0
+                               && pending_tail_q != grant_tail_q
+                               && !in_flight(grant_tail_next_q, read1_valid_q, read1_discard_q, read1_block_q,
+                                             read2_valid_q, read2_discard_q, read2_block_q);
+
     // The active grant's blocks come first, then the waiting grants' first two blocks
     always_comb begin
         next_read_enable = request_direct || request_current || request_following || request_result
-                           || request_pending || request_pending_next || request_handover_next
+                           || request_pending || request_pending_next || request_tail_next || request_handover_next
                            || request_queued || request_queued_next;
         next_read_block  = queued_successor;
         if (request_direct) begin
@@ -697,6 +743,8 @@ module egress #(
             next_read_block = pending_cursor_q;
         end else if (request_pending_next) begin
             next_read_block = pending_successor;
+        end else if (request_tail_next) begin
+            next_read_block = grant_tail_next_q;
         end else if (request_handover_next) begin
             next_read_block = handover_tail_next_q;
         end else if (request_queued) begin
@@ -708,8 +756,8 @@ module egress #(
     // The table result's own read is stood for by its valid flag, which comes from a register, so
     // that the lookup's table path does not reach the queue manager's slot choice.
     assign next_read_waiting = lookup_result_valid || request_current || request_following || request_pending
-                               || request_pending_next || request_handover_next || request_queued
-                               || request_queued_next;
+                               || request_pending_next || request_tail_next || request_handover_next
+                               || request_queued || request_queued_next;
 
     // ------------------------------------------------------------------
     // Sequencer next state
@@ -732,6 +780,7 @@ module egress #(
     logic        following_info_valid_d;
     logic [15:0] following_info_d;
     logic        discard_stale;
+    logic        block_from_arrival;
 
     always_comb begin
         active_d               = active_q;
@@ -752,8 +801,10 @@ module egress #(
         following_info_valid_d = following_ok;
         following_info_d       = following_info;
         discard_stale          = 1'b0;
+        block_from_arrival     = 1'b0;
 
         if (advance) begin
+            block_from_arrival     = !current_info_valid_q;
             current_block_d        = following_block;
             current_word_d         = 3'd0;
             current_start_d        = 7'd0;
@@ -817,6 +868,7 @@ module egress #(
                 end else if (from_start[6]) begin
                     if (from_block != from_tail) begin
                         // Previous grant stopped at the end of a block inside the queue
+                        block_from_arrival     = !grant_link && !current_info_valid_q;
                         current_block_d        = from_info[8:0];
                         current_start_d        = 7'd0;
                         current_word_d         = 3'd0;
@@ -833,8 +885,8 @@ module egress #(
                         current_block_d        = from_tail_next;
                         current_start_d        = 7'd0;
                         current_word_d         = 3'd0;
-                        current_info_valid_d   = grant_link && handover_following_ok;
-                        current_info_d         = handover_following;
+                        current_info_valid_d   = grant_link ? handover_following_ok : following_ok;
+                        current_info_d         = grant_link ? handover_following : following_info;
                         following_info_valid_d = 1'b0;
                     end else begin
                         following_info_valid_d = 1'b0;
@@ -860,11 +912,12 @@ module egress #(
             end
         end
 
-        // Fill the current block's information when its read returns
-        if (arrive && !(discard_stale && read2_block_q == from_tail) && !current_info_valid_d
+        // Fill the current block's information when its read returns. An arriving entry that
+        // supplied the new block's number belongs to the block before, so it is never taken up.
+        if (arrive && !block_from_arrival && !(discard_stale && read2_block_q == from_tail) && !current_info_valid_d
             && read2_block_q == current_block_d) begin
             current_info_valid_d = 1'b1;
-            current_info_d       = next_read_data;
+            current_info_d       = read_entry;
         end
     end
 
@@ -940,9 +993,11 @@ module egress #(
             handover_info_q            <= current_info;
             handover_following_q       <= following_info;
             handover_tail_q            <= grant_tail_q;
+        end else if (handover_following_relinked) begin
+            handover_following_q[8:0] <= enqueue_link_next;
         end else if (!handover_following_valid_q && handover_following_ok) begin
             handover_following_valid_q <= 1'b1;
-            handover_following_q       <= next_read_data;
+            handover_following_q       <= read_entry;
         end
     end
 
@@ -1003,6 +1058,8 @@ module egress #(
             read2_valid_q        <= 1'b0;
             read2_discard_q      <= 1'b0;
             read2_block_q        <= '0;
+            read2_linked_q       <= 1'b0;
+            read2_link_next_q    <= '0;
         end else begin
             if (result_to_pending) begin
                 pending_valid_q      <= 1'b1;
@@ -1016,7 +1073,7 @@ module egress #(
                 pending_offset_q     <= lookup_cursor_offset;
                 pending_tail_q       <= lookup_tail_block;
                 pending_info_valid_q <= result_info_valid;
-                pending_info_q       <= next_read_data;
+                pending_info_q       <= read_entry;
                 pending_next_valid_q <= 1'b0;
             end else if (queued_to_pending) begin
                 pending_continue_q   <= queued_continue_q;
@@ -1029,20 +1086,20 @@ module egress #(
                 pending_offset_q     <= queued_offset_q;
                 pending_tail_q       <= queued_tail_q;
                 pending_info_valid_q <= queued_info_valid_q || queued_info_arrive;
-                pending_info_q       <= queued_info_valid_q ? queued_info_q : next_read_data;
+                pending_info_q       <= queued_info_valid_q ? queued_info_q : read_entry;
                 pending_next_valid_q <= queued_next_valid_q || queued_next_arrive;
-                pending_next_q       <= queued_next_valid_q ? queued_next_q : next_read_data;
+                pending_next_q       <= queued_next_valid_q ? queued_next_q : read_entry;
             end else if (pending_leave) begin
                 pending_valid_q <= 1'b0;
             end else begin
                 pending_rewound_q <= pending_rewound_q || pending_rewind_hit;
                 if (pending_info_arrive) begin
                     pending_info_valid_q <= 1'b1;
-                    pending_info_q       <= next_read_data;
+                    pending_info_q       <= read_entry;
                 end
                 if (pending_next_arrive) begin
                     pending_next_valid_q <= 1'b1;
-                    pending_next_q       <= next_read_data;
+                    pending_next_q       <= read_entry;
                 end
             end
 
@@ -1058,7 +1115,7 @@ module egress #(
                 queued_offset_q     <= lookup_cursor_offset;
                 queued_tail_q       <= lookup_tail_block;
                 queued_info_valid_q <= result_info_valid;
-                queued_info_q       <= next_read_data;
+                queued_info_q       <= read_entry;
                 queued_next_valid_q <= 1'b0;
             end else if (queued_to_pending) begin
                 queued_valid_q <= 1'b0;
@@ -1066,11 +1123,11 @@ module egress #(
                 queued_rewound_q <= queued_rewound_q || queued_rewind_hit;
                 if (queued_info_arrive) begin
                     queued_info_valid_q <= 1'b1;
-                    queued_info_q       <= next_read_data;
+                    queued_info_q       <= read_entry;
                 end
                 if (queued_next_arrive) begin
                     queued_next_valid_q <= 1'b1;
-                    queued_next_q       <= next_read_data;
+                    queued_next_q       <= read_entry;
                 end
             end
 
@@ -1080,6 +1137,10 @@ module egress #(
             read2_valid_q   <= read1_valid_q;
             read2_block_q   <= read1_block_q;
             read2_discard_q <= read1_discard_q || (discard_stale && read1_block_q == from_tail);
+            read2_linked_q  <= read1_relinked;
+            if (read1_relinked) begin
+                read2_link_next_q <= enqueue_link_next;
+            end
         end
     end
 
