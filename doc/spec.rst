@@ -178,6 +178,8 @@ The first beat of a grant carries the bytes from the cursor to the end of its 16
 
 The read sequencer issues one word per cycle, so a block of four words takes four cycles, and the loop of two registers (the macro's input register and the capture register) leaves two cycles spare. The plan's loop ran from a block register through the RAM and a forwarding select back to the block register, three registers with one cycle spare. Addressing the RAM from the captured successor field removes the block register from the loop, and the spare cycles absorb a lost port B slot. The first word of a grant is read before its block's entry has arrived and is completed one stage later, on its way to the packer.
 
+An arriving entry is taken up only for a block whose number is known without it, from an entry already held, a table result, the hand-over or an enqueue link. A tail whose next field has not been linked yet can name any block, its own included. Matching an arriving entry against the next field of that same entry would therefore take a tail's own entry as its successor's, and the grant would run on through stale blocks.
+
 Queue switch timing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -274,13 +276,15 @@ A grant that ends at the end of its queue's tail block cannot name the block aft
    * - such an update with no link seen when its lookup is issued
      - the egress forwards the end of the tail (``lookup_forward_at_end``, cursor-at-end set). The queue manager moves the position to the linked block with offset 0 when a link written on the edge that samples the tables for the lookup, or on one of the two edges after it, names that tail. The first two are compared in stage 1 and the last in stage 2. A position left at the end gives a grant that sends nothing.
    * - grant that continues or links to one that ended at the end of its tail block, with the tail moved
-     - the grant starts at the linked block with offset 0. A waiting grant with a nonzero budget that links to such a hand-over reads the linked block's entry after its table result has arrived and before it starts. A grant with a zero budget reads nothing, because its read could come before an enqueue links a block after the linked one, and a later grant of the queue could take that read up as its own.
+     - the grant starts at the linked block with offset 0. A waiting grant with a nonzero budget reads the linked block's entry after its table result has arrived and before it starts. One that links to such a hand-over reads it for the hand-over. One that continues the active grant reads it while that grant streams its tail block, provided that its own table tail lies past the old tail, and the sequencer holds it as the tail's successor. A grant with a zero budget reads nothing, since it sends nothing.
    * - hand-over entries of the old tail read before the link
      - the linked block is written into their next field
 
 The links written before the lookup's edge are those that the egress has already taken, and the three checked by the queue manager are those of the enqueues selected before the lookup that the egress could not have seen. The egress therefore finds every link of a grant's tail, and a lookup never waits for a transmit update.
 
-The entry of a linked block is read for a grant only once that grant's table result has arrived, as the cursor entry of a result from the tables, as the hand-over's read for a waiting grant that links to it, or as the current block's read after a continuing grant has started. Every enqueue selected before the grant's lookup has written its link by the end of the cycle in which the result arrives, and a read never shares an edge with a write of its entry, so the entry holds every link that the grant can follow.
+The entry of a linked block is read for a grant only once that grant's table result has arrived, as the cursor entry of a result from the tables, as the hand-over's read or the sequencer's read-ahead for a waiting grant, or as the current block's read after a continuing grant has started. Every enqueue selected before the grant's lookup has written its link by the end of the cycle in which the result arrives, and a read never shares an edge with a write of its entry.
+
+A link can still be written to a block while a read of that block is in flight, on the edge that captures the entry or on the edge that takes it up, and the read then returns the old next field. The egress compares both read stages with ``enqueue_link_block`` and writes ``enqueue_link_next`` into the next field of such an entry as it arrives. It does the same to its held copies of the block linked after a tail (the sequencer's and the hand-over's) when an enqueue links that block in turn. Every entry that a grant takes up therefore holds every link written before the edge that takes it up, and an entry that serves one grant can serve a later grant of the queue as well. The read addresses take the next field as it comes from the RAM, because a block whose entry is read for its successor lies before the grant's tail and is never linked again.
 
 Table slots
 ~~~~~~~~~~~
@@ -308,7 +312,7 @@ The pointer and count tables are read and written together, one queue per cycle.
      - none
    * - next-pointer table, port B (read)
      - none
-     - at most 3: one entry per block streamed, the cursor entry and its successor for a grant looked up from the tables, and the linked block's entry for a grant that links to a hand-over at the end of its tail
+     - at most 3: one entry per block streamed, the cursor entry and its successor for a grant looked up from the tables, and the linked block's entry for a grant that links to a hand-over at the end of its tail or continues the active grant past its tail
      - at least 1 for the walk, and one read per acknowledge for its last pass
 
 Port B of the next-pointer RAM serves, in this order, the table pipeline (a transmit update that ended at the end of its tail block with no link of that tail seen, and the acknowledge's last pass), the walk once it has waited two cycles, the egress, and the walk. The last pass is issued only in a cycle in which the egress has no entry read waiting, unless it has been passed over four times. The egress reads the entries of the active grant's blocks first and then those of the waiting grants. Duplicate reads are removed as follows, which keeps the egress to three reads in four cycles.
