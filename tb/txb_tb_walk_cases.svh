@@ -192,3 +192,243 @@
         check_free_count(256);
         check_counters();
     endtask
+
+    // ---------------------------------------------------------------
+    // acknowledge time beside later requests and dropped SDUs
+    // ---------------------------------------------------------------
+
+    // The acknowledge of timed_queue is timed from the latest of its accepting edge and the
+    // edge that takes the last beat of the last grant of its queue accepted up to that edge.
+    // Grants accepted after it do not move the start.
+    int timed_queue = -1;
+    int timed_open = 0;
+    int timed_earlier = 0;
+    bit timed_waiting = 1'b0;
+    longint timed_accepted = -1;
+    longint timed_from = -1;
+    longint timed_response = -1;
+    response_t timed_answer;
+
+    function automatic void timed_watch(int queue);
+        timed_queue = queue;
+        timed_open = 0;
+        timed_earlier = 0;
+        timed_waiting = 1'b0;
+        timed_accepted = -1;
+        timed_from = -1;
+        timed_response = -1;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (rst_core_n && timed_queue >= 0) begin
+            if (rd_req_valid && rd_req_ready && rd_req_queue == 8'(timed_queue))
+                timed_open++;
+            if (m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tdest == 8'(timed_queue)) begin
+                timed_open--;
+                if (timed_earlier > 0) begin
+                    timed_earlier--;
+                    if (timed_earlier == 0)
+                        timed_from = larger(timed_from, cycle);
+                end
+            end
+            if (cmd_valid && cmd_ready && cmd_op == 2'(OP_ACK) && cmd_queue == 8'(timed_queue) && !timed_waiting) begin
+                timed_waiting = 1'b1;
+                timed_accepted = cycle;
+                timed_from = cycle;
+                timed_earlier = timed_open;
+            end
+            if (rsp_valid && rsp_queue == 8'(timed_queue) && timed_waiting) begin
+                timed_waiting = 1'b0;
+                timed_response = cycle;
+                timed_answer.op = rsp_op;
+                timed_answer.queue = rsp_queue;
+                timed_answer.bytes = rsp_bytes;
+                timed_answer.blocks = rsp_blocks;
+                timed_answer.error = rsp_error;
+            end
+        end
+    end
+
+    // Check the response against 16 + 4n edges, n being the blocks that the walk reads
+    task automatic check_ack_time(string what, int blocks);
+        int bound;
+        bound = WALK_OVERHEAD + WALK_CYCLES_PER_BLOCK * blocks;
+        if (timed_response < 0) begin
+            fail($sformatf("%s: no response to the acknowledge of queue %0d", what, timed_queue));
+        end else begin
+            note($sformatf("%s: acknowledge accepted at %0d, earlier grants of queue %0d done at %0d, response at %0d",
+                           what, timed_accepted, timed_queue, timed_from, timed_response));
+            if (timed_response - timed_from > bound)
+                fail($sformatf("%s: acknowledge of queue %0d answered %0d edges after its start, at most %0d (n = %0d)",
+                               what, timed_queue, timed_response - timed_from, bound, blocks));
+        end
+        timed_queue = -1;
+    endtask
+
+    localparam int STREAM_QUEUE = 81;
+    localparam int STREAM_SENT_BYTES = 1024;
+    localparam int STREAM_AHEAD_SDUS = 32;
+    localparam int STREAM_REQUESTS = 60;
+    localparam int STREAM_ARRIVALS = 40;
+
+    // Queue 81 has sent 1,024 bytes in 16 whole-block SDUs and holds 32 more. Requests of 64
+    // bytes of queue 81 then follow back to back while SDUs of it arrive at full rate, and the
+    // acknowledge of the sent bytes is accepted among them. It must answer within 16 + 4n of
+    // the last beat of the grants accepted before it, n being 16 deleted blocks and the one
+    // at which the walk stops.
+    task automatic ack_beside_requests();
+        note("ack beside requests: an acknowledge of sent data among back-to-back requests of its queue");
+        for (int i = 0; i < STREAM_SENT_BYTES / 64 + STREAM_AHEAD_SDUS; i++)
+            send_sdu(STREAM_QUEUE, 64);
+        wait_core(12);
+        request(STREAM_QUEUE, STREAM_SENT_BYTES);
+        wait_grants();
+
+        timed_watch(STREAM_QUEUE);
+        fork
+            begin
+                rd_req_valid = 1'b1;
+                rd_req_queue = 8'(STREAM_QUEUE);
+                rd_req_bytes = 16'd64;
+                for (int index = 0; index < STREAM_REQUESTS; index++) begin
+                    while (!rd_req_ready)
+                        @(negedge clk_core);
+                    @(negedge clk_core);
+                end
+                rd_req_valid = 1'b0;
+            end
+            for (int i = 0; i < STREAM_ARRIVALS; i++)
+                send_sdu(STREAM_QUEUE, 64);
+            begin
+                wait_core(24);
+                command(OP_ACK, STREAM_QUEUE, STREAM_SENT_BYTES);
+            end
+        join
+        wait_response();
+        wait_grants();
+        check_ack_time("ack beside requests", STREAM_SENT_BYTES / 64 + 1);
+
+        empty_all_queues();
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    localparam int CURSOR_QUEUE = 86;
+    localparam int CURSOR_SDUS = 10;
+    localparam int CURSOR_SDU_BYTES = 100;
+    localparam int CURSOR_GRANT_BYTES = 150;
+
+    // The queue holds ten SDUs of 100 bytes. A request of 150 bytes leaves the cursor inside SDU 1,
+    // an acknowledge of 1,000 bytes follows on the next free edge, and then later_requests
+    // requests of 64 bytes. The acknowledge compares with the cursor that the 150-byte grant
+    // leaves, so it deletes SDU 0 alone and keeps SDU 1 for a rewind.
+    task automatic ack_cursor_round(int queue, int later_requests);
+        for (int i = 0; i < CURSOR_SDUS; i++)
+            send_sdu(queue, CURSOR_SDU_BYTES);
+        wait_core(12);
+
+        timed_watch(queue);
+        fork
+            begin
+                request(queue, CURSOR_GRANT_BYTES);
+                wait_core(1);
+                for (int index = 0; index < later_requests; index++)
+                    request(queue, 64);
+            end
+            begin
+                wait_core(1);
+                command(OP_ACK, queue, CURSOR_SDUS * CURSOR_SDU_BYTES);
+            end
+        join
+        wait_response();
+        wait_grants();
+        if (timed_response < 0)
+            fail($sformatf("ack cursor: no response to the acknowledge of queue %0d", queue));
+        else if (timed_answer.bytes != CURSOR_SDU_BYTES || timed_answer.blocks != 2 || !timed_answer.error)
+            fail($sformatf("ack cursor with %0d later requests: acknowledge of queue %0d deleted %0d bytes and %0d blocks (error %0d), expected %0d and 2 (error 1)",
+                           later_requests, queue, timed_answer.bytes, timed_answer.blocks, timed_answer.error,
+                           CURSOR_SDU_BYTES));
+        timed_queue = -1;
+        empty_queue(queue);
+    endtask
+
+    task automatic ack_cursor_before_requests();
+        note("ack cursor before requests: an acknowledge with requests of its queue accepted after it");
+        for (int later = 2; later <= 12; later++)
+            ack_cursor_round(CURSOR_QUEUE, later);
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    localparam int DROP_WALK_QUEUE = 100;
+    localparam int DROP_WALK_SDUS = 10;
+    localparam int DROP_WALK_BAD = 101;
+    localparam int DROP_WALK_AFTER = 102;
+
+    // An acknowledge of 160 sent blocks walks while a one-beat SDU with TKEEP 00F0 is dropped
+    // and whole-block SDUs follow at full rate. The ingress must not wait for the walk, so
+    // s_axis_tready may be low at most for a block fetch.
+    task automatic drop_beside_walk();
+        note("drop beside walk: a malformed SDU dropped while an acknowledge of 160 blocks walks");
+        for (int i = 0; i < DROP_WALK_SDUS; i++)
+            send_sdu(DROP_WALK_QUEUE, 1024);
+        wait_core(12);
+        request(DROP_WALK_QUEUE, DROP_WALK_SDUS * 1024);
+        wait_grants();
+
+        watch_ready();
+        fork
+            command(OP_ACK, DROP_WALK_QUEUE, DROP_WALK_SDUS * 1024);
+            begin
+                wait_core(8);
+                send_beat(DROP_WALK_BAD, 16'h00F0, 1'b1);
+                for (int i = 0; i < 16; i++)
+                    send_sdu(DROP_WALK_AFTER, 64);
+            end
+        join
+        wait_response();
+        ready_watch = 1'b0;
+        note($sformatf("drop beside walk: s_axis_tready low for at most %0d cycles in a row, the longest ending at %0d",
+                       ready_low_longest, ready_low_end));
+        if (ready_low_longest > READY_LOW_LIMIT)
+            fail($sformatf("drop beside walk: s_axis_tready low for %0d cycles in a row up to cycle %0d beside the dropped SDU of queue %0d, at most %0d",
+                           ready_low_longest, ready_low_end, DROP_WALK_BAD, READY_LOW_LIMIT));
+
+        empty_all_queues();
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    localparam int RELEASE_ACK_QUEUE = 104;
+    localparam int RELEASE_BAD_QUEUE = 105;
+    localparam int RELEASE_BLOCKS = 150;
+
+    // An SDU of 150 blocks with a last TKEEP of 00F0 is dropped, and an acknowledge of a sent
+    // one-block SDU of another queue is accepted on the edge of that last beat. Its walk reads
+    // two blocks, so it must answer within 24 edges beside the release of the dropped blocks.
+    task automatic ack_beside_release();
+        note("ack beside release: an acknowledge accepted on the last beat of a dropped SDU of 150 blocks");
+        send_sdu(RELEASE_ACK_QUEUE, 64);
+        wait_core(12);
+        request(RELEASE_ACK_QUEUE, 64);
+        wait_grants();
+
+        timed_watch(RELEASE_ACK_QUEUE);
+        in_queue_busy = RELEASE_BAD_QUEUE;
+        for (int beat = 0; beat < 4 * RELEASE_BLOCKS - 1; beat++)
+            send_beat(RELEASE_BAD_QUEUE, 16'hFFFF, 1'b0);
+        fork
+            send_beat(RELEASE_BAD_QUEUE, 16'h00F0, 1'b1);
+            command(OP_ACK, RELEASE_ACK_QUEUE, 64);
+        join
+        in_queue_busy = -1;
+        wait_response();
+        if (timed_accepted != last_sdu_end[RELEASE_BAD_QUEUE])
+            fail($sformatf("bench: acknowledge accepted at %0d, the dropped SDU's last beat at %0d", timed_accepted,
+                           last_sdu_end[RELEASE_BAD_QUEUE]));
+        check_ack_time("ack beside release", 2);
+
+        wait_core(20);
+        check_free_count(256);
+        check_counters();
+    endtask
