@@ -1534,6 +1534,7 @@ module txb_tb #(
     int traffic_min_length = 1;
     int traffic_max_length = 300;
     int traffic_max_budget = 600;
+    int traffic_whole_percent = 25;
     int workload_next_queue = 0;
 
     // ingress generator state
@@ -1610,7 +1611,7 @@ module txb_tb #(
             if (traffic_held_blocks() + 12 > traffic_max_blocks)
                 return;
             length = rand_range(traffic_min_length, traffic_max_length);
-            if (chance(25))
+            if (chance(traffic_whole_percent))
                 length = 64 * rand_range(1, 4);
             queue = traffic_queues[rand_range(0, traffic_queues.size() - 1)];
             if (queue_locked(queue))
@@ -2739,6 +2740,10 @@ module txb_tb #(
             emptying_rotations(switch_idle);
         if (whole || test_name == "moved_tail_switch")
             moved_tail_switch(switch_idle);
+        if (whole || test_name == "enqueue_slot_switch")
+            enqueue_slot_switch(switch_idle);
+        if (whole || test_name == "live_tail_switch")
+            live_tail_switch(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -4221,6 +4226,32 @@ module txb_tb #(
         note($sformatf("%0d SDUs, %0d grants, %0d responses", sdus_committed, grants_done, responses_seen));
     endtask
 
+    // One-beat SDUs of queues 1 to 3 under requests of up to 65,535 bytes and commands, so that a
+    // grant streams a block per beat while the grants behind it read their entries
+    task automatic test_one_beat_random();
+        note($sformatf("one-beat random traffic on queues 1 to 3, seed %0d", seed));
+        start_up();
+        setup_traffic(0);
+        traffic_queues = '{1, 2, 3};
+        traffic_min_length = 1;
+        traffic_max_length = 16;
+        traffic_whole_percent = 0;
+        traffic_max_budget = 65535;
+        traffic_gap_percent = rand_range(0, 20);
+        traffic_request_percent = rand_range(20, 60);
+        traffic_command_percent = rand_range(5, 20);
+        traffic_max_blocks = 120;
+        predict_overflow = 1'b1;
+        traffic_start();
+        wait_core(30000);
+        traffic_drain();
+        predict_overflow = 1'b0;
+        check_counters();
+        empty_all_queues();
+        check_free_count(256);
+        note($sformatf("%0d SDUs, %0d grants, %0d responses", sdus_committed, grants_done, responses_seen));
+    endtask
+
     `include "tb/txb_tb_mutant_cases.svh"
     `include "tb/txb_tb_supply_cases.svh"
     `include "tb/txb_tb_rotation_cases.svh"
@@ -4252,7 +4283,7 @@ module txb_tb #(
         case (test_name)
             "workload": test_workload();
             "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges",
-            "request_leads", "emptying_rotations", "moved_tail_switch":
+            "request_leads", "emptying_rotations", "moved_tail_switch", "enqueue_slot_switch", "live_tail_switch":
                 test_latency();
             "commands": begin
                 test_commands();
@@ -4262,9 +4293,16 @@ module txb_tb #(
                 ack_linked_during_walk();
                 zero_grant_link();
                 overdue_rewind();
+                overtaken_link_read();
+                ack_beside_requests();
+                ack_cursor_before_requests();
+                drop_beside_walk();
+                ack_beside_release();
+                successor_match();
             end
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
-            "zero_grant_link", "overdue_rewind": begin
+            "zero_grant_link", "overdue_rewind", "overtaken_link_read", "ack_beside_requests",
+            "ack_cursor_before_requests", "drop_beside_walk", "ack_beside_release", "successor_match": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4276,8 +4314,20 @@ module txb_tb #(
                     ack_linked_during_walk();
                 else if (test_name == "zero_grant_link")
                     zero_grant_link();
-                else
+                else if (test_name == "overdue_rewind")
                     overdue_rewind();
+                else if (test_name == "overtaken_link_read")
+                    overtaken_link_read();
+                else if (test_name == "ack_beside_requests")
+                    ack_beside_requests();
+                else if (test_name == "ack_cursor_before_requests")
+                    ack_cursor_before_requests();
+                else if (test_name == "drop_beside_walk")
+                    drop_beside_walk();
+                else if (test_name == "ack_beside_release")
+                    ack_beside_release();
+                else
+                    successor_match();
             end
             "ingress": test_ingress();
             "resets": test_resets();
@@ -4286,6 +4336,7 @@ module txb_tb #(
             "bist", "bist_window", "bist_after_drop": test_bist();
             "test_mode": test_test_mode();
             "random": test_random();
+            "one_beat_random": test_one_beat_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

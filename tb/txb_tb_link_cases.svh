@@ -285,3 +285,269 @@
         $display("FIGURE moved_tail_switch_idle_cycles %0d", moved_idle);
         check_free_count(256);
     endtask
+
+    // ---------------------------------------------------------------
+    // a switch whose lookup meets an enqueue of its queue
+    // ---------------------------------------------------------------
+
+    localparam int SLOT_FIRST = 244;
+    localparam int SLOT_SECOND = 245;
+
+    int slot_pairs = 0;
+    int slot_idle = 0;
+
+    // G1 of queue 244 lasts beats beats and starts from the idle egress. G2 of queue 245 asks
+    // for 128 bytes from a cursor in the last word of a block and is accepted lead edges before
+    // G1's last beat. A whole-block SDU of queue 245 ends sdu_gap edges before G2's accepting
+    // edge, so its enqueue wants the table slot of G2's lookup. G2 must follow G1 with no idle
+    // cycle.
+    task automatic enqueue_slot_round(int beats, int lead, int sdu_gap, inout int worst);
+        longint first_accept;
+        longint second_accept;
+        string what;
+
+        what = $sformatf("enqueue slot switch, G1 of %0d beats, lead %0d, SDU %0d edges before G2", beats, lead,
+                         sdu_gap);
+        send_sdu(SLOT_FIRST, 128);
+        send_sdu(SLOT_SECOND, 192);
+        wait_core(12);
+        request(SLOT_SECOND, 48);
+        wait_grants();
+        wait_core(COMMIT_SEEN_EDGES);
+
+        // G1, G2 and the SDU on planned edges
+        first_accept = cycle + 8;
+        second_accept = first_accept + MOVED_FIRST_BEAT_EDGES + beats - 1 - lead;
+        open_window();
+        fork
+            begin
+                wait_until_cycle(first_accept);
+                request(SLOT_FIRST, 16 * beats);
+                wait_until_cycle(second_accept);
+                request(SLOT_SECOND, 128);
+            end
+            begin
+                wait_until_cycle(second_accept - sdu_gap - 3);
+                send_sdu(SLOT_SECOND, 64);
+            end
+        join
+        wait_grants();
+        if (window_grants.size() != 2 || window_grants[0].accepted != first_accept
+            || window_grants[1].accepted != second_accept || last_sdu_end[SLOT_SECOND] != second_accept - sdu_gap)
+            fail($sformatf("bench: %s missed its planned edges", what));
+        else begin
+            slot_pairs++;
+            slot_idle = larger(slot_idle, grant_idle(1));
+        end
+        close_window(what, 1, 0, 0, worst);
+
+        empty_queue(SLOT_FIRST);
+        empty_queue(SLOT_SECOND);
+    endtask
+
+    task automatic enqueue_slot_switch(inout int worst);
+        note("enqueue slot switch: a lookup that meets an enqueue of its queue in the table slot");
+        slot_pairs = 0;
+        slot_idle = 0;
+        for (int beats = 5; beats <= 8; beats++)
+            for (int lead = REQUEST_LEAD; lead <= smaller(REQUEST_LEAD + 2, beats + 5); lead++)
+                for (int sdu_gap = 0; sdu_gap <= 2; sdu_gap++)
+                    enqueue_slot_round(beats, lead, sdu_gap, worst);
+        note($sformatf("enqueue slot switch: %0d pairs judged, worst %0d idle cycles", slot_pairs, slot_idle));
+        $display("FIGURE enqueue_slot_switch_idle_cycles %0d", slot_idle);
+        check_free_count(256);
+    endtask
+
+    // ---------------------------------------------------------------
+    // a grant that continues live after a grant that ended at its tail
+    // ---------------------------------------------------------------
+
+    localparam int LIVE_QUEUE = 246;
+    localparam int LIVE_OLD_BYTES = 256;
+    localparam int LIVE_NEW_BYTES = 128;
+    localparam int LIVE_FIRST_BUDGET = 448;
+
+    int live_pairs = 0;
+    int live_idle = 0;
+
+    // Queue 246 holds one SDU of four blocks. G1 asks for 448 bytes and takes all of it, so it
+    // ends at the end of the tail. SDU X of two blocks ends x_lag edges after G1's accepting
+    // edge, and G2 (128 bytes) is accepted lead edges before G1's last beat and at least 8
+    // edges after X. G2 continues G1 live and starts at the block linked after the old tail,
+    // with no idle cycle.
+    task automatic live_tail_round(int x_lag, int lead, inout int worst);
+        int first_beats;
+        longint first_accept;
+        longint second_accept;
+        longint arrival;
+        bit judged;
+        string what;
+
+        first_beats = LIVE_OLD_BYTES / 16;
+        what = $sformatf("live tail switch, X %0d edges after G1, lead %0d", x_lag, lead);
+        send_sdu(LIVE_QUEUE, LIVE_OLD_BYTES);
+        wait_core(COMMIT_SEEN_EDGES + 4);
+
+        first_accept = cycle + 8;
+        second_accept = first_accept + MOVED_FIRST_BEAT_EDGES + first_beats - 1 - lead;
+        open_window();
+        fork
+            begin
+                wait_until_cycle(first_accept);
+                request(LIVE_QUEUE, LIVE_FIRST_BUDGET);
+                wait_until_cycle(second_accept);
+                request(LIVE_QUEUE, LIVE_NEW_BYTES);
+            end
+            begin
+                wait_until_cycle(first_accept + x_lag - LIVE_NEW_BYTES / 16 + 1);
+                send_sdu(LIVE_QUEUE, LIVE_NEW_BYTES);
+                arrival = last_sdu_end[LIVE_QUEUE];
+            end
+        join
+        wait_grants();
+
+        // Judge the pair when G1 missed X and G2 took it
+        judged = window_grants.size() == 2 && window_grants[0].beats == first_beats
+                 && window_grants[1].beats == LIVE_NEW_BYTES / 16 && arrival + COMMIT_SEEN_EDGES <= second_accept;
+        if (judged) begin
+            live_pairs++;
+            live_idle = larger(live_idle, grant_idle(1));
+        end
+        close_window(what, judged, 0, 0, worst);
+
+        if (pending_bytes(LIVE_QUEUE) > 0) begin
+            request(LIVE_QUEUE, pending_bytes(LIVE_QUEUE));
+            wait_grants();
+        end
+        command_done(OP_ACK, LIVE_QUEUE, held_bytes(LIVE_QUEUE));
+    endtask
+
+    task automatic live_tail_switch(inout int worst);
+        note("live tail switch: a grant continuing live after one that ended at the end of the tail");
+        live_pairs = 0;
+        live_idle = 0;
+        for (int x_lag = 0; x_lag <= 4; x_lag++)
+            for (int lead = REQUEST_LEAD; lead <= REQUEST_LEAD + 4; lead++)
+                if (lead <= 15 - x_lag)
+                    live_tail_round(x_lag, lead, worst);
+        note($sformatf("live tail switch: %0d pairs judged, worst %0d idle cycles", live_pairs, live_idle));
+        if (live_pairs == 0)
+            fail("bench: the live tail switch judged no pair");
+        $display("FIGURE live_tail_switch_idle_cycles %0d", live_idle);
+        check_free_count(256);
+    endtask
+
+    // ---------------------------------------------------------------
+    // a hand-over read that an enqueue link overtakes
+    // ---------------------------------------------------------------
+
+    localparam int OVERTAKEN_QUEUE = 74;
+    localparam int OVERTAKEN_OTHER = 75;
+    localparam int OVERTAKEN_FIRST_BYTES = 80;
+    localparam int OVERTAKEN_X_BYTES = 58;
+    localparam int OVERTAKEN_Y_BYTES = 28;
+
+    // Queue 74 holds an SDU of 80 bytes, so A, which asks for all of it, ends at the end of its
+    // tail block T. A grant of queue 75 follows A, then Z (75 bytes) 4 edges after A and C (64
+    // bytes) c_edge edges after A. SDU X (58 bytes) ends x_edge edges after A, so Z can look up T
+    // as its tail, send nothing and read the entry of X's block for the grant after it. SDU Y
+    // (28 bytes) ends y_edge edges after A, and its link from X's block can be written while that
+    // read is in flight. C must send X and may go on into Y, and every byte must be Y's.
+    task automatic overtaken_link_round(int other_bytes, int x_edge, int c_edge, int y_edge);
+        longint first_accept;
+
+        send_sdu(OVERTAKEN_QUEUE, OVERTAKEN_FIRST_BYTES);
+        send_sdu(OVERTAKEN_OTHER, 1024);
+        wait_core(12);
+
+        // A, the other grant, Z and C on planned edges, X and Y beside them
+        first_accept = cycle + 8;
+        fork
+            begin
+                wait_until_cycle(first_accept);
+                request(OVERTAKEN_QUEUE, OVERTAKEN_FIRST_BYTES);
+                request(OVERTAKEN_OTHER, other_bytes);
+                wait_until_cycle(first_accept + 4);
+                request(OVERTAKEN_QUEUE, 75);
+                wait_until_cycle(first_accept + c_edge);
+                request(OVERTAKEN_QUEUE, 64);
+            end
+            begin
+                wait_until_cycle(first_accept + x_edge - (OVERTAKEN_X_BYTES + 15) / 16 + 1);
+                send_sdu(OVERTAKEN_QUEUE, OVERTAKEN_X_BYTES);
+                wait_until_cycle(first_accept + y_edge - (OVERTAKEN_Y_BYTES + 15) / 16 + 1);
+                send_sdu(OVERTAKEN_QUEUE, OVERTAKEN_Y_BYTES);
+            end
+        join
+        wait_grants();
+
+        empty_queue(OVERTAKEN_QUEUE);
+        empty_queue(OVERTAKEN_OTHER);
+    endtask
+
+    task automatic overtaken_link_read();
+        int other_budgets [3] = '{16, 32, 48};
+        int rounds = 0;
+        int errors_before;
+
+        note("overtaken link read: a linked block's entry read while an enqueue links that block again");
+        foreach (other_budgets[index])
+            for (int x_edge = 3; x_edge <= 5; x_edge++)
+                for (int c_edge = 6; c_edge <= 7; c_edge++)
+                    for (int y_edge = 5; y_edge <= 8; y_edge++) begin
+                        errors_before = errors;
+                        overtaken_link_round(other_budgets[index], x_edge, c_edge, y_edge);
+                        rounds++;
+                        if (errors != errors_before)
+                            note($sformatf("overtaken link read: round with %0d bytes of queue %0d, X at %0d, C at %0d, Y at %0d failed",
+                                           other_budgets[index], OVERTAKEN_OTHER, x_edge, c_edge, y_edge));
+                    end
+        note($sformatf("overtaken link read: %0d rounds", rounds));
+        check_free_count(256);
+        check_counters();
+    endtask
+
+    // ---------------------------------------------------------------
+    // a successor matched against another block's entry
+    // ---------------------------------------------------------------
+
+    localparam int SUCCESSOR_WAITING = 2;
+    localparam int SUCCESSOR_ACTIVE = 3;
+
+    // After a reset block 0 goes to a one-word SDU of queue 2, whose entry then names block 0
+    // as its own successor. Queue 3 holds one-beat SDUs of 1 to 16 bytes in the blocks after
+    // it. A grant of queue 3 of all its data streams a block per beat while a grant of queue 2
+    // waits behind it and reads block 0's entry. That entry must never be taken as the
+    // successor of a block of queue 3 whose own entry has not arrived.
+    task automatic successor_round(int count, int lag);
+        start_up();
+        send_sdu(SUCCESSOR_WAITING, 16);
+        for (int i = 0; i < count; i++)
+            send_sdu(SUCCESSOR_ACTIVE, rand_range(1, 16));
+        wait_core(12);
+        request(SUCCESSOR_ACTIVE, 65535);
+        wait_core(lag - 1);
+        request(SUCCESSOR_WAITING, 65535);
+        wait_grants();
+    endtask
+
+    task automatic successor_match();
+        int counts [2] = '{12, 20};
+        int rounds = 0;
+        int errors_before;
+
+        note("successor match: the entry of block 0 read for a waiting grant beside one-beat blocks of the active one");
+        foreach (counts[index])
+            for (int lag = 1; lag <= 3; lag++) begin
+                errors_before = errors;
+                successor_round(counts[index], lag);
+                rounds++;
+                if (errors != errors_before)
+                    note($sformatf("successor match: round with %0d SDUs of queue %0d and queue %0d requested %0d edges later failed",
+                                   counts[index], SUCCESSOR_ACTIVE, SUCCESSOR_WAITING, lag));
+            end
+        note($sformatf("successor match: %0d rounds", rounds));
+        empty_all_queues();
+        check_free_count(256);
+        check_counters();
+    endtask
