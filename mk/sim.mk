@@ -23,7 +23,9 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     rotations rotation_commands short_grants drain_ready reseed_acknowledge bist_window \
     reseed_lower short_grant_commands zero_grant emptied_continuation rotation_acknowledges bist_after_drop \
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
-    overdue_rewind moved_tail_switch
+    overdue_rewind moved_tail_switch overtaken_link_read successor_match ack_beside_requests \
+    ack_cursor_before_requests drop_beside_walk ack_beside_release enqueue_slot_switch live_tail_switch \
+    one_beat_random:5 one_beat_random:8 one_beat_random:16
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -255,47 +257,81 @@ sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
 	done; \
 	[ $$failed -eq 0 ]
 
-# Directed runs on the egress from before the fix that each covers, taken from the history. Each
-# must pass on the design and fail on the older egress, either with a wrong byte in a grant of its
-# queue (byte) or with idle cycles before a grant of its queue that the promise covers (idle). An
-# entry is a run, a commit, a queue and that kind.
-BEFORE_FIX := zero_grant_link:689e94c:70:byte overdue_rewind:0f43241^:192:byte moved_tail_switch:d54c856^:240:idle
+# Directed runs from before the fix that each covers, taken from the history. Each must pass on the
+# design and fail on the older RTL with its own kind of failure, and the older RTL is run also when
+# the design fails. The kinds are a wrong byte in a grant of its queue (byte), idle cycles before a
+# grant of its queue that the promise covers (idle), an acknowledge of its queue answered after its
+# bound (late), an acknowledge of its queue that deleted the wrong count (count), and s_axis_tready
+# low for longer than a block fetch beside a dropped SDU of its queue (ready). An entry is a run, a
+# commit, a queue, the kind and the part of the commit that the run takes: egress for its
+# rtl/egress.sv alone, rtl for its whole rtl/ folder with the file list of its design description.
+BEFORE_FIX := zero_grant_link:689e94c:70:byte:egress overdue_rewind:0f43241^:192:byte:egress \
+    moved_tail_switch:d54c856^:240:idle:egress \
+    successor_match:10a0e2a:3:byte:rtl overtaken_link_read:10a0e2a:74:byte:rtl \
+    ack_beside_requests:10a0e2a:81:late:rtl ack_cursor_before_requests:10a0e2a:86:count:rtl \
+    drop_beside_walk:10a0e2a:101:ready:rtl ack_beside_release:10a0e2a:104:late:rtl \
+    enqueue_slot_switch:10a0e2a:245:idle:rtl live_tail_switch:10a0e2a:246:idle:rtl
 BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
+BEFORE_FIX_RUNS ?= $(BEFORE_FIX)
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
-	for item in $(BEFORE_FIX); do \
+	for item in $(BEFORE_FIX_RUNS); do \
 	    test=$${item%%:*}; rest=$${item#*:}; commit=$${rest%%:*}; rest=$${rest#*:}; \
-	    queue=$${rest%%:*}; kind=$${rest#*:}; \
+	    queue=$${rest%%:*}; rest=$${rest#*:}; kind=$${rest%%:*}; part=$${rest#*:}; \
 	    case $$kind in \
 	        byte) message="^ERROR.*beat data .* wrong .* grant of queue $$queue\$$"; \
 	              wanted="a wrong byte of queue $$queue";; \
 	        idle) message="^ERROR.*: [1-9][0-9]* idle cycles from the last beat of queue [0-9]+ .* to the last beat of queue $$queue "; \
 	              wanted="idle cycles before a grant of queue $$queue";; \
-	        *) echo "$$item: no failure kind byte or idle"; failed=$$((failed + 1)); continue;; \
+	        late) message="^ERROR.*acknowledge of queue $$queue answered [0-9]+ edges after its start, at most"; \
+	              wanted="a late response to an acknowledge of queue $$queue";; \
+	        count) message="^ERROR.*acknowledge of queue $$queue deleted [0-9]+ bytes and [0-9]+ blocks"; \
+	               wanted="a wrong count deleted from queue $$queue";; \
+	        ready) message="^ERROR.*s_axis_tready low for [0-9]+ cycles in a row .* dropped SDU of queue $$queue,"; \
+	               wanted="a long low s_axis_tready beside a dropped SDU of queue $$queue";; \
+	        *) echo "$$item: no failure kind byte, idle, late, count or ready"; failed=$$((failed + 1)); continue;; \
 	    esac; \
-	    dir=$(BEFORE_FIX_OUT)/$$test; mkdir -p $$dir; \
+	    dir=$(BEFORE_FIX_OUT)/$$test; rm -rf $$dir; mkdir -p $$dir; \
 	    echo "Running $$test on the design"; \
 	    log=$$dir/design.log; \
 	    $(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
 	        echo "$$test fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; \
-	        failed=$$((failed + 1)); continue; \
+	        failed=$$((failed + 1)); \
 	    fi; \
-	    if ! git show $$commit:rtl/egress.sv > $$dir/egress.sv; then \
-	        echo "no rtl/egress.sv at $$commit"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< > $$dir/txb.f; \
-	    if ! grep -q -x "$$dir/egress.sv" $$dir/txb.f; then \
-	        echo "the file list does not name rtl/egress.sv"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    echo "Running $$test on the egress of $$commit, which must fail"; \
+	    case $$part in \
+	        egress) \
+	            if ! git show $$commit:rtl/egress.sv > $$dir/egress.sv; then \
+	                echo "no rtl/egress.sv at $$commit"; failed=$$((failed + 1)); continue; \
+	            fi; \
+	            sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< > $$dir/txb.f; \
+	            if ! grep -q -x "$$dir/egress.sv" $$dir/txb.f; then \
+	                echo "the file list does not name rtl/egress.sv"; failed=$$((failed + 1)); continue; \
+	            fi;; \
+	        rtl) \
+	            if ! git archive $$commit rtl | tar -x -C $$dir || \
+	                ! git show $$commit:designs/txb.json > $$dir/txb.json; then \
+	                echo "no rtl/ or design description at $$commit"; failed=$$((failed + 1)); continue; \
+	            fi; \
+	            { grep '^+' $<; \
+	              python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $$dir/txb.json \
+	                  | sed "s|^|$$dir/|"; \
+	              grep -v -e '^+' -e '^rtl/' $<; } > $$dir/txb.f; \
+	            missing=$$(grep -v '^+' $$dir/txb.f | while read -r file; do [ -f "$$file" ] || echo "$$file"; done); \
+	            if [ -n "$$missing" ] || grep -q '^rtl/' $$dir/txb.f || ! grep -q -x "$$dir/rtl/egress.sv" $$dir/txb.f; then \
+	                echo "the file list of $$commit does not take its own rtl/ ($${missing:-a file of the design left in})"; \
+	                failed=$$((failed + 1)); continue; \
+	            fi;; \
+	        *) echo "$$item: the part taken is neither egress nor rtl"; failed=$$((failed + 1)); continue;; \
+	    esac; \
+	    echo "Running $$test on the $$part of $$commit, which must fail"; \
 	    log=$$dir/fault.log; \
 	    $(call SIM_FOUR_STATE,$$dir/txb.f,txb_tb,$(SIM_SEED)) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
-	        echo "$$test passed on the egress of $$commit ($$log)"; failed=$$((failed + 1)); \
+	        echo "$$test passed on the $$part of $$commit ($$log)"; failed=$$((failed + 1)); \
 	    elif ! grep -q -E "$$message" $$log; then \
-	        echo "$$test failed on the egress of $$commit, but not with $$wanted ($$log)"; \
+	        echo "$$test failed on the $$part of $$commit, but not with $$wanted ($$log)"; \
 	        failed=$$((failed + 1)); \
 	    else \
 	        echo "$$test fails as it must: $$(grep -m1 -E "$$message" $$log)"; \
