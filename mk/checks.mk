@@ -258,3 +258,66 @@ check-bist-enable-fault:
 	$(call check_bist_rtl_fault,$(FAULT_bist_enable),$(FAULT_MESSAGE_bist_enable),enable_fault)
 
 checks: check-reset check-scan check-power check-bist
+
+# Reset domains of the clk_reg flops, read from the RTL as Yosys elaborates it
+
+.PHONY: check-reset-domains check-reset-domains-fault check-reset-domains-release-fault
+
+RESET_DOMAINS_OUT = $(CHECKS_OUT)/reset_domains
+RESET_DOMAINS_MACROS = $(foreach m,$(SRAM_MASTERS),$(SRAM_MODELS)/$(m).v)
+RESET_DOMAINS_FAULT_COMMIT := 10a0e2a
+FAULT_reset_domains_release := tests/cases/reset_domains_reg_reset_on_core_clock.sed
+FAULT_MESSAGE_reset_domains_release := the reset of u_register_port\.reg_ack_q .* is released by u_reg_reset_sync\.stage2_q
+
+# Elaborate the top with the SRAM macros and the kit cells as black boxes
+# ($(1) RTL files, $(2) folder). egress.sv uses some signals above their
+# declarations, which the slang front end accepts only when told.
+define reset_domains_elaborate
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/reset_domains.py boxes --out $(2)/boxes.v $(RESET_DOMAINS_MACROS)
+	@echo "Elaborating txb from $(words $(1)) files"
+	@$(PIN) yosys -q -l $(2)/yosys.log -p "read_verilog -lib tb/sg13g2_cells.v $(2)/boxes.v; \
+	    read_slang --threads 1 --allow-use-before-declare --top txb $(1); \
+	    hierarchy -top txb; proc; flatten; opt_clean; write_json $(2)/txb.json" \
+	    || { echo "yosys failed or is missing, so the check cannot run ($(2)/yosys.log)"; \
+	         tail -5 $(2)/yosys.log 2>/dev/null; exit 1; }
+endef
+
+# Judge the elaborated top ($(1) RTL files, $(2) folder)
+reset_domains_run = $(PIN) python3 scripts/reset_domains.py check --design designs/txb.json \
+    --netlist $(2)/txb.json --clock clk_reg --tie test_mode=0 --tie scan_en=0 \
+    --synchronizer sync_cell --synchronizer reset_sync $(1) > $(2)/check.log 2>&1
+
+check-reset-domains:
+	$(call reset_domains_elaborate,$(call design_files,txb),$(RESET_DOMAINS_OUT)/rtl)
+	@status=0; $(call reset_domains_run,$(call design_files,txb),$(RESET_DOMAINS_OUT)/rtl) || status=$$?; \
+	cat $(RESET_DOMAINS_OUT)/rtl/check.log; exit $$status
+
+# Release 2.2's register port clears the handshake and the read data with the
+# core reset, which the check must name at both registers behind the port
+check-reset-domains-fault:
+	@mkdir -p $(RESET_DOMAINS_OUT)
+	@git show $(RESET_DOMAINS_FAULT_COMMIT):rtl/register_port.sv > $(RESET_DOMAINS_OUT)/register_port_$(RESET_DOMAINS_FAULT_COMMIT).sv
+	$(call reset_domains_elaborate,$(patsubst rtl/register_port.sv,$(RESET_DOMAINS_OUT)/register_port_$(RESET_DOMAINS_FAULT_COMMIT).sv,$(call design_files,txb)),$(RESET_DOMAINS_OUT)/fault)
+	@echo "Running the reset domain check on register_port.sv of $(RESET_DOMAINS_FAULT_COMMIT), which must fail"
+	@log=$(RESET_DOMAINS_OUT)/fault/check.log; \
+	if $(call reset_domains_run,$(patsubst rtl/register_port.sv,$(RESET_DOMAINS_OUT)/register_port_$(RESET_DOMAINS_FAULT_COMMIT).sv,$(call design_files,txb)),$(RESET_DOMAINS_OUT)/fault); then \
+	    echo "  the check passed release $(RESET_DOMAINS_FAULT_COMMIT)'s register port ($$log)"; exit 1; fi; \
+	for register in reg_ack_q reg_rdata_q; do \
+	    if ! grep -q "ERROR: u_register_port\.$$register.* reads flops that rst_core_n resets" $$log; then \
+	        echo "  the check failed, but did not name $$register against rst_core_n ($$log)"; exit 1; fi; \
+	done; \
+	echo "  fails as it must:"; \
+	awk '/^  ERROR/ { show = /u_register_port\.(reg_ack_q|reg_rdata_q)/ } show' $$log
+
+# A reset of clk_reg flops released on clk_core must fail the release rule
+check-reset-domains-release-fault:
+	$(call check_apply_rtl_fault,$(FAULT_reset_domains_release),$(RESET_DOMAINS_OUT)/release_fault/rtl)
+	$(call reset_domains_elaborate,$(addprefix $(RESET_DOMAINS_OUT)/release_fault/rtl/,$(notdir $(call design_files,txb))),$(RESET_DOMAINS_OUT)/release_fault/netlist)
+	@echo "Running the reset domain check on $(notdir $(FAULT_reset_domains_release)), which must fail"
+	@log=$(RESET_DOMAINS_OUT)/release_fault/netlist/check.log; \
+	if $(call reset_domains_run,$(addprefix $(RESET_DOMAINS_OUT)/release_fault/rtl/,$(notdir $(call design_files,txb))),$(RESET_DOMAINS_OUT)/release_fault/netlist); then \
+	    echo "  the check passed a reset released on clk_core ($$log)"; exit 1; \
+	elif ! grep -q -E '$(FAULT_MESSAGE_reset_domains_release)' $$log; then \
+	    echo "  the check failed, but not on the release of reg_ack_q ($$log)"; exit 1; fi; \
+	echo "  fails as it must: $$(grep -m1 -E '$(FAULT_MESSAGE_reset_domains_release)' $$log | sed 's/^ *//')"
