@@ -43,7 +43,8 @@ checks-release:
 	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault \
 	    sim-sync-late sim-sync-late-fault sim-reg-ack-fault sim-fault-capture sim-fault-tail-lookup sim-before-fix \
 	    check-decap check-decap-fault droop check-floorplan-final check-floorplan-final-fail \
-	    check-decap-abutment check-decap-abutment-fault
+	    check-decap-abutment check-decap-abutment-fault check-reset-domains check-reset-domains-fault \
+	    check-reset-domains-release-fault
 
 # Supply pins of both levels against release 1.3's. The frozen check of
 # sign-off compares signal pins and TopMetal2 wires, but not the shapes of

@@ -52,6 +52,7 @@ Left open in release 2.2, none of them a sign-off item:
 - The late synchronizer model runs on the RTL only. Synthesis flattens `sync_cell` into two scan flops, so the model cannot stand in on the final netlist without editing it ([runs/register_latency.rst](runs/register_latency.rst)).
 - The pipeline model holds two grants and one waiting transmit update in the run of `make model`. `make model-two-updates` (outside CI, about 46 minutes) holds three grants and both waiting updates with the enqueue links, and found no error in 60,686,554 states. The model leaves out the release walk of dropped SDUs, size queries and the next-pointer read port, so the entry reads of rows K2 and K3 rest on the bench alone (*Protocol models*).
 - The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
+- `make check-reset-domains` fails on release 2.2's register port with 8 findings. A core reset clears the handshake and the read data word asynchronously, so the D inputs of `reg_ack_q`, `reg_rdata_q`, `bus_state` and `request_low_q` can change within a `clk_reg` setup window, and a register port reset does the same to `held_write`, `held_address`, `held_write_data` and `request_low_q` ([runs/reset_domains.rst](runs/reset_domains.rst)). The release checks fail on it until the register port is changed.
 
 Known limits, none of them a missed target:
 
@@ -85,6 +86,7 @@ Known limits, none of them a missed target:
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
 | `make signoff` | Both levels of the RTL through the whole flow (`make handoff`), release 1.3 rebuilt for the boundary (`make reference`), sign-off of the partition and then of the top, then the project's own checks (`make checks-release`), with the time of each step in `build/signoff/times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-boundary` | The supply pins of both levels against those of release 1.3, with its planted bad input |
+| `make check-reset-domains` | The reset domains of every `clk_reg` flop, read from the RTL as Yosys elaborates it ([runs/reset_domains.rst](runs/reset_domains.rst)); `check-reset-domains-fault` runs it on release 2.2's register port and `check-reset-domains-release-fault` on a reset released on `clk_core`, and both must fail |
 
 To rebuild release 1.3, 1.2, 1.1 or 1.0 as it was built, check out commit `a42f9b2`, `7f2ddaa`, `b3056ad` or `824c9ba` and run `make signoff` there. `make reference` and `make base` in this checkout rebuild releases 1.3 and 1.0 and need the repository's history.
 
