@@ -86,7 +86,7 @@ Known limits, none of them a missed target:
 | `make check-current` | Current density on the supply grid of both levels against the technology's DC limits, from the sign-off's IR analysis |
 | `make signoff` | Both levels of the RTL through the whole flow (`make handoff`), release 1.3 rebuilt for the boundary (`make reference`), sign-off of the partition and then of the top, then the project's own checks (`make checks-release`), with the time of each step in `build/signoff/times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-boundary` | The supply pins of both levels against those of release 1.3, with its planted bad input |
-| `make check-reset-domains` | The reset domains of every `clk_reg` flop, read from the RTL as Yosys elaborates it ([runs/reset_domains.rst](runs/reset_domains.rst)); `check-reset-domains-fault` runs it on release 2.2's register port and `check-reset-domains-release-fault` on a reset released on `clk_core`, and both must fail |
+| `make check-reset-domains` | The reset domains of every `clk_reg` flop, read from the RTL as Yosys elaborates it ([runs/reset_domains.rst](runs/reset_domains.rst)). `check-reset-domains-fault` runs it on release 2.2's register port and `check-reset-domains-release-fault` on a reset released on `clk_core`, and both must fail |
 
 To rebuild release 1.3, 1.2, 1.1 or 1.0 as it was built, check out commit `a42f9b2`, `7f2ddaa`, `b3056ad` or `824c9ba` and run `make signoff` there. `make reference` and `make base` in this checkout rebuild releases 1.3 and 1.0 and need the repository's history.
 
