@@ -561,7 +561,7 @@ def check(arguments):
         if own:
             own = f"reset by {', '.join(own)}"
         else:
-            own = "no reset" if pins[cell][0][1] is None else "reset by no reset alone"
+            own = "no reset" if pins[cell][0][1] is None else "not cleared by any one reset"
         print(f"  ERROR: {netlist.label(cell)}{bit_range(indices, len(pins[cell]))} ({own}) reads flops "
               f"that {port} resets asynchronously:")
         for source, pairs in sorted(sources.items()):
