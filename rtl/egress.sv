@@ -55,6 +55,7 @@ module egress #(
     input  logic         command_start,
     input  logic         command_hold,
     input  logic         rewind_mark,
+    input  logic         empty_mark,
     input  logic [7:0]   command_queue,
     output logic         command_grants_done,
     output logic         command_request_waiting,
@@ -308,6 +309,21 @@ module egress #(
     assign lookup_forward_offset = forward_block_end ? 6'd0 : forward_offset;
     assign lookup_issue = lookup_valid && lookup_ready;
 
+    // An acknowledge that empties its queue frees the tail at which every grant of that queue still
+    // in flight ended or continues. Such a continuing grant sends nothing, and no lookup continues
+    // from it, because the freed tail's number can come back in another queue and its links.
+    logic issue_void;
+    logic lookup1_void;
+    logic result_void;
+    logic pending_void;
+    logic queued_void;
+
+    assign issue_void   = empty_mark && (request_queue_q == command_queue) && (lookup_continue || lookup_link);
+    assign lookup1_void = empty_mark && (lookup1_queue_q == command_queue) && (lookup1_continue_q || lookup1_link_q);
+    assign result_void  = empty_mark && (lookup2_queue_q == command_queue) && (lookup2_continue_q || lookup2_link_q);
+    assign pending_void = empty_mark && (pending_queue_q == command_queue) && (pending_continue_q || pending_link_q);
+    assign queued_void  = empty_mark && (queued_queue_q == command_queue) && (queued_continue_q || queued_link_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid_q    <= 1'b0;
@@ -346,15 +362,15 @@ module egress #(
             lookup1_valid_q    <= lookup_issue;
             lookup1_continue_q <= lookup_continue;
             lookup1_link_q     <= lookup_link;
-            lookup1_rewound_q  <= 1'b0;
+            lookup1_rewound_q  <= issue_void;
             lookup1_queue_q    <= request_queue_q;
-            lookup1_bytes_q    <= request_bytes_q;
+            lookup1_bytes_q    <= issue_void ? 16'd0 : request_bytes_q;
             lookup2_valid_q    <= lookup1_valid_q;
             lookup2_continue_q <= lookup1_continue_q;
             lookup2_link_q     <= lookup1_link_q;
-            lookup2_rewound_q  <= lookup1_rewound_q || (rewind_mark && lookup1_queue_q == command_queue);
+            lookup2_rewound_q  <= lookup1_rewound_q || (rewind_mark && lookup1_queue_q == command_queue) || lookup1_void;
             lookup2_queue_q    <= lookup1_queue_q;
-            lookup2_bytes_q    <= lookup1_bytes_q;
+            lookup2_bytes_q    <= lookup1_void ? 16'd0 : lookup1_bytes_q;
         end
     end
 
@@ -965,7 +981,7 @@ module egress #(
 
     assign result_zero       = lookup_empty || lookup_at_end || (lookup2_bytes_q == 16'd0);
     assign result_info_valid = arrive && (read2_block_q == lookup_cursor_block);
-    assign result_rewound    = lookup2_rewound_q || result_rewind_hit;
+    assign result_rewound    = lookup2_rewound_q || result_rewind_hit || result_void;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1011,7 +1027,7 @@ module egress #(
                 pending_rewound_q    <= result_rewound;
                 pending_zero_q       <= result_zero;
                 pending_queue_q      <= lookup2_queue_q;
-                pending_bytes_q      <= lookup2_bytes_q;
+                pending_bytes_q      <= result_void ? 16'd0 : lookup2_bytes_q;
                 pending_cursor_q     <= lookup_cursor_block;
                 pending_offset_q     <= lookup_cursor_offset;
                 pending_tail_q       <= lookup_tail_block;
@@ -1021,10 +1037,10 @@ module egress #(
             end else if (queued_to_pending) begin
                 pending_continue_q   <= queued_continue_q;
                 pending_link_q       <= queued_link_q;
-                pending_rewound_q    <= queued_rewound_q || queued_rewind_hit;
+                pending_rewound_q    <= queued_rewound_q || queued_rewind_hit || queued_void;
                 pending_zero_q       <= queued_zero_q;
                 pending_queue_q      <= queued_queue_q;
-                pending_bytes_q      <= queued_bytes_q;
+                pending_bytes_q      <= queued_void ? 16'd0 : queued_bytes_q;
                 pending_cursor_q     <= queued_cursor_q;
                 pending_offset_q     <= queued_offset_q;
                 pending_tail_q       <= queued_tail_q;
@@ -1035,7 +1051,10 @@ module egress #(
             end else if (pending_leave) begin
                 pending_valid_q <= 1'b0;
             end else begin
-                pending_rewound_q <= pending_rewound_q || pending_rewind_hit;
+                pending_rewound_q <= pending_rewound_q || pending_rewind_hit || pending_void;
+                if (pending_void) begin
+                    pending_bytes_q <= 16'd0;
+                end
                 if (pending_info_arrive) begin
                     pending_info_valid_q <= 1'b1;
                     pending_info_q       <= next_read_data;
@@ -1053,7 +1072,7 @@ module egress #(
                 queued_rewound_q    <= result_rewound;
                 queued_zero_q       <= result_zero;
                 queued_queue_q      <= lookup2_queue_q;
-                queued_bytes_q      <= lookup2_bytes_q;
+                queued_bytes_q      <= result_void ? 16'd0 : lookup2_bytes_q;
                 queued_cursor_q     <= lookup_cursor_block;
                 queued_offset_q     <= lookup_cursor_offset;
                 queued_tail_q       <= lookup_tail_block;
@@ -1063,7 +1082,10 @@ module egress #(
             end else if (queued_to_pending) begin
                 queued_valid_q <= 1'b0;
             end else begin
-                queued_rewound_q <= queued_rewound_q || queued_rewind_hit;
+                queued_rewound_q <= queued_rewound_q || queued_rewind_hit || queued_void;
+                if (queued_void) begin
+                    queued_bytes_q <= 16'd0;
+                end
                 if (queued_info_arrive) begin
                     queued_info_valid_q <= 1'b1;
                     queued_info_q       <= next_read_data;
@@ -1301,17 +1323,9 @@ module egress #(
         end
     end
 
-    // A grant that continues another can start by re-reading the old tail's entry when the tail
-    // has moved, so an acknowledge also waits until every such grant of its queue has started.
-    logic continuing_of_command;
-
-    assign continuing_of_command = (lookup1_of_command && (lookup1_continue_q || lookup1_link_q))
-                                   || (lookup2_of_command && (lookup2_continue_q || lookup2_link_q))
-                                   || (pending_of_command && (pending_continue_q || pending_link_q))
-                                   || (queued_of_command && (queued_continue_q || queued_link_q));
-
+    // Grants taken after the command never hold it up
     assign command_grants_done     = (older_count_q == 3'd0) && !(update_valid_q && update_older_q)
-                                     && !(spare_valid_q && spare_older_q) && !continuing_of_command;
+                                     && !(spare_valid_q && spare_older_q);
     assign command_request_waiting = request_valid_q && !request_held_q && (request_queue_q == command_queue);
 
     // ------------------------------------------------------------------

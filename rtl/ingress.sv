@@ -92,6 +92,7 @@ module ingress (
     logic         release_valid_q;
     logic [8:0]   release_first_q;
     logic [9:0]   release_blocks_q;
+    logic [8:0]   release_last_q;
     logic [1:0]   spare_drop_count_q;
     logic         drop_event_q;
     logic         overflow_event_q;
@@ -210,7 +211,6 @@ module ingress (
     logic       block_full_d;
     logic [1:0] spare_count_d;
     logic       spare_usable_d;
-    logic       release_pending_d;
     logic       closed_d;
     logic       stall_d;
     logic       next_needs_block;
@@ -220,7 +220,6 @@ module ingress (
     assign block_full_d  = beat ? (beat_word == 2'd3) : block_full_q;
     assign spare_count_d  = spare_left + {1'b0, alloc_take};
     assign spare_usable_d = (spare_count_d != 2'd0);
-    assign release_pending_d = (release_valid_q && !release_ready) || (sdu_ends && dropped_now);
 
     // Pause one cycle after an SDU that ends inside a block, which keeps link writes and
     // enqueues at least two cycles apart
@@ -244,7 +243,7 @@ module ingress (
             word_q              <= '0;
             block_full_q        <= 1'b0;
         end else begin
-            ready_q <= port_enable && !closed_d && !stall_d && !release_pending_d
+            ready_q <= port_enable && !closed_d && !stall_d
                        && (!next_needs_block || spare_usable_d || free_empty);
             in_sdu_q     <= in_sdu_d;
             dropping_q   <= dropping_d;
@@ -294,9 +293,18 @@ module ingress (
 
     logic sdu_commits;
     logic sdu_drops;
+    logic release_offer;
+    logic release_taken;
+    logic release_merge;
 
     assign sdu_commits = sdu_ends && !dropped_now;
     assign sdu_drops   = sdu_ends && dropped_now;
+
+    // Offer a release only once the links of its chain have left for the queue manager. A chain
+    // dropped while the last one still waits is linked behind it and joins the same release.
+    assign release_offer = release_valid_q && !link_valid_q && !link_later_valid_q;
+    assign release_taken = release_offer && release_ready;
+    assign release_merge = sdu_drops && (sdu_blocks_new != 10'd0) && release_valid_q && !release_taken;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -321,6 +329,7 @@ module ingress (
             release_valid_q    <= 1'b0;
             release_first_q    <= '0;
             release_blocks_q   <= '0;
+            release_last_q     <= '0;
             drop_event_q       <= 1'b0;
             overflow_event_q   <= 1'b0;
         end else begin
@@ -337,6 +346,11 @@ module ingress (
                 link_valid_q <= 1'b1;
                 link_block_q <= block_q;
                 link_data_q  <= {1'b0, 6'd63, spare_q[0]};
+            end
+            if (release_merge) begin
+                link_later_valid_q <= 1'b1;
+                link_later_block_q <= release_last_q;
+                link_later_data_q  <= {1'b0, 6'd63, sdu_first_new};
             end
             if (sdu_commits) begin
                 if (double_link) begin
@@ -367,13 +381,17 @@ module ingress (
             enqueue2_blocks_q <= enqueue1_blocks_q;
 
             // Return a dropped SDU's chain through the queue manager
-            if (release_valid_q && release_ready) begin
+            if (release_taken) begin
                 release_valid_q <= 1'b0;
             end
-            if (sdu_drops && sdu_blocks_new != 10'd0) begin
+            if (release_merge) begin
+                release_blocks_q <= release_blocks_q + sdu_blocks_new;
+                release_last_q   <= beat_block;
+            end else if (sdu_drops && sdu_blocks_new != 10'd0) begin
                 release_valid_q  <= 1'b1;
                 release_first_q  <= sdu_first_new;
                 release_blocks_q <= sdu_blocks_new;
+                release_last_q   <= beat_block;
             end
 
             drop_event_q     <= sdu_drops && !(starting ? overflow : (dropping_q ? dropping_overflow_q : overflow));
@@ -395,7 +413,7 @@ module ingress (
     assign enqueue_last       = enqueue2_last_q;
     assign enqueue_bytes      = enqueue2_bytes_q;
     assign enqueue_blocks     = enqueue2_blocks_q;
-    assign release_valid      = release_valid_q;
+    assign release_valid      = release_offer;
     assign release_first      = release_first_q;
     assign release_blocks     = release_blocks_q;
     assign spare_drop_count   = spare_drop_count_q;

@@ -80,6 +80,7 @@ module queue_manager (
     output logic        command_start,
     output logic        command_hold,
     output logic        rewind_mark,
+    output logic        empty_mark,
     output logic [7:0]  command_queue,
     input  logic        command_grants_done,
     input  logic        command_request_waiting,
@@ -249,6 +250,9 @@ module queue_manager (
     logic        walk_finished_q;
     logic        walk_at_end_q;
     logic [1:0]  walk_denied_q;
+    logic        release_parked_q;
+    logic [8:0]  parked_block_q;
+    logic [9:0]  parked_count_q;
 
     // Outputs
     logic        free_valid_q;
@@ -265,6 +269,7 @@ module queue_manager (
     logic        ack_error_event_q;
     logic [9:0]  held_blocks_q;
     logic        all_empty_q;
+    logic        empty_mark_q;
 
     // ------------------------------------------------------------------
     // Operation select
@@ -294,6 +299,13 @@ module queue_manager (
     assign command_first_ahead = (command_state_q == COMMAND_FIRST) && (command_op_q == CMD_ACK) && !command_reach_q
                                  && update_valid && (update_queue == command_queue_q);
 
+    // Hold such an update also in the cycle in which the acknowledge's wait ends, so that the
+    // table cursor never moves for a later grant before the first pass reads it
+    logic command_update_held;
+
+    assign command_update_held = (command_state_q == COMMAND_WAIT) && (command_op_q == CMD_ACK) && !command_reach_q
+                                 && command_grants_done && update_valid && (update_queue == command_queue_q);
+
     // A stream of short grants can fill every cycle with lookups and transmit updates, so a
     // command passed over four times goes ahead of them
     assign command_overdue = command_passed_q[2];
@@ -307,7 +319,8 @@ module queue_manager (
     // Enqueue, lookup, transmit update, then commands in the slots left
     assign select_enqueue = pipe_open && enqueue_valid;
     assign select_lookup  = pipe_open && !enqueue_valid && lookup_valid && !command_ahead;
-    assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead;
+    assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead
+                            && !command_update_held;
     assign select_command = pipe_open && !enqueue_valid && command_request
                             && (command_ahead || (!lookup_valid && !update_valid && command_port_free));
 
@@ -917,6 +930,8 @@ module queue_manager (
     logic last_done;
     logic walk_start_ack;
     logic walk_start_release;
+    logic walk_resume;
+    logic release_yield;
     logic walk_idle;
 
     assign command_accept = cmd_valid && command_ready_q;
@@ -930,7 +945,7 @@ module queue_manager (
 
     always_comb begin
         case (command_op_q)
-            CMD_ACK: command_go = walk_idle && !release_valid && !command_fresh_q && command_grants_done;
+            CMD_ACK: command_go = walk_idle && !command_fresh_q && command_grants_done;
             CMD_REWIND: command_go = !command_request_waiting;
             default: command_go = 1'b1;
         endcase
@@ -953,10 +968,17 @@ module queue_manager (
     assign rewind_mark   = rewind_pass;
 
     assign walk_start_ack = first_done && (command_op_q == CMD_ACK) && !queue_empty && (command_bytes_q != 16'd0);
-    // Hold a release while an acknowledge's frees are uncommitted, because the release's commit
-    // would publish them before the last pass has re-read the last freed block's entry
-    assign release_ready  = walk_idle && ((command_state_q == COMMAND_IDLE) || (command_state_q == COMMAND_WAIT));
+
+    // A release gives the walker up to an acknowledge from the end of that acknowledge's wait to
+    // its commit. It parks between two blocks and goes on afterwards. Each release free is
+    // published at once, so none is left for the acknowledge's mark, cancel or commit to move.
+    assign release_yield = (command_op_q == CMD_ACK) && (command_state_q != COMMAND_IDLE)
+                           && ((command_state_q != COMMAND_WAIT) || command_grants_done);
+
+    // Take a new release only once the ingress links of its chain have been written
+    assign release_ready  = walk_idle && !release_parked_q && !release_yield && (link_count_q == 2'd0);
     assign walk_start_release = release_valid && release_ready;
+    assign walk_resume        = walk_idle && release_parked_q && !release_yield;
 
     logic        respond;
     logic [15:0] respond_bytes;
@@ -1110,6 +1132,7 @@ module queue_manager (
     logic        walk_stop;
     logic        walk_confirm;
     logic        walk_reject;
+    logic        walk_park;
 
     assign walk_entry    = walk_entry_valid_q ? walk_entry_q : next_capture_q;
     assign entry_next    = walk_entry[8:0];
@@ -1122,8 +1145,10 @@ module queue_manager (
     assign free_slot = !free_valid_q || free_ready;
     assign walk_step = (walk_state_q == WALK_USE) && free_slot;
 
-    // The walk reads the successor while it decides, and drops the read if it stops
-    assign walk_read_request = (walk_state_q == WALK_READ) || (walk_state_q == WALK_USE && free_slot);
+    // The walk reads the successor while it decides, and drops the read if it stops. A release
+    // that parks reads nothing more.
+    assign walk_park = walk_release_q && release_yield;
+    assign walk_read_request = !walk_park && ((walk_state_q == WALK_READ) || (walk_state_q == WALK_USE && free_slot));
     assign walk_read_address = (walk_state_q == WALK_USE) ? entry_next : walk_block_q;
 
     always_comb begin
@@ -1133,9 +1158,9 @@ module queue_manager (
         walk_reject  = 1'b0;
         if (walk_step) begin
             if (walk_release_q) begin
-                walk_free = 1'b1;
-                walk_stop = (walk_count_q == 10'd1);
-                walk_confirm = walk_stop;
+                walk_free    = 1'b1;
+                walk_stop    = (walk_count_q == 10'd1);
+                walk_confirm = 1'b1;
             end else if (walk_unsent) begin
                 // An acknowledge of sent data keeps the SDU that holds the cursor
                 walk_reject = 1'b1;
@@ -1178,6 +1203,9 @@ module queue_manager (
             walk_finished_q    <= 1'b0;
             walk_at_end_q      <= 1'b0;
             walk_denied_q      <= '0;
+            release_parked_q   <= 1'b0;
+            parked_block_q     <= '0;
+            parked_count_q     <= '0;
             free_valid_q       <= 1'b0;
             free_block_q       <= '0;
             free_mark_q        <= 1'b0;
@@ -1217,6 +1245,12 @@ module queue_manager (
                         sdu_blocks_q     <= '0;
                         sdu_cursor_q     <= 1'b0;
                         cursor_hit_q     <= 1'b0;
+                    end else if (walk_resume) begin
+                        walk_state_q     <= WALK_READ;
+                        walk_release_q   <= 1'b1;
+                        walk_block_q     <= parked_block_q;
+                        walk_count_q     <= parked_count_q;
+                        release_parked_q <= 1'b0;
                     end else if (walk_start_release) begin
                         walk_state_q   <= WALK_READ;
                         walk_release_q <= 1'b1;
@@ -1225,7 +1259,12 @@ module queue_manager (
                     end
                 end
                 WALK_READ: begin
-                    if (walk_next_read) begin
+                    if (walk_park) begin
+                        walk_state_q     <= WALK_IDLE;
+                        release_parked_q <= 1'b1;
+                        parked_block_q   <= walk_block_q;
+                        parked_count_q   <= walk_count_q;
+                    end else if (walk_next_read) begin
                         walk_state_q <= WALK_WAIT;
                     end
                 end
@@ -1259,6 +1298,11 @@ module queue_manager (
                         if (walk_stop) begin
                             walk_state_q    <= WALK_IDLE;
                             walk_finished_q <= !walk_release_q;
+                        end else if (walk_park) begin
+                            walk_state_q     <= WALK_IDLE;
+                            release_parked_q <= 1'b1;
+                            parked_block_q   <= entry_next;
+                            parked_count_q   <= walk_count_q - 10'd1;
                         end else begin
                             walk_block_q <= entry_next;
                             walk_state_q <= walk_next_read ? WALK_WAIT : WALK_READ;
@@ -1277,8 +1321,8 @@ module queue_manager (
     assign free_mark   = free_mark_q;
     assign free_cancel = free_cancel_q;
     assign free_commit = free_commit_q;
-    assign walk_busy   = !walk_idle || (command_state_q == COMMAND_WALK) || (command_state_q == COMMAND_LAST)
-                         || (command_state_q == COMMAND_LAST_PIPE) || free_commit_q;
+    assign walk_busy   = !walk_idle || release_parked_q || (command_state_q == COMMAND_WALK)
+                         || (command_state_q == COMMAND_LAST) || (command_state_q == COMMAND_LAST_PIPE) || free_commit_q;
 
     // ------------------------------------------------------------------
     // Responses and status
@@ -1294,6 +1338,7 @@ module queue_manager (
             ack_error_event_q <= 1'b0;
             held_blocks_q     <= '0;
             all_empty_q       <= 1'b1;
+            empty_mark_q      <= 1'b0;
         end else begin
             rsp_valid_q       <= respond;
             ack_error_event_q <= respond && respond_error && (command_op_q == CMD_ACK);
@@ -1314,6 +1359,9 @@ module queue_manager (
                 held_blocks_q <= held_blocks_q - deleted_blocks_q;
             end
             all_empty_q <= (held_blocks_q == 10'd0) && (stage2_op_q != OP_ENQUEUE) && (stage1_op_q != OP_ENQUEUE);
+
+            // Report a last pass that leaves its queue empty in the cycle of its table write
+            empty_mark_q <= (stage2_op_q == OP_LAST) && (new_blocks == 10'd0);
         end
     end
 
@@ -1326,5 +1374,6 @@ module queue_manager (
     assign ack_error_event = ack_error_event_q;
     assign all_empty       = all_empty_q;
     assign command_busy    = (command_state_q != COMMAND_IDLE) || rsp_valid_q;
+    assign empty_mark      = empty_mark_q;
 
 endmodule

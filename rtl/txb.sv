@@ -230,6 +230,7 @@ module txb #(
     logic         command_start;
     logic         command_hold;
     logic         rewind_mark;
+    logic         empty_mark;
     logic [7:0]   command_queue;
     logic         command_grants_done;
     logic         command_request_waiting;
@@ -607,6 +608,7 @@ module txb #(
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
+        .empty_mark           (empty_mark),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
@@ -675,6 +677,7 @@ module txb #(
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
+        .empty_mark           (empty_mark),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
