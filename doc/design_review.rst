@@ -355,8 +355,8 @@ Testbench runs are named by their ``+test`` name.
    * - H8
      - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
      - serious
-     - An acknowledge waits until every grant of its queue that continues another has started, so no grant reads the old tail's entry after the walk frees it. A first fix also marked the grants in flight as rewound when the walk freed the cursor's block, which row M6 showed wrong, and the mark was removed.
-     - ``emptied_continuation`` in ``commands``, pipeline model (the wait for continuing grants removed fails)
+     - A last pass that leaves its queue empty turns every grant and lookup of that queue in flight that continues another into a grant of zero bytes that no lookup continues (the empty mark, *Transmit buffer specification*, Lookup forwarding), so no grant starts after the freed tail. An acknowledge waits for no later grant, because a wait for continuing grants let a stream of requests hold the command port without end. A mark of every grant in flight when the walk freed the cursor's block was wrong (row M6).
+     - ``emptied_continuation`` in ``commands``, pipeline model (the void removed fails)
    * - H9
      - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
      - serious
@@ -370,13 +370,13 @@ Testbench runs are named by their ``+test`` name.
    * - H11
      - BIST is accepted just after a malformed 128-block SDU ends, while the queue manager still walks its blocks back to the free list.
      - serious
-     - Shown safe as built: the ingress counts as busy from the dropped SDU's last beat until the walk takes it, and the walk counts as busy up to its commit, so the ports are not quiet until then. The interface now names the case.
+     - Shown safe as built: the ingress counts as busy from the dropped SDU's last beat until the walk takes its chain, and the walk counts as busy until its last free is committed, also while it is parked for an acknowledge, so the ports are not quiet until then. The interface now names the case.
      - ``bist_after_drop`` case of ``bist``
    * - M4
      - An acknowledge accepted while a grant of its queue is outstanding deletes an SDU whose last block is the old tail from which a later, continuing grant will start, and that grant then reads a freed block's entry.
      - serious
      - The same fault as H8, found by the pipeline model, and closed by its fix.
-     - pipeline model with ``ACK_WAITS_FOR_CONTINUING_GRANTS`` false
+     - pipeline model with ``EMPTIED_ACK_VOIDS_FOLLOWERS`` false
    * - M5
      - A single register for the end position of a grant that a later lookup continues deadlocks when a grant of another queue leaves as a zero grant on the same edge.
      - minor

@@ -67,11 +67,11 @@ An SDU is the sequence of beats up to and including the beat with ``s_axis_tlast
 
 Each SDU starts at the first byte of a new block and fills its blocks four words at a time. After its last beat has been written, the SDU is appended to the tail of its queue. A read request accepted 8 or more cycles after the SDU's last beat sees the SDU. For a read request accepted earlier, whether the SDU is seen is free.
 
-For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high and one beat is accepted every cycle while the free list holds blocks, except for a block fetch at the start of a drain (see `Power control`_). SDUs of other lengths may see ``s_axis_tready`` low for one cycle at an SDU boundary.
+For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high and one beat is accepted every cycle while the free list holds blocks, except for a block fetch at the start of a drain (see `Power control`_). SDUs of other lengths, and dropped SDUs of any length, may see ``s_axis_tready`` low for one cycle at an SDU boundary.
 
-An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
+An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list while the ingress goes on accepting beats, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
 
-When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed.
+When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed, whether by an acknowledge or by the return of a dropped SDU's blocks.
 
 Read request and egress
 -----------------------
@@ -261,9 +261,9 @@ What an acknowledge may delete depends on whether its queue has been rewound sin
      - moves to the first byte of the new head if it lay in a deleted SDU
      - held until its last table write, so their grants see its result
 
-Every acknowledge waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. An acknowledge therefore deletes data at or past the cursor only after a rewind of its queue. To drop data that has not been sent, rewind the queue and then acknowledge it.
+Every acknowledge waits until the earlier grants of its queue have read their data, so it never frees a block that is still to be sent. It never waits for a grant accepted after it. An acknowledge therefore deletes data at or past the cursor only after a rewind of its queue. To drop data that has not been sent, rewind the queue and then acknowledge it.
 
-A response comes at most 16 + 4n edges after the latest of the accepting edge, the edge that takes the last beat of the last earlier grant of its queue, and the edge that takes the first beat of every later grant of its queue that continues an earlier one, where n is the number of blocks that the walk reads. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. While grants of fewer than 4 beats keep the table pipeline busy, each of the acknowledge's two table passes can be passed over four times before it goes ahead of lookups and transmit updates (*Transmit buffer specification*, Pipeline), so the bound is then 24 + 4n, and the one pass of a rewind or size query up to 4 edges later. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response. Count the edge that first sees ``rsp_valid`` high as edge 0. A beat that needs a block and is taken at edge 5 or later can have them. Before edge 5 they serve no beat: when no other block is free, ``s_axis_tready`` is high in the cycles that end at edges 1 and 2, and a beat that needs a block there drops its SDU and counts in ``OVERFLOW_COUNT``, and it is low in the cycles that end at edges 3 and 4 while the first block is fetched.
+A response comes at most 16 + 4n edges after the later of the accepting edge and the edge that takes the last beat of the last earlier grant of its queue, where n is the number of blocks that the walk reads. Read requests of its queue accepted after it, and the return of a dropped SDU's blocks, do not lengthen this time. That is the blocks deleted, plus those of the first kept SDU up to the block where the walk stops, at most ceil((``cmd_bytes`` - ``rsp_bytes``) / 64) + 1. The walk frees one block every two cycles while the egress is idle and at least one every four under full traffic, so the bound is 16 + 2n with the egress idle. While grants of fewer than 4 beats keep the table pipeline busy, each of the acknowledge's two table passes can be passed over four times before it goes ahead of lookups and transmit updates (*Transmit buffer specification*, Pipeline), so the bound is then 24 + 4n, and the one pass of a rewind or size query up to 4 edges later. SDUs appended to the queue while it runs are kept. The blocks that it frees enter the free list together, in the cycle of its response. Count the edge that first sees ``rsp_valid`` high as edge 0. A beat that needs a block and is taken at edge 5 or later can have them. Before edge 5 they serve no beat: when no other block is free, ``s_axis_tready`` is high in the cycles that end at edges 1 and 2, and a beat that needs a block there drops its SDU and counts in ``OVERFLOW_COUNT``, and it is low in the cycles that end at edges 3 and 4 while the first block is fetched.
 
 Requests on one queue
 ---------------------

@@ -37,7 +37,7 @@ Units
    * - Module
      - Job
    * - ``ingress``
-     - AXI4-Stream slave. Writes each SDU from the first byte of a fresh block, links its blocks and hands the complete SDU to the queue manager. Keeps two prefetched free blocks so that allocation never stalls a beat. Drops malformed SDUs and hands their chains to the queue manager to be freed.
+     - AXI4-Stream slave. Writes each SDU from the first byte of a fresh block, links its blocks and hands the complete SDU to the queue manager. Keeps two prefetched free blocks so that allocation never stalls a beat. Drops malformed SDUs and hands their chains to the queue manager to be freed. A chain dropped while the one before it still waits is linked behind that one.
    * - ``queue_manager``
      - Pointer, count and next-pointer tables with their read-modify-write pipeline. Runs enqueue, transmit update, acknowledge, rewind and size query, forwards the newest in-flight word of a queue to every lookup, and walks acknowledged and dropped chains back to the free list.
    * - ``free_list``
@@ -173,6 +173,8 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
      - While a grant streams, the egress looks up to two further requests ahead (the pending and the queued grant). A lookup result that comes from the tables has its cursor block's entry read in the cycle the result arrives and its successor's entry in the cycle that first entry arrives. A grant that continues an earlier grant of its queue takes both entries from that grant.
    * - acknowledge walk
      - One next-pointer read per block, issued while the previous block is decided. One block is freed every two cycles while port B is free, and at least one every four cycles under full traffic.
+   * - release walk
+     - The same walker returns the chains of dropped SDUs at the same rate, one block per next-pointer read. It gives the walker up to an acknowledge from the cycle in which that acknowledge's wait ends until its commit, parking between two blocks within two cycles, and then goes on where it stopped.
 
 The first beat of a grant carries the bytes from the cursor to the end of its 16-byte word, in the low lanes. The packer never waits for a second word before the first beat.
 
@@ -260,7 +262,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, and so does the sequencer's copy when a grant that continues the one just ahead starts inside the old tail. The grant ahead has watched its tail since its table result, and the enqueue that moved the tail reported its link no later than the cycle in which the new grant's result arrived, so the linked block is known when the new grant starts. Any read of the old tail still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue is either one that continued an earlier grant and has already started, because the acknowledge waits for that start, or one that read the tables. Such a grant sends only SDUs linked during the walk, and its transmit update must be kept, or the next request would send them again.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant that read the tables. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue either continues an earlier grant or read the tables. A continuing grant starts after the end of the freed block. When an SDU was linked during the walk, it starts at the linked block, which the walk keeps. When the last pass leaves the queue empty, no link will come, and the freed block's number can return in another queue's SDU and links, so the queue manager reports the empty queue in the cycle of the last pass's table write (``empty_mark``) and the egress turns every grant and lookup of that queue in flight that continues another into one of zero bytes that no lookup continues. Each of them was accepted before an SDU committed after the last pass had to be seen (*Transmit buffer interface*, Ingress), so none loses data that it must send. A grant that read the tables sends only SDUs linked during the walk or committed after it, and its transmit update must be kept, or the next request would send them again.
 
 A grant that ends at the end of its queue's tail block cannot name the block after it, because that block did not exist when the grant was looked up. The queue manager therefore reports every enqueue link to the egress (``enqueue_link_valid``, with the old tail in ``enqueue_link_block`` and the block linked after it in ``enqueue_link_next``) in the cycle whose edge writes it. These come from the table write registers, so every compare with them is one of registered values. The egress watches the links for the tail of every grant from the grant's table result on, because a table result already names the tail after every enqueue ahead of its lookup. It watches them also for the hand-over's tail and for the block of both waiting transmit updates whose grant ended at the end of its tail block. The block found is used as follows.
 
@@ -285,7 +287,7 @@ The entry of a linked block is read for a grant only once that grant's table res
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. Such an update is also held in the cycle in which the acknowledge's wait ends, so the first pass reads the cursor that the earlier grants leave. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1
@@ -333,8 +335,9 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit. That block is the update's own successor when the egress has seen the link. Otherwise the update reads the tail's next-pointer entry on the edge that samples the tables, and the queue manager forwards over it the three newest enqueue links, those written on that edge and on the two edges after it, as it does for a lookup. An enqueue sampled up to the edge before the update therefore reaches it through the RAM or through one of those three, and one sampled after the update finds the cursor-at-end bit. The acknowledge's last pass reads the last freed block's entry in the same way.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
-* An acknowledge waits until every grant of its queue that continues another grant has started, because such a grant can read the old tail's entry again when it starts, and that block may be one the walk frees.
-* A release walk starts only while no acknowledge is past its wait. Its commit would otherwise publish the acknowledge's kept frees before that acknowledge's last pass, which re-reads the last freed block's entry.
+* An acknowledge waits for no grant accepted after it. A grant of its queue that continues another is kept from the entry of a freed old tail by the empty mark of *Lookup forwarding*.
+* A release marks and commits each free in the cycle in which the free is written, so it never leaves an uncommitted free behind. It frees nothing from the end of an acknowledge's wait to that acknowledge's commit, because its commit would otherwise publish the acknowledge's kept frees before the last pass re-reads the last freed block's entry.
+* A release is taken only when no link of the ingress is still on its way to the next-pointer table. The ingress offers it only while it has no link register loaded, and the queue manager takes it only while its link queue is empty, because a chain that was dropped behind another is joined to it by such a link.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
 * The walk compares every freed block, and the kept block, with the cursor block read by its first pass. On a match the cursor moves to the new head with offset 0, unless a transmit update has moved the cursor since.
 * The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
@@ -355,15 +358,15 @@ The table macros have no read-write conflict handling. The queue manager therefo
      - held until its first pass enters the tables
      - send their data, transmit updates dropped, also those still waiting for finished grants
    * - acknowledge of a queue that is not rewound
-     - the last word read of every earlier grant, their transmit updates, and the start of every grant of the queue that continues another
+     - the last word read of every earlier grant and their transmit updates, then the walker, which a release gives up within two cycles
      - not held
-     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent.
+     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent. Later ones that continue another send nothing when the last pass empties the queue.
    * - acknowledge of a rewound queue
      - as above
      - held until its last pass enters the tables, or until its response when it deletes nothing
      - earlier ones read their data before the walk starts
 
-Freed blocks of an acknowledge can never be read again by an earlier grant, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks. A later grant reads from the cursor on, which the walk of a queue that is not rewound never passes, and a later grant of a rewound queue is looked up only after the last pass.
+Freed blocks of an acknowledge can never be read again by an earlier grant, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks. A later grant reads from the cursor on, which the walk of a queue that is not rewound never passes, and a later grant of a rewound queue is looked up only after the last pass. A later grant that continues another and would start after the last freed block sends nothing, by the empty mark.
 
 Free list
 ---------
@@ -459,7 +462,7 @@ At D = 3 the block, captured at edge 2, sits in the capture register in the cycl
 Reseed
 ~~~~~~
 
-The power-up's reseed writes blocks 256 to 511 in order into the upper ring. It writes one entry in each cycle in which no free is written and the upper ring holds no uncommitted free, that is while the ring's tail equals its committed pointer. Each reseed write moves the tail, the mark and the committed pointer together, so the entry can be read at once. An acknowledge that frees upper blocks holds the reseed from its first upper free to its commit, and its cancel returns the tail to a mark that already lies beyond every reseed entry. An acknowledge or release that frees only lower blocks leaves the upper ring without uncommitted frees, so its mark, cancel and commit do not touch that ring, and the reseed goes on between its frees. No reseeded pointer is therefore lost or taken back, and no uncommitted free is published. The drain counts by the same committed pointer, so a later drain counts exactly 256 blocks.
+The power-up's reseed writes blocks 256 to 511 in order into the upper ring. It writes one entry in each cycle in which no free is written and the upper ring holds no uncommitted free, that is while the ring's tail equals its committed pointer. Each reseed write moves the tail, the mark and the committed pointer together, so the entry can be read at once. An acknowledge that frees upper blocks holds the reseed from its first upper free to its commit, and its cancel returns the tail to a mark that already lies beyond every reseed entry. An acknowledge that frees only lower blocks leaves the upper ring without uncommitted frees, so its mark, cancel and commit do not touch that ring, and the reseed goes on between its frees. A release writes, marks and commits each free in one cycle, so the ring's tail equals its committed pointer again in the next cycle and the reseed goes on between those frees as well. No reseeded pointer is therefore lost or taken back, and no uncommitted free is published. The drain counts by the same committed pointer, so a later drain counts exactly 256 blocks.
 
 Allocation goes on during the reseed, and each reseeded block can be handed out once it is committed, in turn with the lower ones. During a reseed ``s_axis_tready`` is low only for a block fetch, as at any other time.
 
