@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Register port reset, active low, asynchronous assertion. Minimum length 160 ns.
 
-Each reset takes effect as soon as it is asserted and is released inside the design two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets the other domain see a reset of either side through its synchronizer before the reset ends.
+Each reset takes effect as soon as it is asserted and is released inside the design two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets the other domain see a reset of either side through its synchronizer before the reset ends. The register port withdraws a request caught by a core reset by the fourth ``clk_reg`` edge after ``rst_core_n`` falls, so the core never sees it after its own reset.
 
 A core reset alone returns every ``clk_core`` register to its reset value. All queues are emptied and their data is lost, the counters and BIST results are cleared, and the upper bank is switched off (isolation on, ``pwr_sw_en`` low). After the reset ends, an initialization of 270 cycles at most clears the queue tables and seeds the free list with the lower bank's 256 blocks. ``s_axis_tready``, ``rd_req_ready`` and ``cmd_ready`` stay low during the reset and the initialization. A register access during a core reset is described under `Register port`_.
 
@@ -328,7 +328,9 @@ Register port
 
 All register port signals are synchronous to ``clk_reg``. To make an access, raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is high, then lower ``reg_req`` for at least one cycle. An access starts only on ``reg_req`` seen high after being seen low, so one access is never taken twice. An access takes 4 to 8 ``clk_reg`` cycles (see the table below).
 
-``reg_ack`` is sampled on the rising edge of ``clk_reg``. While the core is in reset, or until the register port has seen the end of a core reset, no access starts and no ``reg_ack`` is raised. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle, and that access is complete. An access that has started and has not been acknowledged when a core reset is asserted is abandoned. The access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. A write that the core had already performed is undone by the reset itself.
+``reg_ack`` is sampled on the rising edge of ``clk_reg``. The port sees a core reset through a synchronizer. Count the first ``clk_reg`` edge after ``rst_core_n`` falls as edge 1. The port sees the reset from edge 3 in simulation, and from edge 3 or 4 in silicon. Before that edge it runs as if the core were not in reset: an access can still start, and an access that the core performed before the reset can still be acknowledged with its value, so ``reg_ack`` can be sampled high up to edge 3 (edge 4 in silicon). From that edge until the port has seen the end of the reset, no access starts and no ``reg_ack`` is raised.
+
+An access caught by a core reset therefore completes in one of two ways. Either ``reg_ack`` comes with the access's value before the port sees the reset, and that access is complete, or the access is abandoned. An abandoned access is not performed after the reset, and once the reset has ended it completes with ``reg_ack`` and ``reg_rdata`` of zero. An access that starts at edge 1 or 2 (up to edge 3 in silicon) is always abandoned. A ``reg_ack`` that is already high when the core reset is asserted completes its cycle. A write that the core had already performed is undone by the reset itself.
 
 An access starts at the rising edge of ``clk_reg`` that first samples ``reg_req`` high while the port is idle. Count the first ``clk_core`` edge after it as edge 1. The access takes effect at edge 4 in simulation, and at edge 4 or 5 in silicon, where the synchronizer that carries it into ``clk_core`` can take one edge more. Every rule in this document that counts from the edge at which a write takes effect moves one edge later with it.
 

@@ -497,7 +497,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 0.29 ns and hold uncertainty 0.05 ns on every clock in every mode. Timing derates cells and nets by 5%, early and late. In ``func_sw_off`` the upper bank's outputs are clamped constants and its registers are not clocked, and no path through the partition is timed in that mode.
 
-Each reset asserts asynchronously and is released by its own ``reset_sync`` two edges after the port rises. In test mode ``reset_sync`` passes the port through and the tester controls the reset directly. ``upper_bank`` gets its ``rst_n`` from a ``power_control`` register on VDD. A second ``reset_sync`` on ``clk_reg`` gives a copy of the core reset, which holds the handshake of the register port's bus side.
+Each reset asserts asynchronously and is released by its own ``reset_sync`` two edges after the port rises. In test mode ``reset_sync`` passes the port through and the tester controls the reset directly. ``upper_bank`` gets its ``rst_n`` from a ``power_control`` register on VDD. A second ``reset_sync`` on ``clk_reg`` gives a copy of the core reset, and a ``sync_cell`` behind it gives the level from which the register port's bus side withdraws its handshake.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -513,17 +513,17 @@ Each reset asserts asynchronously and is released by its own ``reset_sync`` two 
    * - acknowledge level
      - ``clk_core``
      - ``clk_reg``
-     - ``sync_cell``. Read data is held stable in a ``clk_core`` register while the level is high.
+     - ``sync_cell``. Read data is held stable in a ``clk_core`` register while the level is high. No reset clears that register.
    * - core reset
      - ``rst_core_n``
      - ``clk_reg``
-     - ``reset_sync`` on ``clk_reg``, asserted at once and released after two edges
+     - ``reset_sync`` on ``clk_reg``, asserted at once and released after two edges, then a ``sync_cell`` for the bus side's handshake
    * - ``pwr_good``
      - board
      - ``clk_core``
      - ``sync_cell``, then ``PWR_GOOD_CYCLES`` consecutive high samples
 
-The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request at once and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
+The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request on the ``clk_reg`` edge after it first sees the synchronized core reset level low, and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. Until the level is seen low, the bus side runs as before the reset. It can still acknowledge an access whose acknowledge level has crossed, and then takes the read data that the core holds. The bus side's registers are cleared only by the register port reset, or by both resets together, and the read data register by no reset, so a core reset changes no input of a ``clk_reg`` register between ``clk_reg`` edges, other than the first flip-flop of a synchronizer. ``reg_ack`` and ``reg_rdata`` therefore give either the whole value or zero. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
 
 A register access takes effect at the ``clk_core`` edge E that follows from the ``clk_reg`` edge S at which the bus side samples ``reg_req`` high and raises its request level. Count the first ``clk_core`` edge after S as edge 1. The level passes the two flip-flops of its ``sync_cell`` at edges 1 and 2, the core accepts it at edge 3, and the register file acts on it at edge 4, which is E. A power-up or power-down request reaches the power controller one edge later, so ``pwr_sw_en`` rises, or the drain starts, at edge 5. In simulation the level never changes within a flip-flop's setup window, and E is always edge 4. In silicon the first flip-flop can miss a level that changes just before edge 1, and E is then edge 5. The testbench covers edge 5 with a model of ``sync_cell`` that takes a third flip-flop for every change, or for each change as drawn, in every synchronizer of the design (``make sim-sync-late``). Each of its runs prints the changes that took the extra edge (``FIGURE sync_late_changes``), the accesses timed at the register file's strobe (``sync_timed_accesses``) and those of them at edge 5 (``sync_late_accesses``), and fails when no change took the extra edge.
 

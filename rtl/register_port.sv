@@ -22,7 +22,7 @@ module register_port (
     input  logic [31:0] access_read_data
 );
 
-    // The bus state moves along a Gray sequence, so each step that can meet an asynchronous core reset changes one bit.
+    // Bus states, in a Gray sequence
     typedef enum logic [1:0] {
         BUS_WAIT_LOW = 2'b00,
         BUS_ARMED    = 2'b01,
@@ -31,8 +31,8 @@ module register_port (
     } bus_state_t;
 
     bus_state_t  bus_state;
-    logic        handshake_rst_n;
     logic        joint_rst_n;
+    logic        core_running;
     logic        request_low_q;
     logic        held_write;
     logic [7:0]  held_address;
@@ -58,19 +58,28 @@ module register_port (
     logic [31:0] read_hold_q;
     logic        ack_level_q;
 
-    // Reset the handshake on either reset
-    // The core reset arrives here asynchronously, so no acknowledge can leave while the core is in reset.
-    assign handshake_rst_n = reg_rst_n & core_reset_reg_n;
-
-    // Reset the low sample only when both domains are in reset
+    // Reset the low sample and the held access only when both domains are in reset
     assign joint_rst_n = reg_rst_n | core_reset_reg_n;
+
+    // Synchronize the core reset level
+    // The handshake is withdrawn from this level on a clk_reg edge. A core reset that cleared it directly would
+    // change the inputs of reg_ack_q and reg_rdata_q between edges, and they could settle to a mix of old and new.
+    sync_cell #(
+        .RESET_VALUE (1'b0)
+    ) u_core_running_sync (
+        .clk   (clk_reg),
+        .rst_n (reg_rst_n),
+        .d     (core_reset_reg_n),
+        .q     (core_running)
+    );
 
     // Decode the bus side
     assign handshake_idle = !request_level_q && !release_q && !acknowledge_sync;
-    assign capture_enable = (bus_state == BUS_ARMED) && handshake_idle;
+    assign capture_enable = core_running && (bus_state == BUS_ARMED) && handshake_idle;
     assign start          = capture_enable && reg_req;
-    assign normal_done    = (bus_state == BUS_PENDING) && request_level_q && acknowledge_sync && !reg_ack_q;
-    assign abandoned_done = (bus_state == BUS_PENDING) && handshake_idle && !reg_ack_q;
+    assign normal_done    = core_running && (bus_state == BUS_PENDING) && request_level_q && acknowledge_sync
+                            && !reg_ack_q;
+    assign abandoned_done = core_running && (bus_state == BUS_PENDING) && handshake_idle && !reg_ack_q;
 
     // Note a low request between accesses
     // This keeps sampling through a register port reset, so a request raised in the first cycle after that reset is
@@ -118,9 +127,10 @@ module register_port (
     end
 
     // Hold the access for the core
-    // A register port reset leaves these alone, because the core may be sampling them for an access it has already seen.
-    always_ff @(posedge clk_reg or negedge core_reset_reg_n) begin
-        if (!core_reset_reg_n) begin
+    // Neither reset alone clears these. The core may be sampling them after a register port reset for an access it has
+    // already seen, and a core reset must not change a clk_reg register between edges.
+    always_ff @(posedge clk_reg or negedge joint_rst_n) begin
+        if (!joint_rst_n) begin
             held_write      <= 1'b0;
             held_address    <= '0;
             held_write_data <= '0;
@@ -132,8 +142,11 @@ module register_port (
     end
 
     // Run the four-phase handshake
-    always_ff @(posedge clk_reg or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            request_level_q <= 1'b0;
+            release_q       <= 1'b0;
+        end else if (!core_running) begin
             request_level_q <= 1'b0;
             release_q       <= 1'b0;
         end else begin
@@ -173,12 +186,12 @@ module register_port (
     assign reg_rdata = reg_rdata_q;
 
     // Synchronize the core acknowledge
-    // It reads as high while the handshake is in reset, so no access starts until the core side has been seen idle.
+    // It reads as high after a register port reset, so no access starts until the core side has been seen idle.
     sync_cell #(
         .RESET_VALUE (1'b1)
     ) u_acknowledge_sync (
         .clk   (clk_reg),
-        .rst_n (handshake_rst_n),
+        .rst_n (reg_rst_n),
         .d     (ack_level_q),
         .q     (acknowledge_sync)
     );
@@ -204,7 +217,6 @@ module register_port (
             access_write_q      <= 1'b0;
             access_address_q    <= '0;
             access_write_data_q <= '0;
-            read_hold_q         <= '0;
             ack_level_q         <= 1'b0;
         end else begin
             if (accept) begin
@@ -222,17 +234,22 @@ module register_port (
             end
 
             if (access_valid_q) begin
-                if (access_write_q) begin
-                    read_hold_q <= '0;
-                end else begin
-                    read_hold_q <= access_read_data;
-                end
-            end
-
-            if (access_valid_q) begin
                 ack_level_q <= 1'b1;
             end else if (!request_sync) begin
                 ack_level_q <= 1'b0;
+            end
+        end
+    end
+
+    // Hold the read data for the bus side
+    // No reset clears it, because the bus side can still load it into reg_rdata_q in the clk_reg cycles before it
+    // sees a core reset. It changes only while the acknowledge level is low.
+    always_ff @(posedge clk) begin
+        if (access_valid_q) begin
+            if (access_write_q) begin
+                read_hold_q <= '0;
+            end else begin
+                read_hold_q <= access_read_data;
             end
         end
     end
