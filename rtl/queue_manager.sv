@@ -304,11 +304,56 @@ module queue_manager (
 
     assign command_port_free = (command_state_q != COMMAND_LAST) || !next_read_waiting;
 
-    // Enqueue, lookup, transmit update, then commands in the slots left
-    assign select_enqueue = pipe_open && enqueue_valid;
-    assign select_lookup  = pipe_open && !enqueue_valid && lookup_valid && !command_ahead;
-    assign select_update  = pipe_open && !enqueue_valid && update_valid && !lookup_valid && !command_ahead;
-    assign select_command = pipe_open && !enqueue_valid && command_request
+    // Let a lookup go ahead of an enqueue that arrives in the same cycle
+    // The enqueue waits here for one cycle and then goes first. Lookups and enqueues each come at most
+    // every other cycle, so one place is enough and a waiting enqueue never meets a lookup.
+    logic        enqueue_deferred_q;
+    logic [7:0]  deferred_queue_q;
+    logic [8:0]  deferred_first_q;
+    logic [8:0]  deferred_last_q;
+    logic [15:0] deferred_bytes_q;
+    logic [9:0]  deferred_blocks_q;
+    logic        enqueue_defer;
+    logic        pipe_enqueue_valid;
+    logic [7:0]  pipe_enqueue_queue;
+    logic [8:0]  pipe_enqueue_first;
+    logic [8:0]  pipe_enqueue_last;
+    logic [15:0] pipe_enqueue_bytes;
+    logic [9:0]  pipe_enqueue_blocks;
+
+    assign enqueue_defer       = enqueue_valid && !enqueue_deferred_q && lookup_valid && !command_ahead;
+    assign pipe_enqueue_valid  = enqueue_deferred_q || (enqueue_valid && !enqueue_defer);
+    assign pipe_enqueue_queue  = enqueue_deferred_q ? deferred_queue_q : enqueue_queue;
+    assign pipe_enqueue_first  = enqueue_deferred_q ? deferred_first_q : enqueue_first;
+    assign pipe_enqueue_last   = enqueue_deferred_q ? deferred_last_q : enqueue_last;
+    assign pipe_enqueue_bytes  = enqueue_deferred_q ? deferred_bytes_q : enqueue_bytes;
+    assign pipe_enqueue_blocks = enqueue_deferred_q ? deferred_blocks_q : enqueue_blocks;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enqueue_deferred_q <= 1'b0;
+            deferred_queue_q   <= '0;
+            deferred_first_q   <= '0;
+            deferred_last_q    <= '0;
+            deferred_bytes_q   <= '0;
+            deferred_blocks_q  <= '0;
+        end else begin
+            enqueue_deferred_q <= pipe_open && enqueue_valid && (enqueue_deferred_q || enqueue_defer);
+            if (enqueue_valid) begin
+                deferred_queue_q  <= enqueue_queue;
+                deferred_first_q  <= enqueue_first;
+                deferred_last_q   <= enqueue_last;
+                deferred_bytes_q  <= enqueue_bytes;
+                deferred_blocks_q <= enqueue_blocks;
+            end
+        end
+    end
+
+    // Held enqueue, then lookup, enqueue, transmit update and commands in the slots left
+    assign select_enqueue = pipe_open && pipe_enqueue_valid;
+    assign select_lookup  = pipe_open && !enqueue_deferred_q && lookup_valid && !command_ahead;
+    assign select_update  = pipe_open && !pipe_enqueue_valid && update_valid && !lookup_valid && !command_ahead;
+    assign select_command = pipe_open && !pipe_enqueue_valid && command_request
                             && (command_ahead || (!lookup_valid && !update_valid && command_port_free));
 
     assign update_ready = select_update;
@@ -319,7 +364,7 @@ module queue_manager (
         select_queue = lookup_queue;
         if (select_enqueue) begin
             select_op = OP_ENQUEUE;
-            select_queue = enqueue_queue;
+            select_queue = pipe_enqueue_queue;
         end else if (select_update) begin
             select_op = OP_UPDATE;
             select_queue = update_queue;
@@ -535,10 +580,10 @@ module queue_manager (
         end else begin
             stage1_op_q           <= select_op;
             stage1_queue_q        <= select_queue;
-            stage1_first_q        <= enqueue_first;
-            stage1_last_q         <= enqueue_last;
-            stage1_bytes_q        <= enqueue_bytes;
-            stage1_blocks_q       <= enqueue_blocks;
+            stage1_first_q        <= pipe_enqueue_first;
+            stage1_last_q         <= pipe_enqueue_last;
+            stage1_bytes_q        <= pipe_enqueue_bytes;
+            stage1_blocks_q       <= pipe_enqueue_blocks;
             stage1_offset_q       <= update_offset;
             stage1_block_end_q    <= update_block_end;
             stage1_next_valid_q   <= update_next_valid;
@@ -1313,7 +1358,8 @@ module queue_manager (
             end else if (stage2_op_q == OP_LAST) begin
                 held_blocks_q <= held_blocks_q - deleted_blocks_q;
             end
-            all_empty_q <= (held_blocks_q == 10'd0) && (stage2_op_q != OP_ENQUEUE) && (stage1_op_q != OP_ENQUEUE);
+            all_empty_q <= (held_blocks_q == 10'd0) && (stage2_op_q != OP_ENQUEUE) && (stage1_op_q != OP_ENQUEUE)
+                           && !enqueue_deferred_q;
         end
     end
 
