@@ -162,7 +162,7 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - ingress write
      - Beat accepted at edge 0, bank write register at edge 1, SRAM write at edge 2.
    * - enqueue commit
-     - The SDU's last beat is accepted at edge 0 and its last word written at edge 2. The commit enters the queue manager at edge 2, the tables are sampled at edge 3 and captured at edge 4, the new words go to the table write registers at edge 5 and are written at edge 6. A read request accepted at edge 8 samples the tables at edge 9 and sees the SDU.
+     - The SDU's last beat is accepted at edge 0 and its last word written at edge 2. The commit enters the queue manager at edge 2, the tables are sampled at edge 3 and captured at edge 4, the new words go to the table write registers at edge 5 and are written at edge 6. When a lookup takes the slot of edge 3, each of these steps comes one edge later (`Table slots`_). A read request accepted at edge 8 samples the tables at edge 9 or later and sees the SDU.
    * - read request to data
      - Request accepted at edge 0, tables sampled at edge 1 and captured at edge 2, block register at edge 3, bank read-address register at edge 4, SRAM read at edge 5, read-data register at edge 6, then clamp, bank mux and packer into the output register at edge 7.
    * - pointer loop
@@ -200,6 +200,8 @@ A queue switch costs no idle cycle when the first beat of the new grant is taken
      - 1
    * - least lead L
      - 9
+
+An enqueue never delays a lookup. When both want the same table slot, the lookup takes it and the enqueue follows in the next cycle, which no lookup can want (`Table slots`_), so L holds with an SDU committed on any edge around the request.
 
 Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). A switch behind a grant that took all of its queue's data, and so ended at the end of the tail block, cost up to 4 more edges, because the next grant of that queue waited for the transmit update or read the old tail's entry again to find the block linked after it. The egress now takes that block from the queue manager's enqueue links (`Lookup forwarding`_), and such a switch meets the same L. The request lead sweep keeps a spare block in every queue and does not reach that case. The run ``emptying_rotations`` below does, and none of the 1,129 pairs that it judges idles (up to 4 cycles before the change).
 
@@ -291,7 +293,7 @@ A link can still be written to a block while a read of that block is in flight, 
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. Such an update is also held in the cycle in which the acknowledge's wait ends, so the first pass reads the cursor that the earlier grants leave. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. The one exception is a lookup and a new enqueue in the same cycle with no command pass ahead of the lookup. The lookup goes first, and the enqueue waits one cycle in a holding register of the queue manager and then goes ahead of everything else. The egress issues a lookup at most every other cycle and the ingress an enqueue at most every other cycle, so the holding register never needs a second place, no lookup meets a held enqueue, and the ingress is never held up. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. Such an update is also held in the cycle in which the acknowledge's wait ends, so the first pass reads the cursor that the earlier grants leave. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1
@@ -504,7 +506,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 0.29 ns and hold uncertainty 0.05 ns on every clock in every mode. Timing derates cells and nets by 5%, early and late. In ``func_sw_off`` the upper bank's outputs are clamped constants and its registers are not clocked, and no path through the partition is timed in that mode.
 
-Each reset asserts asynchronously and is released by its own ``reset_sync`` two edges after the port rises. In test mode ``reset_sync`` passes the port through and the tester controls the reset directly. ``upper_bank`` gets its ``rst_n`` from a ``power_control`` register on VDD. A second ``reset_sync`` on ``clk_reg`` gives a copy of the core reset, which holds the handshake of the register port's bus side.
+Each reset asserts asynchronously and is released by its own ``reset_sync`` two edges after the port rises. In test mode ``reset_sync`` passes the port through and the tester controls the reset directly. ``upper_bank`` gets its ``rst_n`` from a ``power_control`` register on VDD. A second ``reset_sync`` on ``clk_reg`` gives a copy of the core reset, and a ``sync_cell`` behind it gives the level from which the register port's bus side withdraws its handshake.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -520,17 +522,17 @@ Each reset asserts asynchronously and is released by its own ``reset_sync`` two 
    * - acknowledge level
      - ``clk_core``
      - ``clk_reg``
-     - ``sync_cell``. Read data is held stable in a ``clk_core`` register while the level is high.
+     - ``sync_cell``. Read data is held stable in a ``clk_core`` register while the level is high. No reset clears that register.
    * - core reset
      - ``rst_core_n``
      - ``clk_reg``
-     - ``reset_sync`` on ``clk_reg``, asserted at once and released after two edges
+     - ``reset_sync`` on ``clk_reg``, asserted at once and released after two edges, then a ``sync_cell`` for the bus side's handshake
    * - ``pwr_good``
      - board
      - ``clk_core``
      - ``sync_cell``, then ``PWR_GOOD_CYCLES`` consecutive high samples
 
-The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request at once and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
+The register access crosses by a four-phase level handshake whose idle state is the reset state of both sides, so a reset of either domain alone can never create or repeat an access. The bus side raises its request level for a new access, the core performs it and raises its acknowledge level, the bus side gives ``reg_ack`` and drops the request, and the core drops its acknowledge. On a core reset the bus side withdraws its request on the ``clk_reg`` edge after it first sees the synchronized core reset level low, and marks the access as abandoned. After the reset it completes that access with ``reg_ack`` and read data 0, without performing it. Until the level is seen low, the bus side runs as before the reset. It can still acknowledge an access whose acknowledge level has crossed, and then takes the read data that the core holds. The bus side's registers are cleared only by the register port reset, or by both resets together, and the read data register by no reset, so a core reset changes no input of a ``clk_reg`` register between ``clk_reg`` edges, other than the first flip-flop of a synchronizer. ``reg_ack`` and ``reg_rdata`` therefore give either the whole value or zero. After its own reset the core side must see the request level low before it accepts a request, because a request withdrawn during the reset can still be high in its synchronizer.
 
 A register access takes effect at the ``clk_core`` edge E that follows from the ``clk_reg`` edge S at which the bus side samples ``reg_req`` high and raises its request level. Count the first ``clk_core`` edge after S as edge 1. The level passes the two flip-flops of its ``sync_cell`` at edges 1 and 2, the core accepts it at edge 3, and the register file acts on it at edge 4, which is E. A power-up or power-down request reaches the power controller one edge later, so ``pwr_sw_en`` rises, or the drain starts, at edge 5. In simulation the level never changes within a flip-flop's setup window, and E is always edge 4. In silicon the first flip-flop can miss a level that changes just before edge 1, and E is then edge 5. The testbench covers edge 5 with a model of ``sync_cell`` that takes a third flip-flop for every change, or for each change as drawn, in every synchronizer of the design (``make sim-sync-late``). Each of its runs prints the changes that took the extra edge (``FIGURE sync_late_changes``), the accesses timed at the register file's strobe (``sync_timed_accesses``) and those of them at edge 5 (``sync_late_accesses``), and fails when no change took the extra edge.
 
