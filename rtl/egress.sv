@@ -675,7 +675,8 @@ module egress #(
     assign request_current = active_q && !zero_q && !current_info_ok
                              && !in_flight(current_block_q, read1_valid_q, read1_discard_q, read1_block_q,
                                            read2_valid_q, read2_discard_q, read2_block_q);
-    assign request_following = active_q && !zero_q && current_info_ok && !block_is_tail && !following_ok
+    assign request_following = active_q && !zero_q && current_info_ok && !block_is_tail
+                               && !following_info_valid_q && !following_arrive
                                && !in_flight(following_block, read1_valid_q, read1_discard_q, read1_block_q,
                                              read2_valid_q, read2_discard_q, read2_block_q);
     assign request_pending = pending_valid_q && !pending_continue_q && !pending_link_q && !pending_zero_q
