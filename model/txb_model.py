@@ -668,6 +668,10 @@ class TransmitBuffer:
     # a register access may still be unseen by the port this many cycles after reg_req rises
     START_WINDOW = 7
 
+    # the port sees a core reset up to four clk_reg periods after it asserts, and an access that
+    # it starts before then is abandoned
+    RESET_SEEN_WINDOW = 17
+
     def register_start(self, cycle, address, data, extra=0):
         """Note a write at the clk_reg edge that starts it; cycle is edge 1 of its crossing.
 
@@ -733,8 +737,8 @@ class TransmitBuffer:
             self.scratch = self.scratch | {data}
 
     def abandoned(self, start, cycle):
-        """Whether a core reset came while the access was in flight."""
-        return any(start < edge <= cycle for edge in self.core_reset_edges)
+        """Whether a core reset came while the access was in flight, or before the port saw it."""
+        return any(start < edge + self.RESET_SEEN_WINDOW and edge <= cycle for edge in self.core_reset_edges)
 
     def register_read(self, cycle, address, value, start):
         """Check a read acknowledged now; returns a fault or None."""
