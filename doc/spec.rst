@@ -162,7 +162,7 @@ Edge numbers count ``clk_core`` rising edges from the first event of each row.
    * - ingress write
      - Beat accepted at edge 0, bank write register at edge 1, SRAM write at edge 2.
    * - enqueue commit
-     - The SDU's last beat is accepted at edge 0 and its last word written at edge 2. The commit enters the queue manager at edge 2, the tables are sampled at edge 3 and captured at edge 4, the new words go to the table write registers at edge 5 and are written at edge 6. When a lookup takes the slot of edge 3, each of these steps comes one edge later (`Table slots`_). A read request accepted at edge 8 samples the tables at edge 9 or later and sees the SDU.
+     - The SDU's last beat is accepted at edge 0 and its last word written at edge 2. The commit enters the queue manager at edge 2, the tables are sampled at edge 3 and captured at edge 4, the new words go to the table write registers at edge 5 and are written at edge 6. When lookups take the slot of edge 3, each of these steps comes one or two edges later (`Table slots`_). A read request accepted at edge 8 samples the tables at edge 9 or later and sees the SDU.
    * - read request to data
      - Request accepted at edge 0, tables sampled at edge 1 and captured at edge 2, block register at edge 3, bank read-address register at edge 4, SRAM read at edge 5, read-data register at edge 6, then clamp, bank mux and packer into the output register at edge 7.
    * - pointer loop
@@ -197,7 +197,7 @@ A queue switch costs no idle cycle when the first beat of the new grant is taken
    * - least lead L
      - 9
 
-An enqueue never delays a lookup. When both want the same table slot, the lookup takes it and the enqueue follows in the next cycle, which no lookup can want (`Table slots`_), so L holds with an SDU committed on any edge around the request.
+A lookup never waits for an enqueue, because lookups go ahead of enqueues in the table pipeline (`Table slots`_). L therefore holds with an SDU committed on any edge around the request.
 
 Two more delays of one edge each were removed from the RTL, and with them L was 10. A lookup of a queue whose previous grant finished on the accepting edge waited for that grant's transmit update, and it now takes its position from the waiting update (`Lookup forwarding`_). An acknowledge's last pass could take port B ahead of the cursor entry read, and it now waits while the egress has an entry read to make (`Table slots`_). A switch behind a grant that took all of its queue's data, and so ended at the end of the tail block, cost up to 4 more edges, because the next grant of that queue waited for the transmit update or read the old tail's entry again to find the block linked after it. The egress now takes that block from the queue manager's enqueue links (`Lookup forwarding`_), and such a switch meets the same L. The request lead sweep keeps a spare block in every queue and does not reach that case. The run ``emptying_rotations`` below does, and none of the 1,129 pairs that it judges idles (up to 4 cycles before the change).
 
@@ -287,7 +287,7 @@ The entry of a linked block is read for a grant only once that grant's table res
 Table slots
 ~~~~~~~~~~~
 
-The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: enqueue, lookup, transmit update, command pass. The one exception is a lookup and a new enqueue in the same cycle with no command pass ahead of the lookup. The lookup goes first, and the enqueue waits one cycle in a holding register of the queue manager and then goes ahead of everything else. The egress issues a lookup at most every other cycle and the ingress an enqueue at most every other cycle, so the holding register never needs a second place, no lookup meets a held enqueue, and the ingress is never held up. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
+The pointer and count tables are read and written together, one queue per cycle. The table pipeline takes one operation per cycle in this order: lookup, enqueue, transmit update, command pass. An enqueue that a lookup passes over waits in a holding register of the queue manager and goes in the next cycle without a lookup. The egress issues a lookup at most every other cycle, and the ingress sends two enqueues on consecutive cycles only when the second SDU ends inside a block, after which it pauses for a cycle. The holding register therefore needs one place, an enqueue waits at most two cycles, and the ingress is never held up. A lookup of a queue whose transmit update waits takes its position from that update and is never held back for it. An acknowledge's last pass waits while the egress has a next-pointer read to make, because the pass also reads port B of that RAM. A command pass that has been passed over four times goes ahead of lookups and updates, and an acknowledge's first pass goes ahead of a transmit update of its own queue, which can only be that of a grant accepted after it. At full rate (grants of 4 beats or more, SDUs of whole blocks) the ingress commits at most one SDU and the egress makes at most one lookup and one transmit update in any four cycles.
 
 .. list-table:: Slots in any four cycles at full rate
    :header-rows: 1

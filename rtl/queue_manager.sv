@@ -304,16 +304,18 @@ module queue_manager (
 
     assign command_port_free = (command_state_q != COMMAND_LAST) || !next_read_waiting;
 
-    // Let a lookup go ahead of an enqueue that arrives in the same cycle
-    // The enqueue waits here for one cycle and then goes first. Lookups and enqueues each come at most
-    // every other cycle, so one place is enough and a waiting enqueue never meets a lookup.
+    // Let a lookup go ahead of an enqueue
+    // The enqueue waits here and goes in the next cycle without a lookup. Lookups come at most every
+    // other cycle and two enqueues in a row are followed by a gap, so one place is enough.
     logic        enqueue_deferred_q;
     logic [7:0]  deferred_queue_q;
     logic [8:0]  deferred_first_q;
     logic [8:0]  deferred_last_q;
     logic [15:0] deferred_bytes_q;
     logic [9:0]  deferred_blocks_q;
-    logic        enqueue_defer;
+    logic        lookup_go;
+    logic        deferred_stays;
+    logic        enqueue_waits;
     logic        pipe_enqueue_valid;
     logic [7:0]  pipe_enqueue_queue;
     logic [8:0]  pipe_enqueue_first;
@@ -321,8 +323,10 @@ module queue_manager (
     logic [15:0] pipe_enqueue_bytes;
     logic [9:0]  pipe_enqueue_blocks;
 
-    assign enqueue_defer       = enqueue_valid && !enqueue_deferred_q && lookup_valid && !command_ahead;
-    assign pipe_enqueue_valid  = enqueue_deferred_q || (enqueue_valid && !enqueue_defer);
+    assign lookup_go           = lookup_valid && !command_ahead;
+    assign deferred_stays      = enqueue_deferred_q && lookup_go;
+    assign enqueue_waits       = enqueue_valid && (enqueue_deferred_q || lookup_go);
+    assign pipe_enqueue_valid  = (enqueue_deferred_q || enqueue_valid) && !lookup_go;
     assign pipe_enqueue_queue  = enqueue_deferred_q ? deferred_queue_q : enqueue_queue;
     assign pipe_enqueue_first  = enqueue_deferred_q ? deferred_first_q : enqueue_first;
     assign pipe_enqueue_last   = enqueue_deferred_q ? deferred_last_q : enqueue_last;
@@ -338,8 +342,8 @@ module queue_manager (
             deferred_bytes_q   <= '0;
             deferred_blocks_q  <= '0;
         end else begin
-            enqueue_deferred_q <= pipe_open && enqueue_valid && (enqueue_deferred_q || enqueue_defer);
-            if (enqueue_valid) begin
+            enqueue_deferred_q <= pipe_open && (deferred_stays || enqueue_waits);
+            if (enqueue_waits) begin
                 deferred_queue_q  <= enqueue_queue;
                 deferred_first_q  <= enqueue_first;
                 deferred_last_q   <= enqueue_last;
@@ -349,9 +353,9 @@ module queue_manager (
         end
     end
 
-    // Held enqueue, then lookup, enqueue, transmit update and commands in the slots left
+    // Lookup, enqueue, transmit update, then commands in the slots left
     assign select_enqueue = pipe_open && pipe_enqueue_valid;
-    assign select_lookup  = pipe_open && !enqueue_deferred_q && lookup_valid && !command_ahead;
+    assign select_lookup  = pipe_open && lookup_go;
     assign select_update  = pipe_open && !pipe_enqueue_valid && update_valid && !lookup_valid && !command_ahead;
     assign select_command = pipe_open && !pipe_enqueue_valid && command_request
                             && (command_ahead || (!lookup_valid && !update_valid && command_port_free));
