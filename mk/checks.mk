@@ -286,7 +286,7 @@ endef
 # Judge the elaborated top ($(1) RTL files, $(2) folder)
 reset_domains_run = $(PIN) python3 scripts/reset_domains.py check --design designs/txb.json \
     --netlist $(2)/txb.json --clock clk_reg --tie test_mode=0 --tie scan_en=0 \
-    --synchronizer sync_cell --synchronizer reset_sync $(1) > $(2)/check.log 2>&1
+    --synchronizer sync_cell --synchronizer reset_sync --accept scripts/reset_domains_accepted.txt $(1) > $(2)/check.log 2>&1
 
 check-reset-domains:
 	$(call reset_domains_elaborate,$(call design_files,txb),$(RESET_DOMAINS_OUT)/rtl)

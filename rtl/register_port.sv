@@ -22,12 +22,14 @@ module register_port (
     input  logic [31:0] access_read_data
 );
 
-    // Bus states, in a Gray sequence
+    // Bus states
+    // A register port reset takes BUS_PENDING to BUS_WAIT_LOW by one bit, so the decode of BUS_ARMED cannot pulse
+    // on the way and capture new held words while the core may still read them.
     typedef enum logic [1:0] {
         BUS_WAIT_LOW = 2'b00,
         BUS_ARMED    = 2'b01,
-        BUS_PENDING  = 2'b11,
-        BUS_DONE     = 2'b10
+        BUS_PENDING  = 2'b10,
+        BUS_DONE     = 2'b11
     } bus_state_t;
 
     bus_state_t  bus_state;

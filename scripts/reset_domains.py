@@ -555,8 +555,26 @@ def check(arguments):
     print(f"Fan-in of {len(checked) - len(skipped)} registers judged; "
           f"{len(skipped)} synchronizer registers take asynchronous inputs by design: "
           f"{', '.join(netlist.label(cell) for cell in skipped)}")
+    accepted = {}
+    if arguments.accept:
+        with open(arguments.accept) as handle:
+            for number_, line in enumerate(handle, 1):
+                line = line.split("#", 1)[0].strip()
+                if not line:
+                    continue
+                fields = line.split(None, 2)
+                if len(fields) < 3:
+                    raise ValueError(f"{arguments.accept}:{number_}: want a register, a reset port and a reason")
+                accepted[(fields[0], fields[1])] = fields[2]
+    used = set()
     for (cell, port), sources in sorted(offending.items()):
         indices = {index for pairs in sources.values() for index, _ in pairs}
+        name = netlist.label(cell)
+        if (name, port) in accepted:
+            used.add((name, port))
+            print(f"  accepted: {name} reads flops that {port} resets asynchronously, "
+                  f"because {accepted[(name, port)]}")
+            continue
         own = sorted(resets_of(cell, next(iter(indices)), {"yes"}))
         if own:
             own = f"reset by {', '.join(own)}"
@@ -569,6 +587,11 @@ def check(arguments):
             trigger = "resets" if resets_of(source, next(iter(source_indices)), {"yes"}) else "may reset"
             print(f"      {netlist.label(source)}{bit_range(source_indices, len(pins[source]))}, which {port} {trigger} through "
                   f"{reset_net(source, next(iter(source_indices)))}")
+        failures += 1
+
+    # Every acceptance must still match a finding
+    for name, port in sorted(set(accepted) - used):
+        print(f"  ERROR: the acceptance of {name} against {port} matches no finding")
         failures += 1
 
     # Each reset on the clock must release on that clock
@@ -624,6 +647,7 @@ def main():
     judge.add_argument("--clock", required=True)
     judge.add_argument("--tie", action="append", default=[], help="port=level held in functional mode")
     judge.add_argument("--synchronizer", action="append", default=[], help="module whose flops take asynchronous inputs")
+    judge.add_argument("--accept", help="file of findings accepted with a reason: register, reset port, reason")
     judge.add_argument("--root", default=".", help="folder that the netlist's source paths are relative to")
     judge.add_argument("source", nargs="+", help="RTL files read")
     arguments = parser.parse_args()
