@@ -262,6 +262,10 @@ sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
 BEFORE_FIX := zero_grant_link:689e94c:70:byte overdue_rewind:0f43241^:192:byte moved_tail_switch:d54c856^:240:idle
 BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
 
+# Inputs that the egress has taken on since those commits. An old egress gets each one that it
+# lacks, behind rewind_mark, as an input that it leaves unused, so that the current top connects.
+BEFORE_FIX_NEW_INPUTS := empty_mark
+
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
 	for item in $(BEFORE_FIX); do \
@@ -284,6 +288,15 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	    fi; \
 	    if ! git show $$commit:rtl/egress.sv > $$dir/egress.sv; then \
 	        echo "no rtl/egress.sv at $$commit"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    missing=0; \
+	    for port in $(BEFORE_FIX_NEW_INPUTS); do \
+	        grep -q -w "$$port" $$dir/egress.sv && continue; \
+	        sed -i "s/^\(\s*\)input  logic         rewind_mark,$$/&\n\1input  logic         $$port,/" $$dir/egress.sv; \
+	        grep -q "input  logic         $$port," $$dir/egress.sv || missing=1; \
+	    done; \
+	    if [ $$missing -ne 0 ]; then \
+	        echo "cannot add the inputs $(BEFORE_FIX_NEW_INPUTS) to the egress of $$commit"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< > $$dir/txb.f; \
 	    if ! grep -q -x "$$dir/egress.sv" $$dir/txb.f; then \
