@@ -262,9 +262,10 @@ sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
 BEFORE_FIX := zero_grant_link:689e94c:70:byte overdue_rewind:0f43241^:192:byte moved_tail_switch:d54c856^:240:idle
 BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
 
-# Inputs that the egress has taken on since those commits. An old egress gets each one that it
-# lacks, behind rewind_mark, as an input that it leaves unused, so that the current top connects.
-BEFORE_FIX_NEW_INPUTS := empty_mark
+# Inputs that the egress has taken on since those commits, as name or name:range. An old egress
+# gets each one that it lacks, behind rewind_mark, as an input that it leaves unused, so that the
+# current top connects.
+BEFORE_FIX_NEW_INPUTS := tail_mark tail_mark_block:[8:0] tail_mark_empty
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
@@ -290,10 +291,11 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	        echo "no rtl/egress.sv at $$commit"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    missing=0; \
-	    for port in $(BEFORE_FIX_NEW_INPUTS); do \
+	    for input in $(BEFORE_FIX_NEW_INPUTS); do \
+	        port=$${input%%:*}; range=$$(echo $$input | sed -n 's/^[^:]*://p'); \
 	        grep -q -w "$$port" $$dir/egress.sv && continue; \
-	        sed -i "s/^\(\s*\)input  logic         rewind_mark,$$/&\n\1input  logic         $$port,/" $$dir/egress.sv; \
-	        grep -q "input  logic         $$port," $$dir/egress.sv || missing=1; \
+	        sed -i "s/^\(\s*\)input  logic         rewind_mark,$$/&\n\1input  logic $$range $$port,/" $$dir/egress.sv; \
+	        grep -q -F "input  logic $$range $$port," $$dir/egress.sv || missing=1; \
 	    done; \
 	    if [ $$missing -ne 0 ]; then \
 	        echo "cannot add the inputs $(BEFORE_FIX_NEW_INPUTS) to the egress of $$commit"; failed=$$((failed + 1)); continue; \

@@ -55,7 +55,9 @@ module egress #(
     input  logic         command_start,
     input  logic         command_hold,
     input  logic         rewind_mark,
-    input  logic         empty_mark,
+    input  logic         tail_mark,
+    input  logic [8:0]   tail_mark_block,
+    input  logic         tail_mark_empty,
     input  logic [7:0]   command_queue,
     output logic         command_grants_done,
     output logic         command_request_waiting,
@@ -309,20 +311,27 @@ module egress #(
     assign lookup_forward_offset = forward_block_end ? 6'd0 : forward_offset;
     assign lookup_issue = lookup_valid && lookup_ready;
 
-    // An acknowledge that empties its queue frees the tail at which every grant of that queue still
-    // in flight ended or continues. Such a continuing grant sends nothing, and no lookup continues
-    // from it, because the freed tail's number can come back in another queue and its links.
+    // An acknowledge can free the tail at which every grant of its queue still in flight ended or
+    // continues. A continuing grant whose own table tail is that block sends nothing, and no lookup
+    // continues from it, because the block's number can come back as a new tail or in another
+    // queue's links. When the queue is left empty, a continuing lookup without its result yet is
+    // treated the same way.
     logic issue_void;
     logic lookup1_void;
     logic result_void;
     logic pending_void;
     logic queued_void;
 
-    assign issue_void   = empty_mark && (request_queue_q == command_queue) && (lookup_continue || lookup_link);
-    assign lookup1_void = empty_mark && (lookup1_queue_q == command_queue) && (lookup1_continue_q || lookup1_link_q);
-    assign result_void  = empty_mark && (lookup2_queue_q == command_queue) && (lookup2_continue_q || lookup2_link_q);
-    assign pending_void = empty_mark && (pending_queue_q == command_queue) && (pending_continue_q || pending_link_q);
-    assign queued_void  = empty_mark && (queued_queue_q == command_queue) && (queued_continue_q || queued_link_q);
+    assign issue_void   = tail_mark && tail_mark_empty && (request_queue_q == command_queue)
+                          && (lookup_continue || lookup_link);
+    assign lookup1_void = tail_mark && tail_mark_empty && (lookup1_queue_q == command_queue)
+                          && (lookup1_continue_q || lookup1_link_q);
+    assign result_void  = tail_mark && (lookup2_queue_q == command_queue) && (lookup2_continue_q || lookup2_link_q)
+                          && (tail_mark_empty || lookup_tail_block == tail_mark_block);
+    assign pending_void = tail_mark && (pending_queue_q == command_queue) && (pending_continue_q || pending_link_q)
+                          && (tail_mark_empty || pending_tail_q == tail_mark_block);
+    assign queued_void  = tail_mark && (queued_queue_q == command_queue) && (queued_continue_q || queued_link_q)
+                          && (tail_mark_empty || queued_tail_q == tail_mark_block);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

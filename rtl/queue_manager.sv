@@ -80,7 +80,9 @@ module queue_manager (
     output logic        command_start,
     output logic        command_hold,
     output logic        rewind_mark,
-    output logic        empty_mark,
+    output logic        tail_mark,
+    output logic [8:0]  tail_mark_block,
+    output logic        tail_mark_empty,
     output logic [7:0]  command_queue,
     input  logic        command_grants_done,
     input  logic        command_request_waiting,
@@ -269,7 +271,9 @@ module queue_manager (
     logic        ack_error_event_q;
     logic [9:0]  held_blocks_q;
     logic        all_empty_q;
-    logic        empty_mark_q;
+    logic        tail_mark_q;
+    logic [8:0]  tail_mark_block_q;
+    logic        tail_mark_empty_q;
 
     // ------------------------------------------------------------------
     // Operation select
@@ -1338,7 +1342,9 @@ module queue_manager (
             ack_error_event_q <= 1'b0;
             held_blocks_q     <= '0;
             all_empty_q       <= 1'b1;
-            empty_mark_q      <= 1'b0;
+            tail_mark_q       <= 1'b0;
+            tail_mark_block_q <= '0;
+            tail_mark_empty_q <= 1'b0;
         end else begin
             rsp_valid_q       <= respond;
             ack_error_event_q <= respond && respond_error && (command_op_q == CMD_ACK);
@@ -1360,8 +1366,11 @@ module queue_manager (
             end
             all_empty_q <= (held_blocks_q == 10'd0) && (stage2_op_q != OP_ENQUEUE) && (stage1_op_q != OP_ENQUEUE);
 
-            // Report a last pass that leaves its queue empty in the cycle of its table write
-            empty_mark_q <= (stage2_op_q == OP_LAST) && (new_blocks == 10'd0);
+            // Report a last pass that freed the tail at which every byte had been sent, in the cycle
+            // of its table write, with that tail and whether the queue is left empty
+            tail_mark_q       <= (stage2_op_q == OP_LAST) && walk_at_end_q && cursor_hit_q;
+            tail_mark_block_q <= last_block_q;
+            tail_mark_empty_q <= (new_blocks == 10'd0);
         end
     end
 
@@ -1374,6 +1383,8 @@ module queue_manager (
     assign ack_error_event = ack_error_event_q;
     assign all_empty       = all_empty_q;
     assign command_busy    = (command_state_q != COMMAND_IDLE) || rsp_valid_q;
-    assign empty_mark      = empty_mark_q;
+    assign tail_mark       = tail_mark_q;
+    assign tail_mark_block = tail_mark_block_q;
+    assign tail_mark_empty = tail_mark_empty_q;
 
 endmodule

@@ -230,7 +230,9 @@ module txb #(
     logic         command_start;
     logic         command_hold;
     logic         rewind_mark;
-    logic         empty_mark;
+    logic         tail_mark;
+    logic [8:0]   tail_mark_block;
+    logic         tail_mark_empty;
     logic [7:0]   command_queue;
     logic         command_grants_done;
     logic         command_request_waiting;
@@ -608,7 +610,9 @@ module txb #(
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
-        .empty_mark           (empty_mark),
+        .tail_mark            (tail_mark),
+        .tail_mark_block      (tail_mark_block),
+        .tail_mark_empty      (tail_mark_empty),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
@@ -677,7 +681,9 @@ module txb #(
         .command_start        (command_start),
         .command_hold         (command_hold),
         .rewind_mark          (rewind_mark),
-        .empty_mark           (empty_mark),
+        .tail_mark            (tail_mark),
+        .tail_mark_block      (tail_mark_block),
+        .tail_mark_empty      (tail_mark_empty),
         .command_queue        (command_queue),
         .command_grants_done  (command_grants_done),
         .command_request_waiting (command_request_waiting),
