@@ -388,6 +388,8 @@ class TransmitBuffer:
             return f"beat {beat} at byte {grant['bytes']} of a grant of queue {grant['queue']}, expected {full} bytes"
         expected = bytearray()
         while len(expected) < count:
+            if grant["index"] >= len(queue.sdus):
+                return f"beat {beat} at byte {grant['bytes']} of a grant of queue {grant['queue']}, past the end of its data"
             payload = queue.sdus[grant["index"]][0]
             take = min(count - len(expected), len(payload) - grant["offset"])
             expected += payload[grant["offset"]:grant["offset"] + take]
