@@ -25,7 +25,7 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
     overdue_rewind moved_tail_switch overtaken_link_read successor_match ack_beside_requests \
     ack_cursor_before_requests drop_beside_walk ack_beside_release enqueue_slot_switch live_tail_switch \
-    one_beat_random:5 one_beat_random:8 one_beat_random:16
+    one_beat_random:11 one_beat_random:17 one_beat_random:20
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -1535,6 +1535,10 @@ module txb_tb #(
     int traffic_max_length = 300;
     int traffic_max_budget = 600;
     int traffic_whole_percent = 25;
+    // Give a command only to a queue with no grant outstanding. A grant that waits behind
+    // others can take SDUs that end after its request, so an acknowledge behind it could
+    // not be predicted when it is accepted.
+    bit traffic_quiet_commands = 1'b0;
     int workload_next_queue = 0;
 
     // ingress generator state
@@ -1720,7 +1724,8 @@ module txb_tb #(
                 int op;
                 int bytes;
                 queue = traffic_queues[rand_range(0, traffic_queues.size() - 1)];
-                if (queue_settled(queue) && req_queue_presented != queue) begin
+                if (queue_settled(queue) && req_queue_presented != queue
+                    && !(traffic_quiet_commands && grant_outstanding(queue))) begin
                     op = rand_range(0, traffic_error_free ? 8 : 9);
                     op = (op < 6) ? OP_ACK : (op < 8) ? OP_REWIND : (op < 9) ? OP_SIZE : OP_RESERVED;
                     bytes = 0;
@@ -4241,11 +4246,13 @@ module txb_tb #(
         traffic_request_percent = rand_range(20, 60);
         traffic_command_percent = rand_range(5, 20);
         traffic_max_blocks = 120;
+        traffic_quiet_commands = 1'b1;
         predict_overflow = 1'b1;
         traffic_start();
         wait_core(30000);
         traffic_drain();
         predict_overflow = 1'b0;
+        traffic_quiet_commands = 1'b0;
         check_counters();
         empty_all_queues();
         check_free_count(256);
