@@ -64,10 +64,10 @@ your CPUs with ``taskset``, for example::
      - 514 s
      - no error
    * - ``qm_pipeline.m``
-     - 21,228,912
-     - 58,583,673
+     - 21,219,240
+     - 58,594,915
+     - 642 s on one CPU
      - not measured
-     - 738 s
      - no error
    * - ``free_list.m``
      - 2,889,600
@@ -92,6 +92,15 @@ rewound bit, mainly because the first acknowledge after a rewind now waits
 for the earlier grants. The message-level model with acknowledge counts up
 to 3 bytes did not finish within 300 s on 2 threads, so its counts end at 2
 bytes (one block).
+
+The pipeline model's row is from the model with the tail mark in place of
+the wait for continuing grants. Its checker, generated for 3 threads, ran
+alone as ``taskset -c 3 make build/model/qm_pipeline.log
+MODEL_SECONDS=1500`` beside other work, because ``taskset -c 3-5 make
+model MODEL_THREADS=3`` on the same busy CPUs passed the message-level
+model (the same 10,031,902 states, in 281 s) and was stopped before the
+pipeline model reached its 300 s limit. The target was not run whole on
+this model. The wait for continuing grants had given 9,672 states more.
 
 Message-level model
 -------------------
@@ -270,10 +279,13 @@ and the end of the queue's next acknowledge clears it: its last pass in the
 capture stage, its first pass when it finds the queue empty, or its walk
 when it deletes nothing. An acknowledge takes the bit on the edge that
 accepts it. Both kinds of acknowledge wait for the earlier grants' last
-reads and transmit updates, and for every grant of the queue that continues
-another to start. Such a grant has started once it is the active grant and,
-when it starts after the end of the old tail, has read that block's next
-pointer again. The two kinds then differ as follows:
+reads and transmit updates, and for nothing accepted after them. When a
+last pass frees the block of its first pass's cursor, every grant of that
+queue that follows another and whose tail is that block becomes a grant of
+zero bytes that no lookup continues, and when the queue is left empty every
+following lookup in the pipeline as well, on the edge that writes the pass
+(``EMPTIED_ACK_VOIDS_FOLLOWERS``). The RTL does the same one edge later,
+also to a lookup issued on that edge. The two kinds then differ as follows:
 
 .. list-table:: Acknowledges in the pipeline model
    :header-rows: 1
@@ -346,8 +358,8 @@ The model leaves out the following:
   ``make model-three-grants`` holds three and finds no error in 49 min on
   one thread (see *Three grants held*), and most wrong-rule runs below hold
   three as well;
-* the release walk of dropped SDUs, and its wait while an acknowledge is
-  past its own wait;
+* the release walk of dropped SDUs, which parks while an acknowledge holds
+  the walker;
 * size queries, which wait for nothing and hold nothing;
 * the power sequences and the free list order;
 * the slots of the next-pointer table's read port, which the walk, the
@@ -508,11 +520,11 @@ run to run, because the threads share the work in a different order.
      - 1,320,179
      - 10 s
      - byte of another queue or of a free block sent
-   * - ``qm_pipeline.m``, ``ACK_WAITS_FOR_CONTINUING_GRANTS`` false
+   * - ``qm_pipeline.m``, ``EMPTIED_ACK_VOIDS_FOLLOWERS`` false
      - a grant continues from the end of a block that an acknowledge has
        freed
-     - 14,657,183
-     - 135 s
+     - 29,536,982
+     - 663 s
      - following grant reads the next pointer of a free block
    * - ``qm_pipeline.m``, ``CURSOR_FREE_MARKS_GRANTS`` true
      - the mark drops the transmit update of a grant that sends an SDU
@@ -567,6 +579,13 @@ free list model's ``RESEED_MOVES_MARK``, were not run again. The faults
 that they show are in *Findings*, from runs of earlier versions. With two
 grants held, ``CURSOR_FREE_MARKS_GRANTS`` true stops on the same invariant
 after 7,119,344 states in 69 s.
+``EMPTIED_ACK_VOIDS_FOLLOWERS`` false ran as ``taskset -c 4-5 make
+model-three-grants THREE_GRANTS_THREADS=2
+THREE_GRANTS_SWITCHES=EMPTIED_ACK_VOIDS_FOLLOWERS=false``, beside other
+work on those CPUs. The case needs a grant of another queue between two
+grants of the emptied queue, so two grants held never reach it: the
+two-grant model explores the same 21,219,240 states with the void and
+without it, and finds no error either way.
 
 Three grants held
 -----------------
@@ -972,11 +991,23 @@ bit was added, and queue 1 is not rewound in it.
 7. R4 starts after the end of block 1 and reads block 1's next pointer,
    which by then may belong to another SDU.
 
-The specification now makes every acknowledge wait until each grant of its
-queue that continues another has started (Hazard rules), and the model
-keeps that rule in place of its earlier stop at the old tail. The switch
-``ACK_WAITS_FOR_CONTINUING_GRANTS`` removes it, and the checker then
-stops on the same read of a free block.
+A wait of the acknowledge until each grant of its queue that continues
+another has started closes the case, but a stream of requests of the queue
+can then hold the acknowledge, and every command after it, without end.
+The specification therefore voids the continuing grants that ended at the
+freed tail instead (Lookup forwarding, the tail mark). The switch
+``EMPTIED_ACK_VOIDS_FOLLOWERS`` false removes the void, and the checker
+then stops on the same read of a free block. ``ACK_WAITS_FOR_CONTINUING_GRANTS``
+true adds the wait back.
+
+A void limited to a last pass that empties the queue is not enough. With
+three grants held the checker stopped on ``grant size differs from the
+pending data``: an SDU is linked after the old tail during the walk, so the
+queue keeps data, a continuing grant looked up while the old tail was the
+tail still waits behind a grant of another queue, the freed block comes
+back as the queue's new tail, and a later grant that continues the waiting
+one finds its own tail equal to its start and sends nothing. The void
+therefore also covers every continuing grant whose tail is the freed block.
 
 **The mark after the free of the cursor's block sends data twice.** The
 specification marks every grant of the queue in flight as rewound one cycle
@@ -1005,9 +1036,9 @@ so the cursor stays at the start of data that has been sent.
 The checker stops on the invariant that a quiet queue matches the
 reference. The RTL had the same path: the egress marked the lookup result
 and the active grant, and a rewound grant loads no transmit update. Without
-the mark the full run finds no error, so within the model's bounds the wait
-for continuing grants already keeps every grant from reading a freed
-block's entry. The mark was therefore removed from the specification and
+the mark the full run finds no error, so within the model's bounds the
+mark is not needed to keep a grant from reading a freed block's entry. The
+tail mark touches only grants that follow another, and R2 read the tables. The mark was therefore removed from the specification and
 the RTL, and the testbench case ``ack_linked_during_walk`` of the
 ``commands`` run sweeps the case (row M6 of *Design review*).
 
@@ -1073,10 +1104,11 @@ choices below, and the specification should state them.
      - A request accepted before a command of its queue is earlier. A lookup
        of a later request that overtakes a rewind would still have to start
        at the head, which is why the rewind holds it.
-   * - Continuing grant started
-     - Once it is the active grant and, when it starts after the end of the
-       old tail, has read that block's next pointer again. An acknowledge
-       waits until then.
+   * - Continuing grant whose tail an acknowledge frees
+     - Sends nothing, and no lookup continues from it, from the edge that
+       writes the last pass on. With the queue left empty, the same holds
+       for a following lookup still in the pipeline. No acknowledge waits
+       for either.
    * - Reseed entry
      - Moves the upper ring's tail, mark and committed pointer together.
    * - Forwarding depth

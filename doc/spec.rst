@@ -262,7 +262,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, and so does the sequencer's copy when a grant that continues the one just ahead starts inside the old tail. The grant ahead has watched its tail since its table result, and the enqueue that moved the tail reported its link no later than the cycle in which the new grant's result arrived, so the linked block is known when the new grant starts. Any read of the old tail still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant that read the tables. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, a later grant of its queue either continues an earlier grant or read the tables. A continuing grant starts after the end of the freed block. When an SDU was linked during the walk, it starts at the linked block, which the walk keeps. When the last pass leaves the queue empty, no link will come, and the freed block's number can return in another queue's SDU and links, so the queue manager reports the empty queue in the cycle of the last pass's table write (``empty_mark``) and the egress turns every grant and lookup of that queue in flight that continues another into one of zero bytes that no lookup continues. Each of them was accepted before an SDU committed after the last pass had to be seen (*Transmit buffer interface*, Ingress), so none loses data that it must send. A grant that read the tables sends only SDUs linked during the walk or committed after it, and its transmit update must be kept, or the next request would send them again.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant that read the tables. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, that block is the tail at which the earlier grants ended, and a later grant of its queue either continues an earlier grant or read the tables. A continuing grant starts after the end of the freed block, at the block linked there during the walk, which the walk keeps, or nowhere. The freed block's number can return as the queue's new tail or in another queue's links, where it would fool the continuing grant's compare of tails and its watch for a link. The queue manager therefore reports the freed tail in the cycle of the last pass's table write (``tail_mark``, with the block in ``tail_mark_block``, and ``tail_mark_empty`` set when the queue is left empty). The egress turns every grant of that queue in flight that continues another and whose own table tail is the freed block into one of zero bytes that no lookup continues. Such a grant was looked up while that block was the tail, so it has nothing to send. When the queue is left empty, every continuing lookup of the queue whose table result has not arrived is turned the same way. Each of those was accepted before an SDU committed after the last pass had to be seen (*Transmit buffer interface*, Ingress). A grant that read the tables sends only SDUs linked during the walk or committed after it, and its transmit update must be kept, or the next request would send them again.
 
 A grant that ends at the end of its queue's tail block cannot name the block after it, because that block did not exist when the grant was looked up. The queue manager therefore reports every enqueue link to the egress (``enqueue_link_valid``, with the old tail in ``enqueue_link_block`` and the block linked after it in ``enqueue_link_next``) in the cycle whose edge writes it. These come from the table write registers, so every compare with them is one of registered values. The egress watches the links for the tail of every grant from the grant's table result on, because a table result already names the tail after every enqueue ahead of its lookup. It watches them also for the hand-over's tail and for the block of both waiting transmit updates whose grant ended at the end of its tail block. The block found is used as follows.
 
@@ -335,7 +335,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * The transmit update compares the grant's last block with the current tail. If an enqueue has moved the tail since the lookup, the cursor moves to the block that the enqueue linked, with offset 0 and the cursor-at-end bit clear, instead of setting the bit. That block is the update's own successor when the egress has seen the link. Otherwise the update reads the tail's next-pointer entry on the edge that samples the tables, and the queue manager forwards over it the three newest enqueue links, those written on that edge and on the two edges after it, as it does for a lookup. An enqueue sampled up to the edge before the update therefore reaches it through the RAM or through one of those three, and one sampled after the update finds the cursor-at-end bit. The acknowledge's last pass reads the last freed block's entry in the same way.
 * A command of queue q counts every read request of q accepted on or before its own accepting edge as earlier. The rules of each command are in the table below.
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
-* An acknowledge waits for no grant accepted after it. A grant of its queue that continues another is kept from the entry of a freed old tail by the empty mark of *Lookup forwarding*.
+* An acknowledge waits for no grant accepted after it. A grant of its queue that continues another is kept from a freed old tail by the tail mark of *Lookup forwarding*.
 * A release marks and commits each free in the cycle in which the free is written, so it never leaves an uncommitted free behind. It frees nothing from the end of an acknowledge's wait to that acknowledge's commit, because its commit would otherwise publish the acknowledge's kept frees before the last pass re-reads the last freed block's entry.
 * A release is taken only when no link of the ingress is still on its way to the next-pointer table. The ingress offers it only while it has no link register loaded, and the queue manager takes it only while its link queue is empty, because a chain that was dropped behind another is joined to it by such a link.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
@@ -360,13 +360,13 @@ The table macros have no read-write conflict handling. The queue manager therefo
    * - acknowledge of a queue that is not rewound
      - the last word read of every earlier grant and their transmit updates, then the walker, which a release gives up within two cycles
      - not held
-     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent. Later ones that continue another send nothing when the last pass empties the queue.
+     - earlier ones read their data before the walk starts. The walk stops at the SDU that holds the cursor of its first pass, unless the cursor is at the end and every held byte was sent. Later ones that continue another and were looked up while the freed block was the tail send nothing (tail mark).
    * - acknowledge of a rewound queue
      - as above
      - held until its last pass enters the tables, or until its response when it deletes nothing
      - earlier ones read their data before the walk starts
 
-Freed blocks of an acknowledge can never be read again by an earlier grant, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks. A later grant reads from the cursor on, which the walk of a queue that is not rewound never passes, and a later grant of a rewound queue is looked up only after the last pass. A later grant that continues another and would start after the last freed block sends nothing, by the empty mark.
+Freed blocks of an acknowledge can never be read again by an earlier grant, because the walk starts only after those grants have read their last word and is committed at least 8 cycles later, after the last of those reads has left the banks. A later grant reads from the cursor on, which the walk of a queue that is not rewound never passes, and a later grant of a rewound queue is looked up only after the last pass. A later grant that continues from the end of the last freed block starts at the block linked there during the walk, or sends nothing by the tail mark.
 
 Free list
 ---------

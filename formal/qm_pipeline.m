@@ -7,7 +7,13 @@
 -- The other switches remove one rule each when false, as listed in the
 -- models document. CURSOR_FREE_MARKS_GRANTS adds the mark that follows the
 -- free of the cursor's block. It is off because it drops the transmit update
--- of a grant that sends an SDU linked during the walk. LOOKUP_FORWARD gives
+-- of a grant that sends an SDU linked during the walk.
+-- EMPTIED_ACK_VOIDS_FOLLOWERS makes the last pass of an acknowledge that
+-- frees the block of its first pass's cursor turn every grant of that queue
+-- that follows another and whose tail is the freed block into one of zero
+-- bytes that no lookup continues, and every following lookup as well when
+-- the queue is left empty. It stands in for the wait for continuing grants,
+-- which ACK_WAITS_FOR_CONTINUING_GRANTS adds back. LOOKUP_FORWARD gives
 -- what a lookup does while a transmit update of its queue waits: 0 waits
 -- for the update, 1 takes the position from it unless the grant ended at the
 -- end of its tail block, 2 takes it from every update, 3 follows the
@@ -32,7 +38,8 @@ const
   REWIND_DROPS_UPDATES: true;
   REWIND_DROPS_WAITING_UPDATES: true;
   ACK_STOPS_AT_CURSOR: true;
-  ACK_WAITS_FOR_CONTINUING_GRANTS: true;
+  ACK_WAITS_FOR_CONTINUING_GRANTS: false;
+  EMPTIED_ACK_VOIDS_FOLLOWERS: true;
   ACK_HOLDS_LATER_REQUESTS: true;
   REWOUND_ACK_WAITS_FOR_GRANTS: true;
   CURSOR_FREE_MARKS_GRANTS: false;
@@ -1447,13 +1454,41 @@ begin
   end;
 end;
 
+-- Turn the grants of a queue that follow another and end at the freed tail
+-- into grants of zero bytes that no lookup continues, and when the queue is
+-- empty every following grant and lookup. The freed block's number can
+-- come back as a new tail.
+procedure void_op(var op: op_t; q: queue_t);
+begin
+  if op.valid & op.kind = LOOKUP & op.queue = q & op.flag then
+    op.rewound := true;
+    op.count := 0;
+  end;
+end;
+
+procedure void_followers(q: queue_t; freed: block_t; emptied: boolean);
+begin
+  for s: slot_t do
+    if s <= egress.held & egress.grant[s].queue = q & egress.grant[s].follows
+       & (emptied | (!isundefined(egress.grant[s].tail) & egress.grant[s].tail = freed)) then
+      assert egress.grant[s].left = 0 "voided grant had data to send";
+      egress.grant[s].rewound := true;
+      egress.grant[s].zero := true;
+    end;
+  end;
+  if emptied then
+    void_op(issue.op, q);
+    void_op(read.op, q);
+  end;
+end;
+
 ruleset source: 0..5; egress_go: boolean do
   rule "clock"
     chosen() = source & (egress_go -> !isundefined(egress.phase))
   ==>
   var next_write: stage_t; next_capture: stage_t; next_read: stage_t; held: block_t; q: queue_t;
       follows: boolean; forwarded: boolean; forwarded_block: block_t; forwarded_at_tail: boolean;
-      forwarded_update_op: op_t; room: boolean;
+      forwarded_update_op: op_t; room: boolean; emptied: boolean; emptied_queue: queue_t;
   begin
     -- count the cycles that pass a waiting command pass over
     if source = 3 | source = 5 | !command_eligible() then
@@ -1519,9 +1554,16 @@ ruleset source: 0..5; egress_go: boolean do
     -- modify the capture stage into the write stage
     undefine next_write;
     next_write.op.valid := false;
+    emptied := false;
     if capture.op.valid then
       next_write := capture;
       modify(next_write);
+      if EMPTIED_ACK_VOIDS_FOLLOWERS & next_write.op.kind = LAST_PASS
+         & (next_write.op.flag | next_write.op.last = next_write.op.first) then
+        emptied := next_write.word.held_blocks = 0;
+        emptied_queue := next_write.op.queue;
+        void_followers(emptied_queue, next_write.op.first, emptied);
+      end;
       undefine next_write.word_valid;
       if !writes_word(next_write.op) then
         undefine next_write.word;
@@ -1619,6 +1661,9 @@ ruleset source: 0..5; egress_go: boolean do
         if issue.op.linked then
           issue.op.successor := handed[issue.op.queue].successor;
         end;
+      end;
+      if emptied then
+        void_op(issue.op, emptied_queue);
       end;
       clear_op(request_pending);
     case 3:
