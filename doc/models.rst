@@ -279,10 +279,9 @@ and the end of the queue's next acknowledge clears it: its last pass in the
 capture stage, its first pass when it finds the queue empty, or its walk
 when it deletes nothing. An acknowledge takes the bit on the edge that
 accepts it. Both kinds of acknowledge wait for the earlier grants' last
-reads and transmit updates, and for nothing accepted after them. When a
-last pass frees the block of its first pass's cursor, every grant of that
-queue that follows another and whose tail is that block becomes a grant of
-zero bytes that no lookup continues, and when the queue is left empty every
+reads and transmit updates, and for nothing accepted after them. At a
+last pass, every grant of the queue that follows another and whose tail is
+the last freed block becomes a grant of zero bytes that no lookup continues, and when the queue is left empty every
 following lookup in the pipeline as well, on the edge that writes the pass
 (``EMPTIED_ACK_VOIDS_FOLLOWERS``). The RTL does the same one edge later,
 also to a lookup issued on that edge. The two kinds then differ as follows:
@@ -1008,6 +1007,11 @@ tail still waits behind a grant of another queue, the freed block comes
 back as the queue's new tail, and a later grant that continues the waiting
 one finds its own tail equal to its start and sends nothing. The void
 therefore also covers every continuing grant whose tail is the freed block.
+Limited to a last pass that frees the block of the first pass's cursor, it
+stopped on the same assertion after 59,818,530 states (1,514 s): an SDU is
+linked after the old tail before the first pass, so the cursor has moved
+to it, and the walk still frees the old tail at which the continuing grants
+start. The void therefore comes with every last pass.
 
 **The mark after the free of the cursor's block sends data twice.** The
 specification marks every grant of the queue in flight as rewound one cycle

@@ -262,7 +262,7 @@ A grant sends nothing when its budget is zero or its own lookup found the queue 
 
 The new grant's own lookup still reads the tables and gives the queue's current tail. A grant that ended at the end of its tail block while an enqueue has since linked a new SDU after it is continued as follows: when the new tail equals the earlier grant's tail, the new grant sends nothing (cursor at end); otherwise it starts at the block linked after the old tail, with offset 0. Entries of the old tail that were read before the link have a stale next field. The hand-over's copies get the linked block written into that field, and so does the sequencer's copy when a grant that continues the one just ahead starts inside the old tail. The grant ahead has watched its tail since its table result, and the enqueue that moved the tail reported its link no later than the cycle in which the new grant's result arrived, so the linked block is known when the new grant starts. Any read of the old tail still in flight is discarded.
 
-A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant that read the tables. When its walk frees the block that held its first pass's cursor, which for a queue that is not rewound happens only when every held byte had been sent, that block is the tail at which the earlier grants ended, and a later grant of its queue either continues an earlier grant or read the tables. A continuing grant starts after the end of the freed block, at the block linked there during the walk, which the walk keeps, or nowhere. The freed block's number can return as the queue's new tail or in another queue's links, where it would fool the continuing grant's compare of tails and its watch for a link. The queue manager therefore reports the freed tail in the cycle of the last pass's table write (``tail_mark``, with the block in ``tail_mark_block``, and ``tail_mark_empty`` set when the queue is left empty). The egress turns every grant of that queue in flight that continues another and whose own table tail is the freed block into one of zero bytes that no lookup continues. Such a grant was looked up while that block was the tail, so it has nothing to send. When the queue is left empty, every continuing lookup of the queue whose table result has not arrived is turned the same way. Each of those was accepted before an SDU committed after the last pass had to be seen (*Transmit buffer interface*, Ingress). A grant that read the tables sends only SDUs linked during the walk or committed after it, and its transmit update must be kept, or the next request would send them again.
+A rewind of a queue marks every grant of that queue then in flight as rewound. A rewound grant still sends its data, but its transmit update is dropped and no later lookup continues from it. A transmit update of the queue that still waits in the egress when the rewind's first pass enters the table pipeline is dropped in that cycle as well, because a pass that has been passed over four times goes ahead of it and the update would move the cursor off the head. An acknowledge marks no grant that read the tables. The last block that its walk frees can be the tail at which the earlier grants ended, and a later grant of its queue that continues them then starts after the end of that block, at the block linked there, which the walk keeps, or nowhere. The freed block's number can return as the queue's new tail or in another queue's links, where it would fool the continuing grant's compare of tails and its watch for a link. The queue manager therefore reports every last pass in the cycle of its table write (``tail_mark``, with the last freed block in ``tail_mark_block``, and ``tail_mark_empty`` set when the queue is left empty). The egress turns every grant of that queue in flight that continues another and whose own table tail is that block into one of zero bytes that no lookup continues. Such a grant was looked up while that block was the tail, and all of the SDU that ends there had been sent, so it has nothing to send. When the queue is left empty, every continuing lookup of the queue whose table result has not arrived is turned the same way. Each of those was accepted before an SDU committed after the last pass had to be seen (*Transmit buffer interface*, Ingress). A grant that read the tables sends only SDUs linked during the walk or committed after it, and its transmit update must be kept, or the next request would send them again.
 
 A grant that ends at the end of its queue's tail block cannot name the block after it, because that block did not exist when the grant was looked up. The queue manager therefore reports every enqueue link to the egress (``enqueue_link_valid``, with the old tail in ``enqueue_link_block`` and the block linked after it in ``enqueue_link_next``) in the cycle whose edge writes it. These come from the table write registers, so every compare with them is one of registered values. The egress watches the links for the tail of every grant from the grant's table result on, because a table result already names the tail after every enqueue ahead of its lookup. It watches them also for the hand-over's tail and for the block of both waiting transmit updates whose grant ended at the end of its tail block. The block found is used as follows.
 

@@ -8,11 +8,10 @@
 -- models document. CURSOR_FREE_MARKS_GRANTS adds the mark that follows the
 -- free of the cursor's block. It is off because it drops the transmit update
 -- of a grant that sends an SDU linked during the walk.
--- EMPTIED_ACK_VOIDS_FOLLOWERS makes the last pass of an acknowledge that
--- frees the block of its first pass's cursor turn every grant of that queue
--- that follows another and whose tail is the freed block into one of zero
--- bytes that no lookup continues, and every following lookup as well when
--- the queue is left empty. It stands in for the wait for continuing grants,
+-- EMPTIED_ACK_VOIDS_FOLLOWERS makes the last pass of an acknowledge turn
+-- every grant of its queue that follows another and whose tail is the last
+-- freed block into one of zero bytes that no lookup continues, and every
+-- following lookup as well when the queue is left empty. It stands in for the wait for continuing grants,
 -- which ACK_WAITS_FOR_CONTINUING_GRANTS adds back. LOOKUP_FORWARD gives
 -- what a lookup does while a transmit update of its queue waits: 0 waits
 -- for the update, 1 takes the position from it unless the grant ended at the
@@ -1558,8 +1557,7 @@ ruleset source: 0..5; egress_go: boolean do
     if capture.op.valid then
       next_write := capture;
       modify(next_write);
-      if EMPTIED_ACK_VOIDS_FOLLOWERS & next_write.op.kind = LAST_PASS
-         & (next_write.op.flag | next_write.op.last = next_write.op.first) then
+      if EMPTIED_ACK_VOIDS_FOLLOWERS & next_write.op.kind = LAST_PASS then
         emptied := next_write.word.held_blocks = 0;
         emptied_queue := next_write.op.queue;
         void_followers(emptied_queue, next_write.op.first, emptied);

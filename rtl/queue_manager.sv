@@ -1366,9 +1366,9 @@ module queue_manager (
             end
             all_empty_q <= (held_blocks_q == 10'd0) && (stage2_op_q != OP_ENQUEUE) && (stage1_op_q != OP_ENQUEUE);
 
-            // Report a last pass that freed the tail at which every byte had been sent, in the cycle
-            // of its table write, with that tail and whether the queue is left empty
-            tail_mark_q       <= (stage2_op_q == OP_LAST) && walk_at_end_q && cursor_hit_q;
+            // Report every last pass in the cycle of its table write, with the last block that it
+            // freed, which can be a tail at which grants ended, and whether the queue is left empty
+            tail_mark_q       <= (stage2_op_q == OP_LAST);
             tail_mark_block_q <= last_block_q;
             tail_mark_empty_q <= (new_blocks == 10'd0);
         end
