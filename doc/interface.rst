@@ -71,7 +71,7 @@ For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high an
 
 An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list while the ingress goes on accepting beats, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
 
-When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed, whether by an acknowledge or by the return of a dropped SDU's blocks.
+When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. An SDU that is both malformed and finds no block counts once: in ``OVERFLOW_COUNT`` when a beat up to and including the one that makes it malformed finds no block, otherwise in ``DROP_COUNT``. ``DROP_COUNT`` or ``OVERFLOW_COUNT`` counts at the edge after the one that accepts the dropped SDU's last beat. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed, whether by an acknowledge or by the return of a dropped SDU's blocks.
 
 Read request and egress
 -----------------------
@@ -119,7 +119,7 @@ A grant is a sequence of beats with ``m_axis_tdest`` equal to q and ``m_axis_tla
 
 Grants leave in the order of their requests and never interleave. Once ``m_axis_tvalid`` is high, it and the beat stay unchanged until the beat is taken.
 
-With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request.
+With the egress idle and ``m_axis_tready`` high, ``m_axis_tvalid`` of the first beat rises on the seventh ``clk_core`` edge after the edge that accepts the request. An SDU whose last beat comes from 4 edges before to 1 edge after the accepting edge (from 8 edges before for an SDU of the same queue), or a command running within 8 edges of it, can delay it by up to two edges.
 
 While a grant streams, up to two further requests are looked up and wait in order behind it. Count the idle cycles of a grant from the edge that takes the last beat of the grant ahead of it to the edge that takes its own last beat, less its number of beats. A grant has no idle cycle, in any order of queues (A, B, A, B included) and while size queries and acknowledges of sent data run, when all of the following hold:
 
@@ -133,9 +133,9 @@ While a grant streams, up to two further requests are looked up and wait in orde
    * - staging buffer
      - 8 words or more (the design builds 9)
    * - grant length
-     - the grant and the grant ahead of it last at least 4 beats each
+     - the grant and the two grants ahead of it last at least 4 beats each
    * - SDUs
-     - the SDUs that the two grants read, and those arriving at the ingress meanwhile, fill whole blocks
+     - the SDUs that the two grants read, and those arriving at the ingress meanwhile, fill whole blocks, and those that the grant reads ended at least 8 edges before its request was accepted
    * - request timing
      - its request was accepted at least 9 edges before the edge that takes the last beat of the grant ahead of it
    * - commands
@@ -152,8 +152,10 @@ Outside the conditions the idle cycles are bounded as follows.
 
    * - Case, all other conditions holding
      - Idle cycles of the grant
-   * - the grant or the grant ahead of it lasts fewer than 4 beats (a zero grant included)
+   * - the grant or one of the two grants ahead of it lasts fewer than 4 beats (a zero grant included)
      - at most 4
+   * - the grant reads an SDU whose last beat came fewer than 8 edges before its request
+     - at most 2
    * - its request was accepted n edges before the last beat of the grant ahead, n from 1 to 8
      - at most 9 - n
    * - a rewind of a queue in the rotation, counted over all grants from the rewind's accepting edge to the last beat of the first grant of its queue after it
@@ -604,7 +606,7 @@ You can then power the bank up again as usual. ``PWR_GOOD`` follows the board's 
 Memory BIST
 -----------
 
-Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. Otherwise ``REFUSED`` is set and nothing else changes. A transfer in progress does not refuse it: an SDU being received, a read request or a command is finished as described below, and the data that it leaves is lost with the run.
+Writing ``BIST_START`` runs the memory test on all twelve macros. It is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. Otherwise ``REFUSED`` is set and nothing else changes. A ``BIST_START`` that takes effect up to 4 edges after the last beat of an SDU into an empty buffer is accepted, and the SDU is lost with the run; from the 5th edge it is refused. Read requests can hold the SDU's table pass back by up to two cycles, which moves these edges as far. A queue emptied by an acknowledge counts as empty from the 2nd edge after the response. A transfer in progress does not refuse it: an SDU being received, a read request or a command is finished as described below, and the data that it leaves is lost with the run.
 
 The write takes effect at one ``clk_core`` edge, called E here, as any register write does. From E, ``BIST_BUSY`` is set and ``READY`` is clear, and each data port closes at its next transfer boundary. A ready that is low from an edge is low in the cycle after that edge and stays low until ``READY`` is set again after the run.
 

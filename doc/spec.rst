@@ -627,9 +627,7 @@ While ``test_mode`` is high, logic after the registers forces isolation off, the
 
 Memory BIST is started from the register port. It runs on all twelve macros in parallel, each to its own depth, through the macros' BIST ports. The upper bank's stimulus reaches it over its functional write and read buses, steered by its ``bist_enable`` port, so the partition has no separate BIST bus. Upper macros are reported as not run while VDD_SW is off.
 
-A request is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. A transfer in progress does not refuse it. The request closes the data ports at their next transfer boundary, and BIST waits until they are quiet. The ports are quiet while the ingress is between SDUs with no link, enqueue or release pending, the egress holds no request, lookup, grant or output beat, and no command, response or acknowledge walk is in progress. The cycle rule at the ports is given in *Transmit buffer interface*, Memory BIST.
-
-A request is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. A transfer in progress does not refuse it. The register file takes the queue manager's empty flag through a register of its own, to keep it off the path to the ready registers, so the flag that it checks lags the queues by a few cycles. An SDU still on its way into a queue in that time is a transfer in progress, and a queue emptied by an acknowledge counts as empty a few cycles after the response.
+A request is accepted only while every queue is empty and no power sequence (its drain and reseed included), initialization or BIST runs. A transfer in progress does not refuse it. The register file takes the queue manager's empty flag through a register of its own, to keep it off the path to the ready registers. An SDU still on its way into a queue in that time is a transfer in progress. The figures at the ports are given in *Transmit buffer interface*, Memory BIST.
 
 The request closes the data ports at their next transfer boundary, and BIST waits until they are quiet. The ports are quiet while the ingress is between SDUs with no link, enqueue or release pending, the egress holds no request, lookup, grant or output beat, no command or response is in progress, and no acknowledge or release walk runs or has a commit left to send. A dropped SDU's release walk reads one next pointer per block at about 2 cycles a block, so it can last 256 cycles after the SDU's last beat for an SDU of 128 blocks. The ingress counts the release as busy until the walk takes it, and the walk stays busy from that edge until the cycle after its commit, so the wait has no gap between them. The cycle rule at the ports is given in *Transmit buffer interface*, Memory BIST.
 
