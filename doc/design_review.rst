@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them. Rows N1 to N4 are gaps that a reading of release 2.1 as released found.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them. Rows N1 to N4 are gaps that a reading of release 2.1 as released found. Rows E1 to E6 are faults of release 2.2 against its interface, found by directed and random traffic and by reading the register port.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -447,3 +447,33 @@ Testbench runs are named by their ``+test`` name.
      - minor
      - The floorplan check parses every section of a final DEF, fails on any line that it cannot parse, and runs on the final layout of both levels. The abutment script is committed with its output: 1,344 pairs, the closest Metal1 across an abutment 0.213 um against 0.18 um.
      - ``make check-floorplan-final`` and ``check-floorplan-final-fail`` (four bad layouts), ``make check-decap-abutment`` and its planted pair, all in the release checks
+   * - E1
+     - One-beat SDUs on three queues with large grants. The egress took the entry arriving for one grant as the successor's entry of another grant's block while that block's own entry was still in flight, because both named block 0, and the grant ran through stale blocks and another queue's data.
+     - serious
+     - An arriving entry is taken up only for a block whose number is known without it, from an entry already held, a table result, the hand-over or an enqueue link (*Transmit buffer specification*, Lookup forwarding).
+     - ``successor_match`` (also in ``commands``) and ``one_beat_random``, which fail on release 2.2 with a wrong byte (``make sim-before-fix``)
+   * - E2
+     - A next-pointer read for a grant that sends nothing was overtaken in flight by the enqueue link of its block, and a later grant of the queue took up the old entry, sending bytes of block 0 past the end of an SDU and moving the cursor into the next one.
+     - serious
+     - A link written while a read of its block is in flight is written into that entry's next field as it arrives, in both read stages, and the egress's held copies of a block linked after a tail follow later links of that block.
+     - ``overtaken_link_read`` (also in ``commands``), which fails on release 2.2 with a wrong byte (``make sim-before-fix``)
+   * - E3
+     - Back-to-back requests of a queue after an acknowledge was accepted held the acknowledge until the free list ran dry (961 edges, 19 SDUs dropped, the command port closed meanwhile), and its range was checked against a cursor that those later requests had moved, deleting an SDU that was not yet acknowledged.
+     - serious
+     - An acknowledge waits only for the grants of its queue accepted before it and reads the cursor that they leave. The hazard of row H8 is closed by the tail mark instead of the wait (row H8).
+     - ``ack_beside_requests`` and ``ack_cursor_before_requests`` (also in ``commands``), which fail on release 2.2 with a late response and a wrong count (``make sim-before-fix``); pipeline model with ``EMPTIED_ACK_VOIDS_FOLLOWERS``
+   * - E4
+     - A dropped SDU held ``s_axis_tready`` low until an acknowledge walk ended (323 cycles), and an acknowledge waited for the release walk of a dropped SDU of 150 blocks (314 edges against 24).
+     - serious
+     - The ingress never waits for the release of a dropped SDU. The walker parks a release for an acknowledge from the cycle that the acknowledge's wait ends until its commit and then goes on, and each freed block of a release is published as it is freed.
+     - ``drop_beside_walk`` and ``ack_beside_release`` (also in ``commands``), which fail on release 2.2 with a long low ready and a late response (``make sim-before-fix``)
+   * - E5
+     - An SDU commit in the table slot of a lookup made the lookup one edge late, and a grant that continued live after one that ended at a tail which had since moved read its first block's entry only after it started. Each idled one cycle where the queue-switch promise allows none.
+     - minor
+     - A lookup goes ahead of an enqueue, which waits in a one-place holding register for at most two cycles. A waiting live continuation reads the entry of the block linked after the active grant's tail while that grant streams its tail block.
+     - ``enqueue_slot_switch`` and ``live_tail_switch`` (also in ``latency``), which idle one cycle on release 2.2 (``make sim-before-fix``); pipeline model with lookups ahead of enqueues
+   * - E6
+     - A core reset at the ``clk_reg`` edge on which a read's acknowledge rises cleared the handshake and the read data word asynchronously, so ``reg_ack`` could rise with any mix of the value's bits or go metastable. Simulation cannot show it.
+     - serious
+     - The port sees a core reset through a synchronizer and withdraws the handshake on a ``clk_reg`` edge, and no reset clears the read data word, so ``reg_ack`` and ``reg_rdata`` give the whole value or zero. A register port reset takes a pending access to the idle bus state by one bit.
+     - ``make check-reset-domains``, which fails on release 2.2's register port with 8 findings, and its two bad inputs; ``access_reset``
