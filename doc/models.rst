@@ -93,8 +93,11 @@ for the earlier grants. The message-level model with acknowledge counts up
 to 3 bytes did not finish within 300 s on 2 threads, so its counts end at 2
 bytes (one block).
 
-The pipeline model's row is from the model with the tail mark in place of
-the wait for continuing grants. Its checker, generated for 3 threads, ran
+The pipeline model's row is from the model at commit ``dd41fba``, with the
+tail mark in place of the wait for continuing grants but raised only by a
+last pass that emptied the queue or freed the cursor's block. The model of
+the current rule, which raises it at every last pass, was run with three
+grants only (see *Switches and wrong rules*). Its checker, generated for 3 threads, ran
 alone as ``taskset -c 3 make build/model/qm_pipeline.log
 MODEL_SECONDS=1500`` beside other work, because ``taskset -c 3-5 make
 model MODEL_THREADS=3`` on the same busy CPUs passed the message-level
@@ -583,8 +586,8 @@ model-three-grants THREE_GRANTS_THREADS=2
 THREE_GRANTS_SWITCHES=EMPTIED_ACK_VOIDS_FOLLOWERS=false``, beside other
 work on those CPUs. The case needs a grant of another queue between two
 grants of the emptied queue, so two grants held never reach it: the
-two-grant model explores the same 21,219,240 states with the void and
-without it, and finds no error either way.
+two-grant model at commit ``dd41fba`` explores the same 21,219,240 states
+with the void and without it, and finds no error either way.
 
 Three grants held
 -----------------
@@ -1011,7 +1014,10 @@ Limited to a last pass that frees the block of the first pass's cursor, it
 stopped on the same assertion after 59,818,530 states (1,514 s): an SDU is
 linked after the old tail before the first pass, so the cursor has moved
 to it, and the walk still frees the old tail at which the continuing grants
-start. The void therefore comes with every last pass.
+start. The void therefore comes with every last pass. The model of that rule,
+with three grants held and three threads on CPUs 3 to 5, found no error in
+the first 85,000,000 states (1,030 s) and was stopped unfinished, so the
+rule is not yet shown within the model's bounds.
 
 **The mark after the free of the cursor's block sends data twice.** The
 specification marks every grant of the queue in flight as rewound one cycle
