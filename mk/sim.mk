@@ -159,6 +159,50 @@ sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
 	fi; \
 	echo "emptying_rotations fails as it must: $$(grep -m1 -E '$(FAULT_TAIL_MESSAGE)' $$log)"
 
+# Bad inputs for the register port's rule on a core reset: the access_reset run must pass on
+# the design and fail on each copy of rtl/register_port.sv below with its own message. The
+# first gives an abandoned access its read data, the second lets the port see the reset at
+# edge 4, where it then starts a request that must wait for the end of the reset.
+FAULT_RESET_PORT := register_port_abandoned_data:access.abandoned.by.a.core.reset.completed.with.reg_rdata \
+    register_port_reset_seen_late:SCRATCH.00000000.after.a.core.reset.[0-9]+.ns.ahead.of.its.write
+FAULT_RESET_PORT_OUT := $(SIM_OUT)/fault_reset_port
+
+.PHONY: sim-fault-reset-port
+
+sim-fault-reset-port: $(SIM_OUT)/four_state/txb.f
+	@mkdir -p $(FAULT_RESET_PORT_OUT)
+	@echo "Running access_reset on the design"
+	@log=$(FAULT_RESET_PORT_OUT)/design.log; \
+	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) +test=access_reset +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "access_reset fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "access_reset passes on the design"
+	@failed=0; \
+	for item in $(FAULT_RESET_PORT); do \
+	    name=$${item%%:*}; message="^ERROR.*$${item#*:}"; \
+	    copy=$(FAULT_RESET_PORT_OUT)/$$name.sv; log=$(FAULT_RESET_PORT_OUT)/$$name.log; \
+	    sed -f tests/cases/$$name.sed rtl/register_port.sv > $$copy; \
+	    if cmp -s rtl/register_port.sv $$copy; then \
+	        echo "tests/cases/$$name.sed changes nothing in rtl/register_port.sv"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    sed "s|^rtl/register_port.sv$$|$$copy|" $< > $(FAULT_RESET_PORT_OUT)/$$name.f; \
+	    if ! grep -q -x "$$copy" $(FAULT_RESET_PORT_OUT)/$$name.f; then \
+	        echo "the file list does not name rtl/register_port.sv"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "Running access_reset on the copy of $$name, which must fail"; \
+	    $(call SIM_FOUR_STATE,$(FAULT_RESET_PORT_OUT)/$$name.f,txb_tb,$(SIM_SEED)) +test=access_reset \
+	        +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	        echo "access_reset passed on $$name ($$log)"; failed=$$((failed + 1)); \
+	    elif ! grep -q -E "$$message" $$log; then \
+	        echo "access_reset failed on $$name, but not with $${item#*:} ($$log)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "access_reset fails as it must: $$(grep -m1 -E "$$message" $$log)"; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Runs whose rules hang on the edge at which a register write takes effect, in the
 # four-state simulator with tb/sync_cell_late.sv for every synchronizer. Each access
 # crosses into clk_core one edge later (late), or one edge later as drawn for each

@@ -179,6 +179,8 @@ class TransmitBuffer:
         self.test_mode = False
         self.pwr_sw_en = False
         self.pwr_sw_en_changed = -10**9
+        self.last_register_ack = -10**9
+        self.core_release_cycle = 0
         self.core_reset(0)
 
     # resets
@@ -225,6 +227,7 @@ class TransmitBuffer:
     def core_release(self, cycle):
         self.core_in_reset = False
         self.reset_cycle = cycle
+        self.core_release_cycle = cycle
         self.last_change = cycle
 
     def queue(self, number):
@@ -667,12 +670,12 @@ class TransmitBuffer:
         recent = sum(1 for when, what in self.counter_events if what == kind and when > cycle - self.ACCESS_WINDOW)
         return max(value - recent, 0), value
 
-    # a register access may still be unseen by the port this many cycles after reg_req rises
-    START_WINDOW = 7
-
-    # the port sees a core reset up to four clk_reg periods after it asserts, and an access that
-    # it starts before then is abandoned
-    RESET_SEEN_WINDOW = 17
+    # The port sees a core reset from clk_reg edge 3 after the fall, or edge 4 in silicon, and
+    # the transcript gives clk_core cycles. The windows below take one cycle of slack each way.
+    REG_PERIOD = 40.0 / 9.71
+    RESET_SEEN_EDGE = 3
+    RESET_SEEN_EDGE_LATEST = 4
+    REG_IDLE_EDGES = 3
 
     def register_start(self, cycle, address, data, extra=0):
         """Note a write at the clk_reg edge that starts it; cycle is edge 1 of its crossing.
@@ -687,14 +690,18 @@ class TransmitBuffer:
         return None
 
     def register_write(self, cycle, address, data, start):
+        previous_ack = self.last_register_ack
+        self.last_register_ack = cycle
         if self.core_in_reset:
-            # acknowledged as the reset came, and undone by it
-            return None
-        if self.abandoned(start, cycle):
-            # a write that the port had not yet seen may run after the reset
-            if all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
+            # performed before the reset and undone by it
+            return self.acknowledged_in_reset(cycle, start)
+        caught = self.reset_outcomes(start, cycle, previous_ack)
+        if caught:
+            may_abandon, may_run_after = caught
+            if may_abandon and may_run_after:
                 self.register_dropped(address, data)
-            return None
+            if may_abandon:
+                return None
         if address == REG_SCRATCH:
             self.scratch = {data}
         elif address == REG_PWR_GOOD_CYCLES:
@@ -738,22 +745,49 @@ class TransmitBuffer:
         if address == REG_SCRATCH:
             self.scratch = self.scratch | {data}
 
-    def abandoned(self, start, cycle):
-        """Whether a core reset came while the access was in flight, or before the port saw it."""
-        return any(start < edge + self.RESET_SEEN_WINDOW and edge <= cycle for edge in self.core_reset_edges)
+    def reset_outcomes(self, start, cycle, previous_ack):
+        """How the last core reset may end an access acknowledged after it, as (abandoned, run after), or None.
+
+        The port starts an access at the first clk_reg edge that sees reg_req high, or up to
+        REG_IDLE_EDGES + 1 edges after the last reg_ack. It is abandoned when it starts before
+        the port sees the reset, and runs after the reset when the port starts it later."""
+        fall = self.core_reset_edges[-1]
+        if not start < self.core_release_cycle <= cycle or fall == 0:
+            return None
+        since_fall = (start - fall) / self.REG_PERIOD
+        may_abandon = since_fall < self.RESET_SEEN_EDGE_LATEST - 1 + 0.25
+        busy = (fall - previous_ack) / self.REG_PERIOD < self.REG_IDLE_EDGES + 1 - self.RESET_SEEN_EDGE + 1 + 0.25
+        may_run_after = since_fall > 1 - 0.5 or busy
+        return may_abandon, may_run_after
+
+    def acknowledged_in_reset(self, cycle, start):
+        """Check reg_ack sampled high while the core is in reset; returns a fault or None."""
+        fall = self.core_reset_edges[-1]
+        if (cycle - fall) / self.REG_PERIOD > self.RESET_SEEN_EDGE_LATEST + 0.25:
+            return f"reg_ack {cycle - fall} cycles into a core reset, after the port sees it"
+        if start > fall:
+            return "reg_ack in a core reset for an access requested after the reset"
+        return None
 
     def register_read(self, cycle, address, value, start):
         """Check a read acknowledged now; returns a fault or None."""
+        previous_ack = self.last_register_ack
+        self.last_register_ack = cycle
         if self.core_in_reset:
-            # an acknowledge already high when the reset came completes its cycle
+            # performed before the reset, or already high when it came
+            fault = self.acknowledged_in_reset(cycle, start)
+            if fault:
+                return fault
             if address == REG_ID and value != ID_VALUE:
-                return f"ID {value:08x} acknowledged as a core reset came"
+                return f"ID {value:08x} acknowledged in a core reset"
             return None
-        if self.abandoned(start, cycle):
-            # an access that the port had not yet started when the reset came may run after it
-            if value == 0 or all(edge - start <= self.START_WINDOW for edge in self.core_reset_edges if start < edge <= cycle):
+        caught = self.reset_outcomes(start, cycle, previous_ack)
+        if caught:
+            may_abandon, may_run_after = caught
+            if value == 0 and may_abandon:
                 return None
-            return f"read of {address:02x} abandoned by a core reset returned {value:08x}, not zero"
+            if not may_run_after:
+                return f"read of {address:02x} abandoned by a core reset returned {value:08x}, not zero"
         quiet = cycle - self.last_change > self.ACCESS_WINDOW
         if address == REG_ID:
             return None if value == ID_VALUE else f"ID {value:08x}"

@@ -1160,78 +1160,174 @@ module txb_tb #(
 
     // register port, sampled on the rising edges of clk_reg as the master samples it
 
-    // what a core reset found of the access that was open when it asserted
-    localparam int HIT_NONE = 0;
-    localparam int HIT_BEFORE_START = 1;
-    localparam int HIT_EITHER = 2;
-    localparam int HIT_STARTED = 3;
-    localparam int HIT_ACKNOWLEDGED = 4;
+    // Core reset as the port sees it
+    // Edges are counted from the last clk_reg edge before rst_core_n falls, so edge 1 is the
+    // first one after the fall. The port sees the reset from edge 3, or from edge 3 or 4 with
+    // the late synchronizer model. The bench knows the edge at which the port starts an access
+    // only to within the port's own return time, so an access caught by the reset gets every
+    // outcome that one of its possible start edges allows, and no other.
+    localparam int RESET_SEEN_EDGE = 3;
+    localparam int REG_ACK_EDGE = 4;
+    localparam int REG_IDLE_EDGE = 3;
+
+    // where the start of the open access lay when the reset caught it
+    localparam int CAUGHT_NONE = 0;
+    localparam int CAUGHT_IN_FLIGHT = 1;
+    localparam int CAUGHT_STARTING = 2;
+    localparam int CAUGHT_UNCERTAIN = 3;
+    localparam int CAUGHT_ACKNOWLEDGED = 4;
+    localparam int CAUGHT_WAITING = 5;
+
+    // how the last access completed
+    localparam int ENDED_NORMAL = 0;
+    localparam int ENDED_AT_RESET = 1;
+    localparam int ENDED_IN_RESET = 2;
+    localparam int ENDED_AFTER_RESET = 3;
 
     longint access_start = 0;
     bit access_open = 1'b0;
-    int access_edges = 0;
-    bit access_abandoned = 1'b0;
+    longint start_first = 0;
+    longint start_last = 0;
+    bit access_caught = 1'b0;
+    bit allow_value = 1'b0;
+    bit allow_abandoned = 1'b0;
+    bit allow_after = 1'b0;
     bit ack_high_at_reset = 1'b0;
-    int reset_hit = HIT_NONE;
+    bit access_follows_reset = 1'b0;
+    int caught_class = CAUGHT_NONE;
+    longint caught_first = 0;
+    int access_ended = ENDED_NORMAL;
+    int ended_reset_edge = 0;
     logic previous_ack = 1'b0;
 
-    always @(posedge reg_req) begin
+    longint port_edge = 0;
+    longint reset_fall_edge = -1;
+    bit reset_at_last_edge = 1'b0;
+    bit reset_since_ack = 1'b0;
+    bit request_sampled = 1'b0;
+    longint last_ack_edge = -1;
+    bit last_ack_timed = 1'b0;
+
+    always @(posedge reg_req)
         access_start = cycle;
-        access_open = 1'b1;
-        access_edges = 0;
-        access_abandoned = 1'b0;
-    end
+
+    function automatic int seen_edge_latest();
+        return RESET_SEEN_EDGE + reg_crossing_extra();
+    endfunction
+
+    // Outcomes that the open access can have, from its start edges counted from the reset
+    function automatic void classify_access();
+        longint first;
+        longint last;
+        access_caught = 1'b1;
+        first = start_first - reset_fall_edge;
+        last = start_last - reset_fall_edge;
+        caught_first = first;
+        allow_value = first + REG_ACK_EDGE <= seen_edge_latest();
+        allow_abandoned = first <= seen_edge_latest() - 1;
+        allow_after = last >= RESET_SEEN_EDGE;
+        if (last <= 0)
+            caught_class = CAUGHT_IN_FLIGHT;
+        else if (first >= 1 && last <= RESET_SEEN_EDGE - 1)
+            caught_class = CAUGHT_STARTING;
+        else if (first >= seen_edge_latest())
+            caught_class = CAUGHT_WAITING;
+        else
+            caught_class = CAUGHT_UNCERTAIN;
+    endfunction
 
     always @(posedge clk_reg) begin
+        int reset_edge;
+        port_edge++;
+        reset_edge = (reset_fall_edge >= 0) ? int'(port_edge - reset_fall_edge) : 0;
+
         if (reg_ack) begin
             $display("TXN %0d REG %s addr=%02h data=%08h start=%0d", cycle, reg_we ? "write" : "read", reg_addr,
                      reg_we ? reg_wdata : reg_rdata, access_start);
+            access_ended = ENDED_NORMAL;
+            ended_reset_edge = reset_edge;
             if (previous_ack)
                 fail("reg_ack high for two cycles");
             if (!rst_reg_n)
                 fail("reg_ack during register reset");
-            if (!access_open)
+            if (!access_open) begin
                 fail("reg_ack with no access waiting for it");
-            else if (!rst_core_n && !ack_high_at_reset)
-                fail("reg_ack raised during core reset");
-            else if (access_abandoned && reg_rdata !== 32'h0)
-                fail($sformatf("access abandoned by a core reset completed with reg_rdata %08h", reg_rdata));
+            end else if (ack_high_at_reset) begin
+                access_ended = ENDED_AT_RESET;
+            end else if (reset_at_last_edge) begin
+                access_ended = ENDED_IN_RESET;
+                if (reset_edge > seen_edge_latest())
+                    fail($sformatf("reg_ack raised at clk_reg edge %0d of a core reset, after the port sees it",
+                                   reset_edge - 1));
+                else if (!access_caught || !allow_value || reset_edge < caught_first + REG_ACK_EDGE)
+                    fail($sformatf("reg_ack at clk_reg edge %0d of a core reset for an access not performed before it",
+                                   reset_edge));
+            end else if (access_caught) begin
+                access_ended = ENDED_AFTER_RESET;
+                if (reg_rdata !== 32'h0 && !allow_after)
+                    fail($sformatf("access abandoned by a core reset completed with reg_rdata %08h", reg_rdata));
+            end
+            last_ack_edge = port_edge;
+            last_ack_timed = access_open && access_ended == ENDED_NORMAL && !reset_since_ack;
+            reset_since_ack = 1'b0;
             access_open = 1'b0;
+            access_caught = 1'b0;
         end else if (ack_high_at_reset) begin
             fail("reg_ack high at a core reset did not complete its cycle");
         end
         ack_high_at_reset = 1'b0;
 
-        // The port may take the request at the first or the second edge that sees it
-        // high, so a core reset between those two edges may find it started or not.
-        if (access_open && reg_req && rst_core_n) begin
-            if (access_edges == 0 && reg_we)
+        // Take a new access from the first edge that sees reg_req high after low. The port
+        // starts it there, or where it has returned from the last access.
+        if (reg_req && !request_sampled && !access_open && rst_reg_n) begin
+            access_open = 1'b1;
+            access_caught = 1'b0;
+            caught_class = CAUGHT_NONE;
+            access_follows_reset = reset_since_ack && rst_core_n;
+            start_first = port_edge;
+            start_last = port_edge;
+            if (reset_since_ack && rst_core_n) begin
+                // the port waits to see the end of the reset, at an edge that no rule gives
+                start_last = port_edge + 1000;
+            end else if (last_ack_edge < 0) begin
+                start_last = port_edge + 1000;
+            end else begin
+                if (last_ack_timed && last_ack_edge + REG_IDLE_EDGE > start_first)
+                    start_first = last_ack_edge + REG_IDLE_EDGE;
+                if (last_ack_edge + REG_IDLE_EDGE + reg_crossing_extra() > start_last)
+                    start_last = last_ack_edge + REG_IDLE_EDGE + reg_crossing_extra();
+            end
+            if (reg_we && rst_core_n)
 `ifdef SYNC_CELL_LATE
                 $display("TXN %0d REGSTART write addr=%02h data=%08h reg_edge=%0d extra=%0d", cycle, reg_addr, reg_wdata,
                          reg_cycle, access_extra_edges());
 `else
                 $display("TXN %0d REGSTART write addr=%02h data=%08h reg_edge=%0d", cycle, reg_addr, reg_wdata, reg_cycle);
 `endif
-            access_edges++;
+            if (!rst_core_n && reset_fall_edge >= 0)
+                classify_access();
         end
+
+        request_sampled = reg_req;
+        reset_at_last_edge = !rst_core_n;
         previous_ack = reg_ack;
     end
 
     always @(negedge rst_core_n) begin
-        reset_hit = HIT_NONE;
-        if (reg_ack === 1'b1 && access_open) begin
+        reset_fall_edge = port_edge;
+        reset_since_ack = 1'b1;
+        if (access_open && reg_ack === 1'b1) begin
             ack_high_at_reset = 1'b1;
-            reset_hit = HIT_ACKNOWLEDGED;
-        end else if (access_open && !access_abandoned) begin
-            reset_hit = (access_edges >= 2) ? HIT_STARTED : (access_edges == 1) ? HIT_EITHER : HIT_BEFORE_START;
-            access_abandoned = (access_edges >= 2);
-            access_edges = 0;
+            caught_class = CAUGHT_ACKNOWLEDGED;
+        end else if (access_open && !access_caught) begin
+            classify_access();
         end
     end
 
     // a register-port reset clears reg_ack at once and drops the access
     always @(negedge rst_reg_n) begin
         access_open = 1'b0;
+        last_ack_edge = -1;
         #0.001;
         if (reg_ack !== 1'b0)
             fail("reg_ack not cleared by the register-port reset");
@@ -1329,9 +1425,6 @@ module txb_tb #(
     // crossing, so up to 2 to reg_ack and 1 to the return. +reg_ack_rule=tight allows one
     // edge less than that, which must fail. The first access after a reset is not timed,
     // because the port waits to see the end of the reset.
-    localparam int REG_ACK_EDGE = 4;
-    localparam int REG_IDLE_EDGE = 3;
-
     bit reg_ack_tight = 1'b0;
     longint reg_timing_edge = 0;
     longint reg_request_edge = -1;
@@ -3281,7 +3374,8 @@ module txb_tb #(
     endtask
 
     // a register access with a reset asserted part-way through it
-    int hit_counts [5];
+    // A negative assert_at asserts the reset that long before the request rises, which must be
+    // less than the reset's length.
     int acks_hit = 0;
 
     task automatic access_with_reset(bit core, bit write, logic [7:0] address, logic [31:0] data, real assert_at,
@@ -3292,6 +3386,16 @@ module txb_tb #(
         acked_after = 0.0;
         read_data = '0;
         @(negedge clk_reg);
+        if (assert_at < 0.0) begin
+            int periods;
+            periods = int'($ceil(-assert_at / reg_period));
+            #(periods * reg_period + assert_at);
+            if (core)
+                rst_core_n = 1'b0;
+            else
+                rst_reg_n = 1'b0;
+            repeat (periods) @(negedge clk_reg);
+        end
         raised = $realtime;
         reg_req = 1'b1;
         reg_we = write;
@@ -3299,14 +3403,18 @@ module txb_tb #(
         reg_wdata = data;
         fork
             begin
-                #(assert_at);
-                if (reg_ack === 1'b1)
-                    acks_hit++;
-                if (core)
-                    rst_core_n = 1'b0;
-                else
-                    rst_reg_n = 1'b0;
-                #(RESET_NS);
+                if (assert_at < 0.0) begin
+                    #(RESET_NS + assert_at);
+                end else begin
+                    #(assert_at);
+                    if (reg_ack === 1'b1)
+                        acks_hit++;
+                    if (core)
+                        rst_core_n = 1'b0;
+                    else
+                        rst_reg_n = 1'b0;
+                    #(RESET_NS);
+                end
                 if (core)
                     rst_core_n = 1'b1;
                 else
@@ -3344,22 +3452,52 @@ module txb_tb #(
         @(negedge clk_reg);
     endtask
 
-    // one point of the core reset sweep; returns what the reset found
-    task automatic access_core_sweep(bit write, logic [7:0] address, logic [31:0] data, real reset_at, output int hit);
+    // one point of the core reset sweep
+    // A write caught by the reset is in effect after it only when the port started it after
+    // the reset (run_after), and a read then returns the value. Otherwise the reset undoes a
+    // write that the core performed, and an abandoned read returns zero.
+    localparam int RUN_AFTER_NEVER = 0;
+    localparam int RUN_AFTER_MAYBE = 1;
+    localparam int RUN_AFTER_ALWAYS = 2;
+
+    int caught_counts [6];
+    int ended_in_reset = 0;
+    int abandoned_in_flight = 0;
+
+    function automatic string reset_place(real reset_at);
+        if (reset_at < 0.0)
+            return $sformatf("%0.0f ns ahead of", -reset_at);
+        return $sformatf("%0.0f ns into", reset_at);
+    endfunction
+
+    task automatic access_core_sweep(bit write, logic [7:0] address, logic [31:0] data, real reset_at,
+                                     output int run_after);
         bit acked;
         real acked_after;
         logic [31:0] value;
         access_with_reset(1'b1, write, address, data, reset_at, acked, acked_after, value);
-        hit = reset_hit;
-        hit_counts[hit]++;
+        caught_counts[caught_class]++;
+        run_after = (access_ended == ENDED_NORMAL && access_follows_reset) ? RUN_AFTER_ALWAYS : RUN_AFTER_NEVER;
+        if (access_ended == ENDED_IN_RESET)
+            ended_in_reset++;
+        if (access_ended == ENDED_AFTER_RESET) begin
+            run_after = !allow_abandoned ? RUN_AFTER_ALWAYS : allow_after ? RUN_AFTER_MAYBE : RUN_AFTER_NEVER;
+            if (caught_class == CAUGHT_IN_FLIGHT)
+                abandoned_in_flight++;
+        end
         if (!acked)
-            fail($sformatf("no reg_ack for an access with a core reset %0.0f ns into it", reset_at));
-        else if (!write && hit == HIT_STARTED && value != 32'h0)
-            fail($sformatf("read abandoned by a core reset %0.0f ns into it returned %08h", reset_at, value));
-        else if (!write && hit == HIT_EITHER && value != 32'h0 && value != ID_VALUE)
-            fail($sformatf("ID reads %08h with a core reset %0.0f ns into the access", value, reset_at));
-        else if (!write && hit != HIT_STARTED && hit != HIT_EITHER && value != ID_VALUE)
-            fail($sformatf("ID reads %08h with a core reset %0.0f ns into the access", value, reset_at));
+            fail($sformatf("no reg_ack for an access with a core reset %s it", reset_place(reset_at)));
+        else if (!write && run_after == RUN_AFTER_NEVER && access_ended == ENDED_AFTER_RESET && value != 32'h0)
+            fail($sformatf("read abandoned by a core reset %s it returned %08h", reset_place(reset_at), value));
+        else if (!write && run_after == RUN_AFTER_MAYBE && value != 32'h0 && value != ID_VALUE)
+            fail($sformatf("ID reads %08h with a core reset %s the access, expected 0 or %08h", value,
+                           reset_place(reset_at), ID_VALUE));
+        else if (!write && access_ended != ENDED_AFTER_RESET && value != ID_VALUE)
+            fail($sformatf("ID reads %08h with a core reset %s the access, acknowledged at clk_reg edge %0d",
+                           value, reset_place(reset_at), ended_reset_edge));
+        else if (!write && run_after == RUN_AFTER_ALWAYS && value != ID_VALUE)
+            fail($sformatf("ID reads %08h after a core reset %s an access that the port had not started",
+                           value, reset_place(reset_at)));
     endtask
 
     task automatic test_access_reset();
@@ -3372,61 +3510,62 @@ module txb_tb #(
         note("resets at each point of a register access");
         start_up();
 
-        // core reset over a SCRATCH write: run after the reset if it had not started,
-        // else abandoned and never repeated
-        for (int step = 0; step < 26; step++) begin
-            int hit;
+        // Core reset over a SCRATCH write
+        for (int step = -8; step < 26; step++) begin
+            int run_after;
+            logic [31:0] data;
+            data = 32'hA5A5_0000 + step;
             reg_write(REG_SCRATCH, 32'h1111_0000 + step);
             reset_at = 5.0 + 20.0 * step;
-            access_core_sweep(1'b1, REG_SCRATCH, 32'hA5A5_0000 + step, reset_at, hit);
+            access_core_sweep(1'b1, REG_SCRATCH, data, reset_at, run_after);
             wait_ready();
             wait_core(40);
             reg_read(REG_SCRATCH, value);
-            if (!(value == 32'h0 && hit != HIT_BEFORE_START)
-                && !(value == 32'hA5A5_0000 + step && (hit == HIT_BEFORE_START || hit == HIT_EITHER)))
-                fail($sformatf("SCRATCH %08h after a core reset %0.0f ns into its write", value, reset_at));
+            if (!(value == 32'h0 && run_after != RUN_AFTER_ALWAYS) && !(value == data && run_after != RUN_AFTER_NEVER))
+                fail($sformatf("SCRATCH %08h after a core reset %s its write", value, reset_place(reset_at)));
         end
 
-        // review case f: a POWER_UP write in flight never powers the bank up after the
-        // reset. One that had not started runs after it, and is refused while the
-        // initialization runs.
-        for (int step = 0; step < 26; step++) begin
-            int hit;
+        // Core reset over a POWER_UP write (review case f)
+        // A POWER_UP write that the port starts after the reset is refused while the
+        // initialization runs, or powers the bank up after it.
+        for (int step = -8; step < 26; step++) begin
+            int run_after;
             int waited;
             logic [31:0] settled_status;
             settled_status = 32'h2101;
             reset_at = 5.0 + 20.0 * step;
-            access_core_sweep(1'b1, REG_CONTROL, 32'h1, reset_at, hit);
+            access_core_sweep(1'b1, REG_CONTROL, 32'h1, reset_at, run_after);
             wait_core(300);
             reg_read(REG_STATUS, status);
-            if (hit == HIT_BEFORE_START || hit == HIT_EITHER) begin
-                if (status[POWER_BUSY] || status[UPPER_ON]) begin
-                    wait_status(UPPER_ON, 1'b1, 3000, waited);
-                    free_expected += 256;
-                    power_down();
-                    settled_status = 32'h2105;
-                end else if (status[REFUSED]) begin
-                    clear_refused();
-                end else if (hit == HIT_BEFORE_START) begin
-                    fail($sformatf("POWER_UP write lost with a core reset %0.0f ns before it started", reset_at));
-                end
+            if (run_after != RUN_AFTER_NEVER && (status[POWER_BUSY] || status[UPPER_ON])) begin
+                wait_status(UPPER_ON, 1'b1, 3000, waited);
+                free_expected += 256;
+                power_down();
+                settled_status = 32'h2105;
+            end else if (run_after != RUN_AFTER_NEVER && status[REFUSED]) begin
+                clear_refused();
+            end else if (run_after == RUN_AFTER_ALWAYS) begin
+                fail($sformatf("POWER_UP write lost with a core reset %s it", reset_place(reset_at)));
             end else if (pwr_sw_en || (status & 32'h7FFF) != 32'h2101) begin
-                fail($sformatf("STATUS %08h, pwr_sw_en %0d after a core reset %0.0f ns into a POWER_UP write", status,
-                               pwr_sw_en, reset_at));
+                fail($sformatf("STATUS %08h, pwr_sw_en %0d after a core reset %s a POWER_UP write", status,
+                               pwr_sw_en, reset_place(reset_at)));
             end
             reg_expect(REG_STATUS, settled_status, 32'h7FFF);
         end
 
-        // ID read under a core reset
-        for (int step = 0; step < 26; step += 2) begin
-            int hit;
-            access_core_sweep(1'b0, REG_ID, 32'h0, 5.0 + 20.0 * step, hit);
+        // Core reset over an ID read
+        for (int step = -8; step < 26; step += 2) begin
+            int run_after;
+            access_core_sweep(1'b0, REG_ID, 32'h0, 5.0 + 20.0 * step, run_after);
         end
         wait_ready();
-        note($sformatf("core resets found %0d accesses not started, %0d starting, %0d started, %0d acknowledged",
-                       hit_counts[HIT_BEFORE_START], hit_counts[HIT_EITHER], hit_counts[HIT_STARTED],
-                       hit_counts[HIT_ACKNOWLEDGED]));
-        if (hit_counts[HIT_BEFORE_START] == 0 || hit_counts[HIT_STARTED] == 0 || hit_counts[HIT_ACKNOWLEDGED] == 0)
+        note($sformatf("core resets caught %0d accesses in flight, %0d starting, %0d waiting, %0d of either, %0d acknowledged",
+                       caught_counts[CAUGHT_IN_FLIGHT], caught_counts[CAUGHT_STARTING], caught_counts[CAUGHT_WAITING],
+                       caught_counts[CAUGHT_UNCERTAIN], caught_counts[CAUGHT_ACKNOWLEDGED]));
+        note($sformatf("%0d accesses acknowledged with their value in a core reset, %0d in flight abandoned",
+                       ended_in_reset, abandoned_in_flight));
+        if (caught_counts[CAUGHT_IN_FLIGHT] == 0 || caught_counts[CAUGHT_STARTING] == 0
+            || caught_counts[CAUGHT_WAITING] == 0 || caught_counts[CAUGHT_ACKNOWLEDGED] == 0 || ended_in_reset == 0 || abandoned_in_flight == 0)
             fail("the core reset sweeps missed a point of the access");
         acks_hit = 0;
 
