@@ -428,7 +428,9 @@
                            last_sdu_end[RELEASE_BAD_QUEUE]));
         check_ack_time("ack beside release", 2);
 
-        wait_core(20);
+        // Wait for the release, which goes on after the acknowledge's response at one block
+        // every four cycles or faster, before FREE_COUNT is read.
+        wait_core(4 * RELEASE_BLOCKS);
         check_free_count(256);
         check_counters();
     endtask
