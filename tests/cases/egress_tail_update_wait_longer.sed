@@ -1,5 +1,5 @@
-# Hold for one cycle a lookup of a queue whose last grant ended at the end of its tail block less
-# than 12 cycles before
+# Hold a lookup of a queue whose last grant ended at the end of its tail block until 12 cycles
+# after that end, as a lookup that waits for the grant's transmit update would be held
 /^    assign update_of_request = /i\
     logic [3:0] tail_end_age_q;\
     logic [7:0] tail_end_queue_q;\
@@ -22,4 +22,4 @@
         end
 s/&& !lookup1_valid_q && slots_free && !lookup_wait/&\
                           \&\& !(request_valid_q \&\& tail_end_age_q != 4'd0 \&\& tail_end_queue_q == request_queue_q\
-                               \&\& !tail_lookup_held_q)/
+                               )/
