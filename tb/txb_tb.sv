@@ -311,6 +311,16 @@ module txb_tb #(
     freed_t settling_blocks [$];
     longint last_free_response = -100;
 
+    // Blocks of a dropped SDU go back one at a time as the walker returns them, so FREE_COUNT
+    // counts them only from release_deadline on. The walker frees a block per next-pointer
+    // read, at most WALK_CYCLES_PER_BLOCK edges apart under full traffic, so a release of n
+    // blocks ends within WALK_OVERHEAD + 4n edges of its last beat or of the release ahead
+    // of it. Each acknowledge that runs while a release is out parks it, which adds that
+    // acknowledge's time from acceptance to response and RELEASE_PARK_EDGES to the bound.
+    localparam int RELEASE_PARK_EDGES = 2;
+    longint release_deadline = -100;
+    longint release_since = -1;
+
     // Upper blocks among free_expected, which a case tracks when it frees upper blocks
     // beside a drain. They serve beats up to drain_take_last, the edge that ends the
     // drain's first cycle, and are taken out after it.
@@ -399,6 +409,25 @@ module txb_tb #(
         return total;
     endfunction
 
+    // extend the release bound by a dropped SDU's blocks
+    function automatic void release_dropped(int blocks);
+        if (cycle > release_deadline) begin
+            release_since = cycle;
+            release_deadline = cycle;
+        end
+        release_deadline += WALK_OVERHEAD + WALK_CYCLES_PER_BLOCK * blocks;
+    endfunction
+
+    // extend the release bound by an acknowledge answered now
+    function automatic void park_release(longint accepted);
+        longint parked_from;
+        if (release_since < 0 || accepted > release_deadline)
+            return;
+        parked_from = (accepted > release_since) ? accepted : release_since;
+        if (cycle >= parked_from)
+            release_deadline += cycle - parked_from + RELEASE_PARK_EDGES;
+    endfunction
+
     // move freed blocks that have settled into the usable count
     function automatic void settle_free_blocks();
         bit drained;
@@ -452,6 +481,8 @@ module txb_tb #(
         free_expected = 256;
         free_lowest = 256;
         settling_blocks.delete();
+        release_deadline = -100;
+        release_since = -1;
         upper_free = 0;
         drain_take_last = -1;
         free_upper_next = 1'b0;
@@ -999,6 +1030,8 @@ module txb_tb #(
                 end
                 if (in_malformed || in_overflow) begin
                     free_expected += in_blocks;
+                    if (in_blocks > 0)
+                        release_dropped(in_blocks);
                     if (in_malformed) begin
                         if (drop_expected < 65535)
                             drop_expected++;
@@ -1126,6 +1159,8 @@ module txb_tb #(
                                        expected.bytes, expected.blocks, expected.error));
                     if (holds.size() > 0 && holds[$].response < 0)
                         holds[$].response = cycle;
+                    if (expected.op == OP_ACK)
+                        park_release(command_cycle);
                     if (expected.op == OP_ACK && expected.blocks > 0) begin
                         freed_t freed;
                         freed.usable = cycle + FREE_FETCH_EDGES;
@@ -2069,9 +2104,9 @@ module txb_tb #(
         dip_cycle = -1;
     endtask
 
-    // wait until the blocks of the last acknowledge can be allocated
+    // wait until the blocks of the last acknowledge and of every dropped SDU can be allocated
     task automatic wait_blocks_settled();
-        while (cycle < last_free_response + FREE_FETCH_EDGES)
+        while (cycle < last_free_response + FREE_FETCH_EDGES || cycle < release_deadline + FREE_FETCH_EDGES)
             @(negedge clk_core);
     endtask
 
