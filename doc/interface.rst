@@ -71,7 +71,7 @@ For SDUs whose length is a multiple of 64 bytes, ``s_axis_tready`` stays high an
 
 An SDU is malformed if it has a beat other than the last whose ``tkeep`` is not all ones, a last beat whose ``tkeep`` is not of the form above (a zero ``tkeep`` included), or a ``tdest`` that changes between beats. A malformed SDU is dropped: all its beats up to its ``tlast`` are accepted and discarded, the blocks that it took go back to the free list while the ingress goes on accepting beats, nothing is appended to a queue, and ``DROP_COUNT`` counts one. The beat on which ``tdest`` changes belongs to the dropped SDU.
 
-When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. An SDU that is both malformed and finds no block counts once: in ``OVERFLOW_COUNT`` when a beat up to and including the one that makes it malformed finds no block, otherwise in ``DROP_COUNT``. ``DROP_COUNT`` or ``OVERFLOW_COUNT`` counts at the edge after the one that accepts the dropped SDU's last beat. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed, whether by an acknowledge or by the return of a dropped SDU's blocks.
+When an SDU needs a new block and the free list holds none, the SDU is dropped in the same way and ``OVERFLOW_COUNT`` counts one. An SDU that is both malformed and finds no block counts once: in ``OVERFLOW_COUNT`` when a beat up to and including the one that makes it malformed finds no block, otherwise in ``DROP_COUNT``. ``DROP_COUNT`` or ``OVERFLOW_COUNT`` counts at the edge after the one that accepts the dropped SDU's last beat. The blocks of a dropped SDU return to the free list one at a time, and ``FREE_COUNT`` counts each from the cycle in which it is freed. The return of an SDU of n blocks ends at most 16 + 4n edges after its last beat, or after the end of the return ahead of it, and every acknowledge that runs meanwhile lengthens this by the edges from its accepting edge to its response plus 2. ``s_axis_tready`` can go low while a block is fetched, for at most 4 cycles in a row (a block fetch), but the ingress never waits for a block to be freed, whether by an acknowledge or by the return of a dropped SDU's blocks.
 
 Read request and egress
 -----------------------
