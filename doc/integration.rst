@@ -1,12 +1,33 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.2, the run of ``make signoff`` that its record names (*Release 2.2*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.3, the run of ``make signoff`` that its record names (*Release 2.3*, runs/signoff.csv), unless a figure names an earlier release.
+
+Release 2.3
+-----------
+
+Release 2.3 (commit ``RELEASE_COMMIT``) is release 2.2 with a mended egress, acknowledge, release walk, lookup slot and register port, taken through the whole flow. Release 2.2's egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind a stream of requests of its queue, so do not use release 2.2. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. RELEASE_VERDICT
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 2.2
+======================================================  ================================================================================
+``txb.gds`` and ``txb.lef`` (cells and obstructions)    outline, every pin and supply tap, its layer, place and order (``txb.pins``)
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         ``txb.upf``, the power sequences and their timing, the register map
+netlists ``txb.v`` and ``upper_bank.v``, parasitics     the partition's GDS, netlist and views
+======================================================  ================================================================================
+
+What changes at the interface (*Transmit buffer interface*):
+
+- ``ID`` reads 0x54584205, so that software can tell release 2.3 from release 2.2 (0x54584204).
+- An acknowledge waits only for the grants of its queue accepted before it, and answers within 16 + 4n edges of the later of its accepting edge and the last beat of those grants, whatever requests follow it. Its range is checked against the cursor that those earlier grants leave.
+- A dropped SDU never holds ``s_axis_tready`` low beyond one cycle at its boundary, and its blocks return to the free list beside acknowledges, at most 16 + 4n edges after its last beat when no acknowledge runs.
+- A core reset reaches the register port through a synchronizer. An access caught by it completes with its value or with ``reg_ack`` and ``reg_rdata`` of zero, and the port can still start or acknowledge an access up to the third ``clk_reg`` edge after ``rst_core_n`` falls (fourth in silicon).
+- The IR-drop figures and the currents below are taken over the workload's full-rate window, not over the whole run.
 
 Release 2.2
 -----------
 
-Release 2.2 (commit ``10a0e2a``) is release 2.1 with a new ``ID``, decap in every tile of both levels and the register access time stated in ``clk_reg`` edges, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and is the signed-off release (*Release 2.2* run record).
+Release 2.2 (commit ``10a0e2a``) is release 2.1 with a new ``ID``, decap in every tile of both levels and the register access time stated in ``clk_reg`` edges, taken through the whole flow. Its layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. It passed every sign-off check, release bar and project check at both levels and was the signed-off release before release 2.3 (*Release 2.2* run record).
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 2.1

@@ -1015,9 +1015,9 @@ stopped on the same assertion after 59,818,530 states (1,514 s): an SDU is
 linked after the old tail before the first pass, so the cursor has moved
 to it, and the walk still frees the old tail at which the continuing grants
 start. The void therefore comes with every last pass. The model of that rule,
-with three grants held and three threads on CPUs 3 to 5, found no error in
-the first 85,000,000 states (1,030 s) and was stopped unfinished, so the
-rule is not yet shown within the model's bounds.
+with three grants held, ``make model-three-grants`` with three threads on
+CPUs 3 to 5 shared with other runs, found no error in 91,327,376 states
+(271,477,649 rules fired, 1,667 s), the whole state space.
 
 **The mark after the free of the cursor's block sends data twice.** The
 specification marks every grant of the queue in flight as rewound one cycle
