@@ -2877,6 +2877,8 @@ module txb_tb #(
             enqueue_slot_switch(switch_idle);
         if (whole || test_name == "live_tail_switch")
             live_tail_switch(switch_idle);
+        if (whole || test_name == "handover_link_read")
+            handover_link_read(switch_idle);
         check_free_count(256);
 
         $display("FIGURE switch_idle_cycles %0d", switch_idle);
@@ -4464,7 +4466,8 @@ module txb_tb #(
         case (test_name)
             "workload": test_workload();
             "latency", "rotations", "rotation_commands", "short_grants", "zero_grant", "rotation_acknowledges",
-            "request_leads", "emptying_rotations", "moved_tail_switch", "enqueue_slot_switch", "live_tail_switch":
+            "request_leads", "emptying_rotations", "moved_tail_switch", "enqueue_slot_switch", "live_tail_switch",
+            "handover_link_read":
                 test_latency();
             "commands": begin
                 test_commands();

@@ -991,3 +991,53 @@
         $display("FIGURE emptying_switch_pairs %0d", empty_judged);
         $display("FIGURE emptying_switch_idle_cycles %0d", empty_idle);
     endtask
+
+    // Two-queue emptying rotations at the least lead, each from a reset. In these windows a grant
+    // links to a hand-over that took all of its queue's data, and the egress reads ahead the entry
+    // of the block linked after that tail in the cycle before the grant starts. The start must drop
+    // only a read of the old tail itself, and a dropped read-ahead costs an idle cycle at the next
+    // switch. The reset makes the free list hand out blocks in order, and the padding blocks move
+    // the tails through every place in a group of four block numbers.
+    localparam int LINK_READ_PADDING_QUEUE = 190;
+
+    task automatic handover_link_read(inout int worst);
+        int judged_before;
+        int idle_before;
+        int set;
+        judged_before = empty_judged;
+        idle_before = empty_idle;
+        empty_idle = 0;
+        note("hand-over link read: two-queue emptying rotations from a reset, 0 to 3 padding blocks");
+
+        for (int padding = 0; padding < 4; padding++) begin
+            int judged_start;
+            judged_start = empty_judged;
+            start_up();
+            if (padding > 0)
+                send_sdu(LINK_READ_PADDING_QUEUE, 64 * padding);
+
+            // Run the offsets in which the new SDU reaches its queue before the grant ahead ends
+            set = 0;
+            fill_empty_set(set, 2);
+            for (int offset = -REQUEST_LEAD - 9; offset <= 8 - REQUEST_LEAD - COMMIT_SEEN_EDGES + 1; offset++) begin
+                emptying_window(set, 2, REQUEST_LEAD, offset,
+                                (offset < 8 - REQUEST_LEAD - COMMIT_SEEN_EDGES + 1) ? 2 : 0, worst);
+                set = 1 - set;
+            end
+            note($sformatf("hand-over link read: %0d padding blocks, %0d pairs judged, worst %0d idle cycles so far",
+                           padding, empty_judged - judged_start, empty_idle));
+            if (empty_judged == judged_start)
+                fail($sformatf("bench: hand-over link read judged no pair with %0d padding blocks", padding));
+
+            // Release every block
+            for (int index = 0; index < 2 * EMPTY_SET_QUEUES; index++)
+                if (held_bytes(EMPTY_FIRST_QUEUE + index) > 0)
+                    command_done(OP_ACK, EMPTY_FIRST_QUEUE + index, held_bytes(EMPTY_FIRST_QUEUE + index));
+            empty_all_queues();
+            check_free_count(256);
+        end
+
+        $display("FIGURE handover_link_read_pairs %0d", empty_judged - judged_before);
+        $display("FIGURE handover_link_read_idle_cycles %0d", empty_idle);
+        empty_idle = larger(empty_idle, idle_before);
+    endtask
