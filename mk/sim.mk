@@ -25,7 +25,7 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
     overdue_rewind moved_tail_switch overtaken_link_read successor_match ack_beside_requests \
     ack_cursor_before_requests drop_beside_walk ack_beside_release enqueue_slot_switch live_tail_switch \
-    one_beat_random:11 one_beat_random:17 one_beat_random:20
+    handover_link_read one_beat_random:11 one_beat_random:17 one_beat_random:20
 UPPER_RUNS := workload data bist_port
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -70,8 +70,8 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-before-fix \
-    model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-fault-link-read \
+    sim-before-fix model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -322,6 +322,39 @@ BEFORE_FIX_RUNS ?= $(BEFORE_FIX)
 # gets each one that it lacks, behind rewind_mark, as an input that it leaves unused, so that the
 # current top connects.
 BEFORE_FIX_NEW_INPUTS := tail_mark tail_mark_block:[8:0] tail_mark_empty
+
+# A bad input for the handover_link_read run: the start of a grant with a moved tail drops the
+# read-ahead of the block two numbers from the old tail. The rotations must pass on the design and
+# idle on a copy with the fault.
+FAULT_LINK_READ := tests/cases/egress_discard_beside_old_tail.sed
+FAULT_LINK_READ_ARGS := +test=handover_link_read +period_ns=$(SIM_PERIOD_NS)
+FAULT_LINK_READ_MESSAGE := ERROR.*2-queue emptying rotation.*idle cycles after the last beat
+FAULT_LINK_READ_OUT := $(SIM_OUT)/fault_link_read
+
+sim-fault-link-read: $(SIM_OUT)/four_state/txb.f
+	@mkdir -p $(FAULT_LINK_READ_OUT)
+	@echo "Running handover_link_read on the design"
+	@log=$(FAULT_LINK_READ_OUT)/design.log; \
+	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_LINK_READ_ARGS) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "handover_link_read fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "handover_link_read passes on the design: $$(grep 'FIGURE handover_link_read_pairs' $$log)"
+	@sed -f $(FAULT_LINK_READ) rtl/egress.sv > $(FAULT_LINK_READ_OUT)/egress.sv
+	@if cmp -s rtl/egress.sv $(FAULT_LINK_READ_OUT)/egress.sv; then \
+	    echo "$(FAULT_LINK_READ) changes nothing in rtl/egress.sv"; exit 1; fi
+	@sed 's|^rtl/egress.sv$$|$(FAULT_LINK_READ_OUT)/egress.sv|' $< > $(FAULT_LINK_READ_OUT)/txb.f
+	@grep -q -x '$(FAULT_LINK_READ_OUT)/egress.sv' $(FAULT_LINK_READ_OUT)/txb.f || { \
+	    echo "the file list does not name rtl/egress.sv"; exit 1; }
+	@echo "Running handover_link_read on the copy of $(FAULT_LINK_READ), which must fail"
+	@log=$(FAULT_LINK_READ_OUT)/fault.log; \
+	$(call SIM_FOUR_STATE,$(FAULT_LINK_READ_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_LINK_READ_ARGS) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "handover_link_read passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q -E '$(FAULT_LINK_READ_MESSAGE)' $$log; then \
+	    echo "handover_link_read failed, but not with '$(FAULT_LINK_READ_MESSAGE)' ($$log)"; exit 1; \
+	fi; \
+	echo "handover_link_read fails as it must: $$(grep -m1 -E '$(FAULT_LINK_READ_MESSAGE)' $$log)"
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
