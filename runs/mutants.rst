@@ -284,3 +284,62 @@ Release 2.1 adds the enqueue links that the egress follows, and fixes the zero-b
            control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
 The draw over all modules differs from release 2.0's where the RTL changed. Survivor 22 is the former 23 (``!free_valid_q`` inverted in ``free_slot``), and the control survivors 93, 97, 100, 103 and 106 are the former 92, 96, 99, 102 and 105, each the same change, so the verdicts above stand for them. The former survivor 32 (the extra bank read of a grant that sends nothing) is not in this draw, and the mutants drawn on the new lines of the egress (for example 26, 28 and 31, on the linked tail) were all caught. Survivors 15 and 16 are left to the BIST pin monitor as before. The release run's own figures are in *Release 2.1*.
+
+Draw on release 2.3's RTL
+-------------------------
+
+The draw on release 2.3's RTL was run on the integration build of commit ``649ddb4``, whose RTL and bench equal those of commit ``6f90ab9``. Its list gives 26 of 30 caught over all modules (86.7%, 1 other proved equivalent, 1 set aside) and 16 of 20 in control logic (80%). These figures were read from the draw's list, and the draw was not run again for this section. The survivors over all modules are 15 and 16, the BIST pin mutants above, and 23 and 30. Mutant 23 is the change that release 2.1's draw left as 22. Mutant 30 is new. The control survivors 95, 99, 102 and 107 were not examined.
+
+Mutant 23 turns ``free_slot = !free_valid_q || free_ready`` in the queue manager into ``free_valid_q || free_ready``. The two differ only while ``free_ready`` is low, which the free list holds while it initializes, after a core reset and at the end of BIST. The walk reads ``free_slot`` only in its use state. It leaves its idle state for an acknowledge from the command port, a release from the ingress or a parked release, and the ports open only after both initializations have ended. A core reset leaves the walk idle with no release parked. BIST starts the initialization only after 8 quiet cycles with the ports closed, which need the walk idle, no release parked or pending in the ingress and no free commit, and the ports stay closed until the initialization ends. In every cycle of an initialization the walk is therefore idle and no free is pending, and no input at the ports can make the mutant differ from the design in functional mode. The mutant is equivalent in function. A scan load can place the flip-flops in any state, which the scan test covers and the bench does not.
+
+A monitor was run beside all 43 bench runs in the four-state simulator to support the argument. It counted the cycles in which the free list initializes (23,711 in ``access_reset``, 11,112 in ``bist``, 278 in a run with one reset) and found none with the walk out of its idle state or a free pending. The mutant, applied by hand, passed all 43 runs. The monitor reaches inside the design, so it is not part of the bench.
+
+Mutant 30 inverts bit 1 of ``read1_block_q`` where the egress marks a next-pointer read as discarded at the start of a grant whose tail has moved (``read2_discard_q``). The design drops only a read of the old tail in flight. The mutant keeps that read and drops instead a read in flight of the block two numbers from the old tail. Keeping the old tail's read changes no data, because an enqueue link that overtakes a read in flight is written into the entry that the read returns. In the ``commands`` and ``tail_continuation`` runs, where the design drops such a read 10 times, the mutant sends the same beats and responses, some of them sooner because the grant need not read the entry again. Dropping the other read can be seen at the ports. When a grant links to a hand-over that took all of its queue's data, the egress reads ahead the entry of the block linked after that tail, and that read is in flight on the edge at which the grant starts. If the linked block is two numbers from the old tail, the mutant drops the read, the grant reads the entry again, and the next queue switch idles one cycle where the interface promises none.
+
+The ``emptying_rotations`` run of ``make sim`` meets this right after its reset, while the free list hands out blocks in order, and it fails on the mutant with 14 errors. The sign-off bench runs the same windows inside the ``latency`` run, after many other cases, when the free list hands out blocks in another order, and the mutant passed there. The new run ``handover_link_read`` is also part of the ``latency`` run. It resets the design and runs the two-queue emptying rotations at lead 9 over the arrival offsets -18 to -8, once as they are and then behind 1, 2 and 3 padding blocks, so that the old tails take every place in a group of four block numbers. Each of the four rounds catches the mutant on its own. The figures below come from the four-state simulator with the mutant applied by hand, on the bench of commit ``6f90ab9`` before and of this commit after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Mutant 30, before
+     - Mutant 30, after
+   * - ``latency``
+     - passes, 111,831 cycles before and 115,197 after
+     - passes
+     - fails, 56 errors
+   * - ``handover_link_read``
+     - passes, 104 pairs judged, 0 idle cycles
+     - (no such run)
+     - fails, 23 switches idle 1 cycle (5 or 6 in each round)
+   * - ``emptying_rotations``
+     - passes
+     - fails, 14 errors
+     - fails, 14 errors
+
+``make sim-fault-link-read`` plants the same change and must see ``handover_link_read`` pass on the design and fail on the copy. It runs in the release checks. It was also seen to fail when its change matches nothing in the egress and when it runs a case that does not reach the hazard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Verdict
+   * - 15, 16
+     - all
+     - As for release 2.0. Left to the BIST pin monitor.
+   * - 23
+     - all
+     - Equivalent in function. No walk step and no free is pending while the free list initializes.
+   * - 30
+     - all
+     - Caught by ``handover_link_read`` in the ``latency`` run.
+   * - 95, 99, 102, 107
+     - control
+     - Not examined.
+
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draw was not run again with the new case, so its figure of 26 of 30 is not renewed. With mutant 30 caught it would be 27 of 30 (90%). The bench runs were made in the four-state simulator alone. ``make sim`` and ``make model-check``, which need the Verilator build, were not run, so the transcript model has not read the transcripts of ``handover_link_read``.
