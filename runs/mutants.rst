@@ -342,4 +342,4 @@ The ``emptying_rotations`` run of ``make sim`` meets this right after its reset,
 Not checked in this run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off draw was not run again with the new case, so its figure of 26 of 30 is not renewed. With mutant 30 caught it would be 27 of 30 (90%). The bench runs were made in the four-state simulator alone. ``make sim`` and ``make model-check``, which need the Verilator build, were not run, so the transcript model has not read the transcripts of ``handover_link_read``.
+The sign-off draw was not run again with the new case, so its figure of 26 of 30 is not renewed. With mutant 30 caught it would be 27 of 30 (90%). The bench runs were made in the four-state simulator alone. ``make sim`` and ``make model-check``, which need the Verilator build, were not run. The transcript model was given the four-state transcripts of ``handover_link_read`` and ``latency`` by hand, and agreed with both (1,960 and 46,892 beats).
