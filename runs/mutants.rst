@@ -318,7 +318,7 @@ The ``emptying_rotations`` run of ``make sim`` meets this right after its reset,
      - fails, 14 errors
      - fails, 14 errors
 
-``make sim-fault-link-read`` plants the same change and must see ``handover_link_read`` pass on the design and fail on the copy. It runs in the release checks. It was also seen to fail when its change matches nothing in the egress and when it runs a case that does not reach the hazard.
+You can plant the same change with ``make sim-fault-link-read``, which must see ``handover_link_read`` pass on the design and fail on the copy. It runs in the release checks. It was also seen to fail when its change matches nothing in the egress and when it runs a case that does not reach the hazard.
 
 .. list-table::
    :header-rows: 1
