@@ -66,7 +66,7 @@ your CPUs with ``taskset``, for example::
    * - ``qm_pipeline.m``
      - 21,219,240
      - 58,594,915
-     - 642 s on one CPU
+     - 256 s
      - not measured
      - no error
    * - ``free_list.m``
@@ -76,7 +76,7 @@ your CPUs with ``taskset``, for example::
      - 122 s
      - no error
 
-The one-thread column is from one run of ``taskset -c 14 prlimit
+The three-thread times are from ``taskset -c 3-5 make model MODEL_THREADS=3`` on the model of release 2.3 (commit ``649ddb4``), beside other runs on the machine, with no error in any model. The one-thread column is from one run of ``taskset -c 14 prlimit
 --as=12000000000 make model MODEL_THREADS=1 MODEL_SECONDS=3600`` at commit
 ``0ba0275``, which took 23 min 32 s with generation and compilation. The
 limit was raised for it, because on one thread the pipeline model needs more
