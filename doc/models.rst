@@ -60,7 +60,7 @@ your CPUs with ``taskset``, for example::
    * - ``queue_ops.m``
      - 10,031,902
      - 43,598,375
-     - 164 s
+     - 182 s
      - 514 s
      - no error
    * - ``qm_pipeline.m``
@@ -72,7 +72,7 @@ your CPUs with ``taskset``, for example::
    * - ``free_list.m``
      - 2,889,600
      - 9,268,056
-     - 41 s
+     - 52 s
      - 122 s
      - no error
 
