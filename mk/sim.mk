@@ -25,6 +25,7 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
     overdue_rewind moved_tail_switch overtaken_link_read successor_match ack_beside_requests \
     ack_cursor_before_requests drop_beside_walk ack_beside_release enqueue_slot_switch live_tail_switch \
+    tail_mark_continuation \
     one_beat_random:11 one_beat_random:17 one_beat_random:20
 UPPER_RUNS := workload data bist_port
 

@@ -4445,10 +4445,12 @@ module txb_tb #(
                 drop_beside_walk();
                 ack_beside_release();
                 successor_match();
+                tail_mark_continuation();
             end
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
             "zero_grant_link", "overdue_rewind", "overtaken_link_read", "ack_beside_requests",
-            "ack_cursor_before_requests", "drop_beside_walk", "ack_beside_release", "successor_match": begin
+            "ack_cursor_before_requests", "drop_beside_walk", "ack_beside_release", "successor_match",
+            "tail_mark_continuation": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4472,6 +4474,8 @@ module txb_tb #(
                     drop_beside_walk();
                 else if (test_name == "ack_beside_release")
                     ack_beside_release();
+                else if (test_name == "tail_mark_continuation")
+                    tail_mark_continuation();
                 else
                     successor_match();
             end

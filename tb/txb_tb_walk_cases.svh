@@ -434,3 +434,158 @@
         check_free_count(256);
         check_counters();
     endtask
+
+    // ---------------------------------------------------------------
+    // continuing grants in flight at an acknowledge's last pass
+    // ---------------------------------------------------------------
+
+    localparam int MARK_QUEUE = 120;
+    localparam int MARK_LONG = 121;
+    localparam int MARK_OTHER = 122;
+    localparam int MARK_SENT = 123;
+    localparam int MARK_FILLER = 124;
+    localparam int MARK_FILLER_BLOCKS = 173;
+    localparam int MARK_TRAIN = 18;
+    localparam int MARK_PACE = 8;
+    localparam int MARK_CONTINUING = 3;
+    localparam int MARK_BUDGET = 100;
+
+    int mark_watch = -1;
+    int mark_open = 0;
+    int mark_block = -1;
+    bit mark_seen = 1'b0;
+    int mark_in_flight = 0;
+    int mark_voided = 0;
+    int mark_voided_empty = 0;
+    int mark_links = 0;
+    int mark_rounds = 0;
+    int mark_reached = 0;
+
+    // Count at each last pass of the watched queue the grants of it still open, and the voids
+    // that the egress applies. The voids are read for the figures alone, so a copy without the
+    // tail mark still fails on its data rather than on the count.
+    always @(posedge clk_core) begin
+        if (rst_core_n && mark_watch >= 0) begin
+            if (rd_req_valid && rd_req_ready && rd_req_queue == 8'(mark_watch))
+                mark_open++;
+            if (m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tdest == 8'(mark_watch))
+                mark_open--;
+            if (dut.tail_mark === 1'b1 && dut.command_queue == 8'(mark_watch)) begin
+                int voids;
+                voids = (dut.u_egress.issue_void && dut.u_egress.request_valid_q)
+                        + (dut.u_egress.lookup1_void && dut.u_egress.lookup1_valid_q)
+                        + (dut.u_egress.result_void && dut.u_egress.lookup2_valid_q)
+                        + (dut.u_egress.pending_void && dut.u_egress.pending_valid_q)
+                        + (dut.u_egress.queued_void && dut.u_egress.queued_valid_q);
+                mark_seen = 1'b1;
+                mark_block = int'(dut.tail_mark_block);
+                mark_in_flight += mark_open;
+                mark_voided += voids;
+                if (dut.tail_mark_empty === 1'b1)
+                    mark_voided_empty += voids;
+            end
+            if (mark_seen && mark_open > 0 && dut.enqueue_link_valid === 1'b1
+                && int'(dut.enqueue_link_block) == mark_block)
+                mark_links++;
+        end
+    end
+
+    // G1 sends all of the queue up to the end of its tail T, and the long grant goes behind it.
+    // The acknowledge of G1's bytes is accepted ack_edge edges after G1, and three requests of
+    // the queue follow lead edges after the acknowledge, so that they continue G1 and wait
+    // behind the long grant while the walk frees T. A train of one-block SDUs of the queue and
+    // of another queue starts arrival edges after the acknowledge. The filler leaves so few
+    // blocks free that T and the sent queue's blocks come back to the train while the
+    // continuing grants still wait, and the train links a new SDU after T.
+    task automatic mark_round(int ack_edge, int lead, int arrival, int first_queue);
+        int links_before;
+        int in_flight_before;
+        links_before = mark_links;
+        in_flight_before = mark_in_flight;
+
+        send_sdu(MARK_SENT, 256);
+        wait_core(12);
+        request(MARK_SENT, 256);
+        wait_grants();
+        send_sdu(MARK_QUEUE, 64);
+        send_sdu(MARK_QUEUE, 64);
+        send_sdu(MARK_QUEUE, 40);
+        for (int i = 0; i < 4; i++)
+            send_sdu(MARK_LONG, 1024);
+        wait_core(12);
+
+        mark_watch = MARK_QUEUE;
+        mark_open = 0;
+        mark_seen = 1'b0;
+        mark_block = -1;
+        fork
+            begin
+                request(MARK_QUEUE, 168);
+                request(MARK_LONG, 4096);
+            end
+            begin
+                wait_core(ack_edge);
+                command(OP_ACK, MARK_QUEUE, 168);
+                command(OP_ACK, MARK_SENT, 256);
+            end
+            begin
+                wait_core(ack_edge + lead);
+                for (int i = 0; i < MARK_CONTINUING; i++)
+                    request(MARK_QUEUE, MARK_BUDGET);
+            end
+            begin
+                wait_core(ack_edge + arrival);
+                for (int i = 0; i < MARK_TRAIN; i++) begin
+                    send_sdu(((i + first_queue) % 2 == 0) ? MARK_QUEUE : MARK_OTHER, 16 + 8 * (i % 7));
+                    wait_core(MARK_PACE);
+                end
+            end
+        join
+        wait_response();
+        wait_grants();
+        mark_watch = -1;
+        mark_rounds++;
+        if (!mark_seen)
+            fail($sformatf("bench: no last pass of queue %0d seen (ack at %0d, lead %0d, arrival %0d)", MARK_QUEUE,
+                           ack_edge, lead, arrival));
+        if (mark_in_flight > in_flight_before && mark_links > links_before)
+            mark_reached++;
+
+        empty_queue(MARK_QUEUE);
+        empty_queue(MARK_OTHER);
+        empty_queue(MARK_LONG);
+    endtask
+
+    // Sweep the acknowledge edge, the lead of the continuing requests and the train's arrival
+    // over the acknowledge's wait, walk and last pass
+    task automatic tail_mark_continuation();
+        int ack_edges [3] = '{1, 4, 9};
+        int leads [3] = '{1, 3, 6};
+        int arrivals [5] = '{0, 16, 32, 48, 64};
+        note("tail mark continuation: continuing grants in flight while an acknowledge frees their tail");
+        mark_in_flight = 0;
+        mark_voided = 0;
+        mark_voided_empty = 0;
+        mark_links = 0;
+        mark_rounds = 0;
+        mark_reached = 0;
+        for (int i = 0; i < MARK_FILLER_BLOCKS / 16; i++)
+            send_sdu(MARK_FILLER, 1024);
+        for (int i = 0; i < MARK_FILLER_BLOCKS % 16; i++)
+            send_sdu(MARK_FILLER, 64);
+        foreach (ack_edges[a])
+            foreach (leads[l])
+                foreach (arrivals[s])
+                    mark_round(ack_edges[a], leads[l], arrivals[s], (a + l + s) % 2);
+        note($sformatf("tail mark continuation: %0d rounds, %0d grants open at the last passes, %0d voided (%0d with the queue left empty), %0d links after the freed tail while they waited, %0d rounds with both",
+                       mark_rounds, mark_in_flight, mark_voided, mark_voided_empty, mark_links, mark_reached));
+        $display("FIGURE tail_mark_rounds %0d", mark_rounds);
+        $display("FIGURE tail_mark_open_at_last_pass %0d", mark_in_flight);
+        $display("FIGURE tail_mark_voided %0d", mark_voided);
+        $display("FIGURE tail_mark_freed_tail_links %0d", mark_links);
+        if (mark_reached == 0)
+            fail("bench: no round had grants open at the last pass and a link after the freed tail");
+        empty_all_queues();
+        check_free_count(256);
+        check_counters();
+    endtask
