@@ -41,7 +41,7 @@ signoff:
 # filled layouts of both levels
 checks-release:
 	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault \
-	    sim-sync-late sim-sync-late-fault sim-reg-ack-fault sim-fault-capture sim-fault-tail-lookup sim-before-fix \
+	    sim-sync-late sim-sync-late-fault sim-reg-ack-fault sim-fault-capture sim-fault-tail-lookup sim-fault-tail-mark sim-before-fix \
 	    sim-fault-reset-port \
 	    check-decap check-decap-fault droop check-floorplan-final check-floorplan-final-fail \
 	    check-decap-abutment check-decap-abutment-fault check-reset-domains check-reset-domains-fault \

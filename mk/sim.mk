@@ -71,8 +71,8 @@ define run_bench
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-before-fix \
-    model-check test
+.PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-fault-tail-mark \
+    sim-before-fix model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
 	$(call run_bench,txb,$(TXB_RUNS),$(SIM_OUT)/txb/obj/Vtxb_tb)
@@ -159,6 +159,39 @@ sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
 	    echo "emptying_rotations failed, but not with '$(FAULT_TAIL_MESSAGE)' ($$log)"; exit 1; \
 	fi; \
 	echo "emptying_rotations fails as it must: $$(grep -m1 -E '$(FAULT_TAIL_MESSAGE)' $$log)"
+
+# A bad input for the tail_mark_continuation run: the egress with the tail mark's voids held low,
+# so that a continuing grant whose tail an acknowledge freed follows a later link of that block.
+# The run must pass on the design and fail on the copy with a wrong byte or grant size of its queue.
+FAULT_MARK := tests/cases/egress_tail_mark_ignored.sed
+FAULT_MARK_ARGS := +test=tail_mark_continuation +period_ns=$(SIM_PERIOD_NS)
+FAULT_MARK_MESSAGE := ERROR.*(beat data .* wrong .* grant of queue 120$$|grant of queue 120 carried [0-9]+ bytes)
+FAULT_MARK_OUT := $(SIM_OUT)/fault_tail_mark
+
+sim-fault-tail-mark: $(SIM_OUT)/four_state/txb.f
+	@mkdir -p $(FAULT_MARK_OUT)
+	@echo "Running tail_mark_continuation on the design"
+	@log=$(FAULT_MARK_OUT)/design.log; \
+	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_MARK_ARGS) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "tail_mark_continuation fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "tail_mark_continuation passes on the design: $$(grep -h 'FIGURE tail_mark' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"
+	@sed -f $(FAULT_MARK) rtl/egress.sv > $(FAULT_MARK_OUT)/egress.sv
+	@if cmp -s rtl/egress.sv $(FAULT_MARK_OUT)/egress.sv; then \
+	    echo "$(FAULT_MARK) changes nothing in rtl/egress.sv"; exit 1; fi
+	@sed 's|^rtl/egress.sv$$|$(FAULT_MARK_OUT)/egress.sv|' $< > $(FAULT_MARK_OUT)/txb.f
+	@grep -q -x '$(FAULT_MARK_OUT)/egress.sv' $(FAULT_MARK_OUT)/txb.f || { \
+	    echo "the file list does not name rtl/egress.sv"; exit 1; }
+	@echo "Running it on the copy of $(FAULT_MARK), which must fail"
+	@log=$(FAULT_MARK_OUT)/fault.log; \
+	$(call SIM_FOUR_STATE,$(FAULT_MARK_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_MARK_ARGS) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "tail_mark_continuation passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q -E '$(FAULT_MARK_MESSAGE)' $$log; then \
+	    echo "tail_mark_continuation failed, but not with a wrong byte or grant size of queue 120 ($$log)"; exit 1; \
+	fi; \
+	echo "tail_mark_continuation fails as it must, $$(grep -c -E '$(FAULT_MARK_MESSAGE)' $$log) times: $$(grep -m1 -E '$(FAULT_MARK_MESSAGE)' $$log)"
 
 # Bad inputs for the register port's rule on a core reset: the access_reset run must pass on
 # the design and fail on each copy of rtl/register_port.sv below with its own message. The
