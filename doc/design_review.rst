@@ -356,7 +356,7 @@ Testbench runs are named by their ``+test`` name.
      - Queue 5 holds one SDU, its grant G1 sends it to the end of its tail T, an acknowledge deletes it, and a later grant that continues G1 starts after T once an SDU has been queued in another block, reading T's stale entry and sending a foreign block.
      - serious
      - Every last pass turns every grant of its queue in flight that continues another and whose own table tail is the last freed block, and when the queue is left empty every continuing lookup as well, into a grant of zero bytes that no lookup continues (the tail mark, *Transmit buffer specification*, Lookup forwarding). No grant then compares with, follows or reads the freed tail, whose number can return as a new tail or in another queue. An acknowledge waits for no later grant, because a wait for continuing grants let a stream of requests hold the command port without end. A mark of every grant in flight when the walk freed the cursor's block was wrong (row M6).
-     - ``emptied_continuation`` and ``tail_mark_continuation`` in ``commands``, pipeline model (the void removed fails). ``tail_mark_continuation`` sweeps the acknowledge edge, the lead of the continuing requests and the arrival of new SDUs over 45 rounds, with 120 grants of the queue open at the last passes, 87 of them voided (69 with the queue left empty) and 40 links written after the freed tail while they waited (``make sim-four-state`` and ``make sim-fault-tail-mark`` on this release). With the voids held low it fails with another queue's data in a grant (``make sim-fault-tail-mark``).
+     - ``emptied_continuation`` and ``tail_mark_continuation`` in ``commands``, pipeline model (the void removed fails). ``tail_mark_continuation`` sweeps the acknowledge edge, the lead of the continuing requests and the arrival of new SDUs over 70 rounds, with 153 grants of the queue open at the last passes, 119 of them voided (101 with the queue left empty, 24 at the request, one in each lookup stage, 58 pending and 35 queued) and 65 links written after the freed tail while they waited (``make sim-four-state`` and ``make sim-fault-tail-mark`` on this release). With the voids held low it fails with another queue's data in a grant (``make sim-fault-tail-mark``).
    * - H9
      - Full-rate ingress and back-to-back one-beat grants fill every table slot with enqueues, lookups and transmit updates, so a command pass never gets a slot.
      - serious

@@ -4412,7 +4412,7 @@ module txb_tb #(
     // main
     // ---------------------------------------------------------------
 
-    real watchdog_ns = 3.0e6;
+    real watchdog_ns = 4.0e6;
 
     initial begin
         #(watchdog_ns);

@@ -449,6 +449,8 @@
     localparam int MARK_PACE = 8;
     localparam int MARK_CONTINUING = 3;
     localparam int MARK_BUDGET = 100;
+    localparam int MARK_LATE_FIRST = 20;
+    localparam int MARK_LATE_LAST = 44;
 
     int mark_watch = -1;
     int mark_open = 0;
@@ -457,6 +459,7 @@
     int mark_in_flight = 0;
     int mark_voided = 0;
     int mark_voided_empty = 0;
+    int mark_stage_voids [5];
     int mark_links = 0;
     int mark_rounds = 0;
     int mark_reached = 0;
@@ -472,11 +475,17 @@
                 mark_open--;
             if (dut.tail_mark === 1'b1 && dut.command_queue == 8'(mark_watch)) begin
                 int voids;
-                voids = (dut.u_egress.issue_void && dut.u_egress.request_valid_q)
-                        + (dut.u_egress.lookup1_void && dut.u_egress.lookup1_valid_q)
-                        + (dut.u_egress.result_void && dut.u_egress.lookup2_valid_q)
-                        + (dut.u_egress.pending_void && dut.u_egress.pending_valid_q)
-                        + (dut.u_egress.queued_void && dut.u_egress.queued_valid_q);
+                bit stage_void [5];
+                stage_void[0] = dut.u_egress.issue_void && dut.u_egress.request_valid_q;
+                stage_void[1] = dut.u_egress.lookup1_void && dut.u_egress.lookup1_valid_q;
+                stage_void[2] = dut.u_egress.result_void && dut.u_egress.lookup2_valid_q;
+                stage_void[3] = dut.u_egress.pending_void && dut.u_egress.pending_valid_q;
+                stage_void[4] = dut.u_egress.queued_void && dut.u_egress.queued_valid_q;
+                voids = 0;
+                foreach (stage_void[stage]) begin
+                    voids += stage_void[stage];
+                    mark_stage_voids[stage] += stage_void[stage];
+                end
                 mark_seen = 1'b1;
                 mark_block = int'(dut.tail_mark_block);
                 mark_in_flight += mark_open;
@@ -497,7 +506,8 @@
     // of another queue starts arrival edges after the acknowledge. The filler leaves so few
     // blocks free that T and the sent queue's blocks come back to the train while the
     // continuing grants still wait, and the train links a new SDU after T.
-    task automatic mark_round(int ack_edge, int lead, int arrival, int first_queue);
+    task automatic mark_round(int ack_edge, int lead, int arrival, int first_queue, int continuing = MARK_CONTINUING,
+                              int late = -1);
         int links_before;
         int in_flight_before;
         links_before = mark_links;
@@ -530,8 +540,12 @@
             end
             begin
                 wait_core(ack_edge + lead);
-                for (int i = 0; i < MARK_CONTINUING; i++)
+                for (int i = 0; i < continuing; i++)
                     request(MARK_QUEUE, MARK_BUDGET);
+                if (late >= 0) begin
+                    wait_core(late - lead - continuing);
+                    request(MARK_QUEUE, MARK_BUDGET);
+                end
             end
             begin
                 wait_core(ack_edge + arrival);
@@ -569,6 +583,8 @@
         mark_links = 0;
         mark_rounds = 0;
         mark_reached = 0;
+        foreach (mark_stage_voids[stage])
+            mark_stage_voids[stage] = 0;
         for (int i = 0; i < MARK_FILLER_BLOCKS / 16; i++)
             send_sdu(MARK_FILLER, 1024);
         for (int i = 0; i < MARK_FILLER_BLOCKS % 16; i++)
@@ -577,12 +593,20 @@
             foreach (leads[l])
                 foreach (arrivals[s])
                     mark_round(ack_edges[a], leads[l], arrivals[s], (a + l + s) % 2);
+
+        // One waiting grant and one request near the last pass, so that the pass finds a lookup
+        // on its way to the free queued place
+        for (int late = MARK_LATE_FIRST; late <= MARK_LATE_LAST; late++)
+            mark_round(4, 1, 64, late % 2, 1, late);
         note($sformatf("tail mark continuation: %0d rounds, %0d grants open at the last passes, %0d voided (%0d with the queue left empty), %0d links after the freed tail while they waited, %0d rounds with both",
                        mark_rounds, mark_in_flight, mark_voided, mark_voided_empty, mark_links, mark_reached));
         $display("FIGURE tail_mark_rounds %0d", mark_rounds);
         $display("FIGURE tail_mark_open_at_last_pass %0d", mark_in_flight);
         $display("FIGURE tail_mark_voided %0d", mark_voided);
         $display("FIGURE tail_mark_freed_tail_links %0d", mark_links);
+        note($sformatf("tail mark continuation: voided at the request %0d, lookup %0d, result %0d, pending %0d, queued %0d",
+                       mark_stage_voids[0], mark_stage_voids[1], mark_stage_voids[2], mark_stage_voids[3],
+                       mark_stage_voids[4]));
         if (mark_reached == 0)
             fail("bench: no round had grants open at the last pass and a link after the freed tail");
         empty_all_queues();
