@@ -20,7 +20,7 @@ CHECK_SRAM_MODELS := $(filter-out tb/%,$(SIM_MODELS))
 # that its run must fail with
 FAULT_reset := tests/cases/reset_x_reg_ack_unreset.sed
 FAULT_MESSAGE_reset := reg_ack unknown
-FAULT_scan := tests/cases/scan_gates_without_test_enable.sed
+FAULT_scan := tests/cases/scan_gates_held_closed.sed
 FAULT_MESSAGE_scan := ERROR: chain [0-9]+ shift
 FAULT_power := tests/cases/power_open_clamp.sed
 FAULT_MESSAGE_power := unknown on clamp u_bank_isolation.g_read_data\[5\]
