@@ -204,13 +204,13 @@ The block is filled and density-clean on its own. Each level carries its fill in
 =========  ==================  ==================  ====================  ===================
 Layer      Rule, global        ``txb`` before      ``txb`` after         worst window after
 =========  ==================  ==================  ====================  ===================
-Activ      35 to 55%           37.97%              39.81%                38.96% (25 to 65%)
-GatPoly    at least 15%        25.25%              25.25%, no fill       no window rule
-Metal1     35 to 60%           37.21%              39.07%                36.77% (25 to 75%)
-Metal2     35 to 60%           21.39%              37.73%                26.46%
-Metal3     35 to 60%           25.38%              38.60%                28.56%
-Metal4     35 to 60%           24.07%              39.33%                31.00%
-Metal5     35 to 60%           16.68%              39.74%                34.31%
+Activ      35 to 55%           37.95%              39.79%                38.96% (25 to 65%)
+GatPoly    at least 15%        25.17%              25.17%, no fill       no window rule
+Metal1     35 to 60%           37.20%              39.07%                36.81% (25 to 75%)
+Metal2     35 to 60%           21.48%              37.57%                26.14%
+Metal3     35 to 60%           25.42%              38.44%                28.39%
+Metal4     35 to 60%           24.20%              39.12%                30.53%
+Metal5     35 to 60%           16.67%              39.71%                34.17%
 TopMetal1  25 to 70%           49.28%              49.28%                no window rule
 TopMetal2  25 to 70%           57.98%              57.98%                no window rule
 =========  ==================  ==================  ====================  ===================
@@ -233,7 +233,7 @@ Port            Edge   Description
 
 Each reset is released inside the block two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets each domain see the other's reset through its synchronizer. You can assert the two resets together or in any order. The resets need no timing from your chip, because the constraints bound each one to a core period into its synchronizer and check no removal at the port. Hold ``rst_core_n`` low while VDD comes up, because ``pwr_sw_en`` is defined low only from the core reset on. After a core reset the block initializes for at most 270 cycles with its ready outputs low. The sign-off bench measured 260 cycles (runs/signoff.csv).
 
-Inside the block, ``clk_core`` reaches the registers of both levels 2.391 to 2.628 ns after its pin at the slow corner, 1.536 to 1.681 ns at typical and 1.057 to 1.132 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
+Inside the block, ``clk_core`` reaches the registers of both levels 2.527 to 2.746 ns after its pin at the slow corner, 1.611 to 1.738 ns at typical and 1.088 to 1.177 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
 
 Port budgets
 ------------
@@ -340,12 +340,12 @@ The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times t
    ======  =======  ==============  ===================  =================  ========================
    Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
    ======  =======  ==============  ===================  =================  ========================
-   VDD     0.550                    0.550                0.69               1.31 (15.8 mV)
-   VDD_SW  0.075    0.221           0.296                0.37               1.63 (19.6 mV)
-   VSS     0.834    0.208           1.042                1.30               0.70 (8.4 mV)
+   VDD     0.944                    0.944                1.18               0.82 (9.8 mV)
+   VDD_SW  0.075    0.222           0.297                0.37               1.63 (19.6 mV)
+   VSS     0.956    0.210           1.166                1.46               0.54 (6.5 mV)
    ======  =======  ==============  ===================  =================  ========================
 
-The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. The workload draws about 72 mA from VDD, 78 mA from VDD_SW and 150 mA into VSS at typical. These currents are derived from the sign-off power of 180.2 mW for the whole block and 93.5 mW for the partition (runs/signoff.csv).
+The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. Over its full-rate window the workload draws about 116 mA from VDD, 78 mA from VDD_SW and 194 mA into VSS at typical. These currents are derived from the sign-off power of 233.2 mW for the whole block and 94.2 mW for the partition (runs/signoff.csv). Sign-off charges every SRAM access twice (*Transmit buffer specification*, Power), so about 45.5 mW of the top's figure and 44.7 mW of the partition's are margin, about 38 mA on VDD and 37 mA on VDD_SW.
 
 Scan
 ----

@@ -606,6 +606,8 @@ The static IR-drop limit is 2% per rail at 1.25 times the heaviest workload for 
 
 The shares hold for VSS as for each supply, since the ground carries the return current of both rails. The ``txb`` limit binds VDD alone as well, which leaves 0.6% of VDD's share unused. The ``txb`` analysis counts the ``upper_bank`` power at its workload on VDD_SW. A full-rate bank draws about 44 mW in its four macros, 37 mA at 1.2 V. This is an estimate from the typical Liberty of RM_IHPSG13_2P_1024x32_c2_bm_bist (58.9 pJ per write and 48.3 pJ per read at 103 MHz).
 
+Sign-off takes power and IR drop over the full-rate window of each level's workload run, from ``steady_start_ns`` to ``steady_end_ns``, which the run prints. It charges every SRAM access twice. Each macro's BIST pins are tied to its functional enables, with the BIST clock pins on the same clock, and the kit's Liberty gives those clock pins the same access energies as the functional ones, under conditions that read only the BIST enables. Sign-off therefore gives each bank about twice the estimate above (89.5 mW for the lower bank and 89.5 mW for the partition's bank in release 2.3's run), and about half of every macro's power is margin: 45.5 mW at the top and 44.7 mW in the partition. The IR-drop and droop figures keep that margin, and no figure is corrected for it.
+
 Test
 ----
 
@@ -752,7 +754,7 @@ The partition's IR-drop run feeds each rail where the top reaches it, at the 22 
 
 Release 1.0 drew the partition's TopMetal2 mesh in the top, which left the partition with no TopMetal2. Release 1.3 moves that mesh into the partition on the released databases, so that only TopVia2 and TopMetal2 of the supply nets and the partition's supply pins change, and the full flow's grid stage builds the same ownership from the floorplan.
 
-Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 35 clusters in ``txb`` and one in ``upper_bank`` in release 2.2's run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
+Spare cells for metal-only fixes are placed in both levels after detailed placement, one cluster of nine cells for every hundredth of the placed logic cells, so 37 clusters in ``txb`` and one in ``upper_bank`` in release 2.3's run. A cluster holds two inverters (sg13g2_inv_2), two NAND2 (sg13g2_nand2_2), two NOR2 (sg13g2_nor2_2), a 2:1 mux (sg13g2_mux2_1) and two reset flops (sg13g2_dfrbp_1). Every input is tied low by the cluster's three sg13g2_tielo cells, because the kit limits a net to a fanout of 8, and every output is left open. The clusters follow the density of the placed logic and keep clear of the macros, their keep-outs, the partition and the regions of grouped cells. Tied low, the spare flops stay in reset with their clocks stopped, outside the clock trees and the scan chains, so a fix that uses one adds a register that is not scanned.
 
 Decoupling
 ~~~~~~~~~~
@@ -829,7 +831,7 @@ Droop estimate
 
 ``scripts/droop.py`` estimates the droop per tile of 100 um, as decap budgeting does before dynamic IR analysis, and ``make droop`` runs it on both levels after sign-off. Every result is an estimate. Its inputs are the level's final DEF and typical parasitics, the flow's clock latency report at the fast corner, sign-off's per-instance power and static IR voltages of the workload, and the kit's cell netlists, MOS model parameters and typical Liberty of the cells and SRAMs.
 
-* Each instance draws its charge per cycle (power at the workload over 1.2 V, times 9.71 ns) within a window after the clock edge. For the logic the window is the clock tree's arrival spread at the fast corner, the shortest that the flow reports (0.85 ns at the top and 0.64 ns in the partition). For an SRAM it is its typical access time (4.36 ns for the 1024x32, 3.73 ns for the 512x16 and 2.98 ns for the 256x32).
+* Each instance draws its charge per cycle (power at the workload over 1.2 V, times 9.71 ns) within a window after the clock edge. For the logic the window is the clock tree's arrival spread at the fast corner, the shortest that the flow reports (0.92 ns at the top and 0.64 ns in the partition in release 2.3's run). For an SRAM it is its typical access time (4.36 ns for the 1024x32, 3.73 ns for the 512x16 and 2.98 ns for the 256x32).
 * The supply network outside the level delivers the mean current only, since the package's inductance does not follow a single edge. The charge that a tile draws in its window above the mean current must come from capacitance on the die.
 * A standard cell draws its charge in the tile that holds it. An SRAM draws its charge in the quarter of the macro next to its signal pins, where its periphery is.
 * The capacitance of a tile is its decap cells, the SRAMs' own decap cells and the quiet logic. The SRAMs' netlists in the kit hold decap cells (RSC_IHPSG13_FILLCAP4 and FILLCAP8), whose gate capacitance is 28.9 pF in a 1024x32, 19.9 pF in a 512x16 and 19.1 pF in a 256x32. They are placed with the periphery. The kit gives no other capacitance of the SRAMs, so their bit-cell arrays and wells are not counted. The quiet logic is nine tenths of the Liberty input capacitance of every cell and of the wire capacitance of every net that it drives, for a tenth switching in a cycle.
@@ -837,7 +839,7 @@ Droop estimate
 
 Added decap anywhere can only lower a tile's droop. Taken out, it raises the droop of every tile, which ``make droop`` shows on each level as a run without the decap cells that must put a tile over the budget.
 
-.. list-table:: Decoupling by rail (release 2.2's run)
+.. list-table:: Decoupling by rail (release 2.3's run)
    :header-rows: 1
 
    * - Level
@@ -851,21 +853,21 @@ Added decap anywhere can only lower a tile's droop. Taken out, it raises the dro
      - Tiles over 60 mV
    * - ``txb``
      - VDD
-     - 137,455 + 3,883
-     - 6,690.5 pF
+     - 136,140 + 3,962
+     - 6,629.3 pF
      - 193.6 pF
-     - 715.1 pF
-     - 515.9 of 700.6 pC
-     - 210.9 mV
-     - 202 of 281
+     - 732.4 pF
+     - 757.4 of 1,124.0 pC
+     - 454.3 mV
+     - 214 of 279
    * - ``upper_bank``
      - VDD_SW
      - 8,572 + 404
      - 421.1 pF
      - 115.6 pF
      - 49.9 pF
-     - 430.7 of 756.4 pC
-     - 793.4 mV
+     - 433.8 of 761.9 pC
+     - 799.3 mV
      - 65 of 65
 
 Tiles over the budget
@@ -873,7 +875,7 @@ Tiles over the budget
 
 Decap fills every tile of both levels up to the room kept free, so no tile can take more, and the estimate stays over the budget in the tiles below. They are estimates over budget, not met.
 
-.. list-table:: Tiles over 60 mV (release 2.2's run)
+.. list-table:: Tiles over 60 mV (release 2.3's run)
    :header-rows: 1
 
    * - Level
@@ -882,26 +884,26 @@ Decap fills every tile of both levels up to the room kept free, so no tile can t
      - Cause
    * - ``upper_bank``
      - every tile that draws current (65 of 65)
-     - 678 to 793 mV
-     - Its four SRAMs draw 88.9 of the partition's 93.5 mW, and its frozen outline leaves room for 0.42 nF of decap, against about 7 nF that its charge needs.
+     - 683 to 799 mV
+     - Its four SRAMs draw 89.5 of the partition's 94.2 mW, half of it the double charge of their BIST pins (Power), and its frozen outline leaves room for 0.42 nF of decap, against about 7.2 nF that its charge needs.
    * - ``txb``
-     - the lower bank, its channel and the tiles east of x = 1,600 um up to the band (62)
-     - 117 to 211 mV
-     - The lower bank's four SRAMs draw 41.4 mW at their pin edges, and the macros hold no free sites.
+     - the lower bank, its channel and the tiles east of x = 1,600 um up to the band (63)
+     - 199 to 454 mV
+     - The lower bank's four SRAMs draw 89.5 mW at their pin edges, half of it the double charge of their BIST pins, and the macros hold no free sites.
    * - ``txb``
-     - the band between the banks (13)
-     - 107 to 171 mV
-     - The pass-through's flops (1.3 mW) and the lower bank's registers (0.9 mW) sit in the band, beside the lower bank's pin edge.
+     - the band between the banks (11)
+     - 193 to 346 mV
+     - The pass-through's second stage and the lower bank's registers sit in the band, beside the lower bank's pin edge.
    * - ``txb``
-     - the centre, west of x = 1,600 um and below y = 1,200 um, outside the band (114)
-     - 60 to 131 mV
-     - The egress (10.1 mW) and queue manager (5.1 mW) are the densest logic and draw half of the logic's charge there within 0.85 ns.
+     - the centre, west of x = 1,600 um and up to y = 1,200 um, outside the band (128)
+     - 61 to 222 mV
+     - The egress (10.6 mW) and queue manager (5.7 mW) are the densest logic and draw half of the logic's charge there within 0.92 ns, and the lower bank's droop reaches west through the grid.
    * - ``txb``
-     - x = 1,400 to 1,600 um from y = 1,000 um up, west of the partition (13)
-     - 66 to 91 mV
+     - x = 1,400 to 1,600 um from y = 1,000 um up, west of the partition (11)
+     - 90 to 157 mV
      - They draw almost nothing themselves (0.02 mW) and share the droop of the centre and the band through the grid.
 
-The whole top needs about 8.6 nF at 60 mV against 7.6 nF that it holds, so even a uniform share of the charge would not meet the budget. Before the block's droop is taken as met, it should be checked by dynamic IR analysis with the chip's package model, which this estimate stands in front of.
+The whole top needs about 12.6 nF at 60 mV against 7.6 nF that it holds, so even a uniform share of the charge would not meet the budget. Before the block's droop is taken as met, it should be checked by dynamic IR analysis with the chip's package model, which this estimate stands in front of.
 
 Sizes and margins
 -----------------
