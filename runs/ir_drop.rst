@@ -162,3 +162,34 @@ The partition's TopMetal1 straps carry no current in its own run, because the si
 Not checked: the drop at the fast and slow corners, current density at any workload but the sign-off one, peak and RMS current, and the sharing of current between the cuts of one via beyond the one-cut bound.
 
 Release 1.3 moved the partition's TopMetal2 mesh into the partition and feeds the partition's own run at the points where the top meets it. Its figures, and the table of current density on the top metals before and after, are in *Partition grid of release 1.3*.
+
+Full-rate window of release 2.3
+-------------------------------
+
+Up to release 2.2, sign-off averaged the top's power and drop over the whole workload run of 3,852 cycles, whose reset, initialization, fill, drain and closing accesses dilute every traffic-dependent share, while the clock tree and the pass-through count in full. Release 2.3 gives ``[power]`` of both levels the run's own full-rate window, ``from_ns = "steady_start_ns"`` and ``to_ns = "steady_end_ns"``, which is 2,000 cycles at the top (8,613 to 28,033 ns) and 4,000 cycles in the partition. The figures below are from release 2.3's sign-off run (*Release 2.3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2, whole run
+     - Release 2.3, full-rate window
+   * - ``txb`` power, partition included
+     - 180.18 mW
+     - 233.17 mW
+   * - ``upper_bank`` power
+     - 93.48 mW
+     - 94.16 mW
+   * - ``txb`` drop, VDD / VDD_SW / VSS
+     - 0.55 / 0.075 / 0.83%
+     - 0.944 / 0.075 / 0.956%
+   * - ``upper_bank`` drop, VDD_SW / VSS
+     - 0.221 / 0.208%
+     - 0.222 / 0.210%
+   * - Sum over the levels, VSS
+     - 1.04%
+     - 1.17% (limit 1.6%)
+
+Every rail stays within its share at both levels. VDD at the top uses 0.944 of its 1.0%, at the lower bank's pin edge in the southeast (2,925, 415), where the bank's four macros now draw 89.5 mW.
+
+Sign-off charges every SRAM access twice, and that is margin in every figure above. Each macro's BIST pins are tied to its functional enables with the BIST clocks on the same clock, and the kit's Liberty gives ``A_BIST_CLK`` and ``B_BIST_CLK`` the same access energies as ``A_CLK`` and ``B_CLK`` (58.9 pJ for a write, for example), under ``when`` conditions that read only the BIST enables. The macros' internal power is therefore about twice what they draw: 90.9 mW at the top (89.4 mW in the lower bank's four 1024x32, 1.5 mW in the four table and free-list macros) and 89.5 mW in the partition, of which about 45.5 mW and 44.7 mW are the second charge. That is about 38 mA of VDD's 116 mA and 37 mA of VDD_SW's 78 mA, so the drop at the macros' real current would be roughly a third lower on VDD and VDD_SW. The figures are not corrected for it by hand. The specification states the margin (*Transmit buffer specification*, Power).
