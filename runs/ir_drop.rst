@@ -192,4 +192,4 @@ Up to release 2.2, sign-off averaged the top's power and drop over the whole wor
 
 Every rail stays within its share at both levels. VDD at the top uses 0.944 of its 1.0%, at the lower bank's pin edge in the southeast (2,925, 415), where the bank's four macros now draw 89.5 mW.
 
-Sign-off charges every SRAM access twice, and that is margin in every figure above. Each macro's BIST pins are tied to its functional enables with the BIST clocks on the same clock, and the kit's Liberty gives ``A_BIST_CLK`` and ``B_BIST_CLK`` the same access energies as ``A_CLK`` and ``B_CLK`` (58.9 pJ for a write, for example), under ``when`` conditions that read only the BIST enables. The macros' internal power is therefore about twice what they draw: 90.9 mW at the top (89.4 mW in the lower bank's four 1024x32, 1.5 mW in the four table and free-list macros) and 89.5 mW in the partition, of which about 45.5 mW and 44.7 mW are the second charge. That is about 38 mA of VDD's 116 mA and 37 mA of VDD_SW's 78 mA, so the drop at the macros' real current would be roughly a third lower on VDD and VDD_SW. The figures are not corrected for it by hand. The specification states the margin (*Transmit buffer specification*, Power).
+Sign-off charges every SRAM access twice, and that is margin in every figure above. Each macro's BIST pins are tied to its functional enables with the BIST clocks on the same clock, and the kit's Liberty gives ``A_BIST_CLK`` and ``B_BIST_CLK`` the same access energies as ``A_CLK`` and ``B_CLK`` (58.9 pJ for a write, for example), under ``when`` conditions that read only the BIST enables. The macros' internal power is therefore about twice what they draw: 90.9 mW at the top (89.4 mW in the lower bank's four 1024x32, 1.5 mW in the four table and free-list macros) and 89.5 mW in the partition, of which about 45.5 mW and 44.7 mW are the second charge. That is about 38 mA of VDD's 116 mA and 37 mA of VDD_SW's 78 mA. No run was made without the second charge, and the figures are not corrected for it by hand. The specification states the margin (*Transmit buffer specification*, Power).
