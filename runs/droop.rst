@@ -75,3 +75,32 @@ What is not met
 ---------------
 
 The top holds about 7.6 nF against about 8.6 nF that its charge above the mean needs at 60 mV, so even a uniform share would not meet the budget, and 202 tiles stay over it: the lower bank and its channel (62 tiles, up to 211 mV), the band between the banks (13, up to 171 mV), the centre (114, up to 131 mV) and 13 tiles west of the partition that draw almost nothing themselves. The partition's four SRAMs draw 88.9 of its 93.5 mW, and its frozen outline holds 0.42 nF of decap, so every tile stays far over. These are estimates over budget, listed in the specification and the README. Dynamic IR analysis with a package model was not run.
+
+Release 2.3: the full-rate window
+---------------------------------
+
+Release 2.3 takes sign-off's power over the workload's full-rate window instead of the whole run (*Static IR drop of txb*), and ``make droop`` reads that power, so the estimate now rests on the sustained load. The decap is the same stage on the changed logic. From release 2.3's run (``make droop`` in the release checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - ``txb`` decap
+     - 141,338 cells, 6,690.5 pF
+     - 140,102 cells, 6,629.3 pF
+   * - ``txb`` charge above the mean current
+     - 515.9 of 700.6 pC
+     - 757.4 of 1,124.0 pC
+   * - ``txb`` worst tile, tiles over 60 mV
+     - 210.9 mV, 202 of 281
+     - 454.3 mV, 214 of 279
+   * - ``upper_bank`` worst tile, tiles over 60 mV
+     - 793.4 mV, 65 of 65
+     - 799.3 mV, 65 of 65
+   * - without decap, ``txb`` / ``upper_bank``
+     - 700.9 / 2,633 mV
+     - 1,205.3 / 2,652.3 mV
+
+The lower bank's four macros draw 89.5 mW in the window against 41.4 mW over the whole run, and the worst tiles lie along their pin edge (2,800, 300). Half of the macros' power is the double charge of their BIST pins (*Static IR drop of txb*), so the SRAMs' part of each tile's charge is about twice what they draw, and the estimate keeps that margin. The tiles over the budget are listed in the specification (*Transmit buffer specification*, Decoupling). Dynamic IR analysis with a package model was not run.
