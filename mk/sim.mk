@@ -29,8 +29,10 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     one_beat_random:11 one_beat_random:17 one_beat_random:20
 UPPER_RUNS := workload data bist_port
 
+# TXB_TB_PROBES lets the tail mark case count the voids inside the design for its figures and its
+# coverage check. The sign-off bench may not reach inside the design and runs without it.
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -O2 -j $(THREADS)
+    -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DTXB_TB_PROBES -O2 -j $(THREADS)
 
 $(SIM_OUT)/txb/obj/Vtxb_tb: $(TXB_SIM_FILES) $(wildcard tb/txb_tb_*.svh) designs/txb.json
 	@mkdir -p $(SIM_OUT)/txb
@@ -84,7 +86,7 @@ sim-upper: $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb
 # The four-state simulator takes the same runs from a file list
 $(SIM_OUT)/four_state/txb.f: $(TXB_SIM_FILES)
 	@mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL $(TXB_SIM_FILES) > $@
+	printf '%s\n' +define+FUNCTIONAL +define+TXB_TB_PROBES $(TXB_SIM_FILES) > $@
 
 $(SIM_OUT)/four_state/upper_bank.f: $(UPPER_SIM_FILES)
 	@mkdir -p $(@D)
@@ -253,7 +255,7 @@ SYNC_FOUR_STATE = $(call SIM_FOUR_STATE,$(SYNC_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(
 
 $(SYNC_OUT)/txb.f: $(TXB_SIM_FILES) tb/sync_cell_late.sv
 	@mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL +define+SYNC_CELL_LATE $(patsubst rtl/sync_cell.sv,tb/sync_cell_late.sv,$(TXB_SIM_FILES)) > $@
+	printf '%s\n' +define+FUNCTIONAL +define+TXB_TB_PROBES +define+SYNC_CELL_LATE $(patsubst rtl/sync_cell.sv,tb/sync_cell_late.sv,$(TXB_SIM_FILES)) > $@
 	@grep -q -x tb/sync_cell_late.sv $@ && ! grep -q -x rtl/sync_cell.sv $@ || { \
 	    echo "the file list does not take tb/sync_cell_late.sv for rtl/sync_cell.sv"; rm -f $@; exit 1; }
 

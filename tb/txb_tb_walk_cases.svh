@@ -466,7 +466,10 @@
 
     // Count at each last pass of the watched queue the grants of it still open, and the voids
     // that the egress applies. The voids are read for the figures alone, so a copy without the
-    // tail mark still fails on its data rather than on the count.
+    // tail mark still fails on its data rather than on the count. These probes reach inside the
+    // design, so only the project's own simulations define TXB_TB_PROBES; the sign-off bench
+    // judges the case on its data alone.
+`ifdef TXB_TB_PROBES
     always @(posedge clk_core) begin
         if (rst_core_n && mark_watch >= 0) begin
             if (rd_req_valid && rd_req_ready && rd_req_queue == 8'(mark_watch))
@@ -498,6 +501,7 @@
                 mark_links++;
         end
     end
+`endif
 
     // G1 sends all of the queue up to the end of its tail T, and the long grant goes behind it.
     // The acknowledge of G1's bytes is accepted ack_edge edges after G1, and three requests of
@@ -559,11 +563,13 @@
         wait_grants();
         mark_watch = -1;
         mark_rounds++;
+`ifdef TXB_TB_PROBES
         if (!mark_seen)
             fail($sformatf("bench: no last pass of queue %0d seen (ack at %0d, lead %0d, arrival %0d)", MARK_QUEUE,
                            ack_edge, lead, arrival));
         if (mark_in_flight > in_flight_before && mark_links > links_before)
             mark_reached++;
+`endif
 
         empty_queue(MARK_QUEUE);
         empty_queue(MARK_OTHER);
@@ -601,6 +607,7 @@
         note($sformatf("tail mark continuation: %0d rounds, %0d grants open at the last passes, %0d voided (%0d with the queue left empty), %0d links after the freed tail while they waited, %0d rounds with both",
                        mark_rounds, mark_in_flight, mark_voided, mark_voided_empty, mark_links, mark_reached));
         $display("FIGURE tail_mark_rounds %0d", mark_rounds);
+`ifdef TXB_TB_PROBES
         $display("FIGURE tail_mark_open_at_last_pass %0d", mark_in_flight);
         $display("FIGURE tail_mark_voided %0d", mark_voided);
         $display("FIGURE tail_mark_freed_tail_links %0d", mark_links);
@@ -609,6 +616,7 @@
                        mark_stage_voids[4]));
         if (mark_reached == 0)
             fail("bench: no round had grants open at the last pass and a link after the freed tail");
+`endif
         empty_all_queues();
         check_free_count(256);
         check_counters();
