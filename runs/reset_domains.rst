@@ -142,3 +142,15 @@ Not checked
 -----------
 
 The check reads the RTL, not the final netlists, so a reset structure that synthesis or the flow changes is not seen. Only ``clk_reg`` registers are judged as receivers, and the ``clk_core`` side of the crossing is left to the core reset, which clears both sides of it. The fan-in is structural: a path counts even when its multiplexer cannot select it while the reset asserts, and the check does not know that ``reg_ack_q`` and the read word are idle at some moments. It does not judge the minimum reset length or the release timing beyond the clock that releases each reset. The mended register port was not run through the check, because it was not in the tree when these runs were made.
+
+Release 2.3
+-----------
+
+Release 2.3's register port sees the core reset through ``u_core_running_sync``, a ``sync_cell`` on ``clk_reg`` reset by ``rst_reg_n``, and withdraws the handshake from that level on a ``clk_reg`` edge. The acknowledge synchronizer is reset by ``rst_reg_n`` alone and ``read_hold_q`` has no reset, so nothing that feeds ``reg_ack_q`` and ``reg_rdata_q`` changes when ``rst_core_n`` asserts. The core-reset findings are gone, and the four findings of the register port reset stay, because clearing those registers with ``rst_reg_n`` would let a register port reset change the held words while the core reads them, or take a request held high through the reset as a new access.
+
+The check now takes a file of accepted findings, ``scripts/reset_domains_accepted.txt``, one line each with the receiving register, the disturbing reset and the reason. An accepted finding is printed with its reason and not counted, and an acceptance that matches no finding fails the check, which a planted line against ``reg_ack_q`` showed (``the acceptance of u_register_port.reg_ack_q against rst_core_n matches no finding``). The four accepted findings and their reasons:
+
+* ``held_write``, ``held_address`` and ``held_write_data`` against ``rst_reg_n``: the core reads the held words only while ``bus_state`` is ``BUS_PENDING``, from which the reset clears one bit to ``BUS_WAIT_LOW``, so ``capture_enable`` stays low through the reset's assertion. The bus states were encoded for this (``BUS_PENDING`` 2'b10, ``BUS_DONE`` 2'b11). With ``BUS_PENDING`` at 2'b11, as in release 2.2, the reset could pass ``BUS_ARMED`` on its way to 2'b00.
+* ``request_low_q`` against ``rst_reg_n``: an access that has started has already cleared it, so a value caught at the reset's assertion can only take once a request that the reset stopped before it started, and no access is repeated.
+
+On release 2.3's RTL the check passes with these four accepted and no other finding (``RESET DOMAINS PASS``), and both cases that must fail still fail as they must. The reasons are arguments about the RTL, not results of a run: simulation cannot show the reset's assertion between clock edges.
