@@ -141,7 +141,7 @@ It found 8 registers released on the wrong clock. A run without Yosys on the pat
 Not checked
 -----------
 
-The check reads the RTL, not the final netlists, so a reset structure that synthesis or the flow changes is not seen. Only ``clk_reg`` registers are judged as receivers, and the ``clk_core`` side of the crossing is left to the core reset, which clears both sides of it. The fan-in is structural: a path counts even when its multiplexer cannot select it while the reset asserts, and the check does not know that ``reg_ack_q`` and the read word are idle at some moments. It does not judge the minimum reset length or the release timing beyond the clock that releases each reset. The mended register port was not run through the check, because it was not in the tree when these runs were made.
+The check reads the RTL, not the final netlists, so a reset structure that synthesis or the flow changes is not seen. Only ``clk_reg`` registers are judged as receivers, and the ``clk_core`` side of the crossing is left to the core reset, which clears both sides of it. The fan-in is structural: a path counts even when its multiplexer cannot select it while the reset asserts, and the check does not know that ``reg_ack_q`` and the read word are idle at some moments. It does not judge the minimum reset length or the release timing beyond the clock that releases each reset.
 
 Release 2.3
 -----------
