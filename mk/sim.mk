@@ -84,7 +84,7 @@ sim-upper: $(SIM_OUT)/upper_bank/obj/Vupper_bank_tb
 	$(call run_bench,upper_bank,$(UPPER_RUNS),$(SIM_OUT)/upper_bank/obj/Vupper_bank_tb)
 
 # The four-state simulator takes the same runs from a file list
-$(SIM_OUT)/four_state/txb.f: $(TXB_SIM_FILES)
+$(SIM_OUT)/four_state/txb.f: $(TXB_SIM_FILES) mk/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL +define+TXB_TB_PROBES $(TXB_SIM_FILES) > $@
 
@@ -130,8 +130,37 @@ sim-fault-capture: $(SIM_OUT)/four_state/txb.f
 	fi; \
 	echo "drain_last_block fails as it must: $$(grep -m1 -E '$(FAULT_CAPTURE_MESSAGE)' $$log)"
 
-# A bad input for the emptying_rotations run: the egress holding for one cycle a lookup of a queue
-# whose transmit update ended at the end of its tail block. The three-queue rotation must pass on
+# Run a bench run on the design and then on a copy of rtl/egress.sv with a planted fault, which
+# must fail with its own message ($(1) run name, $(2) sed file, $(3) plusargs, $(4) message,
+# $(5) folder, $(6) figure lines to show, $(7) file list of the design)
+define egress_fault
+	@mkdir -p $(5)
+	@echo "Running $(1) on the design"
+	@log=$(5)/design.log; \
+	$(call SIM_FOUR_STATE,$(7),txb_tb,$(SIM_SEED)) $(3) > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
+	    echo "$(1) fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
+	fi; \
+	echo "$(1) passes on the design: $$(grep -h '$(6)' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"
+	@sed -f $(2) rtl/egress.sv > $(5)/egress.sv
+	@if cmp -s rtl/egress.sv $(5)/egress.sv; then \
+	    echo "$(2) changes nothing in rtl/egress.sv"; exit 1; fi
+	@sed 's|^rtl/egress.sv$$|$(5)/egress.sv|' $(7) > $(5)/txb.f
+	@grep -q -x '$(5)/egress.sv' $(5)/txb.f || { \
+	    echo "the file list does not name rtl/egress.sv"; exit 1; }
+	@echo "Running $(1) on the copy of $(2), which must fail"
+	@log=$(5)/fault.log; \
+	$(call SIM_FOUR_STATE,$(5)/txb.f,txb_tb,$(SIM_SEED)) $(3) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "$(1) passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q -E '$(4)' $$log; then \
+	    echo "$(1) failed, but not with '$(4)' ($$log)"; exit 1; \
+	fi; \
+	echo "$(1) fails as it must, $$(grep -c -E '$(4)' $$log) times: $$(grep -m1 -E '$(4)' $$log)"
+endef
+
+# A bad input for the emptying_rotations run: the egress holding a lookup of a queue whose last
+# grant ended at the end of its tail block until that grant's transmit update would be written. The three-queue rotation must pass on
 # the design and fail on a copy with the fault.
 FAULT_TAIL := tests/cases/egress_tail_update_wait_longer.sed
 FAULT_TAIL_ARGS := +test=emptying_rotations +emptying_queues=3 +period_ns=$(SIM_PERIOD_NS)
@@ -139,29 +168,7 @@ FAULT_TAIL_MESSAGE := ERROR.*3-queue emptying rotation.*idle cycles after the la
 FAULT_TAIL_OUT := $(SIM_OUT)/fault_tail_lookup
 
 sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
-	@mkdir -p $(FAULT_TAIL_OUT)
-	@echo "Running the three-queue emptying rotations on the design"
-	@log=$(FAULT_TAIL_OUT)/design.log; \
-	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_TAIL_ARGS) > $$log 2>&1; \
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
-	    echo "emptying_rotations fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
-	fi; \
-	echo "emptying_rotations passes on the design: $$(grep 'FIGURE emptying_switch_pairs' $$log)"
-	@sed -f $(FAULT_TAIL) rtl/egress.sv > $(FAULT_TAIL_OUT)/egress.sv
-	@if cmp -s rtl/egress.sv $(FAULT_TAIL_OUT)/egress.sv; then \
-	    echo "$(FAULT_TAIL) changes nothing in rtl/egress.sv"; exit 1; fi
-	@sed 's|^rtl/egress.sv$$|$(FAULT_TAIL_OUT)/egress.sv|' $< > $(FAULT_TAIL_OUT)/txb.f
-	@grep -q -x '$(FAULT_TAIL_OUT)/egress.sv' $(FAULT_TAIL_OUT)/txb.f || { \
-	    echo "the file list does not name rtl/egress.sv"; exit 1; }
-	@echo "Running them on the copy of $(FAULT_TAIL), which must fail"
-	@log=$(FAULT_TAIL_OUT)/fault.log; \
-	$(call SIM_FOUR_STATE,$(FAULT_TAIL_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_TAIL_ARGS) > $$log 2>&1; \
-	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
-	    echo "emptying_rotations passed on a bad input ($$log)"; exit 1; \
-	elif ! grep -q -E '$(FAULT_TAIL_MESSAGE)' $$log; then \
-	    echo "emptying_rotations failed, but not with '$(FAULT_TAIL_MESSAGE)' ($$log)"; exit 1; \
-	fi; \
-	echo "emptying_rotations fails as it must: $$(grep -m1 -E '$(FAULT_TAIL_MESSAGE)' $$log)"
+	$(call egress_fault,emptying_rotations,$(FAULT_TAIL),$(FAULT_TAIL_ARGS),$(FAULT_TAIL_MESSAGE),$(FAULT_TAIL_OUT),FIGURE emptying_switch_pairs,$<)
 
 # A bad input for the tail_mark_continuation run: the egress with the tail mark's voids held low,
 # so that a continuing grant whose tail an acknowledge freed follows a later link of that block.
@@ -172,29 +179,7 @@ FAULT_MARK_MESSAGE := ERROR.*(beat data .* wrong .* grant of queue 120$$|grant o
 FAULT_MARK_OUT := $(SIM_OUT)/fault_tail_mark
 
 sim-fault-tail-mark: $(SIM_OUT)/four_state/txb.f
-	@mkdir -p $(FAULT_MARK_OUT)
-	@echo "Running tail_mark_continuation on the design"
-	@log=$(FAULT_MARK_OUT)/design.log; \
-	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_MARK_ARGS) > $$log 2>&1; \
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
-	    echo "tail_mark_continuation fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
-	fi; \
-	echo "tail_mark_continuation passes on the design: $$(grep -h 'FIGURE tail_mark' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"
-	@sed -f $(FAULT_MARK) rtl/egress.sv > $(FAULT_MARK_OUT)/egress.sv
-	@if cmp -s rtl/egress.sv $(FAULT_MARK_OUT)/egress.sv; then \
-	    echo "$(FAULT_MARK) changes nothing in rtl/egress.sv"; exit 1; fi
-	@sed 's|^rtl/egress.sv$$|$(FAULT_MARK_OUT)/egress.sv|' $< > $(FAULT_MARK_OUT)/txb.f
-	@grep -q -x '$(FAULT_MARK_OUT)/egress.sv' $(FAULT_MARK_OUT)/txb.f || { \
-	    echo "the file list does not name rtl/egress.sv"; exit 1; }
-	@echo "Running it on the copy of $(FAULT_MARK), which must fail"
-	@log=$(FAULT_MARK_OUT)/fault.log; \
-	$(call SIM_FOUR_STATE,$(FAULT_MARK_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_MARK_ARGS) > $$log 2>&1; \
-	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
-	    echo "tail_mark_continuation passed on a bad input ($$log)"; exit 1; \
-	elif ! grep -q -E '$(FAULT_MARK_MESSAGE)' $$log; then \
-	    echo "tail_mark_continuation failed, but not with a wrong byte or grant size of queue 120 ($$log)"; exit 1; \
-	fi; \
-	echo "tail_mark_continuation fails as it must, $$(grep -c -E '$(FAULT_MARK_MESSAGE)' $$log) times: $$(grep -m1 -E '$(FAULT_MARK_MESSAGE)' $$log)"
+	$(call egress_fault,tail_mark_continuation,$(FAULT_MARK),$(FAULT_MARK_ARGS),$(FAULT_MARK_MESSAGE),$(FAULT_MARK_OUT),FIGURE tail_mark,$<)
 
 # Bad inputs for the register port's rule on a core reset: the access_reset run must pass on
 # the design and fail on each copy of rtl/register_port.sv below with its own message. The
@@ -253,7 +238,7 @@ SYNC_RULE ?=
 SYNC_OUT := $(SIM_OUT)/sync_late
 SYNC_FOUR_STATE = $(call SIM_FOUR_STATE,$(SYNC_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(if $(SYNC_RULE),+sync_rule=$(SYNC_RULE))
 
-$(SYNC_OUT)/txb.f: $(TXB_SIM_FILES) tb/sync_cell_late.sv
+$(SYNC_OUT)/txb.f: $(TXB_SIM_FILES) tb/sync_cell_late.sv mk/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL +define+TXB_TB_PROBES +define+SYNC_CELL_LATE $(patsubst rtl/sync_cell.sv,tb/sync_cell_late.sv,$(TXB_SIM_FILES)) > $@
 	@grep -q -x tb/sync_cell_late.sv $@ && ! grep -q -x rtl/sync_cell.sv $@ || { \
@@ -369,29 +354,7 @@ FAULT_LINK_READ_MESSAGE := ERROR.*2-queue emptying rotation.*idle cycles after t
 FAULT_LINK_READ_OUT := $(SIM_OUT)/fault_link_read
 
 sim-fault-link-read: $(SIM_OUT)/four_state/txb.f
-	@mkdir -p $(FAULT_LINK_READ_OUT)
-	@echo "Running handover_link_read on the design"
-	@log=$(FAULT_LINK_READ_OUT)/design.log; \
-	$(call SIM_FOUR_STATE,$<,txb_tb,$(SIM_SEED)) $(FAULT_LINK_READ_ARGS) > $$log 2>&1; \
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then \
-	    echo "handover_link_read fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
-	fi; \
-	echo "handover_link_read passes on the design: $$(grep 'FIGURE handover_link_read_pairs' $$log)"
-	@sed -f $(FAULT_LINK_READ) rtl/egress.sv > $(FAULT_LINK_READ_OUT)/egress.sv
-	@if cmp -s rtl/egress.sv $(FAULT_LINK_READ_OUT)/egress.sv; then \
-	    echo "$(FAULT_LINK_READ) changes nothing in rtl/egress.sv"; exit 1; fi
-	@sed 's|^rtl/egress.sv$$|$(FAULT_LINK_READ_OUT)/egress.sv|' $< > $(FAULT_LINK_READ_OUT)/txb.f
-	@grep -q -x '$(FAULT_LINK_READ_OUT)/egress.sv' $(FAULT_LINK_READ_OUT)/txb.f || { \
-	    echo "the file list does not name rtl/egress.sv"; exit 1; }
-	@echo "Running handover_link_read on the copy of $(FAULT_LINK_READ), which must fail"
-	@log=$(FAULT_LINK_READ_OUT)/fault.log; \
-	$(call SIM_FOUR_STATE,$(FAULT_LINK_READ_OUT)/txb.f,txb_tb,$(SIM_SEED)) $(FAULT_LINK_READ_ARGS) > $$log 2>&1; \
-	if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
-	    echo "handover_link_read passed on a bad input ($$log)"; exit 1; \
-	elif ! grep -q -E '$(FAULT_LINK_READ_MESSAGE)' $$log; then \
-	    echo "handover_link_read failed, but not with '$(FAULT_LINK_READ_MESSAGE)' ($$log)"; exit 1; \
-	fi; \
-	echo "handover_link_read fails as it must: $$(grep -m1 -E '$(FAULT_LINK_READ_MESSAGE)' $$log)"
+	$(call egress_fault,handover_link_read,$(FAULT_LINK_READ),$(FAULT_LINK_READ_ARGS),$(FAULT_LINK_READ_MESSAGE),$(FAULT_LINK_READ_OUT),FIGURE handover_link_read_pairs,$<)
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
