@@ -331,6 +331,7 @@ sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
 # low for longer than a block fetch beside a dropped SDU of its queue (ready). An entry is a run, a
 # commit, a queue, the kind and the part of the commit that the run takes: egress for its
 # rtl/egress.sv alone, rtl for its whole rtl/ folder with the file list of its design description.
+# The older RTL lacks the signals that the bench's probes read, so its runs leave TXB_TB_PROBES out.
 BEFORE_FIX := zero_grant_link:689e94c:70:byte:egress overdue_rewind:0f43241^:192:byte:egress \
     moved_tail_switch:d54c856^:240:idle:egress \
     successor_match:10a0e2a:3:byte:rtl overtaken_link_read:10a0e2a:74:byte:rtl \
@@ -397,7 +398,7 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	            if [ $$missing -ne 0 ]; then \
 	                echo "cannot add the inputs $(BEFORE_FIX_NEW_INPUTS) to the egress of $$commit"; failed=$$((failed + 1)); continue; \
 	            fi; \
-	            sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< > $$dir/txb.f; \
+	            sed "s|^rtl/egress.sv$$|$$dir/egress.sv|" $< | grep -v -x -e '+define+TXB_TB_PROBES' > $$dir/txb.f; \
 	            if ! grep -q -x "$$dir/egress.sv" $$dir/txb.f; then \
 	                echo "the file list does not name rtl/egress.sv"; failed=$$((failed + 1)); continue; \
 	            fi;; \
@@ -406,7 +407,7 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	                ! git show $$commit:designs/txb.json > $$dir/txb.json; then \
 	                echo "no rtl/ or design description at $$commit"; failed=$$((failed + 1)); continue; \
 	            fi; \
-	            { grep '^+' $<; \
+	            { grep '^+' $< | grep -v -x -e '+define+TXB_TB_PROBES'; \
 	              python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $$dir/txb.json \
 	                  | sed "s|^|$$dir/|"; \
 	              grep -v -e '^+' -e '^rtl/' $<; } > $$dir/txb.f; \
