@@ -6,7 +6,7 @@ The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64
 Release 2.3
 -----------
 
-Release 2.3 (commit ``RELEASE_COMMIT``) is release 2.2 with a mended egress, acknowledge, release walk, lookup slot and register port, taken through the whole flow. Release 2.2's egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind a stream of requests of its queue, so do not use release 2.2. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. RELEASE_VERDICT
+Release 2.3 (commit ``efbbfe8``) is release 2.2 with a mended egress, acknowledge, release walk, lookup slot and register port, taken through the whole flow. Release 2.2's egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind a stream of requests of its queue, so do not use release 2.2. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Both levels passed every sign-off check and release bar in one clean run, and every project check passed on that run's build once one check's make file was mended, so the release waits only for a clean run with the mended check (*Release 2.3* run record).
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 2.2

@@ -394,3 +394,39 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.4%
+   * - release 2.3 RTL, integration build of ``a94da4f``, sign-off without release 1.3's rebuild, stopped in DRC (release 2.3 record)
+     - ``txb``
+     - sign-off partial: ``slack``, ``equiv``, ``electrical``, ``antenna`` passed, ``frozen`` without its reference
+     - +0.707 (flow)
+     - 0
+     - +0.081 (flow)
+     - 0
+     - not run
+     - 56.6%
+   * - first release build of release 2.3, commit ``649ddb4`` (release 2.3 record)
+     - ``txb``
+     - SIGNOFF PASS, project checks stopped at ``check-scan-fault``
+     - +1.007
+     - 0
+     - +0.103
+     - 0
+     - 0, density clean
+     - 56.6%
+   * - release 2.3, commit ``efbbfe8`` (release 2.3 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.276
+     - 0
+     - +0.093
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.3, commit ``efbbfe8`` (release 2.3 record)
+     - ``txb``
+     - SIGNOFF PASS, project checks stopped at ``sim-before-fix``, passed on the same build at ``1167eae``
+     - +1.007
+     - 0
+     - +0.103
+     - 0
+     - 0, density clean
+     - 56.6%

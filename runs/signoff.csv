@@ -7,11 +7,15 @@ txb,bench_block_switch_idle_cycles,0
 txb,bench_cycles,3852
 txb,bench_egress_rate_pct,100
 txb,bench_emptying_switch_idle_cycles,0
-txb,bench_emptying_switch_pairs,1129
+txb,bench_emptying_switch_pairs,1128
+txb,bench_enqueue_slot_switch_idle_cycles,0
 txb,bench_free_blocks_lowest,149
+txb,bench_handover_link_read_idle_cycles,0
+txb,bench_handover_link_read_pairs,104
 txb,bench_ingress_rate_pct,100
 txb,bench_ingress_ready_low_cycles,0
 txb,bench_init_cycles,260
+txb,bench_live_tail_switch_idle_cycles,0
 txb,bench_moved_tail_switch_idle_cycles,0
 txb,bench_moved_tail_switch_pairs,52
 txb,bench_power_timeout_cycles,2001
@@ -23,19 +27,20 @@ txb,bench_steady_start_ns,8613
 txb,bench_switch_idle_cycles,0
 txb,bench_switch_idle_rewind_cycles,0
 txb,bench_switch_idle_short_cycles,2
-txb,cell_area_um2,624186
+txb,bench_tail_mark_rounds,70
+txb,cell_area_um2,639866
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,11794
+txb,excepted_endpoints,11942
 txb,exceptions,16
-txb,hold_slack_ns,0.094446
+txb,hold_slack_ns,0.103296
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,180.175
-txb,setup_slack_ns,1.01063
-txb,synth_cells,26636
-txb,timed_endpoints,54775
-txb,wire_length_um,3.18117e+06
+txb,power_mw,233.174
+txb,setup_slack_ns,1.00675
+txb,synth_cells,27718
+txb,timed_endpoints,55603
+txb,wire_length_um,3.25275e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
@@ -46,7 +51,7 @@ upper_bank,excepted_endpoints,0
 upper_bank,exceptions,2
 upper_bank,hold_slack_ns,0.092519
 upper_bank,period_ns,9.71
-upper_bank,power_mw,93.4827
+upper_bank,power_mw,94.16
 upper_bank,setup_slack_ns,1.2757
 upper_bank,synth_cells,305
 upper_bank,timed_endpoints,2878

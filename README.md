@@ -6,7 +6,7 @@ TXB is the per-queue linked-list transmit buffer of a small-cell radio controlle
 
 ## Targets and results
 
-Release 2.3 is the design at commit `RELCOMMIT`: release 2.2 with six faults of its interface mended (wrong grant data in two cases, an acknowledge that a stream of requests held back, a dropped SDU that held the ingress and the acknowledge, two queue-switch idle cycles and a register-port reset race), `ID` 0x54584205, and sign-off power and IR drop taken over the workload's full-rate window, taken through the whole flow inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_3.rst](runs/release_2_3.rst)), unless the row names another run. RELVERDICT Do not use release 2.2 (`10a0e2a`): its egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind requests of its queue. The droop estimate stays over the budget in most tiles of both levels (Decoupling row), which is an estimate and not a sign-off item.
+Release 2.3 is the design at commit `efbbfe8`: release 2.2 with six faults of its interface mended (wrong grant data in two cases, an acknowledge that a stream of requests held back, a dropped SDU that held the ingress and the acknowledge, two queue-switch idle cycles and a register-port reset race), `ID` 0x54584205, and sign-off power and IR drop taken over the workload's full-rate window, taken through the whole flow inside release 1.3's outline, ports, pins and supply taps. Every figure below comes from one run of `make signoff` at that commit on a clean checkout with an empty build folder and 8 threads (release record in [runs/release_2_3.rst](runs/release_2_3.rst)), unless the row names another run. Both levels gave SIGNOFF PASS in that run with `signoff/pending` empty, and passed the release bars after it, but the run's own project checks stopped on one check of the project's (`sim-before-fix`, whose runs on release 2.2's RTL took a define of the new bench that that RTL cannot elaborate). The check was mended in the make file alone (commit `1167eae`), and every project check then passed on the same build. Release 2.3 is therefore **not signed off** by the rule of one clean run, and `signoff/pending` lists that as its one open item; a clean `make signoff` at the head is the remaining step. The design, layout and figures are those of that run. Do not use release 2.2 (`10a0e2a`): its egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind requests of its queue. The droop estimate stays over the budget in most tiles of both levels (Decoupling row), which is an estimate and not a sign-off item.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Release 2.3 is the design at commit `RELCOMMIT`: release 2.2 with six faults of 
 
 ## Status
 
-RELSTATUS
+Release 2.3, commit `efbbfe8`, was built and checked from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in 1 h 1 min. Both `upper_bank` (29 checks) and `txb` (31 checks, the frozen check against release 1.3's final DEF included) gave SIGNOFF PASS. `make checks-release` stopped on `sim-before-fix` in that run, and after its make file was mended it passed whole on the same build (40 bad inputs failed as they must). `signoff run --release` then passed at both levels, the renewed `runs/signoff.csv` included. The mutant draw over all modules catches 27 of 30 (90%, bar 85%) and the control draw 16 of 20 ([runs/mutants.rst](runs/mutants.rst)). Release 2.2 (commit `10a0e2a`) was the signed-off release before it and must not be used for the faults that release 2.3 mends.
 
 What release 2.3 changes from release 2.2 (*Design review*, rows E1 to E6):
 
@@ -46,7 +46,7 @@ What release 2.3 changes from release 2.2 (*Design review*, rows E1 to E6):
 - Sign-off power and IR drop are averaged over the workload's full-rate window at both levels, and the IR-drop record states the SRAMs' double charge as margin ([runs/ir_drop.rst](runs/ir_drop.rst)).
 - The bench gained a case for each fault, each failing on release 2.2's RTL (`make sim-before-fix`), cases for the tail mark and for a read ahead beside a hand-over, and the interface states the behaviour that it had left open.
 
-To rebuild a release as it was built, check out its commit and run `make signoff` there: release 2.3 `RELCOMMIT`, release 2.2 `10a0e2a`, release 2.1 `a8b01c6`, release 2.0 `ad92715`, release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 2.2 sized the decap against a droop budget ([runs/release_2_2.rst](runs/release_2_2.rst)), release 2.1 removed the idle cycles after a grant that emptied its queue and added the first decap ([runs/release_2_1.rst](runs/release_2_1.rst)), release 2.0 changed the queue switch, the free list and the ports' closing for BIST ([runs/release_2_0.rst](runs/release_2_0.rst)), release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
+To rebuild a release as it was built, check out its commit and run `make signoff` there: release 2.3 `efbbfe8`, release 2.2 `10a0e2a`, release 2.1 `a8b01c6`, release 2.0 `ad92715`, release 1.3 `a42f9b2`, release 1.2 `7f2ddaa`, release 1.1 `b3056ad`, release 1.0 `824c9ba`. In this checkout, `make reference` rebuilds release 1.3 and `make base` release 1.0, from the repository's history. Release 2.2 sized the decap against a droop budget ([runs/release_2_2.rst](runs/release_2_2.rst)), release 2.1 removed the idle cycles after a grant that emptied its queue and added the first decap ([runs/release_2_1.rst](runs/release_2_1.rst)), release 2.0 changed the queue switch, the free list and the ports' closing for BIST ([runs/release_2_0.rst](runs/release_2_0.rst)), release 1.3 moved the partition's TopMetal2 mesh into the partition ([runs/grid_release_1_3.rst](runs/grid_release_1_3.rst)), release 1.2 added fill to both GDS ([runs/fill_release_1_2.rst](runs/fill_release_1_2.rst)), and release 1.1 was a metal-only change of release 1.0 ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
 Left open in release 2.3, none of them a sign-off item:
 
