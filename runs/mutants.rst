@@ -288,7 +288,7 @@ The draw over all modules differs from release 2.0's where the RTL changed. Surv
 Draw on release 2.3's RTL
 -------------------------
 
-The draw on release 2.3's RTL was run on the integration build of commit ``649ddb4``, whose RTL and bench equal those of commit ``6f90ab9``. Its list gives 26 of 30 caught over all modules (86.7%, 1 other proved equivalent, 1 set aside) and 16 of 20 in control logic (80%). These figures were read from the draw's list, and the draw was not run again for this section. The survivors over all modules are 15 and 16, the BIST pin mutants above, and 23 and 30. Mutant 23 is the change that release 2.1's draw left as 22. Mutant 30 is new. The control survivors 95, 99, 102 and 107 were not examined.
+The draw on release 2.3's RTL was first run on an integration build (commit ``649ddb4``) and gave 26 of 30 caught over all modules (86.7%, 1 other proved equivalent, 1 set aside) and 16 of 20 in control logic (80%). The survivors over all modules were 15 and 16, the BIST pin mutants above, and 23 and 30. Mutant 23 is the change that release 2.1's draw left as 22. Mutant 30 was new. With the case below in the bench, the release run of commit ``efbbfe8`` caught 27 of 30 (90%) and 16 of 20 in control logic, with 15, 16 and 23 left (*Release 2.3*). The control survivors 95, 99, 102 and 107 were not examined.
 
 Mutant 23 turns ``free_slot = !free_valid_q || free_ready`` in the queue manager into ``free_valid_q || free_ready``. The two differ only while ``free_ready`` is low, which the free list holds while it initializes, after a core reset and at the end of BIST. The walk reads ``free_slot`` only in its use state. It leaves its idle state for an acknowledge from the command port, a release from the ingress or a parked release, and the ports open only after both initializations have ended. A core reset leaves the walk idle with no release parked. BIST starts the initialization only after 8 quiet cycles with the ports closed, which need the walk idle, no release parked or pending in the ingress and no free commit, and the ports stay closed until the initialization ends. In every cycle of an initialization the walk is therefore idle and no free is pending, and no input at the ports can make the mutant differ from the design in functional mode. The mutant is equivalent in function. A scan load can place the flip-flops in any state, which the scan test covers and the bench does not.
 

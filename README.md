@@ -53,7 +53,7 @@ Left open in release 2.3, none of them a sign-off item:
 - The droop estimate is over the 60 mV budget in 214 of 279 top tiles (worst 454.3 mV, at the lower bank's pin edge) and in all 65 partition tiles (worst 799.3 mV). Every tile already holds decap up to the room kept free. The estimate takes the SRAMs' power as sign-off gives it, twice what they draw, and assumes that the package delivers only the mean current within a window of 0.92 ns for the logic and the access time for the SRAMs, so it is a bound to be checked by the chip's dynamic IR analysis with the package model, which was not run.
 - The late synchronizer model runs on the RTL only. Synthesis flattens `sync_cell` into two scan flops, so the model cannot stand in on the final netlist without editing it ([runs/register_latency.rst](runs/register_latency.rst)).
 - The pipeline model leaves out the release walk of dropped SDUs, size queries and the next-pointer read port, so the entry reads of rows E1, E2, K2 and K3 rest on the bench alone. The tail mark of row H8 is checked with three grants held (`make model-three-grants`, 91,327,376 states, no error), and `make model-two-updates` was not run again on it (*Protocol models*).
-- The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw. Survivor 23 of release 2.3's draw is argued equivalent in function ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
+- The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw. Survivor 23 of release 2.3's draw is argued equivalent in function, and the control draw's survivors 95, 99, 102 and 107 have not been examined for better tests ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
 - `make check-reset-domains` accepts four findings with their reasons: the held access words and the low-request sample read registers that the register port reset clears. Its rule is structural, on the RTL, and it does not read the final netlists.
 - Synthesis infers no clock gate in the top any more. Release 2.2 had eight, on 44 flops of the ingress, whose enables the mended release walk changed. The partition keeps its 22 and the top its upper bank gate.
 
