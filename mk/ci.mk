@@ -12,8 +12,8 @@ CI_CHECKS_txb ?= lock,design,bench,coverage,mutants
 UPPER_BANK_EARLY ?= $(BUILD)/upper_bank/5_place.def
 TXB_EARLY ?= $(BUILD)/txb/4_global.def
 
-CI_STEPS := ci-signoff-upper_bank ci-signoff-txb ci-flow equivalence ci-early-upper_bank ci-early-txb check-floorplan
-CI_AFTER_FLOW := equivalence ci-early-upper_bank ci-early-txb check-floorplan
+CI_STEPS := ci-signoff-upper_bank ci-signoff-txb ci-flow equivalence-netlist ci-early-upper_bank ci-early-txb check-floorplan
+CI_AFTER_FLOW := equivalence-netlist ci-early-upper_bank ci-early-txb check-floorplan
 
 .PHONY: ci $(CI_STEPS)
 

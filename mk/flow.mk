@@ -2,7 +2,7 @@
 
 .PHONY: synth-upper floorplan-upper place-upper spares-upper abstract-upper \
         synth floorplan scan pdn global-place place spares ci-flow \
-        equivalence equivalence-upper check-floorplan check-floorplan-fail \
+        equivalence equivalence-upper equivalence-netlist check-floorplan check-floorplan-fail \
         check-floorplan-final check-floorplan-final-fail picture FORCE
 
 # Remove a stage's result when its recipe fails, so that make never takes
@@ -210,6 +210,20 @@ equivalence: $(TOP)/$(EQ_STAGE).odb
 
 equivalence-upper: $(UPPER)/$(EQ_STAGE).odb
 	$(call equivalence,upper_bank,$(UPPER),,clk)
+
+# Compare the flow's netlist with the synthesized netlist, from the same reset.
+# On release 2.3's RTL the comparison with the RTL above found no relation for
+# the egress's packer registers within its budget and ended undecided, while
+# this one decides in under a minute. The synthesized netlist is held to the
+# RTL by sign-off's rtl check.
+equivalence-netlist: $(TOP)/$(EQ_STAGE).odb
+	@rm -rf $(TOP)/equivalence_netlist && mkdir -p $(TOP)/equivalence_netlist/in
+	$(call write_reference,txb,upper_bank,$(TOP)/equivalence_netlist/in/rtl.v,$(PARAMETERS_txb))
+	python3 scripts/drop_ports.py --port scan_out $(TOP)/synth/txb.v $(TOP)/equivalence_netlist/in/reference.v
+	cp $(TOP)/equivalence_netlist/in/rtl.v.boxes $(TOP)/equivalence_netlist/in/reference.v.boxes
+	python3 scripts/drop_ports.py --port scan_out $(TOP)/$(EQ_STAGE).v $(TOP)/equivalence_netlist/in/netlist.v
+	cp -r $(TOP)/synth/hints $(TOP)/equivalence_netlist/in/hints
+	$(call run_equivalence,txb,clk_core$(comma) clk_reg,$(realpath $(TOP))/equivalence_netlist,rst_core_n=0 rst_reg_n=0)
 
 # Floorplan and scan targets on the placed design
 

@@ -54,6 +54,7 @@ Left open in release 2.3, none of them a sign-off item:
 - The late synchronizer model runs on the RTL only. Synthesis flattens `sync_cell` into two scan flops, so the model cannot stand in on the final netlist without editing it ([runs/register_latency.rst](runs/register_latency.rst)).
 - The pipeline model leaves out the release walk of dropped SDUs, size queries and the next-pointer read port, so the entry reads of rows E1, E2, K2 and K3 rest on the bench alone. The tail mark of row H8 is checked with three grants held (`make model-three-grants`, 91,327,376 states, no error), and `make model-two-updates` was not run again on it (*Protocol models*).
 - The mutant draw's survivors 15 and 16 break the macros' BIST pin rules, which `make check-bist` checks on the RTL and the final netlists with a monitor at the macro pins. The sign-off bench may not reach inside the design, so they stay survivors of the draw. Survivor 23 of release 2.3's draw is argued equivalent in function, and the control draw's survivors 95, 99, 102 and 107 have not been examined for better tests ([runs/bist_pins.rst](runs/bist_pins.rst), [runs/mutants.rst](runs/mutants.rst)).
+- The equivalence of the flow's netlist with the RTL (`make equivalence`) ended undecided on release 2.3's RTL: after 1,471 s of its 1,800 s budget it found no relation for the egress's packer registers (`out_data_q`, `residue_q` and their flags) and no run that tells the designs apart. CI therefore compares the flow's netlist with the synthesized netlist (`make equivalence-netlist`, equivalent in a few seconds, and seen to fail on a netlist with one NAND2 changed to a NOR2), and the synthesized netlist is held to the RTL by sign-off's `rtl` check, which passed in the release run. Release 2.2's CI decided the comparison with the RTL.
 - `make check-reset-domains` accepts four findings with their reasons: the held access words and the low-request sample read registers that the register port reset clears. Its rule is structural, on the RTL, and it does not read the final netlists.
 - Synthesis infers no clock gate in the top any more. Release 2.2 had eight, on 44 flops of the ingress, whose enables the mended release walk changed. The partition keeps its 22 and the top its upper bank gate.
 
@@ -69,7 +70,7 @@ Known limits, none of them a missed target:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: the sign-off checks of the design description and testbench (with mutants), the flow through global placement of `txb`, equivalence of that netlist with the RTL, the early sign-off checks of both levels and the floorplan check |
+| `make ci` | The test command, as CI runs it: the sign-off checks of the design description and testbench (with mutants), the flow through global placement of `txb`, equivalence of that netlist with the synthesized netlist (`make equivalence-netlist`), the early sign-off checks of both levels and the floorplan check |
 | `make sim`, `make sim-upper` | The testbench runs of `txb` and `upper_bank` |
 | `make model-check` | The reference model replayed over the testbench transcripts |
 | `make sim-sync-late` | The register-timed runs with every synchronizer one edge late and at random, in the four-state simulator |
