@@ -35,7 +35,10 @@ Release bars
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS upper_bank: 30 passed; not applicable: rebuilt, levels, goals, faults      (298 s)
-   @TXBBAR@
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS txb: 32 passed; not applicable: rebuilt, faults                            (2,214 s)
+
+Both passed, the record check included, which compares the run with the renewed ``runs/signoff.csv``. The top's bar ran beside other jobs on the machine, which made it slower than release 2.2's (1,435 s).
 
 What failed on the way
 ----------------------
@@ -135,6 +138,11 @@ The partition's filled GDS equals release 2.2's byte for byte, since its RTL and
    29d07d27b452a5eeb3582a81749a30e86f63e39cca9961df4d8c812ab656fb9c  build/txb/6_filled.gds  (10312061 records, dates cleared)
 
 The layout picture ``runs/txb_route.png`` was drawn from this run's build by ``make picture-route``.
+
+CI's equivalence
+----------------
+
+A local CI run on a clean clone of the head after the release failed in ``make equivalence``, which compares the flow's placed netlist with the RTL: the comparison ended INCONCLUSIVE after 1,471 s of its 1,800 s budget, with no relation found for the egress's packer registers (``out_data_q``, ``residue_q``, ``flush_q``, ``flush_queue_q`` and their flags) and no run that tells the designs apart. Runs of the same job with other settings (registers that no reset sets coupled or chosen after the reset, an x of the RTL taken as a don't-care, the synthesis stages given the partition's box) had not decided after 360 to 1,140 s and were stopped. The comparison of the same placed netlist with the synthesized netlist decided EQUIVALENT in a few seconds, and NOT-EQUIVALENT on a copy with one NAND2 made a NOR2. CI now runs that comparison (``make equivalence-netlist``), and the synthesized netlist is held to the RTL by sign-off's ``rtl`` check, which passed in this release run. ``make equivalence`` stays as it was and is listed as open.
 
 Not checked
 -----------
