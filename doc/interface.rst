@@ -380,8 +380,8 @@ Unlisted numbers read zero and ignore writes. Bits outside a register's listed f
    * - 0x00
      - ``ID``
      - RO
-     - 0x54584205
-     - Design identifier. Bits 7:0 are the revision, which every metal revision and every change of function changes (0x01 in release 1.0, 0x02 in releases 1.1 to 1.3, 0x03 in releases 2.0 and 2.1, 0x04 in release 2.2, 0x05 in release 2.3).
+     - 0x54584206
+     - Design identifier. Bits 7:0 are the revision, which every metal revision and every change of function changes (0x01 in release 1.0, 0x02 in releases 1.1 to 1.3, 0x03 in releases 2.0 and 2.1, 0x04 in release 2.2, 0x05 in release 2.3, 0x06 in release 2.4).
    * - 0x01
      - ``CONTROL``
      - WO

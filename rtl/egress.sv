@@ -399,8 +399,8 @@ module egress #(
     logic [15:0] following_info;
 
     // Write the link into an entry whose block an enqueue links while its read is in flight,
-    // because the read returns the old next field. Read addresses keep the raw field, since a
-    // block that is read for its successor is never a tail.
+    // because the read returns the old next field. Successor addresses take the patched field
+    // too, since an old tail can be linked while it is read for a hand-over or a continuation.
     logic        read1_relinked;
     logic        read2_relinked;
     logic        entry_relinked;
@@ -417,7 +417,7 @@ module egress #(
     assign arrive_current  = arrive && (read2_block_q == current_block_q);
     assign current_info_ok = current_info_valid_q || arrive_current;
     assign current_info    = current_info_valid_q ? current_info_q : read_entry;
-    assign following_block = current_info_valid_q ? current_info_q[8:0] : next_read_data[8:0];
+    assign following_block = current_info_valid_q ? current_info_q[8:0] : read_entry[8:0];
 
     // Entries of the waiting grants' blocks as they arrive
     logic pending_info_arrive;
@@ -715,8 +715,8 @@ module egress #(
     logic [8:0] pending_successor;
     logic [8:0] queued_successor;
 
-    assign pending_successor = pending_info_valid_q ? pending_info_q[8:0] : next_read_data[8:0];
-    assign queued_successor  = queued_info_valid_q ? queued_info_q[8:0] : next_read_data[8:0];
+    assign pending_successor = pending_info_valid_q ? pending_info_q[8:0] : read_entry[8:0];
+    assign queued_successor  = queued_info_valid_q ? queued_info_q[8:0] : read_entry[8:0];
 
     assign request_pending_next = pending_valid_q && !pending_continue_q && !pending_link_q && !pending_zero_q
                                   && (pending_info_valid_q || pending_info_arrive)

@@ -92,7 +92,12 @@ module ingress (
     logic         release_valid_q;
     logic [8:0]   release_first_q;
     logic [9:0]   release_blocks_q;
-    logic [8:0]   release_last_q;
+    logic [1:0]   release_wait_q;
+    logic         collect_valid_q;
+    logic [8:0]   collect_first_q;
+    logic [9:0]   collect_blocks_q;
+    logic [8:0]   collect_last_q;
+    logic [1:0]   collect_wait_q;
     logic [1:0]   spare_drop_count_q;
     logic         drop_event_q;
     logic         overflow_event_q;
@@ -293,18 +298,28 @@ module ingress (
 
     logic sdu_commits;
     logic sdu_drops;
+    logic drop_chain;
     logic release_offer;
     logic release_taken;
+    logic collect_move;
+    logic release_start;
+    logic collect_start;
     logic release_merge;
 
     assign sdu_commits = sdu_ends && !dropped_now;
     assign sdu_drops   = sdu_ends && dropped_now;
+    assign drop_chain  = sdu_drops && (sdu_blocks_new != 10'd0);
 
-    // Offer a release only once the links of its chain have left for the queue manager. A chain
-    // dropped while the last one still waits is linked behind it and joins the same release.
-    assign release_offer = release_valid_q && !link_valid_q && !link_later_valid_q;
+    // Offer a release once the links of its own chain have left for the queue manager, one cycle
+    // after the last beat or two after a join. Chains dropped while it waits collect in a second
+    // slot, linked one behind the other, and never extend the release on offer, so a stream of
+    // drops cannot hold it back.
+    assign release_offer = release_valid_q && (release_wait_q == 2'd0);
     assign release_taken = release_offer && release_ready;
-    assign release_merge = sdu_drops && (sdu_blocks_new != 10'd0) && release_valid_q && !release_taken;
+    assign collect_move  = release_taken && collect_valid_q;
+    assign release_start = drop_chain && (!release_valid_q || release_taken) && !collect_valid_q;
+    assign collect_start = drop_chain && !release_start && (!collect_valid_q || collect_move);
+    assign release_merge = drop_chain && collect_valid_q && !collect_move;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -329,7 +344,12 @@ module ingress (
             release_valid_q    <= 1'b0;
             release_first_q    <= '0;
             release_blocks_q   <= '0;
-            release_last_q     <= '0;
+            release_wait_q     <= '0;
+            collect_valid_q    <= 1'b0;
+            collect_first_q    <= '0;
+            collect_blocks_q   <= '0;
+            collect_last_q     <= '0;
+            collect_wait_q     <= '0;
             drop_event_q       <= 1'b0;
             overflow_event_q   <= 1'b0;
         end else begin
@@ -349,7 +369,7 @@ module ingress (
             end
             if (release_merge) begin
                 link_later_valid_q <= 1'b1;
-                link_later_block_q <= release_last_q;
+                link_later_block_q <= collect_last_q;
                 link_later_data_q  <= {1'b0, 6'd63, sdu_first_new};
             end
             if (sdu_commits) begin
@@ -381,17 +401,37 @@ module ingress (
             enqueue2_blocks_q <= enqueue1_blocks_q;
 
             // Return a dropped SDU's chain through the queue manager
+            release_wait_q <= (release_wait_q == 2'd0) ? 2'd0 : release_wait_q - 2'd1;
+            collect_wait_q <= (collect_wait_q == 2'd0) ? 2'd0 : collect_wait_q - 2'd1;
             if (release_taken) begin
                 release_valid_q <= 1'b0;
             end
-            if (release_merge) begin
-                release_blocks_q <= release_blocks_q + sdu_blocks_new;
-                release_last_q   <= beat_block;
-            end else if (sdu_drops && sdu_blocks_new != 10'd0) begin
+            if (collect_move) begin
+                collect_valid_q  <= 1'b0;
+                release_valid_q  <= 1'b1;
+                release_first_q  <= collect_first_q;
+                release_blocks_q <= collect_blocks_q;
+                release_wait_q   <= (collect_wait_q == 2'd0) ? 2'd0 : collect_wait_q - 2'd1;
+            end
+            if (release_start) begin
                 release_valid_q  <= 1'b1;
                 release_first_q  <= sdu_first_new;
                 release_blocks_q <= sdu_blocks_new;
-                release_last_q   <= beat_block;
+                release_wait_q   <= 2'd1;
+            end
+
+            // Join a chain dropped meanwhile behind the collected ones
+            if (collect_start) begin
+                collect_valid_q  <= 1'b1;
+                collect_first_q  <= sdu_first_new;
+                collect_blocks_q <= sdu_blocks_new;
+                collect_last_q   <= beat_block;
+                collect_wait_q   <= 2'd1;
+            end
+            if (release_merge) begin
+                collect_blocks_q <= collect_blocks_q + sdu_blocks_new;
+                collect_last_q   <= beat_block;
+                collect_wait_q   <= 2'd2;
             end
 
             drop_event_q     <= sdu_drops && !(starting ? overflow : (dropping_q ? dropping_overflow_q : overflow));
@@ -420,6 +460,6 @@ module ingress (
     assign drop_event         = drop_event_q;
     assign overflow_event     = overflow_event_q;
     assign busy               = in_sdu_q || bank_write_enable_q || link_valid_q || link_later_valid_q
-                                || enqueue1_valid_q || enqueue2_valid_q || release_valid_q;
+                                || enqueue1_valid_q || enqueue2_valid_q || release_valid_q || collect_valid_q;
 
 endmodule

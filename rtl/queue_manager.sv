@@ -164,6 +164,8 @@ module queue_manager (
     logic [15:0] next_write_data_q;
     logic [15:0] next_write_mask_q;
     logic [1:0]  link_count_q;
+    logic        link_pop_q;
+    logic [1:0]  release_links_q;
     logic [8:0]  link_block_q [2];
     logic [15:0] link_data_q [2];
 
@@ -929,6 +931,8 @@ module queue_manager (
             next_write_data_q   <= '0;
             next_write_mask_q   <= '0;
             link_count_q        <= '0;
+            link_pop_q          <= 1'b0;
+            release_links_q     <= '0;
             link_block_q[0]     <= '0;
             link_block_q[1]     <= '0;
             link_data_q[0]      <= '0;
@@ -969,6 +973,15 @@ module queue_manager (
                 default: begin
                 end
             endcase
+
+            // Count down the links queued ahead of a release just taken, one cycle after each
+            // leaves the queue, when its write reaches the macro
+            link_pop_q <= link_from_queue;
+            if (walk_start_release) begin
+                release_links_q <= link_count_q;
+            end else if (link_pop_q && release_links_q != 2'd0) begin
+                release_links_q <= release_links_q - 2'd1;
+            end
         end
     end
 
@@ -1028,8 +1041,9 @@ module queue_manager (
     assign release_yield = (command_op_q == CMD_ACK) && (command_state_q != COMMAND_IDLE)
                            && ((command_state_q != COMMAND_WAIT) || command_grants_done);
 
-    // Take a new release only once the ingress links of its chain have been written
-    assign release_ready  = walk_idle && !release_parked_q && !release_yield && (link_count_q == 2'd0);
+    // A release is taken while ingress links still wait in the link queue, and its walk reads
+    // nothing until those links are written, since its chain can end in one of them
+    assign release_ready  = walk_idle && !release_parked_q && !release_yield;
     assign walk_start_release = release_valid && release_ready;
     assign walk_resume        = walk_idle && release_parked_q && !release_yield;
 
@@ -1201,7 +1215,8 @@ module queue_manager (
     // The walk reads the successor while it decides, and drops the read if it stops. A release
     // that parks reads nothing more.
     assign walk_park = walk_release_q && release_yield;
-    assign walk_read_request = !walk_park && ((walk_state_q == WALK_READ) || (walk_state_q == WALK_USE && free_slot));
+    assign walk_read_request = !walk_park && ((walk_state_q == WALK_READ && (!walk_release_q || release_links_q == 2'd0))
+                                              || (walk_state_q == WALK_USE && free_slot));
     assign walk_read_address = (walk_state_q == WALK_USE) ? entry_next : walk_block_q;
 
     always_comb begin

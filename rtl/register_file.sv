@@ -57,7 +57,7 @@ module register_file (
     localparam logic [7:0] ADDRESS_BIST_CYCLES     = 8'h0A;
     localparam logic [7:0] ADDRESS_SCRATCH         = 8'h0B;
 
-    localparam logic [31:0] DESIGN_ID = 32'h5458_4205;
+    localparam logic [31:0] DESIGN_ID = 32'h5458_4206;
 
     logic        write_strobe;
     logic        control_write;

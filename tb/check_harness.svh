@@ -19,7 +19,7 @@
     localparam int BIST_FAIL = 7;
     localparam int ISOLATED = 8;
 
-    localparam logic [31:0] ID_VALUE = 32'h54584205;
+    localparam logic [31:0] ID_VALUE = 32'h54584206;
     localparam int OP_ACK = 0;
     localparam int OP_REWIND = 1;
     localparam real RESET_NS = 160.0;

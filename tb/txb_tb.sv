@@ -39,7 +39,7 @@ module txb_tb #(
     localparam int ALL_EMPTY = 13;
     localparam int SUPPLY_LOST = 14;
 
-    localparam logic [31:0] ID_VALUE = 32'h54584205;
+    localparam logic [31:0] ID_VALUE = 32'h54584206;
     localparam logic [31:0] BIST_PASS_LOWER = 32'h00550055;
     localparam logic [31:0] BIST_PASS_ALL = 32'h00555555;
 
