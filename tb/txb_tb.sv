@@ -4488,7 +4488,7 @@ module txb_tb #(
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
             "zero_grant_link", "overdue_rewind", "overtaken_link_read", "ack_beside_requests",
             "ack_cursor_before_requests", "drop_beside_walk", "ack_beside_release", "successor_match",
-            "tail_mark_continuation": begin
+            "tail_mark_continuation", "linked_successor": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4514,6 +4514,8 @@ module txb_tb #(
                     ack_beside_release();
                 else if (test_name == "tail_mark_continuation")
                     tail_mark_continuation();
+                else if (test_name == "linked_successor")
+                    linked_successor();
                 else
                     successor_match();
             end

@@ -551,3 +551,78 @@
         check_free_count(256);
         check_counters();
     endtask
+
+    // ---------------------------------------------------------------
+    // an old tail left for its successor while an enqueue links it
+    // ---------------------------------------------------------------
+
+    localparam int LINKED_QUEUE = 78;
+    localparam int LINKED_OTHER = 79;
+    localparam int LINKED_X_BYTES = 13;
+    localparam int LINKED_Y_BYTES = 2;
+    localparam int LINKED_C_BYTES = 121;
+
+    int linked_lengths [] = '{6, 32, 3, 5, 24};
+
+    // Queue 78 holds 70 bytes in five SDUs, the last of 24 bytes in its tail T. A takes them all
+    // and ends at the end of T, a grant of queue 79 follows 3 edges after A, and B (71 bytes)
+    // follows at b_edge, after A's hand-over, so that it links to it and sends nothing. SDU X
+    // (13 bytes, one word) ends at x_edge and is linked after T, C (121 bytes) follows at c_edge,
+    // and SDU Y (2 bytes) ends at y_edge, so that its link from X's block can be written while
+    // that block's entry is read for C's start. C leaves X's block in the cycle that the entry
+    // arrives and must go on into Y or stop, never into another block.
+    task automatic linked_successor_round(int other_bytes, int b_edge, int x_edge, int c_edge, int y_edge);
+        longint first_accept;
+
+        foreach (linked_lengths[index])
+            send_sdu(LINKED_QUEUE, linked_lengths[index]);
+        send_sdu(LINKED_OTHER, other_bytes);
+        wait_core(12);
+
+        first_accept = cycle + 8;
+        fork
+            begin
+                wait_until_cycle(first_accept);
+                request(LINKED_QUEUE, 947);
+                wait_until_cycle(first_accept + 3);
+                request(LINKED_OTHER, other_bytes);
+                wait_until_cycle(first_accept + b_edge);
+                request(LINKED_QUEUE, 71);
+                wait_until_cycle(first_accept + c_edge);
+                request(LINKED_QUEUE, LINKED_C_BYTES);
+            end
+            begin
+                wait_until_cycle(first_accept + x_edge);
+                send_sdu(LINKED_QUEUE, LINKED_X_BYTES);
+                wait_until_cycle(first_accept + y_edge);
+                send_sdu(LINKED_QUEUE, LINKED_Y_BYTES);
+            end
+        join
+        wait_grants();
+
+        empty_queue(LINKED_QUEUE);
+        empty_queue(LINKED_OTHER);
+    endtask
+
+    task automatic linked_successor();
+        int other_budgets [2] = '{32, 48};
+        int rounds = 0;
+        int errors_before;
+
+        note("linked successor: an old tail's entry read for a grant's start while an enqueue links it");
+        foreach (other_budgets[index])
+            for (int b_edge = 7; b_edge <= 9; b_edge++)
+                for (int x_edge = 8; x_edge <= 10; x_edge++)
+                    for (int c_edge = x_edge; c_edge <= x_edge + 2; c_edge++)
+                        for (int y_edge = x_edge + 2; y_edge <= x_edge + 3; y_edge++) begin
+                            errors_before = errors;
+                            linked_successor_round(other_budgets[index], b_edge, x_edge, c_edge, y_edge);
+                            rounds++;
+                            if (errors != errors_before)
+                                note($sformatf("linked successor: round with %0d bytes of queue %0d, B at %0d, X at %0d, C at %0d, Y at %0d failed",
+                                               other_budgets[index], LINKED_OTHER, b_edge, x_edge, c_edge, y_edge));
+                        end
+        note($sformatf("linked successor: %0d rounds", rounds));
+        check_free_count(256);
+        check_counters();
+    endtask
