@@ -321,6 +321,14 @@ module txb_tb #(
     longint release_deadline = -100;
     longint release_since = -1;
 
+    // each dropped SDU's blocks with the edge by which their return ends, with no acknowledge parking it
+    typedef struct {
+        longint deadline;
+        int blocks;
+    } release_t;
+
+    release_t release_bounds [$];
+
     // Upper blocks among free_expected, which a case tracks when it frees upper blocks
     // beside a drain. They serve beats up to drain_take_last, the edge that ends the
     // drain's first cycle, and are taken out after it.
@@ -416,6 +424,7 @@ module txb_tb #(
             release_deadline = cycle;
         end
         release_deadline += WALK_OVERHEAD + WALK_CYCLES_PER_BLOCK * blocks;
+        release_bounds.push_back('{release_deadline, blocks});
     endfunction
 
     // extend the release bound by an acknowledge answered now
@@ -483,6 +492,7 @@ module txb_tb #(
         settling_blocks.delete();
         release_deadline = -100;
         release_since = -1;
+        release_bounds.delete();
         upper_free = 0;
         drain_take_last = -1;
         free_upper_next = 1'b0;
@@ -4488,7 +4498,7 @@ module txb_tb #(
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
             "zero_grant_link", "overdue_rewind", "overtaken_link_read", "ack_beside_requests",
             "ack_cursor_before_requests", "drop_beside_walk", "ack_beside_release", "successor_match",
-            "tail_mark_continuation", "linked_successor": begin
+            "tail_mark_continuation", "linked_successor", "drop_stream_return": begin
                 start_up();
                 if (test_name == "short_grant_commands")
                     short_grant_commands();
@@ -4516,6 +4526,8 @@ module txb_tb #(
                     tail_mark_continuation();
                 else if (test_name == "linked_successor")
                     linked_successor();
+                else if (test_name == "drop_stream_return")
+                    drop_stream_return();
                 else
                     successor_match();
             end

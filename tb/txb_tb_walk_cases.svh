@@ -435,6 +435,117 @@
         check_counters();
     endtask
 
+    localparam int DROP_STREAM_QUEUE = 106;
+    localparam int DROP_STREAM_SLOW_QUEUE = 107;
+    localparam int DROP_STREAM_SDUS = 200;
+
+    // Edges that a dropped block may take beyond its bound to show in FREE_COUNT
+    localparam int DROP_STREAM_COUNT_EDGES = 2;
+
+    int stream_reads = 0;
+    int stream_checked = 0;
+
+    // Read FREE_COUNT while a stream of dropped one-block SDUs runs. The count is sampled at an
+    // edge between the start of the access and its return, so the lower bound takes the blocks
+    // taken up to the return and frees only those whose bound had passed at the start. The upper
+    // bound frees every block dropped by the return and takes only those taken by the start.
+    task automatic stream_free_count(int queue, longint first_edge, int first_beats, int first_bounds);
+        logic [31:0] value;
+        longint start;
+        int taken_first;
+        int taken_last;
+        int dropped;
+        int returned;
+        int lowest;
+        int highest;
+
+        @(negedge clk_reg);
+        start = cycle;
+        taken_first = beats_in - first_beats;
+        reg_access(1'b0, REG_FREE_COUNT, 32'h0, value);
+        taken_last = beats_in - first_beats;
+
+        // sum the blocks dropped and those due back
+        returned = 0;
+        dropped = 0;
+        for (int index = first_bounds; index < release_bounds.size(); index++) begin
+            dropped += release_bounds[index].blocks;
+            if (release_bounds[index].deadline + DROP_STREAM_COUNT_EDGES <= start)
+                returned += release_bounds[index].blocks;
+        end
+
+        // FREE_COUNT leaves out the two blocks that the ingress holds, which it may not have refilled
+        lowest = 256 - 2 - taken_last + returned;
+        highest = 256 - taken_first + dropped;
+        stream_reads++;
+        if (returned > 0)
+            stream_checked++;
+        note($sformatf("drop stream: FREE_COUNT %0d between edges %0d and %0d, %0d blocks dropped, %0d due back",
+                       value, start - first_edge, cycle - first_edge, dropped, returned));
+        if (int'(value) < lowest || int'(value) > highest)
+            fail($sformatf("FREE_COUNT %0d between edges %0d and %0d of a stream of dropped SDUs of queue %0d, expected %0d to %0d with %0d of their blocks due back",
+                           value, start - first_edge, cycle - first_edge, queue, lowest, highest, returned));
+    endtask
+
+    // One-beat SDUs with TKEEP 0 are offered to one queue from an idle ingress with no
+    // acknowledge, back to back (gap 2, since the ingress pauses a cycle after an SDU that ends
+    // inside a block) or one every gap edges. The return of each SDU's block must end within
+    // its bound while more are dropped.
+    task automatic drop_stream_round(int queue, int gap);
+        longint first_edge;
+        longint previous_end;
+        int first_beats;
+        int first_bounds;
+        int spacing;
+        bit streaming;
+
+        first_beats = beats_in;
+        first_bounds = release_bounds.size();
+        first_edge = cycle;
+        stream_reads = 0;
+        stream_checked = 0;
+        streaming = 1'b1;
+        fork
+            begin
+                in_queue_busy = queue;
+                previous_end = -1;
+                spacing = 0;
+                for (int index = 0; index < DROP_STREAM_SDUS; index++) begin
+                    send_beat(queue, 16'h0000, 1'b1);
+                    if (index == 0)
+                        first_edge = last_sdu_end[queue];
+                    else
+                        spacing = larger(spacing, int'(last_sdu_end[queue] - previous_end));
+                    previous_end = last_sdu_end[queue];
+                    if (gap > 2)
+                        wait_core(gap - 1);
+                end
+                in_queue_busy = -1;
+                streaming = 1'b0;
+            end
+            begin
+                wait_core(24);
+                while (streaming)
+                    stream_free_count(queue, first_edge, first_beats, first_bounds);
+            end
+        join
+        note($sformatf("drop stream: %0d SDUs of queue %0d at most %0d edges apart, FREE_COUNT read %0d times, %0d with blocks due back",
+                       DROP_STREAM_SDUS, queue, spacing, stream_reads, stream_checked));
+        if (spacing != gap)
+            fail($sformatf("bench: dropped SDUs of queue %0d came at most %0d edges apart, expected %0d", queue, spacing, gap));
+        if (stream_checked < 3)
+            fail($sformatf("bench: FREE_COUNT read %0d times with blocks of queue %0d due back, expected 3 or more", stream_checked,
+                           queue));
+        check_free_count(256);
+    endtask
+
+    task automatic drop_stream_return();
+        note("drop stream return: dropped one-block SDUs back to back and every 3 edges, with FREE_COUNT read as they come");
+        drop_stream_round(DROP_STREAM_QUEUE, 2);
+        drop_stream_round(DROP_STREAM_SLOW_QUEUE, 3);
+        check_counters();
+    endtask
+
     // ---------------------------------------------------------------
     // continuing grants in flight at an acknowledge's last pass
     // ---------------------------------------------------------------
