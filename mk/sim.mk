@@ -25,7 +25,7 @@ TXB_RUNS := workload latency commands ingress resets access_reset power bist tes
     tail_continuation ack_linked_during_walk drain_last_block request_leads emptying_rotations zero_grant_link \
     overdue_rewind moved_tail_switch overtaken_link_read successor_match ack_beside_requests \
     ack_cursor_before_requests drop_beside_walk ack_beside_release enqueue_slot_switch live_tail_switch \
-    handover_link_read tail_mark_continuation \
+    handover_link_read tail_mark_continuation linked_successor drop_stream_return \
     one_beat_random:11 one_beat_random:17 one_beat_random:20
 UPPER_RUNS := workload data bist_port
 
@@ -327,9 +327,10 @@ sim-reg-ack-fault: $(SIM_OUT)/four_state/txb.f $(SYNC_OUT)/txb.f
 # design and fail on the older RTL with its own kind of failure, and the older RTL is run also when
 # the design fails. The kinds are a wrong byte in a grant of its queue (byte), idle cycles before a
 # grant of its queue that the promise covers (idle), an acknowledge of its queue answered after its
-# bound (late), an acknowledge of its queue that deleted the wrong count (count), and s_axis_tready
-# low for longer than a block fetch beside a dropped SDU of its queue (ready). An entry is a run, a
-# commit, a queue, the kind and the part of the commit that the run takes: egress for its
+# bound (late), an acknowledge of its queue that deleted the wrong count (count), s_axis_tready low
+# for longer than a block fetch beside a dropped SDU of its queue (ready), and FREE_COUNT outside
+# the blocks due back and those dropped while dropped SDUs of its queue come (return). An entry is a
+# run, a commit, a queue, the kind and the part of the commit that the run takes: egress for its
 # rtl/egress.sv alone, rtl for its whole rtl/ folder with the file list of its design description.
 # The older RTL lacks the signals that the bench's probes read, so its runs leave TXB_TB_PROBES out.
 BEFORE_FIX := zero_grant_link:689e94c:70:byte:egress overdue_rewind:0f43241^:192:byte:egress \
@@ -337,7 +338,8 @@ BEFORE_FIX := zero_grant_link:689e94c:70:byte:egress overdue_rewind:0f43241^:192
     successor_match:10a0e2a:3:byte:rtl overtaken_link_read:10a0e2a:74:byte:rtl \
     ack_beside_requests:10a0e2a:81:late:rtl ack_cursor_before_requests:10a0e2a:86:count:rtl \
     drop_beside_walk:10a0e2a:101:ready:rtl ack_beside_release:10a0e2a:104:late:rtl \
-    enqueue_slot_switch:10a0e2a:245:idle:rtl live_tail_switch:10a0e2a:246:idle:rtl
+    enqueue_slot_switch:10a0e2a:245:idle:rtl live_tail_switch:10a0e2a:246:idle:rtl \
+    linked_successor:efbbfe8:78:byte:rtl drop_stream_return:efbbfe8:106:return:rtl
 BEFORE_FIX_OUT := $(SIM_OUT)/before_fix
 BEFORE_FIX_RUNS ?= $(BEFORE_FIX)
 
@@ -373,7 +375,9 @@ sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	               wanted="a wrong count deleted from queue $$queue";; \
 	        ready) message="^ERROR.*s_axis_tready low for [0-9]+ cycles in a row .* dropped SDU of queue $$queue,"; \
 	               wanted="a long low s_axis_tready beside a dropped SDU of queue $$queue";; \
-	        *) echo "$$item: no failure kind byte, idle, late, count or ready"; failed=$$((failed + 1)); continue;; \
+	        return) message="^ERROR.*FREE_COUNT [0-9]+ .* dropped SDUs of queue $$queue, expected [0-9]+ to [0-9]+"; \
+	                wanted="FREE_COUNT out of its bounds while dropped SDUs of queue $$queue came";; \
+	        *) echo "$$item: no failure kind byte, idle, late, count, ready or return"; failed=$$((failed + 1)); continue;; \
 	    esac; \
 	    dir=$(BEFORE_FIX_OUT)/$$test; rm -rf $$dir; mkdir -p $$dir; \
 	    echo "Running $$test on the design"; \
