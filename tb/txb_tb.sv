@@ -4494,6 +4494,8 @@ module txb_tb #(
                 ack_beside_release();
                 successor_match();
                 tail_mark_continuation();
+                linked_successor();
+                drop_stream_return();
             end
             "short_grant_commands", "emptied_continuation", "tail_continuation", "ack_linked_during_walk",
             "zero_grant_link", "overdue_rewind", "overtaken_link_read", "ack_beside_requests",
