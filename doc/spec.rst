@@ -288,7 +288,7 @@ The links written before the lookup's edge are those that the egress has already
 
 The entry of a linked block is read for a grant only once that grant's table result has arrived, as the cursor entry of a result from the tables, as the hand-over's read or the sequencer's read-ahead for a waiting grant, or as the current block's read after a continuing grant has started. Every enqueue selected before the grant's lookup has written its link by the end of the cycle in which the result arrives, and a read never shares an edge with a write of its entry.
 
-A link can still be written to a block while a read of that block is in flight, on the edge that captures the entry or on the edge that takes it up, and the read then returns the old next field. The egress compares both read stages with ``enqueue_link_block`` and writes ``enqueue_link_next`` into the next field of such an entry as it arrives. It does the same to its held copies of the block linked after a tail (the sequencer's and the hand-over's) when an enqueue links that block in turn. Every entry that a grant takes up therefore holds every link written before the edge that takes it up, and an entry that serves one grant can serve a later grant of the queue as well. The read addresses take the next field as it comes from the RAM, because a block whose entry is read for its successor lies before the grant's tail and is never linked again.
+A link can still be written to a block while a read of that block is in flight, on the edge that captures the entry or on the edge that takes it up, and the read then returns the old next field. The egress compares both read stages with ``enqueue_link_block`` and writes ``enqueue_link_next`` into the next field of such an entry as it arrives. It does the same to its held copies of the block linked after a tail (the sequencer's and the hand-over's) when an enqueue links that block in turn. Every entry that a grant takes up therefore holds every link written before the edge that takes it up, and an entry that serves one grant can serve a later grant of the queue as well. The address of a successor's read, and the block that the sequencer moves to, take the next field with that link written in as well. A block whose entry is read for its successor can be an old tail that an enqueue links while the read is in flight, when it is read for a hand-over or for a grant that continues one, and the field from the RAM then names no block of the queue.
 
 Table slots
 ~~~~~~~~~~~
@@ -343,7 +343,7 @@ The table macros have no read-write conflict handling. The queue manager therefo
 * A 256-bit register holds one rewound bit per queue. A rewind's first pass sets the bit of its queue, and the end of the next acknowledge of that queue clears it (its last pass, or its response when it deletes nothing). An acknowledge reads the bit on its accepting edge. Only an acknowledge that finds the bit set may delete data at or past the cursor.
 * An acknowledge waits for no grant accepted after it. A grant of its queue that continues another is kept from a freed old tail by the tail mark of *Lookup forwarding*.
 * A release marks and commits each free in the cycle in which the free is written, so it never leaves an uncommitted free behind. It frees nothing from the end of an acknowledge's wait to that acknowledge's commit, because its commit would otherwise publish the acknowledge's kept frees before the last pass re-reads the last freed block's entry.
-* A release is taken only when no link of the ingress is still on its way to the next-pointer table. The ingress offers it only while it has no link register loaded, and the queue manager takes it only while its link queue is empty, because a chain that was dropped behind another is joined to it by such a link.
+* A release reads no entry of its chain before every link of that chain is written. The ingress offers a release one cycle after the SDU's last beat, when the SDU's last link has left its link register, or two cycles after the last SDU joined it, when the joining link has left. Chains dropped while a release is on offer or in its walk collect in a second release, each linked behind the one before, and that release is offered when the first is taken, so a stream of drops never extends the release on offer. The queue manager takes a release while ingress links still wait in its link queue, and the walk's first read waits until the links queued on the taking edge are written. A link queue stays filled while enqueues and ingress links meet in every cycle, and a release that waited for it to empty could wait for as long.
 * The acknowledge walk deletes an SDU only once it has reached that SDU's end and the SDU fits in the byte count. It sends every block it passes to the free list, which holds them back: it keeps those of an SDU that fits (mark), drops those of an SDU that does not (cancel), and hands them out only after the walk's last pass (commit). The last block of the deleted range is therefore freed only after that pass. The last pass applies the deleted bytes and blocks as a change to the count word, so enqueues made during the walk stay counted, and re-reads the last block's next pointer if the tail has moved, so that an SDU linked during the walk becomes the new head.
 * The walk compares every freed block, and the kept block, with the cursor block read by its first pass. On a match the cursor moves to the new head with offset 0, unless a transmit update has moved the cursor since.
 * The memory enables stay low for two cycles on each side of every BIST enable change. The macro datasheet asks for one.
