@@ -17,7 +17,7 @@ HANDOFF_BLOCK_TIMER ?= $(LAYOUT)
 
 # A bad copy of the views for each case, made by a sed script on one view,
 # and the message that the check must fail with
-HANDOFF_FAULTS := size pin_moved clock_swap domain cell_missing
+HANDOFF_FAULTS := size pin_moved clock_swap shortfall domain cell_missing
 FAULT_handoff_size := tests/cases/handoff_lef_size.sed
 FAULT_VIEW_handoff_size := txb.lef
 FAULT_MESSAGE_handoff_size := boundary is 3014\.880 x 1884\.300 um at \(0\.000, 0\.000\), LEF SIZE gives 3014\.880 x 1884\.720 um
@@ -27,6 +27,9 @@ FAULT_MESSAGE_handoff_pin_moved := pin s_axis_tlast is listed as east
 FAULT_handoff_clock_swap := tests/cases/handoff_clock_swap.sed
 FAULT_VIEW_handoff_clock_swap := txb_fast.lib
 FAULT_MESSAGE_handoff_clock_swap := fast: setup slack of port m_axis_tready is
+FAULT_handoff_shortfall := tests/cases/handoff_setup_shortfall.sed
+FAULT_VIEW_handoff_shortfall := txb_slow.lib
+FAULT_MESSAGE_handoff_shortfall := slow: setup slack of port s_axis_tlast is
 FAULT_handoff_domain := tests/cases/handoff_domain.sed
 FAULT_VIEW_handoff_domain := txb.upf
 FAULT_MESSAGE_handoff_domain := domain PD_UPPER names u_upper_bank_sw, which is no instance of txb
