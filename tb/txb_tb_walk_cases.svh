@@ -539,10 +539,49 @@
         check_free_count(256);
     endtask
 
+    localparam int SWEEP_FIRST_QUEUE = 108;
+    localparam int SWEEP_QUEUES = 8;
+
+    int swept_blocks = 0;
+
+    // Offer a whole-block SDU for every free block, taking the queues in turn so that each
+    // queue's chain runs through the whole free list, then read every SDU back and free it. A
+    // block that the free list holds twice is written by two SDUs, so the first of them reads back
+    // wrong, and a block that it lost leaves the last SDU without one.
+    task automatic free_list_sweep(int blocks);
+        longint start;
+        int errors_before;
+        start = cycle;
+        errors_before = errors;
+        note($sformatf("free list sweep: %0d one-block SDUs over queues %0d to %0d", blocks, SWEEP_FIRST_QUEUE,
+                       SWEEP_FIRST_QUEUE + SWEEP_QUEUES - 1));
+
+        // take every free block
+        for (int index = 0; index < blocks; index++)
+            send_sdu(SWEEP_FIRST_QUEUE + index % SWEEP_QUEUES, 64);
+        check_free_count(0);
+
+        // read back and free each queue
+        for (int queue = SWEEP_FIRST_QUEUE; queue < SWEEP_FIRST_QUEUE + SWEEP_QUEUES; queue++)
+            request(queue, held_bytes(queue));
+        wait_grants();
+        for (int queue = SWEEP_FIRST_QUEUE; queue < SWEEP_FIRST_QUEUE + SWEEP_QUEUES; queue++)
+            command_done(OP_ACK, queue, held_bytes(queue));
+        check_free_count(blocks);
+        swept_blocks += blocks;
+        note($sformatf("free list sweep: %0d blocks written, read back and freed in %0d edges, %0d errors", blocks,
+                       cycle - start, errors - errors_before));
+    endtask
+
+    // Each stream is followed by a sweep of the free list, because a return that frees a wrong
+    // block keeps FREE_COUNT right and shows only when every block is written
     task automatic drop_stream_return();
         note("drop stream return: dropped one-block SDUs back to back and every 3 edges, with FREE_COUNT read as they come");
         drop_stream_round(DROP_STREAM_QUEUE, 2);
+        free_list_sweep(256);
         drop_stream_round(DROP_STREAM_SLOW_QUEUE, 3);
+        free_list_sweep(256);
+        $display("FIGURE free_list_swept_blocks %0d", swept_blocks);
         check_counters();
     endtask
 
