@@ -130,10 +130,10 @@ sim-fault-capture: $(SIM_OUT)/four_state/txb.f
 	fi; \
 	echo "drain_last_block fails as it must: $$(grep -m1 -E '$(FAULT_CAPTURE_MESSAGE)' $$log)"
 
-# Run a bench run on the design and then on a copy of rtl/egress.sv with a planted fault, which
+# Run a bench run on the design and then on a copy of one file of rtl/ with a planted fault, which
 # must fail with its own message ($(1) run name, $(2) sed file, $(3) plusargs, $(4) message,
-# $(5) folder, $(6) figure lines to show, $(7) file list of the design)
-define egress_fault
+# $(5) folder, $(6) figure lines to show, $(7) file list of the design, $(8) the file's name)
+define rtl_fault
 	@mkdir -p $(5)
 	@echo "Running $(1) on the design"
 	@log=$(5)/design.log; \
@@ -142,12 +142,12 @@ define egress_fault
 	    echo "$(1) fails on the design: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo 'no verdict') ($$log)"; exit 1; \
 	fi; \
 	echo "$(1) passes on the design: $$(grep -h '$(6)' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"
-	@sed -f $(2) rtl/egress.sv > $(5)/egress.sv
-	@if cmp -s rtl/egress.sv $(5)/egress.sv; then \
-	    echo "$(2) changes nothing in rtl/egress.sv"; exit 1; fi
-	@sed 's|^rtl/egress.sv$$|$(5)/egress.sv|' $(7) > $(5)/txb.f
-	@grep -q -x '$(5)/egress.sv' $(5)/txb.f || { \
-	    echo "the file list does not name rtl/egress.sv"; exit 1; }
+	@sed -f $(2) rtl/$(8) > $(5)/$(8)
+	@if cmp -s rtl/$(8) $(5)/$(8); then \
+	    echo "$(2) changes nothing in rtl/$(8)"; exit 1; fi
+	@sed 's|^rtl/$(8)$$|$(5)/$(8)|' $(7) > $(5)/txb.f
+	@grep -q -x '$(5)/$(8)' $(5)/txb.f || { \
+	    echo "the file list does not name rtl/$(8)"; exit 1; }
 	@echo "Running $(1) on the copy of $(2), which must fail"
 	@log=$(5)/fault.log; \
 	$(call SIM_FOUR_STATE,$(5)/txb.f,txb_tb,$(SIM_SEED)) $(3) > $$log 2>&1; \
@@ -168,7 +168,7 @@ FAULT_TAIL_MESSAGE := ERROR.*3-queue emptying rotation.*idle cycles after the la
 FAULT_TAIL_OUT := $(SIM_OUT)/fault_tail_lookup
 
 sim-fault-tail-lookup: $(SIM_OUT)/four_state/txb.f
-	$(call egress_fault,emptying_rotations,$(FAULT_TAIL),$(FAULT_TAIL_ARGS),$(FAULT_TAIL_MESSAGE),$(FAULT_TAIL_OUT),FIGURE emptying_switch_pairs,$<)
+	$(call rtl_fault,emptying_rotations,$(FAULT_TAIL),$(FAULT_TAIL_ARGS),$(FAULT_TAIL_MESSAGE),$(FAULT_TAIL_OUT),FIGURE emptying_switch_pairs,$<,egress.sv)
 
 # A bad input for the tail_mark_continuation run: the egress with the tail mark's voids held low,
 # so that a continuing grant whose tail an acknowledge freed follows a later link of that block.
@@ -179,7 +179,7 @@ FAULT_MARK_MESSAGE := ERROR.*(beat data .* wrong .* grant of queue 120$$|grant o
 FAULT_MARK_OUT := $(SIM_OUT)/fault_tail_mark
 
 sim-fault-tail-mark: $(SIM_OUT)/four_state/txb.f
-	$(call egress_fault,tail_mark_continuation,$(FAULT_MARK),$(FAULT_MARK_ARGS),$(FAULT_MARK_MESSAGE),$(FAULT_MARK_OUT),FIGURE tail_mark,$<)
+	$(call rtl_fault,tail_mark_continuation,$(FAULT_MARK),$(FAULT_MARK_ARGS),$(FAULT_MARK_MESSAGE),$(FAULT_MARK_OUT),FIGURE tail_mark,$<,egress.sv)
 
 # Bad inputs for the register port's rule on a core reset: the access_reset run must pass on
 # the design and fail on each copy of rtl/register_port.sv below with its own message. The
@@ -357,7 +357,7 @@ FAULT_LINK_READ_MESSAGE := ERROR.*2-queue emptying rotation.*idle cycles after t
 FAULT_LINK_READ_OUT := $(SIM_OUT)/fault_link_read
 
 sim-fault-link-read: $(SIM_OUT)/four_state/txb.f
-	$(call egress_fault,handover_link_read,$(FAULT_LINK_READ),$(FAULT_LINK_READ_ARGS),$(FAULT_LINK_READ_MESSAGE),$(FAULT_LINK_READ_OUT),FIGURE handover_link_read_pairs,$<)
+	$(call rtl_fault,handover_link_read,$(FAULT_LINK_READ),$(FAULT_LINK_READ_ARGS),$(FAULT_LINK_READ_MESSAGE),$(FAULT_LINK_READ_OUT),FIGURE handover_link_read_pairs,$<,egress.sv)
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
