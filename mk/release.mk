@@ -42,7 +42,7 @@ signoff:
 checks-release:
 	$(MAKE) check-boundary checks crosscheck check-handoff check-current check-current-fault fill-timing check-fill-fault \
 	    sim-sync-late sim-sync-late-fault sim-reg-ack-fault sim-fault-capture sim-fault-tail-lookup sim-fault-tail-mark sim-before-fix \
-	    sim-fault-link-read sim-fault-reset-port \
+	    sim-fault-link-read sim-fault-release-join sim-fault-reset-port \
 	    check-decap check-decap-fault droop check-floorplan-final check-floorplan-final-fail \
 	    check-decap-abutment check-decap-abutment-fault check-reset-domains check-reset-domains-fault \
 	    check-reset-domains-release-fault

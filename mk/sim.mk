@@ -74,7 +74,7 @@ define run_bench
 endef
 
 .PHONY: sim sim-upper sim-four-state sim-four-state-upper sim-fault-capture sim-fault-tail-lookup sim-fault-link-read \
-    sim-fault-tail-mark \
+    sim-fault-tail-mark sim-fault-release-join \
     sim-before-fix model-check test
 
 sim: $(SIM_OUT)/txb/obj/Vtxb_tb
@@ -358,6 +358,22 @@ FAULT_LINK_READ_OUT := $(SIM_OUT)/fault_link_read
 
 sim-fault-link-read: $(SIM_OUT)/four_state/txb.f
 	$(call rtl_fault,handover_link_read,$(FAULT_LINK_READ),$(FAULT_LINK_READ_ARGS),$(FAULT_LINK_READ_MESSAGE),$(FAULT_LINK_READ_OUT),FIGURE handover_link_read_pairs,$<,egress.sv)
+
+# A bad input for the drop_stream_return run: the ingress records the last block of a chain that
+# opens the second release with bit 2 cleared, so the link of a chain that joins that release is
+# written into another block's entry and the return frees a wrong block. The sweep of the free list
+# after each stream must then read a wrong byte or a short grant of a sweep queue. The run alone
+# also fails on FREE_COUNT, so the copy is run inside commands as well, where FREE_COUNT stays right
+# and only the sweep's wrong bytes show the fault.
+FAULT_JOIN := tests/cases/ingress_join_last_block_bit2.sed
+FAULT_JOIN_QUEUES := (10[89]|11[0-5])
+FAULT_JOIN_MESSAGE := ERROR.*(beat data .* wrong .* grant of queue $(FAULT_JOIN_QUEUES)$$|grant of queue $(FAULT_JOIN_QUEUES) carried [0-9]+ bytes)
+FAULT_JOIN_COMMANDS_MESSAGE := ERROR.*beat data .* wrong .* grant of queue $(FAULT_JOIN_QUEUES)$$
+FAULT_JOIN_OUT := $(SIM_OUT)/fault_release_join
+
+sim-fault-release-join: $(SIM_OUT)/four_state/txb.f
+	$(call rtl_fault,drop_stream_return,$(FAULT_JOIN),+test=drop_stream_return +period_ns=$(SIM_PERIOD_NS),$(FAULT_JOIN_MESSAGE),$(FAULT_JOIN_OUT)/alone,FIGURE free_list_swept_blocks,$<,ingress.sv)
+	$(call rtl_fault,commands,$(FAULT_JOIN),+test=commands +period_ns=$(SIM_PERIOD_NS),$(FAULT_JOIN_COMMANDS_MESSAGE),$(FAULT_JOIN_OUT)/commands,FIGURE free_list_swept_blocks,$<,ingress.sv)
 
 sim-before-fix: $(SIM_OUT)/four_state/txb.f
 	@failed=0; \
