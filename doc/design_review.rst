@@ -486,4 +486,4 @@ Testbench runs are named by their ``+test`` name.
      - Malformed one-beat SDUs of one queue two or three edges apart. Each joined the release on offer with a new link, and the ingress offered the release only with no link in flight, so no block came back while they came (``FREE_COUNT`` 175 at 161 edges, the free list dry after 510 edges).
      - serious
      - The release on offer is never extended. Chains dropped meanwhile collect in a second release, and each release waits only for its own chain's links. The queue manager takes a release with ingress links still queued and holds its first read until those are written (*Transmit buffer specification*, Table slots).
-     - ``drop_stream_return``, which fails on release 2.3 with a ``FREE_COUNT`` below the return bound (``make sim-before-fix``)
+     - ``drop_stream_return`` (also in ``commands``), which fails on release 2.3 with a ``FREE_COUNT`` below the return bound (``make sim-before-fix``). After each stream it writes, reads back and frees every free block, which fails with wrong bytes on a copy whose second release records its last block with bit 2 cleared (``make sim-fault-release-join``)

@@ -339,6 +339,31 @@ You can plant the same change with ``make sim-fault-link-read``, which must see 
      - control
      - Not examined.
 
+Survivor 21 of the draw after release 2.3
+-----------------------------------------
+
+The draw over all modules on the design after release 2.3 left survivor 21, bit 2 of the value loaded into the ingress's ``collect_last_q`` held at 0. When a dropped chain opens the second release (``collect_start``), its last block is then recorded with bit 2 cleared. A chain that joins that release (``release_merge``) has its link written into another block's entry, and the real last block keeps a stale next pointer, so the release walk frees a wrong block and leaks the right one. ``drop_stream_return`` reads ``FREE_COUNT`` alone. Run by itself, right after a reset, it fails on the mutant with ``FREE_COUNT`` 157 where 254 is due. Inside ``commands``, where the free list hands out blocks in another order, the count stays right and the mutant passed.
+
+The case now sweeps the free list after each of its two streams. It offers 256 SDUs of one whole block each, taking queues 108 to 115 in turn, reads them all back and acknowledges them, then checks that ``FREE_COUNT`` is 254. A block that the free list holds twice is written by two SDUs, and the first of them reads back wrong. The figures below come from the four-state simulator with seed 1, on the bench of commit ``7ddecfb`` before and of this commit after. The mutant was applied by ``tests/cases/ingress_join_last_block_bit2.sed``, and also in the form that the draw's netlist mutation takes, with bit 2 cleared in every cycle without a join. Both forms gave the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Mutant 21, before
+     - Mutant 21, after
+   * - ``commands``
+     - passes, 334,896 cycles before and 340,342 after
+     - passes
+     - fails, 1,420 errors, the first a wrong byte of queue 108 in the first sweep
+   * - ``drop_stream_return``
+     - passes, 8,631 cycles before and 14,076 after
+     - fails, 15 errors, ``FREE_COUNT`` 157
+     - fails, 65 errors, ``FREE_COUNT`` 157 and short grants of queues 108 to 115
+
+You can plant the change with ``make sim-fault-release-join``, which must see both runs pass on the design and fail on the copy, ``drop_stream_return`` with a wrong byte or a short grant of a sweep queue and ``commands`` with a wrong byte of one. It runs in the release checks. It was also seen to fail when its change matches nothing in the ingress, when the change leaves the ingress working and when the expected message is one that the run does not print. The draw itself was not run again on this bench.
+
 Not checked in this run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
