@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them. Rows N1 to N4 are gaps that a reading of release 2.1 as released found. Rows E1 to E6 are faults of release 2.2 against its interface, found by directed and random traffic and by reading the register port. Rows F1 and F2 are faults of release 2.3 against its interface, found by random one-beat traffic and by reading the ingress's release.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R17 are from the first review. Rows S1 to S6 are from a second review of the revised plan, and every one was held for the plan. Rows D1 to D7 were found while writing the specification, running the testbench and checks and signing off, and rows M1 to M3 by the protocol models (see *Protocol models*). Rows L1 to L3 are from a review of the egress lookahead that fixed D4, made from the requirements and the updated specification. Rows V1 to V7 are from a review of the supply-loss report of release 1.1, made from the interface specification and the changed RTL, and rows P1 to P3 were found by the testbench and mutant work of that release. Rows G1 to G4 were found by reading the move of the partition's TopMetal2 mesh into the partition (release 1.3) against the layout and scripts of release 1.2, and rows G5 to G9 come from a review of that change, made from the requirements and the changed specification alone. Rows H1 to H6 come from a review of release 2.0's plan (an idle-free queue switch in any order of queues and beside commands, a free list in two rings, ports closed for BIST) against release 1.3's specification and RTL. Rows H7 to H11 come from a review of the changed specification, made from the requirements and that specification alone, and rows M4 to M6 from the protocol models of release 2.0. Rows I1 to I3 are gaps that a reading of release 2.0 as released found in what the design states or carries. Rows K1 to K4 come from a review of release 2.1's change to the lookup (the enqueue links that the egress follows), made from the requirements and the changed specification alone, and row K5 was found while fixing them. Rows N1 to N4 are gaps that a reading of release 2.1 as released found. Rows E1 to E6 are faults of release 2.2 against its interface, found by directed and random traffic and by reading the register port. Rows F1 and F2 are faults of release 2.3 against its interface.
 
 Testbench runs are named by their ``+test`` name.
 
@@ -481,9 +481,9 @@ Testbench runs are named by their ``+test`` name.
      - A grant started on an old tail whose entry was read for a hand-over while an enqueue linked that tail to a later SDU. The entry arrived with the link written in, but the sequencer moved to the next block by the RAM's raw next field (block 0) and sent 125 bytes of other blocks after the SDU, its whole budget, and the cursor passed the tail.
      - serious
      - The successor's read address and the block that the sequencer moves to take the next field with an in-flight link written in, for the sequencer and for both waiting grants (*Transmit buffer specification*, Lookup forwarding).
-     - ``linked_successor`` (also in ``commands``) and ``one_beat_random``, which fail on release 2.3 with a wrong byte (``make sim-before-fix``)
+     - ``linked_successor`` (also in ``commands``), which fails on release 2.3 with a wrong byte in 12 of its 108 placements (``make sim-before-fix``)
    * - F2
-     - Malformed one-beat SDUs of one queue two or three edges apart. Each joined the release on offer with a new link, and the ingress offered the release only with no link in flight, so no block came back while they came (``FREE_COUNT`` 175 at 161 edges, the free list dry after 510 edges).
+     - Malformed one-beat SDUs of one queue offered back to back, so that the ingress takes one every two edges. Each joined the release on offer with a new link, and the ingress offered the release only with no link in flight, so no block came back while they came (``FREE_COUNT`` 124 read between edges 257 and 282 of the stream, where the return bound asks for at least 125).
      - serious
      - The release on offer is never extended. Chains dropped meanwhile collect in a second release, and each release waits only for its own chain's links. The queue manager takes a release with ingress links still queued and holds its first read until those are written (*Transmit buffer specification*, Table slots).
      - ``drop_stream_return`` (also in ``commands``), which fails on release 2.3 with a ``FREE_COUNT`` below the return bound (``make sim-before-fix``). After each stream it writes, reads back and frees every free block, which fails with wrong bytes on a copy whose second release records its last block with bit 2 cleared (``make sim-fault-release-join``)

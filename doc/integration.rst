@@ -1,12 +1,32 @@
 Transmit buffer integration
 ===========================
 
-The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.3, the run of ``make signoff`` that its record names (*Release 2.3*, runs/signoff.csv), unless a figure names an earlier release.
+The transmit buffer (``txb``) stores RLC data for 256 queues in 512 blocks of 64 bytes, held in two banks of four 1024x32 SRAMs. It accepts one 128-bit AXI4-Stream word per cycle and returns byte-packed grants at the same rate on ``clk_core`` at 103 MHz, and it has a register port on ``clk_reg`` at 25 MHz. The upper bank is a hardened partition (``upper_bank``, instance ``u_upper_bank``) in the northeast corner of the block. It runs on the switched rail VDD_SW, which a board load switch removes under the block's control, and everything else runs on VDD. You receive the block as one hard macro with both levels merged, and this guide gives what your chip must provide around it. The ports, registers and their behaviour are given in *Transmit buffer interface*, and the structure and budgets in *Transmit buffer specification*. Figures from the sign-off runs and the project's checks are those of release 2.4, the run of ``make signoff`` that its record names (*Release 2.4*, runs/signoff.csv), unless a figure names an earlier release.
+
+Release 2.4
+-----------
+
+Release 2.4 (commit ``0b3803d``) is release 2.3 with a mended egress and ingress, taken through the whole flow. Release 2.3's egress can send another block's bytes when a grant starts on an old tail that an enqueue links while the tail's entry is read, and its ingress can hold back the return of every dropped SDU's blocks while malformed SDUs keep coming, so do not use release 2.3. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Both levels passed every sign-off check and release bar, and every project check passed, in one clean run, so release 2.4 is the signed-off release (*Release 2.4* run record).
+
+======================================================  ================================================================================
+Take again                                              Stays as in release 2.3
+======================================================  ================================================================================
+``txb.gds`` and ``txb.lef`` (cells and obstructions)    outline, every pin and supply tap, its layer, place and order (``txb.pins``)
+timing views ``txb_CORNER.lib`` and ``txb.sdc``         ``txb.upf``, the power sequences and their timing, the register map
+netlists ``txb.v`` and ``upper_bank.v``, parasitics     the partition's GDS, netlist and views
+======================================================  ================================================================================
+
+What changes at the interface (*Transmit buffer interface*):
+
+- ``ID`` reads 0x54584206, so that software can tell release 2.4 from release 2.3 (0x54584205).
+- Every grant sends the bytes of its own queue, also when it starts on an old tail that an enqueue links while that tail's entry is read.
+- The blocks of each dropped SDU return within the bound that the interface states while more SDUs are dropped, and ``FREE_COUNT`` counts them as they return. Release 2.3 returned none while malformed SDUs came two edges apart.
+- The slow timing view gives ``s_axis_tkeep[0]`` to ``[3]`` up to 0.031 ns less setup slack than the routed block, so your timing of those ports with the view is pessimistic by that much.
 
 Release 2.3
 -----------
 
-Release 2.3 (commit ``efbbfe8``) is release 2.2 with a mended egress, acknowledge, release walk, lookup slot and register port, taken through the whole flow. Release 2.2's egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind a stream of requests of its queue, so do not use release 2.2. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Both levels passed every sign-off check and release bar in one clean run, and every project check passed on that run's build once one check's make file was mended, so the release waits only for a clean run with the mended check (*Release 2.3* run record).
+Release 2.3 (commit ``efbbfe8``) is release 2.2 with a mended egress, acknowledge, release walk, lookup slot and register port, taken through the whole flow. It must not be used for the faults that release 2.4 mends. Release 2.2's egress can send another queue's data or bytes past the end of an SDU, and its acknowledge can wait without end behind a stream of requests of its queue, so do not use release 2.2. The layout keeps release 1.3's outline, ports, pin shapes, pin order and sixteen supply taps, so your floorplan and the abstract's boundary stay. Both levels passed every sign-off check and release bar in one clean run, and every project check passed on that run's build once one check's make file was mended, so the release waits only for a clean run with the mended check (*Release 2.3* run record).
 
 ======================================================  ================================================================================
 Take again                                              Stays as in release 2.2
@@ -233,7 +253,7 @@ Port            Edge   Description
 
 Each reset is released inside the block two edges of its own clock after the port rises. The minimum length of 160 ns is four ``clk_reg`` periods, which lets each domain see the other's reset through its synchronizer. You can assert the two resets together or in any order. The resets need no timing from your chip, because the constraints bound each one to a core period into its synchronizer and check no removal at the port. Hold ``rst_core_n`` low while VDD comes up, because ``pwr_sw_en`` is defined low only from the core reset on. After a core reset the block initializes for at most 270 cycles with its ready outputs low. The sign-off bench measured 260 cycles (runs/signoff.csv).
 
-Inside the block, ``clk_core`` reaches the registers of both levels 2.527 to 2.746 ns after its pin at the slow corner, 1.611 to 1.738 ns at typical and 1.088 to 1.177 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
+Inside the block, ``clk_core`` reaches the registers of both levels 2.523 to 2.760 ns after its pin at the slow corner, 1.627 to 1.755 ns at typical and 1.095 to 1.208 ns at fast (flat clock latency on the signed-off layouts, *Checks across both levels*). Balance your clock tree to the block's registers, not to its clock pin.
 
 Port budgets
 ------------
@@ -262,9 +282,9 @@ Time setup and hold at all three corners, with the views and parasitics of the h
 =======  ===========================  ================  =============================================  ========================
 Corner   Conditions                   Liberty view      Parasitics                                     Flat slack (ns)
 =======  ===========================  ================  =============================================  ========================
-slow     1.08 V, 125 C                ``txb_slow.lib``  ``txb_slow.spef``, ``upper_bank_slow.spef``    setup 0.904, hold 0.310
-typical  1.20 V, 25 C                 ``txb_typ.lib``   ``txb_typ.spef``, ``upper_bank_typ.spef``      setup 2.388, hold 0.187
-fast     1.32 V, -40 C (SRAMs -55 C)  ``txb_fast.lib``  ``txb_fast.spef``, ``upper_bank_fast.spef``    setup 3.074, hold 0.102
+slow     1.08 V, 125 C                ``txb_slow.lib``  ``txb_slow.spef``, ``upper_bank_slow.spef``    setup 0.856, hold 0.329
+typical  1.20 V, 25 C                 ``txb_typ.lib``   ``txb_typ.spef``, ``upper_bank_typ.spef``      setup 2.542, hold 0.170
+fast     1.32 V, -40 C (SRAMs -55 C)  ``txb_fast.lib``  ``txb_fast.spef``, ``upper_bank_fast.spef``    setup 3.178, hold 0.060
 =======  ===========================  ================  =============================================  ========================
 
 The Liberty views cover the functional mode only. For ``func_sw_off`` and ``shift``, time the block flat from ``txb.v`` and ``upper_bank.v``, with the partition's SPEF read under ``u_upper_bank`` and the constraints ``constraints/txb_func_sw_off.sdc`` and ``constraints/txb_shift.sdc``. ``make flat-timing`` does this for every mode and corner. The SPEF files come from the flow's own extraction at typical, with the capacitance scaled by 1.12 at slow and 0.88 at fast.
@@ -340,12 +360,12 @@ The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times t
    ======  =======  ==============  ===================  =================  ========================
    Rail    ``txb``  ``upper_bank``  Sum at the workload  Sum at 1.25 times  Left of 2% for your grid
    ======  =======  ==============  ===================  =================  ========================
-   VDD     0.944                    0.944                1.18               0.82 (9.8 mV)
-   VDD_SW  0.075    0.222           0.297                0.37               1.63 (19.6 mV)
-   VSS     0.956    0.210           1.166                1.46               0.54 (6.5 mV)
+   VDD     0.933                    0.933                1.17               0.83 (10.0 mV)
+   VDD_SW  0.075    0.223           0.298                0.37               1.63 (19.5 mV)
+   VSS     0.950    0.209           1.159                1.45               0.55 (6.6 mV)
    ======  =======  ==============  ===================  =================  ========================
 
-The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. Over its full-rate window the workload draws about 116 mA from VDD, 78 mA from VDD_SW and 194 mA into VSS at typical. These currents are derived from the sign-off power of 233.2 mW for the whole block and 94.2 mW for the partition (runs/signoff.csv). Sign-off charges every SRAM access twice (*Transmit buffer specification*, Power), so about 45.5 mW of the top's figure and 44.7 mW of the partition's are margin, about 38 mA on VDD and 37 mA on VDD_SW.
+The specification gives the whole 2% to the block's two levels, and your grid has no share of it by allocation. What the block leaves unused is the room for your grid if your rail budget is the same 2% from the supply to every load, as in the last column. Over its full-rate window the workload draws about 116 mA from VDD, 78 mA from VDD_SW and 194 mA into VSS at typical. These currents are derived from the sign-off power of 233.1 mW for the whole block and 94.2 mW for the partition (runs/signoff.csv). Sign-off charges every SRAM access twice (*Transmit buffer specification*, Power), so about 45.5 mW of the top's figure and 44.7 mW of the partition's are margin, about 38 mA on VDD and 37 mA on VDD_SW.
 
 Scan
 ----

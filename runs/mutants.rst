@@ -339,12 +339,49 @@ You can plant the same change with ``make sim-fault-link-read``, which must see 
      - control
      - Not examined.
 
-Survivor 21 of the draw after release 2.3
------------------------------------------
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw over all modules on the design after release 2.3 left survivor 21, bit 2 of the value loaded into the ingress's ``collect_last_q`` held at 0. When a dropped chain opens the second release (``collect_start``), its last block is then recorded with bit 2 cleared. A chain that joins that release (``release_merge``) has its link written into another block's entry, and the real last block keeps a stale next pointer, so the release walk frees a wrong block and leaks the right one. ``drop_stream_return`` reads ``FREE_COUNT`` alone. Run by itself, right after a reset, it fails on the mutant with ``FREE_COUNT`` 157 where 254 is due. Inside ``commands``, where the free list hands out blocks in another order, the count stays right and the mutant passed.
+The sign-off draw was not run again with the new case, so its figure of 26 of 30 is not renewed. With mutant 30 caught it would be 27 of 30 (90%). The bench runs were made in the four-state simulator alone. ``make sim`` and ``make model-check``, which need the Verilator build, were not run. The transcript model was given the four-state transcripts of ``handover_link_read`` and ``latency`` by hand, and agreed with both (1,960 and 46,892 beats).
 
-The case now sweeps the free list after each of its two streams. It offers 256 SDUs of one whole block each, taking queues 108 to 115 in turn, reads them all back and acknowledges them, then checks that ``FREE_COUNT`` is 254. A block that the free list holds twice is written by two SDUs, and the first of them reads back wrong. The figures below come from the four-state simulator with seed 1, on the bench of commit ``7ddecfb`` before and of this commit after. The mutant was applied by ``tests/cases/ingress_join_last_block_bit2.sed``, and also in the form that the draw's netlist mutation takes, with bit 2 cleared in every cycle without a join. Both forms gave the same verdicts.
+Draw on release 2.4's RTL
+-------------------------
+
+The draw was first run on the integration build of release 2.4 (commit ``4da82b6`` with the bench of ``61d2322``). It caught 26 of 30 over all modules (86.7%, 1 set aside) and 16 of 20 in control logic (80%). The survivors over all modules were 15 and 16, the BIST pin mutants above, 21, which the next part covers, and 24, the change that release 2.3's draw left as 23 (``!free_valid_q`` inverted in the walker's ``free_slot``). With the sweep below in the bench, the release run of commit ``0b3803d`` caught 27 of 30 (90%) and 16 of 20 in control logic (*Release 2.4*)::
+
+   survivor 15 (all): rtl/data_bank.sv:26: u_upper_bank.u_bank.read_enable_q stuck at 1
+   survivor 16 (all): rtl/sram_1024x32.sv:21: u_upper_bank.u_bank.bist_enable_q stuck at 0 at pin A_BIST_EN of u_upper_bank.u_bank.u_slice1.u_macro
+   survivor 24 (all): rtl/queue_manager.sv:1212: '!free_valid_q' inverted, in the logic of u_queue_manager.free_slot
+   survivor 95 (control): rtl/egress.sv:690: 'block2 == block' stuck at 1, in the logic of u_egress.request_pending
+   survivor 100 (control): rtl/queue_manager.sv:1343: the case match for 'if (!free_slot) begin' stuck at 0, in the logic of u_queue_manager.walk_entry_valid_q
+   survivor 103 (control): rtl/txb.sv:409: u_mbist.u_bank_engine.write_enable_q stuck at 1 in 'bist_active ? bist_bank_write_enable : (bank_write_enable && !bank_write_upper)', in the logic
+   survivor 108 (control): rtl/power_control.sv:110: u_power_control.step_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Verdict
+   * - 15, 16
+     - all
+     - As for release 2.0. Left to the BIST pin monitor.
+   * - 24
+     - all
+     - Equivalent in function, read from the RTL. ``free_ready`` is low only while the free list initializes, and the walker is idle then, so ``free_slot`` is high in every cycle in which the walker uses it, with the change or without it.
+   * - 100
+     - control
+     - Equivalent in function by the same reading: the walker never finds ``free_slot`` low.
+   * - 95, 103, 108
+     - control
+     - Not examined.
+
+Survivor 21 of the integration build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw over all modules on the integration build left survivor 21, bit 2 of the value loaded into the ingress's ``collect_last_q`` held at 0. When a dropped chain opens the second release (``collect_start``), its last block is then recorded with bit 2 cleared. A chain that joins that release (``release_merge``) has its link written into another block's entry, and the real last block keeps a stale next pointer, so the release walk frees a wrong block and leaks the right one. ``drop_stream_return`` reads ``FREE_COUNT`` alone. Run by itself, right after a reset, it fails on the mutant with ``FREE_COUNT`` 157 where 254 is due. Inside ``commands``, where the free list hands out blocks in another order, the count stays right and the mutant passed.
+
+The case now sweeps the free list after each of its two streams. It offers 256 SDUs of one whole block each, taking queues 108 to 115 in turn, reads them all back and acknowledges them, then checks that ``FREE_COUNT`` is 254. A block that the free list holds twice is written by two SDUs, and the first of them reads back wrong. The figures below come from the four-state simulator with seed 1, on the bench of commit ``7ddecfb`` before and of commit ``4bf3d73`` after. The mutant was applied by ``tests/cases/ingress_join_last_block_bit2.sed``, and also in the form that the draw's netlist mutation takes, with bit 2 cleared in every cycle without a join. Both forms gave the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +399,4 @@ The case now sweeps the free list after each of its two streams. It offers 256 S
      - fails, 15 errors, ``FREE_COUNT`` 157
      - fails, 65 errors, ``FREE_COUNT`` 157 and short grants of queues 108 to 115
 
-You can plant the change with ``make sim-fault-release-join``, which must see both runs pass on the design and fail on the copy, ``drop_stream_return`` with a wrong byte or a short grant of a sweep queue and ``commands`` with a wrong byte of one. It runs in the release checks. It was also seen to fail when its change matches nothing in the ingress, when the change leaves the ingress working and when the expected message is one that the run does not print. The draw itself was not run again on this bench.
-
-Not checked in this run
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off draw was not run again with the new case, so its figure of 26 of 30 is not renewed. With mutant 30 caught it would be 27 of 30 (90%). The bench runs were made in the four-state simulator alone. ``make sim`` and ``make model-check``, which need the Verilator build, were not run. The transcript model was given the four-state transcripts of ``handover_link_read`` and ``latency`` by hand, and agreed with both (1,960 and 46,892 beats).
+You can plant the change with ``make sim-fault-release-join``, which must see both runs pass on the design and fail on the copy, ``drop_stream_return`` with a wrong byte or a short grant of a sweep queue and ``commands`` with a wrong byte of one. It runs in the release checks. It was also seen to fail when its change matches nothing in the ingress, when the change leaves the ingress working and when the expected message is one that the run does not print. The draw of the release run, on this bench, caught it.

@@ -430,3 +430,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 0, density clean
      - 56.6%
+   * - release 2.4 RTL, integration build of ``4da82b6`` with the bench of ``61d2322`` (release 2.4 record)
+     - ``txb``
+     - sign-off passed but ``record`` (release 2.3's figures), project checks stopped at ``check-handoff``
+     - +1.076
+     - 0
+     - +0.098
+     - 0
+     - 0, density clean
+     - 56.7%
+   * - release 2.4, commit ``0b3803d`` (release 2.4 record)
+     - ``upper_bank``
+     - SIGNOFF PASS
+     - +1.276
+     - 0
+     - +0.093
+     - 0
+     - 0, density clean
+     - n/a
+   * - release 2.4, commit ``0b3803d`` (release 2.4 record)
+     - ``txb``
+     - SIGNOFF PASS, project checks passed
+     - +1.076
+     - 0
+     - +0.098
+     - 0
+     - 0, density clean
+     - 56.7%

@@ -10,6 +10,7 @@ txb,bench_emptying_switch_idle_cycles,0
 txb,bench_emptying_switch_pairs,1128
 txb,bench_enqueue_slot_switch_idle_cycles,0
 txb,bench_free_blocks_lowest,149
+txb,bench_free_list_swept_blocks,512
 txb,bench_handover_link_read_idle_cycles,0
 txb,bench_handover_link_read_pairs,104
 txb,bench_ingress_rate_pct,100
@@ -28,19 +29,19 @@ txb,bench_switch_idle_cycles,0
 txb,bench_switch_idle_rewind_cycles,0
 txb,bench_switch_idle_short_cycles,2
 txb,bench_tail_mark_rounds,70
-txb,cell_area_um2,639866
+txb,cell_area_um2,643145
 txb,core_area_um2,5.56946e+06
 txb,die_area_um2,5.68094e+06
-txb,excepted_endpoints,11942
+txb,excepted_endpoints,11996
 txb,exceptions,16
-txb,hold_slack_ns,0.103296
+txb,hold_slack_ns,0.097904
 txb,max_delays_ns,59.71
 txb,period_ns,9.71
-txb,power_mw,233.174
-txb,setup_slack_ns,1.00675
-txb,synth_cells,27718
-txb,timed_endpoints,55603
-txb,wire_length_um,3.25275e+06
+txb,power_mw,233.061
+txb,setup_slack_ns,1.07553
+txb,synth_cells,27786
+txb,timed_endpoints,55846
+txb,wire_length_um,3.23489e+06
 upper_bank,bench_cycles,5038
 upper_bank,bench_steady_end_ns,48841
 upper_bank,bench_steady_start_ns,10001
